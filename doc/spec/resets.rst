@@ -1,0 +1,55 @@
+The reset controller runs on the 25 MHz reference clock and is reset only by
+configuration and the board reset pin. It drives one asynchronous reset per
+domain (pixel0, pixel1, pixel2, memory, core, fifo), each released through a
+``cell_reset_sync`` in its own domain. The memory and core resets are also held
+while the PLL is unlocked.
+
+Register-commanded resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RESET_COMMAND`` is not a register of the core bus. The host link receiver
+decodes a write to it in the fifo domain and hands the domain mask with the
+request's sequence number and address to the reset controller through a
+handshake. The controller asserts the selected resets together for 64
+reference cycles (2.56 us) and releases them, then returns the sequence number
+and address through a second handshake, and only then does the framer send the
+write answer. So the answer to a reset command means the reset has ended, the
+command survives a reset of the domain that carried it, and a fifo reset cannot
+lock the host out. A write of zero is answered at once and resets nothing.
+
+While a domain is in reset, every register access that needs it is answered
+with status 3 by the side that stayed up: the fifo-side receiver answers for the
+core domain, and the core-side proxies answer for the memory domain. Port
+registers live in the core domain and are answered whatever the state of the
+pixel clocks.
+
+Effect of each reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===============================================================================
+Domain     Effect
+=========  ===============================================================================
+pixel n    Port ``n`` and the write side of its capture FIFO return to hunting. The
+           capture writer sees the FIFO flush, returns the slot being written to free
+           and counts the picture as missed. The port's picture count restarts at 0.
+           The ring, the lanes and the host link are not affected.
+memory     The SDRAM controller reinitializes the SDRAM, every ring returns to all slots
+           free with both pointers at 0 and missed counts at 0, and every crossing FIFO
+           of the arbiter is flushed. Each lane aborts its current picture without a
+           record, clears reference-valid and sets its write buffer to 0. Register
+           accesses to the debug port and ring status answer status 3 while it lasts.
+core       Lanes, registers, trace and the core side of the host link return to their
+           reset state, so settings and port formats take their reset values and
+           reference-valid is cleared. The ring returns every slot being read to free and
+           counts it as missed in the next committed picture. A packet the core side
+           was sending is closed as aborted by the framer. Capture goes on.
+fifo       The bridge PHY, the receiver and the framer restart. A packet being sent is
+           cut, and the core side drops the rest of it. An answer not yet sent is lost,
+           except the answer to the reset command itself. Lanes that wait for the
+           link stall, and capture goes on into the ring.
+=========  ===============================================================================
+
+Every crossing cell holds its destination empty or not valid while either side
+is in reset, and both sides flush before it carries data again, so no port
+accepts a transfer while the logic behind it is in reset. An access in the
+first cycle after a reset ends is served normally.
