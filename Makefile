@@ -1,0 +1,59 @@
+BUILD ?= build
+SEED ?= 1
+JOBS ?= 3
+STAGE = python3 flow/stage.py
+
+DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
+
+.PHONY: test lint model-test cases tb synth pack pins faults model pnr seeds ooc release clean
+
+# continuous integration
+test: lint model-test cases tb synth pack pins faults
+
+lint:
+	flow/lint.sh $(BUILD)/lint
+
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+
+cases: model-test
+	python3 tools/seqgen.py --all-short --out $(BUILD)/cases
+
+tb: cases
+	$(MAKE) -C tests/tb BUILD=$(abspath $(BUILD))/tb run
+
+synth:
+	mkdir -p $(BUILD)/synth
+	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs @rtl/board.f flow/synth.tcl -- \
+		env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 flow/utilization.py $(BUILD)/synth/yosys.log
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/paff_top.json \
+		--lpf constraints/paff.lpf --pack-only --log $(BUILD)/synth/pack.log
+	python3 flow/check_pack.py $(BUILD)/synth/pack.log
+
+pins:
+	python3 tools/pinplan.py --check
+
+faults:
+	python3 tools/faults.py --check --build $(BUILD)/faults
+
+# outside continuous integration
+model:
+	$(MAKE) -C models
+
+pnr: synth
+	flow/pnr.sh $(BUILD) $(SEED)
+
+seeds: synth
+	flow/seeds.sh $(BUILD)
+
+ooc:
+	flow/ooc.sh $(BUILD)/ooc $(UNIT)
+
+release: test model seeds
+	flow/release.sh $(BUILD)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+rates, buffer depths, clock crossings, resources and pins. Each row gives the
+failing case found, its severity, the fix taken into the specification, and the
+test or run that covers it. "Not yet covered" means the test or run has not
+been built or has not passed yet, and the README lists it as open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The read FIFO from memory into core steps its write pointer every 8 ns.
+       A skew bound of one core period (20 ns) lets bits of two successive
+       Gray pointers mix into a count that never existed, so a lane pops a
+       word that was not written.
+     - high
+     - Every crossing bit's longest routed delay and the spread across a
+       pointer or handshake word stay below the smaller period of the two
+       domains (8.0, 13.47 and 16.67 ns).
+     - Not yet covered.
+   * - 2
+     - At band 0 and ``dyf = -4`` the frame tree reads row ``-7`` as frame row
+       0 and the bottom-field tree as frame row 1, so one stored padding row
+       cannot serve both structures. The last band has the same conflict below
+       the picture.
+     - medium
+     - Columns are padded in the window, rows are clamped in each tree's own
+       row select, per structure. The model applies the same rule.
+     - Not yet covered.
+   * - 3
+     - With one staged chunk the filter waits for the last region of a chunk to
+       be taken before it can start the next, about 0.73 M idle cycles per
+       picture in R2.
+     - medium
+     - Two chunks are staged in one EBR.
+     - Not yet covered.
+   * - 4
+     - A level reset bit for the fifo domain stops the PHY, so the packet that
+       would clear it never arrives. A core reset bit resets the register that
+       holds it and loses the answer.
+     - high
+     - The host link receiver passes reset commands to a self-timed reset
+       controller that no command resets, and the write is answered after the
+       reset ends. An access cut off by a reset is answered with an error by
+       the side that stayed up.
+     - Not yet covered.
+   * - 5
+     - A port inside picture P sees a field-1 VSYNC, aborts P, and then hunts
+       for the next one, so it loses picture P+1 whole.
+     - medium
+     - On a field-1 VSYNC break the port aborts P and starts P+1 on the same
+       edge.
+     - Not yet covered.
+   * - 6
+     - A read answer queued before a link cut is taken as the answer to the
+       next read, and a write cut in half is dropped without an answer.
+     - medium
+     - Every access is answered, writes included, with its sequence number and
+       address. The receiver resyncs from the byte after a failed sync.
+     - Not yet covered.
+   * - 7
+     - The core resets alone while a record packet is 6,000 bytes into its
+       16,348. The later events and answers go out as payload of the old packet
+       and are lost with its checksum.
+     - medium
+     - An abort mark travels through the crossing and the framer closes the
+       open packet with an inverted CRC.
+     - Not yet covered.
+   * - 8
+     - After power-up the reference loader reads a decimated buffer that
+       nothing has written, so every inter cost and the decision depend on
+       SDRAM contents. A core reset also loses the buffer swap.
+     - high
+     - A reference-valid flag per lane, cleared by power-up, memory reset,
+       core reset and a size change. Intra cost alone while it is clear,
+       marked in the record, and the same in the model.
+     - Not yet covered.
+   * - 9
+     - Capture takes 186.6 of 350 MB/s, and three lanes move 9.74 MB per
+       picture, so a picture takes 59.6 ms at 70 % efficiency and the lanes
+       are limited by the bus, not by the search.
+     - medium
+     - Lane time is budgeted as the bus share. Ten pictures per second needs
+       56.8 % efficiency and 4.0 M cycles needs 61.7 %. The controller's
+       efficiency is derived for the burst mix.
+     - Not yet covered.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 10
+     - The source of port 1 is unplugged, so its pixel clock stops. A register
+       access to the port that waits for a pixel-domain acknowledge is never
+       answered, and with one access outstanding the host loses register
+       control of every lane, reset commands included.
+     - high
+     - Port, ring and lane registers are held in the core domain and answered
+       from there. Port settings reach the pixel domain through a held
+       transfer that completes when the clock returns.
+     - Not yet covered.
+   * - 11
+     - The host changes a four-tap kernel while a lane runs. Each tap is its
+       own USB access, so several chunks of one picture are filtered with a
+       mix of old and new taps, and that picture is also the next one's
+       reference. Neither record shows it.
+     - medium
+     - Kernels, lambda and weights are written to shadow registers and applied
+       as one set by a commit write, at the lane's next picture start. The set
+       travels with the picture through all units and its number is in the
+       record.
+     - Not yet covered.
