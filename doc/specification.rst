@@ -229,13 +229,13 @@ For a field block of parity ``p`` the left column is
 The left column exists when ``x0 > 0``, the top row when ``y > 0`` (frame) or
 ``t0 > 0`` (field).
 
-=========  =================================  ===========================
-Mode       Prediction                         Used when
-=========  =================================  ===========================
-DC         see below                          always
-Horizontal ``pred[i][j] = left[i]``           left column exists
-Vertical   ``pred[i][j] = top[j]``            top row exists
-=========  =================================  ===========================
+==========  =================================  ===========================
+Mode        Prediction                         Used when
+==========  =================================  ===========================
+DC          see below                          always
+Horizontal  ``pred[i][j] = left[i]``           left column exists
+Vertical    ``pred[i][j] = top[j]``            top row exists
+==========  =================================  ===========================
 
 The DC value is ``(sum(left) + sum(top) + 8) >> 4`` with both,
 ``(sum(left) + 4) >> 3`` or ``(sum(top) + 4) >> 3`` with one, and 128 with
@@ -335,13 +335,13 @@ Each 4 KB page is one SDRAM row of one bank, and consecutive pages rotate
 through the four banks. No burst crosses a 4 KB page, which holds because every
 burst is aligned to its own length in bytes (128 or 256).
 
-=====================================  ==================  ============
-Region                                 Base               Size (B)
-=====================================  ==================  ============
-Ring of channel ``c``, slot ``s``      ``(21 c + s) * 2,073,600``    2,073,600
-Decimated buffer ``d`` of lane ``l``   ``130,636,800 + (2 l + d) * 522,240``   522,240
-Free                                   133,770,240         447,488
-=====================================  ==================  ============
+=====================================  =========================================  ===========
+Region                                 Base                                       Size (B)
+=====================================  =========================================  ===========
+Ring of channel ``c``, slot ``s``      ``(21 c + s) * 2,073,600``                 2,073,600
+Decimated buffer ``d`` of lane ``l``   ``130,636,800 + (2 l + d) * 522,240``      522,240
+Free                                   133,770,240                                447,488
+=====================================  =========================================  ===========
 
 The slot size does not change with the picture size. Every base is a multiple
 of 256.

@@ -76,14 +76,16 @@ is below 2 us, so the FIFO never holds more than a few bursts.
 Window
 ~~~~~~
 
-=====  ==================  =====================================  ==========
-Range  Rows per band       Rows held                              Banks used
-=====  ==================  =====================================  ==========
-R1     ``16 by - 8`` to    33, and 7 rows for the next band       20
-       ``16 by + 24``
-R2     ``16 by - 12`` to   40, so the loader writes a new row      20
-       ``16 by + 27``      only where no remaining region reaches
-=====  ==================  =====================================  ==========
+=====  ================================  ===========  ==========
+Range  Rows a band reaches               Rows needed  Rows held
+=====  ================================  ===========  ==========
+R1     ``16 by - 8`` to ``16 by + 24``   33           40
+R2     ``16 by - 12`` to ``16 by + 27``  40           40
+=====  ================================  ===========  ==========
+
+In R1 the loader can fill 7 rows of the next band ahead. In R2 every row is in
+use, so the loader writes a new row only where no remaining region of the band
+reaches.
 
 Each bank holds two padded rows of 976 B (960 columns and 8 padding columns on
 each side) in one EBR of 2,048 B.

@@ -55,25 +55,25 @@ port is a fourth requester of the same read and write form. Addresses are word
 addresses (byte address bits 26:2). A burst is 1 to 64 words and never crosses
 a 4 KB page.
 
-=====================  ====  =======  ==================================================
-Signal                 Dir   Width    Meaning
-=====================  ====  =======  ==================================================
-``read_request_valid``  out  1        read burst requested
-``read_request_ready``  in   1        request taken
-``read_address``        out  25       first word
-``read_words``          out  7        burst length, 1 to 64
-``read_data_valid``     in   1        one word of the oldest open burst
-``read_data_ready``     out  1        word taken
-``read_data``           in   32       the word
-``write_request_valid`` out  1        write burst requested
-``write_request_ready`` in   1        request taken
-``write_address``       out  25       first word
-``write_words``         out  7        burst length
-``write_data_valid``    out  1        one word of the oldest accepted write burst
-``write_data_ready``    in   1        word taken
-``write_data``          out  32       the word
-``write_done``          in   1        one-cycle pulse per completed write burst, in order
-=====================  ====  =======  ==================================================
+=======================  ===  =====  ============================================================
+Signal                   Dir  Width  Meaning
+=======================  ===  =====  ============================================================
+``read_request_valid``   out  1      read burst requested
+``read_request_ready``   in   1      request taken
+``read_address``         out  25     first word
+``read_words``           out  7      burst length, 1 to 64
+``read_data_valid``      in   1      one word of the oldest open burst
+``read_data_ready``      out  1      word taken
+``read_data``            in   32     the word
+``write_request_valid``  out  1      write burst requested
+``write_request_ready``  in   1      request taken
+``write_address``        out  25     first word
+``write_words``          out  7      burst length
+``write_data_valid``     out  1      one word of the oldest accepted write burst
+``write_data_ready``     in   1      word taken
+``write_data``           out  32     the word
+``write_done``           in   1      one-cycle pulse per completed write burst, in order
+=======================  ===  =====  ============================================================
 
 Read data returns in request order. A write burst is issued on the SDRAM once
 all its words are in the arbiter's crossing FIFO, and ``write_done`` pulses when
