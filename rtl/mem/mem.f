@@ -1,0 +1,1 @@
+rtl/mem/paff_memory.sv
