@@ -1,0 +1,1 @@
+rtl/host/paff_host.sv
