@@ -1,0 +1,21 @@
+#!/bin/bash
+set -euo pipefail
+
+build=$1
+seed=$2
+shift 2
+out=$build/pnr/seed$seed
+mkdir -p "$out"
+
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$build/synth/paff_top.json" --lpf constraints/paff.lpf \
+    --placer static --seed "$seed" \
+    --report "$out/report.json" --detailed-timing-report \
+    --write "$out/routed.json" --textcfg "$out/paff_top.config" \
+    --log "$out/nextpnr.log" "$@"
+echo "pnr: seed $seed took $(( $(date +%s) - start )) s" | tee "$out/time.txt"
+
+python3 flow/timing.py "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt"
+python3 tools/crossings.py --netlist "$out/routed.json" --report "$out/report.json" | tee "$out/crossings.txt"
+python3 tools/placement_png.py "$out/routed.json" "$out/placement.png"
