@@ -3,20 +3,25 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 ARFLAGS = rcs
 
-LIBRARY_SOURCES = decimate.cpp record.cpp
+HEADERS = paff_model.h sequence.h
+LIBRARY_SOURCES = decimate.cpp search.cpp lane.cpp record.cpp sequence.cpp
 LIBRARY_OBJECTS = $(LIBRARY_SOURCES:%.cpp=$(BUILD)/%.o)
 LIBRARY = $(BUILD)/libpaffmodel.a
+TOOL = $(BUILD)/paff_model
 
 .PHONY: all clean
 
-all: $(LIBRARY)
+all: $(LIBRARY) $(TOOL)
 
-$(BUILD)/%.o: %.cpp paff_model.h
+$(BUILD)/%.o: %.cpp $(HEADERS)
 	@mkdir -p $(BUILD)
 	$(CXX) $(CXXFLAGS) -c $< -o $@
 
 $(LIBRARY): $(LIBRARY_OBJECTS)
 	$(AR) $(ARFLAGS) $@ $^
+
+$(TOOL): $(BUILD)/main.o $(LIBRARY)
+	$(CXX) $(CXXFLAGS) $^ -o $@
 
 clean:
 	rm -rf $(BUILD)

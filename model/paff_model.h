@@ -91,6 +91,8 @@ private:
     Ranges ranges_;
     bool reference_valid_ = false;
     Decimated reference_;
+    int width_ = 0;   // size of the last analyzed picture, a change clears reference-valid
+    int height_ = 0;
 };
 
 }  // namespace paff
