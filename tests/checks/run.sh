@@ -1,0 +1,66 @@
+#!/bin/bash
+set -uo pipefail
+
+out=${1:-build/checks}
+mkdir -p "$out"
+passed=0
+failed=0
+
+expect() {
+    local want=$1 label=$2
+    shift 2
+    "$@" > "$out/$label.log" 2>&1
+    local status=$?
+    if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -ne 0 ]; }; then
+        passed=$((passed + 1))
+        echo "checks: $label gives $want as it must"
+    else
+        failed=$((failed + 1))
+        echo "checks: $label should $want but exited $status"
+        tail -n 5 "$out/$label.log"
+    fi
+}
+
+# crossing report on a synchronized and an unsynchronized capture
+for capture in sync_stage0 plain_capture; do
+    sed "s/CAPTURE/$capture/g" tests/cases/checks/crossing.sv > "$out/crossing_$capture.sv"
+    yosys -q -p "read_slang $out/crossing_$capture.sv --top crossing; synth_ecp5 -nowidelut -top crossing -json $out/crossing_$capture.json"
+done
+expect pass crossings-synchronized python3 tools/crossings.py --netlist "$out/crossing_sync_stage0.json"
+expect fail crossings-unsynchronized python3 tools/crossings.py --netlist "$out/crossing_plain_capture.json"
+
+# routed delays, and a clock that misses its target
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/crossing_sync_stage0.json" \
+    --lpf tests/cases/checks/crossing.lpf --lpf-allow-unconstrained --placer static \
+    --report "$out/crossing.report.json" --detailed-timing-report --write "$out/crossing.routed.json" \
+    --log "$out/crossing.nextpnr.log" > /dev/null 2>&1
+expect pass crossings-routed python3 tools/crossings.py --netlist "$out/crossing.routed.json" --report "$out/crossing.report.json"
+expect pass timing-met python3 flow/timing.py "$out/crossing.report.json" "$out/crossing.nextpnr.log"
+python3 - "$out/crossing.report.json" "$out/missed.report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+for clock in report["fmax"].values():
+    clock["constraint"] = clock["achieved"] * 1.5
+json.dump(report, open(sys.argv[2], "w"))
+PY
+expect fail timing-missed python3 flow/timing.py "$out/missed.report.json" "$out/crossing.nextpnr.log"
+echo "{}" > "$out/empty.report.json"
+expect fail timing-no-section python3 flow/timing.py "$out/empty.report.json" "$out/crossing.nextpnr.log"
+python3 - "$out/crossing.report.json" "$out/skewed.report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+for net in report["detailed_net_timings"]:
+    for endpoint in net["endpoints"]:
+        if "sync_stage0" in endpoint["cell"] and endpoint["cell"].endswith("_Q"):
+            endpoint["delay"] = [endpoint["delay"][0], 14.0]
+json.dump(report, open(sys.argv[2], "w"))
+PY
+expect fail crossings-over-skewed python3 tools/crossings.py --netlist "$out/crossing.routed.json" --report "$out/skewed.report.json"
+
+# documents and logs
+expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_table.rst
+: > "$out/empty.log"
+expect fail utilization-empty-log python3 flow/utilization.py "$out/empty.log"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
