@@ -1,0 +1,133 @@
+module cell_fifo_async #(
+    parameter int WIDTH      = 8,
+    parameter int DEPTH_LOG2 = 4
+) (
+    input  logic                  write_clk,
+    input  logic                  write_rst_n,
+    input  logic                  write_enable,
+    input  logic [WIDTH-1:0]      write_data,
+    output logic                  write_full,
+    output logic [DEPTH_LOG2:0]   write_level,
+    input  logic                  read_clk,
+    input  logic                  read_rst_n,
+    input  logic                  read_enable,
+    output logic [WIDTH-1:0]      read_data,
+    output logic                  read_empty,
+    output logic [DEPTH_LOG2:0]   read_level
+);
+
+    localparam int DEPTH = 2 ** DEPTH_LOG2;
+    localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
+
+    function automatic logic [POINTER_WIDTH-1:0] to_gray(input logic [POINTER_WIDTH-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] gray);
+        logic [POINTER_WIDTH-1:0] value;
+        value[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
+        for (int i = POINTER_WIDTH - 2; i >= 0; i--)
+            value[i] = value[i+1] ^ gray[i];
+        return value;
+    endfunction
+
+    // each side is also held in reset while the other side is
+    logic read_reset_seen_n;
+    logic write_side_rst_n;
+
+    cell_reset_sync read_reset_sync (
+        .clk         (write_clk),
+        .async_rst_n (read_rst_n),
+        .rst_n       (read_reset_seen_n)
+    );
+
+    assign write_side_rst_n = write_rst_n & read_reset_seen_n;
+
+    logic write_reset_seen_n;
+    logic read_side_rst_n;
+
+    cell_reset_sync write_reset_sync (
+        .clk         (read_clk),
+        .async_rst_n (write_rst_n),
+        .rst_n       (write_reset_seen_n)
+    );
+
+    assign read_side_rst_n = read_rst_n & write_reset_seen_n;
+
+    logic                     write_active;
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] write_gray;
+    logic [POINTER_WIDTH-1:0] read_gray_seen;
+    logic                     push;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [POINTER_WIDTH-1:0] read_gray;
+    logic [POINTER_WIDTH-1:0] write_gray_seen;
+    logic                     pop;
+
+    // write side
+
+    for (genvar i = 0; i < POINTER_WIDTH; i++) begin : read_pointer_sync
+        cell_sync_bit bit_sync (
+            .clk   (write_clk),
+            .rst_n (write_side_rst_n),
+            .d     (read_gray[i]),
+            .q     (read_gray_seen[i])
+        );
+    end
+
+    assign write_level = write_pointer - from_gray(read_gray_seen);
+    assign write_full  = ~write_active | write_level[DEPTH_LOG2];
+    assign push        = write_enable & ~write_full;
+
+    always_ff @(posedge write_clk or negedge write_side_rst_n)
+        if (!write_side_rst_n) begin
+            write_active  <= 1'b0;
+            write_pointer <= '0;
+            write_gray    <= '0;
+        end else begin
+            write_active <= 1'b1;
+            if (push) begin
+                write_pointer <= write_pointer + 1'b1;
+                write_gray    <= to_gray(write_pointer + 1'b1);
+            end
+        end
+
+    // read side
+    for (genvar i = 0; i < POINTER_WIDTH; i++) begin : write_pointer_sync
+        cell_sync_bit bit_sync (
+            .clk   (read_clk),
+            .rst_n (read_side_rst_n),
+            .d     (write_gray[i]),
+            .q     (write_gray_seen[i])
+        );
+    end
+
+    assign read_level = from_gray(write_gray_seen) - read_pointer;
+    assign read_empty = read_level == '0;
+    assign pop        = read_enable & ~read_empty;
+
+    always_ff @(posedge read_clk or negedge read_side_rst_n)
+        if (!read_side_rst_n) begin
+            read_pointer <= '0;
+            read_gray    <= '0;
+        end else if (pop) begin
+            read_pointer <= read_pointer + 1'b1;
+            read_gray    <= to_gray(read_pointer + 1'b1);
+        end
+
+    // storage
+    cell_ram_dp #(
+        .WIDTH (WIDTH),
+        .DEPTH (DEPTH)
+    ) storage (
+        .write_clk     (write_clk),
+        .write_enable  (push),
+        .write_address (write_pointer[DEPTH_LOG2-1:0]),
+        .write_data    (write_data),
+        .read_clk      (read_clk),
+        .read_enable   (pop),
+        .read_address  (read_pointer[DEPTH_LOG2-1:0]),
+        .read_data     (read_data)
+    );
+
+endmodule
