@@ -1,0 +1,568 @@
+module paff_sdram_controller #(
+    parameter int INIT_CYCLES      = 25000,
+    parameter int REFRESH_INTERVAL = 960,
+    parameter int T_RCD            = 3,
+    parameter int T_RP             = 3,
+    parameter int T_RAS            = 6,
+    parameter int T_RC             = 8,
+    parameter int T_RRD            = 2,
+    parameter int T_WR             = 2,
+    parameter int T_RFC            = 10,
+    parameter int T_MRD            = 2,
+    parameter int INIT_REFRESHES   = 8,
+    parameter int READ_CAPTURE     = 5
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // bursts from the arbiter
+    input  logic        burst_valid,
+    output logic        burst_ready,
+    input  logic        burst_write,
+    input  logic [24:0] burst_address,
+    input  logic [6:0]  burst_words,
+    input  logic [3:0]  burst_tag,
+
+    // write data, returned by the source in the cycle after write_pop
+    output logic        write_pop,
+    output logic [3:0]  write_pop_tag,
+    input  logic [31:0] write_data,
+    output logic        write_done,
+    output logic [3:0]  write_done_tag,
+
+    // read data
+    output logic        read_valid,
+    output logic [3:0]  read_tag,
+    output logic        read_last,
+    output logic [31:0] read_data,
+
+    output logic        ready,
+    output logic        bus_word,
+
+    // to the phy, registered in the i/o cells
+    output logic        phy_cke,
+    output logic        phy_cs_n,
+    output logic        phy_ras_n,
+    output logic        phy_cas_n,
+    output logic        phy_we_n,
+    output logic [1:0]  phy_ba,
+    output logic [12:0] phy_a,
+    output logic [3:0]  phy_dqm,
+    output logic [31:0] phy_dq_out,
+    output logic        phy_dq_oe,
+    input  logic [31:0] phy_dq_in
+);
+
+    localparam int BL = 8;
+    localparam int CL = 3;
+    localparam int READ_TO_READ = BL;
+    localparam int READ_TO_WRITE = BL + CL + 2;
+    localparam int WRITE_TO_WRITE = BL;
+    localparam int WRITE_TO_READ = BL;
+    localparam int READ_TO_PRECHARGE = BL;
+    localparam int WRITE_TO_PRECHARGE = BL - 1 + T_WR;
+    localparam int READ_PIPE = 2 + READ_CAPTURE;
+    localparam logic [12:0] MODE_WORD = 13'h0033;
+
+    typedef enum logic [3:0] {
+        COMMAND_NOP,
+        COMMAND_ACTIVATE,
+        COMMAND_READ,
+        COMMAND_WRITE,
+        COMMAND_PRECHARGE,
+        COMMAND_PRECHARGE_ALL,
+        COMMAND_REFRESH,
+        COMMAND_MODE
+    } command_t;
+
+    // burst slots: a is transferring, b is being prepared
+    logic        a_valid, b_valid;
+    logic        a_write, b_write;
+    logic [1:0]  a_bank, b_bank;
+    logic [12:0] a_row, b_row;
+    logic [6:0]  a_block, b_block;
+    logic [6:0]  a_last_block, b_last_block;
+    logic [2:0]  a_first_word, b_first_word;
+    logic [2:0]  a_last_word, b_last_word;
+    logic [3:0]  a_tag, b_tag;
+    logic        a_started;
+
+    logic [9:0]  burst_end_column;
+    assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
+    assign burst_ready = ready & ~b_valid;
+
+    // bank state and timers, a timer allows its command when zero
+    logic [3:0]       bank_open;
+    logic [3:0][12:0] bank_row;
+    logic [3:0][3:0]  precharge_wait;
+    logic [3:0][3:0]  activate_wait;
+    logic [3:0][3:0]  column_wait;
+    logic [3:0]       activate_gap;
+    logic [3:0]       read_wait;
+    logic [3:0]       write_wait;
+
+    // refresh
+    logic [10:0] refresh_timer;
+    logic [3:0]  refresh_pending;
+    logic        refresh_due;
+    assign refresh_due = refresh_pending != 4'd0;
+
+    // initialization
+    typedef enum logic [2:0] {
+        INIT_WAIT,
+        INIT_PRECHARGE,
+        INIT_REFRESH,
+        INIT_MODE,
+        INIT_SETTLE,
+        RUNNING
+    } init_state_t;
+
+    init_state_t init_state;
+    logic [14:0] init_count;
+
+    // command selection
+    command_t    command;
+    logic [1:0]  command_bank;
+    logic [12:0] command_row;
+
+    logic a_hit, b_hit, b_other_bank;
+    logic all_closed_ready, all_idle;
+    logic column_allowed;
+
+    assign a_hit = bank_open[a_bank] && bank_row[a_bank] == a_row;
+    assign b_hit = bank_open[b_bank] && bank_row[b_bank] == b_row;
+    assign b_other_bank = !a_valid || b_bank != a_bank;
+    assign column_allowed = column_wait[a_bank] == 4'd0
+                         && (a_write ? write_wait == 4'd0 : read_wait == 4'd0);
+
+    always_comb begin
+        all_closed_ready = 1'b1;
+        all_idle = 1'b1;
+        for (int bank = 0; bank < 4; bank++) begin
+            if (precharge_wait[bank] != 4'd0)
+                all_closed_ready = 1'b0;
+            if (bank_open[bank] || activate_wait[bank] != 4'd0)
+                all_idle = 1'b0;
+        end
+    end
+
+    always_comb begin
+        command = COMMAND_NOP;
+        command_bank = a_bank;
+        command_row = a_row;
+
+        if (init_state == INIT_PRECHARGE) begin
+            command = COMMAND_PRECHARGE_ALL;
+        end else if (init_state == INIT_REFRESH) begin
+            if (all_idle)
+                command = COMMAND_REFRESH;
+        end else if (init_state == INIT_MODE) begin
+            if (all_idle)
+                command = COMMAND_MODE;
+        end else if (init_state == RUNNING) begin
+            if (refresh_due && !a_valid) begin
+                if (bank_open != 4'd0) begin
+                    if (all_closed_ready)
+                        command = COMMAND_PRECHARGE_ALL;
+                end else if (all_idle) begin
+                    command = COMMAND_REFRESH;
+                end
+            end else if (a_valid && a_hit && column_allowed) begin
+                command = a_write ? COMMAND_WRITE : COMMAND_READ;
+            end else if (a_valid && !a_hit && bank_open[a_bank]) begin
+                if (precharge_wait[a_bank] == 4'd0)
+                    command = COMMAND_PRECHARGE;
+            end else if (a_valid && !bank_open[a_bank]
+                         && activate_wait[a_bank] == 4'd0 && activate_gap == 4'd0) begin
+                command = COMMAND_ACTIVATE;
+            end
+
+            // prepare the next burst's bank while the current one waits or moves data
+            if (command == COMMAND_NOP && b_valid && b_other_bank && !b_hit && !refresh_due) begin
+                command_bank = b_bank;
+                command_row = b_row;
+                if (bank_open[b_bank]) begin
+                    if (precharge_wait[b_bank] == 4'd0)
+                        command = COMMAND_PRECHARGE;
+                end else if (activate_wait[b_bank] == 4'd0 && activate_gap == 4'd0) begin
+                    command = COMMAND_ACTIVATE;
+                end
+            end
+        end
+    end
+
+    logic column_issue, a_finishing;
+    assign column_issue = command == COMMAND_READ || command == COMMAND_WRITE;
+    assign a_finishing = column_issue && a_block == a_last_block;
+
+    logic [7:0] column_mask;
+    always_comb
+        for (int word = 0; word < 8; word++)
+            column_mask[word] = (!a_started ? 3'(word) >= a_first_word : 1'b1)
+                             && (a_block == a_last_block ? 3'(word) <= a_last_word : 1'b1);
+
+    function automatic logic [3:0] at_least(input logic [3:0] current, input logic [3:0] value);
+        return current > value ? current : value;
+    endfunction
+
+    function automatic logic [3:0] count_down(input logic [3:0] current);
+        return current == 4'd0 ? 4'd0 : current - 4'd1;
+    endfunction
+
+    // timers and bank state
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            bank_open <= '0;
+            bank_row <= '0;
+            precharge_wait <= '0;
+            activate_wait <= '0;
+            column_wait <= '0;
+            activate_gap <= '0;
+            read_wait <= '0;
+            write_wait <= '0;
+        end else begin
+            for (int bank = 0; bank < 4; bank++) begin
+                precharge_wait[bank] <= count_down(precharge_wait[bank]);
+                activate_wait[bank] <= count_down(activate_wait[bank]);
+                column_wait[bank] <= count_down(column_wait[bank]);
+            end
+            activate_gap <= count_down(activate_gap);
+            read_wait <= count_down(read_wait);
+            write_wait <= count_down(write_wait);
+
+            case (command)
+                COMMAND_ACTIVATE: begin
+                    bank_open[command_bank] <= 1'b1;
+                    bank_row[command_bank] <= command_row;
+                    column_wait[command_bank] <= 4'(T_RCD - 1);
+                    precharge_wait[command_bank] <= 4'(T_RAS - 1);
+                    activate_wait[command_bank] <= 4'(T_RC - 1);
+                    activate_gap <= 4'(T_RRD - 1);
+                end
+                COMMAND_PRECHARGE: begin
+                    bank_open[command_bank] <= 1'b0;
+                    activate_wait[command_bank] <= at_least(count_down(activate_wait[command_bank]), 4'(T_RP - 1));
+                end
+                COMMAND_PRECHARGE_ALL: begin
+                    bank_open <= '0;
+                    for (int bank = 0; bank < 4; bank++)
+                        activate_wait[bank] <= at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
+                end
+                COMMAND_REFRESH:
+                    for (int bank = 0; bank < 4; bank++)
+                        activate_wait[bank] <= 4'(T_RFC - 1);
+                COMMAND_MODE:
+                    for (int bank = 0; bank < 4; bank++)
+                        activate_wait[bank] <= 4'(T_MRD - 1);
+                COMMAND_READ: begin
+                    precharge_wait[a_bank] <= at_least(count_down(precharge_wait[a_bank]), 4'(READ_TO_PRECHARGE - 1));
+                    read_wait <= 4'(READ_TO_READ - 1);
+                    write_wait <= 4'(READ_TO_WRITE - 1);
+                end
+                COMMAND_WRITE: begin
+                    precharge_wait[a_bank] <= at_least(count_down(precharge_wait[a_bank]), 4'(WRITE_TO_PRECHARGE - 1));
+                    read_wait <= 4'(WRITE_TO_READ - 1);
+                    write_wait <= 4'(WRITE_TO_WRITE - 1);
+                end
+                default: ;
+            endcase
+        end
+
+    // burst slots
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            b_valid <= 1'b0;
+            a_started <= 1'b0;
+        end else begin
+            if (a_valid && column_issue) begin
+                a_block <= a_block + 7'd1;
+                a_started <= 1'b1;
+            end
+
+            if (a_finishing || !a_valid) begin
+                if (b_valid && !refresh_due) begin
+                    a_valid <= 1'b1;
+                    a_write <= b_write;
+                    a_bank <= b_bank;
+                    a_row <= b_row;
+                    a_block <= b_block;
+                    a_last_block <= b_last_block;
+                    a_first_word <= b_first_word;
+                    a_last_word <= b_last_word;
+                    a_tag <= b_tag;
+                    a_started <= 1'b0;
+                    b_valid <= 1'b0;
+                end else begin
+                    a_valid <= 1'b0;
+                end
+            end
+
+            if (burst_valid && burst_ready) begin
+                b_valid <= 1'b1;
+                b_write <= burst_write;
+                b_bank <= burst_address[11:10];
+                b_row <= burst_address[24:12];
+                b_block <= burst_address[9:3];
+                b_last_block <= burst_end_column[9:3];
+                b_first_word <= burst_address[2:0];
+                b_last_word <= burst_end_column[2:0];
+                b_tag <= burst_tag;
+            end
+        end
+
+    // refresh requests, counted so that a late refresh is never lost
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            refresh_timer <= '0;
+            refresh_pending <= '0;
+        end else begin
+            if (init_state != RUNNING) begin
+                refresh_timer <= '0;
+            end else if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
+                refresh_timer <= '0;
+            end else begin
+                refresh_timer <= refresh_timer + 11'd1;
+            end
+
+            if (init_state == RUNNING)
+                refresh_pending <= refresh_pending
+                                 + 4'(refresh_timer == 11'(REFRESH_INTERVAL - 1))
+                                 - 4'(command == COMMAND_REFRESH);
+        end
+
+    // initialization sequence
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            init_state <= INIT_WAIT;
+            init_count <= '0;
+        end else begin
+            case (init_state)
+                INIT_WAIT:
+                    if (init_count == 15'(INIT_CYCLES - 1)) begin
+                        init_state <= INIT_PRECHARGE;
+                        init_count <= '0;
+                    end else begin
+                        init_count <= init_count + 15'd1;
+                    end
+                INIT_PRECHARGE:
+                    init_state <= INIT_REFRESH;
+                INIT_REFRESH:
+                    if (command == COMMAND_REFRESH) begin
+                        if (init_count == 15'(INIT_REFRESHES - 1))
+                            init_state <= INIT_MODE;
+                        init_count <= init_count + 15'd1;
+                    end
+                INIT_MODE:
+                    if (command == COMMAND_MODE)
+                        init_state <= INIT_SETTLE;
+                INIT_SETTLE:
+                    if (all_idle)
+                        init_state <= RUNNING;
+                default: ;
+            endcase
+        end
+
+    assign ready = init_state == RUNNING;
+
+    // command pipeline, three stages to line up with the write data fetch
+    logic [3:0]  command_pipe_code [3];
+    logic [1:0]  command_pipe_bank [3];
+    logic [12:0] command_pipe_address [3];
+
+    logic [3:0]  command_code;
+    logic [12:0] command_address;
+
+    always_comb begin
+        command_code = 4'b0111;
+        command_address = '0;
+        case (command)
+            COMMAND_ACTIVATE: begin
+                command_code = 4'b0011;
+                command_address = command_row;
+            end
+            COMMAND_READ: begin
+                command_code = 4'b0101;
+                command_address = {3'd0, a_block, 3'd0};
+            end
+            COMMAND_WRITE: begin
+                command_code = 4'b0100;
+                command_address = {3'd0, a_block, 3'd0};
+            end
+            COMMAND_PRECHARGE:
+                command_code = 4'b0010;
+            COMMAND_PRECHARGE_ALL: begin
+                command_code = 4'b0010;
+                command_address = 13'h0400;
+            end
+            COMMAND_REFRESH:
+                command_code = 4'b0001;
+            COMMAND_MODE: begin
+                command_code = 4'b0000;
+                command_address = MODE_WORD;
+            end
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (int stage = 0; stage < 3; stage++) begin
+                command_pipe_code[stage] <= 4'b0111;
+                command_pipe_bank[stage] <= '0;
+                command_pipe_address[stage] <= '0;
+            end
+        end else begin
+            command_pipe_code[0] <= command_code;
+            command_pipe_bank[0] <= command_bank;
+            command_pipe_address[0] <= command_address;
+            for (int stage = 1; stage < 3; stage++) begin
+                command_pipe_code[stage] <= command_pipe_code[stage-1];
+                command_pipe_bank[stage] <= command_pipe_bank[stage-1];
+                command_pipe_address[stage] <= command_pipe_address[stage-1];
+            end
+        end
+
+    assign {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} = command_pipe_code[2];
+    assign phy_ba = command_pipe_bank[2];
+    assign phy_a = command_pipe_address[2];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            phy_cke <= 1'b0;
+        else if (init_count[7] || init_state != INIT_WAIT)
+            phy_cke <= 1'b1;
+
+    // write data: one fetch per word after the write command, masked words are not fetched
+    logic       write_sequence_active;
+    logic [2:0] write_sequence_word;
+    logic [7:0] write_sequence_mask;
+    logic [3:0] write_sequence_tag;
+    logic       write_sequence_last;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            write_sequence_active <= 1'b0;
+            write_sequence_word <= '0;
+        end else if (command == COMMAND_WRITE) begin
+            write_sequence_active <= 1'b1;
+            write_sequence_word <= '0;
+            write_sequence_mask <= column_mask;
+            write_sequence_tag <= a_tag;
+            write_sequence_last <= a_finishing;
+        end else if (write_sequence_active) begin
+            write_sequence_word <= write_sequence_word + 3'd1;
+            if (write_sequence_word == 3'd7)
+                write_sequence_active <= 1'b0;
+        end
+
+    assign write_pop = write_sequence_active && write_sequence_mask[write_sequence_word];
+    assign write_pop_tag = write_sequence_tag;
+
+    logic       fetch_active, fetch_keep, fetch_done;
+    logic [3:0] fetch_tag;
+    logic       done_pending;
+    logic [3:0] done_pending_tag;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fetch_active <= 1'b0;
+            fetch_keep <= 1'b0;
+            fetch_done <= 1'b0;
+            phy_dq_oe <= 1'b0;
+            phy_dqm <= 4'hF;
+            done_pending <= 1'b0;
+            write_done <= 1'b0;
+        end else begin
+            fetch_active <= write_sequence_active;
+            fetch_keep <= write_pop;
+            fetch_done <= write_sequence_active && write_sequence_last && write_sequence_word == 3'd7;
+            fetch_tag <= write_sequence_tag;
+
+            phy_dq_oe <= fetch_active;
+            phy_dqm <= fetch_active ? {4{~fetch_keep}} : (ready ? 4'h0 : 4'hF);
+
+            // done is raised in the cycle in which the sdram takes the last word
+            done_pending <= fetch_done;
+            done_pending_tag <= fetch_tag;
+            write_done <= done_pending;
+            write_done_tag <= done_pending_tag;
+        end
+
+    always_ff @(posedge clk)
+        phy_dq_out <= write_data;
+
+    // read data capture
+    logic [READ_PIPE-1:0] read_pipe_valid;
+    logic [7:0]           read_pipe_mask [READ_PIPE];
+    logic [3:0]           read_pipe_tag [READ_PIPE];
+    logic                 read_pipe_last [READ_PIPE];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            read_pipe_valid <= '0;
+        end else begin
+            read_pipe_valid <= {read_pipe_valid[READ_PIPE-2:0], command == COMMAND_READ};
+        end
+
+    always_ff @(posedge clk) begin
+        read_pipe_mask[0] <= column_mask;
+        read_pipe_tag[0] <= a_tag;
+        read_pipe_last[0] <= a_finishing;
+        for (int stage = 1; stage < READ_PIPE; stage++) begin
+            read_pipe_mask[stage] <= read_pipe_mask[stage-1];
+            read_pipe_tag[stage] <= read_pipe_tag[stage-1];
+            read_pipe_last[stage] <= read_pipe_last[stage-1];
+        end
+    end
+
+    logic       capture_active;
+    logic [2:0] capture_word;
+    logic [7:0] capture_mask;
+    logic [3:0] capture_tag;
+    logic       capture_last;
+    logic       capture_keep;
+
+    assign capture_keep = capture_active && capture_mask[capture_word];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            capture_active <= 1'b0;
+            capture_word <= '0;
+            read_valid <= 1'b0;
+            bus_word <= 1'b0;
+        end else begin
+            if (read_pipe_valid[READ_PIPE-1]) begin
+                capture_active <= 1'b1;
+                capture_word <= '0;
+            end else if (capture_active) begin
+                capture_word <= capture_word + 3'd1;
+                if (capture_word == 3'd7)
+                    capture_active <= 1'b0;
+            end
+
+            read_valid <= capture_keep;
+            bus_word <= capture_keep || (fetch_active && fetch_keep);
+        end
+
+    always_ff @(posedge clk) begin
+        if (read_pipe_valid[READ_PIPE-1]) begin
+            capture_mask <= read_pipe_mask[READ_PIPE-1];
+            capture_tag <= read_pipe_tag[READ_PIPE-1];
+            capture_last <= read_pipe_last[READ_PIPE-1];
+        end
+        read_data <= phy_dq_in;
+        read_tag <= capture_tag;
+        read_last <= capture_last && capture_keep
+                  && (capture_word == 3'd7 || !capture_mask[capture_word + 3'd1]);
+    end
+
+`ifndef SYNTHESIS
+    // bursts must stay inside one sdram row
+    always_ff @(posedge clk)
+        if (burst_valid && burst_ready
+            && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
+            $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);
+`endif
+
+endmodule
