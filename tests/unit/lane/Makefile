@@ -1,0 +1,61 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/lane
+CELLS ?= board
+SEARCH ?= real
+CHANNEL ?= 1
+RANGE_FIELD_Y ?= 4
+SEED ?= 1
+JOBS ?= 3
+
+MODEL_SOURCES = $(addprefix $(ROOT)/model/,decimate.cpp search.cpp lane.cpp record.cpp)
+OUT = $(BUILD)/$(CELLS)-$(SEARCH)
+
+.PHONY: run lint registers all clean
+
+all: lint registers
+	$(MAKE) run CELLS=board SEARCH=$(SEARCH)
+	$(MAKE) run CELLS=silicon SEARCH=$(SEARCH)
+
+# lane file list with the search unit or its model-driven stand-in
+$(OUT)/files.f: $(ROOT)/rtl/lane/lane.f $(ROOT)/rtl/cells/$(CELLS).f
+	@mkdir -p $(OUT)
+	sed 's|^|$(ROOT)/|' $(ROOT)/rtl/cells/$(CELLS).f > $@
+ifeq ($(SEARCH),stub)
+	sed -e 's|^rtl/lane/paff_search.sv|tests/unit/lane/stub/paff_search.sv|' -e 's|^|$(ROOT)/|' \
+		$(ROOT)/rtl/lane/lane.f >> $@
+else
+	sed 's|^|$(ROOT)/|' $(ROOT)/rtl/lane/lane.f >> $@
+endif
+
+$(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paff_model.h FORCE
+	verilator --cc --exe --build -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+		--top-module paff_lane -GCHANNEL=$(CHANNEL) -GRANGE_FIELD_Y=$(RANGE_FIELD_Y) \
+		-GRANGE_FRAME_Y=$$(( 2 * $(RANGE_FIELD_Y) )) \
+		-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -DLANE_CHANNEL=$(CHANNEL) \
+		-DLANE_RANGE_FIELD_Y=$(RANGE_FIELD_Y) -DLANE_RANGE_FRAME_Y=$$(( 2 * $(RANGE_FIELD_Y) ))" \
+		--Mdir $(OUT)/obj -o $(OUT)/Vpaff_lane -f $(OUT)/files.f \
+		$(abspath tb_lane.cpp) $(MODEL_SOURCES) > $(OUT)/build.log 2>&1 || (tail -30 $(OUT)/build.log; false)
+
+run: $(OUT)/Vpaff_lane
+	$(OUT)/Vpaff_lane +seed=$(SEED)
+
+# every lane file in all three front ends, with both cell variants
+lint:
+	@mkdir -p $(BUILD)
+	cd $(ROOT) && for cells in board silicon; do \
+		verilator --lint-only -Wall --top-module paff_lane -f rtl/cells/$$cells.f -f rtl/lane/lane.f || exit 1; \
+		iverilog -g2012 -s paff_lane -o $(BUILD)/lint-$$cells.vvp -f rtl/cells/$$cells.f -f rtl/lane/lane.f || exit 1; \
+		yosys -q -p "read_slang -D SYNTHESIS -f rtl/cells/$$cells.f -f rtl/lane/lane.f --top paff_lane; hierarchy -top paff_lane" || exit 1; \
+	done
+	@echo "lane lint: verilator, icarus and slang pass on both cell variants"
+
+registers:
+	@mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_channel_registers.vvp tb_channel_registers.sv \
+		$(ROOT)/rtl/lane/paff_channel_registers.sv
+	vvp -n $(BUILD)/tb_channel_registers.vvp
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
