@@ -25,3 +25,15 @@ $(TOOL): $(BUILD)/main.o $(LIBRARY)
 
 clean:
 	rm -rf $(BUILD)
+
+TEST_DIRECTORY = ../tests/model
+TEST_SOURCES = $(wildcard $(TEST_DIRECTORY)/*.cpp)
+TEST_PROGRAM = $(BUILD)/test_model
+
+.PHONY: test
+
+test: $(TEST_PROGRAM) $(TOOL)
+	$(TEST_PROGRAM)
+
+$(TEST_PROGRAM): $(TEST_SOURCES) $(wildcard $(TEST_DIRECTORY)/*.h) $(LIBRARY)
+	$(CXX) $(CXXFLAGS) -I. $(TEST_SOURCES) $(LIBRARY) -o $@

@@ -4,6 +4,15 @@
 
 namespace paff {
 
+uint32_t add_saturating32(uint32_t sum, uint32_t value) {
+    return uint32_t(std::min<uint64_t>(uint64_t(sum) + value, 0xffffffffu));
+}
+
+// 16 x 32 bit products, exact in 48 bits
+bool prefers_field_pair(uint32_t sum_frame, uint32_t sum_field, const Settings& settings) {
+    return uint64_t(settings.w_field) * sum_field < uint64_t(settings.w_frame) * sum_frame;
+}
+
 Lane::Lane(int channel, Ranges ranges) : channel_(channel), ranges_(ranges) {}
 
 void Lane::reset() {
@@ -32,25 +41,17 @@ Record Lane::analyze(const Picture& picture, const Settings& settings, uint32_t 
     const int bands = current.height / 16;
     record.regions.reserve(size_t(regions_per_band) * bands);
 
-    uint64_t sum_frame = 0;
-    uint64_t sum_field = 0;
     for (int by = 0; by < bands; ++by) {
         std::array<Vector, 4> predictors{};
         for (int rx = 0; rx < regions_per_band; ++rx) {
             RegionDetail detail = analyze_region(current, reference, rx, by, ranges_, settings.lambda, predictors);
             predictors = detail.winner;
-            sum_frame = std::min<uint64_t>(sum_frame + detail.frame_cost, 0xffffffffu);
-            sum_field = std::min<uint64_t>(sum_field + detail.field_cost, 0xffffffffu);
+            record.sum_frame = add_saturating32(record.sum_frame, detail.frame_cost);
+            record.sum_field = add_saturating32(record.sum_field, detail.field_cost);
             record.regions.push_back(detail);
         }
     }
-    record.sum_frame = uint32_t(sum_frame);
-    record.sum_field = uint32_t(sum_field);
-
-    // 16 x 32 bit products, exact in 48 bits
-    const uint64_t weighted_field = uint64_t(settings.w_field) * record.sum_field;
-    const uint64_t weighted_frame = uint64_t(settings.w_frame) * record.sum_frame;
-    record.field_pair = weighted_field < weighted_frame;
+    record.field_pair = prefers_field_pair(record.sum_frame, record.sum_field, settings);
 
     reference_ = std::move(current);
     reference_valid_ = true;

@@ -71,6 +71,9 @@ struct Record {
 };
 
 int padded_height(int height);             // Hp for a captured height H
+uint16_t saturate16(uint32_t value);
+uint32_t add_saturating32(uint32_t sum, uint32_t value);
+bool prefers_field_pair(uint32_t sum_frame, uint32_t sum_field, const Settings& settings);
 Decimated decimate(const Picture& picture, const Settings& settings);
 RegionDetail analyze_region(const Decimated& current, const Decimated* reference,
                             int rx, int by, const Ranges& ranges, uint8_t lambda,

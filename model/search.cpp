@@ -10,8 +10,6 @@ namespace {
 
 constexpr int kBlock = 8;
 
-uint16_t sat16(uint32_t value) { return uint16_t(std::min<uint32_t>(value, 0xffff)); }
-
 // block rows of the current picture, U L T B
 int block_row(int block, int by, int i) {
     switch (block) {
@@ -166,10 +164,12 @@ uint16_t intra_cost(const Decimated& current, const Block& block, int block_inde
             for (int j = 0; j < kBlock; ++j) sum += uint32_t(std::abs(block.pixels[kBlock * i + j] - top[j]));
         best = std::min(best, sum);
     }
-    return sat16(best);
+    return saturate16(best);
 }
 
 }  // namespace
+
+uint16_t saturate16(uint32_t value) { return uint16_t(std::min<uint32_t>(value, 0xffff)); }
 
 RegionDetail analyze_region(const Decimated& current, const Decimated* reference, int rx, int by,
                             const Ranges& ranges, uint8_t lambda, const std::array<Vector, 4>& predictors) {
@@ -185,12 +185,12 @@ RegionDetail analyze_region(const Decimated& current, const Decimated* reference
                                              predictors[k])
                               : search_field(*reference, block, 8 * rx, 8 * by, k - 2, ranges, lambda,
                                              predictors[k]);
-        detail.inter_cost[k] = sat16(winner.cost);
+        detail.inter_cost[k] = saturate16(winner.cost);
         detail.winner[k] = winner.vector;
         cost[k] = std::min(cost[k], uint32_t(detail.inter_cost[k]));
     }
-    detail.frame_cost = sat16(cost[0] + cost[1]);
-    detail.field_cost = sat16(cost[2] + cost[3]);
+    detail.frame_cost = saturate16(cost[0] + cost[1]);
+    detail.field_cost = saturate16(cost[2] + cost[3]);
     return detail;
 }
 
