@@ -202,7 +202,10 @@ module paff_framer (
                 LENGTH_HIGH: begin
                     if (byte_sent) begin
                         payload_count <= 16'h0000;
-                        state         <= packet_length == 16'h0000 ? CRC_LOW : PAYLOAD;
+                        if (packet_length == 16'h0000)
+                            state <= CRC_LOW;
+                        else
+                            state <= PAYLOAD;
                     end
                 end
                 PAYLOAD: begin

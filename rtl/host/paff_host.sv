@@ -253,8 +253,23 @@ module paff_host #(
     logic [9:0] stream_read_level;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign stream_in_ready  = !stream_full;
-    assign stream_out_valid = !stream_empty;
+    logic       stream_pop;
+    logic       stream_held;
+
+    assign stream_in_ready = !stream_full;
+
+    // the fifo's read data follows a pop by one cycle and holds until the next pop
+    assign stream_pop       = !stream_empty && (!stream_held || stream_out_ready);
+    assign stream_out_valid = stream_held;
+
+    always_ff @(posedge fifo_clk or negedge fifo_rst_n) begin
+        if (!fifo_rst_n)
+            stream_held <= 1'b0;
+        else if (stream_pop)
+            stream_held <= 1'b1;
+        else if (stream_out_ready)
+            stream_held <= 1'b0;
+    end
 
     cell_fifo_async #(.WIDTH(9), .DEPTH_LOG2(9)) stream_crossing (
         .write_clk    (core_clk),
@@ -265,7 +280,7 @@ module paff_host #(
         .write_level  (stream_write_level),
         .read_clk     (fifo_clk),
         .read_rst_n   (fifo_rst_n),
-        .read_enable  (stream_out_ready && !stream_empty),
+        .read_enable  (stream_pop),
         .read_data    (stream_out_data),
         .read_empty   (stream_empty),
         .read_level   (stream_read_level)

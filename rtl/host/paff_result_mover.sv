@@ -252,7 +252,12 @@ module paff_result_mover (
                             case (packet_type)
                                 TYPE_EVENT:  state <= EVENT;
                                 TYPE_TRACE:  state <= DUMP_INFO;
-                                default:     state <= words_left == 13'd0 ? IDLE : RECORD_FETCH;
+                                default: begin
+                                    if (words_left == 13'd0)
+                                        state <= IDLE;
+                                    else
+                                        state <= RECORD_FETCH;
+                                end
                             endcase
                         end
                     end
@@ -276,7 +281,10 @@ module paff_result_mover (
                     if (advance) begin
                         byte_index <= byte_index == 4'd3 ? 4'd0 : byte_index + 4'd1;
                         if (byte_index == 4'd3)
-                            state <= words_left == 13'd0 ? IDLE : RECORD_FETCH;
+                            if (words_left == 13'd0)
+                                state <= IDLE;
+                            else
+                                state <= RECORD_FETCH;
                     end
                 end
                 DUMP_INFO: begin
@@ -285,7 +293,10 @@ module paff_result_mover (
                         if (byte_index == 4'd4) begin
                             byte_index <= 4'd0;
                             words_left <= dump_count;
-                            state      <= dump_count == 13'd0 ? IDLE : DUMP_FETCH;
+                            if (dump_count == 13'd0)
+                                state <= IDLE;
+                            else
+                                state <= DUMP_FETCH;
                         end
                     end
                 end
@@ -300,7 +311,10 @@ module paff_result_mover (
                     if (advance) begin
                         byte_index <= byte_index == 4'd8 ? 4'd0 : byte_index + 4'd1;
                         if (byte_index == 4'd8)
-                            state <= words_left == 13'd0 ? IDLE : DUMP_FETCH;
+                            if (words_left == 13'd0)
+                                state <= IDLE;
+                            else
+                                state <= DUMP_FETCH;
                     end
                 end
                 default: state <= IDLE;
