@@ -1,0 +1,229 @@
+module paff_clock_reset (
+    // board clock and reset pin
+    input  logic        clk_25m,
+    input  logic        reset_n,
+
+    // generated and received clocks
+    output logic        memory_clk,
+    output logic        core_clk,
+    input  logic [2:0]  pixel_clk,
+    input  logic        fifo_clk,
+
+    // domain resets
+    output logic [2:0]  pixel_rst_n,
+    output logic        memory_rst_n,
+    output logic        core_rst_n,
+    output logic        fifo_rst_n,
+
+    // reset command from the host link receiver, fifo domain
+    input  logic        reset_command_valid,
+    output logic        reset_command_ready,
+    input  logic [5:0]  reset_command_mask,
+    input  logic [7:0]  reset_command_sequence,
+    input  logic [15:0] reset_command_address,
+    output logic        reset_done_valid,
+    input  logic        reset_done_ready,
+    output logic [7:0]  reset_done_sequence,
+    output logic [15:0] reset_done_address,
+
+    // clock monitors, memory domain
+    output logic [2:0]  pixel_clock_stopped,
+    output logic        fifo_clock_stopped,
+
+    // status levels for STATUS, asynchronous to every reader
+    output logic [4:0]  clock_status,
+    output logic [5:0]  reset_active
+);
+
+    localparam int PULSE_CYCLES = 64;
+    localparam int SETTLE_CYCLES = 8;
+
+    localparam int PIXEL0 = 0;
+    localparam int MEMORY = 3;
+    localparam int CORE = 4;
+    localparam int FIFO = 5;
+
+    // pll
+    logic pll_locked;
+
+    cell_pll pll (
+        .reference_clk (clk_25m),
+        .memory_clk    (memory_clk),
+        .core_clk      (core_clk),
+        .locked        (pll_locked)
+    );
+
+    // controller reset, from configuration and the board pin only
+    logic controller_rst_n;
+
+    cell_reset_sync controller_reset_sync (
+        .clk         (clk_25m),
+        .async_rst_n (reset_n),
+        .rst_n       (controller_rst_n)
+    );
+
+    // command in
+    logic        command_valid;
+    logic        command_ready;
+    logic [29:0] command_data;
+
+    cell_handshake #(.WIDTH(30)) command_crossing (
+        .source_clk   (fifo_clk),
+        .source_rst_n (fifo_rst_n),
+        .source_valid (reset_command_valid),
+        .source_ready (reset_command_ready),
+        .source_data  ({reset_command_mask, reset_command_sequence, reset_command_address}),
+        .dest_clk     (clk_25m),
+        .dest_rst_n   (controller_rst_n),
+        .dest_valid   (command_valid),
+        .dest_ready   (command_ready),
+        .dest_data    (command_data)
+    );
+
+    // answer out
+    logic        done_valid;
+    logic        done_ready;
+    logic [23:0] done_data;
+
+    cell_handshake #(.WIDTH(24)) done_crossing (
+        .source_clk   (clk_25m),
+        .source_rst_n (controller_rst_n),
+        .source_valid (done_valid),
+        .source_ready (done_ready),
+        .source_data  (done_data),
+        .dest_clk     (fifo_clk),
+        .dest_rst_n   (fifo_rst_n),
+        .dest_valid   (reset_done_valid),
+        .dest_ready   (reset_done_ready),
+        .dest_data    ({reset_done_sequence, reset_done_address})
+    );
+
+    // reset controller
+    typedef enum logic [2:0] {
+        STARTUP,
+        IDLE,
+        PULSE,
+        SETTLE,
+        ANSWER
+    } controller_state_t;
+
+    controller_state_t state;
+    logic [6:0]        count;
+    logic [5:0]        hold;
+
+    assign command_ready = state == IDLE;
+    assign done_valid    = state == ANSWER;
+
+    always_ff @(posedge clk_25m or negedge controller_rst_n)
+        if (!controller_rst_n) begin
+            state     <= STARTUP;
+            count     <= '0;
+            hold      <= '1;
+            done_data <= '0;
+        end else begin
+            case (state)
+                STARTUP: begin
+                    count <= count + 1'b1;
+                    if (count == 7'(PULSE_CYCLES - 1)) begin
+                        hold  <= '0;
+                        state <= IDLE;
+                    end
+                end
+                IDLE:
+                    if (command_valid) begin
+                        done_data <= command_data[23:0];
+                        count     <= '0;
+                        if (command_data[29:24] == '0) begin
+                            state <= ANSWER;
+                        end else begin
+                            hold  <= command_data[29:24];
+                            state <= PULSE;
+                        end
+                    end
+                PULSE: begin
+                    count <= count + 1'b1;
+                    if (count == 7'(PULSE_CYCLES - 1)) begin
+                        hold  <= '0;
+                        count <= '0;
+                        state <= SETTLE;
+                    end
+                end
+                SETTLE: begin
+                    count <= count + 1'b1;
+                    if (count == 7'(SETTLE_CYCLES - 1))
+                        state <= ANSWER;
+                end
+                ANSWER:
+                    if (done_ready)
+                        state <= IDLE;
+                default:
+                    state <= IDLE;
+            endcase
+        end
+
+    // domain resets, memory and core also held while the pll is unlocked
+    logic [5:0] domain_async_rst_n;
+
+    assign domain_async_rst_n[2:0]    = ~hold[2:0];
+    assign domain_async_rst_n[MEMORY] = ~hold[MEMORY] & pll_locked;
+    assign domain_async_rst_n[CORE]   = ~hold[CORE] & pll_locked;
+    assign domain_async_rst_n[FIFO]   = ~hold[FIFO];
+
+    for (genvar n = 0; n < 3; n++) begin : pixel_reset
+        cell_reset_sync sync (
+            .clk         (pixel_clk[n]),
+            .async_rst_n (domain_async_rst_n[PIXEL0 + n]),
+            .rst_n       (pixel_rst_n[n])
+        );
+    end
+
+    cell_reset_sync memory_reset_sync (
+        .clk         (memory_clk),
+        .async_rst_n (domain_async_rst_n[MEMORY]),
+        .rst_n       (memory_rst_n)
+    );
+
+    cell_reset_sync core_reset_sync (
+        .clk         (core_clk),
+        .async_rst_n (domain_async_rst_n[CORE]),
+        .rst_n       (core_rst_n)
+    );
+
+    cell_reset_sync fifo_reset_sync (
+        .clk         (fifo_clk),
+        .async_rst_n (domain_async_rst_n[FIFO]),
+        .rst_n       (fifo_rst_n)
+    );
+
+    // clock monitors, reset by the board reset only so that a domain reset
+    // does not look like a stopped clock
+    logic [3:0] monitored_clk;
+    logic [3:0] monitor_rst_n;
+    logic [3:0] stopped;
+
+    assign monitored_clk = {fifo_clk, pixel_clk};
+
+    for (genvar n = 0; n < 4; n++) begin : monitor
+        cell_reset_sync reset_sync (
+            .clk         (monitored_clk[n]),
+            .async_rst_n (controller_rst_n),
+            .rst_n       (monitor_rst_n[n])
+        );
+
+        paff_clock_monitor clock_monitor (
+            .monitored_clk   (monitored_clk[n]),
+            .monitored_rst_n (monitor_rst_n[n]),
+            .clk             (memory_clk),
+            .rst_n           (memory_rst_n),
+            .stopped         (stopped[n])
+        );
+    end
+
+    assign pixel_clock_stopped = stopped[2:0];
+    assign fifo_clock_stopped  = stopped[3];
+
+    // status
+    assign clock_status = {~stopped, pll_locked};
+    assign reset_active = ~domain_async_rst_n;
+
+endmodule
