@@ -1,5 +1,3 @@
-// unused inputs are waived until the units behind them are connected
-/* verilator lint_off UNUSEDSIGNAL */
 module paff_memory (
     input  logic               memory_clk,
     input  logic               memory_rst_n,
@@ -83,43 +81,576 @@ module paff_memory (
     output logic               bus_error
 );
 
-    assign sdram_clk = memory_clk;
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = '0;
-    assign sdram_a = '0;
-    assign sdram_dqm = '1;
-    assign sdram_dq = 'z;
+    // reset views across the domains
+    logic core_alive, memory_alive;
+    logic core_reset_seen;
+    logic [2:0] lane_rst_n;
+    logic debug_rst_n;
+    logic picture_rst_n;
 
-    assign capture_read_enable = '0;
-    assign full_read_request_ready = '0;
-    assign full_read_data_valid = '0;
-    assign full_read_data = '0;
-    assign reference_read_request_ready = '0;
-    assign reference_read_data_valid = '0;
-    assign reference_read_data = '0;
-    assign decimated_write_request_ready = '0;
-    assign decimated_write_data_ready = '0;
-    assign decimated_write_done = '0;
-    assign picture_valid = '0;
-    assign picture_slot = '0;
-    assign picture_count = '0;
-    assign picture_missed = '0;
-    assign picture_width = '0;
-    assign picture_height = '0;
-    assign release_ready = '0;
-    assign ring_committed = '0;
-    assign ring_free = '0;
-    assign ring_paused = '0;
-    assign missed_total = '0;
-    assign memory_ready = 1'b0;
-    assign bus_claim = 1'b0;
-    assign bus_answer = 1'b0;
-    assign bus_read_data = '0;
-    assign bus_error = 1'b0;
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n)
+            core_alive <= 1'b0;
+        else
+            core_alive <= 1'b1;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            memory_alive <= 1'b0;
+        else
+            memory_alive <= 1'b1;
+
+    cell_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
+        .clk   (memory_clk),
+        .rst_n (memory_rst_n),
+        .d     (!core_alive),
+        .q     (core_reset_seen)
+    );
+
+    cell_sync_bit memory_ready_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (memory_alive),
+        .q     (memory_ready)
+    );
+
+    logic [2:0] hold;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n) begin
+            lane_rst_n <= '0;
+            debug_rst_n <= 1'b0;
+        end else begin
+            lane_rst_n <= ~hold;
+            debug_rst_n <= !core_reset_seen;
+        end
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n)
+            picture_rst_n <= 1'b0;
+        else
+            picture_rst_n <= memory_ready;
+
+    // sdram controller and phy
+    logic        burst_valid, burst_ready, burst_write;
+    logic [24:0] burst_address;
+    logic [6:0]  burst_words;
+    logic [3:0]  burst_tag;
+    logic        write_pop;
+    logic [3:0]  write_pop_tag;
+    logic [31:0] write_data;
+    logic        write_done;
+    logic [3:0]  write_done_tag;
+    logic        read_valid;
+    logic [3:0]  read_tag;
+    logic        read_last;
+    logic [31:0] read_data;
+    // the arbiter waits on burst_ready, which stays low until initialization ends
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        controller_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        bus_word;
+
+    logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
+    logic [1:0]  phy_ba;
+    logic [12:0] phy_a;
+    logic [3:0]  phy_dqm;
+    logic [31:0] phy_dq_out;
+    logic        phy_dq_oe;
+    logic [31:0] phy_dq_in;
+
+    paff_sdram_controller controller (
+        .clk            (memory_clk),
+        .rst_n          (memory_rst_n),
+        .burst_valid    (burst_valid),
+        .burst_ready    (burst_ready),
+        .burst_write    (burst_write),
+        .burst_address  (burst_address),
+        .burst_words    (burst_words),
+        .burst_tag      (burst_tag),
+        .write_pop      (write_pop),
+        .write_pop_tag  (write_pop_tag),
+        .write_data     (write_data),
+        .write_done     (write_done),
+        .write_done_tag (write_done_tag),
+        .read_valid     (read_valid),
+        .read_tag       (read_tag),
+        .read_last      (read_last),
+        .read_data      (read_data),
+        .ready          (controller_ready),
+        .bus_word       (bus_word),
+        .phy_cke        (phy_cke),
+        .phy_cs_n       (phy_cs_n),
+        .phy_ras_n      (phy_ras_n),
+        .phy_cas_n      (phy_cas_n),
+        .phy_we_n       (phy_we_n),
+        .phy_ba         (phy_ba),
+        .phy_a          (phy_a),
+        .phy_dqm        (phy_dqm),
+        .phy_dq_out     (phy_dq_out),
+        .phy_dq_oe      (phy_dq_oe),
+        .phy_dq_in      (phy_dq_in)
+    );
+
+    paff_sdram_phy phy (
+        .clk         (memory_clk),
+        .cke         (phy_cke),
+        .cs_n        (phy_cs_n),
+        .ras_n       (phy_ras_n),
+        .cas_n       (phy_cas_n),
+        .we_n        (phy_we_n),
+        .ba          (phy_ba),
+        .a           (phy_a),
+        .dqm         (phy_dqm),
+        .dq_out      (phy_dq_out),
+        .dq_oe       (phy_dq_oe),
+        .dq_in       (phy_dq_in),
+        .sdram_clk   (sdram_clk),
+        .sdram_cke   (sdram_cke),
+        .sdram_cs_n  (sdram_cs_n),
+        .sdram_ras_n (sdram_ras_n),
+        .sdram_cas_n (sdram_cas_n),
+        .sdram_we_n  (sdram_we_n),
+        .sdram_ba    (sdram_ba),
+        .sdram_a     (sdram_a),
+        .sdram_dqm   (sdram_dqm),
+        .sdram_dq    (sdram_dq)
+    );
+
+    // ring resume levels, sent again whenever they change
+    logic [14:0] resume_sent;
+    logic        resume_current;
+    logic        resume_valid, resume_ready;
+    logic        resume_arrived;
+    logic [14:0] resume_data;
+    logic [2:0][4:0] resume_level;
+
+    assign resume_valid = !resume_current && memory_ready;
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            resume_current <= 1'b0;
+            resume_sent <= '0;
+        end else if (!memory_ready || ring_resume != resume_sent) begin
+            resume_current <= 1'b0;
+            resume_sent <= ring_resume;
+        end else if (resume_valid && resume_ready) begin
+            resume_current <= 1'b1;
+        end
+
+    cell_handshake #(.WIDTH(15)) resume_crossing (
+        .source_clk   (core_clk),
+        .source_rst_n (core_rst_n),
+        .source_valid (resume_valid),
+        .source_ready (resume_ready),
+        .source_data  (resume_sent),
+        .dest_clk     (memory_clk),
+        .dest_rst_n   (memory_rst_n),
+        .dest_valid   (resume_arrived),
+        .dest_ready   (1'b1),
+        .dest_data    (resume_data)
+    );
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            resume_level <= {3{5'd2}};
+        else if (resume_arrived)
+            resume_level <= resume_data;
+
+    // capture writers
+    logic [2:0]       message_valid;
+    logic [2:0][1:0]  message_kind;
+    logic [2:0][24:0] message_address;
+    logic [2:0][31:0] message_count;
+    logic [2:0][10:0] message_width;
+    logic [2:0][10:0] message_height;
+    logic [2:0][4:0]  message_resume;
+    logic [2:0]       message_take;
+    logic [2:0]       answer_valid;
+    logic             answer_granted;
+    logic [4:0]       answer_slot;
+    logic [2:0]       capture_fetch;
+    logic [2:0][31:0] capture_data;
+
+    for (genvar channel = 0; channel < 3; channel++) begin : capture
+        paff_capture_writer #(.CHANNEL(channel)) writer (
+            .clk              (memory_clk),
+            .rst_n            (memory_rst_n),
+            .fifo_read_enable (capture_read_enable[channel]),
+            .fifo_read_data   (capture_read_data[channel]),
+            .fifo_read_empty  (capture_read_empty[channel]),
+            .capture_stop     (capture_stop[channel]),
+            .resume_level     (resume_level[channel]),
+            .message_valid    (message_valid[channel]),
+            .message_kind     (message_kind[channel]),
+            .message_address  (message_address[channel]),
+            .message_count    (message_count[channel]),
+            .message_width    (message_width[channel]),
+            .message_height   (message_height[channel]),
+            .message_resume   (message_resume[channel]),
+            .message_take     (message_take[channel]),
+            .answer_valid     (answer_valid[channel]),
+            .answer_granted   (answer_granted),
+            .answer_slot      (answer_slot),
+            .data_fetch       (capture_fetch[channel]),
+            .data             (capture_data[channel])
+        );
+    end
+
+    // lane requesters
+    logic [2:0]       full_eligible, full_take, full_push;
+    logic [2:0][24:0] full_address;
+    logic [2:0][6:0]  full_words;
+    logic [2:0]       reference_eligible, reference_take, reference_push;
+    logic [2:0][24:0] reference_address;
+    logic [2:0][6:0]  reference_words;
+    logic [31:0]      push_data;
+    logic [2:0]       decimated_eligible, decimated_take, decimated_fetch, decimated_done;
+    logic [2:0][24:0] decimated_address;
+    logic [2:0][6:0]  decimated_words;
+    logic [2:0][31:0] decimated_data;
+
+    logic [2:0]       offer_ready, offer_valid;
+    logic [74:0]      offer_data;
+    logic [2:0]       release_arrived, release_take;
+    logic [2:0][4:0]  release_arrived_slot;
+
+    for (genvar channel = 0; channel < 3; channel++) begin : lane
+        logic [31:0] unused_fetch_full, unused_fetch_reference;
+        logic        unused_write_ready_full, unused_write_ready_reference;
+        logic        unused_done_full, unused_done_reference;
+        logic        unused_read_valid;
+        logic [31:0] unused_read_data;
+
+        paff_requester_bridge #(.WRITE(1'b0)) full (
+            .core_clk         (core_clk),
+            .core_rst_n       (core_rst_n),
+            .memory_clk       (memory_clk),
+            .memory_rst_n     (lane_rst_n[channel]),
+            .request_valid    (full_read_request_valid[channel]),
+            .request_ready    (full_read_request_ready[channel]),
+            .request_address  (full_read_address[channel]),
+            .request_words    (full_read_words[channel]),
+            .read_data_valid  (full_read_data_valid[channel]),
+            .read_data_ready  (full_read_data_ready[channel]),
+            .read_data        (full_read_data[channel]),
+            .write_data_valid (1'b0),
+            .write_data_ready (unused_write_ready_full),
+            .write_data       (32'd0),
+            .write_done       (unused_done_full),
+            .eligible         (full_eligible[channel]),
+            .address          (full_address[channel]),
+            .words            (full_words[channel]),
+            .take             (full_take[channel]),
+            .push             (full_push[channel]),
+            .push_data        (push_data),
+            .fetch            (1'b0),
+            .fetch_data       (unused_fetch_full),
+            .done             (1'b0)
+        );
+
+        paff_requester_bridge #(.WRITE(1'b0)) reference (
+            .core_clk         (core_clk),
+            .core_rst_n       (core_rst_n),
+            .memory_clk       (memory_clk),
+            .memory_rst_n     (lane_rst_n[channel]),
+            .request_valid    (reference_read_request_valid[channel]),
+            .request_ready    (reference_read_request_ready[channel]),
+            .request_address  (reference_read_address[channel]),
+            .request_words    (reference_read_words[channel]),
+            .read_data_valid  (reference_read_data_valid[channel]),
+            .read_data_ready  (reference_read_data_ready[channel]),
+            .read_data        (reference_read_data[channel]),
+            .write_data_valid (1'b0),
+            .write_data_ready (unused_write_ready_reference),
+            .write_data       (32'd0),
+            .write_done       (unused_done_reference),
+            .eligible         (reference_eligible[channel]),
+            .address          (reference_address[channel]),
+            .words            (reference_words[channel]),
+            .take             (reference_take[channel]),
+            .push             (reference_push[channel]),
+            .push_data        (push_data),
+            .fetch            (1'b0),
+            .fetch_data       (unused_fetch_reference),
+            .done             (1'b0)
+        );
+
+        paff_requester_bridge #(.WRITE(1'b1)) decimated (
+            .core_clk         (core_clk),
+            .core_rst_n       (core_rst_n),
+            .memory_clk       (memory_clk),
+            .memory_rst_n     (lane_rst_n[channel]),
+            .request_valid    (decimated_write_request_valid[channel]),
+            .request_ready    (decimated_write_request_ready[channel]),
+            .request_address  (decimated_write_address[channel]),
+            .request_words    (decimated_write_words[channel]),
+            .read_data_valid  (unused_read_valid),
+            .read_data_ready  (1'b0),
+            .read_data        (unused_read_data),
+            .write_data_valid (decimated_write_data_valid[channel]),
+            .write_data_ready (decimated_write_data_ready[channel]),
+            .write_data       (decimated_write_data[channel]),
+            .write_done       (decimated_write_done[channel]),
+            .eligible         (decimated_eligible[channel]),
+            .address          (decimated_address[channel]),
+            .words            (decimated_words[channel]),
+            .take             (decimated_take[channel]),
+            .push             (1'b0),
+            .push_data        (32'd0),
+            .fetch            (decimated_fetch[channel]),
+            .fetch_data       (decimated_data[channel]),
+            .done             (decimated_done[channel])
+        );
+
+        // picture interface
+        logic [74:0] offer_seen;
+
+        cell_handshake #(.WIDTH(75)) offer_crossing (
+            .source_clk   (memory_clk),
+            .source_rst_n (lane_rst_n[channel]),
+            .source_valid (offer_valid[channel]),
+            .source_ready (offer_ready[channel]),
+            .source_data  (offer_data),
+            .dest_clk     (core_clk),
+            .dest_rst_n   (picture_rst_n),
+            .dest_valid   (picture_valid[channel]),
+            .dest_ready   (picture_ready[channel]),
+            .dest_data    (offer_seen)
+        );
+
+        assign {picture_slot[channel], picture_count[channel], picture_missed[channel],
+                picture_width[channel], picture_height[channel]} = offer_seen;
+
+        cell_handshake #(.WIDTH(5)) release_crossing (
+            .source_clk   (core_clk),
+            .source_rst_n (picture_rst_n),
+            .source_valid (release_valid[channel]),
+            .source_ready (release_ready[channel]),
+            .source_data  (release_slot[channel]),
+            .dest_clk     (memory_clk),
+            .dest_rst_n   (lane_rst_n[channel]),
+            .dest_valid   (release_arrived[channel]),
+            .dest_ready   (release_take[channel]),
+            .dest_data    (release_arrived_slot[channel])
+        );
+    end
+
+    // debug port
+    logic        debug_command_valid, debug_command_ready;
+    logic [57:0] debug_command;
+    logic        debug_valid, debug_take;
+    logic [57:0] debug_request;
+    logic        debug_answer, debug_answer_pending, debug_answer_ready;
+    logic [31:0] debug_read_data;
+    logic        debug_answer_valid;
+    logic [31:0] debug_answer_data;
+
+    cell_handshake #(.WIDTH(58)) debug_command_crossing (
+        .source_clk   (core_clk),
+        .source_rst_n (core_rst_n),
+        .source_valid (debug_command_valid),
+        .source_ready (debug_command_ready),
+        .source_data  (debug_command),
+        .dest_clk     (memory_clk),
+        .dest_rst_n   (debug_rst_n),
+        .dest_valid   (debug_valid),
+        .dest_ready   (debug_take),
+        .dest_data    (debug_request)
+    );
+
+    always_ff @(posedge memory_clk or negedge debug_rst_n)
+        if (!debug_rst_n)
+            debug_answer_pending <= 1'b0;
+        else if (debug_answer)
+            debug_answer_pending <= 1'b1;
+        else if (debug_answer_ready)
+            debug_answer_pending <= 1'b0;
+
+    cell_handshake #(.WIDTH(32)) debug_answer_crossing (
+        .source_clk   (memory_clk),
+        .source_rst_n (debug_rst_n),
+        .source_valid (debug_answer_pending),
+        .source_ready (debug_answer_ready),
+        .source_data  (debug_read_data),
+        .dest_clk     (core_clk),
+        .dest_rst_n   (core_rst_n),
+        .dest_valid   (debug_answer_valid),
+        .dest_ready   (1'b1),
+        .dest_data    (debug_answer_data)
+    );
+
+    // arbiter and rings
+    logic [2:0][4:0]  status_committed, status_free;
+    logic [2:0]       status_paused;
+    logic [2:0][31:0] status_missed_total;
+
+    paff_arbiter arbiter (
+        .clk                (memory_clk),
+        .rst_n              (memory_rst_n),
+        .core_reset_seen    (core_reset_seen),
+        .message_valid      (message_valid),
+        .message_kind       (message_kind),
+        .message_address    (message_address),
+        .message_count      (message_count),
+        .message_width      (message_width),
+        .message_height     (message_height),
+        .message_resume     (message_resume),
+        .message_take       (message_take),
+        .answer_valid       (answer_valid),
+        .answer_granted     (answer_granted),
+        .answer_slot        (answer_slot),
+        .capture_fetch      (capture_fetch),
+        .capture_data       (capture_data),
+        .full_eligible      (full_eligible),
+        .full_address       (full_address),
+        .full_words         (full_words),
+        .full_take          (full_take),
+        .full_push          (full_push),
+        .reference_eligible (reference_eligible),
+        .reference_address  (reference_address),
+        .reference_words    (reference_words),
+        .reference_take     (reference_take),
+        .reference_push     (reference_push),
+        .push_data          (push_data),
+        .decimated_eligible (decimated_eligible),
+        .decimated_address  (decimated_address),
+        .decimated_words    (decimated_words),
+        .decimated_take     (decimated_take),
+        .decimated_fetch    (decimated_fetch),
+        .decimated_data     (decimated_data),
+        .decimated_done     (decimated_done),
+        .debug_valid        (debug_valid),
+        .debug_write        (debug_request[57]),
+        .debug_address      (debug_request[56:32]),
+        .debug_write_data   (debug_request[31:0]),
+        .debug_take         (debug_take),
+        .debug_answer       (debug_answer),
+        .debug_read_data    (debug_read_data),
+        .offer_ready        (offer_ready),
+        .offer_valid        (offer_valid),
+        .offer_data         (offer_data),
+        .release_valid      (release_arrived),
+        .release_slot       (release_arrived_slot),
+        .release_take       (release_take),
+        .hold               (hold),
+        .ring_committed     (status_committed),
+        .ring_free          (status_free),
+        .ring_paused        (status_paused),
+        .ring_missed_total  (status_missed_total),
+        .burst_valid        (burst_valid),
+        .burst_ready        (burst_ready),
+        .burst_write        (burst_write),
+        .burst_address      (burst_address),
+        .burst_words        (burst_words),
+        .burst_tag          (burst_tag),
+        .write_pop          (write_pop),
+        .write_pop_tag      (write_pop_tag),
+        .write_data         (write_data),
+        .write_done         (write_done),
+        .write_done_tag     (write_done_tag),
+        .read_valid         (read_valid),
+        .read_tag           (read_tag),
+        .read_last          (read_last),
+        .read_data          (read_data)
+    );
+
+    // ring status snapshots, renewed continuously
+    logic [128:0] status_seen;
+    logic         status_arrived;
+    // the snapshot is offered in every cycle, so its ready is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         status_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cell_handshake #(.WIDTH(129)) status_crossing (
+        .source_clk   (memory_clk),
+        .source_rst_n (memory_rst_n),
+        .source_valid (1'b1),
+        .source_ready (status_ready),
+        .source_data  ({status_committed, status_free, status_paused, status_missed_total}),
+        .dest_clk     (core_clk),
+        .dest_rst_n   (core_rst_n),
+        .dest_valid   (status_arrived),
+        .dest_ready   (1'b1),
+        .dest_data    (status_seen)
+    );
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            ring_committed <= '0;
+            ring_free <= '0;
+            ring_paused <= '0;
+            missed_total <= '0;
+        end else if (status_arrived) begin
+            {ring_committed, ring_free, ring_paused, missed_total} <= status_seen;
+        end
+
+    // bus efficiency counters and register slave
+    logic        window_valid, window_ready, window_arrived;
+    logic [31:0] window_length, window_seen;
+    logic        counts_valid, counts_ready, counts_arrived;
+    logic [63:0] counts, counts_seen;
+
+    paff_memory_registers registers (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .memory_ready       (memory_ready),
+        .bus_request        (bus_request),
+        .bus_write          (bus_write),
+        .bus_address        (bus_address),
+        .bus_write_data     (bus_write_data),
+        .bus_claim          (bus_claim),
+        .bus_answer         (bus_answer),
+        .bus_read_data      (bus_read_data),
+        .bus_error          (bus_error),
+        .window_valid       (window_valid),
+        .window_ready       (window_ready),
+        .window_length      (window_length),
+        .counts_valid       (counts_arrived),
+        .counts             (counts_seen),
+        .debug_valid        (debug_command_valid),
+        .debug_ready        (debug_command_ready),
+        .debug_command      (debug_command),
+        .debug_answer_valid (debug_answer_valid),
+        .debug_answer_data  (debug_answer_data)
+    );
+
+    cell_handshake #(.WIDTH(32)) window_crossing (
+        .source_clk   (core_clk),
+        .source_rst_n (core_rst_n),
+        .source_valid (window_valid),
+        .source_ready (window_ready),
+        .source_data  (window_length),
+        .dest_clk     (memory_clk),
+        .dest_rst_n   (memory_rst_n),
+        .dest_valid   (window_arrived),
+        .dest_ready   (1'b1),
+        .dest_data    (window_seen)
+    );
+
+    paff_bus_counters bus_counters (
+        .clk           (memory_clk),
+        .rst_n         (memory_rst_n),
+        .bus_word      (bus_word),
+        .window_valid  (window_arrived),
+        .window_length (window_seen),
+        .counts_valid  (counts_valid),
+        .counts_ready  (counts_ready),
+        .counts        (counts)
+    );
+
+    cell_handshake #(.WIDTH(64)) counts_crossing (
+        .source_clk   (memory_clk),
+        .source_rst_n (memory_rst_n),
+        .source_valid (counts_valid),
+        .source_ready (counts_ready),
+        .source_data  (counts),
+        .dest_clk     (core_clk),
+        .dest_rst_n   (core_rst_n),
+        .dest_valid   (counts_arrived),
+        .dest_ready   (1'b1),
+        .dest_data    (counts_seen)
+    );
 
 endmodule
-/* verilator lint_on UNUSEDSIGNAL */

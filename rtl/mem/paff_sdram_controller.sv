@@ -168,7 +168,10 @@ module paff_sdram_controller #(
                     command = COMMAND_REFRESH;
                 end
             end else if (a_valid && a_hit && column_allowed) begin
-                command = a_write ? COMMAND_WRITE : COMMAND_READ;
+                if (a_write)
+                    command = COMMAND_WRITE;
+                else
+                    command = COMMAND_READ;
             end else if (a_valid && !a_hit && bank_open[a_bank]) begin
                 if (precharge_wait[a_bank] == 4'd0)
                     command = COMMAND_PRECHARGE;
@@ -559,7 +562,7 @@ module paff_sdram_controller #(
 
 `ifndef SYNTHESIS
     // bursts must stay inside one sdram row
-    always_ff @(posedge clk)
+    always @(posedge clk)
         if (burst_valid && burst_ready
             && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
             $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);

@@ -1,0 +1,741 @@
+module paff_arbiter #(
+    parameter int QUEUE_DEPTH = 2
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             core_reset_seen,
+
+    // capture writer messages
+    input  logic [2:0]       message_valid,
+    input  logic [2:0][1:0]  message_kind,
+    input  logic [2:0][24:0] message_address,
+    input  logic [2:0][31:0] message_count,
+    input  logic [2:0][10:0] message_width,
+    input  logic [2:0][10:0] message_height,
+    input  logic [2:0][4:0]  message_resume,
+    output logic [2:0]       message_take,
+    output logic [2:0]       answer_valid,
+    output logic             answer_granted,
+    output logic [4:0]       answer_slot,
+    output logic [2:0]       capture_fetch,
+    input  logic [2:0][31:0] capture_data,
+
+    // lane requesters, memory side of their crossings
+    input  logic [2:0]       full_eligible,
+    input  logic [2:0][24:0] full_address,
+    input  logic [2:0][6:0]  full_words,
+    output logic [2:0]       full_take,
+    output logic [2:0]       full_push,
+    input  logic [2:0]       reference_eligible,
+    input  logic [2:0][24:0] reference_address,
+    input  logic [2:0][6:0]  reference_words,
+    output logic [2:0]       reference_take,
+    output logic [2:0]       reference_push,
+    output logic [31:0]      push_data,
+    input  logic [2:0]       decimated_eligible,
+    input  logic [2:0][24:0] decimated_address,
+    input  logic [2:0][6:0]  decimated_words,
+    output logic [2:0]       decimated_take,
+    output logic [2:0]       decimated_fetch,
+    input  logic [2:0][31:0] decimated_data,
+    output logic [2:0]       decimated_done,
+
+    // debug port
+    input  logic             debug_valid,
+    input  logic             debug_write,
+    input  logic [24:0]      debug_address,
+    input  logic [31:0]      debug_write_data,
+    output logic             debug_take,
+    output logic             debug_answer,
+    output logic [31:0]      debug_read_data,
+
+    // picture interface, memory side
+    input  logic [2:0]       offer_ready,
+    output logic [2:0]       offer_valid,
+    output logic [74:0]      offer_data,
+    input  logic [2:0]       release_valid,
+    input  logic [2:0][4:0]  release_slot,
+    output logic [2:0]       release_take,
+    output logic [2:0]       hold,
+
+    // status
+    output logic [2:0][4:0]  ring_committed,
+    output logic [2:0][4:0]  ring_free,
+    output logic [2:0]       ring_paused,
+    output logic [2:0][31:0] ring_missed_total,
+
+    // sdram controller
+    output logic             burst_valid,
+    input  logic             burst_ready,
+    output logic             burst_write,
+    output logic [24:0]      burst_address,
+    output logic [6:0]       burst_words,
+    output logic [3:0]       burst_tag,
+    input  logic             write_pop,
+    input  logic [3:0]       write_pop_tag,
+    output logic [31:0]      write_data,
+    input  logic             write_done,
+    input  logic [3:0]       write_done_tag,
+    input  logic             read_valid,
+    input  logic [3:0]       read_tag,
+    input  logic             read_last,
+    input  logic [31:0]      read_data
+);
+
+    localparam logic [1:0] MESSAGE_TAKE = 2'd0;
+    localparam logic [1:0] MESSAGE_WRITE = 2'd1;
+    localparam logic [1:0] MESSAGE_END = 2'd2;
+
+    localparam logic [1:0] SLOT_FREE = 2'd0;
+    localparam logic [1:0] SLOT_WRITTEN = 2'd1;
+    localparam logic [1:0] SLOT_COMMITTED = 2'd2;
+    localparam logic [1:0] SLOT_READ = 2'd3;
+
+    localparam logic [3:0] TAG_FULL = 4'd3;
+    localparam logic [3:0] TAG_DECIMATED = 4'd6;
+    localparam logic [3:0] TAG_REFERENCE = 4'd9;
+    localparam logic [3:0] TAG_DEBUG = 4'd12;
+
+    typedef enum logic [3:0] {
+        OP_TAKE,
+        OP_WRITE,
+        OP_END,
+        OP_ABORT,
+        OP_RECLAIM,
+        OP_OFFER,
+        OP_RELEASE,
+        OP_READ,
+        OP_BURST
+    } operation_t;
+
+    function automatic logic [4:0] next_slot(input logic [4:0] slot);
+        return slot == 5'd20 ? 5'd0 : slot + 5'd1;
+    endfunction
+
+    function automatic logic [15:0] add_saturated(input logic [15:0] value, input logic [15:0] addend);
+        logic [16:0] sum;
+        sum = {1'b0, value} + {1'b0, addend};
+        return sum[16] ? 16'hFFFF : sum[15:0];
+    endfunction
+
+    // slot and channel tables
+    logic [1:0]            slot_state [3][21];
+    logic [2:0][4:0]       write_pointer;
+    logic [2:0][4:0]       read_pointer;
+    logic [2:0][4:0]       free_count;
+    logic [2:0][4:0]       committed_count;
+    logic [2:0]            paused;
+    logic [2:0][15:0]      missed;
+    logic [2:0][15:0]      lost;
+    logic [2:0][31:0]      missed_total;
+    logic [2:0][3:0]       writes_open;
+    logic [2:0][3:0]       reads_open;
+
+    assign ring_committed = committed_count;
+    assign ring_free = free_count;
+    assign ring_paused = paused;
+    assign ring_missed_total = missed_total;
+
+    // pipeline registers
+    logic        s_valid, r_valid, d_valid, w_valid;
+    operation_t  s_operation, r_operation, d_operation;
+    logic [1:0]  s_channel, r_channel, d_channel;
+    logic        s_channel_operation, r_channel_operation, d_channel_operation, w_channel_operation;
+    logic [1:0]  w_channel;
+    logic [3:0]  s_tag, r_tag, d_tag;
+    logic        s_write, r_write, d_write;
+    logic [24:0] s_address, r_address, d_address;
+    logic [6:0]  s_words, r_words, d_words;
+    logic [31:0] s_count, r_count, d_count;
+    logic [10:0] s_width, r_width, d_width;
+    logic [10:0] s_height, r_height, d_height;
+    logic [4:0]  s_resume, r_resume;
+
+    // controller queue, an entry is used from the cycle its burst is selected
+    logic [1:0] queue_used;
+    logic       queue_free;
+    assign queue_free = queue_used < 2'(QUEUE_DEPTH);
+
+    // channel interlock
+    logic [2:0] busy;
+    always_comb
+        for (int channel = 0; channel < 3; channel++)
+            busy[channel] = (s_valid && s_channel_operation && s_channel == 2'(channel))
+                         || (r_valid && r_channel_operation && r_channel == 2'(channel))
+                         || (d_valid && d_channel_operation && d_channel == 2'(channel))
+                         || (w_valid && w_channel_operation && w_channel == 2'(channel));
+
+    // candidates
+    logic [2:0] capture_candidate;
+    logic [2:0] ring_candidate;
+    logic [2:0] reclaim_ready;
+    logic [2:0] release_candidate;
+    logic [9:0] burst_candidate;
+
+    always_comb
+        for (int channel = 0; channel < 3; channel++) begin
+            capture_candidate[channel] = message_valid[channel] && !busy[channel]
+                && (message_kind[channel] == MESSAGE_TAKE
+                    || (message_kind[channel] == MESSAGE_WRITE && queue_free && writes_open[channel] != 4'd15)
+                    || writes_open[channel] == 4'd0);
+            reclaim_ready[channel] = hold[channel] && !core_reset_seen && reads_open[channel] == 4'd0;
+            ring_candidate[channel] = !busy[channel]
+                && (reclaim_ready[channel]
+                    || (!hold[channel] && offer_ready[channel]
+                        && slot_state[channel][read_pointer[channel]] == SLOT_COMMITTED));
+            release_candidate[channel] = release_valid[channel] && !hold[channel] && !busy[channel];
+            burst_candidate[channel] = full_eligible[channel] && !hold[channel] && !busy[channel]
+                && queue_free && reads_open[channel] != 4'd15;
+            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold[channel] && queue_free;
+            burst_candidate[6 + channel] = reference_eligible[channel] && !hold[channel] && queue_free;
+            burst_candidate[9] = debug_valid && queue_free;
+        end
+
+    // round-robin within each group
+    logic [1:0] capture_last, ring_last, release_last;
+    logic [3:0] burst_last;
+    logic       capture_found, ring_found, release_found, burst_found;
+    logic [1:0] capture_pick, ring_pick, release_pick;
+    logic [3:0] burst_pick;
+
+    always_comb begin
+        capture_found = 1'b0;
+        capture_pick = '0;
+        for (int step = 1; step <= 3; step++) begin
+            logic [1:0] index;
+            index = 2'((int'(capture_last) + step) % 3);
+            if (!capture_found && capture_candidate[index]) begin
+                capture_found = 1'b1;
+                capture_pick = index;
+            end
+        end
+
+        ring_found = 1'b0;
+        ring_pick = '0;
+        for (int step = 1; step <= 3; step++) begin
+            logic [1:0] index;
+            index = 2'((int'(ring_last) + step) % 3);
+            if (!ring_found && ring_candidate[index]) begin
+                ring_found = 1'b1;
+                ring_pick = index;
+            end
+        end
+
+        release_found = 1'b0;
+        release_pick = '0;
+        for (int step = 1; step <= 3; step++) begin
+            logic [1:0] index;
+            index = 2'((int'(release_last) + step) % 3);
+            if (!release_found && release_candidate[index]) begin
+                release_found = 1'b1;
+                release_pick = index;
+            end
+        end
+
+        burst_found = 1'b0;
+        burst_pick = '0;
+        for (int step = 1; step <= 10; step++) begin
+            logic [3:0] index;
+            index = 4'((int'(burst_last) + step) % 10);
+            if (!burst_found && burst_candidate[index]) begin
+                burst_found = 1'b1;
+                burst_pick = index;
+            end
+        end
+    end
+
+    // select stage
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            s_valid <= 1'b0;
+            s_operation <= OP_BURST;
+            s_channel <= '0;
+            s_channel_operation <= 1'b0;
+            capture_last <= 2'd2;
+            ring_last <= 2'd2;
+            release_last <= 2'd2;
+            burst_last <= 4'd9;
+        end else begin
+            s_valid <= capture_found || ring_found || release_found || burst_found;
+            s_channel_operation <= 1'b1;
+            s_write <= 1'b0;
+            if (capture_found) begin
+                capture_last <= capture_pick;
+                s_channel <= capture_pick;
+                s_tag <= {2'd0, capture_pick};
+                s_words <= 7'd32;
+                s_write <= 1'b1;
+                s_address <= message_address[capture_pick];
+                s_count <= message_count[capture_pick];
+                s_width <= message_width[capture_pick];
+                s_height <= message_height[capture_pick];
+                s_resume <= message_resume[capture_pick];
+                case (message_kind[capture_pick])
+                    MESSAGE_TAKE: s_operation <= OP_TAKE;
+                    MESSAGE_WRITE: s_operation <= OP_WRITE;
+                    MESSAGE_END: s_operation <= OP_END;
+                    default: s_operation <= OP_ABORT;
+                endcase
+            end else if (ring_found) begin
+                ring_last <= ring_pick;
+                s_channel <= ring_pick;
+                if (reclaim_ready[ring_pick])
+                    s_operation <= OP_RECLAIM;
+                else
+                    s_operation <= OP_OFFER;
+            end else if (release_found) begin
+                release_last <= release_pick;
+                s_channel <= release_pick;
+                s_operation <= OP_RELEASE;
+                s_address <= {20'd0, release_slot[release_pick]};
+            end else if (burst_found) begin
+                burst_last <= burst_pick;
+                s_operation <= OP_BURST;
+                s_channel_operation <= 1'b0;
+                if (burst_pick < 4'd3) begin
+                    s_operation <= OP_READ;
+                    s_channel_operation <= 1'b1;
+                    s_channel <= burst_pick[1:0];
+                    s_tag <= TAG_FULL + burst_pick;
+                    s_address <= full_address[burst_pick[1:0]];
+                    s_words <= full_words[burst_pick[1:0]];
+                end else if (burst_pick < 4'd6) begin
+                    s_tag <= TAG_DECIMATED + (burst_pick - 4'd3);
+                    s_write <= 1'b1;
+                    s_address <= decimated_address[2'(burst_pick - 4'd3)];
+                    s_words <= decimated_words[2'(burst_pick - 4'd3)];
+                end else if (burst_pick < 4'd9) begin
+                    s_tag <= TAG_REFERENCE + (burst_pick - 4'd6);
+                    s_address <= reference_address[2'(burst_pick - 4'd6)];
+                    s_words <= reference_words[2'(burst_pick - 4'd6)];
+                end else begin
+                    s_tag <= TAG_DEBUG;
+                    s_write <= debug_write;
+                    s_address <= debug_address;
+                    s_words <= 7'd1;
+                end
+            end
+        end
+
+    always_comb begin
+        message_take = '0;
+        release_take = '0;
+        full_take = '0;
+        decimated_take = '0;
+        reference_take = '0;
+        debug_take = 1'b0;
+        if (capture_found) begin
+            message_take[capture_pick] = 1'b1;
+        end else if (!ring_found && release_found) begin
+            release_take[release_pick] = 1'b1;
+        end else if (!ring_found && burst_found) begin
+            if (burst_pick < 4'd3)
+                full_take[burst_pick[1:0]] = 1'b1;
+            else if (burst_pick < 4'd6)
+                decimated_take[2'(burst_pick - 4'd3)] = 1'b1;
+            else if (burst_pick < 4'd9)
+                reference_take[2'(burst_pick - 4'd6)] = 1'b1;
+            else
+                debug_take = 1'b1;
+        end
+    end
+
+    logic burst_selected;
+    assign burst_selected = (capture_found && message_kind[capture_pick] == MESSAGE_WRITE)
+                         || (!capture_found && !ring_found && !release_found && burst_found);
+
+    // read stage: channel entry, slot states at both pointers, descriptor at the read pointer
+    logic [4:0]  r_write_pointer, r_read_pointer, r_free, r_committed;
+    logic        r_paused;
+    logic [15:0] r_missed, r_lost;
+    logic [31:0] r_missed_total;
+    logic [1:0]  r_write_state, r_read_state;
+
+    logic [69:0] descriptor_read;
+    logic [69:0] descriptor_write_data;
+    logic [6:0]  descriptor_write_address;
+    logic        descriptor_write;
+
+    cell_ram_dp #(
+        .WIDTH (70),
+        .DEPTH (128)
+    ) descriptors (
+        .write_clk     (clk),
+        .write_enable  (descriptor_write),
+        .write_address (descriptor_write_address),
+        .write_data    (descriptor_write_data),
+        .read_clk      (clk),
+        .read_enable   (s_valid && s_operation == OP_OFFER),
+        .read_address  ({s_channel, read_pointer[s_channel]}),
+        .read_data     (descriptor_read)
+    );
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            r_valid <= 1'b0;
+            r_channel_operation <= 1'b0;
+            r_channel <= '0;
+            r_operation <= OP_BURST;
+        end else begin
+            r_valid <= s_valid;
+            r_operation <= s_operation;
+            r_channel <= s_channel;
+            r_channel_operation <= s_channel_operation;
+            r_tag <= s_tag;
+            r_write <= s_write;
+            r_address <= s_address;
+            r_words <= s_words;
+            r_count <= s_count;
+            r_width <= s_width;
+            r_height <= s_height;
+            r_resume <= s_resume;
+            r_write_pointer <= write_pointer[s_channel];
+            r_read_pointer <= read_pointer[s_channel];
+            r_free <= free_count[s_channel];
+            r_committed <= committed_count[s_channel];
+            r_paused <= paused[s_channel];
+            r_missed <= missed[s_channel];
+            r_lost <= lost[s_channel];
+            r_missed_total <= missed_total[s_channel];
+            r_write_state <= slot_state[s_channel][write_pointer[s_channel]];
+            r_read_state <= slot_state[s_channel][read_pointer[s_channel]];
+        end
+
+    // decide stage
+    logic        d_grant;
+    logic [4:0]  d_new_write_pointer, d_new_read_pointer, d_new_free, d_new_committed;
+    logic        d_new_paused;
+    logic [15:0] d_new_missed, d_new_lost;
+    logic [31:0] d_new_missed_total;
+    logic        d_set_write_state, d_set_read_state;
+    logic [1:0]  d_write_state, d_read_state;
+    logic [4:0]  d_write_pointer, d_read_pointer;
+    logic        d_reclaim;
+    logic [15:0] d_missed, d_lost;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            d_valid <= 1'b0;
+            d_channel_operation <= 1'b0;
+            d_channel <= '0;
+            d_operation <= OP_BURST;
+        end else begin
+            d_valid <= r_valid;
+            d_operation <= r_operation;
+            d_channel <= r_channel;
+            d_channel_operation <= r_channel_operation;
+            d_tag <= r_tag;
+            d_write <= r_write;
+            d_address <= r_address;
+            d_words <= r_words;
+            d_count <= r_count;
+            d_width <= r_width;
+            d_height <= r_height;
+            d_write_pointer <= r_write_pointer;
+            d_read_pointer <= r_read_pointer;
+            d_missed <= r_missed;
+            d_lost <= r_lost;
+            d_new_write_pointer <= r_write_pointer;
+            d_new_read_pointer <= r_read_pointer;
+            d_new_free <= r_free;
+            d_new_committed <= r_committed;
+            d_new_paused <= r_paused;
+            d_new_missed <= r_missed;
+            d_new_lost <= r_lost;
+            d_new_missed_total <= r_missed_total;
+            d_set_write_state <= 1'b0;
+            d_set_read_state <= 1'b0;
+            d_write_state <= SLOT_FREE;
+            d_read_state <= SLOT_FREE;
+            d_grant <= 1'b0;
+            d_reclaim <= 1'b0;
+
+            case (r_operation)
+                OP_TAKE:
+                    if (r_write_state == SLOT_FREE && (!r_paused || r_free >= r_resume)) begin
+                        d_grant <= 1'b1;
+                        d_set_write_state <= 1'b1;
+                        d_write_state <= SLOT_WRITTEN;
+                        d_new_free <= r_free - 5'd1;
+                        d_new_paused <= 1'b0;
+                    end else begin
+                        d_new_missed <= add_saturated(r_missed, 16'd1);
+                        d_new_missed_total <= r_missed_total + 32'd1;
+                        d_new_paused <= 1'b1;
+                    end
+                OP_END: begin
+                    d_set_write_state <= 1'b1;
+                    d_write_state <= SLOT_COMMITTED;
+                    d_new_missed <= '0;
+                    d_new_committed <= r_committed + 5'd1;
+                    d_new_write_pointer <= next_slot(r_write_pointer);
+                end
+                OP_ABORT: begin
+                    d_set_write_state <= 1'b1;
+                    d_write_state <= SLOT_FREE;
+                    d_new_free <= r_free + 5'd1;
+                    d_new_missed <= add_saturated(r_missed, 16'd1);
+                    d_new_missed_total <= r_missed_total + 32'd1;
+                end
+                OP_OFFER: begin
+                    d_set_read_state <= 1'b1;
+                    d_read_state <= SLOT_READ;
+                    d_new_committed <= r_committed - 5'd1;
+                    d_new_lost <= '0;
+                end
+                OP_RELEASE: begin
+                    d_set_read_state <= 1'b1;
+                    d_read_state <= SLOT_FREE;
+                    d_new_free <= r_free + 5'd1;
+                    d_new_read_pointer <= next_slot(r_read_pointer);
+                end
+                OP_RECLAIM: begin
+                    d_reclaim <= 1'b1;
+                    if (r_read_state == SLOT_READ) begin
+                        d_set_read_state <= 1'b1;
+                        d_read_state <= SLOT_FREE;
+                        d_new_free <= r_free + 5'd1;
+                        d_new_read_pointer <= next_slot(r_read_pointer);
+                        d_new_lost <= add_saturated(r_lost, 16'd1);
+                        d_new_missed_total <= r_missed_total + 32'd1;
+                    end
+                end
+                default: ;
+            endcase
+        end
+
+    // write stage
+    logic        w_grant, w_answer;
+    logic [4:0]  w_write_pointer;
+    logic        w_offer;
+    logic        w_push;
+    logic        w_write;
+    logic [24:0] w_address;
+    logic [6:0]  w_words;
+    logic [3:0]  w_tag;
+    logic        w_write_burst, w_read_burst;
+    logic        w_reclaim;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            w_valid <= 1'b0;
+            w_channel_operation <= 1'b0;
+            w_channel <= '0;
+            w_answer <= 1'b0;
+            w_offer <= 1'b0;
+            w_push <= 1'b0;
+            w_write_burst <= 1'b0;
+            w_read_burst <= 1'b0;
+            w_reclaim <= 1'b0;
+            descriptor_write <= 1'b0;
+        end else begin
+            w_valid <= d_valid;
+            w_channel <= d_channel;
+            w_channel_operation <= d_channel_operation;
+            w_answer <= d_valid && d_operation == OP_TAKE;
+            w_grant <= d_grant;
+            w_write_pointer <= d_write_pointer;
+            w_offer <= d_valid && d_operation == OP_OFFER;
+            w_push <= d_valid && (d_operation == OP_WRITE || d_operation == OP_READ || d_operation == OP_BURST);
+            w_write_burst <= d_valid && d_operation == OP_WRITE;
+            w_read_burst <= d_valid && d_operation == OP_READ;
+            w_reclaim <= d_valid && d_reclaim;
+            w_write <= d_write;
+            w_address <= d_address;
+            w_words <= d_words;
+            w_tag <= d_tag;
+            offer_data <= {d_read_pointer, descriptor_read[69:38],
+                           add_saturated(descriptor_read[37:22], d_lost),
+                           descriptor_read[21:11], descriptor_read[10:0]};
+            descriptor_write <= d_valid && d_operation == OP_END;
+            descriptor_write_address <= {d_channel, d_write_pointer};
+            descriptor_write_data <= {d_count, d_missed, d_width, d_height};
+        end
+
+    // table write-back
+    logic [4:0]  w_new_write_pointer, w_new_read_pointer, w_new_free, w_new_committed;
+    logic        w_new_paused;
+    logic [15:0] w_new_missed, w_new_lost;
+    logic [31:0] w_new_missed_total;
+    logic        w_set_write_state, w_set_read_state;
+    logic [1:0]  w_write_state, w_read_state;
+    logic [4:0]  w_read_pointer;
+
+    logic [2:0][3:0] writes_open_next, reads_open_next;
+
+    always_comb
+        for (int channel = 0; channel < 3; channel++) begin
+            writes_open_next[channel] = writes_open[channel]
+                + 4'(w_write_burst && w_channel == 2'(channel))
+                - 4'(write_done && write_done_tag == 4'(channel));
+            reads_open_next[channel] = reads_open[channel]
+                + 4'(w_read_burst && w_channel == 2'(channel))
+                - 4'(read_valid && read_last && read_tag == TAG_FULL + 4'(channel));
+        end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (int channel = 0; channel < 3; channel++)
+                for (int slot = 0; slot < 21; slot++)
+                    slot_state[channel][slot] <= SLOT_FREE;
+            write_pointer <= '0;
+            read_pointer <= '0;
+            free_count <= {3{5'd21}};
+            committed_count <= '0;
+            paused <= '0;
+            missed <= '0;
+            lost <= '0;
+            missed_total <= '0;
+            writes_open <= '0;
+            reads_open <= '0;
+            hold <= '1;
+        end else begin
+            writes_open <= writes_open_next;
+            reads_open <= reads_open_next;
+
+            if (w_valid && w_channel_operation) begin
+                write_pointer[w_channel] <= w_new_write_pointer;
+                read_pointer[w_channel] <= w_new_read_pointer;
+                free_count[w_channel] <= w_new_free;
+                committed_count[w_channel] <= w_new_committed;
+                paused[w_channel] <= w_new_paused;
+                missed[w_channel] <= w_new_missed;
+                lost[w_channel] <= w_new_lost;
+                missed_total[w_channel] <= w_new_missed_total;
+                if (w_set_write_state)
+                    slot_state[w_channel][w_write_pointer] <= w_write_state;
+                if (w_set_read_state)
+                    slot_state[w_channel][w_read_pointer] <= w_read_state;
+            end
+
+            for (int channel = 0; channel < 3; channel++)
+                if (core_reset_seen)
+                    hold[channel] <= 1'b1;
+                else if (w_reclaim && w_channel == 2'(channel))
+                    hold[channel] <= 1'b0;
+        end
+
+    always_ff @(posedge clk) begin
+        w_new_write_pointer <= d_new_write_pointer;
+        w_new_read_pointer <= d_new_read_pointer;
+        w_new_free <= d_new_free;
+        w_new_committed <= d_new_committed;
+        w_new_paused <= d_new_paused;
+        w_new_missed <= d_new_missed;
+        w_new_lost <= d_new_lost;
+        w_new_missed_total <= d_new_missed_total;
+        w_set_write_state <= d_set_write_state;
+        w_set_read_state <= d_set_read_state;
+        w_write_state <= d_write_state;
+        w_read_state <= d_read_state;
+        w_read_pointer <= d_read_pointer;
+    end
+
+    // answers and offers
+    always_comb begin
+        answer_valid = '0;
+        offer_valid = '0;
+        if (w_answer)
+            answer_valid[w_channel] = 1'b1;
+        if (w_offer)
+            offer_valid[w_channel] = 1'b1;
+    end
+    assign answer_granted = w_grant;
+    assign answer_slot = w_write_pointer;
+
+    // controller queue
+    logic [1:0]  queue_count;
+    logic [36:0] queue_entry [QUEUE_DEPTH];
+    logic        queue_pop;
+
+    assign burst_valid = queue_count != 2'd0;
+    assign {burst_write, burst_tag, burst_words, burst_address} = queue_entry[0];
+    assign queue_pop = burst_valid && burst_ready;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            queue_count <= '0;
+            queue_used <= '0;
+        end else begin
+            queue_used <= queue_used + 2'(burst_selected) - 2'(queue_pop);
+            queue_count <= queue_count + 2'(w_push) - 2'(queue_pop);
+        end
+
+    always_ff @(posedge clk)
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+            if (queue_pop && entry + 1 < QUEUE_DEPTH)
+                queue_entry[entry] <= queue_entry[entry + 1];
+            if (w_push && 2'(entry) == queue_count - 2'(queue_pop))
+                queue_entry[entry] <= {w_write, w_tag, w_words, w_address};
+        end
+
+    // write data, fetched by tag and returned in the next cycle
+    logic [3:0] fetch_tag;
+    logic [31:0] debug_data_held;
+
+    always_comb begin
+        capture_fetch = '0;
+        decimated_fetch = '0;
+        for (int channel = 0; channel < 3; channel++) begin
+            capture_fetch[channel] = write_pop && write_pop_tag == 4'(channel);
+            decimated_fetch[channel] = write_pop && write_pop_tag == TAG_DECIMATED + 4'(channel);
+        end
+    end
+
+    always_ff @(posedge clk)
+        fetch_tag <= write_pop_tag;
+
+    always_comb
+        case (fetch_tag)
+            4'd0: write_data = capture_data[0];
+            4'd1: write_data = capture_data[1];
+            4'd2: write_data = capture_data[2];
+            4'd6: write_data = decimated_data[0];
+            4'd7: write_data = decimated_data[1];
+            4'd8: write_data = decimated_data[2];
+            default: write_data = debug_data_held;
+        endcase
+
+    // read data and completions
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            full_push <= '0;
+            reference_push <= '0;
+            decimated_done <= '0;
+            debug_answer <= 1'b0;
+        end else begin
+            for (int channel = 0; channel < 3; channel++) begin
+                full_push[channel] <= read_valid && read_tag == TAG_FULL + 4'(channel);
+                reference_push[channel] <= read_valid && read_tag == TAG_REFERENCE + 4'(channel);
+                decimated_done[channel] <= write_done && write_done_tag == TAG_DECIMATED + 4'(channel);
+            end
+            debug_answer <= (read_valid && read_tag == TAG_DEBUG) || (write_done && write_done_tag == TAG_DEBUG);
+        end
+
+    always_ff @(posedge clk) begin
+        push_data <= read_data;
+        if (read_valid && read_tag == TAG_DEBUG)
+            debug_read_data <= read_data;
+        if (debug_take)
+            debug_data_held <= debug_write_data;
+    end
+
+`ifndef SYNTHESIS
+    // checks only, so reading the reset as data is harmless here
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst_n) begin
+            if (w_valid && w_channel_operation && w_read_state == SLOT_FREE && w_set_read_state
+                && !w_reclaim && w_address[4:0] != w_read_pointer)
+                $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);
+            for (int channel = 0; channel < 3; channel++) begin
+                if (writes_open[channel] == 4'd15 && writes_open_next[channel] == 4'd0)
+                    $error("capture write completions of channel %0d underflow", channel);
+                if (reads_open[channel] == 4'd15 && reads_open_next[channel] == 4'd0)
+                    $error("read completions of channel %0d underflow", channel);
+            end
+        end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule

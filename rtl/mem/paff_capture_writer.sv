@@ -1,0 +1,281 @@
+module paff_capture_writer #(
+    parameter int CHANNEL = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // capture fifo read side
+    output logic        fifo_read_enable,
+    input  logic [35:0] fifo_read_data,
+    input  logic        fifo_read_empty,
+    input  logic        capture_stop,
+    input  logic [4:0]  resume_level,
+
+    // ring messages, taken by the slot pipeline
+    output logic        message_valid,
+    output logic [1:0]  message_kind,
+    output logic [24:0] message_address,
+    output logic [31:0] message_count,
+    output logic [10:0] message_width,
+    output logic [10:0] message_height,
+    output logic [4:0]  message_resume,
+    input  logic        message_take,
+
+    input  logic        answer_valid,
+    input  logic        answer_granted,
+    input  logic [4:0]  answer_slot,
+
+    // burst data, returned in the cycle after the fetch
+    input  logic        data_fetch,
+    output logic [31:0] data
+);
+
+    localparam logic [1:0] MESSAGE_TAKE = 2'd0;
+    localparam logic [1:0] MESSAGE_WRITE = 2'd1;
+    localparam logic [1:0] MESSAGE_END = 2'd2;
+    localparam logic [1:0] MESSAGE_ABORT = 2'd3;
+
+    localparam logic [3:0] TAG_PIXELS = 4'd0;
+    localparam logic [3:0] TAG_START = 4'd1;
+    localparam logic [3:0] TAG_END = 4'd2;
+    localparam logic [3:0] TAG_ABORT = 4'd3;
+    localparam logic [3:0] TAG_LINE = 4'd4;
+
+    localparam int STAGING_LOG2 = 7;
+
+    logic       word_valid;
+    logic [3:0] tag;
+    assign tag = fifo_read_data[35:32];
+
+    logic        holding;
+    logic        waiting;
+    logic [24:0] slot_base;
+    logic [24:0] burst_address;
+    logic [4:0]  burst_fill;
+    logic        row_known;
+    logic        first_row_seen;
+    logic        width_known;
+    logic [8:0]  row_words;
+    logic [8:0]  words_per_row;
+    logic [10:0] last_row;
+
+    logic        multiply_busy;
+    logic [10:0] multiply_row;
+    logic [24:0] multiply_addend;
+    logic [24:0] multiply_sum;
+    logic [3:0]  multiply_step;
+
+    // staging buffer
+    logic [STAGING_LOG2:0] staging_write;
+    logic [STAGING_LOG2:0] staging_read;
+    logic                  staging_space;
+    assign staging_space = (staging_write - staging_read) < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2);
+
+    // decision on the word in the fifo output register
+    logic       consume;
+    logic       store_pixel;
+    logic       take_line;
+    logic       place_message;
+    logic [1:0] placed_kind;
+    logic       stop_abort;
+
+    assign stop_abort = holding && capture_stop && !waiting && !message_valid;
+
+    always_comb begin
+        consume = 1'b0;
+        store_pixel = 1'b0;
+        take_line = 1'b0;
+        place_message = 1'b0;
+        placed_kind = MESSAGE_ABORT;
+        if (word_valid && !waiting && !(holding && capture_stop)) begin
+            if (!holding) begin
+                if (tag != TAG_START) begin
+                    consume = 1'b1;
+                end else if (!message_valid) begin
+                    consume = 1'b1;
+                    place_message = 1'b1;
+                    placed_kind = MESSAGE_TAKE;
+                end
+            end else begin
+                case (tag)
+                    TAG_PIXELS:
+                        if (!row_known) begin
+                            consume = 1'b1;
+                        end else if (!multiply_busy && staging_space
+                                     && !(burst_fill == 5'd31 && message_valid)) begin
+                            consume = 1'b1;
+                            store_pixel = 1'b1;
+                        end
+                    TAG_LINE:
+                        if (!multiply_busy) begin
+                            consume = 1'b1;
+                            take_line = 1'b1;
+                        end
+                    // a start inside a picture means the fifo flushed, so abort and keep the start
+                    TAG_START:
+                        place_message = !message_valid;
+                    TAG_END:
+                        if (!message_valid) begin
+                            consume = 1'b1;
+                            place_message = 1'b1;
+                            placed_kind = MESSAGE_END;
+                        end
+                    TAG_ABORT:
+                        if (!message_valid) begin
+                            consume = 1'b1;
+                            place_message = 1'b1;
+                        end
+                    default:
+                        consume = 1'b1;
+                endcase
+            end
+        end
+    end
+
+    // one word every other cycle, four times the port's rate
+    logic fifo_read_enable_last;
+    assign fifo_read_enable = !fifo_read_empty && !word_valid && !fifo_read_enable_last;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fifo_read_enable_last <= 1'b0;
+            word_valid <= 1'b0;
+        end else begin
+            fifo_read_enable_last <= fifo_read_enable;
+            if (fifo_read_enable_last)
+                word_valid <= 1'b1;
+            else if (consume)
+                word_valid <= 1'b0;
+        end
+
+    logic [5:0]  global_slot;
+    logic [24:0] global_slot_base;
+    assign global_slot = 6'(21 * CHANNEL) + {1'b0, answer_slot};
+    assign global_slot_base = ({19'd0, global_slot} << 19) - ({19'd0, global_slot} << 12)
+                            - ({19'd0, global_slot} << 10) - ({19'd0, global_slot} << 9)
+                            - ({19'd0, global_slot} << 8);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            holding <= 1'b0;
+            waiting <= 1'b0;
+            message_valid <= 1'b0;
+            message_kind <= MESSAGE_TAKE;
+            row_known <= 1'b0;
+            first_row_seen <= 1'b0;
+            width_known <= 1'b0;
+            multiply_busy <= 1'b0;
+            burst_fill <= '0;
+            staging_write <= '0;
+            row_words <= '0;
+            words_per_row <= '0;
+            last_row <= '0;
+        end else begin
+            if (message_take)
+                message_valid <= 1'b0;
+
+            if (answer_valid) begin
+                waiting <= 1'b0;
+                holding <= answer_granted;
+                slot_base <= global_slot_base;
+                row_known <= 1'b0;
+                first_row_seen <= 1'b0;
+                width_known <= 1'b0;
+                burst_fill <= '0;
+                row_words <= '0;
+            end
+
+            // partial burst words of an aborted picture are given back to the staging buffer
+            if (stop_abort || (place_message && placed_kind == MESSAGE_ABORT)) begin
+                message_valid <= 1'b1;
+                message_kind <= MESSAGE_ABORT;
+                holding <= 1'b0;
+                staging_write <= staging_write - {{(STAGING_LOG2 - 4){1'b0}}, burst_fill};
+            end
+
+            if (place_message && placed_kind == MESSAGE_TAKE) begin
+                message_valid <= 1'b1;
+                message_kind <= MESSAGE_TAKE;
+                message_count <= fifo_read_data[31:0];
+                message_resume <= resume_level;
+                waiting <= 1'b1;
+            end
+
+            if (place_message && placed_kind == MESSAGE_END) begin
+                message_valid <= 1'b1;
+                message_kind <= MESSAGE_END;
+                message_count <= fifo_read_data[31:0];
+                message_width <= {words_per_row, 2'b00};
+                message_height <= last_row + 11'd1;
+                holding <= 1'b0;
+            end
+
+            if (take_line) begin
+                last_row <= fifo_read_data[10:0];
+                row_known <= 1'b1;
+                burst_fill <= '0;
+                row_words <= '0;
+                first_row_seen <= 1'b1;
+                if (first_row_seen && !width_known) begin
+                    width_known <= 1'b1;
+                    words_per_row <= row_words;
+                end
+                if (!first_row_seen) begin
+                    burst_address <= slot_base;
+                end else begin
+                    multiply_busy <= 1'b1;
+                    multiply_row <= fifo_read_data[10:0];
+                    multiply_addend <= {16'd0, width_known ? words_per_row : row_words};
+                    multiply_sum <= slot_base;
+                    multiply_step <= '0;
+                end
+            end
+
+            if (store_pixel) begin
+                staging_write <= staging_write + 1'b1;
+                row_words <= row_words + 9'd1;
+                burst_fill <= burst_fill + 5'd1;
+                if (burst_fill == 5'd31) begin
+                    message_valid <= 1'b1;
+                    message_kind <= MESSAGE_WRITE;
+                    message_address <= burst_address;
+                    burst_address <= burst_address + 25'd32;
+                end
+            end
+
+            // row offset, one bit of the row per cycle
+            if (multiply_busy) begin
+                if (multiply_row[0])
+                    multiply_sum <= multiply_sum + multiply_addend;
+                multiply_row <= multiply_row >> 1;
+                multiply_addend <= multiply_addend << 1;
+                multiply_step <= multiply_step + 4'd1;
+                if (multiply_step == 4'd11) begin
+                    multiply_busy <= 1'b0;
+                    burst_address <= multiply_sum;
+                end
+            end
+        end
+
+    // staging buffer, read by the controller's fetches in burst order
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            staging_read <= '0;
+        else if (data_fetch)
+            staging_read <= staging_read + 1'b1;
+
+    cell_ram_dp #(
+        .WIDTH (32),
+        .DEPTH (2 ** STAGING_LOG2)
+    ) staging (
+        .write_clk     (clk),
+        .write_enable  (store_pixel),
+        .write_address (staging_write[STAGING_LOG2-1:0]),
+        .write_data    (fifo_read_data[31:0]),
+        .read_clk      (clk),
+        .read_enable   (data_fetch),
+        .read_address  (staging_read[STAGING_LOG2-1:0]),
+        .read_data     (data)
+    );
+
+endmodule

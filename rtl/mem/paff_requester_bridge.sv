@@ -1,0 +1,202 @@
+// one module serves readers and writers, so the ports of the other kind are left open
+/* verilator lint_off UNUSEDSIGNAL */
+module paff_requester_bridge #(
+    parameter bit WRITE = 1'b0,
+    parameter int DATA_DEPTH_LOG2 = 7
+) (
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    input  logic        memory_clk,
+    input  logic        memory_rst_n,
+
+    // core side
+    input  logic        request_valid,
+    output logic        request_ready,
+    input  logic [24:0] request_address,
+    input  logic [6:0]  request_words,
+    output logic        read_data_valid,
+    input  logic        read_data_ready,
+    output logic [31:0] read_data,
+    input  logic        write_data_valid,
+    output logic        write_data_ready,
+    input  logic [31:0] write_data,
+    output logic        write_done,
+
+    // memory side
+    output logic        eligible,
+    output logic [24:0] address,
+    output logic [6:0]  words,
+    input  logic        take,
+    input  logic        push,
+    input  logic [31:0] push_data,
+    input  logic        fetch,
+    output logic [31:0] fetch_data,
+    input  logic        done
+);
+
+    localparam int DATA_DEPTH = 2 ** DATA_DEPTH_LOG2;
+
+    // requests
+    logic        request_full;
+    logic [31:0] request_head;
+    logic        request_empty;
+    logic        request_pop;
+    logic        head_loaded;
+    logic [2:0]  request_write_level, request_read_level;
+
+    assign request_ready = !request_full;
+
+    cell_fifo_async #(
+        .WIDTH      (32),
+        .DEPTH_LOG2 (2)
+    ) request_fifo (
+        .write_clk    (core_clk),
+        .write_rst_n  (core_rst_n),
+        .write_enable (request_valid && !request_full),
+        .write_data   ({request_words, request_address}),
+        .write_full   (request_full),
+        .write_level  (request_write_level),
+        .read_clk     (memory_clk),
+        .read_rst_n   (memory_rst_n),
+        .read_enable  (request_pop),
+        .read_data    (request_head),
+        .read_empty   (request_empty),
+        .read_level   (request_read_level)
+    );
+
+    // the fifo output register is the head of the queue
+    assign request_pop = !request_empty && (!head_loaded || take);
+    assign {words, address} = request_head;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            head_loaded <= 1'b0;
+        else if (request_pop)
+            head_loaded <= 1'b1;
+        else if (take)
+            head_loaded <= 1'b0;
+
+    // words reserved by bursts taken and not yet moved
+    logic [DATA_DEPTH_LOG2+1:0] reserved;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            reserved <= '0;
+        else
+            reserved <= reserved + (take ? (DATA_DEPTH_LOG2 + 2)'(words) : '0)
+                      - (DATA_DEPTH_LOG2 + 2)'(WRITE ? fetch : push);
+
+    if (WRITE) begin : write_side
+        logic                     data_full;
+        logic [DATA_DEPTH_LOG2:0] data_write_level, data_read_level;
+        logic                     data_empty;
+        logic                     done_full, done_empty, done_word;
+        logic [4:0]               done_write_level, done_read_level;
+        logic [4:0]               done_open;
+
+        assign write_data_ready = !data_full;
+
+        cell_fifo_async #(
+            .WIDTH      (32),
+            .DEPTH_LOG2 (DATA_DEPTH_LOG2)
+        ) data_fifo (
+            .write_clk    (core_clk),
+            .write_rst_n  (core_rst_n),
+            .write_enable (write_data_valid && !data_full),
+            .write_data   (write_data),
+            .write_full   (data_full),
+            .write_level  (data_write_level),
+            .read_clk     (memory_clk),
+            .read_rst_n   (memory_rst_n),
+            .read_enable  (fetch),
+            .read_data    (fetch_data),
+            .read_empty   (data_empty),
+            .read_level   (data_read_level)
+        );
+
+        // one token per completed burst
+        cell_fifo_async #(
+            .WIDTH      (1),
+            .DEPTH_LOG2 (4)
+        ) done_fifo (
+            .write_clk    (memory_clk),
+            .write_rst_n  (memory_rst_n),
+            .write_enable (done),
+            .write_data   (1'b1),
+            .write_full   (done_full),
+            .write_level  (done_write_level),
+            .read_clk     (core_clk),
+            .read_rst_n   (core_rst_n),
+            .read_enable  (!done_empty),
+            .read_data    (done_word),
+            .read_empty   (done_empty),
+            .read_level   (done_read_level)
+        );
+
+        always_ff @(posedge memory_clk or negedge memory_rst_n)
+            if (!memory_rst_n)
+                done_open <= '0;
+            else
+                done_open <= done_open + 5'(take) - 5'(done);
+
+        // a burst is issued once all its words have crossed
+        assign eligible = head_loaded
+            && {1'b0, data_read_level} >= reserved + (DATA_DEPTH_LOG2 + 2)'(words)
+            && done_write_level + done_open < 5'd15;
+
+        always_ff @(posedge core_clk or negedge core_rst_n)
+            if (!core_rst_n)
+                write_done <= 1'b0;
+            else
+                write_done <= !done_empty;
+
+        assign read_data_valid = 1'b0;
+        assign read_data = '0;
+    end else begin : read_side
+        logic                     data_full;
+        logic [DATA_DEPTH_LOG2:0] data_write_level, data_read_level;
+        logic                     data_empty;
+        logic                     data_loaded;
+        logic                     data_pop;
+
+        cell_fifo_async #(
+            .WIDTH      (32),
+            .DEPTH_LOG2 (DATA_DEPTH_LOG2)
+        ) data_fifo (
+            .write_clk    (memory_clk),
+            .write_rst_n  (memory_rst_n),
+            .write_enable (push),
+            .write_data   (push_data),
+            .write_full   (data_full),
+            .write_level  (data_write_level),
+            .read_clk     (core_clk),
+            .read_rst_n   (core_rst_n),
+            .read_enable  (data_pop),
+            .read_data    (read_data),
+            .read_empty   (data_empty),
+            .read_level   (data_read_level)
+        );
+
+        assign data_pop = !data_empty && (!data_loaded || read_data_ready);
+        assign read_data_valid = data_loaded;
+
+        always_ff @(posedge core_clk or negedge core_rst_n)
+            if (!core_rst_n)
+                data_loaded <= 1'b0;
+            else if (data_pop)
+                data_loaded <= 1'b1;
+            else if (read_data_ready)
+                data_loaded <= 1'b0;
+
+        // a burst is issued only when its read data fits
+        assign eligible = head_loaded
+            && {1'b0, data_write_level} + reserved + (DATA_DEPTH_LOG2 + 2)'(words)
+               <= (DATA_DEPTH_LOG2 + 2)'(DATA_DEPTH);
+
+        assign write_data_ready = 1'b0;
+        assign fetch_data = '0;
+        assign write_done = 1'b0;
+    end
+
+endmodule
+/* verilator lint_on UNUSEDSIGNAL */
