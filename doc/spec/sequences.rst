@@ -1,0 +1,204 @@
+The test sequences are synthetic interlaced video. Each case file in
+``tests/cases`` names a picture size, a scene, a seed and the source events,
+and ``tools/seqgen.py`` renders the source pictures from it and works out which
+of them a correct device records. The bit-exact model (``paff_model``) reads
+the same case file and the rendered pictures and writes the expected records,
+which the testbench compares with the records the device sends.
+
+Scenes
+~~~~~~
+
+A scene is built from a random texture, smoothed over three pixels and shaded
+in blocks of 32 x 32, so that every 8 x 8 block of the decimated picture has a
+clear best match. The two fields of source picture ``k`` are sampled at field
+times ``2k`` (field 1, even frame rows) and ``2k + 1`` (field 2, odd rows),
+1/60 s apart. Motion is given in full-resolution pixels per field time.
+
+=============================  ===============================================================
+Scene                          Content
+=============================  ===============================================================
+``static``                     the texture, still
+``vertical SPEED``             the texture moving down by ``SPEED`` rows per field
+                               (negative moves up)
+``pan SPEED [ACCEL]``          the texture moving right, ``SPEED n + ACCEL n (n - 1) / 2``
+                               columns at field time ``n``
+``cut PICTURE FIELD``          a still texture, replaced by a second one from field
+                               ``FIELD`` of picture ``PICTURE`` on
+``edges SPEED``                ``vertical SPEED`` with fixed levels of 40 to 90 added to
+                               the top and bottom eight frame rows, alternating in sign
+                               from row to row
+=============================  ===============================================================
+
+Fields match exactly in the opposite-parity reference field when ``SPEED``
+leaves a remainder of 3 when divided by 4 (3, 7, -5), while no frame vector
+matches exactly, so these speeds favor field pairs. Even speeds match exactly
+in both structures. A pan at constant speed also matches exactly in both
+structures, and equal sums give frame coding. A pan whose speed changes from
+field to field (``ACCEL`` not 0) changes the comb between pictures, so only
+field blocks match. A cut between the two fields of a picture gives that
+picture a strong field-pair decision.
+
+Vertical motion moves content across the top and bottom bands, where rows
+above and below the picture are clamped in each structure (see Block search).
+The ``edges`` scene makes frame rows 0 and 1 and the last two rows differ
+strongly. Exchanging the field clamp for the frame clamp in the model changes
+between 54 and 120 region costs over the records of every short ``vertical``,
+``edges`` and ``source_clock`` case, all of them in the first and last bands.
+
+Case file
+~~~~~~~~~
+
+A case file is plain text with one ``key value...`` entry per line. A ``#``
+starts a comment, and blank lines are ignored. Values are decimal integers
+unless shown otherwise. The file name without ``.case`` is the case name.
+
+==========================================  ========  ==========================================================
+Line                                        Required  Meaning
+==========================================  ========  ==========================================================
+``size W H``                                yes       picture size, rules of Captured picture
+``pictures N``                              yes       number of source pictures, 0 to ``N - 1``
+``scene NAME VALUES...``                    yes       one of the scenes above
+``seed S``                                  no        texture seed, 0 to 2^31 - 1, 1 when absent
+``h_taps T0 T1 T2 T3``                      no        horizontal kernel, -128 to 127
+``v_taps T0 T1 T2 T3``                      no        vertical kernel, -128 to 127
+``lambda L``                                no        0 to 255
+``weights W_FRAME W_FIELD``                 no        0 to 65535 each
+``loss PICTURE FIELD LINE MODE``            no        the source goes away, ``MODE`` is ``clock`` or ``sync``
+``return PICTURE start``                    no        the source comes back at the start of ``PICTURE``
+``return PICTURE FIELD LINE``               no        the source comes back inside ``PICTURE``
+==========================================  ========  ==========================================================
+
+Settings that a case does not name keep their reset values. When a case
+contains any of the four settings lines, the testbench writes the whole set to
+the shadow registers and commits it once before it enables the port, so every
+record of the case carries set number 1. Otherwise nothing is committed and the
+set number is 0.
+
+Source events
+~~~~~~~~~~~~~
+
+The source delivers pictures ``0`` to ``N - 1`` in order, starting with the
+field-1 VSYNC of picture 0 after the port is enabled. Source events come in
+pairs, a ``loss`` followed by a ``return``, in time order. A last ``loss``
+without a ``return`` keeps the source away to the end. Time runs on while the
+source is away, so the pictures between a loss and a return are never seen by
+the port.
+
+``FIELD`` is 1 or 2 and ``LINE`` counts the active lines of that field from 0.
+
+* ``loss P F L`` stops the source in the horizontal blanking after ``L``
+  active lines of field ``F`` of picture ``P``, so the field's VSYNC has been
+  sent. ``L`` may be ``H / 2``, which stops it after the field's last line.
+  ``loss P 2 H/2`` therefore stops the source between pictures ``P`` and
+  ``P + 1`` without breaking either.
+* In mode ``clock`` the pixel clock stops for longer than the clock monitor's
+  limit. In mode ``sync`` the clock runs on with ``HSYNC``, ``VSYNC`` and
+  ``DE`` held low.
+* ``return P start`` resumes the source in the vertical blanking before the
+  field-1 VSYNC of picture ``P``, with at least two whole lines of ``HSYNC``
+  ahead of the edge, so that the port has measured the line period and
+  classifies the edge as field 1.
+* ``return P F L`` resumes the source in the horizontal blanking before active
+  line ``L`` of field ``F`` of picture ``P``, after that field's VSYNC.
+
+The generator runs the port rules of Video port over the resulting stream of
+VSYNC edges, active lines and clock stops, and lists the pictures that a
+correct device records with their picture count and missed count. A clock stop
+aborts the open picture at once. A sync loss leaves it open until the next
+VSYNC or a surplus line breaks it, and a field-1 VSYNC that breaks a picture
+starts the next one on the same edge. The list assumes that the ring never
+fills. A pair of events that would complete a picture from lines of two source
+pictures is rejected with an error, because the device would record a picture
+that the model cannot know.
+
+Generated files
+~~~~~~~~~~~~~~~
+
+``tools/seqgen.py`` writes one directory per case, named after the case.
+
+======================  ======================================================================
+File                    Content
+======================  ======================================================================
+``pictures.raw``        every source picture, ``W * H`` bytes each in frame order, picture
+                        ``k`` at byte ``k * W * H``, including the pictures the source never
+                        sends
+``analyzed.txt``        one line per record in order: source picture, picture count,
+                        missed count, and a ``#`` comment line at the top
+``expected.records``    the model's records, written only with ``--model``
+======================  ======================================================================
+
+.. code-block:: text
+
+   python3 tools/seqgen.py --case tests/cases/vertical_256x64.case --out build/cases
+   python3 tools/seqgen.py --all-short --out build/cases --model build/model/paff_model
+   python3 tools/seqgen.py --all --out build/cases
+
+``--all-short`` takes every case of at most 65,536 pixels a picture, and
+``--all`` every case in ``tests/cases``. The generator needs Python 3 and
+numpy.
+
+Records file
+~~~~~~~~~~~~
+
+A records file holds records one after another, each as its length in bytes
+(4 bytes, little-endian) followed by the record exactly as defined in Result
+record, which is the payload of a result record packet. The model writes its
+cycle count field as 0.
+
+Model tool
+~~~~~~~~~~
+
+.. code-block:: text
+
+   paff_model --case FILE --pictures DIR [--out FILE] [--compare DEVICE_RECORDS]
+              [--channel N] [--release 1|2] [--region RECORD RX BY]
+   paff_model --expected FILE --compare DEVICE_RECORDS
+
+The model takes the pictures listed in ``analyzed.txt`` in order, through one
+lane that starts from reset, for channel 0 and the R1 ranges unless told
+otherwise. ``--compare`` checks the device's records against the model's, one
+record after the other. It reports the first record that differs, with the
+first differing field or region and the number of differing regions, and then
+prints the model's detail of that region. It also fails on a record that does
+not parse, and when the device sent fewer or more records. The cycle count is
+not compared. ``--region`` prints one region of one record (counted from 0):
+the predictor, winner, inter cost split into SAD and vector cost, and intra
+cost of each block. The tool exits with 0 when every record matches, 1 on a
+mismatch and 2 on bad input.
+
+The model's unit tests run with ``make -C model test``, which ends with a line
+``N passed, N failed`` and fails when any test fails.
+
+Cases
+~~~~~
+
+==============================  ====================================================================
+Case                            Covers
+==============================  ====================================================================
+``static_256x64``               still picture, zero costs once a reference exists
+``vertical_256x64``             motion of 3 rows per field, field pairs, row clamps in both bands
+``vertical_384x96``             motion of -5 rows per field, bottom-field vectors at ``dyf = 4``
+``pan_384x96``                  accelerating pan, field pairs
+``settings_256x64``             constant pan with sharpening kernels that clip, ``lambda`` 2 and
+                                weights 256 and 250
+``cut_256x64``                  cut between the fields of picture 3
+``cut_384x96``                  cut at the start of picture 2
+``edges_256x64``                ``edges 3``, row clamps at the top and bottom
+``edges_384x96``                ``edges -3``, the middle band unclamped
+``edges_256x72``                ``edges 2``, 12 padding rows in the last band
+``source_clock_256x64``         clock stop inside picture 2 and return inside picture 4, clock
+                                stop between pictures 7 and 8
+``source_sync_384x96``          sync loss inside picture 3 ended by the field-1 VSYNC of picture
+                                5, sync loss right after the VSYNC of picture 7
+``*_1920x1080``                 static, vertical, pan, cut, edges and source events at full size
+==============================  ====================================================================
+
+Expected lists of recorded pictures (source, picture count, missed):
+
+==========================  =========================================================
+Case                        Recorded
+==========================  =========================================================
+``source_clock_256x64``     0 0 0, 1 1 0, 5 3 1, 6 4 0, 7 5 0, 8 6 0, 9 7 0
+``source_sync_384x96``      0 0 0, 1 1 0, 2 2 0, 5 4 1, 6 5 0, 8 7 1, 9 8 0
+``source_1920x1080``        0 0 0, 1 1 0, 3 3 1, 6 5 1, 7 6 0
+==========================  =========================================================
