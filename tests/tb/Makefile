@@ -1,0 +1,67 @@
+BUILD ?= ../../build/tb
+JOBS ?= 3
+CASES ?= $(BUILD)/../cases
+
+ROOT := $(abspath ../..)
+HERE := $(abspath .)
+OUT := $(abspath $(BUILD))
+MODEL_BUILD := $(OUT)/model
+MODEL_LIBRARY := $(MODEL_BUILD)/libpaffmodel.a
+DESIGN_LIST ?= rtl/board.f
+
+SOURCES = main.cpp bench.cpp sdram_model.cpp host.cpp video_source.cpp pictures.cpp checker.cpp \
+          selftests.cpp cases.cpp
+HEADERS = $(wildcard *.h)
+
+VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --timing --pins-inout-enables --timescale 1ns/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign unique --x-initial unique \
+                  -j $(JOBS) --output-split 20000
+
+# top name, output directory, extra sources
+define verilate
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o tb \
+		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -I$(HERE) -I$(ROOT)/model" \
+		-LDFLAGS "$(MODEL_LIBRARY)" \
+		$(3) $(addprefix $(HERE)/,$(SOURCES))
+endef
+
+.PHONY: all selftest device run clean
+
+all: run
+
+$(MODEL_LIBRARY): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_LIBRARY)
+
+$(OUT)/standin/tb: $(SOURCES) $(HEADERS) standin_top.sv $(MODEL_LIBRARY)
+	@mkdir -p $(OUT)/standin
+	$(call verilate,standin_top,$(OUT)/standin,$(HERE)/standin_top.sv)
+
+# the design build is allowed to fail: its cases are then reported as not run
+$(OUT)/device/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
+	@mkdir -p $(OUT)/device
+	-$(call verilate,paff_top,$(OUT)/device,-f $(DESIGN_LIST)) > $(OUT)/device/build.log 2>&1; \
+		tail -5 $(OUT)/device/build.log
+
+FORCE:
+
+selftest: $(OUT)/standin/tb
+	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
+	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
+		'$(OUT)/standin/tb --case {} > $(OUT)/results/{}.txt 2>&1; true'
+	@./summary.sh $(OUT)/results
+
+device: $(OUT)/device/tb
+
+run: $(OUT)/standin/tb $(OUT)/device/tb
+	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
+	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
+		'$(OUT)/standin/tb --case {} > $(OUT)/results/{}.txt 2>&1; true'
+	@$(OUT)/standin/tb --list | grep -v '^self_' | xargs -P $(JOBS) -I{} sh -c \
+		'if [ -x $(OUT)/device/tb ]; then $(OUT)/device/tb --case {} --cases $(abspath $(CASES)) \
+			> $(OUT)/results/{}.txt 2>&1; \
+		 else echo "case {}: failed (not run, the design did not build, see $(OUT)/device/build.log)" \
+			> $(OUT)/results/{}.txt; fi; true'
+	@./summary.sh $(OUT)/results
+
+clean:
+	rm -rf $(OUT)

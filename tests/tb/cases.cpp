@@ -1,0 +1,744 @@
+#include "bench.h"
+#include "checker.h"
+#include "pictures.h"
+#include "sequence.h"
+
+#include <dirent.h>
+#include <sys/stat.h>
+
+#include <algorithm>
+#include <cmath>
+#include <memory>
+
+extern std::string case_directory;
+
+namespace {
+
+// register map
+constexpr uint16_t ID = 0x0000;
+constexpr uint16_t VERSION = 0x0001;
+constexpr uint16_t RESET_COMMAND = 0x0002;
+constexpr uint16_t STATUS = 0x0003;
+constexpr uint16_t SCRATCH = 0x0004;
+constexpr uint16_t PORT_CONTROL = 0x00;
+constexpr uint16_t PORT_FORMAT = 0x01;
+constexpr uint16_t RING_RESUME = 0x02;
+constexpr uint16_t PORT_STATUS = 0x03;
+constexpr uint16_t PICTURE_COUNT = 0x04;
+constexpr uint16_t MISSED_TOTAL = 0x05;
+constexpr uint16_t RING_STATUS = 0x06;
+constexpr uint16_t H_TAPS = 0x08;
+constexpr uint16_t V_TAPS = 0x09;
+constexpr uint16_t LAMBDA = 0x0A;
+constexpr uint16_t WEIGHTS = 0x0B;
+constexpr uint16_t SETTINGS_COMMIT = 0x0C;
+constexpr uint16_t SETTINGS_STATUS = 0x0D;
+constexpr uint16_t LANE_CONTROL = 0x0E;
+constexpr uint16_t LANE_CYCLES = 0x10;
+constexpr uint16_t RECORD_COUNT = 0x11;
+constexpr uint16_t DEBUG_ADDRESS = 0x0300;
+constexpr uint16_t DEBUG_WRITE_DATA = 0x0301;
+constexpr uint16_t DEBUG_COMMAND = 0x0302;
+constexpr uint16_t DEBUG_READ_DATA = 0x0303;
+constexpr uint16_t LINK_STATUS = 0x0400;
+
+constexpr int PIXEL0 = 1, MEMORY = 8, CORE = 16, FIFO = 32;
+
+uint16_t channel_register(int channel, uint16_t offset) {
+    return uint16_t(0x0100 + 0x40 * channel + offset);
+}
+
+uint32_t taps_word(const std::array<int8_t, 4>& taps) {
+    return uint32_t(uint8_t(taps[0])) | uint32_t(uint8_t(taps[1])) << 8 | uint32_t(uint8_t(taps[2])) << 16 |
+           uint32_t(uint8_t(taps[3])) << 24;
+}
+
+int padded(int height) {
+    return (height / 2 + 15) / 16 * 16;
+}
+
+class Run {
+public:
+    Run(Bench& bench, int width, int height, int pictures) : bench(bench), width(width), height(height) {
+        const PictureStore* pointers[3] = {&stores[0], &stores[1], &stores[2]};
+        checker.reset(new Checker(bench, pointers));
+        bench.on_packet = [this](const DevicePacket& packet) { checker->on_packet(packet); };
+        const int regions = width / 16 * (padded(height) / 16);
+        bench.host.length_valid = [regions](uint8_t, size_t length) { return length == size_t(4 * regions + 28); };
+
+        // blanking sized so a lane finishes a picture in about two thirds of its period
+        VideoFormat format;
+        format.width = width;
+        format.height = height;
+        const double lane = regions * 432 * 20e3 * 1.5;
+        const double line = format.line_length() * 1e6 / 74.25;
+        format.field_blank = std::max(6, int(std::ceil(lane / (2 * line))) - height / 2);
+        for (int n = 0; n < 3; ++n) {
+            bench.video[n].format = format;
+            bench.video[n].pictures = pictures;
+            bench.video[n].row = [this, n](int source, int row) { return stores[n].row(source, row); };
+        }
+    }
+
+    void scenes(const Scene& scene, int pictures) {
+        for (int n = 0; n < 3; ++n) {
+            Scene own = scene;
+            own.width = width;
+            own.height = height;
+            own.seed = scene.seed + 101 * uint32_t(n);
+            stores[n].generate(own, pictures);
+        }
+    }
+
+    Time picture_period() const {
+        const VideoFormat& format = bench.video[0].format;
+        return Time(2.0 * format.field_lines() * format.line_length() * 1e6 / 74.25);
+    }
+
+    void bring_up() {
+        bench.run_for(4 * us);
+        if (bench.read(ID) != 0x50414646) bench.fail("ID does not read PAFF");
+        if (bench.read(VERSION) != 0x00010000) bench.fail("VERSION is not release 1");
+        bench.write(SCRATCH, 0x5EC0DE01);
+        if (bench.read(SCRATCH) != 0x5EC0DE01) bench.fail("SCRATCH does not hold its value");
+
+        if (!bench.run_until([this] { return bench.sdram.initialized(); }, 400 * us))
+            bench.fail("the SDRAM was not initialized within 400 us");
+        bench.run_for(2 * us);
+        const uint32_t status = bench.read(STATUS);
+        if ((status & 0x1F) != 0x1F)
+            bench.fail(text("STATUS %08x, expected the PLL locked and every clock present", status));
+        debug_check(133800000, 0xC0FFEE00u ^ uint32_t(bench.now));
+
+        for (int c = 0; c < 3; ++c) program_channel(c, true);
+    }
+
+    // a debug write lands at the address map of the specification and reads back
+    void debug_check(uint32_t byte_address, uint32_t data) {
+        bench.write(DEBUG_ADDRESS, byte_address);
+        bench.write(DEBUG_WRITE_DATA, data);
+        bench.write(DEBUG_COMMAND, 2);
+        const unsigned column = byte_address >> 2 & 1023, bank = byte_address >> 12 & 3, row = byte_address >> 14;
+        if (bench.sdram.peek(bank, row, column) != data)
+            bench.fail(text("debug write of %08x to byte %u is not at bank %u row %u column %u", data, byte_address,
+                            bank, row, column));
+        bench.write(DEBUG_COMMAND, 1);
+        const uint32_t back = bench.read(DEBUG_READ_DATA);
+        if (back != data) bench.fail(text("debug read gives %08x, written %08x", back, data));
+    }
+
+    void program_channel(int c, bool enable_port) {
+        bench.write(channel_register(c, PORT_FORMAT), uint32_t(height / 2) << 16 | uint32_t(width));
+        bench.write(channel_register(c, LANE_CONTROL), 1);
+        if (enable_port) bench.write(channel_register(c, PORT_CONTROL), 1);
+    }
+
+    void write_settings(int c, const paff::Settings& settings) {
+        bench.write(channel_register(c, H_TAPS), taps_word(settings.h_taps));
+        bench.write(channel_register(c, V_TAPS), taps_word(settings.v_taps));
+        bench.write(channel_register(c, LAMBDA), settings.lambda);
+        bench.write(channel_register(c, WEIGHTS), uint32_t(settings.w_field) << 16 | settings.w_frame);
+        bench.write(channel_register(c, SETTINGS_COMMIT), 1);
+        checker->commit(c, settings);
+    }
+
+    void start() {
+        for (int n = 0; n < 3; ++n) bench.video[n].start();
+    }
+
+    // waits until the source of port n sends active line `line` of a field
+    bool wait_line(int n, int field, int line, Time timeout) {
+        const int target = bench.video[n].format.field_blank + line;
+        return bench.run_until(
+            [this, n, field, target] {
+                return bench.video[n].running() && bench.video[n].field() == field && bench.video[n].line() == target;
+            },
+            timeout);
+    }
+
+    bool wait_records(int c, size_t count, Time timeout) {
+        return bench.run_until([this, c, count] { return checker->records[c].size() >= count; }, timeout);
+    }
+
+    void finish(bool check_registers) {
+        const Time limit = picture_period() * Time(bench.video[0].pictures + 4) + 3000 * us;
+        bench.run_until([this] { return checker->all_done() || bench.failures.size() > 10; }, limit);
+        bench.run_for(5 * us);
+        checker->finish();
+        if (check_registers) registers();
+        for (int c = 0; c < 3; ++c)
+            printf("  channel %d: %zu records, %d field pair, last cycles %u\n", c, checker->records[c].size(),
+                   int(std::count_if(checker->records[c].begin(), checker->records[c].end(),
+                                     [](const DeviceRecord& r) { return r.field_pair; })),
+                   checker->records[c].empty() ? 0 : checker->records[c].back().cycles);
+    }
+
+    void registers() {
+        for (int c = 0; c < 3; ++c) {
+            const auto& records = checker->records[c];
+            const uint32_t count = bench.read(channel_register(c, RECORD_COUNT));
+            if (count != records.size())
+                bench.fail(text("channel %d RECORD_COUNT %u, %zu records received", c, count, records.size()));
+            const uint32_t missed = bench.read(channel_register(c, MISSED_TOTAL));
+            if (missed != checker->missed_total[c])
+                bench.fail(text("channel %d MISSED_TOTAL %u, records carry %llu", c, missed,
+                                (unsigned long long)checker->missed_total[c]));
+            if (!records.empty()) {
+                const uint32_t cycles = bench.read(channel_register(c, LANE_CYCLES));
+                if (cycles != records.back().cycles)
+                    bench.fail(text("channel %d LANE_CYCLES %u, last record %u", c, cycles, records.back().cycles));
+                const uint32_t settings = bench.read(channel_register(c, SETTINGS_STATUS));
+                if (settings >> 16 != records.back().set_number)
+                    bench.fail(text("channel %d active set %u, last record %u", c, settings >> 16,
+                                    records.back().set_number));
+            }
+        }
+    }
+
+    void expect_events(int c, int code, int at_least) {
+        int seen = 0;
+        for (const auto& event : checker->events) seen += event[0] == c && event[1] == code;
+        if (seen < at_least) bench.fail(text("channel %d: %d events of code %d, expected at least %d", c, seen, code,
+                                             at_least));
+    }
+
+    void expect_first_invalid(int c, size_t from) {
+        const auto& records = checker->records[c];
+        if (records.size() <= from)
+            bench.fail(text("channel %d: no record after the reset", c));
+        else if (records[from].reference_valid)
+            bench.fail(text("channel %d: first record after the reset has reference valid set", c));
+    }
+
+    // marks pictures of every port that started before `until` and are not yet recorded
+    void may_lose_before(Time until) {
+        for (int n = 0; n < 3; ++n)
+            for (PortPicture& entry : bench.video[n].log)
+                if (!entry.matched && entry.start < until) entry.may_be_lost = true;
+    }
+
+    // a reset command, and the next request sent right after its answer
+    Answer reset(int mask) {
+        const Answer answer = bench.access(true, RESET_COMMAND, uint32_t(mask));
+        if (answer.status != 0) bench.fail(text("RESET_COMMAND %02x answered with status %u", mask, answer.status));
+        return answer;
+    }
+
+    Bench& bench;
+    int width, height;
+    PictureStore stores[3];
+    std::unique_ptr<Checker> checker;
+};
+
+void plain(Bench& bench, const char* kind, int width, int height, int pictures, double speed = 1.5) {
+    Run run(bench, width, height, pictures);
+    Scene scene;
+    scene.kind = kind;
+    scene.speed = speed;
+    run.scenes(scene, pictures);
+    run.bring_up();
+    run.start();
+    run.finish(true);
+    for (int c = 0; c < 3; ++c) {
+        run.expect_events(c, 2, 1);
+        run.expect_first_invalid(c, 0);
+    }
+}
+
+void power_up(Bench& bench) {
+    Run run(bench, 384, 96, 3);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 3);
+    run.bring_up();
+    run.start();
+    run.finish(true);
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        if (records.size() < 2) continue;
+        if (records[0].reference_valid) bench.fail(text("channel %d: first record claims a valid reference", c));
+        if (!records[1].reference_valid) bench.fail(text("channel %d: second record has no reference", c));
+    }
+}
+
+void source_loss_mid(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 6);
+    using E = SourceEvent;
+    bench.video[1].events = {{E::loss, 1, 0, 10, true}, {E::return_mid_picture, 2, 1, 5, false}};
+    bench.video[2].events = {{E::loss, 2, 0, 7, false}, {E::return_mid_picture, 3, 0, 20, false}};
+    run.bring_up();
+    run.start();
+    run.finish(true);
+    run.expect_events(1, 1, 1);
+    run.expect_events(2, 1, 1);
+    const int analyzed[3] = {6, 4, 4};
+    for (int c = 0; c < 3; ++c)
+        if (run.checker->records[c].size() != size_t(analyzed[c]))
+            bench.fail(text("channel %d: %zu records, expected %d", c, run.checker->records[c].size(), analyzed[c]));
+}
+
+void source_return_start(Bench& bench) {
+    Run run(bench, 256, 64, 5);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 5);
+    using E = SourceEvent;
+    bench.video[0].events = {{E::loss, 1, 1, 4, false}, {E::return_at_start, 2, 0, 0, false}};
+    bench.video[1].events = {{E::loss, 2, 0, 9, true}, {E::return_at_start, 3, 0, 0, false}};
+    run.bring_up();
+    run.start();
+    run.finish(true);
+    // the picture at each return must be analyzed
+    const int returned[2] = {2, 3};
+    for (int c = 0; c < 2; ++c) {
+        bool seen = false;
+        for (const MatchedRecord& record : run.checker->matched[c]) seen |= record.source == returned[c];
+        if (!seen) bench.fail(text("channel %d: the picture at the return (source %d) was not analyzed", c,
+                                   returned[c]));
+    }
+}
+
+void settings_commit(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 6);
+    run.bring_up();
+    run.start();
+
+    paff::Settings first;
+    first.h_taps = {-4, 36, 36, -4};
+    first.v_taps = {0, 32, 32, 0};
+    first.lambda = 9;
+    first.w_frame = 300;
+    first.w_field = 200;
+    paff::Settings second;
+    second.h_taps = {16, 16, 16, 16};
+    second.lambda = 0;
+    second.w_field = 512;
+
+    run.wait_records(0, 1, 10000 * us);
+    run.write_settings(0, first);
+    run.write_settings(1, second);
+    run.wait_records(0, 3, 10000 * us);
+    run.write_settings(0, second);
+    run.finish(true);
+
+    const uint16_t last[3] = {2, 1, 0};
+    for (int c = 0; c < 3; ++c) {
+        uint16_t previous = 0;
+        for (const DeviceRecord& record : run.checker->records[c]) {
+            if (record.set_number < previous) bench.fail(text("channel %d: set number went back", c));
+            previous = record.set_number;
+        }
+        if (previous != last[c]) bench.fail(text("channel %d: last record uses set %u, expected %u", c, previous,
+                                                 last[c]));
+    }
+}
+
+void stopped_clock_access(Bench& bench) {
+    Run run(bench, 256, 64, 5);
+    Scene scene;
+    run.scenes(scene, 5);
+    using E = SourceEvent;
+    bench.video[2].events = {{E::loss, 1, 0, 6, true}, {E::return_at_start, 3, 0, 0, false}};
+    bench.video[2].loss_gap = 400 * us;
+    run.bring_up();
+    run.start();
+
+    bench.run_until([&bench] { return !bench.pixel[2].running; }, 5000 * us);
+    if (bench.pixel[2].running) bench.fail("pixel clock 2 never stopped");
+    bench.run_for(20 * us);
+    const uint16_t format = channel_register(2, PORT_FORMAT);
+    const uint32_t port = bench.read(channel_register(2, PORT_STATUS));
+    if (port & 2) bench.fail(text("PORT_STATUS %08x shows the pixel clock present while it is stopped", port));
+    const uint32_t status = bench.read(STATUS);
+    if (status & 8) bench.fail(text("STATUS %08x shows pixel clock 2 present while it is stopped", status));
+    bench.read(channel_register(2, PICTURE_COUNT));
+    bench.write(format, uint32_t(run.height / 2) << 16 | uint32_t(run.width));
+    if (bench.read(format) != (uint32_t(run.height / 2) << 16 | uint32_t(run.width)))
+        bench.fail("PORT_FORMAT of the stopped port does not read back");
+    bench.write(channel_register(2, RING_RESUME), 2);
+    if (!bench.pixel[2].running && (bench.read(channel_register(2, PORT_STATUS)) & 2))
+        bench.fail("pixel clock 2 present while stopped");
+
+    run.finish(true);
+    run.expect_events(2, 1, 1);
+}
+
+void reset_pixel(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 6);
+    run.bring_up();
+    run.start();
+
+    run.wait_line(1, 0, 8, 5000 * us);
+    const int before = int(bench.video[1].log.size());
+    run.reset(PIXEL0 << 1);
+    bench.video[1].new_epoch(bench.now);
+    run.checker->new_epoch(1);
+    const uint32_t format = bench.read(channel_register(1, PORT_FORMAT));
+    if (format != (uint32_t(run.height / 2) << 16 | uint32_t(run.width)))
+        bench.fail(text("PORT_FORMAT %08x after the pixel reset", format));
+    run.finish(true);
+
+    // the first record of the new count starts at 0 and carries the broken picture
+    for (const DeviceRecord& record : run.checker->records[1]) {
+        if (record.time < bench.video[1].log[size_t(before)].start) continue;
+        if (record.picture_count != 0 || record.missed != 1)
+            bench.fail(text("channel 1: first record after the reset has count %u and %u missed, expected 0 and 1",
+                            record.picture_count, record.missed));
+        break;
+    }
+}
+
+void reset_memory(Bench& bench) {
+    Run run(bench, 256, 64, 7);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 7);
+    run.bring_up();
+    run.start();
+
+    run.wait_records(0, 2, 10000 * us);
+    run.wait_line(0, 0, 10, 5000 * us);
+    const size_t before[3] = {run.checker->records[0].size(), run.checker->records[1].size(),
+                              run.checker->records[2].size()};
+    const uint64_t initializations = bench.sdram.initializations;
+    run.reset(MEMORY);
+    const Answer ring = bench.access(false, channel_register(0, RING_STATUS), 0);
+    if (ring.status != 1) bench.fail(text("RING_STATUS right after the memory reset answered status %u", ring.status));
+    run.checker->memory_or_core_reset(bench.now);
+    run.may_lose_before(bench.now + 300 * us);
+    for (int n = 0; n < 3; ++n) run.checker->new_epoch(n);
+    run.debug_check(133900000, 0x0DDBA11u);
+
+    run.finish(false);
+    if (bench.sdram.initializations <= initializations) bench.fail("the SDRAM was not initialized again");
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        for (size_t index = before[c]; index < records.size(); ++index) {
+            if (records[index].time < ring.time + 300 * us && records[index].reference_valid) continue;
+            if (records[index].reference_valid)
+                bench.fail(text("channel %d: first record analyzed after the memory reset has reference valid", c));
+            break;
+        }
+    }
+}
+
+void reprogram_after_core_reset(Run& run) {
+    Bench& bench = run.bench;
+    run.checker->settings_reset();
+    for (int c = 0; c < 3; ++c) {
+        run.program_channel(c, false);
+        run.wait_line(c, 1, 4, 5000 * us);
+        bench.write(channel_register(c, PORT_CONTROL), 1);
+        bench.video[c].new_epoch(bench.now);
+        run.checker->new_epoch(c);
+    }
+    run.may_lose_before(bench.now);
+}
+
+void reset_core(Bench& bench) {
+    Run run(bench, 256, 64, 8);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 8);
+    run.bring_up();
+    run.start();
+    bench.host.allow_aborted = true;
+
+    run.wait_records(0, 2, 10000 * us);
+    run.wait_line(0, 0, 10, 5000 * us);
+    bench.write(SCRATCH, 0x13579BDF);
+    const size_t before[3] = {run.checker->records[0].size(), run.checker->records[1].size(),
+                              run.checker->records[2].size()};
+    run.reset(CORE);
+    const Answer scratch = bench.access(false, SCRATCH, 0);
+    if (scratch.status != 1 || scratch.data != 0)
+        bench.fail(text("SCRATCH right after the core reset: status %u data %08x, expected 1 and 0", scratch.status,
+                        scratch.data));
+    run.checker->memory_or_core_reset(bench.now);
+    if (bench.read(channel_register(0, PORT_CONTROL)) != 0) bench.fail("PORT_CONTROL survived the core reset");
+    if (bench.read(channel_register(0, SETTINGS_STATUS)) != 0) bench.fail("SETTINGS_STATUS survived the core reset");
+    reprogram_after_core_reset(run);
+
+    run.finish(false);
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        for (size_t index = before[c]; index < records.size(); ++index) {
+            if (records[index].time < scratch.time) continue;
+            if (records[index].reference_valid && records[index].time > scratch.time + run.picture_period())
+                bench.fail(text("channel %d: first record analyzed after the core reset has reference valid", c));
+            break;
+        }
+    }
+}
+
+void reset_fifo(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 6);
+    run.bring_up();
+    run.start();
+
+    run.wait_records(1, 2, 10000 * us);
+    bench.write(SCRATCH, 0x2468ACE0);
+    bench.host.allow_crc_failures = true;
+    bench.host.allow_stale = true;
+    run.reset(FIFO);
+    const Answer scratch = bench.access(false, SCRATCH, 0);
+    if (scratch.status != 1 || scratch.data != 0x2468ACE0)
+        bench.fail(text("SCRATCH right after the fifo reset: status %u data %08x", scratch.status, scratch.data));
+    run.may_lose_before(bench.now - run.picture_period() / 2);
+    for (int n = 0; n < 3; ++n) run.checker->new_epoch(n);
+    bench.run_for(50 * us);
+    bench.host.allow_crc_failures = false;
+    bench.host.allow_stale = false;
+    run.finish(false);
+
+    // at most the record in flight is lost
+    for (int c = 0; c < 3; ++c) {
+        int lost = 0;
+        for (const PortPicture& entry : bench.video[c].log) lost += entry.state == PortPicture::complete && !entry.matched;
+        if (lost > 1) bench.fail(text("channel %d: %d records lost across the fifo reset", c, lost));
+    }
+}
+
+void link_cut_write(Bench& bench) {
+    Run run(bench, 256, 64, 1);
+    Scene scene;
+    run.scenes(scene, 1);
+    run.bring_up();
+    const uint32_t before = bench.read(LINK_STATUS);
+
+    // a write cut after seven bytes, then silence past the receiver's idle limit
+    Host& host = bench.host;
+    std::vector<uint8_t> cut = host.request(0x01, 0x70, SCRATCH, 0xBADBAD01);
+    cut.resize(7);
+    host.send_raw(cut);
+    bench.run_for(90 * us);
+    if (bench.read(SCRATCH) != 0x5EC0DE01) bench.fail("a write cut in half after an idle gap changed SCRATCH");
+
+    // a write cut after seven bytes and followed at once by a whole one
+    host.send_raw(cut);
+    bench.write(SCRATCH, 0x600DF00D);
+    if (bench.read(SCRATCH) != 0x600DF00D) bench.fail("the write after a cut one was not applied");
+    const uint32_t after = bench.read(LINK_STATUS);
+    if ((after & 0xFFFF) - (before & 0xFFFF) != 1)
+        bench.fail(text("LINK_STATUS counts %u CRC drops, expected 1", (after & 0xFFFF) - (before & 0xFFFF)));
+    if (bench.host.answered() && bench.host.answer().sequence == 0x70) bench.fail("the cut write was answered");
+}
+
+void link_cut_read(Bench& bench) {
+    Run run(bench, 256, 64, 1);
+    Scene scene;
+    run.scenes(scene, 1);
+    run.bring_up();
+    Host& host = bench.host;
+
+    // the answer is cut after its header reaches the host
+    host.allow_crc_failures = true;
+    host.allow_stale = true;
+    host.on_header = [&bench](uint8_t type) {
+        if (type != 0x81) return;
+        bench.host.on_header = nullptr;
+        bench.host.drop_input = true;
+        bench.at(bench.now + 2 * us, [&bench] { bench.host.drop_input = false; });
+    };
+    const Answer lost = bench.access(false, ID, 0, 60 * us);
+    if (lost.status != 0xFF) bench.fail("the cut answer was taken whole");
+    bench.failures.clear();
+    if (bench.read(SCRATCH) != 0x5EC0DE01) bench.fail("the read after a cut answer returned wrong data");
+
+    // an answer queued behind a stalled host is stale when it finally arrives
+    bench.bridge.hold_txe = true;
+    host.send(false, SCRATCH, 0);
+    bench.run_for(30 * us);
+    host.forget_outstanding();
+    host.send(false, ID, 0);
+    bench.run_for(10 * us);
+    bench.bridge.hold_txe = false;
+    const uint64_t stale = host.stale_answers;
+    bench.run_until([&host] { return host.answered(); }, 100 * us);
+    if (!host.answered()) {
+        bench.failures.clear();
+        const uint32_t id = bench.read(ID);
+        if (id != 0x50414646) bench.fail(text("ID read after the stale answer gives %08x", id));
+    } else if (host.answer().data != 0x50414646) {
+        bench.fail("the answer to the ID read carries other data");
+    }
+    if (host.stale_answers == stale) bench.fail("the answer queued before the cut did not arrive as stale");
+    host.allow_crc_failures = false;
+    host.allow_stale = false;
+    if (bench.read(SCRATCH) != 0x5EC0DE01) bench.fail("SCRATCH read after the cuts gives wrong data");
+}
+
+void core_reset_upload(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 6);
+    run.bring_up();
+    run.start();
+    bench.host.allow_aborted = true;
+
+    run.wait_records(0, 1, 10000 * us);
+    bool stalled = false;
+    bench.host.on_header = [&bench, &stalled](uint8_t type) {
+        if (type != 0x90 || stalled) return;
+        stalled = true;
+        bench.bridge.hold_txe = true;
+    };
+    bench.run_until([&stalled] { return stalled; }, 5000 * us);
+    bench.host.on_header = nullptr;
+    if (!stalled) {
+        bench.fail("no record upload to cut");
+        return;
+    }
+    const uint64_t aborted = bench.host.aborted_packets;
+    const size_t packets = bench.packets.size();
+    bench.host.send(true, RESET_COMMAND, CORE);
+    bench.run_for(30 * us);
+    bench.bridge.hold_txe = false;
+    if (!bench.run_until([&bench] { return bench.host.answered(); }, 300 * us))
+        bench.fail("no answer to the core reset after the cut upload");
+    if (bench.host.aborted_packets != aborted + 1) bench.fail("the cut record was not closed as aborted");
+    if (bench.packets.size() < packets + 2 || !bench.packets[packets].aborted || bench.packets[packets].type != 0x90)
+        bench.fail("the aborted record is not the packet right before the answer");
+    run.checker->memory_or_core_reset(bench.now);
+    const Answer scratch = bench.access(false, SCRATCH, 0);
+    if (scratch.status != 1 || scratch.data != 0) bench.fail("SCRATCH after the core reset is not 0");
+
+    reprogram_after_core_reset(run);
+    const size_t events = run.checker->events.size();
+    run.finish(false);
+    if (run.checker->events.size() == events) bench.fail("no event arrived after the core reset");
+    if (bench.host.aborted_packets != aborted + 1) bench.fail("more than one packet closed as aborted");
+}
+
+// a sequence of the generator, on all three ports, checked against its analyzed list
+void generated(Bench& bench, const std::string& directory, const std::string& case_path) {
+    const paff::CaseFile sequence = paff::read_case(case_path);
+    const std::vector<paff::AnalyzedPicture> expected = paff::read_analyzed(directory);
+    Run run(bench, sequence.width, sequence.height, sequence.pictures);
+    for (int n = 0; n < 3; ++n)
+        for (int k = 0; k < sequence.pictures; ++k) run.stores[n].add(paff::read_picture(directory, sequence, k));
+    for (int n = 0; n < 3; ++n) {
+        for (const paff::SourceEvent& event : sequence.events) {
+            SourceEvent own;
+            own.kind = SourceEvent::Kind(int(event.kind));
+            own.picture = event.picture;
+            own.field = event.field - 1;
+            own.line = event.line;
+            own.clock_stops = event.clock_stops;
+            bench.video[n].events.push_back(own);
+        }
+    }
+    run.bring_up();
+    if (sequence.settings.set_number)
+        for (int c = 0; c < 3; ++c) run.write_settings(c, sequence.settings);
+    run.start();
+    run.finish(true);
+    for (int c = 0; c < 3; ++c) {
+        const auto& got = run.checker->matched[c];
+        if (got.size() != expected.size())
+            bench.fail(text("channel %d: %zu pictures analyzed, the case lists %zu", c, got.size(), expected.size()));
+        for (size_t index = 0; index < std::min(got.size(), expected.size()); ++index) {
+            if (got[index].source != expected[index].source ||
+                got[index].picture_count != expected[index].picture_count ||
+                got[index].missed != expected[index].missed) {
+                bench.fail(text("channel %d: record %zu is source %d count %u missed %u, the case lists %d %u %u", c,
+                                index, got[index].source, got[index].picture_count, got[index].missed,
+                                expected[index].source, expected[index].picture_count, expected[index].missed));
+                break;
+            }
+        }
+    }
+}
+
+// a planted record error must be reported by the checker
+void checker_plant(Bench& bench) {
+    PictureStore stores[3];
+    Scene scene;
+    scene.kind = "pan";
+    for (auto& store : stores) store.generate(scene, 2);
+    const PictureStore* pointers[3] = {&stores[0], &stores[1], &stores[2]};
+    Checker checker(bench, pointers);
+    paff::Lane lane(1);
+    for (int k = 0; k < 2; ++k) {
+        PortPicture entry;
+        entry.count = uint32_t(k);
+        entry.source = k;
+        entry.state = PortPicture::complete;
+        bench.video[1].log.push_back(entry);
+    }
+    for (int k = 0; k < 2; ++k) {
+        paff::Record record = lane.analyze(stores[1].at(k), paff::Settings{}, uint32_t(k), 0);
+        DevicePacket packet;
+        packet.type = 0x90;
+        packet.payload = record.bytes();
+        if (k == 1) packet.payload[4 * 5 + 2] ^= 1;
+        checker.on_packet(packet);
+    }
+    if (bench.failures.size() != 1 || bench.failures[0].find("region 5 (rx 5, by 0) field cost") == std::string::npos)
+        bench.fail("the checker missed a planted field cost error in region 5");
+    else
+        bench.failures.clear();
+}
+
+CaseRegistration registrations[] = {
+    Case{"self_checker_plant", true, {}, checker_plant},
+    Case{"static", false, {}, [](Bench& bench) { plain(bench, "static", 256, 64, 5); }},
+    Case{"power_up", false, {}, power_up},
+    Case{"vertical_motion", false, {}, [](Bench& bench) { plain(bench, "vertical", 256, 64, 5); }},
+    Case{"pan", false, {}, [](Bench& bench) { plain(bench, "pan", 384, 96, 4, 2.5); }},
+    Case{"scene_cut", false, {}, [](Bench& bench) { plain(bench, "cut", 256, 64, 6); }},
+    Case{"edge_bands", false, {}, [](Bench& bench) { plain(bench, "edges", 256, 64, 5, 3.0); }},
+    Case{"source_loss_mid", false, {}, source_loss_mid},
+    Case{"source_return_start", false, {}, source_return_start},
+    Case{"settings_commit", false, {}, settings_commit},
+    Case{"stopped_clock_access", false, {}, stopped_clock_access},
+    Case{"reset_pixel", false, {}, reset_pixel},
+    Case{"reset_memory", false, {}, reset_memory},
+    Case{"reset_core", false, {}, reset_core},
+    Case{"reset_fifo", false, {}, reset_fifo},
+    Case{"link_cut_write", false, {}, link_cut_write},
+    Case{"link_cut_read", false, {}, link_cut_read},
+    Case{"core_reset_upload", false, {}, core_reset_upload},
+};
+
+bool exists(const std::string& path) {
+    struct stat info;
+    return stat(path.c_str(), &info) == 0;
+}
+
+}  // namespace
+
+// each generated case directory holds pictures.raw, analyzed.txt and its case file
+void add_generated_cases(const std::string& directory) {
+    DIR* folder = opendir(directory.c_str());
+    if (!folder) return;
+    std::vector<std::string> names;
+    while (dirent* item = readdir(folder)) {
+        const std::string name = item->d_name;
+        if (name[0] == '.') continue;
+        if (exists(directory + "/" + name + "/analyzed.txt")) names.push_back(name);
+    }
+    closedir(folder);
+    std::sort(names.begin(), names.end());
+    for (const std::string& name : names) {
+        const std::string folder_path = directory + "/" + name;
+        std::string case_path = folder_path + "/" + name + ".case";
+        if (!exists(case_path)) case_path = directory + "/" + name + ".case";
+        case_list().push_back(Case{"generated_" + name, false, {}, [folder_path, case_path](Bench& bench) {
+                                       generated(bench, folder_path, case_path);
+                                   }});
+    }
+}

@@ -1,0 +1,70 @@
+#pragma once
+
+#include "bench.h"
+#include "paff_model.h"
+#include "pictures.h"
+
+#include <memory>
+#include <vector>
+
+struct DeviceRecord {
+    uint8_t channel = 0;
+    bool field_pair = false;
+    bool reference_valid = false;
+    uint16_t set_number = 0;
+    uint32_t picture_count = 0;
+    uint16_t missed = 0;
+    uint16_t width = 0;
+    uint16_t height = 0;
+    uint16_t regions = 0;
+    uint32_t sum_frame = 0;
+    uint32_t sum_field = 0;
+    uint32_t cycles = 0;
+    std::vector<uint16_t> frame_cost;
+    std::vector<uint16_t> field_cost;
+    Time time = 0;
+};
+
+bool parse_record(const std::vector<uint8_t>& payload, DeviceRecord& record, std::string& problem);
+
+struct MatchedRecord {
+    int source = 0;
+    uint32_t picture_count = 0;
+    uint16_t missed = 0;
+    bool reference_valid = false;
+    bool field_pair = false;
+};
+
+class Checker {
+public:
+    Checker(Bench& bench, const PictureStore* stores[3]);
+
+    void on_packet(const DevicePacket& packet);
+    void memory_or_core_reset(Time when);
+    void new_epoch(int channel) { channels_[size_t(channel)].continuity = false; }
+    void commit(int channel, const paff::Settings& settings);
+    void settings_reset();
+    bool all_done() const;
+    void finish();
+
+    std::vector<MatchedRecord> matched[3];
+    std::vector<DeviceRecord> records[3];
+    std::vector<std::vector<uint8_t>> events;
+    uint64_t missed_total[3] = {};
+    uint64_t mismatches = 0;
+
+private:
+    struct Channel {
+        std::unique_ptr<paff::Lane> lane;
+        std::vector<paff::Settings> sets;
+        std::vector<paff::Settings> previous_sets;
+        size_t next_entry = 0;
+        bool continuity = true;
+        bool reset_pending = false;
+        Time reset_time = 0;
+    };
+    void check_record(const DeviceRecord& record);
+    Bench& bench_;
+    const PictureStore* stores_[3];
+    Channel channels_[3];
+};

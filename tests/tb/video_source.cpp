@@ -1,0 +1,153 @@
+#include "video_source.h"
+
+uint32_t VideoSource::junk() {
+    random_ ^= random_ << 13;
+    random_ ^= random_ >> 17;
+    random_ ^= random_ << 5;
+    return random_;
+}
+
+void VideoSource::start() {
+    random_ = 0x2545F491u * uint32_t(port + 1);
+    state_ = State::lead_in;
+    line_ = 0;
+    pixel_ = 0;
+}
+
+void VideoSource::new_epoch(Time now) {
+    if (!log.empty() && log.back().state == PortPicture::open) {
+        log.back().state = PortPicture::aborted;
+        log.back().end = now;
+    }
+    ++epoch_;
+    next_count_ = 0;
+}
+
+void VideoSource::loss(Time now, bool clock) {
+    ++losses;
+    if (!log.empty() && log.back().state == PortPicture::open) {
+        log.back().state = PortPicture::aborted;
+        log.back().end = now;
+    }
+    state_ = clock ? State::clock_lost : State::sync_lost;
+    gap_end_ = now + loss_gap;
+    if (clock && stop_clock) stop_clock(loss_gap);
+}
+
+void VideoSource::jump(const SourceEvent& event) {
+    picture_ = event.picture;
+    field_ = event.kind == SourceEvent::return_at_start ? 0 : event.field;
+    line_ = event.kind == SourceEvent::return_at_start ? 0 : format.field_blank + event.line;
+    pixel_ = 0;
+    if (line_ >= format.field_lines()) {
+        line_ = 0;
+        if (++field_ == 2) {
+            field_ = 0;
+            ++picture_;
+        }
+    }
+    state_ = picture_ < pictures ? State::running : State::finished;
+}
+
+void VideoSource::advance(Time now) {
+    (void)now;
+    if (++pixel_ < format.line_length()) return;
+    pixel_ = 0;
+    if (state_ == State::lead_in) {
+        if (++line_ == format.lead_lines) {
+            state_ = State::running;
+            picture_ = 0;
+            field_ = 0;
+            line_ = 0;
+        }
+        return;
+    }
+    if (++line_ < format.field_lines()) return;
+    line_ = 0;
+    if (++field_ < 2) return;
+    field_ = 0;
+    if (++picture_ >= pictures) state_ = State::finished;
+}
+
+void VideoSource::fall(Time now, VideoPins& pins) {
+    const uint32_t noise = junk();
+    pins.c = uint16_t(noise & 0x3FF);
+    pins.y = uint16_t(noise >> 10 & 0x3FF);
+    pins.hsync = false;
+    pins.vsync = false;
+    pins.de = false;
+
+    if (state_ == State::clock_lost || (state_ == State::sync_lost && now >= gap_end_)) {
+        if (next_event_ < events.size()) {
+            jump(events[next_event_]);
+            ++next_event_;
+        } else {
+            state_ = State::finished;
+        }
+    }
+
+    // a loss takes effect at the start of the line that carries its active line
+    if (state_ == State::running && pixel_ == 0 && next_event_ < events.size() &&
+        events[next_event_].kind == SourceEvent::loss) {
+        const SourceEvent& event = events[next_event_];
+        int picture = event.picture, field = event.field, line = format.field_blank + event.line;
+        if (line >= format.field_lines()) {
+            line = 0;
+            if (++field == 2) {
+                field = 0;
+                ++picture;
+            }
+        }
+        if (picture == picture_ && field == field_ && line == line_) {
+            ++next_event_;
+            loss(now, event.clock_stops);
+            return;
+        }
+    }
+
+    if (state_ == State::idle || state_ == State::finished || state_ == State::sync_lost ||
+        state_ == State::clock_lost)
+        return;
+
+    const int length = format.line_length();
+    pins.hsync = pixel_ < format.sync_width;
+    if (state_ == State::lead_in) {
+        advance(now);
+        return;
+    }
+
+    if (field_ == 0)
+        pins.vsync = line_ < format.vsync_lines;
+    else
+        pins.vsync = (line_ == 0 && pixel_ >= length / 2) || (line_ > 0 && line_ < format.vsync_lines) ||
+                     (line_ == format.vsync_lines && pixel_ < length / 2);
+
+    const int active = line_ - format.field_blank;
+    const int column = pixel_ - format.back_porch;
+    if (active >= 0 && active < format.height / 2 && column >= 0 && column < format.width) {
+        pins.de = true;
+        const uint8_t luma = row(picture_, 2 * active + field_)[column];
+        pins.y = uint16_t(luma << 2 | (noise & 3));
+    }
+
+    // the port's view
+    if (field_ == 0 && line_ == 0 && pixel_ == 0) {
+        if (!log.empty() && log.back().state == PortPicture::open) {
+            log.back().state = PortPicture::aborted;
+            log.back().end = now;
+        }
+        PortPicture entry;
+        entry.epoch = epoch_;
+        entry.count = next_count_++;
+        entry.source = picture_;
+        entry.start = now;
+        log.push_back(entry);
+    }
+    if (field_ == 1 && active == format.height / 2 - 1 && column == format.width - 1 && !log.empty() &&
+        log.back().state == PortPicture::open && log.back().source == picture_) {
+        log.back().state = PortPicture::complete;
+        log.back().end = now;
+    }
+
+    advance(now);
+}

@@ -1,0 +1,96 @@
+#pragma once
+
+#include "sdram_model.h"
+
+#include <cstdint>
+#include <functional>
+#include <string>
+#include <vector>
+
+struct VideoFormat {
+    int width = 256;
+    int height = 64;
+    int line_blank = 88;
+    int sync_width = 16;
+    int back_porch = 40;
+    int field_blank = 8;
+    int vsync_lines = 3;
+    int lead_lines = 4;
+
+    int line_length() const { return width + line_blank; }
+    int field_lines() const { return field_blank + height / 2; }
+};
+
+struct VideoPins {
+    bool hsync = false;
+    bool vsync = false;
+    bool de = false;
+    uint16_t y = 0;
+    uint16_t c = 0;
+};
+
+// what the port sees: one entry per field-1 VSYNC it can see
+struct PortPicture {
+    enum State { open, complete, aborted };
+    int epoch = 0;
+    uint32_t count = 0;
+    int source = 0;
+    Time start = 0;
+    Time end = 0;
+    State state = open;
+    bool matched = false;
+    bool may_be_lost = false;
+};
+
+struct SourceEvent {
+    enum Kind { loss, return_at_start, return_mid_picture };
+    Kind kind = loss;
+    int picture = 0;
+    int field = 0;  // 0 field 1, 1 field 2
+    int line = 0;   // active line within the field
+    bool clock_stops = false;
+};
+
+class VideoSource {
+public:
+    int port = 0;
+    VideoFormat format;
+    int pictures = 0;
+    std::function<const uint8_t*(int source, int row)> row;
+    std::function<void(Time gap)> stop_clock;
+    Time loss_gap = 20000000;  // a loss lasts 20 us of simulated time
+    std::vector<SourceEvent> events;
+
+    void start();
+    bool done() const { return state_ == State::finished; }
+    bool running() const { return state_ != State::idle && state_ != State::finished; }
+    int picture() const { return picture_; }
+    int field() const { return field_; }
+    int line() const { return line_; }
+
+    // pixel clock edges; outputs change after the falling edge
+    void fall(Time now, VideoPins& pins);
+
+    void new_epoch(Time now);
+    std::vector<PortPicture> log;
+    uint64_t losses = 0;
+
+private:
+    enum class State { idle, lead_in, running, sync_lost, clock_lost, finished };
+    void advance(Time now);
+    void jump(const SourceEvent& event);
+    void loss(Time now, bool clock);
+    uint32_t junk();
+
+    State state_ = State::idle;
+    int picture_ = 0;
+    int field_ = 0;
+    int line_ = 0;
+    int pixel_ = 0;
+    size_t next_event_ = 0;
+    uint64_t gap_until_ = 0;
+    Time gap_end_ = 0;
+    int epoch_ = 0;
+    uint32_t next_count_ = 0;
+    uint32_t random_ = 0x1234567;
+};
