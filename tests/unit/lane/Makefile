@@ -10,7 +10,7 @@ JOBS ?= 3
 MODEL_SOURCES = $(addprefix $(ROOT)/model/,decimate.cpp search.cpp lane.cpp record.cpp)
 OUT = $(BUILD)/$(CELLS)-$(SEARCH)
 
-.PHONY: run lint registers all clean
+.PHONY: run lint registers planted ooc all clean
 
 all: lint registers
 	$(MAKE) run CELLS=board SEARCH=$(SEARCH)
@@ -54,6 +54,14 @@ registers:
 	iverilog -g2012 -o $(BUILD)/tb_channel_registers.vvp tb_channel_registers.sv \
 		$(ROOT)/rtl/lane/paff_channel_registers.sv
 	vvp -n $(BUILD)/tb_channel_registers.vvp
+
+# planted bugs that the tests above must catch
+planted:
+	./planted.sh $(BUILD)/planted
+
+# out-of-context place and route of the lane, search unit replaced when SEARCH=standin
+ooc:
+	ooc/ooc.sh paff_lane $(BUILD)/ooc/paff_lane $(if $(filter standin,$(SEARCH)),standin,)
 
 clean:
 	rm -rf $(BUILD)
