@@ -33,6 +33,8 @@ TEST_PROGRAM = $(BUILD)/test_model
 .PHONY: test
 
 test: $(TEST_PROGRAM) $(TOOL)
+	python3 ../tools/seqgen_test.py
+	python3 $(TEST_DIRECTORY)/tool_test.py $(abspath $(TOOL))
 	$(TEST_PROGRAM)
 
 $(TEST_PROGRAM): $(TEST_SOURCES) $(wildcard $(TEST_DIRECTORY)/*.h) $(LIBRARY)
