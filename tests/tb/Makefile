@@ -20,7 +20,7 @@ VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --ti
 # top name, output directory, extra sources
 define verilate
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o tb \
-		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -I$(HERE) -I$(ROOT)/model" \
+		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -DTB_ROOT='\"$(ROOT)\"' -I$(HERE) -I$(ROOT)/model" \
 		-LDFLAGS "$(MODEL_LIBRARY)" \
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
@@ -47,7 +47,7 @@ FORCE:
 selftest: $(OUT)/standin/tb
 	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
 	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
-		'$(OUT)/standin/tb --case {} > $(OUT)/results/{}.txt 2>&1; true'
+		'$(OUT)/standin/tb --case {} --cases $(abspath $(CASES)) > $(OUT)/results/{}.txt 2>&1; true'
 	@./summary.sh $(OUT)/results
 
 device: $(OUT)/device/tb
@@ -55,8 +55,10 @@ device: $(OUT)/device/tb
 run: $(OUT)/standin/tb $(OUT)/device/tb
 	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
 	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
-		'$(OUT)/standin/tb --case {} > $(OUT)/results/{}.txt 2>&1; true'
-	@$(OUT)/standin/tb --list | grep -v '^self_' | xargs -P $(JOBS) -I{} sh -c \
+		'$(OUT)/standin/tb --case {} --cases $(abspath $(CASES)) > $(OUT)/results/{}.txt 2>&1; true'
+	@ls $(CASES)/*/analyzed.txt > /dev/null 2>&1 || \
+		echo "case generated_cases: failed (not run, no generated cases in $(CASES))" > $(OUT)/results/generated.txt
+	@$(OUT)/standin/tb --list --cases $(abspath $(CASES)) | grep -v '^self_' | xargs -P $(JOBS) -I{} sh -c \
 		'if [ -x $(OUT)/device/tb ]; then $(OUT)/device/tb --case {} --cases $(abspath $(CASES)) \
 			> $(OUT)/results/{}.txt 2>&1; \
 		 else echo "case {}: failed (not run, the design did not build, see $(OUT)/device/build.log)" \

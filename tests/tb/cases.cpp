@@ -95,7 +95,7 @@ public:
         return Time(2.0 * format.field_lines() * format.line_length() * 1e6 / 74.25);
     }
 
-    void bring_up() {
+    void bring_up(bool program = true) {
         bench.run_for(4 * us);
         if (bench.read(ID) != 0x50414646) bench.fail("ID does not read PAFF");
         if (bench.read(VERSION) != 0x00010000) bench.fail("VERSION is not release 1");
@@ -110,7 +110,8 @@ public:
             bench.fail(text("STATUS %08x, expected the PLL locked and every clock present", status));
         debug_check(133800000, 0xC0FFEE00u ^ uint32_t(bench.now));
 
-        for (int c = 0; c < 3; ++c) program_channel(c, true);
+        if (program)
+            for (int c = 0; c < 3; ++c) program_channel(c, true);
     }
 
     // a debug write lands at the address map of the specification and reads back
@@ -229,77 +230,6 @@ public:
     PictureStore stores[3];
     std::unique_ptr<Checker> checker;
 };
-
-void plain(Bench& bench, const char* kind, int width, int height, int pictures, double speed = 1.5) {
-    Run run(bench, width, height, pictures);
-    Scene scene;
-    scene.kind = kind;
-    scene.speed = speed;
-    run.scenes(scene, pictures);
-    run.bring_up();
-    run.start();
-    run.finish(true);
-    for (int c = 0; c < 3; ++c) {
-        run.expect_events(c, 2, 1);
-        run.expect_first_invalid(c, 0);
-    }
-}
-
-void power_up(Bench& bench) {
-    Run run(bench, 384, 96, 3);
-    Scene scene;
-    scene.kind = "vertical";
-    run.scenes(scene, 3);
-    run.bring_up();
-    run.start();
-    run.finish(true);
-    for (int c = 0; c < 3; ++c) {
-        const auto& records = run.checker->records[c];
-        if (records.size() < 2) continue;
-        if (records[0].reference_valid) bench.fail(text("channel %d: first record claims a valid reference", c));
-        if (!records[1].reference_valid) bench.fail(text("channel %d: second record has no reference", c));
-    }
-}
-
-void source_loss_mid(Bench& bench) {
-    Run run(bench, 256, 64, 6);
-    Scene scene;
-    scene.kind = "pan";
-    run.scenes(scene, 6);
-    using E = SourceEvent;
-    bench.video[1].events = {{E::loss, 1, 0, 10, true}, {E::return_mid_picture, 2, 1, 5, false}};
-    bench.video[2].events = {{E::loss, 2, 0, 7, false}, {E::return_mid_picture, 3, 0, 20, false}};
-    run.bring_up();
-    run.start();
-    run.finish(true);
-    run.expect_events(1, 1, 1);
-    run.expect_events(2, 1, 1);
-    const int analyzed[3] = {6, 4, 4};
-    for (int c = 0; c < 3; ++c)
-        if (run.checker->records[c].size() != size_t(analyzed[c]))
-            bench.fail(text("channel %d: %zu records, expected %d", c, run.checker->records[c].size(), analyzed[c]));
-}
-
-void source_return_start(Bench& bench) {
-    Run run(bench, 256, 64, 5);
-    Scene scene;
-    scene.kind = "vertical";
-    run.scenes(scene, 5);
-    using E = SourceEvent;
-    bench.video[0].events = {{E::loss, 1, 1, 4, false}, {E::return_at_start, 2, 0, 0, false}};
-    bench.video[1].events = {{E::loss, 2, 0, 9, true}, {E::return_at_start, 3, 0, 0, false}};
-    run.bring_up();
-    run.start();
-    run.finish(true);
-    // the picture at each return must be analyzed
-    const int returned[2] = {2, 3};
-    for (int c = 0; c < 2; ++c) {
-        bool seen = false;
-        for (const MatchedRecord& record : run.checker->matched[c]) seen |= record.source == returned[c];
-        if (!seen) bench.fail(text("channel %d: the picture at the return (source %d) was not analyzed", c,
-                                   returned[c]));
-    }
-}
 
 void settings_commit(Bench& bench) {
     Run run(bench, 256, 64, 6);
@@ -641,12 +571,20 @@ void generated(Bench& bench, const std::string& directory, const std::string& ca
             bench.video[n].events.push_back(own);
         }
     }
-    run.bring_up();
-    if (sequence.settings.set_number)
-        for (int c = 0; c < 3; ++c) run.write_settings(c, sequence.settings);
+    run.bring_up(false);
+    for (int c = 0; c < 3; ++c) {
+        if (sequence.settings.set_number) run.write_settings(c, sequence.settings);
+        run.program_channel(c, true);
+    }
     run.start();
     run.finish(true);
     for (int c = 0; c < 3; ++c) {
+        run.expect_events(c, 2, 1);
+        const auto& records = run.checker->records[c];
+        for (size_t index = 0; index < records.size(); ++index)
+            if (records[index].reference_valid != (index > 0))
+                bench.fail(text("channel %d: record %zu has reference valid %d", c, index,
+                                int(records[index].reference_valid)));
         const auto& got = run.checker->matched[c];
         if (got.size() != expected.size())
             bench.fail(text("channel %d: %zu pictures analyzed, the case lists %zu", c, got.size(), expected.size()));
@@ -661,6 +599,59 @@ void generated(Bench& bench, const std::string& directory, const std::string& ca
             }
         }
     }
+}
+
+// the source driver plays every generated case so that the port sees exactly
+// the pictures its analyzed list names
+void generated_sources(Bench& bench) {
+    std::vector<std::string> names;
+    if (DIR* folder = opendir(case_directory.c_str())) {
+        while (dirent* item = readdir(folder))
+            if (item->d_name[0] != '.') names.push_back(item->d_name);
+        closedir(folder);
+    }
+    std::sort(names.begin(), names.end());
+    int played = 0;
+    for (const std::string& name : names) {
+        const std::string directory = case_directory + "/" + name;
+        const std::string case_path = std::string(TB_ROOT) + "/tests/cases/" + name + ".case";
+        struct stat info;
+        if (stat((directory + "/analyzed.txt").c_str(), &info) != 0 || stat(case_path.c_str(), &info) != 0) continue;
+        const paff::CaseFile sequence = paff::read_case(case_path);
+        const std::vector<paff::AnalyzedPicture> expected = paff::read_analyzed(directory);
+
+        VideoSource source;
+        source.format.width = sequence.width;
+        source.format.height = sequence.height;
+        source.pictures = sequence.pictures;
+        source.row = [&sequence](int, int row) {
+            static std::vector<uint8_t> line(1920, 128);
+            (void)sequence;
+            (void)row;
+            return line.data();
+        };
+        for (const paff::SourceEvent& event : sequence.events)
+            source.events.push_back({SourceEvent::Kind(int(event.kind)), event.picture, event.field - 1, event.line,
+                                     event.clock_stops});
+        source.start();
+        VideoPins pins;
+        Time now = 0;
+        for (uint64_t cycle = 0; !source.done() && cycle < 50000000; ++cycle) {
+            now += 13468;
+            source.fall(now, pins);
+        }
+        std::vector<const PortPicture*> complete;
+        for (const PortPicture& entry : source.log)
+            if (entry.state == PortPicture::complete) complete.push_back(&entry);
+        bool same = complete.size() == expected.size();
+        for (size_t index = 0; same && index < complete.size(); ++index)
+            same = complete[index]->source == expected[index].source &&
+                   complete[index]->count == expected[index].picture_count;
+        if (!same) bench.fail(name + ": the source driver's port view differs from analyzed.txt");
+        ++played;
+    }
+    if (played == 0) bench.fail("no generated case found in '" + case_directory + "'");
+    printf("  %d generated cases played\n", played);
 }
 
 // a planted record error must be reported by the checker
@@ -695,14 +686,7 @@ void checker_plant(Bench& bench) {
 
 CaseRegistration registrations[] = {
     Case{"self_checker_plant", true, {}, checker_plant},
-    Case{"static", false, {}, [](Bench& bench) { plain(bench, "static", 256, 64, 5); }},
-    Case{"power_up", false, {}, power_up},
-    Case{"vertical_motion", false, {}, [](Bench& bench) { plain(bench, "vertical", 256, 64, 5); }},
-    Case{"pan", false, {}, [](Bench& bench) { plain(bench, "pan", 384, 96, 4, 2.5); }},
-    Case{"scene_cut", false, {}, [](Bench& bench) { plain(bench, "cut", 256, 64, 6); }},
-    Case{"edge_bands", false, {}, [](Bench& bench) { plain(bench, "edges", 256, 64, 5, 3.0); }},
-    Case{"source_loss_mid", false, {}, source_loss_mid},
-    Case{"source_return_start", false, {}, source_return_start},
+    Case{"self_generated_sources", true, {}, generated_sources},
     Case{"settings_commit", false, {}, settings_commit},
     Case{"stopped_clock_access", false, {}, stopped_clock_access},
     Case{"reset_pixel", false, {}, reset_pixel},
@@ -737,6 +721,7 @@ void add_generated_cases(const std::string& directory) {
         const std::string folder_path = directory + "/" + name;
         std::string case_path = folder_path + "/" + name + ".case";
         if (!exists(case_path)) case_path = directory + "/" + name + ".case";
+        if (!exists(case_path)) case_path = std::string(TB_ROOT) + "/tests/cases/" + name + ".case";
         case_list().push_back(Case{"generated_" + name, false, {}, [folder_path, case_path](Bench& bench) {
                                        generated(bench, folder_path, case_path);
                                    }});

@@ -10,6 +10,8 @@ uint32_t VideoSource::junk() {
 void VideoSource::start() {
     random_ = 0x2545F491u * uint32_t(port + 1);
     state_ = State::lead_in;
+    lead_target_ = 0;
+    lead_lines_ = format.lead_lines;
     line_ = 0;
     pixel_ = 0;
 }
@@ -35,6 +37,15 @@ void VideoSource::loss(Time now, bool clock) {
 }
 
 void VideoSource::jump(const SourceEvent& event) {
+    if (event.kind == SourceEvent::return_at_start) {
+        // two lines of HSYNC ahead of the edge, so the port has the line period
+        state_ = event.picture < pictures ? State::lead_in : State::finished;
+        lead_target_ = event.picture;
+        lead_lines_ = 2;
+        line_ = 0;
+        pixel_ = 0;
+        return;
+    }
     picture_ = event.picture;
     field_ = event.kind == SourceEvent::return_at_start ? 0 : event.field;
     line_ = event.kind == SourceEvent::return_at_start ? 0 : format.field_blank + event.line;
@@ -54,9 +65,9 @@ void VideoSource::advance(Time now) {
     if (++pixel_ < format.line_length()) return;
     pixel_ = 0;
     if (state_ == State::lead_in) {
-        if (++line_ == format.lead_lines) {
+        if (++line_ == lead_lines_) {
             state_ = State::running;
-            picture_ = 0;
+            picture_ = lead_target_;
             field_ = 0;
             line_ = 0;
         }

@@ -84,6 +84,8 @@ private:
 
     State state_ = State::idle;
     int picture_ = 0;
+    int lead_target_ = 0;
+    int lead_lines_ = 0;
     int field_ = 0;
     int line_ = 0;
     int pixel_ = 0;
