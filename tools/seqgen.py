@@ -104,15 +104,14 @@ def read_case(path):
     return case
 
 
+# each field takes one slot for its VSYNC, one per active line and one for the blanking after its last line
 def position(case, picture, field, line):
-    """Stream position of a source event: each field is its VSYNC, its lines and one blanking slot."""
     field_slots = case["height"] // 2 + 2
     start = (2 * picture + field - 1) * field_slots
     return start if line is None else start + 1 + line
 
 
 def source_stream(case):
-    """Tokens the port receives: ("vsync", picture, field), ("line", picture, field, line) and ("stop",)."""
     field_lines = case["height"] // 2
     cuts = []
     events = case["events"]
@@ -141,13 +140,13 @@ def source_stream(case):
                     yield ("line", picture, field, slot - first - 1)
 
 
+# the port's picture tracking over the source stream, giving source, picture count and missed per record
 def analyzed_pictures(case):
-    """Run the port's picture tracking over the source stream: (source, picture count, missed) per record."""
     field_lines = case["height"] // 2
     records = []
     starts = 0
     missed = 0
-    state = None  # None while hunting, otherwise [field, lines, source, picture count, rows seen]
+    state = None  # hunting, or [field, lines, source, picture count, lines seen]
 
     def abort():
         nonlocal state, missed
@@ -197,7 +196,6 @@ def sample(image, rows, columns):
 
 
 def render(case):
-    """Yield every source picture, field 1 sampled at field time 2k and field 2 at 2k + 1."""
     width, height = case["width"], case["height"]
     name, parameters = case["scene"]
     generator = np.random.default_rng(case["seed"])

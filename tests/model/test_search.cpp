@@ -263,3 +263,23 @@ TEST(saturation) {
     check_vector(detail.winner[U], 8, 8, 0);
     CHECK_EQ(detail.frame_cost, 0);
 }
+
+TEST(second_release_ranges) {
+    const paff::Ranges r2{8, 12, 6};
+    paff::Decimated reference = random_decimated(128, 96, 13);
+    paff::Decimated current = flat_decimated(128, 96, 0);
+    for (int y = 0; y < 85; ++y)
+        for (int x = 0; x < 128; ++x) put(current, y, x, reference.at(y + 11, x));
+
+    paff::RegionDetail detail = paff::analyze_region(current, &reference, 5, 2, r2, 4, zero_predictors);
+    check_vector(detail.winner[U], 0, 11, 0);
+    check_vector(detail.winner[L], 0, 11, 0);
+    check_vector(detail.winner[T], 0, 5, 1);
+    check_vector(detail.winner[B], 0, 6, 0);
+    CHECK_EQ(detail.inter_cost[U], 44);
+    CHECK_EQ(detail.inter_cost[B], 24);
+
+    detail = paff::analyze_region(current, &reference, 5, 2, r1, 4, zero_predictors);
+    CHECK(detail.inter_cost[U] > 1000);
+    CHECK(detail.inter_cost[B] > 1000);
+}
