@@ -6,6 +6,8 @@ import unittest
 
 import numpy as np
 
+# keep the source tree free of bytecode caches
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import seqgen  # noqa: E402
 
