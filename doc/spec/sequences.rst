@@ -29,14 +29,14 @@ Scene                          Content
                                from row to row
 =============================  ===============================================================
 
-Fields match exactly in the opposite-parity reference field when ``SPEED``
-leaves a remainder of 3 when divided by 4 (3, 7, -5), while no frame vector
-matches exactly, so these speeds favor field pairs. Even speeds match exactly
-in both structures. A pan at constant speed also matches exactly in both
-structures, and equal sums give frame coding. A pan whose speed changes from
-field to field (``ACCEL`` not 0) changes the comb between pictures, so only
-field blocks match. A cut between the two fields of a picture gives that
-picture a strong field-pair decision.
+Vertical speeds of 3, 7 and -5 rows per field let field blocks match exactly
+in the opposite-parity reference field while no frame vector matches exactly,
+so they favor field pairs. Even speeds and a speed of -1 match exactly in both
+structures. A pan at constant speed also matches exactly in both structures, so
+the sums differ only near the picture edges, and equal sums give frame coding.
+A pan whose speed changes from field to field (``ACCEL`` not 0) changes the
+comb between pictures, so only field blocks match. A cut between the two fields
+of a picture gives that picture a strong field-pair decision.
 
 Vertical motion moves content across the top and bottom bands, where rows
 above and below the picture are clamped in each structure (see Block search).
