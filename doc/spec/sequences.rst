@@ -31,9 +31,9 @@ Scene                          Content
 
 Vertical speeds of 3, 7 and -5 rows per field let field blocks match exactly
 in the opposite-parity reference field while no frame vector matches exactly,
-so they favor field pairs. Even speeds and a speed of -1 match exactly in both
-structures. A pan at constant speed also matches exactly in both structures, so
-the sums differ only near the picture edges, and equal sums give frame coding.
+so they favor field pairs. Even speeds, a speed of -1 and a pan at constant
+speed match exactly in both structures, so the two sums differ only through the
+edge bands and the decision can go either way. Equal sums give frame coding.
 A pan whose speed changes from field to field (``ACCEL`` not 0) changes the
 comb between pictures, so only field blocks match. A cut between the two fields
 of a picture gives that picture a strong field-pair decision.
