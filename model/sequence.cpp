@@ -16,7 +16,7 @@ long to_integer(const std::string& where, const std::string& text, long low, lon
     size_t used = 0;
     long value = 0;
     try {
-        value = std::stol(text, &used, 0);
+        value = std::stol(text, &used, 10);
     } catch (const std::exception&) {
         fail(where, "'" + text + "' is not an integer");
     }

@@ -31,7 +31,7 @@ def read_case(path):
             if len(values) != count:
                 raise CaseError(f"{where}: {key} takes {count} values, not {len(values)}")
             try:
-                numbers = [int(value, 0) for value in values]
+                numbers = [int(value) for value in values]
             except ValueError:
                 raise CaseError(f"{where}: {key} takes integers") from None
             for value in numbers:
@@ -54,7 +54,7 @@ def read_case(path):
             if not fewest <= len(values) - 1 <= most:
                 raise CaseError(f"{where}: scene {values[0]} takes {fewest} to {most} values")
             try:
-                case["scene"] = (values[0], [int(value, 0) for value in values[1:]])
+                case["scene"] = (values[0], [int(value) for value in values[1:]])
             except ValueError:
                 raise CaseError(f"{where}: scene values are integers") from None
         elif key == "seed":
