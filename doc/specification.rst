@@ -188,14 +188,15 @@ Block SAD                          16,320      14
 ``|dx - px| + |dy - py|`` (R2)     40          6
 Vector cost (R2)                   10,200      14
 Candidate cost                     26,520      15, held in 16
-Region frame or field cost         53,040      16, saturating
-Picture sum                        216.4 M     32, saturating
+Block cost (never above intra)     16,320      14
+Region frame or field cost         32,640      16, saturating
+Picture sum                        133.2 M     32, saturating
 Weighted sum                       2^48 - 1    48
 =================================  ==========  ======================
 
-No saturation can occur within the R1 and R2 ranges. The hardware saturates
-region costs at 65,535 and picture sums at 2^32 - 1 all the same, and the model
-does the same.
+A block's cost never exceeds its intra cost, so no saturation can occur within
+the R1 and R2 ranges. The hardware saturates candidate and region costs at
+65,535 and picture sums at 2^32 - 1 all the same, and the model does the same.
 
 Search order in the hardware
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,14 +246,17 @@ Costs and decision
 ------------------
 
 Each lane keeps a reference-valid flag. Power-up, a memory-domain reset, a
-core-domain reset and a change of picture size clear it. It is set when one
+core-domain reset and a change of picture size clear it. The size is compared
+as captured (``W`` and ``H``), so 256 x 60 after 256 x 64 clears the flag even
+though both decimate to the same padded size. It is set when one
 whole decimated picture has been written to SDRAM, that is when the last write
 burst of an analyzed picture's decimated picture has completed. The flag is
 sampled at the start of each picture.
 
 * With the flag set, a block's cost is the lower of its inter and intra cost.
 * With the flag clear, a block's cost is its intra cost, the matchers' results
-  are not used and the record's reference-valid bit is 0.
+  are not used (the model reports its inter costs and winners as 0) and the
+  record's reference-valid bit is 0.
 
 The region's frame cost is ``sat16(cost(U) + cost(L))`` and its field cost
 ``sat16(cost(T) + cost(B))``. The picture sums ``S_frame`` and ``S_field`` add
@@ -296,7 +300,8 @@ Offset (bytes)   Size   Field
 ``4 n``          2      frame cost of region ``n``
 ``4 n + 2``      2      field cost of region ``n``
 ``4 N + 0``      1      channel (0 to 2)
-``4 N + 1``      1      flags: bit 0 decision (1 field pair), bit 1 reference valid
+``4 N + 1``      1      flags: bit 0 decision (1 field pair), bit 1 reference valid,
+                        bits 7:2 zero
 ``4 N + 2``      2      active settings set number
 ``4 N + 4``      4      picture count of the port
 ``4 N + 8``      2      pictures missed before this one (saturating)
@@ -310,7 +315,10 @@ Offset (bytes)   Size   Field
 
 ``N`` is ``(Wd / 8) (Hp / 16)``, and a record is ``4 N + 28`` bytes (16,348 at
 full size). The picture count is the number of picture starts the port has seen
-since it was enabled, counting the first as 0, lost pictures included. So for
+since it was enabled or reset, counting the first as 0, lost pictures included.
+Every field-1 ``VSYNC`` edge that starts a picture counts, also one that breaks
+an open picture. Pictures sent while the source is unplugged are never seen
+and are not counted. So for
 two successive records of one channel without a reset between them, the second
 count minus the first minus one equals the second record's missed count.
 The lane cycle count runs from the lane taking the picture to its last region
@@ -380,7 +388,14 @@ domain sees a stopped ``PCLK`` when it has not toggled for 64 memory cycles.
 Source loss and rejoin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A break or a stopped clock aborts the open picture. The slot being written goes
+The port reads the field of a ``VSYNC`` edge only once it has measured the line
+period from two ``HSYNC`` rising edges since it started hunting. A 1080i source
+keeps ``HSYNC`` running through vertical blanking, so a source that returns
+before a picture start meets this.
+
+A break or a stopped clock aborts the open picture. Syncs that merely stop have
+no time-out: the open picture and its slot stay held until the next ``VSYNC``
+or an extra line breaks it, which costs nothing while no picture arrives. The slot being written goes
 back to free, the picture counts as missed, and the port hunts for the next
 field-1 ``VSYNC``. When the break is itself a field-1 ``VSYNC``, the port aborts
 the open picture and starts the next one on that same edge, so a source that
@@ -476,6 +491,23 @@ Internal interfaces
 -------------------
 
 .. include:: spec/internal.rst
+
+Lane implementation
+-------------------
+
+.. include:: spec/lane.rst
+
+.. include:: spec/search.rst
+
+Memory subsystem
+----------------
+
+.. include:: spec/memory.rst
+
+Test sequences
+--------------
+
+.. include:: spec/sequences.rst
 
 Sizes and margins
 -----------------
