@@ -38,7 +38,7 @@ $(OUT)/standin/tb: $(SOURCES) $(HEADERS) standin_top.sv $(MODEL_LIBRARY)
 
 # the design build is allowed to fail: its cases are then reported as not run
 $(OUT)/device/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
-	@mkdir -p $(OUT)/device
+	@mkdir -p $(OUT)/device && rm -f $(OUT)/device/tb
 	-$(call verilate,paff_top,$(OUT)/device,-f $(DESIGN_LIST)) > $(OUT)/device/build.log 2>&1; \
 		tail -5 $(OUT)/device/build.log
 

@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
+#include <stdexcept>
 
 std::string text(const char* format, ...) {
     char buffer[512];
@@ -30,7 +31,10 @@ void Clock::stop_for(double now, double gap) {
 
 Bench::Bench(const std::vector<std::string>& arguments) : context(new VerilatedContext) {
     std::vector<const char*> argv = {"tb"};
-    for (const std::string& argument : arguments) argv.push_back(argument.c_str());
+    for (const std::string& argument : arguments) {
+        argv.push_back(argument.c_str());
+        if (argument == "+sdram_trace") sdram.trace = true;
+    }
     context->commandArgs(int(argv.size()), argv.data());
     context->randReset(2);
     top.reset(new TB_TOP(context.get(), "top"));
@@ -166,12 +170,13 @@ void Bench::step() {
     ++steps;
 
     const bool sdram_clk = top->sdram_clk;
-    if (sdram_clk && !sdram_clk_) sdram.rise(now, memory);
+    if (sdram_clk && !sdram_clk_ && top->reset_n) sdram.rise(now, memory);
     if (!sdram_clk && sdram_clk_) sdram.fall();
     sdram_clk_ = sdram_clk;
 
     host.now = now;
-    if (edges[4] > 0) bridge.rise(now, link);
+    // pins are checked once the board reset has been released
+    if (edges[4] > 0 && top->reset_n) bridge.rise(now, link);
     if (edges[4] < 0) {
         bridge.fall();
         top->usb_rxf_n = bridge.rxf_n();
@@ -209,7 +214,7 @@ bool Bench::run_until(const std::function<bool()>& done, Time timeout) {
         if (done()) return true;
         step();
         if ((steps & 1023) == 0 && (!sdram.errors.empty() || !bridge.errors.empty() || !host.errors.empty()))
-            return done();
+            throw std::runtime_error("stopped at the first model error");
     }
     return done();
 }
