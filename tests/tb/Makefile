@@ -1,5 +1,7 @@
 BUILD ?= ../../build/tb
 JOBS ?= 3
+CASE_TIMEOUT ?= 900
+SMOKE_CASE ?= generated_static_256x64
 CASES ?= $(BUILD)/../cases
 
 ROOT := $(abspath ../..)
@@ -25,7 +27,7 @@ define verilate
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
 
-.PHONY: all selftest device run clean
+.PHONY: all selftest device run smoke clean
 
 all: run
 
@@ -59,11 +61,21 @@ run: $(OUT)/standin/tb $(OUT)/device/tb
 	@ls $(CASES)/*/analyzed.txt > /dev/null 2>&1 || \
 		echo "case generated_cases: failed (not run, no generated cases in $(CASES))" > $(OUT)/results/generated.txt
 	@$(OUT)/standin/tb --list --cases $(abspath $(CASES)) | grep -v '^self_' | xargs -P $(JOBS) -I{} sh -c \
-		'if [ -x $(OUT)/device/tb ]; then $(OUT)/device/tb --case {} --cases $(abspath $(CASES)) \
+		'if [ -x $(OUT)/device/tb ]; then timeout $(CASE_TIMEOUT) $(OUT)/device/tb --case {} --cases $(abspath $(CASES)) \
 			> $(OUT)/results/{}.txt 2>&1; \
 		 else echo "case {}: failed (not run, the design did not build, see $(OUT)/device/build.log)" \
 			> $(OUT)/results/{}.txt; fi; true'
 	@./summary.sh $(OUT)/results
+
+# one case on a netlist: NETLIST_FILES lists the netlist and the simulation
+# models of its cells, and the top module must be paff_top
+smoke: $(MODEL_LIBRARY)
+	@mkdir -p $(OUT)/netlist && rm -f $(OUT)/netlist/tb
+	$(call verilate,paff_top,$(OUT)/netlist,$(abspath $(NETLIST_FILES)))
+	timeout $(CASE_TIMEOUT) $(OUT)/netlist/tb --case $(SMOKE_CASE) --cases $(abspath $(CASES)) \
+		> $(OUT)/netlist/result.txt 2>&1; cat $(OUT)/netlist/result.txt
+	@mkdir -p $(OUT)/netlist/results && cp $(OUT)/netlist/result.txt $(OUT)/netlist/results/
+	@./summary.sh $(OUT)/netlist/results
 
 clean:
 	rm -rf $(OUT)
