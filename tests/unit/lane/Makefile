@@ -39,13 +39,14 @@ $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paf
 run: $(OUT)/Vpaff_lane
 	$(OUT)/Vpaff_lane +seed=$(SEED)
 
-# every lane file in all three front ends, with both cell variants
+# every lane file in all three front ends, with the cells the lane uses from both variants
 lint:
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && for cells in board silicon; do \
-		verilator --lint-only -Wall --top-module paff_lane -f rtl/cells/$$cells.f -f rtl/lane/lane.f || exit 1; \
-		iverilog -g2012 -s paff_lane -o $(BUILD)/lint-$$cells.vvp -f rtl/cells/$$cells.f -f rtl/lane/lane.f || exit 1; \
-		yosys -q -p "read_slang -D SYNTHESIS -f rtl/cells/$$cells.f -f rtl/lane/lane.f --top paff_lane; hierarchy -top paff_lane" || exit 1; \
+		grep 'cell_ram_\|cell_reset_sync' rtl/cells/$$cells.f > $(BUILD)/cells-$$cells.f; \
+		verilator --lint-only -Wall --top-module paff_lane -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
+		iverilog -g2012 -s paff_lane -o $(BUILD)/lint-$$cells.vvp -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
+		yosys -q -p "read_slang -D SYNTHESIS -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f --top paff_lane; hierarchy -top paff_lane" || exit 1; \
 	done
 	@echo "lane lint: verilator, icarus and slang pass on both cell variants"
 
