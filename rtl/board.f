@@ -1,0 +1,2 @@
+-f rtl/cells/board.f
+-f rtl/design.f

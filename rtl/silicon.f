@@ -1,0 +1,2 @@
+-f rtl/cells/silicon.f
+-f rtl/design.f
