@@ -10,7 +10,7 @@ JOBS ?= 3
 MODEL_SOURCES = $(addprefix $(ROOT)/model/,decimate.cpp search.cpp lane.cpp record.cpp)
 OUT = $(BUILD)/$(CELLS)-$(SEARCH)
 
-.PHONY: run lint registers planted ooc all clean
+.PHONY: run full lint registers planted ooc all clean
 
 all: lint registers
 	$(MAKE) run CELLS=board SEARCH=$(SEARCH)
@@ -38,6 +38,10 @@ $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paf
 
 run: $(OUT)/Vpaff_lane
 	$(OUT)/Vpaff_lane +seed=$(SEED)
+
+# two 1920 x 1080 pictures, outside continuous integration
+full: $(OUT)/Vpaff_lane
+	$(OUT)/Vpaff_lane +seed=$(SEED) +full
 
 # every lane file in all three front ends, with the cells the lane uses from both variants
 lint:

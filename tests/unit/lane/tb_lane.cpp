@@ -19,7 +19,7 @@ constexpr int channel = LANE_CHANNEL;
 constexpr uint32_t slot_words = 2073600 / 4;
 constexpr uint32_t decimated_base_words = 130636800 / 4;
 constexpr uint32_t decimated_buffer_words = 522240 / 4;
-constexpr uint64_t cycle_limit = 40000000;
+constexpr uint64_t cycle_limit = 20000000;
 
 std::mt19937 random_engine(1);
 
@@ -461,11 +461,15 @@ private:
                         + (expected.reference_valid ? "valid" : "invalid") + ", decision "
                         + (expected.field_pair ? "field pair" : "frame") + ")");
         check(got.cycles > 0, "record carries a cycle count");
+        uint32_t search_cycles = uint32_t(got.regions.size()) * 48 * (2 * ranges.field_y + 1);
+        std::printf("record %zu: %d x %d, %zu regions, %u lane cycles, %u search cycles (%.3f)\n", next_record_,
+                    got.width, got.height, got.regions.size(), got.cycles, search_cycles,
+                    double(got.cycles) / search_cycles);
         ++next_record_;
     }
 };
 
-std::vector<Step> scenario() {
+std::vector<Step> scenario(bool full_size) {
     std::vector<Step> steps;
     uint32_t count = 0;
     auto add = [&](int width, int height, uint32_t seed, double time, double dx, double dy,
@@ -480,6 +484,12 @@ std::vector<Step> scenario() {
     };
 
     paff::Settings reset_settings;
+    if (full_size) {
+        add(1920, 1080, 5, 0, 0, 0, reset_settings);
+        add(1920, 1080, 5, 1, 4, 3, reset_settings);
+        return steps;
+    }
+
     paff::Settings other;
     other.h_taps = {4, 28, 28, 4};
     other.v_taps = {-4, 36, 36, -4};
@@ -515,11 +525,15 @@ std::vector<Step> scenario() {
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     uint32_t seed = 1;
-    for (int i = 1; i < argc; ++i)
-        if (std::string(argv[i]).rfind("+seed=", 0) == 0) seed = uint32_t(std::stoul(argv[i] + 6));
+    bool full_size = false;
+    for (int i = 1; i < argc; ++i) {
+        std::string argument(argv[i]);
+        if (argument.rfind("+seed=", 0) == 0) seed = uint32_t(std::stoul(argument.substr(6)));
+        if (argument == "+full") full_size = true;
+    }
     random_engine.seed(seed);
 
-    Bench bench(scenario());
+    Bench bench(scenario(full_size));
     bench.run();
     std::printf("%d passed, %d failed\n", checks - failures, failures);
     return failures == 0 ? 0 : 1;
