@@ -6,7 +6,12 @@ module cell_io_in #(
     output logic [WIDTH-1:0] q
 );
 
-`ifdef SYNTHESIS
+    // Out-of-context runs define CELLS_FABRIC_IO, because without pins there
+    // is no I/O logic to pack the registers into.
+`ifdef CELLS_FABRIC_IO
+    always_ff @(posedge clk)
+        q <= pad;
+`elsif SYNTHESIS
     for (genvar i = 0; i < WIDTH; i++) begin : bit_register
         IFS1P3DX input_register (
             .D    (pad[i]),

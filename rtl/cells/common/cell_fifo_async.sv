@@ -58,10 +58,12 @@ module cell_fifo_async #(
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_gray;
     logic [POINTER_WIDTH-1:0] read_gray_seen;
+    logic [POINTER_WIDTH-1:0] read_pointer_seen;
     logic                     push;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] read_gray;
     logic [POINTER_WIDTH-1:0] write_gray_seen;
+    logic [POINTER_WIDTH-1:0] write_pointer_seen;
     logic                     pop;
 
     // write side
@@ -75,17 +77,21 @@ module cell_fifo_async #(
         );
     end
 
-    assign write_level = write_pointer - from_gray(read_gray_seen);
-    assign write_full  = ~write_active | write_level[DEPTH_LOG2];
+    // the decoded pointer is registered to keep the gray decode off the push path
+    assign write_level = write_pointer - read_pointer_seen;
+    assign write_full  = ~write_active
+                       | write_pointer == {~read_pointer_seen[DEPTH_LOG2], read_pointer_seen[DEPTH_LOG2-1:0]};
     assign push        = write_enable & ~write_full;
 
     always_ff @(posedge write_clk or negedge write_side_rst_n)
         if (!write_side_rst_n) begin
-            write_active  <= 1'b0;
-            write_pointer <= '0;
-            write_gray    <= '0;
+            write_active      <= 1'b0;
+            write_pointer     <= '0;
+            write_gray        <= '0;
+            read_pointer_seen <= '0;
         end else begin
-            write_active <= 1'b1;
+            write_active      <= 1'b1;
+            read_pointer_seen <= from_gray(read_gray_seen);
             if (push) begin
                 write_pointer <= write_pointer + 1'b1;
                 write_gray    <= to_gray(write_pointer + 1'b1);
@@ -102,17 +108,21 @@ module cell_fifo_async #(
         );
     end
 
-    assign read_level = from_gray(write_gray_seen) - read_pointer;
-    assign read_empty = read_level == '0;
+    assign read_level = write_pointer_seen - read_pointer;
+    assign read_empty = write_pointer_seen == read_pointer;
     assign pop        = read_enable & ~read_empty;
 
     always_ff @(posedge read_clk or negedge read_side_rst_n)
         if (!read_side_rst_n) begin
-            read_pointer <= '0;
-            read_gray    <= '0;
-        end else if (pop) begin
-            read_pointer <= read_pointer + 1'b1;
-            read_gray    <= to_gray(read_pointer + 1'b1);
+            read_pointer       <= '0;
+            read_gray          <= '0;
+            write_pointer_seen <= '0;
+        end else begin
+            write_pointer_seen <= from_gray(write_gray_seen);
+            if (pop) begin
+                read_pointer <= read_pointer + 1'b1;
+                read_gray    <= to_gray(read_pointer + 1'b1);
+            end
         end
 
     // storage
