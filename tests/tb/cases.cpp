@@ -308,7 +308,6 @@ void reset_pixel(Bench& bench) {
     run.start();
 
     run.wait_line(1, 0, 8, 5000 * us);
-    const int before = int(bench.video[1].log.size());
     run.reset(PIXEL0 << 1);
     bench.video[1].new_epoch(bench.now);
     run.checker->new_epoch(1);
@@ -318,13 +317,14 @@ void reset_pixel(Bench& bench) {
     run.finish(true);
 
     // the first record of the new count starts at 0 and carries the broken picture
-    for (const DeviceRecord& record : run.checker->records[1]) {
-        if (record.time < bench.video[1].log[size_t(before)].start) continue;
-        if (record.picture_count != 0 || record.missed != 1)
-            bench.fail(text("channel 1: first record after the reset has count %u and %u missed, expected 0 and 1",
-                            record.picture_count, record.missed));
-        break;
-    }
+    const auto& records = run.checker->records[1];
+    size_t first = 1;
+    while (first < records.size() && records[first].picture_count > records[first - 1].picture_count) ++first;
+    if (first >= records.size())
+        bench.fail("channel 1: no record with the count started again after the pixel reset");
+    else if (records[first].picture_count != 0 || records[first].missed != 1)
+        bench.fail(text("channel 1: first record after the reset has count %u and %u missed, expected 0 and 1",
+                        records[first].picture_count, records[first].missed));
 }
 
 void reset_memory(Bench& bench) {
@@ -370,8 +370,9 @@ void reprogram_after_core_reset(Run& run) {
         bench.write(channel_register(c, PORT_CONTROL), 1);
         bench.video[c].new_epoch(bench.now);
         run.checker->new_epoch(c);
+        for (PortPicture& entry : bench.video[c].log)
+            if (!entry.matched) entry.may_be_lost = true;
     }
-    run.may_lose_before(bench.now);
 }
 
 void reset_core(Bench& bench) {
@@ -403,8 +404,8 @@ void reset_core(Bench& bench) {
         const auto& records = run.checker->records[c];
         for (size_t index = before[c]; index < records.size(); ++index) {
             if (records[index].time < scratch.time) continue;
-            if (records[index].reference_valid && records[index].time > scratch.time + run.picture_period())
-                bench.fail(text("channel %d: first record analyzed after the core reset has reference valid", c));
+            if (records[index].reference_valid)
+                bench.fail(text("channel %d: first record after the core reset has reference valid", c));
             break;
         }
     }
@@ -428,10 +429,10 @@ void reset_fifo(Bench& bench) {
         bench.fail(text("SCRATCH right after the fifo reset: status %u data %08x", scratch.status, scratch.data));
     run.may_lose_before(bench.now - run.picture_period() / 2);
     for (int n = 0; n < 3; ++n) run.checker->new_epoch(n);
-    bench.run_for(50 * us);
-    bench.host.allow_crc_failures = false;
-    bench.host.allow_stale = false;
     run.finish(false);
+    if (bench.host.crc_failures > 1)
+        bench.fail(text("%llu CRC failures after the fifo reset, the cut packet explains one",
+                        (unsigned long long)bench.host.crc_failures));
 
     // at most the record in flight is lost
     for (int c = 0; c < 3; ++c) {

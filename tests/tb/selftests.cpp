@@ -2,6 +2,7 @@
 #include "pictures.h"
 
 #include <memory>
+#include <stdexcept>
 
 namespace {
 
@@ -24,7 +25,10 @@ void sdram_clean(Bench& bench) {
 }
 
 void sdram_planted(Bench& bench, const std::string& expected) {
-    bench.run_for(300 * us);
+    try {
+        bench.run_for(300 * us);
+    } catch (const std::runtime_error&) {
+    }
     bool caught = false;
     for (const std::string& message : bench.sdram.errors)
         if (message.find(expected) != std::string::npos) caught = true;
