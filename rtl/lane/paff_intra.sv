@@ -229,12 +229,14 @@ module paff_intra (
         return {2'b00, best};
     endfunction
 
+    logic [63:0] selected_cost;
+
     always_ff @(posedge clk) begin
         if (phase == SELECT) begin
-            intra_cost[15:0] <= lowest(sad_mode_dc[U], sad_mode_h[U], sad_mode_v[U], left_exists, top_exists);
-            intra_cost[31:16] <= lowest(sad_mode_dc[L], sad_mode_h[L], sad_mode_v[L], left_exists, 1'b1);
-            intra_cost[47:32] <= lowest(sad_mode_dc[T], sad_mode_h[T], sad_mode_v[T], left_exists, top_exists);
-            intra_cost[63:48] <= lowest(sad_mode_dc[B], sad_mode_h[B], sad_mode_v[B], left_exists, top_exists);
+            selected_cost[15:0] <= lowest(sad_mode_dc[U], sad_mode_h[U], sad_mode_v[U], left_exists, top_exists);
+            selected_cost[31:16] <= lowest(sad_mode_dc[L], sad_mode_h[L], sad_mode_v[L], left_exists, 1'b1);
+            selected_cost[47:32] <= lowest(sad_mode_dc[T], sad_mode_h[T], sad_mode_v[T], left_exists, top_exists);
+            selected_cost[63:48] <= lowest(sad_mode_dc[B], sad_mode_h[B], sad_mode_v[B], left_exists, top_exists);
         end
     end
 
@@ -248,10 +250,13 @@ module paff_intra (
             left_exists <= 1'b0;
             top_exists <= 1'b0;
             intra_valid <= 1'b0;
+            intra_cost <= '0;
         end else if (cancel) begin
             phase <= CAPTURE;
             intra_valid <= 1'b0;
         end else begin
+            if (intra_valid && intra_ready)
+                intra_valid <= 1'b0;
             case (phase)
                 CAPTURE:
                     if (region_valid) begin
@@ -282,13 +287,13 @@ module paff_intra (
                 SELECT:
                     if (!sad_valid)
                         phase <= SEND;
-                SEND: begin
-                    intra_valid <= 1'b1;
-                    if (intra_valid && intra_ready) begin
-                        intra_valid <= 1'b0;
+                // the result register frees the estimator for the next region at once
+                SEND:
+                    if (!intra_valid || intra_ready) begin
+                        intra_valid <= 1'b1;
+                        intra_cost <= selected_cost;
                         phase <= CAPTURE;
                     end
-                end
                 default: phase <= CAPTURE;
             endcase
         end
