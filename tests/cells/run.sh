@@ -1,0 +1,32 @@
+#!/bin/sh
+# cell, clock/reset and port testbenches on both cell variants (iverilog)
+set -eu
+cd "$(dirname "$0")/../.."
+out=build/cells/tests
+mkdir -p "$out"
+command -v iverilog >/dev/null || { echo "iverilog not found"; exit 1; }
+command -v vvp >/dev/null || { echo "vvp not found"; exit 1; }
+failed=0
+
+run() {
+    name=$1 variant=$2
+    shift 2
+    iverilog -g2012 "$@" -o "$out/${name}_$variant.vvp" -c "rtl/cells/$variant.f" \
+        rtl/top/paff_clock_monitor.sv rtl/top/paff_clock_reset.sv rtl/port/paff_video_port.sv \
+        "tests/cells/$name.sv" -s "$name"
+    vvp -n "$out/${name}_$variant.vvp" > "$out/${name}_$variant.log" 2>&1 || true
+    if grep -q "^PASS $name" "$out/${name}_$variant.log"; then
+        echo "PASS $name $variant"
+    else
+        echo "FAIL $name $variant (see $out/${name}_$variant.log)"
+        failed=1
+    fi
+}
+
+run cells_tb silicon -DCELLS_SILICON
+run cells_tb board
+run clock_reset_tb silicon
+run clock_reset_tb board
+run port_tb silicon
+run port_tb board
+exit $failed
