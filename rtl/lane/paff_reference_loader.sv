@@ -65,10 +65,18 @@ module paff_reference_loader #(
     logic        gate_open;
     logic        request_taken;
 
-    assign gate_open = walk_band == 6'd0
-                       || read_band >= walk_band
-                       || (read_band == walk_band - 6'd1 && read_regions >= gate_regions);
-    assign read_request_valid = walking && gate_open && outstanding != 2'd2;
+    // the gate is registered and closed for a cycle after each request, so it
+    // never opens on the position the walker has just left
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            gate_open <= 1'b0;
+        else
+            gate_open <= !start && !request_taken && walking
+                         && (walk_band == 6'd0
+                             || read_band >= walk_band
+                             || (read_band == walk_band - 6'd1 && read_regions >= gate_regions));
+
+    assign read_request_valid = gate_open && outstanding != 2'd2;
     assign read_words = 7'd64;
     assign request_taken = read_request_valid && read_request_ready;
 
@@ -83,10 +91,10 @@ module paff_reference_loader #(
     endfunction
 
     // burst descriptors, one per request not yet received
-    logic [3:0] queue_strip_mod10 [2];
-    logic [3:0] queue_chunk [2];
-    logic       queue_chunk_end [2];
-    logic       queue_band_end [2];
+    logic [1:0][3:0] queue_strip_mod10;
+    logic [1:0][3:0] queue_chunk;
+    logic [1:0]      queue_chunk_end;
+    logic [1:0]      queue_band_end;
     logic       queue_write;
     logic       queue_read;
 

@@ -81,7 +81,6 @@ module paff_search #(
     logic signed [11:0] next_row;
     logic [5:0]         next_row_mod40;
     logic [5:0]         next_band_mod40;
-    logic               next_settled;
 
     logic [19:0] next_slot;
     logic [3:0]  next_rotate;
@@ -139,18 +138,19 @@ module paff_search #(
     logic [5:0]  load_band;
     logic [3:0]  load_chunks;
 
-    assign step_end = issuing && column == 5'd23;
-    assign region_end = step_end && step == 5'(STEPS - 1);
-    assign region_start = (region_end || (running && !issuing))
-                          && go && next_settled && !final_started && next_step == 5'd0;
-    assign advance = (step_end && !region_end) || region_start;
+    logic        last_column;
+    logic        last_step;
+
+    assign step_end = issuing && last_column;
+    assign region_end = step_end && last_step;
+    assign region_start = (region_end || (running && !issuing)) && go;
+    assign advance = (step_end && !last_step) || region_start;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             issuing <= 1'b0;
             issued_all <= 1'b0;
             final_started <= 1'b0;
-            next_settled <= 1'b0;
             next_step <= '0;
             next_rx <= '0;
             next_by <= '0;
@@ -161,7 +161,6 @@ module paff_search #(
             issuing <= 1'b0;
             issued_all <= 1'b0;
             final_started <= 1'b0;
-            next_settled <= 1'b0;
             next_step <= '0;
             next_rx <= '0;
             next_by <= '0;
@@ -169,7 +168,6 @@ module paff_search #(
             next_row_mod40 <= 6'(40 - REACH);
             next_band_mod40 <= '0;
         end else begin
-            next_settled <= !advance;
             if (region_end && !region_start)
                 issuing <= 1'b0;
             if (region_start) begin
@@ -206,9 +204,21 @@ module paff_search #(
             end
         end
 
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            step <= '0;
+            last_step <= 1'b0;
+            last_column <= 1'b0;
+        end else begin
+            last_column <= !advance && column == 5'd22;
+            if (advance) begin
+                step <= next_step;
+                last_step <= next_step == 5'(STEPS - 1);
+            end
+        end
+
     always_ff @(posedge clk) begin
         if (advance) begin
-            step <= next_step;
             rx <= next_rx;
             column <= '0;
             read_column <= {next_rx[6:0], 3'b000};
@@ -245,7 +255,7 @@ module paff_search #(
         end
 
     // region intake, double-buffered
-    logic [63:0] shadow [16];
+    logic [15:0][63:0] shadow;
     logic        shadow_full;
     logic [3:0]  beat;
     logic [7:0]  received_rx;
@@ -353,15 +363,23 @@ module paff_search #(
     );
 
     // a region may start when its rows are in the window, its pixels are in
-    // the shadow buffer and the result buffer will have room for it
-    always_ff @(posedge clk) begin
-        logic [3:0] chunks_needed;
-        chunks_needed = 4'((9'(next_rx) + 9'd1) >> 3);
-        if (chunks_needed > picture_regions[6:3] - 4'd1)
-            chunks_needed = picture_regions[6:3] - 4'd1;
-        go <= shadow_full && in_flight != 2'd2
-              && (load_band > next_by || (load_band == next_by && load_chunks > chunks_needed));
-    end
+    // the shadow buffer and the result buffer will have room for it, and not in
+    // the cycle after the next step has moved, while its window controls settle
+    logic [3:0] chunk_reach;
+    logic [3:0] last_chunk;
+    logic [3:0] chunks_needed;
+
+    assign chunk_reach = 4'((9'(next_rx) + 9'd1) >> 3);
+    assign last_chunk = picture_regions[6:3] - 4'd1;
+    assign chunks_needed = chunk_reach > last_chunk ? last_chunk : chunk_reach;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            go <= 1'b0;
+        else
+            go <= !starting && !advance && !final_started && next_step == 5'd0
+                  && shadow_full && in_flight != 2'd2
+                  && (load_band > next_by || (load_band == next_by && load_chunks > chunks_needed));
 
     // column controls down the pipeline, index is the stage
     logic       valid_p [1:8];
@@ -439,13 +457,13 @@ module paff_search #(
     logic [13:0] sad_field_bottom;
 
     paff_matcher_tree upper_tree (
-        .clk, .reference(upper_reference), .current(upper_current), .sad(sad_upper_11));
+        .clk, .reference_column(upper_reference), .current_block(upper_current), .sad(sad_upper_11));
     paff_matcher_tree lower_tree (
-        .clk, .reference(lower_reference), .current(lower_current), .sad(sad_lower_11));
+        .clk, .reference_column(lower_reference), .current_block(lower_current), .sad(sad_lower_11));
     paff_matcher_tree top_tree (
-        .clk, .reference(top_reference), .current(field_current), .sad(sad_field_top));
+        .clk, .reference_column(top_reference), .current_block(field_current), .sad(sad_field_top));
     paff_matcher_tree bottom_tree (
-        .clk, .reference(bottom_reference), .current(field_current), .sad(sad_field_bottom));
+        .clk, .reference_column(bottom_reference), .current_block(field_current), .sad(sad_field_bottom));
 
     always_ff @(posedge clk) begin
         sad_upper <= sad_upper_11;

@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/search/unit
 CELLS ?= board
-CELL_LIST ?= $(ROOT)/rtl/cells/$(CELLS).f
+CELL_LIST ?= rtl/cells/$(CELLS).f
 RANGE ?= R1
 JOBS ?= 3
 
@@ -13,29 +13,30 @@ else
 $(error RANGE must be R1 or R2)
 endif
 
-SEARCH_SOURCES = $(addprefix $(ROOT)/rtl/lane/, paff_reference_loader.sv paff_window.sv \
+SEARCH_SOURCES = $(addprefix rtl/lane/, paff_reference_loader.sv paff_window.sv \
 	paff_matcher_tree.sv paff_search_cost.sv paff_search.sv)
+BENCH_SOURCE = $(ROOT)/tests/unit/search/tb_search.cpp
 MODEL = $(BUILD)/model/libpaffmodel.a
 OBJECTS = $(BUILD)/$(CELLS)-$(RANGE)
 BENCH = $(OBJECTS)/Vpaff_search
 
-.PHONY: all run check model clean
+.PHONY: all run variants model clean
 
 all: $(BENCH)
 
-model:
+model: $(MODEL)
+
+$(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model $(MODEL)
 
-$(MODEL): model
-
-$(BENCH): tb_search.cpp $(SEARCH_SOURCES) $(CELL_LIST) $(MODEL)
-	@test -f $(CELL_LIST) || { echo "search unit: cell list $(CELL_LIST) missing"; exit 1; }
-	verilator --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --top-module paff_search \
+$(BENCH): $(BENCH_SOURCE) $(addprefix $(ROOT)/, $(SEARCH_SOURCES)) $(MODEL)
+	@test -f $(ROOT)/$(CELL_LIST) || { echo "search unit: cell list $(CELL_LIST) missing"; exit 1; }
+	cd $(ROOT) && verilator --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --top-module paff_search \
 		-GRANGE_FRAME_Y=$$(( 2 * $(FIELD_Y) )) -GRANGE_FIELD_Y=$(FIELD_Y) \
 		--x-assign unique --x-initial unique \
 		-Mdir $(OBJECTS) -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -DRANGE_FIELD_Y=$(FIELD_Y)" \
 		-LDFLAGS "$(MODEL)" \
-		-f $(CELL_LIST) $(SEARCH_SOURCES) tb_search.cpp
+		-f $(CELL_LIST) $(SEARCH_SOURCES) $(BENCH_SOURCE)
 
 # the unit cases, each a separate process so a crash stops the run
 CASES_R1 = \
@@ -46,7 +47,8 @@ CASES_R1 = \
 	"--width 128 --height 32 --content flat --seed 5 --lambda 0" \
 	"--width 128 --height 32 --content flat --seed 6 --lambda 3" \
 	"--width 192 --height 48 --content ramp --seed 7 --lambda 1" \
-	"--width 128 --height 32 --content shifted --seed 8 --lambda 255 --stall 60 --latency 200"
+	"--width 128 --height 32 --content shifted --seed 8 --lambda 255 --stall 60 --latency 200 --gaps" \
+	"--width 128 --height 80 --content shifted --seed 9 --pictures 4"
 CASES_R2 = $(CASES_R1)
 
 run: $(BENCH)
@@ -54,6 +56,12 @@ run: $(BENCH)
 		echo "search unit: $(CELLS) $(RANGE) $$options"; \
 		$(BENCH) $$options +verilator+seed+7 +verilator+rand+reset+2; \
 	done
+
+# both cell variants, both ranges
+variants:
+	@set -e; for cells in board silicon; do for range in R1 R2; do \
+		$(MAKE) --no-print-directory CELLS=$$cells RANGE=$$range run; \
+	done; done
 
 clean:
 	rm -rf $(BUILD)

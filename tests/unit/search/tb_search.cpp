@@ -28,6 +28,7 @@ struct Options {
     int lambda = 4;
     int stall = 20;         // percent of cycles each handshake is held off
     int latency = 30;       // longest read latency in cycles
+    bool gaps = false;      // allow waits between regions
     long timeout = 4000000;
     bool verbose = false;
 };
@@ -64,10 +65,12 @@ Pair make_pair(const Options& options, int picture, std::mt19937& random) {
         for (auto& p : pair.current.pixels) p = byte();
     } else if (options.content == "shifted") {
         for (auto& p : pair.reference.pixels) p = byte();
-        std::uniform_int_distribution<int> shift(-5, 5);
-        int sx = shift(random);
-        int top_shift = shift(random);
-        int bottom_shift = shift(random);
+        // even pictures move up, odd pictures down, so both edges of the window are used
+        std::uniform_int_distribution<int> shift(1, 4);
+        int sign = picture % 2 ? 1 : -1;
+        int sx = int(random() % 11) - 5;
+        int top_shift = sign * shift(random);
+        int bottom_shift = sign * shift(random);
         for (int y = 0; y < h; ++y)
             for (int x = 0; x < w; ++x) {
                 int field = y & 1;
@@ -205,6 +208,9 @@ private:
         int results = 0;
         bool seen_done = false;
         long start_cycle = cycle_;
+        long first_read = -1;
+        long last_read = -1;
+        long read_cycles = 0;
 
         while (!seen_done) {
             if (cycle_ - start_cycle > options_.timeout) return fail("time-out");
@@ -246,6 +252,11 @@ private:
             uint64_t cost = dut_->search_cost;
             uint64_t vector = dut_->search_vector;
             bool done = dut_->done;
+            if (dut_->trace_state & 0x08) {
+                if (first_read < 0) first_read = cycle_;
+                last_read = cycle_;
+                ++read_cycles;
+            }
 
             tick();
 
@@ -282,8 +293,12 @@ private:
         if (!bursts.empty()) return fail("read bursts left open");
         long cycles = cycle_ - start_cycle;
         long search = long(total) * 48 * (2 * RANGE_FIELD_Y + 1);
-        std::printf("tb_search: picture %d, %d regions, %ld cycles, %ld of them searching\n", picture, total,
-                    cycles, search);
+        long waits = last_read - first_read + 1 - read_cycles;
+        std::printf("tb_search: picture %d, %d regions, %ld cycles, %ld reading the window, first read at %ld, "
+                    "%ld waits between regions\n",
+                    picture, total, cycles, read_cycles, first_read - start_cycle, waits);
+        if (read_cycles != search) return fail("window read cycles differ from the search order");
+        if (waits != 0 && !options_.gaps) return fail("regions waited although every input kept up");
         return true;
     }
 
@@ -345,6 +360,7 @@ int main(int argc, char** argv) {
         else if (name == "--stall") options.stall = std::stoi(value());
         else if (name == "--latency") options.latency = std::stoi(value());
         else if (name == "--verbose") options.verbose = true;
+        else if (name == "--gaps") options.gaps = true;
         else if (name.rfind("+verilator", 0) == 0) continue;
         else {
             std::fprintf(stderr, "tb_search: unknown option %s\n", name.c_str());
