@@ -316,6 +316,7 @@ Offset (bytes)   Size   Field
 ``N`` is ``(Wd / 8) (Hp / 16)``, and a record is ``4 N + 28`` bytes (16,348 at
 full size). The picture count is the number of picture starts the port has seen
 since it was enabled or reset, counting the first as 0, lost pictures included.
+Pictures that start while the port is disabled are not counted.
 Every field-1 ``VSYNC`` edge that starts a picture counts, also one that breaks
 an open picture. Pictures sent while the source is unplugged are never seen
 and are not counted. So for
@@ -393,9 +394,9 @@ period from two ``HSYNC`` rising edges since it started hunting. A 1080i source
 keeps ``HSYNC`` running through vertical blanking, so a source that returns
 before a picture start meets this.
 
-A break or a stopped clock aborts the open picture. Syncs that merely stop have
-no time-out: the open picture and its slot stay held until the next ``VSYNC``
-or an extra line breaks it, which costs nothing while no picture arrives. The slot being written goes
+Two line periods without an ``HSYNC`` rising edge are a break, so a source cut
+that leaves the pixel clock running is seen within about 60 us. A full capture
+FIFO is a break as well. A break or a stopped clock aborts the open picture. The slot being written goes
 back to free, the picture counts as missed, and the port hunts for the next
 field-1 ``VSYNC``. When the break is itself a field-1 ``VSYNC``, the port aborts
 the open picture and starts the next one on that same edge, so a source that

@@ -43,8 +43,10 @@ are ``clk`` itself, so logic behind them must qualify every register with
 ``clk_enable`` or ``phase``.
 
 A crossing cell holds its destination side empty or not valid while either side
-is in reset, and both sides are flushed before it carries data again. The
-FIFO's levels count words and are pessimistic on each side.
+is in reset, and both sides are flushed before it carries data again. A side
+accepts again two of its own cycles after the later of the two releases. The
+FIFO's ``read_data`` is valid in the cycle after ``read_enable``, and its levels
+count words and are pessimistic on each side.
 
 Memory requesters
 ~~~~~~~~~~~~~~~~~
