@@ -40,7 +40,7 @@ pack: synth
 	python3 flow/check_pack.py $(BUILD)/synth/pack.log
 
 pins:
-	python3 tools/pinplan.py --check
+	python3 tools/pinplan.py --check constraints/paff.lpf
 
 faults:
 	python3 tools/faults.py --check --build $(BUILD)/faults

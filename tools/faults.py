@@ -24,7 +24,7 @@ OPERATORS = {
     "constant-plus-one": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
     "drop-negation": (r"!(?=[\w(])", ""),
     "io-type-18-to-33": (r"LVCMOS18", "LVCMOS33"),
-    "frequency-halved": (r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHz", None),
+    "frequency-halved": (r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHZ", None),
     "drop-option-nowidelut": (r" -nowidelut", ""),
 }
 
@@ -42,8 +42,8 @@ def apply(operator, text):
     if operator == "constant-plus-one":
         return re.sub(pattern, lambda match: str(int(match.group(1)) + 1), text, count=1)
     if operator == "frequency-halved":
-        return re.sub(pattern, lambda match: f'FREQUENCY PORT "{match.group(1)}" {float(match.group(2)) / 2:g} MHz',
-                      text, count=1)
+        return re.sub(pattern, lambda match: f'FREQUENCY PORT "{match.group(1)}" {float(match.group(2)) / 2:g} MHZ',
+                      text, count=1, flags=re.I)
     return re.sub(pattern, replacement, text, count=1)
 
 
@@ -52,7 +52,7 @@ def applicable(operator, text):
     if not code.strip() or code.strip().startswith(("`", "#", "import", "module", "input", "output", "parameter",
                                                     "localparam", "logic", "wire", "reg")):
         return False
-    return re.search(OPERATORS[operator][0], code) is not None
+    return re.search(OPERATORS[operator][0], code, re.I if operator == "frequency-halved" else 0) is not None
 
 
 def read_table():
