@@ -209,12 +209,18 @@ Intra estimator
 The estimator takes the 16 beats of a region into a shift register and then
 works on them while its ``region_ready`` is low. It reads rows ``16 by - 2`` and
 ``16 by - 1`` at the region's columns from the line buffer (512 x 32, address
-row parity, ``rx`` and half), writes rows 14 and 15 of the region in their place,
-computes the DC values and then accumulates the SADs of one row per cycle. The
+row parity, ``rx`` and half), writes rows 14 and 15 of the region in their place
+and computes the DC values. It then forms one row SAD per cycle, five per row:
+horizontal, frame vertical, field vertical, frame DC and field DC. The
 horizontal prediction of a row is the same for its frame and its field block,
-so five row SADs are computed per cycle. The left column is kept in a shift
-register that takes column 7 of each row, so after a region it holds the next
-region's left column. A region takes about 45 cycles after its last beat.
+so its SAD is added to both. The left column is kept in a shift register that
+takes column 7 of each row, so after a region it holds the next region's left
+column. A region takes about 100 cycles after its last beat.
+
+The result is held in an output register, so the estimator takes the next
+region while the cost unit waits for the search result. Without it the stream
+of region ``r + 1`` would start only after the search result of region ``r``,
+and the search unit would wait for its shadow buffer at every region.
 
 Cost unit and result buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

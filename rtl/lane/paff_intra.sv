@@ -36,6 +36,8 @@ module paff_intra (
     logic [63:0]     row_seven;
     logic [2:0]      step;
     logic [4:0]      row_index;
+    logic [2:0]      mode;
+    logic            last_mode;
 
     // region rows shift in from the stream
     assign region_ready = phase == CAPTURE;
@@ -43,7 +45,7 @@ module paff_intra (
     always_ff @(posedge clk) begin
         if (region_valid && region_ready) begin
             rows <= {region_row, rows[15:1]};
-        end else if (phase == ROWS) begin
+        end else if (phase == ROWS && last_mode) begin
             rows <= {rows[0], rows[15:1]};
         end
     end
@@ -168,36 +170,60 @@ module paff_intra (
     assign top_frame = frame_block ? row_seven : top_odd;
     assign top_field = field_block ? top_odd : top_even;
 
+    // one row and one prediction per cycle: horizontal, frame vertical, field vertical,
+    // frame DC, field DC
+    logic        prediction_valid;
+    logic [63:0] prediction_row;
+    logic [63:0] prediction;
+    logic [2:0]  prediction_mode;
+    logic        prediction_frame_block;
+    logic        prediction_field_block;
     logic        sad_valid;
+    logic [2:0]  sad_mode;
     logic        sad_frame_block;
     logic        sad_field_block;
-    logic [10:0] sad_horizontal;
-    logic [10:0] sad_vertical_frame;
-    logic [10:0] sad_vertical_field;
-    logic [10:0] sad_dc_frame;
-    logic [10:0] sad_dc_field;
+    logic [10:0] sad;
+
+    assign last_mode = mode == 3'd4;
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            prediction_valid <= 1'b0;
             sad_valid <= 1'b0;
-        else
-            sad_valid <= phase == ROWS && !cancel;
+        end else begin
+            prediction_valid <= phase == ROWS && !cancel;
+            sad_valid <= prediction_valid && !cancel;
+        end
     end
 
     always_ff @(posedge clk) begin
-        sad_frame_block <= frame_block;
-        sad_field_block <= field_block;
-        sad_horizontal <= row_sad(current, {8{left[0]}});
-        sad_vertical_frame <= row_sad(current, top_frame);
-        sad_vertical_field <= row_sad(current, top_field);
-        sad_dc_frame <= row_sad(current, {8{dc[frame_block ? L : U]}});
-        sad_dc_field <= row_sad(current, {8{dc[field_block ? B : T]}});
+        prediction_row <= current;
+        prediction_mode <= mode;
+        prediction_frame_block <= frame_block;
+        prediction_field_block <= field_block;
+        case (mode)
+            3'd0: prediction <= {8{left[0]}};
+            3'd1: prediction <= top_frame;
+            3'd2: prediction <= top_field;
+            3'd3: prediction <= {8{dc[frame_block ? L : U]}};
+            default: prediction <= {8{dc[field_block ? B : T]}};
+        endcase
+
+        sad <= row_sad(prediction_row, prediction);
+        sad_mode <= prediction_mode;
+        sad_frame_block <= prediction_frame_block;
+        sad_field_block <= prediction_field_block;
     end
 
-    // block SADs per mode
+    // block SADs per mode, the horizontal SAD of a row counts for its frame and its field block
     logic [13:0] sad_mode_dc [4];
     logic [13:0] sad_mode_h [4];
     logic [13:0] sad_mode_v [4];
+    logic [1:0]  frame_target;
+    logic [1:0]  field_target;
+
+    assign frame_target = {1'b0, sad_frame_block};
+    assign field_target = {1'b1, sad_field_block};
 
     always_ff @(posedge clk) begin
         if (phase == PREDICT) begin
@@ -207,12 +233,16 @@ module paff_intra (
                 sad_mode_v[k] <= '0;
             end
         end else if (sad_valid) begin
-            sad_mode_dc[{1'b0, sad_frame_block}] <= sad_mode_dc[{1'b0, sad_frame_block}] + 14'(sad_dc_frame);
-            sad_mode_h[{1'b0, sad_frame_block}] <= sad_mode_h[{1'b0, sad_frame_block}] + 14'(sad_horizontal);
-            sad_mode_v[{1'b0, sad_frame_block}] <= sad_mode_v[{1'b0, sad_frame_block}] + 14'(sad_vertical_frame);
-            sad_mode_dc[{1'b1, sad_field_block}] <= sad_mode_dc[{1'b1, sad_field_block}] + 14'(sad_dc_field);
-            sad_mode_h[{1'b1, sad_field_block}] <= sad_mode_h[{1'b1, sad_field_block}] + 14'(sad_horizontal);
-            sad_mode_v[{1'b1, sad_field_block}] <= sad_mode_v[{1'b1, sad_field_block}] + 14'(sad_vertical_field);
+            case (sad_mode)
+                3'd0: begin
+                    sad_mode_h[frame_target] <= sad_mode_h[frame_target] + 14'(sad);
+                    sad_mode_h[field_target] <= sad_mode_h[field_target] + 14'(sad);
+                end
+                3'd1: sad_mode_v[frame_target] <= sad_mode_v[frame_target] + 14'(sad);
+                3'd2: sad_mode_v[field_target] <= sad_mode_v[field_target] + 14'(sad);
+                3'd3: sad_mode_dc[frame_target] <= sad_mode_dc[frame_target] + 14'(sad);
+                default: sad_mode_dc[field_target] <= sad_mode_dc[field_target] + 14'(sad);
+            endcase
         end
     end
 
@@ -246,6 +276,7 @@ module paff_intra (
             phase <= CAPTURE;
             step <= '0;
             row_index <= '0;
+            mode <= '0;
             column <= '0;
             left_exists <= 1'b0;
             top_exists <= 1'b0;
@@ -277,15 +308,20 @@ module paff_intra (
                 end
                 PREDICT: begin
                     row_index <= '0;
+                    mode <= '0;
                     phase <= ROWS;
                 end
                 ROWS: begin
-                    row_index <= row_index + 5'd1;
-                    if (row_index == 5'd15)
-                        phase <= SELECT;
+                    mode <= mode + 3'd1;
+                    if (last_mode) begin
+                        mode <= '0;
+                        row_index <= row_index + 5'd1;
+                        if (row_index == 5'd15)
+                            phase <= SELECT;
+                    end
                 end
                 SELECT:
-                    if (!sad_valid)
+                    if (!prediction_valid && !sad_valid)
                         phase <= SEND;
                 // the result register frees the estimator for the next region at once
                 SEND:
@@ -307,7 +343,7 @@ module paff_intra (
 
     // the region's last column is the next region's left column
     always_ff @(posedge clk) begin
-        if (phase == ROWS)
+        if (phase == ROWS && last_mode)
             left <= {current[63:56], left[15:1]};
     end
 

@@ -26,5 +26,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
     --json "$out/$top.json" --report "$out/report.json" --log "$out/nextpnr.log" --timing-allow-fail \
     > "$out/nextpnr.out" 2>&1
 
-grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" "$out/nextpnr.log" | tail -5
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -1
+# resources and the final clock figure, failing below 67 MHz or without a figure
+grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D):" "$out/nextpnr.log" | sed 's/Info: *//' | tee "$out/summary.txt"
+fmax=$(grep -E "Max frequency for clock 'clk'" "$out/nextpnr.log" | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
+if [ -z "$fmax" ]; then
+    echo "ooc: $top has no clock figure in $out/nextpnr.log"
+    exit 1
+fi
+echo "ooc: $top $fmax MHz" | tee -a "$out/summary.txt"
+python3 -c "import sys; sys.exit(0 if float('$fmax') >= 67.0 else 1)" || { echo "ooc: $top below 67 MHz"; exit 1; }
