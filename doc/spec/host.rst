@@ -75,13 +75,17 @@ then events, then records and trace dumps round-robin.
 Aborted packets
 ~~~~~~~~~~~~~~~
 
-A packet that a reset of the core or fifo domain cuts off is closed as
-aborted. The core side sends an abort mark through the crossing in place of the
-missing bytes, and the framer completes the declared length with zero bytes and
-sends the CRC inverted (XOR ``0xFFFF``). The host takes a packet whose CRC
-matches only when inverted as aborted, and the next packet starts right after
-it. When the fifo domain itself is reset, its framer restarts at a packet
-boundary and the core side drops the rest of the cut packet.
+A packet that a reset of the core domain cuts off is closed as aborted. The
+core side sends an abort mark through the crossing when its reset ends, and
+the framer completes the declared length with zero bytes and sends the CRC
+inverted (XOR ``0xFFFF``). The host takes a packet whose CRC matches only when
+inverted as aborted, and the next packet starts right after it.
+
+When the fifo domain itself is reset, its framer restarts at a packet boundary
+and the core side drops the rest of the cut packet. The cut packet never
+reaches its declared length, so the host must not wait for it. When the link
+goes quiet inside a packet, the host looks for a later ``0xA5 0x5A`` that
+starts a whole packet with a good CRC and resumes there.
 
 Bridge interface
 ~~~~~~~~~~~~~~~~
@@ -154,8 +158,8 @@ has room, and the PHY then stops reading the bridge. The idle timer counts
 fifo cycles without a byte while a request is partly received. At 4,096 it
 drops the buffered bytes.
 
-A request is outstanding from the cycle its last byte passes the CRC until its
-answer has left the framer. A write to ``RESET_COMMAND`` (0x0002) never reaches
+A request is outstanding from the cycle its last byte passes the CRC until the
+framer takes its answer. A write to ``RESET_COMMAND`` (0x0002) never reaches
 the register bus.
 
 * With bits 5:0 of the data zero it is answered at once with status 0.
@@ -169,8 +173,11 @@ register bus master runs it, and its status and data come back through a
 second handshake. The receiver holds the sequence number and address of the
 request. While the core domain is in reset, a request is answered with status
 3 by the receiver without crossing, and a request already crossed is answered
-with status 3 when the core reset is seen. An answer that comes back with no
-request waiting for it is dropped.
+with status 3 when the core reset is seen. A request that gets no reply within
+16,384 fifo cycles is answered with status 4. This covers a request that the
+crossing took and flushed in a core reset too short to be seen, and is longer
+than the register bus time-out with its crossing. A reply that comes back with
+no request waiting for it is dropped.
 
 Core stream and framer
 ~~~~~~~~~~~~~~~~~~~~~~

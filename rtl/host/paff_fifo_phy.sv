@@ -137,24 +137,37 @@ module paff_fifo_phy (
     assign reads_committed = skid_count + {2'd0, byte_read} + {2'd0, !rd_n_pin};
     assign read_room       = reads_committed < 3'(SKID_DEPTH);
 
-    // byte waiting to be written
-    logic [7:0] hold_data;
-    logic       hold_valid;
-    logic       hold_free;
+    // bytes waiting to be written, the first one offered on the pins
+    logic [7:0] hold_first;
+    logic [7:0] hold_second;
+    logic [1:0] hold_count;
+    logic       hold_push;
     logic       write_idle;
 
-    assign hold_free  = !hold_valid || byte_written;
-    assign send_ready = hold_free;
+    assign send_ready = hold_count != 2'd2;
+    assign hold_push  = send_valid && send_ready;
     assign write_idle = wr_n_pin && wr_n_edge;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_valid <= 1'b0;
-            hold_data  <= 8'h00;
-        end else if (hold_free) begin
-            hold_valid <= send_valid;
-            if (send_valid)
-                hold_data <= send_data;
+            hold_first  <= 8'h00;
+            hold_second <= 8'h00;
+            hold_count  <= 2'd0;
+        end else begin
+            if (byte_written) begin
+                hold_first <= hold_second;
+                if (hold_push && hold_count == 2'd1)
+                    hold_first <= send_data;
+                if (hold_push && hold_count == 2'd2)
+                    hold_second <= send_data;
+                hold_count <= hold_count - {1'b0, !hold_push};
+            end else if (hold_push) begin
+                if (hold_count == 2'd0)
+                    hold_first <= send_data;
+                else
+                    hold_second <= send_data;
+                hold_count <= hold_count + 2'd1;
+            end
         end
     end
 
@@ -166,11 +179,11 @@ module paff_fifo_phy (
     logic [7:0] issue_data;
     logic       issue_valid;
 
-    assign write_wanted = hold_valid;
+    assign write_wanted = hold_count != 2'd0;
 
     // a byte taken at the last edge is replaced by the next one at once, so writes run every second cycle
-    assign issue_data  = byte_written ? send_data : hold_data;
-    assign issue_valid = byte_written ? send_valid : hold_valid;
+    assign issue_data  = byte_written ? hold_second : hold_first;
+    assign issue_valid = byte_written ? hold_count == 2'd2 : hold_count != 2'd0;
 
     always_comb begin
         rd_n_d  = 1'b1;

@@ -254,21 +254,32 @@ module paff_host #(
     // verilator lint_on UNUSEDSIGNAL
 
     logic       stream_pop;
+    logic       stream_pending;
     logic       stream_held;
+    logic [8:0] stream_word;
+    logic [8:0] stream_read_data;
 
     assign stream_in_ready = !stream_full;
 
-    // the fifo's read data follows a pop by one cycle and holds until the next pop
-    assign stream_pop       = !stream_empty && (!stream_held || stream_out_ready);
+    // the fifo's word arrives a cycle after the pop and is registered once more before the framer
+    assign stream_pop       = !stream_empty && !stream_pending && (!stream_held || stream_out_ready);
     assign stream_out_valid = stream_held;
+    assign stream_out_data  = stream_word;
 
     always_ff @(posedge fifo_clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n)
-            stream_held <= 1'b0;
-        else if (stream_pop)
-            stream_held <= 1'b1;
-        else if (stream_out_ready)
-            stream_held <= 1'b0;
+        if (!fifo_rst_n) begin
+            stream_pending <= 1'b0;
+            stream_held    <= 1'b0;
+            stream_word    <= 9'h000;
+        end else begin
+            stream_pending <= stream_pop;
+            if (stream_pending) begin
+                stream_held <= 1'b1;
+                stream_word <= stream_read_data;
+            end else if (stream_out_ready) begin
+                stream_held <= 1'b0;
+            end
+        end
     end
 
     cell_fifo_async #(.WIDTH(9), .DEPTH_LOG2(9)) stream_crossing (
@@ -281,7 +292,7 @@ module paff_host #(
         .read_clk     (fifo_clk),
         .read_rst_n   (fifo_rst_n),
         .read_enable  (stream_pop),
-        .read_data    (stream_out_data),
+        .read_data    (stream_read_data),
         .read_empty   (stream_empty),
         .read_level   (stream_read_level)
     );

@@ -234,7 +234,7 @@ module paff_result_mover (
                         if (next_source == 2'd3) begin
                             dump_start    <= 1'b1;
                             packet_type   <= TYPE_TRACE;
-                            packet_length <= 16'd5 + 16'd9 * {3'd0, dump_count};
+                            packet_length <= 16'd5 + {dump_count, 3'd0} + {3'd0, dump_count};
                         end else begin
                             record_start[next_source] <= 1'b1;
                             words_left                <= record_words[next_source];

@@ -403,7 +403,35 @@ module tb_host;
         end
     end
 
-    assign bus_claim = file_claim || silent_claim || reset_claim;
+    // a block that claims in the fourth cycle after the request and one that claims in the fifth
+    int         late_count;
+    int         late_limit;
+    logic       late_claim;
+    logic [7:0] late_value;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            late_count <= 0;
+            late_limit <= 0;
+            late_claim <= 1'b0;
+            late_value <= 8'h00;
+        end else begin
+            late_claim <= 1'b0;
+            if (bus_request && (bus_address == 16'h0170 || bus_address == 16'h0171)) begin
+                late_count <= 1;
+                late_limit <= bus_address == 16'h0170 ? 5 : 4;
+                late_value <= bus_address[7:0];
+            end else if (late_count != 0) begin
+                late_count <= late_count + 1;
+                if (late_count == late_limit - 1) begin
+                    late_claim <= 1'b1;
+                    late_count <= 0;
+                end
+            end
+        end
+    end
+
+    assign bus_claim = file_claim || silent_claim || reset_claim || late_claim;
 
     // lanes
     logic [2:0]       record_ready = 3'b000;
@@ -537,8 +565,8 @@ module tb_host;
         .bus_address            (bus_address),
         .bus_write_data         (bus_write_data),
         .bus_claim              (bus_claim),
-        .bus_answer             (bus_answer),
-        .bus_read_data          (bus_read_data),
+        .bus_answer             (bus_answer || late_claim),
+        .bus_read_data          (bus_read_data | (late_claim ? {24'h0, late_value} : 32'h0)),
         .bus_error              (bus_error),
         .record_ready           (record_ready),
         .record_words           (record_words),
@@ -572,6 +600,8 @@ module tb_host;
         write_register(16'h7778, 32'h0000_0001, 3'd2);
         read_register(16'h0160, data, 3'd3);
         read_register(16'h0150, data, 3'd4);
+        expect_read(16'h0171, 32'h0000_0071);
+        read_register(16'h0170, data, 3'd2);
         write_register(16'h0002, 32'h0000_0000);
     endtask
 
@@ -588,7 +618,6 @@ module tb_host;
         // a request that starts inside a failed one
         to_device.push_back(8'hA5);
         to_device.push_back(8'h5A);
-        to_device.push_back(8'h02);
         push_request(8'h02, 8'h42, 16'h0000, 32'h0);
         wait_answer(answer);
         if (answer.payload[0] != 8'h42 || word_at(answer, 4) != 32'h5041_4646)
