@@ -114,7 +114,9 @@ edges once it rises, which its datasheet does not state, and a shorter pulse
 would reorder bytes. At 30 MB/s a full-size record takes 0.55 ms and a full
 trace dump 1.8 ms.
 
-The PHY reads when ``RXF#`` is low and writes otherwise. Turning from read to
+The PHY reads when ``RXF#`` is low and writes otherwise, but while bytes wait
+to be written a read turn ends after 16 bytes, so a host that keeps sending
+cannot hold its own answers back. Turning from read to
 write, ``OE#`` rises one cycle before the FPGA drives ``usb_d``. Turning from
 write to read, the FPGA releases ``usb_d`` one cycle before ``OE#`` falls.
 
@@ -174,10 +176,11 @@ second handshake. The receiver holds the sequence number and address of the
 request. While the core domain is in reset, a request is answered with status
 3 by the receiver without crossing, and a request already crossed is answered
 with status 3 when the core reset is seen. A request that gets no reply within
-16,384 fifo cycles is answered with status 4. This covers a request that the
-crossing took and flushed in a core reset too short to be seen, and is longer
-than the register bus time-out with its crossing. A reply that comes back with
-no request waiting for it is dropped.
+16,384 fifo cycles (273 us) is answered with status 4. This is longer than the
+register bus time-out of 4,096 core cycles (82 us) and both crossings, and it
+keeps the receiver from waiting for ever on a request that a core reset
+flushed from the crossing before the receiver saw the reset. A reply that
+comes back with no request waiting for it is dropped.
 
 Core stream and framer
 ~~~~~~~~~~~~~~~~~~~~~~
