@@ -158,7 +158,9 @@ so that after a failed CRC or an unknown type it parses again from the byte
 after the failed ``0xA5``. The buffer accepts a byte from the PHY only when it
 has room, and the PHY then stops reading the bridge. The idle timer counts
 fifo cycles without a byte while a request is partly received. At 4,096 it
-drops the buffered bytes.
+drops the buffered bytes. The CRC count of ``LINK_STATUS`` counts every
+request dropped on a failed CRC or an unknown type, but not one dropped on the
+idle gap or for being sent while another was unanswered.
 
 A request is outstanding from the cycle its last byte passes the CRC until the
 framer takes its answer. A write to ``RESET_COMMAND`` (0x0002) never reaches
