@@ -298,9 +298,23 @@ module paff_search #(
                 shadow_full <= 1'b0;
         end
 
-    always_ff @(posedge clk)
-        if (beat_taken)
-            shadow[beat] <= region_row;
+    // rows pass one register on the way in, so the beat handshake does not
+    // drive the enables of the whole buffer
+    logic [15:0] row_enable;
+    logic [63:0] row_data;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            row_enable <= '0;
+        else
+            row_enable <= beat_taken ? 16'd1 << beat : 16'd0;
+
+    always_ff @(posedge clk) begin
+        row_data <= region_row;
+        for (int row = 0; row < 16; row++)
+            if (row_enable[row])
+                shadow[row] <= row_data;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge clk)

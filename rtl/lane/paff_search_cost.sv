@@ -62,42 +62,38 @@ module paff_search_cost #(
     logic signed [5:0] predictor_x [4];
     logic signed [5:0] predictor_y [4];
 
-    function automatic logic [5:0] distance(input logic signed [5:0] dx, input logic signed [5:0] dy,
-                                            input logic signed [5:0] px, input logic signed [5:0] py);
-        logic signed [6:0] horizontal;
-        logic signed [6:0] vertical;
-        horizontal = 7'(dx) - 7'(px);
-        vertical = 7'(dy) - 7'(py);
-        if (horizontal < 0)
-            horizontal = -horizontal;
-        if (vertical < 0)
-            vertical = -vertical;
-        return 6'(horizontal) + 6'(vertical);
+    function automatic logic [4:0] offset(input logic signed [5:0] value, input logic signed [5:0] predicted);
+        logic signed [6:0] difference;
+        difference = 7'(value) - 7'(predicted);
+        return difference < 0 ? 5'(-difference) : 5'(difference);
     endfunction
 
     // vector cost, lambda times a 6-bit distance in three 2-bit digits
     logic signed [5:0] tag_dx;
     logic signed [5:0] tag_frame_dy;
     logic signed [5:0] tag_field_dy;
-    logic              tag_bottom;
-    logic [5:0]        distance_1 [3];
+    logic signed [5:0] field_x;
+    logic signed [5:0] field_y;
+    logic [4:0]        horizontal_1 [3];
+    logic [4:0]        vertical_1 [3];
+    logic [5:0]        distance_2 [3];
 
     assign tag_dx = 6'(tag_column) - 6'sd15;
     assign tag_frame_dy = 6'(tag_step) - 6'(2 * RANGE_FIELD_Y);
     assign tag_field_dy = 6'(tag_step[4:1]) - 6'(RANGE_FIELD_Y);
-    assign tag_bottom = tag_step[0];
+    assign field_x = tag_step[0] ? predictor_x[B] : predictor_x[T];
+    assign field_y = tag_step[0] ? predictor_y[B] : predictor_y[T];
 
-    always_ff @(posedge clk)
-        if (tag_band_start) begin
-            distance_1[U] <= distance(tag_dx, tag_frame_dy, 6'sd0, 6'sd0);
-            distance_1[L] <= distance(tag_dx, tag_frame_dy, 6'sd0, 6'sd0);
-            distance_1[2] <= distance(tag_dx, tag_field_dy, 6'sd0, 6'sd0);
-        end else begin
-            distance_1[U] <= distance(tag_dx, tag_frame_dy, predictor_x[U], predictor_y[U]);
-            distance_1[L] <= distance(tag_dx, tag_frame_dy, predictor_x[L], predictor_y[L]);
-            distance_1[2] <= tag_bottom ? distance(tag_dx, tag_field_dy, predictor_x[B], predictor_y[B])
-                                        : distance(tag_dx, tag_field_dy, predictor_x[T], predictor_y[T]);
-        end
+    always_ff @(posedge clk) begin
+        horizontal_1[U] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[U]);
+        vertical_1[U] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[U]);
+        horizontal_1[L] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[L]);
+        vertical_1[L] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[L]);
+        horizontal_1[2] <= offset(tag_dx, tag_band_start ? 6'sd0 : field_x);
+        vertical_1[2] <= offset(tag_field_dy, tag_band_start ? 6'sd0 : field_y);
+        for (int unit = 0; unit < 3; unit++)
+            distance_2[unit] <= {1'b0, horizontal_1[unit]} + {1'b0, vertical_1[unit]};
+    end
 
     function automatic logic [9:0] digit_product(input logic [1:0] digit, input logic [7:0] factor,
                                                  input logic [9:0] factor_triple);
@@ -109,17 +105,15 @@ module paff_search_cost #(
         endcase
     endfunction
 
-    logic [9:0]  digit_2 [3][3];
     logic [11:0] low_3 [3];
     logic [9:0]  high_3 [3];
     logic [13:0] vector_cost_4 [3];
 
     always_ff @(posedge clk)
         for (int unit = 0; unit < 3; unit++) begin
-            for (int digit = 0; digit < 3; digit++)
-                digit_2[unit][digit] <= digit_product(distance_1[unit][2 * digit +: 2], lambda, lambda_triple);
-            low_3[unit] <= {2'b00, digit_2[unit][0]} + {digit_2[unit][1], 2'b00};
-            high_3[unit] <= digit_2[unit][2];
+            low_3[unit] <= {2'b00, digit_product(distance_2[unit][1:0], lambda, lambda_triple)}
+                           + {digit_product(distance_2[unit][3:2], lambda, lambda_triple), 2'b00};
+            high_3[unit] <= digit_product(distance_2[unit][5:4], lambda, lambda_triple);
             vector_cost_4[unit] <= {2'b00, low_3[unit]} + {high_3[unit], 4'b0000};
         end
 

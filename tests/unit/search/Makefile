@@ -20,7 +20,7 @@ MODEL = $(BUILD)/model/libpaffmodel.a
 OBJECTS = $(BUILD)/$(CELLS)-$(RANGE)
 BENCH = $(OBJECTS)/Vpaff_search
 
-.PHONY: all run variants model clean
+.PHONY: all run variants reset model clean
 
 all: $(BENCH)
 
@@ -55,6 +55,15 @@ run: $(BENCH)
 	@set -e; for options in $(CASES_$(RANGE)); do \
 		echo "search unit: $(CELLS) $(RANGE) $$options"; \
 		$(BENCH) $$options +verilator+seed+7 +verilator+rand+reset+2; \
+	done
+
+# four-state run in Icarus, both cell variants
+reset:
+	@set -e; mkdir -p $(BUILD)/icarus; for cells in board silicon; do \
+		cd $(ROOT) && iverilog -g2012 -s tb_search_reset -o $(BUILD)/icarus/reset-$$cells.vvp \
+			-f rtl/cells/$$cells.f $(SEARCH_SOURCES) tests/unit/search/tb_search_reset.sv; \
+		vvp -n $(BUILD)/icarus/reset-$$cells.vvp | tee $(BUILD)/icarus/reset-$$cells.log; \
+		grep -q "tb_search_reset: PASS" $(BUILD)/icarus/reset-$$cells.log; \
 	done
 
 # both cell variants, both ranges
