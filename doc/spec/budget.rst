@@ -123,7 +123,8 @@ Host link
 ~~~~~~~~~
 
 A record of 16,348 B per picture and lane, at ten pictures per second, gives
-490 KB/s on the link, and a trace dump is 55,301 B. The bridge moves up to
-60 MB/s at the FIFO, so a record packet takes about 0.3 ms on the link when
-the host reads at full speed, while the next record of the same lane is 100 ms
-away.
+490 KB/s on the link, and a trace dump is 55,301 B. The device writes to the
+bridge at 30 MB/s (one byte every second FIFO clock, see the host link section),
+so a record packet takes 0.55 ms and a trace dump 1.84 ms when the host reads
+at full speed, while the next record of the same lane is 100 ms away. A
+register answer can wait behind one such packet.

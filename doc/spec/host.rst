@@ -53,7 +53,9 @@ Type   Packet          Payload
 
 Every request is answered, writes included, with its own sequence number and
 address, so an answer queued before a link cut is recognized as stale. The
-data field carries the read data, or for a write the data written.
+data field carries the read data, or for a write the data written. The answer
+to a ``RESET_COMMAND`` write with a nonzero mask carries zero data, because the
+reset controller returns only the sequence number and the address.
 
 ======  =======================================
 Status  Meaning

@@ -35,14 +35,19 @@ pixel n    Port ``n`` and the write side of its capture FIFO return to hunting. 
            The ring, the lanes and the host link are not affected.
 memory     The SDRAM controller reinitializes the SDRAM, every ring returns to all slots
            free with both pointers at 0 and missed counts at 0, and every crossing FIFO
-           of the arbiter is flushed. Each lane aborts its current picture without a
-           record, clears reference-valid and sets its write buffer to 0. Register
-           accesses to the debug port and ring status answer status 3 while it lasts.
+           of the arbiter is flushed. A capture FIFO held in reset reads as full, so
+           every open picture breaks and its port reports source loss and lock again.
+           Each lane aborts its current picture without a record, clears reference-valid
+           and sets its write buffer to 0. Register accesses to the debug port and ring
+           status answer status 3 while it lasts.
 core       Lanes, registers, trace and the core side of the host link return to their
            reset state, so settings and port formats take their reset values and
-           reference-valid is cleared. The ring returns every slot being read to free and
-           counts it as missed in the next committed picture. A packet the core side
-           was sending is closed as aborted by the framer. Capture goes on.
+           reference-valid is cleared. With ``PORT_CONTROL`` at 0 every port completes its
+           open picture and stops at its next field-1 start until the host enables it
+           again. The ring returns every slot being read to free and counts it as missed
+           in the next committed picture. A packet the core side was sending is closed as
+           aborted by the framer. Pause and resume events are sent again from the ring
+           state after the reset.
 fifo       The bridge PHY, the receiver and the framer restart. A packet being sent is
            cut, and the core side drops the rest of it. An answer not yet sent is lost,
            except the answer to the reset command itself. Lanes that wait for the

@@ -125,8 +125,11 @@ module paff_top #(
     logic [2:0]        port_locked;
     logic [2:0]        port_capturing;
     logic [2:0][31:0]  port_picture_count;
+    logic [2:0]        port_source_loss;
     logic [2:0]        event_source_loss;
     logic [2:0]        event_lock;
+    logic [2:0]        clock_stopped_core;
+    logic [2:0]        clock_stopped_last;
     logic [2:0]        event_pause;
     logic [2:0]        event_resume;
     logic [2:0]        clock_present;
@@ -216,6 +219,15 @@ module paff_top #(
     assign event_pause  = ring_paused & ~ring_paused_last;
     assign event_resume = ~ring_paused & ring_paused_last;
 
+    // a stopped pixel clock is reported at once, the port reports it again when the clock returns
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n)
+            clock_stopped_last <= '1;
+        else
+            clock_stopped_last <= clock_stopped_core;
+
+    assign event_source_loss = port_source_loss | (clock_stopped_core & ~clock_stopped_last);
+
     for (genvar channel = 0; channel < 3; channel++) begin : channels
         logic        lane_enable;
         logic [31:0] pending_h_taps;
@@ -229,7 +241,6 @@ module paff_top #(
         logic        stalled;
         logic [31:0] last_cycles;
         logic [31:0] record_count;
-        logic        clock_stopped_core;
 
         paff_video_port port (
             .pixel_clk           (pixel_clk[channel]),
@@ -253,7 +264,7 @@ module paff_top #(
             .port_locked         (port_locked[channel]),
             .port_capturing      (port_capturing[channel]),
             .port_picture_count  (port_picture_count[channel]),
-            .event_source_loss   (event_source_loss[channel]),
+            .event_source_loss   (port_source_loss[channel]),
             .event_lock          (event_lock[channel])
         );
 
@@ -261,10 +272,10 @@ module paff_top #(
             .clk   (core_clk),
             .rst_n (core_rst_n),
             .d     (pixel_clock_stopped[channel]),
-            .q     (clock_stopped_core)
+            .q     (clock_stopped_core[channel])
         );
 
-        assign clock_present[channel] = ~clock_stopped_core;
+        assign clock_present[channel] = ~clock_stopped_core[channel];
 
         paff_channel_registers #(.CHANNEL(channel)) registers (
             .clk                  (core_clk),
@@ -281,8 +292,8 @@ module paff_top #(
             .port_width           (port_width[channel]),
             .port_field_lines     (port_field_lines[channel]),
             .ring_resume          (ring_resume[channel]),
-            .port_status          ({ring_paused[channel], port_capturing[channel], clock_present[channel],
-                                    port_locked[channel]}),
+            .port_status          ({ring_paused[channel], port_capturing[channel] & clock_present[channel],
+                                    clock_present[channel], port_locked[channel] & clock_present[channel]}),
             .port_picture_count   (port_picture_count[channel]),
             .missed_total         (missed_total[channel]),
             .ring_committed       (ring_committed[channel]),
@@ -431,7 +442,9 @@ module paff_top #(
         .bus_error                     (memory_bus_error)
     );
 
-    paff_host host (
+    paff_host #(
+        .VERSION (RANGE_FRAME_Y > 8 ? 32'h0002_0000 : 32'h0001_0000)
+    ) host (
         .core_clk               (core_clk),
         .core_rst_n             (core_rst_n),
         .fifo_clk               (usb_clkout),

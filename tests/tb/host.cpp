@@ -203,7 +203,9 @@ void Host::parse() {
                     error(text);
                 }
             } else {
-                if (outstanding_write_ && answer.status == 0 && answer.data != outstanding_data_) {
+                // a reset command with a nonzero mask is answered with zero data
+                const uint32_t expected = (answer.address == 0x0002 && outstanding_data_ != 0) ? 0 : outstanding_data_;
+                if (outstanding_write_ && answer.status == 0 && answer.data != expected) {
                     char text[96];
                     snprintf(text, sizeof text, "write answer for %04x carries %08x, written %08x", answer.address,
                              answer.data, outstanding_data_);
