@@ -389,10 +389,13 @@ domain sees a stopped ``PCLK`` when it has not toggled for 64 memory cycles.
 Source loss and rejoin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The port reads the field of a ``VSYNC`` edge only once it has measured the line
-period from two ``HSYNC`` rising edges since it started hunting. A 1080i source
-keeps ``HSYNC`` running through vertical blanking, so a source that returns
-before a picture start meets this.
+The port reads the field of a ``VSYNC`` edge against the last line period it
+measured, and measures the first one from two ``HSYNC`` rising edges after a
+pixel reset. The period is kept across breaks, so a source that returns exactly
+at a field-1 ``VSYNC`` (which coincides with an ``HSYNC`` edge) is read
+correctly. After a stopped clock the first field-2 edge can be misread as
+field 1, and the picture it starts then breaks on its line count, which costs
+that one picture.
 
 Two line periods without an ``HSYNC`` rising edge are a break, so a source cut
 that leaves the pixel clock running is seen within about 60 us. A full capture
