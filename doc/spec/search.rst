@@ -217,13 +217,23 @@ open bursts must then be dropped by the arbiter.
 Verification
 ^^^^^^^^^^^^
 
-The unit testbench (``tests/unit/search``, ``make variants``) runs the unit in
-Verilator with both cell variants and both ranges. It holds a reference
+The unit testbench (``tests/unit/search``) runs the unit in Verilator with
+both cell variants and both ranges (``make variants``). It holds a reference
 decimated picture in a memory model in the SDRAM layout, feeds every region of
 a current picture with random stalls on every handshake and random read
 latency, and compares each region's four inter costs and winners with
 ``analyze_region`` of the model library, the predictors chained through the
-model's own winners. The cases cover 128 x 32 and 192 x 48 decimated pictures
-(256 x 64 and 384 x 96 captured), independent noise, content moved per field by
-up to five rows and columns, flat pictures where every candidate ties, ramps,
-and ``lambda`` 0, 1, 3, 4, 9 and 255, two pictures back to back per case.
+model's own winners. It also fails when the window is read for other than
+``48 (2 RANGE_FIELD_Y + 1)`` cycles per region, or when regions wait for each
+other although every input keeps up.
+
+The cases cover 128 x 32, 192 x 48 and 128 x 80 decimated pictures (256 x 64,
+384 x 96 and 256 x 160 captured), independent noise, content moved per field
+by up to four field rows, up in even pictures and down in odd ones, flat
+pictures where every candidate ties, ramps, and ``lambda`` 0, 1, 3, 4, 9 and
+255, with two or four pictures back to back per case. The five-band case is
+the one in which R1 overwrites window rows that the band before still reads.
+``make reset`` checks in Icarus, with both cell variants, that no control
+output is unknown after reset or after a start. ``planted.sh`` plants five
+bugs (tie order, both field row clamps, the loader gate and a predictor) and
+fails unless the testbench catches each.
