@@ -40,6 +40,5 @@ plant field_bottom_clamp rtl/lane/paff_window.sv "bottom_4[k % 2]" "bottom_4[1]"
 plant loader_gate rtl/lane/paff_reference_loader.sv \
     "read_regions >= gate_regions" "read_regions + 8'd8 >= gate_regions"
 plant bottom_predictor rtl/lane/paff_search_cost.sv \
-    "distance(tag_dx, tag_field_dy, predictor_x[B], predictor_y[B])" \
-    "distance(tag_dx, tag_field_dy, predictor_x[T], predictor_y[B])"
+    "field_x = tag_step[0] ? predictor_x[B]" "field_x = tag_step[0] ? predictor_x[T]"
 exit $status
