@@ -5,16 +5,21 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells lint model-test cases tb synth pack pins faults model pnr seeds ooc release clean
+.PHONY: test docs checks cells units lint model-test cases tb synth pack pins faults model pnr seeds ooc release clean
 
 # continuous integration
-test: docs checks lint cells model-test cases tb synth pack pins faults
+test: docs checks lint cells units model-test cases tb synth pack pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst
 
 checks:
 	tests/checks/run.sh $(BUILD)/checks
+
+units: model-test
+	$(MAKE) -C tests/unit/lane all
+	$(MAKE) -C tests/unit/search run
+	$(MAKE) -C tests/unit/host run
 
 cells:
 	sh tests/cells/run.sh
