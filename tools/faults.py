@@ -10,7 +10,7 @@ import sys
 import time
 
 TABLE = "tests/faults/table.tsv"
-FIELDS = ["id", "kind", "file", "line", "occurrence", "operator", "check"]
+FIELDS = ["id", "kind", "file", "line", "occurrence", "operator", "check", "note"]
 
 # operators, each a pattern on the line and its replacement
 OPERATORS = {
@@ -89,7 +89,7 @@ def draw(kind, files, check, seed):
     operators = [c[3] for c in candidates if c[0] == name and c[1] == stripped and c[2] == occurrence]
     operator = generator.choice(sorted(set(operators)))
     row = {"id": f"F{len(rows) + 1}", "kind": kind, "file": name, "line": stripped,
-           "occurrence": str(occurrence), "operator": operator, "check": check}
+           "occurrence": str(occurrence), "operator": operator, "check": check, "note": ""}
     rows.append(row)
     write_table(rows)
     print("\t".join(row[field] for field in FIELDS))
@@ -113,10 +113,13 @@ def plant(row, root):
 
 
 def check(build, only):
-    rows = [row for row in read_table() if not only or row["id"] in only]
-    if len(rows) < 3 or not any(row["kind"] in ("constraint", "flow") for row in rows if not only):
-        if not only:
-            sys.exit("faults: the table needs at least three rows, one in constraints or flow settings")
+    every = read_table()
+    for row in every:
+        if row.get("note", "").startswith("equivalent"):
+            print(f"faults: {row['id']} {row['file']} {row['operator']} stays listed, {row['note']}")
+    rows = [row for row in every if (not only or row["id"] in only) and not row.get("note", "").startswith("equivalent")]
+    if not only and (len(rows) < 3 or not any(row["kind"] in ("constraint", "flow") for row in rows)):
+        sys.exit("faults: the table needs at least three live rows, one in constraints or flow settings")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     missed = 0
     for row in rows:
