@@ -177,7 +177,7 @@ module paff_arbiter #(
             capture_candidate[channel] = message_valid[channel] && !busy[channel]
                 && (message_kind[channel] == MESSAGE_TAKE
                     || (message_kind[channel] == MESSAGE_WRITE && queue_free && writes_open[channel] != 4'd15)
-                    || writes_open[channel] == 4'd0);
+                    || (message_kind[channel] != MESSAGE_WRITE && writes_open[channel] == 4'd0));
             reclaim_ready[channel] = hold[channel] && !core_reset_seen && reads_open[channel] == 4'd0;
             ring_candidate[channel] = !busy[channel]
                 && (reclaim_ready[channel]
@@ -728,6 +728,8 @@ module paff_arbiter #(
             if (w_valid && w_channel_operation && w_read_state == SLOT_FREE && w_set_read_state
                 && !w_reclaim && w_address[4:0] != w_read_pointer)
                 $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);
+            if (w_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH))
+                $error("controller queue overflow");
             for (int channel = 0; channel < 3; channel++) begin
                 if (writes_open[channel] == 4'd15 && writes_open_next[channel] == 4'd0)
                     $error("capture write completions of channel %0d underflow", channel);

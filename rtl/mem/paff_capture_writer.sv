@@ -9,6 +9,7 @@ module paff_capture_writer #(
     input  logic [35:0] fifo_read_data,
     input  logic        fifo_read_empty,
     input  logic        capture_stop,
+    input  logic        enable,
     input  logic [4:0]  resume_level,
 
     // ring messages, taken by the slot pipeline
@@ -87,7 +88,9 @@ module paff_capture_writer #(
         take_line = 1'b0;
         place_message = 1'b0;
         placed_kind = MESSAGE_ABORT;
-        if (word_valid && !waiting && !(holding && capture_stop)) begin
+        if (word_valid && !enable) begin
+            consume = 1'b1;
+        end else if (word_valid && !waiting && !(holding && capture_stop)) begin
             if (!holding) begin
                 if (tag != TAG_START) begin
                     consume = 1'b1;

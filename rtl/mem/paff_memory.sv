@@ -83,6 +83,7 @@ module paff_memory (
 
     // reset views across the domains
     logic core_alive, memory_alive;
+    logic controller_ready;
     logic core_reset_seen;
     logic [2:0] lane_rst_n;
     logic debug_rst_n;
@@ -94,11 +95,12 @@ module paff_memory (
         else
             core_alive <= 1'b1;
 
+    // the memory domain counts as in reset until the sdram is initialized
     always_ff @(posedge memory_clk or negedge memory_rst_n)
         if (!memory_rst_n)
             memory_alive <= 1'b0;
         else
-            memory_alive <= 1'b1;
+            memory_alive <= controller_ready;
 
     cell_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
         .clk   (memory_clk),
@@ -145,10 +147,6 @@ module paff_memory (
     logic [3:0]  read_tag;
     logic        read_last;
     logic [31:0] read_data;
-    // the arbiter waits on burst_ready, which stays low until initialization ends
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        controller_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        bus_word;
 
     logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
@@ -280,6 +278,7 @@ module paff_memory (
             .fifo_read_data   (capture_read_data[channel]),
             .fifo_read_empty  (capture_read_empty[channel]),
             .capture_stop     (capture_stop[channel]),
+            .enable           (memory_alive),
             .resume_level     (resume_level[channel]),
             .message_valid    (message_valid[channel]),
             .message_kind     (message_kind[channel]),

@@ -57,7 +57,7 @@ module paff_memory_registers (
 
     state_t state;
 
-    assign bus_claim = state != IDLE;
+    assign bus_claim = state != IDLE || bus_answer;
     assign debug_valid = state == SEND;
     assign debug_command = {bus_write_data[1:0] == 2'd2, debug_address, debug_write_data};
 

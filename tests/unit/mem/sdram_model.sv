@@ -40,6 +40,8 @@ module sdram_model #(
     int read_commands = 0;
     int write_commands = 0;
     real first_command_time = -1.0;
+    real init_start_time = 0.0;
+    bit  cke_seen_high = 0;
     real first_refresh_time = -1.0;
     real last_refresh_time = -1.0;
     bit mode_set = 0;
@@ -114,14 +116,28 @@ module sdram_model #(
             write_beats--;
         end
 
-        // commands are ignored while cke is low during power-up
-        if (cke !== 1'b1 && first_command_time >= 0.0)
-            fail("cke low after initialization started");
+        // cke low starts a new initialization, which the controller does after its own reset
+        if (cke !== 1'b1 && cke_seen_high) begin
+            cke_seen_high = 0;
+            init_start_time = $realtime;
+            first_command_time = -1.0;
+            first_refresh_time = -1.0;
+            mode_set = 0;
+            precharged_after_init = 0;
+            init_refreshes = 0;
+            write_beats = 0;
+            for (int each = 0; each < 16; each++)
+                beat_due[each] = 0;
+            for (int each = 0; each < 4; each++)
+                bank_active[each] = 0;
+        end
+        if (cke === 1'b1)
+            cke_seen_high = 1;
 
         if (cke === 1'b1 && !$isunknown(code) && code != 4'b0111 && cs_n == 1'b0) begin
             if (first_command_time < 0.0) begin
                 first_command_time = $realtime;
-                if ($realtime < T_INIT)
+                if ($realtime - init_start_time < T_INIT)
                     fail($sformatf("first command before the %0.0f ns power-up wait", T_INIT));
             end
 
