@@ -41,7 +41,7 @@ Field                    Bits   Meaning
 ``committed``            5      committed slots, 0 to 21
 ``paused``               1      capture paused by a full ring
 ``missed``               16     pictures missed since the last commit, saturating
-``lost``                 16     read slots reclaimed by a core reset since the last offer
+``lost``                 16     pictures lost to core resets since the last release
 ``missed_total``         32     pictures missed since the last memory reset (``MISSED_TOTAL``)
 ``hold``                 1      lane side held after a core reset, see below
 ``writes_open``          4      capture write bursts issued and not completed
@@ -113,13 +113,13 @@ Normal operation
    size and the channel's ``missed``, ``missed`` returns to 0, ``committed``
    rises and the write pointer advances.
 4. ``offer``: when the slot at the read pointer is committed and the lane side
-   is not held, the pipeline marks it read, lowers ``committed``, clears
-   ``lost`` and places the offer in the handshake cell. The slot counts as read
-   from this point, whether or not the lane has taken the offer yet.
+   is not held, the pipeline marks it read, lowers ``committed`` and places the
+   offer in the handshake cell. The slot counts as read from this point,
+   whether or not the lane has taken the offer yet.
 5. ``read``: each burst goes to the SDRAM controller and ``reads_open`` rises
    by one. It falls by one when the burst's last word leaves the controller.
-6. ``release``: the slot becomes free, ``free`` rises and the read pointer
-   advances. The ring counts the picture as delivered.
+6. ``release``: the slot becomes free, ``free`` rises, ``lost`` returns to 0
+   and the read pointer advances. The ring counts the picture as delivered.
 
 A picture is thus committed only after every one of its write bursts has
 completed, and a slot is offered only once, to one lane.
@@ -217,15 +217,22 @@ resets the memory side of every lane-facing crossing cell (picture offer,
 release, and the request and data FIFOs of the three lane requesters and the
 debug port) and makes the S stage ignore their candidates. The offer held in
 the cell is dropped and nothing from the lanes is taken, so no message crosses
-the reset in either direction.
+the reset in either direction. An offer that reaches W after ``hold`` was set
+is dropped in the same way, and its slot stays read until the reclaim. ``hold``
+is set in every cycle in which the synchronized bit is high, and this takes
+precedence over a reclaim clearing it.
 
 Read bursts issued before the reset still complete, and their words are
 dropped at the memory side. When the synchronized bit is low again and
 ``reads_open`` is zero, the channel's reclaim operation runs. It returns a read
-slot to free, advances the read pointer, raises ``free`` and adds one to
-``lost`` and ``missed_total``, then clears ``hold``. Offers start again after
-it. The picture in the read slot is thus reported as missed in the next offer,
-so the record relation between picture counts and missed counts still holds.
+slot to free, advances the read pointer, raises ``free``, adds one to
+``missed_total`` and adds the slot's ``missed`` plus one to ``lost``, then
+clears ``hold``. The descriptor at the read pointer is read for this in R.
+Offers start again after the reclaim. The reclaimed picture and the pictures
+missed before it are thus reported in the next offer, and the record relation
+between picture counts and missed counts still holds across a core reset.
+``lost`` is cleared by a release and not by an offer, because an offered
+picture can itself be reclaimed.
 
 A picture whose release reached the ring before the reset counts as delivered.
 If the lane had not written its record yet, that record is lost without a
@@ -247,26 +254,41 @@ Properties checked
 ~~~~~~~~~~~~~~~~~~
 
 Two Murphi models in ``models/`` check this protocol (``make model``). The
-message model has one channel with all messages as queues, and a message that
-its receiver does not expect in its present state is an error. The pipeline
-model has the same environment around the four stages, cycle by cycle, with the
-channel interlock as the only stall. Both check the following.
+message model has one channel with every message in a queue or a one-place
+cell, and a message that its receiver does not expect in its present state is
+an error. The pipeline model puts the four stages, cycle by cycle, in place of
+the message model's arbiter, with the channel interlock as the only stall and
+no bypass. Both check the following.
 
 * Ownership. A slot is written by one picture at a time and is never read while
   it is written. A slot is never freed while a read burst of it is open.
 * Data. Every burst of a picture has completed before its commit, and every
   word the lane receives belongs to the picture it was offered.
-* Order. The lane receives pictures in capture order. For two successive
-  pictures received without a memory reset between them, the second count
-  minus the first minus one equals the second picture's missed field.
+* Order. For two pictures delivered one after the other without a memory reset
+  between them, the second count minus the first minus one equals the missed
+  field offered with the second.
 * Tables. ``free`` and ``committed`` equal the counts of slots in those
-  states, burst counters match the bursts in flight, and ``hold`` is clear
-  whenever the lane side can send.
-* Progress. From every reachable state the ring can return to all slots free
-  with nothing in flight, and the lane can receive another picture.
+  states, there is at most one written and one read slot and they sit at the
+  pointers, the burst counters equal the bursts queued in the controller, and
+  no offer is outstanding while ``hold`` is set.
+* Progress. From every reachable state, once no further reset starts, the ring
+  can return to all slots free with nothing in flight, the lane can finish a
+  picture and capture can commit one.
 
-The models use 1 channel, 3 slots, 2 bursts per picture and picture counts and
-missed counts modulo 8. They leave out the debug port, the decimated and
-reference traffic (the pipeline model inserts bubbles at S in their place), the
-descriptor fields other than count and missed, the saturation of 16-bit
-counts, and pixel resets other than as aborts.
+==================  =====  ======  ======  ============  ============================
+Model               Slots  Bursts  Resume  Writer queue  Resets
+==================  =====  ======  ======  ============  ============================
+message             2      2       1, 2    2             core and memory
+message             3      2       2       2             core and memory
+pipeline            2      2       2       1             core
+==================  =====  ======  ======  ============  ============================
+
+Picture counts and missed counts are kept modulo 4, so an error of four
+pictures would not be seen. The models leave out the other two channels and
+their interlock, the debug port and the decimated and reference traffic (the
+pipeline model inserts a bubble at S in any cycle in their place), the size
+fields of the descriptor, the saturation of the 16-bit counts, overlapping core
+and memory resets, and pixel resets other than as aborts. The message model
+lets the arbiter serve its messages in any order, and the pipeline model keeps
+the priority order at S. The pipeline
+model has no memory reset, which clears the pipeline with the tables.
