@@ -46,7 +46,7 @@ Port                              Width  Dir   Domain  Function
 ``ring_free[c]``                  5      out   core    free slots (``RING_STATUS`` 12:8)
 ``ring_paused[c]``                1      out   core    capture paused by a full ring (``PORT_STATUS`` bit 3)
 ``missed_total[c]``               32     out   core    ``MISSED_TOTAL``
-``memory_ready``                  1      out   core    the memory domain is out of reset
+``memory_ready``                  1      out   core    memory domain out of reset and SDRAM initialized
 ``bus_request``                   1      in    core    register bus (see the register bus table)
 ``bus_write``                     1      in    core
 ``bus_address``                   16     in    core
@@ -64,6 +64,309 @@ The register bus slave claims ``BUS_CYCLES``, ``BUS_DATA_CYCLES`` and
 reset (it aborts its picture and clears reference-valid).
 
 ``ring_committed``, ``ring_free``, ``ring_paused`` and ``missed_total`` are
-snapshots of the memory-side slot tables, carried through a handshake and
-renewed every few core cycles. They hold their last value while the memory
-domain is in reset and return to zero when it restarts.
+snapshots of the memory-side channel tables, carried through a handshake and
+renewed about every 10 core cycles. They hold their last value while the
+memory domain is in reset and show the cleared tables (21 free) once it
+restarts. A pause shorter than the renewal period is not seen, which cannot
+happen because a pause lasts at least until the next picture start.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller (``paff_sdram_controller``) runs the SDRAM with a burst length
+of 8, sequential order and CAS latency 3 (mode word 0x033). Every burst of a
+requester, 1 to 64 words inside one SDRAM row, is cut into column commands on
+8-word boundaries. A column command is issued every 8 cycles, so a 32-word
+burst takes 4 commands and a 64-word burst 8, and the command bus is free in
+7 of 8 cycles for activates and precharges of other banks. Words of a column
+command outside the burst are masked with ``DQM`` on writes and dropped on
+reads. Auto-precharge is never used.
+
+The controller holds two bursts. Burst A is moving data, and burst B waits
+behind it. While A transfers, B's bank is precharged and activated in free
+command slots when B's bank differs from A's, so a change of bank costs no data
+cycle. Rows stay open until a burst needs another row of the same bank or a
+refresh closes all banks. A burst that hits the open row of its bank needs no
+activate at all.
+
+The timing parameters are cycles of 8 ns. They are assumed datasheet figures
+for a 32M x 32 SDR SDRAM of the 143 MHz class at CL 3, and are parameters of
+the controller.
+
+==============================  ======  ==========================================
+Parameter                       Cycles  Use
+==============================  ======  ==========================================
+``T_RCD`` (assumed)             3       activate to read or write
+``T_RP`` (assumed)              3       precharge to activate or refresh
+``T_RAS`` (assumed)             6       activate to precharge
+``T_RC`` (assumed)              8       activate to activate, same bank
+``T_RRD`` (assumed)             2       activate to activate, any bank
+``T_WR`` (assumed)              2       last write word to precharge
+``T_RFC`` (assumed)             10      refresh to activate or refresh
+``T_MRD`` (assumed)             2       mode register set to activate
+``INIT_CYCLES`` (assumed)       25,000  power-up wait of 200 us before the first command
+``REFRESH_INTERVAL``            960     one refresh request per 7.68 us
+==============================  ======  ==========================================
+
+Derived command spacing:
+
+==================================  ======  ================================================
+Rule                                Cycles  Reason
+==================================  ======  ================================================
+read to read, write to write        8       one command per 8-word burst
+write to read                       8       the write burst has ended, read data follows CL
+read to write                       13      8 + CL + 2, two idle data cycles for the bus turn
+read to precharge, same bank        8       the precharge may not cut the last read words
+write to precharge, same bank       9       7 + ``T_WR``
+==================================  ======  ================================================
+
+Refresh
+^^^^^^^
+
+A timer raises one refresh request every 960 cycles and counts requests that
+are not served yet. While a request is pending, no new burst is started. The
+controller finishes burst A, precharges all banks, issues one refresh and goes
+on. A request waits at most for one burst (9 commands, about 90 cycles), so the
+refresh rate of 8,192 per 64 ms (one per 976 cycles) is met on average and no
+single refresh is late by more than two intervals.
+
+Initialization
+^^^^^^^^^^^^^^
+
+After a memory reset the controller holds ``CKE`` low for 128 cycles, then
+issues NOPs until 25,000 cycles (200 us) have passed, then a precharge of all
+banks, 8 refreshes and the mode register set, and waits ``T_MRD``. The memory
+domain counts as in reset until this sequence ends, so ``memory_ready`` rises
+about 200 us after the memory reset is released. The capture writers drop every
+capture FIFO word until then, and the debug port and ``RING_STATUS`` answer
+with status 3. An SDRAM that was running when the memory domain was reset goes
+through the whole sequence again, and its contents are lost.
+
+Command and data timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller decides a command in cycle ``t``. The command passes three
+registers in the controller and reaches the D input of the I/O cell register in
+cycle ``t + 3``, and the pad in ``t + 4``. The three stages line up the write
+data: the word for a write command is fetched from its requester in ``t + 1``,
+arrives in ``t + 2`` and is registered for the I/O cell in ``t + 3``, together
+with its command. Words 1 to 7 follow one per cycle.
+
+The controller is written for a forwarded clock that rises in the middle of the
+memory cycle, so the SDRAM samples the command that left the I/O register at
+the start of cycle ``t + 4`` half a cycle later. For a read in cycle ``t``, word
+0 leaves the SDRAM 2 cycles plus ``tAC`` after that edge and is captured by
+the input register of the I/O cell at the start of cycle ``t + 8``. The
+controller takes it from the I/O cell in that cycle (``READ_CAPTURE = 5``
+cycles after the command reached the I/O cell) and hands it to the requester
+in ``t + 9``. A write burst's completion is signalled in the cycle in which
+the SDRAM takes its last word (``t + 11`` for the last write command).
+
+I/O timing budget
+^^^^^^^^^^^^^^^^^
+
+Every SDRAM output, output enable and input is registered in its I/O cell, so
+the budget has no path through the fabric. Figures marked assumed are not
+taken from a datasheet and must be replaced by the vendor's figures for the
+I/O standard and drive strength that the pin plan sets.
+
+==============================================  =================  =========
+Figure                                          Value (ns)         Source
+==============================================  =================  =========
+clock period                                    8.0
+I/O register clock to pad, data and command     2.5 to 3.5         assumed
+output DDR clock to pad, forwarded clock        2.5 to 3.5         assumed
+skew between the two above                      0.3                assumed
+board flight time, each way                     0.3 to 0.6         assumed
+SDRAM input setup ``tIS`` and hold ``tIH``      1.5 and 0.8        assumed
+SDRAM access time ``tAC`` (CL 3)                5.4                assumed
+SDRAM output hold ``tOH``                       2.7                assumed
+I/O input register setup and hold at the pad    0.5 and 0.5        assumed
+==============================================  =================  =========
+
+Commands and write data leave the I/O registers at a memory clock edge and
+the SDRAM clock rises half a period (4.0 ns) later, after the same kind of
+output path. Setup and hold at the SDRAM are both 4.0 ns less the output skew
+and the difference of the flight times, 3.4 ns at worst, against 1.5 and
+0.8 ns.
+
+Read data is valid at the FPGA pad from ``25.4 + y`` to ``30.7 + y`` ns after
+the edge that launched the read command from the I/O register, where ``y`` is
+the forwarded clock's delay plus both flight times (``4 + 16 + tAC`` and
+``4 + 24 + tOH``). With the figures above ``y`` lies between 3.1 and 4.7 ns, so
+the window is at worst 30.1 to 33.8 ns and the input register samples at
+32 ns, four cycles after the launch, with 1.4 ns of setup and 1.3 ns of hold
+margin. Sampling at 32 ns works for any ``y`` from 1.8 to 6.1 ns. Outside that
+range ``READ_CAPTURE`` must change by one cycle.
+
+The bus turn from read to write leaves the SDRAM's ``tHZ`` (assumed 5.4 ns)
+after its last read word before the FPGA drives, because two idle data cycles
+separate them. From write to read the CAS latency leaves three idle cycles.
+
+Note that ``cell_io_clock_out`` as written forwards the clock in phase (1 in
+the first half of the cycle). With an in-phase clock the SDRAM samples at the
+edge at which the next command leaves the I/O registers, and the hold time at
+the SDRAM is the output skew less the flight difference, about 0 ns against
+0.8 ns, while the read window contains no sampling edge for most values of
+``y``. The cell must forward the inverted clock (0 in the first half), which
+the output DDR cell does with its two data inputs swapped.
+
+Bus efficiency
+~~~~~~~~~~~~~~
+
+The efficiency is the share of memory cycles that carry a data word. Idle data
+cycles come from three causes:
+
+========================================  ============================================
+Cause                                     Idle data cycles
+========================================  ============================================
+direction change, read to write           2
+direction change, write to read           3
+next burst in another row of the same     6 (read to read), 7 (write to write), 3
+bank (bank conflict)                      (read to write), 10 (write to read)
+refresh                                   about 17 per refresh, one per 960 cycles
+========================================  ============================================
+
+A change of bank or a hit in an open row costs nothing, because the next
+burst's bank is prepared during the current transfer.
+
+At ten pictures per second per lane the bursts per second are:
+
+===============================  ======  ==============  ==============
+Traffic                          Words   Bursts (M/s)    Data cycles (M/s)
+===============================  ======  ==============  ==============
+capture writes                   32      1.458           46.65
+full-resolution reads            32      0.516           16.52
+decimated writes                 64      0.061           3.92
+reference reads                  64      0.061           3.92
+total                                    2.097           71.01
+===============================  ======  ==============  ==============
+
+Writes are 72.4 % of the bursts (``p_w``) and reads 27.6 % (``p_r``). Taking
+the order of bursts as random, a direction change follows a burst with
+probability ``2 p_w p_r = 0.40``, at 2.5 idle cycles on average, which is 1.00
+cycle per burst. Taking the bank of the next burst as random and ignoring row
+hits, a conflict follows with probability 1/4 at 5.7 idle cycles weighted by
+the four direction pairs, 1.43 cycles per burst. A burst then costs
+``33.9 + 1.0 + 1.4 = 36.3`` cycles for 33.9 data cycles on average. Refresh
+takes 17 of every 960 cycles (1.8 %). The expected efficiency is::
+
+   (1 - 0.018) x 33.9 / 36.3 = 91.6 %
+
+against 56.8 % for ten pictures per second and 61.7 % for 4.0 M cycles per
+picture. Row hits of the sequential capture and strip traffic make the real
+figure higher. The unit testbench measures it with the registers
+``BUS_CYCLES`` and ``BUS_DATA_CYCLES`` while all three ports capture and the
+lanes read behind them, so the lanes fill every cycle that capture leaves.
+
+Bridge arbiter
+~~~~~~~~~~~~~~
+
+The arbiter (``paff_arbiter``) contains the slot pipeline of the ring protocol
+section with its four stages, its candidate order and its channel interlock,
+and feeds the controller through a queue of two bursts. A queue entry counts
+as used from the cycle in which S selects its burst. Each burst carries a tag
+that names its requester, so that write data is fetched from it and read data
+and completions return to it.
+
+=======  ========================================  =============================
+Tag      Requester                                 Operation at S
+=======  ========================================  =============================
+0 to 2   capture writer of channel 0 to 2          take, write, end, abort
+3 to 5   full-resolution reader of lane 0 to 2     read
+6 to 8   decimated writer of lane 0 to 2           burst
+9 to 11  reference reader of lane 0 to 2           burst
+12       debug port                                burst (one word)
+=======  ========================================  =============================
+
+Each lane requester has three ``cell_fifo_async`` crossings: a request FIFO of
+4 entries, a data FIFO of 128 words and, for the decimated writer, a
+completion FIFO of 16 tokens. A read burst is eligible only when its words fit
+into the read data FIFO together with the words of its bursts already issued
+(the FIFO's pessimistic write level plus the reserved words). A write burst is
+eligible only when all its words are in the write data FIFO beyond the words
+of bursts already issued, and when its completion token has room.
+
+Capture writer
+~~~~~~~~~~~~~~
+
+Each capture writer (``paff_capture_writer``) reads its capture FIFO at most
+every other cycle, 62.5 M words per second against the port's 18.6 M during a
+line, and keeps the word in the FIFO's output register while it decides. It
+collects pixel words in a staging buffer of 128 words (4 bursts), sends a
+``write`` message for every 32 words of a row, and gives the controller the
+words in burst order when their write commands are issued.
+
+The start word carries only the picture count, so the writer learns the
+picture size from the words. The first row of a picture is frame row 0 at the
+slot base. ``W`` is four times the number of pixel words before the second line
+word, and ``H`` is the last line word's frame row plus one. The address of row
+``r`` is the slot base plus ``r W / 4`` words, formed by a shift-and-add over
+12 cycles while the writer holds the next pixel word. The slot base of global
+slot ``g = 21 c + s`` is ``518,400 g`` words.
+
+A start word found while the writer holds a slot means that the FIFO was
+flushed by a pixel reset. The writer sends ``abort`` and then ``take`` for the
+new picture. A high ``capture_stop`` aborts the picture in the same way, and
+the words that remain of it are dropped up to the next start word. Words of a
+partial burst of an aborted picture are taken back from the staging buffer.
+
+Worst service interval of a capture writer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interval runs from a ``write`` message reaching the head of the writer's
+queue to its last word being in the SDRAM. In the worst case the controller
+has just started a lane burst of 64 words (A), holds another one (B), the queue
+holds two more, and the two other capture writers have a ``write`` ahead of
+this one in the round-robin order. The burst then waits for 4 x 64 + 2 x 32 =
+320 data cycles, six burst changes of at most 10 idle cycles each when they
+alternate direction with bank conflicts (40 cycles in the worst order), and
+one refresh (about 20 cycles). Adding its own 32 words, the pipeline and the
+completion latency (about 20 cycles) gives 432 cycles, or 3.5 us. The capture
+FIFO holds 55 us of active video, so it never holds more than 64 words beyond
+what the staging buffer takes. The testbench records the longest interval and
+the fullest capture FIFO.
+
+Debug port and bus counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register slave (``paff_memory_registers``) answers 0x0008 to 0x000A and
+0x0300 to 0x0303 in the core domain. ``DEBUG_COMMAND`` 1 or 2 sends the
+address, the write data and the direction through a ``cell_handshake`` to the
+arbiter's debug requester, and the access is answered when the read word has
+returned or the write has completed in the SDRAM. Other command values are
+answered at once and do nothing. While ``memory_ready`` is low every debug
+register answers with status 3, and an access in flight when it falls is
+answered with status 3 at once.
+
+The memory side counts every cycle and every cycle with a data word on the
+bus. At the end of each window of ``BUS_WINDOW`` cycles it sends both counts
+through a handshake, and the core side keeps the last pair for
+``BUS_CYCLES`` and ``BUS_DATA_CYCLES``. A window that ends while the previous
+pair is still crossing is not reported. A write to ``BUS_WINDOW`` restarts the
+window, and the core side sends the value again after every memory reset.
+
+Crossings
+~~~~~~~~~
+
+==========================  =============  ==========  ======================================
+Crossing                    Cell           Direction   Memory-side reset
+==========================  =============  ==========  ======================================
+lane request, 9             fifo 32 x 4    to memory   ``memory_rst_n`` and ``hold`` of lane
+read data, 6                fifo 32 x 128  to core     ``memory_rst_n`` and ``hold`` of lane
+write data, 3               fifo 32 x 128  to memory   ``memory_rst_n`` and ``hold`` of lane
+write completion, 3         fifo 1 x 16    to core     ``memory_rst_n`` and ``hold`` of lane
+picture offer, 3            handshake 75   to core     ``memory_rst_n`` and ``hold`` of lane
+release, 3                  handshake 5    to memory   ``memory_rst_n`` and ``hold`` of lane
+debug command               handshake 58   to memory   ``memory_rst_n`` and core reset seen
+debug answer                handshake 32   to core     ``memory_rst_n`` and core reset seen
+ring resume levels          handshake 15   to memory   ``memory_rst_n``
+ring status                 handshake 129  to core     ``memory_rst_n``
+bus window                  handshake 32   to memory   ``memory_rst_n``
+bus counts                  handshake 64   to core     ``memory_rst_n``
+core reset seen             sync bit       to memory   ``memory_rst_n``, reset value 1
+memory ready                sync bit       to core     core reset, reset value 0
+==========================  =============  ==========  ======================================
+
+The core side of the offer and release cells is also held in reset while
+``memory_ready`` is low.

@@ -447,6 +447,34 @@ module tb_memory;
         wait (dut.controller.ready);
     endtask
 
+    // capture service: from a write message being placed to its burst completing in the sdram
+    int          service_start [3][64];
+    int          service_head [3] = '{0, 0, 0};
+    int          service_tail [3] = '{0, 0, 0};
+    int          service_worst [3] = '{0, 0, 0};
+    int          memory_cycle = 0;
+    logic [2:0]  message_seen = '0;
+
+    always @(posedge memory_clk) begin
+        memory_cycle++;
+        for (int channel = 0; channel < 3; channel++) begin
+            if (dut.message_valid[channel] && !message_seen[channel] && dut.message_kind[channel] == 2'd1) begin
+                service_start[channel][service_tail[channel] % 64] = memory_cycle;
+                service_tail[channel]++;
+            end
+            if (dut.write_done && dut.write_done_tag == 4'(channel) && service_head[channel] < service_tail[channel]) begin
+                if (memory_cycle - service_start[channel][service_head[channel] % 64] > service_worst[channel])
+                    service_worst[channel] = memory_cycle - service_start[channel][service_head[channel] % 64];
+                service_head[channel]++;
+            end
+            if (!memory_rst_n) begin
+                service_head[channel] = 0;
+                service_tail[channel] = 0;
+            end
+        end
+        message_seen <= dut.message_valid;
+    end
+
     // optional trace of the ring messages
     bit trace = 0;
     initial trace = $test$plusargs("trace");
@@ -630,7 +658,8 @@ module tb_memory;
 
         for (int channel = 0; channel < 3; channel++) begin
             check(capture_overflows[channel] == 0, $sformatf("capture fifo %0d overflowed", channel));
-            $display("tb: capture fifo %0d held at most %0d words", channel, capture_maximum[channel]);
+            $display("tb: capture fifo %0d held at most %0d words, longest capture burst service %0d cycles",
+                     channel, capture_maximum[channel], service_worst[channel]);
         end
         $display("tb: %0d + %0d + %0d pictures, %0d picture words and %0d reference words checked",
                  pictures_received[0], pictures_received[1], pictures_received[2],

@@ -1,0 +1,23 @@
+// out-of-context stand-in: nextpnr places no tristate buffer and no I/O logic without pins
+module cell_io_bidir #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] d,
+    input  logic             output_enable,
+    output logic [WIDTH-1:0] q,
+    inout  wire  [WIDTH-1:0] pad
+);
+
+    logic [WIDTH-1:0] output_data;
+    logic             output_drive;
+
+    always_ff @(posedge clk) begin
+        output_data  <= d;
+        output_drive <= output_enable;
+        q            <= pad;
+    end
+
+    assign pad = output_data & {WIDTH{output_drive}};
+
+endmodule
