@@ -322,7 +322,7 @@ begin
   undefine result;
 end;
 
--- Picture counts are kept relative to the newest picture start, which is
+-- picture counts are kept relative to the newest picture start, which is
 -- always 0, so a start ages every count held in the model by one.
 procedure age_counts();
 begin
@@ -881,7 +881,7 @@ end;
 
 -- core reset
 
--- Progress is judged in states where no further reset will start, otherwise a
+-- progress is judged in states where no further reset will start, otherwise a
 -- reset would always rescue a stuck ring and hide the deadlock.
 rule "no further resets"
   resets_enabled
