@@ -417,7 +417,8 @@ module paff_sdram_controller #(
             end
         end else begin
             command_pipe_code[0] <= command_code;
-            command_pipe_bank[0] <= command_bank;
+            // the mode register is loaded with BA = 0, the extended mode register is not used
+            command_pipe_bank[0] <= command_code == 4'b0000 ? 2'b00 : command_bank;
             command_pipe_address[0] <= command_address;
             for (int stage = 1; stage < 3; stage++) begin
                 command_pipe_code[stage] <= command_pipe_code[stage-1];
