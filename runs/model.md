@@ -12,7 +12,7 @@ that times out, does not build or does not print its result fails the target.
 | Run | Slots | Resume | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|---|
 | messages | 2 | 1, 2 | 2,672,352 | 10,622,044 | 54 s | no error |
-| messages3 | 3 | 2 | 9,246,544 | 37,129,022 | 202 s | no error |
+| messages3 | 3 | 2 | 9,246,544 | 37,129,022 | 202 s (199 s on a rerun) | no error |
 | pipeline | 2 | 2 | 4,917,632 | 22,151,168 | 192 s | no error |
 
 The whole target took 7 min 50 s. All runs have 2 bursts per picture and
@@ -73,8 +73,8 @@ in the specification.
 ## Decisions
 
 - The slot pipeline has four stages (S, R, D, W), one stall (the channel
-  interlock) and no bypass. Ring traffic is below one operation per channel in
-  30 cycles, so the interlock costs nothing, and it also keeps the descriptor
+  interlock) and no bypass. Ring traffic is at most one operation per channel in
+  about 28 cycles, so the interlock costs nothing, and it also keeps the descriptor
   RAM free of same-address reads and writes.
 - End and abort are taken only with no capture write open. An abort therefore
   delays the next take but never skips it.
