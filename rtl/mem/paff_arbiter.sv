@@ -515,6 +515,7 @@ module paff_arbiter #(
     logic [3:0]  w_tag;
     logic        w_write_burst, w_read_burst;
     logic        w_reclaim;
+    logic        w_closing;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -527,6 +528,7 @@ module paff_arbiter #(
             w_write_burst <= 1'b0;
             w_read_burst <= 1'b0;
             w_reclaim <= 1'b0;
+            w_closing <= 1'b0;
             descriptor_write <= 1'b0;
         end else begin
             w_valid <= d_valid;
@@ -540,6 +542,7 @@ module paff_arbiter #(
             w_write_burst <= d_valid && d_operation == OP_WRITE;
             w_read_burst <= d_valid && d_operation == OP_READ;
             w_reclaim <= d_valid && d_reclaim;
+            w_closing <= d_valid && (d_operation == OP_END || d_operation == OP_ABORT);
             w_write <= d_write;
             w_address <= d_address;
             w_words <= d_words;
@@ -730,6 +733,8 @@ module paff_arbiter #(
                 $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);
             if (w_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH))
                 $error("controller queue overflow");
+            if (w_closing && writes_open[w_channel] != 4'd0)
+                $error("channel %0d closes a picture with %0d writes open", w_channel, writes_open[w_channel]);
             for (int channel = 0; channel < 3; channel++) begin
                 if (writes_open[channel] == 4'd15 && writes_open_next[channel] == 4'd0)
                     $error("capture write completions of channel %0d underflow", channel);

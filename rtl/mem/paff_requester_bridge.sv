@@ -76,6 +76,15 @@ module paff_requester_bridge #(
         else if (take)
             head_loaded <= 1'b0;
 
+    // eligibility is registered, and a take blocks the next cycle while the counts catch up
+    logic eligible_now;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            eligible <= 1'b0;
+        else
+            eligible <= eligible_now && !take;
+
     // words reserved by bursts taken and not yet moved
     logic [DATA_DEPTH_LOG2+1:0] reserved;
 
@@ -140,7 +149,7 @@ module paff_requester_bridge #(
                 done_open <= done_open + 5'(take) - 5'(done);
 
         // a burst is issued once all its words have crossed
-        assign eligible = head_loaded
+        assign eligible_now = head_loaded
             && {1'b0, data_read_level} >= reserved + (DATA_DEPTH_LOG2 + 2)'(words)
             && done_write_level + done_open < 5'd15;
 
@@ -189,7 +198,7 @@ module paff_requester_bridge #(
                 data_loaded <= 1'b0;
 
         // a burst is issued only when its read data fits
-        assign eligible = head_loaded
+        assign eligible_now = head_loaded
             && {1'b0, data_write_level} + reserved + (DATA_DEPTH_LOG2 + 2)'(words)
                <= (DATA_DEPTH_LOG2 + 2)'(DATA_DEPTH);
 

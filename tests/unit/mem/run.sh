@@ -1,0 +1,62 @@
+#!/bin/bash
+set -uo pipefail
+
+# memory unit tests: every run that must pass passes, and every planted fault is caught
+build=${1:-build/mem/unit}
+mkdir -p "$build"
+passed=0
+failed=0
+
+expect() {
+    local want=$1 name=$2
+    shift 2
+    if "$@" > "$build/$name.log" 2>&1 && grep -q '^1 passed, 0 failed' "$build/$name.log"; then
+        result=pass
+    else
+        result=fail
+    fi
+    if [ "$result" = "$want" ]; then
+        passed=$((passed + 1))
+        echo "ok      $name ($result as expected)"
+    else
+        failed=$((failed + 1))
+        echo "FAILED  $name ($result, expected $want), see $build/$name.log"
+    fi
+}
+
+# controller against the timing-checking model
+expect pass controller tests/unit/mem/run_controller.sh "$build/controller"
+for plant in T_RCD=2 T_RP=2 T_WR=1 T_RFC=9 REFRESH_INTERVAL=1200 READ_CAPTURE=4 READ_CAPTURE=6 \
+             INIT_CYCLES=24000 MODEL_T_RAS=12 MODEL_T_RC=15; do
+    expect fail "controller-$plant" env PARAMS="-G$plant" tests/unit/mem/run_controller.sh "$build/controller-plant"
+done
+
+# whole subsystem with both cell variants, and the bus efficiency at full width
+expect pass memory-silicon tests/unit/mem/run_memory.sh "$build/memory-silicon" silicon
+expect pass memory-board tests/unit/mem/run_memory.sh "$build/memory-board" board
+expect pass efficiency tests/unit/mem/run_memory.sh "$build/efficiency" silicon -GW=1920 -GH=64 -GSCENARIO=1
+
+# planted faults in copies of the rtl
+plant() {
+    local name=$1 file=$2 pattern=$3
+    local copy="$build/plant-$name"
+    rm -rf "$copy"
+    mkdir -p "$copy/rtl"
+    cp -r rtl/mem "$copy/rtl/"
+    sed -i "$pattern" "$copy/rtl/mem/$file"
+    if cmp -s "rtl/mem/$file" "$copy/rtl/mem/$file"; then
+        failed=$((failed + 1))
+        echo "FAILED  plant-$name (the pattern changed nothing)"
+        return
+    fi
+    sed "s|rtl/mem/|$copy/rtl/mem/|" rtl/mem/mem.f > "$copy/mem.f"
+    expect fail "plant-$name" env MEM_LIST="$copy/mem.f" tests/unit/mem/run_memory.sh "$copy/sim" silicon
+}
+
+plant abort-not-missed paff_arbiter.sv '/OP_ABORT: begin/,/end/{/d_new_missed <=/d}'
+plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_words/width_known ? words_per_row + 9'"'"'d1 : row_words/'
+plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
+plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
