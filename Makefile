@@ -55,6 +55,7 @@ faults:
 
 # outside continuous integration
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C models
 
 pnr: synth

@@ -450,8 +450,9 @@ module paff_lane #(
             free_cycles <= '0;
         end else begin
             free_cycles <= free_cycles + 7'd1;
+            // the trailer samples the counter one cycle before done, and the counter steps once more
             if (cost_done)
-                last_cycles <= cycles;
+                last_cycles <= cycles - 32'd1;
             if (record_done)
                 record_count <= record_count + 32'd1;
         end
