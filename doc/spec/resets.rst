@@ -13,7 +13,9 @@ request's sequence number and address to the reset controller through a
 handshake. The controller asserts the selected resets together for 64
 reference cycles (2.56 us) and releases them, then returns the sequence number
 and address through a second handshake, and only then does the framer send the
-write answer. So the answer to a reset command means the reset has ended, the
+write answer. When the memory domain is among them, the answer also waits until
+the SDRAM is initialized again (about 200 us), so the memory reset ends only
+when the debug port and the rings can serve. So the answer to a reset command means the reset has ended, the
 command survives a reset of the domain that carried it, and a fifo reset cannot
 lock the host out. A write of zero is answered at once and resets nothing.
 

@@ -26,6 +26,9 @@ module paff_clock_reset (
     output logic [7:0]  reset_done_sequence,
     output logic [15:0] reset_done_address,
 
+    // sdram initialized, core domain
+    input  logic        memory_ready,
+
     // clock monitors, memory domain
     output logic [2:0]  pixel_clock_stopped,
     output logic        fifo_clock_stopped,
@@ -110,6 +113,16 @@ module paff_clock_reset (
     controller_state_t state;
     logic [6:0]        count;
     logic [5:0]        hold;
+    logic              wait_memory;
+    logic              memory_ready_seen;
+
+    // a memory reset is answered only once the sdram is initialized again
+    cell_sync_bit memory_ready_sync (
+        .clk   (clk_25m),
+        .rst_n (controller_rst_n),
+        .d     (memory_ready),
+        .q     (memory_ready_seen)
+    );
 
     assign command_ready = state == IDLE;
     assign done_valid    = state == ANSWER;
@@ -120,6 +133,7 @@ module paff_clock_reset (
             count     <= '0;
             hold      <= '1;
             done_data <= '0;
+            wait_memory <= 1'b0;
         end else begin
             case (state)
                 STARTUP: begin
@@ -133,6 +147,7 @@ module paff_clock_reset (
                     if (command_valid) begin
                         done_data <= command_data[23:0];
                         count     <= '0;
+                        wait_memory <= command_data[27];
                         if (command_data[29:24] == '0) begin
                             state <= ANSWER;
                         end else begin
@@ -148,11 +163,11 @@ module paff_clock_reset (
                         state <= SETTLE;
                     end
                 end
-                SETTLE: begin
-                    count <= count + 1'b1;
-                    if (count == 7'(SETTLE_CYCLES - 1))
+                SETTLE:
+                    if (count != 7'(SETTLE_CYCLES - 1))
+                        count <= count + 1'b1;
+                    else if (!wait_memory || memory_ready_seen)
                         state <= ANSWER;
-                end
                 ANSWER:
                     if (done_ready)
                         state <= IDLE;

@@ -72,6 +72,7 @@ module paff_top #(
     logic        reset_done_ready;
     logic [7:0]  reset_done_sequence;
     logic [15:0] reset_done_address;
+    logic        memory_ready;
 
     assign pixel_clk = {video2_pclk, video1_pclk, video0_pclk};
 
@@ -95,6 +96,7 @@ module paff_top #(
         .reset_done_ready       (reset_done_ready),
         .reset_done_sequence    (reset_done_sequence),
         .reset_done_address     (reset_done_address),
+        .memory_ready           (memory_ready),
         .pixel_clock_stopped    (pixel_clock_stopped),
         .fifo_clock_stopped     (fifo_clock_stopped),
         .clock_status           (clock_status),
@@ -176,7 +178,6 @@ module paff_top #(
     logic [2:0]        ring_paused;
     logic [2:0]        ring_paused_last;
     logic [2:0][31:0]  missed_total;
-    logic              memory_ready;
 
     logic [2:0]        record_ready;
     logic [2:0][12:0]  record_words;
