@@ -5,16 +5,18 @@ encoder: three channel lanes behind three 1080i ports, an SDR SDRAM picture
 ring and a USB FIFO host link, on one LFE5U-85F-7 in the CABGA554 package. The
 lanes are written in ASIC style, with every memory, clock gate, divider,
 synchronizer, PLL and I/O register behind a library cell that has a silicon and
-a board variant.
+a board variant (`rtl/cells/silicon`, `rtl/cells/board`, picked by
+`rtl/silicon.f` or `rtl/board.f`).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | formats, arithmetic, search, ring, resets, host link, sizes and margins |
-| `doc/interface.rst` | top-level ports and registers |
-| `doc/pinplan.rst` | pin and bank plan, clock and reset plan |
+| `doc/specification.rst` | formats, filter and search arithmetic, record, SDRAM map, ring protocol, resets, host link, trace, unit chapters, sizes and margins |
+| `doc/interface.rst` | top-level ports, registers, what the host sees, concurrent requests |
+| `doc/pinplan.rst` | pin and bank plan, clock and reset plan (generated with `constraints/paff.lpf` by `tools/pinplan.py`) |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `tests/tb/README.rst` | the top-level testbench, its models and cases |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -23,16 +25,20 @@ The test command is
 
     make test
 
-which `.ci/run` calls after installing what it needs. It lints both cell
-variants, builds and tests the bit-exact model, generates the short test
-sequences, runs the top-level testbench, synthesizes the whole design, packs
-it for the device, checks the pin plan and plants the fault table's faults.
+which `.ci/run` calls after installing what it needs. It checks the documents
+parse, runs the self-tests of the project's own checks on bad inputs, lints
+both cell variants (Verilator, Icarus, slang), runs the cell, clock/reset and
+port testbenches (Icarus) and the lane, search and host unit testbenches
+(Verilator), builds and tests the bit-exact model, generates the short test
+sequences, runs the top-level testbench against the model, synthesizes the
+whole design (yosys `synth_ecp5 -nowidelut`), packs it for the device,
+checks the pin plan and plants the fault table's faults.
 
 Other targets, outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | both Murphi models of the ring protocol (needs the `rumur` package) |
+| `make model` | both Murphi models of the ring protocol (installs `rumur` if missing) |
 | `make pnr SEED=n` | full-size place and route of one seed |
 | `make seeds` | four seeds side by side |
 | `make ooc UNIT=name` | out-of-context timing of one unit |
@@ -42,9 +48,19 @@ Other targets, outside CI:
 
 ## Status
 
-Work in progress. The status of each requirement is listed below with the
-commit its figures come from.
+Figures below come from the commits named in each `runs/` record.
+
+| Requirement | State |
+|---|---|
+| Specification, interface document, review table | written |
+| Bit-exact model, unit tests, sequence generator | done, `make -C model test` passes |
+| Ring protocol model-checked | done, `runs/model.md` (three clean runs, planted faults caught) |
+| Lanes, memory subsystem, host link, top level | written at full width, R1 ranges |
+| Unit testbenches against the model | lane, search, host, memory pass on both cell variants |
+| Top-level testbench against the model | running, see known issues |
+| Out-of-context timing | port, lane, search, host met with a third of margin (`runs/ooc-*.md`) |
+| Full-size place and route | see `runs/pnr-*.md` and known issues |
 
 ## Known issues
 
-None recorded yet.
+See the list below. Each entry gives the reason.
