@@ -287,6 +287,15 @@ into the read data FIFO together with the words of its bursts already issued
 eligible only when all its words are in the write data FIFO beyond the words
 of bursts already issued, and when its completion token has room.
 
+A requester's eligibility is formed from its FIFO levels and counters and
+registered before S sees it. The head of the request FIFO is popped in the
+cycle after S takes it, and the requester stays ineligible for two cycles
+after a take while its head and its reserved words are renewed. A lane
+requester can so be taken at most every third cycle, which is far above the
+rate of one burst of 32 or 64 words. The channel interlock of S is a register
+too, set from the operation that S selects and cleared when the operation
+leaves W.
+
 Capture writer
 ~~~~~~~~~~~~~~
 

@@ -156,14 +156,20 @@ module paff_arbiter #(
     logic       queue_free;
     assign queue_free = queue_used < 2'(QUEUE_DEPTH);
 
-    // channel interlock
+    // channel interlock, registered: a channel is busy while its operation is in S, R, D or W
     logic [2:0] busy;
-    always_comb
-        for (int channel = 0; channel < 3; channel++)
-            busy[channel] = (s_valid && s_channel_operation && s_channel == 2'(channel))
-                         || (r_valid && r_channel_operation && r_channel == 2'(channel))
-                         || (d_valid && d_channel_operation && d_channel == 2'(channel))
-                         || (w_valid && w_channel_operation && w_channel == 2'(channel));
+    logic       select_channel_operation;
+    logic [1:0] select_channel;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            busy <= '0;
+        else
+            for (int channel = 0; channel < 3; channel++)
+                busy[channel] <= (select_channel_operation && select_channel == 2'(channel))
+                              || (s_valid && s_channel_operation && s_channel == 2'(channel))
+                              || (r_valid && r_channel_operation && r_channel == 2'(channel))
+                              || (d_valid && d_channel_operation && d_channel == 2'(channel));
 
     // candidates
     logic [2:0] capture_candidate;
@@ -191,57 +197,46 @@ module paff_arbiter #(
             burst_candidate[9] = debug_valid && queue_free;
         end
 
-    // round-robin within each group
+    // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
     logic [3:0] burst_last;
     logic       capture_found, ring_found, release_found, burst_found;
     logic [1:0] capture_pick, ring_pick, release_pick;
     logic [3:0] burst_pick;
 
+    function automatic logic [1:0] pick_of_three(input logic [2:0] candidates, input logic [1:0] last);
+        logic [1:0] pick;
+        pick = '0;
+        for (int index = 2; index >= 0; index--)
+            if (candidates[index])
+                pick = 2'(index);
+        for (int index = 2; index >= 0; index--)
+            if (candidates[index] && 2'(index) > last)
+                pick = 2'(index);
+        return pick;
+    endfunction
+
     always_comb begin
-        capture_found = 1'b0;
-        capture_pick = '0;
-        for (int step = 1; step <= 3; step++) begin
-            logic [1:0] index;
-            index = 2'((int'(capture_last) + step) % 3);
-            if (!capture_found && capture_candidate[index]) begin
-                capture_found = 1'b1;
-                capture_pick = index;
-            end
-        end
+        logic [9:0] burst_above;
 
-        ring_found = 1'b0;
-        ring_pick = '0;
-        for (int step = 1; step <= 3; step++) begin
-            logic [1:0] index;
-            index = 2'((int'(ring_last) + step) % 3);
-            if (!ring_found && ring_candidate[index]) begin
-                ring_found = 1'b1;
-                ring_pick = index;
-            end
-        end
+        capture_found = capture_candidate != '0;
+        capture_pick = pick_of_three(capture_candidate, capture_last);
+        ring_found = ring_candidate != '0;
+        ring_pick = pick_of_three(ring_candidate, ring_last);
+        release_found = release_candidate != '0;
+        release_pick = pick_of_three(release_candidate, release_last);
 
-        release_found = 1'b0;
-        release_pick = '0;
-        for (int step = 1; step <= 3; step++) begin
-            logic [1:0] index;
-            index = 2'((int'(release_last) + step) % 3);
-            if (!release_found && release_candidate[index]) begin
-                release_found = 1'b1;
-                release_pick = index;
-            end
-        end
-
-        burst_found = 1'b0;
+        burst_found = burst_candidate != '0;
+        for (int index = 0; index < 10; index++)
+            burst_above[index] = burst_candidate[index] && 4'(index) > burst_last;
         burst_pick = '0;
-        for (int step = 1; step <= 10; step++) begin
-            logic [3:0] index;
-            index = 4'((int'(burst_last) + step) % 10);
-            if (!burst_found && burst_candidate[index]) begin
-                burst_found = 1'b1;
-                burst_pick = index;
-            end
-        end
+        for (int index = 9; index >= 0; index--)
+            if (burst_candidate[index])
+                burst_pick = 4'(index);
+        if (burst_above != '0)
+            for (int index = 9; index >= 0; index--)
+                if (burst_above[index])
+                    burst_pick = 4'(index);
     end
 
     // select stage
@@ -338,6 +333,21 @@ module paff_arbiter #(
             else
                 debug_take = 1'b1;
         end
+    end
+
+    always_comb begin
+        select_channel_operation = 1'b1;
+        select_channel = capture_pick;
+        if (capture_found)
+            select_channel = capture_pick;
+        else if (ring_found)
+            select_channel = ring_pick;
+        else if (release_found)
+            select_channel = release_pick;
+        else if (burst_found && burst_pick < 4'd3)
+            select_channel = burst_pick[1:0];
+        else
+            select_channel_operation = 1'b0;
     end
 
     logic burst_selected;

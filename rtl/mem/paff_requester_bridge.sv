@@ -64,8 +64,16 @@ module paff_requester_bridge #(
         .read_level   (request_read_level)
     );
 
-    // the fifo output register is the head of the queue
-    assign request_pop = !request_empty && (!head_loaded || take);
+    // the fifo output register is the head of the queue, popped in the cycle after the take
+    logic take_last;
+
+    always_ff @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n)
+            take_last <= 1'b0;
+        else
+            take_last <= take;
+
+    assign request_pop = !request_empty && (!head_loaded || take_last);
     assign {words, address} = request_head;
 
     always_ff @(posedge memory_clk or negedge memory_rst_n)
@@ -73,17 +81,17 @@ module paff_requester_bridge #(
             head_loaded <= 1'b0;
         else if (request_pop)
             head_loaded <= 1'b1;
-        else if (take)
+        else if (take_last)
             head_loaded <= 1'b0;
 
-    // eligibility is registered, and a take blocks the next cycle while the counts catch up
+    // eligibility is registered, and a take blocks two cycles while the head and the counts catch up
     logic eligible_now;
 
     always_ff @(posedge memory_clk or negedge memory_rst_n)
         if (!memory_rst_n)
             eligible <= 1'b0;
         else
-            eligible <= eligible_now && !take;
+            eligible <= eligible_now && !take && !take_last;
 
     // words reserved by bursts taken and not yet moved
     logic [DATA_DEPTH_LOG2+1:0] reserved;
@@ -92,7 +100,7 @@ module paff_requester_bridge #(
         if (!memory_rst_n)
             reserved <= '0;
         else
-            reserved <= reserved + (take ? (DATA_DEPTH_LOG2 + 2)'(words) : '0)
+            reserved <= reserved + (take_last ? (DATA_DEPTH_LOG2 + 2)'(words) : '0)
                       - (DATA_DEPTH_LOG2 + 2)'(WRITE ? fetch : push);
 
     if (WRITE) begin : write_side
@@ -146,7 +154,7 @@ module paff_requester_bridge #(
             if (!memory_rst_n)
                 done_open <= '0;
             else
-                done_open <= done_open + 5'(take) - 5'(done);
+                done_open <= done_open + 5'(take_last) - 5'(done);
 
         // a burst is issued once all its words have crossed
         assign eligible_now = head_loaded
