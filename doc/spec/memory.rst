@@ -292,9 +292,18 @@ registered before S sees it. The head of the request FIFO is popped in the
 cycle after S takes it, and the requester stays ineligible for two cycles
 after a take while its head and its reserved words are renewed. A lane
 requester can so be taken at most every third cycle, which is far above the
-rate of one burst of 32 or 64 words. The channel interlock of S is a register
-too, set from the operation that S selects and cleared when the operation
-leaves W.
+rate of one burst of 32 or 64 words.
+
+To reach the clock, the round-robin choice within each candidate group is made
+one cycle ahead of S and registered with the winner's burst fields. S then
+takes the winner of the highest group that can still go, after checking the
+channel interlock, the queue and ``hold`` again, and rejecting a burst winner
+that it took in the previous cycle. Because the winners see the tables one
+cycle late, the channel interlock lasts one cycle longer than in the ring
+protocol section: a channel stays busy while its operation is in S, R, D or W
+and in the cycle after W. This adds a stall and no bypass, so the properties
+checked on the protocol model still hold, and a channel can start one
+operation in 5 cycles instead of 4.
 
 Capture writer
 ~~~~~~~~~~~~~~

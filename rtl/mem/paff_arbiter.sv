@@ -156,7 +156,9 @@ module paff_arbiter #(
     logic       queue_free;
     assign queue_free = queue_used < 2'(QUEUE_DEPTH);
 
-    // channel interlock, registered: a channel is busy while its operation is in S, R, D or W
+    // channel interlock, registered. The group winners below are formed one cycle ahead of S
+    // from the tables as they were then, so a channel stays busy for one cycle after its
+    // operation leaves W, until the winners see the written tables.
     logic [2:0] busy;
     logic       select_channel_operation;
     logic [1:0] select_channel;
@@ -169,7 +171,8 @@ module paff_arbiter #(
                 busy[channel] <= (select_channel_operation && select_channel == 2'(channel))
                               || (s_valid && s_channel_operation && s_channel == 2'(channel))
                               || (r_valid && r_channel_operation && r_channel == 2'(channel))
-                              || (d_valid && d_channel_operation && d_channel == 2'(channel));
+                              || (d_valid && d_channel_operation && d_channel == 2'(channel))
+                              || (w_valid && w_channel_operation && w_channel == 2'(channel));
 
     // candidates
     logic [2:0] capture_candidate;
@@ -180,27 +183,24 @@ module paff_arbiter #(
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
-            capture_candidate[channel] = message_valid[channel] && !busy[channel]
+            capture_candidate[channel] = message_valid[channel]
                 && (message_kind[channel] == MESSAGE_TAKE
-                    || (message_kind[channel] == MESSAGE_WRITE && queue_free && writes_open[channel] != 4'd15)
+                    || (message_kind[channel] == MESSAGE_WRITE && writes_open[channel] != 4'd15)
                     || (message_kind[channel] != MESSAGE_WRITE && writes_open[channel] == 4'd0));
             reclaim_ready[channel] = hold[channel] && !core_reset_seen && reads_open[channel] == 4'd0;
-            ring_candidate[channel] = !busy[channel]
-                && (reclaim_ready[channel]
-                    || (!hold[channel] && offer_ready[channel]
-                        && slot_state[channel][read_pointer[channel]] == SLOT_COMMITTED));
-            release_candidate[channel] = release_valid[channel] && !hold[channel] && !busy[channel];
-            burst_candidate[channel] = full_eligible[channel] && !hold[channel] && !busy[channel]
-                && queue_free && reads_open[channel] != 4'd15;
-            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold[channel] && queue_free;
-            burst_candidate[6 + channel] = reference_eligible[channel] && !hold[channel] && queue_free;
-            burst_candidate[9] = debug_valid && queue_free;
+            ring_candidate[channel] = reclaim_ready[channel]
+                || (!hold[channel] && offer_ready[channel]
+                    && slot_state[channel][read_pointer[channel]] == SLOT_COMMITTED);
+            release_candidate[channel] = release_valid[channel] && !hold[channel];
+            burst_candidate[channel] = full_eligible[channel] && !hold[channel] && reads_open[channel] != 4'd15;
+            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold[channel];
+            burst_candidate[6 + channel] = reference_eligible[channel] && !hold[channel];
+            burst_candidate[9] = debug_valid;
         end
 
     // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
     logic [3:0] burst_last;
-    logic       capture_found, ring_found, release_found, burst_found;
     logic [1:0] capture_pick, ring_pick, release_pick;
     logic [3:0] burst_pick;
 
@@ -219,14 +219,10 @@ module paff_arbiter #(
     always_comb begin
         logic [9:0] burst_above;
 
-        capture_found = capture_candidate != '0;
         capture_pick = pick_of_three(capture_candidate, capture_last);
-        ring_found = ring_candidate != '0;
         ring_pick = pick_of_three(ring_candidate, ring_last);
-        release_found = release_candidate != '0;
         release_pick = pick_of_three(release_candidate, release_last);
 
-        burst_found = burst_candidate != '0;
         for (int index = 0; index < 10; index++)
             burst_above[index] = burst_candidate[index] && 4'(index) > burst_last;
         burst_pick = '0;
@@ -239,7 +235,84 @@ module paff_arbiter #(
                     burst_pick = 4'(index);
     end
 
-    // select stage
+    // group winners, registered
+    logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
+    logic [1:0]  winner_capture, winner_ring, winner_release;
+    logic        winner_reclaim;
+    logic [3:0]  winner_burst;
+    logic [3:0]  winner_burst_tag;
+    logic        winner_burst_write;
+    logic [24:0] winner_burst_address;
+    logic [6:0]  winner_burst_words;
+    logic [1:0]  winner_burst_lane;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            winner_capture_valid <= 1'b0;
+            winner_ring_valid <= 1'b0;
+            winner_release_valid <= 1'b0;
+            winner_burst_valid <= 1'b0;
+        end else begin
+            winner_capture_valid <= capture_candidate != '0;
+            winner_ring_valid <= ring_candidate != '0;
+            winner_release_valid <= release_candidate != '0;
+            winner_burst_valid <= burst_candidate != '0;
+        end
+
+    always_ff @(posedge clk) begin
+        winner_capture <= capture_pick;
+        winner_ring <= ring_pick;
+        winner_reclaim <= reclaim_ready[ring_pick];
+        winner_release <= release_pick;
+        winner_burst <= burst_pick;
+        winner_burst_write <= 1'b0;
+        winner_burst_tag <= TAG_DEBUG;
+        winner_burst_address <= debug_address;
+        winner_burst_words <= 7'd1;
+        winner_burst_lane <= '0;
+        for (int channel = 0; channel < 3; channel++) begin
+            if (burst_pick == 4'(channel) || burst_pick == 4'(3 + channel) || burst_pick == 4'(6 + channel))
+                winner_burst_lane <= 2'(channel);
+            if (burst_pick == 4'(channel)) begin
+                winner_burst_tag <= TAG_FULL + 4'(channel);
+                winner_burst_address <= full_address[channel];
+                winner_burst_words <= full_words[channel];
+            end
+            if (burst_pick == 4'(3 + channel)) begin
+                winner_burst_tag <= TAG_DECIMATED + 4'(channel);
+                winner_burst_write <= 1'b1;
+                winner_burst_address <= decimated_address[channel];
+                winner_burst_words <= decimated_words[channel];
+            end
+            if (burst_pick == 4'(6 + channel)) begin
+                winner_burst_tag <= TAG_REFERENCE + 4'(channel);
+                winner_burst_address <= reference_address[channel];
+                winner_burst_words <= reference_words[channel];
+            end
+        end
+        if (burst_pick == 4'd9)
+            winner_burst_write <= debug_write;
+    end
+
+    // a burst of another requester was taken in the last cycle, so its winner is stale
+    logic       burst_taken_last;
+    logic [3:0] burst_taken_pick;
+
+    // select stage: the highest group whose winner can still go
+    logic capture_found, ring_found, release_found, burst_found;
+    logic       winner_burst_channel;
+    assign winner_burst_channel = winner_burst < 4'd3;
+
+    assign capture_found = winner_capture_valid && !busy[winner_capture]
+        && (message_kind[winner_capture] != MESSAGE_WRITE || queue_free);
+    assign ring_found = winner_ring_valid && !busy[winner_ring]
+        && (winner_reclaim ? !core_reset_seen : !hold[winner_ring]);
+    assign release_found = winner_release_valid && !busy[winner_release] && !hold[winner_release];
+    assign burst_found = winner_burst_valid && queue_free
+        && (winner_burst == 4'd9 || !hold[winner_burst_lane])
+        && (winner_burst_channel ? !busy[winner_burst[1:0]]
+                                 : !(burst_taken_last && burst_taken_pick == winner_burst));
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             s_valid <= 1'b0;
@@ -250,65 +323,56 @@ module paff_arbiter #(
             ring_last <= 2'd2;
             release_last <= 2'd2;
             burst_last <= 4'd9;
+            burst_taken_last <= 1'b0;
+            burst_taken_pick <= '0;
         end else begin
             s_valid <= capture_found || ring_found || release_found || burst_found;
             s_channel_operation <= 1'b1;
             s_write <= 1'b0;
+            burst_taken_last <= 1'b0;
+            burst_taken_pick <= winner_burst;
             if (capture_found) begin
-                capture_last <= capture_pick;
-                s_channel <= capture_pick;
-                s_tag <= {2'd0, capture_pick};
+                capture_last <= winner_capture;
+                s_channel <= winner_capture;
+                s_tag <= {2'd0, winner_capture};
                 s_words <= 7'd32;
                 s_write <= 1'b1;
-                s_address <= message_address[capture_pick];
-                s_count <= message_count[capture_pick];
-                s_width <= message_width[capture_pick];
-                s_height <= message_height[capture_pick];
-                s_resume <= message_resume[capture_pick];
-                case (message_kind[capture_pick])
+                s_address <= message_address[winner_capture];
+                s_count <= message_count[winner_capture];
+                s_width <= message_width[winner_capture];
+                s_height <= message_height[winner_capture];
+                s_resume <= message_resume[winner_capture];
+                case (message_kind[winner_capture])
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
                     MESSAGE_WRITE: s_operation <= OP_WRITE;
                     MESSAGE_END: s_operation <= OP_END;
                     default: s_operation <= OP_ABORT;
                 endcase
             end else if (ring_found) begin
-                ring_last <= ring_pick;
-                s_channel <= ring_pick;
-                if (reclaim_ready[ring_pick])
+                ring_last <= winner_ring;
+                s_channel <= winner_ring;
+                if (winner_reclaim)
                     s_operation <= OP_RECLAIM;
                 else
                     s_operation <= OP_OFFER;
             end else if (release_found) begin
-                release_last <= release_pick;
-                s_channel <= release_pick;
+                release_last <= winner_release;
+                s_channel <= winner_release;
                 s_operation <= OP_RELEASE;
-                s_address <= {20'd0, release_slot[release_pick]};
+                s_address <= {20'd0, release_slot[winner_release]};
             end else if (burst_found) begin
-                burst_last <= burst_pick;
-                s_operation <= OP_BURST;
-                s_channel_operation <= 1'b0;
-                if (burst_pick < 4'd3) begin
+                burst_last <= winner_burst;
+                burst_taken_last <= !winner_burst_channel;
+                s_channel <= winner_burst[1:0];
+                s_channel_operation <= winner_burst_channel;
+                if (winner_burst_channel)
                     s_operation <= OP_READ;
-                    s_channel_operation <= 1'b1;
-                    s_channel <= burst_pick[1:0];
-                    s_tag <= TAG_FULL + burst_pick;
-                    s_address <= full_address[burst_pick[1:0]];
-                    s_words <= full_words[burst_pick[1:0]];
-                end else if (burst_pick < 4'd6) begin
-                    s_tag <= TAG_DECIMATED + (burst_pick - 4'd3);
-                    s_write <= 1'b1;
-                    s_address <= decimated_address[2'(burst_pick - 4'd3)];
-                    s_words <= decimated_words[2'(burst_pick - 4'd3)];
-                end else if (burst_pick < 4'd9) begin
-                    s_tag <= TAG_REFERENCE + (burst_pick - 4'd6);
-                    s_address <= reference_address[2'(burst_pick - 4'd6)];
-                    s_words <= reference_words[2'(burst_pick - 4'd6)];
-                end else begin
-                    s_tag <= TAG_DEBUG;
-                    s_write <= debug_write;
-                    s_address <= debug_address;
-                    s_words <= 7'd1;
-                end
+                else
+                    s_operation <= OP_BURST;
+                s_tag <= winner_burst_tag;
+                s_write <= winner_burst_write;
+                s_address <= winner_burst_address;
+                s_words <= winner_burst_words;
             end
         end
 
@@ -320,38 +384,36 @@ module paff_arbiter #(
         reference_take = '0;
         debug_take = 1'b0;
         if (capture_found) begin
-            message_take[capture_pick] = 1'b1;
+            message_take[winner_capture] = 1'b1;
         end else if (!ring_found && release_found) begin
-            release_take[release_pick] = 1'b1;
+            release_take[winner_release] = 1'b1;
         end else if (!ring_found && burst_found) begin
-            if (burst_pick < 4'd3)
-                full_take[burst_pick[1:0]] = 1'b1;
-            else if (burst_pick < 4'd6)
-                decimated_take[2'(burst_pick - 4'd3)] = 1'b1;
-            else if (burst_pick < 4'd9)
-                reference_take[2'(burst_pick - 4'd6)] = 1'b1;
-            else
-                debug_take = 1'b1;
+            for (int channel = 0; channel < 3; channel++) begin
+                full_take[channel] = winner_burst == 4'(channel);
+                decimated_take[channel] = winner_burst == 4'(3 + channel);
+                reference_take[channel] = winner_burst == 4'(6 + channel);
+            end
+            debug_take = winner_burst == 4'd9;
         end
     end
 
     always_comb begin
         select_channel_operation = 1'b1;
-        select_channel = capture_pick;
+        select_channel = winner_capture;
         if (capture_found)
-            select_channel = capture_pick;
+            select_channel = winner_capture;
         else if (ring_found)
-            select_channel = ring_pick;
+            select_channel = winner_ring;
         else if (release_found)
-            select_channel = release_pick;
-        else if (burst_found && burst_pick < 4'd3)
-            select_channel = burst_pick[1:0];
+            select_channel = winner_release;
+        else if (burst_found && winner_burst_channel)
+            select_channel = winner_burst[1:0];
         else
             select_channel_operation = 1'b0;
     end
 
     logic burst_selected;
-    assign burst_selected = (capture_found && message_kind[capture_pick] == MESSAGE_WRITE)
+    assign burst_selected = (capture_found && message_kind[winner_capture] == MESSAGE_WRITE)
                          || (!capture_found && !ring_found && !release_found && burst_found);
 
     // read stage: channel entry, slot states at both pointers, descriptor at the read pointer
