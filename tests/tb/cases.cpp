@@ -307,6 +307,7 @@ void reset_pixel(Bench& bench) {
     run.bring_up();
     run.start();
 
+    run.wait_records(1, 1, 10000 * us);
     run.wait_line(1, 0, 8, 5000 * us);
     run.reset(PIXEL0 << 1);
     bench.video[1].new_epoch(bench.now);

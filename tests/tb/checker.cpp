@@ -109,10 +109,14 @@ void Checker::check_record(const DeviceRecord& record) {
     std::vector<PortPicture>& log = bench_.video[c].log;
     const std::string name = text("channel %d record with picture count %u", c, record.picture_count);
 
-    // which picture the device analyzed
+    // which picture the device analyzed. After a pixel reset or a disabled
+    // start the count repeats, and a broken picture of the old count is never
+    // recorded, so the first completed picture with the count is taken.
     size_t found = log.size();
     for (size_t index = state.next_entry; index < log.size(); ++index) {
-        if (log[index].count == record.picture_count) {
+        if (log[index].count != record.picture_count) continue;
+        if (found == log.size()) found = index;
+        if (log[index].state == PortPicture::complete) {
             found = index;
             break;
         }
