@@ -46,10 +46,11 @@ core       Lanes, registers, trace and the core side of the host link return to 
            reset state, so settings and port formats take their reset values and
            reference-valid is cleared. With ``PORT_CONTROL`` at 0 every port completes its
            open picture and stops at its next field-1 start until the host enables it
-           again. The ring returns every slot being read to free and counts it as missed
-           in the next committed picture. A packet the core side was sending is closed as
-           aborted by the framer. Pause and resume events are sent again from the ring
-           state after the reset.
+           again. That start opens no picture and restarts the port's count at 0. A port
+           enabled again before it never stops, and its count goes on. The ring returns
+           every slot being read to free and counts it as missed in the next committed
+           picture. A packet the core side was sending is closed as aborted by the framer.
+           Pause and resume events are sent again from the ring state after the reset.
 fifo       The bridge PHY, the receiver and the framer restart. A packet being sent is
            cut, and the core side drops the rest of it. An answer not yet sent is lost,
            except the answer to the reset command itself. Lanes that wait for the

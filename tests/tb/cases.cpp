@@ -167,11 +167,16 @@ public:
         bench.run_for(5 * us);
         checker->finish();
         if (check_registers) registers();
-        for (int c = 0; c < 3; ++c)
+        for (int c = 0; c < 3; ++c) {
             printf("  channel %d: %zu records, %d field pair, last cycles %u\n", c, checker->records[c].size(),
                    int(std::count_if(checker->records[c].begin(), checker->records[c].end(),
                                      [](const DeviceRecord& r) { return r.field_pair; })),
                    checker->records[c].empty() ? 0 : checker->records[c].back().cycles);
+            std::string analyzed;
+            for (const MatchedRecord& entry : checker->matched[c])
+                analyzed += text(" %d/%u/%u", entry.source, entry.picture_count, entry.missed);
+            if (!analyzed.empty()) printf("    source/count/missed%s\n", analyzed.c_str());
+        }
     }
 
     void registers() {
@@ -225,10 +230,44 @@ public:
         return answer;
     }
 
+    // After a core reset PORT_CONTROL is 0, and each port stops at its next
+    // field-1 start. Completed pictures not yet recorded may be lost.
+    void core_reset_seen() {
+        checker->memory_or_core_reset(bench.now);
+        checker->may_lose_completed(bench.now);
+        for (int n = 0; n < 3; ++n) {
+            bench.video[n].port_enabled = false;
+            stops[n] = bench.video[n].disabled_starts;
+        }
+    }
+
+    // each port is enabled again in field 2 of the first picture it skipped,
+    // so its count starts again at 0
+    void reprogram_after_core_reset() {
+        checker->settings_reset();
+        for (int c = 0; c < 3; ++c) program_channel(c, false);
+        for (int c = 0; c < 3; ++c) {
+            VideoSource& video = bench.video[c];
+            if (!video.running()) continue;
+            const int first = video.format.field_blank + 4, last = video.format.field_lines() - 4;
+            const bool ready = bench.run_until(
+                [&video, this, c, first, last] {
+                    return !video.running() || (video.disabled_starts > stops[c] && video.field() == 1 &&
+                                                video.line() >= first && video.line() < last);
+                },
+                5000 * us);
+            if (!ready) bench.fail(text("port %d never reached field 2 of a skipped picture", c));
+            bench.write(channel_register(c, PORT_CONTROL), 1);
+            video.port_enabled = true;
+            checker->new_epoch(c);
+        }
+    }
+
     Bench& bench;
     int width, height;
     PictureStore stores[3];
     std::unique_ptr<Checker> checker;
+    int stops[3] = {};
 };
 
 void settings_commit(Bench& bench) {
@@ -362,20 +401,6 @@ void reset_memory(Bench& bench) {
     }
 }
 
-void reprogram_after_core_reset(Run& run) {
-    Bench& bench = run.bench;
-    run.checker->settings_reset();
-    for (int c = 0; c < 3; ++c) {
-        run.program_channel(c, false);
-        run.wait_line(c, 1, 4, 5000 * us);
-        bench.write(channel_register(c, PORT_CONTROL), 1);
-        bench.video[c].new_epoch(bench.now);
-        run.checker->new_epoch(c);
-        for (PortPicture& entry : bench.video[c].log)
-            if (!entry.matched) entry.may_be_lost = true;
-    }
-}
-
 void reset_core(Bench& bench) {
     Run run(bench, 256, 64, 8);
     Scene scene;
@@ -395,10 +420,10 @@ void reset_core(Bench& bench) {
     if (scratch.status != 1 || scratch.data != 0)
         bench.fail(text("SCRATCH right after the core reset: status %u data %08x, expected 1 and 0", scratch.status,
                         scratch.data));
-    run.checker->memory_or_core_reset(bench.now);
+    run.core_reset_seen();
     if (bench.read(channel_register(0, PORT_CONTROL)) != 0) bench.fail("PORT_CONTROL survived the core reset");
     if (bench.read(channel_register(0, SETTINGS_STATUS)) != 0) bench.fail("SETTINGS_STATUS survived the core reset");
-    reprogram_after_core_reset(run);
+    run.reprogram_after_core_reset();
 
     run.finish(false);
     for (int c = 0; c < 3; ++c) {
@@ -544,11 +569,11 @@ void core_reset_upload(Bench& bench) {
     if (bench.host.aborted_packets != aborted + 1) bench.fail("the cut record was not closed as aborted");
     if (bench.packets.size() < packets + 2 || !bench.packets[packets].aborted || bench.packets[packets].type != 0x90)
         bench.fail("the aborted record is not the packet right before the answer");
-    run.checker->memory_or_core_reset(bench.now);
+    run.core_reset_seen();
     const Answer scratch = bench.access(false, SCRATCH, 0);
     if (scratch.status != 1 || scratch.data != 0) bench.fail("SCRATCH after the core reset is not 0");
 
-    reprogram_after_core_reset(run);
+    run.reprogram_after_core_reset();
     const size_t events = run.checker->events.size();
     run.finish(false);
     if (run.checker->events.size() == events) bench.fail("no event arrived after the core reset");

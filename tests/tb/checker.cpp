@@ -83,6 +83,12 @@ void Checker::memory_or_core_reset(Time when) {
     }
 }
 
+void Checker::may_lose_completed(Time before) {
+    for (int c = 0; c < 3; ++c)
+        for (PortPicture& entry : bench_.video[c].log)
+            if (!entry.matched && entry.state == PortPicture::complete && entry.end < before) entry.may_be_lost = true;
+}
+
 void Checker::on_packet(const DevicePacket& packet) {
     if (packet.aborted) return;
     if (packet.type == 0x92) {
@@ -139,7 +145,8 @@ void Checker::check_record(const DeviceRecord& record) {
             bench_.fail(text("channel %d: no record for source picture %d (picture count %u) before count %u", c,
                              gone.source, gone.count, record.picture_count));
     }
-    if (state.continuity && record.missed != skipped)
+    const bool same_epoch = state.next_entry == 0 || log[state.next_entry - 1].epoch == entry.epoch;
+    if (state.continuity && same_epoch && record.missed != skipped)
         bench_.fail(name + text(" says %u missed, the port saw %u pictures go", record.missed, skipped));
     state.continuity = true;
     state.next_entry = found + 1;

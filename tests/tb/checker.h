@@ -41,6 +41,7 @@ public:
 
     void on_packet(const DevicePacket& packet);
     void memory_or_core_reset(Time when);
+    void may_lose_completed(Time before);
     void new_epoch(int channel) { channels_[size_t(channel)].continuity = false; }
     void commit(int channel, const paff::Settings& settings);
     void settings_reset();

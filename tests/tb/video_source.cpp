@@ -147,12 +147,20 @@ void VideoSource::fall(Time now, VideoPins& pins) {
             log.back().state = PortPicture::aborted;
             log.back().end = now;
         }
-        PortPicture entry;
-        entry.epoch = epoch_;
-        entry.count = next_count_++;
-        entry.source = picture_;
-        entry.start = now;
-        log.push_back(entry);
+        if (port_enabled) {
+            counting_ = true;
+            PortPicture entry;
+            entry.epoch = epoch_;
+            entry.count = next_count_++;
+            entry.source = picture_;
+            entry.start = now;
+            log.push_back(entry);
+        } else {
+            epoch_ += counting_;
+            counting_ = false;
+            next_count_ = 0;
+            ++disabled_starts;
+        }
     }
     if (field_ == 1 && active == format.height / 2 - 1 && column == format.width - 1 && !log.empty() &&
         log.back().state == PortPicture::open && log.back().source == picture_) {

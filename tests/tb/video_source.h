@@ -61,6 +61,11 @@ public:
     Time loss_gap = 20000000;  // a loss lasts 20 us of simulated time
     std::vector<SourceEvent> events;
 
+    // The port applies its enable at a field-1 start. A start while it is
+    // clear opens no picture and restarts the count at 0.
+    bool port_enabled = true;
+    int disabled_starts = 0;
+
     void start();
     bool done() const { return state_ == State::finished; }
     bool running() const { return state_ != State::idle && state_ != State::finished; }
@@ -94,5 +99,6 @@ private:
     Time gap_end_ = 0;
     int epoch_ = 0;
     uint32_t next_count_ = 0;
+    bool counting_ = true;
     uint32_t random_ = 0x1234567;
 };
