@@ -384,7 +384,7 @@ void reset_memory(Bench& bench) {
     const Answer ring = bench.access(false, channel_register(0, RING_STATUS), 0);
     if (ring.status != 1) bench.fail(text("RING_STATUS right after the memory reset answered status %u", ring.status));
     run.checker->memory_or_core_reset(bench.now);
-    run.may_lose_before(bench.now + 300 * us);
+    run.may_lose_before(bench.now);
     for (int n = 0; n < 3; ++n) run.checker->new_epoch(n);
     run.debug_check(133900000, 0x0DDBA11u);
 
