@@ -125,33 +125,61 @@ module paff_sdram_controller #(
     logic [1:0]  command_bank;
     logic [12:0] command_row;
 
+    // The conditions are registered one cycle ahead, with every timer taken as it will be in
+    // the next cycle. They hold only while nothing changes the banks or the bursts, so a
+    // command, a promotion or a new burst is followed by one cycle without a command.
+    logic settle;
+    logic promote;
     logic a_hit, b_hit, b_other_bank;
-    logic all_closed_ready, all_idle;
+    logic a_open, b_open;
     logic column_allowed;
+    logic a_precharge_allowed, a_activate_allowed;
+    logic b_precharge_allowed, b_activate_allowed;
+    logic all_closed_ready, all_idle, any_open;
 
-    assign a_hit = bank_open[a_bank] && bank_row[a_bank] == a_row;
-    assign b_hit = bank_open[b_bank] && bank_row[b_bank] == b_row;
-    assign b_other_bank = !a_valid || b_bank != a_bank;
-    assign column_allowed = column_wait[a_bank] == 4'd0
-                         && (a_write ? write_wait == 4'd0 : read_wait == 4'd0);
-
-    always_comb begin
-        all_closed_ready = 1'b1;
-        all_idle = 1'b1;
-        for (int bank = 0; bank < 4; bank++) begin
-            if (precharge_wait[bank] != 4'd0)
-                all_closed_ready = 1'b0;
-            if (bank_open[bank] || activate_wait[bank] != 4'd0)
-                all_idle = 1'b0;
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            a_hit <= 1'b0;
+            b_hit <= 1'b0;
+            b_other_bank <= 1'b1;
+            a_open <= 1'b0;
+            b_open <= 1'b0;
+            column_allowed <= 1'b0;
+            a_precharge_allowed <= 1'b0;
+            a_activate_allowed <= 1'b0;
+            b_precharge_allowed <= 1'b0;
+            b_activate_allowed <= 1'b0;
+            all_closed_ready <= 1'b0;
+            all_idle <= 1'b0;
+            any_open <= 1'b0;
+        end else begin
+            a_hit <= bank_open[a_bank] && bank_row[a_bank] == a_row;
+            b_hit <= bank_open[b_bank] && bank_row[b_bank] == b_row;
+            b_other_bank <= !a_valid || b_bank != a_bank;
+            a_open <= bank_open[a_bank];
+            b_open <= bank_open[b_bank];
+            column_allowed <= column_wait[a_bank] <= 4'd1
+                           && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
+            a_precharge_allowed <= precharge_wait[a_bank] <= 4'd1;
+            a_activate_allowed <= activate_wait[a_bank] <= 4'd1 && activate_gap <= 4'd1;
+            b_precharge_allowed <= precharge_wait[b_bank] <= 4'd1;
+            b_activate_allowed <= activate_wait[b_bank] <= 4'd1 && activate_gap <= 4'd1;
+            all_closed_ready <= precharge_wait[0] <= 4'd1 && precharge_wait[1] <= 4'd1
+                             && precharge_wait[2] <= 4'd1 && precharge_wait[3] <= 4'd1;
+            all_idle <= bank_open == 4'd0
+                     && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
+                     && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
+            any_open <= bank_open != 4'd0;
         end
-    end
 
     always_comb begin
         command = COMMAND_NOP;
         command_bank = a_bank;
         command_row = a_row;
 
-        if (init_state == INIT_PRECHARGE) begin
+        if (settle) begin
+            command = COMMAND_NOP;
+        end else if (init_state == INIT_PRECHARGE) begin
             command = COMMAND_PRECHARGE_ALL;
         end else if (init_state == INIT_REFRESH) begin
             if (all_idle)
@@ -161,7 +189,7 @@ module paff_sdram_controller #(
                 command = COMMAND_MODE;
         end else if (init_state == RUNNING) begin
             if (refresh_due && !a_valid) begin
-                if (bank_open != 4'd0) begin
+                if (any_open) begin
                     if (all_closed_ready)
                         command = COMMAND_PRECHARGE_ALL;
                 end else if (all_idle) begin
@@ -172,11 +200,10 @@ module paff_sdram_controller #(
                     command = COMMAND_WRITE;
                 else
                     command = COMMAND_READ;
-            end else if (a_valid && !a_hit && bank_open[a_bank]) begin
-                if (precharge_wait[a_bank] == 4'd0)
+            end else if (a_valid && !a_hit && a_open) begin
+                if (a_precharge_allowed)
                     command = COMMAND_PRECHARGE;
-            end else if (a_valid && !bank_open[a_bank]
-                         && activate_wait[a_bank] == 4'd0 && activate_gap == 4'd0) begin
+            end else if (a_valid && !a_open && a_activate_allowed) begin
                 command = COMMAND_ACTIVATE;
             end
 
@@ -184,10 +211,10 @@ module paff_sdram_controller #(
             if (command == COMMAND_NOP && b_valid && b_other_bank && !b_hit && !refresh_due) begin
                 command_bank = b_bank;
                 command_row = b_row;
-                if (bank_open[b_bank]) begin
-                    if (precharge_wait[b_bank] == 4'd0)
+                if (b_open) begin
+                    if (b_precharge_allowed)
                         command = COMMAND_PRECHARGE;
-                end else if (activate_wait[b_bank] == 4'd0 && activate_gap == 4'd0) begin
+                end else if (b_activate_allowed) begin
                     command = COMMAND_ACTIVATE;
                 end
             end
@@ -284,7 +311,7 @@ module paff_sdram_controller #(
             end
 
             if (a_finishing || !a_valid) begin
-                if (b_valid && !refresh_due) begin
+                if (promote) begin
                     a_valid <= 1'b1;
                     a_write <= b_write;
                     a_bank <= b_bank;
@@ -313,6 +340,14 @@ module paff_sdram_controller #(
                 b_tag <= burst_tag;
             end
         end
+
+    assign promote = (a_finishing || !a_valid) && b_valid && !refresh_due;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            settle <= 1'b1;
+        else
+            settle <= command != COMMAND_NOP || promote || (burst_valid && burst_ready);
 
     // refresh requests, counted so that a late refresh is never lost
     always_ff @(posedge clk or negedge rst_n)
