@@ -89,6 +89,14 @@ cycle. Rows stay open until a burst needs another row of the same bank or a
 refresh closes all banks. A burst that hits the open row of its bank needs no
 activate at all.
 
+The conditions for each command (row hit, bank open, every timer) are
+registered one cycle before they are used, with each timer taken as it will
+be in the next cycle. They are only valid while the banks and the two bursts
+do not change, so every command, every promotion of B to A and every new
+burst is followed by one cycle without a command. At most every other cycle
+carries a command, which still leaves three activates or precharges between
+two column commands.
+
 The timing parameters are cycles of 8 ns. They are assumed datasheet figures
 for a 32M x 32 SDR SDRAM of the 143 MHz class at CL 3, and are parameters of
 the controller.
@@ -388,3 +396,42 @@ memory ready                sync bit       to core     core reset, reset value 0
 
 The core side of the offer and release cells is also held in reset while
 ``memory_ready`` is low.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tests/unit/mem/run.sh`` runs the memory unit tests in Verilator and prints
+one line per run and a count of passes and failures. It exits non-zero when
+any run differs from its expectation.
+
+The SDRAM model (``tests/unit/mem/sdram_model.sv``) samples in the middle of
+the memory cycle, as the inverted forwarded clock would. It checks the
+power-up wait, the initialization order and the mode word, ``tRCD``, ``tRP``,
+``tRAS``, ``tRC``, ``tRRD``, ``tWR``, ``tRFC`` and ``tMRD``, the refresh rate
+(8,192 per 64 ms with at most 8 refreshes postponed), bursts cut by a column
+command or a precharge, commands to idle banks and contention on ``DQ``. Read
+words leave it on the CAS latency edge.
+
+===================================  =================================================================
+Run                                  Checks
+===================================  =================================================================
+controller                           random bursts of 1 to 64 words at any column, then the burst
+                                     mix of the efficiency section, every word compared
+controller with a planted fault      each of ``T_RCD``, ``T_RP``, ``T_WR``, ``T_RFC``, the refresh
+                                     interval, the capture cycle (both ways) and the power-up wait
+                                     set one step wrong, and a model with a longer ``tRAS`` and
+                                     ``tRC``, must each fail
+memory, silicon and board cells      three ports and three lanes, pictures read back in band and
+                                     chunk order and compared, decimated writes and reference reads
+                                     compared, missed counts against picture counts, debug writes
+                                     and reads, the bus counters, an abort word, a stopped pixel
+                                     clock and a flushed FIFO, a full ring with pause and resume, a
+                                     core reset while a lane reads, a memory reset in mid-traffic,
+                                     and register accesses in the first cycle after each reset
+efficiency                           1920 x 64 pictures on all ports with the lanes behind them,
+                                     ``BUS_DATA_CYCLES`` over a window of 250,000 cycles must reach
+                                     61.7 %
+memory with a planted fault          an abort not counted as missed, a wrong row address, a debug
+                                     access served during a memory reset and a picture committed
+                                     with writes open must each fail
+===================================  =================================================================
