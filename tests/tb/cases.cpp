@@ -711,6 +711,325 @@ void checker_plant(Bench& bench) {
         bench.failures.clear();
 }
 
+// ring cases, on channel 0 with the other sources idle
+
+constexpr uint32_t SLOT_BYTES = 2073600;
+constexpr int SLOTS = 21;
+
+struct RingStatus {
+    unsigned committed = 0;
+    unsigned free = 0;
+};
+
+RingStatus ring_status(Bench& bench, int c) {
+    const uint32_t value = bench.read(channel_register(c, RING_STATUS));
+    return RingStatus{value & 0x1F, value >> 8 & 0x1F};
+}
+
+// capture writes and lane reads in the ring of channel 0, seen at the SDRAM pins
+class RingWatch {
+public:
+    explicit RingWatch(Bench& bench) : bench_(bench) {
+        bench.sdram.on_word = [this](bool write, uint32_t address, uint32_t value) {
+            if (address >= SLOTS * SLOT_BYTES) return;
+            const int slot = int(address / SLOT_BYTES);
+            if (write) {
+                // a new run starts at another slot or after the blanking between pictures
+                if (writes.empty() || writes.back().slot != slot || bench_.now > last_write_ + 20 * us)
+                    writes.push_back({bench_.now, slot});
+                last_write_ = bench_.now;
+                if (on_write) on_write(slot, address % SLOT_BYTES, value);
+                return;
+            }
+            ++reads[slot];
+            if (last_read_slot >= 0 && last_read_slot != slot) first_read_done[last_read_slot] = true;
+            if (!first_read_done[slot]) first_read_end[slot] = bench_.now;
+            last_read_slot = slot;
+        };
+    }
+    ~RingWatch() { bench_.sdram.on_word = nullptr; }
+
+    // the slot of the first capture write at or after a time
+    int slot_written_after(Time when) const {
+        for (const auto& entry : writes)
+            if (entry.time >= when) return entry.slot;
+        return -1;
+    }
+
+    struct WriteRun {
+        Time time;
+        int slot;
+    };
+    std::vector<WriteRun> writes;
+    uint64_t reads[SLOTS] = {};
+    Time first_read_end[SLOTS] = {};
+    bool first_read_done[SLOTS] = {};
+    int last_read_slot = -1;
+    std::function<void(int slot, uint32_t offset, uint32_t value)> on_write;
+
+private:
+    Bench& bench_;
+    Time last_write_ = 0;
+};
+
+uint32_t pixels_word(const PictureStore& store, int source, int width, uint32_t offset) {
+    const uint8_t* row = store.row(source, int(offset / uint32_t(width)));
+    const uint32_t column = offset % uint32_t(width);
+    return uint32_t(row[column]) | uint32_t(row[column + 1]) << 8 | uint32_t(row[column + 2]) << 16 |
+           uint32_t(row[column + 3]) << 24;
+}
+
+const PortPicture* started(Bench& bench, int n, int source) {
+    for (const PortPicture& entry : bench.video[n].log)
+        if (entry.source == source) return &entry;
+    return nullptr;
+}
+
+bool wait_started(Bench& bench, int n, int source, Time timeout) {
+    return bench.run_until([&bench, n, source] { return started(bench, n, source) != nullptr; }, timeout);
+}
+
+const MatchedRecord* first_record_after(Run& run, int c, Time when) {
+    for (const MatchedRecord& record : run.checker->matched[c])
+        if (record.time > when) return &record;
+    return nullptr;
+}
+
+const PortPicture* counted(Bench& bench, int n, uint32_t count) {
+    for (const PortPicture& entry : bench.video[n].log)
+        if (entry.count == count) return &entry;
+    return nullptr;
+}
+
+void expect_record(Bench& bench, const MatchedRecord* record, int source, uint32_t count, uint16_t missed,
+                   const char* what) {
+    if (!record)
+        bench.fail(text("no record %s", what));
+    else if (record->source != source || record->picture_count != count || record->missed != missed)
+        bench.fail(text("record %s is source %d count %u missed %u, expected %d %u %u", what, record->source,
+                        record->picture_count, record->missed, source, count, missed));
+}
+
+// Picture 2 breaks on a short line and picture 3 is committed with one
+// missed. A core reset while the lane reads picture 3 reclaims its slot, so
+// picture 4 carries both.
+void ring_reclaim_missed(Bench& bench) {
+    Run run(bench, 256, 64, 8);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 8);
+    bench.video[0].short_lines = {{SourceEvent::loss, 2, 0, 5, false}};
+    RingWatch ring(bench);
+    run.bring_up();
+    bench.video[0].start();
+    bench.host.allow_aborted = true;
+
+    if (!wait_started(bench, 0, 3, 5000 * us)) {
+        bench.fail("picture 3 never started");
+        return;
+    }
+    bench.run_for(40 * us + run.picture_period() / 4);
+    const int slot = ring.slot_written_after(started(bench, 0, 3)->start);
+    if (slot < 0) {
+        bench.fail("no capture write of picture 3");
+        return;
+    }
+    if (!bench.run_until([&ring, slot] { return ring.reads[slot] > 0; }, 2000 * us))
+        bench.fail("the lane never read picture 3");
+    run.reset(CORE);
+    const Time reset = bench.now;
+    run.core_reset_seen();
+    const RingStatus status = ring_status(bench, 0);
+    if (status.committed != 0 || status.free != SLOTS - 1)
+        bench.fail(text("RING_STATUS after the reset shows %u committed and %u free, expected 0 and %d",
+                        status.committed, status.free, SLOTS - 1));
+    run.reprogram_after_core_reset();
+    run.finish(false);
+
+    expect_record(bench, first_record_after(run, 0, reset), 4, 4, 2, "after the core reset");
+}
+
+// A field-1 VSYNC in field 2 of picture 2 aborts it and starts picture 3 on
+// the same edge, which takes the same slot and is not skipped.
+void ring_abort_restart(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 6);
+    using E = SourceEvent;
+    bench.video[0].events = {{E::loss, 2, 1, 10, false}, {E::return_at_start, 3, 0, 0, false}};
+    bench.video[0].loss_gap = 0;
+    RingWatch ring(bench);
+
+    // after the first row 0 word of picture 3, every word in its slot is its own
+    int third_slot = -1;
+    uint64_t foreign = 0;
+    ring.on_write = [&](int slot, uint32_t offset, uint32_t value) {
+        if (!started(bench, 0, 3)) return;
+        if (third_slot < 0) {
+            if (offset >= uint32_t(run.width)) return;
+            third_slot = slot;
+        }
+        if (slot == third_slot && value != pixels_word(run.stores[0], 3, run.width, offset) && foreign++ == 0)
+            bench.fail(text("slot %d: word at offset %u written after picture 3 began is not picture 3", slot,
+                            offset));
+    };
+
+    run.bring_up();
+    bench.video[0].start();
+    run.finish(true);
+
+    const PortPicture* second = started(bench, 0, 2);
+    const int second_slot = second ? ring.slot_written_after(second->start) : -1;
+    if (second_slot < 0 || third_slot < 0)
+        bench.fail("no capture writes of pictures 2 and 3");
+    else if (second_slot != third_slot)
+        bench.fail(text("picture 3 was written to slot %d, the aborted picture 2 to slot %d", third_slot,
+                        second_slot));
+    bool found = false;
+    for (const MatchedRecord& record : run.checker->matched[0]) found |= record.source == 3;
+    if (!found) bench.fail("picture 3 was not recorded");
+    for (const MatchedRecord& record : run.checker->matched[0])
+        if (record.source == 3 && (record.picture_count != 3 || record.missed != 1))
+            bench.fail(text("picture 3 recorded with count %u and %u missed, expected 3 and 1", record.picture_count,
+                            record.missed));
+}
+
+// Ring one slot short of full, lane enabled, core reset at its first read
+// burst. The port is enabled again at once, so the next picture start takes
+// the reclaimed slot.
+void ring_reclaim_reads(Bench& bench) {
+    const int pictures = SLOTS + 1;
+    Run run(bench, 256, 64, pictures);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, pictures);
+    RingWatch ring(bench);
+    run.bring_up();
+    bench.write(channel_register(0, LANE_CONTROL), 0);
+    bench.video[0].start();
+    bench.host.allow_aborted = true;
+
+    const Time limit = run.picture_period() * Time(pictures + 2);
+    if (!wait_started(bench, 0, SLOTS - 1, limit)) bench.fail("the ring never filled");
+    bench.run_for(20 * us);
+    // slot 0 is offered to the disabled lane and counts as read
+    RingStatus status = ring_status(bench, 0);
+    if (status.committed != SLOTS - 2 || status.free != 0)
+        bench.fail(text("RING_STATUS before the lane starts shows %u committed and %u free, expected %d and 0",
+                        status.committed, status.free, SLOTS - 2));
+    bench.write(channel_register(0, LANE_CONTROL), 1);
+    if (!bench.run_until([&ring] { return ring.reads[0] > 0; }, 100 * us)) bench.fail("the lane never read slot 0");
+    run.reset(CORE);
+    const Time reset = bench.now;
+    run.core_reset_seen();
+    run.checker->settings_reset();
+    for (int c = 0; c < 3; ++c) run.program_channel(c, true);
+    bench.video[0].port_enabled = true;
+    // slot 0 reclaimed, slot 1 offered at once
+    status = ring_status(bench, 0);
+    if (status.committed != SLOTS - 3 || status.free != 1)
+        bench.fail(text("RING_STATUS after the reset shows %u committed and %u free, expected %d and 1",
+                        status.committed, status.free, SLOTS - 3));
+
+    run.finish(false);
+    for (const auto& event : run.checker->events)
+        if (event[0] == 0 && event[1] == 3) bench.fail("channel 0 paused, the reclaimed slot was not taken");
+    const PortPicture* last = started(bench, 0, SLOTS);
+    if (!last || ring.slot_written_after(last->start) != 0)
+        bench.fail(text("picture %d did not take the reclaimed slot 0", SLOTS));
+    expect_record(bench, first_record_after(run, 0, reset), 1, 1, 1, "after the core reset");
+}
+
+// An offer waits at the disabled lane when the core resets. The lane is then
+// offered the next slot, and its record counts the reclaimed picture.
+void ring_offer_reset(Bench& bench) {
+    Run run(bench, 256, 64, 6);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, 6);
+    RingWatch ring(bench);
+    run.bring_up();
+    bench.write(channel_register(0, LANE_CONTROL), 0);
+    bench.video[0].start();
+    bench.host.allow_aborted = true;
+
+    if (!wait_started(bench, 0, 1, 5000 * us)) bench.fail("picture 1 never started");
+    run.wait_line(0, 0, 10, 5000 * us);
+    const RingStatus status = ring_status(bench, 0);
+    if (status.committed != 0 || status.free != SLOTS - 2)
+        bench.fail(text("RING_STATUS with the offer waiting shows %u committed and %u free, expected 0 and %d",
+                        status.committed, status.free, SLOTS - 2));
+    run.reset(CORE);
+    const Time reset = bench.now;
+    run.core_reset_seen();
+    run.reprogram_after_core_reset();
+    run.finish(false);
+
+    if (ring.reads[0] != 0) bench.fail("the lane read the reclaimed slot 0");
+    expect_record(bench, first_record_after(run, 0, reset), 1, 1, 1, "after the core reset");
+}
+
+// The lane stays disabled until the ring is full and capture pauses. It then
+// drains the ring, and capture resumes at the first start with RING_RESUME
+// free slots.
+void ring_full_resume(Bench& bench) {
+    const int pictures = SLOTS + 3;
+    Run run(bench, 256, 64, pictures);
+    Scene scene;
+    scene.kind = "vertical";
+    run.scenes(scene, pictures);
+    RingWatch ring(bench);
+    run.bring_up();
+    bench.write(channel_register(0, LANE_CONTROL), 0);
+
+    // pictures skipped while the ring is full carry no record
+    uint32_t paused_at = 0, resumed_at = 0;
+    bench.on_packet = [&](const DevicePacket& packet) {
+        if (!packet.aborted && packet.type == 0x92 && packet.payload[0] == 0) {
+            const uint32_t count = uint32_t(packet.payload[2]) | uint32_t(packet.payload[3]) << 8 |
+                                   uint32_t(packet.payload[4]) << 16 | uint32_t(packet.payload[5]) << 24;
+            if (packet.payload[1] == 3 && !paused_at) paused_at = count;
+            if (packet.payload[1] == 4 && !resumed_at) {
+                resumed_at = count;
+                for (PortPicture& entry : bench.video[0].log)
+                    if (entry.count >= paused_at && entry.count < resumed_at) entry.may_be_lost = true;
+            }
+        }
+        run.checker->on_packet(packet);
+    };
+    bench.video[0].start();
+
+    const Time limit = run.picture_period() * Time(pictures + 2);
+    if (!bench.run_until([&paused_at] { return paused_at != 0; }, limit)) bench.fail("capture never paused");
+    if (paused_at != SLOTS) bench.fail(text("capture paused at picture count %u, expected %d", paused_at, SLOTS));
+    const uint32_t port = bench.read(channel_register(0, PORT_STATUS));
+    if (!(port & 8)) bench.fail(text("PORT_STATUS %08x does not show the pause", port));
+    // one slot is offered to the disabled lane
+    const RingStatus status = ring_status(bench, 0);
+    if (status.committed != SLOTS - 1 || status.free != 0)
+        bench.fail(text("RING_STATUS while paused shows %u committed and %u free, expected %d and 0",
+                        status.committed, status.free, SLOTS - 1));
+    bench.write(channel_register(0, LANE_CONTROL), 1);
+    if (!bench.run_until([&resumed_at] { return resumed_at != 0; }, limit)) bench.fail("capture never resumed");
+
+    // the resumed start is the first one after the lane has read two slots
+    const Time freed = std::max(ring.first_read_end[0], ring.first_read_end[1]);
+    const PortPicture* resumed = counted(bench, 0, resumed_at);
+    const PortPicture* before = counted(bench, 0, resumed_at - 1);
+    if (resumed && before && (resumed->start < freed || before->start > freed + 20 * us))
+        bench.fail(text("capture resumed at the start at %.1f us, the lane had read two slots at %.1f us",
+                        double(resumed->start) * 1e-6, double(freed) * 1e-6));
+    run.finish(true);
+    for (int slot = 0; slot < SLOTS; ++slot)
+        if (ring.reads[slot] == 0) bench.fail(text("slot %d was never read", slot));
+    if (resumed_at)
+        for (const MatchedRecord& record : run.checker->matched[0])
+            if (record.picture_count == resumed_at && record.missed != resumed_at - SLOTS)
+                bench.fail(text("the first record after the resume says %u missed, expected %u", record.missed,
+                                resumed_at - SLOTS));
+}
+
 CaseRegistration registrations[] = {
     Case{"self_checker_plant", true, {}, checker_plant},
     Case{"self_generated_sources", true, {}, generated_sources},
@@ -723,6 +1042,11 @@ CaseRegistration registrations[] = {
     Case{"link_cut_write", false, {}, link_cut_write},
     Case{"link_cut_read", false, {}, link_cut_read},
     Case{"core_reset_upload", false, {}, core_reset_upload},
+    Case{"ring_reclaim_missed", false, {}, ring_reclaim_missed},
+    Case{"ring_abort_restart", false, {}, ring_abort_restart},
+    Case{"ring_reclaim_reads", false, {}, ring_reclaim_reads},
+    Case{"ring_offer_reset", false, {}, ring_offer_reset},
+    Case{"ring_full_resume", false, {}, ring_full_resume},
 };
 
 bool exists(const std::string& path) {

@@ -176,6 +176,7 @@ void Checker::check_record(const DeviceRecord& record) {
     summary.missed = record.missed;
     summary.reference_valid = record.reference_valid;
     summary.field_pair = record.field_pair;
+    summary.time = record.time;
     matched[c].push_back(summary);
 
     std::string difference;

@@ -33,6 +33,7 @@ struct MatchedRecord {
     uint16_t missed = 0;
     bool reference_valid = false;
     bool field_pair = false;
+    Time time = 0;
 };
 
 class Checker {

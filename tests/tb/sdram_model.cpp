@@ -114,9 +114,12 @@ void SdramModel::step_burst(const SdramPins& pins) {
         memory_[k] = Word{value, generation_};
         banks_[burst_.bank].write_end = now_;
         ++words_written;
+        if (on_word) on_word(true, burst_.row << 14 | burst_.bank << 12 | column << 2, value);
     } else {
-        output_[edges + uint64_t(cas_latency_)] = peek(burst_.bank, burst_.row, column);
+        const uint32_t value = peek(burst_.bank, burst_.row, column);
+        output_[edges + uint64_t(cas_latency_)] = value;
         ++words_read;
+        if (on_word) on_word(false, burst_.row << 14 | burst_.bank << 12 | column << 2, value);
     }
 
     if (++burst_.index == burst_.length) end_burst(false);

@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <string>
 #include <unordered_map>
@@ -42,6 +43,9 @@ class SdramModel {
 public:
     SdramTiming timing;
     bool trace = false;
+
+    // every word that moves on the bus, with its byte address in the address map
+    std::function<void(bool write, uint32_t address, uint32_t value)> on_word;
 
     void rise(Time now, const SdramPins& pins);
     void fall();

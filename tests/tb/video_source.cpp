@@ -135,10 +135,18 @@ void VideoSource::fall(Time now, VideoPins& pins) {
 
     const int active = line_ - format.field_blank;
     const int column = pixel_ - format.back_porch;
-    if (active >= 0 && active < format.height / 2 && column >= 0 && column < format.width) {
+    bool short_line = false;
+    for (const SourceEvent& event : short_lines)
+        short_line |= event.picture == picture_ && event.field == field_ && event.line == active;
+    const int run = short_line ? format.width - 8 : format.width;
+    if (active >= 0 && active < format.height / 2 && column >= 0 && column < run) {
         pins.de = true;
         const uint8_t luma = row(picture_, 2 * active + field_)[column];
         pins.y = uint16_t(luma << 2 | (noise & 3));
+    }
+    if (short_line && column == run && !log.empty() && log.back().state == PortPicture::open) {
+        log.back().state = PortPicture::aborted;
+        log.back().end = now;
     }
 
     // the port's view

@@ -61,6 +61,9 @@ public:
     Time loss_gap = 20000000;  // a loss lasts 20 us of simulated time
     std::vector<SourceEvent> events;
 
+    // lines whose DE run ends early, which breaks the open picture
+    std::vector<SourceEvent> short_lines;
+
     // The port applies its enable at a field-1 start. A start while it is
     // clear opens no picture and restarts the count at 0.
     bool port_enabled = true;
