@@ -302,11 +302,14 @@ after a take while its head and its reserved words are renewed. A lane
 requester can so be taken at most every third cycle, which is far above the
 rate of one burst of 32 or 64 words.
 
-To reach the clock, the round-robin choice within each candidate group is made
-one cycle ahead of S and registered with the winner's burst fields. S then
-takes the winner of the highest group that can still go, after checking the
-channel interlock, the queue and ``hold`` again, and rejecting a burst winner
-that it took in the previous cycle. Because the winners see the tables one
+To reach the clock, the choice within each candidate group is made one cycle
+ahead of S and registered with the winner's burst fields. The capture writers,
+the ring operations and the releases are chosen round-robin among their three
+channels. The ten lane and debug requesters are offered in turn, one per
+cycle, so each is looked at every 10 cycles, which the controller queue hides
+because a burst takes at least 32 cycles. S then takes the winner of the
+highest group that can still go, after checking the channel interlock, the
+queue and ``hold`` again. Because the winners see the tables one
 cycle late, the channel interlock lasts one cycle longer than in the ring
 protocol section: a channel stays busy while its operation is in S, R, D or W
 and in the cycle after W. This adds a stall and no bypass, so the properties

@@ -200,7 +200,6 @@ module paff_arbiter #(
 
     // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
-    logic [3:0] burst_last;
     logic [1:0] capture_pick, ring_pick, release_pick;
     logic [3:0] burst_pick;
 
@@ -217,23 +216,21 @@ module paff_arbiter #(
     endfunction
 
     always_comb begin
-        logic [9:0] burst_above;
-
         capture_pick = pick_of_three(capture_candidate, capture_last);
         ring_pick = pick_of_three(ring_candidate, ring_last);
         release_pick = pick_of_three(release_candidate, release_last);
-
-        for (int index = 0; index < 10; index++)
-            burst_above[index] = burst_candidate[index] && 4'(index) > burst_last;
-        burst_pick = '0;
-        for (int index = 9; index >= 0; index--)
-            if (burst_candidate[index])
-                burst_pick = 4'(index);
-        if (burst_above != '0)
-            for (int index = 9; index >= 0; index--)
-                if (burst_above[index])
-                    burst_pick = 4'(index);
     end
+
+    // the lane and debug bursts are offered in turn, one requester per cycle
+    logic [3:0] burst_scan;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            burst_scan <= '0;
+        else
+            burst_scan <= burst_scan == 4'd9 ? 4'd0 : burst_scan + 4'd1;
+
+    assign burst_pick = burst_scan;
 
     // group winners, registered
     logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
@@ -256,7 +253,7 @@ module paff_arbiter #(
             winner_capture_valid <= capture_candidate != '0;
             winner_ring_valid <= ring_candidate != '0;
             winner_release_valid <= release_candidate != '0;
-            winner_burst_valid <= burst_candidate != '0;
+            winner_burst_valid <= burst_candidate[burst_scan];
         end
 
     always_ff @(posedge clk) begin
@@ -294,10 +291,6 @@ module paff_arbiter #(
             winner_burst_write <= debug_write;
     end
 
-    // a burst of another requester was taken in the last cycle, so its winner is stale
-    logic       burst_taken_last;
-    logic [3:0] burst_taken_pick;
-
     // select stage: the highest group whose winner can still go
     logic capture_found, ring_found, release_found, burst_found;
     logic       winner_burst_channel;
@@ -310,8 +303,7 @@ module paff_arbiter #(
     assign release_found = winner_release_valid && !busy[winner_release] && !hold[winner_release];
     assign burst_found = winner_burst_valid && queue_free
         && (winner_burst == 4'd9 || !hold[winner_burst_lane])
-        && (winner_burst_channel ? !busy[winner_burst[1:0]]
-                                 : !(burst_taken_last && burst_taken_pick == winner_burst));
+        && (!winner_burst_channel || !busy[winner_burst[1:0]]);
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -322,15 +314,10 @@ module paff_arbiter #(
             capture_last <= 2'd2;
             ring_last <= 2'd2;
             release_last <= 2'd2;
-            burst_last <= 4'd9;
-            burst_taken_last <= 1'b0;
-            burst_taken_pick <= '0;
         end else begin
             s_valid <= capture_found || ring_found || release_found || burst_found;
             s_channel_operation <= 1'b1;
             s_write <= 1'b0;
-            burst_taken_last <= 1'b0;
-            burst_taken_pick <= winner_burst;
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
@@ -361,8 +348,6 @@ module paff_arbiter #(
                 s_operation <= OP_RELEASE;
                 s_address <= {20'd0, release_slot[winner_release]};
             end else if (burst_found) begin
-                burst_last <= winner_burst;
-                burst_taken_last <= !winner_burst_channel;
                 s_channel <= winner_burst[1:0];
                 s_channel_operation <= winner_burst_channel;
                 if (winner_burst_channel)
