@@ -151,12 +151,31 @@ module paff_capture_writer #(
                 word_valid <= 1'b0;
         end
 
-    logic [5:0]  global_slot;
+    // slot base from a table of the channel's 21 slots, one cycle after the answer
+    logic        answer_pending;
+    logic        answer_granted_held;
+    logic [4:0]  answer_slot_held;
     logic [24:0] global_slot_base;
-    assign global_slot = 6'(21 * CHANNEL) + {1'b0, answer_slot};
-    assign global_slot_base = ({19'd0, global_slot} << 19) - ({19'd0, global_slot} << 12)
-                            - ({19'd0, global_slot} << 10) - ({19'd0, global_slot} << 9)
-                            - ({19'd0, global_slot} << 8);
+
+    always_comb begin
+        global_slot_base = '0;
+        for (int slot = 0; slot < 21; slot++)
+            if (answer_slot_held == 5'(slot))
+                global_slot_base = 25'((21 * CHANNEL + slot) * 518400);
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            answer_pending <= 1'b0;
+            answer_granted_held <= 1'b0;
+            answer_slot_held <= '0;
+        end else begin
+            answer_pending <= answer_valid;
+            if (answer_valid) begin
+                answer_granted_held <= answer_granted;
+                answer_slot_held <= answer_slot;
+            end
+        end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -177,9 +196,9 @@ module paff_capture_writer #(
             if (message_take)
                 message_valid <= 1'b0;
 
-            if (answer_valid) begin
+            if (answer_pending) begin
                 waiting <= 1'b0;
-                holding <= answer_granted;
+                holding <= answer_granted_held;
                 slot_base <= global_slot_base;
                 row_known <= 1'b0;
                 first_row_seen <= 1'b0;
