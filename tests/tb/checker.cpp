@@ -148,6 +148,11 @@ void Checker::check_record(const DeviceRecord& record) {
     const bool same_epoch = state.next_entry == 0 || log[state.next_entry - 1].epoch == entry.epoch;
     if (state.continuity && same_epoch && record.missed != skipped)
         bench_.fail(name + text(" says %u missed, the port saw %u pictures go", record.missed, skipped));
+
+    // a reset can lose a picture without a count, never count one that was not lost
+    if (!state.continuity && same_epoch && record.missed > skipped)
+        bench_.fail(name + text(" says %u missed across a reset, the port saw only %u pictures go", record.missed,
+                                skipped));
     state.continuity = true;
     state.next_entry = found + 1;
     entry.matched = true;
