@@ -41,7 +41,9 @@ memory     The SDRAM controller reinitializes the SDRAM, every ring returns to a
            every open picture breaks and its port reports source loss and lock again.
            Each lane aborts its current picture without a record, clears reference-valid
            and sets its write buffer to 0. Register accesses to the debug port and ring
-           status answer status 3 while it lasts.
+           status answer status 3 while it lasts. Pictures that start before the SDRAM
+           is initialized again are dropped by the capture writers without a count, and
+           every picture that starts after the answer to the command is captured.
 core       Lanes, registers, trace and the core side of the host link return to their
            reset state, so settings and port formats take their reset values and
            reference-valid is cleared. With ``PORT_CONTROL`` at 0 every port completes its
