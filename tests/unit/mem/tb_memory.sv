@@ -638,13 +638,18 @@ module tb_memory;
                 send_picture(channel, 0);
             wait_lanes(received_before + 3, 3000);
         end else begin
-            // bus efficiency with every port capturing and the lanes behind
-            bus_expect(1, 16'h000A, 32'd250000, 0, value);
+            // bus efficiency with every port capturing and the lanes behind: the lanes start
+            // once four pictures of each port wait, so they have work for the whole window
+            for (int lane = 0; lane < 3; lane++)
+                lane_enable[lane] = 0;
             for (int picture = 0; picture < 8; picture++)
                 for (int channel = 0; channel < 3; channel++)
                     send_picture(channel, 0);
-            repeat (12) @(posedge core_clk);
-            wait (ring_committed[0] >= 5'd2 && ring_committed[1] >= 5'd2 && ring_committed[2] >= 5'd2);
+            wait (ring_committed[0] >= 5'd4 && ring_committed[1] >= 5'd4 && ring_committed[2] >= 5'd4);
+            for (int lane = 0; lane < 3; lane++)
+                lane_enable[lane] = 1;
+            repeat (200) @(posedge core_clk);
+            bus_expect(1, 16'h000A, 32'd250000, 0, value);
             repeat (250000 * 8 / 20 + 2000) @(posedge core_clk);
             bus_expect(0, 16'h0008, 32'd0, 0, value);
             check(value == 32'd250000, $sformatf("BUS_CYCLES %0d", value));
