@@ -9,11 +9,11 @@ mkdir -p "$out"
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json "$build/synth/paff_top.json" --lpf constraints/paff.lpf \
-    --placer static --seed "$seed" \
+    --json "${NETLIST:-$build/synth/paff_top.json}" --lpf constraints/paff.lpf \
+    --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/paff_top.config" \
-    --log "$out/nextpnr.log" "$@"
+    --log "$out/nextpnr.log" ${PLACER:---placer static} "$@"
 echo "pnr: seed $seed took $(( $(date +%s) - start )) s" | tee "$out/time.txt"
 
 python3 flow/timing.py "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt"
