@@ -153,22 +153,25 @@ through the whole sequence again, and its contents are lost.
 Command and data timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The controller decides a command in cycle ``t``. The command passes three
+The controller decides a command in cycle ``t``. The command passes four
 registers in the controller and reaches the D input of the I/O cell register in
-cycle ``t + 3``, and the pad in ``t + 4``. The three stages line up the write
+cycle ``t + 4``, and the pad in ``t + 5``. The four stages line up the write
 data: the word for a write command is fetched from its requester in ``t + 1``,
-arrives in ``t + 2`` and is registered for the I/O cell in ``t + 3``, together
-with its command. Words 1 to 7 follow one per cycle.
+leaves the requester's memory in ``t + 2``, is registered next to that memory,
+passes the multiplexer of the arbiter in ``t + 3`` and is registered for the
+I/O cell together with its command. Words 1 to 7 follow one per cycle. The
+register after each memory keeps the slow memory output (about 5 ns at speed
+grade 7) off every path with logic.
 
 The controller is written for a forwarded clock that rises in the middle of the
 memory cycle, so the SDRAM samples the command that left the I/O register at
-the start of cycle ``t + 4`` half a cycle later. For a read in cycle ``t``, word
+the start of cycle ``t + 5`` half a cycle later. For a read in cycle ``t``, word
 0 leaves the SDRAM 2 cycles plus ``tAC`` after that edge and is captured by
-the input register of the I/O cell at the start of cycle ``t + 8``. The
+the input register of the I/O cell at the start of cycle ``t + 9``. The
 controller takes it from the I/O cell in that cycle (``READ_CAPTURE = 5``
 cycles after the command reached the I/O cell) and hands it to the requester
-in ``t + 9``. A write burst's completion is signalled in the cycle in which
-the SDRAM takes its last word (``t + 11`` for the last write command).
+in ``t + 10``. A write burst's completion is signalled in the cycle in which
+the SDRAM takes its last word (``t + 12`` for the last write command).
 
 I/O timing budget
 ^^^^^^^^^^^^^^^^^
@@ -295,12 +298,12 @@ into the read data FIFO together with the words of its bursts already issued
 eligible only when all its words are in the write data FIFO beyond the words
 of bursts already issued, and when its completion token has room.
 
-A requester's eligibility is formed from its FIFO levels and counters and
-registered before S sees it. The head of the request FIFO is popped in the
-cycle after S takes it, and the requester stays ineligible for two cycles
-after a take while its head and its reserved words are renewed. A lane
-requester can so be taken at most every third cycle, which is far above the
-rate of one burst of 32 or 64 words.
+A requester's FIFO levels and reserved words are summed into registers, and
+its eligibility is registered after them before S sees it. The head of the
+request FIFO is popped in the cycle after S takes it, and the requester stays
+ineligible for three cycles after a take while its head and the sums are
+renewed. A lane requester can so be taken at most every fourth cycle, which is
+far above the rate of one burst of 32 or 64 words.
 
 To reach the clock, the choice within each candidate group is made one cycle
 ahead of S and registered with the winner's burst fields. The capture writers,

@@ -573,6 +573,13 @@ module paff_arbiter #(
     logic        w_write_burst, w_read_burst;
     logic        w_reclaim;
     logic        w_closing;
+    logic [69:0] w_descriptor;
+    logic [15:0] w_lost;
+    logic [4:0]  w_offer_slot;
+
+    // the descriptor memory output is registered before the missed count is added
+    assign offer_data = {w_offer_slot, w_descriptor[69:38], add_saturated(w_descriptor[37:22], w_lost),
+                         w_descriptor[21:11], w_descriptor[10:0]};
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -604,9 +611,9 @@ module paff_arbiter #(
             w_address <= d_address;
             w_words <= d_words;
             w_tag <= d_tag;
-            offer_data <= {d_read_pointer, descriptor_read[69:38],
-                           add_saturated(descriptor_read[37:22], d_lost),
-                           descriptor_read[21:11], descriptor_read[10:0]};
+            w_descriptor <= descriptor_read;
+            w_lost <= d_lost;
+            w_offer_slot <= d_read_pointer;
             descriptor_write <= d_valid && d_operation == OP_END;
             descriptor_write_address <= {d_channel, d_write_pointer};
             descriptor_write_data <= {d_count, d_missed, d_width, d_height};
@@ -742,17 +749,25 @@ module paff_arbiter #(
         end
     end
 
-    always_ff @(posedge clk)
+    // the sources are registered next to their memories before the multiplexer
+    logic [3:0]       fetch_tag_arrived;
+    logic [2:0][31:0] capture_data_held, decimated_data_held;
+
+    always_ff @(posedge clk) begin
         fetch_tag <= write_pop_tag;
+        fetch_tag_arrived <= fetch_tag;
+        capture_data_held <= capture_data;
+        decimated_data_held <= decimated_data;
+    end
 
     always_comb
-        case (fetch_tag)
-            4'd0: write_data = capture_data[0];
-            4'd1: write_data = capture_data[1];
-            4'd2: write_data = capture_data[2];
-            4'd6: write_data = decimated_data[0];
-            4'd7: write_data = decimated_data[1];
-            4'd8: write_data = decimated_data[2];
+        case (fetch_tag_arrived)
+            4'd0: write_data = capture_data_held[0];
+            4'd1: write_data = capture_data_held[1];
+            4'd2: write_data = capture_data_held[2];
+            4'd6: write_data = decimated_data_held[0];
+            4'd7: write_data = decimated_data_held[1];
+            4'd8: write_data = decimated_data_held[2];
             default: write_data = debug_data_held;
         endcase
 

@@ -44,9 +44,16 @@ module paff_capture_writer #(
 
     localparam int STAGING_LOG2 = 7;
 
-    logic       word_valid;
-    logic [3:0] tag;
-    assign tag = fifo_read_data[35:32];
+    logic        fifo_read_enable_last;
+    logic        word_valid;
+    logic [35:0] word;
+    logic [3:0]  tag;
+    assign tag = word[35:32];
+
+    // the fifo word is registered before any decision, off the memory output
+    always_ff @(posedge clk)
+        if (fifo_read_enable_last)
+            word <= fifo_read_data;
 
     logic        holding;
     logic        waiting;
@@ -72,7 +79,7 @@ module paff_capture_writer #(
     logic                  staging_space;
     assign staging_space = (staging_write - staging_read) < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2);
 
-    // decision on the word in the fifo output register
+    // decision on the registered word
     logic       consume;
     logic       store_pixel;
     logic       take_line;
@@ -136,7 +143,6 @@ module paff_capture_writer #(
     end
 
     // one word every other cycle, four times the port's rate
-    logic fifo_read_enable_last;
     assign fifo_read_enable = !fifo_read_empty && !word_valid && !fifo_read_enable_last;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -218,7 +224,7 @@ module paff_capture_writer #(
             if (place_message && placed_kind == MESSAGE_TAKE) begin
                 message_valid <= 1'b1;
                 message_kind <= MESSAGE_TAKE;
-                message_count <= fifo_read_data[31:0];
+                message_count <= word[31:0];
                 message_resume <= resume_level;
                 waiting <= 1'b1;
             end
@@ -226,14 +232,14 @@ module paff_capture_writer #(
             if (place_message && placed_kind == MESSAGE_END) begin
                 message_valid <= 1'b1;
                 message_kind <= MESSAGE_END;
-                message_count <= fifo_read_data[31:0];
+                message_count <= word[31:0];
                 message_width <= {words_per_row, 2'b00};
                 message_height <= last_row + 11'd1;
                 holding <= 1'b0;
             end
 
             if (take_line) begin
-                last_row <= fifo_read_data[10:0];
+                last_row <= word[10:0];
                 row_known <= 1'b1;
                 burst_fill <= '0;
                 row_words <= '0;
@@ -246,7 +252,7 @@ module paff_capture_writer #(
                     burst_address <= slot_base;
                 end else begin
                     multiply_busy <= 1'b1;
-                    multiply_row <= fifo_read_data[10:0];
+                    multiply_row <= word[10:0];
                     multiply_addend <= {16'd0, width_known ? words_per_row : row_words};
                     multiply_sum <= slot_base;
                     multiply_step <= '0;
@@ -293,7 +299,7 @@ module paff_capture_writer #(
         .write_clk     (clk),
         .write_enable  (store_pixel),
         .write_address (staging_write[STAGING_LOG2-1:0]),
-        .write_data    (fifo_read_data[31:0]),
+        .write_data    (word[31:0]),
         .read_clk      (clk),
         .read_enable   (data_fetch),
         .read_address  (staging_read[STAGING_LOG2-1:0]),

@@ -84,14 +84,19 @@ module paff_requester_bridge #(
         else if (take_last)
             head_loaded <= 1'b0;
 
-    // eligibility is registered, and a take blocks two cycles while the head and the counts catch up
+    // The levels are summed into registers and the eligibility is registered after them, so a
+    // take blocks three cycles while the head and the sums catch up.
     logic eligible_now;
+    logic take_before;
 
     always_ff @(posedge memory_clk or negedge memory_rst_n)
-        if (!memory_rst_n)
+        if (!memory_rst_n) begin
             eligible <= 1'b0;
-        else
-            eligible <= eligible_now && !take && !take_last;
+            take_before <= 1'b0;
+        end else begin
+            eligible <= eligible_now && !take && !take_last && !take_before;
+            take_before <= take_last;
+        end
 
     // words reserved by bursts taken and not yet moved
     logic [DATA_DEPTH_LOG2+1:0] reserved;
@@ -157,9 +162,21 @@ module paff_requester_bridge #(
                 done_open <= done_open + 5'(take_last) - 5'(done);
 
         // a burst is issued once all its words have crossed
-        assign eligible_now = head_loaded
-            && {1'b0, data_read_level} >= reserved + (DATA_DEPTH_LOG2 + 2)'(words)
-            && done_write_level + done_open < 5'd15;
+        logic [DATA_DEPTH_LOG2+1:0] words_unreserved;
+        logic                       done_room;
+
+        always_ff @(posedge memory_clk or negedge memory_rst_n)
+            if (!memory_rst_n) begin
+                words_unreserved <= '0;
+                done_room <= 1'b0;
+            end else begin
+                words_unreserved <= {1'b0, data_read_level} - reserved;
+                done_room <= done_write_level + done_open < 5'd15;
+            end
+
+        assign eligible_now = head_loaded && done_room
+            && !words_unreserved[DATA_DEPTH_LOG2+1]
+            && words_unreserved >= (DATA_DEPTH_LOG2 + 2)'(words);
 
         always_ff @(posedge core_clk or negedge core_rst_n)
             if (!core_rst_n)
@@ -206,9 +223,16 @@ module paff_requester_bridge #(
                 data_loaded <= 1'b0;
 
         // a burst is issued only when its read data fits
+        logic [DATA_DEPTH_LOG2+1:0] words_committed;
+
+        always_ff @(posedge memory_clk or negedge memory_rst_n)
+            if (!memory_rst_n)
+                words_committed <= '0;
+            else
+                words_committed <= {1'b0, data_write_level} + reserved;
+
         assign eligible_now = head_loaded
-            && {1'b0, data_write_level} + reserved + (DATA_DEPTH_LOG2 + 2)'(words)
-               <= (DATA_DEPTH_LOG2 + 2)'(DATA_DEPTH);
+            && words_committed + (DATA_DEPTH_LOG2 + 2)'(words) <= (DATA_DEPTH_LOG2 + 2)'(DATA_DEPTH);
 
         assign write_data_ready = 1'b0;
         assign fetch_data = '0;

@@ -23,7 +23,7 @@ module paff_sdram_controller #(
     input  logic [6:0]  burst_words,
     input  logic [3:0]  burst_tag,
 
-    // write data, returned by the source in the cycle after write_pop
+    // write data, returned by the source two cycles after write_pop
     output logic        write_pop,
     output logic [3:0]  write_pop_tag,
     input  logic [31:0] write_data,
@@ -61,7 +61,8 @@ module paff_sdram_controller #(
     localparam int WRITE_TO_READ = BL;
     localparam int READ_TO_PRECHARGE = BL;
     localparam int WRITE_TO_PRECHARGE = BL - 1 + T_WR;
-    localparam int READ_PIPE = 2 + READ_CAPTURE;
+    localparam int COMMAND_STAGES = 4;
+    localparam int READ_PIPE = COMMAND_STAGES - 1 + READ_CAPTURE;
     localparam logic [12:0] MODE_WORD = 13'h0033;
 
     typedef enum logic [3:0] {
@@ -403,10 +404,10 @@ module paff_sdram_controller #(
 
     assign ready = init_state == RUNNING;
 
-    // command pipeline, three stages to line up with the write data fetch
-    logic [3:0]  command_pipe_code [3];
-    logic [1:0]  command_pipe_bank [3];
-    logic [12:0] command_pipe_address [3];
+    // command pipeline, four stages to line up with the write data fetch
+    logic [3:0]  command_pipe_code [COMMAND_STAGES];
+    logic [1:0]  command_pipe_bank [COMMAND_STAGES];
+    logic [12:0] command_pipe_address [COMMAND_STAGES];
 
     logic [3:0]  command_code;
     logic [12:0] command_address;
@@ -445,7 +446,7 @@ module paff_sdram_controller #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            for (int stage = 0; stage < 3; stage++) begin
+            for (int stage = 0; stage < COMMAND_STAGES; stage++) begin
                 command_pipe_code[stage] <= 4'b0111;
                 command_pipe_bank[stage] <= '0;
                 command_pipe_address[stage] <= '0;
@@ -455,16 +456,16 @@ module paff_sdram_controller #(
             // the mode register is loaded with BA = 0, the extended mode register is not used
             command_pipe_bank[0] <= command_code == 4'b0000 ? 2'b00 : command_bank;
             command_pipe_address[0] <= command_address;
-            for (int stage = 1; stage < 3; stage++) begin
+            for (int stage = 1; stage < COMMAND_STAGES; stage++) begin
                 command_pipe_code[stage] <= command_pipe_code[stage-1];
                 command_pipe_bank[stage] <= command_pipe_bank[stage-1];
                 command_pipe_address[stage] <= command_pipe_address[stage-1];
             end
         end
 
-    assign {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} = command_pipe_code[2];
-    assign phy_ba = command_pipe_bank[2];
-    assign phy_a = command_pipe_address[2];
+    assign {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} = command_pipe_code[COMMAND_STAGES-1];
+    assign phy_ba = command_pipe_bank[COMMAND_STAGES-1];
+    assign phy_a = command_pipe_address[COMMAND_STAGES-1];
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -500,6 +501,8 @@ module paff_sdram_controller #(
 
     logic       fetch_active, fetch_keep, fetch_done;
     logic [3:0] fetch_tag;
+    logic       arrive_active, arrive_keep, arrive_done;
+    logic [3:0] arrive_tag;
     logic       done_pending;
     logic [3:0] done_pending_tag;
 
@@ -508,6 +511,9 @@ module paff_sdram_controller #(
             fetch_active <= 1'b0;
             fetch_keep <= 1'b0;
             fetch_done <= 1'b0;
+            arrive_active <= 1'b0;
+            arrive_keep <= 1'b0;
+            arrive_done <= 1'b0;
             phy_dq_oe <= 1'b0;
             phy_dqm <= 4'hF;
             done_pending <= 1'b0;
@@ -517,13 +523,17 @@ module paff_sdram_controller #(
             fetch_keep <= write_pop;
             fetch_done <= write_sequence_active && write_sequence_last && write_sequence_word == 3'd7;
             fetch_tag <= write_sequence_tag;
+            arrive_active <= fetch_active;
+            arrive_keep <= fetch_keep;
+            arrive_done <= fetch_done;
+            arrive_tag <= fetch_tag;
 
-            phy_dq_oe <= fetch_active;
-            phy_dqm <= fetch_active ? {4{~fetch_keep}} : (ready ? 4'h0 : 4'hF);
+            phy_dq_oe <= arrive_active;
+            phy_dqm <= arrive_active ? {4{~arrive_keep}} : (ready ? 4'h0 : 4'hF);
 
             // done is raised in the cycle in which the sdram takes the last word
-            done_pending <= fetch_done;
-            done_pending_tag <= fetch_tag;
+            done_pending <= arrive_done;
+            done_pending_tag <= arrive_tag;
             write_done <= done_pending;
             write_done_tag <= done_pending_tag;
         end
@@ -581,7 +591,7 @@ module paff_sdram_controller #(
             end
 
             read_valid <= capture_keep;
-            bus_word <= capture_keep || (fetch_active && fetch_keep);
+            bus_word <= capture_keep || (arrive_active && arrive_keep);
         end
 
     always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module tb_sdram_controller;
     logic        write_pop;
     logic [3:0]  write_pop_tag;
     logic [31:0] write_data;
+    logic [31:0] write_data_next;
     logic        write_done;
     logic [3:0]  write_done_tag;
     logic        read_valid;
@@ -239,14 +240,15 @@ module tb_sdram_controller;
                 end
             end
 
-            // write data follows each fetch by one cycle
+            // write data follows each fetch by two cycles
+            write_data <= write_data_next;
             if (write_pop) begin
                 check(write_queue_address.size() > 0, "write fetch with no write burst");
                 if (write_queue_address.size() > 0) begin
                     logic [24:0] address;
                     address = 25'(write_queue_address[0] + write_word_index);
                     check(int'(write_pop_tag) == write_queue_tag[0], "write fetch tag");
-                    write_data <= pattern(write_queue_serial[0], address);
+                    write_data_next <= pattern(write_queue_serial[0], address);
                     write_word_index++;
                     if (write_word_index == write_queue_words[0]) begin
                         write_word_index = 0;
@@ -257,7 +259,7 @@ module tb_sdram_controller;
                     end
                 end
             end else begin
-                write_data <= 'x;
+                write_data_next <= 'x;
             end
 
             if (read_valid) begin
