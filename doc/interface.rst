@@ -413,7 +413,8 @@ A write to ``RESET_COMMAND`` with any of bits 5:0 set resets the selected
 domains together for 64 cycles of ``clk_25m`` (2.56 us). The receiver takes
 the write in the fifo domain, also while the core domain is in reset, and it
 sends the answer (status 0, data 0) 8 reference cycles after the resets have
-ended, at least 2.88 us after the command. The request stays outstanding until
+ended, at least 2.88 us after the command, and for a memory reset only once
+the SDRAM is initialized again (about 200 us). The request stays outstanding until
 then. A command that includes the fifo domain is answered as well, after the
 fifo domain has left reset. A pixel domain whose clock is stopped stays in
 reset until the clock runs, and its command is answered all the same. A write
@@ -455,10 +456,9 @@ fifo       The bridge PHY, receiver and framer restart. A packet on the link is 
 =========  ===============================================================================
 
 The first request that the host can send after the answer to a reset command
-meets every domain out of reset and is served normally, with one exception.
-After a memory reset the SDRAM is initialized for 200 us, and a debug access
-in that time waits for it and is answered with status 4 by the register bus
-time-out. When the command includes the fifo domain, a request that the host
+meets every domain out of reset and is served normally. After a memory reset
+the answer waits for the SDRAM initialization, so a debug access right after
+it is served. When the command includes the fifo domain, a request that the host
 sends before the answer has arrived is taken as soon as the fifo domain is out
 of reset, and its answer and that of the reset command can come in either
 order.
@@ -534,8 +534,8 @@ Reset and an access in flight         A reset command is the only request outsta
                                       aborted and at a fifo reset cut, a picture being captured at a pixel
                                       reset is missed, and a picture being analyzed at a memory reset gives no
                                       record.
-Access right after a reset            Served normally, except a debug access within 200 us of the end of a
-                                      memory reset, which gets status 4 (see Domain resets).
+Access right after a reset            Served normally. The answer to a memory reset comes after the SDRAM is
+                                      initialized again (see Domain resets).
 Request while one is unanswered       A request that completes while another is outstanding is dropped without
                                       an answer and is not counted. A request is outstanding until the framer
                                       has taken its answer, so a request sent after the previous answer has
