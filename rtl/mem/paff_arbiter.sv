@@ -262,33 +262,36 @@ module paff_arbiter #(
         winner_reclaim <= reclaim_ready[ring_pick];
         winner_release <= release_pick;
         winner_burst <= burst_pick;
-        winner_burst_write <= 1'b0;
-        winner_burst_tag <= TAG_DEBUG;
-        winner_burst_address <= debug_address;
-        winner_burst_words <= 7'd1;
-        winner_burst_lane <= '0;
-        for (int channel = 0; channel < 3; channel++) begin
-            if (burst_pick == 4'(channel) || burst_pick == 4'(3 + channel) || burst_pick == 4'(6 + channel))
-                winner_burst_lane <= 2'(channel);
-            if (burst_pick == 4'(channel)) begin
-                winner_burst_tag <= TAG_FULL + 4'(channel);
-                winner_burst_address <= full_address[channel];
-                winner_burst_words <= full_words[channel];
+        case (burst_pick)
+            4'd0, 4'd1, 4'd2: begin
+                winner_burst_write <= 1'b0;
+                winner_burst_tag <= TAG_FULL + burst_pick;
+                winner_burst_address <= full_address[burst_pick[1:0]];
+                winner_burst_words <= full_words[burst_pick[1:0]];
+                winner_burst_lane <= burst_pick[1:0];
             end
-            if (burst_pick == 4'(3 + channel)) begin
-                winner_burst_tag <= TAG_DECIMATED + 4'(channel);
+            4'd3, 4'd4, 4'd5: begin
                 winner_burst_write <= 1'b1;
-                winner_burst_address <= decimated_address[channel];
-                winner_burst_words <= decimated_words[channel];
+                winner_burst_tag <= TAG_DECIMATED + (burst_pick - 4'd3);
+                winner_burst_address <= decimated_address[2'(burst_pick - 4'd3)];
+                winner_burst_words <= decimated_words[2'(burst_pick - 4'd3)];
+                winner_burst_lane <= 2'(burst_pick - 4'd3);
             end
-            if (burst_pick == 4'(6 + channel)) begin
-                winner_burst_tag <= TAG_REFERENCE + 4'(channel);
-                winner_burst_address <= reference_address[channel];
-                winner_burst_words <= reference_words[channel];
+            4'd6, 4'd7, 4'd8: begin
+                winner_burst_write <= 1'b0;
+                winner_burst_tag <= TAG_REFERENCE + (burst_pick - 4'd6);
+                winner_burst_address <= reference_address[2'(burst_pick - 4'd6)];
+                winner_burst_words <= reference_words[2'(burst_pick - 4'd6)];
+                winner_burst_lane <= 2'(burst_pick - 4'd6);
             end
-        end
-        if (burst_pick == 4'd9)
-            winner_burst_write <= debug_write;
+            default: begin
+                winner_burst_write <= debug_write;
+                winner_burst_tag <= TAG_DEBUG;
+                winner_burst_address <= debug_address;
+                winner_burst_words <= 7'd1;
+                winner_burst_lane <= '0;
+            end
+        endcase
     end
 
     // select stage: the highest group whose winner can still go

@@ -87,6 +87,7 @@ module paff_sdram_controller #(
     logic [2:0]  a_last_word, b_last_word;
     logic [3:0]  a_tag, b_tag;
     logic        a_started;
+    logic        a_last_command;
 
     logic [9:0]  burst_end_column;
     assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
@@ -224,13 +225,13 @@ module paff_sdram_controller #(
 
     logic column_issue, a_finishing;
     assign column_issue = command == COMMAND_READ || command == COMMAND_WRITE;
-    assign a_finishing = column_issue && a_block == a_last_block;
+    assign a_finishing = column_issue && a_last_command;
 
     logic [7:0] column_mask;
     always_comb
         for (int word = 0; word < 8; word++)
             column_mask[word] = (!a_started ? 3'(word) >= a_first_word : 1'b1)
-                             && (a_block == a_last_block ? 3'(word) <= a_last_word : 1'b1);
+                             && (a_last_command ? 3'(word) <= a_last_word : 1'b1);
 
     function automatic logic [3:0] at_least(input logic [3:0] current, input logic [3:0] value);
         return current > value ? current : value;
@@ -308,25 +309,26 @@ module paff_sdram_controller #(
         end else begin
             if (a_valid && column_issue) begin
                 a_block <= a_block + 7'd1;
+                a_last_command <= a_block + 7'd1 == a_last_block;
                 a_started <= 1'b1;
             end
 
-            if (a_finishing || !a_valid) begin
-                if (promote) begin
-                    a_valid <= 1'b1;
-                    a_write <= b_write;
-                    a_bank <= b_bank;
-                    a_row <= b_row;
-                    a_block <= b_block;
-                    a_last_block <= b_last_block;
-                    a_first_word <= b_first_word;
-                    a_last_word <= b_last_word;
-                    a_tag <= b_tag;
-                    a_started <= 1'b0;
-                    b_valid <= 1'b0;
-                end else begin
-                    a_valid <= 1'b0;
-                end
+            // a finished burst leaves A empty for one cycle, and B moves up in the next
+            if (a_finishing) begin
+                a_valid <= 1'b0;
+            end else if (promote) begin
+                a_valid <= 1'b1;
+                a_write <= b_write;
+                a_bank <= b_bank;
+                a_row <= b_row;
+                a_block <= b_block;
+                a_last_block <= b_last_block;
+                a_last_command <= b_block == b_last_block;
+                a_first_word <= b_first_word;
+                a_last_word <= b_last_word;
+                a_tag <= b_tag;
+                a_started <= 1'b0;
+                b_valid <= 1'b0;
             end
 
             if (burst_valid && burst_ready) begin
@@ -342,7 +344,7 @@ module paff_sdram_controller #(
             end
         end
 
-    assign promote = (a_finishing || !a_valid) && b_valid && !refresh_due;
+    assign promote = !a_valid && b_valid && !refresh_due;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
