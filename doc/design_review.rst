@@ -28,7 +28,11 @@ First review
      - Every crossing bit's longest routed delay and the spread across a
        pointer or handshake word stay below the smaller period of the two
        domains (8.0, 13.47 and 16.67 ns).
-     - Not yet covered.
+     - ``tools/crossings.py`` lists every crossing bit from the netlist and bounds
+       its routed delays on each routed seed. ``tests/checks/run.sh`` shows it
+       failing on an unsynchronized capture and on a planted over-skewed
+       crossing. No routed full-size seed has been checked yet (README known
+       issues).
    * - 2
      - At band 0 and ``dyf = -4`` the frame tree reads row ``-7`` as frame row
        0 and the bottom-field tree as frame row 1, so one stored padding row
@@ -37,14 +41,17 @@ First review
      - medium
      - Columns are padded in the window, rows are clamped in each tree's own
        row select, per structure. The model applies the same rule.
-     - Not yet covered.
+     - Model tests ``row_clamp_band_0`` and ``row_clamp_last_band``, the search
+       unit testbench at bands 0 and last, and the top-level cases
+       ``generated_edges_*`` and ``generated_vertical_*`` against the model.
    * - 3
      - With one staged chunk the filter waits for the last region of a chunk to
        be taken before it can start the next, about 0.73 M idle cycles per
        picture in R2.
      - medium
      - Two chunks are staged in one EBR.
-     - Not yet covered.
+     - The lane testbench's 1920 x 1080 run gives 1,764,804 lane cycles against
+       1,762,560 for the search alone (``runs/ooc-lane.md``).
    * - 4
      - A level reset bit for the fifo domain stops the PHY, so the packet that
        would clear it never arrives. A core reset bit resets the register that
@@ -54,21 +61,28 @@ First review
        controller that no command resets, and the write is answered after the
        reset ends. An access cut off by a reset is answered with an error by
        the side that stayed up.
-     - Not yet covered.
+     - ``tests/cells/clock_reset_tb.sv`` and the top-level cases ``reset_pixel``,
+       ``reset_memory``, ``reset_core`` and ``reset_fifo``, each in mid-traffic
+       and followed by an access right after the answer. ``reset_memory`` is a
+       listed miss (README known issues).
    * - 5
      - A port inside picture P sees a field-1 VSYNC, aborts P, and then hunts
        for the next one, so it loses picture P+1 whole.
      - medium
      - On a field-1 VSYNC break the port aborts P and starts P+1 on the same
        edge.
-     - Not yet covered.
+     - ``tests/cells/port_tb.sv`` (return exactly at a field-1 VSYNC, and a
+       field-1 VSYNC inside a picture) and the top-level cases
+       ``generated_source_clock_256x64``, ``generated_source_sync_384x96`` and
+       ``ring_abort_restart``.
    * - 6
      - A read answer queued before a link cut is taken as the answer to the
        next read, and a write cut in half is dropped without an answer.
      - medium
      - Every access is answered, writes included, with its sequence number and
        address. The receiver resyncs from the byte after a failed sync.
-     - Not yet covered.
+     - Host unit testbench (cut in mid-read and mid-write, resync cases) and the
+       top-level cases ``link_cut_read`` and ``link_cut_write``.
    * - 7
      - The core resets alone while a record packet is 6,000 bytes into its
        16,348. The later events and answers go out as payload of the old packet
@@ -76,7 +90,8 @@ First review
      - medium
      - An abort mark travels through the crossing and the framer closes the
        open packet with an inverted CRC.
-     - Not yet covered.
+     - Host unit testbench (core reset in mid-record) and the top-level case
+       ``core_reset_upload``.
    * - 8
      - After power-up the reference loader reads a decimated buffer that
        nothing has written, so every inter cost and the decision depend on
@@ -85,7 +100,9 @@ First review
      - A reference-valid flag per lane, cleared by power-up, memory reset,
        core reset and a size change. Intra cost alone while it is clear,
        marked in the record, and the same in the model.
-     - Not yet covered.
+     - Model tests of reference-valid, the lane testbench's first picture and
+       memory reset, and the first record of every top-level case, compared with
+       the model.
    * - 9
      - Capture takes 186.6 of 350 MB/s, and three lanes move 9.74 MB per
        picture, so a picture takes 59.6 ms at 70 % efficiency and the lanes
@@ -94,7 +111,9 @@ First review
      - Lane time is budgeted as the bus share. Ten pictures per second needs
        56.8 % efficiency and 4.0 M cycles needs 61.7 %. The controller's
        efficiency is derived for the burst mix.
-     - Not yet covered.
+     - The memory section derives 91.6 % for the burst mix, and the memory unit
+       testbench requires 61.7 % on 1920 x 64 pictures. The full-length run
+       with all ports capturing has not been made (README known issues).
 
 Second review
 -------------
@@ -119,7 +138,8 @@ A second reading of the plan against the requirements found two more cases.
      - Port, ring and lane registers are held in the core domain and answered
        from there. Port settings reach the pixel domain through a held
        transfer that completes when the clock returns.
-     - Not yet covered.
+     - Top-level case ``stopped_clock_access``: accesses to a port whose pixel
+       clock has stopped are answered.
    * - 11
      - The host changes a four-tap kernel while a lane runs. Each tap is its
        own USB access, so several chunks of one picture are filtered with a
@@ -130,4 +150,6 @@ A second reading of the plan against the requirements found two more cases.
        as one set by a commit write, at the lane's next picture start. The set
        travels with the picture through all units and its number is in the
        record.
-     - Not yet covered.
+     - Top-level cases ``settings_commit`` and ``generated_settings_256x64``:
+       the record's set number tells which set applied and the model uses that
+       set.
