@@ -268,7 +268,9 @@ against 56.8 % for ten pictures per second and 61.7 % for 4.0 M cycles per
 picture. Row hits of the sequential capture and strip traffic make the real
 figure higher. The unit testbench measures it with the registers
 ``BUS_CYCLES`` and ``BUS_DATA_CYCLES`` while all three ports capture and the
-lanes read behind them, so the lanes fill every cycle that capture leaves.
+lanes read behind them, so the lanes fill every cycle that capture leaves. With
+1920 x 64 pictures it measured 92.6 % over 250,000 cycles, and the controller
+testbench measured 90.6 % on the random burst mix of the table above.
 
 Bridge arbiter
 ~~~~~~~~~~~~~~
@@ -289,6 +291,9 @@ Tag      Requester                                 Operation at S
 9 to 11  reference reader of lane 0 to 2           burst
 12       debug port                                burst (one word)
 =======  ========================================  =============================
+
+The descriptor memory is a ``cell_ram_dp`` of 70 bits by 128 words, because
+the address ``32 c + s`` of the ring protocol section reaches 84 for channel 2.
 
 Each lane requester has three ``cell_fifo_async`` crossings: a request FIFO of
 4 entries, a data FIFO of 128 words and, for the decimated writer, a
@@ -357,7 +362,7 @@ one refresh (about 20 cycles). Adding its own 32 words, the pipeline and the
 completion latency (about 20 cycles) gives 432 cycles, or 3.5 us. The capture
 FIFO holds 55 us of active video, so it never holds more than 64 words beyond
 what the staging buffer takes. The testbench records the longest interval and
-the fullest capture FIFO.
+the fullest capture FIFO, and measured at most 401 cycles and 52 words.
 
 Debug port and bus counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

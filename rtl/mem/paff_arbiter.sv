@@ -149,7 +149,7 @@ module paff_arbiter #(
     logic [31:0] s_count, r_count, d_count;
     logic [10:0] s_width, r_width, d_width;
     logic [10:0] s_height, r_height, d_height;
-    logic [4:0]  s_resume, r_resume;
+    logic [4:0]  s_resume;
 
     // controller queue, an entry is used from the cycle its burst is selected
     logic [1:0] queue_used;
@@ -409,7 +409,9 @@ module paff_arbiter #(
     logic        r_paused;
     logic [15:0] r_missed, r_lost;
     logic [31:0] r_missed_total;
-    logic [1:0]  r_write_state, r_read_state;
+    logic [1:0]  r_read_state;
+    logic        r_grant;
+    logic [31:0] r_missed_total_next;
 
     logic [69:0] descriptor_read;
     logic [69:0] descriptor_write_data;
@@ -448,7 +450,6 @@ module paff_arbiter #(
             r_count <= s_count;
             r_width <= s_width;
             r_height <= s_height;
-            r_resume <= s_resume;
             r_write_pointer <= write_pointer[s_channel];
             r_read_pointer <= read_pointer[s_channel];
             r_free <= free_count[s_channel];
@@ -457,7 +458,9 @@ module paff_arbiter #(
             r_missed <= missed[s_channel];
             r_lost <= lost[s_channel];
             r_missed_total <= missed_total[s_channel];
-            r_write_state <= slot_state[s_channel][write_pointer[s_channel]];
+            r_grant <= slot_state[s_channel][write_pointer[s_channel]] == SLOT_FREE
+                    && (!paused[s_channel] || free_count[s_channel] >= s_resume);
+            r_missed_total_next <= missed_total[s_channel] + 32'd1;
             r_read_state <= slot_state[s_channel][read_pointer[s_channel]];
         end
 
@@ -512,7 +515,7 @@ module paff_arbiter #(
 
             case (r_operation)
                 OP_TAKE:
-                    if (r_write_state == SLOT_FREE && (!r_paused || r_free >= r_resume)) begin
+                    if (r_grant) begin
                         d_grant <= 1'b1;
                         d_set_write_state <= 1'b1;
                         d_write_state <= SLOT_WRITTEN;
@@ -520,7 +523,7 @@ module paff_arbiter #(
                         d_new_paused <= 1'b0;
                     end else begin
                         d_new_missed <= add_saturated(r_missed, 16'd1);
-                        d_new_missed_total <= r_missed_total + 32'd1;
+                        d_new_missed_total <= r_missed_total_next;
                         d_new_paused <= 1'b1;
                     end
                 OP_END: begin
@@ -535,7 +538,7 @@ module paff_arbiter #(
                     d_write_state <= SLOT_FREE;
                     d_new_free <= r_free + 5'd1;
                     d_new_missed <= add_saturated(r_missed, 16'd1);
-                    d_new_missed_total <= r_missed_total + 32'd1;
+                    d_new_missed_total <= r_missed_total_next;
                 end
                 OP_OFFER: begin
                     d_set_read_state <= 1'b1;
@@ -557,7 +560,7 @@ module paff_arbiter #(
                         d_new_free <= r_free + 5'd1;
                         d_new_read_pointer <= next_slot(r_read_pointer);
                         d_new_lost <= add_saturated(r_lost, 16'd1);
-                        d_new_missed_total <= r_missed_total + 32'd1;
+                        d_new_missed_total <= r_missed_total_next;
                     end
                 end
                 default: ;
