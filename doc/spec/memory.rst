@@ -322,7 +322,9 @@ cycle late, the channel interlock lasts one cycle longer than in the ring
 protocol section: a channel stays busy while its operation is in S, R, D or W
 and in the cycle after W. This adds a stall and no bypass, so the properties
 checked on the protocol model still hold, and a channel can start one
-operation in 5 cycles instead of 4.
+operation in 5 cycles instead of 4. The grant test of a ``take`` and the
+incremented missed total are formed in R from the values that R reads, and D
+only selects among them.
 
 Capture writer
 ~~~~~~~~~~~~~~
