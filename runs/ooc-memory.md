@@ -19,8 +19,8 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 1 | `flow/ooc.sh memory` as written | none | none | pack fails: I/O logic needs a pin-constrained PIO |
 | 2 | silicon I/O cells | none | none | `$_TBUF_` of the bidirectional cell is not supported |
 | 3 | stand-in bidirectional cell | none | none | nextpnr was terminated from outside during placement |
-| 4 | same, repeated | 44.6 | | read FIFO level, read credit, ten-way choice, FIFO pops |
-| 5 | requester eligibility registered | 57.3 | | ten-way round-robin built from integer modulo arithmetic |
+| 4 | same, repeated | 44.6 | 170.4 | read FIFO level, read credit, ten-way choice, FIFO pops |
+| 5 | requester eligibility registered | 57.3 | 151.8 | ten-way round-robin built from integer modulo arithmetic |
 | 6 | round-robin on bits, clocks constrained apart | 73.8 | 165.2 | S choice, take, request FIFO pop into the memory enable |
 | 7 | interlock registered, head popped after the take | 74.0 | 146.9 | candidates, round-robin and field multiplexers into `s_address` |
 | 8 | group winners registered one cycle ahead of S | 80.6 | 179.9 | controller: B's row hit, command choice, command pipeline |
@@ -32,6 +32,9 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 14 | lane winner's fields by a parallel case | 105.9 | 149.8 | controller: command choice, last-column compare, promotion of B, enables of A |
 | 15 | last column kept in a register, B promoted one cycle after A ends | 98.3 | 147.9 | D stage: free count against the resume level, grant, 32-bit missed total |
 | 16 | grant and missed total plus one formed in R | 107.3 | 176.4 | R stage: channel select, free count against the resume level, into the grant |
+
+In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
+net carried the name of the forwarded `sdram_clk`.
 
 ## Causes and fixes
 
