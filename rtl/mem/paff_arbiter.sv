@@ -742,7 +742,7 @@ module paff_arbiter #(
                 queue_entry[entry] <= {w_write, w_tag, w_words, w_address};
         end
 
-    // write data, fetched by tag and returned in the next cycle
+    // write data, fetched by tag and returned two cycles later
     logic [3:0] fetch_tag;
     logic [31:0] debug_data_held;
 
