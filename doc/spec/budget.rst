@@ -70,8 +70,9 @@ The capture FIFO holds 1,024 words of four pixels, which is 4,096 pixels or
 128 pixels (1.72 us). Capture writers have priority over every lane
 requester, so a capture writer waits at most for one lane burst in progress
 (64 words plus the row change), two bursts of the other capture writers and
-one refresh. The memory section gives the exact worst service interval, which
-is below 2 us, so the FIFO never holds more than a few bursts.
+one refresh. The memory section derives the worst service interval as about
+432 memory cycles (3.5 us), and the unit testbench saw at most 401 cycles and
+52 words in a capture FIFO, against the FIFO's 55 us.
 
 Window
 ~~~~~~

@@ -148,7 +148,12 @@ domain counts as in reset until this sequence ends, so ``memory_ready`` rises
 about 200 us after the memory reset is released. The capture writers drop every
 capture FIFO word until then, and the debug port and ``RING_STATUS`` answer
 with status 3. An SDRAM that was running when the memory domain was reset goes
-through the whole sequence again, and its contents are lost.
+through the whole sequence again, and its contents are lost. After a memory
+reset by ``RESET_COMMAND`` the controller also precharges all banks at cycle 130,
+so a bank left open by the reset is closed well within ``tRAS`` max (100 us)
+instead of at the end of the wait. A reset from the board pin in mid-traffic
+has no such precharge, and the bank stays open through the wait (see the
+README's known issues).
 
 Command and data timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,13 +219,11 @@ The bus turn from read to write leaves the SDRAM's ``tHZ`` (assumed 5.4 ns)
 after its last read word before the FPGA drives, because two idle data cycles
 separate them. From write to read the CAS latency leaves three idle cycles.
 
-Note that ``cell_io_clock_out`` as written forwards the clock in phase (1 in
-the first half of the cycle). With an in-phase clock the SDRAM samples at the
-edge at which the next command leaves the I/O registers, and the hold time at
-the SDRAM is the output skew less the flight difference, about 0 ns against
-0.8 ns, while the read window contains no sampling edge for most values of
-``y``. The cell must forward the inverted clock (0 in the first half), which
-the output DDR cell does with its two data inputs swapped.
+The PHY forwards the inverted clock (``cell_io_clock_out`` with ``INVERT``
+set, the output DDR cell with its two data inputs swapped). An in-phase clock
+would make the SDRAM sample at the edge at which the next command leaves the
+I/O registers, with about 0 ns of hold against 0.8 ns, and the read window
+would hold no sampling edge for most values of ``y``.
 
 Bus efficiency
 ~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ Field               Bits   Storage             Written by
 ``height``          11     descriptor RAM      commit (``H``)
 ==================  =====  ==================  ================================================
 
-The descriptor RAM is one ``cell_ram_dp`` of 70 bits by 64 words at address
+The descriptor RAM is one ``cell_ram_dp`` of 70 bits by 128 words at address
 ``32 c + s``. It is written only by a commit and read only by an offer.
 
 Channel table, one entry per channel:

@@ -427,7 +427,7 @@ module paff_arbiter #(
         .write_address (descriptor_write_address),
         .write_data    (descriptor_write_data),
         .read_clk      (clk),
-        .read_enable   (s_valid && s_operation == OP_OFFER),
+        .read_enable   (s_valid && (s_operation == OP_OFFER || s_operation == OP_RECLAIM)),
         .read_address  ({s_channel, read_pointer[s_channel]}),
         .read_data     (descriptor_read)
     );
@@ -544,9 +544,9 @@ module paff_arbiter #(
                     d_set_read_state <= 1'b1;
                     d_read_state <= SLOT_READ;
                     d_new_committed <= r_committed - 5'd1;
-                    d_new_lost <= '0;
                 end
                 OP_RELEASE: begin
+                    d_new_lost <= '0;
                     d_set_read_state <= 1'b1;
                     d_read_state <= SLOT_FREE;
                     d_new_free <= r_free + 5'd1;
@@ -695,7 +695,7 @@ module paff_arbiter #(
         w_new_committed <= d_new_committed;
         w_new_paused <= d_new_paused;
         w_new_missed <= d_new_missed;
-        w_new_lost <= d_new_lost;
+        w_new_lost <= d_reclaim && d_set_read_state ? add_saturated(d_new_lost, descriptor_read[37:22]) : d_new_lost;
         w_new_missed_total <= d_new_missed_total;
         w_set_write_state <= d_set_write_state;
         w_set_read_state <= d_set_read_state;

@@ -14,6 +14,7 @@ module paff_sdram_controller #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        warm_reset,
 
     // bursts from the arbiter
     input  logic        burst_valid,
@@ -121,6 +122,8 @@ module paff_sdram_controller #(
 
     init_state_t init_state;
     logic [14:0] init_count;
+    logic        warm_seen;
+    logic        early_precharge;
 
     // command selection
     command_t    command;
@@ -181,7 +184,7 @@ module paff_sdram_controller #(
 
         if (settle) begin
             command = COMMAND_NOP;
-        end else if (init_state == INIT_PRECHARGE) begin
+        end else if (init_state == INIT_PRECHARGE || (init_state == INIT_WAIT && early_precharge)) begin
             command = COMMAND_PRECHARGE_ALL;
         end else if (init_state == INIT_REFRESH) begin
             if (all_idle)
@@ -371,6 +374,16 @@ module paff_sdram_controller #(
                                  + 4'(refresh_timer == 11'(REFRESH_INTERVAL - 1))
                                  - 4'(command == COMMAND_REFRESH);
         end
+
+    // a bank left open by a commanded reset is closed before the wait
+    cell_sync_bit warm_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (warm_reset),
+        .q     (warm_seen)
+    );
+
+    assign early_precharge = warm_seen && init_count == 15'd130;
 
     // initialization sequence
     always_ff @(posedge clk or negedge rst_n)

@@ -25,7 +25,8 @@ module paff_sdram_phy (
     inout  wire  [31:0] sdram_dq
 );
 
-    cell_io_clock_out clock_out (
+    // the sdram clock is forwarded inverted, so commands and data settle half a period before it rises
+    cell_io_clock_out #(.INVERT(1'b1)) clock_out (
         .clk (clk),
         .pad (sdram_clk)
     );

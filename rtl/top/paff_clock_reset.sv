@@ -26,8 +26,9 @@ module paff_clock_reset (
     output logic [7:0]  reset_done_sequence,
     output logic [15:0] reset_done_address,
 
-    // sdram initialized, core domain
+    // sdram initialized, core domain, and a memory reset by command
     input  logic        memory_ready,
+    output logic        memory_reset_commanded,
 
     // clock monitors, memory domain
     output logic [2:0]  pixel_clock_stopped,
@@ -125,6 +126,7 @@ module paff_clock_reset (
     );
 
     assign command_ready = state == IDLE;
+    assign memory_reset_commanded = wait_memory && (state == PULSE || state == SETTLE);
     assign done_valid    = state == ANSWER;
 
     always_ff @(posedge clk_25m or negedge controller_rst_n)

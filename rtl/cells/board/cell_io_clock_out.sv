@@ -1,4 +1,6 @@
-module cell_io_clock_out (
+module cell_io_clock_out #(
+    parameter bit INVERT = 1'b0
+) (
     input  logic clk,
     output logic pad
 );
@@ -7,8 +9,8 @@ module cell_io_clock_out (
     ODDRX1F forward (
         .SCLK (clk),
         .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
+        .D0   (~INVERT),
+        .D1   (INVERT),
         .Q    (pad)
     );
 `else
@@ -16,10 +18,10 @@ module cell_io_clock_out (
     logic fall_data;
 
     always_ff @(posedge clk)
-        rise_data <= 1'b1;
+        rise_data <= ~INVERT;
 
     always_ff @(negedge clk)
-        fall_data <= 1'b0;
+        fall_data <= INVERT;
 
     assign pad = clk ? rise_data : fall_data;
 `endif

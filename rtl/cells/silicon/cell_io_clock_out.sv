@@ -1,17 +1,19 @@
-module cell_io_clock_out (
+module cell_io_clock_out #(
+    parameter bit INVERT = 1'b0
+) (
     input  logic clk,
     output logic pad
 );
 
-    // output DDR cell with 1 on the rising and 0 on the falling half
+    // output DDR cell, 1 on the rising and 0 on the falling half unless inverted
     logic rise_data;
     logic fall_data;
 
     always_ff @(posedge clk)
-        rise_data <= 1'b1;
+        rise_data <= ~INVERT;
 
     always_ff @(negedge clk)
-        fall_data <= 1'b0;
+        fall_data <= INVERT;
 
     assign pad = clk ? rise_data : fall_data;
 
