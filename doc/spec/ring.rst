@@ -208,6 +208,15 @@ other capture writers and 3 cycles for the interlock. The channel interlock
 limits a channel to one operation in 4 cycles, against about one capture burst
 in 257 cycles and one read burst in 32.
 
+The RTL (``paff_arbiter``) differs from this in two ways that add stalls and
+no bypass. It makes the choice within each group one cycle before S, so its
+channel interlock also covers the operation chosen for the next S, one cycle
+longer than stated above. It offers the ten lane and debug requesters of group 4
+one per cycle in turn instead of round-robin among those waiting. The models
+check the pipeline as stated above, not these two differences. A longer
+interlock only delays operations, so ownership, data and order hold, but the
+fairness of group 4 is not checked by any model.
+
 Core reset
 ~~~~~~~~~~
 
