@@ -1,0 +1,83 @@
+# Line coverage of the top-level testbench
+
+The top-level testbench is built with Verilator line coverage
+(`--coverage-line`) on the board cell list, and every design case of
+`tests/tb` is run once. The counts are merged with `verilator_coverage` and
+reported per unit and per file of `rtl/`. The release target is 90 % of the
+lines. The run is
+
+```
+sh tests/coverage/run.sh
+```
+
+It needs the generated cases in `build/cases` (`make cases`). The coverage
+build is the testbench's own `device` build with a design list that adds
+`--coverage-line` and a hook, because its make file takes no extra flags. The
+hook (`tests/coverage/coverage_hook.sv`, bound into `paff_top`) writes the
+counts of a case to the file named by `+coverage_file` when the testbench calls
+`final` on the model, so failed cases are counted too. A case that crashes or
+times out leaves no counts and fails the run.
+
+A line counts as covered when any coverage point on it was hit in any
+instance, as in the lcov export of `verilator_coverage` (`-write-info`). The
+total of `verilator_coverage --annotate` is also printed. It counts a line
+only when every point on it was hit, so it reads lower. Files that have no
+coverage point in the board build are not listed: `ecp5_primitives.sv` (read
+for synthesis only), `cell_clock_gate.sv`, `cell_clock_divider.sv` and
+`paff_sdram_phy.sv` (continuous assignments and instances only). The silicon
+cells are not built by the testbench and are not measured.
+
+## Result
+
+Commit f6a5695, 26 design cases, all passed:
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| cells/board | 73 | 68 | 93.2 % |
+| cells/common | 84 | 83 | 98.8 % |
+| host | 786 | 641 | 81.6 % |
+| lane | 1,411 | 1,367 | 96.9 % |
+| mem | 1,115 | 1,082 | 97.0 % |
+| port | 165 | 165 | 100.0 % |
+| top | 62 | 59 | 95.2 % |
+| total | 3,696 | 3,465 | 93.8 % |
+
+```
+Total coverage (3387/3696) 91.00%
+branch points       3961    3659     92.4%
+PASS line coverage 93.8%
+```
+
+Both totals meet the target. The worst-covered files are in the host unit:
+
+| File | Lines | Hit | Coverage | Lines not reached |
+|---|---|---|---|---|
+| `rtl/host/paff_trace.sv` | 131 | 65 | 49.6 % | no case writes or reads a trace register, arms the trace or uploads a dump |
+| `rtl/mem/paff_memory_registers.sv` | 74 | 51 | 68.9 % | bus counter and window registers, reads of the debug registers, a debug access during a memory reset |
+| `rtl/mem/paff_bus_counters.sv` | 23 | 17 | 73.9 % | the end of a counter window |
+| `rtl/host/paff_result_mover.sv` | 172 | 131 | 76.2 % | dump packets, events disabled in `RESULT_CONTROL`, a packet dropped after a fifo reset |
+| `rtl/lane/paff_channel_registers.sv` | 77 | 63 | 81.8 % | `RING_RESUME` values outside 1 to 21, reads of the kernel, lambda, weight and lane registers, `RING_STATUS` during a memory reset |
+| `rtl/host/paff_register_master.sv` | 45 | 37 | 82.2 % | unmapped and time-out answers |
+
+A trace case would raise the host unit most. The annotated sources are
+written to `build/coverage/annotated`.
+
+## First run
+
+The first run, on commit abfd47d, gave 64.1 % (the annotate
+total 58.0 %). Every design case then stopped at 204.7 us with `MODE to the
+extended mode register, which is not modeled`, because the SDRAM
+controller's MODE command carried the unreset bank of its burst slot (see the
+four-state run record), so only the start-up and the first register accesses
+were covered. The MODE bank was fixed in `rtl/mem` before the second run.
+
+| Run | Cases passed | Line coverage | Annotate total |
+|---|---|---|---|
+| abfd47d | 0 of 21 | 64.1 % | 58.0 % |
+| f6a5695 | 26 of 26 | 93.8 % | 91.0 % |
+
+## Time
+
+The coverage build takes 130 s. The cases take 210 s two at a time, the
+longest being `ring_reclaim_reads` and `ring_full_resume` at about 50 s each.
+The whole run took 340 s with two jobs.
