@@ -48,19 +48,63 @@ Other targets, outside CI:
 
 ## Status
 
-Figures below come from the commits named in each `runs/` record.
+Figures come from the commits named in each `runs/` record. The CI figures
+below are from the clean-checkout run of `.ci/run` at commit 79d6a47 (600 s,
+exit 0, on a machine loaded with place-and-route runs).
 
 | Requirement | State |
 |---|---|
-| Specification, interface document, review table | written |
-| Bit-exact model, unit tests, sequence generator | done, `make -C model test` passes |
-| Ring protocol model-checked | done, `runs/model.md` (three clean runs, planted faults caught) |
-| Lanes, memory subsystem, host link, top level | written at full width, R1 ranges |
-| Unit testbenches against the model | lane, search, host, memory pass on both cell variants |
-| Top-level testbench against the model | running, see known issues |
-| Out-of-context timing | port, lane, search, host met with a third of margin (`runs/ooc-*.md`) |
-| Full-size place and route | see `runs/pnr-*.md` and known issues |
+| Specification, interface document, review table | written (`doc/`) |
+| Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
+| Ring protocol model-checked (`make model`) | done, three clean runs and every planted fault caught (`runs/model.md`) |
+| Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
+| Unit testbenches against the model | lane (351 checks), search (4,288 regions), host, memory (18 runs), cells, port, clock/reset pass on both cell variants |
+| Top-level testbench against the model | 35 of 35 cases pass: 26 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96, and 9 self-tests |
+| Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
+| Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` (`runs/coverage.md`) |
+| Four-state Icarus run after reset | passes on both cell variants (`runs/fourstate.md`) |
+| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 111.8 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 107.3 MHz against 167, not met |
+| Full-size synthesis and pack | 70,331 of 83,640 LUT positions (84 %), 54,358 FF, 141 EBR, 36 multipliers, 145 I/O |
+| Full-size place and route | not routed, see known issues and `runs/pnr-*.md` |
 
 ## Known issues
 
-See the list below. Each entry gives the reason.
+1. **Full-size routing does not complete.** The design fills 84 % of the LUT
+   positions (the three search units alone take 35,000, against 26,400 in the
+   requirements' estimate). Placement finishes in 12 to 15 minutes, but
+   router2 stalls at 5,000 to 20,000 overused wires on every seed tried, and
+   router1 slows to hours. No routed figures, hold check, crossing-delay
+   report or placement picture of the whole design exist yet
+   (`runs/pnr-1.md`, `runs/pnr-2.md`).
+2. **No clock meets its target in the full device by the placer's estimate.**
+   After placement the estimates were 42 to 55 MHz for the core (target 50),
+   34 to 50 MHz for the memory clock (target 125) and 49 to 84 MHz for the
+   pixel clocks (target 74.25). The limiting paths are not known until a
+   seed routes.
+3. **The memory subsystem misses its out-of-context target.** It reaches
+   107.3 MHz (best 113.3) against 167 MHz, and so also misses its 125 MHz
+   clock. The slot pipeline's R and D stages and the controller's burst
+   promotion limit it (`runs/ooc-memory.md`).
+4. **A board reset in mid-traffic** leaves the bank that was open at the reset
+   active through the 200 us initialization wait, past tRAS max. A reset by
+   `RESET_COMMAND` precharges early and is not affected.
+5. **Full-length runs have not been made.** The rates at 1920 x 1080 (lane
+   cycles per picture with all ports capturing, bus efficiency under the real
+   mix) are derived and measured only in the unit testbenches (1.76 M lane
+   cycles per picture, 92 % bus efficiency on 1920 x 64 pictures).
+6. **The netlist smoke test** (`runs/netlist-smoke.md`) and the four-state run
+   are outside CI and were run once each.
+7. **The trace unit is not exercised by the top-level testbench** (49.6 % of
+   its lines), only by the host unit testbench.
+8. **The second release (R2) was synthesized and timed only out of context**
+   (search unit 103.9 MHz, 0.2 % larger than R1). It was not placed in the
+   full device.
+9. **Pause and resume events** follow the ring state after a core reset, so a
+   pause can be reported again, and a memory reset can report a resume
+   without a picture start.
+10. **The host link writes one byte every second FIFO clock** (30 MB/s). A
+    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
+    answer can wait that long behind them.
+11. **The arbiter's RTL differs from the model-checked pipeline** by one cycle
+    of interlock and by offering the lane requesters in turn. The models do
+    not cover those two differences (ring section of the specification).
