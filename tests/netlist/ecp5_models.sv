@@ -1,5 +1,4 @@
-// Simulation stand-ins for the ECP5 primitives that the yosys library leaves
-// as black boxes. They serve netlist tests only.
+// for netlist tests only, never for synthesis
 
 // CLKOP runs at CLKI * CLKFB_DIV / CLKI_DIV with CLKOP fed back, CLKOS at the
 // VCO divided by CLKOS_DIV. Phase settings are not modeled, because the design
