@@ -5,10 +5,10 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units lint model-test cases tb synth pack pins faults model pnr seeds ooc release clean
+.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb synth pack pins faults model pnr seeds ooc release clean
 
 # continuous integration
-test: docs checks lint cells units model-test cases tb synth pack pins faults
+test: docs checks lint cells units fourstate model-test cases tb synth pack pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst
@@ -67,7 +67,16 @@ seeds: synth
 ooc:
 	flow/ooc.sh $(BUILD)/ooc $(UNIT)
 
-release: test model seeds
+fourstate:
+	sh tests/fourstate/run.sh
+
+netlist-smoke: cases synth
+	sh tests/netlist/run.sh $(BUILD)/synth/paff_top.json
+
+coverage: cases
+	sh tests/coverage/run.sh
+
+release: test model seeds fourstate netlist-smoke coverage
 	flow/release.sh $(BUILD)
 
 clean:

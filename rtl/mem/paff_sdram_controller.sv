@@ -309,6 +309,8 @@ module paff_sdram_controller #(
             a_valid <= 1'b0;
             b_valid <= 1'b0;
             a_started <= 1'b0;
+            a_bank <= '0;
+            b_bank <= '0;
         end else begin
             if (a_valid && column_issue) begin
                 a_block <= a_block + 7'd1;
