@@ -41,6 +41,7 @@ synth:
 	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs @rtl/board.f flow/synth.tcl -- \
 		env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 flow/utilization.py $(BUILD)/synth/yosys.log
+	python3 tools/crossings.py --netlist $(BUILD)/synth/paff_top.json
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/paff_top.json \

@@ -24,6 +24,7 @@ CLOCK_BUFFERS = {"DCCA", "DCSC", "ECLKSYNCB", "CLKDIVF", "TRELLIS_IO"}
 # endpoint names that the library cells give their capture registers
 SYNCHRONIZER = re.compile(r"sync_stage0")
 HANDSHAKE = re.compile(r"sync_capture")
+HELD = re.compile(r"held_data")
 FIFO_STORAGE = re.compile(r"storage")
 
 PERIODS = {"memory": 8.0, "pixel": 13.47, "fifo": 16.67, "core": 20.0, "reference": 40.0}
@@ -56,10 +57,14 @@ top = next((name for name, module in modules.items() if module.get("attributes",
 module = modules[top] if top else list(modules.values())[0]
 cells = module["cells"]
 
+# the shortest public name of a net, which is the top-level one where there is one
 names = {}
 for name, net in module["netnames"].items():
     for bit in net["bits"]:
-        if isinstance(bit, int) and (bit not in names or names[bit].startswith("$")):
+        if not isinstance(bit, int):
+            continue
+        if bit not in names or names[bit].startswith("$") or (not name.startswith("$") and
+                                                              len(name) < len(names[bit])):
             names[bit] = name
 drivers = {}
 loads = collections.defaultdict(list)
@@ -97,7 +102,7 @@ def clock_root(bit):
             seen += 1
             continue
         if cell["type"] == "EHXPLLL":
-            root_cache[bit] = domain_name(f"{port}:{names.get(current, '')}")
+            root_cache[bit] = {"CLKOP": "memory", "CLKOS": "core"}.get(port, f"pll {port}")
             return root_cache[bit]
         break
     root_cache[bit] = domain_name(names.get(current, str(current)))
@@ -109,6 +114,12 @@ def clock_of(cell, port):
     if not ports:
         return None
     connections = cell["connections"]
+    # in the 36-bit mode port A writes through DIA and DIB and port B reads through DOA and DOB
+    if cell["type"] == "DP16KD" and int(str(cell.get("parameters", {}).get("DATA_WIDTH_A", "0")), 2) == 36:
+        if port.startswith("DO") or port.startswith(("ADB", "CEB", "OCEB", "CSB", "RSTB")):
+            ports = {"CLKB": None}
+        else:
+            ports = {"CLKA": None}
     if cell["type"] == "TRELLIS_COMB" and connections.get("WCK"):
         ports = {"WCK": None}
     for clock_port, prefix in ports.items():
@@ -162,14 +173,21 @@ for name, cell in cells.items():
                     load = cells[load_name]
                     if load_port in ASYNC_PORTS or load["type"] in CLOCK_BUFFERS or load["type"] == "EHXPLLL":
                         continue
+                    # the read address of a distributed RAM is combinational to its output
+                    if load["type"] == "TRELLIS_DPR16X4" and load_port.startswith("RAD"):
+                        frontier += [(b, depth + 1) for out_port, out_bits in load["connections"].items()
+                                     if out_port.startswith("DO") for b in out_bits if isinstance(b, int)]
+                        continue
                     if is_sequential(load):
                         if load_port in CLOCK_PORTS.get(load["type"], {}):
                             continue
                         dest_domain = clock_of(load, load_port)
                         if dest_domain is None or dest_domain == source_domain:
                             continue
+                        # a held handshake word may be captured by a merged flop downstream of the cell
                         kind = ("synchronizer" if SYNCHRONIZER.search(load_name) else
                                 "handshake data" if HANDSHAKE.search(load_name) else
+                                "handshake data" if HELD.search(name) and depth == 0 else
                                 "fifo storage" if is_ram_read(cell) and FIFO_STORAGE.search(name) else None)
                         record = (source_domain, dest_domain, name, load_name, load_port, names.get(current, ""),
                                   kind, depth)
