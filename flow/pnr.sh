@@ -13,7 +13,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/paff_top.config" \
-    --log "$out/nextpnr.log" ${PLACER:---placer static} "$@"
+    --log "$out/nextpnr.log" ${PLACER:---placer static} ${PREPLACE:+--pre-place $PREPLACE} "$@"
 echo "pnr: seed $seed took $(( $(date +%s) - start )) s" | tee "$out/time.txt"
 
 python3 flow/timing.py "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt"

@@ -14,10 +14,13 @@ COLORS = {
 
 
 def unit(name):
-    for key in ("lane0", "lane1", "lane2", "memory", "host"):
-        if key in name:
+    match = re.match(r"channels\[(\d)\]\.(lane|port)", name)
+    if match:
+        return f"lane{match.group(1)}" if match.group(2) == "lane" else "port"
+    for key in ("memory", "host"):
+        if name.startswith(key):
             return key
-    if "port" in name or "video" in name:
+    if "video" in name:
         return "port"
     return "other"
 

@@ -1,0 +1,24 @@
+# regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
+
+# sdram pins on the right edge, y 11 to 89
+ctx.createRectangularRegion("memory", 98, 8, 125, 92)
+
+# video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
+ctx.createRectangularRegion("ports01", 1, 44, 22, 94)
+ctx.createRectangularRegion("port2", 1, 8, 22, 47)
+
+# bridge pins on the top edge, x 69 to 98
+ctx.createRectangularRegion("host", 60, 1, 105, 16)
+
+regions = {"memory.": "memory", "channels[0].port.": "ports01", "channels[1].port.": "ports01",
+           "channels[2].port.": "port2", "host.phy.": "host", "host.receiver.": "host", "host.framer.": "host"}
+counts = {}
+for name, cell in ctx.cells:
+    if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA"):
+        continue
+    for prefix, region in regions.items():
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] = counts.get(region, 0) + 1
+            break
+print("floorplan: " + ", ".join(f"{region} {count} cells" for region, count in sorted(counts.items())))
