@@ -49,3 +49,42 @@ Router2 never converged: after ten to twenty iterations the overuse stops
 falling and grows again. The congestion maps of seed 7 show it spread over the
 whole device rather than at one spot, so the cause is the overall density, not
 one block.
+
+Router1 on the static placement of seed 9 ran at first much faster than in the
+first run, but slowed as congestion grew:
+
+| Elapsed s | Arcs remaining of 266,673 | Arcs ripped up so far |
+|---|---|---|
+| 90 | 222,954 | 7,840 |
+| 927 | 134,209 | 45,306 |
+| 2,250 | 95,193 | 74,983 |
+| 3,609 | 78,305 | 96,843 |
+
+At that rate it needs several more hours, longer than the time left for this
+run, so it did not finish.
+
+## Floorplan
+
+Seeds 10 (router1) and 11 (router2) placed the same netlist with
+`flow/floorplan.py`, which keeps the memory subsystem next to the SDRAM pins
+(x 98 to 125), the ports next to their video pins (x 1 to 22) and the bridge
+PHY, receiver and framer next to the bridge pins. The static placer's strict
+legalisation did not finish within 25 minutes on either seed, probably because
+the memory region holds too few block RAM sites for the 14,216 cells and 13
+block RAMs constrained into it, and both were stopped.
+
+## What follows
+
+No seed has routed, so there are no routed clock figures, hold check,
+crossing-delay bounds or routed placement picture yet. The causes found are
+the overall density (84 % of the LUT positions after packing, with about 9,000
+cells of carry-chain overhead from the many short adders of the difference
+trees) and the placement of the memory subsystem and ports far from their
+pins. The fixes that follow from them are:
+
+1. Fewer carry cells in the difference trees, by folding each conditional
+   negation into the adder that takes it and by longer adder chains.
+2. A floorplan whose memory region is sized by block RAM sites as well as
+   slices, tried with the heap placer, which handles regions natively.
+3. A memory subsystem that meets 167 MHz alone (`runs/ooc-memory.md`), so the
+   full device has margin once it sits next to its pins.
