@@ -48,9 +48,9 @@ Other targets, outside CI:
 
 ## Status
 
-Figures come from the commits named in each `runs/` record. The CI figures
-below are from the clean-checkout run of `.ci/run` at commit 79d6a47 (600 s,
-exit 0, on a machine loaded with place-and-route runs).
+Figures come from the commits named in each `runs/` record. The test figures
+below are from the clean-checkout runs of `.ci/run` at commits 79d6a47 and
+c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
 
 | Requirement | State |
 |---|---|
@@ -62,24 +62,29 @@ exit 0, on a machine loaded with place-and-route runs).
 | Top-level testbench against the model | 35 of 35 cases pass: 26 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96, and 9 self-tests |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` (`runs/coverage.md`) |
-| Four-state Icarus run after reset | passes on both cell variants (`runs/fourstate.md`) |
+| Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
+| Netlist smoke test | fails, see known issues (`runs/netlist-smoke.md`) |
+| Every clock crossing through a library cell | 1,574 crossing bits of the synthesized design, none outside, in CI |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 111.8 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 107.3 MHz against 167, not met |
 | Full-size synthesis and pack | 70,331 of 83,640 LUT positions (84 %), 54,358 FF, 141 EBR, 36 multipliers, 145 I/O |
-| Full-size place and route | not routed, see known issues and `runs/pnr-*.md` |
+| Full-size place and route | placed on eleven seeds, not routed, see known issues and `runs/pnr-1.md`, `runs/pnr-2.md` |
 
 ## Known issues
 
 1. **Full-size routing does not complete.** The design fills 84 % of the LUT
-   positions (the three search units alone take 35,000, against 26,400 in the
-   requirements' estimate). Placement finishes in 12 to 15 minutes, but
-   router2 stalls at 5,000 to 20,000 overused wires on every seed tried, and
-   router1 slows to hours. No routed figures, hold check, crossing-delay
-   report or placement picture of the whole design exist yet
-   (`runs/pnr-1.md`, `runs/pnr-2.md`).
+   positions after packing (the three search units alone take 35,000 against
+   26,400 in the requirements' estimate, and short carry chains add about
+   9,000 cells). Placement finishes in 13 to 25 minutes, but router2 stalls
+   at 5,000 to 20,000 overused wires on every seed tried, router1 slows to
+   several hours, and the floorplanned placements did not legalise. No routed
+   figures, hold check, routed crossing-delay report or routed placement
+   picture of the whole design exist yet (`runs/pnr-1.md`, `runs/pnr-2.md`,
+   which also lists the fixes that follow).
 2. **No clock meets its target in the full device by the placer's estimate.**
    After placement the estimates were 42 to 55 MHz for the core (target 50),
-   34 to 50 MHz for the memory clock (target 125) and 49 to 84 MHz for the
-   pixel clocks (target 74.25). The limiting paths are not known until a
+   34 to 52 MHz for the memory clock (target 125) and 48 to 84 MHz for the
+   pixel clocks (target 74.25), because the memory subsystem and the ports
+   are placed far from their pins (`runs/pnr-2.md`). The limiting paths are not known until a
    seed routes.
 3. **The memory subsystem misses its out-of-context target.** It reaches
    107.3 MHz (best 113.3) against 167 MHz, and so also misses its 125 MHz
@@ -92,8 +97,13 @@ exit 0, on a machine loaded with place-and-route runs).
    cycles per picture with all ports capturing, bus efficiency under the real
    mix) are derived and measured only in the unit testbenches (1.76 M lane
    cycles per picture, 92 % bus efficiency on 1920 x 64 pictures).
-6. **The netlist smoke test** (`runs/netlist-smoke.md`) and the four-state run
-   are outside CI and were run once each.
+6. **The netlist smoke test fails.** On the netlist of commit abfd47d the
+   first record of channels 1 and 2 matched the model and no further records
+   came. The cause is not found (candidates are the block RAM and PLL
+   stand-ins, start-up values, and 121 flops that yosys reports without an
+   asynchronous load value). It was not rerun on the current design, because
+   one netlist build took 66 minutes on the loaded machine
+   (`runs/netlist-smoke.md`).
 7. **The trace unit is not exercised by the top-level testbench** (49.6 % of
    its lines), only by the host unit testbench.
 8. **The second release (R2) was synthesized and timed only out of context**
@@ -108,3 +118,7 @@ exit 0, on a machine loaded with place-and-route runs).
 11. **The arbiter's RTL differs from the model-checked pipeline** by one cycle
     of interlock and by offering the lane requesters in turn. The models do
     not cover those two differences (ring section of the specification).
+12. **The external interface budgets rest on assumed figures.** The SDRAM and
+    bridge timing budgets (memory and host link sections of the
+    specification) use assumed datasheet and I/O figures, marked as such, and
+    no routed I/O timing exists to check them against.
