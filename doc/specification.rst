@@ -56,7 +56,8 @@ The size is a port setting (``PORT_FORMAT``), 1920 x 1080 after reset.
 * ``W`` is a multiple of 128 from 256 to 1920.
 * ``H`` is a multiple of 4 from 64 to 1080, so a field has ``H / 2`` lines.
 
-The smallest picture is 256 x 64. CI runs 256 x 64 and 384 x 96.
+The smallest picture is 256 x 64. CI runs 256 x 64, 256 x 72 (the only short
+size with padding rows) and 384 x 96.
 
 Decimated picture
 ~~~~~~~~~~~~~~~~~
