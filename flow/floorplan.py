@@ -1,7 +1,7 @@
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
 
 # sdram pins on the right edge, y 11 to 89
-ctx.createRectangularRegion("memory", 98, 8, 125, 92)
+ctx.createRectangularRegion("memory", 80, 4, 125, 93)
 
 # video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
 ctx.createRectangularRegion("ports01", 1, 44, 22, 94)
