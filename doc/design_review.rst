@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row gives the
 failing case found, its severity, the fix taken into the specification, and the
-test or run that covers it. "Not yet covered" means the test or run has not
-been built or has not passed yet, and the README lists it as open.
+test or run that covers it. Where a covering run has not been made or has not
+passed, the row says so and the README lists it as open.
 
 First review
 ------------
