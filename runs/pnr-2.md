@@ -73,6 +73,12 @@ legalisation did not finish within 25 minutes on either seed, probably because
 the memory region holds too few block RAM sites for the 14,216 cells and 13
 block RAMs constrained into it, and both were stopped.
 
+Seeds 12 and 13 used a wider memory region (x 80 to 125, y 4 to 93) with the
+heap placer, which stopped with "Unable to find legal placement for cell
+`$nextpnr_CCU2C_152$CCU2_COMB0`": a carry chain constrained to a region found
+no legal column. Seed 14 used the wider region with the static placer and
+again did not finish its strict legalisation within 20 minutes.
+
 ## What follows
 
 No seed has routed, so there are no routed clock figures, hold check,
