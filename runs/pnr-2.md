@@ -59,9 +59,12 @@ first run, but slowed as congestion grew:
 | 927 | 134,209 | 45,306 |
 | 2,250 | 95,193 | 74,983 |
 | 3,609 | 78,305 | 96,843 |
+| 5,722 | 44,877 | 139,702 |
 
-At that rate it needs several more hours, longer than the time left for this
-run, so it did not finish.
+At about 9,000 arcs per 11 minutes it needed close to another hour before its
+rip-up passes, longer than the time left for these runs, so it did not finish.
+It is the only attempt that kept converging, so a full router1 run on a static
+placement is the first thing to repeat once the area fixes below are in.
 
 ## Floorplan
 
