@@ -67,7 +67,7 @@ c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
 | Every clock crossing through a library cell | 1,574 crossing bits of the synthesized design, none outside, in CI |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 111.8 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 107.3 MHz against 167, not met |
 | Full-size synthesis and pack | 70,331 of 83,640 LUT positions (84 %), 54,358 FF, 141 EBR, 36 multipliers, 145 I/O |
-| Full-size place and route | placed on eleven seeds, not routed, see known issues and `runs/pnr-1.md`, `runs/pnr-2.md` |
+| Full-size place and route | placed in ten of fourteen attempts, none routed, see known issues and `runs/pnr-1.md`, `runs/pnr-2.md` |
 
 ## Known issues
 
@@ -75,8 +75,10 @@ c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
    positions after packing (the three search units alone take 35,000 against
    26,400 in the requirements' estimate, and short carry chains add about
    9,000 cells). Placement finishes in 13 to 25 minutes, but router2 stalls
-   at 5,000 to 20,000 overused wires on every seed tried, router1 slows to
-   several hours, and the floorplanned placements did not legalise. No routed
+   at 5,000 to 20,000 overused wires on every seed tried, and the
+   floorplanned placements did not legalise. Router1 on a static placement
+   kept converging (44,877 of 266,673 arcs left after 95 minutes) but needed
+   more time than was left. No routed
    figures, hold check, routed crossing-delay report or routed placement
    picture of the whole design exist yet (`runs/pnr-1.md`, `runs/pnr-2.md`,
    which also lists the fixes that follow).
