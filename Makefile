@@ -42,9 +42,10 @@ synth:
 		env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 flow/utilization.py $(BUILD)/synth/yosys.log
 	python3 tools/crossings.py --netlist $(BUILD)/synth/paff_top.json
+	python3 flow/carry_trim.py $(BUILD)/synth/paff_top.json $(BUILD)/synth/paff_top.trimmed.json
 
 pack: synth
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/paff_top.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/paff_top.trimmed.json \
 		--lpf constraints/paff.lpf --pack-only --log $(BUILD)/synth/pack.log
 	python3 flow/check_pack.py $(BUILD)/synth/pack.log
 

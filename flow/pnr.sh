@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json "${NETLIST:-$build/synth/paff_top.json}" --lpf constraints/paff.lpf \
+    --json "${NETLIST:-$build/synth/paff_top.trimmed.json}" --lpf constraints/paff.lpf \
     --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/paff_top.config" \

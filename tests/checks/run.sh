@@ -57,6 +57,21 @@ json.dump(report, open(sys.argv[2], "w"))
 PY
 expect fail crossings-over-skewed python3 tools/crossings.py --netlist "$out/crossing.routed.json" --report "$out/skewed.report.json"
 
+# unread carry outputs cut, and a netlist without carry chains refused
+yosys -q -p "read_slang tests/cases/checks/adder.sv --top adder; synth_ecp5 -nowidelut -top adder -json $out/adder.json"
+expect pass carry-trim python3 flow/carry_trim.py "$out/adder.json" "$out/adder.trimmed.json"
+for netlist in adder adder.trimmed; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json "$out/$netlist.json" \
+        --log "$out/$netlist.pack.log" > /dev/null 2>&1
+done
+expect pass carry-trim-saves python3 - "$out/adder.pack.log" "$out/adder.trimmed.pack.log" <<'PY'
+import re, sys
+counts = [int(re.search(r"TRELLIS_COMB:\s+(\d+)/", open(name).read()).group(1)) for name in sys.argv[1:]]
+print("TRELLIS_COMB before and after:", counts)
+sys.exit(0 if counts[1] < counts[0] else 1)
+PY
+expect fail carry-trim-no-chain python3 flow/carry_trim.py "$out/crossing_sync_stage0.json" "$out/no_chain.json"
+
 # documents and logs
 expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_table.rst
 : > "$out/empty.log"
