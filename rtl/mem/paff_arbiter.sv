@@ -320,18 +320,9 @@ module paff_arbiter #(
         end else begin
             s_valid <= capture_found || ring_found || release_found || burst_found;
             s_channel_operation <= 1'b1;
-            s_write <= 1'b0;
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
-                s_tag <= {2'd0, winner_capture};
-                s_words <= 7'd32;
-                s_write <= 1'b1;
-                s_address <= message_address[winner_capture];
-                s_count <= message_count[winner_capture];
-                s_width <= message_width[winner_capture];
-                s_height <= message_height[winner_capture];
-                s_resume <= message_resume[winner_capture];
                 case (message_kind[winner_capture])
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
                     MESSAGE_WRITE: s_operation <= OP_WRITE;
@@ -349,7 +340,6 @@ module paff_arbiter #(
                 release_last <= winner_release;
                 s_channel <= winner_release;
                 s_operation <= OP_RELEASE;
-                s_address <= {20'd0, release_slot[winner_release]};
             end else if (burst_found) begin
                 s_channel <= winner_burst[1:0];
                 s_channel_operation <= winner_burst_channel;
@@ -357,12 +347,29 @@ module paff_arbiter #(
                     s_operation <= OP_READ;
                 else
                     s_operation <= OP_BURST;
-                s_tag <= winner_burst_tag;
-                s_write <= winner_burst_write;
-                s_address <= winner_burst_address;
-                s_words <= winner_burst_words;
             end
         end
+
+    always_ff @(posedge clk) begin
+        s_write <= 1'b0;
+        if (capture_found) begin
+            s_tag <= {2'd0, winner_capture};
+            s_words <= 7'd32;
+            s_write <= 1'b1;
+            s_address <= message_address[winner_capture];
+            s_count <= message_count[winner_capture];
+            s_width <= message_width[winner_capture];
+            s_height <= message_height[winner_capture];
+            s_resume <= message_resume[winner_capture];
+        end else if (!ring_found && release_found) begin
+            s_address <= {20'd0, release_slot[winner_release]};
+        end else if (!ring_found && burst_found) begin
+            s_tag <= winner_burst_tag;
+            s_write <= winner_burst_write;
+            s_address <= winner_burst_address;
+            s_words <= winner_burst_words;
+        end
+    end
 
     always_comb begin
         message_take = '0;
@@ -443,26 +450,29 @@ module paff_arbiter #(
             r_operation <= s_operation;
             r_channel <= s_channel;
             r_channel_operation <= s_channel_operation;
-            r_tag <= s_tag;
-            r_write <= s_write;
-            r_address <= s_address;
-            r_words <= s_words;
-            r_count <= s_count;
-            r_width <= s_width;
-            r_height <= s_height;
-            r_write_pointer <= write_pointer[s_channel];
-            r_read_pointer <= read_pointer[s_channel];
-            r_free <= free_count[s_channel];
-            r_committed <= committed_count[s_channel];
-            r_paused <= paused[s_channel];
-            r_missed <= missed[s_channel];
-            r_lost <= lost[s_channel];
-            r_missed_total <= missed_total[s_channel];
-            r_grant <= slot_state[s_channel][write_pointer[s_channel]] == SLOT_FREE
-                    && (!paused[s_channel] || free_count[s_channel] >= s_resume);
-            r_missed_total_next <= missed_total[s_channel] + 32'd1;
-            r_read_state <= slot_state[s_channel][read_pointer[s_channel]];
         end
+
+    always_ff @(posedge clk) begin
+        r_tag <= s_tag;
+        r_write <= s_write;
+        r_address <= s_address;
+        r_words <= s_words;
+        r_count <= s_count;
+        r_width <= s_width;
+        r_height <= s_height;
+        r_write_pointer <= write_pointer[s_channel];
+        r_read_pointer <= read_pointer[s_channel];
+        r_free <= free_count[s_channel];
+        r_committed <= committed_count[s_channel];
+        r_paused <= paused[s_channel];
+        r_missed <= missed[s_channel];
+        r_lost <= lost[s_channel];
+        r_missed_total <= missed_total[s_channel];
+        r_grant <= slot_state[s_channel][write_pointer[s_channel]] == SLOT_FREE
+                && (!paused[s_channel] || free_count[s_channel] >= s_resume);
+        r_missed_total_next <= missed_total[s_channel] + 32'd1;
+        r_read_state <= slot_state[s_channel][read_pointer[s_channel]];
+    end
 
     // decide stage
     logic        d_grant;
@@ -487,85 +497,88 @@ module paff_arbiter #(
             d_operation <= r_operation;
             d_channel <= r_channel;
             d_channel_operation <= r_channel_operation;
-            d_tag <= r_tag;
-            d_write <= r_write;
-            d_address <= r_address;
-            d_words <= r_words;
-            d_count <= r_count;
-            d_width <= r_width;
-            d_height <= r_height;
-            d_write_pointer <= r_write_pointer;
-            d_read_pointer <= r_read_pointer;
-            d_missed <= r_missed;
-            d_lost <= r_lost;
-            d_new_write_pointer <= r_write_pointer;
-            d_new_read_pointer <= r_read_pointer;
-            d_new_free <= r_free;
-            d_new_committed <= r_committed;
-            d_new_paused <= r_paused;
-            d_new_missed <= r_missed;
-            d_new_lost <= r_lost;
-            d_new_missed_total <= r_missed_total;
-            d_set_write_state <= 1'b0;
-            d_set_read_state <= 1'b0;
-            d_write_state <= SLOT_FREE;
-            d_read_state <= SLOT_FREE;
-            d_grant <= 1'b0;
-            d_reclaim <= 1'b0;
+        end
 
-            case (r_operation)
-                OP_TAKE:
-                    if (r_grant) begin
-                        d_grant <= 1'b1;
-                        d_set_write_state <= 1'b1;
-                        d_write_state <= SLOT_WRITTEN;
-                        d_new_free <= r_free - 5'd1;
-                        d_new_paused <= 1'b0;
-                    end else begin
-                        d_new_missed <= add_saturated(r_missed, 16'd1);
-                        d_new_missed_total <= r_missed_total_next;
-                        d_new_paused <= 1'b1;
-                    end
-                OP_END: begin
+    always_ff @(posedge clk) begin
+        d_tag <= r_tag;
+        d_write <= r_write;
+        d_address <= r_address;
+        d_words <= r_words;
+        d_count <= r_count;
+        d_width <= r_width;
+        d_height <= r_height;
+        d_write_pointer <= r_write_pointer;
+        d_read_pointer <= r_read_pointer;
+        d_missed <= r_missed;
+        d_lost <= r_lost;
+        d_new_write_pointer <= r_write_pointer;
+        d_new_read_pointer <= r_read_pointer;
+        d_new_free <= r_free;
+        d_new_committed <= r_committed;
+        d_new_paused <= r_paused;
+        d_new_missed <= r_missed;
+        d_new_lost <= r_lost;
+        d_new_missed_total <= r_missed_total;
+        d_set_write_state <= 1'b0;
+        d_set_read_state <= 1'b0;
+        d_write_state <= SLOT_FREE;
+        d_read_state <= SLOT_FREE;
+        d_grant <= 1'b0;
+        d_reclaim <= 1'b0;
+
+        case (r_operation)
+            OP_TAKE:
+                if (r_grant) begin
+                    d_grant <= 1'b1;
                     d_set_write_state <= 1'b1;
-                    d_write_state <= SLOT_COMMITTED;
-                    d_new_missed <= '0;
-                    d_new_committed <= r_committed + 5'd1;
-                    d_new_write_pointer <= next_slot(r_write_pointer);
-                end
-                OP_ABORT: begin
-                    d_set_write_state <= 1'b1;
-                    d_write_state <= SLOT_FREE;
-                    d_new_free <= r_free + 5'd1;
+                    d_write_state <= SLOT_WRITTEN;
+                    d_new_free <= r_free - 5'd1;
+                    d_new_paused <= 1'b0;
+                end else begin
                     d_new_missed <= add_saturated(r_missed, 16'd1);
                     d_new_missed_total <= r_missed_total_next;
+                    d_new_paused <= 1'b1;
                 end
-                OP_OFFER: begin
-                    d_set_read_state <= 1'b1;
-                    d_read_state <= SLOT_READ;
-                    d_new_committed <= r_committed - 5'd1;
-                end
-                OP_RELEASE: begin
-                    d_new_lost <= '0;
+            OP_END: begin
+                d_set_write_state <= 1'b1;
+                d_write_state <= SLOT_COMMITTED;
+                d_new_missed <= '0;
+                d_new_committed <= r_committed + 5'd1;
+                d_new_write_pointer <= next_slot(r_write_pointer);
+            end
+            OP_ABORT: begin
+                d_set_write_state <= 1'b1;
+                d_write_state <= SLOT_FREE;
+                d_new_free <= r_free + 5'd1;
+                d_new_missed <= add_saturated(r_missed, 16'd1);
+                d_new_missed_total <= r_missed_total_next;
+            end
+            OP_OFFER: begin
+                d_set_read_state <= 1'b1;
+                d_read_state <= SLOT_READ;
+                d_new_committed <= r_committed - 5'd1;
+            end
+            OP_RELEASE: begin
+                d_new_lost <= '0;
+                d_set_read_state <= 1'b1;
+                d_read_state <= SLOT_FREE;
+                d_new_free <= r_free + 5'd1;
+                d_new_read_pointer <= next_slot(r_read_pointer);
+            end
+            OP_RECLAIM: begin
+                d_reclaim <= 1'b1;
+                if (r_read_state == SLOT_READ) begin
                     d_set_read_state <= 1'b1;
                     d_read_state <= SLOT_FREE;
                     d_new_free <= r_free + 5'd1;
                     d_new_read_pointer <= next_slot(r_read_pointer);
+                    d_new_lost <= add_saturated(r_lost, 16'd1);
+                    d_new_missed_total <= r_missed_total_next;
                 end
-                OP_RECLAIM: begin
-                    d_reclaim <= 1'b1;
-                    if (r_read_state == SLOT_READ) begin
-                        d_set_read_state <= 1'b1;
-                        d_read_state <= SLOT_FREE;
-                        d_new_free <= r_free + 5'd1;
-                        d_new_read_pointer <= next_slot(r_read_pointer);
-                        d_new_lost <= add_saturated(r_lost, 16'd1);
-                        d_new_missed_total <= r_missed_total_next;
-                    end
-                end
-                default: ;
-            endcase
-        end
+            end
+            default: ;
+        endcase
+    end
 
     // write stage
     logic        w_grant, w_answer;
@@ -605,25 +618,28 @@ module paff_arbiter #(
             w_channel <= d_channel;
             w_channel_operation <= d_channel_operation;
             w_answer <= d_valid && d_operation == OP_TAKE;
-            w_grant <= d_grant;
-            w_write_pointer <= d_write_pointer;
             w_offer <= d_valid && d_operation == OP_OFFER;
             w_push <= d_valid && (d_operation == OP_WRITE || d_operation == OP_READ || d_operation == OP_BURST);
             w_write_burst <= d_valid && d_operation == OP_WRITE;
             w_read_burst <= d_valid && d_operation == OP_READ;
             w_reclaim <= d_valid && d_reclaim;
             w_closing <= d_valid && (d_operation == OP_END || d_operation == OP_ABORT);
-            w_write <= d_write;
-            w_address <= d_address;
-            w_words <= d_words;
-            w_tag <= d_tag;
-            w_descriptor <= descriptor_read;
-            w_lost <= d_lost;
-            w_offer_slot <= d_read_pointer;
             descriptor_write <= d_valid && d_operation == OP_END;
-            descriptor_write_address <= {d_channel, d_write_pointer};
-            descriptor_write_data <= {d_count, d_missed, d_width, d_height};
         end
+
+    always_ff @(posedge clk) begin
+        w_grant <= d_grant;
+        w_write_pointer <= d_write_pointer;
+        w_write <= d_write;
+        w_address <= d_address;
+        w_words <= d_words;
+        w_tag <= d_tag;
+        w_descriptor <= descriptor_read;
+        w_lost <= d_lost;
+        w_offer_slot <= d_read_pointer;
+        descriptor_write_address <= {d_channel, d_write_pointer};
+        descriptor_write_data <= {d_count, d_missed, d_width, d_height};
+    end
 
     // table write-back
     logic [4:0]  w_new_write_pointer, w_new_read_pointer, w_new_free, w_new_committed;

@@ -205,7 +205,6 @@ module paff_capture_writer #(
             if (answer_pending) begin
                 waiting <= 1'b0;
                 holding <= answer_granted_held;
-                slot_base <= global_slot_base;
                 row_known <= 1'b0;
                 first_row_seen <= 1'b0;
                 width_known <= 1'b0;
@@ -224,17 +223,12 @@ module paff_capture_writer #(
             if (place_message && placed_kind == MESSAGE_TAKE) begin
                 message_valid <= 1'b1;
                 message_kind <= MESSAGE_TAKE;
-                message_count <= word[31:0];
-                message_resume <= resume_level;
                 waiting <= 1'b1;
             end
 
             if (place_message && placed_kind == MESSAGE_END) begin
                 message_valid <= 1'b1;
                 message_kind <= MESSAGE_END;
-                message_count <= word[31:0];
-                message_width <= {words_per_row, 2'b00};
-                message_height <= last_row + 11'd1;
                 holding <= 1'b0;
             end
 
@@ -248,15 +242,8 @@ module paff_capture_writer #(
                     width_known <= 1'b1;
                     words_per_row <= row_words;
                 end
-                if (!first_row_seen) begin
-                    burst_address <= slot_base;
-                end else begin
+                if (first_row_seen)
                     multiply_busy <= 1'b1;
-                    multiply_row <= word[10:0];
-                    multiply_addend <= {16'd0, width_known ? words_per_row : row_words};
-                    multiply_sum <= slot_base;
-                    multiply_step <= '0;
-                end
             end
 
             if (store_pixel) begin
@@ -266,24 +253,56 @@ module paff_capture_writer #(
                 if (burst_fill == 5'd31) begin
                     message_valid <= 1'b1;
                     message_kind <= MESSAGE_WRITE;
-                    message_address <= burst_address;
-                    burst_address <= burst_address + 25'd32;
                 end
             end
 
-            // row offset, one bit of the row per cycle
-            if (multiply_busy) begin
-                if (multiply_row[0])
-                    multiply_sum <= multiply_sum + multiply_addend;
-                multiply_row <= multiply_row >> 1;
-                multiply_addend <= multiply_addend << 1;
-                multiply_step <= multiply_step + 4'd1;
-                if (multiply_step == 4'd11) begin
-                    multiply_busy <= 1'b0;
-                    burst_address <= multiply_sum;
-                end
+            if (multiply_busy && multiply_step == 4'd11)
+                multiply_busy <= 1'b0;
+        end
+
+    // message fields, slot base and row address
+    always_ff @(posedge clk) begin
+        if (answer_pending)
+            slot_base <= global_slot_base;
+
+        if (place_message && placed_kind == MESSAGE_TAKE) begin
+            message_count <= word[31:0];
+            message_resume <= resume_level;
+        end
+
+        if (place_message && placed_kind == MESSAGE_END) begin
+            message_count <= word[31:0];
+            message_width <= {words_per_row, 2'b00};
+            message_height <= last_row + 11'd1;
+        end
+
+        if (take_line) begin
+            if (!first_row_seen) begin
+                burst_address <= slot_base;
+            end else begin
+                multiply_row <= word[10:0];
+                multiply_addend <= {16'd0, width_known ? words_per_row : row_words};
+                multiply_sum <= slot_base;
+                multiply_step <= '0;
             end
         end
+
+        if (store_pixel && burst_fill == 5'd31) begin
+            message_address <= burst_address;
+            burst_address <= burst_address + 25'd32;
+        end
+
+        // row offset, one bit of the row per cycle
+        if (multiply_busy) begin
+            if (multiply_row[0])
+                multiply_sum <= multiply_sum + multiply_addend;
+            multiply_row <= multiply_row >> 1;
+            multiply_addend <= multiply_addend << 1;
+            multiply_step <= multiply_step + 4'd1;
+            if (multiply_step == 4'd11)
+                burst_address <= multiply_sum;
+        end
+    end
 
     // staging buffer, read by the controller's fetches in burst order
     always_ff @(posedge clk or negedge rst_n)

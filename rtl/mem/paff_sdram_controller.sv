@@ -312,42 +312,52 @@ module paff_sdram_controller #(
             a_bank <= '0;
             b_bank <= '0;
         end else begin
-            if (a_valid && column_issue) begin
-                a_block <= a_block + 7'd1;
-                a_last_command <= a_block + 7'd1 == a_last_block;
+            if (a_valid && column_issue)
                 a_started <= 1'b1;
-            end
 
             // a finished burst leaves A empty for one cycle, and B moves up in the next
             if (a_finishing) begin
                 a_valid <= 1'b0;
             end else if (promote) begin
                 a_valid <= 1'b1;
-                a_write <= b_write;
                 a_bank <= b_bank;
-                a_row <= b_row;
-                a_block <= b_block;
-                a_last_block <= b_last_block;
-                a_last_command <= b_block == b_last_block;
-                a_first_word <= b_first_word;
-                a_last_word <= b_last_word;
-                a_tag <= b_tag;
                 a_started <= 1'b0;
                 b_valid <= 1'b0;
             end
 
             if (burst_valid && burst_ready) begin
                 b_valid <= 1'b1;
-                b_write <= burst_write;
                 b_bank <= burst_address[11:10];
-                b_row <= burst_address[24:12];
-                b_block <= burst_address[9:3];
-                b_last_block <= burst_end_column[9:3];
-                b_first_word <= burst_address[2:0];
-                b_last_word <= burst_end_column[2:0];
-                b_tag <= burst_tag;
             end
         end
+
+    always_ff @(posedge clk) begin
+        if (a_valid && column_issue) begin
+            a_block <= a_block + 7'd1;
+            a_last_command <= a_block + 7'd1 == a_last_block;
+        end
+
+        if (!a_finishing && promote) begin
+            a_write <= b_write;
+            a_row <= b_row;
+            a_block <= b_block;
+            a_last_block <= b_last_block;
+            a_last_command <= b_block == b_last_block;
+            a_first_word <= b_first_word;
+            a_last_word <= b_last_word;
+            a_tag <= b_tag;
+        end
+
+        if (burst_valid && burst_ready) begin
+            b_write <= burst_write;
+            b_row <= burst_address[24:12];
+            b_block <= burst_address[9:3];
+            b_last_block <= burst_end_column[9:3];
+            b_first_word <= burst_address[2:0];
+            b_last_word <= burst_end_column[2:0];
+            b_tag <= burst_tag;
+        end
+    end
 
     assign promote = !a_valid && b_valid && !refresh_due;
 
@@ -504,13 +514,17 @@ module paff_sdram_controller #(
         end else if (command == COMMAND_WRITE) begin
             write_sequence_active <= 1'b1;
             write_sequence_word <= '0;
-            write_sequence_mask <= column_mask;
-            write_sequence_tag <= a_tag;
-            write_sequence_last <= a_finishing;
         end else if (write_sequence_active) begin
             write_sequence_word <= write_sequence_word + 3'd1;
             if (write_sequence_word == 3'd7)
                 write_sequence_active <= 1'b0;
+        end
+
+    always_ff @(posedge clk)
+        if (command == COMMAND_WRITE) begin
+            write_sequence_mask <= column_mask;
+            write_sequence_tag <= a_tag;
+            write_sequence_last <= a_finishing;
         end
 
     assign write_pop = write_sequence_active && write_sequence_mask[write_sequence_word];
@@ -539,24 +553,25 @@ module paff_sdram_controller #(
             fetch_active <= write_sequence_active;
             fetch_keep <= write_pop;
             fetch_done <= write_sequence_active && write_sequence_last && write_sequence_word == 3'd7;
-            fetch_tag <= write_sequence_tag;
             arrive_active <= fetch_active;
             arrive_keep <= fetch_keep;
             arrive_done <= fetch_done;
-            arrive_tag <= fetch_tag;
 
             phy_dq_oe <= arrive_active;
             phy_dqm <= arrive_active ? {4{~arrive_keep}} : (ready ? 4'h0 : 4'hF);
 
             // done is raised in the cycle in which the sdram takes the last word
             done_pending <= arrive_done;
-            done_pending_tag <= arrive_tag;
             write_done <= done_pending;
-            write_done_tag <= done_pending_tag;
         end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
+        fetch_tag <= write_sequence_tag;
+        arrive_tag <= fetch_tag;
+        done_pending_tag <= arrive_tag;
+        write_done_tag <= done_pending_tag;
         phy_dq_out <= write_data;
+    end
 
     // read data capture
     logic [READ_PIPE-1:0] read_pipe_valid;
