@@ -13,3 +13,4 @@ rtl/cells/board/cell_io_in.sv
 rtl/cells/board/cell_io_out.sv
 rtl/cells/board/cell_io_bidir.sv
 rtl/cells/board/cell_io_clock_out.sv
+rtl/cells/board/cell_sad_column.sv

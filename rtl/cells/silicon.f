@@ -12,3 +12,4 @@ rtl/cells/silicon/cell_io_in.sv
 rtl/cells/silicon/cell_io_out.sv
 rtl/cells/silicon/cell_io_bidir.sv
 rtl/cells/silicon/cell_io_clock_out.sv
+rtl/cells/silicon/cell_sad_column.sv

@@ -29,4 +29,7 @@ run clock_reset_tb silicon
 run clock_reset_tb board
 run port_tb silicon
 run port_tb board
+run sad_column_tb silicon
+run sad_column_tb board
+sh tests/cells/sad_column_netlist.sh "$out/sad_column_netlist" || failed=1
 exit $failed

@@ -67,4 +67,67 @@ module EHXPLLL #(
     output CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB
 );
 endmodule
+
+(* blackbox *)
+module CCU2C #(
+    parameter [15:0] INIT0 = 16'h0000,
+    parameter [15:0] INIT1 = 16'h0000,
+    parameter INJECT1_0 = "YES",
+    parameter INJECT1_1 = "YES"
+) (input CIN, A0, B0, C0, D0, A1, B1, C1, D1, output S0, S1, COUT);
+endmodule
+
+`else
+
+// Two-bit carry cell for simulation. Each half takes its propagate from the
+// whole LUT and its generate from the LUT's quarter on A and B (C and D low).
+// Only the carry chain form without injection is modelled. The primitive
+// keeps its vendor name, which differs from this file's.
+/* verilator lint_off DECLFILENAME */
+module CCU2C #(
+    parameter logic [15:0] INIT0 = 16'h0000,
+    parameter logic [15:0] INIT1 = 16'h0000,
+    parameter string       INJECT1_0 = "YES",
+    parameter string       INJECT1_1 = "YES"
+) (
+    input  logic CIN,
+    input  logic A0, B0, C0, D0,
+    input  logic A1, B1, C1, D1,
+    output logic S0, S1,
+    output logic COUT
+);
+
+    if (INJECT1_0 != "NO" || INJECT1_1 != "NO") begin : inject_check
+        $error("CCU2C: only INJECT1_0 = INJECT1_1 = \"NO\" is modelled");
+    end
+
+    // a mux tree, so an unknown input that selects between equal entries
+    // gives a known output as in the LUT itself
+    function automatic logic lut(input logic [15:0] init, input logic a, b, c, d);
+        logic [7:0] by_d;
+        logic [3:0] by_c;
+        logic [1:0] by_b;
+        by_d = d ? init[15:8] : init[7:0];
+        by_c = c ? by_d[7:4] : by_d[3:0];
+        by_b = b ? by_c[3:2] : by_c[1:0];
+        return a ? by_b[1] : by_b[0];
+    endfunction
+
+    logic propagate0, propagate1;
+    logic generate0, generate1;
+    logic carry_middle;
+
+    assign propagate0 = lut(INIT0, A0, B0, C0, D0);
+    assign propagate1 = lut(INIT1, A1, B1, C1, D1);
+    assign generate0 = lut(INIT0, A0, B0, 1'b0, 1'b0);
+    assign generate1 = lut(INIT1, A1, B1, 1'b0, 1'b0);
+
+    assign S0 = propagate0 ^ CIN;
+    assign carry_middle = propagate0 ? CIN : generate0;
+    assign S1 = propagate1 ^ carry_middle;
+    assign COUT = propagate1 ? carry_middle : generate1;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
 `endif

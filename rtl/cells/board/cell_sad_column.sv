@@ -1,0 +1,193 @@
+module cell_sad_column #(
+    parameter int WIDTH = 14
+) (
+    input  logic             clk,
+    input  logic [63:0]      current_pixels,
+    input  logic [63:0]      reference_pixels,
+    input  logic [WIDTH-1:0] sum_in,
+    output logic [WIDTH-1:0] sum_out
+);
+
+    // All adders of the column share one carry chain. Between two adders a half
+    // with zero propagate passes the carry out of the first to its sum output
+    // and starts the next with its generate, which is a function of A and B.
+    // The chain starts with such a half.
+    localparam int SUBTRACT = 1;
+    localparam int PAIR = SUBTRACT + 8 * 9;
+    localparam int HALF = PAIR + 4 * 9;
+    localparam int COLUMN = HALF + 2 * 10;
+    localparam int ACCUMULATE = COLUMN + 11;
+    localparam int HALVES = ACCUMULATE + WIDTH + WIDTH % 2;
+    localparam int SLICES = HALVES / 2;
+
+    // lut contents, propagate in the upper half (D high) and generate in bits 3:0
+    localparam logic [15:0] LUT_PASS = 16'h000A;
+    localparam logic [15:0] LUT_PASS_INVERTED = 16'h0005;
+    localparam logic [15:0] LUT_ADD = 16'h660A;
+    localparam logic [15:0] LUT_ADD_INVERTED = 16'h990A;
+    localparam logic [15:0] LUT_EMPTY = 16'h0000;
+
+    // The pair adders add (A ^ B) + (C ^ D) with D as a data input. Their
+    // generate must then equal the LUT itself at C = D = 0, which is A ^ B,
+    // the first operand, so the parity LUT carries both conditional inversions.
+    localparam logic [15:0] LUT_ADD_FOLDED = 16'h6996;
+
+    function automatic logic [15:0] half_init(input int index);
+        if (index < SUBTRACT)
+            return LUT_PASS;
+        if (index < PAIR)
+            return (index - SUBTRACT) % 9 == 8 ? LUT_PASS : LUT_ADD_INVERTED;
+        if (index < HALF)
+            return (index - PAIR) % 9 == 8 ? LUT_PASS : LUT_ADD_FOLDED;
+        if (index < COLUMN)
+            return (index - HALF) % 10 == 9 ? LUT_PASS : LUT_ADD;
+        if (index < ACCUMULATE)
+            return index == ACCUMULATE - 1 ? LUT_PASS_INVERTED : LUT_ADD;
+        if (index < ACCUMULATE + WIDTH)
+            return LUT_ADD_INVERTED;
+        return LUT_EMPTY;
+    endfunction
+
+    logic [HALVES-1:0] half_a;
+    logic [HALVES-1:0] half_b;
+    logic [HALVES-1:0] half_c;
+    logic [HALVES-1:0] half_d;
+
+    // the sums of the first half and of the spare one, and the last carry out,
+    // are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [HALVES-1:0] half_sum;
+    logic [SLICES:0]   chain;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Sums from the pair adders on are kept inverted. With each operand
+    // inverted and the inverted borrow as carry in, an adder of w-bit inputs
+    // gives the inverse of the true (w + 1)-bit sum, so no stage needs a LUT.
+    logic [7:0] difference [8];
+    logic [7:0] borrow_n;
+    logic [8:0] pair_sum_n [4];
+    logic [3:0] borrow_n_pair;
+    logic [9:0] half_sum_n [2];
+    logic [1:0] borrow_n_half;
+    logic [10:0] column_sum_n;
+    logic       borrow_n_column;
+
+    assign half_a[0] = 1'b1;
+    assign half_b[0] = 1'b0;
+
+    // current + ~reference + 1, the carry out is the inverted borrow
+    for (genvar pixel = 0; pixel < 8; pixel++) begin : subtract
+        localparam int FIRST = SUBTRACT + 9 * pixel;
+
+        for (genvar position = 0; position < 8; position++) begin : bits
+            assign half_a[FIRST + position] = current_pixels[8 * pixel + position];
+            assign half_b[FIRST + position] = reference_pixels[8 * pixel + position];
+        end
+
+        assign half_a[FIRST + 8] = pixel == 7 ? borrow_n[0] : 1'b1;
+        assign half_b[FIRST + 8] = 1'b0;
+    end
+
+    // inverted magnitudes of two pixels each
+    for (genvar pair = 0; pair < 4; pair++) begin : pairs
+        localparam int FIRST = PAIR + 9 * pair;
+
+        for (genvar position = 0; position < 8; position++) begin : bits
+            assign half_a[FIRST + position] = difference[2 * pair][position];
+            assign half_b[FIRST + position] = borrow_n[2 * pair];
+            assign half_c[FIRST + position] = difference[2 * pair + 1][position];
+            assign half_d[FIRST + position] = borrow_n[2 * pair + 1];
+        end
+
+        assign half_a[FIRST + 8] = pair == 3 ? borrow_n_pair[0] : borrow_n[2 * pair + 2];
+        assign half_b[FIRST + 8] = 1'b0;
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : halves
+        localparam int FIRST = HALF + 10 * half;
+
+        for (genvar position = 0; position < 9; position++) begin : bits
+            assign half_a[FIRST + position] = pair_sum_n[2 * half][position];
+            assign half_b[FIRST + position] = pair_sum_n[2 * half + 1][position];
+        end
+
+        assign half_a[FIRST + 9] = half == 1 ? borrow_n_half[0] : borrow_n_pair[1];
+        assign half_b[FIRST + 9] = 1'b0;
+    end
+
+    for (genvar position = 0; position < 10; position++) begin : column
+        assign half_a[COLUMN + position] = half_sum_n[0][position];
+        assign half_b[COLUMN + position] = half_sum_n[1][position];
+    end
+
+    assign half_a[ACCUMULATE - 1] = borrow_n_column;
+    assign half_b[ACCUMULATE - 1] = 1'b0;
+
+    // sum_in + column sum + borrow, back in true form
+    for (genvar position = 0; position < WIDTH; position++) begin : accumulate
+        assign half_a[ACCUMULATE + position] = sum_in[position];
+        if (position < 11) begin : column_bit
+            assign half_b[ACCUMULATE + position] = column_sum_n[position];
+        end else begin : zero
+            assign half_b[ACCUMULATE + position] = 1'b1;
+        end
+    end
+
+    if (WIDTH % 2 == 1) begin : spare
+        assign half_a[HALVES - 1] = 1'b0;
+        assign half_b[HALVES - 1] = 1'b0;
+    end
+
+    // C and D of every half outside the pair adders
+    for (genvar index = 0; index < HALVES; index++) begin : constants
+        if (index < PAIR || index >= HALF || (index - PAIR) % 9 == 8) begin : tied
+            assign half_c[index] = 1'b0;
+            assign half_d[index] = 1'b1;
+        end
+    end
+
+    // chain, the carry into the first slice is never used
+    assign chain[0] = 1'b0;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+        CCU2C #(
+            .INIT0     (half_init(2 * slice)),
+            .INIT1     (half_init(2 * slice + 1)),
+            .INJECT1_0 ("NO"),
+            .INJECT1_1 ("NO")
+        ) carry_cell (
+            .CIN  (chain[slice]),
+            .A0   (half_a[2 * slice]),
+            .B0   (half_b[2 * slice]),
+            .C0   (half_c[2 * slice]),
+            .D0   (half_d[2 * slice]),
+            .A1   (half_a[2 * slice + 1]),
+            .B1   (half_b[2 * slice + 1]),
+            .C1   (half_c[2 * slice + 1]),
+            .D1   (half_d[2 * slice + 1]),
+            .S0   (half_sum[2 * slice]),
+            .S1   (half_sum[2 * slice + 1]),
+            .COUT (chain[slice + 1])
+        );
+    end
+
+    // stage registers, same timing as the silicon slice
+    always_ff @(posedge clk) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+            difference[pixel] <= half_sum[SUBTRACT + 9 * pixel +: 8];
+            borrow_n[pixel] <= half_sum[SUBTRACT + 9 * pixel + 8];
+        end
+        for (int pair = 0; pair < 4; pair++) begin
+            pair_sum_n[pair] <= half_sum[PAIR + 9 * pair +: 9];
+            borrow_n_pair[pair] <= borrow_n[2 * pair + 1];
+        end
+        for (int half = 0; half < 2; half++) begin
+            half_sum_n[half] <= half_sum[HALF + 10 * half +: 10];
+            borrow_n_half[half] <= borrow_n_pair[half + 2];
+        end
+        column_sum_n <= half_sum[COLUMN +: 11];
+        borrow_n_column <= borrow_n_half[1];
+        sum_out <= half_sum[ACCUMULATE +: WIDTH];
+    end
+
+endmodule
