@@ -177,6 +177,40 @@ needs one subtractor. The eight column sums enter a chain in which the last
 stage holds the SAD of eight consecutive reference columns against the block,
 which is the SAD of offset ``dx = j - 15`` for read column ``j`` from 7 on.
 
+Each column of a tree is one library cell, ``cell_sad_column``, which adds the
+SAD of its eight pixel pairs to the partial sum of the column before it, so the
+eight cells form the chain. Column ``c`` has ``WIDTH`` 11, 12, 13, 13, 14, 14,
+14 and 14 for ``c`` from 0 to 7, enough for ``2,040 (c + 1)``.
+
+======================  ===  =====  ==============================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ==============================================
+``clk``                 in   1      core clock
+``current_pixels``      in   64     one block column, row ``i`` in bits ``8 i + 7 : 8 i``
+``reference_pixels``    in   64     the reference rows, in the same order
+``sum_in``              in   WIDTH  partial sum of the columns before
+``sum_out``             out  WIDTH  ``sum_in`` plus the SAD, modulo ``2^WIDTH``
+======================  ===  =====  ==============================================
+
+After clock edge ``k``, ``sum_out`` holds ``sum_in`` as sampled at edge ``k``
+plus the SAD of the pixels sampled at edge ``k - 4``. The silicon variant is the
+arithmetic above with one register after the differences, the pair sums, the
+half sums and the column sum. The board variant has the same registers and is
+built from CCU2C cells only, 77 for a width of 14, with all adders of a column
+in one carry chain. Its pair adders take both differences with their carries
+directly. Their LUT is the parity of all four inputs, and the CCU2C takes the
+generate from the quarter of the LUT with C and D low, which is then the first
+operand, as the carry needs. From the pair sums on, the sums are kept inverted,
+with the inverted borrows as carry inputs, and the last adder turns them back. The board library holds a
+simulation model of the CCU2C for this cell, without carry injection.
+
+The cell testbench (``tests/cells/sad_column_tb.sv``) compares both variants at
+widths 11 to 14 with the SAD of the pixels of each cycle, on random pixels and
+on equal pixels, 0 against 255, 255 against 0, alternating 0 and 255, pixels
+one apart and mixed corner values. ``tests/cells/sad_column_netlist.sh`` runs
+it on the synthesized board cell at widths 11 and 14 with the primitive models
+of yosys, against the silicon variant.
+
 Cost loop
 ^^^^^^^^^
 
