@@ -72,6 +72,7 @@ module cell_sad_column #(
     logic [10:0] column_sum_n;
     logic       borrow_n_column;
 
+    // carry into the first subtractor
     assign half_a[0] = 1'b1;
     assign half_b[0] = 1'b0;
 
@@ -88,7 +89,7 @@ module cell_sad_column #(
         assign half_b[FIRST + 8] = 1'b0;
     end
 
-    // inverted magnitudes of two pixels each
+    // pair sums of the inverted magnitudes
     for (genvar pair = 0; pair < 4; pair++) begin : pairs
         localparam int FIRST = PAIR + 9 * pair;
 
@@ -103,6 +104,7 @@ module cell_sad_column #(
         assign half_b[FIRST + 8] = 1'b0;
     end
 
+    // half sums
     for (genvar half = 0; half < 2; half++) begin : halves
         localparam int FIRST = HALF + 10 * half;
 
@@ -115,6 +117,7 @@ module cell_sad_column #(
         assign half_b[FIRST + 9] = 1'b0;
     end
 
+    // column sum, its carry out starts the running sum with the true borrow
     for (genvar position = 0; position < 10; position++) begin : column
         assign half_a[COLUMN + position] = half_sum_n[0][position];
         assign half_b[COLUMN + position] = half_sum_n[1][position];
