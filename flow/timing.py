@@ -26,6 +26,10 @@ for clock, figures in sorted(report["fmax"].items()):
         failed.append(clock)
     print(f"{clock:48s} {target:10.2f} {achieved:12.2f} {slack:9.2f}{verdict}")
 
+# nextpnr prints hold violations only when there are any, so the routed
+# analysis must be seen to have run before none counts as zero
+if "Routing complete" not in log or "Slack histogram" not in log:
+    sys.exit("timing: no routed timing analysis in the log")
 hold = re.findall(r"Hold/min time violation for clock '([^']+)'", log)
 count = re.search(r"(\d+) Hold/min time violations", log)
 holds = int(count.group(1)) if count else len(hold)
