@@ -54,7 +54,8 @@ of their interface.
 
 Each video pin, the chroma and the two low luma bits included, is sampled at
 the rising edge of the clock of its own port (``videoN_pclk``), and the port
-logic sees the level one clock later. A pixel clock can drift, stop and start
+logic sees the level two clocks later, after a second register in the fabric
+that gives the route from the pin edge a cycle of its own. A pixel clock can drift, stop and start
 again at any time. The specification gives no timing budget for the video
 receivers, so the source must meet the setup and hold of the LVCMOS18 input
 register at the rising edge.

@@ -173,6 +173,14 @@ for name, cell in cells.items():
                     load = cells[load_name]
                     if load_port in ASYNC_PORTS or load["type"] in CLOCK_BUFFERS or load["type"] == "EHXPLLL":
                         continue
+                    # a packed distributed RAM captures its write port on WCK
+                    if is_ram_read(load) and load["type"] == "TRELLIS_COMB" and \
+                            (load_port in ("WD", "WRE") or load_port.startswith("WAD")):
+                        dest_domain = clock_root(next(b for b in load["connections"]["WCK"] if isinstance(b, int)))
+                        if dest_domain != source_domain:
+                            unsafe.append((source_domain, dest_domain, name, load_name, load_port,
+                                           names.get(current, ""), None, depth))
+                        continue
                     # the read address of a distributed RAM is combinational to its output
                     if load["type"] == "TRELLIS_DPR16X4" and load_port.startswith("RAD"):
                         frontier += [(b, depth + 1) for out_port, out_bits in load["connections"].items()
@@ -206,6 +214,12 @@ if args.list:
         print("  " + " ".join(str(x) for x in record[:6]))
 
 failed = False
+gated = [record for record in crossings if record[6] == "synchronizer" and record[7] > 0]
+if gated:
+    failed = True
+    print(f"crossings: {len(gated)} synchronizer inputs come through logic instead of a flop")
+    for record in gated[:40]:
+        print(f"  {record[0]} -> {record[1]}: {record[2]} -> {record[3]}.{record[4]}, logic levels {record[7]}")
 if unsafe:
     failed = True
     print(f"crossings: {len(unsafe)} bits cross outside a library cell")

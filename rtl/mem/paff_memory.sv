@@ -83,7 +83,7 @@ module paff_memory (
 );
 
     // reset views across the domains
-    logic core_alive, memory_alive;
+    logic core_in_reset, memory_alive;
     logic controller_ready;
     logic core_reset_seen;
     logic [2:0] lane_rst_n;
@@ -92,9 +92,9 @@ module paff_memory (
 
     always_ff @(posedge core_clk or negedge core_rst_n)
         if (!core_rst_n)
-            core_alive <= 1'b0;
+            core_in_reset <= 1'b1;
         else
-            core_alive <= 1'b1;
+            core_in_reset <= 1'b0;
 
     // the memory domain counts as in reset until the sdram is initialized
     always_ff @(posedge memory_clk or negedge memory_rst_n)
@@ -106,7 +106,7 @@ module paff_memory (
     cell_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
         .clk   (memory_clk),
         .rst_n (memory_rst_n),
-        .d     (!core_alive),
+        .d     (core_in_reset),
         .q     (core_reset_seen)
     );
 

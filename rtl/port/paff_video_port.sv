@@ -38,21 +38,35 @@ module paff_video_port (
     localparam int POSITION_WIDTH = 13;
 
     // input registers in the I/O cells
-    logic       hsync_in;
-    logic       vsync_in;
-    logic       de_in;
+    logic       hsync_pin;
+    logic       vsync_pin;
+    logic       de_pin;
 
     // chroma and the two low luma bits are registered with the rest and dropped
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [9:0] y_in;
-    logic [9:0] c_in;
+    logic [9:0] y_pin;
+    logic [9:0] c_pin;
     /* verilator lint_on UNUSEDSIGNAL */
 
     cell_io_in #(.WIDTH(23)) pins (
         .clk (pixel_clk),
         .pad ({pad_c, pad_y, pad_de, pad_vsync, pad_hsync}),
-        .q   ({c_in, y_in, de_in, vsync_in, hsync_in})
+        .q   ({c_pin, y_pin, de_pin, vsync_pin, hsync_pin})
     );
+
+    // a second stage in the fabric, so that each pad register drives one load
+    // and the long route from the pin edge has a cycle of its own
+    logic       hsync_in;
+    logic       vsync_in;
+    logic       de_in;
+    logic [7:0] luma_in;
+
+    always_ff @(posedge pixel_clk) begin
+        hsync_in <= hsync_pin;
+        vsync_in <= vsync_pin;
+        de_in    <= de_pin;
+        luma_in  <= y_pin[9:2];
+    end
 
     // edges
     logic       hsync_last;
@@ -271,17 +285,17 @@ module paff_video_port (
             if (de_rise && !extra_line && (state == FIELD1 || state == FIELD2)) begin
                 in_line      <= 1'b1;
                 run_length   <= 11'd1;
-                pixel_group  <= {y_in[9:2], 16'd0};
+                pixel_group  <= {luma_in, 16'd0};
                 group_fill   <= 2'd1;
                 line_pending <= picture_open;
                 line_row     <= {field_line[9:0], state == FIELD2};
             end else if (in_line && de_in) begin
                 run_length  <= run_length + 1'b1;
-                pixel_group <= {y_in[9:2], pixel_group[23:8]};
+                pixel_group <= {luma_in, pixel_group[23:8]};
                 group_fill  <= group_fill + 1'b1;
                 if (group_fill == 2'd3 && picture_open) begin
                     pixel_pending <= 1'b1;
-                    pixel_word    <= {y_in[9:2], pixel_group};
+                    pixel_word    <= {luma_in, pixel_group};
                 end
             end else if (in_line && de_fall) begin
                 in_line    <= 1'b0;
@@ -419,7 +433,12 @@ module paff_video_port (
 
     // status and events to the core
     logic locked;
-    assign locked = state != HUNT;
+
+    always_ff @(posedge pixel_clk or negedge pixel_rst_n)
+        if (!pixel_rst_n)
+            locked <= 1'b0;
+        else
+            locked <= state != HUNT;
 
     cell_sync_bit locked_sync (
         .clk   (core_clk),

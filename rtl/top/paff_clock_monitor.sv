@@ -8,7 +8,8 @@ module paff_clock_monitor #(
     // memory domain
     input  logic clk,
     input  logic rst_n,
-    output logic stopped
+    output logic stopped,
+    output logic running
 );
 
     // divide by two in the monitored domain
@@ -24,6 +25,7 @@ module paff_clock_monitor #(
     logic                     toggle_seen;
     logic                     toggle_last;
     logic [$clog2(LIMIT):0]   quiet_cycles;
+    logic [$clog2(LIMIT):0]   quiet_next;
 
     cell_sync_bit toggle_sync (
         .clk   (clk),
@@ -32,18 +34,26 @@ module paff_clock_monitor #(
         .q     (toggle_seen)
     );
 
+    always_comb
+        if (toggle_seen != toggle_last)
+            quiet_next = '0;
+        else if (!stopped)
+            quiet_next = quiet_cycles + 1'b1;
+        else
+            quiet_next = quiet_cycles;
+
+    // both polarities from flops, because each one feeds a synchronizer
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             toggle_last  <= 1'b0;
             quiet_cycles <= '0;
+            stopped      <= 1'b0;
+            running      <= 1'b1;
         end else begin
-            toggle_last <= toggle_seen;
-            if (toggle_seen != toggle_last)
-                quiet_cycles <= '0;
-            else if (!stopped)
-                quiet_cycles <= quiet_cycles + 1'b1;
+            toggle_last  <= toggle_seen;
+            quiet_cycles <= quiet_next;
+            stopped      <= quiet_next == ($clog2(LIMIT) + 1)'(LIMIT);
+            running      <= quiet_next != ($clog2(LIMIT) + 1)'(LIMIT);
         end
-
-    assign stopped = quiet_cycles == ($clog2(LIMIT) + 1)'(LIMIT);
 
 endmodule

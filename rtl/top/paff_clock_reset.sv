@@ -126,7 +126,6 @@ module paff_clock_reset (
     );
 
     assign command_ready = state == IDLE;
-    assign memory_reset_commanded = wait_memory && (state == PULSE || state == SETTLE);
     assign done_valid    = state == ANSWER;
 
     always_ff @(posedge clk_25m or negedge controller_rst_n)
@@ -217,6 +216,7 @@ module paff_clock_reset (
     logic [3:0] monitored_clk;
     logic [3:0] monitor_rst_n;
     logic [3:0] stopped;
+    logic [3:0] running;
 
     assign monitored_clk = {fifo_clk, pixel_clk};
 
@@ -232,15 +232,25 @@ module paff_clock_reset (
             .monitored_rst_n (monitor_rst_n[n]),
             .clk             (memory_clk),
             .rst_n           (memory_rst_n),
-            .stopped         (stopped[n])
+            .stopped         (stopped[n]),
+            .running         (running[n])
         );
     end
 
     assign pixel_clock_stopped = stopped[2:0];
     assign fifo_clock_stopped  = stopped[3];
 
-    // status
-    assign clock_status = {~stopped, pll_locked};
-    assign reset_active = ~domain_async_rst_n;
+    // status from flops, because the host synchronizes it. The pll lock enters
+    // reset_active unsynchronized, which only delays its status bit.
+    assign clock_status = {running, pll_locked};
+
+    always_ff @(posedge clk_25m or negedge controller_rst_n)
+        if (!controller_rst_n) begin
+            memory_reset_commanded <= 1'b0;
+            reset_active           <= '1;
+        end else begin
+            memory_reset_commanded <= wait_memory && (state == PULSE || state == SETTLE);
+            reset_active           <= ~domain_async_rst_n;
+        end
 
 endmodule

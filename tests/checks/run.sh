@@ -28,6 +28,10 @@ for capture in sync_stage0 plain_capture; do
 done
 expect pass crossings-synchronized python3 tools/crossings.py --netlist "$out/crossing_sync_stage0.json"
 expect fail crossings-unsynchronized python3 tools/crossings.py --netlist "$out/crossing_plain_capture.json"
+sed "s/CAPTURE <= source;/CAPTURE <= source ^ {second[0], 7'd0};/; s/CAPTURE/sync_stage0/g" tests/cases/checks/crossing.sv \
+    > "$out/crossing_gated.sv"
+yosys -q -p "read_slang $out/crossing_gated.sv --top crossing; synth_ecp5 -nowidelut -top crossing -json $out/crossing_gated.json"
+expect fail crossings-logic-before-synchronizer python3 tools/crossings.py --netlist "$out/crossing_gated.json"
 
 # routed delays, and a clock that misses its target
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/crossing_sync_stage0.json" \
@@ -46,6 +50,8 @@ PY
 expect fail timing-missed python3 flow/timing.py "$out/missed.report.json" "$out/crossing.nextpnr.log"
 echo "{}" > "$out/empty.report.json"
 expect fail timing-no-section python3 flow/timing.py "$out/empty.report.json" "$out/crossing.nextpnr.log"
+grep -v "Slack histogram" "$out/crossing.nextpnr.log" > "$out/unrouted.nextpnr.log"
+expect fail timing-no-routed-analysis python3 flow/timing.py "$out/crossing.report.json" "$out/unrouted.nextpnr.log"
 python3 - "$out/crossing.report.json" "$out/skewed.report.json" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
