@@ -30,6 +30,8 @@ Cell                    Ports
 ``cell_io_out``         ``#(WIDTH)`` ``clk, d, pad`` (register in the I/O cell)
 ``cell_io_bidir``       ``#(WIDTH)`` ``clk, d, output_enable, q, pad`` (all three registered in the I/O cell)
 ``cell_io_clock_out``   ``clk, pad`` (clock forwarded through an output DDR cell)
+``cell_sad_column``     ``#(WIDTH)`` ``clk, current_pixels, reference_pixels, sum_in, sum_out``
+                        (sum of eight absolute differences added to a running sum, four cycles)
 ======================  ==========================================================================================
 
 Memories have one cycle of read latency: ``read_data`` is valid in the cycle

@@ -47,7 +47,7 @@ full: $(OUT)/Vpaff_lane
 lint:
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && for cells in board silicon; do \
-		grep 'cell_ram_\|cell_reset_sync' rtl/cells/$$cells.f > $(BUILD)/cells-$$cells.f; \
+		grep 'cell_ram_\|cell_reset_sync\|cell_sad_column\|ecp5_primitives' rtl/cells/$$cells.f > $(BUILD)/cells-$$cells.f; \
 		verilator --lint-only -Wall --top-module paff_lane -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
 		iverilog -g2012 -s paff_lane -o $(BUILD)/lint-$$cells.vvp -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
 		yosys -q -p "read_slang -D SYNTHESIS -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f --top paff_lane; hierarchy -top paff_lane" || exit 1; \
