@@ -95,7 +95,18 @@ be in the next cycle. They are only valid while the banks and the two bursts
 do not change, so every command, every promotion of B to A and every new
 burst is followed by one cycle without a command. At most every other cycle
 carries a command, which still leaves three activates or precharges between
-two column commands.
+two column commands. The registered conditions include the burst's valid
+flag, the refresh request and the precedence of A over B, so each of the five
+commands of the bursts (column, precharge and activate for A, precharge and
+activate for B) has a single flag, and each bank has one for an activate and
+one for a precharge. A command is issued from one of these flags when no
+change of the cycles before holds it back. The row compares of both bursts against the four open rows
+are registered one cycle before the conditions, so every activate, promotion
+and new burst is followed by two cycles without a command. This costs no data
+cycle after an activate of A's bank, which waits ``tRCD`` anyway, or after a
+promotion, which waits for the 8 cycles between column commands. The refresh
+tick and the refresh request are each registered once more, which postpones a
+refresh by two cycles.
 
 The timing parameters are cycles of 8 ns. They are assumed datasheet figures
 for a 32M x 32 SDR SDRAM of the 143 MHz class at CL 3, and are parameters of
@@ -297,6 +308,9 @@ Tag      Requester                                 Operation at S
 
 The descriptor memory is a ``cell_ram_dp`` of 70 bits by 128 words, because
 the address ``32 c + s`` of the ring protocol section reaches 84 for channel 2.
+It is read while an offer or reclaim is in S, and its output is registered at
+the end of R, so that a read by the next operation cannot replace it before D
+uses it.
 
 Each lane requester has three ``cell_fifo_async`` crossings: a request FIFO of
 4 entries, a data FIFO of 128 words and, for the decimated writer, a
@@ -307,37 +321,70 @@ eligible only when all its words are in the write data FIFO beyond the words
 of bursts already issued, and when its completion token has room.
 
 A requester's FIFO levels and reserved words are summed into registers, and
-its eligibility is registered after them before S sees it. The head of the
+its eligibility is registered after them before S sees it. A write requester
+counts a fetched word against its reserved words one cycle after the fetch, so
+for that cycle it sees one free word less than it has. The head of the
 request FIFO is popped in the cycle after S takes it, and the requester stays
 ineligible for three cycles after a take while its head and the sums are
 renewed. A lane requester can so be taken at most every fourth cycle, which is
 far above the rate of one burst of 32 or 64 words.
 
 To reach the clock, the choice within each candidate group is made one cycle
-ahead of S and registered with the winner's burst fields. The capture writers,
-the ring operations and the releases are chosen round-robin among their three
-channels. The ten lane and debug requesters are offered in turn, one per
-cycle, so each is looked at every 10 cycles, which the controller queue hides
-because a burst takes at least 32 cycles. S then takes the winner of the
-highest group that can still go, after checking the channel interlock, the
-queue and ``hold`` again. Because the winners see the tables one
-cycle late, the channel interlock lasts one cycle longer than in the ring
-protocol section: a channel stays busy while its operation is in S, R, D or W
-and in the cycle after W. This adds a stall and no bypass, so the properties
-checked on the protocol model still hold, and a channel can start one
-operation in 5 cycles instead of 4. The grant test of a ``take`` and the
-incremented missed total are formed in R from the values that R reads, and D
-only selects among them.
+ahead of S and registered with the winner's channel in one-hot form. The
+capture writers, the ring operations and the releases are chosen round-robin
+among their three channels. The ten lane and debug requesters are offered in
+turn, one per cycle, so each is looked at every 10 cycles, which the
+controller queue hides because a burst takes at least 32 cycles. A channel
+takes part in the choice only if the interlock and ``hold`` will let it go in
+the next cycle, apart from the operation chosen in this cycle, which is not
+known yet. S then takes the winner of the highest group that can still go,
+after checking it against that operation and the queue. Because the winners
+see the tables one cycle late, the channel interlock lasts one cycle longer
+than in the ring protocol section: a channel stays busy while its operation is
+in S, R, D or W and in the cycle after W. This adds a stall and no bypass, so
+the properties checked on the protocol model still hold, and a channel can
+start one operation in 5 cycles instead of 4.
+
+S copies the fields of every winner without waiting for the choice, and R
+selects those of the chosen group. A message and a release stay unchanged at
+their source until the take arrives. The takes are formed from the S
+registers, so a source sees its take two cycles after the choice. The
+interlock keeps a capture writer, a ring operation or a release of the same
+channel from being chosen again before then, and a lane requester is not
+offered again for 10 cycles. Write completions of the capture writers and read
+completions of the full-resolution readers are registered before
+``writes_open`` and ``reads_open`` count them, which keeps a counter high for
+one cycle more. The synchronized core reset is registered once more in the
+arbiter, and ``hold`` and the reclaim follow that copy. Its next value is known
+a cycle ahead, so a reclaim is checked against it when the winners are formed.
+
+The grant test of a ``take`` and the incremented missed total are formed for
+every channel in every cycle, one cycle before R, from the channel table and
+the resume level at the head of the writer's queue. R selects the channel's
+result, and D only selects among the outcomes. These values are current
+because the interlock leaves a channel's table unchanged from the cycle before
+S until the operation's W. The slot states at the two pointers are not looked
+up in a slot table. Each channel keeps a flag for a written slot at the write
+pointer and one for a read slot at the read pointer. In ring order the slot at
+the write pointer is free exactly when no slot is written and ``free`` is not
+zero, and the slot at the read pointer is committed exactly when no slot is
+read and ``committed`` is not zero. In simulation the full slot table is kept
+beside the flags and checked against them in every cycle.
 
 Capture writer
 ~~~~~~~~~~~~~~
 
 Each capture writer (``paff_capture_writer``) reads its capture FIFO at most
-every other cycle, 62.5 M words per second against the port's 18.6 M during a
-line, and keeps the word in the FIFO's output register while it decides. It
+every fourth cycle, 31.3 M words per second against the port's 18.6 M during a
+line, and keeps the word in a register while it decides. The enable and
+``capture_stop`` are registered in the writer before the decision, and the
+decision is registered and acts in the next cycle, in which no decision is
+taken. It
 collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
-words in burst order when their write commands are issued.
+words in burst order when their write commands are issued. The free space of
+the buffer is registered and leaves one word for a word stored since, so at
+most 127 words are held.
 
 The start word carries only the picture count, so the writer learns the
 picture size from the words. The first row of a picture is frame row 0 at the
@@ -433,10 +480,12 @@ Run                                  Checks
 ===================================  =================================================================
 controller                           random bursts of 1 to 64 words at any column, then the burst
                                      mix of the efficiency section, every word compared
-controller with a planted fault      each of ``T_RCD``, ``T_RP``, ``T_WR``, ``T_RFC``, the refresh
-                                     interval, the capture cycle (both ways) and the power-up wait
-                                     set one step wrong, and a model with a longer ``tRAS`` and
-                                     ``tRC``, must each fail
+controller with a planted fault      each of ``T_RP``, ``T_WR``, ``T_RFC``, the refresh interval,
+                                     the capture cycle (both ways) and the power-up wait set one
+                                     step wrong, and a model with a longer ``tRCD``, ``tRAS`` and
+                                     ``tRC``, must each fail. A ``T_RCD`` one short is not a fault
+                                     of this controller, because every activate is followed by two
+                                     cycles without a command.
 memory, silicon and board cells      three ports and three lanes, pictures read back in band and
                                      chunk order and compared, decimated writes and reference reads
                                      compared, missed counts against picture counts, debug writes
@@ -448,6 +497,7 @@ efficiency                           1920 x 64 pictures on all ports with the la
                                      ``BUS_DATA_CYCLES`` over a window of 250,000 cycles must reach
                                      61.7 %
 memory with a planted fault          an abort not counted as missed, a wrong row address, a debug
-                                     access served during a memory reset and a picture committed
-                                     with writes open must each fail
+                                     access served during a memory reset, a picture committed
+                                     with writes open and a written-slot flag that is never set
+                                     must each fail
 ===================================  =================================================================

@@ -217,6 +217,16 @@ check the pipeline as stated above, not these two differences. A longer
 interlock only delays operations, so ownership, data and order hold, but the
 fairness of group 4 is not checked by any model.
 
+Four further RTL details change no stage and no stall. Each channel keeps two
+flags, for a written slot at the write pointer and for a read slot at the read
+pointer, and ring order gives the states of both slots from these flags,
+``free`` and ``committed``, so no slot state is looked up. The take grant is
+formed for every channel one cycle before R, which the longer interlock allows
+because a channel's tables are unchanged from the cycle before S until its W.
+The descriptor RAM is addressed while the operation is in S and its output is
+registered at the end of R. The synchronized core reset is registered once
+more, so ``hold`` and the reclaim follow it one cycle later.
+
 Core reset
 ~~~~~~~~~~
 

@@ -119,7 +119,6 @@ module paff_arbiter #(
     endfunction
 
     // slot and channel tables
-    logic [1:0]            slot_state [3][21];
     logic [2:0][4:0]       write_pointer;
     logic [2:0][4:0]       read_pointer;
     logic [2:0][4:0]       free_count;
@@ -130,6 +129,14 @@ module paff_arbiter #(
     logic [2:0][31:0]      missed_total;
     logic [2:0][3:0]       writes_open;
     logic [2:0][3:0]       reads_open;
+
+    // Slot states at the pointers, kept as flags so that no slot state is looked up. In ring
+    // order the slot at the write pointer is free exactly when it is not written and a slot is
+    // free, and the slot at the read pointer is committed exactly when it is not read and a
+    // slot is committed.
+    logic [2:0]            writing;
+    logic [2:0]            reading;
+    logic [2:0]            has_committed;
 
     assign ring_committed = committed_count;
     assign ring_free = free_count;
@@ -142,6 +149,7 @@ module paff_arbiter #(
     logic [1:0]  s_channel, r_channel, d_channel;
     logic        s_channel_operation, r_channel_operation, d_channel_operation, w_channel_operation;
     logic [1:0]  w_channel;
+    logic        w_reclaim;
     logic [3:0]  s_tag, r_tag, d_tag;
     logic        s_write, r_write, d_write;
     logic [24:0] s_address, r_address, d_address;
@@ -149,32 +157,42 @@ module paff_arbiter #(
     logic [31:0] s_count, r_count, d_count;
     logic [10:0] s_width, r_width, d_width;
     logic [10:0] s_height, r_height, d_height;
-    logic [4:0]  s_resume;
 
-    // controller queue, an entry is used from the cycle its burst is selected
+    // Controller queue, an entry is used from the cycle its burst is selected. The burst in S
+    // is added to the count here and enters it one cycle later.
     logic [1:0] queue_used;
     logic       queue_free;
-    assign queue_free = queue_used < 2'(QUEUE_DEPTH);
+    logic       s_queued;
+    assign queue_free = queue_used + 2'(s_queued) < 2'(QUEUE_DEPTH);
 
-    // channel interlock, registered. The group winners below are formed one cycle ahead of S
-    // from the tables as they were then, so a channel stays busy for one cycle after its
-    // operation leaves W, until the winners see the written tables.
-    logic [2:0] busy;
-    logic       select_channel_operation;
-    logic [1:0] select_channel;
+    // Channel interlock. The group winners below are formed one cycle ahead of S from the
+    // tables as they were then, so a channel stays busy for one cycle after its operation
+    // leaves W. busy_next holds the channels with an operation in R, D, W or that cycle when
+    // the winners are used, and selected the channel of the operation in S.
+    logic [2:0] busy_next, selected;
+    logic [2:0] hold_next;
+    logic       reset_seen;
 
+    always_comb
+        for (int channel = 0; channel < 3; channel++) begin
+            busy_next[channel] = selected[channel]
+                || (r_valid && r_channel_operation && r_channel == 2'(channel))
+                || (d_valid && d_channel_operation && d_channel == 2'(channel))
+                || (w_valid && w_channel_operation && w_channel == 2'(channel));
+            hold_next[channel] = reset_seen || (hold[channel] && !(w_reclaim && w_channel == 2'(channel)));
+        end
+
+    // The synchronized core reset is registered once more here, and every use below takes
+    // this copy. Its next value is known a cycle ahead, so a reclaim is checked against it
+    // when the winners are formed and not again at S.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            busy <= '0;
+            reset_seen <= 1'b1;
         else
-            for (int channel = 0; channel < 3; channel++)
-                busy[channel] <= (select_channel_operation && select_channel == 2'(channel))
-                              || (s_valid && s_channel_operation && s_channel == 2'(channel))
-                              || (r_valid && r_channel_operation && r_channel == 2'(channel))
-                              || (d_valid && d_channel_operation && d_channel == 2'(channel))
-                              || (w_valid && w_channel_operation && w_channel == 2'(channel));
+            reset_seen <= core_reset_seen;
 
-    // candidates
+    // Candidates, without the channels that will still be busy or held when the winners are
+    // used. Only the operation chosen in this cycle is checked again at S.
     logic [2:0] capture_candidate;
     logic [2:0] ring_candidate;
     logic [2:0] reclaim_ready;
@@ -183,18 +201,18 @@ module paff_arbiter #(
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
-            capture_candidate[channel] = message_valid[channel]
+            capture_candidate[channel] = message_valid[channel] && !busy_next[channel]
                 && (message_kind[channel] == MESSAGE_TAKE
                     || (message_kind[channel] == MESSAGE_WRITE && writes_open[channel] != 4'd15)
                     || (message_kind[channel] != MESSAGE_WRITE && writes_open[channel] == 4'd0));
-            reclaim_ready[channel] = hold[channel] && !core_reset_seen && reads_open[channel] == 4'd0;
-            ring_candidate[channel] = reclaim_ready[channel]
-                || (!hold[channel] && offer_ready[channel]
-                    && slot_state[channel][read_pointer[channel]] == SLOT_COMMITTED);
-            release_candidate[channel] = release_valid[channel] && !hold[channel];
-            burst_candidate[channel] = full_eligible[channel] && !hold[channel] && reads_open[channel] != 4'd15;
-            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold[channel];
-            burst_candidate[6 + channel] = reference_eligible[channel] && !hold[channel];
+            reclaim_ready[channel] = hold[channel] && !reset_seen && !core_reset_seen && reads_open[channel] == 4'd0;
+            ring_candidate[channel] = !busy_next[channel] && (reclaim_ready[channel]
+                || (!hold_next[channel] && offer_ready[channel] && has_committed[channel] && !reading[channel]));
+            release_candidate[channel] = release_valid[channel] && !hold_next[channel] && !busy_next[channel];
+            burst_candidate[channel] = full_eligible[channel] && !hold_next[channel] && !busy_next[channel]
+                && reads_open[channel] != 4'd15;
+            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold_next[channel];
+            burst_candidate[6 + channel] = reference_eligible[channel] && !hold_next[channel];
             burst_candidate[9] = debug_valid;
         end
 
@@ -232,16 +250,19 @@ module paff_arbiter #(
 
     assign burst_pick = burst_scan;
 
-    // group winners, registered
+    // group winners, registered with their fields and one-hot channels
     logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
     logic [1:0]  winner_capture, winner_ring, winner_release;
+    logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
     logic        winner_reclaim;
+    logic        winner_capture_write;
     logic [3:0]  winner_burst;
     logic [3:0]  winner_burst_tag;
     logic        winner_burst_write;
     logic [24:0] winner_burst_address;
     logic [6:0]  winner_burst_words;
-    logic [1:0]  winner_burst_lane;
+    logic        winner_burst_channel;
+    logic [2:0]  winner_burst_channel_hot;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -259,58 +280,80 @@ module paff_arbiter #(
     always_ff @(posedge clk) begin
         winner_capture <= capture_pick;
         winner_ring <= ring_pick;
-        winner_reclaim <= reclaim_ready[ring_pick];
         winner_release <= release_pick;
+        for (int channel = 0; channel < 3; channel++) begin
+            winner_capture_hot[channel] <= capture_pick == 2'(channel);
+            winner_ring_hot[channel] <= ring_pick == 2'(channel);
+            winner_release_hot[channel] <= release_pick == 2'(channel);
+        end
+        winner_reclaim <= reclaim_ready[ring_pick];
+
+
         winner_burst <= burst_pick;
+        winner_burst_channel <= burst_pick < 4'd3;
+        winner_burst_channel_hot <= '0;
         case (burst_pick)
             4'd0, 4'd1, 4'd2: begin
                 winner_burst_write <= 1'b0;
                 winner_burst_tag <= TAG_FULL + burst_pick;
                 winner_burst_address <= full_address[burst_pick[1:0]];
                 winner_burst_words <= full_words[burst_pick[1:0]];
-                winner_burst_lane <= burst_pick[1:0];
+                winner_burst_channel_hot[burst_pick[1:0]] <= 1'b1;
             end
             4'd3, 4'd4, 4'd5: begin
                 winner_burst_write <= 1'b1;
                 winner_burst_tag <= TAG_DECIMATED + (burst_pick - 4'd3);
                 winner_burst_address <= decimated_address[2'(burst_pick - 4'd3)];
                 winner_burst_words <= decimated_words[2'(burst_pick - 4'd3)];
-                winner_burst_lane <= 2'(burst_pick - 4'd3);
             end
             4'd6, 4'd7, 4'd8: begin
                 winner_burst_write <= 1'b0;
                 winner_burst_tag <= TAG_REFERENCE + (burst_pick - 4'd6);
                 winner_burst_address <= reference_address[2'(burst_pick - 4'd6)];
                 winner_burst_words <= reference_words[2'(burst_pick - 4'd6)];
-                winner_burst_lane <= 2'(burst_pick - 4'd6);
             end
             default: begin
                 winner_burst_write <= debug_write;
                 winner_burst_tag <= TAG_DEBUG;
                 winner_burst_address <= debug_address;
                 winner_burst_words <= 7'd1;
-                winner_burst_lane <= '0;
             end
         endcase
     end
 
     // select stage: the highest group whose winner can still go
     logic capture_found, ring_found, release_found, burst_found;
-    logic       winner_burst_channel;
-    assign winner_burst_channel = winner_burst < 4'd3;
 
-    assign capture_found = winner_capture_valid && !busy[winner_capture]
-        && (message_kind[winner_capture] != MESSAGE_WRITE || queue_free);
-    assign ring_found = winner_ring_valid && !busy[winner_ring]
-        && (winner_reclaim ? !core_reset_seen : !hold[winner_ring]);
-    assign release_found = winner_release_valid && !busy[winner_release] && !hold[winner_release];
-    assign burst_found = winner_burst_valid && queue_free
-        && (winner_burst == 4'd9 || !hold[winner_burst_lane])
-        && (!winner_burst_channel || !busy[winner_burst[1:0]]);
+    // a message stays unchanged at the head of its queue until it is taken
+    assign winner_capture_write = message_kind[winner_capture] == MESSAGE_WRITE;
+
+    logic release_chosen, burst_chosen;
+
+    assign capture_found = winner_capture_valid && (winner_capture_hot & selected) == '0
+        && (!winner_capture_write || queue_free);
+    assign ring_found = winner_ring_valid && (winner_ring_hot & selected) == '0;
+    assign release_found = winner_release_valid && (winner_release_hot & selected) == '0;
+    assign burst_found = winner_burst_valid && queue_free && (winner_burst_channel_hot & selected) == '0;
+
+    assign release_chosen = !capture_found && !ring_found && release_found;
+    assign burst_chosen = !capture_found && !ring_found && !release_found && burst_found;
+
+    logic burst_selected;
+    assign burst_selected = (capture_found && winner_capture_write) || burst_chosen;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            selected <= '0;
+        else
+            selected <= ({3{capture_found}} & winner_capture_hot)
+                      | ({3{!capture_found && ring_found}} & winner_ring_hot)
+                      | ({3{release_chosen}} & winner_release_hot)
+                      | ({3{burst_chosen}} & winner_burst_channel_hot);
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             s_valid <= 1'b0;
+            s_queued <= 1'b0;
             s_operation <= OP_BURST;
             s_channel <= '0;
             s_channel_operation <= 1'b0;
@@ -319,6 +362,7 @@ module paff_arbiter #(
             release_last <= 2'd2;
         end else begin
             s_valid <= capture_found || ring_found || release_found || burst_found;
+            s_queued <= burst_selected;
             s_channel_operation <= 1'b1;
             if (capture_found) begin
                 capture_last <= winner_capture;
@@ -350,75 +394,111 @@ module paff_arbiter #(
             end
         end
 
+    // The fields of every winner are copied without waiting for the choice, and R selects
+    // them. A message and a release stay unchanged until their take has arrived.
+    logic        s_from_capture, s_from_release, s_from_burst;
+    logic [1:0]  s_capture;
+    logic [24:0] s_capture_address;
+    logic [4:0]  s_release_slot;
+    logic [3:0]  s_burst_tag;
+    logic        s_burst_write;
+    logic [24:0] s_burst_address;
+    logic [6:0]  s_burst_words;
+
     always_ff @(posedge clk) begin
-        s_write <= 1'b0;
-        if (capture_found) begin
-            s_tag <= {2'd0, winner_capture};
-            s_words <= 7'd32;
-            s_write <= 1'b1;
-            s_address <= message_address[winner_capture];
-            s_count <= message_count[winner_capture];
-            s_width <= message_width[winner_capture];
-            s_height <= message_height[winner_capture];
-            s_resume <= message_resume[winner_capture];
-        end else if (!ring_found && release_found) begin
-            s_address <= {20'd0, release_slot[winner_release]};
-        end else if (!ring_found && burst_found) begin
-            s_tag <= winner_burst_tag;
-            s_write <= winner_burst_write;
-            s_address <= winner_burst_address;
-            s_words <= winner_burst_words;
-        end
+        s_from_capture <= capture_found;
+        s_from_release <= release_chosen;
+        s_from_burst <= burst_chosen;
+        s_capture <= winner_capture;
+        s_capture_address <= message_address[winner_capture];
+        s_count <= message_count[winner_capture];
+        s_width <= message_width[winner_capture];
+        s_height <= message_height[winner_capture];
+        s_release_slot <= release_slot[winner_release];
+        s_burst_tag <= winner_burst_tag;
+        s_burst_write <= winner_burst_write;
+        s_burst_address <= winner_burst_address;
+        s_burst_words <= winner_burst_words;
     end
 
     always_comb begin
-        message_take = '0;
-        release_take = '0;
-        full_take = '0;
-        decimated_take = '0;
-        reference_take = '0;
-        debug_take = 1'b0;
-        if (capture_found) begin
-            message_take[winner_capture] = 1'b1;
-        end else if (!ring_found && release_found) begin
-            release_take[winner_release] = 1'b1;
-        end else if (!ring_found && burst_found) begin
-            for (int channel = 0; channel < 3; channel++) begin
-                full_take[channel] = winner_burst == 4'(channel);
-                decimated_take[channel] = winner_burst == 4'(3 + channel);
-                reference_take[channel] = winner_burst == 4'(6 + channel);
-            end
-            debug_take = winner_burst == 4'd9;
+        s_tag = s_burst_tag;
+        s_write = s_from_burst && s_burst_write;
+        s_address = s_burst_address;
+        s_words = s_burst_words;
+        if (s_from_capture) begin
+            s_tag = {2'd0, s_capture};
+            s_write = 1'b1;
+            s_address = s_capture_address;
+            s_words = 7'd32;
+        end else if (s_from_release) begin
+            s_address = {20'd0, s_release_slot};
         end
     end
 
-    always_comb begin
-        select_channel_operation = 1'b1;
-        select_channel = winner_capture;
-        if (capture_found)
-            select_channel = winner_capture;
-        else if (ring_found)
-            select_channel = winner_ring;
-        else if (release_found)
-            select_channel = winner_release;
-        else if (burst_found && winner_burst_channel)
-            select_channel = winner_burst[1:0];
-        else
-            select_channel_operation = 1'b0;
+    // A source sees its take at the end of S, formed from the S registers. The interlock and
+    // the turn of the lane requesters keep a source from being chosen again before then.
+    logic [2:0] s_capture_hot, s_release_hot;
+    logic [9:0] s_burst_hot;
+
+    always_ff @(posedge clk) begin
+        s_capture_hot <= winner_capture_hot;
+        s_release_hot <= winner_release_hot;
+        for (int requester = 0; requester < 10; requester++)
+            s_burst_hot[requester] <= winner_burst == 4'(requester);
     end
 
-    logic burst_selected;
-    assign burst_selected = (capture_found && message_kind[winner_capture] == MESSAGE_WRITE)
-                         || (!capture_found && !ring_found && !release_found && burst_found);
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            message_take <= '0;
+            release_take <= '0;
+            full_take <= '0;
+            decimated_take <= '0;
+            reference_take <= '0;
+            debug_take <= 1'b0;
+        end else begin
+            message_take <= {3{s_valid && s_from_capture}} & s_capture_hot;
+            release_take <= {3{s_valid && s_from_release}} & s_release_hot;
+            full_take <= {3{s_valid && s_from_burst}} & s_burst_hot[2:0];
+            decimated_take <= {3{s_valid && s_from_burst}} & s_burst_hot[5:3];
+            reference_take <= {3{s_valid && s_from_burst}} & s_burst_hot[8:6];
+            debug_take <= s_valid && s_from_burst && s_burst_hot[9];
+        end
 
-    // read stage: channel entry, slot states at both pointers, descriptor at the read pointer
+
+    // take grant and the new counts and pointers of every channel, formed one cycle ahead of R
+    logic [2:0]       grant_ready;
+    logic [2:0][31:0] missed_total_next;
+    logic [2:0][15:0] missed_next, lost_next;
+    logic [2:0][4:0]  free_up, free_down, committed_up, committed_down;
+    logic [2:0][4:0]  write_pointer_next, read_pointer_next;
+
+    always_ff @(posedge clk)
+        for (int channel = 0; channel < 3; channel++) begin
+            free_up[channel] <= free_count[channel] + 5'd1;
+            free_down[channel] <= free_count[channel] - 5'd1;
+            committed_up[channel] <= committed_count[channel] + 5'd1;
+            committed_down[channel] <= committed_count[channel] - 5'd1;
+            write_pointer_next[channel] <= next_slot(write_pointer[channel]);
+            read_pointer_next[channel] <= next_slot(read_pointer[channel]);
+            grant_ready[channel] <= !writing[channel] && free_count[channel] != 5'd0
+                && (!paused[channel] || free_count[channel] >= message_resume[channel]);
+            missed_total_next[channel] <= missed_total[channel] + 32'd1;
+            missed_next[channel] <= add_saturated(missed[channel], 16'd1);
+            lost_next[channel] <= add_saturated(lost[channel], 16'd1);
+        end
+
+    // read stage: channel entry, flags at both pointers, descriptor at the read pointer
     logic [4:0]  r_write_pointer, r_read_pointer, r_free, r_committed;
     logic        r_paused;
     logic [15:0] r_missed, r_lost;
     logic [31:0] r_missed_total;
-    logic [1:0]  r_read_state;
+    logic        r_reading;
     logic        r_grant;
     logic [31:0] r_missed_total_next;
+    logic [15:0] r_missed_next, r_lost_next;
+    logic [4:0]  r_free_up, r_free_down, r_committed_up, r_committed_down;
+    logic [4:0]  r_write_pointer_next, r_read_pointer_next;
 
     logic [69:0] descriptor_read;
     logic [69:0] descriptor_write_data;
@@ -468,10 +548,17 @@ module paff_arbiter #(
         r_missed <= missed[s_channel];
         r_lost <= lost[s_channel];
         r_missed_total <= missed_total[s_channel];
-        r_grant <= slot_state[s_channel][write_pointer[s_channel]] == SLOT_FREE
-                && (!paused[s_channel] || free_count[s_channel] >= s_resume);
-        r_missed_total_next <= missed_total[s_channel] + 32'd1;
-        r_read_state <= slot_state[s_channel][read_pointer[s_channel]];
+        r_grant <= grant_ready[s_channel];
+        r_missed_total_next <= missed_total_next[s_channel];
+        r_missed_next <= missed_next[s_channel];
+        r_lost_next <= lost_next[s_channel];
+        r_free_up <= free_up[s_channel];
+        r_free_down <= free_down[s_channel];
+        r_committed_up <= committed_up[s_channel];
+        r_committed_down <= committed_down[s_channel];
+        r_write_pointer_next <= write_pointer_next[s_channel];
+        r_read_pointer_next <= read_pointer_next[s_channel];
+        r_reading <= reading[s_channel];
     end
 
     // decide stage
@@ -485,6 +572,7 @@ module paff_arbiter #(
     logic [4:0]  d_write_pointer, d_read_pointer;
     logic        d_reclaim;
     logic [15:0] d_missed, d_lost;
+    logic [69:0] d_descriptor;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -511,6 +599,7 @@ module paff_arbiter #(
         d_read_pointer <= r_read_pointer;
         d_missed <= r_missed;
         d_lost <= r_lost;
+        d_descriptor <= descriptor_read;
         d_new_write_pointer <= r_write_pointer;
         d_new_read_pointer <= r_read_pointer;
         d_new_free <= r_free;
@@ -532,10 +621,10 @@ module paff_arbiter #(
                     d_grant <= 1'b1;
                     d_set_write_state <= 1'b1;
                     d_write_state <= SLOT_WRITTEN;
-                    d_new_free <= r_free - 5'd1;
+                    d_new_free <= r_free_down;
                     d_new_paused <= 1'b0;
                 end else begin
-                    d_new_missed <= add_saturated(r_missed, 16'd1);
+                    d_new_missed <= r_missed_next;
                     d_new_missed_total <= r_missed_total_next;
                     d_new_paused <= 1'b1;
                 end
@@ -543,36 +632,36 @@ module paff_arbiter #(
                 d_set_write_state <= 1'b1;
                 d_write_state <= SLOT_COMMITTED;
                 d_new_missed <= '0;
-                d_new_committed <= r_committed + 5'd1;
-                d_new_write_pointer <= next_slot(r_write_pointer);
+                d_new_committed <= r_committed_up;
+                d_new_write_pointer <= r_write_pointer_next;
             end
             OP_ABORT: begin
                 d_set_write_state <= 1'b1;
                 d_write_state <= SLOT_FREE;
-                d_new_free <= r_free + 5'd1;
-                d_new_missed <= add_saturated(r_missed, 16'd1);
+                d_new_free <= r_free_up;
+                d_new_missed <= r_missed_next;
                 d_new_missed_total <= r_missed_total_next;
             end
             OP_OFFER: begin
                 d_set_read_state <= 1'b1;
                 d_read_state <= SLOT_READ;
-                d_new_committed <= r_committed - 5'd1;
+                d_new_committed <= r_committed_down;
             end
             OP_RELEASE: begin
                 d_new_lost <= '0;
                 d_set_read_state <= 1'b1;
                 d_read_state <= SLOT_FREE;
-                d_new_free <= r_free + 5'd1;
-                d_new_read_pointer <= next_slot(r_read_pointer);
+                d_new_free <= r_free_up;
+                d_new_read_pointer <= r_read_pointer_next;
             end
             OP_RECLAIM: begin
                 d_reclaim <= 1'b1;
-                if (r_read_state == SLOT_READ) begin
+                if (r_reading) begin
                     d_set_read_state <= 1'b1;
                     d_read_state <= SLOT_FREE;
-                    d_new_free <= r_free + 5'd1;
-                    d_new_read_pointer <= next_slot(r_read_pointer);
-                    d_new_lost <= add_saturated(r_lost, 16'd1);
+                    d_new_free <= r_free_up;
+                    d_new_read_pointer <= r_read_pointer_next;
+                    d_new_lost <= r_lost_next;
                     d_new_missed_total <= r_missed_total_next;
                 end
             end
@@ -590,15 +679,13 @@ module paff_arbiter #(
     logic [6:0]  w_words;
     logic [3:0]  w_tag;
     logic        w_write_burst, w_read_burst;
-    logic        w_reclaim;
     logic        w_closing;
-    logic [69:0] w_descriptor;
-    logic [15:0] w_lost;
     logic [4:0]  w_offer_slot;
+    logic [31:0] w_offer_count;
+    logic [15:0] w_offer_missed;
+    logic [21:0] w_offer_size;
 
-    // the descriptor memory output is registered before the missed count is added
-    assign offer_data = {w_offer_slot, w_descriptor[69:38], add_saturated(w_descriptor[37:22], w_lost),
-                         w_descriptor[21:11], w_descriptor[10:0]};
+    assign offer_data = {w_offer_slot, w_offer_count, w_offer_missed, w_offer_size};
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -634,9 +721,10 @@ module paff_arbiter #(
         w_address <= d_address;
         w_words <= d_words;
         w_tag <= d_tag;
-        w_descriptor <= descriptor_read;
-        w_lost <= d_lost;
         w_offer_slot <= d_read_pointer;
+        w_offer_count <= d_descriptor[69:38];
+        w_offer_missed <= add_saturated(d_descriptor[37:22], d_lost);
+        w_offer_size <= d_descriptor[21:0];
         descriptor_write_address <= {d_channel, d_write_pointer};
         descriptor_write_data <= {d_count, d_missed, d_width, d_height};
     end
@@ -651,22 +739,30 @@ module paff_arbiter #(
     logic [4:0]  w_read_pointer;
 
     logic [2:0][3:0] writes_open_next, reads_open_next;
+    logic [2:0]      capture_write_done, full_read_done;
+
+    // completions are counted one cycle late, which only keeps a counter high for a cycle more
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            capture_write_done <= '0;
+            full_read_done <= '0;
+        end else begin
+            for (int channel = 0; channel < 3; channel++) begin
+                capture_write_done[channel] <= write_done && write_done_tag == 4'(channel);
+                full_read_done[channel] <= read_valid && read_last && read_tag == TAG_FULL + 4'(channel);
+            end
+        end
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
             writes_open_next[channel] = writes_open[channel]
-                + 4'(w_write_burst && w_channel == 2'(channel))
-                - 4'(write_done && write_done_tag == 4'(channel));
+                + 4'(w_write_burst && w_channel == 2'(channel)) - 4'(capture_write_done[channel]);
             reads_open_next[channel] = reads_open[channel]
-                + 4'(w_read_burst && w_channel == 2'(channel))
-                - 4'(read_valid && read_last && read_tag == TAG_FULL + 4'(channel));
+                + 4'(w_read_burst && w_channel == 2'(channel)) - 4'(full_read_done[channel]);
         end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            for (int channel = 0; channel < 3; channel++)
-                for (int slot = 0; slot < 21; slot++)
-                    slot_state[channel][slot] <= SLOT_FREE;
             write_pointer <= '0;
             read_pointer <= '0;
             free_count <= {3{5'd21}};
@@ -677,6 +773,9 @@ module paff_arbiter #(
             missed_total <= '0;
             writes_open <= '0;
             reads_open <= '0;
+            writing <= '0;
+            reading <= '0;
+            has_committed <= '0;
             hold <= '1;
         end else begin
             writes_open <= writes_open_next;
@@ -691,17 +790,14 @@ module paff_arbiter #(
                 missed[w_channel] <= w_new_missed;
                 lost[w_channel] <= w_new_lost;
                 missed_total[w_channel] <= w_new_missed_total;
+                has_committed[w_channel] <= w_new_committed != 5'd0;
                 if (w_set_write_state)
-                    slot_state[w_channel][w_write_pointer] <= w_write_state;
+                    writing[w_channel] <= w_write_state == SLOT_WRITTEN;
                 if (w_set_read_state)
-                    slot_state[w_channel][w_read_pointer] <= w_read_state;
+                    reading[w_channel] <= w_read_state == SLOT_READ;
             end
 
-            for (int channel = 0; channel < 3; channel++)
-                if (core_reset_seen)
-                    hold[channel] <= 1'b1;
-                else if (w_reclaim && w_channel == 2'(channel))
-                    hold[channel] <= 1'b0;
+            hold <= hold_next;
         end
 
     always_ff @(posedge clk) begin
@@ -711,7 +807,7 @@ module paff_arbiter #(
         w_new_committed <= d_new_committed;
         w_new_paused <= d_new_paused;
         w_new_missed <= d_new_missed;
-        w_new_lost <= d_reclaim && d_set_read_state ? add_saturated(d_new_lost, descriptor_read[37:22]) : d_new_lost;
+        w_new_lost <= d_reclaim && d_set_read_state ? add_saturated(d_new_lost, d_descriptor[37:22]) : d_new_lost;
         w_new_missed_total <= d_new_missed_total;
         w_set_write_state <= d_set_write_state;
         w_set_read_state <= d_set_read_state;
@@ -746,7 +842,7 @@ module paff_arbiter #(
             queue_count <= '0;
             queue_used <= '0;
         end else begin
-            queue_used <= queue_used + 2'(burst_selected) - 2'(queue_pop);
+            queue_used <= queue_used + 2'(s_queued) - 2'(queue_pop);
             queue_count <= queue_count + 2'(w_push) - 2'(queue_pop);
         end
 
@@ -818,10 +914,44 @@ module paff_arbiter #(
     end
 
 `ifndef SYNTHESIS
+    // full slot table, kept for the checks only, which start at the first reset
+    logic [1:0] slot_state [3][21];
+    logic       table_reset_seen;
+
+    initial table_reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (int channel = 0; channel < 3; channel++)
+                for (int slot = 0; slot < 21; slot++)
+                    slot_state[channel][slot] <= SLOT_FREE;
+        end else if (w_valid && w_channel_operation) begin
+            if (w_set_write_state)
+                slot_state[w_channel][w_write_pointer] <= w_write_state;
+            if (w_set_read_state)
+                slot_state[w_channel][w_read_pointer] <= w_read_state;
+        end
+
     // checks only, so reading the reset as data is harmless here
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk)
+        if (!rst_n)
+            table_reset_seen <= 1'b1;
+
+    always @(posedge clk)
         if (rst_n) begin
+            for (int channel = 0; channel < 3 && table_reset_seen; channel++) begin
+                if (writing[channel] != (slot_state[channel][write_pointer[channel]] == SLOT_WRITTEN))
+                    $error("channel %0d: written flag disagrees with the slot table", channel);
+                if (reading[channel] != (slot_state[channel][read_pointer[channel]] == SLOT_READ))
+                    $error("channel %0d: read flag disagrees with the slot table", channel);
+                if ((!writing[channel] && free_count[channel] != 5'd0)
+                    != (slot_state[channel][write_pointer[channel]] == SLOT_FREE))
+                    $error("channel %0d: free count and flag disagree with the slot at the write pointer", channel);
+                if ((!reading[channel] && has_committed[channel])
+                    != (slot_state[channel][read_pointer[channel]] == SLOT_COMMITTED))
+                    $error("channel %0d: committed flag disagrees with the slot at the read pointer", channel);
+            end
             if (w_valid && w_channel_operation && w_read_state == SLOT_FREE && w_set_read_state
                 && !w_reclaim && w_address[4:0] != w_read_pointer)
                 $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);

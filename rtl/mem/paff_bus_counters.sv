@@ -14,23 +14,27 @@ module paff_bus_counters (
     logic [31:0] length;
     logic [31:0] cycles;
     logic [31:0] data_cycles;
+    logic        ending;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             length <= 32'h00FFFFFF;
             cycles <= '0;
             data_cycles <= '0;
+            ending <= 1'b0;
             counts_valid <= 1'b0;
             counts <= '0;
         end else begin
             if (counts_valid && counts_ready)
                 counts_valid <= 1'b0;
 
+            // the last cycle of a window is known one cycle ahead
             if (window_valid) begin
                 length <= window_length;
                 cycles <= '0;
                 data_cycles <= '0;
-            end else if (cycles + 32'd1 >= length) begin
+                ending <= window_length <= 32'd1;
+            end else if (ending) begin
                 // a window that ends while the last result is still crossing is dropped
                 if (!counts_valid) begin
                     counts_valid <= 1'b1;
@@ -38,9 +42,11 @@ module paff_bus_counters (
                 end
                 cycles <= '0;
                 data_cycles <= '0;
+                ending <= length <= 32'd1;
             end else begin
                 cycles <= cycles + 32'd1;
                 data_cycles <= data_cycles + 32'(bus_word);
+                ending <= {1'b0, cycles} + 33'd2 >= {1'b0, length};
             end
         end
 

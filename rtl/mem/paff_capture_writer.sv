@@ -60,6 +60,7 @@ module paff_capture_writer #(
     logic [24:0] slot_base;
     logic [24:0] burst_address;
     logic [4:0]  burst_fill;
+    logic        burst_fill_last;
     logic        row_known;
     logic        first_row_seen;
     logic        width_known;
@@ -77,72 +78,108 @@ module paff_capture_writer #(
     logic [STAGING_LOG2:0] staging_write;
     logic [STAGING_LOG2:0] staging_read;
     logic                  staging_space;
-    assign staging_space = (staging_write - staging_read) < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2);
 
-    // decision on the registered word
-    logic       consume;
-    logic       store_pixel;
-    logic       take_line;
-    logic       place_message;
+    // registered with one word to spare, for the word that may have been stored since
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            staging_space <= 1'b0;
+        else
+            staging_space <= (staging_write - staging_read) < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2 - 1);
+
+    // enable and stop registered here, close to the decision
+    logic enable_seen;
+    logic stop_seen;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            enable_seen <= 1'b0;
+            stop_seen <= 1'b0;
+        end else begin
+            enable_seen <= enable;
+            stop_seen <= capture_stop;
+        end
+
+    // The decision on the registered word is registered and acts in the next cycle. No
+    // decision is taken in that cycle, so every decision sees the result of the one before.
+    logic       consume, store_pixel, take_line, place_message;
     logic [1:0] placed_kind;
+    logic       decide_consume, decide_store, decide_line, decide_place;
+    logic [1:0] decide_kind;
+    logic       acting;
     logic       stop_abort;
 
-    assign stop_abort = holding && capture_stop && !waiting && !message_valid;
+    assign acting = consume || place_message;
+    assign stop_abort = holding && stop_seen && !waiting && !message_valid && !acting;
 
     always_comb begin
-        consume = 1'b0;
-        store_pixel = 1'b0;
-        take_line = 1'b0;
-        place_message = 1'b0;
-        placed_kind = MESSAGE_ABORT;
-        if (word_valid && !enable) begin
-            consume = 1'b1;
-        end else if (word_valid && !waiting && !(holding && capture_stop)) begin
+        decide_consume = 1'b0;
+        decide_store = 1'b0;
+        decide_line = 1'b0;
+        decide_place = 1'b0;
+        decide_kind = MESSAGE_ABORT;
+        if (word_valid && !acting && !enable_seen) begin
+            decide_consume = 1'b1;
+        end else if (word_valid && !acting && !waiting && !(holding && stop_seen)) begin
             if (!holding) begin
                 if (tag != TAG_START) begin
-                    consume = 1'b1;
+                    decide_consume = 1'b1;
                 end else if (!message_valid) begin
-                    consume = 1'b1;
-                    place_message = 1'b1;
-                    placed_kind = MESSAGE_TAKE;
+                    decide_consume = 1'b1;
+                    decide_place = 1'b1;
+                    decide_kind = MESSAGE_TAKE;
                 end
             end else begin
                 case (tag)
                     TAG_PIXELS:
                         if (!row_known) begin
-                            consume = 1'b1;
+                            decide_consume = 1'b1;
                         end else if (!multiply_busy && staging_space
-                                     && !(burst_fill == 5'd31 && message_valid)) begin
-                            consume = 1'b1;
-                            store_pixel = 1'b1;
+                                     && !(burst_fill_last && message_valid)) begin
+                            decide_consume = 1'b1;
+                            decide_store = 1'b1;
                         end
                     TAG_LINE:
                         if (!multiply_busy) begin
-                            consume = 1'b1;
-                            take_line = 1'b1;
+                            decide_consume = 1'b1;
+                            decide_line = 1'b1;
                         end
                     // a start inside a picture means the fifo flushed, so abort and keep the start
                     TAG_START:
-                        place_message = !message_valid;
+                        decide_place = !message_valid;
                     TAG_END:
                         if (!message_valid) begin
-                            consume = 1'b1;
-                            place_message = 1'b1;
-                            placed_kind = MESSAGE_END;
+                            decide_consume = 1'b1;
+                            decide_place = 1'b1;
+                            decide_kind = MESSAGE_END;
                         end
                     TAG_ABORT:
                         if (!message_valid) begin
-                            consume = 1'b1;
-                            place_message = 1'b1;
+                            decide_consume = 1'b1;
+                            decide_place = 1'b1;
                         end
                     default:
-                        consume = 1'b1;
+                        decide_consume = 1'b1;
                 endcase
             end
         end
     end
 
-    // one word every other cycle, four times the port's rate
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            consume <= 1'b0;
+            store_pixel <= 1'b0;
+            take_line <= 1'b0;
+            place_message <= 1'b0;
+            placed_kind <= MESSAGE_ABORT;
+        end else begin
+            consume <= decide_consume;
+            store_pixel <= decide_store;
+            take_line <= decide_line;
+            place_message <= decide_place;
+            placed_kind <= decide_kind;
+        end
+
+    // one word every fourth cycle, 1.7 times the port's rate
     assign fifo_read_enable = !fifo_read_empty && !word_valid && !fifo_read_enable_last;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -157,16 +194,16 @@ module paff_capture_writer #(
                 word_valid <= 1'b0;
         end
 
-    // slot base from a table of the channel's 21 slots, one cycle after the answer
+    // slot base from a table of the channel's 21 slots, registered with the answer
     logic        answer_pending;
     logic        answer_granted_held;
-    logic [4:0]  answer_slot_held;
+    logic [24:0] answer_slot_base;
     logic [24:0] global_slot_base;
 
     always_comb begin
         global_slot_base = '0;
         for (int slot = 0; slot < 21; slot++)
-            if (answer_slot_held == 5'(slot))
+            if (answer_slot == 5'(slot))
                 global_slot_base = 25'((21 * CHANNEL + slot) * 518400);
     end
 
@@ -174,14 +211,15 @@ module paff_capture_writer #(
         if (!rst_n) begin
             answer_pending <= 1'b0;
             answer_granted_held <= 1'b0;
-            answer_slot_held <= '0;
         end else begin
             answer_pending <= answer_valid;
-            if (answer_valid) begin
+            if (answer_valid)
                 answer_granted_held <= answer_granted;
-                answer_slot_held <= answer_slot;
-            end
         end
+
+    always_ff @(posedge clk)
+        if (answer_valid)
+            answer_slot_base <= global_slot_base;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -194,6 +232,7 @@ module paff_capture_writer #(
             width_known <= 1'b0;
             multiply_busy <= 1'b0;
             burst_fill <= '0;
+            burst_fill_last <= 1'b0;
             staging_write <= '0;
             row_words <= '0;
             words_per_row <= '0;
@@ -209,6 +248,7 @@ module paff_capture_writer #(
                 first_row_seen <= 1'b0;
                 width_known <= 1'b0;
                 burst_fill <= '0;
+                burst_fill_last <= 1'b0;
                 row_words <= '0;
             end
 
@@ -236,6 +276,7 @@ module paff_capture_writer #(
                 last_row <= word[10:0];
                 row_known <= 1'b1;
                 burst_fill <= '0;
+                burst_fill_last <= 1'b0;
                 row_words <= '0;
                 first_row_seen <= 1'b1;
                 if (first_row_seen && !width_known) begin
@@ -250,7 +291,8 @@ module paff_capture_writer #(
                 staging_write <= staging_write + 1'b1;
                 row_words <= row_words + 9'd1;
                 burst_fill <= burst_fill + 5'd1;
-                if (burst_fill == 5'd31) begin
+                burst_fill_last <= burst_fill == 5'd30;
+                if (burst_fill_last) begin
                     message_valid <= 1'b1;
                     message_kind <= MESSAGE_WRITE;
                 end
@@ -263,7 +305,7 @@ module paff_capture_writer #(
     // message fields, slot base and row address
     always_ff @(posedge clk) begin
         if (answer_pending)
-            slot_base <= global_slot_base;
+            slot_base <= answer_slot_base;
 
         if (place_message && placed_kind == MESSAGE_TAKE) begin
             message_count <= word[31:0];
@@ -287,7 +329,7 @@ module paff_capture_writer #(
             end
         end
 
-        if (store_pixel && burst_fill == 5'd31) begin
+        if (store_pixel && burst_fill_last) begin
             message_address <= burst_address;
             burst_address <= burst_address + 25'd32;
         end

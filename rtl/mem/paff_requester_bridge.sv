@@ -98,15 +98,20 @@ module paff_requester_bridge #(
             take_before <= take_last;
         end
 
-    // words reserved by bursts taken and not yet moved
+    // Words reserved by bursts taken and not yet moved. A fetch is counted one cycle late, after
+    // the data level has already fallen, which only underestimates the free words for a cycle.
     logic [DATA_DEPTH_LOG2+1:0] reserved;
+    logic                       fetch_last;
 
     always_ff @(posedge memory_clk or negedge memory_rst_n)
-        if (!memory_rst_n)
+        if (!memory_rst_n) begin
             reserved <= '0;
-        else
+            fetch_last <= 1'b0;
+        end else begin
+            fetch_last <= fetch;
             reserved <= reserved + (take_last ? (DATA_DEPTH_LOG2 + 2)'(words) : '0)
-                      - (DATA_DEPTH_LOG2 + 2)'(WRITE ? fetch : push);
+                      - (DATA_DEPTH_LOG2 + 2)'(WRITE ? fetch_last : push);
+        end
 
     if (WRITE) begin : write_side
         logic                     data_full;

@@ -107,8 +107,8 @@ module paff_sdram_controller #(
     // refresh
     logic [10:0] refresh_timer;
     logic [3:0]  refresh_pending;
+    logic        refresh_tick;
     logic        refresh_due;
-    assign refresh_due = refresh_pending != 4'd0;
 
     // initialization
     typedef enum logic [2:0] {
@@ -132,102 +132,139 @@ module paff_sdram_controller #(
 
     // The conditions are registered one cycle ahead, with every timer taken as it will be in
     // the next cycle. They hold only while nothing changes the banks or the bursts, so a
-    // command, a promotion or a new burst is followed by one cycle without a command.
-    logic settle;
+    // command, a promotion or a new burst is followed by one cycle without a command. The row
+    // compares are registered a cycle before the conditions, so an activate, a promotion or a
+    // new burst is followed by two such cycles.
+    logic settle, settle_row, row_changed;
     logic promote;
-    logic a_hit, b_hit, b_other_bank;
-    logic a_open, b_open;
-    logic column_allowed;
-    logic a_precharge_allowed, a_activate_allowed;
-    logic b_precharge_allowed, b_activate_allowed;
-    logic all_closed_ready, all_idle, any_open;
+    logic a_column_go, a_precharge_go, a_activate_go;
+    logic b_precharge_go, b_activate_go;
+    logic refresh_precharge_go, refresh_go;
+    logic [3:0] activate_go, precharge_go;
+    logic all_idle;
 
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            a_hit <= 1'b0;
-            b_hit <= 1'b0;
-            b_other_bank <= 1'b1;
-            a_open <= 1'b0;
-            b_open <= 1'b0;
-            column_allowed <= 1'b0;
-            a_precharge_allowed <= 1'b0;
-            a_activate_allowed <= 1'b0;
-            b_precharge_allowed <= 1'b0;
-            b_activate_allowed <= 1'b0;
-            all_closed_ready <= 1'b0;
-            all_idle <= 1'b0;
-            any_open <= 1'b0;
-        end else begin
-            a_hit <= bank_open[a_bank] && bank_row[a_bank] == a_row;
-            b_hit <= bank_open[b_bank] && bank_row[b_bank] == b_row;
-            b_other_bank <= !a_valid || b_bank != a_bank;
-            a_open <= bank_open[a_bank];
-            b_open <= bank_open[b_bank];
-            column_allowed <= column_wait[a_bank] <= 4'd1
-                           && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
-            a_precharge_allowed <= precharge_wait[a_bank] <= 4'd1;
-            a_activate_allowed <= activate_wait[a_bank] <= 4'd1 && activate_gap <= 4'd1;
-            b_precharge_allowed <= precharge_wait[b_bank] <= 4'd1;
-            b_activate_allowed <= activate_wait[b_bank] <= 4'd1 && activate_gap <= 4'd1;
-            all_closed_ready <= precharge_wait[0] <= 4'd1 && precharge_wait[1] <= 4'd1
-                             && precharge_wait[2] <= 4'd1 && precharge_wait[3] <= 4'd1;
-            all_idle <= bank_open == 4'd0
-                     && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
-                     && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
-            any_open <= bank_open != 4'd0;
+    logic [3:0] a_row_equal, b_row_equal;
+    logic       a_hit, b_hit;
+    logic       a_column_ready, a_precharge_ready, a_activate_ready;
+    logic       b_precharge_ready, b_activate_ready;
+    logic       refresh_due_next;
+
+    always_ff @(posedge clk)
+        for (int bank = 0; bank < 4; bank++) begin
+            a_row_equal[bank] <= bank_row[bank] == a_row;
+            b_row_equal[bank] <= bank_row[bank] == b_row;
         end
 
     always_comb begin
-        command = COMMAND_NOP;
-        command_bank = a_bank;
-        command_row = a_row;
-
-        if (settle) begin
-            command = COMMAND_NOP;
-        end else if (init_state == INIT_PRECHARGE || (init_state == INIT_WAIT && early_precharge)) begin
-            command = COMMAND_PRECHARGE_ALL;
-        end else if (init_state == INIT_REFRESH) begin
-            if (all_idle)
-                command = COMMAND_REFRESH;
-        end else if (init_state == INIT_MODE) begin
-            if (all_idle)
-                command = COMMAND_MODE;
-        end else if (init_state == RUNNING) begin
-            if (refresh_due && !a_valid) begin
-                if (any_open) begin
-                    if (all_closed_ready)
-                        command = COMMAND_PRECHARGE_ALL;
-                end else if (all_idle) begin
-                    command = COMMAND_REFRESH;
-                end
-            end else if (a_valid && a_hit && column_allowed) begin
-                if (a_write)
-                    command = COMMAND_WRITE;
-                else
-                    command = COMMAND_READ;
-            end else if (a_valid && !a_hit && a_open) begin
-                if (a_precharge_allowed)
-                    command = COMMAND_PRECHARGE;
-            end else if (a_valid && !a_open && a_activate_allowed) begin
-                command = COMMAND_ACTIVATE;
-            end
-
-            // prepare the next burst's bank while the current one waits or moves data
-            if (command == COMMAND_NOP && b_valid && b_other_bank && !b_hit && !refresh_due) begin
-                command_bank = b_bank;
-                command_row = b_row;
-                if (b_open) begin
-                    if (b_precharge_allowed)
-                        command = COMMAND_PRECHARGE;
-                end else if (b_activate_allowed) begin
-                    command = COMMAND_ACTIVATE;
-                end
-            end
-        end
+        a_hit = bank_open[a_bank] && a_row_equal[a_bank];
+        b_hit = bank_open[b_bank] && b_row_equal[b_bank];
+        a_column_ready = a_valid && a_hit && column_wait[a_bank] <= 4'd1
+                      && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
+        a_precharge_ready = a_valid && !a_hit && bank_open[a_bank] && precharge_wait[a_bank] <= 4'd1;
+        a_activate_ready = a_valid && !bank_open[a_bank]
+                        && activate_wait[a_bank] <= 4'd1 && activate_gap <= 4'd1;
+        b_precharge_ready = b_valid && (!a_valid || b_bank != a_bank) && !b_hit && bank_open[b_bank]
+                         && precharge_wait[b_bank] <= 4'd1;
+        b_activate_ready = b_valid && (!a_valid || b_bank != a_bank) && !bank_open[b_bank]
+                        && activate_wait[b_bank] <= 4'd1 && activate_gap <= 4'd1;
+        refresh_due_next = refresh_pending != 4'd0;
     end
 
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            a_column_go <= 1'b0;
+            a_precharge_go <= 1'b0;
+            a_activate_go <= 1'b0;
+            b_precharge_go <= 1'b0;
+            b_activate_go <= 1'b0;
+            refresh_precharge_go <= 1'b0;
+            refresh_go <= 1'b0;
+            activate_go <= '0;
+            precharge_go <= '0;
+            all_idle <= 1'b0;
+        end else begin
+            // burst A goes first, B only when A has nothing to do and no refresh is due
+            a_column_go <= a_column_ready;
+            a_precharge_go <= a_precharge_ready;
+            a_activate_go <= a_activate_ready;
+            b_precharge_go <= b_precharge_ready && !refresh_due_next
+                           && !a_column_ready && !a_precharge_ready && !a_activate_ready;
+            b_activate_go <= b_activate_ready && !refresh_due_next
+                          && !a_column_ready && !a_precharge_ready && !a_activate_ready;
+
+            // the same, per bank, for the timers
+            for (int bank = 0; bank < 4; bank++) begin
+                activate_go[bank] <= (a_activate_ready && a_bank == 2'(bank))
+                    || (b_activate_ready && !refresh_due_next && !a_column_ready && !a_precharge_ready
+                        && !a_activate_ready && b_bank == 2'(bank));
+                precharge_go[bank] <= (a_precharge_ready && a_bank == 2'(bank))
+                    || (b_precharge_ready && !refresh_due_next && !a_column_ready && !a_precharge_ready
+                        && !a_activate_ready && b_bank == 2'(bank));
+            end
+            refresh_precharge_go <= refresh_due_next && !a_valid && bank_open != 4'd0
+                                 && precharge_wait[0] <= 4'd1 && precharge_wait[1] <= 4'd1
+                                 && precharge_wait[2] <= 4'd1 && precharge_wait[3] <= 4'd1;
+            refresh_go <= refresh_due_next && !a_valid && bank_open == 4'd0
+                       && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
+                       && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
+            all_idle <= bank_open == 4'd0
+                     && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
+                     && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
+        end
+
+    // command choice, one flag per command, from registered flags only
+    logic running;
+    logic quiet;
+    logic issue_precharge_all, issue_refresh, issue_mode;
+    logic issue_write, issue_read;
+    logic issue_a_precharge, issue_a_activate, issue_b_precharge, issue_b_activate;
+    logic issue_precharge, issue_activate;
+    logic burst_turn;
+
+    assign quiet = !settle && !settle_row;
+    assign burst_turn = quiet && running;
+
+    assign issue_precharge_all = quiet
+        && (init_state == INIT_PRECHARGE || (init_state == INIT_WAIT && early_precharge)
+            || (running && refresh_precharge_go));
+    assign issue_refresh = quiet
+        && ((init_state == INIT_REFRESH && all_idle) || (running && refresh_go));
+    assign issue_mode = quiet && all_idle && init_state == INIT_MODE;
+    assign issue_write = burst_turn && a_column_go && a_write;
+    assign issue_read = burst_turn && a_column_go && !a_write;
+    assign issue_a_precharge = burst_turn && a_precharge_go;
+    assign issue_a_activate = burst_turn && a_activate_go;
+
+    // prepare the next burst's bank while the current one waits or moves data
+    assign issue_b_precharge = burst_turn && b_precharge_go;
+    assign issue_b_activate = burst_turn && b_activate_go;
+
+    assign issue_precharge = issue_a_precharge || issue_b_precharge;
+    assign issue_activate = issue_a_activate || issue_b_activate;
+
+    always_comb begin
+        command = COMMAND_NOP;
+        if (issue_precharge_all)
+            command = COMMAND_PRECHARGE_ALL;
+        else if (issue_refresh)
+            command = COMMAND_REFRESH;
+        else if (issue_mode)
+            command = COMMAND_MODE;
+        else if (issue_write)
+            command = COMMAND_WRITE;
+        else if (issue_read)
+            command = COMMAND_READ;
+        else if (issue_precharge)
+            command = COMMAND_PRECHARGE;
+        else if (issue_activate)
+            command = COMMAND_ACTIVATE;
+    end
+
+    assign command_bank = issue_b_precharge || issue_b_activate ? b_bank : a_bank;
+    assign command_row = issue_b_activate ? b_row : a_row;
+
     logic column_issue, a_finishing;
-    assign column_issue = command == COMMAND_READ || command == COMMAND_WRITE;
+    assign column_issue = issue_read || issue_write;
     assign a_finishing = column_issue && a_last_command;
 
     logic [7:0] column_mask;
@@ -265,42 +302,43 @@ module paff_sdram_controller #(
             read_wait <= count_down(read_wait);
             write_wait <= count_down(write_wait);
 
-            case (command)
-                COMMAND_ACTIVATE: begin
-                    bank_open[command_bank] <= 1'b1;
-                    bank_row[command_bank] <= command_row;
-                    column_wait[command_bank] <= 4'(T_RCD - 1);
-                    precharge_wait[command_bank] <= 4'(T_RAS - 1);
-                    activate_wait[command_bank] <= 4'(T_RC - 1);
-                    activate_gap <= 4'(T_RRD - 1);
+            for (int bank = 0; bank < 4; bank++) begin
+                if (burst_turn && activate_go[bank]) begin
+                    bank_open[bank] <= 1'b1;
+                    bank_row[bank] <= command_row;
+                    column_wait[bank] <= 4'(T_RCD - 1);
+                    precharge_wait[bank] <= 4'(T_RAS - 1);
+                    activate_wait[bank] <= 4'(T_RC - 1);
                 end
-                COMMAND_PRECHARGE: begin
-                    bank_open[command_bank] <= 1'b0;
-                    activate_wait[command_bank] <= at_least(count_down(activate_wait[command_bank]), 4'(T_RP - 1));
+
+                if ((burst_turn && precharge_go[bank]) || issue_precharge_all) begin
+                    bank_open[bank] <= 1'b0;
+                    activate_wait[bank] <= at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
                 end
-                COMMAND_PRECHARGE_ALL: begin
-                    bank_open <= '0;
-                    for (int bank = 0; bank < 4; bank++)
-                        activate_wait[bank] <= at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
-                end
-                COMMAND_REFRESH:
-                    for (int bank = 0; bank < 4; bank++)
-                        activate_wait[bank] <= 4'(T_RFC - 1);
-                COMMAND_MODE:
-                    for (int bank = 0; bank < 4; bank++)
-                        activate_wait[bank] <= 4'(T_MRD - 1);
-                COMMAND_READ: begin
-                    precharge_wait[a_bank] <= at_least(count_down(precharge_wait[a_bank]), 4'(READ_TO_PRECHARGE - 1));
-                    read_wait <= 4'(READ_TO_READ - 1);
-                    write_wait <= 4'(READ_TO_WRITE - 1);
-                end
-                COMMAND_WRITE: begin
-                    precharge_wait[a_bank] <= at_least(count_down(precharge_wait[a_bank]), 4'(WRITE_TO_PRECHARGE - 1));
-                    read_wait <= 4'(WRITE_TO_READ - 1);
-                    write_wait <= 4'(WRITE_TO_WRITE - 1);
-                end
-                default: ;
-            endcase
+
+                if (issue_refresh)
+                    activate_wait[bank] <= 4'(T_RFC - 1);
+                if (issue_mode)
+                    activate_wait[bank] <= 4'(T_MRD - 1);
+
+                if (issue_read && a_bank == 2'(bank))
+                    precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(READ_TO_PRECHARGE - 1));
+                if (issue_write && a_bank == 2'(bank))
+                    precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(WRITE_TO_PRECHARGE - 1));
+            end
+
+            if (issue_activate)
+                activate_gap <= 4'(T_RRD - 1);
+
+            if (issue_read) begin
+                read_wait <= 4'(READ_TO_READ - 1);
+                write_wait <= 4'(READ_TO_WRITE - 1);
+            end
+
+            if (issue_write) begin
+                read_wait <= 4'(WRITE_TO_READ - 1);
+                write_wait <= 4'(WRITE_TO_WRITE - 1);
+            end
         end
 
     // burst slots
@@ -362,17 +400,28 @@ module paff_sdram_controller #(
     assign promote = !a_valid && b_valid && !refresh_due;
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             settle <= 1'b1;
-        else
+            row_changed <= 1'b1;
+            settle_row <= 1'b1;
+        end else begin
             settle <= command != COMMAND_NOP || promote || (burst_valid && burst_ready);
+            row_changed <= issue_activate || promote || (burst_valid && burst_ready);
+            settle_row <= row_changed;
+        end
 
     // refresh requests, counted so that a late refresh is never lost
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             refresh_timer <= '0;
             refresh_pending <= '0;
+            refresh_tick <= 1'b0;
+            refresh_due <= 1'b0;
         end else begin
+            // tick and due flag are a cycle late each, which only postpones a refresh by two cycles
+            refresh_tick <= refresh_timer == 11'(REFRESH_INTERVAL - 1);
+            refresh_due <= refresh_pending != 4'd0;
+
             if (init_state != RUNNING) begin
                 refresh_timer <= '0;
             end else if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
@@ -382,9 +431,7 @@ module paff_sdram_controller #(
             end
 
             if (init_state == RUNNING)
-                refresh_pending <= refresh_pending
-                                 + 4'(refresh_timer == 11'(REFRESH_INTERVAL - 1))
-                                 - 4'(command == COMMAND_REFRESH);
+                refresh_pending <= refresh_pending + 4'(refresh_tick) - 4'(issue_refresh);
         end
 
     // a bank left open by a commanded reset is closed before the wait
@@ -395,13 +442,18 @@ module paff_sdram_controller #(
         .q     (warm_seen)
     );
 
-    assign early_precharge = warm_seen && init_count == 15'd130;
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            early_precharge <= 1'b0;
+        else
+            early_precharge <= warm_seen && init_count == 15'd129;
 
     // initialization sequence
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             init_state <= INIT_WAIT;
             init_count <= '0;
+            running <= 1'b0;
         end else begin
             case (init_state)
                 INIT_WAIT:
@@ -414,22 +466,24 @@ module paff_sdram_controller #(
                 INIT_PRECHARGE:
                     init_state <= INIT_REFRESH;
                 INIT_REFRESH:
-                    if (command == COMMAND_REFRESH) begin
+                    if (issue_refresh) begin
                         if (init_count == 15'(INIT_REFRESHES - 1))
                             init_state <= INIT_MODE;
                         init_count <= init_count + 15'd1;
                     end
                 INIT_MODE:
-                    if (command == COMMAND_MODE)
+                    if (issue_mode)
                         init_state <= INIT_SETTLE;
                 INIT_SETTLE:
-                    if (all_idle)
+                    if (all_idle) begin
                         init_state <= RUNNING;
+                        running <= 1'b1;
+                    end
                 default: ;
             endcase
         end
 
-    assign ready = init_state == RUNNING;
+    assign ready = running;
 
     // command pipeline, four stages to line up with the write data fetch
     logic [3:0]  command_pipe_code [COMMAND_STAGES];
@@ -503,7 +557,7 @@ module paff_sdram_controller #(
     // write data: one fetch per word after the write command, masked words are not fetched
     logic       write_sequence_active;
     logic [2:0] write_sequence_word;
-    logic [7:0] write_sequence_mask;
+    logic [7:0] write_sequence_pops;
     logic [3:0] write_sequence_tag;
     logic       write_sequence_last;
 
@@ -511,7 +565,7 @@ module paff_sdram_controller #(
         if (!rst_n) begin
             write_sequence_active <= 1'b0;
             write_sequence_word <= '0;
-        end else if (command == COMMAND_WRITE) begin
+        end else if (issue_write) begin
             write_sequence_active <= 1'b1;
             write_sequence_word <= '0;
         end else if (write_sequence_active) begin
@@ -520,14 +574,22 @@ module paff_sdram_controller #(
                 write_sequence_active <= 1'b0;
         end
 
+    // the word mask is shifted out, so that a fetch comes straight from a register
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            write_sequence_pops <= '0;
+        else if (issue_write)
+            write_sequence_pops <= column_mask;
+        else
+            write_sequence_pops <= write_sequence_pops >> 1;
+
     always_ff @(posedge clk)
-        if (command == COMMAND_WRITE) begin
-            write_sequence_mask <= column_mask;
+        if (issue_write) begin
             write_sequence_tag <= a_tag;
             write_sequence_last <= a_finishing;
         end
 
-    assign write_pop = write_sequence_active && write_sequence_mask[write_sequence_word];
+    assign write_pop = write_sequence_pops[0];
     assign write_pop_tag = write_sequence_tag;
 
     logic       fetch_active, fetch_keep, fetch_done;
@@ -583,7 +645,7 @@ module paff_sdram_controller #(
         if (!rst_n) begin
             read_pipe_valid <= '0;
         end else begin
-            read_pipe_valid <= {read_pipe_valid[READ_PIPE-2:0], command == COMMAND_READ};
+            read_pipe_valid <= {read_pipe_valid[READ_PIPE-2:0], issue_read};
         end
 
     always_ff @(posedge clk) begin

@@ -24,9 +24,10 @@ expect() {
     fi
 }
 
-# controller against the timing-checking model
+# Controller against the timing-checking model. A controller tRCD one short is hidden by the
+# two cycles without a command after every activate, so the model's tRCD is raised instead.
 expect pass controller tests/unit/mem/run_controller.sh "$build/controller"
-for plant in T_RCD=2 T_RP=2 T_WR=1 T_RFC=9 REFRESH_INTERVAL=1200 READ_CAPTURE=4 READ_CAPTURE=6 \
+for plant in MODEL_T_RCD=4 T_RP=2 T_WR=1 T_RFC=9 REFRESH_INTERVAL=1200 READ_CAPTURE=4 READ_CAPTURE=6 \
              INIT_CYCLES=24000 MODEL_T_RAS=12 MODEL_T_RC=15; do
     expect fail "controller-$plant" env PARAMS="-G$plant" tests/unit/mem/run_controller.sh "$build/controller-plant"
 done
@@ -57,6 +58,7 @@ plant abort-not-missed paff_arbiter.sv '/OP_ABORT: begin/,/end/{/d_new_missed <=
 plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_words/width_known ? words_per_row + 9'"'"'d1 : row_words/'
 plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
+plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -14,6 +14,7 @@ module tb_sdram_controller;
     parameter int REFRESH_INTERVAL = 960;
     parameter int READ_CAPTURE = 5;
     parameter int INIT_CYCLES = 25000;
+    parameter int MODEL_T_RCD = 3;
     parameter int MODEL_T_RAS = 6;
     parameter int MODEL_T_RC = 8;
 
@@ -124,7 +125,7 @@ module tb_sdram_controller;
     );
 
     // the device samples in the middle of the memory cycle
-    sdram_model #(.ROW_BITS(ROW_BITS), .T_RAS(MODEL_T_RAS), .T_RC(MODEL_T_RC)) sdram (
+    sdram_model #(.ROW_BITS(ROW_BITS), .T_RCD(MODEL_T_RCD), .T_RAS(MODEL_T_RAS), .T_RC(MODEL_T_RC)) sdram (
         .clk   (~clk),
         .cke   (sdram_cke),
         .cs_n  (sdram_cs_n),
