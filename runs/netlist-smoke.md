@@ -38,7 +38,7 @@ reported wrong).
 
 ## Runs
 
-The netlist was synthesized from commit abfd47d in 605 s (synthesis
+The first two runs use a netlist synthesized from commit abfd47d in 605 s (synthesis
 statistics: 34,611 LUT4, 12,841 CCU2C, 53,944 TRELLIS_FF, 141 DP16KD, 36
 MULT18X18D). Building the netlist testbench takes about 10 minutes and 5.5 GB
 of memory in Verilator. The case runs in about 140 s.
@@ -78,43 +78,118 @@ Channels 1 and 2 each delivered their first record, and the checker found it
 equal to the model's. After that no record followed on any channel, and
 channel 0 delivered none.
 
-The smoke test does not pass, and the cause is not found. Two differences are
-known. `LANE_CYCLES` one above the last record's cycle count is an RTL fault of
-that commit: the RTL, run with the same case and the SDRAM bank fault patched,
-delivered all six records per channel and failed on the same comparison
-(`LANE_CYCLES 16009, last record 16008`). It no longer appears at f6a5695,
-where all 26 design cases pass.
-The missing records are a difference between the netlist and the RTL, and can
-come from the stand-ins, from the start-up values (every netlist flip-flop and
-RAM word starts at 0, where Verilator gives the RTL random values), or from the
-synthesis. Yosys reported 121 variables of `paff_arbiter`,
-`paff_capture_writer`, `paff_sdram_controller` and `paff_search` that an
-asynchronous reset process assigns only outside reset (`asynchronous load
-value missing`), and these are candidates.
+An earlier version of this record compared this result with an RTL run that
+delivered six records per channel, and left the cause open. That RTL binary
+was built at 14:09 from the working tree, not from abfd47d. Run again, it gives
+the records and cycle counts of 12ab3c2 (`last cycles` 16008, 16028, 16077),
+so it already carried the arbiter fix of a02669e described below.
 
-| Run | Records (channel 0, 1, 2) | Result |
-|---|---|---|
-| RTL of the same time, bank fault patched | 6, 6, 6 | failed on `LANE_CYCLES` only |
-| netlist, library RAM model | 0, 0, 0 | failed, only the debug access reached the SDRAM |
-| netlist, RAM stand-in | 0, 1, 1 | failed |
+### Cause of the second failure
 
-The netlist was not synthesized again from f6a5695, where the RTL
-passes all its cases, because one netlist build took 66 minutes on the shared
-machine (against 10 minutes for the first build, which had the empty library
-RAM). `sh tests/netlist/run.sh` must be run again on the release commit.
+The RTL of abfd47d, with only the MODE bank fix of 12ab3c2 added, was run
+through the same case with every register and memory word starting at 0
+(Verilator `--x-assign 0 --x-initial 0`) and with the PLL model starting its
+outputs on the second reference edge, as the stand-in does. Its result file
+is identical to the netlist's, line for line:
+
+```
+  channel 0: 0 records, 0 field pair, last cycles 0
+  channel 1: 1 records, 0 field pair, last cycles 16143
+  channel 2: 1 records, 0 field pair, last cycles 16143
+case generated_static_256x64: failed (7409 us simulated, 6410374 steps, 14.8 s)
+```
+
+The same RTL fails in the same way with random start-up values and with the
+PLL model of the RTL, so neither the start-up values nor the PLL stand-in
+decide the outcome. The SDRAM command trace of the abfd47d netlist
+(`+sdram_trace`) equals that of this RTL run for all 6,907 commands up to
+1871.3 us, where the netlist run was stopped.
+
+The fault is in the arbiter of abfd47d. A capture write message was a
+candidate whenever the channel had no write open, even with the controller
+queue full, so a third burst was pushed into the two-entry queue and lost. A
+check of `w_push && !queue_pop && queue_count == QUEUE_DEPTH`, added to a copy
+of that RTL, reports
+
+```
+721748000 arbiter: controller queue overflow, channel 0
+721956000 arbiter: controller queue overflow, channel 1
+```
+
+and the lost bursts keep the open write count of channels 0 and 1 above zero,
+so the ring stops for them. Commit a02669e admits a write only while the
+queue has room, and the RTL of 12ab3c2 (a02669e with the MODE bank fix)
+delivers six records on every channel in the same zero-start run. The netlist
+was a faithful copy of its RTL, and no stand-in, script or synthesis setting
+needed a change.
+
+### Third run, netlist of 58b2127
+
+The netlist was synthesized from 58b2127 (34,431 LUT4, 12,767 CCU2C, 54,570
+`TRELLIS_FF`, 141 `DP16KD`, 36 `MULT18X18D`, 135 `TRELLIS_DPR16X4`) and
+compared register by register with its own RTL. `tests/netlist/probe.py
+generate` takes every flip-flop whose output carries a source name (28,489
+bits in 620 instance and clock groups, 1,542 names) and writes one probe for
+the netlist and one for the RTL, both bound into `paff_top`. Unnamed flip-flops
+(26,070), unpacked arrays and the 11 state registers that the FSM pass
+recodes are left out. Each probe prints a hash per group every 1024 edges of
+its clock and every value inside a window given by `+probe_from` and
+`+probe_to` in ns. `probe.py compare` lists the groups whose hashes part after
+the start-up period and the bits that part after having been equal.
+
+Both sides were built with all-zero start-up values, the RTL with the PLL
+model moved to the second reference edge, so the clocks of both runs line up
+to the picosecond. Both runs passed:
+
+```
+  channel 0: 6 records, 0 field pair, last cycles 15986
+  channel 1: 6 records, 0 field pair, last cycles 16060
+  channel 2: 6 records, 0 field pair, last cycles 16201
+case generated_static_256x64: passed (3098 us simulated, 2680445 steps, 160.7 s)
+```
+
+The RTL gave the same lines in 13.1 s. The hashes part in five groups only,
+and each is a value that the design never reads:
+
+| Group | From | Bits | Why it is harmless |
+|---|---|---|---|
+| `memory.capture[0..2].writer` | start to 245.8 us | `slot_base` | not reset (`asynchronous load value missing`), so the netlist holds other bits than the RTL's 0 until the first take answer loads it, before its first use |
+| `memory.arbiter` | start | `*_words`, `winner_burst_words` | pipeline words without reset, read only with their valid bit |
+| `memory.arbiter`, `memory` | 660.9 us | `r_write_pointer`, `r_free`, then `answer_slot` | a burst has `s_channel` 3, the channel tables have three entries, the RTL reads 0 and the netlist another entry; used only by channel operations |
+
+### Official run
+
+`sh tests/netlist/run.sh` with the committed script and testbench flags
+(random start-up values) has not yet finished on the netlist of 58b2127.
+
+| Run | Netlist or RTL | Records (channel 0, 1, 2) | Result |
+|---|---|---|---|
+| netlist, library RAM model | abfd47d | 0, 0, 0 | failed, only the debug access reached the SDRAM |
+| netlist, RAM stand-in | abfd47d | 0, 1, 1 | failed |
+| RTL, MODE bank fix, zero start | abfd47d | 0, 1, 1 | failed, same result file and SDRAM trace as the netlist |
+| RTL, zero start | 12ab3c2 | 6, 6, 6 | failed on `LANE_CYCLES` only, fixed in c11a378 |
+| netlist with probe, zero start | 58b2127 | 6, 6, 6 | passed, registers equal to the RTL |
 
 ## Time
 
 | Step | Time |
 |---|---|
-| synthesis | 605 s |
+| synthesis | 605 s (abfd47d), 627 s (58b2127) |
 | `write_verilog` and library extraction | 30 s |
 | stand-in testbench | 20 s |
-| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in |
-| smoke case | 140 s with the library RAM, 393 s with the stand-in |
+| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in, 73 min with the probe (5.6 GB) |
+| smoke case on the netlist | 140 s with the library RAM, 393 s with the stand-in, 161 s passing with the probe |
+| RTL build with the probe, and its smoke case | 2 min, 13 s |
 
 ## Not checked
 
 Only the smoke case is run on the netlist. The silicon cell variant has no
 netlist. Timing is not simulated, because the models carry no delays, so the
 run checks the function of the synthesized logic and not its timing.
+
+The register comparison covers 28,489 of the 54,570 flip-flops. Flip-flops
+without a source name, unpacked arrays (memory words, line buffers and the
+ring tables) and the recoded state registers are not compared, and the block
+RAM and multiplier outputs are seen only through the registers they feed. The
+abfd47d netlist was not rebuilt with the probe. Its equality with the RTL of
+that commit rests on the result file and the SDRAM command trace.
