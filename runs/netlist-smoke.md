@@ -137,9 +137,23 @@ its clock and every value inside a window given by `+probe_from` and
 `+probe_to` in ns. `probe.py compare` lists the groups whose hashes part after
 the start-up period and the bits that part after having been equal.
 
-Both sides were built with all-zero start-up values, the RTL with the PLL
-model moved to the second reference edge, so the clocks of both runs line up
-to the picosecond. Both runs passed:
+Both sides were built with all-zero start-up values, and the RTL with a copy
+of `cell_pll.sv` whose outputs start on the second reference edge like the
+stand-in, so the clocks of both runs line up to the picosecond. The RTL build
+needs `-fno-dfg`, because Verilator 5.046 stops with an internal error
+(`Non packed vertex has no 'width'`) on the references into
+`paff_sdram_controller`. The steps were
+
+```
+python3 tests/netlist/probe.py generate build/synth/paff_top.json build/synth/yosys.log <folder>
+# netlist: the files of run.sh plus <folder>/probe_netlist.sv
+# rtl: rtl/board.f plus <folder>/probe_rtl.sv
+# both: --x-assign 0 --x-initial 0 in place of unique
+tb --case generated_static_256x64 --cases build/cases +probe_file=<trace> +probe_from=<ns> +probe_to=<ns>
+python3 tests/netlist/probe.py compare <folder>/probe.map <netlist trace> <rtl trace>
+```
+
+Both runs passed:
 
 ```
   channel 0: 6 records, 0 field pair, last cycles 15986
