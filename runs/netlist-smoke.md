@@ -99,9 +99,10 @@ is identical to the netlist's, line for line:
 case generated_static_256x64: failed (7409 us simulated, 6410374 steps, 14.8 s)
 ```
 
-The same RTL fails in the same way with random start-up values and with the
-PLL model of the RTL, so neither the start-up values nor the PLL stand-in
-decide the outcome. The SDRAM command trace of the abfd47d netlist
+The same RTL fails in the same way, with the same overflow times below, in
+every other combination of start-up values (zero or random) and PLL model
+(the RTL's or the moved copy), the testbench's own flags included. Neither the
+start-up values nor the PLL stand-in decide the outcome. The SDRAM command trace of the abfd47d netlist
 (`+sdram_trace`) equals that of this RTL run for all 6,907 commands up to
 1871.3 us, where the netlist run was stopped.
 
