@@ -49,8 +49,9 @@ Other targets, outside CI:
 ## Status
 
 Figures come from the commits named in each `runs/` record. The test figures
-below are from the clean-checkout runs of `.ci/run` at commits 79d6a47 and
-c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
+below are from the clean-checkout run of `.ci/run` at commit 66dd860
+(29 minutes on a machine running five place-and-route jobs and three test
+builds at once, against about 10 minutes unloaded).
 
 | Requirement | State |
 |---|---|
@@ -58,40 +59,40 @@ c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
 | Ring protocol model-checked (`make model`) | done, three clean runs and every planted fault caught (`runs/model.md`) |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
-| Unit testbenches against the model | lane (351 checks), search (4,288 regions), host, memory (18 runs), cells, port, clock/reset pass on both cell variants |
+| Unit testbenches against the model | lane, search, host, memory, cells (column cell included), port, clock/reset pass on both cell variants |
 | Top-level testbench against the model | 35 of 35 cases pass: 26 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96, and 9 self-tests |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` (`runs/coverage.md`) |
+| Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` at its commit (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
-| Netlist smoke test | fails, see known issues (`runs/netlist-smoke.md`) |
-| Every clock crossing through a library cell | 1,574 crossing bits of the synthesized design, none outside, in CI |
-| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 111.8 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 107.3 MHz against 167, not met |
-| Full-size synthesis and pack | 70,331 of 83,640 LUT positions (84 %), 54,358 FF, 141 EBR, 36 multipliers, 145 I/O |
-| Full-size place and route | placed in ten of fourteen attempts, none routed, see known issues and `runs/pnr-1.md`, `runs/pnr-2.md` |
+| Netlist smoke test | the netlist of 58b2127 passes the smoke case with its registers equal to the RTL (`runs/netlist-smoke.md`); not rerun on later commits |
+| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
+| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 127 to 145 MHz against 167, not met (`runs/ooc-memory.md`) |
+| Full-size synthesis and pack | 55,627 of 83,640 LUT positions (66.5 %), 54,309 FF, 141 EBR, 36 multipliers, 145 I/O (commit e5ffd53, `runs/area-matcher.md`) |
+| Full-size place and route | routed once, seed 22 of the netlist of 58b2127 with the carry trim, router1 on a static placement, with `--timing-allow-fail` (`runs/pnr-3.md`) |
+| Clocks in the routed design (seed 22) | core 64.5 MHz (50) and fifo 97.4 (60) met; memory 75.6 (125) and pixel 66.9, 79.9, 69.4 (74.25) not met; no hold violation |
 
 ## Known issues
 
-1. **Full-size routing does not complete.** The design fills 84 % of the LUT
-   positions after packing (the three search units alone take 35,000 against
-   26,400 in the requirements' estimate, and short carry chains add about
-   9,000 cells). Placement finishes in 13 to 25 minutes, but router2 stalls
-   at 5,000 to 20,000 overused wires on every seed tried, and the
-   floorplanned placements did not legalise. Router1 on a static placement
-   kept converging (44,877 of 266,673 arcs left after 95 minutes) but needed
-   more time than was left. No routed
-   figures, hold check, routed crossing-delay report or routed placement
-   picture of the whole design exist yet (`runs/pnr-1.md`, `runs/pnr-2.md`,
-   which also lists the fixes that follow).
-2. **No clock meets its target in the full device by the placer's estimate.**
-   After placement the estimates were 42 to 55 MHz for the core (target 50),
-   34 to 52 MHz for the memory clock (target 125) and 48 to 84 MHz for the
-   pixel clocks (target 74.25), because the memory subsystem and the ports
-   are placed far from their pins (`runs/pnr-2.md`). The limiting paths are not known until a
-   seed routes.
+1. **The memory clock and two pixel clocks miss their targets in the routed
+   design.** In seed 22 the memory clock reaches 75.6 MHz against 125 and
+   the pixel clocks of ports 0 and 2 reach 66.9 and 69.4 MHz against 74.25.
+   The worst paths are mostly routing: the placer puts the memory subsystem
+   at the bottom left, away from the SDRAM pins on the right edge, and the
+   arbiter's pop reaches a capture writer next to its port in the same cycle;
+   the ports sit in the middle, away from their pins on the left edge. The
+   video inputs now have a second register in the fabric (commit 653b9a2),
+   which has not been routed yet. The floorplan of `flow/floorplan.py` did not
+   legalise with the static placer, and with the heap placer it failed on the
+   port regions (`runs/pnr-3.md`).
+2. **Router2 does not converge on this design.** It came within 234 overused
+   wires and then diverged on every seed; router1 on a static placement
+   routes the netlist of 58b2127 in about 35 minutes. The netlist with the
+   column cells (e5ffd53 onwards) packs into 10,000 fewer positions but routes
+   more slowly with router1, because its pair adders use all four LUT inputs
+   and its chains fill whole rows of tiles.
 3. **The memory subsystem misses its out-of-context target.** It reaches
-   107.3 MHz (best 113.3) against 167 MHz, and so also misses its 125 MHz
-   clock. The slot pipeline's R and D stages and the controller's burst
-   promotion limit it (`runs/ooc-memory.md`).
+   127 to 145 MHz over three seeds against 167 MHz; block RAM reads of the
+   board cell bound it near 155 MHz (`runs/ooc-memory.md`).
 4. **A board reset in mid-traffic** leaves the bank that was open at the reset
    active through the 200 us initialization wait, past tRAS max. A reset by
    `RESET_COMMAND` precharges early and is not affected.
@@ -99,17 +100,14 @@ c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
    cycles per picture with all ports capturing, bus efficiency under the real
    mix) are derived and measured only in the unit testbenches (1.76 M lane
    cycles per picture, 92 % bus efficiency on 1920 x 64 pictures).
-6. **The netlist smoke test fails.** On the netlist of commit abfd47d the
-   first record of channels 1 and 2 matched the model and no further records
-   came. The cause is not found (candidates are the block RAM and PLL
-   stand-ins, start-up values, and 121 flops that yosys reports without an
-   asynchronous load value). It was not rerun on the current design, because
-   one netlist build took 66 minutes on the loaded machine
-   (`runs/netlist-smoke.md`).
+6. **The netlist smoke test runs one case and only outside CI.** One build of
+   the netlist testbench takes 10 to 66 minutes, so it is part of `make
+   release`, not of the test command. It was last run on the netlist of
+   58b2127.
 7. **The trace unit is not exercised by the top-level testbench** (49.6 % of
    its lines), only by the host unit testbench.
 8. **The second release (R2) was synthesized and timed only out of context**
-   (search unit 103.9 MHz, 0.2 % larger than R1). It was not placed in the
+   (search unit 111.2 MHz with the column cells). It was not placed in the
    full device.
 9. **Pause and resume events** follow the ring state after a core reset, so a
    pause can be reported again, and a memory reset can report a resume
@@ -123,4 +121,10 @@ c8a4ad0 (about 10 minutes each, on a machine loaded with place-and-route runs).
 12. **The external interface budgets rest on assumed figures.** The SDRAM and
     bridge timing budgets (memory and host link sections of the
     specification) use assumed datasheet and I/O figures, marked as such, and
-    no routed I/O timing exists to check them against.
+    the routed I/O timing has not been checked against them.
+13. **The column cell's use of the CCU2C D input as data** was checked only in
+    simulation, against the yosys primitive model and the project's own, not
+    on a device.
+14. **The reset status bits** register the PLL lock in the reference domain
+    without a synchronizer of their own before the host synchronizes them, so
+    a status read can lag the lock by one reference clock.
