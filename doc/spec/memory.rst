@@ -369,7 +369,8 @@ pointer and one for a read slot at the read pointer. In ring order the slot at
 the write pointer is free exactly when no slot is written and ``free`` is not
 zero, and the slot at the read pointer is committed exactly when no slot is
 read and ``committed`` is not zero. In simulation the full slot table is kept
-beside the flags and checked against them in every cycle.
+beside the flags and checked against them in every cycle from the first
+reset on.
 
 Capture writer
 ~~~~~~~~~~~~~~

@@ -324,8 +324,14 @@ module paff_arbiter #(
     // select stage: the highest group whose winner can still go
     logic capture_found, ring_found, release_found, burst_found;
 
-    // a message stays unchanged at the head of its queue until it is taken
-    assign winner_capture_write = message_kind[winner_capture] == MESSAGE_WRITE;
+    // A message stays unchanged at the head of its queue until it is taken, so a copy of its
+    // kind taken one cycle later is current for every winner that can be chosen.
+    logic [2:0][1:0] message_kind_seen;
+
+    always_ff @(posedge clk)
+        message_kind_seen <= message_kind;
+
+    assign winner_capture_write = message_kind_seen[winner_capture] == MESSAGE_WRITE;
 
     logic release_chosen, burst_chosen;
 
@@ -367,7 +373,7 @@ module paff_arbiter #(
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
-                case (message_kind[winner_capture])
+                case (message_kind_seen[winner_capture])
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
                     MESSAGE_WRITE: s_operation <= OP_WRITE;
                     MESSAGE_END: s_operation <= OP_END;

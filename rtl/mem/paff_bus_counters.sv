@@ -14,13 +14,17 @@ module paff_bus_counters (
     logic [31:0] length;
     logic [31:0] cycles;
     logic [31:0] data_cycles;
+    logic [32:0] remaining;
     logic        ending;
 
+    // The cycles left in the window are counted down, so the last cycle is known one cycle
+    // ahead from a compare with a constant.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             length <= 32'h00FFFFFF;
             cycles <= '0;
             data_cycles <= '0;
+            remaining <= 33'h00FFFFFE;
             ending <= 1'b0;
             counts_valid <= 1'b0;
             counts <= '0;
@@ -28,11 +32,11 @@ module paff_bus_counters (
             if (counts_valid && counts_ready)
                 counts_valid <= 1'b0;
 
-            // the last cycle of a window is known one cycle ahead
             if (window_valid) begin
                 length <= window_length;
                 cycles <= '0;
                 data_cycles <= '0;
+                remaining <= {1'b0, window_length} - 33'd1;
                 ending <= window_length <= 32'd1;
             end else if (ending) begin
                 // a window that ends while the last result is still crossing is dropped
@@ -42,11 +46,13 @@ module paff_bus_counters (
                 end
                 cycles <= '0;
                 data_cycles <= '0;
+                remaining <= {1'b0, length} - 33'd1;
                 ending <= length <= 32'd1;
             end else begin
                 cycles <= cycles + 32'd1;
                 data_cycles <= data_cycles + 32'(bus_word);
-                ending <= {1'b0, cycles} + 33'd2 >= {1'b0, length};
+                remaining <= remaining - 33'd1;
+                ending <= $signed(remaining) <= 33'sd1;
             end
         end
 

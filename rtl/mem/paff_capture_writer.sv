@@ -194,32 +194,35 @@ module paff_capture_writer #(
                 word_valid <= 1'b0;
         end
 
-    // slot base from a table of the channel's 21 slots, registered with the answer
+    // Slot base from a table of the channel's 21 slots, looked up from the registered answer
+    // and loaded one cycle after the answer. No word is taken in that cycle.
     logic        answer_pending;
     logic        answer_granted_held;
+    logic [4:0]  answer_slot_held;
+    logic        slot_base_pending;
     logic [24:0] answer_slot_base;
-    logic [24:0] global_slot_base;
-
-    always_comb begin
-        global_slot_base = '0;
-        for (int slot = 0; slot < 21; slot++)
-            if (answer_slot == 5'(slot))
-                global_slot_base = 25'((21 * CHANNEL + slot) * 518400);
-    end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             answer_pending <= 1'b0;
             answer_granted_held <= 1'b0;
+            answer_slot_held <= '0;
+            slot_base_pending <= 1'b0;
         end else begin
             answer_pending <= answer_valid;
-            if (answer_valid)
+            slot_base_pending <= answer_pending;
+            if (answer_valid) begin
                 answer_granted_held <= answer_granted;
+                answer_slot_held <= answer_slot;
+            end
         end
 
-    always_ff @(posedge clk)
-        if (answer_valid)
-            answer_slot_base <= global_slot_base;
+    always_ff @(posedge clk) begin
+        answer_slot_base <= '0;
+        for (int slot = 0; slot < 21; slot++)
+            if (answer_slot_held == 5'(slot))
+                answer_slot_base <= 25'((21 * CHANNEL + slot) * 518400);
+    end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -304,7 +307,7 @@ module paff_capture_writer #(
 
     // message fields, slot base and row address
     always_ff @(posedge clk) begin
-        if (answer_pending)
+        if (slot_base_pending)
             slot_base <= answer_slot_base;
 
         if (place_message && placed_kind == MESSAGE_TAKE) begin

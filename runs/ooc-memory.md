@@ -45,7 +45,9 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 26 | queue counted from S, capture operation decoded at S, chosen channel one-hot | 136.8 / 128.5 / 131.3 | 177.6 / 172.9 / 167.3 | D stage: operation and grant into the new counters |
 | 27 | missed and lost plus one per channel ahead of R | 127.2 / 137.8 / 136.8 | 170.2 / 172.0 / 180.8 | bus counters: window length compare into the count crossing |
 | 28 | last cycle of the bus window registered a cycle ahead | 145.4 / 131.1 | 169.9 / 186.4 | writer state into the set input of the slot base, D stage read flag into the new table fields |
-| 29 | new counts and pointers per channel ahead of R, slot base looked up from the answer | 132.8 / 127.1 | 157.7 / 170.5 | answer slot through the slot base table; message kind through the capture check into the choice |
+| 29 | new counts and pointers per channel ahead of R, slot base looked up from the answer | 132.8 / 127.1 | 157.7 / 170.5 | answer slot through the slot base table, message kind through the capture check into the choice |
+| 30 | slot base looked up a cycle after the answer, message kinds copied into the arbiter | 137.2 / 134.8 / 146.1 | 186.1 / 175.0 / 161.8 | bus counters: window end compare (carry chain), table write-back into the ring winner |
+| 31 | cycles left in the bus window counted down | 148.4 / 124.8 / 151.3 | 185.9 / 186.4 / 173.8 | controller command flags into the command pipeline (seed 1), table write-back through `hold` into the ring winner (seed 2), slot base table (seed 3) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -121,19 +123,28 @@ The capture writer registers its enable and stop, and registers its decision,
 which acts in the next cycle, in which no decision is taken. A word now takes
 four cycles (31.3 M words per second against 18.6 M), and the fullest capture
 FIFO in the unit testbench held 52 words, against 53 before. The free space of
-the staging buffer is registered with one word to spare. The controller's
-write mask is shifted out, so a fetch comes from a register, and the bus
-counters know the last cycle of a window one cycle ahead.
+the staging buffer is registered with one word to spare, and the slot base of a
+granted slot is looked up from the registered answer and loaded one cycle
+later, in which no word is taken. The arbiter keeps a copy of each writer's
+message kind, which is current for every winner that can be chosen because a
+message does not change before its take. The controller's write mask is
+shifted out, so a fetch comes from a register, and the bus counters count the
+cycles left in a window down, so that its last cycle is known one cycle ahead
+from a compare with a constant.
 
-Lines from the report of run 28, seed 1, the best figure:
+Lines from the report of run 31, seed 1:
 
 ```
-core_clk                                              67.00       169.89      9.04
-memory_clk                                           167.00       145.39     -0.89  FAIL
-clk-to-q 0.46 0.46 capture[1].writer.slot_base_TRELLIS_FF_Q_6_DI_LUT4_Z_B_LUT4_Z_C_LUT4_D_Z_T
-setup 0.36 6.88 capture[1].writer.slot_base_TRELLIS_FF_Q_15.LSR
-2.27 ns logic, 4.61 ns routing
+core_clk                                              67.00       185.94      9.55
+memory_clk                                           167.00       148.37     -0.75  FAIL
+clk-to-q 0.46 0.46 Source controller.running_TRELLIS_FF_Q_CE_LUT4_Z_A_LUT4_A_Z_LUT4_D_Z_TRELLIS_FF_CE_1_Q_TREL
+routing 0.71 5.37 Net controller.command_code[1] (71,67) -> (72,67)
+setup 0.00 6.74 Source controller.command_pipe_address_TRELLIS_FF_Q_14.DI
+1.71 ns logic, 5.03 ns routing
 ```
+
+The committed state uses 7,005 LUT cells and 7,522 flip-flops, against 6,962 and
+7,028 in run 18, and the same 14 block RAMs.
 
 Lines from the report of run 18, the limit of every block RAM read in the
 memory clock:
@@ -146,11 +157,12 @@ logic 0.21 6.36 Source arbiter.descriptors.read_register_LUT4_Z_16.F
 
 ## Not met and not checked
 
-The target of 167 MHz is not met. The best figure is 145.4 MHz (run 28, seed
-1), and the same netlist reaches 131.1 MHz on seed 2, so the spread between
-seeds is as large as the gain of the last five runs. The committed state is
-that of run 29. Every seed meets the 125
-MHz of the board from run 24 on, and the core clock meets 67 MHz in every run.
+The target of 167 MHz is not met. The best figure is 151.3 MHz (run 31, seed
+3, the committed state). The same netlist reaches 148.4 MHz on seed 1 and
+124.8 MHz on seed 2, so the placement moves the figure by more than the gain
+of the last five runs. Every seed met the 125 MHz of the board in runs 24 to
+30, and seed 2 of run 31 misses it by 0.2 MHz. The core clock meets 67 MHz in
+every run.
 
 Two things bound the figure. The remaining paths have five to seven LUTs, and
 routing takes 4.5 to 6 ns of their 7 ns. And a block RAM of the board library
@@ -163,5 +175,6 @@ needs the output register of the block RAM in the library cell, with one more
 cycle of read latency in its users.
 
 The I/O register paths, the crossing delays between the clocks and hold times
-at the pads are not covered by an out-of-context run. Run 28 was placed on two
-seeds only, and the whole design was not placed and routed with these changes.
+at the pads are not covered by an out-of-context run. Runs 19, 20, 28 and 29
+were placed on two seeds only, and the whole design was not placed and routed
+with these changes.
