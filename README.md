@@ -66,7 +66,7 @@ builds at once, against about 10 minutes unloaded).
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 58b2127 passes the smoke case with its registers equal to the RTL (`runs/netlist-smoke.md`); not rerun on later commits |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
-| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 127 to 145 MHz against 167, not met (`runs/ooc-memory.md`) |
+| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
 | Full-size synthesis and pack | 55,627 of 83,640 LUT positions (66.5 %), 54,309 FF, 141 EBR, 36 multipliers, 145 I/O (commit e5ffd53, `runs/area-matcher.md`) |
 | Full-size place and route | routed once, seed 22 of the netlist of 58b2127 with the carry trim, router1 on a static placement, with `--timing-allow-fail` (`runs/pnr-3.md`) |
 | Clocks in the routed design (seed 22) | core 64.5 MHz (50) and fifo 97.4 (60) met; memory 75.6 (125) and pixel 66.9, 79.9, 69.4 (74.25) not met; no hold violation |
@@ -91,8 +91,10 @@ builds at once, against about 10 minutes unloaded).
    more slowly with router1, because its pair adders use all four LUT inputs
    and its chains fill whole rows of tiles.
 3. **The memory subsystem misses its out-of-context target.** It reaches
-   127 to 145 MHz over three seeds against 167 MHz; block RAM reads of the
-   board cell bound it near 155 MHz (`runs/ooc-memory.md`).
+   124.8 to 151.3 MHz over three seeds against 167 MHz. Its remaining paths
+   are five to seven LUTs deep and mostly routing, and a block RAM read of the
+   board cell, which does not use the DP16KD output register, costs about
+   6.4 ns and bounds the unit near 155 MHz (`runs/ooc-memory.md`).
 4. **A board reset in mid-traffic** leaves the bank that was open at the reset
    active through the 200 us initialization wait, past tRAS max. A reset by
    `RESET_COMMAND` precharges early and is not affected.
