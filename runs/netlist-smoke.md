@@ -174,8 +174,21 @@ and each is a value that the design never reads:
 
 ### Official run
 
-`sh tests/netlist/run.sh` with the committed script and testbench flags
-(random start-up values) has not yet finished on the netlist of 58b2127.
+`sh tests/netlist/run.sh build/netlist-debug/paff_top.json` was run on the
+netlist of 58b2127 with the committed script, stand-ins and testbench flags
+(random start-up values, no probe):
+
+```
+  channel 0: 6 records, 0 field pair, last cycles 15986
+  channel 1: 6 records, 0 field pair, last cycles 16060
+  channel 2: 6 records, 0 field pair, last cycles 16201
+case generated_static_256x64: passed (3098 us simulated, 2680445 steps, 116.5 s)
+netlist smoke: 3757 s
+PASS netlist smoke
+```
+
+The smoke test passes on the netlist of 58b2127, with the cycle counts and
+step count of the RTL.
 
 | Run | Netlist or RTL | Records (channel 0, 1, 2) | Result |
 |---|---|---|---|
@@ -184,6 +197,7 @@ and each is a value that the design never reads:
 | RTL, MODE bank fix, zero start | abfd47d | 0, 1, 1 | failed, same result file and SDRAM trace as the netlist |
 | RTL, zero start | 12ab3c2 | 6, 6, 6 | failed on `LANE_CYCLES` only, fixed in c11a378 |
 | netlist with probe, zero start | 58b2127 | 6, 6, 6 | passed, registers equal to the RTL |
+| `tests/netlist/run.sh` | 58b2127 | 6, 6, 6 | passed |
 
 ## Time
 
@@ -192,8 +206,9 @@ and each is a value that the design never reads:
 | synthesis | 605 s (abfd47d), 627 s (58b2127) |
 | `write_verilog` and library extraction | 30 s |
 | stand-in testbench | 20 s |
-| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in, 73 min with the probe (5.6 GB) |
-| smoke case on the netlist | 140 s with the library RAM, 393 s with the stand-in, 161 s passing with the probe |
+| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in, 73 min with the probe (5.6 GB), 58 min for the passing run |
+| smoke case on the netlist | 140 s with the library RAM, 393 s with the stand-in, 161 s with the probe, 117 s passing |
+| `tests/netlist/run.sh` end to end, json given | 3757 s |
 | RTL build with the probe, and its smoke case | 2 min, 13 s |
 
 ## Not checked
