@@ -101,10 +101,11 @@ case generated_static_256x64: failed (7409 us simulated, 6410374 steps, 14.8 s)
 
 The same RTL fails in the same way, with the same overflow times below, in
 every other combination of start-up values (zero or random) and PLL model
-(the RTL's or the moved copy), the testbench's own flags included. Neither the
-start-up values nor the PLL stand-in decide the outcome. The SDRAM command trace of the abfd47d netlist
-(`+sdram_trace`) equals that of this RTL run for all 6,907 commands up to
-1871.3 us, where the netlist run was stopped.
+(the RTL's or the moved copy), the testbench's own flags included. Neither
+the start-up values nor the PLL stand-in decide the outcome. The SDRAM
+command trace of the abfd47d netlist (`+sdram_trace`) equals that of this RTL
+run for all 6,907 commands up to 1871.3 us, where the netlist run was
+stopped.
 
 The fault is in the arbiter of abfd47d. A capture write message was a
 candidate whenever the channel had no write open, even with the controller
@@ -117,9 +118,9 @@ of that RTL, reports
 721956000 arbiter: controller queue overflow, channel 1
 ```
 
-and the lost bursts keep the open write count of channels 0 and 1 above zero,
-so the ring stops for them. Commit a02669e admits a write only while the
-queue has room, and the RTL of 12ab3c2 (a02669e with the MODE bank fix)
+and no record follows on any channel after these two overflows. The path
+from the lost bursts to the stall was not traced further. Commit a02669e
+admits a write only while the queue has room, and the RTL of 12ab3c2 (a02669e with the MODE bank fix)
 delivers six records on every channel in the same zero-start run. The netlist
 was a faithful copy of its RTL, and no stand-in, script or synthesis setting
 needed a change.
@@ -163,8 +164,9 @@ Both runs passed:
 case generated_static_256x64: passed (3098 us simulated, 2680445 steps, 160.7 s)
 ```
 
-The RTL gave the same lines in 13.1 s. The hashes part in five groups only,
-and each is a value that the design never reads:
+The RTL gave the same lines in 13.1 s. The hashes part in five groups only.
+The first bits that part in each group were traced, and none of them is
+used by the design:
 
 | Group | From | Bits | Why it is harmless |
 |---|---|---|---|
@@ -206,7 +208,7 @@ step count of the RTL.
 | synthesis | 605 s (abfd47d), 627 s (58b2127) |
 | `write_verilog` and library extraction | 30 s |
 | stand-in testbench | 20 s |
-| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in, 73 min with the probe (5.6 GB), 58 min for the passing run |
+| Verilator build of the netlist testbench | 10 min with the library RAM, 66 min with the stand-in, 73 min with the probe (5.6 GB), 60 min for the passing run |
 | smoke case on the netlist | 140 s with the library RAM, 393 s with the stand-in, 161 s with the probe, 117 s passing |
 | `tests/netlist/run.sh` end to end, json given | 3757 s |
 | RTL build with the probe, and its smoke case | 2 min, 13 s |
