@@ -64,7 +64,7 @@ builds at once, against about 10 minutes unloaded).
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` at its commit (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
-| Netlist smoke test | the netlist of 58b2127 passes the smoke case with its registers equal to the RTL (`runs/netlist-smoke.md`); not rerun on later commits |
+| Netlist smoke test | the netlist of 58b2127 passes the smoke case, and its named registers follow the RTL's except for values the design never reads (`runs/netlist-smoke.md`); not rerun on later commits |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
 | Full-size synthesis and pack | 55,627 of 83,640 LUT positions (66.5 %), 54,309 FF, 141 EBR, 36 multipliers, 145 I/O (commit e5ffd53, `runs/area-matcher.md`) |
@@ -106,27 +106,35 @@ builds at once, against about 10 minutes unloaded).
    the netlist testbench takes 10 to 66 minutes, so it is part of `make
    release`, not of the test command. It was last run on the netlist of
    58b2127.
-7. **The trace unit is not exercised by the top-level testbench** (49.6 % of
+7. **The arbiter reads its three-entry channel tables with channel 3** on
+   bursts that are not channel operations. The value read is never used, but
+   the RTL and the netlist read different entries there, and a four-state
+   simulator reads X.
+8. **The trace unit is not exercised by the top-level testbench** (49.6 % of
    its lines), only by the host unit testbench.
-8. **The second release (R2) was synthesized and timed only out of context**
+9. **The second release (R2) was synthesized and timed only out of context**
    (search unit 111.2 MHz with the column cells). It was not placed in the
    full device.
-9. **Pause and resume events** follow the ring state after a core reset, so a
+10. **Pause and resume events** follow the ring state after a core reset, so a
    pause can be reported again, and a memory reset can report a resume
    without a picture start.
-10. **The host link writes one byte every second FIFO clock** (30 MB/s). A
+11. **The host link writes one byte every second FIFO clock** (30 MB/s). A
     record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
     answer can wait that long behind them.
-11. **The arbiter's RTL differs from the model-checked pipeline** by one cycle
+12. **The arbiter's RTL differs from the model-checked pipeline** by one cycle
     of interlock and by offering the lane requesters in turn. The models do
     not cover those two differences (ring section of the specification).
-12. **The external interface budgets rest on assumed figures.** The SDRAM and
+13. **The external interface budgets rest on assumed figures.** The SDRAM and
     bridge timing budgets (memory and host link sections of the
     specification) use assumed datasheet and I/O figures, marked as such, and
     the routed I/O timing has not been checked against them.
-13. **The column cell's use of the CCU2C D input as data** was checked only in
+14. **The column cell's use of the CCU2C D input as data** was checked only in
     simulation, against the yosys primitive model and the project's own, not
     on a device.
-14. **The reset status bits** register the PLL lock in the reference domain
+15. **The reset status bits** register the PLL lock in the reference domain
     without a synchronizer of their own before the host synchronizes them, so
     a status read can lag the lock by one reference clock.
+16. **The descriptor read of the slot pipeline is registered at the end of R**
+    because an offer or reclaim of another channel right behind could
+    overwrite it. No testbench case makes that pair of operations, so the
+    fix has no test of its own.
