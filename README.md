@@ -67,29 +67,31 @@ builds at once, against about 10 minutes unloaded).
 | Netlist smoke test | the netlist of 58b2127 passes the smoke case, and its named registers follow the RTL's except for values the design never reads (`runs/netlist-smoke.md`); not rerun on later commits |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
-| Full-size synthesis and pack | 55,627 of 83,640 LUT positions (66.5 %), 54,309 FF, 141 EBR, 36 multipliers, 145 I/O (commit e5ffd53, `runs/area-matcher.md`) |
-| Full-size place and route | routed once, seed 22 of the netlist of 58b2127 with the carry trim, router1 on a static placement, with `--timing-allow-fail` (`runs/pnr-3.md`) |
-| Clocks in the routed design (seed 22) | core 64.5 MHz (50) and fifo 97.4 (60) met; memory 75.6 (125) and pixel 66.9, 79.9, 69.4 (74.25) not met; no hold violation |
+| Full-size synthesis and pack | 55,656 of 83,640 LUT positions (66.5 %), 54,864 FF, 141 EBR, 36 multipliers, 145 I/O (commit 6ced27c, `runs/pnr-4.md`) |
+| Full-size place and route | routed with router1 on static placements and `--timing-allow-fail`: seed 22 of 58b2127 (`runs/pnr-3.md`), seeds 61 and 62 of 6ced27c with the silicon variant of the column cell on the board (`runs/pnr-4.md`); the committed board configuration of 6ced27c (CCU2C column cells) still routing at the time of this record, see known issues |
+| Clocks in the routed design (seeds 61 / 62) | core 64.6 / 60.8 MHz (50) and fifo 94.8 / 99.8 (60) met; memory 96.9 / 83.8 (125) not met; pixel 79.4, 69.6, 69.2 / 89.6, 73.4, 82.5 (74.25), met on three of six; no hold violation; routed crossing check passes |
 
 ## Known issues
 
-1. **The memory clock and two pixel clocks miss their targets in the routed
-   design.** In seed 22 the memory clock reaches 75.6 MHz against 125 and
-   the pixel clocks of ports 0 and 2 reach 66.9 and 69.4 MHz against 74.25.
-   The worst paths are mostly routing: the placer puts the memory subsystem
-   at the bottom left, away from the SDRAM pins on the right edge, and the
-   arbiter's pop reaches a capture writer next to its port in the same cycle;
-   the ports sit in the middle, away from their pins on the left edge. The
-   video inputs now have a second register in the fabric (commit 653b9a2),
-   which has not been routed yet. The floorplan of `flow/floorplan.py` did not
-   legalise with the static placer, and with the heap placer it failed on the
-   port regions (`runs/pnr-3.md`).
-2. **Router2 does not converge on this design.** It came within 234 overused
-   wires and then diverged on every seed; router1 on a static placement
-   routes the netlist of 58b2127 in about 35 minutes. The netlist with the
-   column cells (e5ffd53 onwards) packs into 10,000 fewer positions but routes
-   more slowly with router1, because its pair adders use all four LUT inputs
-   and its chains fill whole rows of tiles.
+1. **The memory clock and some pixel clocks miss their targets in the
+   routed design.** In seeds 61 and 62 (`runs/pnr-4.md`) the memory clock
+   reaches 96.9 and 83.8 MHz against 125, and the pixel clocks 69.2 to 89.6
+   MHz against 74.25, three of six port instances meeting it. The core clock
+   meets 50 MHz with 3.6 ns or more to spare. The memory path runs from the
+   SDRAM controller to the arbiter and back in one cycle over 8 ns of wire;
+   the pixel paths run from the sync edge decode of a port to its capture
+   word enables, spread over much of the device. Registering both exchanges
+   is the next step. The floorplan of `flow/floorplan.py` did not legalise
+   with the static placer, and a memory-only region with the heap placer did
+   not raise the memory estimate (`runs/pnr-3.md`, `runs/pnr-4.md`).
+2. **The committed board column cell routes slowly.** With the CCU2C column
+   cells (`runs/area-matcher.md`) the design packs into 55,656 LUT positions
+   instead of 65,847, but router1 takes two to three times as long and no
+   seed of 6ced27c in that configuration had finished routing when this
+   record was written (seed 54 had 23,455 of 251,000 arcs left after 2,922 s
+   of routing). Its chains fill whole rows of tiles and its pair adders use
+   all four LUT inputs. Router2 does not converge on any netlist of this
+   design; it came within 234 overused wires once and then diverged.
 3. **The memory subsystem misses its out-of-context target.** It reaches
    124.8 to 151.3 MHz over three seeds against 167 MHz. Its remaining paths
    are five to seven LUTs deep and mostly routing, and a block RAM read of the
