@@ -37,8 +37,9 @@ print(f"hold violations: {holds}" + (f" ({', '.join(sorted(set(hold)))})" if hol
 if holds:
     failed.append("hold")
 
-crossings = re.findall(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([\d.]+) ns", log)
-for source, dest, delay in crossings[-40:]:
+routed = log.split("Routing complete")[-1]
+crossings = re.findall(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([\d.]+) ns", routed)
+for source, dest, delay in crossings:
     if "<async>" not in (source, dest):
         print(f"cross-domain max delay {source} -> {dest}: {delay} ns")
 

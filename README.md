@@ -68,30 +68,31 @@ builds at once, against about 10 minutes unloaded).
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
 | Full-size synthesis and pack | 55,656 of 83,640 LUT positions (66.5 %), 54,864 FF, 141 EBR, 36 multipliers, 145 I/O (commit 6ced27c, `runs/pnr-4.md`) |
-| Full-size place and route | routed with router1 on static placements and `--timing-allow-fail`: seed 22 of 58b2127 (`runs/pnr-3.md`), seeds 61 and 62 of 6ced27c with the silicon variant of the column cell on the board (`runs/pnr-4.md`); the committed board configuration of 6ced27c (CCU2C column cells) still routing at the time of this record, see known issues |
-| Clocks in the routed design (seeds 61 / 62) | core 64.6 / 60.8 MHz (50) and fifo 94.8 / 99.8 (60) met; memory 96.9 / 83.8 (125) not met; pixel 79.4, 69.6, 69.2 / 89.6, 73.4, 82.5 (74.25), met on three of six; no hold violation; routed crossing check passes |
+| Full-size place and route | routed with router1 on static placements and `--timing-allow-fail`: seed 22 of 58b2127 (`runs/pnr-3.md`), seed 54 of 6ced27c as committed, and seeds 61 and 62 of the same design files with the silicon column cell on the board (`runs/pnr-4.md`) |
+| Clocks in the routed design (seed 54 of 6ced27c) | core 65.7 MHz (target 50), pixel 87.4, 92.1 and 77.0 (74.25), fifo 99.1 (60) met; memory 116.5 (125) not met by 0.58 ns; no hold violation; routed crossing check passes |
 
 ## Known issues
 
-1. **The memory clock and some pixel clocks miss their targets in the
-   routed design.** In seeds 61 and 62 (`runs/pnr-4.md`) the memory clock
-   reaches 96.9 and 83.8 MHz against 125, and the pixel clocks 69.2 to 89.6
-   MHz against 74.25, three of six port instances meeting it. The core clock
-   meets 50 MHz with 3.6 ns or more to spare. The memory path runs from the
-   SDRAM controller to the arbiter and back in one cycle over 8 ns of wire;
-   the pixel paths run from the sync edge decode of a port to its capture
-   word enables, spread over much of the device. Registering both exchanges
-   is the next step. The floorplan of `flow/floorplan.py` did not legalise
+1. **The memory clock misses its target in the routed design by 0.58 ns.**
+   Seed 54 of 6ced27c (`runs/pnr-4.md`) reaches 116.5 MHz against 125. The
+   worst path is inside the arbiter, from the channel operation of stage D to
+   the release winner of the next S, six LUTs with two hops across 21
+   columns, and the placer keeps the memory subsystem in the lower left, away
+   from the SDRAM pins. The floorplan of `flow/floorplan.py` did not legalise
    with the static placer, and a memory-only region with the heap placer did
-   not raise the memory estimate (`runs/pnr-3.md`, `runs/pnr-4.md`).
+   not raise the memory estimate (`runs/pnr-3.md`, `runs/pnr-4.md`). Only one
+   seed of the committed configuration routed, and the video2 pixel clock met
+   its target there by 0.48 ns while seeds 61 and 62 of the behavioral-cell
+   experiment missed pixel targets by up to 0.98 ns, so the pixel margin
+   depends on the seed.
 2. **The committed board column cell routes slowly.** With the CCU2C column
    cells (`runs/area-matcher.md`) the design packs into 55,656 LUT positions
-   instead of 65,847, but router1 takes two to three times as long and no
-   seed of 6ced27c in that configuration had finished routing when this
-   record was written (seed 54 had 23,455 of 251,000 arcs left after 2,922 s
-   of routing). Its chains fill whole rows of tiles and its pair adders use
-   all four LUT inputs. Router2 does not converge on any netlist of this
-   design; it came within 234 overused wires once and then diverged.
+   instead of 65,847, but router1 took 63 minutes on seed 54 against 18 and
+   24 minutes for the behavioral cells, and seeds 51 and 53 were stopped
+   with 43,000 to 62,000 arcs left after 79 minutes. Its chains fill whole
+   rows of tiles and its pair adders use all four LUT inputs. Router2 does
+   not converge on any netlist of this design; it came within 234 overused
+   wires once and then diverged.
 3. **The memory subsystem misses its out-of-context target.** It reaches
    124.8 to 151.3 MHz over three seeds against 167 MHz. Its remaining paths
    are five to seven LUTs deep and mostly routing, and a block RAM read of the
