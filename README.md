@@ -49,9 +49,9 @@ Other targets, outside CI:
 ## Status
 
 Figures come from the commits named in each `runs/` record. The test figures
-below are from the clean-checkout run of `.ci/run` at commit 66dd860
-(29 minutes on a machine running five place-and-route jobs and three test
-builds at once, against about 10 minutes unloaded).
+below are from the clean-checkout runs of `.ci/run` at commits 66dd860 and
+b0a4ff8 (29 and 23 minutes on a machine running five to seven
+place-and-route jobs at once, against about 10 minutes unloaded).
 
 | Requirement | State |
 |---|---|
