@@ -49,9 +49,9 @@ Other targets, outside CI:
 ## Status
 
 Figures come from the commits named in each `runs/` record. The test figures
-below are from the clean-checkout runs of `.ci/run` at commits 66dd860 and
-b0a4ff8 (29 and 23 minutes on a machine running five to seven
-place-and-route jobs at once, against about 10 minutes unloaded).
+below are from the clean-checkout runs of `.ci/run` at commits b0a4ff8
+(23 minutes, with five place-and-route jobs running alongside) and 47896b8
+(23 minutes on an otherwise idle machine).
 
 | Requirement | State |
 |---|---|
@@ -65,7 +65,7 @@ place-and-route jobs at once, against about 10 minutes unloaded).
 | Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` at its commit (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 58b2127 passes the smoke case, and its named registers follow the RTL's except for values the design never reads (`runs/netlist-smoke.md`); not rerun on later commits |
-| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 22 is in `runs/pnr-3.md` |
+| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 54 passes (`runs/pnr-4.md`) |
 | Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
 | Full-size synthesis and pack | 55,656 of 83,640 LUT positions (66.5 %), 54,864 FF, 141 EBR, 36 multipliers, 145 I/O (commit 6ced27c, `runs/pnr-4.md`) |
 | Full-size place and route | routed with router1 on static placements and `--timing-allow-fail`: seed 22 of 58b2127 (`runs/pnr-3.md`), seed 54 of 6ced27c as committed, and seeds 61 and 62 of the same design files with the silicon column cell on the board (`runs/pnr-4.md`) |
@@ -141,3 +141,5 @@ place-and-route jobs at once, against about 10 minutes unloaded).
     because an offer or reclaim of another channel right behind could
     overwrite it. No testbench case makes that pair of operations, so the
     fix has no test of its own.
+17. **The test command takes 23 minutes**, over the 20 aimed at. The
+    Verilator build of the top-level testbench alone takes about 8 minutes.
