@@ -29,7 +29,7 @@ fi
 BUILD=$out OUTPUT=$out/$unit/$top.json TOP=$top FILELIST=$out/$unit/files.f DEFINES="$defines" \
     yosys -q -l "$out/$unit/yosys.log" -c flow/synth.tcl
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed "${SEED:-1}" \
     --freq "$freq" $prepack --json "$out/$unit/$top.json" \
     --report "$out/$unit/report.json" --log "$out/$unit/nextpnr.log" --timing-allow-fail
 python3 flow/timing.py "$out/$unit/report.json" "$out/$unit/nextpnr.log" | tee "$out/$unit/timing.txt"
