@@ -12,7 +12,7 @@ MODEL_LIBRARY := $(MODEL_BUILD)/libpaffmodel.a
 DESIGN_LIST ?= rtl/board.f
 
 SOURCES = main.cpp bench.cpp sdram_model.cpp host.cpp video_source.cpp pictures.cpp checker.cpp \
-          selftests.cpp cases.cpp
+          selftests.cpp cases.cpp $(sort $(wildcard cases_*.cpp))
 HEADERS = $(wildcard *.h)
 
 VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --timing --pins-inout-enables --timescale 1ns/1ps \
