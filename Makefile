@@ -1,11 +1,12 @@
 BUILD ?= build
 SEED ?= 1
+OTHER_SEEDS ?= 2 3 4
 JOBS ?= 3
 STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb synth pack pins faults model pnr seeds ooc release clean
+.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb synth pack pins faults model pnr seeds ooc full release clean
 
 # continuous integration
 test: docs checks lint cells units fourstate model-test cases tb synth pack pins faults
@@ -64,7 +65,7 @@ pnr: synth
 	flow/pnr.sh $(BUILD) $(SEED)
 
 seeds: synth
-	flow/seeds.sh $(BUILD)
+	flow/seeds.sh $(BUILD) $(SEED) $(OTHER_SEEDS)
 
 ooc:
 	flow/ooc.sh $(BUILD)/ooc $(UNIT)
@@ -78,7 +79,10 @@ netlist-smoke: cases synth
 coverage: cases
 	sh tests/coverage/run.sh
 
-release: test model seeds fourstate netlist-smoke coverage
+full: cases
+	sh tests/full/run.sh $(BUILD)/full
+
+release: test model seeds fourstate netlist-smoke coverage full
 	flow/release.sh $(BUILD)
 
 clean:

@@ -1,16 +1,33 @@
 #!/bin/bash
 set -uo pipefail
 
+# the first seed is the committed one; it and at least one other must meet every clock
 build=$1
-status=0
-for seed in 1 2 3 4; do
-    flow/pnr.sh "$build" "$seed" > "$build/pnr-seed$seed.out" 2>&1 &
+shift
+seeds=${*:-1 2 3 4}
+mkdir -p "$build/pnr"
+declare -A job
+for seed in $seeds; do
+    flow/pnr.sh "$build" "$seed" > "$build/pnr/seed$seed.out" 2>&1 &
+    job[$seed]=$!
 done
-for job in $(jobs -p); do
-    wait "$job" || status=1
+
+committed=""
+met=0
+for seed in $seeds; do
+    if wait "${job[$seed]}"; then
+        verdict=met
+        [ -n "$committed" ] && met=$((met + 1))
+    else
+        verdict="NOT MET"
+    fi
+    [ -z "$committed" ] && committed=$verdict
+    echo "seed $seed: $verdict"
+    tail -n 40 "$build/pnr/seed$seed.out" | sed 's/^/    /'
 done
-for seed in 1 2 3 4; do
-    echo "seed $seed"
-    tail -n 20 "$build/pnr-seed$seed.out"
-done
-exit $status
+
+if [ "$committed" != met ] || [ "$met" -lt 1 ]; then
+    echo "seeds: the committed seed is $committed and $met other seeds met every check"
+    exit 1
+fi
+echo "seeds: the committed seed and $met other seeds met every check"

@@ -78,6 +78,27 @@ sys.exit(0 if counts[1] < counts[0] else 1)
 PY
 expect fail carry-trim-no-chain python3 flow/carry_trim.py "$out/crossing_sync_stage0.json" "$out/no_chain.json"
 
+# routed I/O registers of the SDRAM and bridge pins, with the address in the fabric once
+for variant in registered plain; do
+    if [ $variant = registered ]; then
+        pins='cell_io_out #(.WIDTH(2)) address_pins (.clk(memory_clk), .d(address), .pad(sdram_a));'
+    else
+        pins='always_ff @(posedge memory_clk) sdram_a <= ~address;'
+    fi
+    sed "s/ADDRESS_PINS/$pins/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
+    yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_io_in.sv \
+        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv $out/io_budget_$variant.sv --top io_budget;
+        synth_ecp5 -nowidelut -top io_budget -json $out/io_budget_$variant.json"
+    IO_DELAYS=$out/io_budget_$variant.delays.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json "$out/io_budget_$variant.json" --lpf tests/cases/checks/io_budget.lpf --placer static \
+        --post-route flow/io_delays.py --log "$out/io_budget_$variant.nextpnr.log" > /dev/null 2>&1
+done
+expect pass io-budget-registered python3 tools/io_budget.py "$out/io_budget_registered.delays.json"
+expect fail io-budget-fabric-register python3 tools/io_budget.py "$out/io_budget_plain.delays.json"
+echo "{}" > "$out/io_budget_empty.json"
+expect fail io-budget-no-pins python3 tools/io_budget.py "$out/io_budget_empty.json"
+expect fail io-budget-no-file python3 tools/io_budget.py "$out/io_budget_missing.json"
+
 # documents and logs
 expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_table.rst
 : > "$out/empty.log"

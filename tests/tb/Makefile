@@ -1,7 +1,9 @@
 BUILD ?= ../../build/tb
-JOBS ?= 3
+JOBS ?= 8
+BUILD_JOBS ?= 12
 CASE_TIMEOUT ?= 900
 SMOKE_CASE ?= generated_static_256x64
+SILICON_CASES ?= generated_static_256x64
 CASES ?= $(BUILD)/../cases
 
 ROOT := $(abspath ../..)
@@ -17,7 +19,7 @@ HEADERS = $(wildcard *.h)
 
 VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --timing --pins-inout-enables --timescale 1ns/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign unique --x-initial unique \
-                  -j $(JOBS) --output-split 20000
+                  -j $(BUILD_JOBS) --output-split 20000
 
 # top name, output directory, extra sources
 define verilate
@@ -44,6 +46,12 @@ $(OUT)/device/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
 	-$(call verilate,paff_top,$(OUT)/device,-f $(DESIGN_LIST)) > $(OUT)/device/build.log 2>&1; \
 		tail -5 $(OUT)/device/build.log
 
+# the silicon cell variant: latch-based clock gates and divided clocks
+$(OUT)/silicon/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
+	@mkdir -p $(OUT)/silicon && rm -f $(OUT)/silicon/tb
+	-$(call verilate,paff_top,$(OUT)/silicon,-f rtl/silicon.f) > $(OUT)/silicon/build.log 2>&1; \
+		tail -5 $(OUT)/silicon/build.log
+
 FORCE:
 
 selftest: $(OUT)/standin/tb
@@ -54,17 +62,23 @@ selftest: $(OUT)/standin/tb
 
 device: $(OUT)/device/tb
 
-run: $(OUT)/standin/tb $(OUT)/device/tb
+# full_ cases are the full-length runs of tests/full, outside this target
+run: $(OUT)/standin/tb $(OUT)/device/tb $(OUT)/silicon/tb
 	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
 	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
 		'$(OUT)/standin/tb --case {} --cases $(abspath $(CASES)) > $(OUT)/results/{}.txt 2>&1; true'
 	@ls $(CASES)/*/analyzed.txt > /dev/null 2>&1 || \
 		echo "case generated_cases: failed (not run, no generated cases in $(CASES))" > $(OUT)/results/generated.txt
-	@$(OUT)/standin/tb --list --cases $(abspath $(CASES)) | grep -v '^self_' | xargs -P $(JOBS) -I{} sh -c \
+	@$(OUT)/standin/tb --list --cases $(abspath $(CASES)) | grep -v '^self_' | grep -v '^full_' | xargs -P $(JOBS) -I{} sh -c \
 		'if [ -x $(OUT)/device/tb ]; then timeout $(CASE_TIMEOUT) $(OUT)/device/tb --case {} --cases $(abspath $(CASES)) \
 			> $(OUT)/results/{}.txt 2>&1; \
 		 else echo "case {}: failed (not run, the design did not build, see $(OUT)/device/build.log)" \
 			> $(OUT)/results/{}.txt; fi; true'
+	@for name in $(SILICON_CASES); do \
+		if [ -x $(OUT)/silicon/tb ]; then timeout $(CASE_TIMEOUT) $(OUT)/silicon/tb --case $$name --cases $(abspath $(CASES)) 2>&1 \
+			| sed "s/^case $$name:/case silicon_$$name:/" > $(OUT)/results/silicon_$$name.txt; \
+		 else echo "case silicon_$$name: failed (not run, the silicon variant did not build, see $(OUT)/silicon/build.log)" \
+			> $(OUT)/results/silicon_$$name.txt; fi; done
 	@./summary.sh $(OUT)/results
 
 # one case on a netlist: NETLIST_FILES lists the netlist and the simulation

@@ -1,0 +1,58 @@
+# nextpnr post-route script: routed delays at every I/O register, by pin
+import json
+import os
+
+pads = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and "B" in cell.ports and cell.ports["B"].net is not None:
+        pads[cell.bel.replace("PIO", "")] = cell.ports["B"].net.name
+
+
+# the timer's route delay, and the sum of the pip delays along the route,
+# which also counts the global network that the timer takes as ideal
+def delays(net, user):
+    wires = {}
+    for item in net.wires:
+        wires[str(item.first)] = item.second.pip
+    wire = ctx.getBelPinWire(user.cell.bel, user.port)
+    pips = 0.0
+    hops = 0
+    while wire is not None and wires.get(str(wire)) is not None and hops < 1000:
+        pip = wires[str(wire)]
+        pips += ctx.getPipDelay(pip).maxDelay()
+        wire = ctx.getPipSrcWire(pip)
+        hops += 1
+    return {"timer": ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), "pips": ctx.getDelayNS(int(pips)),
+            "hops": hops}
+
+
+pins = {}
+for name, cell in ctx.cells:
+    if cell.type not in ("IOLOGIC", "SIOLOGIC"):
+        continue
+    site = cell.bel.replace("SIOLOGIC", "").replace("IOLOGIC", "")
+    mode = ""
+    for item in cell.params:
+        if item.first == "MODE":
+            mode = str(item.second)
+    arcs = {}
+    clock = None
+    for item in cell.ports:
+        port, info = item.first, item.second
+        if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name == name:
+            continue
+        if port not in ("CLK", "TXDATA0", "TXDATA1", "TSDATA0"):
+            continue
+        for user in info.net.users:
+            if user.cell.name == name and user.port == port:
+                arcs[port] = delays(info.net, user)
+        if port == "CLK":
+            clock = info.net.name
+    pins[pads.get(site, site)] = {"cell": name, "bel": cell.bel, "mode": mode, "clock": clock, "arcs": arcs}
+
+for site, pin in pads.items():
+    pins.setdefault(pin, {"cell": None, "bel": site, "mode": "", "clock": None, "arcs": {}})
+
+with open(os.environ["IO_DELAYS"], "w") as out:
+    json.dump(pins, out, indent=1, sort_keys=True)
+print(f"io_delays: {len(pins)} pins written to {os.environ['IO_DELAYS']}")
