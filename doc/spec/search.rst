@@ -196,13 +196,16 @@ After clock edge ``k``, ``sum_out`` holds ``sum_in`` as sampled at edge ``k``
 plus the SAD of the pixels sampled at edge ``k - 4``. The silicon variant is the
 arithmetic above with one register after the differences, the pair sums, the
 half sums and the column sum. The board variant has the same registers and is
-built from CCU2C cells only, 77 for a width of 14, with all adders of a column
-in one carry chain. Its pair adders take both differences with their carries
-directly. Their LUT is the parity of all four inputs, and the CCU2C takes the
-generate from the quarter of the LUT with C and D low, which is then the first
-operand, as the carry needs. From the pair sums on, the sums are kept inverted,
-with the inverted borrows as carry inputs, and the last adder turns them back. The board library holds a
-simulation model of the CCU2C for this cell, without carry injection.
+built from CCU2C cells only, 77 for a width of 14, in three carry chains. Each
+of two pair chains holds two subtractors followed by their pair adder, twice,
+and the tail chain holds the half, column and running sum adders. The packer
+puts a feed-in cell in front of each chain. The pair adders take both
+differences with their carries directly. Their LUT is the parity of all four
+inputs, and the CCU2C takes the generate from the quarter of the LUT with C and
+D low, which is then the first operand, as the carry needs. From the pair sums
+on, the sums are kept inverted, with the inverted borrows as carry inputs, and
+the last adder turns them back. The board library holds a simulation model of
+the CCU2C for this cell, without carry injection.
 
 The cell testbench (``tests/cells/sad_column_tb.sv``) compares both variants at
 widths 11 to 14 with the SAD of the pixels of each cycle, on random pixels and

@@ -8,16 +8,14 @@ module cell_sad_column #(
     output logic [WIDTH-1:0] sum_out
 );
 
-    // All adders of the column share one carry chain. Between two adders a half
-    // with zero propagate passes the carry out of the first to its sum output
-    // and starts the next with its generate, which is a function of A and B.
-    // The chain starts with such a half.
-    localparam int SUBTRACT = 1;
-    localparam int PAIR = SUBTRACT + 8 * 9;
-    localparam int HALF = PAIR + 4 * 9;
-    localparam int COLUMN = HALF + 2 * 10;
+    // Three carry chains. Each pair chain holds two subtractors and their pair
+    // adder, twice, so the differences reach their adder within a few tiles.
+    // The tail chain holds the half, column and running sum adders.
+    localparam int GROUP = 54;
+    localparam int TAIL = 2 * GROUP;
+    localparam int COLUMN = TAIL + 2 * 10;
     localparam int ACCUMULATE = COLUMN + 11;
-    localparam int HALVES = ACCUMULATE + WIDTH + WIDTH % 2;
+    localparam int HALVES = ACCUMULATE + WIDTH + (WIDTH + 1) % 2;
     localparam int SLICES = HALVES / 2;
 
     // lut contents, propagate in the upper half (D high) and generate in bits 3:0
@@ -32,15 +30,16 @@ module cell_sad_column #(
     // the first operand, so the parity LUT carries both conditional inversions.
     localparam logic [15:0] LUT_ADD_FOLDED = 16'h6996;
 
+    // pair chain halves in runs of 9: even subtractor, odd subtractor, pair
+    // adder, each closed by a half with zero propagate
     function automatic logic [15:0] half_init(input int index);
-        if (index < SUBTRACT)
-            return LUT_PASS;
-        if (index < PAIR)
-            return (index - SUBTRACT) % 9 == 8 ? LUT_PASS : LUT_ADD_INVERTED;
-        if (index < HALF)
-            return (index - PAIR) % 9 == 8 ? LUT_PASS : LUT_ADD_FOLDED;
+        if (index < TAIL) begin
+            if (index % 9 == 8)
+                return LUT_PASS;
+            return (index % 27) / 9 == 2 ? LUT_ADD_FOLDED : LUT_ADD_INVERTED;
+        end
         if (index < COLUMN)
-            return (index - HALF) % 10 == 9 ? LUT_PASS : LUT_ADD;
+            return (index - TAIL) % 10 == 9 ? LUT_PASS : LUT_ADD;
         if (index < ACCUMULATE)
             return index == ACCUMULATE - 1 ? LUT_PASS_INVERTED : LUT_ADD;
         if (index < ACCUMULATE + WIDTH)
@@ -52,12 +51,12 @@ module cell_sad_column #(
     logic [HALVES-1:0] half_b;
     logic [HALVES-1:0] half_c;
     logic [HALVES-1:0] half_d;
+    logic [SLICES-1:0] carry_in;
 
-    // the sums of the first half and of the spare one, and the last carry out,
-    // are not used
+    // the sum of the spare half and the carry out of each chain are not used
     /* verilator lint_off UNUSEDSIGNAL */
     logic [HALVES-1:0] half_sum;
-    logic [SLICES:0]   chain;
+    logic [SLICES-1:0] carry_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Sums from the pair adders on are kept inverted. With each operand
@@ -72,41 +71,40 @@ module cell_sad_column #(
     logic [10:0] column_sum_n;
     logic       borrow_n_column;
 
-    // carry into the first subtractor
-    assign half_a[0] = 1'b1;
-    assign half_b[0] = 1'b0;
-
-    // current + ~reference + 1, the carry out is the inverted borrow
-    for (genvar pixel = 0; pixel < 8; pixel++) begin : subtract
-        localparam int FIRST = SUBTRACT + 9 * pixel;
-
-        for (genvar position = 0; position < 8; position++) begin : bits
-            assign half_a[FIRST + position] = current_pixels[8 * pixel + position];
-            assign half_b[FIRST + position] = reference_pixels[8 * pixel + position];
-        end
-
-        assign half_a[FIRST + 8] = pixel == 7 ? borrow_n[0] : 1'b1;
-        assign half_b[FIRST + 8] = 1'b0;
-    end
-
-    // pair sums of the inverted magnitudes
+    // pair chains
     for (genvar pair = 0; pair < 4; pair++) begin : pairs
-        localparam int FIRST = PAIR + 9 * pair;
+        localparam int FIRST = 27 * pair;
+        localparam int ADDER = FIRST + 18;
 
-        for (genvar position = 0; position < 8; position++) begin : bits
-            assign half_a[FIRST + position] = difference[2 * pair][position];
-            assign half_b[FIRST + position] = borrow_n[2 * pair];
-            assign half_c[FIRST + position] = difference[2 * pair + 1][position];
-            assign half_d[FIRST + position] = borrow_n[2 * pair + 1];
+        // current + ~reference + 1, the carry out is the inverted borrow
+        for (genvar side = 0; side < 2; side++) begin : subtract
+            localparam int PIXEL = 2 * pair + side;
+            localparam int BASE = FIRST + 9 * side;
+
+            for (genvar position = 0; position < 8; position++) begin : bits
+                assign half_a[BASE + position] = current_pixels[8 * PIXEL + position];
+                assign half_b[BASE + position] = reference_pixels[8 * PIXEL + position];
+            end
+
+            assign half_a[BASE + 8] = side == 0 ? 1'b1 : borrow_n[2 * pair];
+            assign half_b[BASE + 8] = 1'b0;
         end
 
-        assign half_a[FIRST + 8] = pair == 3 ? borrow_n_pair[0] : borrow_n[2 * pair + 2];
-        assign half_b[FIRST + 8] = 1'b0;
+        // sum of the inverted magnitudes
+        for (genvar position = 0; position < 8; position++) begin : bits
+            assign half_a[ADDER + position] = difference[2 * pair][position];
+            assign half_b[ADDER + position] = borrow_n[2 * pair];
+            assign half_c[ADDER + position] = difference[2 * pair + 1][position];
+            assign half_d[ADDER + position] = borrow_n[2 * pair + 1];
+        end
+
+        assign half_a[ADDER + 8] = 1'b1;
+        assign half_b[ADDER + 8] = 1'b0;
     end
 
-    // half sums
+    // half sums, the first takes its borrow through the chain input
     for (genvar half = 0; half < 2; half++) begin : halves
-        localparam int FIRST = HALF + 10 * half;
+        localparam int FIRST = TAIL + 10 * half;
 
         for (genvar position = 0; position < 9; position++) begin : bits
             assign half_a[FIRST + position] = pair_sum_n[2 * half][position];
@@ -136,21 +134,30 @@ module cell_sad_column #(
         end
     end
 
-    if (WIDTH % 2 == 1) begin : spare
+    if (WIDTH % 2 == 0) begin : spare
         assign half_a[HALVES - 1] = 1'b0;
         assign half_b[HALVES - 1] = 1'b0;
     end
 
     // C and D of every half outside the pair adders
     for (genvar index = 0; index < HALVES; index++) begin : constants
-        if (index < PAIR || index >= HALF || (index - PAIR) % 9 == 8) begin : tied
+        if (index >= TAIL || index % 27 < 18 || index % 9 == 8) begin : tied
             assign half_c[index] = 1'b0;
             assign half_d[index] = 1'b1;
         end
     end
 
-    // chain, the carry into the first slice is never used
-    assign chain[0] = 1'b0;
+    // Each chain takes its first carry at CIN. The packer feeds it through a
+    // cell of its own, two LUT positions a chain.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : chain
+        if (slice == 0 || slice == GROUP / 2) begin : pair_start
+            assign carry_in[slice] = 1'b1;
+        end else if (slice == TAIL / 2) begin : tail_start
+            assign carry_in[slice] = borrow_n_pair[0];
+        end else begin : link
+            assign carry_in[slice] = carry_out[slice - 1];
+        end
+    end
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : slices
         CCU2C #(
@@ -159,7 +166,7 @@ module cell_sad_column #(
             .INJECT1_0 ("NO"),
             .INJECT1_1 ("NO")
         ) carry_cell (
-            .CIN  (chain[slice]),
+            .CIN  (carry_in[slice]),
             .A0   (half_a[2 * slice]),
             .B0   (half_b[2 * slice]),
             .C0   (half_c[2 * slice]),
@@ -170,22 +177,22 @@ module cell_sad_column #(
             .D1   (half_d[2 * slice + 1]),
             .S0   (half_sum[2 * slice]),
             .S1   (half_sum[2 * slice + 1]),
-            .COUT (chain[slice + 1])
+            .COUT (carry_out[slice])
         );
     end
 
     // stage registers, same timing as the silicon slice
     always_ff @(posedge clk) begin
         for (int pixel = 0; pixel < 8; pixel++) begin
-            difference[pixel] <= half_sum[SUBTRACT + 9 * pixel +: 8];
-            borrow_n[pixel] <= half_sum[SUBTRACT + 9 * pixel + 8];
+            difference[pixel] <= half_sum[27 * (pixel / 2) + 9 * (pixel % 2) +: 8];
+            borrow_n[pixel] <= half_sum[27 * (pixel / 2) + 9 * (pixel % 2) + 8];
         end
         for (int pair = 0; pair < 4; pair++) begin
-            pair_sum_n[pair] <= half_sum[PAIR + 9 * pair +: 9];
+            pair_sum_n[pair] <= half_sum[27 * pair + 18 +: 9];
             borrow_n_pair[pair] <= borrow_n[2 * pair + 1];
         end
         for (int half = 0; half < 2; half++) begin
-            half_sum_n[half] <= half_sum[HALF + 10 * half +: 10];
+            half_sum_n[half] <= half_sum[TAIL + 10 * half +: 10];
             borrow_n_half[half] <= borrow_n_pair[half + 2];
         end
         column_sum_n <= half_sum[COLUMN +: 11];
