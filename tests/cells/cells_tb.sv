@@ -29,6 +29,7 @@ module cells_tb;
     logic [9:0]  sp_address = '0;
     logic [35:0] sp_write_data = '0;
     logic [35:0] sp_read_data;
+    logic [35:0] sp_registered_read_data;
 
     cell_ram_sp #(.WIDTH(36), .DEPTH(1024)) ram_sp (
         .clk        (fast_clk),
@@ -39,12 +40,22 @@ module cells_tb;
         .read_data  (sp_read_data)
     );
 
+    cell_ram_sp #(.WIDTH(36), .DEPTH(1024), .OUTPUT_REGISTER(1'b1)) ram_sp_registered (
+        .clk        (fast_clk),
+        .enable     (sp_enable),
+        .write      (sp_write),
+        .address    (sp_address),
+        .write_data (sp_write_data),
+        .read_data  (sp_registered_read_data)
+    );
+
     logic       dp_write_enable = 1'b0;
     logic [7:0] dp_write_address = '0;
     logic [7:0] dp_write_data = '0;
     logic       dp_read_enable = 1'b0;
     logic [7:0] dp_read_address = '0;
     logic [7:0] dp_read_data;
+    logic [7:0] dp_registered_read_data;
 
     cell_ram_dp #(.WIDTH(8), .DEPTH(256)) ram_dp (
         .write_clk     (fast_clk),
@@ -55,6 +66,17 @@ module cells_tb;
         .read_enable   (dp_read_enable),
         .read_address  (dp_read_address),
         .read_data     (dp_read_data)
+    );
+
+    cell_ram_dp #(.WIDTH(8), .DEPTH(256), .OUTPUT_REGISTER(1'b1)) ram_dp_registered (
+        .write_clk     (fast_clk),
+        .write_enable  (dp_write_enable),
+        .write_address (dp_write_address),
+        .write_data    (dp_write_data),
+        .read_clk      (fast_clk),
+        .read_enable   (dp_read_enable),
+        .read_address  (dp_read_address),
+        .read_data     (dp_registered_read_data)
     );
 
     // clock gate and divider
@@ -249,21 +271,28 @@ module cells_tb;
         fifo_read_rst_n  = 1'b1;
         async_rst_n      = 1'b1;
 
-        // single-port memory: one cycle of latency, output held
+        // single-port memories: one cycle of latency, two with the output register, output held
         @(negedge fast_clk);
         sp_enable = 1'b1; sp_write = 1'b1; sp_address = 10'd5; sp_write_data = 36'h123456789;
         @(negedge fast_clk);
         sp_write = 1'b0; sp_address = 10'd5;
         @(negedge fast_clk);
         check(sp_read_data == 36'h123456789, "single-port read after write");
+        check(sp_registered_read_data !== 36'h123456789, "registered single-port read after one cycle");
         sp_enable = 1'b0; sp_address = 10'd6;
         @(negedge fast_clk);
         check(sp_read_data == 36'h123456789, "single-port output not held");
+        check(sp_registered_read_data == 36'h123456789, "registered single-port read after write");
         sp_enable = 1'b1;
         @(negedge fast_clk);
         sp_enable = 1'b0;
+        check(sp_registered_read_data == 36'h123456789, "registered single-port output not held");
 `ifndef VERILATOR
         check($isunknown(sp_read_data), "unwritten word did not read as X");
+`endif
+        @(negedge fast_clk);
+`ifndef VERILATOR
+        check($isunknown(sp_registered_read_data), "registered unwritten word did not read as X");
 `endif
 
         // dual-port memory: read of the address written on the same edge
@@ -277,6 +306,14 @@ module cells_tb;
         @(negedge fast_clk);
         dp_read_enable = 1'b0;
         check(dp_read_data == 8'h5A, "dual-port read after write");
+`ifndef VERILATOR
+        check($isunknown(dp_registered_read_data), "registered same-edge read did not read as X");
+`endif
+        @(negedge fast_clk);
+        check(dp_registered_read_data == 8'h5A, "registered dual-port read after write");
+        dp_read_address = 8'd10;
+        repeat (3) @(negedge fast_clk);
+        check(dp_registered_read_data == 8'h5A, "registered dual-port output not held");
 
         // clock gate
         start_count = gated_edges;

@@ -1,6 +1,7 @@
 module cell_ram_dp #(
     parameter int WIDTH = 8,
-    parameter int DEPTH = 256
+    parameter int DEPTH = 256,
+    parameter bit OUTPUT_REGISTER = 1'b0
 ) (
     input  logic                     write_clk,
     input  logic                     write_enable,
@@ -14,6 +15,7 @@ module cell_ram_dp #(
 
     logic [WIDTH-1:0] memory [DEPTH];
     logic [WIDTH-1:0] read_register;
+    logic [WIDTH-1:0] read_word;
 
     always_ff @(posedge write_clk)
         if (write_enable)
@@ -24,7 +26,7 @@ module cell_ram_dp #(
             read_register <= memory[read_address];
 
 `ifdef SYNTHESIS
-    assign read_data = read_register;
+    assign read_word = read_register;
 `else
     // A read of the address written on the same edge returns X. Whichever
     // port's process runs second sees the other's edge time equal to its own
@@ -73,8 +75,20 @@ module cell_ram_dp #(
     end
     /* verilator lint_on BLKSEQ */
 
-    assign read_data = read_collided_by_read == read_number || read_collided_by_write == read_number
+    assign read_word = read_collided_by_read == read_number || read_collided_by_write == read_number
                        ? 'x : read_register;
 `endif
+
+    // output register, always loaded, so a word is held until the edge after the next read
+    if (OUTPUT_REGISTER) begin : output_stage
+        logic [WIDTH-1:0] output_register;
+
+        always_ff @(posedge read_clk)
+            output_register <= read_word;
+
+        assign read_data = output_register;
+    end else begin : direct
+        assign read_data = read_word;
+    end
 
 endmodule
