@@ -167,70 +167,93 @@ module paff_arbiter #(
 
     // Channel interlock. The group winners below are formed one cycle ahead of S from the
     // tables as they were then, so a channel stays busy for one cycle after its operation
-    // leaves W. busy_next holds the channels with an operation in R, D, W or that cycle when
-    // the winners are used, and selected the channel of the operation in S.
-    logic [2:0] busy_next, selected;
-    logic [2:0] hold_next;
-    logic       reset_seen;
+    // leaves W. selected holds the channel of the operation in S, and busy_later the channels
+    // in R, D and W, registered one cycle ahead like every other term of the choice.
+    logic [2:0] selected, r_selected, d_selected, busy_later;
+    logic [2:0] busy_after;
+
+    assign busy_after = selected | r_selected | d_selected;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            r_selected <= '0;
+            d_selected <= '0;
+            busy_later <= '0;
+        end else begin
+            r_selected <= selected;
+            d_selected <= r_selected;
+            busy_later <= busy_after;
+        end
+
+    // hold of the next cycle, from the reset and the reclaim in D
+    logic [2:0] hold_next, hold_after;
+    logic [2:0] d_reclaim_hot;
+
+    assign hold_after = {3{core_reset_seen}} | (hold_next & ~d_reclaim_hot);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            hold_next <= '1;
+        else
+            hold_next <= hold_after;
+
+    // Terms of the candidates, registered one cycle ahead from the next state of the tables.
+    // A message keeps its kind until its take, and the interlock covers a channel until its
+    // take has cleared the message, so a message sampled a cycle early is still current.
+    logic [2:0][3:0] writes_open_next, reads_open_next;
+    logic [2:0]      w_table_hot;
+    logic            w_new_reading, w_new_has_committed;
+    logic            w_set_read_state;
+    logic [2:0]      committed_after, reading_after;
+    logic [2:0]      capture_ready, reclaim_base, offer_base, release_blocked;
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
-            busy_next[channel] = selected[channel]
-                || (r_valid && r_channel_operation && r_channel == 2'(channel))
-                || (d_valid && d_channel_operation && d_channel == 2'(channel))
-                || (w_valid && w_channel_operation && w_channel == 2'(channel));
-            hold_next[channel] = reset_seen || (hold[channel] && !(w_reclaim && w_channel == 2'(channel)));
+            committed_after[channel] = w_table_hot[channel] ? w_new_has_committed : has_committed[channel];
+            reading_after[channel] = w_table_hot[channel] && w_set_read_state
+                ? w_new_reading : reading[channel];
         end
 
-    // The synchronized core reset is registered once more here, and every use below takes
-    // this copy. Its next value is known a cycle ahead, so a reclaim is checked against it
-    // when the winners are formed and not again at S.
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            reset_seen <= 1'b1;
-        else
-            reset_seen <= core_reset_seen;
+        if (!rst_n) begin
+            capture_ready <= '0;
+            reclaim_base <= '0;
+            offer_base <= '0;
+            release_blocked <= '1;
+        end else begin
+            for (int channel = 0; channel < 3; channel++) begin
+                capture_ready[channel] <= message_valid[channel]
+                    && (message_kind[channel] == MESSAGE_TAKE
+                        || (message_kind[channel] == MESSAGE_WRITE && writes_open_next[channel] != 4'd15)
+                        || (message_kind[channel] != MESSAGE_WRITE && writes_open_next[channel] == 4'd0));
+                reclaim_base[channel] <= hold_next[channel] && !core_reset_seen && reads_open_next[channel] == 4'd0;
+                offer_base[channel] <= !hold_after[channel] && committed_after[channel] && !reading_after[channel];
+                release_blocked[channel] <= hold_after[channel] || busy_after[channel];
+            end
+        end
 
-    // Candidates, without the channels that will still be busy or held when the winners are
-    // used. Only the operation chosen in this cycle is checked again at S.
+    // candidates, without the channels that will still be busy or held when the winners are used
     logic [2:0] capture_candidate;
     logic [2:0] ring_candidate;
     logic [2:0] reclaim_ready;
     logic [2:0] release_candidate;
-    logic [9:0] burst_candidate;
 
-    always_comb
-        for (int channel = 0; channel < 3; channel++) begin
-            capture_candidate[channel] = message_valid[channel] && !busy_next[channel]
-                && (message_kind[channel] == MESSAGE_TAKE
-                    || (message_kind[channel] == MESSAGE_WRITE && writes_open[channel] != 4'd15)
-                    || (message_kind[channel] != MESSAGE_WRITE && writes_open[channel] == 4'd0));
-            reclaim_ready[channel] = hold[channel] && !reset_seen && !core_reset_seen && reads_open[channel] == 4'd0;
-            ring_candidate[channel] = !busy_next[channel] && (reclaim_ready[channel]
-                || (!hold_next[channel] && offer_ready[channel] && has_committed[channel] && !reading[channel]));
-            release_candidate[channel] = release_valid[channel] && !hold_next[channel] && !busy_next[channel];
-            burst_candidate[channel] = full_eligible[channel] && !hold_next[channel] && !busy_next[channel]
-                && reads_open[channel] != 4'd15;
-            burst_candidate[3 + channel] = decimated_eligible[channel] && !hold_next[channel];
-            burst_candidate[6 + channel] = reference_eligible[channel] && !hold_next[channel];
-            burst_candidate[9] = debug_valid;
-        end
+    assign reclaim_ready = reclaim_base & ~{3{core_reset_seen}};
+    assign capture_candidate = capture_ready & ~selected & ~busy_later;
+    assign ring_candidate = ~selected & ~busy_later & (reclaim_ready | (offer_base & offer_ready));
+    assign release_candidate = release_valid & ~selected & ~release_blocked;
 
     // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
-    logic [1:0] capture_pick, ring_pick, release_pick;
-    logic [3:0] burst_pick;
+    logic [2:0] capture_pick, ring_pick, release_pick;
 
-    function automatic logic [1:0] pick_of_three(input logic [2:0] candidates, input logic [1:0] last);
-        logic [1:0] pick;
-        pick = '0;
-        for (int index = 2; index >= 0; index--)
-            if (candidates[index])
-                pick = 2'(index);
-        for (int index = 2; index >= 0; index--)
-            if (candidates[index] && 2'(index) > last)
-                pick = 2'(index);
-        return pick;
+    function automatic logic [2:0] pick_of_three(input logic [2:0] candidates, input logic [1:0] last);
+        logic [2:0] above;
+        for (int index = 0; index < 3; index++)
+            above[index] = candidates[index] && 2'(index) > last;
+        if (above != '0)
+            return above & (~above + 3'd1);
+        return candidates & (~candidates + 3'd1);
     endfunction
 
     always_comb begin
@@ -239,24 +262,82 @@ module paff_arbiter #(
         release_pick = pick_of_three(release_candidate, release_last);
     end
 
-    // the lane and debug bursts are offered in turn, one requester per cycle
-    logic [3:0] burst_scan;
+    // The lane and debug bursts are offered in turn, one requester per cycle. Each requester's
+    // eligibility is registered a cycle ahead together with the interlock of its channel, and
+    // the requester of the next cycle is sampled with its fields.
+    logic [3:0] burst_lead;
+    logic [9:0] burst_lead_hot, burst_scan_hot;
+    logic [9:0] requester_ready;
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            burst_scan <= '0;
-        else
-            burst_scan <= burst_scan == 4'd9 ? 4'd0 : burst_scan + 4'd1;
+        if (!rst_n) begin
+            burst_lead <= 4'd1;
+            burst_lead_hot <= 10'b10;
+            burst_scan_hot <= 10'b1;
+            requester_ready <= '0;
+        end else begin
+            burst_lead <= burst_lead == 4'd9 ? 4'd0 : burst_lead + 4'd1;
+            burst_lead_hot <= {burst_lead_hot[8:0], burst_lead_hot[9]};
+            burst_scan_hot <= burst_lead_hot;
+            for (int channel = 0; channel < 3; channel++) begin
+                requester_ready[channel] <= full_eligible[channel] && !hold_after[channel] && !busy_after[channel]
+                    && reads_open_next[channel] != 4'd15;
+                requester_ready[3 + channel] <= decimated_eligible[channel] && !hold_after[channel];
+                requester_ready[6 + channel] <= reference_eligible[channel] && !hold_after[channel];
+            end
+            requester_ready[9] <= debug_valid;
+        end
 
-    assign burst_pick = burst_scan;
+    logic [3:0]  offer_burst;
+    logic [1:0]  offer_burst_lane;
+    logic [3:0]  offer_burst_tag;
+    logic        offer_burst_write;
+    logic [24:0] offer_burst_address;
+    logic [6:0]  offer_burst_words;
+
+    always_ff @(posedge clk) begin
+        offer_burst <= burst_lead;
+        case (burst_lead)
+            4'd0, 4'd1, 4'd2: begin
+                offer_burst_lane <= burst_lead[1:0];
+                offer_burst_write <= 1'b0;
+                offer_burst_tag <= TAG_FULL + burst_lead;
+                offer_burst_address <= full_address[burst_lead[1:0]];
+                offer_burst_words <= full_words[burst_lead[1:0]];
+            end
+            4'd3, 4'd4, 4'd5: begin
+                offer_burst_lane <= 2'(burst_lead - 4'd3);
+                offer_burst_write <= 1'b1;
+                offer_burst_tag <= TAG_DECIMATED + (burst_lead - 4'd3);
+                offer_burst_address <= decimated_address[2'(burst_lead - 4'd3)];
+                offer_burst_words <= decimated_words[2'(burst_lead - 4'd3)];
+            end
+            4'd6, 4'd7, 4'd8: begin
+                offer_burst_lane <= 2'(burst_lead - 4'd6);
+                offer_burst_write <= 1'b0;
+                offer_burst_tag <= TAG_REFERENCE + (burst_lead - 4'd6);
+                offer_burst_address <= reference_address[2'(burst_lead - 4'd6)];
+                offer_burst_words <= reference_words[2'(burst_lead - 4'd6)];
+            end
+            default: begin
+                offer_burst_lane <= 2'd0;
+                offer_burst_write <= debug_write;
+                offer_burst_tag <= TAG_DEBUG;
+                offer_burst_address <= debug_address;
+                offer_burst_words <= 7'd1;
+            end
+        endcase
+    end
 
     // group winners, registered with their fields and one-hot channels
     logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
     logic [1:0]  winner_capture, winner_ring, winner_release;
     logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
     logic        winner_reclaim;
+    logic [1:0]  winner_capture_kind;
     logic        winner_capture_write;
     logic [3:0]  winner_burst;
+    logic [1:0]  winner_burst_lane;
     logic [3:0]  winner_burst_tag;
     logic        winner_burst_write;
     logic [24:0] winner_burst_address;
@@ -274,64 +355,34 @@ module paff_arbiter #(
             winner_capture_valid <= capture_candidate != '0;
             winner_ring_valid <= ring_candidate != '0;
             winner_release_valid <= release_candidate != '0;
-            winner_burst_valid <= burst_candidate[burst_scan];
+            winner_burst_valid <= (burst_scan_hot & requester_ready) != '0
+                && (burst_scan_hot[2:0] & selected) == '0 && !(burst_scan_hot[9] && !debug_valid);
         end
 
     always_ff @(posedge clk) begin
-        winner_capture <= capture_pick;
-        winner_ring <= ring_pick;
-        winner_release <= release_pick;
-        for (int channel = 0; channel < 3; channel++) begin
-            winner_capture_hot[channel] <= capture_pick == 2'(channel);
-            winner_ring_hot[channel] <= ring_pick == 2'(channel);
-            winner_release_hot[channel] <= release_pick == 2'(channel);
-        end
-        winner_reclaim <= reclaim_ready[ring_pick];
+        winner_capture <= capture_pick[2:1];
+        winner_ring <= ring_pick[2:1];
+        winner_release <= release_pick[2:1];
+        winner_capture_hot <= capture_pick;
+        winner_ring_hot <= ring_pick;
+        winner_release_hot <= release_pick;
+        winner_reclaim <= (ring_pick & reclaim_ready) != '0;
+        winner_capture_kind <= message_kind[capture_pick[2:1]];
 
-
-        winner_burst <= burst_pick;
-        winner_burst_channel <= burst_pick < 4'd3;
-        winner_burst_channel_hot <= '0;
-        case (burst_pick)
-            4'd0, 4'd1, 4'd2: begin
-                winner_burst_write <= 1'b0;
-                winner_burst_tag <= TAG_FULL + burst_pick;
-                winner_burst_address <= full_address[burst_pick[1:0]];
-                winner_burst_words <= full_words[burst_pick[1:0]];
-                winner_burst_channel_hot[burst_pick[1:0]] <= 1'b1;
-            end
-            4'd3, 4'd4, 4'd5: begin
-                winner_burst_write <= 1'b1;
-                winner_burst_tag <= TAG_DECIMATED + (burst_pick - 4'd3);
-                winner_burst_address <= decimated_address[2'(burst_pick - 4'd3)];
-                winner_burst_words <= decimated_words[2'(burst_pick - 4'd3)];
-            end
-            4'd6, 4'd7, 4'd8: begin
-                winner_burst_write <= 1'b0;
-                winner_burst_tag <= TAG_REFERENCE + (burst_pick - 4'd6);
-                winner_burst_address <= reference_address[2'(burst_pick - 4'd6)];
-                winner_burst_words <= reference_words[2'(burst_pick - 4'd6)];
-            end
-            default: begin
-                winner_burst_write <= debug_write;
-                winner_burst_tag <= TAG_DEBUG;
-                winner_burst_address <= debug_address;
-                winner_burst_words <= 7'd1;
-            end
-        endcase
+        winner_burst <= offer_burst;
+        winner_burst_lane <= offer_burst_lane;
+        winner_burst_channel <= burst_scan_hot[2:0] != '0;
+        winner_burst_channel_hot <= burst_scan_hot[2:0];
+        winner_burst_tag <= offer_burst_tag;
+        winner_burst_write <= offer_burst_write;
+        winner_burst_address <= offer_burst_address;
+        winner_burst_words <= offer_burst_words;
     end
 
     // select stage: the highest group whose winner can still go
     logic capture_found, ring_found, release_found, burst_found;
 
-    // A message stays unchanged at the head of its queue until it is taken, so a copy of its
-    // kind taken one cycle later is current for every winner that can be chosen.
-    logic [2:0][1:0] message_kind_seen;
-
-    always_ff @(posedge clk)
-        message_kind_seen <= message_kind;
-
-    assign winner_capture_write = message_kind_seen[winner_capture] == MESSAGE_WRITE;
+    assign winner_capture_write = winner_capture_kind == MESSAGE_WRITE;
 
     logic release_chosen, burst_chosen;
 
@@ -373,7 +424,7 @@ module paff_arbiter #(
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
-                case (message_kind_seen[winner_capture])
+                case (winner_capture_kind)
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
                     MESSAGE_WRITE: s_operation <= OP_WRITE;
                     MESSAGE_END: s_operation <= OP_END;
@@ -391,7 +442,7 @@ module paff_arbiter #(
                 s_channel <= winner_release;
                 s_operation <= OP_RELEASE;
             end else if (burst_found) begin
-                s_channel <= winner_burst[1:0];
+                s_channel <= winner_burst_lane;
                 s_channel_operation <= winner_burst_channel;
                 if (winner_burst_channel)
                     s_operation <= OP_READ;
@@ -499,21 +550,23 @@ module paff_arbiter #(
     logic        r_paused;
     logic [15:0] r_missed, r_lost;
     logic [31:0] r_missed_total;
-    logic        r_reading;
-    logic        r_grant;
+    logic        r_take_granted, r_take_refused, r_end, r_abort, r_offer, r_release, r_reclaim;
+    logic        r_free_up_select, r_missed_select, r_missed_total_select, r_read_advance;
     logic [31:0] r_missed_total_next;
     logic [15:0] r_missed_next, r_lost_next;
     logic [4:0]  r_free_up, r_free_down, r_committed_up, r_committed_down;
     logic [4:0]  r_write_pointer_next, r_read_pointer_next;
 
-    logic [69:0] descriptor_read;
+    logic [69:0] d_descriptor;
     logic [69:0] descriptor_write_data;
     logic [6:0]  descriptor_write_address;
     logic        descriptor_write;
 
+    // the output register of the memory is the descriptor of D
     cell_ram_dp #(
-        .WIDTH (70),
-        .DEPTH (128)
+        .WIDTH           (70),
+        .DEPTH           (128),
+        .OUTPUT_REGISTER (1'b1)
     ) descriptors (
         .write_clk     (clk),
         .write_enable  (descriptor_write),
@@ -522,7 +575,7 @@ module paff_arbiter #(
         .read_clk      (clk),
         .read_enable   (s_valid && (s_operation == OP_OFFER || s_operation == OP_RECLAIM)),
         .read_address  ({s_channel, read_pointer[s_channel]}),
-        .read_data     (descriptor_read)
+        .read_data     (d_descriptor)
     );
 
     always_ff @(posedge clk or negedge rst_n)
@@ -554,7 +607,6 @@ module paff_arbiter #(
         r_missed <= missed[s_channel];
         r_lost <= lost[s_channel];
         r_missed_total <= missed_total[s_channel];
-        r_grant <= grant_ready[s_channel];
         r_missed_total_next <= missed_total_next[s_channel];
         r_missed_next <= missed_next[s_channel];
         r_lost_next <= lost_next[s_channel];
@@ -564,7 +616,21 @@ module paff_arbiter #(
         r_committed_down <= committed_down[s_channel];
         r_write_pointer_next <= write_pointer_next[s_channel];
         r_read_pointer_next <= read_pointer_next[s_channel];
-        r_reading <= reading[s_channel];
+
+        // the decision of D, decoded here from the operation, the grant and the slot state
+        r_take_granted <= s_operation == OP_TAKE && grant_ready[s_channel];
+        r_take_refused <= s_operation == OP_TAKE && !grant_ready[s_channel];
+        r_end <= s_operation == OP_END;
+        r_abort <= s_operation == OP_ABORT;
+        r_offer <= s_operation == OP_OFFER;
+        r_release <= s_operation == OP_RELEASE;
+        r_reclaim <= s_operation == OP_RECLAIM;
+        r_free_up_select <= s_operation == OP_ABORT || s_operation == OP_RELEASE
+            || (s_operation == OP_RECLAIM && reading[s_channel]);
+        r_missed_select <= (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT;
+        r_missed_total_select <= (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT
+            || (s_operation == OP_RECLAIM && reading[s_channel]);
+        r_read_advance <= s_operation == OP_RELEASE || (s_operation == OP_RECLAIM && reading[s_channel]);
     end
 
     // decide stage
@@ -578,7 +644,6 @@ module paff_arbiter #(
     logic [4:0]  d_write_pointer, d_read_pointer;
     logic        d_reclaim;
     logic [15:0] d_missed, d_lost;
-    logic [69:0] d_descriptor;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -586,11 +651,14 @@ module paff_arbiter #(
             d_channel_operation <= 1'b0;
             d_channel <= '0;
             d_operation <= OP_BURST;
+            d_reclaim_hot <= '0;
         end else begin
             d_valid <= r_valid;
             d_operation <= r_operation;
             d_channel <= r_channel;
             d_channel_operation <= r_channel_operation;
+            for (int channel = 0; channel < 3; channel++)
+                d_reclaim_hot[channel] <= r_valid && r_operation == OP_RECLAIM && r_channel == 2'(channel);
         end
 
     always_ff @(posedge clk) begin
@@ -605,74 +673,20 @@ module paff_arbiter #(
         d_read_pointer <= r_read_pointer;
         d_missed <= r_missed;
         d_lost <= r_lost;
-        d_descriptor <= descriptor_read;
-        d_new_write_pointer <= r_write_pointer;
-        d_new_read_pointer <= r_read_pointer;
-        d_new_free <= r_free;
-        d_new_committed <= r_committed;
-        d_new_paused <= r_paused;
-        d_new_missed <= r_missed;
-        d_new_lost <= r_lost;
-        d_new_missed_total <= r_missed_total;
-        d_set_write_state <= 1'b0;
-        d_set_read_state <= 1'b0;
-        d_write_state <= SLOT_FREE;
-        d_read_state <= SLOT_FREE;
-        d_grant <= 1'b0;
-        d_reclaim <= 1'b0;
-
-        case (r_operation)
-            OP_TAKE:
-                if (r_grant) begin
-                    d_grant <= 1'b1;
-                    d_set_write_state <= 1'b1;
-                    d_write_state <= SLOT_WRITTEN;
-                    d_new_free <= r_free_down;
-                    d_new_paused <= 1'b0;
-                end else begin
-                    d_new_missed <= r_missed_next;
-                    d_new_missed_total <= r_missed_total_next;
-                    d_new_paused <= 1'b1;
-                end
-            OP_END: begin
-                d_set_write_state <= 1'b1;
-                d_write_state <= SLOT_COMMITTED;
-                d_new_missed <= '0;
-                d_new_committed <= r_committed_up;
-                d_new_write_pointer <= r_write_pointer_next;
-            end
-            OP_ABORT: begin
-                d_set_write_state <= 1'b1;
-                d_write_state <= SLOT_FREE;
-                d_new_free <= r_free_up;
-                d_new_missed <= r_missed_next;
-                d_new_missed_total <= r_missed_total_next;
-            end
-            OP_OFFER: begin
-                d_set_read_state <= 1'b1;
-                d_read_state <= SLOT_READ;
-                d_new_committed <= r_committed_down;
-            end
-            OP_RELEASE: begin
-                d_new_lost <= '0;
-                d_set_read_state <= 1'b1;
-                d_read_state <= SLOT_FREE;
-                d_new_free <= r_free_up;
-                d_new_read_pointer <= r_read_pointer_next;
-            end
-            OP_RECLAIM: begin
-                d_reclaim <= 1'b1;
-                if (r_reading) begin
-                    d_set_read_state <= 1'b1;
-                    d_read_state <= SLOT_FREE;
-                    d_new_free <= r_free_up;
-                    d_new_read_pointer <= r_read_pointer_next;
-                    d_new_lost <= r_lost_next;
-                    d_new_missed_total <= r_missed_total_next;
-                end
-            end
-            default: ;
-        endcase
+        d_grant <= r_take_granted;
+        d_reclaim <= r_reclaim;
+        d_set_write_state <= r_take_granted || r_end || r_abort;
+        d_write_state <= r_take_granted ? SLOT_WRITTEN : r_end ? SLOT_COMMITTED : SLOT_FREE;
+        d_set_read_state <= r_offer || r_read_advance;
+        d_read_state <= r_offer ? SLOT_READ : SLOT_FREE;
+        d_new_write_pointer <= r_end ? r_write_pointer_next : r_write_pointer;
+        d_new_read_pointer <= r_read_advance ? r_read_pointer_next : r_read_pointer;
+        d_new_free <= r_take_granted ? r_free_down : r_free_up_select ? r_free_up : r_free;
+        d_new_committed <= r_end ? r_committed_up : r_offer ? r_committed_down : r_committed;
+        d_new_paused <= r_take_granted ? 1'b0 : r_take_refused ? 1'b1 : r_paused;
+        d_new_missed <= r_missed_select ? r_missed_next : r_end ? 16'd0 : r_missed;
+        d_new_lost <= r_release ? 16'd0 : r_read_advance ? r_lost_next : r_lost;
+        d_new_missed_total <= r_missed_total_select ? r_missed_total_next : r_missed_total;
     end
 
     // write stage
@@ -684,7 +698,7 @@ module paff_arbiter #(
     logic [24:0] w_address;
     logic [6:0]  w_words;
     logic [3:0]  w_tag;
-    logic        w_write_burst, w_read_burst;
+    logic [2:0]  w_write_hot, w_read_hot;
     logic        w_closing;
     logic [4:0]  w_offer_slot;
     logic [31:0] w_offer_count;
@@ -701,8 +715,9 @@ module paff_arbiter #(
             w_answer <= 1'b0;
             w_offer <= 1'b0;
             w_push <= 1'b0;
-            w_write_burst <= 1'b0;
-            w_read_burst <= 1'b0;
+            w_write_hot <= '0;
+            w_read_hot <= '0;
+            w_table_hot <= '0;
             w_reclaim <= 1'b0;
             w_closing <= 1'b0;
             descriptor_write <= 1'b0;
@@ -713,8 +728,11 @@ module paff_arbiter #(
             w_answer <= d_valid && d_operation == OP_TAKE;
             w_offer <= d_valid && d_operation == OP_OFFER;
             w_push <= d_valid && (d_operation == OP_WRITE || d_operation == OP_READ || d_operation == OP_BURST);
-            w_write_burst <= d_valid && d_operation == OP_WRITE;
-            w_read_burst <= d_valid && d_operation == OP_READ;
+            for (int channel = 0; channel < 3; channel++) begin
+                w_write_hot[channel] <= d_valid && d_operation == OP_WRITE && d_channel == 2'(channel);
+                w_read_hot[channel] <= d_valid && d_operation == OP_READ && d_channel == 2'(channel);
+                w_table_hot[channel] <= d_valid && d_channel_operation && d_channel == 2'(channel);
+            end
             w_reclaim <= d_valid && d_reclaim;
             w_closing <= d_valid && (d_operation == OP_END || d_operation == OP_ABORT);
             descriptor_write <= d_valid && d_operation == OP_END;
@@ -740,11 +758,10 @@ module paff_arbiter #(
     logic        w_new_paused;
     logic [15:0] w_new_missed, w_new_lost;
     logic [31:0] w_new_missed_total;
-    logic        w_set_write_state, w_set_read_state;
+    logic        w_set_write_state;
     logic [1:0]  w_write_state, w_read_state;
     logic [4:0]  w_read_pointer;
 
-    logic [2:0][3:0] writes_open_next, reads_open_next;
     logic [2:0]      capture_write_done, full_read_done;
 
     // completions are counted one cycle late, which only keeps a counter high for a cycle more
@@ -762,9 +779,9 @@ module paff_arbiter #(
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
             writes_open_next[channel] = writes_open[channel]
-                + 4'(w_write_burst && w_channel == 2'(channel)) - 4'(capture_write_done[channel]);
+                + 4'(w_write_hot[channel]) - 4'(capture_write_done[channel]);
             reads_open_next[channel] = reads_open[channel]
-                + 4'(w_read_burst && w_channel == 2'(channel)) - 4'(full_read_done[channel]);
+                + 4'(w_read_hot[channel]) - 4'(full_read_done[channel]);
         end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -796,11 +813,11 @@ module paff_arbiter #(
                 missed[w_channel] <= w_new_missed;
                 lost[w_channel] <= w_new_lost;
                 missed_total[w_channel] <= w_new_missed_total;
-                has_committed[w_channel] <= w_new_committed != 5'd0;
+                has_committed[w_channel] <= w_new_has_committed;
                 if (w_set_write_state)
                     writing[w_channel] <= w_write_state == SLOT_WRITTEN;
                 if (w_set_read_state)
-                    reading[w_channel] <= w_read_state == SLOT_READ;
+                    reading[w_channel] <= w_new_reading;
             end
 
             hold <= hold_next;
@@ -820,6 +837,8 @@ module paff_arbiter #(
         w_write_state <= d_write_state;
         w_read_state <= d_read_state;
         w_read_pointer <= d_read_pointer;
+        w_new_has_committed <= d_new_committed != 5'd0;
+        w_new_reading <= d_read_state == SLOT_READ;
     end
 
     // answers and offers
@@ -873,22 +892,22 @@ module paff_arbiter #(
         end
     end
 
-    // the sources are registered next to their memories before the multiplexer
+    // The staging buffers return their words from the output registers of their memories. The
+    // lane data is registered next to its fifo before the multiplexer.
     logic [3:0]       fetch_tag_arrived;
-    logic [2:0][31:0] capture_data_held, decimated_data_held;
+    logic [2:0][31:0] decimated_data_held;
 
     always_ff @(posedge clk) begin
         fetch_tag <= write_pop_tag;
         fetch_tag_arrived <= fetch_tag;
-        capture_data_held <= capture_data;
         decimated_data_held <= decimated_data;
     end
 
     always_comb
         case (fetch_tag_arrived)
-            4'd0: write_data = capture_data_held[0];
-            4'd1: write_data = capture_data_held[1];
-            4'd2: write_data = capture_data_held[2];
+            4'd0: write_data = capture_data[0];
+            4'd1: write_data = capture_data[1];
+            4'd2: write_data = capture_data[2];
             4'd6: write_data = decimated_data_held[0];
             4'd7: write_data = decimated_data_held[1];
             4'd8: write_data = decimated_data_held[2];
@@ -943,6 +962,11 @@ module paff_arbiter #(
     always @(posedge clk)
         if (!rst_n)
             table_reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (rst_n && table_reset_seen)
+            assert (s_channel < 2'd3)
+            else $error("channel tables read with channel %0d", s_channel);
 
     always @(posedge clk)
         if (rst_n) begin

@@ -26,7 +26,7 @@ module paff_capture_writer #(
     input  logic        answer_granted,
     input  logic [4:0]  answer_slot,
 
-    // burst data, returned in the cycle after the fetch
+    // burst data, returned two cycles after the fetch
     input  logic        data_fetch,
     output logic [31:0] data
 );
@@ -217,12 +217,17 @@ module paff_capture_writer #(
             end
         end
 
-    always_ff @(posedge clk) begin
-        answer_slot_base <= '0;
+    // an or of the decoded slots, so that each bit of the base is one function of the slot bits
+    logic [24:0] slot_base_lookup;
+
+    always_comb begin
+        slot_base_lookup = '0;
         for (int slot = 0; slot < 21; slot++)
-            if (answer_slot_held == 5'(slot))
-                answer_slot_base <= 25'((21 * CHANNEL + slot) * 518400);
+            slot_base_lookup |= answer_slot_held == 5'(slot) ? 25'((21 * CHANNEL + slot) * 518400) : 25'd0;
     end
+
+    always_ff @(posedge clk)
+        answer_slot_base <= slot_base_lookup;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -357,8 +362,9 @@ module paff_capture_writer #(
             staging_read <= staging_read + 1'b1;
 
     cell_ram_dp #(
-        .WIDTH (32),
-        .DEPTH (2 ** STAGING_LOG2)
+        .WIDTH           (32),
+        .DEPTH           (2 ** STAGING_LOG2),
+        .OUTPUT_REGISTER (1'b1)
     ) staging (
         .write_clk     (clk),
         .write_enable  (store_pixel),
