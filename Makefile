@@ -43,6 +43,7 @@ synth:
 		env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 flow/utilization.py $(BUILD)/synth/yosys.log
 	python3 tools/crossings.py --netlist $(BUILD)/synth/paff_top.json
+	python3 tools/clock_plan.py --netlist $(BUILD)/synth/paff_top.json
 	python3 flow/carry_trim.py $(BUILD)/synth/paff_top.json $(BUILD)/synth/paff_top.trimmed.json
 
 pack: synth

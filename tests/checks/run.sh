@@ -99,6 +99,28 @@ echo "{}" > "$out/io_budget_empty.json"
 expect fail io-budget-no-pins python3 tools/io_budget.py "$out/io_budget_empty.json"
 expect fail io-budget-no-file python3 tools/io_budget.py "$out/io_budget_missing.json"
 
+# clock nets against the clock plan: board cells, silicon cells, a gate in plain logic, a plan clock unused
+for variant in board silicon logic unused; do
+    cells=board
+    clock=gated_clk
+    [ $variant = silicon ] && cells=silicon
+    [ $variant = logic ] && clock="core_clk \\& enable"
+    sed "s/GATED_CLOCK/$clock/" tests/cases/checks/clock_plan.sv > "$out/clock_plan_$variant.sv"
+    [ $variant = unused ] && sed -i "/posedge usb_clkout/d" "$out/clock_plan_$variant.sv"
+    rm -f "$out/clock_plan_$variant.json"
+    yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_pll.sv \
+        rtl/cells/$cells/cell_clock_gate.sv rtl/cells/$cells/cell_clock_divider.sv $out/clock_plan_$variant.sv \
+        --top clock_plan; synth_ecp5 -nowidelut -top clock_plan -json $out/clock_plan_$variant.json"
+    expect pass clock-plan-synth-$variant test -s "$out/clock_plan_$variant.json"
+done
+expect pass clock-plan-board python3 tools/clock_plan.py --netlist "$out/clock_plan_board.json"
+expect fail clock-plan-silicon-gate python3 tools/clock_plan.py --netlist "$out/clock_plan_silicon.json"
+expect fail clock-plan-gate-in-logic python3 tools/clock_plan.py --netlist "$out/clock_plan_logic.json"
+expect fail clock-plan-clock-unused python3 tools/clock_plan.py --netlist "$out/clock_plan_unused.json"
+expect fail clock-plan-no-netlist python3 tools/clock_plan.py --netlist "$out/missing.json"
+sed "s/^Clocks$/Clock list/" doc/pinplan.rst > "$out/no_clock_table.rst"
+expect fail clock-plan-no-table python3 tools/clock_plan.py --netlist "$out/clock_plan_board.json" --plan "$out/no_clock_table.rst"
+
 # documents and logs
 expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_table.rst
 : > "$out/empty.log"
