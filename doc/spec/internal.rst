@@ -13,9 +13,10 @@ variants with the same module names and ports, picked by file list.
 ======================  ==========================================================================================
 Cell                    Ports
 ======================  ==========================================================================================
-``cell_ram_sp``         ``#(WIDTH, DEPTH)`` ``clk, enable, write, address, write_data, read_data``
-``cell_ram_dp``         ``#(WIDTH, DEPTH)`` ``write_clk, write_enable, write_address, write_data,``
-                        ``read_clk, read_enable, read_address, read_data``
+``cell_ram_sp``         ``#(WIDTH, DEPTH, OUTPUT_REGISTER = 0)`` ``clk, enable, write, address, write_data,``
+                        ``read_data``
+``cell_ram_dp``         ``#(WIDTH, DEPTH, OUTPUT_REGISTER = 0)`` ``write_clk, write_enable, write_address,``
+                        ``write_data, read_clk, read_enable, read_address, read_data``
 ``cell_clock_gate``     ``clk, enable, test_enable, gated_clk, clk_enable``
 ``cell_clock_divider``  ``#(RATIO)`` ``clk, rst_n, divided_clk, phase``
 ``cell_sync_bit``       ``#(STAGES = 2, RESET_VALUE = 0)`` ``clk, rst_n, d, q``
@@ -36,13 +37,25 @@ Cell                    Ports
 
 Memories have one cycle of read latency: ``read_data`` is valid in the cycle
 after ``read_enable`` (or ``enable`` without ``write``) and holds until the next
-read. A read of an address written in the same cycle returns undefined data
-(``X`` in simulation), and contents are undefined after power-up. A gated clock's
-registers use ``clk_enable`` as their enable, which is always 1 in the silicon
-variant. A divider's ``phase`` is high for one ``clk`` cycle ending on each rising
-edge of ``divided_clk``. In the board variant ``gated_clk`` and ``divided_clk``
-are ``clk`` itself, so logic behind them must qualify every register with
-``clk_enable`` or ``phase``.
+read. With ``OUTPUT_REGISTER`` set, a register that is loaded in every cycle
+follows the memory, which adds one cycle to both (table below). The board
+variant then uses the output register of the DP16KD (``REGMODE`` ``OUTREG`` on
+its read port, at most 18 bits per block and 16,384 words), which Yosys does
+not infer. A read of an address written in the same cycle returns undefined
+data (``X`` in simulation), and contents are undefined after power-up.
+
+=======================  =====================  ================================
+Memory cell              Read latency (cycles)  ``read_data`` holds until
+=======================  =====================  ================================
+``OUTPUT_REGISTER = 0``  1                      the next read
+``OUTPUT_REGISTER = 1``  2                      the cycle after the next read
+=======================  =====================  ================================
+
+A gated clock's registers use ``clk_enable`` as their enable, which is always
+1 in the silicon variant. A divider's ``phase`` is high for one ``clk`` cycle
+ending on each rising edge of ``divided_clk``. In the board variant
+``gated_clk`` and ``divided_clk`` are ``clk`` itself, so logic behind them must
+qualify every register with ``clk_enable`` or ``phase``.
 
 A crossing cell holds its destination side empty or not valid while either side
 is in reset, and both sides are flushed before it carries data again. A side

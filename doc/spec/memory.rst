@@ -177,7 +177,8 @@ leaves the requester's memory in ``t + 2``, is registered next to that memory,
 passes the multiplexer of the arbiter in ``t + 3`` and is registered for the
 I/O cell together with its command. Words 1 to 7 follow one per cycle. The
 register after each memory keeps the slow memory output (about 5 ns at speed
-grade 7) off every path with logic.
+grade 7) off every path with logic. For the staging buffers of the capture
+writers and the descriptor memory it is the output register of the block RAM.
 
 The controller is written for a forwarded clock that rises in the middle of the
 memory cycle, so the SDRAM samples the command that left the I/O register at
@@ -306,11 +307,13 @@ Tag      Requester                                 Operation at S
 12       debug port                                burst (one word)
 =======  ========================================  =============================
 
-The descriptor memory is a ``cell_ram_dp`` of 70 bits by 128 words, because
-the address ``32 c + s`` of the ring protocol section reaches 84 for channel 2.
-It is read while an offer or reclaim is in S, and its output is registered at
-the end of R, so that a read by the next operation cannot replace it before D
-uses it.
+The descriptor memory is a ``cell_ram_dp`` of 70 bits by 128 words with its
+output register, because the address ``32 c + s`` of the ring protocol section
+reaches 84 for channel 2. It is read while an offer or reclaim is in S, and the
+output register holds the descriptor through D, so that a read by the next
+operation cannot replace it before D uses it. An operation never reads the
+descriptor that W writes in the same cycle, because the interlock keeps an
+offer or reclaim of that channel out of S.
 
 Each lane requester has three ``cell_fifo_async`` crossings: a request FIFO of
 4 entries, a data FIFO of 128 words and, for the decimated writer, a
@@ -345,6 +348,32 @@ in S, R, D or W and in the cycle after W. This adds a stall and no bypass, so
 the properties checked on the protocol model still hold, and a channel can
 start one operation in 5 cycles instead of 4.
 
+The terms of the candidates are themselves registered one cycle before the
+winners are formed. The channels in R, D and W, ``hold``,
+``writes_open`` and ``reads_open`` at their limits, and the slot flags of an
+offer are formed from the state the tables will have in the winners' cycle,
+so these terms are exact. Three terms are sampled one cycle early and give the
+following cycle-level changes against the slot pipeline of the ring protocol
+section:
+
+* A capture writer's message takes part in the choice from the second cycle
+  it is at the head of its queue. A message keeps its kind until its take, and
+  the interlock covers its channel until the take has cleared it, so the
+  sample is never stale for a channel that can be chosen.
+* A lane requester's eligibility and burst fields are sampled together in the
+  cycle before its turn, so a burst that becomes eligible in the cycle of its
+  turn waits for the next turn. A requester stays ineligible for three cycles
+  after a take and its next turn comes 10 cycles after the last, so the sample
+  is current.
+* The debug request is offered only when it was valid in the cycle before its
+  turn as well.
+
+A release, the ``offer_ready`` of a picture interface and the core reset are
+used as they are in the winners' cycle, because a crossing in reset drops them
+without a take. ``hold`` of the next cycle is a register of its own, formed
+from the synchronized core reset and a reclaim in D, so it equals the ``hold``
+of the ring protocol section one cycle ahead.
+
 S copies the fields of every winner without waiting for the choice, and R
 selects those of the chosen group. A message and a release stay unchanged at
 their source until the take arrives. The takes are formed from the S
@@ -354,14 +383,15 @@ channel from being chosen again before then, and a lane requester is not
 offered again for 10 cycles. Write completions of the capture writers and read
 completions of the full-resolution readers are registered before
 ``writes_open`` and ``reads_open`` count them, which keeps a counter high for
-one cycle more. The synchronized core reset is registered once more in the
-arbiter, and ``hold`` and the reclaim follow that copy. Its next value is known
-a cycle ahead, so a reclaim is checked against it when the winners are formed.
+one cycle more. A lane burst that is not a channel operation carries its lane
+as channel number, so that every read of the channel tables is in range, and
+an assertion checks this in every cycle of a simulation.
 
 The grant test of a ``take`` and the incremented missed total are formed for
 every channel in every cycle, one cycle before R, from the channel table and
 the resume level at the head of the writer's queue. R selects the channel's
-result, and D only selects among the outcomes. These values are current
+result and decodes the operation, the grant and the read flag into one select
+per table field, and D only selects among the outcomes. These values are current
 because the interlock leaves a channel's table unchanged from the cycle before
 S until the operation's W. The slot states at the two pointers are not looked
 up in a slot table. Each channel keeps a flag for a written slot at the write
