@@ -1,5 +1,20 @@
 #include "video_source.h"
 
+VideoFormat interlaced_1080() {
+    VideoFormat format;
+    format.width = 1920;
+    format.height = 1080;
+    format.line_blank = 280;
+    format.sync_width = 44;
+    format.back_porch = 192;
+    format.field_blank = 20;
+    format.field_tail[0] = 3;
+    format.field_tail[1] = 2;
+    format.vsync_lines = 5;
+    format.early_field2_vsync = true;
+    return format;
+}
+
 uint32_t VideoSource::junk() {
     random_ ^= random_ << 13;
     random_ ^= random_ >> 17;
@@ -50,7 +65,7 @@ void VideoSource::jump(const SourceEvent& event) {
     field_ = event.kind == SourceEvent::return_at_start ? 0 : event.field;
     line_ = event.kind == SourceEvent::return_at_start ? 0 : format.field_blank + event.line;
     pixel_ = 0;
-    if (line_ >= format.field_lines()) {
+    if (line_ >= format.field_lines(field_)) {
         line_ = 0;
         if (++field_ == 2) {
             field_ = 0;
@@ -73,7 +88,7 @@ void VideoSource::advance(Time now) {
         }
         return;
     }
-    if (++line_ < format.field_lines()) return;
+    if (++line_ < format.field_lines(field_)) return;
     line_ = 0;
     if (++field_ < 2) return;
     field_ = 0;
@@ -102,7 +117,7 @@ void VideoSource::fall(Time now, VideoPins& pins) {
         events[next_event_].kind == SourceEvent::loss) {
         const SourceEvent& event = events[next_event_];
         int picture = event.picture, field = event.field, line = format.field_blank + event.line;
-        if (line >= format.field_lines()) {
+        if (line >= format.field_lines(field)) {
             line = 0;
             if (++field == 2) {
                 field = 0;
@@ -127,11 +142,15 @@ void VideoSource::fall(Time now, VideoPins& pins) {
         return;
     }
 
+    const int half = length / 2;
     if (field_ == 0)
-        pins.vsync = line_ < format.vsync_lines;
+        pins.vsync = line_ < format.vsync_lines ||
+                     (format.early_field2_vsync && line_ == format.field_lines(0) - 1 && pixel_ >= half);
+    else if (format.early_field2_vsync)
+        pins.vsync = line_ < format.vsync_lines - 1 || (line_ == format.vsync_lines - 1 && pixel_ < half);
     else
-        pins.vsync = (line_ == 0 && pixel_ >= length / 2) || (line_ > 0 && line_ < format.vsync_lines) ||
-                     (line_ == format.vsync_lines && pixel_ < length / 2);
+        pins.vsync = (line_ == 0 && pixel_ >= half) || (line_ > 0 && line_ < format.vsync_lines) ||
+                     (line_ == format.vsync_lines && pixel_ < half);
 
     const int active = line_ - format.field_blank;
     const int column = pixel_ - format.back_porch;

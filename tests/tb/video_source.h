@@ -14,12 +14,21 @@ struct VideoFormat {
     int sync_width = 16;
     int back_porch = 40;
     int field_blank = 8;
+    int field_tail[2] = {0, 0};
     int vsync_lines = 3;
     int lead_lines = 4;
 
+    // The field-2 VSYNC rises in the middle of the last line of field 1, as in
+    // SMPTE 274M, instead of the middle of the first line of field 2.
+    bool early_field2_vsync = false;
+
     int line_length() const { return width + line_blank; }
-    int field_lines() const { return field_blank + height / 2; }
+    int field_lines(int field = 0) const { return field_blank + height / 2 + field_tail[field]; }
+    int frame_lines() const { return field_lines(0) + field_lines(1); }
 };
+
+// 1080i at 74.25 MHz: 2,200 clocks a line, fields of 563 and 562 lines
+VideoFormat interlaced_1080();
 
 struct VideoPins {
     bool hsync = false;
@@ -72,6 +81,7 @@ public:
     void start();
     bool done() const { return state_ == State::finished; }
     bool running() const { return state_ != State::idle && state_ != State::finished; }
+    bool sending() const { return state_ == State::running; }
     int picture() const { return picture_; }
     int field() const { return field_; }
     int line() const { return line_; }
