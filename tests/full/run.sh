@@ -1,4 +1,4 @@
-#!/bin/bash
+#!/bin/sh
 # usage: tests/full/run.sh [BUILD]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,7 +13,7 @@ python3 "$root/tools/seqgen.py" --out "$cases" \
     exit 1
 
 # device testbench
-make -C "$root/tests/tb" BUILD="$build/tb" CASES="$cases" JOBS="$jobs" device
+make -C "$root/tests/tb" BUILD="$build/tb" CASES="$cases" JOBS="$jobs" BUILD_JOBS="$jobs" device
 tb=$build/tb/device/tb
 if [ ! -x "$tb" ]; then
     echo "full-length runs: failed, the design did not build (see $build/tb/device/build.log)"

@@ -404,10 +404,12 @@ TimingProblem measure_1080i(const VideoFormat& format) {
     source.format = format;
     source.pictures = 3;
     std::vector<uint8_t> line(1920);
-    int current_row = 0;
-    source.row = [&line, &current_row](int picture, int row) {
-        for (int column = 0; column < 1920; ++column) line[size_t(column)] = uint8_t(picture * 7 + row * 3 + column);
+    int current_row = -1, current_picture = -1;
+    source.row = [&](int picture, int row) {
+        if (row != current_row || picture != current_picture)
+            for (int column = 0; column < 1920; ++column) line[size_t(column)] = uint8_t(picture * 7 + row * 3 + column);
         current_row = row;
+        current_picture = picture;
         return line.data();
     };
     source.start();
@@ -466,6 +468,8 @@ TimingProblem measure_1080i(const VideoFormat& format) {
             }
             result.expect(current_row == 2 * row_in_field + field,
                           text("field %d line %d carries frame row %d", field + 1, row_in_field, current_row));
+            result.expect((pins.y >> 2) == line[0], text("field %d line %d starts with luma %u, not %u", field + 1,
+                                                         row_in_field, unsigned(pins.y >> 2), unsigned(line[0])));
             ++de_lines;
             ++row_in_field;
         }
