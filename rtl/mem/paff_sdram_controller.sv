@@ -14,7 +14,10 @@ module paff_sdram_controller #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    // no longer read, every reset after the first initialization precharges early
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        warm_reset,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // bursts from the arbiter
     input  logic        burst_valid,
@@ -122,7 +125,6 @@ module paff_sdram_controller #(
 
     init_state_t init_state;
     logic [14:0] init_count;
-    logic        warm_seen;
     logic        early_precharge;
 
     // command selection
@@ -434,19 +436,23 @@ module paff_sdram_controller #(
                 refresh_pending <= refresh_pending + 4'(refresh_tick) - 4'(issue_refresh);
         end
 
-    // a bank left open by a commanded reset is closed before the wait
-    cell_sync_bit warm_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (warm_reset),
-        .q     (warm_seen)
-    );
+    // The SDRAM keeps its clock and power through every reset after configuration, so once it has
+    // been initialized a bank may be open at any later reset. This flag is cleared by configuration
+    // alone, so only the power-up sequence waits with every bank untouched.
+    logic sdram_initialized;
 
+    initial sdram_initialized = 1'b0;
+
+    always_ff @(posedge clk)
+        if (running)
+            sdram_initialized <= 1'b1;
+
+    // close banks left open by the reset, well inside tRAS max
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             early_precharge <= 1'b0;
         else
-            early_precharge <= warm_seen && init_count == 15'd129;
+            early_precharge <= sdram_initialized && init_count == 15'd129;
 
     // initialization sequence
     always_ff @(posedge clk or negedge rst_n)

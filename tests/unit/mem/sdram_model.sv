@@ -12,6 +12,7 @@ module sdram_model #(
     parameter int T_RFC            = 10,
     parameter int T_MRD            = 2,
     parameter real T_INIT          = 200000.0,
+    parameter real T_RAS_MAX       = 100000.0,
     parameter real T_REFI          = 7812.5,
     parameter int REFRESH_POSTPONE = 8
 ) (
@@ -42,6 +43,8 @@ module sdram_model #(
     real first_command_time = -1.0;
     real init_start_time = 0.0;
     bit  cke_seen_high = 0;
+    bit  powered_up = 0;
+    bit  ras_max_reported = 0;
     real first_refresh_time = -1.0;
     real last_refresh_time = -1.0;
     bit mode_set = 0;
@@ -51,6 +54,7 @@ module sdram_model #(
     bit        bank_active [4];
     int        bank_row [4];
     int        bank_activate_cycle [4];
+    real       bank_activate_time [4];
     int        bank_precharge_cycle [4];
     int        bank_read_cycle [4];
     int        bank_write_cycle [4];
@@ -87,6 +91,7 @@ module sdram_model #(
         for (int bank = 0; bank < 4; bank++) begin
             bank_active[bank] = 0;
             bank_activate_cycle[bank] = -1000;
+            bank_activate_time[bank] = 0.0;
             bank_precharge_cycle[bank] = -1000;
             bank_read_cycle[bank] = -1000;
             bank_write_cycle[bank] = -1000;
@@ -116,6 +121,13 @@ module sdram_model #(
             write_beats--;
         end
 
+        // open banks stay open through power-down, so tRAS max runs on
+        for (int each = 0; each < 4; each++)
+            if (bank_active[each] && $realtime - bank_activate_time[each] > T_RAS_MAX && !ras_max_reported) begin
+                ras_max_reported = 1;
+                fail($sformatf("bank %0d open for more than tRAS max (%0.0f ns)", each, T_RAS_MAX));
+            end
+
         // cke low starts a new initialization, which the controller does after its own reset
         if (cke !== 1'b1 && cke_seen_high) begin
             cke_seen_high = 0;
@@ -128,14 +140,13 @@ module sdram_model #(
             write_beats = 0;
             for (int each = 0; each < 16; each++)
                 beat_due[each] = 0;
-            for (int each = 0; each < 4; each++)
-                bank_active[each] = 0;
         end
         if (cke === 1'b1)
             cke_seen_high = 1;
 
         if (cke === 1'b1 && !$isunknown(code) && code != 4'b0111 && cs_n == 1'b0) begin
-            if (first_command_time < 0.0) begin
+            // after the first initialization the clock never stopped, so a precharge all may come at once
+            if (first_command_time < 0.0 && !(powered_up && code == 4'b0010 && a[10])) begin
                 first_command_time = $realtime;
                 if ($realtime - init_start_time < T_INIT)
                     fail($sformatf("first command before the %0.0f ns power-up wait", T_INIT));
@@ -161,6 +172,7 @@ module sdram_model #(
                     bank_active[bank] = 1;
                     bank_row[bank] = int'(a);
                     bank_activate_cycle[bank] = cycle;
+                    bank_activate_time[bank] = $realtime;
                     last_activate_cycle = cycle;
                 end
 
@@ -271,6 +283,7 @@ module sdram_model #(
                     if (a != 13'h0033 || ba != 2'd0)
                         fail($sformatf("mode word %h, expected CL 3, BL 8, sequential", a));
                     mode_set = 1;
+                    powered_up = 1;
                     last_mode_cycle = cycle;
                 end
 
