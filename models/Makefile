@@ -5,16 +5,19 @@ CFLAGS ?= -O2 -mcx16
 THREADS ?= 3
 LIMIT ?= 300
 
-# model, slots, lowest and highest resume level
-CHECKS := messages:ring_messages:2:1:2 messages3:ring_messages:3:2:2 pipeline:ring_pipeline:2:2:2
+# name, model, slots, lowest and highest resume level, count modulus, progress properties
+CHECKS := messages:ring_messages:2:1:2:4:1 messages3:ring_messages:3:2:2:4:1 \
+          pipeline:ring_pipeline:2:2:2:4:0 pipeline_progress:ring_pipeline:2:2:2:2:1
 MESSAGE_FAULTS := 1 2 3 4 5
-PIPELINE_FAULTS := 1 2 3
+
+field = $(word $(2),$(subst :, ,$(1)))
+PIPELINE_FAULTS := 1 2 3 4 5
 
 .PHONY: all model check-mutants clean tools
 
 all: model
 
-model: $(foreach check,$(CHECKS),$(BUILD)/$(word 1,$(subst :, ,$(check))).pass)
+model: $(foreach check,$(CHECKS),$(BUILD)/$(call field,$(check),1).pass)
 	@cat $^
 
 check-mutants: $(foreach f,$(MESSAGE_FAULTS),$(BUILD)/messages_fault$(f).caught) \
@@ -27,21 +30,25 @@ tools:
 $(BUILD):
 	mkdir -p $@
 
-# name, source, slots, resume low, resume high, fault
+# name, source, slots, resume low, resume high, modulus, progress, fault
 define variant
 $(BUILD)/$(1).m: $(2).m | $(BUILD) tools
-	sed -e 's/^  FAULT: 0;/  FAULT: $(6);/' -e 's/^  SLOTS: [0-9]*;/  SLOTS: $(3);/' \
-	    -e 's/^  RESUME_LOW: [0-9]*;/  RESUME_LOW: $(4);/' -e 's/^  RESUME_HIGH: [A-Z0-9_]*;/  RESUME_HIGH: $(5);/' $$< > $$@
-	grep -q '^  FAULT: $(6);' $$@ && grep -q '^  SLOTS: $(3);' $$@ && grep -q '^  RESUME_HIGH: $(5);' $$@
+	sed -e 's/^  FAULT: 0;/  FAULT: $(8);/' -e 's/^  SLOTS: [0-9]*;/  SLOTS: $(3);/' \
+	    -e 's/^  RESUME_LOW: [0-9]*;/  RESUME_LOW: $(4);/' -e 's/^  RESUME_HIGH: [A-Z0-9_]*;/  RESUME_HIGH: $(5);/' \
+	    -e 's/^  MODULUS: [0-9]*;/  MODULUS: $(6);/' -e 's/^  PROGRESS: [0-9]*;/  PROGRESS: $(7);/' $$< > $$@
+	grep -q '^  FAULT: $(8);' $$@ && grep -q '^  SLOTS: $(3);' $$@ && grep -q '^  RESUME_HIGH: $(5);' $$@
+	grep -q '^  MODULUS: $(6);' $$@
+	grep -q '^  PROGRESS: $(7);' $$@ || { [ $(7) = 1 ] && ! grep -q '^  PROGRESS:' $$@; }
 
 $(BUILD)/$(1): $(BUILD)/$(1).m
 	$(RUMUR) --threads $(THREADS) --output $$@.c $$<
 	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
 endef
 
-$(foreach check,$(CHECKS),$(eval $(call variant,$(word 1,$(subst :, ,$(check))),$(word 2,$(subst :, ,$(check))),$(word 3,$(subst :, ,$(check))),$(word 4,$(subst :, ,$(check))),$(word 5,$(subst :, ,$(check))),0)))
-$(foreach f,$(MESSAGE_FAULTS),$(eval $(call variant,messages_fault$(f),ring_messages,2,1,2,$(f))))
-$(foreach f,$(PIPELINE_FAULTS),$(eval $(call variant,pipeline_fault$(f),ring_pipeline,2,2,2,$(f))))
+
+$(foreach check,$(CHECKS),$(eval $(call variant,$(call field,$(check),1),$(call field,$(check),2),$(call field,$(check),3),$(call field,$(check),4),$(call field,$(check),5),$(call field,$(check),6),$(call field,$(check),7),0)))
+$(foreach f,$(MESSAGE_FAULTS),$(eval $(call variant,messages_fault$(f),ring_messages,2,1,2,4,1,$(f))))
+$(foreach f,$(PIPELINE_FAULTS),$(eval $(call variant,pipeline_fault$(f),ring_pipeline,2,2,2,2,1,$(f))))
 
 # A clean model must end with "No error found." inside the time limit.
 $(BUILD)/%.pass: $(BUILD)/%

@@ -8,6 +8,8 @@ const
   BURSTS: 2;
   MODULUS: 4;
   WRITER_QUEUE: 1;
+  -- 0 checks safety only, without the states that exist only to judge progress
+  PROGRESS: 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -47,12 +49,24 @@ type
 
   op_kind_t: enum { OP_TAKE, OP_WRITE, OP_FINISH, OP_ABORT, OP_RECLAIM, OP_OFFER, OP_RELEASE, OP_READ };
 
+  winner_t: record
+    capture: boolean;
+    ring: boolean;
+    reclaim: boolean;
+    release: boolean;
+    release_slot: slot_t;
+    read: boolean;
+    read_slot: slot_t;
+    read_burst: burst_t;
+  end;
+
   stage_t: record
     valid: boolean;
     kind: op_kind_t;
     slot: slot_t;
     burst: burst_t;
     count: count_t;
+    grant: boolean;
   end;
 
   snapshot_t: record
@@ -63,8 +77,7 @@ type
     paused: boolean;
     missed: count_t;
     lost: count_t;
-    write_state: slot_state_t;
-    read_state: slot_state_t;
+    reading: boolean;
     read_count: count_t;
     read_missed: count_t;
   end;
@@ -77,7 +90,8 @@ type
     paused: boolean;
     missed: count_t;
     lost: count_t;
-    slot_write: boolean;
+    set_write_state: boolean;
+    set_read_state: boolean;
     slot: slot_t;
     state: slot_state_t;
     descriptor_write: boolean;
@@ -87,17 +101,19 @@ type
     offer: boolean;
     offer_count: count_t;
     offer_missed: count_t;
-    clear_hold: boolean;
     delivered: boolean;
   end;
 
 var
   resume: level_t;
 
-  -- pipeline registers
+  -- pipeline registers, named after the stage that holds them
+  winner: winner_t;
+  select_stage: stage_t;
   read_stage: stage_t;
-  decide_stage: stage_t;
   snapshot: snapshot_t;
+  decide_stage: stage_t;
+  decision: result_t;
   write_stage: stage_t;
   result: result_t;
 
@@ -123,9 +139,15 @@ var
   paused: boolean;
   missed: count_t;
   lost: count_t;
-  hold: boolean;
   writes_open: bursts_t;
   reads_open: bursts_t;
+  writing: boolean;
+  reading: boolean;
+  has_committed: boolean;
+
+  -- core reset as the memory side sees it
+  reset_seen: boolean;
+  hold: boolean;
 
   -- sdram controller, in order per requester
   write_queue: array [burst_t] of burst_request_t;
@@ -193,7 +215,11 @@ begin
   return core_reset = RUNNING & (memory_reset = RUNNING | memory_reset = ASSERTED);
 end;
 
-function lane_side_held(): boolean;
+-- every lane-facing cell keeps its memory side in reset while its core side is, so the
+-- cells empty when the core reset starts, before the ring has seen it. The cells follow
+-- hold a cycle late, which no offer or burst can see, because none reaches W within a cycle
+-- of hold changing.
+function cells_reset(): boolean;
 begin
   return hold | core_reset != RUNNING;
 end;
@@ -238,6 +264,13 @@ begin
   undefine release_slot;
 end;
 
+procedure flush_cells();
+begin
+  drop_offer();
+  drop_release();
+  clear_request_queue();
+end;
+
 procedure push_writer(kind: kind_t; slot: slot_t; burst: burst_t; count: count_t; use_slot: boolean; use_burst: boolean);
 begin
   assert writer_queue_length < WRITER_QUEUE "writer queue overflow";
@@ -277,6 +310,25 @@ begin
   if granted then answer_slot := slot; endif;
 end;
 
+procedure clear_stage(var stage: stage_t);
+begin
+  stage.valid := false;
+  undefine stage.kind;
+  undefine stage.slot;
+  undefine stage.burst;
+  undefine stage.count;
+  undefine stage.grant;
+end;
+
+procedure clear_winner(var next: winner_t);
+begin
+  undefine next;
+  next.capture := false;
+  next.ring := false;
+  next.release := false;
+  next.read := false;
+end;
+
 procedure reset_memory_side();
 begin
   for s: slot_t do
@@ -293,9 +345,13 @@ begin
   paused := false;
   missed := 0;
   lost := 0;
-  hold := false;
   writes_open := 0;
   reads_open := 0;
+  writing := false;
+  reading := false;
+  has_committed := false;
+  reset_seen := false;
+  hold := false;
   for i: burst_t do
     undefine write_queue[i];
     undefine read_queue[i];
@@ -307,23 +363,30 @@ begin
   answer_valid := false;
   undefine answer_granted;
   undefine answer_slot;
-  drop_offer();
-  drop_release();
-  clear_request_queue();
+  flush_cells();
   undefine offered_missed;
-  read_stage.valid := false;
-  undefine read_stage.kind;
-  undefine read_stage.slot;
-  undefine read_stage.burst;
-  undefine read_stage.count;
-  decide_stage := read_stage;
-  write_stage := read_stage;
+  clear_winner(winner);
+  clear_stage(select_stage);
+  read_stage := select_stage;
+  decide_stage := select_stage;
+  write_stage := select_stage;
   undefine snapshot;
+  undefine decision;
   undefine result;
 end;
 
 -- picture counts are kept relative to the newest picture start, which is
 -- always 0, so a start ages every count held in the model by one.
+procedure age_stage(var stage: stage_t);
+begin
+  if !isundefined(stage.count) then stage.count := older(stage.count); endif;
+end;
+
+procedure age_result(var out: result_t);
+begin
+  if !isundefined(out.offer_count) then out.offer_count := older(out.offer_count); endif;
+end;
+
 procedure age_counts();
 begin
   if !isundefined(writer_count) then writer_count := older(writer_count); endif;
@@ -350,11 +413,13 @@ begin
   if offer.valid then offer.count := older(offer.count); endif;
   if lane_phase = READING then lane_count := older(lane_count); endif;
   if last_valid then last_delivered := older(last_delivered); endif;
-  if !isundefined(read_stage.count) then read_stage.count := older(read_stage.count); endif;
-  if !isundefined(decide_stage.count) then decide_stage.count := older(decide_stage.count); endif;
-  if !isundefined(write_stage.count) then write_stage.count := older(write_stage.count); endif;
+  age_stage(select_stage);
+  age_stage(read_stage);
+  age_stage(decide_stage);
+  age_stage(write_stage);
   if !isundefined(snapshot.read_count) then snapshot.read_count := older(snapshot.read_count); endif;
-  if !isundefined(result.offer_count) then result.offer_count := older(result.offer_count); endif;
+  age_result(decision);
+  age_result(result);
 end;
 
 ruleset level: RESUME_LOW..RESUME_HIGH do
@@ -367,7 +432,10 @@ ruleset level: RESUME_LOW..RESUME_HIGH do
     undefine writer_count;
     reset_memory_side();
     clear_lane();
-    core_reset := RUNNING;
+    -- the memory side leaves its reset as if a core reset were seen, so the first reclaim clears hold
+    reset_seen := true;
+    hold := true;
+    core_reset := SEEN;
     memory_reset := RUNNING;
     resets_enabled := true;
     undefine last_delivered;
@@ -447,56 +515,77 @@ end;
 
 -- slot pipeline
 
-function channel_op_in_flight(): boolean;
+-- channel interlock
+function channel_busy(): boolean;
 begin
-  if FAULT = 1 then return read_stage.valid | decide_stage.valid; endif;
   if FAULT = 2 then return false; endif;
-  return read_stage.valid | decide_stage.valid | write_stage.valid;
+  if FAULT = 1 then return select_stage.valid | read_stage.valid | decide_stage.valid; endif;
+  return select_stage.valid | read_stage.valid | decide_stage.valid | write_stage.valid;
 end;
 
-function writes_in_flight(): bursts_t;
+function kind_in_flight(kind: op_kind_t): bursts_t;
 var total: bursts_t;
 begin
   total := 0;
-  if read_stage.valid & read_stage.kind = OP_WRITE then total := total + 1; endif;
-  if decide_stage.valid & decide_stage.kind = OP_WRITE then total := total + 1; endif;
-  if write_stage.valid & write_stage.kind = OP_WRITE then total := total + 1; endif;
+  if select_stage.valid & select_stage.kind = kind then total := total + 1; endif;
+  if read_stage.valid & read_stage.kind = kind then total := total + 1; endif;
+  if decide_stage.valid & decide_stage.kind = kind then total := total + 1; endif;
+  if write_stage.valid & write_stage.kind = kind then total := total + 1; endif;
   return total;
 end;
 
-function reads_in_flight(): bursts_t;
-var total: bursts_t;
+function take_granted(): boolean;
 begin
-  total := 0;
-  if read_stage.valid & read_stage.kind = OP_READ then total := total + 1; endif;
-  if decide_stage.valid & decide_stage.kind = OP_READ then total := total + 1; endif;
-  if write_stage.valid & write_stage.kind = OP_READ then total := total + 1; endif;
-  return total;
+  return !writing & free != 0 & (!paused | free >= resume);
 end;
 
-procedure clear_stage(var stage: stage_t);
+-- group winners of the next cycle, from the tables and sources of this one
+procedure form_winners(hold_after: boolean; var next: winner_t);
+var
+  busy: boolean;
+  reclaim_ready: boolean;
 begin
-  stage.valid := false;
-  undefine stage.kind;
-  undefine stage.slot;
-  undefine stage.burst;
-  undefine stage.count;
+  clear_winner(next);
+  busy := channel_busy();
+
+  if writer_queue_length > 0 & !busy then
+    switch writer_queue[0].kind
+      case TAKE, WRITE: next.capture := true;
+      case FINISH, ABORT: next.capture := writes_open = 0;
+    endswitch;
+  endif;
+
+  reclaim_ready := hold & !reset_seen & core_reset != SEEN & reads_open = 0 & (reading | FAULT != 5);
+  if !busy & (reclaim_ready | (!hold_after & !offer.valid & !cells_reset() & has_committed & !reading)) then
+    next.ring := true;
+    next.reclaim := reclaim_ready;
+  endif;
+
+  if release_valid & !hold_after & !busy then
+    next.release := true;
+    next.release_slot := release_slot;
+  endif;
+
+  if request_queue_length > 0 & !hold_after & !busy then
+    next.read := true;
+    next.read_slot := request_queue[0].slot;
+    next.read_burst := request_queue[0].burst;
+  endif;
 end;
 
--- select stage: the highest eligible candidate of the channel
+-- select stage: the highest group whose winner can still go
 procedure select(var chosen: stage_t);
+var blocked: boolean;
 begin
   clear_stage(chosen);
-  if !memory_side_running() | channel_op_in_flight() then return; endif;
+  blocked := select_stage.valid & FAULT != 2 & FAULT != 4;
 
-  if writer_queue_length > 0 then
+  if winner.capture & !blocked & writer_queue_length > 0 then
     alias head: writer_queue[0] do
-      if head.kind = TAKE
-         | (head.kind = WRITE & write_queue_length + writes_in_flight() < BURSTS)
-         | ((head.kind = FINISH | head.kind = ABORT) & writes_open = 0) then
+      if head.kind != WRITE | write_queue_length + kind_in_flight(OP_WRITE) < BURSTS then
         chosen.valid := true;
         switch head.kind
-          case TAKE: chosen.kind := OP_TAKE;
+          case TAKE: chosen.kind := OP_TAKE; chosen.grant := take_granted();
           case WRITE: chosen.kind := OP_WRITE; chosen.slot := head.slot; chosen.burst := head.burst;
           case FINISH: chosen.kind := OP_FINISH;
           case ABORT: chosen.kind := OP_ABORT;
@@ -508,37 +597,32 @@ begin
     endalias;
   endif;
 
-  if hold & core_reset = RUNNING & reads_open = 0 then
+  if winner.ring & !blocked then
     chosen.valid := true;
-    chosen.kind := OP_RECLAIM;
+    if winner.reclaim then chosen.kind := OP_RECLAIM; else chosen.kind := OP_OFFER; endif;
     return;
   endif;
 
-  if !hold & slot_state[read_pointer] = COMMITTED then
-    chosen.valid := true;
-    chosen.kind := OP_OFFER;
-    return;
-  endif;
-
-  if !hold & release_valid then
+  -- the winner keeps the slot, because a core reset may already have emptied the cell
+  if winner.release & !blocked then
     chosen.valid := true;
     chosen.kind := OP_RELEASE;
-    chosen.slot := release_slot;
-    drop_release();
+    chosen.slot := winner.release_slot;
+    if release_valid then drop_release(); endif;
     return;
   endif;
 
-  if !hold & request_queue_length > 0 & read_queue_length + reads_in_flight() < BURSTS then
+  if winner.read & !blocked & read_queue_length + kind_in_flight(OP_READ) < BURSTS then
     chosen.valid := true;
     chosen.kind := OP_READ;
-    chosen.slot := request_queue[0].slot;
-    chosen.burst := request_queue[0].burst;
-    pop_request();
+    chosen.slot := winner.read_slot;
+    chosen.burst := winner.read_burst;
+    if request_queue_length > 0 then pop_request(); endif;
     return;
   endif;
 end;
 
--- read stage: registers the channel entry and the descriptor at the read pointer
+-- read stage: the channel entry, both flags and the descriptor at the read pointer
 procedure read_tables(var seen: snapshot_t);
 begin
   seen.write_pointer := write_pointer;
@@ -548,8 +632,7 @@ begin
   seen.paused := paused;
   seen.missed := missed;
   seen.lost := lost;
-  seen.write_state := slot_state[write_pointer];
-  seen.read_state := slot_state[read_pointer];
+  seen.reading := reading;
   if isundefined(slot_count[read_pointer]) then
     undefine seen.read_count;
     undefine seen.read_missed;
@@ -570,31 +653,30 @@ begin
   out.paused := seen.paused;
   out.missed := seen.missed;
   out.lost := seen.lost;
-  out.slot_write := false;
+  out.set_write_state := false;
+  out.set_read_state := false;
   out.answer := false;
   out.offer := false;
   out.descriptor_write := false;
-  out.clear_hold := false;
   out.delivered := false;
 
   switch op.kind
   case OP_TAKE:
     out.answer := true;
-    if (!seen.paused | seen.free >= resume) & seen.write_state = FREE then
+    out.granted := op.grant;
+    if op.grant then
       out.paused := false;
       out.free := seen.free - 1;
-      out.slot_write := true;
+      out.set_write_state := true;
       out.slot := seen.write_pointer;
       out.state := WRITTEN;
-      out.granted := true;
     else
       out.paused := true;
       out.missed := plus(seen.missed, 1);
-      out.granted := false;
     endif;
 
   case OP_FINISH:
-    out.slot_write := true;
+    out.set_write_state := true;
     out.slot := seen.write_pointer;
     out.state := COMMITTED;
     out.descriptor_write := true;
@@ -604,37 +686,36 @@ begin
     out.write_pointer := next_slot(seen.write_pointer);
 
   case OP_ABORT:
-    out.slot_write := true;
+    out.set_write_state := true;
     out.slot := seen.write_pointer;
     out.state := FREE;
     out.free := seen.free + 1;
     out.missed := plus(seen.missed, 1);
 
   case OP_OFFER:
-    if seen.read_state = COMMITTED then
-      out.slot_write := true;
-      out.slot := seen.read_pointer;
-      out.state := READ;
-      out.committed := seen.committed - 1;
-      out.offer := true;
+    out.set_read_state := true;
+    out.slot := seen.read_pointer;
+    out.state := READ;
+    out.committed := seen.committed - 1;
+    out.offer := true;
+    if !isundefined(seen.read_count) then
       out.offer_count := seen.read_count;
       out.offer_missed := plus(seen.read_missed, seen.lost);
     endif;
 
   case OP_RELEASE:
-    out.slot_write := true;
+    out.set_read_state := true;
     out.slot := seen.read_pointer;
     out.state := FREE;
     out.free := seen.free + 1;
     out.lost := 0;
     out.read_pointer := next_slot(seen.read_pointer);
     out.delivered := true;
-    out.offer_count := seen.read_count;
+    if !isundefined(seen.read_count) then out.offer_count := seen.read_count; endif;
 
   case OP_RECLAIM:
-    out.clear_hold := true;
-    if seen.read_state = READ then
-      out.slot_write := true;
+    if seen.reading then
+      out.set_read_state := true;
       out.slot := seen.read_pointer;
       out.state := FREE;
       out.free := seen.free + 1;
@@ -662,7 +743,7 @@ begin
   case OP_ABORT:
     assert slot_state[out.slot] = WRITTEN "abort without a written slot";
   case OP_OFFER:
-    assert out.slot_write -> slot_state[out.slot] = COMMITTED "stale table write: slot offered twice";
+    assert slot_state[out.slot] = COMMITTED "stale table write: slot offered twice";
   case OP_RELEASE:
     assert op.slot = read_pointer & slot_state[read_pointer] = READ "release of a slot not being read";
     assert reads_open = 0 "release with read bursts open";
@@ -678,7 +759,6 @@ begin
     write_queue[write_queue_length].count := op.count;
     write_queue_length := write_queue_length + 1;
     writes_open := writes_open + 1;
-    return;
   endif;
 
   if op.kind = OP_READ then
@@ -687,7 +767,6 @@ begin
     undefine read_queue[read_queue_length].count;
     read_queue_length := read_queue_length + 1;
     reads_open := reads_open + 1;
-    return;
   endif;
 
   if out.delivered then
@@ -700,7 +779,7 @@ begin
     undefine offered_missed;
   endif;
 
-  if op.kind = OP_RECLAIM & out.slot_write then undefine offered_missed; endif;
+  if op.kind = OP_RECLAIM & out.set_read_state then undefine offered_missed; endif;
 
   write_pointer := out.write_pointer;
   read_pointer := out.read_pointer;
@@ -709,8 +788,12 @@ begin
   paused := out.paused;
   missed := out.missed;
   lost := out.lost;
+  has_committed := out.committed != 0;
 
-  if out.slot_write then
+  if out.set_write_state then writing := out.state = WRITTEN; endif;
+  if out.set_read_state then reading := out.state = READ; endif;
+
+  if out.set_write_state | out.set_read_state then
     if out.state = FREE then
       forget_slot(out.slot);
     else
@@ -732,10 +815,10 @@ begin
     if out.granted then answer(true, out.slot); else answer(false, 0); endif;
   endif;
 
-  -- the offer is lost when the cell's memory side is already held
+  -- an offer into a cell held in reset is lost, and its slot stays read until the reclaim
   if out.offer then
     offered_missed := out.offer_missed;
-    if !hold | FAULT = 3 then
+    if !cells_reset() | FAULT = 3 then
       assert !offer.valid "offer cell still full";
       offer.valid := true;
       offer.slot := out.slot;
@@ -743,46 +826,63 @@ begin
       offer.missed := out.offer_missed;
     endif;
   endif;
-
-  -- a core reset seen again meanwhile keeps the hold
-  if out.clear_hold & core_reset = RUNNING then hold := false; endif;
 end;
 
+-- one memory clock. Every stage works from the registers as they were before the edge, and
+-- the write stage changes the tables last. A bubble gives the select stage to another
+-- channel or requester, which also stands for the cycles in which the lane's read
+-- requester does not have its turn.
 ruleset bubble: boolean do
   rule "clock"
     memory_side_running()
   ==>
   var
+    hold_after: boolean;
+    next_winner: winner_t;
     chosen: stage_t;
     seen: snapshot_t;
     out: result_t;
   begin
-    -- select and read sample the tables before this edge's write-back
+    hold_after := reset_seen | (hold & !(write_stage.valid & write_stage.kind = OP_RECLAIM));
+    form_winners(hold_after, next_winner);
+
     if bubble then
       clear_stage(chosen);
     else
       select(chosen);
     endif;
-    if read_stage.valid then
+
+    if select_stage.valid then
       read_tables(seen);
     else
       undefine seen;
     endif;
 
-    if write_stage.valid then write_back(write_stage, result); endif;
-
-    if decide_stage.valid then
-      decide(decide_stage, snapshot, out);
-      write_stage := decide_stage;
-      result := out;
+    if read_stage.valid then
+      decide(read_stage, snapshot, out);
     else
-      clear_stage(write_stage);
-      undefine result;
+      undefine out;
     endif;
 
+    if write_stage.valid then write_back(write_stage, result); endif;
+
+    write_stage := decide_stage;
+    result := decision;
     decide_stage := read_stage;
+    decision := out;
+    read_stage := select_stage;
     snapshot := seen;
-    read_stage := chosen;
+    select_stage := chosen;
+    winner := next_winner;
+
+    -- reset registers
+    hold := hold_after;
+    reset_seen := core_reset = SEEN;
+    if hold then
+      if FAULT != 3 then drop_offer(); endif;
+      drop_release();
+      clear_request_queue();
+    endif;
   end;
 end;
 
@@ -811,7 +911,7 @@ rule "read completes"
 begin
   alias head: read_queue[0] do
     assert slot_state[head.slot] = READ "slot read while not held by the lane";
-    if !lane_side_held() then
+    if !cells_reset() then
       assert data_queue_length < BURSTS "read data queue overflow";
       data_queue[data_queue_length] := memory[head.slot][head.burst];
       data_queue_length := data_queue_length + 1;
@@ -884,7 +984,7 @@ end;
 -- progress is judged in states where no further reset will start, otherwise a
 -- reset would always rescue a stuck ring and hide the deadlock.
 rule "no further resets"
-  resets_enabled
+  PROGRESS = 1 & resets_enabled
 ==>
 begin
   resets_enabled := false;
@@ -896,6 +996,7 @@ rule "core reset asserted"
 begin
   core_reset := ASSERTED;
   clear_lane();
+  flush_cells();
 end;
 
 rule "ring sees core reset"
@@ -903,14 +1004,11 @@ rule "ring sees core reset"
 ==>
 begin
   core_reset := SEEN;
-  hold := true;
-  drop_offer();
-  drop_release();
-  clear_request_queue();
 end;
 
+-- the reset lasts hundreds of memory cycles, so it ends only after hold is set
 rule "ring sees core reset end"
-  core_reset = SEEN
+  core_reset = SEEN & hold
 ==>
 begin
   core_reset := RUNNING;
@@ -936,6 +1034,18 @@ invariant "written slot sits at the write pointer"
 invariant "read slot sits at the read pointer"
   forall s: slot_t do slot_state[s] = READ -> s = read_pointer endforall;
 
+invariant "written flag matches the slot table"
+  writing = (slot_state[write_pointer] = WRITTEN);
+
+invariant "read flag matches the slot table"
+  reading = (slot_state[read_pointer] = READ);
+
+invariant "flags give the free slot at the write pointer"
+  (!writing & free != 0) = (slot_state[write_pointer] = FREE);
+
+invariant "flags give the committed slot at the read pointer"
+  (!reading & has_committed) = (slot_state[read_pointer] = COMMITTED);
+
 invariant "burst counters match the controller"
   writes_open = write_queue_length & reads_open = read_queue_length;
 
@@ -952,15 +1062,15 @@ invariant "offer only outside a hold"
 -- progress
 
 liveness "ring drains"
-  memory_reset = RUNNING & core_reset = RUNNING & !hold
+  PROGRESS = 0 | memory_reset = RUNNING & core_reset = RUNNING & !hold
   & (forall s: slot_t do slot_state[s] = FREE endforall)
   & writer_queue_length = 0 & writes_open = 0 & reads_open = 0
   & lane_phase = IDLE & !offer.valid & !release_valid;
 
 liveness "lane finishes a picture"
-  memory_reset = RUNNING & core_reset = RUNNING
+  PROGRESS = 0 | memory_reset = RUNNING & core_reset = RUNNING
   & lane_phase = READING & lane_received = BURSTS;
 
 liveness "capture commits a picture"
-  memory_side_running() & writer_queue_length > 0 & writer_queue[0].kind = FINISH
+  PROGRESS = 0 | memory_side_running() & writer_queue_length > 0 & writer_queue[0].kind = FINISH
   & writes_open = 0;
