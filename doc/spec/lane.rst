@@ -122,7 +122,8 @@ last region cost written       cost busy cleared, cycle count frozen
 
 The lane cycle count of a record is the number of core cycles from the cycle
 after the take to the cycle in which the last region cost is written.
-``last_cycles`` takes it at that point.
+``last_cycles`` takes the same count when the cost unit's done reaches the
+core, ``COST_RATIO`` cycles after the trailer sampled it.
 
 The search unit has no cancel input. It is reset through a ``cell_reset_sync``
 whose asynchronous input is the core reset combined with ``memory_in_reset``,
@@ -237,6 +238,130 @@ words. At most one closed record waits for ``record_start``. A record that
 completes while another waits is held until the waiting one is started, which
 stalls the lane. A memory reset moves the write pointer back to the start of
 the open record, so a cancelled picture leaves no words behind.
+
+Clock gates and the divided clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In silicon the lane stops the clock of each unit that is idle for long
+stretches and runs the cost unit on a divided core clock. Every gate is a
+``cell_clock_gate`` and the divider is a ``cell_clock_divider``, so the board
+variant of the same source has no gated or derived clock.
+
+At 1920 x 1080 the search needs 1.76 M core cycles per picture in R1 (2.55 M
+in R2), against the 5.0 M cycles that ten pictures per second leave at 50 MHz,
+so a lane is idle for about two thirds of the time in R1 and half of it in R2.
+Most units are also idle for part of each picture. The activity of each unit at
+full size follows from its own rate.
+
+========================  ======================================  ===================  =============
+Unit                      Work per picture                        Cycles at core rate  Share of 5.0 M
+========================  ======================================  ===================  =============
+Search unit (matchers)    one window column per cycle, 4,080      1,762,560 (R1)       35 % (R1)
+                          regions of 432 (R1) or 624 (R2) cycles  2,545,920 (R2)       51 % (R2)
+Intra estimator           about 165 cycles per region (16 beats   about 670,000        13 %
+                          at most one per 4 cycles, then about
+                          100 cycles to the result)
+Decimating filter         one word per two cycles, 518,400 words  1,036,800            21 %
+Cost unit                 two cycles per region and 12 for the    8,172                0.2 %
+                          decision and trailer
+========================  ======================================  ===================  =============
+
+The search, intra and filter pipelines handle one column, row or pixel per
+cycle while they work, so they run at the full core rate and are gated instead.
+The cost unit does two cycles of work per region, while a region arrives every
+432 core cycles in R1, so its rate would allow a ratio of up to 216. The ratio
+is 4 (``COST_RATIO``, 12.5 MHz), which already runs the unit's clock tree at a
+quarter of the core rate and keeps its added latency small: at most 8 core
+cycles per region (under 2 % of the region interval) and 48 core cycles for the
+decision and trailer. The lane controller, the reader, the staging buffer, the
+writer, the reference loader and the result buffer stay on the core clock,
+because they serve the memory ports and the result stream at the core rate.
+
+================  ========================  ======================================================
+Instance          Cell                      Clock runs while
+================  ========================  ======================================================
+``matcher_gate``  ``cell_clock_gate``       a column is between issue and the end of the cost
+                                            pipeline (operand registers, both matchers' difference
+                                            trees, SAD registers, ``paff_search_cost``)
+``intra_gate``    ``cell_clock_gate``       a beat is offered, a region is being received, or a
+                                            region is in progress up to its result
+``filter_gate``   ``cell_clock_gate``       a word is accepted or loaded, or any stage from H1 to
+                                            V4 holds a pixel
+``cost_divider``  ``cell_clock_divider``    always, ``RATIO`` = ``COST_RATIO`` = 4, clocks
+                                            ``paff_cost``
+================  ========================  ======================================================
+
+So the matchers are stopped between pictures and whenever the search waits for
+the window, for the reference reader or for the region stream. The estimator
+is stopped while it waits for the stream, and its output register stays on the
+core clock, so it is also stopped while its result waits for the cost unit.
+The filter pipeline is stopped while the reader waits for the bus and while the
+staging buffer has no free half.
+
+Gate enables
+""""""""""""
+
+A gated register is written on a core clock edge only when the gate enable was
+high in the cycle before that edge. Every enable is a register of the core
+clock, so the enables do not add logic in front of the wide register banks. It
+is set a cycle ahead of the work from the state of the stage before: the
+matcher enable from ``region_start``, the issue flag and the column flags of
+every pipeline stage, the filter enable from the accepted word and the stage
+valid flags. An enable falls only when every stage behind its gate is empty,
+so no pulse or valid flag is left standing behind a stopped clock.
+
+The intra estimator cannot see a beat a cycle ahead, so its ``region_ready`` is
+high only while its enable is high. A region offered to a stopped estimator is
+taken one cycle later, and the enable stays high until the region's last beat
+because the stream sends a beat at most every fourth cycle.
+
+In the board variant ``gated_clk`` is the core clock and ``clk_enable`` is the
+enable register, which every gated register uses as its clock enable. The
+difference trees are built from ``cell_sad_column``, which has no enable, so on
+the board they keep running. Their sums are read only for the columns that
+the column flags mark valid, and the gate stays open from the first column of
+a step until its last SAD, so both variants read the same sums.
+
+Divided unit boundary
+"""""""""""""""""""""
+
+The silicon divider gates the core clock with its phase instead of toggling a
+register, so every divided edge is a core clock edge. Paths between the core
+and the cost unit are then single-cycle paths of the core clock, and no
+simulator orders the two domains differently. In the board variant the cost
+unit runs on the core clock with ``phase`` as the enable of every register. In
+both variants the cost unit samples its inputs at the edge that ends a phase
+cycle, and the core treats its outputs as follows.
+
+=============================================  ===========================================
+Signal                                         At the boundary
+=============================================  ===========================================
+``start``, ``cancel``                          held in a core register until the end of the
+                                               next phase cycle
+``search_ready``, ``intra_ready``              ANDed with ``phase``
+``write_valid``, ``close_valid``               ANDed with ``phase``
+``done``, ``record_done``                      ANDed with ``phase``, one core cycle per pulse
+``write_valid`` for ``stalled``                taken without ``phase``, so the flag is a level
+result buffer cancel                           the held ``cancel``, so the buffer and the
+                                               cost unit drop the same words
+=============================================  ===========================================
+
+The cost unit's picture inputs (size, count, settings, reference flag) are
+latched by the lane controller at the take and do not change before the cost
+unit is done. The cycle counter changes every cycle and is sampled on a divided
+edge, which is the edge that writes the last region pair.
+
+Clock tests
+"""""""""""
+
+The lane unit testbench runs on both cell variants, with the latch-based gates
+and the gated divider in silicon, and compares the records of the two runs byte
+for byte, lane cycle counts included. It also checks that ``last_cycles`` shows
+each record's cycle count. The search unit testbench runs on both variants. The
+synthesized board netlist is checked by ``tools/clock_plan.py`` against the
+clock plan of the pin plan document: every clock pin of a flip-flop, block RAM,
+multiplier, I/O register or PLL must be driven from a planned clock, and every
+planned clock must drive at least one.
 
 Trace vector sources
 ^^^^^^^^^^^^^^^^^^^^

@@ -3,6 +3,7 @@ module paff_cost #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        enable,
     input  logic        start,
     input  logic        cancel,
 
@@ -97,7 +98,7 @@ module paff_cost #(
             picture_reference <= 1'b0;
             last_region_x <= '0;
             last_band <= '0;
-        end else if (start) begin
+        end else if (enable && start) begin
             picture_reference <= use_reference;
             last_region_x <= regions_per_band - 7'd1;
             last_band <= bands - 6'd1;
@@ -132,7 +133,7 @@ module paff_cost #(
             step <= '0;
             done <= 1'b0;
             record_done <= 1'b0;
-        end else if (cancel) begin
+        end else if (enable && cancel) begin
             phase <= TAKE;
             region_x <= '0;
             region_y <= '0;
@@ -141,7 +142,7 @@ module paff_cost #(
             sum_field <= '0;
             done <= 1'b0;
             record_done <= 1'b0;
-        end else begin
+        end else if (enable) begin
             done <= 1'b0;
             record_done <= 1'b0;
             case (phase)
@@ -198,7 +199,7 @@ module paff_cost #(
     end
 
     always_ff @(posedge clk) begin
-        if (phase == REGION && write_ready && final_region) begin
+        if (enable && phase == REGION && write_ready && final_region) begin
             flags_reference <= {6'd0, picture_reference, 1'b0};
             trailer_set_number <= set_number;
             trailer_count <= count;
@@ -222,16 +223,17 @@ module paff_cost #(
     logic [47:0] frame_product;
     logic [47:0] field_product;
 
-    always_ff @(posedge clk) begin
-        frame_low <= w_frame * trailer_sum_frame[15:0];
-        frame_high <= w_frame * trailer_sum_frame[31:16];
-        field_low <= w_field * trailer_sum_field[15:0];
-        field_high <= w_field * trailer_sum_field[31:16];
-        frame_product <= {frame_high, 16'd0} + 48'(frame_low);
-        field_product <= {field_high, 16'd0} + 48'(field_low);
-        if (phase == DECIDE && step == 3'd3)
-            field_pair <= field_product < frame_product;
-    end
+    always_ff @(posedge clk)
+        if (enable) begin
+            frame_low <= w_frame * trailer_sum_frame[15:0];
+            frame_high <= w_frame * trailer_sum_frame[31:16];
+            field_low <= w_field * trailer_sum_field[15:0];
+            field_high <= w_field * trailer_sum_field[31:16];
+            frame_product <= {frame_high, 16'd0} + 48'(frame_low);
+            field_product <= {field_high, 16'd0} + 48'(field_low);
+            if (phase == DECIDE && step == 3'd3)
+                field_pair <= field_product < frame_product;
+        end
 
     // region pairs, then the seven trailer words
     assign write_valid = phase == REGION || phase == TRAILER;

@@ -184,6 +184,28 @@ module paff_filter (
         end
     end
 
+    // The pipeline clock runs while a word is loaded or any stage holds a
+    // pixel. The enable is a register, so it is set a cycle ahead from the
+    // accepted word and the valid flags.
+    logic filter_active;
+    logic filter_clk;
+    logic filter_enable;
+    logic pipeline_busy;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            filter_active <= 1'b0;
+        else
+            filter_active <= accept || loaded || pipeline_busy;
+
+    cell_clock_gate filter_gate (
+        .clk,
+        .enable(filter_active),
+        .test_enable(1'b0),
+        .gated_clk(filter_clk),
+        .clk_enable(filter_enable)
+    );
+
     // horizontal pass
     logic        h1_valid;
     logic [3:0][7:0] h1_pixel;
@@ -195,45 +217,46 @@ module paff_filter (
     logic [7:0]  h3_value;
     position_t   h3_position;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             h1_valid <= 1'b0;
             h2_valid <= 1'b0;
             h3_valid <= 1'b0;
-        end else if (cancel) begin
+        end else if (filter_enable && cancel) begin
             h1_valid <= 1'b0;
             h2_valid <= 1'b0;
             h3_valid <= 1'b0;
-        end else begin
+        end else if (filter_enable) begin
             h1_valid <= loaded;
             h2_valid <= h1_valid;
             h3_valid <= h2_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!phase) begin
-            h1_pixel[0] <= previous[7:0];
-            h1_pixel[1] <= previous[15:8];
-            h1_pixel[2] <= current[7:0];
-            h1_pixel[3] <= current[15:8];
-        end else begin
-            h1_pixel[0] <= current[7:0];
-            h1_pixel[1] <= current[15:8];
-            h1_pixel[2] <= current[23:16];
-            h1_pixel[3] <= current[31:24];
+    always_ff @(posedge filter_clk)
+        if (filter_enable) begin
+            if (!phase) begin
+                h1_pixel[0] <= previous[7:0];
+                h1_pixel[1] <= previous[15:8];
+                h1_pixel[2] <= current[7:0];
+                h1_pixel[3] <= current[15:8];
+            end else begin
+                h1_pixel[0] <= current[7:0];
+                h1_pixel[1] <= current[15:8];
+                h1_pixel[2] <= current[23:16];
+                h1_pixel[3] <= current[31:24];
+            end
+            h1_position <= current_position;
+            h1_position.column[0] <= phase;
+            h1_position.last <= current_position.last && phase;
+
+            for (int k = 0; k < 4; k++)
+                h2_product[k] <= $signed(h_taps[8*k +: 8]) * $signed({1'b0, h1_pixel[k]});
+            h2_position <= h1_position;
+
+            h3_value <= round_clip(h2_product[0], h2_product[1], h2_product[2], h2_product[3]);
+            h3_position <= h2_position;
         end
-        h1_position <= current_position;
-        h1_position.column[0] <= phase;
-        h1_position.last <= current_position.last && phase;
-
-        for (int k = 0; k < 4; k++)
-            h2_product[k] <= $signed(h_taps[8*k +: 8]) * $signed({1'b0, h1_pixel[k]});
-        h2_position <= h1_position;
-
-        h3_value <= round_clip(h2_product[0], h2_product[1], h2_product[2], h2_product[3]);
-        h3_position <= h2_position;
-    end
 
     // vertical pass, field row i = row[4:1] of field row[0], outputs on odd i
     logic        odd_row;
@@ -299,18 +322,18 @@ module paff_filter (
         v1_rows[3] = v1_value;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             v1_valid <= 1'b0;
             v2_valid <= 1'b0;
             v3_valid <= 1'b0;
             v4_valid <= 1'b0;
-        end else if (cancel) begin
+        end else if (filter_enable && cancel) begin
             v1_valid <= 1'b0;
             v2_valid <= 1'b0;
             v3_valid <= 1'b0;
             v4_valid <= 1'b0;
-        end else begin
+        end else if (filter_enable) begin
             v1_valid <= h3_valid;
             v2_valid <= v1_valid && v1_odd;
             v3_valid <= v2_valid;
@@ -318,26 +341,29 @@ module paff_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        v1_odd <= odd_row;
-        v1_value <= h3_value;
-        v1_position <= h3_position;
+    always_ff @(posedge filter_clk)
+        if (filter_enable) begin
+            v1_odd <= odd_row;
+            v1_value <= h3_value;
+            v1_position <= h3_position;
 
-        v2_rows <= v1_rows;
-        v2_position <= v1_position;
+            v2_rows <= v1_rows;
+            v2_position <= v1_position;
 
-        for (int k = 0; k < 4; k++)
-            v3_product[k] <= $signed(v_taps[8*k +: 8]) * $signed({1'b0, v2_rows[k]});
-        v3_position <= v2_position;
+            for (int k = 0; k < 4; k++)
+                v3_product[k] <= $signed(v_taps[8*k +: 8]) * $signed({1'b0, v2_rows[k]});
+            v3_position <= v2_position;
 
-        v4_value <= round_clip(v3_product[0], v3_product[1], v3_product[2], v3_product[3]);
-        v4_position <= v3_position;
-    end
+            v4_value <= round_clip(v3_product[0], v3_product[1], v3_product[2], v3_product[3]);
+            v4_position <= v3_position;
+        end
+
+    assign pipeline_busy = h1_valid || h2_valid || h3_valid || v1_valid || v2_valid || v3_valid || v4_valid;
 
     // four outputs to a staging word, output row 2m + f
     logic [23:0] assembled;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             assembled <= '0;
             stage_write <= 1'b0;
@@ -345,7 +371,7 @@ module paff_filter (
             stage_data <= '0;
             chunk_done <= 1'b0;
             chunk_done_buffer <= 1'b0;
-        end else begin
+        end else if (filter_enable) begin
             stage_write <= 1'b0;
             chunk_done <= 1'b0;
             if (v4_valid && !cancel) begin

@@ -39,16 +39,42 @@ module paff_intra (
     logic [2:0]      mode;
     logic            last_mode;
 
-    // region rows shift in from the stream
-    assign region_ready = phase == CAPTURE;
+    // The clock runs from the first beat of a region until its result is in
+    // the output register. The enable is a register, so a waiting region is
+    // taken one cycle after it is offered, and the middle of a region keeps
+    // the clock running between its beats.
+    logic intra_active;
+    logic intra_clk;
+    logic intra_enable;
+    logic receiving;
+    logic beat_taken;
+    logic result_sent;
 
-    always_ff @(posedge clk) begin
-        if (region_valid && region_ready) begin
-            rows <= {region_row, rows[15:1]};
-        end else if (phase == ROWS && last_mode) begin
-            rows <= {rows[0], rows[15:1]};
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            intra_active <= 1'b0;
+        else
+            intra_active <= region_valid || receiving || phase != CAPTURE;
+
+    cell_clock_gate intra_gate (
+        .clk,
+        .enable(intra_active),
+        .test_enable(1'b0),
+        .gated_clk(intra_clk),
+        .clk_enable(intra_enable)
+    );
+
+    // region rows shift in from the stream
+    assign region_ready = phase == CAPTURE && intra_active;
+    assign beat_taken = region_valid && region_ready;
+
+    always_ff @(posedge intra_clk)
+        if (intra_enable) begin
+            if (beat_taken)
+                rows <= {region_row, rows[15:1]};
+            else if (phase == ROWS && last_mode)
+                rows <= {rows[0], rows[15:1]};
         end
-    end
 
     // line buffer, rows 16 by - 2 and 16 by - 1 of the band above at each region column
     logic        line_enable;
@@ -79,8 +105,8 @@ module paff_intra (
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        if (phase == LINE_READ) begin
+    always_ff @(posedge intra_clk)
+        if (intra_enable && phase == LINE_READ)
             case (step)
                 3'd1: top_odd[31:0] <= line_read_data;
                 3'd2: top_odd[63:32] <= line_read_data;
@@ -88,8 +114,6 @@ module paff_intra (
                 3'd4: top_even[63:32] <= line_read_data;
                 default: ;
             endcase
-        end
-    end
 
     // prediction sums and DC values
     logic [10:0] left_sum [4];
@@ -135,14 +159,13 @@ module paff_intra (
             return 8'd128;
     endfunction
 
-    always_ff @(posedge clk) begin
-        if (phase == PREDICT) begin
+    always_ff @(posedge intra_clk)
+        if (intra_enable && phase == PREDICT) begin
             dc[U] <= dc_value(left_sum[U], top_sum[U], left_exists, top_exists);
             dc[L] <= dc_value(left_sum[L], top_sum[L], left_exists, 1'b1);
             dc[T] <= dc_value(left_sum[T], top_sum[T], left_exists, top_exists);
             dc[B] <= dc_value(left_sum[B], top_sum[B], left_exists, top_exists);
         end
-    end
 
     // row SADs, the horizontal one is shared by the frame and the field block
     function automatic logic [10:0] row_sad(input logic [63:0] row, input logic [63:0] prediction);
@@ -186,34 +209,35 @@ module paff_intra (
 
     assign last_mode = mode == 3'd4;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge intra_clk or negedge rst_n) begin
         if (!rst_n) begin
             prediction_valid <= 1'b0;
             sad_valid <= 1'b0;
-        end else begin
+        end else if (intra_enable) begin
             prediction_valid <= phase == ROWS && !cancel;
             sad_valid <= prediction_valid && !cancel;
         end
     end
 
-    always_ff @(posedge clk) begin
-        prediction_row <= current;
-        prediction_mode <= mode;
-        prediction_frame_block <= frame_block;
-        prediction_field_block <= field_block;
-        case (mode)
-            3'd0: prediction <= {8{left[0]}};
-            3'd1: prediction <= top_frame;
-            3'd2: prediction <= top_field;
-            3'd3: prediction <= {8{dc[frame_block ? L : U]}};
-            default: prediction <= {8{dc[field_block ? B : T]}};
-        endcase
+    always_ff @(posedge intra_clk)
+        if (intra_enable) begin
+            prediction_row <= current;
+            prediction_mode <= mode;
+            prediction_frame_block <= frame_block;
+            prediction_field_block <= field_block;
+            case (mode)
+                3'd0: prediction <= {8{left[0]}};
+                3'd1: prediction <= top_frame;
+                3'd2: prediction <= top_field;
+                3'd3: prediction <= {8{dc[frame_block ? L : U]}};
+                default: prediction <= {8{dc[field_block ? B : T]}};
+            endcase
 
-        sad <= row_sad(prediction_row, prediction);
-        sad_mode <= prediction_mode;
-        sad_frame_block <= prediction_frame_block;
-        sad_field_block <= prediction_field_block;
-    end
+            sad <= row_sad(prediction_row, prediction);
+            sad_mode <= prediction_mode;
+            sad_frame_block <= prediction_frame_block;
+            sad_field_block <= prediction_field_block;
+        end
 
     // block SADs per mode, the horizontal SAD of a row counts for its frame and its field block
     logic [13:0] sad_mode_dc [4];
@@ -225,26 +249,27 @@ module paff_intra (
     assign frame_target = {1'b0, sad_frame_block};
     assign field_target = {1'b1, sad_field_block};
 
-    always_ff @(posedge clk) begin
-        if (phase == PREDICT) begin
-            for (int k = 0; k < 4; k++) begin
-                sad_mode_dc[k] <= '0;
-                sad_mode_h[k] <= '0;
-                sad_mode_v[k] <= '0;
-            end
-        end else if (sad_valid) begin
-            case (sad_mode)
-                3'd0: begin
-                    sad_mode_h[frame_target] <= sad_mode_h[frame_target] + 14'(sad);
-                    sad_mode_h[field_target] <= sad_mode_h[field_target] + 14'(sad);
+    always_ff @(posedge intra_clk)
+        if (intra_enable) begin
+            if (phase == PREDICT) begin
+                for (int k = 0; k < 4; k++) begin
+                    sad_mode_dc[k] <= '0;
+                    sad_mode_h[k] <= '0;
+                    sad_mode_v[k] <= '0;
                 end
-                3'd1: sad_mode_v[frame_target] <= sad_mode_v[frame_target] + 14'(sad);
-                3'd2: sad_mode_v[field_target] <= sad_mode_v[field_target] + 14'(sad);
-                3'd3: sad_mode_dc[frame_target] <= sad_mode_dc[frame_target] + 14'(sad);
-                default: sad_mode_dc[field_target] <= sad_mode_dc[field_target] + 14'(sad);
-            endcase
+            end else if (sad_valid) begin
+                case (sad_mode)
+                    3'd0: begin
+                        sad_mode_h[frame_target] <= sad_mode_h[frame_target] + 14'(sad);
+                        sad_mode_h[field_target] <= sad_mode_h[field_target] + 14'(sad);
+                    end
+                    3'd1: sad_mode_v[frame_target] <= sad_mode_v[frame_target] + 14'(sad);
+                    3'd2: sad_mode_v[field_target] <= sad_mode_v[field_target] + 14'(sad);
+                    3'd3: sad_mode_dc[frame_target] <= sad_mode_dc[frame_target] + 14'(sad);
+                    default: sad_mode_dc[field_target] <= sad_mode_dc[field_target] + 14'(sad);
+                endcase
+            end
         end
-    end
 
     // lowest SAD of the modes that exist
     function automatic logic [15:0] lowest(input logic [13:0] dc_sad, input logic [13:0] h_sad,
@@ -261,90 +286,99 @@ module paff_intra (
 
     logic [63:0] selected_cost;
 
-    always_ff @(posedge clk) begin
-        if (phase == SELECT) begin
+    always_ff @(posedge intra_clk)
+        if (intra_enable && phase == SELECT) begin
             selected_cost[15:0] <= lowest(sad_mode_dc[U], sad_mode_h[U], sad_mode_v[U], left_exists, top_exists);
             selected_cost[31:16] <= lowest(sad_mode_dc[L], sad_mode_h[L], sad_mode_v[L], left_exists, 1'b1);
             selected_cost[47:32] <= lowest(sad_mode_dc[T], sad_mode_h[T], sad_mode_v[T], left_exists, top_exists);
             selected_cost[63:48] <= lowest(sad_mode_dc[B], sad_mode_h[B], sad_mode_v[B], left_exists, top_exists);
         end
-    end
 
     // sequence per region
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge intra_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= CAPTURE;
+            receiving <= 1'b0;
             step <= '0;
             row_index <= '0;
             mode <= '0;
             column <= '0;
             left_exists <= 1'b0;
             top_exists <= 1'b0;
-            intra_valid <= 1'b0;
-            intra_cost <= '0;
-        end else if (cancel) begin
-            phase <= CAPTURE;
-            intra_valid <= 1'b0;
-        end else begin
-            if (intra_valid && intra_ready)
-                intra_valid <= 1'b0;
-            case (phase)
-                CAPTURE:
-                    if (region_valid) begin
-                        if (region_first) begin
-                            column <= region_x[6:0];
-                            left_exists <= region_x != 8'd0;
-                            top_exists <= region_y != 6'd0;
+        end else if (intra_enable) begin
+            if (cancel) begin
+                phase <= CAPTURE;
+                receiving <= 1'b0;
+            end else
+                case (phase)
+                    CAPTURE:
+                        if (beat_taken) begin
+                            receiving <= !region_last;
+                            if (region_first) begin
+                                column <= region_x[6:0];
+                                left_exists <= region_x != 8'd0;
+                                top_exists <= region_y != 6'd0;
+                            end
+                            if (region_last) begin
+                                step <= '0;
+                                phase <= LINE_READ;
+                            end
                         end
-                        if (region_last) begin
-                            step <= '0;
-                            phase <= LINE_READ;
-                        end
+                    LINE_READ: begin
+                        step <= step + 3'd1;
+                        if (step == 3'd7)
+                            phase <= PREDICT;
                     end
-                LINE_READ: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd7)
-                        phase <= PREDICT;
-                end
-                PREDICT: begin
-                    row_index <= '0;
-                    mode <= '0;
-                    phase <= ROWS;
-                end
-                ROWS: begin
-                    mode <= mode + 3'd1;
-                    if (last_mode) begin
+                    PREDICT: begin
+                        row_index <= '0;
                         mode <= '0;
-                        row_index <= row_index + 5'd1;
-                        if (row_index == 5'd15)
-                            phase <= SELECT;
+                        phase <= ROWS;
                     end
-                end
-                SELECT:
-                    if (!prediction_valid && !sad_valid)
-                        phase <= SEND;
-                // the result register frees the estimator for the next region at once
-                SEND:
-                    if (!intra_valid || intra_ready) begin
-                        intra_valid <= 1'b1;
-                        intra_cost <= selected_cost;
-                        phase <= CAPTURE;
+                    ROWS: begin
+                        mode <= mode + 3'd1;
+                        if (last_mode) begin
+                            mode <= '0;
+                            row_index <= row_index + 5'd1;
+                            if (row_index == 5'd15)
+                                phase <= SELECT;
+                        end
                     end
-                default: phase <= CAPTURE;
-            endcase
+                    SELECT:
+                        if (!prediction_valid && !sad_valid)
+                            phase <= SEND;
+                    SEND:
+                        if (result_sent)
+                            phase <= CAPTURE;
+                    default: phase <= CAPTURE;
+                endcase
         end
     end
 
+    // The output register stays on the core clock, so the estimator's clock can
+    // stop while the result waits for the cost unit. It frees the estimator for
+    // the next region at once.
+    assign result_sent = intra_active && phase == SEND && !cancel && (!intra_valid || intra_ready);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            intra_valid <= 1'b0;
+            intra_cost <= '0;
+        end else if (cancel)
+            intra_valid <= 1'b0;
+        else if (result_sent) begin
+            intra_valid <= 1'b1;
+            intra_cost <= selected_cost;
+        end else if (intra_ready)
+            intra_valid <= 1'b0;
+
     // row 7 is the top row of the lower frame block
-    always_ff @(posedge clk) begin
-        if (phase == LINE_READ && step == 3'd0)
+    always_ff @(posedge intra_clk)
+        if (intra_enable && phase == LINE_READ && step == 3'd0)
             row_seven <= rows[7];
-    end
 
     // the region's last column is the next region's left column
-    always_ff @(posedge clk) begin
-        if (phase == ROWS && last_mode)
+    always_ff @(posedge intra_clk)
+        if (intra_enable && phase == ROWS && last_mode)
             left <= {current[63:56], left[15:1]};
-    end
 
 endmodule

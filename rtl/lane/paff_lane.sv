@@ -377,7 +377,44 @@ module paff_lane #(
         .intra_cost(intra_cost)
     );
 
+    // The cost unit runs on the core clock divided by COST_RATIO. Its inputs are
+    // sampled on the divided edge, so start and cancel are held until then, and
+    // every handshake and pulse it returns counts only in the phase cycle.
+    localparam int COST_RATIO = 4;
+
+    logic cost_clk;
+    logic cost_phase;
+    logic start_held;
+    logic cancel_held;
+    logic cost_start;
+    logic cost_cancel;
+
+    cell_clock_divider #(.RATIO(COST_RATIO)) cost_divider (
+        .clk,
+        .rst_n,
+        .divided_clk(cost_clk),
+        .phase(cost_phase)
+    );
+
+    assign cost_start = start || start_held;
+    assign cost_cancel = cancel || cancel_held;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            start_held <= 1'b0;
+            cancel_held <= 1'b0;
+        end else begin
+            start_held <= cost_start && !cost_phase;
+            cancel_held <= cost_cancel && !cost_phase;
+        end
+
     // cost unit and result buffer
+    logic        cost_ready;
+    logic        cost_intra_ready;
+    logic        cost_write_valid;
+    logic        cost_close_valid;
+    logic        cost_finished;
+    logic        cost_recorded;
     logic        result_write_valid;
     logic        result_write_ready;
     logic [31:0] result_write_data;
@@ -389,10 +426,11 @@ module paff_lane #(
     logic [4:0]  cost_state;
 
     paff_cost #(.CHANNEL(CHANNEL)) cost (
-        .clk(clk),
+        .clk(cost_clk),
         .rst_n(rst_n),
-        .start(start),
-        .cancel(cancel),
+        .enable(cost_phase),
+        .start(cost_start),
+        .cancel(cost_cancel),
         .use_reference(use_reference),
         .width(width),
         .height(height),
@@ -404,28 +442,36 @@ module paff_lane #(
         .regions_per_band(width[10:4]),
         .bands(bands),
         .search_valid(search_valid),
-        .search_ready(search_ready),
+        .search_ready(cost_ready),
         .search_cost(search_cost),
         .intra_valid(intra_valid),
-        .intra_ready(intra_ready),
+        .intra_ready(cost_intra_ready),
         .intra_cost(intra_cost),
-        .write_valid(result_write_valid),
+        .write_valid(cost_write_valid),
         .write_ready(result_write_ready),
         .write_data(result_write_data),
-        .close_valid(close_valid),
+        .close_valid(cost_close_valid),
         .close_ready(close_ready),
         .close_words(close_words),
-        .done(cost_done),
-        .record_done(record_done),
+        .done(cost_finished),
+        .record_done(cost_recorded),
         .region_index(region_index),
         .trace_cost(trace_cost),
         .state(cost_state)
     );
 
+    assign search_ready = cost_ready && cost_phase;
+    assign intra_ready = cost_intra_ready && cost_phase;
+    assign result_write_valid = cost_write_valid && cost_phase;
+    assign close_valid = cost_close_valid && cost_phase;
+    assign cost_done = cost_finished && cost_phase;
+    assign record_done = cost_recorded && cost_phase;
+    assign stalled = cost_write_valid && !result_write_ready;
+
     paff_result_buffer results (
         .clk(clk),
         .rst_n(rst_n),
-        .cancel(cancel),
+        .cancel(cost_cancel),
         .write_valid(result_write_valid),
         .write_ready(result_write_ready),
         .write_data(result_write_data),
@@ -436,8 +482,7 @@ module paff_lane #(
         .record_words(record_words),
         .record_start(record_start),
         .record_read(record_read),
-        .record_data(record_data),
-        .stalled(stalled)
+        .record_data(record_data)
     );
 
     // status
@@ -450,9 +495,9 @@ module paff_lane #(
             free_cycles <= '0;
         end else begin
             free_cycles <= free_cycles + 7'd1;
-            // the trailer samples the counter one cycle before done, and the counter steps once more
+            // the trailer samples the counter a divided cycle before done is seen here
             if (cost_done)
-                last_cycles <= cycles - 32'd1;
+                last_cycles <= cycles - 32'(COST_RATIO);
             if (record_done)
                 record_count <= record_count + 32'd1;
         end

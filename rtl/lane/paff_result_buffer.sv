@@ -16,9 +16,7 @@ module paff_result_buffer (
     output logic [12:0] record_words,
     input  logic        record_start,
     input  logic        record_read,
-    output logic [31:0] record_data,
-
-    output logic        stalled
+    output logic [31:0] record_data
 );
 
     logic [12:0] write_pointer;
@@ -28,7 +26,6 @@ module paff_result_buffer (
     // full when every word written is still unsent
     assign write_ready = !(write_pointer[12] != read_pointer[12]
                            && write_pointer[11:0] == read_pointer[11:0]);
-    assign stalled = write_valid && !write_ready;
 
     // one complete record waits at most, the next one is closed after it is taken
     assign close_ready = !record_ready || record_start;

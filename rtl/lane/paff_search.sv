@@ -428,6 +428,35 @@ module paff_search #(
 
     assign switch_5 = switch_p[5];
 
+    // The matcher clock runs while a column is anywhere between issue and the
+    // cost pipeline. Its enable is a register, so it is set a cycle ahead from
+    // region_start and from the column flags of the stage before.
+    logic matcher_active;
+    logic matcher_clk;
+    logic matcher_enable;
+    logic columns_in_flight;
+    logic scoring;
+
+    always_comb begin
+        columns_in_flight = issuing;
+        for (int stage = 1; stage <= 8; stage++)
+            columns_in_flight |= valid_p[stage];
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            matcher_active <= 1'b0;
+        else
+            matcher_active <= region_start || columns_in_flight || scoring;
+
+    cell_clock_gate matcher_gate (
+        .clk,
+        .enable(matcher_active),
+        .test_enable(1'b0),
+        .gated_clk(matcher_clk),
+        .clk_enable(matcher_enable)
+    );
+
     // tree operands
     logic [63:0]  upper_reference;
     logic [63:0]  lower_reference;
@@ -439,30 +468,31 @@ module paff_search #(
     logic [511:0] field_current;
     logic         bottom_6;
 
-    always_ff @(posedge clk) begin
-        upper_reference <= step_p[5][0] ? frame_rows[8 +: 64] : frame_rows[0 +: 64];
-        lower_reference <= step_p[5][0] ? frame_rows[72 +: 64] : frame_rows[64 +: 64];
-        field_reference_6 <= field_rows;
-        bottom_6 <= step_p[5][0];
-        for (int row = 0; row < 8; row++) begin
-            top_reference[8 * row +: 8] <= field_reference_6[16 * row +: 8];
-            bottom_reference[8 * row +: 8] <= field_reference_6[16 * row + 8 +: 8];
-        end
-        if (switch_5)
+    always_ff @(posedge matcher_clk)
+        if (matcher_enable) begin
+            upper_reference <= step_p[5][0] ? frame_rows[8 +: 64] : frame_rows[0 +: 64];
+            lower_reference <= step_p[5][0] ? frame_rows[72 +: 64] : frame_rows[64 +: 64];
+            field_reference_6 <= field_rows;
+            bottom_6 <= step_p[5][0];
             for (int row = 0; row < 8; row++) begin
-                upper_current[64 * row +: 64] <= shadow[row];
-                lower_current[64 * row +: 64] <= shadow[row + 8];
+                top_reference[8 * row +: 8] <= field_reference_6[16 * row +: 8];
+                bottom_reference[8 * row +: 8] <= field_reference_6[16 * row + 8 +: 8];
             end
-        for (int row = 0; row < 8; row++) begin
-            logic [63:0] even_row;
-            logic [63:0] odd_row;
-            even_row = row < 4 ? upper_current[128 * row +: 64] : lower_current[128 * (row - 4) +: 64];
-            odd_row = row < 4 ? upper_current[128 * row + 64 +: 64] : lower_current[128 * (row - 4) + 64 +: 64];
-            field_current[64 * row +: 64] <= bottom_6 ? odd_row : even_row;
+            if (switch_5)
+                for (int row = 0; row < 8; row++) begin
+                    upper_current[64 * row +: 64] <= shadow[row];
+                    lower_current[64 * row +: 64] <= shadow[row + 8];
+                end
+            for (int row = 0; row < 8; row++) begin
+                logic [63:0] even_row;
+                logic [63:0] odd_row;
+                even_row = row < 4 ? upper_current[128 * row +: 64] : lower_current[128 * (row - 4) +: 64];
+                odd_row = row < 4 ? upper_current[128 * row + 64 +: 64] : lower_current[128 * (row - 4) + 64 +: 64];
+                field_current[64 * row +: 64] <= bottom_6 ? odd_row : even_row;
+            end
         end
-    end
 
-    // difference trees
+    // difference trees, which have no enable and keep running on the board
     logic [13:0] sad_upper_11;
     logic [13:0] sad_lower_11;
     logic [13:0] sad_upper;
@@ -471,18 +501,19 @@ module paff_search #(
     logic [13:0] sad_field_bottom;
 
     paff_matcher_tree upper_tree (
-        .clk, .reference_column(upper_reference), .current_block(upper_current), .sad(sad_upper_11));
+        .clk(matcher_clk), .reference_column(upper_reference), .current_block(upper_current), .sad(sad_upper_11));
     paff_matcher_tree lower_tree (
-        .clk, .reference_column(lower_reference), .current_block(lower_current), .sad(sad_lower_11));
+        .clk(matcher_clk), .reference_column(lower_reference), .current_block(lower_current), .sad(sad_lower_11));
     paff_matcher_tree top_tree (
-        .clk, .reference_column(top_reference), .current_block(field_current), .sad(sad_field_top));
+        .clk(matcher_clk), .reference_column(top_reference), .current_block(field_current), .sad(sad_field_top));
     paff_matcher_tree bottom_tree (
-        .clk, .reference_column(bottom_reference), .current_block(field_current), .sad(sad_field_bottom));
+        .clk(matcher_clk), .reference_column(bottom_reference), .current_block(field_current), .sad(sad_field_bottom));
 
-    always_ff @(posedge clk) begin
-        sad_upper <= sad_upper_11;
-        sad_lower <= sad_lower_11;
-    end
+    always_ff @(posedge matcher_clk)
+        if (matcher_enable) begin
+            sad_upper <= sad_upper_11;
+            sad_lower <= sad_lower_11;
+        end
 
     // costs, minimum search, predictors
     logic        result_valid;
@@ -490,8 +521,9 @@ module paff_search #(
     logic [63:0] result_vector;
 
     paff_search_cost #(.RANGE_FIELD_Y(RANGE_FIELD_Y)) cost (
-        .clk,
+        .clk(matcher_clk),
         .rst_n,
+        .enable(matcher_enable),
         .lambda(picture_lambda),
         .tag_valid(valid_p[8]),
         .tag_column(column_p[8]),
@@ -503,7 +535,8 @@ module paff_search #(
         .sad_field_bottom,
         .result_valid,
         .result_cost,
-        .result_vector
+        .result_vector,
+        .busy(scoring)
     );
 
     // result buffer, two entries

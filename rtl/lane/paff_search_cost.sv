@@ -3,6 +3,7 @@ module paff_search_cost #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         enable,
     input  logic [7:0]   lambda,
 
     // column tags, four cycles ahead of the SADs
@@ -18,7 +19,8 @@ module paff_search_cost #(
 
     output logic         result_valid,
     output logic [63:0]  result_cost,
-    output logic [63:0]  result_vector
+    output logic [63:0]  result_vector,
+    output logic         busy
 );
 
     localparam int STEPS = 2 * (2 * RANGE_FIELD_Y + 1);
@@ -43,20 +45,21 @@ module paff_search_cost #(
         if (!rst_n)
             for (int stage = 1; stage <= 6; stage++)
                 valid[stage] <= 1'b0;
-        else begin
+        else if (enable) begin
             valid[1] <= tag_valid;
             for (int stage = 2; stage <= 6; stage++)
                 valid[stage] <= valid[stage - 1];
         end
 
-    always_ff @(posedge clk) begin
-        column[1] <= tag_column;
-        step[1] <= tag_step;
-        for (int stage = 2; stage <= 6; stage++) begin
-            column[stage] <= column[stage - 1];
-            step[stage] <= step[stage - 1];
+    always_ff @(posedge clk)
+        if (enable) begin
+            column[1] <= tag_column;
+            step[1] <= tag_step;
+            for (int stage = 2; stage <= 6; stage++) begin
+                column[stage] <= column[stage - 1];
+                step[stage] <= step[stage - 1];
+            end
         end
-    end
 
     // predictors, signed dx and dy per block
     logic signed [5:0] predictor_x [4];
@@ -84,16 +87,17 @@ module paff_search_cost #(
     assign field_x = tag_step[0] ? predictor_x[B] : predictor_x[T];
     assign field_y = tag_step[0] ? predictor_y[B] : predictor_y[T];
 
-    always_ff @(posedge clk) begin
-        horizontal_1[U] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[U]);
-        vertical_1[U] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[U]);
-        horizontal_1[L] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[L]);
-        vertical_1[L] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[L]);
-        horizontal_1[2] <= offset(tag_dx, tag_band_start ? 6'sd0 : field_x);
-        vertical_1[2] <= offset(tag_field_dy, tag_band_start ? 6'sd0 : field_y);
-        for (int unit = 0; unit < 3; unit++)
-            distance_2[unit] <= {1'b0, horizontal_1[unit]} + {1'b0, vertical_1[unit]};
-    end
+    always_ff @(posedge clk)
+        if (enable) begin
+            horizontal_1[U] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[U]);
+            vertical_1[U] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[U]);
+            horizontal_1[L] <= offset(tag_dx, tag_band_start ? 6'sd0 : predictor_x[L]);
+            vertical_1[L] <= offset(tag_frame_dy, tag_band_start ? 6'sd0 : predictor_y[L]);
+            horizontal_1[2] <= offset(tag_dx, tag_band_start ? 6'sd0 : field_x);
+            vertical_1[2] <= offset(tag_field_dy, tag_band_start ? 6'sd0 : field_y);
+            for (int unit = 0; unit < 3; unit++)
+                distance_2[unit] <= {1'b0, horizontal_1[unit]} + {1'b0, vertical_1[unit]};
+        end
 
     function automatic logic [9:0] digit_product(input logic [1:0] digit, input logic [7:0] factor,
                                                  input logic [9:0] factor_triple);
@@ -110,22 +114,25 @@ module paff_search_cost #(
     logic [13:0] vector_cost_4 [3];
 
     always_ff @(posedge clk)
-        for (int unit = 0; unit < 3; unit++) begin
-            low_3[unit] <= {2'b00, digit_product(distance_2[unit][1:0], lambda, lambda_triple)}
-                           + {digit_product(distance_2[unit][3:2], lambda, lambda_triple), 2'b00};
-            high_3[unit] <= digit_product(distance_2[unit][5:4], lambda, lambda_triple);
-            vector_cost_4[unit] <= {2'b00, low_3[unit]} + {high_3[unit], 4'b0000};
+        if (enable) begin
+            for (int unit = 0; unit < 3; unit++) begin
+                low_3[unit] <= {2'b00, digit_product(distance_2[unit][1:0], lambda, lambda_triple)}
+                               + {digit_product(distance_2[unit][3:2], lambda, lambda_triple), 2'b00};
+                high_3[unit] <= digit_product(distance_2[unit][5:4], lambda, lambda_triple);
+                vector_cost_4[unit] <= {2'b00, low_3[unit]} + {high_3[unit], 4'b0000};
+            end
         end
 
     // candidate costs
     logic [14:0] cost_5 [4];
 
-    always_ff @(posedge clk) begin
-        cost_5[0] <= {1'b0, sad_upper} + {1'b0, vector_cost_4[U]};
-        cost_5[1] <= {1'b0, sad_lower} + {1'b0, vector_cost_4[L]};
-        cost_5[2] <= {1'b0, sad_field_top} + {1'b0, vector_cost_4[2]};
-        cost_5[3] <= {1'b0, sad_field_bottom} + {1'b0, vector_cost_4[2]};
-    end
+    always_ff @(posedge clk)
+        if (enable) begin
+            cost_5[0] <= {1'b0, sad_upper} + {1'b0, vector_cost_4[U]};
+            cost_5[1] <= {1'b0, sad_lower} + {1'b0, vector_cost_4[L]};
+            cost_5[2] <= {1'b0, sad_field_top} + {1'b0, vector_cost_4[2]};
+            cost_5[3] <= {1'b0, sad_field_bottom} + {1'b0, vector_cost_4[2]};
+        end
 
     // minimum search, strictly lower cost replaces the winner to keep the first in scan order
     logic [14:0]       best_cost [4];
@@ -144,7 +151,7 @@ module paff_search_cost #(
     assign frame_last = step[5] == 5'(LAST_FRAME_STEP) && column[5] == 5'd23;
 
     always_ff @(posedge clk)
-        if (frame_candidate)
+        if (enable && frame_candidate)
             for (int block = U; block <= L; block++)
                 if (frame_first || cost_5[block] < best_cost[block]) begin
                     best_cost[block] <= cost_5[block];
@@ -157,14 +164,15 @@ module paff_search_cost #(
     logic [14:0] field_cost_6;
     logic        field_reference_6;
 
-    always_ff @(posedge clk) begin
-        logic [14:0] same;
-        logic [14:0] opposite;
-        same = step[5][0] ? cost_5[3] : cost_5[2];
-        opposite = step[5][0] ? cost_5[2] : cost_5[3];
-        field_cost_6 <= opposite < same ? opposite : same;
-        field_reference_6 <= opposite < same ? !step[5][0] : step[5][0];
-    end
+    always_ff @(posedge clk)
+        if (enable) begin
+            logic [14:0] same;
+            logic [14:0] opposite;
+            same = step[5][0] ? cost_5[3] : cost_5[2];
+            opposite = step[5][0] ? cost_5[2] : cost_5[3];
+            field_cost_6 <= opposite < same ? opposite : same;
+            field_reference_6 <= opposite < same ? !step[5][0] : step[5][0];
+        end
 
     logic signed [5:0] dx_6;
     logic              field_candidate;
@@ -179,7 +187,7 @@ module paff_search_cost #(
     assign field_last = step[6][4:1] == 4'(STEPS / 2 - 1) && column[6] == 5'd23;
 
     always_ff @(posedge clk)
-        if (field_candidate)
+        if (enable && field_candidate)
             for (int block = T; block <= B; block++)
                 if (field_block == (block == B)
                         && (field_first || field_cost_6 < best_cost[block])) begin
@@ -199,30 +207,37 @@ module paff_search_cost #(
             frame_done <= 1'b0;
             top_done <= 1'b0;
             bottom_done <= 1'b0;
-        end else begin
+        end else if (enable) begin
             frame_done <= frame_candidate && frame_last;
             top_done <= field_candidate && field_last && !field_block;
             bottom_done <= field_candidate && field_last && field_block;
         end
 
-    always_ff @(posedge clk) begin
-        if (frame_done) begin
-            predictor_x[U] <= best_x[U];
-            predictor_y[U] <= best_y[U];
-            predictor_x[L] <= best_x[L];
-            predictor_y[L] <= best_y[L];
+    always_ff @(posedge clk)
+        if (enable) begin
+            if (frame_done) begin
+                predictor_x[U] <= best_x[U];
+                predictor_y[U] <= best_y[U];
+                predictor_x[L] <= best_x[L];
+                predictor_y[L] <= best_y[L];
+            end
+            if (top_done) begin
+                predictor_x[T] <= best_x[T];
+                predictor_y[T] <= best_y[T];
+            end
+            if (bottom_done) begin
+                predictor_x[B] <= best_x[B];
+                predictor_y[B] <= best_y[B];
+            end
         end
-        if (top_done) begin
-            predictor_x[T] <= best_x[T];
-            predictor_y[T] <= best_y[T];
-        end
-        if (bottom_done) begin
-            predictor_x[B] <= best_x[B];
-            predictor_y[B] <= best_y[B];
-        end
-    end
 
     assign result_valid = bottom_done;
+
+    always_comb begin
+        busy = frame_done || top_done || bottom_done;
+        for (int stage = 1; stage <= 6; stage++)
+            busy |= valid[stage];
+    end
 
     always_comb
         for (int block = 0; block < 4; block++) begin

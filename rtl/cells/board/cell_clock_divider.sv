@@ -11,13 +11,15 @@ module cell_clock_divider #(
 
     logic [COUNT_WIDTH-1:0] count;
 
-    assign phase = count == COUNT_WIDTH'(RATIO - 1);
-
+    // phase is a register, because it enables every register of the divided unit
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             count <= '0;
-        else
+            phase <= 1'b0;
+        end else begin
             count <= phase ? '0 : count + 1'b1;
+            phase <= count == COUNT_WIDTH'(RATIO - 2);
+        end
 
     assign divided_clk = clk;
 

@@ -10,23 +10,30 @@ module cell_clock_divider #(
     localparam int COUNT_WIDTH = RATIO > 2 ? $clog2(RATIO) : 1;
 
     logic [COUNT_WIDTH-1:0] count;
-    logic                   divided;
 
-    assign phase = count == COUNT_WIDTH'(RATIO - 1);
-
-    // the divided clock rises on the edge that ends the phase cycle
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            count   <= '0;
-            divided <= 1'b0;
+            count <= '0;
+            phase <= 1'b0;
         end else begin
             count <= phase ? '0 : count + 1'b1;
-            if (phase)
-                divided <= 1'b1;
-            else if (count == COUNT_WIDTH'(RATIO / 2 - 1))
-                divided <= 1'b0;
+            phase <= count == COUNT_WIDTH'(RATIO - 2);
         end
 
-    assign divided_clk = divided;
+    // The divided clock is the core clock gated by the phase, not a register
+    // output, so its rising edges are core clock edges. Paths between the core
+    // and the divided unit stay single-cycle paths of the core clock, and no
+    // simulator orders the two domains differently.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic gate_enable;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cell_clock_gate gate (
+        .clk,
+        .enable(phase),
+        .test_enable(1'b0),
+        .gated_clk(divided_clk),
+        .clk_enable(gate_enable)
+    );
 
 endmodule

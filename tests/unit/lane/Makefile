@@ -12,9 +12,13 @@ OUT = $(BUILD)/$(CELLS)-$(SEARCH)
 
 .PHONY: run full lint registers planted ooc all clean
 
+# the silicon variant runs with the latch-based gates and a divided clock, and
+# must give the board variant's records byte for byte, lane cycle counts included
 all: lint registers
 	$(MAKE) run CELLS=board SEARCH=$(SEARCH)
 	$(MAKE) run CELLS=silicon SEARCH=$(SEARCH)
+	cmp $(BUILD)/board-$(SEARCH)/records.txt $(BUILD)/silicon-$(SEARCH)/records.txt
+	@echo "lane: board and silicon records identical ($$(wc -l < $(BUILD)/board-$(SEARCH)/records.txt) records)"
 
 # lane file list with the search unit or its model-driven stand-in
 $(OUT)/files.f: $(ROOT)/rtl/lane/lane.f $(ROOT)/rtl/cells/$(CELLS).f
@@ -37,7 +41,8 @@ $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paf
 		$(abspath tb_lane.cpp) $(MODEL_SOURCES) > $(OUT)/build.log 2>&1 || (tail -30 $(OUT)/build.log; false)
 
 run: $(OUT)/Vpaff_lane
-	$(OUT)/Vpaff_lane +seed=$(SEED)
+	rm -f $(OUT)/records.txt
+	$(OUT)/Vpaff_lane +seed=$(SEED) +records=$(OUT)/records.txt
 
 # two 1920 x 1080 pictures, outside continuous integration
 full: $(OUT)/Vpaff_lane
@@ -47,7 +52,7 @@ full: $(OUT)/Vpaff_lane
 lint:
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && for cells in board silicon; do \
-		grep 'cell_ram_\|cell_reset_sync\|cell_sad_column\|ecp5_primitives' rtl/cells/$$cells.f > $(BUILD)/cells-$$cells.f; \
+		grep 'cell_ram_\|cell_reset_sync\|cell_sad_column\|cell_clock_\|ecp5_primitives' rtl/cells/$$cells.f > $(BUILD)/cells-$$cells.f; \
 		verilator --lint-only -Wall --top-module paff_lane -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
 		iverilog -g2012 -s paff_lane -o $(BUILD)/lint-$$cells.vvp -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f || exit 1; \
 		yosys -q -p "read_slang -D SYNTHESIS -f $(BUILD)/cells-$$cells.f -f rtl/lane/lane.f --top paff_lane; hierarchy -top paff_lane" || exit 1; \

@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <fstream>
 #include <memory>
 #include <optional>
 #include <random>
@@ -22,6 +23,7 @@ constexpr uint32_t decimated_buffer_words = 522240 / 4;
 constexpr uint64_t cycle_limit = 20000000;
 
 std::mt19937 random_engine(1);
+std::ofstream record_dump;
 
 bool chance(int percent) { return int(random_engine() % 100) < percent; }
 
@@ -181,6 +183,7 @@ private:
     paff::Settings pending_;
     int release_pending_slot_ = -1;
     uint32_t full_words_open_ = 0;
+    std::deque<uint32_t> last_cycles_seen_;
 
     size_t expected_records() const {
         size_t n = 0;
@@ -371,6 +374,9 @@ private:
             done_cycles_.clear();
         }
 
+        if (last_cycles_seen_.empty() || lane.last_cycles != last_cycles_seen_.back())
+            last_cycles_seen_.push_back(lane.last_cycles);
+
         // picture written whole
         if (busy_before_ && !lane.busy && !taken.empty() && !taken.back().cancelled) check_decimated(taken.back());
         busy_before_ = lane.busy;
@@ -461,6 +467,14 @@ private:
                         + (expected.reference_valid ? "valid" : "invalid") + ", decision "
                         + (expected.field_pair ? "field pair" : "frame") + ")");
         check(got.cycles > 0, "record carries a cycle count");
+
+        // last_cycles must have shown the record's count, records arrive in picture order
+        while (!last_cycles_seen_.empty() && last_cycles_seen_.front() != got.cycles) last_cycles_seen_.pop_front();
+        check(!last_cycles_seen_.empty(), "last_cycles showed the record's count " + std::to_string(got.cycles));
+        if (record_dump.is_open()) {
+            for (uint8_t byte : record_bytes_) record_dump << std::hex << (byte >> 4) << (byte & 15);
+            record_dump << "\n";
+        }
         uint32_t search_cycles = uint32_t(got.regions.size()) * 48 * (2 * ranges.field_y + 1);
         std::printf("record %zu: %d x %d, %zu regions, %u lane cycles, %u search cycles (%.3f)\n", next_record_,
                     got.width, got.height, got.regions.size(), got.cycles, search_cycles,
@@ -530,6 +544,7 @@ int main(int argc, char** argv) {
         std::string argument(argv[i]);
         if (argument.rfind("+seed=", 0) == 0) seed = uint32_t(std::stoul(argument.substr(6)));
         if (argument == "+full") full_size = true;
+        if (argument.rfind("+records=", 0) == 0) record_dump.open(argument.substr(9));
     }
     random_engine.seed(seed);
 
