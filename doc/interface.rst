@@ -53,12 +53,14 @@ so the device samples and drives these pins only at rising edges of the clock
 of their interface.
 
 Each video pin, the chroma and the two low luma bits included, is sampled at
-the rising edge of the clock of its own port (``videoN_pclk``), and the port
-logic sees the level two clocks later, after a second register in the fabric
-that gives the route from the pin edge a cycle of its own. A pixel clock can drift, stop and start
-again at any time. The specification gives no timing budget for the video
-receivers, so the source must meet the setup and hold of the LVCMOS18 input
-register at the rising edge.
+the rising edge of the clock of its own port (``videoN_pclk``). The level then
+passes a second register in the fabric, which gives the route from the pin a
+cycle of its own, and a register of decoded sync and ``DE`` edges, so the
+picture tracking of the port acts on it at the third rising edge after the one
+that sampled it. A pixel clock can drift, stop and start again at any time.
+The specification gives no timing budget for the video receivers, so the
+source must meet the setup and hold of the LVCMOS18 input register at the
+rising edge.
 
 Every SDRAM output, the output enable of each DQ pin and each DQ input are
 registered at the rising edge of the 125 MHz memory clock. The memory clock

@@ -86,13 +86,9 @@ module paff_video_port (
 
     logic hsync_rise;
     logic vsync_rise;
-    logic de_rise;
-    logic de_fall;
 
     assign hsync_rise = hsync_in & ~hsync_last;
     assign vsync_rise = vsync_in & ~vsync_last;
-    assign de_rise    = de_in & ~de_last;
-    assign de_fall    = ~de_in & de_last;
 
     // line period and position of the vsync edge within the line, where
     // position counts clocks since the last hsync edge
@@ -125,13 +121,45 @@ module paff_video_port (
 
     // a vsync edge on the clock of an hsync edge is at position 0
     logic [POSITION_WIDTH-1:0] edge_position;
-    logic                      field1_edge;
-    logic                      field2_edge;
+    logic                      field1_vsync;
+    logic                      field2_vsync;
 
     assign edge_position = hsync_rise ? '0 : position;
-    assign field2_edge   = vsync_rise & period_known
+    assign field2_vsync  = vsync_rise & period_known
                          & edge_position >= quarter_line & edge_position < three_quarter_line;
-    assign field1_edge   = vsync_rise & period_known & ~field2_edge;
+    assign field1_vsync  = vsync_rise & period_known & ~field2_vsync;
+
+    // decoded edges
+    // The tracker reads only these flops, so that the vsync position compares
+    // end here and not in its break decision. This puts the tracker one clock
+    // further behind the pins.
+    logic       field1_edge;
+    logic       field2_edge;
+    logic       de_rise;
+    logic       de_fall;
+    logic       de_active;
+    logic       sync_lost;
+    logic [7:0] luma;
+
+    always_ff @(posedge pixel_clk or negedge pixel_rst_n)
+        if (!pixel_rst_n) begin
+            field1_edge <= 1'b0;
+            field2_edge <= 1'b0;
+            de_rise     <= 1'b0;
+            de_fall     <= 1'b0;
+            de_active   <= 1'b0;
+            sync_lost   <= 1'b0;
+        end else begin
+            field1_edge <= field1_vsync;
+            field2_edge <= field2_vsync;
+            de_rise     <= de_in & ~de_last;
+            de_fall     <= ~de_in & de_last;
+            de_active   <= de_in;
+            sync_lost   <= {1'b0, position} > {line_period, 1'b0};
+        end
+
+    always_ff @(posedge pixel_clk)
+        luma <= luma_in;
 
     // settings from the core, taken at a field-1 start
     logic        settings_valid;
@@ -220,15 +248,13 @@ module paff_video_port (
     logic line_wrong_length;
     logic extra_line;
     logic early_vsync;
-    logic sync_lost;
     logic break_now;
     logic restart_now;
 
-    assign line_too_long     = in_line & de_in & run_length == active_width;
+    assign line_too_long     = in_line & de_active & run_length == active_width;
     assign line_wrong_length = in_line & de_fall & run_length != active_width;
     assign extra_line        = de_rise & ((state == FIELD1 && field_line == active_lines) || state == GAP);
     assign early_vsync       = field2_edge & (state != FIELD1 || field_line != active_lines) & state != HUNT;
-    assign sync_lost         = {1'b0, position} > {line_period, 1'b0};
     assign restart_now       = field1_edge & (state == FIELD1 || state == FIELD2);
     assign break_now         = (state != HUNT && (line_too_long || line_wrong_length || extra_line || early_vsync || sync_lost))
                              || overflow || (abort_request_seen && !abort_acknowledge);
@@ -285,17 +311,17 @@ module paff_video_port (
             if (de_rise && !extra_line && (state == FIELD1 || state == FIELD2)) begin
                 in_line      <= 1'b1;
                 run_length   <= 11'd1;
-                pixel_group  <= {luma_in, 16'd0};
+                pixel_group  <= {luma, 16'd0};
                 group_fill   <= 2'd1;
                 line_pending <= picture_open;
                 line_row     <= {field_line[9:0], state == FIELD2};
-            end else if (in_line && de_in) begin
+            end else if (in_line && de_active) begin
                 run_length  <= run_length + 1'b1;
-                pixel_group <= {luma_in, pixel_group[23:8]};
+                pixel_group <= {luma, pixel_group[23:8]};
                 group_fill  <= group_fill + 1'b1;
                 if (group_fill == 2'd3 && picture_open) begin
                     pixel_pending <= 1'b1;
-                    pixel_word    <= {luma_in, pixel_group};
+                    pixel_word    <= {luma, pixel_group};
                 end
             end else if (in_line && de_fall) begin
                 in_line    <= 1'b0;

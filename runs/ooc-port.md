@@ -68,3 +68,69 @@ Not checked here: hold time (nextpnr printed no hold figures for this run),
 the input register timing against the receiver, which needs the real pins,
 and the 23 input registers, which sit in the fabric in this run and in
 IOLOGIC in the full design.
+
+## Decoded edges registered
+
+In the routed full design the video2 pixel clock kept only 0.48 ns on seed 54
+of 6ced27c, and seeds 61 and 62 of the behavioral-cell experiment missed the
+pixel target by up to 0.98 ns (`runs/pnr-4.md`). The worst pixel path ran from
+the fabric stage after the pins through the edge detection, the carry chains
+that place a vsync edge against the quarter-line thresholds, and the break
+decision of the tracker, into the write side of the capture FIFO. The same
+chain was the worst pixel path out of context on all three seeds of the
+parent commit (ba4a114), a little over 8.7 ns, with about two thirds of it
+routing:
+
+```
+Info: Max frequency for clock  'pixel_clk': 112.85 MHz (PASS at 99.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source position_TRELLIS_FF_Q_2.Q
+Info:    routing  0.64  4.26 Net field1_edge_LUT4_Z_D_LUT4_Z_D (65,55) -> (63,54)
+Info:    routing  1.13  7.96 Net abort_acknowledge_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[3] (62,53) -> (63,48)
+Info:      setup  0.00  8.86 Source capture_fifo.storage.write_data_LUT4_Z_30_D_TRELLIS_FF_Q.CE
+Info: 2.68 ns logic, 6.18 ns routing
+```
+
+The port now registers the decoded events before the tracker sees them: the
+field-1 and field-2 vsync edges, the rising and falling edges of `DE`, `DE`
+itself, the luma byte and the lost-sync compare. The tracker reads only these
+registers. Every one of its inputs from the pins moves a clock later together,
+so the FIFO words and their order are unchanged and each word is written one
+pixel clock later. The settings and the clock-stop abort reach the tracker
+through crossings and were never aligned to a particular pixel clock. The
+vsync compares now end in a register next to the position counter, and the
+worst pixel path is inside the tracker, from the field line count through the
+break decision to the FIFO write side:
+
+```
+Info: Max frequency for clock  'pixel_clk': 133.74 MHz (PASS at 99.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source field2_vsync_TRELLIS_FF_DI_Q_LUT4_D_C_LUT4_Z_D_LUT4_Z_A_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.48 Source capture_fifo.storage.write_data_LUT4_Z_25_D_TRELLIS_FF_Q.CE
+Info: 1.92 ns logic, 5.56 ns routing
+```
+
+| Clock | Constraint | ba4a114 seed 1 | seed 2 | seed 3 | Registered edges seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| pixel_clk | 99 MHz | 112.85 MHz | 114.69 MHz | 113.71 MHz | 139.31 MHz | 133.74 MHz | 139.06 MHz |
+| memory_clk | 125 MHz | 165.32 MHz | 195.16 MHz | 175.75 MHz | 214.55 MHz | 223.36 MHz | 211.06 MHz |
+| core_clk | 50 MHz | 323.94 MHz | 411.86 MHz | 367.78 MHz | 354.23 MHz | 293.60 MHz | 375.52 MHz |
+
+| Resource | ba4a114 | Registered edges |
+|---|---|---|
+| TRELLIS_COMB | 577 | 581 |
+| TRELLIS_FF | 604 | 617 |
+| DP16KD | 2 | 2 |
+| MULT18X18D | 0 | 0 |
+
+The worst pixel path shrank from 8.7 to 8.9 ns to 7.2 to 7.5 ns, and the pixel
+clock gained 19 to 26 MHz on every seed. The three seeds of each commit ran
+side by side (`SEED=n flow/ooc.sh`), and `flow/timing.py` found no hold
+violation in any of the six routed analyses. With the change, and with the
+synchronized PLL lock of the clock and reset controller in the same tree, the
+port and clock/reset testbenches passed on both cell variants, the top-level
+testbench passed all 35 cases (`make tb`) and the four-state run passed on both
+variants.
+
+Not checked here: the full routed device, where the pads and the capture FIFO
+pull the two ends of the old path apart and where the margin was lost, is left
+to the next full-size runs. The memory clock figures vary with the placement of
+the FIFO read side, which this change did not touch.
