@@ -149,17 +149,20 @@ loses nothing whole.
 Slot pipeline
 ~~~~~~~~~~~~~
 
-The pipeline has four stages in the memory clock and never stalls after the
-select stage. Each operation names the channel it acts on. Bursts of the
-decimated writers, reference readers and debug port name no channel and only
-pass through.
+The pipeline has four stages in the memory clock, S, R, D and W, behind a
+choice register, and never stalls after S. Each operation names the channel it
+acts on. Bursts of the decimated writers, reference readers and debug port name
+no channel and only pass through.
 
 =======  ===========================================================================
 Stage    Work
 =======  ===========================================================================
-S        Chooses one operation among the eligible candidates and registers it.
-R        Reads the channel table entry and the states of the slots at both pointers,
-         and addresses the descriptor RAM at the read pointer.
+Choice   Forms the candidates of every group from the tables, the sources and the
+         interlock, and registers the winner of each group.
+S        Takes the winner of the highest group that can still go and registers it.
+         The source sees its take in the next cycle.
+R        Reads the channel table entry, both slot flags and the take grant. The
+         descriptor RAM is addressed at the read pointer while the operation is in S.
 D        Decides the outcome and forms every new field. Descriptor data arrives here.
 W        Writes the slot and channel tables and the descriptor RAM, answers the
          capture writer, loads the offer into its cell and pushes bursts to the
@@ -169,84 +172,83 @@ W        Writes the slot and channel tables and the descriptor RAM, answers the
 Operations:
 
 ===========  =========================  =============================================================
-Operation    Source                     Eligible at S when
+Operation    Source                     Candidate when
 ===========  =========================  =============================================================
 take         capture writer ``c``       at the head of the writer's queue
-write        capture writer ``c``       at the head, and a controller queue entry is free
+write        capture writer ``c``       at the head (a controller queue entry is checked at S)
 end          capture writer ``c``       at the head, and ``writes_open`` of ``c`` is zero
 abort        capture writer ``c``       at the head, and ``writes_open`` of ``c`` is zero
-reclaim      channel ``c``              ``hold`` is set, the core reset has ended, ``reads_open`` is
-                                        zero
-offer        channel ``c``              ``hold`` is clear, the slot at the read pointer is committed
-release      lane ``c``                 ``hold`` is clear and a release is waiting
-read         lane ``c``                 ``hold`` is clear, a request waits, a queue entry is free
-burst        other requesters           a request waits, a queue entry is free
+reclaim      channel ``c``              ``hold`` is set, the synchronized core reset is low in this
+                                        cycle and the one before, ``reads_open`` is zero
+offer        channel ``c``              ``hold`` is clear in the next cycle, the slot at the read
+                                        pointer is committed, the offer cell is ready
+release      lane ``c``                 ``hold`` is clear in the next cycle and a release is waiting
+read         lane ``c``                 its turn, ``hold`` is clear in the next cycle, a request
+                                        waits (a controller queue entry is checked at S)
+burst        other requesters           its turn and a request waits (queue entry checked at S)
 ===========  =========================  =============================================================
 
-The S stage never selects an operation of channel ``c`` while another
-operation of channel ``c`` is in R, D or W. This channel interlock is the only
-stall of the pipeline, and there is no bypass. Every value that S, R and D read
-has therefore been written back by the previous operation of the channel, and
-the descriptor RAM is never read and written at one address in one cycle.
-``writes_open`` and ``reads_open`` are the exception. They are counters that W
-raises and the controller's completions lower in any cycle, and both changes
-in one cycle cancel. Because an ``end`` or ``abort`` cannot leave S while the
-channel's last ``write`` is still in R, D or W, a zero read at S is final.
+A channel has no candidate while one of its operations is in S, R, D or W.
+The winners are formed before the operation chosen in the same cycle reaches
+S, so S takes a winner only if its channel differs from that of the operation
+now in S. This channel interlock is the only stall of the pipeline, and there
+is no bypass. Every value that the choice, R and D read has therefore been
+written back by the previous operation of the channel, and the descriptor RAM
+is never read and written at one address in one cycle. ``writes_open`` and
+``reads_open`` are the exception. They are counters that W raises and the
+controller's completions lower in any cycle, and both changes in one cycle
+cancel. Because an ``end`` or ``abort`` cannot become a candidate while the
+channel's last ``write`` is still in S, R, D or W, a zero seen by the choice is
+final.
+
+An operation in S at cycle ``t`` is in W at ``t + 3`` and its table writes are
+seen from ``t + 4``. The next operation of the channel becomes a candidate at
+``t + 4`` at the earliest, is the winner at ``t + 5`` and enters S at
+``t + 6``, so the interlock limits a channel to one operation in 6 cycles.
 
 A controller queue entry counts as used from the cycle its burst is selected,
 so the W stage always finds room.
 
-Candidates are served in this order, round-robin within each group:
+Candidates are served in this order:
 
-1. capture writers (take, write, end, abort),
-2. reclaim and offer,
-3. releases,
-4. read and write bursts of the lanes and the debug port.
+1. capture writers (take, write, end, abort), round-robin,
+2. reclaim and offer, round-robin,
+3. releases, round-robin,
+4. read and write bursts of the lanes and the debug port, offered in turn, one
+   of the ten requesters per cycle.
 
 A ring operation of a capture writer therefore waits at most 2 cycles for the
-other capture writers and 3 cycles for the interlock. The channel interlock
-limits a channel to one operation in 4 cycles, against about one capture burst
-in 257 cycles and one read burst in 32.
-
-The RTL (``paff_arbiter``) differs from this in two ways that add stalls and
-no bypass. It makes the choice within each group one cycle before S, so its
-channel interlock also covers the operation chosen for the next S, one cycle
-longer than stated above. It offers the ten lane and debug requesters of group 4
-one per cycle in turn instead of round-robin among those waiting. The models
-check the pipeline as stated above, not these two differences. A longer
-interlock only delays operations, so ownership, data and order hold, but the
-fairness of group 4 is not checked by any model.
-
-Four further RTL details change no stage and no stall. Each channel keeps two
-flags, for a written slot at the write pointer and for a read slot at the read
-pointer, and ring order gives the states of both slots from these flags,
-``free`` and ``committed``, so no slot state is looked up. The take grant is
-formed for every channel one cycle before R, which the longer interlock allows
-because a channel's tables are unchanged from the cycle before S until its W.
-The descriptor RAM is addressed while the operation is in S and its output is
-registered at the end of R. The synchronized core reset is registered once
-more, so ``hold`` and the reclaim follow it one cycle later.
+other capture writers and 5 cycles for the interlock, against about one
+capture burst in 257 cycles and one read burst in 32. A lane requester is
+looked at every 10 cycles. The circuit of the choice, with its terms formed a
+cycle earlier still, is given under "Bridge arbiter" in the memory section.
 
 Core reset
 ~~~~~~~~~~
 
 The memory side sees the core reset through a ``cell_sync_bit`` with reset
-value 1. While that bit is high, ``hold`` is set in every channel. ``hold``
-resets the memory side of every lane-facing crossing cell (picture offer,
-release, and the request and data FIFOs of the three lane requesters and the
-debug port) and makes the S stage ignore their candidates. The offer held in
-the cell is dropped and nothing from the lanes is taken, so no message crosses
-the reset in either direction. An offer that reaches W after ``hold`` was set
-is dropped in the same way, and its slot stays read until the reclaim. ``hold``
-is set in every cycle in which the synchronized bit is high, and this takes
-precedence over a reclaim clearing it.
+value 1. ``hold`` of every channel follows that bit two cycles later and stays
+set while the bit is high, which takes precedence over a reclaim clearing it.
+One cycle after ``hold``, the memory side of every lane-facing crossing cell
+(picture offer, release, and the request and data FIFOs of the three lane
+requesters and the debug port) is reset, and the choice already ignores their
+candidates while ``hold`` is set in the next cycle. Each of these cells also
+holds its memory side in reset while its core side is in reset, so the cells
+are emptied as soon as the core reset starts, before ``hold`` is set. The offer
+held in the cell is dropped and nothing from the lanes is taken, so no message
+crosses the reset in either direction. An operation chosen before ``hold`` was
+set still runs through the pipeline. An offer that reaches W while its cell is
+in reset is dropped, and its slot stays read until the reclaim. A release that
+was chosen before its cell was emptied counts as delivered.
 
 Read bursts issued before the reset still complete, and their words are
-dropped at the memory side. When the synchronized bit is low again and
-``reads_open`` is zero, the channel's reclaim operation runs. It returns a read
-slot to free, advances the read pointer, raises ``free``, adds one to
-``missed_total`` and adds the slot's ``missed`` plus one to ``lost``, then
-clears ``hold``. The descriptor at the read pointer is read for this in R.
+dropped at the memory side. When the synchronized bit has been low for two
+cycles and ``reads_open`` is zero, the channel's reclaim operation runs. It
+returns a read slot to free, advances the read pointer, raises ``free``, adds
+one to ``missed_total`` and adds the slot's ``missed`` plus one to ``lost``,
+then clears ``hold``. The descriptor at the read pointer is read for this in R.
+A channel that holds no read slot runs the reclaim as well, which then only
+clears ``hold``.
 Offers start again after the reclaim. The reclaimed picture and the pictures
 missed before it are thus reported in the next offer, and the record relation
 between picture counts and missed counts still holds across a core reset.
@@ -261,7 +263,9 @@ Memory reset
 ~~~~~~~~~~~~
 
 A memory reset clears both tables: all slots free, both pointers 0, ``free``
-21, every counter 0 and ``paused`` clear. The SDRAM controller's queue is
+21, every counter 0 and ``paused`` clear. It sets ``hold``, and the
+synchronized core reset leaves its reset high, so every channel runs a reclaim
+without a read slot before its first offer. The SDRAM controller's queue is
 emptied, the capture writer drops everything up to the next start word, and
 every crossing cell of the arbiter is flushed. The lanes see the reset through
 their own ``cell_sync_bit`` (reset value 1), which resets the core side of the
@@ -275,9 +279,11 @@ Properties checked
 Two Murphi models in ``models/`` check this protocol (``make model``). The
 message model has one channel with every message in a queue or a one-place
 cell, and a message that its receiver does not expect in its present state is
-an error. The pipeline model puts the four stages, cycle by cycle, in place of
-the message model's arbiter, with the channel interlock as the only stall and
-no bypass. Both check the following.
+an error. The pipeline model puts the slot pipeline of ``paff_arbiter`` in
+place of the message model's arbiter, cycle by cycle: the choice register with
+its interlock terms, S with its check against the operation in S, R, D and W,
+the slot flags at both pointers, the take grant formed before R and the
+registered core reset and ``hold``. Both models check the following.
 
 * Ownership. A slot is written by one picture at a time and is never read while
   it is written. A slot is never freed while a read burst of it is open.
@@ -288,26 +294,51 @@ no bypass. Both check the following.
   field offered with the second.
 * Tables. ``free`` and ``committed`` equal the counts of slots in those
   states, there is at most one written and one read slot and they sit at the
-  pointers, the burst counters equal the bursts queued in the controller, and
-  no offer is outstanding while ``hold`` is set.
+  pointers, the slot flags agree with the slot states, the burst counters
+  equal the bursts queued in the controller, and no offer is outstanding while
+  ``hold`` is set.
 * Progress. From every reachable state, once no further reset starts, the ring
   can return to all slots free with nothing in flight, the lane can finish a
   picture and capture can commit one.
 
-==================  =====  ======  ======  ============  ============================
-Model               Slots  Bursts  Resume  Writer queue  Resets
-==================  =====  ======  ======  ============  ============================
-message             2      2       1, 2    2             core and memory
-message             3      2       2       2             core and memory
-pipeline            2      2       2       1             core
-==================  =====  ======  ======  ============  ============================
+==================  =====  ======  ======  ============  ======  ==============  ==================
+Model               Slots  Bursts  Resume  Writer queue  Counts  Resets          Properties
+==================  =====  ======  ======  ============  ======  ==============  ==================
+message             2      2       1, 2    2             mod 4   core, memory    all
+message             3      2       2       2             mod 4   core, memory    all
+pipeline            2      2       2       1             mod 4   core            all but progress
+pipeline            2      2       2       1             mod 2   core            all
+==================  =====  ======  ======  ============  ======  ==============  ==================
 
 Picture counts and missed counts are kept modulo 4, so an error of four
-pictures would not be seen. The models leave out the other two channels and
-their interlock, the debug port and the decimated and reference traffic (the
-pipeline model inserts a bubble at S in any cycle in their place), the size
-fields of the descriptor, the saturation of the 16-bit counts, overlapping core
-and memory resets, and pixel resets other than as aborts. The message model
-lets the arbiter serve its messages in any order, and the pipeline model keeps
-the priority order at S. The pipeline
-model has no memory reset, which clears the pipeline with the tables.
+pictures would not be seen, and modulo 2 in the progress run of the pipeline
+model, whose order check is weaker for it. The pipeline model with progress at
+modulo 4 runs past the limit of five minutes, so progress is judged at modulo
+2 and the other properties at modulo 4 without the states that only progress
+needs.
+
+The models leave out the other two channels and their interlock, the debug
+port and the decimated and reference traffic, the size fields of the
+descriptor, the saturation of the 16-bit counts, overlapping core and memory
+resets, and pixel resets other than as aborts. The message model lets the
+arbiter serve its messages in any order. The pipeline model keeps the priority
+order at S and has no memory reset, which clears the pipeline with the tables.
+It also differs from the RTL in these points, each of which only adds
+behaviours or leaves the checked ones unchanged:
+
+* A bubble may replace the choice at S in any cycle. It stands for the other
+  channels and requesters and for the cycles in which the lane's read
+  requester does not have its turn, so the lane's reads compete in any cycle
+  and the order of turns is not checked. Fairness within group 4 is therefore
+  not covered by any model.
+* The sources may act at any point between two clock edges, which covers the
+  message that takes part from its second cycle at the head and the lane
+  eligibility sampled in the cycle before the turn.
+* The controller queue is kept per requester, completions are counted at once
+  instead of one cycle later, and the offer cell is ready as soon as the lane
+  takes the offer.
+* The lane-facing cells follow ``hold`` at once instead of one cycle later. No
+  offer or burst can reach W within a cycle of ``hold`` changing, so no
+  operation sees the difference.
+* The core reset may end as soon as ``hold`` is set, far sooner than the real
+  pulse of 128 core cycles.

@@ -1,30 +1,78 @@
 # Ring protocol model check
 
 The ring protocol of the specification (section "Ring protocol" under "Ring")
-was checked with two Murphi models in `models/`, run with rumur 2025.02.02
+is checked with two Murphi models in `models/`, run with rumur 2025.02.02
 from the Debian package, its C compiled with `gcc -O2 -mcx16`, 3 threads.
-`make -C models` runs the three clean configurations and `make -C models
+`make -C models` runs the four clean configurations and `make -C models
 check-mutants` the planted faults. Each run has a limit of 300 s, and a run
 that times out, does not build or does not print its result fails the target.
 
 ## Clean runs
 
-| Run | Slots | Resume | States | Rules fired | Time | Result |
-|---|---|---|---|---|---|---|
-| messages | 2 | 1, 2 | 2,672,352 | 10,622,044 | 54 s | no error |
-| messages3 | 3 | 2 | 9,246,544 | 37,129,022 | 202 s (199 s on a rerun) | no error |
-| pipeline | 2 | 2 | 4,917,632 | 22,151,168 | 192 s | no error |
+Runs of commit 6a0a3ae, whose pipeline model follows the `paff_arbiter` of
+ceebf51. The machine had a load average near 40 on 15 cores during these runs,
+so the times are upper figures.
 
-The whole target took 7 min 50 s. All runs have 2 bursts per picture and
-counts modulo 4. Each checks the
-invariants and assertions of ownership, data, order and tables and the three
-liveness properties of the specification.
+| Run | Slots | Resume | Counts | Progress | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|---|---|
+| messages | 2 | 1, 2 | mod 4 | yes | 2,672,352 | 10,622,044 | 59 s | no error |
+| messages3 | 3 | 2 | mod 4 | yes | 9,246,544 | 37,129,022 | 223 s | no error |
+| pipeline | 2 | 2 | mod 4 | no | 5,647,680 | 22,300,096 | 65 s | no error |
+| pipeline_progress | 2 | 2 | mod 2 | yes | 1,233,760 | 5,293,568 | 34 s | no error |
+
+The whole target took 6 min 44 s. All runs have 2 bursts per picture. Each
+checks the invariants and assertions of ownership, data, order and tables, and
+the runs marked with progress also the three liveness properties of the
+specification.
 
 ```
-messages           pass      2672352 states    10622044 rules    54s
-messages3          pass      9246544 states    37129022 rules   202s
-pipeline           pass      4917632 states    22151168 rules   192s
+messages           pass      2672352 states    10622044 rules    59s
+messages3          pass      9246544 states    37129022 rules   223s
+pipeline           pass      5647680 states    22300096 rules    65s
+pipeline_progress  pass      1233760 states     5293568 rules    34s
 ```
+
+## Pipeline model brought to the RTL
+
+The earlier pipeline model checked the slot pipeline as the specification
+first stated it, with the choice made in S and the interlock against R, D and
+W. The arbiter RTL makes the choice within each group a cycle ahead of S,
+checks the winner at S only against the operation then in S, and offers the
+lane and debug requesters in turn. The model now has the choice register, S,
+R, D and W as registers of their own, forms its candidates with the RTL's
+terms (`hold` of the next cycle, the reclaim's two samples of the synchronized
+core reset, the slot flags), takes the grant of a `take` a cycle before R and
+writes the whole channel entry back in W for every channel operation. The
+lane-facing cells empty when the core reset starts, as the crossing cells do,
+and the memory side leaves its reset with `hold` set, so the first reclaim
+runs without a read slot. A nondeterministic bubble at S stands for the other
+channels and requesters, and also for the cycles in which the lane's read
+requester does not have its turn.
+
+The model was first written against 6ced27c and then checked against ceebf51,
+which registers every term of the choice a cycle earlier. Those terms are
+formed from the next state of the tables, and the three that are sampled early
+(a message from its second cycle at the head, the lane eligibility the cycle
+before its turn, the debug request) are source timings that the model already
+allows, so the same model covers both commits.
+
+No counterexample was found on the RTL pipeline. With the progress properties
+at modulo 4 the model did not fit the limit, so the runs were split. The three
+rows over the limit are versions of the model on the way to the committed one
+(the turn as a choice of its own, a register for the cell reset a cycle after
+`hold`), and the committed model was not run with progress at modulo 4.
+
+| Pipeline model | States | Time | Result |
+|---|---|---|---|
+| specification pipeline, mod 4, progress | 4,917,632 | 111 s | no error |
+| RTL pipeline, mod 4, progress, turn as its own choice | 11,775,872 | 490 s | no error, over the limit |
+| RTL pipeline, mod 4, progress, turn folded into the bubble | 11,629,952 | 355 s | no error, over the limit |
+| RTL pipeline, mod 4, cells following `hold` at once | 11,295,360 | 350 s | no error, over the limit |
+| RTL pipeline, mod 4, no progress | 5,647,680 | 65 s | no error |
+| RTL pipeline, mod 2, progress | 1,233,760 | 34 s | no error |
+
+In the over-limit runs exploration took 112 to 143 s on 4 threads and the
+final liveness pass of rumur, which runs on one thread, the rest.
 
 ## Finding in the design
 
@@ -49,33 +97,50 @@ pointer is read in R for the reclaim. The case is listed in
 ## Planted faults
 
 Each fault is a switch (`FAULT`) in a copy of a model. The target passes only
-if every copy reports an error. The state count at which an error is found
-varies from run to run with 3 threads. The whole target took 58 s.
+if every copy reports an error. The pipeline faults run in the configuration
+of `pipeline_progress`. The state count at which an error is found varies from
+run to run with 3 threads. The whole target took 69 s.
 
 | Fault | Model | Weaker rule | States | Error |
 |---|---|---|---|---|
-| 1 | messages | end taken with capture writes open | 230 | commit before every burst completed |
-| 2 | messages | abort taken with capture writes open | 196 | slot written by two pictures |
-| 3 | messages | first reclaim design (above) | 328,283 | picture count and missed count disagree |
-| 4 | messages | reclaim without waiting for open reads | 2,929 | slot read while not held by the lane |
-| 5 | messages | offer kept in its cell across a core reset | 1,363 | invariant "offer only outside a hold" failed |
-| 1 | pipeline | interlock against R and D only | 671 | slot written by two pictures |
-| 2 | pipeline | no interlock | 428 | invariant "free count matches slot states" failed |
-| 3 | pipeline | W loads an offer although `hold` was set | 1,876 | invariant "offer only outside a hold" failed |
+| 1 | messages | end taken with capture writes open | 111 | commit before every burst completed |
+| 2 | messages | abort taken with capture writes open | 259 | slot written by two pictures |
+| 3 | messages | first reclaim design (above) | 404,290 | picture count and missed count disagree |
+| 4 | messages | reclaim without waiting for open reads | 3,454 | slot read while not held by the lane |
+| 5 | messages | offer kept in its cell across a core reset | 625 | invariant "offer only outside a hold" failed |
+| 1 | pipeline | interlock without W | 573 | slot written by two pictures |
+| 2 | pipeline | no interlock | 661 | invariant "free count matches slot states" failed |
+| 3 | pipeline | offer cell emptied when the core reset starts but not held in reset | 9,888 | invariant "offer only outside a hold" failed |
+| 4 | pipeline | winner not checked against the operation in S | 431 | invariant "free count matches slot states" failed |
+| 5 | pipeline | reclaim only with a read slot | 8,472 | liveness property "ring drains" violated |
+
+Pipeline faults 1 to 3 are the earlier ones carried over to the RTL pipeline.
+Fault 1 used to leave W out of an interlock against R, D and W. Its trace is
+now a `write` in W with an `abort` formed as a candidate in the same cycle,
+which sees `writes_open` still at zero, frees the slot and lets the write land
+in it after the next take. Fault 3 used to load an offer into the cell after
+`hold` was set. Loading into a cell that is in reset alone is equivalent in the
+new model, because the cell is emptied again in the cycle `hold` rises, so the
+fault now also drops that level reset and keeps only the clear at the start of
+the core reset. Fault 4 duplicates each operation whose winner is formed again
+in the cycle it is chosen, and fault 5 leaves `hold` set for good from the
+power-up reclaim on.
 
 A first pipeline fault 3, a controller queue credit that ignores bursts in
-R, D and W, was not caught (5,111,936 states, no error). It is equivalent in
-this model, because the interlock leaves no other operation of the channel in
-flight when a burst is selected and the model has one channel. It was replaced
-by the offer fault above. With three channels the credit matters, and it stays
-in the specification.
+R, D and W, was not caught (5,111,936 states, no error) in the earlier model.
+It is equivalent in this model, because the interlock leaves no other
+operation of the channel in flight when a burst is selected and the model has
+one channel. With three channels the credit matters, and it stays in the
+specification.
 
 ## Decisions
 
-- The slot pipeline has four stages (S, R, D, W), one stall (the channel
-  interlock) and no bypass. Ring traffic is at most one operation per channel in
-  about 28 cycles, so the interlock costs nothing, and it also keeps the descriptor
-  RAM free of same-address reads and writes.
+- The slot pipeline has four stages (S, R, D, W) behind a choice register,
+  one stall (the channel interlock) and no bypass. An operation enters S six
+  cycles after the previous one of its channel at the earliest, against ring
+  traffic of at most one operation per channel in about 28 cycles, and the
+  interlock also keeps the descriptor RAM free of same-address reads and
+  writes.
 - End and abort are taken only with no capture write open. An abort therefore
   delays the next take but never skips it.
 - Burst counters are per channel, because only the slot at each pointer can
@@ -92,8 +157,9 @@ Three channels and their shared controller queue, the debug port, decimated
 and reference traffic other than as bubbles, the descriptor's size fields, the
 saturation of 16-bit counts, overlapping core and memory resets, pixel resets
 other than as aborts, and the memory reset in the pipeline model were not
-modelled. Three slots were run at resume level 2 only, and the pipeline at 2
-slots and resume level 2 only, because the pipeline at resume levels 1 and 2
-took 292 s with a writer queue of 1 (10,223,872 states) and 548 s with a
-writer queue of 2 (13,622,272 states). The liveness properties show that
-progress is possible, not that the priority order at S is free of starvation.
+modelled. The turn of the lane requesters is folded into the bubble, so the
+order of turns and the fairness of the lane and debug bursts are not checked.
+Three slots were run at resume level 2 only, and the pipeline at 2 slots and
+resume level 2 only. The pipeline's progress properties were judged at counts
+modulo 2 only. The liveness properties show that progress is possible, not
+that the priority order at S is free of starvation.
