@@ -205,6 +205,41 @@ for name, cell in cells.items():
                             if load.get("port_directions", {}).get(out_port) == "output":
                                 frontier += [(b, depth + 1) for b in out_bits if isinstance(b, int)]
 
+# A PLL's lock and its other outputs that are not clocks belong to no domain,
+# so every flop that takes one must be the first stage of a library synchronizer
+# with no logic in front of it.
+pll_status = []
+for name, cell in cells.items():
+    if cell["type"] != "EHXPLLL":
+        continue
+    for port, bits in cell["connections"].items():
+        if cell.get("port_directions", {}).get(port) != "output" or port.startswith("CLK") or port == "REFCLK":
+            continue
+        frontier = [(bit, 0) for bit in bits if isinstance(bit, int)]
+        visited = set()
+        while frontier:
+            current, depth = frontier.pop()
+            if current in visited or depth > 64:
+                continue
+            visited.add(current)
+            for load_name, load_port in loads.get(current, []):
+                load = cells[load_name]
+                if load_port in ASYNC_PORTS or load["type"] in CLOCK_BUFFERS or load["type"] == "EHXPLLL":
+                    continue
+                if load["type"] == "TRELLIS_DPR16X4" and load_port.startswith("RAD"):
+                    frontier += [(b, depth + 1) for out_port, out_bits in load["connections"].items()
+                                 if out_port.startswith("DO") for b in out_bits if isinstance(b, int)]
+                    continue
+                if is_sequential(load) or is_ram_read(load):
+                    if load_port in CLOCK_PORTS.get(load["type"], {}):
+                        continue
+                    safe = is_sequential(load) and SYNCHRONIZER.search(load_name) and depth == 0
+                    pll_status.append((f"{name}.{port}", load_name, load_port, names.get(current, ""), depth, safe))
+                    continue
+                for out_port, out_bits in load["connections"].items():
+                    if load.get("port_directions", {}).get(out_port) == "output":
+                        frontier += [(b, depth + 1) for b in out_bits if isinstance(b, int)]
+
 pairs = collections.Counter((c[0], c[1], c[6]) for c in crossings)
 print(f"crossings: {len(crossings)} bits through library cells")
 for (source, dest, kind), count in sorted(pairs.items()):
@@ -214,6 +249,13 @@ if args.list:
         print("  " + " ".join(str(x) for x in record[:6]))
 
 failed = False
+unsynchronized = [record for record in pll_status if not record[5]]
+print(f"crossings: {len(pll_status) - len(unsynchronized)} PLL status bits into synchronizers")
+if unsynchronized:
+    failed = True
+    print(f"crossings: {len(unsynchronized)} flops take a PLL status output outside a synchronizer")
+    for source, load_name, load_port, net, depth, _ in unsynchronized[:40]:
+        print(f"  {source} -> {load_name}.{load_port} (net {net}), logic levels {depth}")
 gated = [record for record in crossings if record[6] == "synchronizer" and record[7] > 0]
 if gated:
     failed = True

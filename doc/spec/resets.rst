@@ -4,6 +4,14 @@ domain (pixel0, pixel1, pixel2, memory, core, fifo), each released through a
 ``cell_reset_sync`` in its own domain. The memory and core resets are also held
 while the PLL is unlocked.
 
+The controller registers the state of each reset for ``STATUS`` in the
+reference domain. The PLL lock enters that domain through a ``cell_sync_bit``,
+and the lock bit of ``STATUS`` is taken from the synchronized lock. A lost lock
+asserts the memory and core resets at once, and the lock bit and both reset
+bits follow within four reference cycles (160 ns). The two resets are released
+only once the synchronized lock is set, so ``STATUS`` shows the PLL locked
+before either domain leaves reset.
+
 Register-commanded resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -47,6 +47,8 @@ module paff_clock_reset (
     localparam int CORE = 4;
     localparam int FIFO = 5;
 
+    localparam logic [5:0] PLL_DOMAINS = (6'd1 << MEMORY) | (6'd1 << CORE);
+
     // pll
     logic pll_locked;
 
@@ -177,12 +179,27 @@ module paff_clock_reset (
             endcase
         end
 
+    // pll lock in the reference domain
+    logic locked_seen;
+
+    cell_sync_bit lock_sync (
+        .clk   (clk_25m),
+        .rst_n (controller_rst_n),
+        .d     (pll_locked),
+        .q     (locked_seen)
+    );
+
     // domain resets, memory and core also held while the pll is unlocked
+    // A lost lock asserts the two resets at once, but they are released only
+    // after the synchronized lock, so that STATUS shows the lock first.
+    logic       pll_usable;
     logic [5:0] domain_async_rst_n;
 
+    assign pll_usable = pll_locked & locked_seen;
+
     assign domain_async_rst_n[2:0]    = ~hold[2:0];
-    assign domain_async_rst_n[MEMORY] = ~hold[MEMORY] & pll_locked;
-    assign domain_async_rst_n[CORE]   = ~hold[CORE] & pll_locked;
+    assign domain_async_rst_n[MEMORY] = ~hold[MEMORY] & pll_usable;
+    assign domain_async_rst_n[CORE]   = ~hold[CORE] & pll_usable;
     assign domain_async_rst_n[FIFO]   = ~hold[FIFO];
 
     for (genvar n = 0; n < 3; n++) begin : pixel_reset
@@ -240,9 +257,11 @@ module paff_clock_reset (
     assign pixel_clock_stopped = stopped[2:0];
     assign fifo_clock_stopped  = stopped[3];
 
-    // status from flops, because the host synchronizes it. The pll lock enters
-    // reset_active unsynchronized, which only delays its status bit.
-    assign clock_status = {running, pll_locked};
+    // status from flops, because the host synchronizes it
+    logic [5:0] reset_asserted;
+
+    assign reset_asserted = hold | (PLL_DOMAINS & {6{~locked_seen}});
+    assign clock_status   = {running, locked_seen};
 
     always_ff @(posedge clk_25m or negedge controller_rst_n)
         if (!controller_rst_n) begin
@@ -250,7 +269,7 @@ module paff_clock_reset (
             reset_active           <= '1;
         end else begin
             memory_reset_commanded <= wait_memory && (state == PULSE || state == SETTLE);
-            reset_active           <= ~domain_async_rst_n;
+            reset_active           <= reset_asserted;
         end
 
 endmodule

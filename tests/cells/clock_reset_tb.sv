@@ -12,12 +12,13 @@ module clock_reset_tb;
     endtask
 
     logic       clk_25m = 1'b0;
+    logic       reference_run = 1'b1;
     logic       reset_n = 1'b1;
     logic [2:0] pixel_clk = '0;
     logic [2:0] pixel_run = '1;
     logic       fifo_clk = 1'b0;
 
-    always #20    clk_25m = ~clk_25m;
+    always #20    if (reference_run) clk_25m = ~clk_25m;
     always #6.734 if (pixel_run[0]) pixel_clk[0] = ~pixel_clk[0];
     always #6.741 if (pixel_run[1]) pixel_clk[1] = ~pixel_clk[1];
     always #6.728 if (pixel_run[2]) pixel_clk[2] = ~pixel_clk[2];
@@ -152,6 +153,21 @@ module clock_reset_tb;
         pixel_run[2] = 1'b1;
         repeat (10) @(posedge memory_clk);
         check(!pixel_clock_stopped[2], "returned clock still reported stopped");
+
+        // reference stopped long enough to lose lock
+        reference_run = 1'b0;
+        #400;
+        check(!dut.pll_locked, "lock kept without a reference clock");
+        check(!memory_rst_n && !core_rst_n, "memory or core not reset when the lock was lost");
+        check(fifo_rst_n && pixel_rst_n == '1, "a domain outside the pll reset by the lost lock");
+        reference_run = 1'b1;
+        repeat (4) @(posedge clk_25m);
+        check(!clock_status[0], "status shows the pll locked after the lock was lost");
+        check(reset_active == 6'b011000, $sformatf("reset status %b while unlocked", reset_active));
+        wait (memory_rst_n && core_rst_n);
+        check(dut.pll_locked && clock_status[0], "memory or core left reset before the status showed lock");
+        repeat (2) @(posedge clk_25m);
+        check(reset_active == '0, "reset reported active after lock returned");
 
         // board reset in mid-run
         reset_n = 1'b0;

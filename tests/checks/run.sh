@@ -33,6 +33,24 @@ sed "s/CAPTURE <= source;/CAPTURE <= source ^ {second[0], 7'd0};/; s/CAPTURE/syn
 yosys -q -p "read_slang $out/crossing_gated.sv --top crossing; synth_ecp5 -nowidelut -top crossing -json $out/crossing_gated.json"
 expect fail crossings-logic-before-synchronizer python3 tools/crossings.py --netlist "$out/crossing_gated.json"
 
+# pll lock into a library synchronizer, into a plain flop and into a synchronizer behind logic
+for variant in synchronized plain gated; do
+    defines=""
+    [ $variant = plain ] && defines="-D LOCK_PLAIN"
+    [ $variant = gated ] && defines="-D LOCK_GATED"
+    yosys -q -p "read_slang -D SYNTHESIS $defines rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_pll.sv \
+        rtl/cells/common/cell_sync_bit.sv rtl/cells/common/cell_reset_sync.sv tests/cases/checks/pll_lock.sv --top pll_lock; \
+        synth_ecp5 -nowidelut -top pll_lock -json $out/pll_lock_$variant.json"
+done
+expect pass pll-lock-synchronized python3 tools/crossings.py --netlist "$out/pll_lock_synchronized.json"
+for variant in plain gated; do
+    expect fail pll-lock-$variant python3 tools/crossings.py --netlist "$out/pll_lock_$variant.json"
+    if ! grep -q "PLL status output outside a synchronizer" "$out/pll-lock-$variant.log"; then
+        failed=$((failed + 1))
+        echo "checks: pll-lock-$variant did not fail on the PLL lock"
+    fi
+done
+
 # routed delays, and a clock that misses its target
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/crossing_sync_stage0.json" \
     --lpf tests/cases/checks/crossing.lpf --lpf-allow-unconstrained --placer static \
