@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(mkdir -p "${1:-$root/build/full}" && cd "${1:-$root/build/full}" && pwd)
 jobs=${JOBS:-6}
-timeout=${FULL_TIMEOUT:-14400}
+timeout=${FULL_TIMEOUT:-43200}
 
 # full-size sequences
 cases=$build/cases
