@@ -329,13 +329,12 @@ module paff_arbiter #(
         endcase
     end
 
-    // group winners, registered with their fields and one-hot channels
-    logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
+    // Group winners, registered with their fields and one-hot channels. A one-hot channel is
+    // zero when its group had no candidate.
+    logic        winner_burst_valid;
     logic [1:0]  winner_capture, winner_ring, winner_release;
     logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
     logic        winner_reclaim;
-    logic [1:0]  winner_capture_kind;
-    logic        winner_capture_write;
     logic [3:0]  winner_burst;
     logic [1:0]  winner_burst_lane;
     logic [3:0]  winner_burst_tag;
@@ -347,14 +346,14 @@ module paff_arbiter #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            winner_capture_valid <= 1'b0;
-            winner_ring_valid <= 1'b0;
-            winner_release_valid <= 1'b0;
             winner_burst_valid <= 1'b0;
+            winner_capture_hot <= '0;
+            winner_ring_hot <= '0;
+            winner_release_hot <= '0;
         end else begin
-            winner_capture_valid <= capture_candidate != '0;
-            winner_ring_valid <= ring_candidate != '0;
-            winner_release_valid <= release_candidate != '0;
+            winner_capture_hot <= capture_pick;
+            winner_ring_hot <= ring_pick;
+            winner_release_hot <= release_pick;
             winner_burst_valid <= (burst_scan_hot & requester_ready) != '0
                 && (burst_scan_hot[2:0] & selected) == '0 && !(burst_scan_hot[9] && !debug_valid);
         end
@@ -363,11 +362,7 @@ module paff_arbiter #(
         winner_capture <= capture_pick[2:1];
         winner_ring <= ring_pick[2:1];
         winner_release <= release_pick[2:1];
-        winner_capture_hot <= capture_pick;
-        winner_ring_hot <= ring_pick;
-        winner_release_hot <= release_pick;
         winner_reclaim <= (ring_pick & reclaim_ready) != '0;
-        winner_capture_kind <= message_kind[capture_pick[2:1]];
 
         winner_burst <= offer_burst;
         winner_burst_lane <= offer_burst_lane;
@@ -379,24 +374,33 @@ module paff_arbiter #(
         winner_burst_words <= offer_burst_words;
     end
 
-    // select stage: the highest group whose winner can still go
-    logic capture_found, ring_found, release_found, burst_found;
+    // Select stage, the highest group whose winner can still go. A message keeps its kind at
+    // the head of its queue until its take, so a copy of the kind one cycle later is current
+    // for every winner.
+    logic [2:0][1:0] message_kind_seen;
+    logic [2:0]      capture_write_seen;
 
-    assign winner_capture_write = winner_capture_kind == MESSAGE_WRITE;
+    always_ff @(posedge clk) begin
+        message_kind_seen <= message_kind;
+        for (int channel = 0; channel < 3; channel++)
+            capture_write_seen[channel] <= message_kind[channel] == MESSAGE_WRITE;
+    end
 
-    logic release_chosen, burst_chosen;
+    logic [2:0] capture_go;
+    logic       capture_found, ring_found, release_found, burst_found;
+    logic       release_chosen, burst_chosen;
 
-    assign capture_found = winner_capture_valid && (winner_capture_hot & selected) == '0
-        && (!winner_capture_write || queue_free);
-    assign ring_found = winner_ring_valid && (winner_ring_hot & selected) == '0;
-    assign release_found = winner_release_valid && (winner_release_hot & selected) == '0;
+    assign capture_go = winner_capture_hot & ~selected & (~capture_write_seen | {3{queue_free}});
+    assign capture_found = capture_go != '0;
+    assign ring_found = (winner_ring_hot & ~selected) != '0;
+    assign release_found = (winner_release_hot & ~selected) != '0;
     assign burst_found = winner_burst_valid && queue_free && (winner_burst_channel_hot & selected) == '0;
 
     assign release_chosen = !capture_found && !ring_found && release_found;
     assign burst_chosen = !capture_found && !ring_found && !release_found && burst_found;
 
     logic burst_selected;
-    assign burst_selected = (capture_found && winner_capture_write) || burst_chosen;
+    assign burst_selected = (capture_go & capture_write_seen) != '0 || burst_chosen;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -424,7 +428,7 @@ module paff_arbiter #(
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
-                case (winner_capture_kind)
+                case (message_kind_seen[winner_capture])
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
                     MESSAGE_WRITE: s_operation <= OP_WRITE;
                     MESSAGE_END: s_operation <= OP_END;

@@ -195,12 +195,14 @@ module paff_capture_writer #(
         end
 
     // Slot base from a table of the channel's 21 slots, looked up from the registered answer
-    // and loaded one cycle after the answer. No word is taken in that cycle.
+    // and loaded one cycle after the answer. No word is taken in that cycle. The table is
+    // split by the top slot bit, so that every bit of either half is one LUT of the others.
     logic        answer_pending;
     logic        answer_granted_held;
     logic [4:0]  answer_slot_held;
     logic        slot_base_pending;
-    logic [24:0] answer_slot_base;
+    logic        answer_slot_upper;
+    logic [24:0] answer_base_lower, answer_base_upper;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -217,17 +219,23 @@ module paff_capture_writer #(
             end
         end
 
-    // an or of the decoded slots, so that each bit of the base is one function of the slot bits
-    logic [24:0] slot_base_lookup;
+    logic [24:0] base_lower, base_upper;
 
     always_comb begin
-        slot_base_lookup = '0;
-        for (int slot = 0; slot < 21; slot++)
-            slot_base_lookup |= answer_slot_held == 5'(slot) ? 25'((21 * CHANNEL + slot) * 518400) : 25'd0;
+        base_lower = '0;
+        base_upper = '0;
+        for (int slot = 0; slot < 16; slot++) begin
+            base_lower |= answer_slot_held[3:0] == 4'(slot) ? 25'((21 * CHANNEL + slot) * 518400) : 25'd0;
+            if (slot + 16 < 21)
+                base_upper |= answer_slot_held[3:0] == 4'(slot) ? 25'((21 * CHANNEL + slot + 16) * 518400) : 25'd0;
+        end
     end
 
-    always_ff @(posedge clk)
-        answer_slot_base <= slot_base_lookup;
+    always_ff @(posedge clk) begin
+        answer_slot_upper <= answer_slot_held[4];
+        answer_base_lower <= base_lower;
+        answer_base_upper <= base_upper;
+    end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -313,7 +321,7 @@ module paff_capture_writer #(
     // message fields, slot base and row address
     always_ff @(posedge clk) begin
         if (slot_base_pending)
-            slot_base <= answer_slot_base;
+            slot_base <= answer_slot_upper ? answer_base_upper : answer_base_lower;
 
         if (place_message && placed_kind == MESSAGE_TAKE) begin
             message_count <= word[31:0];

@@ -3,7 +3,7 @@ set -euo pipefail
 
 # paff_memory out of context, memory clock at 167 MHz, with plain registers in place of the I/O cells
 out=${1:-build/mem/ooc}
-seed=${2:-1}
+seed=${2:-${SEED:-1}}
 mkdir -p "$out"
 
 grep -v 'cell_io_' rtl/cells/board.f > "$out/cells.f"
