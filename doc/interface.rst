@@ -335,7 +335,7 @@ Code   Event            Raised when
                         picture, or a stopped pixel clock once that clock runs again
 2      lock             a port leaves hunting at a field-1 ``VSYNC``
 3      ring-full pause  capture of the channel pauses on a full ring
-4      resume           the pause ends, at a granted picture start or at a memory reset
+4      resume           the pause ends at a granted picture start
 =====  ===============  ==============================================================================
 
 Source loss and lock are raised whether or not the port is enabled. The
@@ -345,6 +345,14 @@ it when the event is raised. For a lock and for a source loss at a field-1
 before the edge or to the one started at it. For a pause or a resume it is
 the count of the picture whose start was skipped or granted, unless the next
 picture has already started.
+
+Pause and resume events of a channel alternate, starting with a pause. The
+core raises them from the ring state that the memory domain reports, and after
+a core reset it takes the first report as the state without raising an event.
+A pause or resume that falls inside a core reset is therefore not reported,
+and a pause in force at the reset is not reported twice. While the SDRAM is
+not initialized no pause or resume event is raised, so a memory reset ends a
+pause without a resume.
 
 Trace dumps
 ~~~~~~~~~~~
@@ -440,8 +448,9 @@ memory     ``RING_STATUS`` and 0x0300 to 0x0303 answer with status 3 while the r
            drops the picture it is analyzing without a record, and the next record of every
            lane has reference-valid clear. A port that has a word to write while its capture
            FIFO is held in reset breaks its picture, so a reset during active video raises a
-           source loss event and later a lock event. A paused ring raises the resume event. The
-           SDRAM is then initialized for 200 us and the bus window restarts.
+           source loss event and later a lock event. A ring-full pause ends without a resume
+           event, and ``PORT_STATUS`` bit 3 reads 0 once the memory domain has left reset.
+           The SDRAM is then initialized for 200 us and the bus window restarts.
 core       Every register returns to its reset value, so each port stops capturing at its
            next field-1 start and no lane takes a picture until the host enables them again.
            ``STATUS``, ``PORT_STATUS``, ``PICTURE_COUNT``, ``MISSED_TOTAL``, ``RING_STATUS``
@@ -450,8 +459,10 @@ core       Every register returns to its reset value, so each port stops capturi
            on the link is closed as aborted, and records, events and trace data not yet on the
            link are lost. The picture each lane is analyzing is lost and counted in the
            missed count of the next record of its channel, except when its slot had already
-           been released, in which case it is lost without a count. A paused ring raises the
-           pause event again.
+           been released, in which case it is lost without a count. A ring-full pause is
+           not reported again, and ``PORT_STATUS`` bit 3 shows it once the core domain has
+           left reset. Its resume event is raised at the picture start that ends it, and is
+           not raised when that start fell inside the core reset.
 fifo       The bridge PHY, receiver and framer restart. A packet on the link is cut and a
            partly received request is lost, while bytes still in the bridge are read after
            the reset. Events stay pending and records and dumps wait in their buffers, so

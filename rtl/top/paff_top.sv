@@ -213,14 +213,31 @@ module paff_top #(
     assign bus_error     = memory_bus_error | (|channel_bus_error);
 
     // ring pause edges as events
-    always_ff @(posedge core_clk or negedge core_rst_n)
-        if (!core_rst_n)
-            ring_paused_last <= '0;
-        else
-            ring_paused_last <= ring_paused;
+    // The ring status reads all zero after a core reset until its first snapshot arrives, and a
+    // ring always holds 19 or more free or committed slots, so a nonzero count marks a real
+    // snapshot. The first one is taken as the state without an event, so a pause is never
+    // reported twice. A memory reset ends a pause with the rings emptied, not at a picture
+    // start, so no edge is reported while the sdram is not ready.
+    logic [2:0] ring_status_known;
+    logic [2:0] ring_status_seen;
+    logic [2:0] ring_events_on;
 
-    assign event_pause  = ring_paused & ~ring_paused_last;
-    assign event_resume = ~ring_paused & ring_paused_last;
+    for (genvar channel = 0; channel < 3; channel++) begin : ring_status_check
+        assign ring_status_known[channel] = ring_free[channel] != '0 || ring_committed[channel] != '0;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            ring_paused_last <= '0;
+            ring_status_seen <= '0;
+        end else begin
+            ring_status_seen <= ring_status_seen | ring_status_known;
+            ring_paused_last <= ring_paused;
+        end
+
+    assign ring_events_on = ring_status_seen & {3{memory_ready}};
+    assign event_pause    = ring_paused & ~ring_paused_last & ring_events_on;
+    assign event_resume   = ~ring_paused & ring_paused_last & ring_events_on;
 
     // a stopped pixel clock is reported at once, the port reports it again when the clock returns
     always_ff @(posedge core_clk or negedge core_rst_n)

@@ -83,6 +83,17 @@ void Checker::memory_or_core_reset(Time when) {
     }
 }
 
+void Checker::rings_emptied() {
+    for (bool& flag : paused) flag = false;
+}
+
+// a channel that has no record since its pictures were lost matches none of them
+void Checker::skip_started_before(int channel, Time when) {
+    Channel& state = channels_[size_t(channel)];
+    const std::vector<PortPicture>& log = bench_.video[channel].log;
+    while (state.next_entry < log.size() && log[state.next_entry].start < when) ++state.next_entry;
+}
+
 void Checker::may_lose_completed(Time before) {
     for (int c = 0; c < 3; ++c)
         for (PortPicture& entry : bench_.video[c].log)
@@ -95,6 +106,17 @@ void Checker::on_packet(const DevicePacket& packet) {
         if (packet.payload[0] > 2 || packet.payload[1] < 1 || packet.payload[1] > 4)
             bench_.fail(text("event with channel %u code %u", packet.payload[0], packet.payload[1]));
         events.push_back(packet.payload);
+
+        // pause and resume alternate, and only a memory reset ends a pause without a resume
+        const unsigned c = packet.payload[0], code = packet.payload[1];
+        if (c <= 2 && code == 3) {
+            if (paused[c]) bench_.fail(text("channel %u: pause reported again without a resume", c));
+            paused[c] = true;
+        }
+        if (c <= 2 && code == 4) {
+            if (!paused[c]) bench_.fail(text("channel %u: resume reported without a pause", c));
+            paused[c] = false;
+        }
         return;
     }
     if (packet.type != 0x90) return;

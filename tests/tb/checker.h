@@ -42,6 +42,8 @@ public:
 
     void on_packet(const DevicePacket& packet);
     void memory_or_core_reset(Time when);
+    void rings_emptied();
+    void skip_started_before(int channel, Time when);
     void may_lose_completed(Time before);
     void new_epoch(int channel) { channels_[size_t(channel)].continuity = false; }
     void commit(int channel, const paff::Settings& settings);
@@ -54,6 +56,7 @@ public:
     std::vector<std::vector<uint8_t>> events;
     uint64_t missed_total[3] = {};
     uint64_t mismatches = 0;
+    bool paused[3] = {};
 
 private:
     struct Channel {
