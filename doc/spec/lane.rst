@@ -310,6 +310,11 @@ every pipeline stage, the filter enable from the accepted word and the stage
 valid flags. An enable falls only when every stage behind its gate is empty,
 so no pulse or valid flag is left standing behind a stopped clock.
 
+Every enable resets to 1, and the silicon divider's gate is open while its
+reset is asserted, so every gated register sees clock edges during a reset.
+A reset that is held from power-up has no falling edge, and a simulator then
+applies it to a register only on a clock edge.
+
 The intra estimator cannot see a beat a cycle ahead, so its ``region_ready`` is
 high only while its enable is high. A region offered to a stopped estimator is
 taken one cycle later, and the enable stays high until the region's last beat

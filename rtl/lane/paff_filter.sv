@@ -186,7 +186,8 @@ module paff_filter (
 
     // The pipeline clock runs while a word is loaded or any stage holds a
     // pixel. The enable is a register, so it is set a cycle ahead from the
-    // accepted word and the valid flags.
+    // accepted word and the valid flags. It resets to 1, so the gated
+    // registers see clock edges while the reset is asserted.
     logic filter_active;
     logic filter_clk;
     logic filter_enable;
@@ -194,7 +195,7 @@ module paff_filter (
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            filter_active <= 1'b0;
+            filter_active <= 1'b1;
         else
             filter_active <= accept || loaded || pipeline_busy;
 

@@ -42,7 +42,8 @@ module paff_intra (
     // The clock runs from the first beat of a region until its result is in
     // the output register. The enable is a register, so a waiting region is
     // taken one cycle after it is offered, and the middle of a region keeps
-    // the clock running between its beats.
+    // the clock running between its beats. The enable resets to 1, so the
+    // gated registers see clock edges while the reset is asserted.
     logic intra_active;
     logic intra_clk;
     logic intra_enable;
@@ -52,7 +53,7 @@ module paff_intra (
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            intra_active <= 1'b0;
+            intra_active <= 1'b1;
         else
             intra_active <= region_valid || receiving || phase != CAPTURE;
 

@@ -430,7 +430,8 @@ module paff_search #(
 
     // The matcher clock runs while a column is anywhere between issue and the
     // cost pipeline. Its enable is a register, so it is set a cycle ahead from
-    // region_start and from the column flags of the stage before.
+    // region_start and from the column flags of the stage before. It resets to
+    // 1, so the gated registers see clock edges while the reset is asserted.
     logic matcher_active;
     logic matcher_clk;
     logic matcher_enable;
@@ -445,7 +446,7 @@ module paff_search #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            matcher_active <= 1'b0;
+            matcher_active <= 1'b1;
         else
             matcher_active <= region_start || columns_in_flight || scoring;
 

@@ -23,14 +23,16 @@ module cell_clock_divider #(
     // The divided clock is the core clock gated by the phase, not a register
     // output, so its rising edges are core clock edges. Paths between the core
     // and the divided unit stay single-cycle paths of the core clock, and no
-    // simulator orders the two domains differently.
+    // simulator orders the two domains differently. The gate is also open
+    // while the reset is asserted, so the divided unit sees clock edges in
+    // reset, which a reset held from power-up needs in simulation.
     /* verilator lint_off UNUSEDSIGNAL */
     logic gate_enable;
     /* verilator lint_on UNUSEDSIGNAL */
 
     cell_clock_gate gate (
         .clk,
-        .enable(phase),
+        .enable(phase || !rst_n),
         .test_enable(1'b0),
         .gated_clk(divided_clk),
         .clk_enable(gate_enable)

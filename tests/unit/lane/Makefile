@@ -32,7 +32,7 @@ else
 endif
 
 $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paff_model.h FORCE
-	verilator --cc --exe --build -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --cc --exe --build -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 		--top-module paff_lane -GCHANNEL=$(CHANNEL) -GRANGE_FIELD_Y=$(RANGE_FIELD_Y) \
 		-GRANGE_FRAME_Y=$$(( 2 * $(RANGE_FIELD_Y) )) \
 		-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -DLANE_CHANNEL=$(CHANNEL) \
@@ -42,11 +42,11 @@ $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paf
 
 run: $(OUT)/Vpaff_lane
 	rm -f $(OUT)/records.txt
-	$(OUT)/Vpaff_lane +seed=$(SEED) +records=$(OUT)/records.txt
+	$(OUT)/Vpaff_lane +seed=$(SEED) +records=$(OUT)/records.txt +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 # two 1920 x 1080 pictures, outside continuous integration
 full: $(OUT)/Vpaff_lane
-	$(OUT)/Vpaff_lane +seed=$(SEED) +full
+	$(OUT)/Vpaff_lane +seed=$(SEED) +full +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 # every lane file in all three front ends, with the cells the lane uses from both variants
 lint:

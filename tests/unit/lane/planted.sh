@@ -38,4 +38,6 @@ plant filter_rounding rtl/lane/paff_filter.sv "20'sd32" "20'sd31" "run SEARCH=st
 plant intra_dc rtl/lane/paff_intra.sv "12'd8) >> 4" "12'd7) >> 4" "run SEARCH=stub"
 plant field_cost rtl/lane/paff_cost.sv "add_sat16(cost_t, cost_b)" "add_sat16(cost_t, cost_u)" "run SEARCH=stub"
 plant lambda_reset rtl/lane/paff_channel_registers.sv "pending_lambda <= 8'd4" "pending_lambda <= 8'd5" registers
+plant done_offset rtl/lane/paff_lane.sv "cycles - 32'(COST_RATIO)" "cycles - 32'd1" "run SEARCH=stub"
+plant divider_alignment rtl/cells/silicon/cell_clock_divider.sv "count <= '0;" "count <= COUNT_WIDTH'(1);" "all SEARCH=stub"
 exit $status

@@ -192,12 +192,16 @@ private:
         return n;
     }
 
+    // four edges in reset, as the core reset synchronizer gives at least two,
+    // because a gate enable held in reset from power-up needs one edge to load
     void reset() {
         lane_->rst_n = 0;
-        lane_->clk = 0;
-        lane_->eval();
-        lane_->clk = 1;
-        lane_->eval();
+        for (int edge = 0; edge < 4; ++edge) {
+            lane_->clk = 0;
+            lane_->eval();
+            lane_->clk = 1;
+            lane_->eval();
+        }
         lane_->clk = 0;
         lane_->eval();
         lane_->rst_n = 1;

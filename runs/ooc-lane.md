@@ -70,6 +70,45 @@ cycles late at every region. With a result register in the estimator:
 | before | 2,087,045 | 1.184 |
 | after | 1,764,804 | 1.001 |
 
+## Clock gates and the divided cost clock
+
+The matchers, the intra estimator and the filter pipeline now sit behind
+`cell_clock_gate` instances with registered enables, and the cost unit runs on
+a `cell_clock_divider` with a ratio of 4 (lane chapter of the specification).
+Both were placed with `SEED=1 flow/ooc.sh <dir> lane`, the "before" run on the
+parent commit 6a0a3ae and the "after" run on ad12073, on a machine running
+other place-and-route jobs.
+
+```
+Info: Max frequency for clock 'clk': 84.37 MHz (PASS at 67.00 MHz)    before
+Info: Max frequency for clock 'clk': 84.06 MHz (PASS at 67.00 MHz)    after
+```
+
+| Run | TRELLIS_COMB | FFs | EBR | DSP | Fmax (MHz) | Worst path (ns) |
+|---|---|---|---|---|---|---|
+| before, seed 1 | 15,295 | 14,160 | 32 | 12 | 84.37 | `intra.row_seven` to `intra.dc[1]`, 11.85 |
+| after, seed 1 | 15,103 | 14,192 | 32 | 12 | 84.06 | `intra.row_seven` to `intra.dc[1]`, 11.90 |
+
+The worst path is the same intra DC sum in both runs. The enables added 32
+flip-flops and no path of their own to the top of the report, because each
+enable is a register and the board gate passes it to the clock enables
+unchanged.
+
+The first silicon top-level run of the change (`make -C tests/tb
+DESIGN_LIST=rtl/silicon.f device`, case `generated_static_256x64`) failed with
+`channel 2 RECORD_COUNT 7, 6 records received`, while the board run and the
+parent commit on silicon passed. The core reset is low from power-up, so it
+has no falling edge, and Verilator applies an asynchronous reset that never
+falls only on a clock edge. The cost unit's divided clock and the gates were
+closed during the reset, so the cost unit kept a random `record_done` and
+counted one record when the divided clock started. The gate enables now reset
+to 1 and the silicon divider's gate is open while its reset is asserted. The
+lane unit testbench did not see it, because it started every register at zero,
+so it now starts them at random values (`--x-initial unique`) and holds the
+reset for four edges. With random values it failed on the committed RTL
+(`record holds 695 regions but its N field says 3724`) and passes with the
+fix.
+
 ## Not checked
 
 The silicon cell variant was not synthesized, only simulated. The figures come

@@ -51,3 +51,18 @@ Against the requirements' estimate for the two matchers (3,200 + 5,600 LUTs a la
 ## Not checked
 
 Only the default placer seed was run. Out of context, the unit has the device to itself, so routing is shorter than in the full design with three lanes, and the full-device run must confirm the margin.
+
+## Matcher clock gate
+
+The operand registers, the four difference trees, the SAD registers and the cost pipeline now run on the gated `matcher_clk`, whose enable is a register set a cycle ahead from `region_start` and the column flags. On the board the gate passes the core clock and every gated register takes the enable as its clock enable, except the trees, whose column cells have no enable. The run used `SEED=1 flow/ooc.sh <dir> search` on commit ad12073, R1, column cells. The "before" row is the R1 column-cell run of the matcher area record on the same seed.
+
+| Run | TRELLIS_COMB | FF | EBR | Fmax (MHz) | Worst path (ns) |
+|---|---|---|---|---|---|
+| before, seed 1 | 10,097 | 10,423 | 20 | 108.07 | next-step row compare, 9.25 |
+| after, seed 1 | 10,103 | 10,425 | 20 | 99.28 | column tag to `best_x` clock enable, 10.07 |
+
+```
+Info: Max frequency for clock 'clk': 99.28 MHz (PASS at 67.00 MHz)
+```
+
+The new worst path runs from the column tag of stage 5 through `dx_5` and the frame cost compare into the clock enables of the frame winners, which now also take the gate enable. It has 4.85 ns of slack at 67 MHz, so it was left as it is. No hold violation was reported. R2 and other seeds were not run with the gate.
