@@ -33,6 +33,23 @@ uint32_t get32(const std::vector<uint8_t>& bytes, size_t offset) {
            uint32_t(bytes[offset + 3]) << 24;
 }
 
+// An answer can wait behind a full-size record packet (0.55 ms on the link),
+// so accesses made while records flow allow 1 ms instead of the host's 300 us.
+constexpr Time RECORD_WAIT = 1000 * us;
+
+uint32_t read_during_records(Bench& bench, uint16_t address) {
+    const Answer answer = bench.access(false, address, 0, RECORD_WAIT);
+    if (answer.status != 1 && answer.status != 0xFF)
+        bench.fail(text("read of %04x answered with status %u", address, answer.status));
+    return answer.data;
+}
+
+void write_during_records(Bench& bench, uint16_t address, uint32_t data) {
+    const Answer answer = bench.access(true, address, data, RECORD_WAIT);
+    if (answer.status != 0 && answer.status != 0xFF)
+        bench.fail(text("write of %04x answered with status %u", address, answer.status));
+}
+
 double wall_seconds() {
     static const auto begin = std::chrono::steady_clock::now();
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
@@ -60,7 +77,7 @@ public:
     Time period() const { return frame_period(bench.video[0].format); }
 
     void start_measuring() {
-        bench.write(BUS_WINDOW, WINDOW_CYCLES);
+        write_during_records(bench, BUS_WINDOW, WINDOW_CYCLES);
         words_ = bench.sdram.words_read + bench.sdram.words_written;
         next_tick_ = bench.now + TICK;
     }
@@ -141,7 +158,8 @@ public:
             ++steady;
             sum += share;
             lowest = std::min(lowest, share);
-            if (std::fabs(share - window.pins) > 0.005)
+            // the pins also count the masked and dropped words of a column command
+            if (share > window.pins + 0.001 || share < window.pins - 0.01)
                 bench.fail(text("bus window ending %.1f ms: BUS_DATA_CYCLES gives %.2f %%, the SDRAM pins %.2f %%",
                                 double(window.end) * 1e-9, 100 * share, 100 * window.pins));
         }
@@ -217,11 +235,11 @@ private:
         words_ = words;
         const Time end = bench.now;
         bench.run_for(20 * us);
-        const uint32_t data = bench.read(BUS_DATA_CYCLES);
-        const uint32_t cycles = bench.read(BUS_CYCLES);
-        if (bench.read(BUS_DATA_CYCLES) != data || cycles == 0) return;
+        const uint32_t data = read_during_records(bench, BUS_DATA_CYCLES);
+        const uint32_t cycles = read_during_records(bench, BUS_CYCLES);
+        if (read_during_records(bench, BUS_DATA_CYCLES) != data || cycles == 0) return;
         unsigned busy = 0;
-        for (int c = 0; c < 3; ++c) busy |= (bench.read(channel_register(c, LANE_STATUS)) >> 1 & 1) << c;
+        for (int c = 0; c < 3; ++c) busy |= (read_during_records(bench, channel_register(c, LANE_STATUS)) >> 1 & 1) << c;
 
         BusWindow window;
         window.end = end;
@@ -324,7 +342,7 @@ void full_ring(Bench& bench) {
     run.scenes(scene, pictures);
     RingWatch ring(bench);
     run.bring_up();
-    bench.write(channel_register(0, LANE_CONTROL), 0);
+    write_during_records(bench, channel_register(0, LANE_CONTROL), 0);
     full.start();
 
     // fill and pause
@@ -335,9 +353,10 @@ void full_ring(Bench& bench) {
     }
     if (full.paused_at[0] != SLOTS)
         bench.fail(text("capture paused at picture count %u, expected %d", full.paused_at[0], SLOTS));
-    const uint32_t port = bench.read(channel_register(0, PORT_STATUS));
+    const uint32_t port = read_during_records(bench, channel_register(0, PORT_STATUS));
     if (!(port & 8)) bench.fail(text("PORT_STATUS %08x does not show the pause", port));
-    const RingStatus status = ring_status(bench, 0);
+    const uint32_t ring_value = read_during_records(bench, channel_register(0, RING_STATUS));
+    const RingStatus status{ring_value & 0x1F, ring_value >> 8 & 0x1F};
     if (status.committed != SLOTS - 1 || status.free != 0)
         bench.fail(text("RING_STATUS while paused shows %u committed and %u free, expected %d and 0",
                         status.committed, status.free, SLOTS - 1));
@@ -345,7 +364,7 @@ void full_ring(Bench& bench) {
            full.paused_at[0], double(full.paused_time[0]) * 1e-9, status.committed, status.free);
 
     // drain and resume
-    bench.write(channel_register(0, LANE_CONTROL), 1);
+    write_during_records(bench, channel_register(0, LANE_CONTROL), 1);
     const Time enabled = bench.now;
     if (!full.watch([&full] { return full.resumed_at[0] != 0; }, 6 * full.period())) {
         bench.fail("capture of channel 0 never resumed");
