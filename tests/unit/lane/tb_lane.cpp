@@ -192,9 +192,14 @@ private:
         return n;
     }
 
-    // four edges in reset, as the core reset synchronizer gives at least two,
-    // because a gate enable held in reset from power-up needs one edge to load
+    // The reset falls after the first evaluation, so the asynchronous resets
+    // act before any clock edge, as they do in silicon. Registers start at
+    // random values, and a reset held low from power-up would leave the search
+    // stub's reset synchronizer random at the first edge.
     void reset() {
+        lane_->rst_n = 1;
+        lane_->clk = 0;
+        lane_->eval();
         lane_->rst_n = 0;
         for (int edge = 0; edge < 4; ++edge) {
             lane_->clk = 0;

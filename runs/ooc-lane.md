@@ -102,12 +102,19 @@ has no falling edge, and Verilator applies an asynchronous reset that never
 falls only on a clock edge. The cost unit's divided clock and the gates were
 closed during the reset, so the cost unit kept a random `record_done` and
 counted one record when the divided clock started. The gate enables now reset
-to 1 and the silicon divider's gate is open while its reset is asserted. The
-lane unit testbench did not see it, because it started every register at zero,
-so it now starts them at random values (`--x-initial unique`) and holds the
-reset for four edges. With random values it failed on the committed RTL
-(`record holds 695 regions but its N field says 3724`) and passes with the
-fix.
+to 1 and the silicon divider's gate is open while its reset is asserted. With
+that change the case passes on silicon, and so does `generated_pan_384x96`.
+
+The lane unit testbench did not see it, because it started every register at
+zero. With random start values (`--x-initial unique`) and the reset held low
+from the first evaluation for four edges, its silicon run failed on the
+committed RTL (`record holds 695 regions but its N field says 3724`) and
+passed with the fix. The same setting left the reset synchronizer in front of
+the search stub random at its first edge, so the stub was called with no
+picture. The testbench now keeps the random start values and lets the reset
+fall after the first evaluation, as an asynchronous reset acts in silicon. A
+reset without a falling edge is therefore covered only by the silicon
+top-level case.
 
 ## Not checked
 
