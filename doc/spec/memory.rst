@@ -284,7 +284,7 @@ picture. Row hits of the sequential capture and strip traffic make the real
 figure higher. The unit testbench measures it with the registers
 ``BUS_CYCLES`` and ``BUS_DATA_CYCLES`` while all three ports capture and the
 lanes read behind them, so the lanes fill every cycle that capture leaves. With
-1920 x 64 pictures it measured 92.6 % over 250,000 cycles, and the controller
+1920 x 64 pictures it measured 93.0 % over 250,000 cycles, and the controller
 testbench measured 90.6 % on the random burst mix of the table above.
 
 Bridge arbiter
@@ -339,9 +339,10 @@ among their three channels. The ten lane and debug requesters are offered in
 turn, one per cycle, so each is looked at every 10 cycles, which the
 controller queue hides because a burst takes at least 32 cycles. A channel
 takes part in the choice only if the interlock and ``hold`` will let it go in
-the next cycle, apart from the operation chosen in this cycle, which is not
-known yet. S then takes the winner of the highest group that can still go,
-after checking it against that operation and the queue. Because the winners
+the next cycle and no winner that S chooses from in this cycle names it. The
+operation that S chooses is therefore never named by a winner of the next
+cycle, and S takes the winner of the highest group that can go after checking
+only the queue. Because the winners
 see the tables one cycle late, the channel interlock lasts one cycle longer
 than in the ring protocol section: a channel stays busy while its operation is
 in S, R, D or W and in the cycle after W. This adds a stall and no bypass, so
@@ -352,9 +353,9 @@ The terms of the candidates are themselves registered one cycle before the
 winners are formed. The channels in R, D and W, ``hold``,
 ``writes_open`` and ``reads_open`` at their limits, and the slot flags of an
 offer are formed from the state the tables will have in the winners' cycle,
-so these terms are exact. Three terms are sampled one cycle early and give the
-following cycle-level changes against the slot pipeline of the ring protocol
-section:
+so these terms are exact. The following cycle-level changes against the slot
+pipeline of the ring protocol section result from the terms sampled one cycle
+early and from the winners kept apart:
 
 * A capture writer's message takes part in the choice from the second cycle
   it is at the head of its queue. A message keeps its kind until its take, and
@@ -367,6 +368,12 @@ section:
   is current.
 * The debug request is offered only when it was valid in the cycle before its
   turn as well.
+* A winner that S does not take stands down for one cycle, because its channel
+  is kept out of the next winners of every group. A full-resolution reader
+  whose turn comes while a winner names its channel waits for its next turn.
+* In the cycle after a capture write was held back by a full queue, no lane
+  burst is taken, so that lane bursts never take the queue entry that a
+  capture write waits for.
 
 A release, the ``offer_ready`` of a picture interface and the core reset are
 used as they are in the winners' cycle, because a crossing in reset drops them

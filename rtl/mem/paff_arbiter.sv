@@ -167,10 +167,12 @@ module paff_arbiter #(
 
     // Channel interlock. The group winners below are formed one cycle ahead of S from the
     // tables as they were then, so a channel stays busy for one cycle after its operation
-    // leaves W. selected holds the channel of the operation in S, and busy_later the channels
-    // in R, D and W, registered one cycle ahead like every other term of the choice.
-    logic [2:0] selected, r_selected, d_selected, busy_later;
-    logic [2:0] busy_after;
+    // leaves W. selected holds the channel of the operation in S. blocked holds the channels
+    // in R, D and W and those of the winners that S chooses from in this cycle, registered one
+    // cycle ahead like every other term of the choice. A channel that S may take now is kept
+    // out of the next winners, so S never checks a winner against its own last choice.
+    logic [2:0] selected, r_selected, d_selected, blocked;
+    logic [2:0] busy_after, blocked_after;
 
     assign busy_after = selected | r_selected | d_selected;
 
@@ -178,11 +180,11 @@ module paff_arbiter #(
         if (!rst_n) begin
             r_selected <= '0;
             d_selected <= '0;
-            busy_later <= '0;
+            blocked <= '0;
         end else begin
             r_selected <= selected;
             d_selected <= r_selected;
-            busy_later <= busy_after;
+            blocked <= blocked_after;
         end
 
     // hold of the next cycle, from the reset and the reclaim in D
@@ -205,7 +207,7 @@ module paff_arbiter #(
     logic            w_new_reading, w_new_has_committed;
     logic            w_set_read_state;
     logic [2:0]      committed_after, reading_after;
-    logic [2:0]      capture_ready, reclaim_base, offer_base, release_blocked;
+    logic [2:0]      capture_ready, capture_write_ready, reclaim_base, offer_base, release_blocked;
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
@@ -217,6 +219,7 @@ module paff_arbiter #(
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             capture_ready <= '0;
+            capture_write_ready <= '0;
             reclaim_base <= '0;
             offer_base <= '0;
             release_blocked <= '1;
@@ -226,6 +229,7 @@ module paff_arbiter #(
                     && (message_kind[channel] == MESSAGE_TAKE
                         || (message_kind[channel] == MESSAGE_WRITE && writes_open_next[channel] != 4'd15)
                         || (message_kind[channel] != MESSAGE_WRITE && writes_open_next[channel] == 4'd0));
+                capture_write_ready[channel] <= message_kind[channel] == MESSAGE_WRITE;
                 reclaim_base[channel] <= hold_next[channel] && !core_reset_seen && reads_open_next[channel] == 4'd0;
                 offer_base[channel] <= !hold_after[channel] && committed_after[channel] && !reading_after[channel];
                 release_blocked[channel] <= hold_after[channel] || busy_after[channel];
@@ -239,9 +243,9 @@ module paff_arbiter #(
     logic [2:0] release_candidate;
 
     assign reclaim_ready = reclaim_base & ~{3{core_reset_seen}};
-    assign capture_candidate = capture_ready & ~selected & ~busy_later;
-    assign ring_candidate = ~selected & ~busy_later & (reclaim_ready | (offer_base & offer_ready));
-    assign release_candidate = release_valid & ~selected & ~release_blocked;
+    assign capture_candidate = capture_ready & ~selected & ~blocked;
+    assign ring_candidate = ~selected & ~blocked & (reclaim_ready | (offer_base & offer_ready));
+    assign release_candidate = release_valid & ~selected & ~blocked & ~release_blocked;
 
     // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
@@ -288,6 +292,10 @@ module paff_arbiter #(
             requester_ready[9] <= debug_valid;
         end
 
+    // every channel that a new winner may name, the offered lane reader included
+    assign blocked_after = busy_after | capture_pick | ring_pick | release_pick
+                         | (burst_scan_hot[2:0] & requester_ready[2:0]);
+
     logic [3:0]  offer_burst;
     logic [1:0]  offer_burst_lane;
     logic [3:0]  offer_burst_tag;
@@ -329,9 +337,9 @@ module paff_arbiter #(
         endcase
     end
 
-    // Group winners, registered with their fields and one-hot channels. A one-hot channel is
-    // zero when its group had no candidate.
-    logic        winner_burst_valid;
+    // group winners, registered with their fields and one-hot channels
+    logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
+    logic        winner_capture_write;
     logic [1:0]  winner_capture, winner_ring, winner_release;
     logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
     logic        winner_reclaim;
@@ -346,23 +354,27 @@ module paff_arbiter #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            winner_capture_valid <= 1'b0;
+            winner_ring_valid <= 1'b0;
+            winner_release_valid <= 1'b0;
             winner_burst_valid <= 1'b0;
-            winner_capture_hot <= '0;
-            winner_ring_hot <= '0;
-            winner_release_hot <= '0;
         end else begin
-            winner_capture_hot <= capture_pick;
-            winner_ring_hot <= ring_pick;
-            winner_release_hot <= release_pick;
+            winner_capture_valid <= capture_candidate != '0;
+            winner_ring_valid <= ring_candidate != '0;
+            winner_release_valid <= release_candidate != '0;
             winner_burst_valid <= (burst_scan_hot & requester_ready) != '0
-                && (burst_scan_hot[2:0] & selected) == '0 && !(burst_scan_hot[9] && !debug_valid);
+                && (burst_scan_hot[2:0] & (selected | blocked)) == '0 && !(burst_scan_hot[9] && !debug_valid);
         end
 
     always_ff @(posedge clk) begin
         winner_capture <= capture_pick[2:1];
         winner_ring <= ring_pick[2:1];
         winner_release <= release_pick[2:1];
+        winner_capture_hot <= capture_pick;
+        winner_ring_hot <= ring_pick;
+        winner_release_hot <= release_pick;
         winner_reclaim <= (ring_pick & reclaim_ready) != '0;
+        winner_capture_write <= (capture_pick & capture_write_ready) != '0;
 
         winner_burst <= offer_burst;
         winner_burst_lane <= offer_burst_lane;
@@ -378,29 +390,34 @@ module paff_arbiter #(
     // the head of its queue until its take, so a copy of the kind one cycle later is current
     // for every winner.
     logic [2:0][1:0] message_kind_seen;
-    logic [2:0]      capture_write_seen;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         message_kind_seen <= message_kind;
-        for (int channel = 0; channel < 3; channel++)
-            capture_write_seen[channel] <= message_kind[channel] == MESSAGE_WRITE;
-    end
 
-    logic [2:0] capture_go;
-    logic       capture_found, ring_found, release_found, burst_found;
-    logic       release_chosen, burst_chosen;
+    logic capture_found, ring_found, release_found, burst_found;
+    logic release_chosen, burst_chosen;
 
-    assign capture_go = winner_capture_hot & ~selected & (~capture_write_seen | {3{queue_free}});
-    assign capture_found = capture_go != '0;
-    assign ring_found = (winner_ring_hot & ~selected) != '0;
-    assign release_found = (winner_release_hot & ~selected) != '0;
-    assign burst_found = winner_burst_valid && queue_free && (winner_burst_channel_hot & selected) == '0;
+    // A capture write held back by the queue is kept out of the next winners like any winner
+    // that S did not take, so the queue entry that it waits for is kept from a lane burst in
+    // that cycle. Otherwise lane bursts would overtake the capture writes.
+    logic capture_waiting;
+
+    assign capture_found = winner_capture_valid && (!winner_capture_write || queue_free);
+    assign ring_found = winner_ring_valid;
+    assign release_found = winner_release_valid;
+    assign burst_found = winner_burst_valid && queue_free && !capture_waiting;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            capture_waiting <= 1'b0;
+        else
+            capture_waiting <= winner_capture_valid && winner_capture_write && !queue_free;
 
     assign release_chosen = !capture_found && !ring_found && release_found;
     assign burst_chosen = !capture_found && !ring_found && !release_found && burst_found;
 
     logic burst_selected;
-    assign burst_selected = (capture_go & capture_write_seen) != '0 || burst_chosen;
+    assign burst_selected = (capture_found && winner_capture_write) || burst_chosen;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)

@@ -11,17 +11,20 @@ module paff_bus_counters (
     output logic [63:0] counts
 );
 
-    logic [31:0] length;
+    logic [32:0] reload;
+    logic        short_window;
     logic [31:0] cycles;
     logic [31:0] data_cycles;
     logic [32:0] remaining;
     logic        ending;
 
     // The cycles left in the window are counted down, so the last cycle is known one cycle
-    // ahead from a compare with a constant.
+    // ahead from a compare with a constant. The count never falls below 1 before the window
+    // ends, so an equal compare is enough. The reload value is kept with the window length.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            length <= 32'h00FFFFFF;
+            reload <= 33'h00FFFFFE;
+            short_window <= 1'b0;
             cycles <= '0;
             data_cycles <= '0;
             remaining <= 33'h00FFFFFE;
@@ -33,7 +36,8 @@ module paff_bus_counters (
                 counts_valid <= 1'b0;
 
             if (window_valid) begin
-                length <= window_length;
+                reload <= {1'b0, window_length} - 33'd1;
+                short_window <= window_length <= 32'd1;
                 cycles <= '0;
                 data_cycles <= '0;
                 remaining <= {1'b0, window_length} - 33'd1;
@@ -46,13 +50,13 @@ module paff_bus_counters (
                 end
                 cycles <= '0;
                 data_cycles <= '0;
-                remaining <= {1'b0, length} - 33'd1;
-                ending <= length <= 32'd1;
+                remaining <= reload;
+                ending <= short_window;
             end else begin
                 cycles <= cycles + 32'd1;
                 data_cycles <= data_cycles + 32'(bus_word);
                 remaining <= remaining - 33'd1;
-                ending <= $signed(remaining) <= 33'sd1;
+                ending <= remaining == 33'd1;
             end
         end
 
