@@ -130,7 +130,22 @@ port and clock/reset testbenches passed on both cell variants, the top-level
 testbench passed all 35 cases (`make tb`) and the four-state run passed on both
 variants.
 
-Not checked here: the full routed device, where the pads and the capture FIFO
-pull the two ends of the old path apart and where the margin was lost, is left
-to the next full-size runs. The memory clock figures vary with the placement of
-the FIFO read side, which this change did not touch.
+The full design was also placed without routing on seed 54, with the settings
+of `flow/pnr.sh` (static placer), once from the netlist of ba4a114 and once
+from the same netlist with this change and the synchronized PLL lock. The
+netlist of ba4a114 gave the same estimates as seed 54 of `runs/pnr-4.md`.
+
+| Clock after placement, seed 54 | Target | ba4a114 | Registered edges |
+|---|---|---|---|
+| video0 pixel | 74.25 MHz | 80.30 MHz | 92.19 MHz |
+| video1 pixel | 74.25 MHz | 100.84 MHz | 117.59 MHz |
+| video2 pixel | 74.25 MHz | 72.28 MHz | 121.29 MHz |
+| memory | 125 MHz | 79.38 MHz | 83.63 MHz |
+| core | 50 MHz | 46.64 MHz | 55.24 MHz |
+
+Not checked here: the full design was not routed with this change, so the
+routed pixel margin on several seeds is still to be shown by the next
+full-size runs. The same placement on seed 61 was stopped before it finished,
+to free the machine. The memory and core estimates changed as well. Their
+worst paths lay outside the port on every earlier seed, so the change is taken
+to be placement variation, which was not checked path by path.
