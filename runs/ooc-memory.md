@@ -4,7 +4,8 @@ The memory subsystem was placed and routed on its own with
 `tests/unit/mem/ooc.sh`: Yosys `read_slang` and `synth_ecp5 -nowidelut` through
 `flow/synth.tcl`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static`, seed 1 up to run 16 and seeds 1 to 3 side by
-side from run 18 on. The memory clock is constrained at
+side from run 18 on (`make ooc UNIT=memory SEED=n` with one build folder per
+seed). The memory clock is constrained at
 167 MHz (a third above 125 MHz) and the core clock at 67 MHz (a third above
 50 MHz) by `tests/unit/mem/ooc/clocks.py`. The board cells are used except for
 the I/O cells, because nextpnr places no I/O logic and no tristate buffer
@@ -48,6 +49,15 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 29 | new counts and pointers per channel ahead of R, slot base looked up from the answer | 132.8 / 127.1 | 157.7 / 170.5 | answer slot through the slot base table, message kind through the capture check into the choice |
 | 30 | slot base looked up a cycle after the answer, message kinds copied into the arbiter | 137.2 / 134.8 / 146.1 | 186.1 / 175.0 / 161.8 | bus counters: window end compare (carry chain), table write-back into the ring winner |
 | 31 | cycles left in the bus window counted down | 148.4 / 124.8 / 151.3 | 185.9 / 186.4 / 173.8 | controller command flags into the command pipeline (seed 1), table write-back through `hold` into the ring winner (seed 2), slot base table (seed 3) |
+| 32 | run 31 repeated at ba4a114 | 148.4 / 124.8 / 151.3 | 185.9 / 186.4 / 173.8 | as run 31; seed 2 is D's reclaim through the interlock into the capture winner, seven LUTs |
+| 33 | every term of the choice registered a cycle ahead, descriptor memory and staging buffers through the DP16KD output register in the 36-bit mode | 123.3 / 106.3 / 117.6 | 175.4 / 169.5 / 176.8 | descriptor memory: the low half of a 36-bit word leaves through port A without a register (4.85 ns) into the saturating add of `lost` |
+| 34 | registered memories in the 18-bit mode, read on port B only | 150.5 / 146.3 / 153.7 | 173.7 / 187.9 / 161.7 | slot base table of a capture writer, six LUTs |
+| 35 | D decides from selects decoded in R, slot base table as an or of the decoded slots | 154.0 | 177.1 | decimated write data FIFO into the arbiter, block RAM read and routing only (seed 1 only) |
+| 36 | S finds its winners from their one-hot channels, slot base table split by the top slot bit | 154.9 / 159.7 / 151.7 | 167.0 / 172.5 / 181.7 | controller command choice (seeds 1 and 2), S choice into `s_channel` (seed 3), six LUTs each |
+| 37 | winners keep apart the channels that S may take, S checks only the queue, a waiting capture write keeps its queue entry | 161.8 / 156.0 / 159.6 | 189.0 / 171.3 / 171.9 | decimated write data FIFO (seeds 1 and 3), bus window end compare on a 33-bit carry chain (seed 2) |
+| 38 | bus window end from an equal compare | 158.5 / 156.7 / 158.6 | 182.5 / 154.9 / 172.3 | decimated write data FIFO on every seed |
+| 39 | run 38 with the decimated write data FIFOs read through the output register (a change to `cell_fifo_async`, not in the repository) | 159.3 / 160.8 / 152.0 | 163.3 / 176.3 / 138.8 | controller command choice into the command pipeline or the row compare, six LUTs, every seed |
+| 40 | committed state at 2e61647, seeds 1 to 4 | 160.3 / 156.4 / 159.1 / 158.1 | 183.9 / 167.6 / 174.3 / 168.8 | decimated write data FIFO (seeds 1 to 3), controller command flags into the read issue, six LUTs (seed 4) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -58,8 +68,8 @@ timing counts. No hold violation was reported in any run.
 ## Causes and fixes
 
 The first placements failed on the I/O cells, so the out-of-context flow got
-its own script with register stand-ins. `flow/ooc.sh` still fails for this
-unit, which is reported to its owner.
+its own script with register stand-ins, which `flow/ooc.sh` now calls for this
+unit.
 
 Every early limit was one long combinational chain from the state of one
 requester through the arbiter's choice into the state of another: FIFO levels
@@ -155,26 +165,92 @@ routing 1.10 6.15 Net arbiter.descriptors.memory.0.0_DOB7[1] (40,46) -> (39,47)
 logic 0.21 6.36 Source arbiter.descriptors.read_register_LUT4_Z_16.F
 ```
 
+## Runs 32 to 40
+
+In the full device the memory clock misses on the arbiter's release choice,
+from the channel operation in D through the interlock into the release winner
+(`runs/pnr-4.md`), and run 32 shows the same structure out of context on seed
+2. Every term of the candidates is now a register formed one cycle ahead from
+the state that the tables will have when the winners are formed: the channels
+in R, D and W, `hold` of the next cycle, the limits of `writes_open` and
+`reads_open`, the slot flags of an offer, the readiness of each message and the
+eligibility of each lane requester. A candidate is one LUT behind these
+registers. R decodes the operation, the grant and the read flag into one select
+per table field, so D only selects. The cycle-level changes that this brings
+are listed in the bridge arbiter part of the memory section.
+
+The DP16KD output register takes 0.84 ns from the clock against 5.05 ns
+without it (port B at speed grade 7, Trellis timing database). Yosys does not
+infer it, so the board variants of `cell_ram_dp` and `cell_ram_sp` instantiate
+DP16KD when `OUTPUT_REGISTER` is set. The descriptor memory and the staging
+buffers use it in place of the register that followed them, so no latency
+changes. Run 33 placed them in the 36-bit mode, in which the low half of the
+word leaves on port A's data pins under `REGMODE_A`. The cell now uses at most
+the 18-bit mode, which costs five more block RAMs.
+
+S checked each winner against the operation chosen one cycle before, five to
+six LUTs between the winners and the S registers (run 36, seed 3). A channel
+named by any winner that S chooses from is now kept out of the next winners,
+so S only tests the queue. In the first version of this, lane bursts took the
+queue entries that capture writes had waited for, and the longest capture burst
+service in the unit testbench rose from 378 to 818 cycles with 65 words in a
+capture FIFO. S now takes no lane burst in the cycle after a capture write was
+held back by the queue, and the figures are 384 cycles and 52 words. The slot
+base table of the capture writer became six LUTs through the set and reset
+inputs of its flip-flops, so it is written as an or of decoded slots and split
+by the top slot bit. The bus counters find the end of a window with an equal
+compare, because the count never falls below one before the window ends.
+
+Lines from the report of run 40, seed 1:
+
+```
+memory_clk                                           167.00       160.33     -0.25  FAIL
+clk-to-q  5.05  5.05 Source lane[0].decimated.write_side.data_fifo.storage.inferred.memory.0.0.DOB0
+ routing  1.19  6.24 Net decimated_data[18] (71,46) -> (76,45)
+   setup  0.00  6.24 Source arbiter.decimated_data_held_TRELLIS_FF_Q_19.M
+```
+
+| | Run 32 (ba4a114) | Run 40 (2e61647) |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 148.4 / 124.8 / 151.3 / not run | 160.3 / 156.4 / 159.1 / 158.1 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 185.9 / 186.4 / 173.8 / not run | 183.9 / 167.6 / 174.3 / 168.8 |
+| LUT cells and flip-flops | 7,005 and 7,522 | 6,723 and 7,131 |
+| block RAMs | 14 | 19 |
+| bus efficiency in the memory testbench | 92.2 % | 93.0 % |
+| longest capture burst service, fullest capture FIFO | 378 cycles, 52 words | 384 cycles, 52 words |
+
+Runs 33 to 39 were made on the controller of 8924a89. Run 40 is the committed
+state at 2e61647, whose controller also closes the banks after a board reset.
+
 ## Not met and not checked
 
-The target of 167 MHz is not met. The best figure is 151.3 MHz (run 31, seed
-3, the committed state). The same netlist reaches 148.4 MHz on seed 1 and
-124.8 MHz on seed 2, so the placement moves the figure by more than the gain
-of the last five runs. Every seed met the 125 MHz of the board in runs 24 to
-30, and seed 2 of run 31 misses it by 0.2 MHz. The core clock meets 67 MHz in
-every run.
+The target of 167 MHz is not met on any seed. The committed state reaches
+156.4 to 160.3 MHz. On seeds 1 to 3 the limit is the read of a decimated
+writer's data FIFO into the arbiter, a block RAM of `cell_fifo_async` read
+without its output register, 5.05 ns from the clock and 1.2 to 1.4 ns of
+routing with no logic. That cell has no registered-output option, and the
+arbiter cannot take the word any closer to the memory. On seed 4 the limit is
+the SDRAM controller's command choice.
 
-Two things bound the figure. The remaining paths have five to seven LUTs, and
-routing takes 4.5 to 6 ns of their 7 ns. And a block RAM of the board library
-(`cell_ram_dp`) is read without its output register, 5.05 ns from the clock,
-and Yosys places a LUT behind it that returns the old word when one address is
-written and read in one cycle. A register right behind it is reached after
-about 6.4 ns, which bounds every memory read in the memory clock (descriptor
-memory, staging buffers) to about 155 MHz whatever the logic. Reaching 167 MHz
-needs the output register of the block RAM in the library cell, with one more
-cycle of read latency in its users.
+With the decimated write data FIFOs read through an output register (run 39, a
+change to `cell_fifo_async` and the lane requester that is not in the
+repository), the limit moves to the SDRAM controller on every seed: the
+command flags through the command choice into the command pipeline or the row
+compare, six LUTs and 4.5 to 4.9 ns of routing. The memory subsystem then
+reaches 159.3, 160.8 and 152.0 MHz, so 167 MHz also needs the controller's
+command choice taken from registers formed a cycle earlier.
+
+Every seed of runs 34 to 40 meets the 125 MHz of the board out of context, and
+the core clock meets 67 MHz in every run. No hold violation was reported.
 
 The I/O register paths, the crossing delays between the clocks and hold times
-at the pads are not covered by an out-of-context run. Runs 19, 20, 28 and 29
-were placed on two seeds only, and the whole design was not placed and routed
-with these changes.
+at the pads are not covered by an out-of-context run, and the whole design was
+not placed and routed with these changes. The DP16KD instantiation of the board
+cells is not simulated in the repository. The DP16KD stand-in of the netlist
+smoke test rejects output registers, so `make netlist-smoke` stops at the
+descriptor memory until it models them. A check outside the repository
+simulated the synthesized board cells (four dual-port and two single-port
+configurations) against the silicon cells with that stand-in extended by an
+output register, and found them equal on 149,259 words. It failed as expected
+on a copy with the byte enables of the 18-bit mode cut to one and on a copy
+without the output register.
