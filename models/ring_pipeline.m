@@ -216,9 +216,10 @@ begin
 end;
 
 -- every lane-facing cell keeps its memory side in reset while its core side is, so the
--- cells empty when the core reset starts, before the ring has seen it. The cells follow
--- hold a cycle late, which no offer or burst can see, because none reaches W within a cycle
--- of hold changing.
+-- cells empty when the core reset starts, before the ring has seen it. A read requester
+-- keeps offering the head it has already loaded until hold resets it, so requests stay.
+-- The cells follow hold a cycle late, which no offer or burst can see, because none
+-- reaches W within a cycle of hold changing.
 function cells_reset(): boolean;
 begin
   return hold | core_reset != RUNNING;
@@ -996,7 +997,8 @@ rule "core reset asserted"
 begin
   core_reset := ASSERTED;
   clear_lane();
-  flush_cells();
+  drop_offer();
+  drop_release();
 end;
 
 rule "ring sees core reset"
