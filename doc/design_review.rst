@@ -154,3 +154,72 @@ A second reading of the plan against the requirements found two more cases.
      - Top-level cases ``settings_commit`` and ``generated_settings_256x64``:
        the record's set number tells which set applied and the model uses that
        set.
+
+Reset and ring findings
+-----------------------
+
+Later work on the resets and the slot pipeline found four more cases, each
+reproduced by a top-level case before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - The board reset pin falls while a capture burst has a bank open. The
+       memory domain resets with the SDRAM still clocked, and the new
+       initialization waits 200 us before its first precharge, so the bank
+       stays open past ``tRAS`` max (100 us). Only a reset by
+       ``RESET_COMMAND`` closed the banks early.
+     - high
+     - The SDRAM controller keeps a flag, set at the end of its first
+       initialization and cleared only by configuration, and every later
+       initialization precharges all banks 130 cycles after the reset. The
+       board reset pin must stay low for less than 96 us.
+     - Top-level case ``reset_board`` and the memory unit testbench, both
+       against SDRAM models that check ``tRAS`` max across ``CKE`` low. Both
+       failed on the controller before the fix.
+   * - 13
+     - A request is waiting in the bridge when the board reset pin or a fifo
+       reset is released. If the receiver read bytes while in reset, the
+       request would be cut and never answered, and the specification did
+       not say when a waiting request is read.
+     - medium
+     - Specified per port in Ports during a reset (reset section). The bridge
+       strobes stay high in reset and the waiting bytes are read within 1 us
+       after the pulse. The first access to a domain reset by command is the
+       request after the answer, because a request completing while the
+       command is outstanding is dropped.
+     - Top-level cases ``reset_fifo`` and ``reset_board`` place the request
+       in the bridge during the reset and bound the time of its first byte.
+       ``reset_pixel``, ``reset_memory`` and ``reset_core`` send theirs right
+       after the answer.
+   * - 14
+     - Capture is paused on a full ring and the core resets. The core's copy
+       of the ring state restarts at zero, so the pause edge is reported a
+       second time. A memory reset empties the ring and the falling pause
+       flag is reported as a resume that no picture start granted.
+     - medium
+     - The core takes the first ring report after a core reset as the state
+       without an event, and raises no pause or resume event while the SDRAM
+       is not initialized. The host sees the pause once and no resume after
+       a memory reset (interface document, Events).
+     - Top-level case ``reset_paused`` and the checker rule that pause and
+       resume events alternate. The case failed on the event logic before
+       the fix.
+   * - 15
+     - Offers or reclaims of two channels leave the select stage of the slot
+       pipeline in consecutive cycles. The descriptor read of the second one
+       changes the memory output while the first is still in D, so the first
+       offer carries the other channel's picture count.
+     - high
+     - The descriptor is taken from the output register of the block RAM
+       (ring section, Slot pipeline), so D sees the read made for its own
+       operation.
+     - Top-level case ``ring_descriptor_behind``. It passes on the design and
+       fails when the output register is removed in a copy.
