@@ -236,7 +236,10 @@ candidates while ``hold`` is set in the next cycle. Each of these cells also
 holds its memory side in reset while its core side is in reset, so the cells
 are emptied as soon as the core reset starts, before ``hold`` is set. The offer
 held in the cell is dropped and nothing from the lanes is taken, so no message
-crosses the reset in either direction. An operation chosen before ``hold`` was
+crosses the reset in either direction. A lane requester keeps offering the
+request it has already loaded until ``hold`` resets it, so one more read burst
+can be chosen after the core reset starts. Its words are dropped like those of
+the bursts before it, and the reclaim waits for it. An operation chosen before ``hold`` was
 set still runs through the pipeline. An offer that reaches W while its cell is
 in reset is dropped, and its slot stays read until the reclaim. A release that
 was chosen before its cell was emptied counts as delivered.
@@ -337,6 +340,8 @@ behaviours or leaves the checked ones unchanged:
 * The controller queue is kept per requester, completions are counted at once
   instead of one cycle later, and the offer cell is ready as soon as the lane
   takes the offer.
+* Every queued read request of the lane stays until ``hold`` resets the
+  requester, where the RTL keeps only the request already loaded.
 * The lane-facing cells follow ``hold`` at once instead of one cycle later. No
   offer or burst can reach W within a cycle of ``hold`` changing, so no
   operation sees the difference.

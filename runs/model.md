@@ -9,27 +9,28 @@ that times out, does not build or does not print its result fails the target.
 
 ## Clean runs
 
-Runs of commit 6a0a3ae, whose pipeline model follows the `paff_arbiter` of
-ceebf51. The machine had a load average near 40 on 15 cores during these runs,
-so the times are upper figures.
+Runs of commit 0a756ba, whose pipeline model follows the `paff_arbiter` of
+ceebf51 and 972d2d1. The machine had a load average between 30 and 40 on 15
+cores during these runs, so the times are upper figures.
 
 | Run | Slots | Resume | Counts | Progress | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|---|---|---|
-| messages | 2 | 1, 2 | mod 4 | yes | 2,672,352 | 10,622,044 | 59 s | no error |
-| messages3 | 3 | 2 | mod 4 | yes | 9,246,544 | 37,129,022 | 223 s | no error |
-| pipeline | 2 | 2 | mod 4 | no | 5,647,680 | 22,300,096 | 65 s | no error |
-| pipeline_progress | 2 | 2 | mod 2 | yes | 1,233,760 | 5,293,568 | 34 s | no error |
+| messages | 2 | 1, 2 | mod 4 | yes | 2,672,352 | 10,622,044 | 58 s | no error |
+| messages3 | 3 | 2 | mod 4 | yes | 9,246,544 | 37,129,022 | 240 s | no error |
+| pipeline | 2 | 2 | mod 4 | no | 6,488,896 | 25,161,152 | 67 s | no error |
+| pipeline_progress | 2 | 2 | mod 2 | yes | 1,413,600 | 5,991,680 | 45 s | no error |
 
-The whole target took 6 min 44 s. All runs have 2 bursts per picture. Each
+The whole target took 7 min 13 s. All runs have 2 bursts per picture. Each
 checks the invariants and assertions of ownership, data, order and tables, and
 the runs marked with progress also the three liveness properties of the
-specification.
+specification. messages3 has 60 s left of its limit on this machine, against
+77 s in the run of 6a0a3ae (223 s).
 
 ```
-messages           pass      2672352 states    10622044 rules    59s
-messages3          pass      9246544 states    37129022 rules   223s
-pipeline           pass      5647680 states    22300096 rules    65s
-pipeline_progress  pass      1233760 states     5293568 rules    34s
+messages           pass      2672352 states    10622044 rules    58s
+messages3          pass      9246544 states    37129022 rules   240s
+pipeline           pass      6488896 states    25161152 rules    67s
+pipeline_progress  pass      1413600 states     5991680 rules    45s
 ```
 
 ## Pipeline model brought to the RTL
@@ -43,9 +44,11 @@ R, D and W as registers of their own, forms its candidates with the RTL's
 terms (`hold` of the next cycle, the reclaim's two samples of the synchronized
 core reset, the slot flags), takes the grant of a `take` a cycle before R and
 writes the whole channel entry back in W for every channel operation. The
-lane-facing cells empty when the core reset starts, as the crossing cells do,
-and the memory side leaves its reset with `hold` set, so the first reclaim
-runs without a read slot. A nondeterministic bubble at S stands for the other
+offer and release cells empty when the core reset starts, as the crossing
+cells do, while the lane's read requests stay until `hold` resets them,
+because the requester keeps offering the request it has already loaded. The
+memory side leaves its reset with `hold` set, so the first reclaim runs
+without a read slot. A nondeterministic bubble at S stands for the other
 channels and requesters, and also for the cycles in which the lane's read
 requester does not have its turn.
 
@@ -54,13 +57,19 @@ which registers every term of the choice a cycle earlier. Those terms are
 formed from the next state of the tables, and the three that are sampled early
 (a message from its second cycle at the head, the lane eligibility the cycle
 before its turn, the debug request) are source timings that the model already
-allows, so the same model covers both commits.
+allows, so the same model covers both commits. 972d2d1 then takes the kind of
+the capture winner at S from a copy of the message kinds made in the cycle the
+winners are formed, which is the same value, and leaves the model as it is.
 
 No counterexample was found on the RTL pipeline. With the progress properties
 at modulo 4 the model did not fit the limit, so the runs were split. The three
 rows over the limit are versions of the model on the way to the committed one
 (the turn as a choice of its own, a register for the cell reset a cycle after
-`hold`), and the committed model was not run with progress at modulo 4.
+`hold`), and the committed model was not run with progress at modulo 4. The
+version of 6a0a3ae dropped the lane's read requests when the core reset
+started. The RTL requester still offers its loaded head until `hold` resets
+it, so 0a756ba keeps the requests, which adds the read burst the RTL can issue
+in those cycles.
 
 | Pipeline model | States | Time | Result |
 |---|---|---|---|
@@ -70,6 +79,8 @@ rows over the limit are versions of the model on the way to the committed one
 | RTL pipeline, mod 4, cells following `hold` at once | 11,295,360 | 350 s | no error, over the limit |
 | RTL pipeline, mod 4, no progress | 5,647,680 | 65 s | no error |
 | RTL pipeline, mod 2, progress | 1,233,760 | 34 s | no error |
+| as above, read requests kept over the reset start, mod 4 | 6,488,896 | 67 s | no error |
+| as above, read requests kept over the reset start, mod 2, progress | 1,413,600 | 45 s | no error |
 
 In the over-limit runs exploration took 112 to 143 s on 4 threads and the
 final liveness pass of rumur, which runs on one thread, the rest.
@@ -99,19 +110,19 @@ pointer is read in R for the reclaim. The case is listed in
 Each fault is a switch (`FAULT`) in a copy of a model. The target passes only
 if every copy reports an error. The pipeline faults run in the configuration
 of `pipeline_progress`. The state count at which an error is found varies from
-run to run with 3 threads. The whole target took 69 s.
+run to run with 3 threads. The whole target took 60 s on 0a756ba.
 
 | Fault | Model | Weaker rule | States | Error |
 |---|---|---|---|---|
-| 1 | messages | end taken with capture writes open | 111 | commit before every burst completed |
-| 2 | messages | abort taken with capture writes open | 259 | slot written by two pictures |
-| 3 | messages | first reclaim design (above) | 404,290 | picture count and missed count disagree |
-| 4 | messages | reclaim without waiting for open reads | 3,454 | slot read while not held by the lane |
-| 5 | messages | offer kept in its cell across a core reset | 625 | invariant "offer only outside a hold" failed |
-| 1 | pipeline | interlock without W | 573 | slot written by two pictures |
-| 2 | pipeline | no interlock | 661 | invariant "free count matches slot states" failed |
-| 3 | pipeline | offer cell emptied when the core reset starts but not held in reset | 9,888 | invariant "offer only outside a hold" failed |
-| 4 | pipeline | winner not checked against the operation in S | 431 | invariant "free count matches slot states" failed |
+| 1 | messages | end taken with capture writes open | 184 | commit before every burst completed |
+| 2 | messages | abort taken with capture writes open | 150 | slot written by two pictures |
+| 3 | messages | first reclaim design (above) | 340,492 | picture count and missed count disagree |
+| 4 | messages | reclaim without waiting for open reads | 3,678 | slot read while not held by the lane |
+| 5 | messages | offer kept in its cell across a core reset | 1,171 | invariant "offer only outside a hold" failed |
+| 1 | pipeline | interlock without W | 1,490 | slot written by two pictures |
+| 2 | pipeline | no interlock | 593 | invariant "free count matches slot states" failed |
+| 3 | pipeline | offer cell emptied when the core reset starts but not held in reset | 19,727 | invariant "offer only outside a hold" failed |
+| 4 | pipeline | winner not checked against the operation in S | 240 | invariant "free count matches slot states" failed |
 | 5 | pipeline | reclaim only with a read slot | 8,472 | liveness property "ring drains" violated |
 
 Pipeline faults 1 to 3 are the earlier ones carried over to the RTL pipeline.
@@ -125,6 +136,35 @@ fault now also drops that level reset and keeps only the clear at the start of
 the core reset. Fault 4 duplicates each operation whose winner is formed again
 in the cycle it is chosen, and fault 5 leaves `hold` set for good from the
 power-up reclaim on.
+
+## Top-level case
+
+`ring_reset_unread` (`tests/tb/cases_ring.cpp`) drives the condition of
+pipeline fault 5, a core reset while channel 0 holds no slot. Picture 0 is
+being written, nothing is committed or read, and after the reset the reclaim
+must end `hold` without a slot to return.
+
+| Tree | Arbiter | Result |
+|---|---|---|
+| 6a0a3ae | ceebf51 | passed, 3,075 us simulated in 59.8 s, first record after the reset is picture 0 with count 0 and 0 missed |
+| b065e4f, reclaim made to need a read slot | ceebf51 with the fault | failed, picture 0 stays committed and no record follows the reset |
+| abf4360 | 972d2d1 | passed, 3,075 us simulated in 72.8 s |
+
+On abf4360 the five ring cases of `tests/tb/cases.cpp` passed as well
+(`ring_reclaim_missed`, `ring_abort_restart`, `ring_reclaim_reads`,
+`ring_offer_reset`, `ring_full_resume`). The rest of the top-level cases was
+not run for this work.
+
+```
+  809.777 us: RING_STATUS a picture after the reset shows 1 committed and 20 free, expected 0 and 20 with picture 0 offered
+  8122.200 us: no record after the core reset
+case ring_reset_unread: failed (8122 us simulated, 7027037 steps, 128.1 s)
+```
+
+The planted copy also never clears `hold` after power-up, so every other case
+would fail on it too. Pipeline faults 1 to 4 have no case of their own. The
+stimuli of 1 to 3 cannot be timed from the pins (`tests/ring/README.rst`), and
+fault 4 runs every operation twice, which every case sees.
 
 A first pipeline fault 3, a controller queue credit that ignores bursts in
 R, D and W, was not caught (5,111,936 states, no error) in the earlier model.
@@ -159,6 +199,10 @@ saturation of 16-bit counts, overlapping core and memory resets, pixel resets
 other than as aborts, and the memory reset in the pipeline model were not
 modelled. The turn of the lane requesters is folded into the bubble, so the
 order of turns and the fairness of the lane and debug bursts are not checked.
+The other simplifications of the pipeline model (controller queue per
+requester, completions counted at once, every read request kept over the start
+of a core reset, a core reset that may end as soon as `hold` is set) only add
+behaviours and are listed in the ring section of the specification.
 Three slots were run at resume level 2 only, and the pipeline at 2 slots and
 resume level 2 only. The pipeline's progress properties were judged at counts
 modulo 2 only. The liveness properties show that progress is possible, not
