@@ -57,4 +57,7 @@ Bit  Name         Set
 ===  ===========  ===================================================================
 
 A core-domain reset clears the unit and its registers. A dump cut by a reset
-of the fifo domain is dropped, and the unit is idle afterwards.
+of the fifo domain is dropped. The result mover reads the rest of it out of the
+store at 10 core cycles a sample and discards it, so ``TRACE_STATUS`` bit 3
+stays set for up to 1.23 ms after the reset and an arming write in that time
+is ignored. The host arms again once bit 3 reads 0.
