@@ -223,3 +223,47 @@ reproduced by a top-level case before its fix.
        operation.
      - Top-level case ``ring_descriptor_behind``. It passes on the design and
        fails when the output register is removed in a copy.
+
+Trace findings
+--------------
+
+The top-level trace cases found two more cases, each seen failing in its case
+before the specification or the case was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The host resets the fifo domain while a trace dump is on the link. A
+       host that reads by declared length takes the next 55 KB of answers and
+       records as dump bytes, which took 17 ms of traffic in the case, so the
+       reset answer and every access meanwhile time out. The result mover
+       also reads the rest of the dump out for up to 1.23 ms after the reset,
+       and an arming write in that time is ignored, which only
+       ``TRACE_STATUS`` shows.
+     - medium
+     - The host drops a cut packet at the next sync that starts a whole
+       packet with a good CRC (host link, Aborted packets). The trace section
+       gives the time the rest of a cut dump takes, and the host arms again
+       only once ``TRACE_STATUS`` bit 3 reads 0.
+     - Top-level case ``trace_disarm``, with the host rule applied around the
+       reset. The host model of the testbench still reads by declared length
+       elsewhere (testbench README, Trace cases).
+   * - 17
+     - A core reset closes a dump on the link as aborted. The framer fills
+       the dump out to its declared length (1.15 ms at the host's rate) before
+       the answer to the reset, while the ports stop at the reset itself. A
+       host that takes the answer as the time of the reset expects a record
+       for a picture that started in between.
+     - low
+     - None in the design. The interface document already places the
+       answer after the packet on the link. The case takes the reset as done
+       once the request has been sent.
+     - Top-level case ``trace_core_reset``, which failed on that picture
+       while it took the answer as the reset time.
