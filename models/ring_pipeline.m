@@ -48,6 +48,7 @@ type
   end;
 
   op_kind_t: enum { OP_TAKE, OP_WRITE, OP_FINISH, OP_ABORT, OP_RECLAIM, OP_OFFER, OP_RELEASE, OP_READ };
+  group_t: 0..4;
 
   winner_t: record
     capture: boolean;
@@ -516,12 +517,18 @@ end;
 
 -- slot pipeline
 
--- channel interlock
+function winner_named(): boolean;
+begin
+  return winner.capture | winner.ring | winner.release | winner.read;
+end;
+
+-- channel interlock, with the winners that S chooses from in this cycle
 function channel_busy(): boolean;
 begin
   if FAULT = 2 then return false; endif;
-  if FAULT = 1 then return select_stage.valid | read_stage.valid | decide_stage.valid; endif;
-  return select_stage.valid | read_stage.valid | decide_stage.valid | write_stage.valid;
+  if FAULT = 1 then return select_stage.valid | read_stage.valid | decide_stage.valid | winner_named(); endif;
+  if FAULT = 4 then return select_stage.valid | read_stage.valid | decide_stage.valid | write_stage.valid; endif;
+  return select_stage.valid | read_stage.valid | decide_stage.valid | write_stage.valid | winner_named();
 end;
 
 function kind_in_flight(kind: op_kind_t): bursts_t;
@@ -541,13 +548,13 @@ begin
 end;
 
 -- group winners of the next cycle, from the tables and sources of this one
-procedure form_winners(hold_after: boolean; var next: winner_t);
+procedure form_winners(picked: boolean; hold_after: boolean; var next: winner_t);
 var
   busy: boolean;
   reclaim_ready: boolean;
 begin
   clear_winner(next);
-  busy := channel_busy();
+  busy := channel_busy() | !picked;
 
   if writer_queue_length > 0 & !busy then
     switch writer_queue[0].kind
@@ -574,14 +581,12 @@ begin
   endif;
 end;
 
--- select stage: the highest group whose winner can still go
-procedure select(var chosen: stage_t);
-var blocked: boolean;
+-- select stage: the winner of one group, checked only against the controller queue
+procedure select(group: group_t; var chosen: stage_t);
 begin
   clear_stage(chosen);
-  blocked := select_stage.valid & FAULT != 2 & FAULT != 4;
 
-  if winner.capture & !blocked & writer_queue_length > 0 then
+  if group = 1 & winner.capture & writer_queue_length > 0 then
     alias head: writer_queue[0] do
       if head.kind != WRITE | write_queue_length + kind_in_flight(OP_WRITE) < BURSTS then
         chosen.valid := true;
@@ -593,33 +598,29 @@ begin
         endswitch;
         chosen.count := head.count;
         pop_writer();
-        return;
       endif;
     endalias;
   endif;
 
-  if winner.ring & !blocked then
+  if group = 2 & winner.ring then
     chosen.valid := true;
     if winner.reclaim then chosen.kind := OP_RECLAIM; else chosen.kind := OP_OFFER; endif;
-    return;
   endif;
 
   -- the winner keeps the slot, because a core reset may already have emptied the cell
-  if winner.release & !blocked then
+  if group = 3 & winner.release then
     chosen.valid := true;
     chosen.kind := OP_RELEASE;
     chosen.slot := winner.release_slot;
     if release_valid then drop_release(); endif;
-    return;
   endif;
 
-  if winner.read & !blocked & read_queue_length + kind_in_flight(OP_READ) < BURSTS then
+  if group = 4 & winner.read & read_queue_length + kind_in_flight(OP_READ) < BURSTS then
     chosen.valid := true;
     chosen.kind := OP_READ;
     chosen.slot := winner.read_slot;
     chosen.burst := winner.read_burst;
     if request_queue_length > 0 then pop_request(); endif;
-    return;
   endif;
 end;
 
@@ -830,12 +831,15 @@ begin
 end;
 
 -- one memory clock. Every stage works from the registers as they were before the edge, and
--- the write stage changes the tables last. A bubble gives the select stage to another
--- channel or requester, which also stands for the cycles in which the lane's read
--- requester does not have its turn.
-ruleset bubble: boolean do
+-- the write stage changes the tables last. The other channels and requesters are left out,
+-- so the choice is free where they would decide it. picked is false when the round-robin
+-- of every group names another channel, and group is the winner S takes (0 for none), as
+-- the winners of the other channels can be of a higher group or held back by the queue.
+ruleset picked: boolean; group: 0..4 do
   rule "clock"
     memory_side_running()
+    & (group = 0 | (group = 1 & winner.capture) | (group = 2 & winner.ring)
+       | (group = 3 & winner.release) | (group = 4 & winner.read))
   ==>
   var
     hold_after: boolean;
@@ -845,13 +849,8 @@ ruleset bubble: boolean do
     out: result_t;
   begin
     hold_after := reset_seen | (hold & !(write_stage.valid & write_stage.kind = OP_RECLAIM));
-    form_winners(hold_after, next_winner);
-
-    if bubble then
-      clear_stage(chosen);
-    else
-      select(chosen);
-    endif;
+    form_winners(picked, hold_after, next_winner);
+    select(group, chosen);
 
     if select_stage.valid then
       read_tables(seen);

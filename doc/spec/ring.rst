@@ -159,8 +159,8 @@ Stage    Work
 =======  ===========================================================================
 Choice   Forms the candidates of every group from the tables, the sources and the
          interlock, and registers the winner of each group.
-S        Takes the winner of the highest group that can still go and registers it.
-         The source sees its take in the next cycle.
+S        Takes the winner of the highest group that the controller queue lets go and
+         registers it. The source sees its take in the next cycle.
 R        Reads the channel table entry, both slot flags and the take grant. The
          descriptor RAM is addressed at the read pointer while the operation is in S.
 D        Decides the outcome and forms every new field. Descriptor data arrives here.
@@ -188,11 +188,12 @@ read         lane ``c``                 its turn, ``hold`` is clear in the next 
 burst        other requesters           its turn and a request waits (queue entry checked at S)
 ===========  =========================  =============================================================
 
-A channel has no candidate while one of its operations is in S, R, D or W.
-The winners are formed before the operation chosen in the same cycle reaches
-S, so S takes a winner only if its channel differs from that of the operation
-now in S. This channel interlock is the only stall of the pipeline, and there
-is no bypass. Every value that the choice, R and D read has therefore been
+A channel has no candidate while one of its operations is in S, R, D or W, or
+while a winner that S chooses from in the same cycle names it. The operation
+that S takes is therefore never named by a winner of the next cycle, and S
+checks its winner only against the controller queue. A winner that S does not
+take stands down for one cycle. This channel interlock is the only stall of
+the pipeline, and there is no bypass. Every value that the choice, R and D read has therefore been
 written back by the previous operation of the channel, and the descriptor RAM
 is never read and written at one address in one cycle. ``writes_open`` and
 ``reads_open`` are the exception. They are counters that W raises and the
@@ -201,10 +202,11 @@ cancel. Because an ``end`` or ``abort`` cannot become a candidate while the
 channel's last ``write`` is still in S, R, D or W, a zero seen by the choice is
 final.
 
-An operation in S at cycle ``t`` is in W at ``t + 3`` and its table writes are
-seen from ``t + 4``. The next operation of the channel becomes a candidate at
-``t + 4`` at the earliest, is the winner at ``t + 5`` and enters S at
-``t + 6``, so the interlock limits a channel to one operation in 6 cycles.
+An operation in S at cycle ``t`` was a winner at ``t - 1`` and is in W at
+``t + 3``, and its table writes are seen from ``t + 4``. The next operation of
+the channel becomes a candidate at ``t + 4`` at the earliest, is the winner at
+``t + 5`` and enters S at ``t + 6``, so the interlock limits a channel to one
+operation in 6 cycles.
 
 A controller queue entry counts as used from the cycle its burst is selected,
 so the W stage always finds room.
@@ -284,9 +286,9 @@ message model has one channel with every message in a queue or a one-place
 cell, and a message that its receiver does not expect in its present state is
 an error. The pipeline model puts the slot pipeline of ``paff_arbiter`` in
 place of the message model's arbiter, cycle by cycle: the choice register with
-its interlock terms, S with its check against the operation in S, R, D and W,
-the slot flags at both pointers, the take grant formed before R and the
-registered core reset and ``hold``. Both models check the following.
+its interlock terms and the winners kept apart, S, R, D and W, the slot flags
+at both pointers, the take grant formed before R and the registered core reset
+and ``hold``. Both models check the following.
 
 * Ownership. A slot is written by one picture at a time and is never read while
   it is written. A slot is never freed while a read burst of it is open.
@@ -324,16 +326,18 @@ The models leave out the other two channels and their interlock, the debug
 port and the decimated and reference traffic, the size fields of the
 descriptor, the saturation of the 16-bit counts, overlapping core and memory
 resets, and pixel resets other than as aborts. The message model lets the
-arbiter serve its messages in any order. The pipeline model keeps the priority
-order at S and has no memory reset, which clears the pipeline with the tables.
-It also differs from the RTL in these points, each of which only adds
-behaviours or leaves the checked ones unchanged:
+arbiter serve its messages in any order. The pipeline model has no memory
+reset, which clears the pipeline with the tables. It also differs from the RTL
+in these points, each of which only adds behaviours or leaves the checked ones
+unchanged:
 
-* A bubble may replace the choice at S in any cycle. It stands for the other
-  channels and requesters and for the cycles in which the lane's read
-  requester does not have its turn, so the lane's reads compete in any cycle
-  and the order of turns is not checked. Fairness within group 4 is therefore
-  not covered by any model.
+* In any cycle the round-robin may leave the channel without winners, and S
+  may take the winner of any group or none. This stands for the other channels
+  and requesters, for the cycles in which the lane's read requester does not
+  have its turn and for the cycle after a capture write was held back by the
+  queue, so the lane's reads compete in any cycle and neither the priority
+  order nor the order of turns is checked. Fairness within group 4 is
+  therefore not covered by any model.
 * The sources may act at any point between two clock edges, which covers the
   message that takes part from its second cycle at the head and the lane
   eligibility sampled in the cycle before the turn.
