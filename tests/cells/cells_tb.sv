@@ -225,18 +225,22 @@ module cells_tb;
 
     // divider phase against the divided clock
     int unsigned phase_count = 0;
-    logic        phase_last = 1'b0;
+
+    logic        divider_running = 1'b0;
 
     always @(posedge fast_clk) begin
-        phase_last <= phase;
+        divider_running <= fast_rst_n;
         if (phase && fast_rst_n)
             phase_count <= phase_count + 1;
     end
 
+    // The silicon divided clock is the input clock gated by the phase, so out
+    // of reset it rises only at an input edge that ends a phase cycle. Its gate
+    // is open in reset, so the edge at the release is not checked.
 `ifdef CELLS_SILICON
     always @(posedge divided_clk)
-        if (fast_rst_n)
-            check(phase_last, "divided clock rose without a phase cycle ahead of it");
+        if (fast_rst_n && divider_running)
+            check(phase === 1'b1 && fast_clk === 1'b1, "divided clock rose outside a phase cycle");
 `else
     always @(posedge fast_clk)
         check(divided_clk === fast_clk, "board divided clock is not the input clock");
