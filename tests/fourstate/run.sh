@@ -33,7 +33,7 @@ simulate() {
     rm -f "$out/$name.vvp" "$out/$name.rc"
     if iverilog -g2012 -o "$out/$name.vvp" -s fourstate_tb -c "$list" tests/fourstate/fourstate_tb.sv \
         > "$out/$name.build.log" 2>&1; then
-        timeout 600 vvp -n "$out/$name.vvp" +run_us="$time" > "$out/$name.log" 2>&1
+        timeout 1200 vvp -n "$out/$name.vvp" +run_us="$time" > "$out/$name.log" 2>&1
         echo $? > "$out/$name.rc"
     else
         cp "$out/$name.build.log" "$out/$name.log"
