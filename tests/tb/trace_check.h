@@ -114,8 +114,8 @@ public:
     uint32_t read(uint16_t address);
     void write(uint16_t address, uint32_t data);
 
-    // arms with TRACE_POSITION and TRACE_MATCH written first; the arming
-    // is expected to give the next dump unless forget() is called
+    // TRACE_POSITION and TRACE_MATCH are written first, and the arming
+    // expects the next dump unless forget() is called
     TraceArming& arm(int lane_field, int trigger, unsigned position_write, unsigned match = 0);
     void forget() { expected.pop_back(); }
     bool wait_dumps(size_t count, Time timeout);
