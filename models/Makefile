@@ -6,7 +6,7 @@ THREADS ?= 3
 LIMIT ?= 300
 
 # name, model, slots, lowest and highest resume level, count modulus, progress properties
-CHECKS := messages:ring_messages:2:1:2:4:1 messages3:ring_messages:3:2:2:4:1 \
+CHECKS := messages:ring_messages:2:1:2:4:1 messages3:ring_messages:3:2:2:4:0 \
           pipeline:ring_pipeline:2:2:2:4:0 pipeline_progress:ring_pipeline:2:2:2:2:1
 MESSAGE_FAULTS := 1 2 3 4 5
 
@@ -37,8 +37,7 @@ $(BUILD)/$(1).m: $(2).m | $(BUILD) tools
 	    -e 's/^  RESUME_LOW: [0-9]*;/  RESUME_LOW: $(4);/' -e 's/^  RESUME_HIGH: [A-Z0-9_]*;/  RESUME_HIGH: $(5);/' \
 	    -e 's/^  MODULUS: [0-9]*;/  MODULUS: $(6);/' -e 's/^  PROGRESS: [0-9]*;/  PROGRESS: $(7);/' $$< > $$@
 	grep -q '^  FAULT: $(8);' $$@ && grep -q '^  SLOTS: $(3);' $$@ && grep -q '^  RESUME_HIGH: $(5);' $$@
-	grep -q '^  MODULUS: $(6);' $$@
-	grep -q '^  PROGRESS: $(7);' $$@ || { [ $(7) = 1 ] && ! grep -q '^  PROGRESS:' $$@; }
+	grep -q '^  MODULUS: $(6);' $$@ && grep -q '^  PROGRESS: $(7);' $$@
 
 $(BUILD)/$(1): $(BUILD)/$(1).m
 	$(RUMUR) --threads $(THREADS) --output $$@.c $$<

@@ -8,6 +8,8 @@ const
   BURSTS: 2;
   MODULUS: 4;
   WRITER_QUEUE: 2;
+  -- 0 checks safety only, without the states that exist only to judge progress
+  PROGRESS: 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -606,7 +608,7 @@ end;
 -- progress is judged in states where no further reset will start, otherwise a
 -- reset would always rescue a stuck ring and hide the deadlock.
 rule "no further resets"
-  resets_enabled
+  PROGRESS = 1 & resets_enabled
 ==>
 begin
   resets_enabled := false;
@@ -708,15 +710,15 @@ invariant "offer only outside a hold"
 -- progress
 
 liveness "ring drains"
-  memory_reset = RUNNING & core_reset = RUNNING & !hold
+  PROGRESS = 0 | memory_reset = RUNNING & core_reset = RUNNING & !hold
   & (forall s: slot_t do slot_state[s] = FREE endforall)
   & writer_queue_length = 0 & writes_open = 0 & reads_open = 0
   & lane_phase = IDLE & !offer.valid & !release_valid;
 
 liveness "lane finishes a picture"
-  memory_reset = RUNNING & core_reset = RUNNING
+  PROGRESS = 0 | memory_reset = RUNNING & core_reset = RUNNING
   & lane_phase = READING & lane_received = BURSTS;
 
 liveness "capture commits a picture"
-  memory_side_running() & writer_queue_length > 0 & writer_queue[0].kind = FINISH
+  PROGRESS = 0 | memory_side_running() & writer_queue_length > 0 & writer_queue[0].kind = FINISH
   & writes_open = 0;
