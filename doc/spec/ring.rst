@@ -310,7 +310,7 @@ and ``hold``. Both models check the following.
 Model               Slots  Bursts  Resume  Writer queue  Counts  Resets          Properties
 ==================  =====  ======  ======  ============  ======  ==============  ==================
 message             2      2       1, 2    2             mod 4   core, memory    all
-message             3      2       2       2             mod 4   core, memory    all
+message             3      2       2       2             mod 4   core, memory    all but progress
 pipeline            2      2       2       1             mod 4   core            all but progress
 pipeline            2      2       2       1             mod 2   core            all
 ==================  =====  ======  ======  ============  ======  ==============  ==================
@@ -320,7 +320,8 @@ pictures would not be seen, and modulo 2 in the progress run of the pipeline
 model, whose order check is weaker for it. The pipeline model with progress at
 modulo 4 runs past the limit of five minutes, so progress is judged at modulo
 2 and the other properties at modulo 4 without the states that only progress
-needs.
+needs. The message model with 3 slots is run without progress for the same
+reason, and its progress is judged with 2 slots.
 
 The models leave out the other two channels and their interlock, the debug
 port and the decimated and reference traffic, the size fields of the

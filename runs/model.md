@@ -9,28 +9,29 @@ that times out, does not build or does not print its result fails the target.
 
 ## Clean runs
 
-Runs of commit 0a756ba, whose pipeline model follows the `paff_arbiter` of
-ceebf51 and 972d2d1. The machine had a load average between 30 and 40 on 15
-cores during these runs, so the times are upper figures.
+Runs of commit e728ee1, whose pipeline model follows the `paff_arbiter` of
+2e61647. The machine had a load average between 22 and 31 on 15 cores during
+these runs, so the times are upper figures.
 
 | Run | Slots | Resume | Counts | Progress | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|---|---|---|
-| messages | 2 | 1, 2 | mod 4 | yes | 2,672,352 | 10,622,044 | 58 s | no error |
-| messages3 | 3 | 2 | mod 4 | yes | 9,246,544 | 37,129,022 | 240 s | no error |
-| pipeline | 2 | 2 | mod 4 | no | 6,488,896 | 25,161,152 | 67 s | no error |
-| pipeline_progress | 2 | 2 | mod 2 | yes | 1,413,600 | 5,991,680 | 45 s | no error |
+| messages | 2 | 1, 2 | mod 4 | yes | 2,672,352 | 10,622,044 | 69 s | no error |
+| messages3 | 3 | 2 | mod 4 | no | 4,623,272 | 18,662,861 | 65 s | no error |
+| pipeline | 2 | 2 | mod 4 | no | 6,111,104 | 25,522,368 | 75 s | no error |
+| pipeline_progress | 2 | 2 | mod 2 | yes | 1,328,896 | 6,024,032 | 60 s | no error |
 
-The whole target took 7 min 13 s. All runs have 2 bursts per picture. Each
+The whole target took 4 min 58 s. All runs have 2 bursts per picture. Each
 checks the invariants and assertions of ownership, data, order and tables, and
 the runs marked with progress also the three liveness properties of the
-specification. messages3 has 60 s left of its limit on this machine, against
-77 s in the run of 6a0a3ae (223 s).
+specification. messages3 with progress took 223 s on 6a0a3ae and 259 s on
+754f7bd (9,246,544 states, 139 s of it exploring), 41 s from the limit, so it
+now runs without progress, which is judged with 2 slots.
 
 ```
-messages           pass      2672352 states    10622044 rules    58s
-messages3          pass      9246544 states    37129022 rules   240s
-pipeline           pass      6488896 states    25161152 rules    67s
-pipeline_progress  pass      1413600 states     5991680 rules    45s
+messages           pass      2672352 states    10622044 rules    69s
+messages3          pass      4623272 states    18662861 rules    65s
+pipeline           pass      6111104 states    25522368 rules    75s
+pipeline_progress  pass      1328896 states     6024032 rules    60s
 ```
 
 ## Pipeline model brought to the RTL
@@ -38,8 +39,8 @@ pipeline_progress  pass      1413600 states     5991680 rules    45s
 The earlier pipeline model checked the slot pipeline as the specification
 first stated it, with the choice made in S and the interlock against R, D and
 W. The arbiter RTL makes the choice within each group a cycle ahead of S,
-checks the winner at S only against the operation then in S, and offers the
-lane and debug requesters in turn. The model now has the choice register, S,
+keeps apart the operations of one channel chosen in consecutive cycles, and
+offers the lane and debug requesters in turn. The model now has the choice register, S,
 R, D and W as registers of their own, forms its candidates with the RTL's
 terms (`hold` of the next cycle, the reclaim's two samples of the synchronized
 core reset, the slot flags), takes the grant of a `take` a cycle before R and
@@ -48,28 +49,36 @@ offer and release cells empty when the core reset starts, as the crossing
 cells do, while the lane's read requests stay until `hold` resets them,
 because the requester keeps offering the request it has already loaded. The
 memory side leaves its reset with `hold` set, so the first reclaim runs
-without a read slot. A nondeterministic bubble at S stands for the other
-channels and requesters, and also for the cycles in which the lane's read
-requester does not have its turn.
+without a read slot. The other channels and requesters are left out, and the
+choice is free where they would decide it, which also stands for the cycles in
+which the lane's read requester does not have its turn.
 
 The model was first written against 6ced27c and then checked against ceebf51,
 which registers every term of the choice a cycle earlier. Those terms are
 formed from the next state of the tables, and the three that are sampled early
 (a message from its second cycle at the head, the lane eligibility the cycle
 before its turn, the debug request) are source timings that the model already
-allows, so the same model covers both commits. 972d2d1 then takes the kind of
-the capture winner at S from a copy of the message kinds made in the cycle the
-winners are formed, which is the same value, and leaves the model as it is.
+allows, so the same model covers both commits. 972d2d1 takes the kind of the
+capture winner at S from a copy of the message kinds made in the cycle the
+winners are formed, which is the same value.
+
+2e61647 keeps every channel named by a winner of the current cycle out of the
+next winners, and S then checks its winner only against the controller queue.
+The model took the same change. Because a channel now stands down for a cycle
+only when the round-robin names it, the model lets the round-robin leave the
+channel without winners in any cycle, and lets S take the winner of any group
+or none. The earlier versions took only the highest group of the channel at
+S, which left out a lower group of the channel going first when a higher
+group's winner of another channel is held back by the queue.
 
 No counterexample was found on the RTL pipeline. With the progress properties
 at modulo 4 the model did not fit the limit, so the runs were split. The three
-rows over the limit are versions of the model on the way to the committed one
-(the turn as a choice of its own, a register for the cell reset a cycle after
-`hold`), and the committed model was not run with progress at modulo 4. The
-version of 6a0a3ae dropped the lane's read requests when the core reset
-started. The RTL requester still offers its loaded head until `hold` resets
-it, so 0a756ba keeps the requests, which adds the read burst the RTL can issue
-in those cycles.
+rows over the limit are versions of the model on the way to 6a0a3ae (the turn
+as a choice of its own, a register for the cell reset a cycle after `hold`),
+and no later model was run with progress at modulo 4. The version of 6a0a3ae
+dropped the lane's read requests when the core reset started. The RTL
+requester still offers its loaded head until `hold` resets it, so 0a756ba keeps
+the requests, which adds the read burst the RTL can issue in those cycles.
 
 | Pipeline model | States | Time | Result |
 |---|---|---|---|
@@ -79,8 +88,10 @@ in those cycles.
 | RTL pipeline, mod 4, cells following `hold` at once | 11,295,360 | 350 s | no error, over the limit |
 | RTL pipeline, mod 4, no progress | 5,647,680 | 65 s | no error |
 | RTL pipeline, mod 2, progress | 1,233,760 | 34 s | no error |
-| as above, read requests kept over the reset start, mod 4 | 6,488,896 | 67 s | no error |
-| as above, read requests kept over the reset start, mod 2, progress | 1,413,600 | 45 s | no error |
+| read requests kept over the reset start (0a756ba), mod 4 | 6,488,896 | 67 s | no error |
+| read requests kept over the reset start (0a756ba), mod 2, progress | 1,413,600 | 45 s | no error |
+| winners kept apart, any group at S (754f7bd), mod 4 | 6,111,104 | 75 to 88 s | no error |
+| winners kept apart, any group at S (754f7bd), mod 2, progress | 1,328,896 | 46 to 60 s | no error |
 
 In the over-limit runs exploration took 112 to 143 s on 4 threads and the
 final liveness pass of rumur, which runs on one thread, the rest.
@@ -110,19 +121,19 @@ pointer is read in R for the reclaim. The case is listed in
 Each fault is a switch (`FAULT`) in a copy of a model. The target passes only
 if every copy reports an error. The pipeline faults run in the configuration
 of `pipeline_progress`. The state count at which an error is found varies from
-run to run with 3 threads. The whole target took 60 s on 0a756ba.
+run to run with 3 threads. The whole target took 80 s on e728ee1.
 
 | Fault | Model | Weaker rule | States | Error |
 |---|---|---|---|---|
 | 1 | messages | end taken with capture writes open | 184 | commit before every burst completed |
 | 2 | messages | abort taken with capture writes open | 150 | slot written by two pictures |
-| 3 | messages | first reclaim design (above) | 340,492 | picture count and missed count disagree |
-| 4 | messages | reclaim without waiting for open reads | 3,678 | slot read while not held by the lane |
-| 5 | messages | offer kept in its cell across a core reset | 1,171 | invariant "offer only outside a hold" failed |
-| 1 | pipeline | interlock without W | 1,490 | slot written by two pictures |
-| 2 | pipeline | no interlock | 593 | invariant "free count matches slot states" failed |
-| 3 | pipeline | offer cell emptied when the core reset starts but not held in reset | 19,727 | invariant "offer only outside a hold" failed |
-| 4 | pipeline | winner not checked against the operation in S | 240 | invariant "free count matches slot states" failed |
+| 3 | messages | first reclaim design (above) | 298,474 | picture count and missed count disagree |
+| 4 | messages | reclaim without waiting for open reads | 2,683 | slot read while not held by the lane |
+| 5 | messages | offer kept in its cell across a core reset | 1,128 | invariant "offer only outside a hold" failed |
+| 1 | pipeline | interlock without W | 710 | slot written by two pictures |
+| 2 | pipeline | no interlock | 588 | invariant "free count matches slot states" failed |
+| 3 | pipeline | offer cell emptied when the core reset starts but not held in reset | 7,321 | invariant "offer only outside a hold" failed |
+| 4 | pipeline | channel named by a winner not kept out of the next winners | 454 | invariant "free count matches slot states" failed |
 | 5 | pipeline | reclaim only with a read slot | 8,472 | liveness property "ring drains" violated |
 
 Pipeline faults 1 to 3 are the earlier ones carried over to the RTL pipeline.
@@ -133,9 +144,12 @@ in it after the next take. Fault 3 used to load an offer into the cell after
 `hold` was set. Loading into a cell that is in reset alone is equivalent in the
 new model, because the cell is emptied again in the cycle `hold` rises, so the
 fault now also drops that level reset and keeps only the clear at the start of
-the core reset. Fault 4 duplicates each operation whose winner is formed again
-in the cycle it is chosen, and fault 5 leaves `hold` set for good from the
-power-up reclaim on.
+the core reset. Fault 4 was first the check of the winner against the
+operation in S, which 2e61647 replaced by keeping the winners apart. Either
+weakening runs an operation twice, because its winner is formed again in the
+cycle it is chosen. Fault 5 leaves `hold` set for good from the power-up
+reclaim on. In other runs fault 1 was also reported as "commit before every
+burst completed", the `end` twin of the same trace.
 
 ## Top-level case
 
@@ -150,16 +164,16 @@ must end `hold` without a slot to return.
 | b065e4f, reclaim made to need a read slot | ceebf51 with the fault | failed, picture 0 stays committed and no record follows the reset |
 | abf4360 | 972d2d1 | passed, 3,075 us simulated in 72.8 s |
 
-On abf4360 the five ring cases of `tests/tb/cases.cpp` passed as well
-(`ring_reclaim_missed`, `ring_abort_restart`, `ring_reclaim_reads`,
-`ring_offer_reset`, `ring_full_resume`). The rest of the top-level cases was
-not run for this work.
-
 ```
   809.777 us: RING_STATUS a picture after the reset shows 1 committed and 20 free, expected 0 and 20 with picture 0 offered
   8122.200 us: no record after the core reset
 case ring_reset_unread: failed (8122 us simulated, 7027037 steps, 128.1 s)
 ```
+
+On abf4360 the five ring cases of `tests/tb/cases.cpp` passed as well
+(`ring_reclaim_missed`, `ring_abort_restart`, `ring_reclaim_reads`,
+`ring_offer_reset`, `ring_full_resume`). The cases were not run on the arbiter
+of 2e61647, and the rest of the top-level cases was not run for this work.
 
 The planted copy also never clears `hold` after power-up, so every other case
 would fail on it too. Pipeline faults 1 to 4 have no case of their own. The
@@ -194,16 +208,18 @@ specification.
 ## Not checked
 
 Three channels and their shared controller queue, the debug port, decimated
-and reference traffic other than as bubbles, the descriptor's size fields, the
-saturation of 16-bit counts, overlapping core and memory resets, pixel resets
-other than as aborts, and the memory reset in the pipeline model were not
-modelled. The turn of the lane requesters is folded into the bubble, so the
+and reference traffic other than as cycles in which the channel is not
+chosen, the descriptor's size fields, the saturation of 16-bit counts,
+overlapping core and memory resets, pixel resets other than as aborts, and the
+memory reset in the pipeline model were not modelled. The turn of the lane
+requesters is folded into the free choice at S, so the priority order, the
 order of turns and the fairness of the lane and debug bursts are not checked.
 The other simplifications of the pipeline model (controller queue per
 requester, completions counted at once, every read request kept over the start
 of a core reset, a core reset that may end as soon as `hold` is set) only add
 behaviours and are listed in the ring section of the specification.
-Three slots were run at resume level 2 only, and the pipeline at 2 slots and
-resume level 2 only. The pipeline's progress properties were judged at counts
-modulo 2 only. The liveness properties show that progress is possible, not
-that the priority order at S is free of starvation.
+Three slots were run at resume level 2 only and without the progress
+properties, and the pipeline at 2 slots and resume level 2 only. The
+pipeline's progress properties were judged at counts modulo 2 only. The
+liveness properties show that progress is possible, not that the choice at S
+is free of starvation.
