@@ -159,12 +159,11 @@ domain counts as in reset until this sequence ends, so ``memory_ready`` rises
 about 200 us after the memory reset is released. The capture writers drop every
 capture FIFO word until then, and the debug port and ``RING_STATUS`` answer
 with status 3. An SDRAM that was running when the memory domain was reset goes
-through the whole sequence again, and its contents are lost. After a memory
-reset by ``RESET_COMMAND`` the controller also precharges all banks at cycle 130,
-so a bank left open by the reset is closed well within ``tRAS`` max (100 us)
-instead of at the end of the wait. A reset from the board pin in mid-traffic
-has no such precharge, and the bank stays open through the wait (see the
-README's known issues).
+through the whole sequence again, and its contents are lost. Once its first
+initialization has ended, the controller precharges all banks at cycle 130
+after every later reset, whatever started it, so a bank left open is closed well
+within ``tRAS`` max (100 us). The first initialization after configuration
+issues no command before the wait.
 
 Command and data timing
 ~~~~~~~~~~~~~~~~~~~~~~~
