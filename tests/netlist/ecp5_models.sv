@@ -341,9 +341,10 @@ module DP16KD (
     initial begin
         if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH inside {1, 2, 4, 9, 18, 36}))
             $fatal(1, "DP16KD stand-in: port widths %0d and %0d are not modeled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
-            || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
-            $fatal(1, "DP16KD stand-in: output registers, chip select decode and inverted clocks are not modeled");
+        if (!(REGMODE_A inside {"NOREG", "OUTREG"}) || !(REGMODE_B inside {"NOREG", "OUTREG"})
+            || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
+            $fatal(1, "DP16KD stand-in: chip select decode, inverted clocks and REGMODE %s/%s are not modeled",
+                   REGMODE_A, REGMODE_B);
         if ((INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07
                               | INITVAL_08 | INITVAL_09 | INITVAL_0A | INITVAL_0B | INITVAL_0C | INITVAL_0D | INITVAL_0E | INITVAL_0F
                               | INITVAL_10 | INITVAL_11 | INITVAL_12 | INITVAL_13 | INITVAL_14 | INITVAL_15 | INITVAL_16 | INITVAL_17
@@ -421,15 +422,38 @@ module DP16KD (
             end
         end
 
+    // output registers, loaded by OCE and cleared by the port reset
+    reg [WIDTH-1:0] held_a = '0;
+    reg [WIDTH-1:0] held_b = '0;
+
+    always @(posedge CLKA or posedge RSTA)
+        if (RSTA && RESETMODE == "ASYNC")
+            held_a <= '0;
+        else if (RSTA)
+            held_a <= '0;
+        else if (OCEA)
+            held_a <= read_a;
+
+    always @(posedge CLKB or posedge RSTB)
+        if (RSTB && RESETMODE == "ASYNC")
+            held_b <= '0;
+        else if (RSTB)
+            held_b <= '0;
+        else if (OCEB)
+            held_b <= read_b;
+
+    wire [WIDTH-1:0] port_a = REGMODE_A == "OUTREG" ? held_a : read_a;
+    wire [WIDTH-1:0] port_b = REGMODE_B == "OUTREG" ? held_b : read_b;
+
     // x36 reads come out of port B on both sets of data pins
-    wire [35:0] out_a = WIDTH == 36 ? 36'(read_b) : 36'(read_a);
-    wire [35:0] out_b = WIDTH == 36 ? 36'(read_b) >> 18 : 36'(read_b);
+    wire [35:0] out_a = WIDTH == 36 ? 36'(port_b) : 36'(port_a);
+    wire [35:0] out_b = WIDTH == 36 ? 36'(port_b) >> 18 : 36'(port_b);
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a[17:0];
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b[17:0];
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{OCEA, OCEB, CSA0, CSA1, CSA2, CSB0, CSB1, CSB2};
+    wire unused = &{CSA0, CSA1, CSA2, CSB0, CSB1, CSB2};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

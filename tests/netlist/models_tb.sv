@@ -61,14 +61,16 @@ module models_tb;
         .P35 (product[35])
     );
 
-    // block ram in each mapped width, port A writes and port B reads
+    // block ram in each mapped width, port A writes and port B reads; the
+    // fifth instance is x18 with the port B output register
     logic clk = 1'b0;
 
     always #5 clk = ~clk;
 
-    for (genvar w = 0; w < 4; w++) begin : ram
-        localparam int WIDTH = w == 0 ? 4 : w == 1 ? 9 : w == 2 ? 18 : 36;
-        localparam int SHIFT = w == 0 ? 2 : w == 1 ? 3 : w == 2 ? 4 : 5;
+    for (genvar w = 0; w < 5; w++) begin : ram
+        localparam int WIDTH = w == 0 ? 4 : w == 1 ? 9 : w == 2 || w == 4 ? 18 : 36;
+        localparam int SHIFT = w == 0 ? 2 : w == 1 ? 3 : w == 2 || w == 4 ? 4 : 5;
+        localparam string REGMODE = w == 4 ? "OUTREG" : "NOREG";
         localparam int DEPTH = 1 << (14 - SHIFT);
 
         logic [13:0]      address_a;
@@ -87,7 +89,8 @@ module models_tb;
             .DATA_WIDTH_B (WIDTH),
             .RESETMODE    ("ASYNC"),
             .WRITEMODE_A  ("READBEFOREWRITE"),
-            .WRITEMODE_B  ("READBEFOREWRITE")
+            .WRITEMODE_B  ("READBEFOREWRITE"),
+            .REGMODE_B    (REGMODE)
         ) memory (
             .DIA17 (data[17]), .DIA16 (data[16]), .DIA15 (data[15]), .DIA14 (data[14]), .DIA13 (data[13]),
             .DIA12 (data[12]), .DIA11 (data[11]), .DIA10 (data[10]), .DIA9 (data[9]), .DIA8 (data[8]),
@@ -148,6 +151,14 @@ module models_tb;
             for (int index = 0; index < DEPTH; index++) begin
                 address_b = 14'(index << SHIFT);
                 @(negedge clk);
+                if (REGMODE == "OUTREG") begin
+                    if (index > 0 && read_data !== expected[index - 1]) begin
+                        if (errors < 10)
+                            $display("models_tb: FAIL x%0d output register gave word %0d a cycle early", WIDTH, index);
+                        errors++;
+                    end
+                    @(negedge clk);
+                end
                 if (read_data !== expected[index]) begin
                     if (errors < 10)
                         $display("models_tb: FAIL x%0d word %0d read %h, expected %h", WIDTH, index, read_data,
