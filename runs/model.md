@@ -163,6 +163,7 @@ must end `hold` without a slot to return.
 | 6a0a3ae | ceebf51 | passed, 3,075 us simulated in 59.8 s, first record after the reset is picture 0 with count 0 and 0 missed |
 | b065e4f, reclaim made to need a read slot | ceebf51 with the fault | failed, picture 0 stays committed and no record follows the reset |
 | abf4360 | 972d2d1 | passed, 3,075 us simulated in 72.8 s |
+| 0432b54 | 2e61647 | passed, 3,075 us simulated in 67.0 s |
 
 ```
   809.777 us: RING_STATUS a picture after the reset shows 1 committed and 20 free, expected 0 and 20 with picture 0 offered
@@ -170,10 +171,11 @@ must end `hold` without a slot to return.
 case ring_reset_unread: failed (8122 us simulated, 7027037 steps, 128.1 s)
 ```
 
-On abf4360 the five ring cases of `tests/tb/cases.cpp` passed as well
-(`ring_reclaim_missed`, `ring_abort_restart`, `ring_reclaim_reads`,
-`ring_offer_reset`, `ring_full_resume`). The cases were not run on the arbiter
-of 2e61647, and the rest of the top-level cases was not run for this work.
+On abf4360 and on 0432b54 the five ring cases of `tests/tb/cases.cpp` passed
+as well (`ring_reclaim_missed`, `ring_abort_restart`, `ring_reclaim_reads`,
+`ring_offer_reset`, `ring_full_resume`), and on 0432b54 also
+`ring_descriptor_behind` and `reset_core`. The rest of the top-level cases was
+not run for this work.
 
 The planted copy also never clears `hold` after power-up, so every other case
 would fail on it too. Pipeline faults 1 to 4 have no case of their own. The
