@@ -160,10 +160,10 @@ module paff_arbiter #(
 
     // Controller queue, an entry is used from the cycle its burst is selected. The burst in S
     // is added to the count here and enters it one cycle later.
+    // queue_free is registered from the next count, so the choice at S starts from flops
     logic [1:0] queue_used;
     logic       queue_free;
     logic       s_queued;
-    assign queue_free = queue_used + 2'(s_queued) < 2'(QUEUE_DEPTH);
 
     // Channel interlock. The group winners below are formed one cycle ahead of S from the
     // tables as they were then, so a channel stays busy for one cycle after its operation
@@ -887,10 +887,19 @@ module paff_arbiter #(
         if (!rst_n) begin
             queue_count <= '0;
             queue_used <= '0;
+            queue_free <= 1'b1;
         end else begin
             queue_used <= queue_used + 2'(s_queued) - 2'(queue_pop);
             queue_count <= queue_count + 2'(w_push) - 2'(queue_pop);
+            queue_free <= queue_used + 2'(s_queued) - 2'(queue_pop) + 2'(burst_selected) < 2'(QUEUE_DEPTH);
         end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (rst_n && queue_free != (queue_used + 2'(s_queued) < 2'(QUEUE_DEPTH)))
+            $error("registered queue_free %0d disagrees with %0d used and %0d in S", queue_free, queue_used,
+                   s_queued);
+`endif
 
     always_ff @(posedge clk)
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin

@@ -58,6 +58,7 @@ plant abort-not-missed paff_arbiter.sv 's/r_missed_select <= (s_operation == OP_
 plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_words/width_known ? words_per_row + 9'"'"'d1 : row_words/'
 plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
+plant queue-free-ahead paff_arbiter.sv "s/ + 2'(burst_selected) < 2'(QUEUE_DEPTH);/ < 2'(QUEUE_DEPTH);/"
 plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
 
 echo "$passed passed, $failed failed"
