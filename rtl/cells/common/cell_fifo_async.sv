@@ -23,11 +23,13 @@ module cell_fifo_async #(
         return value ^ (value >> 1);
     endfunction
 
+    // prefix form, so the decode is a tree of about two LUT levels and not a
+    // chain through every bit
     function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] gray);
         logic [POINTER_WIDTH-1:0] value;
-        value[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
-        for (int i = POINTER_WIDTH - 2; i >= 0; i--)
-            value[i] = value[i+1] ^ gray[i];
+        value = gray;
+        for (int shift = 1; shift < POINTER_WIDTH; shift *= 2)
+            value = value ^ (value >> shift);
         return value;
     endfunction
 
