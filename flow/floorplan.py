@@ -1,54 +1,38 @@
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
 
-# sdram pins on the right edge, y 11 to 89
-ctx.createRectangularRegion("memory", 80, 4, 125, 93)
-
 # video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
-ctx.createRectangularRegion("ports01", 1, 44, 22, 94)
-ctx.createRectangularRegion("port2", 1, 8, 22, 47)
+ctx.createRectangularRegion("ports01", 1, 44, 14, 94)
+ctx.createRectangularRegion("port2", 1, 8, 14, 47)
 
-# bridge pins on the top edge, x 69 to 98
-ctx.createRectangularRegion("host", 60, 1, 105, 16)
-
-regions = {"memory.": "memory", "channels[0].port.": "ports01", "channels[1].port.": "ports01",
-           "channels[2].port.": "port2", "host.phy.": "host", "host.receiver.": "host", "host.framer.": "host"}
+# Only the port logic is placed in a region. Carry chains and the distributed
+# RAM of the capture FIFOs stay free, because the static placer does not
+# legalise regions that hold them. The memory subsystem and the host link have
+# no region: every SDRAM and bridge pin is registered in its I/O cell, and a
+# region for the SDRAM controller, PHY and arbiter at the pins lengthened the
+# paths to the requesters next to the lanes (runs/pnr-5.md).
+regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "channels[2].port.": "port2"}
+excluded = (".capture_fifo.",)
 
 
 def region_of(name):
+    if any(part in name for part in excluded):
+        return None
     for prefix, region in regions.items():
         if name.startswith(prefix):
             return region
     return None
 
 
-# carry chains move as one cluster, and their feed-in cells carry no hierarchical name,
-# so a chain takes the region of its named cells
-chain_next = {}
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
-        continue
-    for user in cell.ports["FCO"].net.users:
-        if user.port == "FCI":
-            chain_next[name] = user.cell.name
-
-chain_of = {}
-for start in set(chain_next) - set(chain_next.values()):
-    member = start
-    while member is not None:
-        chain_of[member] = start
-        member = chain_next.get(member)
-
-chain_region = {}
-for member, start in chain_of.items():
-    region = region_of(member)
-    if region is not None:
-        chain_region.setdefault(start, region)
-
 counts = {}
 for name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA"):
+    if cell.type != "TRELLIS_FF" and cell.type != "TRELLIS_COMB":
         continue
-    region = chain_region.get(chain_of[name]) if name in chain_of else region_of(name)
+    if cell.type == "TRELLIS_COMB":
+        connected = [port for port in ("FCI", "FCO", "WAD0", "WDI0")
+                     if port in cell.ports and cell.ports[port].net is not None]
+        if connected:
+            continue
+    region = region_of(name)
     if region is not None:
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1

@@ -39,7 +39,9 @@ for name, cell in ctx.cells:
     clock = None
     for item in cell.ports:
         port, info = item.first, item.second
-        if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name == name:
+        # constant nets are not timed
+        if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name == name \
+                or info.net.driver.cell.type in ("GND", "VCC") or info.net.driver.cell.name.startswith("$PACKER_"):
             continue
         if port not in ("CLK", "TXDATA0", "TXDATA1", "TSDATA0"):
             continue

@@ -14,7 +14,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/paff_top.config" \
-    --log "$out/nextpnr.log" ${PLACER:---placer static} ${PREPLACE:+--pre-place $PREPLACE} \
+    --log "$out/nextpnr.log" ${PLACER:---placer static} --pre-place "${PREPLACE:-flow/floorplan.py}" \
     --post-route flow/io_delays.py "$@"
 echo "pnr: seed $seed took $(( $(date +%s) - start )) s" | tee "$out/time.txt"
 
