@@ -60,7 +60,7 @@ faults:
 # outside continuous integration
 model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
-	$(MAKE) -C models
+	$(MAKE) -C models BUILD=$(abspath $(BUILD))/models
 
 pnr: synth
 	flow/pnr.sh $(BUILD) $(SEED)

@@ -363,7 +363,8 @@ A dump is taken by writing ``TRACE_POSITION`` and ``TRACE_MATCH`` and then
 dump packet as the Trace section of the specification describes, and it is
 idle again after the packet. ``TRACE_STATUS`` cannot tell a dump that waits
 for the link from one already sent, so the host arms again only after it has
-received the dump.
+received the dump. A fifo reset that cuts a dump loses it, and the host then
+arms again once ``TRACE_STATUS`` bit 3 reads 0, which takes up to 1.23 ms.
 
 Aborted and cut packets
 ~~~~~~~~~~~~~~~~~~~~~~~
