@@ -346,7 +346,7 @@ see the tables one cycle late, the channel interlock lasts one cycle longer
 than in the ring protocol section: a channel stays busy while its operation is
 in S, R, D or W and in the cycle after W. This adds a stall and no bypass, so
 the properties checked on the protocol model still hold, and a channel can
-start one operation in 5 cycles instead of 4.
+start one operation in 6 cycles, as the ring protocol section derives.
 
 The terms of the candidates are themselves registered one cycle before the
 winners are formed. The channels in R, D and W, ``hold``,
