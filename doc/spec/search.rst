@@ -197,15 +197,15 @@ plus the SAD of the pixels sampled at edge ``k - 4``. The silicon variant is the
 arithmetic above with one register after the differences, the pair sums, the
 half sums and the column sum. The board variant has the same registers and is
 built from CCU2C cells only, 77 for a width of 14, in three carry chains. Each
-of two pair chains holds two subtractors followed by their pair adder, twice,
-and the tail chain holds the half, column and running sum adders. The packer
-puts a feed-in cell in front of each chain. The pair adders take both
-differences with their carries directly. Their LUT is the parity of all four
-inputs, and the CCU2C takes the generate from the quarter of the LUT with C and
-D low, which is then the first operand, as the carry needs. From the pair sums
-on, the sums are kept inverted, with the inverted borrows as carry inputs, and
-the last adder turns them back. The board library holds a simulation model of
-the CCU2C for this cell, without carry injection.
+of two pair chains holds two pair adders, each between its two subtractors, and
+the tail chain holds the column adder between the two half adders, followed by
+the running sum. The packer puts a feed-in cell in front of each chain. The pair
+adders take both differences with their carries directly. Their LUT is the
+parity of all four inputs, and the CCU2C takes the generate from the quarter of
+the LUT with C and D low, which is then the first operand, as the carry needs.
+From the pair sums on, the sums are kept inverted, with the inverted borrows as
+carry inputs, and the last adder turns them back. The board library holds a
+simulation model of the CCU2C for this cell, without carry injection.
 
 The cell testbench (``tests/cells/sad_column_tb.sv``) compares both variants at
 widths 11 to 14 with the SAD of the pixels of each cycle, on random pixels and

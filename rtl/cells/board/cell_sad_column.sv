@@ -8,13 +8,16 @@ module cell_sad_column #(
     output logic [WIDTH-1:0] sum_out
 );
 
-    // Three carry chains. Each pair chain holds two subtractors and their pair
-    // adder, twice, so the differences reach their adder within a few tiles.
-    // The tail chain holds the half, column and running sum adders.
+    // Three carry chains. Each pair chain holds two pair adders, each between
+    // its two subtractors, and the tail chain holds the column adder between
+    // the two half adders, so each adder takes one operand from the west and
+    // one from the east. Chains fill tiles eastward, and the eastward wires
+    // along a chain's row are the ones that run out.
     localparam int GROUP = 54;
     localparam int TAIL = 2 * GROUP;
-    localparam int COLUMN = TAIL + 2 * 10;
-    localparam int ACCUMULATE = COLUMN + 11;
+    localparam int COLUMN = TAIL + 10;
+    localparam int LAST_HALF = COLUMN + 11;
+    localparam int ACCUMULATE = LAST_HALF + 10;
     localparam int HALVES = ACCUMULATE + WIDTH + (WIDTH + 1) % 2;
     localparam int SLICES = HALVES / 2;
 
@@ -30,16 +33,18 @@ module cell_sad_column #(
     // the first operand, so the parity LUT carries both conditional inversions.
     localparam logic [15:0] LUT_ADD_FOLDED = 16'h6996;
 
-    // pair chain halves in runs of 9: even subtractor, odd subtractor, pair
-    // adder, each closed by a half with zero propagate
+    // pair chain halves in runs of 9: even subtractor, pair adder, odd
+    // subtractor, each closed by a half with zero propagate
     function automatic logic [15:0] half_init(input int index);
         if (index < TAIL) begin
             if (index % 9 == 8)
                 return LUT_PASS;
-            return (index % 27) / 9 == 2 ? LUT_ADD_FOLDED : LUT_ADD_INVERTED;
+            return (index % 27) / 9 == 1 ? LUT_ADD_FOLDED : LUT_ADD_INVERTED;
         end
         if (index < COLUMN)
-            return (index - TAIL) % 10 == 9 ? LUT_PASS : LUT_ADD;
+            return index == COLUMN - 1 ? LUT_PASS : LUT_ADD;
+        if (index < LAST_HALF)
+            return index == LAST_HALF - 1 ? LUT_PASS : LUT_ADD;
         if (index < ACCUMULATE)
             return index == ACCUMULATE - 1 ? LUT_PASS_INVERTED : LUT_ADD;
         if (index < ACCUMULATE + WIDTH)
@@ -74,19 +79,19 @@ module cell_sad_column #(
     // pair chains
     for (genvar pair = 0; pair < 4; pair++) begin : pairs
         localparam int FIRST = 27 * pair;
-        localparam int ADDER = FIRST + 18;
+        localparam int ADDER = FIRST + 9;
 
         // current + ~reference + 1, the carry out is the inverted borrow
         for (genvar side = 0; side < 2; side++) begin : subtract
             localparam int PIXEL = 2 * pair + side;
-            localparam int BASE = FIRST + 9 * side;
+            localparam int BASE = FIRST + 18 * side;
 
             for (genvar position = 0; position < 8; position++) begin : bits
                 assign half_a[BASE + position] = current_pixels[8 * PIXEL + position];
                 assign half_b[BASE + position] = reference_pixels[8 * PIXEL + position];
             end
 
-            assign half_a[BASE + 8] = side == 0 ? 1'b1 : borrow_n[2 * pair];
+            assign half_a[BASE + 8] = side == 0 ? borrow_n[2 * pair] : 1'b1;
             assign half_b[BASE + 8] = 1'b0;
         end
 
@@ -104,23 +109,28 @@ module cell_sad_column #(
 
     // half sums, the first takes its borrow through the chain input
     for (genvar half = 0; half < 2; half++) begin : halves
-        localparam int FIRST = TAIL + 10 * half;
+        localparam int FIRST = half == 0 ? TAIL : LAST_HALF;
 
         for (genvar position = 0; position < 9; position++) begin : bits
             assign half_a[FIRST + position] = pair_sum_n[2 * half][position];
             assign half_b[FIRST + position] = pair_sum_n[2 * half + 1][position];
         end
-
-        assign half_a[FIRST + 9] = half == 1 ? borrow_n_half[0] : borrow_n_pair[1];
-        assign half_b[FIRST + 9] = 1'b0;
     end
 
-    // column sum, its carry out starts the running sum with the true borrow
+    assign half_a[COLUMN - 1] = borrow_n_half[0];
+    assign half_b[COLUMN - 1] = 1'b0;
+
+    // column sum
     for (genvar position = 0; position < 10; position++) begin : column
         assign half_a[COLUMN + position] = half_sum_n[0][position];
         assign half_b[COLUMN + position] = half_sum_n[1][position];
     end
 
+    assign half_a[LAST_HALF - 1] = borrow_n_pair[1];
+    assign half_b[LAST_HALF - 1] = 1'b0;
+
+    // the half closing the second half sum starts the running sum with the
+    // true borrow
     assign half_a[ACCUMULATE - 1] = borrow_n_column;
     assign half_b[ACCUMULATE - 1] = 1'b0;
 
@@ -141,7 +151,7 @@ module cell_sad_column #(
 
     // C and D of every half outside the pair adders
     for (genvar index = 0; index < HALVES; index++) begin : constants
-        if (index >= TAIL || index % 27 < 18 || index % 9 == 8) begin : tied
+        if (index >= TAIL || index % 27 / 9 != 1 || index % 9 == 8) begin : tied
             assign half_c[index] = 1'b0;
             assign half_d[index] = 1'b1;
         end
@@ -184,17 +194,17 @@ module cell_sad_column #(
     // stage registers, same timing as the silicon slice
     always_ff @(posedge clk) begin
         for (int pixel = 0; pixel < 8; pixel++) begin
-            difference[pixel] <= half_sum[27 * (pixel / 2) + 9 * (pixel % 2) +: 8];
-            borrow_n[pixel] <= half_sum[27 * (pixel / 2) + 9 * (pixel % 2) + 8];
+            difference[pixel] <= half_sum[27 * (pixel / 2) + 18 * (pixel % 2) +: 8];
+            borrow_n[pixel] <= half_sum[27 * (pixel / 2) + 18 * (pixel % 2) + 8];
         end
         for (int pair = 0; pair < 4; pair++) begin
-            pair_sum_n[pair] <= half_sum[27 * pair + 18 +: 9];
+            pair_sum_n[pair] <= half_sum[27 * pair + 9 +: 9];
             borrow_n_pair[pair] <= borrow_n[2 * pair + 1];
         end
-        for (int half = 0; half < 2; half++) begin
-            half_sum_n[half] <= half_sum[TAIL + 10 * half +: 10];
+        half_sum_n[0] <= half_sum[TAIL +: 10];
+        half_sum_n[1] <= half_sum[LAST_HALF +: 10];
+        for (int half = 0; half < 2; half++)
             borrow_n_half[half] <= borrow_n_pair[half + 2];
-        end
         column_sum_n <= half_sum[COLUMN +: 11];
         borrow_n_column <= borrow_n_half[1];
         sum_out <= half_sum[ACCUMULATE +: WIDTH];
