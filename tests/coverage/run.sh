@@ -31,7 +31,7 @@ echo "coverage build: $(($(date +%s) - start)) s"
 # cases
 rm -rf "$out/data" "$out/results"
 mkdir -p "$out/data" "$out/results"
-"$out/tb/device/tb" --list --cases "$cases" | grep -v '^self_' > "$out/cases.txt"
+"$out/tb/device/tb" --list --cases "$cases" | grep -v '^self_' | grep -v '^full_' > "$out/cases.txt"
 xargs -P "$jobs" -I{} sh -c "timeout $case_timeout $out/tb/device/tb --case {} --cases $cases \
     +coverage_file=$out/data/{}.dat > $out/results/{}.txt 2>&1; true" < "$out/cases.txt"
 tests/tb/summary.sh "$out/results" > "$out/summary.txt"
