@@ -129,3 +129,31 @@ does. Their behavior was checked only in simulation against the yosys model of
 the CCU2C and the board library's own model, and not on a device. The full
 design was packed but not placed and routed with the new trees, and the search
 unit was timed on the default seed only.
+
+## Three chains a column
+
+The single chain of 77 CCU2C cells per column routed three times slower than
+the behavioral trees (`runs/pnr-4.md`). The board cell now splits each column
+into two pair chains and a tail chain (`runs/column-cell.md`), with the same
+arithmetic and the same 77 CCU2C cells at a width of 14. Each chain takes its
+first carry at CIN, so the start half of the old chain is gone, but the packer
+puts a feed-in cell in front of every chain, three a column instead of one.
+
+Tree alone, measured with the commands at the top of this record:
+
+```
+carry_trim: 614 CCU2C, 8 unread COUT cut            one chain
+Info:         TRELLIS_COMB:    1246/  83640     1%
+carry_trim: 611 CCU2C, 24 unread COUT cut           three chains
+Info:         TRELLIS_COMB:    1272/  83640     1%
+```
+
+| Source | CCU2C | LUT4 | FF | TRELLIS_COMB |
+|---|---|---|---|---|
+| behavioral tree | 663 | 512 | 1,277 | 2,096 |
+| column cells, one chain | 614 | 0 | 1,273 | 1,246 |
+| column cells, three chains | 611 | 0 | 1,273 | 1,272 |
+
+The twelve trees grow by 312 positions. The full design of 3efb4ec packs into
+55,966 TRELLIS_COMB (66.9 %) against 55,656 (66.5 %) with one chain, so 9,881
+of the 10,191 positions saved by the column cells remain.
