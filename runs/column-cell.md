@@ -16,7 +16,7 @@ eight subtractors in its western half and the pair adders after them. Every
 stage register fed an adder further east along the same row, so the 72
 differences and borrows crossed up to 14 tiles eastward, and the pair sums,
 half sums and column sum followed in the same direction. Router1 took 3,788 s
-on seed 54 of the committed netlist, against 1,104 s and 1,422 s for the
+on seed 54 of the netlist then committed, against 1,104 s and 1,422 s for the
 behavioral trees (`runs/pnr-4.md`).
 
 The routed seed 54 of that record shows where the demand sat. The table counts
@@ -129,11 +129,10 @@ the SDRAM pins. In the tiles holding column cells of that seed, H02 east is
 | fifo | 60.00 | 99.11 | 76.82 | 98.33 | 92.75 | 96.80 | 98.97 |
 
 No run met every clock. No hold violation was reported, and the crossing check
-and the I/O budget check pass on every routed seed of the new cell. The worst
-paths of the missed clocks and of the core clock do not touch the column
-cells. They are the port's decision chain from the sync edges to the capture
-FIFO word enables, the memory controller and arbiter, the intra estimator and
-the reference loader:
+and the I/O budget check pass on every routed seed of the new cell. No critical
+path in the timing reports of the routed seeds passes through a column cell. The worst paths are the port's decision chain from the sync edges to the
+capture FIFO word enables, the memory controller and arbiter, the intra
+estimator and the reference loader:
 
 ```
 video2  14.83 ns  channels[2].port.hsync_in -> field1_edge -> capture_fifo write data    b44bd70, 54
@@ -175,8 +174,8 @@ diverging in the same way (`runs/pnr-3.md`). Router2 was not run on 3efb4ec.
 - `sh tests/cells/run.sh` passes on b44bd70 and on 3efb4ec, including
   `tests/cells/sad_column_netlist.sh` (19,204 checks on each variant and
   28,806 on the synthesized cells at widths 11 and 14).
-- Planted faults in copies, each failing the board run and the netlist run
-  while the silicon run passed: on b44bd70 the tail chain's CIN taken from the
+- Planted faults in copies, each failing the board run and the netlist run:
+  on b44bd70 the tail chain's CIN taken from the
   borrow of pixel 3 instead of pixel 1 (4,764 and 2,382 errors) and the CIN of
   the second pair chain tied to 0 (19,204 and 9,602 errors), on 3efb4ec the
   carry into the second half adder taken from the borrow of pixel 1 instead of
@@ -188,9 +187,8 @@ diverging in the same way (`runs/pnr-3.md`). Router2 was not run on 3efb4ec.
 ## Not checked
 
 The top-level testbench, the four-state run and the R2 search cases were not
-run on either order. No seed met
-every clock, so none is a release run, and the one-chain cell has one
-completed seed against five of the new cell. Like the single chain, the split
+run on either order. No seed met every clock, so none is a release run, and
+the one-chain cell has one completed seed against five of the new cell. Like the single chain, the split
 chains use the D input of the pair adders as data and were checked only in
 simulation against the yosys model of the CCU2C and the board library's
 model.
