@@ -90,9 +90,13 @@ iteration do not depend on the load, and they are the fairest comparison.
 | b44bd70 | 56 | 175,295 / 102,955 / 35,283 | 370,163 | 67,475 | 1,649 s |
 | 3efb4ec | 54 | 175,772 / 97,288 / 30,279 | 352,541 | 52,275 | 594 s |
 | 3efb4ec | 55 | 173,844 / 95,016 / 27,972 | 351,907 | 53,409 | 1,272 s |
+| 3efb4ec | 56 | 191,378 / 116,883 / 51,617 | 386,398 | 65,531 | 704 s |
 
 The behavioral netlist has 260,650 arcs to route, the others 250,851 to
-251,586.
+251,586. Over its three seeds 3efb4ec needed 352,000 to 386,000 iterations and
+52,000 to 66,000 rip-ups, b44bd70 370,000 to 476,000 and 67,000 to 100,000,
+and the single chain 553,000 and 145,000 on its one completed seed. On seed 56
+alone b44bd70 was ahead at equal iterations and needed 16,000 fewer.
 
 Seed 55 of b44bd70 spent 1,100 s between 2,000 and 3,100 s on about 600 arcs
 (one batch of 1,000 arcs took 331 s) and then finished in 450 s. Seed 55 of
@@ -112,6 +116,7 @@ follow the order of the chain:
 | b44bd70 | 56 | 29,937 | 14,402 | 4,436 | 11,099 |
 | 3efb4ec | 54 | 27,314 | 9,805 | 8,813 | 8,696 |
 | 3efb4ec | 55 | 27,584 | 9,942 | 8,581 | 9,061 |
+| 3efb4ec | 56 | 27,620 | 9,753 | 9,431 | 8,436 |
 
 The placement picture of seed 54 of 3efb4ec (`runs/column-cell-placement.png`,
 colours as in `runs/pnr-3.md`) shows lane 0 on the left, lane 2 along the top
@@ -119,14 +124,14 @@ and lane 1 in the middle, with the memory subsystem in the lower right next to
 the SDRAM pins. In the tiles holding column cells of that seed, H02 east is
 5.5 of 8 and H06 east 2.4 of 4, against 4.6 and 2.1 in the other logic tiles.
 
-| Clock | Target MHz | One chain, 54 | b44bd70, 54 | b44bd70, 55 | b44bd70, 56 | 3efb4ec, 54 | 3efb4ec, 55 |
-|---|---|---|---|---|---|---|---|
-| core | 50.00 | 65.72 | 72.84 | 71.94 | 79.18 | 61.94 | 54.70 |
-| memory | 125.00 | 116.52 | 97.66 | 95.36 | 122.52 | 107.76 | 112.80 |
-| video0 pixel | 74.25 | 87.43 | 87.29 | 67.54 | 84.01 | 79.90 | 89.37 |
-| video1 pixel | 74.25 | 92.10 | 83.98 | 69.45 | 72.53 | 87.86 | 76.60 |
-| video2 pixel | 74.25 | 77.01 | 67.43 | 61.49 | 68.15 | 77.64 | 70.23 |
-| fifo | 60.00 | 99.11 | 76.82 | 98.33 | 92.75 | 96.80 | 98.97 |
+| Clock | Target MHz | One chain, 54 | b44bd70, 54 | b44bd70, 55 | b44bd70, 56 | 3efb4ec, 54 | 3efb4ec, 55 | 3efb4ec, 56 |
+|---|---|---|---|---|---|---|---|---|
+| core | 50.00 | 65.72 | 72.84 | 71.94 | 79.18 | 61.94 | 54.70 | 71.81 |
+| memory | 125.00 | 116.52 | 97.66 | 95.36 | 122.52 | 107.76 | 112.80 | 108.05 |
+| video0 pixel | 74.25 | 87.43 | 87.29 | 67.54 | 84.01 | 79.90 | 89.37 | 75.40 |
+| video1 pixel | 74.25 | 92.10 | 83.98 | 69.45 | 72.53 | 87.86 | 76.60 | 70.11 |
+| video2 pixel | 74.25 | 77.01 | 67.43 | 61.49 | 68.15 | 77.64 | 70.23 | 80.66 |
+| fifo | 60.00 | 99.11 | 76.82 | 98.33 | 92.75 | 96.80 | 98.97 | 93.91 |
 
 No run met every clock. No hold violation was reported, and the crossing check
 and the I/O budget check pass on every routed seed of the new cell. No critical
@@ -145,11 +150,12 @@ core    18.28 ns  channels[2].lane.search.picture_regions (110,40) -> loader.que
                   (24,50) -> loader.closes_chunk (76,38) -> (13,52), 16.57 ns routing    3efb4ec, 55
 ```
 
-The core clock of both seeds of 3efb4ec is limited by the reference loader's
-chunk logic, whose cells the placer spread across the device. Its margin
-(1.72 ns on seed 55) is smaller than on the seeds of b44bd70, whose worst core
-paths were in the intra estimator. Whether the order of the chains moves the
-loader was not traced.
+The core clock of seeds 54 and 55 of 3efb4ec is limited by the reference
+loader's chunk logic, whose cells the placer spread across the device, with
+1.72 ns of margin on seed 55. On seed 56 the worst core path runs from the
+decimated picture FIFO of the memory subsystem to the lane's strip writer
+(13.93 ns), and the core reaches 71.81 MHz. Whether the order of the chains
+moves the loader was not traced.
 
 ## Router2
 
@@ -188,7 +194,7 @@ diverging in the same way (`runs/pnr-3.md`). Router2 was not run on 3efb4ec.
 
 The top-level testbench, the four-state run and the R2 search cases were not
 run on either order. No seed met every clock, so none is a release run, and
-the one-chain cell has one completed seed against five of the new cell. Like the single chain, the split
+the one-chain cell has one completed seed against six of the new cell. Like the single chain, the split
 chains use the D input of the pair adders as data and were checked only in
 simulation against the yosys model of the CCU2C and the board library's
 model.
