@@ -101,8 +101,8 @@ alone b44bd70 was ahead at equal iterations and needed 16,000 fewer.
 Seed 55 of b44bd70 spent 1,100 s between 2,000 and 3,100 s on about 600 arcs
 (one batch of 1,000 arcs took 331 s) and then finished in 450 s. Seed 55 of
 3efb4ec stalled in the same way at 23,600 arcs for two batches of 130 s and
-140 s. The busiest windows of 5 by 5 tiles of the routed seed 55 of b44bd70 (X 60
-to 79, Y 66 to 76) hold the ports' capture synchronizers, lane control, the
+140 s. The busiest windows of 5 by 5 tiles of the routed seed 55 of b44bd70 (X
+60 to 79, Y 66 to 76) hold the ports' capture synchronizers, lane control, the
 filter and the trace store, and no column cell.
 
 In the nets that start and end inside one column cell, the routed wires
