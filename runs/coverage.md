@@ -29,38 +29,46 @@ cells are not built by the testbench and are not measured.
 
 ## Result
 
-Commit f6a5695, 26 design cases, all passed:
+Commit 5330cf9 (the RTL of 5ec21f6), 36 design cases, all passed, on a
+machine running other jobs (2,931 s with six cases at a time):
 
 | Unit | Lines | Hit | Coverage |
 |---|---|---|---|
-| cells/board | 73 | 68 | 93.2 % |
+| cells/board | 122 | 103 | 84.4 % |
 | cells/common | 84 | 83 | 98.8 % |
-| host | 786 | 641 | 81.6 % |
-| lane | 1,411 | 1,367 | 96.9 % |
-| mem | 1,115 | 1,082 | 97.0 % |
-| port | 165 | 165 | 100.0 % |
-| top | 62 | 59 | 95.2 % |
-| total | 3,696 | 3,465 | 93.8 % |
+| host | 786 | 742 | 94.4 % |
+| lane | 1,432 | 1,391 | 97.1 % |
+| mem | 1,274 | 1,240 | 97.3 % |
+| port | 191 | 191 | 100.0 % |
+| top | 79 | 76 | 96.2 % |
+| total | 3,968 | 3,826 | 96.4 % |
 
 ```
-Total coverage (3387/3696) 91.00%
-branch points       3961    3659     92.4%
-PASS line coverage 93.8%
+Total coverage (3761/3968) 94.00%
+branch points       4734    4360     92.1%
+PASS line coverage 96.4%
 ```
 
-Both totals meet the target. The worst-covered files are in the host unit:
+Both totals meet the target. The trace unit (`rtl/host/paff_trace.sv`) now
+has 130 of its 131 lines covered, against 49.6 % before its top-level cases,
+and the result mover 167 of 172. The line never reached in the trace unit is
+the `default` of its state machine. The worst-covered files:
 
 | File | Lines | Hit | Coverage | Lines not reached |
 |---|---|---|---|---|
-| `rtl/host/paff_trace.sv` | 131 | 65 | 49.6 % | no case writes or reads a trace register, arms the trace or uploads a dump |
+| `rtl/cells/board/cell_sad_column.sv` | 30 | 16 | 53.3 % | the function that computes the LUT contents, which runs at elaboration only |
 | `rtl/mem/paff_memory_registers.sv` | 74 | 51 | 68.9 % | bus counter and window registers, reads of the debug registers, a debug access during a memory reset |
-| `rtl/mem/paff_bus_counters.sv` | 23 | 17 | 73.9 % | the end of a counter window |
-| `rtl/host/paff_result_mover.sv` | 172 | 131 | 76.2 % | dump packets, events disabled in `RESULT_CONTROL`, a packet dropped after a fifo reset |
+| `rtl/mem/paff_bus_counters.sv` | 33 | 25 | 75.8 % | the end of a counter window |
 | `rtl/lane/paff_channel_registers.sv` | 77 | 63 | 81.8 % | `RING_RESUME` values outside 1 to 21, reads of the kernel, lambda, weight and lane registers, `RING_STATUS` during a memory reset |
 | `rtl/host/paff_register_master.sv` | 45 | 37 | 82.2 % | unmapped and time-out answers |
 
-A trace case would raise the host unit most. The annotated sources are
-written to `build/coverage/annotated`.
+The reasons given for the other four files were read from the annotated
+sources of the earlier run and not checked again line by line. The annotated sources are written to `build/coverage/annotated`.
+
+## Earlier result
+
+Commit f6a5695, 26 design cases: 93.8 % (3,465 of 3,696 lines), annotate
+total 91.0 %, trace unit 49.6 %.
 
 ## First run
 
