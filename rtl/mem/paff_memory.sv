@@ -158,9 +158,20 @@ module paff_memory (
     logic        phy_dq_oe;
     logic [31:0] phy_dq_in;
 
+    // The controller sits at the SDRAM pins, far from the reset synchronizer,
+    // so it takes its reset through a synchronizer of its own and the wide
+    // reset fanout is local. Its release comes two memory cycles later.
+    logic controller_rst_n;
+
+    cell_reset_sync controller_reset_sync (
+        .clk         (memory_clk),
+        .async_rst_n (memory_rst_n),
+        .rst_n       (controller_rst_n)
+    );
+
     paff_sdram_controller controller (
         .clk            (memory_clk),
-        .rst_n          (memory_rst_n),
+        .rst_n          (controller_rst_n),
         .warm_reset     (warm_reset),
         .burst_valid    (burst_valid),
         .burst_ready    (burst_ready),
