@@ -200,6 +200,19 @@ step count of the RTL.
 | RTL, zero start | 12ab3c2 | 6, 6, 6 | failed on `LANE_CYCLES` only, fixed in c11a378 |
 | netlist with probe, zero start | 58b2127 | 6, 6, 6 | passed, registers equal to the RTL |
 | `tests/netlist/run.sh` | 58b2127 | 6, 6, 6 | passed |
+| `tests/netlist/run.sh`, DP16KD output register in the stand-in | 5ec21f6 | 6, 6, 6 | passed |
+
+The run on 5ec21f6 used the netlist of the routed seeds of `runs/pnr-5.md`.
+Its block RAMs include the descriptor and staging memories with the port B
+output register (`REGMODE_B` `OUTREG`), which the stand-in now models
+(`tests/netlist/models_tb.sv` checks the one-cycle delay and fails when the
+register is left out). The run took 2,433 s end to end on a machine running
+other jobs, and the case 136.8 s:
+
+```
+case generated_static_256x64: passed (3100 us simulated, 2681655 steps, 136.8 s)
+PASS netlist smoke
+```
 
 ## Time
 
