@@ -267,3 +267,72 @@ before the specification or the case was changed.
        once the request has been sent.
      - Top-level case ``trace_core_reset``, which failed on that picture
        while it took the answer as the reset time.
+
+Verification gaps
+-----------------
+
+A reading of the verification against the requirements found five parts of
+the design that no top-level case or run exercised. Each row names the cases
+and checks that now cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - Trace is armed on one lane while all three ports capture. Only the host
+       unit testbench drove the trace unit (49.6 % of its lines), so a dump
+       that stalls the other lanes, carries wrong costs or breaks the records
+       around it would go unseen.
+     - medium
+     - Top-level trace cases on every lane, with every dump word checked
+       against the model where the testbench can predict it.
+     - Top-level cases ``trace_lanes_low``, ``trace_lanes_high``,
+       ``trace_ring_full`` and ``trace_source_pulled``, with
+       ``trace_disarm`` and ``trace_core_reset`` of rows 16 and 17. The
+       trace unit reaches 130 of 131 lines (runs/coverage.md).
+   * - 19
+     - The arbiter RTL offers the lane requesters in turn and interlocks a
+       channel one cycle longer than the checked pipeline model, so a
+       counterexample of the RTL pipeline would not be found.
+     - medium
+     - The pipeline model follows the arbiter RTL cycle by cycle (ring
+       section of the specification).
+     - ``make model``, four clean runs and ten planted faults caught
+       (runs/model.md). The trace of planted fault 5 is the top-level case
+       ``ring_reset_unread``.
+   * - 20
+     - The lanes used no clock gate and no divider. The board conversion of
+       both cells and the silicon cells inside a lane were never exercised,
+       and a gated clock left in the board netlist would not be seen.
+     - medium
+     - Gates on the matchers, the intra estimator and the filter, the cost
+       unit on the core clock divided by 4 (lane section of the
+       specification).
+     - ``tools/clock_plan.py`` on every synthesized netlist in CI, seen to
+       fail on a planted gated clock. Lane testbench on both cell variants
+       with identical records. Top-level case
+       ``silicon_generated_static_256x64`` on the silicon cells.
+   * - 21
+     - The lane rate, the bus efficiency and the ring at 1920 x 1080 were
+       derived but never simulated with the 1080i line and field timing on
+       all three ports.
+     - medium
+     - Full-length cases of the top-level testbench (``make full``).
+     - ``full_static``, ``full_vertical``, ``full_pan``, ``full_cut``,
+       ``full_edges`` and ``full_source`` pass (runs/full-length.md).
+       ``full_ring`` was run to 440 ms only and is listed in the README.
+   * - 22
+     - The routed SDRAM and bridge interfaces were never read against their
+       timing budgets, so a pin whose register was left in the fabric would
+       pass every timing report.
+     - medium
+     - A post-route dump of every I/O register and a check against the
+       interface budgets, with the assumed figures marked.
+     - ``tools/io_budget.py`` on every routed seed (runs/pnr-5.md), seen to
+       fail on a fabric address register in its self-test.
