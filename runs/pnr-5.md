@@ -122,14 +122,48 @@ register in the I/O cell on its interface clock, that `sdram_clk` leaves
 through an output DDR cell, and that the fabric arcs into the I/O registers
 (up to 5.75 ns) are timed inside the memory clock.
 
+## Netlist G: the controller's own reset synchronizer
+
+Netlist G is commit f968592 (routed from a worktree of 53e07ec with the same change to `paff_memory`), F with the column cell order of 3efb4ec
+(`runs/column-cell.md`) and a `cell_reset_sync` of the SDRAM controller's own
+in `paff_memory`, so the wide reset fanout of the controller starts next to it.
+Its four seeds were routed on a machine running the test command alongside.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold | placement / routing |
+|---|---|---|---|---|---|---|
+| 1 | 75.56 | 126.34 | 101.11, 116.14, 98.29 | 95.43 | none | 906 s / 745 s |
+| 2 | 71.67 | 108.24 | 95.25, 105.62, 103.85 | 95.51 | none | 859 s / 669 s |
+| 3 | 67.02 | 119.95 | 94.43, 108.87, 109.89 | 99.31 | none | 803 s / 567 s |
+| 4 | 73.68 | 100.59 | 114.68, 115.63, 100.80 | 95.68 | none | 676 s / 746 s |
+
+Seed 1, the committed seed, meets every clock, the memory clock with 0.09 ns
+of slack, with no hold violation, the routed crossing check (worst margin
+4.98 ns) and the routed I/O check passing. Seeds 2 to 4 miss the memory
+clock by 0.34 to 1.94 ns. The reset path is gone from every seed, and each
+now ends in the SDRAM controller's command choice, 7 to 9 LUTs from
+`sdram_initialized`, `row_changed` or `running` into `command_pipe_address`
+or `refresh_due_next` (9.94 ns on seed 4). That choice was also the limit of
+F seed 1 and of the memory subsystem out of context (`runs/ooc-memory.md`).
+Its terms must come from registers formed a cycle earlier, as the arbiter's
+already do, before the memory clock meets on more than one seed in four.
+
+| Clock of G seed 1 | Worst path |
+|---|---|
+| memory | 7.91 ns, 9 LUTs, controller command choice into `command_pipe_address` |
+| core | 13.23 ns, 16 LUTs, intra estimator DC sum of lane 0 |
+| pixel 0, 1, 2 | 9.89, 8.61 and 10.17 ns, 12, 9 and 11 LUTs, port picture tracking |
+| fifo | 10.48 ns, 10 LUTs, bridge skid buffer into the answer framer |
+
+The utilization of G seed 1 is 55,853 LUT positions (66.8 %), the other
+resources as for F.
+
 ## Open
 
-- The memory clock misses by 0.17 ns on the best seed. Netlist G (the
-  controller reset synchronizer) was not routed before this record was
-  written.
-- The column cell order of 3efb4ec, committed after F, was routed only by
-  `runs/column-cell.md`, on an earlier design.
-- Router2 was not tried on F. It did not converge on the three-chain column
-  cell (`runs/column-cell.md`).
+- The release bar asks for the committed seed and one of three others.
+  Only the committed seed of G meets every clock; seeds 2 to 4 miss the
+  memory clock.
+- Router2 was not tried on F or G. It did not converge on the three-chain
+  column cell (`runs/column-cell.md`).
 
-The placement picture is seed 1 of F (`pnr-5-placement-1.png`).
+The placement pictures are seed 1 of F (`pnr-5-placement-1.png`) and seed 1
+of G (`pnr-5-placement-g1.png`).
