@@ -6,10 +6,10 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb synth pack pins faults model pnr seeds ooc full release clean
+.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full release clean
 
 # continuous integration
-test: docs checks lint cells units fourstate model-test cases tb synth pack pins faults
+test: docs checks lint cells units fourstate model-test cases tb-build tb synth pack pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst
@@ -34,8 +34,12 @@ model-test:
 cases: model-test
 	python3 tools/seqgen.py --all-short --out $(BUILD)/cases
 
-tb: cases
-	$(MAKE) -C tests/tb BUILD=$(abspath $(BUILD))/tb run
+# the testbenches build while the model is tested and the cases generated
+tb-build:
+	$(MAKE) -C tests/tb BUILD=$(abspath $(BUILD))/tb build
+
+tb: cases tb-build
+	$(MAKE) -C tests/tb BUILD=$(abspath $(BUILD))/tb run-built
 
 synth:
 	mkdir -p $(BUILD)/synth

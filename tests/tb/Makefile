@@ -29,7 +29,7 @@ define verilate
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
 
-.PHONY: all selftest device run smoke clean
+.PHONY: all selftest device build run run-built smoke clean
 
 all: run
 
@@ -62,8 +62,14 @@ selftest: $(OUT)/standin/tb
 
 device: $(OUT)/device/tb
 
-# full_ cases are the full-length runs of tests/full, outside this target
-run: $(OUT)/standin/tb $(OUT)/device/tb $(OUT)/silicon/tb
+build: $(OUT)/standin/tb $(OUT)/device/tb $(OUT)/silicon/tb
+
+run: build
+	@$(MAKE) --no-print-directory run-built
+
+# the cases on the testbenches already built; full_ cases are the full-length
+# runs of tests/full, outside this target
+run-built:
 	@rm -rf $(OUT)/results && mkdir -p $(OUT)/results
 	@$(OUT)/standin/tb --list | grep '^self_' | xargs -P $(JOBS) -I{} sh -c \
 		'$(OUT)/standin/tb --case {} --cases $(abspath $(CASES)) > $(OUT)/results/{}.txt 2>&1; true'
