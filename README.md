@@ -28,118 +28,132 @@ The test command is
 which `.ci/run` calls after installing what it needs. It checks the documents
 parse, runs the self-tests of the project's own checks on bad inputs, lints
 both cell variants (Verilator, Icarus, slang), runs the cell, clock/reset and
-port testbenches (Icarus) and the lane, search and host unit testbenches
-(Verilator), builds and tests the bit-exact model, generates the short test
-sequences, runs the top-level testbench against the model, synthesizes the
-whole design (yosys `synth_ecp5 -nowidelut`), packs it for the device,
-checks the pin plan and plants the fault table's faults.
+port testbenches (Icarus) and the lane, search, host and memory unit
+testbenches, builds and tests the bit-exact model, generates the short test
+sequences, runs the top-level testbench against the model on the board cells
+and one case on the silicon cells, runs the four-state check, synthesizes the
+whole design (yosys `synth_ecp5 -nowidelut`) with its crossing and clock plan
+checks, packs it for the device, checks the pin plan and plants the fault
+table's faults.
 
 Other targets, outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models of the ring protocol (installs `rumur` if missing) |
-| `make pnr SEED=n` | full-size place and route of one seed |
-| `make seeds` | four seeds side by side |
-| `make ooc UNIT=name` | out-of-context timing of one unit |
+| `make pnr SEED=n` | full-size place and route of one seed, with the timing, routed crossing and routed I/O checks |
+| `make seeds` | the committed seed (`SEED`, 1) and three others side by side; passes when the committed seed and one other meet every check |
+| `make ooc UNIT=name` | out-of-context timing of one unit (`SEED=n` for another seed) |
+| `make full` | the full-length runs at 1920 x 1080 (hours, see `runs/full-length.md`) |
+| `make coverage` | line coverage of `rtl/` by the top-level testbench |
+| `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make release` | everything a release needs, from a clean checkout |
 
 `build/` holds every product and is never committed.
 
 ## Status
 
-Figures come from the commits named in each `runs/` record. The test figures
-below are from the clean-checkout runs of `.ci/run` at commits b0a4ff8
-(23 minutes, with five place-and-route jobs running alongside) and 47896b8
-(23 minutes on an otherwise idle machine).
+Figures come from the commits named in each row and in the `runs/` records.
+The test figures are from clean-checkout runs of `.ci/run`, at 5ec21f6 and at
+b70966d, on a machine that ran place-and-route jobs alongside.
 
 | Requirement | State |
 |---|---|
-| Specification, interface document, review table | written (`doc/`) |
+| Specification, interface document, review table | written (`doc/`), review rows 1 to 22 with their covering tests |
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
-| Ring protocol model-checked (`make model`) | done, three clean runs and every planted fault caught (`runs/model.md`) |
+| Ring protocol model-checked (`make model`) | done, the pipeline model follows the arbiter RTL of 2e61647; four clean runs in 4 min 58 s and all ten planted faults caught (`runs/model.md`) |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
-| Unit testbenches against the model | lane, search, host, memory, cells (column cell included), port, clock/reset pass on both cell variants |
-| Top-level testbench against the model | 35 of 35 cases pass: 26 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96, and 9 self-tests |
+| Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
+| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants |
+| Top-level testbench against the model | 47 of 47 cases pass at 5ec21f6: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
+| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on e4a708b with 1080i timing on all three ports: lanes 1.76 to 1.86 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second against 10), bus efficiency 89.4 % in steady windows (56.8 % needed); the ring-fill case was run to 440 ms only (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 93.8 % of the lines of `rtl/` at its commit (`runs/coverage.md`) |
+| Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` at 5330cf9, trace unit 130 of 131 lines (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
-| Netlist smoke test | the netlist of 58b2127 passes the smoke case, and its named registers follow the RTL's except for values the design never reads (`runs/netlist-smoke.md`); not rerun on later commits |
-| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design, none outside and no synchronizer fed through logic, in CI; the routed check of seed 54 passes (`runs/pnr-4.md`) |
-| Out-of-context timing | port 111.6 MHz (target 99), lane 81.9 (67), search 108.1 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 124.8 to 151.3 MHz over three seeds against 167, not met (commit 6ced27c, `runs/ooc-memory.md`) |
-| Full-size synthesis and pack | 55,656 of 83,640 LUT positions (66.5 %), 54,864 FF, 141 EBR, 36 multipliers, 145 I/O (commit 6ced27c, `runs/pnr-4.md`) |
-| Full-size place and route | routed with router1 on static placements and `--timing-allow-fail`: seed 22 of 58b2127 (`runs/pnr-3.md`), seed 54 of 6ced27c as committed, and seeds 61 and 62 of the same design files with the silicon column cell on the board (`runs/pnr-4.md`) |
-| Clocks in the routed design (seed 54 of 6ced27c) | core 65.7 MHz (target 50), pixel 87.4, 92.1 and 77.0 (74.25), fifo 99.1 (60) met; memory 116.5 (125) not met by 0.58 ns; no hold violation; routed crossing check passes |
+| Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
+| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (5ec21f6), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every routed seed (`runs/pnr-5.md`) |
+| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every routed seed (`tools/io_budget.py`, `runs/pnr-5.md`) |
+| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 156.4 to 160.3 MHz over four seeds against 167, not met (`runs/ooc-*.md`) |
+| Full-size synthesis and pack | 55,853 of 83,640 LUT positions (66.8 %), 54,610 FF, 146 EBR, 36 multipliers, 145 I/O (seed 1 of f968592, `runs/pnr-5.md`) |
+| Full-size place and route | seeds 1 to 4 of f968592 routed with router1 on static placements, 9 to 12.5 minutes of routing each, after seeds of 972d2d1 and 5ec21f6 (`runs/pnr-5.md`) |
+| Clocks in the routed design (f968592) | the committed seed 1 meets every clock: core 75.6 MHz (target 50), memory 126.3 (125), pixel 101.1, 116.1 and 98.3 (74.25), fifo 95.4 (60), no hold violation, routed crossing and I/O checks pass. Seeds 2 to 4 meet every clock but memory (100.6 to 120.0 MHz) |
 
 ## Known issues
 
-1. **The memory clock misses its target in the routed design by 0.58 ns.**
-   Seed 54 of 6ced27c (`runs/pnr-4.md`) reaches 116.5 MHz against 125. The
-   worst path is inside the arbiter, from the channel operation of stage D to
-   the release winner of the next S, six LUTs with two hops across 21
-   columns, and the placer keeps the memory subsystem in the lower left, away
-   from the SDRAM pins. The floorplan of `flow/floorplan.py` did not legalise
-   with the static placer, and a memory-only region with the heap placer did
-   not raise the memory estimate (`runs/pnr-3.md`, `runs/pnr-4.md`). Only one
-   seed of the committed configuration routed, and the video2 pixel clock met
-   its target there by 0.48 ns while seeds 61 and 62 of the behavioral-cell
-   experiment missed pixel targets by up to 0.98 ns, so the pixel margin
-   depends on the seed.
-2. **The committed board column cell routes slowly.** With the CCU2C column
-   cells (`runs/area-matcher.md`) the design packs into 55,656 LUT positions
-   instead of 65,847, but router1 took 63 minutes on seed 54 against 18 and
-   24 minutes for the behavioral cells, and seeds 51 and 53 were stopped
-   with 43,000 to 62,000 arcs left after 79 minutes. Its chains fill whole
-   rows of tiles and its pair adders use all four LUT inputs. Router2 does
-   not converge on any netlist of this design; it came within 234 overused
-   wires once and then diverged.
-3. **The memory subsystem misses its out-of-context target.** It reaches
-   124.8 to 151.3 MHz over three seeds against 167 MHz. Its remaining paths
-   are five to seven LUTs deep and mostly routing, and a block RAM read of the
-   board cell, which does not use the DP16KD output register, costs about
-   6.4 ns and bounds the unit near 155 MHz (`runs/ooc-memory.md`).
-4. **A board reset in mid-traffic** leaves the bank that was open at the reset
-   active through the 200 us initialization wait, past tRAS max. A reset by
-   `RESET_COMMAND` precharges early and is not affected.
-5. **Full-length runs have not been made.** The rates at 1920 x 1080 (lane
-   cycles per picture with all ports capturing, bus efficiency under the real
-   mix) are derived and measured only in the unit testbenches (1.76 M lane
-   cycles per picture, 92 % bus efficiency on 1920 x 64 pictures).
-6. **The netlist smoke test runs one case and only outside CI.** One build of
-   the netlist testbench takes 10 to 66 minutes, so it is part of `make
-   release`, not of the test command. It was last run on the netlist of
-   58b2127.
-7. **The arbiter reads its three-entry channel tables with channel 3** on
-   bursts that are not channel operations. The value read is never used, but
-   the RTL and the netlist read different entries there, and a four-state
-   simulator reads X.
-8. **The trace unit is not exercised by the top-level testbench** (49.6 % of
-   its lines), only by the host unit testbench.
-9. **The second release (R2) was synthesized and timed only out of context**
-   (search unit 111.2 MHz with the column cells). It was not placed in the
-   full device.
-10. **Pause and resume events** follow the ring state after a core reset, so a
-   pause can be reported again, and a memory reset can report a resume
-   without a picture start.
-11. **The host link writes one byte every second FIFO clock** (30 MB/s). A
-    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
-    answer can wait that long behind them.
-12. **The arbiter's RTL differs from the model-checked pipeline** by one cycle
-    of interlock and by offering the lane requesters in turn. The models do
-    not cover those two differences (ring section of the specification).
-13. **The external interface budgets rest on assumed figures.** The SDRAM and
-    bridge timing budgets (memory and host link sections of the
-    specification) use assumed datasheet and I/O figures, marked as such, and
-    the routed I/O timing has not been checked against them.
-14. **The column cell's use of the CCU2C D input as data** was checked only in
-    simulation, against the yosys primitive model and the project's own, not
-    on a device.
-15. **The reset status bits** register the PLL lock in the reference domain
-    without a synchronizer of their own before the host synchronizes them, so
-    a status read can lag the lock by one reference clock.
-16. **The descriptor read of the slot pipeline is registered at the end of R**
-    because an offer or reclaim of another channel right behind could
-    overwrite it. No testbench case makes that pair of operations, so the
-    fix has no test of its own.
-17. **The test command takes 23 minutes**, over the 20 aimed at. The
-    Verilator build of the top-level testbench alone takes about 8 minutes.
+1. **The memory clock meets on the committed seed only.** Seed 1 of
+   f968592 meets every clock, the memory clock at 126.34 MHz against 125
+   (0.09 ns of slack), but seeds 2 to 4 reach only 100.6 to 120.0 MHz
+   (`runs/pnr-5.md`), so the release bar (the committed seed and one of
+   three others, without `--timing-allow-fail`) is not met. Every miss ends
+   in the SDRAM controller's command choice, 7 to 9 LUTs into
+   `command_pipe_address` or `refresh_due_next`, whose terms are not yet
+   registered a cycle ahead as the arbiter's are. Four rounds of fixes
+   raised the best seed from 116.5 MHz (6ced27c) to 119.8 (972d2d1), 122.35
+   (5ec21f6) and 126.34 (f968592).
+2. **The memory subsystem misses its out-of-context target.** It reaches
+   156.4 to 160.3 MHz over four seeds against 167. Three seeds end on the
+   read of the decimated write data FIFO, a block RAM without output
+   register, and one on the controller's command choice
+   (`runs/ooc-memory.md`). An output register option for `cell_fifo_async`
+   was tried outside the repository only.
+3. **Router2 does not converge** on this design. On the three-chain column
+   cell it came within 1,111 overused wires and then diverged
+   (`runs/column-cell.md`), so every run uses router1.
+4. **The full-size ring fill has not been run to its end.** `full_ring`
+   needs about 1.55 s of simulated time (about 7 hours) and was stopped 13
+   picture periods into the fill, so the pause, the resume and the gap count
+   were not seen at 1920 x 1080. `ring_full_resume` covers them at 256 x 64.
+   The full-length runs used the RTL of abf4360, not the later timing fixes.
+5. **The netlist smoke test runs one case and only outside CI.** It takes
+   about 40 minutes, most of it the Verilator build of the netlist.
+6. **The second release (R2) was synthesized and timed only out of context**
+   (search unit 111.2 MHz with the column cells, before the clock gates). It
+   was not placed in the full device.
+7. **The host link writes one byte every second FIFO clock** (30 MB/s). A
+   record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
+   answer can wait that long behind them.
+8. **The fairness of the lane and debug bursts is not model-checked.** The
+   pipeline model follows the arbiter RTL, but the choice at S is left free
+   where the other channels and requesters would decide it (ring section of
+   the specification).
+9. **The external interface budgets rest on assumed figures.** nextpnr
+   gives the global clock network no delay, so the clock skew at the I/O
+   registers (0.3 ns) and the register-to-pad delays stay the assumed
+   figures of the memory and host link sections.
+10. **The column cell's use of the CCU2C D input as data** was checked only
+    in simulation, against the yosys primitive model and the project's own,
+    not on a device.
+11. **A board reset or a loss of PLL lock longer than about 96 us** leaves
+    an SDRAM bank open past tRAS max, because the controller precharges only
+    after the reset ends (reset section of the specification). On silicon
+    the controller's flag for its first initialization needs a power-on
+    reset, because a flop has no configuration value there.
+12. **An access in the first cycle after a pixel, memory or core reset** is
+    made by sending the request right after the reset command's answer,
+    because the receiver drops a request that completes while a reset
+    command is outstanding. Only the fifo and board resets let a request
+    wait in the bridge and reach the port at the end of the reset. The
+    testbench does not clock its SDRAM and bridge models while the board
+    reset pin is low, so the pins are not checked in that interval.
+13. **The pause event after a core reset** is suppressed until the first ring
+    report with a nonzero free or committed count, which relies on the ring
+    never reporting both as zero while it holds pictures.
+14. **Trace fields that the testbench cannot predict** (reader, filter,
+    matcher and cost unit states, data valids, result stall, decision and
+    field costs) are not checked, and an arming and a trigger or stop in the
+    same cycle cannot be timed from the pins (`tests/tb/README.rst`).
+15. **A simulation check of the arbiter** (release of a slot against the
+    read pointer) can fire falsely if a core reset starts between a release
+    winner and S. No case reaches it, and the release itself is correct.
+16. **The SDRAM controller keeps an unused `warm_reset` port** with a lint
+    waiver, since every initialization after the first now precharges early.
+17. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
+    and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
+    `BUS_DATA_CYCLES` while the lanes run.
+18. **The test command takes about 22 minutes** from a clean checkout
+    (21 min 54 s at b70966d) on a machine running four place-and-route jobs
+    alongside, over the 20 minutes aimed at. It was not timed on an idle
+    machine in its last form, which builds the two top-level testbenches
+    while the model is tested. The two Verilator builds of the top-level
+    testbench take most of it, and the board column cell's CCU2C models make
+    each board case about ten times slower than on the silicon cells.
