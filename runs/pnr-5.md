@@ -162,6 +162,8 @@ resources as for F.
 - The release bar asks for the committed seed and one of three others.
   Only the committed seed of G meets every clock; seeds 2 to 4 miss the
   memory clock.
+- Seeds 5 to 8 of G were started and stopped during placement, to free the
+  machine for the timing of the test command, so G has four routed seeds.
 - Router2 was not tried on F or G. It did not converge on the three-chain
   column cell (`runs/column-cell.md`).
 
