@@ -76,7 +76,7 @@ b70966d, on a machine that ran place-and-route jobs alongside.
 | Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 156.4 to 160.3 MHz over four seeds against 167, not met (`runs/ooc-*.md`) |
 | Full-size synthesis and pack | 55,853 of 83,640 LUT positions (66.8 %), 54,610 FF, 146 EBR, 36 multipliers, 145 I/O (seed 1 of f968592, `runs/pnr-5.md`) |
 | Full-size place and route | seeds 1 to 4 of f968592 routed with router1 on static placements, 9 to 12.5 minutes of routing each, after seeds of 972d2d1 and 5ec21f6 (`runs/pnr-5.md`) |
-| Clocks in the routed design (f968592) | the committed seed 1 meets every clock: core 75.6 MHz (target 50), memory 126.3 (125), pixel 101.1, 116.1 and 98.3 (74.25), fifo 95.4 (60), no hold violation, routed crossing and I/O checks pass. Seeds 2 to 4 meet every clock but memory (100.6 to 120.0 MHz) |
+| Clocks in the routed design (f968592) | the committed seed 1 meets every clock without `--timing-allow-fail`: core 75.6 MHz (target 50), memory 126.3 (125), pixel 101.1, 116.1 and 98.3 (74.25), fifo 95.4 (60), no hold violation, routed crossing and I/O checks pass. Seeds 2 to 4 meet every clock but memory (100.6 to 120.0 MHz) |
 
 ## Known issues
 

@@ -138,7 +138,10 @@ Its four seeds were routed on a machine running the test command alongside.
 
 Seed 1, the committed seed, meets every clock, the memory clock with 0.09 ns
 of slack, with no hold violation, the routed crossing check (worst margin
-4.98 ns) and the routed I/O check passing. Seeds 2 to 4 miss the memory
+4.98 ns) and the routed I/O check passing. It was routed again with
+`flow/pnr.sh` and no `--timing-allow-fail`, on the same netlist: nextpnr
+finished without error after the same placement and routing (2,222 s), and
+every check of the script passed (exit status 0). Seeds 2 to 4 miss the memory
 clock by 0.34 to 1.94 ns. The reset path is gone from every seed, and each
 now ends in the SDRAM controller's command choice, 7 to 9 LUTs from
 `sdram_initialized`, `row_changed` or `running` into `command_pipe_address`
