@@ -54,8 +54,8 @@ Other targets, outside CI:
 ## Status
 
 Figures come from the commits named in each row and in the `runs/` records.
-The test figures are from clean-checkout runs of `.ci/run`, at 5ec21f6 and at
-b70966d, on a machine that ran place-and-route jobs alongside.
+The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
+b70966d, 823fb52 and d9c0959, all passing.
 
 | Requirement | State |
 |---|---|
@@ -150,10 +150,9 @@ b70966d, on a machine that ran place-and-route jobs alongside.
 17. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-18. **The test command takes about 22 minutes** from a clean checkout
-    (21 min 54 s at b70966d) on a machine running four place-and-route jobs
-    alongside, over the 20 minutes aimed at. It was not timed on an idle
-    machine in its last form, which builds the two top-level testbenches
-    while the model is tested. The two Verilator builds of the top-level
-    testbench take most of it, and the board column cell's CCU2C models make
-    each board case about ten times slower than on the silicon cells.
+18. **The test command takes 20 min 52 s** from a clean checkout (d9c0959,
+    on an otherwise idle machine), just over the 20 minutes aimed at, and 22
+    to 24 minutes with place-and-route jobs alongside. The Verilator build of
+    the board top-level testbench takes 11.5 minutes of it while the other
+    targets compete for the cores, and the board column cell's CCU2C models
+    make each board case about ten times slower than on the silicon cells.
