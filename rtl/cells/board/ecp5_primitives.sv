@@ -117,10 +117,18 @@ module CCU2C #(
     logic generate0, generate1;
     logic carry_middle;
 
+`ifdef VERILATOR
+    // two states only, so the table is indexed, which the simulator does in one shift
+    assign propagate0 = INIT0[{D0, C0, B0, A0}];
+    assign propagate1 = INIT1[{D1, C1, B1, A1}];
+    assign generate0 = INIT0[{2'b00, B0, A0}];
+    assign generate1 = INIT1[{2'b00, B1, A1}];
+`else
     assign propagate0 = lut(INIT0, A0, B0, C0, D0);
     assign propagate1 = lut(INIT1, A1, B1, C1, D1);
     assign generate0 = lut(INIT0, A0, B0, 1'b0, 1'b0);
     assign generate1 = lut(INIT1, A1, B1, 1'b0, 1'b0);
+`endif
 
     assign S0 = propagate0 ^ CIN;
     assign carry_middle = propagate0 ? CIN : generate0;
