@@ -69,21 +69,11 @@ module paff_sdram_controller #(
     localparam int READ_PIPE = COMMAND_STAGES - 1 + READ_CAPTURE;
     localparam logic [12:0] MODE_WORD = 13'h0033;
 
-    typedef enum logic [3:0] {
-        COMMAND_NOP,
-        COMMAND_ACTIVATE,
-        COMMAND_READ,
-        COMMAND_WRITE,
-        COMMAND_PRECHARGE,
-        COMMAND_PRECHARGE_ALL,
-        COMMAND_REFRESH,
-        COMMAND_MODE
-    } command_t;
-
     // burst slots: a is transferring, b is being prepared
     logic        a_valid, b_valid;
     logic        a_write, b_write;
     logic [1:0]  a_bank, b_bank;
+    logic [3:0]  a_select, b_select;
     logic [12:0] a_row, b_row;
     logic [6:0]  a_block, b_block;
     logic [6:0]  a_last_block, b_last_block;
@@ -92,10 +82,15 @@ module paff_sdram_controller #(
     logic [3:0]  a_tag, b_tag;
     logic        a_started;
     logic        a_last_command;
+    logic        a_next_last;
+    logic        promote;
 
     logic [9:0]  burst_end_column;
+    logic        burst_accept;
+
     assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
     assign burst_ready = ready & ~b_valid;
+    assign burst_accept = burst_valid && burst_ready;
 
     // bank state and timers, a timer allows its command when zero
     logic [3:0]       bank_open;
@@ -112,6 +107,7 @@ module paff_sdram_controller #(
     logic [3:0]  refresh_pending;
     logic        refresh_tick;
     logic        refresh_due;
+    logic        refresh_due_next;
 
     // initialization
     typedef enum logic [2:0] {
@@ -125,31 +121,24 @@ module paff_sdram_controller #(
 
     init_state_t init_state;
     logic [14:0] init_count;
-    logic        early_precharge;
+    logic        running;
+    logic        sdram_initialized;
 
-    // command selection
-    command_t    command;
-    logic [1:0]  command_bank;
-    logic [12:0] command_row;
-
-    // The conditions are registered one cycle ahead, with every timer taken as it will be in
-    // the next cycle. They hold only while nothing changes the banks or the bursts, so a
-    // command, a promotion or a new burst is followed by one cycle without a command. The row
-    // compares are registered a cycle before the conditions, so an activate, a promotion or a
-    // new burst is followed by two such cycles.
-    logic settle, settle_row, row_changed;
-    logic promote;
-    logic a_column_go, a_precharge_go, a_activate_go;
-    logic b_precharge_go, b_activate_go;
-    logic refresh_precharge_go, refresh_go;
-    logic [3:0] activate_go, precharge_go;
+    // Every command has a candidate flag, registered one cycle ahead with each timer taken as
+    // it will be in the next cycle. The candidates already hold the initialization state, the
+    // refresh request and the precedence within burst A, so a command needs only its candidate
+    // and quiet. They hold while nothing changes the banks or the bursts, so a command, a
+    // promotion or a new burst is followed by one cycle without a command. The row compares are
+    // registered a cycle before the candidates, so an activate, a promotion or a new burst is
+    // followed by two such cycles.
+    logic quiet, row_changed;
+    logic go_precharge_all, go_refresh, go_mode;
+    logic go_write, go_read, go_a_precharge, go_a_activate;
+    logic go_b_precharge, go_b_activate;
+    logic a_busy;
     logic all_idle;
 
     logic [3:0] a_row_equal, b_row_equal;
-    logic       a_hit, b_hit;
-    logic       a_column_ready, a_precharge_ready, a_activate_ready;
-    logic       b_precharge_ready, b_activate_ready;
-    logic       refresh_due_next;
 
     always_ff @(posedge clk)
         for (int bank = 0; bank < 4; bank++) begin
@@ -157,123 +146,117 @@ module paff_sdram_controller #(
             b_row_equal[bank] <= bank_row[bank] == b_row;
         end
 
+    logic [3:0] a_column_bank, a_precharge_bank, a_activate_bank;
+    logic [3:0] b_precharge_bank, b_activate_bank;
+    logic [3:0] precharge_done, activate_done;
+    logic       a_column_ready, a_precharge_ready, a_activate_ready;
+    logic       b_precharge_ready, b_activate_ready;
+    logic       all_idle_next, all_precharge_done;
+
     always_comb begin
-        a_hit = bank_open[a_bank] && a_row_equal[a_bank];
-        b_hit = bank_open[b_bank] && b_row_equal[b_bank];
-        a_column_ready = a_valid && a_hit && column_wait[a_bank] <= 4'd1
-                      && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
-        a_precharge_ready = a_valid && !a_hit && bank_open[a_bank] && precharge_wait[a_bank] <= 4'd1;
-        a_activate_ready = a_valid && !bank_open[a_bank]
-                        && activate_wait[a_bank] <= 4'd1 && activate_gap <= 4'd1;
-        b_precharge_ready = b_valid && (!a_valid || b_bank != a_bank) && !b_hit && bank_open[b_bank]
-                         && precharge_wait[b_bank] <= 4'd1;
-        b_activate_ready = b_valid && (!a_valid || b_bank != a_bank) && !bank_open[b_bank]
-                        && activate_wait[b_bank] <= 4'd1 && activate_gap <= 4'd1;
+        for (int bank = 0; bank < 4; bank++) begin
+            precharge_done[bank] = precharge_wait[bank] <= 4'd1;
+            activate_done[bank] = activate_wait[bank] <= 4'd1;
+            a_column_bank[bank] = a_select[bank] && bank_open[bank] && a_row_equal[bank]
+                               && column_wait[bank] <= 4'd1;
+            a_precharge_bank[bank] = a_select[bank] && bank_open[bank] && !a_row_equal[bank]
+                                  && precharge_done[bank];
+            a_activate_bank[bank] = a_select[bank] && !bank_open[bank] && activate_done[bank];
+            b_precharge_bank[bank] = b_select[bank] && !(a_valid && a_select[bank])
+                                  && bank_open[bank] && !b_row_equal[bank] && precharge_done[bank];
+            b_activate_bank[bank] = b_select[bank] && !(a_valid && a_select[bank])
+                                 && !bank_open[bank] && activate_done[bank];
+        end
+
         refresh_due_next = refresh_pending != 4'd0;
+        a_column_ready = a_valid && a_column_bank != 4'd0
+                      && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
+        a_precharge_ready = a_valid && a_precharge_bank != 4'd0;
+        a_activate_ready = a_valid && a_activate_bank != 4'd0 && activate_gap <= 4'd1;
+        b_precharge_ready = b_valid && !refresh_due_next && b_precharge_bank != 4'd0;
+        b_activate_ready = b_valid && !refresh_due_next && b_activate_bank != 4'd0
+                        && activate_gap <= 4'd1;
+        all_idle_next = bank_open == 4'd0 && activate_done == 4'hF;
+        all_precharge_done = precharge_done == 4'hF;
     end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            a_column_go <= 1'b0;
-            a_precharge_go <= 1'b0;
-            a_activate_go <= 1'b0;
-            b_precharge_go <= 1'b0;
-            b_activate_go <= 1'b0;
-            refresh_precharge_go <= 1'b0;
-            refresh_go <= 1'b0;
-            activate_go <= '0;
-            precharge_go <= '0;
+            go_precharge_all <= 1'b0;
+            go_refresh <= 1'b0;
+            go_mode <= 1'b0;
+            go_write <= 1'b0;
+            go_read <= 1'b0;
+            go_a_precharge <= 1'b0;
+            go_a_activate <= 1'b0;
+            go_b_precharge <= 1'b0;
+            go_b_activate <= 1'b0;
+            a_busy <= 1'b0;
             all_idle <= 1'b0;
         end else begin
-            // burst A goes first, B only when A has nothing to do and no refresh is due
-            a_column_go <= a_column_ready;
-            a_precharge_go <= a_precharge_ready;
-            a_activate_go <= a_activate_ready;
-            b_precharge_go <= b_precharge_ready && !refresh_due_next
-                           && !a_column_ready && !a_precharge_ready && !a_activate_ready;
-            b_activate_go <= b_activate_ready && !refresh_due_next
-                          && !a_column_ready && !a_precharge_ready && !a_activate_ready;
+            // banks left open by a reset are closed early, well inside tRAS max
+            go_precharge_all <= (init_state == INIT_WAIT
+                                 && (init_count == 15'(INIT_CYCLES - 1)
+                                     || (sdram_initialized && init_count == 15'd129)))
+                             || (refresh_due_next && !a_valid && bank_open != 4'd0 && all_precharge_done);
+            go_refresh <= (init_state == INIT_REFRESH || (refresh_due_next && !a_valid)) && all_idle_next;
+            go_mode <= init_state == INIT_MODE && all_idle_next;
 
-            // the same, per bank, for the timers
-            for (int bank = 0; bank < 4; bank++) begin
-                activate_go[bank] <= (a_activate_ready && a_bank == 2'(bank))
-                    || (b_activate_ready && !refresh_due_next && !a_column_ready && !a_precharge_ready
-                        && !a_activate_ready && b_bank == 2'(bank));
-                precharge_go[bank] <= (a_precharge_ready && a_bank == 2'(bank))
-                    || (b_precharge_ready && !refresh_due_next && !a_column_ready && !a_precharge_ready
-                        && !a_activate_ready && b_bank == 2'(bank));
-            end
-            refresh_precharge_go <= refresh_due_next && !a_valid && bank_open != 4'd0
-                                 && precharge_wait[0] <= 4'd1 && precharge_wait[1] <= 4'd1
-                                 && precharge_wait[2] <= 4'd1 && precharge_wait[3] <= 4'd1;
-            refresh_go <= refresh_due_next && !a_valid && bank_open == 4'd0
-                       && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
-                       && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
-            all_idle <= bank_open == 4'd0
-                     && activate_wait[0] <= 4'd1 && activate_wait[1] <= 4'd1
-                     && activate_wait[2] <= 4'd1 && activate_wait[3] <= 4'd1;
+            go_write <= a_column_ready && a_write;
+            go_read <= a_column_ready && !a_write;
+            go_a_precharge <= a_precharge_ready;
+            go_a_activate <= a_activate_ready;
+            a_busy <= a_column_ready || a_precharge_ready || a_activate_ready;
+
+            // B only when A has nothing to do, which a_busy decides at the issue
+            go_b_precharge <= b_precharge_ready;
+            go_b_activate <= b_activate_ready;
+
+            all_idle <= all_idle_next;
         end
 
-    // command choice, one flag per command, from registered flags only
-    logic running;
-    logic quiet;
+    // command issue
     logic issue_precharge_all, issue_refresh, issue_mode;
     logic issue_write, issue_read;
     logic issue_a_precharge, issue_a_activate, issue_b_precharge, issue_b_activate;
-    logic issue_precharge, issue_activate;
-    logic burst_turn;
+    logic issue_activate, command_issued;
 
-    assign quiet = !settle && !settle_row;
-    assign burst_turn = quiet && running;
-
-    assign issue_precharge_all = quiet
-        && (init_state == INIT_PRECHARGE || (init_state == INIT_WAIT && early_precharge)
-            || (running && refresh_precharge_go));
-    assign issue_refresh = quiet
-        && ((init_state == INIT_REFRESH && all_idle) || (running && refresh_go));
-    assign issue_mode = quiet && all_idle && init_state == INIT_MODE;
-    assign issue_write = burst_turn && a_column_go && a_write;
-    assign issue_read = burst_turn && a_column_go && !a_write;
-    assign issue_a_precharge = burst_turn && a_precharge_go;
-    assign issue_a_activate = burst_turn && a_activate_go;
+    assign issue_precharge_all = quiet && go_precharge_all;
+    assign issue_refresh = quiet && go_refresh;
+    assign issue_mode = quiet && go_mode;
+    assign issue_write = quiet && go_write;
+    assign issue_read = quiet && go_read;
+    assign issue_a_precharge = quiet && go_a_precharge;
+    assign issue_a_activate = quiet && go_a_activate;
 
     // prepare the next burst's bank while the current one waits or moves data
-    assign issue_b_precharge = burst_turn && b_precharge_go;
-    assign issue_b_activate = burst_turn && b_activate_go;
+    assign issue_b_precharge = quiet && go_b_precharge && !a_busy;
+    assign issue_b_activate = quiet && go_b_activate && !a_busy;
 
-    assign issue_precharge = issue_a_precharge || issue_b_precharge;
     assign issue_activate = issue_a_activate || issue_b_activate;
+    assign command_issued = quiet && (go_precharge_all || go_refresh || go_mode || a_busy
+                                      || go_b_precharge || go_b_activate);
 
-    always_comb begin
-        command = COMMAND_NOP;
-        if (issue_precharge_all)
-            command = COMMAND_PRECHARGE_ALL;
-        else if (issue_refresh)
-            command = COMMAND_REFRESH;
-        else if (issue_mode)
-            command = COMMAND_MODE;
-        else if (issue_write)
-            command = COMMAND_WRITE;
-        else if (issue_read)
-            command = COMMAND_READ;
-        else if (issue_precharge)
-            command = COMMAND_PRECHARGE;
-        else if (issue_activate)
-            command = COMMAND_ACTIVATE;
-    end
-
-    assign command_bank = issue_b_precharge || issue_b_activate ? b_bank : a_bank;
-    assign command_row = issue_b_activate ? b_row : a_row;
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            quiet <= 1'b0;
+            row_changed <= 1'b1;
+        end else begin
+            quiet <= !command_issued && !promote && !burst_accept && !row_changed;
+            row_changed <= issue_activate || promote || burst_accept;
+        end
 
     logic column_issue, a_finishing;
     assign column_issue = issue_read || issue_write;
     assign a_finishing = column_issue && a_last_command;
 
+    // registered because its terms change only at a column command or a promotion
     logic [7:0] column_mask;
-    always_comb
+
+    always_ff @(posedge clk)
         for (int word = 0; word < 8; word++)
-            column_mask[word] = (!a_started ? 3'(word) >= a_first_word : 1'b1)
-                             && (a_last_command ? 3'(word) <= a_last_word : 1'b1);
+            column_mask[word] <= (a_started || 3'(word) >= a_first_word)
+                              && (!a_last_command || 3'(word) <= a_last_word);
 
     function automatic logic [3:0] at_least(input logic [3:0] current, input logic [3:0] value);
         return current > value ? current : value;
@@ -305,15 +288,16 @@ module paff_sdram_controller #(
             write_wait <= count_down(write_wait);
 
             for (int bank = 0; bank < 4; bank++) begin
-                if (burst_turn && activate_go[bank]) begin
+                if ((issue_a_activate && a_select[bank]) || (issue_b_activate && b_select[bank])) begin
                     bank_open[bank] <= 1'b1;
-                    bank_row[bank] <= command_row;
+                    bank_row[bank] <= go_a_activate ? a_row : b_row;
                     column_wait[bank] <= 4'(T_RCD - 1);
                     precharge_wait[bank] <= 4'(T_RAS - 1);
                     activate_wait[bank] <= 4'(T_RC - 1);
                 end
 
-                if ((burst_turn && precharge_go[bank]) || issue_precharge_all) begin
+                if ((issue_a_precharge && a_select[bank]) || (issue_b_precharge && b_select[bank])
+                    || issue_precharge_all) begin
                     bank_open[bank] <= 1'b0;
                     activate_wait[bank] <= at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
                 end
@@ -323,9 +307,9 @@ module paff_sdram_controller #(
                 if (issue_mode)
                     activate_wait[bank] <= 4'(T_MRD - 1);
 
-                if (issue_read && a_bank == 2'(bank))
+                if (issue_read && a_select[bank])
                     precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(READ_TO_PRECHARGE - 1));
-                if (issue_write && a_bank == 2'(bank))
+                if (issue_write && a_select[bank])
                     precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(WRITE_TO_PRECHARGE - 1));
             end
 
@@ -351,8 +335,10 @@ module paff_sdram_controller #(
             a_started <= 1'b0;
             a_bank <= '0;
             b_bank <= '0;
+            a_select <= '0;
+            b_select <= '0;
         end else begin
-            if (a_valid && column_issue)
+            if (column_issue)
                 a_started <= 1'b1;
 
             // a finished burst leaves A empty for one cycle, and B moves up in the next
@@ -361,20 +347,26 @@ module paff_sdram_controller #(
             end else if (promote) begin
                 a_valid <= 1'b1;
                 a_bank <= b_bank;
+                a_select <= b_select;
                 a_started <= 1'b0;
                 b_valid <= 1'b0;
             end
 
-            if (burst_valid && burst_ready) begin
+            if (burst_accept) begin
                 b_valid <= 1'b1;
                 b_bank <= burst_address[11:10];
+                b_select <= 4'b0001 << burst_address[11:10];
             end
         end
 
+    // The last column is compared one column ahead. Its terms change only at a column command
+    // or a promotion, and the next column command comes at least two cycles later.
     always_ff @(posedge clk) begin
-        if (a_valid && column_issue) begin
+        a_next_last <= a_block + 7'd1 == a_last_block;
+
+        if (column_issue) begin
             a_block <= a_block + 7'd1;
-            a_last_command <= a_block + 7'd1 == a_last_block;
+            a_last_command <= a_next_last;
         end
 
         if (!a_finishing && promote) begin
@@ -388,7 +380,7 @@ module paff_sdram_controller #(
             a_tag <= b_tag;
         end
 
-        if (burst_valid && burst_ready) begin
+        if (burst_accept) begin
             b_write <= burst_write;
             b_row <= burst_address[24:12];
             b_block <= burst_address[9:3];
@@ -400,17 +392,6 @@ module paff_sdram_controller #(
     end
 
     assign promote = !a_valid && b_valid && !refresh_due;
-
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            settle <= 1'b1;
-            row_changed <= 1'b1;
-            settle_row <= 1'b1;
-        end else begin
-            settle <= command != COMMAND_NOP || promote || (burst_valid && burst_ready);
-            row_changed <= issue_activate || promote || (burst_valid && burst_ready);
-            settle_row <= row_changed;
-        end
 
     // refresh requests, counted so that a late refresh is never lost
     always_ff @(posedge clk or negedge rst_n)
@@ -439,20 +420,11 @@ module paff_sdram_controller #(
     // The SDRAM keeps its clock and power through every reset after configuration, so once it has
     // been initialized a bank may be open at any later reset. This flag is cleared by configuration
     // alone, so only the power-up sequence waits with every bank untouched.
-    logic sdram_initialized;
-
     initial sdram_initialized = 1'b0;
 
     always_ff @(posedge clk)
         if (running)
             sdram_initialized <= 1'b1;
-
-    // close banks left open by the reset, well inside tRAS max
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            early_precharge <= 1'b0;
-        else
-            early_precharge <= sdram_initialized && init_count == 15'd129;
 
     // initialization sequence
     always_ff @(posedge clk or negedge rst_n)
@@ -491,49 +463,63 @@ module paff_sdram_controller #(
 
     assign ready = running;
 
-    // command pipeline, four stages to line up with the write data fetch
-    logic [3:0]  command_pipe_code [COMMAND_STAGES];
-    logic [1:0]  command_pipe_bank [COMMAND_STAGES];
-    logic [12:0] command_pipe_address [COMMAND_STAGES];
-
-    logic [3:0]  command_code;
-    logic [12:0] command_address;
-
-    always_comb begin
-        command_code = 4'b0111;
-        command_address = '0;
-        case (command)
-            COMMAND_ACTIVATE: begin
-                command_code = 4'b0011;
-                command_address = command_row;
-            end
-            COMMAND_READ: begin
-                command_code = 4'b0101;
-                command_address = {3'd0, a_block, 3'd0};
-            end
-            COMMAND_WRITE: begin
-                command_code = 4'b0100;
-                command_address = {3'd0, a_block, 3'd0};
-            end
-            COMMAND_PRECHARGE:
-                command_code = 4'b0010;
-            COMMAND_PRECHARGE_ALL: begin
-                command_code = 4'b0010;
-                command_address = 13'h0400;
-            end
-            COMMAND_REFRESH:
-                command_code = 4'b0001;
-            COMMAND_MODE: begin
-                command_code = 4'b0000;
-                command_address = MODE_WORD;
-            end
-            default: ;
-        endcase
-    end
+    // Command pipeline. The first stage holds the issue flags and their operands, and the pin
+    // code, bank and address are formed from them into the second, so the command still
+    // reaches the I/O cell register four cycles after its decision.
+    logic        stage_activate, stage_read, stage_write, stage_precharge, stage_precharge_all;
+    logic        stage_refresh, stage_mode;
+    logic [1:0]  stage_bank;
+    logic [12:0] stage_row;
+    logic [6:0]  stage_block;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            for (int stage = 0; stage < COMMAND_STAGES; stage++) begin
+            stage_activate <= 1'b0;
+            stage_read <= 1'b0;
+            stage_write <= 1'b0;
+            stage_precharge <= 1'b0;
+            stage_precharge_all <= 1'b0;
+            stage_refresh <= 1'b0;
+            stage_mode <= 1'b0;
+            stage_bank <= '0;
+        end else begin
+            stage_activate <= issue_activate;
+            stage_read <= issue_read;
+            stage_write <= issue_write;
+            stage_precharge <= issue_a_precharge || issue_b_precharge;
+            stage_precharge_all <= issue_precharge_all;
+            stage_refresh <= issue_refresh;
+            stage_mode <= issue_mode;
+            stage_bank <= issue_b_precharge || issue_b_activate ? b_bank : a_bank;
+        end
+
+    always_ff @(posedge clk) begin
+        stage_row <= go_a_activate ? a_row : b_row;
+        stage_block <= a_block;
+    end
+
+    localparam int CODE_STAGES = COMMAND_STAGES - 1;
+
+    logic [3:0]  command_pipe_code [CODE_STAGES];
+    logic [1:0]  command_pipe_bank [CODE_STAGES];
+    logic [12:0] command_pipe_address [CODE_STAGES];
+
+    // at most one flag is set, so each pin is an or of flags
+    logic [3:0]  command_code;
+    logic [12:0] command_address;
+
+    assign command_code = {1'b0,
+                           !(stage_activate || stage_precharge || stage_precharge_all || stage_refresh || stage_mode),
+                           !(stage_read || stage_write || stage_refresh || stage_mode),
+                           !(stage_write || stage_precharge || stage_precharge_all || stage_mode)};
+    assign command_address = (stage_activate ? stage_row : 13'd0)
+                           | (stage_read || stage_write ? {3'd0, stage_block, 3'd0} : 13'd0)
+                           | (stage_precharge_all ? 13'h0400 : 13'd0)
+                           | (stage_mode ? MODE_WORD : 13'd0);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (int stage = 0; stage < CODE_STAGES; stage++) begin
                 command_pipe_code[stage] <= 4'b0111;
                 command_pipe_bank[stage] <= '0;
                 command_pipe_address[stage] <= '0;
@@ -541,18 +527,18 @@ module paff_sdram_controller #(
         end else begin
             command_pipe_code[0] <= command_code;
             // the mode register is loaded with BA = 0, the extended mode register is not used
-            command_pipe_bank[0] <= command_code == 4'b0000 ? 2'b00 : command_bank;
+            command_pipe_bank[0] <= stage_mode ? 2'b00 : stage_bank;
             command_pipe_address[0] <= command_address;
-            for (int stage = 1; stage < COMMAND_STAGES; stage++) begin
+            for (int stage = 1; stage < CODE_STAGES; stage++) begin
                 command_pipe_code[stage] <= command_pipe_code[stage-1];
                 command_pipe_bank[stage] <= command_pipe_bank[stage-1];
                 command_pipe_address[stage] <= command_pipe_address[stage-1];
             end
         end
 
-    assign {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} = command_pipe_code[COMMAND_STAGES-1];
-    assign phy_ba = command_pipe_bank[COMMAND_STAGES-1];
-    assign phy_a = command_pipe_address[COMMAND_STAGES-1];
+    assign {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} = command_pipe_code[CODE_STAGES-1];
+    assign phy_ba = command_pipe_bank[CODE_STAGES-1];
+    assign phy_a = command_pipe_address[CODE_STAGES-1];
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -712,6 +698,12 @@ module paff_sdram_controller #(
         if (burst_valid && burst_ready
             && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
             $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);
+
+    // the pin code is an or of the issue flags
+    always @(posedge clk)
+        if (rst_n && $countones({issue_precharge_all, issue_refresh, issue_mode, issue_write, issue_read,
+                                 issue_a_precharge, issue_a_activate, issue_b_precharge, issue_b_activate}) > 1)
+            $error("more than one command issued");
 `endif
 
 endmodule
