@@ -8,8 +8,8 @@ DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
 .PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full release clean
 
-# continuous integration
-test: docs checks lint cells units fourstate model-test cases tb-build tb synth pack pins faults
+# continuous integration, the longest targets first
+test: tb-build synth tb pack docs checks lint cells units fourstate model-test cases pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst

@@ -62,7 +62,7 @@ selftest: $(OUT)/standin/tb
 
 device: $(OUT)/device/tb
 
-build: $(OUT)/standin/tb $(OUT)/device/tb $(OUT)/silicon/tb
+build: $(OUT)/device/tb $(OUT)/silicon/tb $(OUT)/standin/tb
 
 run: build
 	@$(MAKE) --no-print-directory run-built
