@@ -205,7 +205,12 @@ parity of all four inputs, and the CCU2C takes the generate from the quarter of
 the LUT with C and D low, which is then the first operand, as the carry needs.
 From the pair sums on, the sums are kept inverted, with the inverted borrows as
 carry inputs, and the last adder turns them back. The board library holds a
-simulation model of the CCU2C for this cell, without carry injection.
+simulation model of the CCU2C for this cell, without carry injection. Under
+Verilator it reads each LUT as an indexed table, which halves the run time of
+a board top-level case. Four-state simulators use a mux tree instead, so an
+unknown input that selects between equal entries still gives a known output.
+The cell testbench runs the mux tree, and the lane and top-level testbenches
+on the board cells run the table.
 
 The cell testbench (``tests/cells/sad_column_tb.sv``) compares both variants at
 widths 11 to 14 with the SAD of the pixels of each cycle, on random pixels and
