@@ -121,6 +121,8 @@ module paff_sdram_controller #(
 
     init_state_t init_state;
     logic [14:0] init_count;
+    logic [3:0]  init_refreshes;
+    logic        init_wait_done, init_early, init_last_refresh;
     logic        running;
     logic        sdram_initialized;
 
@@ -148,17 +150,15 @@ module paff_sdram_controller #(
 
     logic [3:0] a_column_bank, a_precharge_bank, a_activate_bank;
     logic [3:0] b_precharge_bank, b_activate_bank;
-    logic [3:0] precharge_done, activate_done;
+    logic [3:0] precharge_done, activate_done, column_done;
+    logic       activate_gap_done, read_wait_done, write_wait_done;
     logic       a_column_ready, a_precharge_ready, a_activate_ready;
     logic       b_precharge_ready, b_activate_ready;
     logic       all_idle_next, all_precharge_done;
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            precharge_done[bank] = precharge_wait[bank] <= 4'd1;
-            activate_done[bank] = activate_wait[bank] <= 4'd1;
-            a_column_bank[bank] = a_select[bank] && bank_open[bank] && a_row_equal[bank]
-                               && column_wait[bank] <= 4'd1;
+            a_column_bank[bank] = a_select[bank] && bank_open[bank] && a_row_equal[bank] && column_done[bank];
             a_precharge_bank[bank] = a_select[bank] && bank_open[bank] && !a_row_equal[bank]
                                   && precharge_done[bank];
             a_activate_bank[bank] = a_select[bank] && !bank_open[bank] && activate_done[bank];
@@ -170,12 +170,11 @@ module paff_sdram_controller #(
 
         refresh_due_next = refresh_pending != 4'd0;
         a_column_ready = a_valid && a_column_bank != 4'd0
-                      && (a_write ? write_wait <= 4'd1 : read_wait <= 4'd1);
+                      && (a_write ? write_wait_done : read_wait_done);
         a_precharge_ready = a_valid && a_precharge_bank != 4'd0;
-        a_activate_ready = a_valid && a_activate_bank != 4'd0 && activate_gap <= 4'd1;
+        a_activate_ready = a_valid && a_activate_bank != 4'd0 && activate_gap_done;
         b_precharge_ready = b_valid && !refresh_due_next && b_precharge_bank != 4'd0;
-        b_activate_ready = b_valid && !refresh_due_next && b_activate_bank != 4'd0
-                        && activate_gap <= 4'd1;
+        b_activate_ready = b_valid && !refresh_due_next && b_activate_bank != 4'd0 && activate_gap_done;
         all_idle_next = bank_open == 4'd0 && activate_done == 4'hF;
         all_precharge_done = precharge_done == 4'hF;
     end
@@ -195,9 +194,7 @@ module paff_sdram_controller #(
             all_idle <= 1'b0;
         end else begin
             // banks left open by a reset are closed early, well inside tRAS max
-            go_precharge_all <= (init_state == INIT_WAIT
-                                 && (init_count == 15'(INIT_CYCLES - 1)
-                                     || (sdram_initialized && init_count == 15'd129)))
+            go_precharge_all <= init_wait_done || (sdram_initialized && init_early)
                              || (refresh_due_next && !a_valid && bank_open != 4'd0 && all_precharge_done);
             go_refresh <= (init_state == INIT_REFRESH || (refresh_due_next && !a_valid)) && all_idle_next;
             go_mode <= init_state == INIT_MODE && all_idle_next;
@@ -267,6 +264,64 @@ module paff_sdram_controller #(
     endfunction
 
     // timers and bank state
+    logic [3:0]      activate_bank, precharge_bank;
+    logic [3:0][3:0] precharge_wait_next, activate_wait_next, column_wait_next;
+    logic [3:0]      activate_gap_next, read_wait_next, write_wait_next;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            activate_bank[bank] = (issue_a_activate && a_select[bank]) || (issue_b_activate && b_select[bank]);
+            precharge_bank[bank] = (issue_a_precharge && a_select[bank]) || (issue_b_precharge && b_select[bank])
+                                || issue_precharge_all;
+
+            precharge_wait_next[bank] = count_down(precharge_wait[bank]);
+            activate_wait_next[bank] = count_down(activate_wait[bank]);
+            column_wait_next[bank] = count_down(column_wait[bank]);
+
+            if (activate_bank[bank]) begin
+                column_wait_next[bank] = 4'(T_RCD - 1);
+                precharge_wait_next[bank] = 4'(T_RAS - 1);
+                activate_wait_next[bank] = 4'(T_RC - 1);
+            end
+
+            if (precharge_bank[bank])
+                activate_wait_next[bank] = at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
+            if (issue_refresh)
+                activate_wait_next[bank] = 4'(T_RFC - 1);
+            if (issue_mode)
+                activate_wait_next[bank] = 4'(T_MRD - 1);
+
+            if (issue_read && a_select[bank])
+                precharge_wait_next[bank] = at_least(count_down(precharge_wait[bank]), 4'(READ_TO_PRECHARGE - 1));
+            if (issue_write && a_select[bank])
+                precharge_wait_next[bank] = at_least(count_down(precharge_wait[bank]), 4'(WRITE_TO_PRECHARGE - 1));
+        end
+
+        activate_gap_next = issue_activate ? 4'(T_RRD - 1) : count_down(activate_gap);
+        read_wait_next = issue_read ? 4'(READ_TO_READ - 1) : issue_write ? 4'(WRITE_TO_READ - 1) : count_down(read_wait);
+        write_wait_next = issue_read ? 4'(READ_TO_WRITE - 1) : issue_write ? 4'(WRITE_TO_WRITE - 1)
+                        : count_down(write_wait);
+    end
+
+    // Each timer also has a flag for a count of one or zero, so the candidates start from
+    // flags. A timer at two or less gets its flag unless a command loads it, and a loaded
+    // value is a constant, so no flag waits for the new count.
+    logic [3:0] precharge_done_next, activate_done_next, column_done_next;
+
+    always_comb
+        for (int bank = 0; bank < 4; bank++) begin
+            column_done_next[bank] = activate_bank[bank] ? T_RCD <= 2 : column_wait[bank] <= 4'd2;
+            activate_done_next[bank] = issue_mode ? T_MRD <= 2
+                                     : issue_refresh ? T_RFC <= 2
+                                     : precharge_bank[bank] ? T_RP <= 2 && activate_wait[bank] <= 4'd2
+                                     : activate_bank[bank] ? T_RC <= 2
+                                     : activate_wait[bank] <= 4'd2;
+            precharge_done_next[bank] = issue_write && a_select[bank] ? WRITE_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
+                                      : issue_read && a_select[bank] ? READ_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
+                                      : activate_bank[bank] ? T_RAS <= 2
+                                      : precharge_wait[bank] <= 4'd2;
+        end
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             bank_open <= '0;
@@ -277,54 +332,35 @@ module paff_sdram_controller #(
             activate_gap <= '0;
             read_wait <= '0;
             write_wait <= '0;
+            precharge_done <= '1;
+            activate_done <= '1;
+            column_done <= '1;
+            activate_gap_done <= 1'b1;
+            read_wait_done <= 1'b1;
+            write_wait_done <= 1'b1;
         end else begin
             for (int bank = 0; bank < 4; bank++) begin
-                precharge_wait[bank] <= count_down(precharge_wait[bank]);
-                activate_wait[bank] <= count_down(activate_wait[bank]);
-                column_wait[bank] <= count_down(column_wait[bank]);
-            end
-            activate_gap <= count_down(activate_gap);
-            read_wait <= count_down(read_wait);
-            write_wait <= count_down(write_wait);
-
-            for (int bank = 0; bank < 4; bank++) begin
-                if ((issue_a_activate && a_select[bank]) || (issue_b_activate && b_select[bank])) begin
+                if (activate_bank[bank]) begin
                     bank_open[bank] <= 1'b1;
                     bank_row[bank] <= go_a_activate ? a_row : b_row;
-                    column_wait[bank] <= 4'(T_RCD - 1);
-                    precharge_wait[bank] <= 4'(T_RAS - 1);
-                    activate_wait[bank] <= 4'(T_RC - 1);
                 end
-
-                if ((issue_a_precharge && a_select[bank]) || (issue_b_precharge && b_select[bank])
-                    || issue_precharge_all) begin
+                if (precharge_bank[bank])
                     bank_open[bank] <= 1'b0;
-                    activate_wait[bank] <= at_least(count_down(activate_wait[bank]), 4'(T_RP - 1));
-                end
 
-                if (issue_refresh)
-                    activate_wait[bank] <= 4'(T_RFC - 1);
-                if (issue_mode)
-                    activate_wait[bank] <= 4'(T_MRD - 1);
-
-                if (issue_read && a_select[bank])
-                    precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(READ_TO_PRECHARGE - 1));
-                if (issue_write && a_select[bank])
-                    precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), 4'(WRITE_TO_PRECHARGE - 1));
+                precharge_done[bank] <= precharge_done_next[bank];
+                activate_done[bank] <= activate_done_next[bank];
+                column_done[bank] <= column_done_next[bank];
             end
 
-            if (issue_activate)
-                activate_gap <= 4'(T_RRD - 1);
-
-            if (issue_read) begin
-                read_wait <= 4'(READ_TO_READ - 1);
-                write_wait <= 4'(READ_TO_WRITE - 1);
-            end
-
-            if (issue_write) begin
-                read_wait <= 4'(WRITE_TO_READ - 1);
-                write_wait <= 4'(WRITE_TO_WRITE - 1);
-            end
+            precharge_wait <= precharge_wait_next;
+            activate_wait <= activate_wait_next;
+            column_wait <= column_wait_next;
+            activate_gap <= activate_gap_next;
+            read_wait <= read_wait_next;
+            write_wait <= write_wait_next;
+            activate_gap_done <= issue_activate ? T_RRD <= 2 : activate_gap <= 4'd2;
+            read_wait_done <= issue_write ? WRITE_TO_READ <= 2 : issue_read ? READ_TO_READ <= 2 : read_wait <= 4'd2;
+            write_wait_done <= issue_write ? WRITE_TO_WRITE <= 2 : issue_read ? READ_TO_WRITE <= 2 : write_wait <= 4'd2;
         end
 
     // burst slots
@@ -426,16 +462,24 @@ module paff_sdram_controller #(
         if (running)
             sdram_initialized <= 1'b1;
 
-    // initialization sequence
+    // Initialization sequence. The ends of the power-up wait, the early precharge and the last
+    // refresh are flagged a cycle ahead, so no count compare lies behind a command.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             init_state <= INIT_WAIT;
             init_count <= '0;
+            init_refreshes <= '0;
+            init_wait_done <= 1'b0;
+            init_early <= 1'b0;
+            init_last_refresh <= INIT_REFRESHES == 1;
             running <= 1'b0;
         end else begin
+            init_wait_done <= init_state == INIT_WAIT && init_count == 15'(INIT_CYCLES - 2);
+            init_early <= init_state == INIT_WAIT && init_count == 15'd128;
+
             case (init_state)
                 INIT_WAIT:
-                    if (init_count == 15'(INIT_CYCLES - 1)) begin
+                    if (init_wait_done) begin
                         init_state <= INIT_PRECHARGE;
                         init_count <= '0;
                     end else begin
@@ -445,9 +489,10 @@ module paff_sdram_controller #(
                     init_state <= INIT_REFRESH;
                 INIT_REFRESH:
                     if (issue_refresh) begin
-                        if (init_count == 15'(INIT_REFRESHES - 1))
+                        if (init_last_refresh)
                             init_state <= INIT_MODE;
-                        init_count <= init_count + 15'd1;
+                        init_refreshes <= init_refreshes + 4'd1;
+                        init_last_refresh <= init_refreshes == 4'(INIT_REFRESHES - 2);
                     end
                 INIT_MODE:
                     if (issue_mode)
