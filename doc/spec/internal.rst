@@ -23,8 +23,9 @@ Cell                    Ports
 ``cell_sync_pulse``     ``source_clk, source_rst_n, source_pulse, dest_clk, dest_rst_n, dest_pulse``
 ``cell_handshake``      ``#(WIDTH)`` ``source_clk, source_rst_n, source_valid, source_ready, source_data,``
                         ``dest_clk, dest_rst_n, dest_valid, dest_ready, dest_data``
-``cell_fifo_async``     ``#(WIDTH, DEPTH_LOG2)`` ``write_clk, write_rst_n, write_enable, write_data, write_full,``
-                        ``write_level, read_clk, read_rst_n, read_enable, read_data, read_empty, read_level``
+``cell_fifo_async``     ``#(WIDTH, DEPTH_LOG2, OUTPUT_REGISTER = 0)`` ``write_clk, write_rst_n, write_enable,``
+                        ``write_data, write_full, write_level, read_clk, read_rst_n, read_enable, read_data,``
+                        ``read_empty, read_level``
 ``cell_reset_sync``     ``clk, async_rst_n, rst_n``
 ``cell_pll``            ``reference_clk, memory_clk, core_clk, locked``
 ``cell_io_in``          ``#(WIDTH)`` ``clk, pad, q`` (register in the I/O cell)
@@ -60,8 +61,18 @@ qualify every register with ``clk_enable`` or ``phase``.
 A crossing cell holds its destination side empty or not valid while either side
 is in reset, and both sides are flushed before it carries data again. A side
 accepts again two of its own cycles after the later of the two releases. The
-FIFO's ``read_data`` is valid in the cycle after ``read_enable``, and its levels
-count words and are pessimistic on each side.
+FIFO's ``read_data`` is valid in the cycle after ``read_enable`` and holds until
+the next read, and its levels count words and are pessimistic on each side.
+
+With ``OUTPUT_REGISTER`` set, the FIFO shows its oldest word on ``read_data``
+while ``read_empty`` is low, and ``read_enable`` removes it (first word fall
+through). The memory is read ahead, through its output register, into four
+staging registers, and the read pointer only selects among them, so neither the
+block RAM output nor ``read_enable`` reaches the memory or a wide enable. Both
+variants behave alike. A word leaves ``read_empty`` three read cycles later than
+in the plain FIFO, while ``read_level`` counts it as before, and four staged
+words carry a read in every cycle. The board variant uses the memory in the
+18-bit mode, so a 32-bit FIFO takes two block RAMs.
 
 Memory requesters
 ~~~~~~~~~~~~~~~~~

@@ -98,8 +98,9 @@ module paff_requester_bridge #(
             take_before <= take_last;
         end
 
-    // Words reserved by bursts taken and not yet moved. A fetch is counted one cycle late, after
-    // the data level has already fallen, which only underestimates the free words for a cycle.
+    // Words reserved by bursts taken and not yet moved. A write requester pops a fetched word
+    // one cycle after the fetch and counts it in the same cycle, so the data level and the
+    // reserved words fall together.
     logic [DATA_DEPTH_LOG2+1:0] reserved;
     logic                       fetch_last;
 
@@ -123,9 +124,12 @@ module paff_requester_bridge #(
 
         assign write_data_ready = !data_full;
 
+        // The word is popped in the cycle after its fetch, in which the fifo shows it, so the
+        // fetch reaches only a register here and the word still leaves a cycle after the fetch.
         cell_fifo_async #(
-            .WIDTH      (32),
-            .DEPTH_LOG2 (DATA_DEPTH_LOG2)
+            .WIDTH           (32),
+            .DEPTH_LOG2      (DATA_DEPTH_LOG2),
+            .OUTPUT_REGISTER (1'b1)
         ) data_fifo (
             .write_clk    (core_clk),
             .write_rst_n  (core_rst_n),
@@ -135,11 +139,18 @@ module paff_requester_bridge #(
             .write_level  (data_write_level),
             .read_clk     (memory_clk),
             .read_rst_n   (memory_rst_n),
-            .read_enable  (fetch),
+            .read_enable  (fetch_last),
             .read_data    (fetch_data),
             .read_empty   (data_empty),
             .read_level   (data_read_level)
         );
+
+`ifndef SYNTHESIS
+        // the fifo stages a word three cycles after counting it, far less than a take needs
+        always @(posedge memory_clk)
+            if (memory_rst_n && fetch_last && data_empty && data_read_level != '0)
+                $error("write data fetched before the fifo staged it");
+`endif
 
         // one token per completed burst
         cell_fifo_async #(
@@ -166,17 +177,22 @@ module paff_requester_bridge #(
             else
                 done_open <= done_open + 5'(take_last) - 5'(done);
 
-        // a burst is issued once all its words have crossed
+        // A burst is issued once all its words have crossed. The completion tokens are summed a
+        // cycle before the compare, which can miss the take of that cycle, so one more token is
+        // kept free.
         logic [DATA_DEPTH_LOG2+1:0] words_unreserved;
+        logic [4:0]                 done_tokens;
         logic                       done_room;
 
         always_ff @(posedge memory_clk or negedge memory_rst_n)
             if (!memory_rst_n) begin
                 words_unreserved <= '0;
+                done_tokens <= '0;
                 done_room <= 1'b0;
             end else begin
                 words_unreserved <= {1'b0, data_read_level} - reserved;
-                done_room <= done_write_level + done_open < 5'd15;
+                done_tokens <= done_write_level + done_open;
+                done_room <= done_tokens < 5'd14;
             end
 
         assign eligible_now = head_loaded && done_room

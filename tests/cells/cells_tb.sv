@@ -128,6 +128,32 @@ module cells_tb;
         .read_level   (fifo_read_level)
     );
 
+    // the same cell with its output register, which shows the oldest word, filled slow and
+    // read fast as the write data fifos of the memory requesters are
+    logic        registered_write_enable = 1'b0;
+    logic [15:0] registered_write_data = '0;
+    logic        registered_write_full;
+    logic [4:0]  registered_write_level;
+    logic        registered_read_enable = 1'b0;
+    logic [15:0] registered_read_data;
+    logic        registered_read_empty;
+    logic [4:0]  registered_read_level;
+
+    cell_fifo_async #(.WIDTH(16), .DEPTH_LOG2(4), .OUTPUT_REGISTER(1'b1)) fifo_registered (
+        .write_clk    (slow_clk),
+        .write_rst_n  (fifo_write_rst_n),
+        .write_enable (registered_write_enable),
+        .write_data   (registered_write_data),
+        .write_full   (registered_write_full),
+        .write_level  (registered_write_level),
+        .read_clk     (fast_clk),
+        .read_rst_n   (fifo_read_rst_n),
+        .read_enable  (registered_read_enable),
+        .read_data    (registered_read_data),
+        .read_empty   (registered_read_empty),
+        .read_level   (registered_read_level)
+    );
+
     logic        handshake_source_valid = 1'b0;
     logic        handshake_source_ready;
     logic [23:0] handshake_source_data = '0;
@@ -214,6 +240,29 @@ module cells_tb;
         end
         fifo_read_pending <= fifo_read_enable && !fifo_read_empty;
         fifo_read_enable  <= (fifo_traffic || fifo_drain) && ($urandom_range(2) != 0);
+    end
+
+    int unsigned registered_sent = 0;
+    int unsigned registered_received = 0;
+    bit          registered_burst = 1'b0;
+    int unsigned registered_stalls = 0;
+
+    always @(posedge slow_clk) begin
+        if (registered_write_enable && !registered_write_full)
+            registered_sent <= registered_sent + 1;
+        registered_write_enable <= fifo_traffic && ($urandom_range(3) != 0);
+        registered_write_data   <= 16'(registered_sent + ((registered_write_enable && !registered_write_full) ? 1 : 0));
+    end
+
+    always @(posedge fast_clk) begin
+        if (registered_read_enable && !registered_read_empty) begin
+            check(registered_read_data == 16'(registered_received),
+                  $sformatf("registered fifo word %0d read as %0d", registered_received, registered_read_data));
+            registered_received <= registered_received + 1;
+        end
+        if (registered_burst && registered_read_enable && registered_read_empty && registered_read_level != 0)
+            registered_stalls <= registered_stalls + 1;
+        registered_read_enable <= registered_burst || ((fifo_traffic || fifo_drain) && ($urandom_range(2) != 0));
     end
 
     // pulse count
@@ -357,19 +406,45 @@ module cells_tb;
         fifo_drain = 1'b0;
         check(fifo_received == fifo_sent, "fifo lost words");
         check(fifo_read_empty && fifo_write_level == 0, "fifo not empty after draining");
+        check(registered_received == registered_sent && registered_sent > 200, "registered fifo lost words");
+        check(registered_read_empty && registered_write_level == 0, "registered fifo not empty after draining");
+
+        // registered fifo filled, then read in every cycle: one word per cycle once the first has landed
+        for (int n = 0; n < 16; n++) begin
+            @(negedge slow_clk);
+            registered_write_enable = 1'b1;
+            registered_write_data = 16'(registered_sent);
+            @(posedge slow_clk);
+            #1 registered_write_enable = 1'b0;
+        end
+        repeat (8) @(negedge fast_clk);
+        check(registered_write_full && registered_read_level == 16, "registered fifo not full");
+        start_count = registered_received;
+        registered_burst = 1'b1;
+        repeat (18) @(negedge fast_clk);
+        registered_burst = 1'b0;
+        @(negedge fast_clk);
+        check(registered_received == registered_sent && registered_received - start_count == 16,
+              "registered fifo did not give 16 words");
+        check(registered_stalls == 0, $sformatf("registered fifo stalled %0d times in a burst", registered_stalls));
         fifo_traffic = 1'b1;
         wait (fifo_write_level > 8);
         fifo_traffic = 1'b0;
         @(negedge fast_clk);
         fifo_write_rst_n = 1'b0;
         #1 check(fifo_read_empty, "fifo read side not empty while the write side is in reset");
+        check(registered_read_empty, "registered fifo read side not empty while the write side is in reset");
         @(negedge slow_clk);
         check(fifo_write_full, "fifo write side accepts while in reset");
+        check(registered_write_full, "registered fifo write side accepts while in reset");
         fifo_write_rst_n = 1'b1;
         repeat (4) @(posedge slow_clk);
         check(fifo_read_empty, "fifo kept words across a reset");
+        check(registered_read_empty && registered_read_level == 0, "registered fifo kept words across a reset");
         fifo_sent = 0;
         fifo_received = 0;
+        registered_sent = 0;
+        registered_received = 0;
         fifo_traffic = 1'b1;
         wait (fifo_received >= 100);
         fifo_traffic = 1'b0;
@@ -377,6 +452,7 @@ module cells_tb;
         repeat (60) @(posedge slow_clk);
         fifo_drain = 1'b0;
         check(fifo_received == fifo_sent, "fifo lost words after a reset");
+        check(registered_received == registered_sent && registered_sent > 50, "registered fifo lost words after a reset");
 
         // handshake: transfers, then a destination reset with a word in flight
         for (int n = 0; n < 20; n++) begin

@@ -1,6 +1,7 @@
 module cell_fifo_async #(
-    parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 4
+    parameter int WIDTH           = 8,
+    parameter int DEPTH_LOG2      = 4,
+    parameter bit OUTPUT_REGISTER = 1'b0
 ) (
     input  logic                  write_clk,
     input  logic                  write_rst_n,
@@ -56,9 +57,10 @@ module cell_fifo_async #(
 
     assign read_side_rst_n = read_rst_n & write_reset_seen_n;
 
-    logic                     write_active;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_gray;
+    logic [POINTER_WIDTH-1:0] write_gray_next;
+    logic [POINTER_WIDTH-1:0] full_gray;
     logic [POINTER_WIDTH-1:0] read_gray_seen;
     logic [POINTER_WIDTH-1:0] read_pointer_seen;
     logic                     push;
@@ -79,24 +81,27 @@ module cell_fifo_async #(
         );
     end
 
-    // the decoded pointer is registered to keep the gray decode off the push path
+    // The decoded pointer is registered to keep the gray decode off the push path. Full is
+    // registered from the gray pointers of the next cycle, with both outcomes of a push compared
+    // ahead, so a push reaches the memory through one gate.
     assign write_level = write_pointer - read_pointer_seen;
-    assign write_full  = ~write_active
-                       | write_pointer == {~read_pointer_seen[DEPTH_LOG2], read_pointer_seen[DEPTH_LOG2-1:0]};
+    assign full_gray   = read_gray_seen ^ {2'b11, {(POINTER_WIDTH-2){1'b0}}};
     assign push        = write_enable & ~write_full;
 
     always_ff @(posedge write_clk or negedge write_side_rst_n)
         if (!write_side_rst_n) begin
-            write_active      <= 1'b0;
+            write_full        <= 1'b1;
             write_pointer     <= '0;
             write_gray        <= '0;
+            write_gray_next   <= to_gray(POINTER_WIDTH'(1));
             read_pointer_seen <= '0;
         end else begin
-            write_active      <= 1'b1;
+            write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;
             read_pointer_seen <= from_gray(read_gray_seen);
             if (push) begin
-                write_pointer <= write_pointer + 1'b1;
-                write_gray    <= to_gray(write_pointer + 1'b1);
+                write_pointer   <= write_pointer + 1'b1;
+                write_gray      <= write_gray_next;
+                write_gray_next <= to_gray(write_pointer + POINTER_WIDTH'(2));
             end
         end
 
@@ -111,7 +116,6 @@ module cell_fifo_async #(
     end
 
     assign read_level = write_pointer_seen - read_pointer;
-    assign read_empty = write_pointer_seen == read_pointer;
     assign pop        = read_enable & ~read_empty;
 
     always_ff @(posedge read_clk or negedge read_side_rst_n)
@@ -128,18 +132,69 @@ module cell_fifo_async #(
         end
 
     // storage
-    cell_ram_dp #(
-        .WIDTH (WIDTH),
-        .DEPTH (DEPTH)
-    ) storage (
-        .write_clk     (write_clk),
-        .write_enable  (push),
-        .write_address (write_pointer[DEPTH_LOG2-1:0]),
-        .write_data    (write_data),
-        .read_clk      (read_clk),
-        .read_enable   (pop),
-        .read_address  (read_pointer[DEPTH_LOG2-1:0]),
-        .read_data     (read_data)
-    );
+    if (OUTPUT_REGISTER) begin : prefetched
+        // The memory is read ahead through its output register into four staging registers,
+        // from pointers alone, and the oldest staged word is shown on read_data. A word can so be
+        // popped three read cycles after it is seen, and four staged words carry a pop in every
+        // cycle.
+        logic [POINTER_WIDTH-1:0] fetch_pointer;
+        logic                     fetch;
+        logic [1:0]               in_flight;
+        logic [2:0]               landed;
+        logic [WIDTH-1:0]         storage_data;
+        logic [3:0][WIDTH-1:0]    staged;
+
+        assign fetch = fetch_pointer != write_pointer_seen && 3'(fetch_pointer[2:0] - read_pointer[2:0]) < 3'd4;
+        assign read_empty = landed == read_pointer[2:0];
+        assign read_data = staged[read_pointer[1:0]];
+
+        always_ff @(posedge read_clk or negedge read_side_rst_n)
+            if (!read_side_rst_n) begin
+                fetch_pointer <= '0;
+                in_flight     <= '0;
+                landed        <= '0;
+            end else begin
+                if (fetch)
+                    fetch_pointer <= fetch_pointer + 1'b1;
+                in_flight <= {in_flight[0], fetch};
+                if (in_flight[1])
+                    landed <= landed + 3'd1;
+            end
+
+        always_ff @(posedge read_clk)
+            if (in_flight[1])
+                staged[landed[1:0]] <= storage_data;
+
+        cell_ram_dp #(
+            .WIDTH           (WIDTH),
+            .DEPTH           (DEPTH),
+            .OUTPUT_REGISTER (1'b1)
+        ) storage (
+            .write_clk     (write_clk),
+            .write_enable  (push),
+            .write_address (write_pointer[DEPTH_LOG2-1:0]),
+            .write_data    (write_data),
+            .read_clk      (read_clk),
+            .read_enable   (1'b1),
+            .read_address  (fetch_pointer[DEPTH_LOG2-1:0]),
+            .read_data     (storage_data)
+        );
+    end else begin : direct
+        assign read_empty = write_pointer_seen == read_pointer;
+
+        cell_ram_dp #(
+            .WIDTH (WIDTH),
+            .DEPTH (DEPTH)
+        ) storage (
+            .write_clk     (write_clk),
+            .write_enable  (push),
+            .write_address (write_pointer[DEPTH_LOG2-1:0]),
+            .write_data    (write_data),
+            .read_clk      (read_clk),
+            .read_enable   (pop),
+            .read_address  (read_pointer[DEPTH_LOG2-1:0]),
+            .read_data     (read_data)
+        );
+    end
 
 endmodule
