@@ -89,24 +89,29 @@ cycle. Rows stay open until a burst needs another row of the same bank or a
 refresh closes all banks. A burst that hits the open row of its bank needs no
 activate at all.
 
-The conditions for each command (row hit, bank open, every timer) are
-registered one cycle before they are used, with each timer taken as it will
-be in the next cycle. They are only valid while the banks and the two bursts
-do not change, so every command, every promotion of B to A and every new
-burst is followed by one cycle without a command. At most every other cycle
-carries a command, which still leaves three activates or precharges between
-two column commands. The registered conditions include the burst's valid
-flag, the refresh request and the precedence of A over B, so each of the five
-commands of the bursts (column, precharge and activate for A, precharge and
-activate for B) has a single flag, and each bank has one for an activate and
-one for a precharge. A command is issued from one of these flags when no
-change of the cycles before holds it back. The row compares of both bursts against the four open rows
-are registered one cycle before the conditions, so every activate, promotion
-and new burst is followed by two cycles without a command. This costs no data
+Every command has a candidate flag that is registered one cycle before it is
+used, with each timer taken as it will be in the next cycle. The candidates
+contain the row hit, the bank state, the burst's valid flag, the refresh
+request, the initialization state and the order of A's own commands, so a
+command is issued from its candidate and a single register (``quiet``). That
+register is low in the cycle after every change of the banks or the bursts,
+because the candidates are only valid while nothing changes. Every command,
+every promotion of B to A and every new burst is therefore followed by one
+cycle without a command. At most every other cycle carries a command, which
+still leaves three activates or precharges between two column commands. B
+yields to A through a further register that is set when A has a command
+ready. The row compares of both bursts against the four open rows are
+registered one cycle before the candidates, so every activate, promotion and
+new burst is followed by two cycles without a command. This costs no data
 cycle after an activate of A's bank, which waits ``tRCD`` anyway, or after a
 promotion, which waits for the 8 cycles between column commands. The refresh
 tick and the refresh request are each registered once more, which postpones a
 refresh by two cycles.
+
+The compare for A's last column command and the word mask of A's next column
+command are also registered in every cycle. Their terms change only at a
+column command or a promotion, and the next column command comes at least two
+cycles later.
 
 The timing parameters are cycles of 8 ns. They are assumed datasheet figures
 for a 32M x 32 SDR SDRAM of the 143 MHz class at CL 3, and are parameters of
@@ -170,7 +175,9 @@ Command and data timing
 
 The controller decides a command in cycle ``t``. The command passes four
 registers in the controller and reaches the D input of the I/O cell register in
-cycle ``t + 4``, and the pad in ``t + 5``. The four stages line up the write
+cycle ``t + 4``, and the pad in ``t + 5``. The first register holds the issue
+flags with the bank, row and column of the command, and the pin code, bank and
+address are formed from them into the second. The four stages line up the write
 data: the word for a write command is fetched from its requester in ``t + 1``,
 leaves the requester's memory in ``t + 2``, is registered next to that memory,
 passes the multiplexer of the arbiter in ``t + 3`` and is registered for the
@@ -178,6 +185,11 @@ I/O cell together with its command. Words 1 to 7 follow one per cycle. The
 register after each memory keeps the slow memory output (about 5 ns at speed
 grade 7) off every path with logic. For the staging buffers of the capture
 writers and the descriptor memory it is the output register of the block RAM.
+The write data FIFOs of the decimated writers read their block RAM ahead
+through its output register into staging registers (library cells of the
+internal interfaces). A fetched word is popped in the next cycle, in which the
+FIFO shows it from a register, and it reaches the multiplexer of the arbiter
+in ``t + 3``.
 
 The controller is written for a forwarded clock that rises in the middle of the
 memory cycle, so the SDRAM samples the command that left the I/O register at
@@ -283,8 +295,8 @@ picture. Row hits of the sequential capture and strip traffic make the real
 figure higher. The unit testbench measures it with the registers
 ``BUS_CYCLES`` and ``BUS_DATA_CYCLES`` while all three ports capture and the
 lanes read behind them, so the lanes fill every cycle that capture leaves. With
-1920 x 64 pictures it measured 93.0 % over 250,000 cycles, and the controller
-testbench measured 90.6 % on the random burst mix of the table above.
+1920 x 64 pictures it measured 92.9 % over 250,000 cycles, and the controller
+testbench measured 90.7 % on the random burst mix of the table above.
 
 Bridge arbiter
 ~~~~~~~~~~~~~~
@@ -320,16 +332,23 @@ completion FIFO of 16 tokens. A read burst is eligible only when its words fit
 into the read data FIFO together with the words of its bursts already issued
 (the FIFO's pessimistic write level plus the reserved words). A write burst is
 eligible only when all its words are in the write data FIFO beyond the words
-of bursts already issued, and when its completion token has room.
+of bursts already issued, and when its completion token has room. The write
+data FIFO shows its oldest word and stages a word three memory cycles after it
+counts it, which is far less than a burst needs from its eligibility to its
+first fetch. A simulation check in the requester fails if a fetch finds the
+word counted but not yet staged.
 
-A requester's FIFO levels and reserved words are summed into registers, and
-its eligibility is registered after them before S sees it. A write requester
-counts a fetched word against its reserved words one cycle after the fetch, so
-for that cycle it sees one free word less than it has. The head of the
-request FIFO is popped in the cycle after S takes it, and the requester stays
-ineligible for three cycles after a take while its head and the sums are
-renewed. A lane requester can so be taken at most every fourth cycle, which is
-far above the rate of one burst of 32 or 64 words.
+A requester's FIFO levels and reserved words are summed into registers, and its
+eligibility is registered after them before S sees it. A write requester pops a
+fetched word from its FIFO one cycle after the fetch and counts it against its
+reserved words in the same cycle. Its completion tokens are summed one cycle
+before they are compared, which can miss the take of that cycle, so a write
+burst is eligible only while at most 13 tokens are counted, and at most 15 are
+ever open in a FIFO of 16. The head of the request FIFO is popped in the cycle
+after S takes it, and the requester stays ineligible for three cycles after a
+take while its head and the sums are renewed. A lane requester can so be taken
+at most every fourth cycle, which is far above the rate of one burst of 32 or
+64 words.
 
 To reach the clock, the choice within each candidate group is made one cycle
 ahead of S and registered with the winner's channel in one-hot form. The
