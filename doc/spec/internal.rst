@@ -67,8 +67,8 @@ the next read, and its levels count words and are pessimistic on each side.
 With ``OUTPUT_REGISTER`` set, the FIFO shows its oldest word on ``read_data``
 while ``read_empty`` is low, and ``read_enable`` removes it (first word fall
 through). The memory is read ahead, through its output register, into four
-staging registers, and the read pointer only selects among them, so neither the
-block RAM output nor ``read_enable`` reaches the memory or a wide enable. Both
+staging registers, and the read pointer selects among them. The block RAM output
+reaches only the staging registers, and ``read_enable`` only the pointers. Both
 variants behave alike. A word leaves ``read_empty`` three read cycles later than
 in the plain FIFO, while ``read_level`` counts it as before, and four staged
 words carry a read in every cycle. The board variant uses the memory in the
