@@ -58,6 +58,13 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 38 | bus window end from an equal compare | 158.5 / 156.7 / 158.6 | 182.5 / 154.9 / 172.3 | decimated write data FIFO on every seed |
 | 39 | run 38 with the decimated write data FIFOs read through the output register (a change to `cell_fifo_async`, not in the repository) | 159.3 / 160.8 / 152.0 | 163.3 / 176.3 / 138.8 | controller command choice into the command pipeline or the row compare, six LUTs, every seed |
 | 40 | committed state at 2e61647, seeds 1 to 4 | 160.3 / 156.4 / 159.1 / 158.1 | 183.9 / 167.6 / 174.3 / 168.8 | decimated write data FIFO (seeds 1 to 3), controller command flags into the read issue, six LUTs (seed 4) |
+| 41 | committed state at f968592, seeds 1 to 4 | 158.4 / 154.7 / 158.4 / 157.0 | 164.4 / 172.2 / 169.5 / 173.0 | decimated write data FIFO (seeds 1, 3, 4), controller command flags through the command encode into `command_pipe_address` (seed 2) |
+| 42 | one registered candidate per command, issue flags and operands in the first command stage (9269702) | 156.7 / 158.5 / 159.3 / 160.1 | 170.8 / 168.1 / 160.5 / 185.2 | decimated write data FIFO on every seed |
+| 43 | write data FIFOs read ahead at the pointer that follows the pop | 142.3 / 166.2 / 164.4 / 161.1 | 186.8 / 200.1 / 184.1 / 173.3 | fetch decode through the pop into the block RAM address, four LUTs |
+| 44 | write data FIFOs read ahead into four staging registers | 166.8 / 163.5 / 163.0 / 166.4 | 179.6 / 181.4 / 181.3 / 188.7 | read data FIFO push into the block RAM (seed 1), completion token sum (seeds 2, 3), controller timer compares (seed 4) |
+| 45 | full registered in `cell_fifo_async`, token sum registered, timer flags in the controller | 165.2 / 167.5 / 162.5 / 152.0 | 199.8 / 196.5 / 182.4 / 174.4 | controller timer flag behind the load (seed 1), fetch through the pop into the enable of 32 output flip-flops (seeds 3, 4) |
+| 46 | write data FIFO shows its oldest word and is popped in the cycle after the fetch | 154.4 / 167.4 / 164.1 / 171.5 | 182.3 / 166.6 / 171.1 / 183.3 | controller initialization counter (seed 1), arbiter lane winner fields (seed 3) |
+| 47 | initialization ends flagged a cycle ahead, committed state | 158.9 / 170.7 / 160.9 / 165.3 | 169.2 / 171.4 / 177.1 / 190.2 | arbiter: S choice into `burst_selected` (seeds 1, 4), lane winner fields into `offer_burst_address` (seed 3), write data multiplexer (seed 2) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -222,35 +229,123 @@ clk-to-q  5.05  5.05 Source lane[0].decimated.write_side.data_fifo.storage.infer
 Runs 33 to 39 were made on the controller of 8924a89. Run 40 is the committed
 state at 2e61647, whose controller also closes the banks after a board reset.
 
+## Runs 41 to 47
+
+Run 41 repeats the committed state at f968592 on seeds 1 to 4 as the starting
+point. On seed 2 the controller limits from a command flag through the
+priority encode of the command and the address multiplexer into
+`command_pipe_address`, and the other seeds end on the decimated write data
+FIFO.
+
+The controller now has one registered candidate per command. Each candidate
+folds in the initialization state, the refresh request and the order of A's
+commands, so an issue flag is the candidate and `quiet`, a single register that
+replaces the two settle registers. The first command stage registers the one-
+hot issue flags with the bank, row and column, and the pin code, bank and
+address are formed from them into the second stage, so the pin latency stays
+four cycles. The last-column compare and the word mask are registered ahead,
+every timer keeps a flag for a count of one or zero, and the ends of the power-
+up wait, the early precharge and the last initial refresh are flagged a cycle
+ahead. Runs 45 and 46 each showed one controller path that was still five or
+six LUTs deep (a timer flag formed behind its load, then the initialization
+counter), and both were taken apart in the same way. The commands do not
+change. A harness outside the repository ran the previous and the new
+controller side by side in both unit testbenches and compared every controller
+output in every cycle, with no difference in the controller run, the memory run
+with its memory reset in mid-traffic and the efficiency run. It reported
+differences at once on a copy with `T_RCD` one longer.
+
+The write data FIFO first read its block RAM ahead at the pointer that
+follows the pop (run 43). That put the fetch decode and the pop on the block
+RAM address, four LUTs with 2 ns routes, so the FIFO now reads ahead from
+pointers alone into four staging registers and shows the oldest staged word
+(first word fall through). The requester pops a fetched word in the next
+cycle, in which the FIFO shows it, so the word still reaches the arbiter's
+register one cycle after the fetch and the arbiter and the controller see no
+change. In run 45 the pop still drove the enable of a 32-bit output register
+from a fetch decode placed far away. The patch of run 39 would have delayed
+the decimated write data by one cycle: the memory testbench failed with 34,862
+errors on it, every reference word one word late.
+
+Two paths of the plain FIFO and the requester followed. The write side of a
+read data FIFO drove the block RAM write enable from a compare of the write
+pointer. `write_full` is now registered from the gray pointers of the next
+cycle, with both outcomes of a push compared ahead, and equals the previous
+combinational flag in every cycle. A random-traffic comparison of the old and
+new cell outside the repository, at four clock ratios with resets on both
+sides, found no difference, and it found 14,323 on a copy that ignored the
+push. The completion tokens of a decimated writer are summed one cycle before
+the compare, with one token more kept free.
+
+Lines from the report of run 41, seed 2:
+
+```
+memory_clk                                           167.00       154.73     -0.47  FAIL
+ routing  0.56  4.91 Net controller.command_code_LUT4_Z_1_D_LUT4_Z_D[2] (48,36) -> (48,36)
+   setup  0.00  6.46 Source controller.command_pipe_address_TRELLIS_FF_Q_37.DI
+1.71 ns logic, 4.76 ns routing
+```
+
+Lines from the report of run 47, seeds 2 and 1:
+
+```
+memory_clk                                           167.00       170.71      0.13
+clk-to-q  0.46  0.46 Source arbiter.fetch_tag_arrived_TRELLIS_FF_Q.Q
+   setup  0.00  5.86 Source controller.phy_dq_out_TRELLIS_FF_Q.DI
+
+memory_clk                                           167.00       158.86     -0.31  FAIL
+clk-to-q  0.46  0.46 Source arbiter.burst_selected_LUT4_D_Z_TRELLIS_FF_DI.Q
+ routing  0.87  5.22 Net arbiter.burst_chosen (69,61) -> (71,59)
+   setup  0.00  6.30 Source arbiter.burst_selected_LUT4_D_Z_TRELLIS_FF_DI.DI
+1.71 ns logic, 4.59 ns routing
+```
+
+| | Run 41 (f968592) | Run 47 |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 158.4 / 154.7 / 158.4 / 157.0 | 158.9 / 170.7 / 160.9 / 165.3 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 164.4 / 172.2 / 169.5 / 173.0 | 169.2 / 171.4 / 177.1 / 190.2 |
+| limiting path, seeds 1 / 2 / 3 / 4 | FIFO / controller / FIFO / FIFO | arbiter / write data multiplexer / arbiter / arbiter |
+| LUT cells and flip-flops | 6,744 and 7,134 | 7,301 and 7,710 |
+| block RAMs | 19 | 22 |
+| bus efficiency, memory testbench and controller testbench | 92.9 % and 90.7 % | 92.9 % and 90.7 % |
+| longest capture burst service, fullest capture FIFO | 384 cycles, 52 words | 384 cycles, 52 words |
+
+The staging registers of the three write data FIFOs take 384 flip-flops and
+their multiplexers, and the 18-bit mode of the registered block RAM takes one
+more block RAM per FIFO. The memory testbench counted 232,290 data cycles in
+its efficiency window against 232,267 before, because a write requester's
+level and reserved words now fall in the same cycle.
+
+At 271d4df the memory unit tests pass 20 of 20, the cell testbenches and the
+lint pass on both variants, and the top-level testbench passes 47 of 47 cases.
+The cell testbench failed on each of four planted faults of the staged FIFO
+(five words staged, two words staged, the empty flag of the plain FIFO, the
+wrong staging register shown), and the requester's check stopped the memory
+testbench on a copy that staged one word. The whole board design of 271d4df
+synthesizes to 149 block RAMs (146 at f968592) and 55,375 flip-flops, and its
+crossing check (1,531 bits, all through library cells) and clock plan check
+pass. It was not placed and routed for this record.
+
 ## Not met and not checked
 
-The target of 167 MHz is not met on any seed. The committed state reaches
-156.4 to 160.3 MHz. On seeds 1 to 3 the limit is the read of a decimated
-writer's data FIFO into the arbiter, a block RAM of `cell_fifo_async` read
-without its output register, 5.05 ns from the clock and 1.2 to 1.4 ns of
-routing with no logic. That cell has no registered-output option, and the
-arbiter cannot take the word any closer to the memory. On seed 4 the limit is
-the SDRAM controller's command choice.
-
-With the decimated write data FIFOs read through an output register (run 39, a
-change to `cell_fifo_async` and the lane requester that is not in the
-repository), the limit moves to the SDRAM controller on every seed: the
-command flags through the command choice into the command pipeline or the row
-compare, six LUTs and 4.5 to 4.9 ns of routing. The memory subsystem then
-reaches 159.3, 160.8 and 152.0 MHz, so 167 MHz also needs the controller's
-command choice taken from registers formed a cycle earlier.
-
-Every seed of runs 34 to 40 meets the 125 MHz of the board out of context, and
-the core clock meets 67 MHz in every run. No hold violation was reported.
+The target of 167 MHz is met on seed 2 only (170.7 MHz in run 47). Seeds 1, 3
+and 4 reach 158.9, 160.9 and 165.3 MHz, each limited by the arbiter: the
+choice of S from the capture winner through the lane winner into
+`burst_selected`, and the lane winner's fields into `offer_burst_address`,
+five to six LUTs with 0.5 to 1.5 ns of routing per net. The same RTL without
+the initialization flags met on seeds 2 and 4 (run 46), which shows how much
+placement moves these figures. nextpnr reports only the worst path of each
+clock, so the margin of the controller and the requesters in run 47 is known
+only to be above that of the arbiter.
 
 The I/O register paths, the crossing delays between the clocks and hold times
-at the pads are not covered by an out-of-context run, and the whole design was
-not placed and routed with these changes. The DP16KD instantiation of the board
-cells is not simulated in the repository. The DP16KD stand-in of the netlist
-smoke test rejects output registers, so `make netlist-smoke` stops at the
-descriptor memory until it models them. A check outside the repository
-simulated the synthesized board cells (four dual-port and two single-port
-configurations) against the silicon cells with that stand-in extended by an
-output register, and found them equal on 149,259 words. It failed as expected
-on a copy with the byte enables of the 18-bit mode cut to one and on a copy
-without the output register.
+at the pads are not covered by an out-of-context run. The DP16KD instantiation of the board cells is not simulated in the
+repository. The DP16KD stand-in of the netlist smoke test rejects output
+registers, so `make netlist-smoke` stops at the descriptor memory until it
+models them. A check outside the repository simulated the synthesized board
+cells (four dual-port and two single-port configurations) against the silicon
+cells with that stand-in extended by an output register, and found them equal
+on 149,259 words. It failed as expected on a copy with the byte enables of the
+18-bit mode cut to one and on a copy without the output register. The staged
+FIFO of runs 44 to 47 was not part of that check. No hold violation was
+reported in any run.
