@@ -4,22 +4,18 @@ module cell_reset_sync (
     output logic rst_n
 );
 
-    // The stages hold the reset asserted high and the output is inverted.
-    // The board flops take only an active-high asynchronous reset, so the
-    // inversion then cancels the one synthesis puts in front of every reset
-    // input, and the reset net starts at the last stage and not at a LUT.
     (* keep *) logic sync_stage0;
     logic sync_stage1;
 
     always_ff @(posedge clk or negedge async_rst_n)
         if (!async_rst_n) begin
-            sync_stage0 <= 1'b1;
-            sync_stage1 <= 1'b1;
-        end else begin
             sync_stage0 <= 1'b0;
+            sync_stage1 <= 1'b0;
+        end else begin
+            sync_stage0 <= 1'b1;
             sync_stage1 <= sync_stage0;
         end
 
-    assign rst_n = ~sync_stage1;
+    assign rst_n = sync_stage1;
 
 endmodule
