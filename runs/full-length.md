@@ -4,8 +4,9 @@ The full-length cases of the top-level testbench (`tests/tb/cases_full.cpp`,
 run by `make full`) drive `paff_top` with the board cells at 1920 x 1080, with
 the 1080i line and field timing of SMPTE 274M on all three ports, the drifting
 pixel clocks of the testbench and the model comparison on every record. The
-figures come from the third launch, on commit e4a708b (the RTL of abf4360 with
-the testbench of e4a708b). Each launch built the device testbench with
+tables below come from the third launch, on commit e4a708b (the RTL of abf4360
+with the testbench of e4a708b), and the section on launch 4 repeats them on
+114089b. Each launch built the device testbench with
 `make -C tests/tb device` in a worktree of its commit and ran one case to a
 process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 
@@ -14,6 +15,7 @@ process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 | 1 | testbench files of 89dffa7 on the RTL of deaf37c | all but `full_edges` | stopped at 10 to 50 ms of simulated time, `full_ring` because it cannot finish, the rest for speed |
 | 2 | 89dffa7 (RTL of 8924a89) | all seven | `full_static` failed at 140.5 ms on a testbench time-out, the others were stopped at 20 to 80 ms |
 | 3 | e4a708b (RTL of abf4360) | all seven | six passed, `full_ring` stopped after its first part |
+| 4 | 114089b | all seven, and `full_ring` on the silicon cells | six passed on the board cells, `full_ring` passed on the silicon cells |
 
 ## Simulation speed and plan
 
@@ -134,16 +136,53 @@ gap.
 
 ## Ring
 
-`full_ring` was started with the others in launch 3 and stopped at 440.2 ms
-of simulated time (7,343 s of wall time), 13 picture periods into the fill of
-the ring of channel 0. Up to then lane 0 was held, and lanes 1 and 2 recorded
-pictures 0 to 10 each, all matching the model and none missed, at 1,764,727
-to 1,783,487 lane cycles.
+In launch 3, `full_ring` stopped at 440.2 ms of simulated time (7,343 s of
+wall time), 13 picture periods into the fill of the ring of channel 0.
 
-The pause, the `PORT_STATUS` and `RING_STATUS` readings at the full ring, the
-resume after two slots and the missed count of the resumed record were
-therefore not seen at full size. They are covered at 256 x 64 by
-`ring_full_resume` of the short cases, where the ring holds the same 21 slots.
+Launch 4 ran `full_ring` on both cell variants. On the silicon cells it
+finished in 2,218 s (1,547.8 ms simulated, about 700 us/s), because the
+behavioral column cells simulate about six times faster than the board's
+CCU2C models. `tests/full/run.sh` now runs it on the silicon cells as
+`silicon_full_ring` beside the board cases. The board run reached 1,053.6 ms
+in 8,384 s (about 125 us/s) and was still running when this record was
+written.
+
+```
+  ring of channel 0 full: pause at count 21, 700.1 ms, RING_STATUS 20 committed 0 free
+  lane 0 enabled at 700.1 ms, two slots read at 770.6 ms, resume at count 24, 800.1 ms
+  ring: 3 pictures skipped while full, marked as missed 3 in the record of count 24
+  bus: 19 steady windows of 1250000 cycles, efficiency 82.89 % mean, 75.85 % lowest (needed 56.8 %, aim 61.7 %)
+case full_ring: passed (1547774 us simulated, 1339083890 steps, 2217.9 s)
+```
+
+Lanes 1 and 2 recorded all 27 pictures and lane 0 24 of them (0 to 20, then
+24 to 26 after the gap), every record matching the model. No picture was
+missed while the ring had room. Capture paused at a picture boundary (event 3
+at count 21), resumed after the lane had read two slots (event 4 at count
+24), and the resumed record carries a missed count of 3. Lanes under full
+capture took 1,764,727 to 1,880,815 cycles a picture (28.2 to 28.3 pictures
+per second at 50 MHz).
+
+## Launch 4
+
+Launch 4 ran `make full` (seven processes) in a worktree of 114089b, with the
+faster CCU2C simulation model, on a machine that also ran four place-and-route
+seeds. The lane and bus figures equal those of launch 3 to within the drift of
+the pixel clocks.
+
+| Case | Simulated | Wall | Lane cycles under full capture | Bus efficiency, mean and lowest | Result |
+|---|---|---|---|---|---|
+| `full_static` | 178.6 ms | 1,471 s | 1,764,747 to 1,831,687 | 89.46 %, 86.27 % | passed |
+| `full_vertical` | 251.5 ms | 2,052 s | 1,764,747 to 1,865,771 | 89.43 %, 86.27 % | passed |
+| `full_pan` | 251.5 ms | 2,067 s | as `full_vertical` | 89.43 %, 86.27 % | passed |
+| `full_cut` | 251.5 ms | 2,028 s | as `full_vertical` | 89.43 %, 86.27 % | passed |
+| `full_edges` | 251.5 ms | 2,059 s | as `full_vertical` | 89.43 %, 86.27 % | passed |
+| `full_source` | 235.7 ms | 1,906 s | 1,764,747 to 1,829,191 | 86.92 %, 62.46 % | passed |
+| `full_ring`, silicon cells | 1,547.8 ms | 2,218 s | 1,764,727 to 1,880,815 | 82.89 %, 75.85 % | passed |
+
+Lane 2 is again the slowest, at 27.4 pictures per second in the sequence
+cases, against ten needed. `full_source` records 0/0/0, 1/1/0, 3/3/1, 6/5/1
+and 7/6/0 on every channel, as before.
 
 ## Failures and fixes
 
@@ -163,10 +202,10 @@ design was not at fault.
 
 ## Not run or not checked
 
-* `full_ring` was not run to its end (see Ring).
-* Only the board cells were simulated at full size. The silicon cell variant,
-  the synthesized netlist and the R2 search ranges were not run at full size.
-* Launch 3 ran the RTL of abf4360. Later RTL changes are not covered.
+* In launch 4 the board variant of `full_ring` had not finished when the
+  record was written. The ring fill at full size was run to its end on the
+  silicon cells only.
+* The synthesized netlist and the R2 search ranges were not run at full size.
 * The short cases of `make tb` (27 design cases) were run once on the build
   of launch 3 to check the changed video source at the short formats, and
   all passed. The self-test `self_video_1080i` passes in 0.2 s.
