@@ -55,7 +55,9 @@ Other targets, outside CI:
 
 Figures come from the commits named in each row and in the `runs/` records.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52 and d9c0959, all passing.
+b70966d, 823fb52, d9c0959 and 114089b, all passing. At 114089b it took 750 s
+(12 min 30 s) on a machine that also ran one full-length simulation and a
+testbench build.
 
 | Requirement | State |
 |---|---|
@@ -66,44 +68,45 @@ b70966d, 823fb52 and d9c0959, all passing.
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants |
 | Top-level testbench against the model | 47 of 47 cases pass at 5ec21f6: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
-| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on e4a708b with 1080i timing on all three ports: lanes 1.76 to 1.86 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second against 10), bus efficiency 89.4 % in steady windows (56.8 % needed); the ring-fill case was run to 440 ms only (`runs/full-length.md`) |
+| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` at 5330cf9, trace unit 130 of 131 lines (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (5ec21f6), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every routed seed (`runs/pnr-5.md`) |
 | External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every routed seed (`tools/io_budget.py`, `runs/pnr-5.md`) |
-| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 156.4 to 160.3 MHz over four seeds against 167, not met (`runs/ooc-*.md`) |
-| Full-size synthesis and pack | 55,853 of 83,640 LUT positions (66.8 %), 54,610 FF, 146 EBR, 36 multipliers, 145 I/O (seed 1 of f968592, `runs/pnr-5.md`) |
-| Full-size place and route | seeds 1 to 4 of f968592 routed with router1 on static placements, 9 to 12.5 minutes of routing each, after seeds of 972d2d1 and 5ec21f6 (`runs/pnr-5.md`) |
-| Clocks in the routed design (f968592) | the committed seed 1 meets every clock without `--timing-allow-fail`: core 75.6 MHz (target 50), memory 126.3 (125), pixel 101.1, 116.1 and 98.3 (74.25), fifo 95.4 (60), no hold violation, routed crossing and I/O checks pass. Seeds 2 to 4 meet every clock but memory (100.6 to 120.0 MHz) |
+| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 158.9 / 170.7 / 160.9 / 165.3 MHz on seeds 1 to 4 against 167 (21b50cd, again at 9dddc31), met on seed 2 only (`runs/ooc-*.md`) |
+| Full-size synthesis and pack | 28,239 LUT4, 55,375 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (114089b, `runs/pnr-6.md`) |
+| Full-size place and route | seeds 1 to 4 of 114089b routed with router1 on static placements, 7 to 17 minutes of routing each (`runs/pnr-6.md`) |
+| Clocks in the routed design (114089b) | not met on the committed seed. Seed 3 meets every clock without `--timing-allow-fail`: core 71.1 MHz (target 50), memory 131.8 (125), pixel 93.0, 109.1 and 107.2 (74.25), fifo 100.1 (60), no hold violation, routed crossing and I/O checks pass. Seeds 1, 2 and 4 meet every clock but memory (101.95, 93.93, 85.40 MHz) (`runs/pnr-6.md`). Seed 1 of f968592 met every clock (`runs/pnr-5.md`) |
 
 ## Known issues
 
-1. **The memory clock meets on the committed seed only.** Seed 1 of
-   f968592 meets every clock, the memory clock at 126.34 MHz against 125
-   (0.09 ns of slack), but seeds 2 to 4 reach only 100.6 to 120.0 MHz
-   (`runs/pnr-5.md`), so the release bar (the committed seed and one of
-   three others, without `--timing-allow-fail`) is not met. Every miss ends
-   in the SDRAM controller's command choice, 7 to 9 LUTs into
-   `command_pipe_address` or `refresh_due_next`, whose terms are not yet
-   registered a cycle ahead as the arbiter's are. Four rounds of fixes
-   raised the best seed from 116.5 MHz (6ced27c) to 119.8 (972d2d1), 122.35
-   (5ec21f6) and 126.34 (f968592).
-2. **The memory subsystem misses its out-of-context target.** It reaches
-   156.4 to 160.3 MHz over four seeds against 167. Three seeds end on the
-   read of the decimated write data FIFO, a block RAM without output
-   register, and one on the controller's command choice
-   (`runs/ooc-memory.md`). An output register option for `cell_fifo_async`
-   was tried outside the repository only.
+1. **The memory clock misses on the committed seed.** At 114089b seed 3
+   meets every clock (memory 131.77 MHz against 125), but the committed seed
+   1 reaches 101.95 MHz and seeds 2 and 4 93.93 and 85.40 (`runs/pnr-6.md`),
+   so the release bar (the committed seed and one of three others, without
+   `--timing-allow-fail`) is not met. The misses end in the SDRAM
+   controller's `a_finishing` term, formed from the issue flags of the same
+   cycle and spread between the lanes and the SDRAM pins (seeds 1 and 4), and
+   in the memory reset net, which leaves its synchronizer through an
+   inverter LUT (seed 2). Neither fix has been made. A synchronizer with
+   high stages that removes the LUT (9dddc31) was reverted because a
+   simulator starting every flop at zero released the resets early and
+   chained reset synchronizers failed the crossing check.
+2. **The memory subsystem misses its out-of-context target** on three of four
+   seeds: 158.9 / 170.7 / 160.9 / 165.3 MHz against 167, limited by the
+   arbiter's choice at S into `burst_selected` (seeds 1, 4) and the lane
+   winner's fields into `offer_burst_address` (seed 3)
+   (`runs/ooc-memory.md`, runs 41 to 47).
 3. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
-4. **The full-size ring fill has not been run to its end.** `full_ring`
-   needs about 1.55 s of simulated time (about 7 hours) and was stopped 13
-   picture periods into the fill, so the pause, the resume and the gap count
-   were not seen at 1920 x 1080. `ring_full_resume` covers them at 256 x 64.
-   The full-length runs used the RTL of abf4360, not the later timing fixes.
+4. **The full-size ring fill ran to its end on the silicon cells only.**
+   `full_ring` passed on the silicon cells at 114089b in 37 minutes. On the
+   board cells it runs at about 125 us/s and needs about 3.5 hours, and its
+   last run had reached 1,053.6 ms when the record was written
+   (`runs/full-length.md`).
 5. **The netlist smoke test runs one case and only outside CI.** It takes
    about 40 minutes, most of it the Verilator build of the netlist.
 6. **The second release (R2) was synthesized and timed only out of context**
@@ -147,12 +150,19 @@ b70966d, 823fb52 and d9c0959, all passing.
     winner and S. No case reaches it, and the release itself is correct.
 16. **The SDRAM controller keeps an unused `warm_reset` port** with a lint
     waiver, since every initialization after the first now precharges early.
+    Removing it also removes `memory_reset_commanded` from the top level and
+    the clock and reset unit, which was not done.
 17. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-18. **The test command takes 20 min 52 s** from a clean checkout (d9c0959,
-    on an otherwise idle machine), just over the 20 minutes aimed at, and 22
-    to 24 minutes with place-and-route jobs alongside. The Verilator build of
-    the board top-level testbench takes 11.5 minutes of it while the other
-    targets compete for the cores, and the board column cell's CCU2C models
-    make each board case about ten times slower than on the silicon cells.
+18. **The test command's time depends on the machine's load.** It took
+    20 min 52 s from a clean checkout at d9c0959 on an idle machine and 750 s
+    at 114089b (with the faster CCU2C simulation model and the longest
+    targets started first) on a machine running one other simulation. The
+    board column cell's CCU2C models still make each board case several
+    times slower than on the silicon cells.
+19. **A multithreaded Verilator build of the top-level testbench**
+    (`--threads 4`) gave records that differed from run to run, so every
+    testbench is built single-threaded. The cause was not found, and lint
+    reports no blocking assignment in sequential logic and no multiple
+    driver.
