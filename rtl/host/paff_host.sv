@@ -60,24 +60,27 @@ module paff_host #(
     input  logic [2:0][71:0] trace_vector
 );
 
-    // reset of the other domain, sampled as data
-    logic core_running;
-    logic fifo_running;
+    // Reset of the other domain, sampled as data. It is taken high-true, as the
+    // reset synchronizer's stages hold it, so no gate comes before the first stage.
+    logic core_held, fifo_held;
+    logic core_running, fifo_running;
 
-
-    cell_sync_bit #(.RESET_VALUE(1)) core_reset_sync (
+    cell_sync_bit #(.RESET_VALUE(0)) core_reset_sync (
         .clk   (fifo_clk),
         .rst_n (fifo_rst_n),
-        .d     (core_rst_n),
-        .q     (core_running)
+        .d     (~core_rst_n),
+        .q     (core_held)
     );
 
-    cell_sync_bit #(.RESET_VALUE(1)) fifo_reset_sync (
+    cell_sync_bit #(.RESET_VALUE(0)) fifo_reset_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (fifo_rst_n),
-        .q     (fifo_running)
+        .d     (~fifo_rst_n),
+        .q     (fifo_held)
     );
+
+    assign core_running = ~core_held;
+    assign fifo_running = ~fifo_held;
 
     // fifo domain
     logic        receive_valid;

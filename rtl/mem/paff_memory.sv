@@ -69,7 +69,6 @@ module paff_memory (
     output logic [2:0]         ring_paused,
     output logic [2:0][31:0]   missed_total,
     output logic               memory_ready,
-    input  logic               warm_reset,
 
     // register bus, core domain
     input  logic               bus_request,
@@ -172,7 +171,6 @@ module paff_memory (
     paff_sdram_controller controller (
         .clk            (memory_clk),
         .rst_n          (controller_rst_n),
-        .warm_reset     (warm_reset),
         .burst_valid    (burst_valid),
         .burst_ready    (burst_ready),
         .burst_write    (burst_write),

@@ -14,10 +14,6 @@ module paff_sdram_controller #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    // no longer read, every reset after the first initialization precharges early
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic        warm_reset,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // bursts from the arbiter
     input  logic        burst_valid,
@@ -136,6 +132,7 @@ module paff_sdram_controller #(
     logic quiet, row_changed;
     logic go_precharge_all, go_refresh, go_mode;
     logic go_write, go_read, go_a_precharge, go_a_activate;
+    logic go_column, go_finish;
     logic go_b_precharge, go_b_activate;
     logic a_busy;
     logic all_idle;
@@ -186,6 +183,8 @@ module paff_sdram_controller #(
             go_mode <= 1'b0;
             go_write <= 1'b0;
             go_read <= 1'b0;
+            go_column <= 1'b0;
+            go_finish <= 1'b0;
             go_a_precharge <= 1'b0;
             go_a_activate <= 1'b0;
             go_b_precharge <= 1'b0;
@@ -201,6 +200,8 @@ module paff_sdram_controller #(
 
             go_write <= a_column_ready && a_write;
             go_read <= a_column_ready && !a_write;
+            go_column <= a_column_ready;
+            go_finish <= a_column_ready && a_last_command;
             go_a_precharge <= a_precharge_ready;
             go_a_activate <= a_activate_ready;
             a_busy <= a_column_ready || a_precharge_ready || a_activate_ready;
@@ -243,9 +244,11 @@ module paff_sdram_controller #(
             row_changed <= issue_activate || promote || burst_accept;
         end
 
+    // A column command comes only after a cycle without a command or a promotion, so the last
+    // command flag is the same in the candidate's cycle and at the issue.
     logic column_issue, a_finishing;
-    assign column_issue = issue_read || issue_write;
-    assign a_finishing = column_issue && a_last_command;
+    assign column_issue = quiet && go_column;
+    assign a_finishing = quiet && go_finish;
 
     // registered because its terms change only at a column command or a promotion
     logic [7:0] column_mask;
@@ -378,9 +381,11 @@ module paff_sdram_controller #(
                 a_started <= 1'b1;
 
             // a finished burst leaves A empty for one cycle, and B moves up in the next
-            if (a_finishing) begin
+            if (a_finishing)
                 a_valid <= 1'b0;
-            end else if (promote) begin
+
+            // only with A empty, so never beside a column command
+            if (promote) begin
                 a_valid <= 1'b1;
                 a_bank <= b_bank;
                 a_select <= b_select;
@@ -405,7 +410,7 @@ module paff_sdram_controller #(
             a_last_command <= a_next_last;
         end
 
-        if (!a_finishing && promote) begin
+        if (promote) begin
             a_write <= b_write;
             a_row <= b_row;
             a_block <= b_block;
@@ -743,6 +748,12 @@ module paff_sdram_controller #(
         if (burst_valid && burst_ready
             && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
             $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);
+
+    // the early column and last flags, and a promotion only with A empty
+    always @(posedge clk)
+        if (rst_n && (go_column != (go_read || go_write) || (column_issue && go_finish != a_last_command)
+                      || (column_issue && !a_valid) || (promote && column_issue)))
+            $error("column flags formed ahead differ from the issue");
 
     // the pin code is an or of the issue flags
     always @(posedge clk)

@@ -26,9 +26,8 @@ module paff_clock_reset (
     output logic [7:0]  reset_done_sequence,
     output logic [15:0] reset_done_address,
 
-    // sdram initialized, core domain, and a memory reset by command
+    // sdram initialized, core domain
     input  logic        memory_ready,
-    output logic        memory_reset_commanded,
 
     // clock monitors, memory domain
     output logic [2:0]  pixel_clock_stopped,
@@ -264,12 +263,9 @@ module paff_clock_reset (
     assign clock_status   = {running, locked_seen};
 
     always_ff @(posedge clk_25m or negedge controller_rst_n)
-        if (!controller_rst_n) begin
-            memory_reset_commanded <= 1'b0;
-            reset_active           <= '1;
-        end else begin
-            memory_reset_commanded <= wait_memory && (state == PULSE || state == SETTLE);
-            reset_active           <= reset_asserted;
-        end
+        if (!controller_rst_n)
+            reset_active <= '1;
+        else
+            reset_active <= reset_asserted;
 
 endmodule

@@ -73,7 +73,6 @@ module paff_top #(
     logic [7:0]  reset_done_sequence;
     logic [15:0] reset_done_address;
     logic        memory_ready;
-    logic        memory_reset_commanded;
 
     assign pixel_clk = {video2_pclk, video1_pclk, video0_pclk};
 
@@ -98,7 +97,6 @@ module paff_top #(
         .reset_done_sequence    (reset_done_sequence),
         .reset_done_address     (reset_done_address),
         .memory_ready           (memory_ready),
-        .memory_reset_commanded (memory_reset_commanded),
         .pixel_clock_stopped    (pixel_clock_stopped),
         .fifo_clock_stopped     (fifo_clock_stopped),
         .clock_status           (clock_status),
@@ -452,7 +450,6 @@ module paff_top #(
         .ring_paused                   (ring_paused),
         .missed_total                  (missed_total),
         .memory_ready                  (memory_ready),
-        .warm_reset                    (memory_reset_commanded),
         .bus_request                   (bus_request),
         .bus_write                     (bus_write),
         .bus_address                   (bus_address),

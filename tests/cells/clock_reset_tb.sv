@@ -40,7 +40,6 @@ module clock_reset_tb;
     logic [7:0]  reset_done_sequence;
     logic [15:0] reset_done_address;
     logic        memory_ready = 1'b1;
-    logic        memory_reset_commanded;
     logic [2:0]  pixel_clock_stopped;
     logic        fifo_clock_stopped;
     logic [4:0]  clock_status;

@@ -59,6 +59,7 @@ plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_wo
 plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
 plant queue-free-ahead paff_arbiter.sv "s/ + 2'(burst_selected) < 2'(QUEUE_DEPTH);/ < 2'(QUEUE_DEPTH);/"
+plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
 plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
 
 echo "$passed passed, $failed failed"

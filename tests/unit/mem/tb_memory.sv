@@ -68,7 +68,6 @@ module tb_memory;
     logic [2:0]       ring_paused;
     logic [2:0][31:0] missed_total;
     logic             memory_ready;
-    logic             warm_reset = 1'b0;
 
     logic        bus_request = 1'b0;
     logic        bus_write = 1'b0;

@@ -68,7 +68,6 @@ module tb_sdram_controller;
     ) controller (
         .clk            (clk),
         .rst_n          (rst_n),
-        .warm_reset     (1'b0),
         .burst_valid    (burst_valid),
         .burst_ready    (burst_ready),
         .burst_write    (burst_write),
