@@ -65,6 +65,13 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 45 | full registered in `cell_fifo_async`, token sum registered, timer flags in the controller | 165.2 / 167.5 / 162.5 / 152.0 | 199.8 / 196.5 / 182.4 / 174.4 | controller timer flag behind the load (seed 1), fetch through the pop into the enable of 32 output flip-flops (seeds 3, 4) |
 | 46 | write data FIFO shows its oldest word and is popped in the cycle after the fetch | 154.4 / 167.4 / 164.1 / 171.5 | 182.3 / 166.6 / 171.1 / 183.3 | controller initialization counter (seed 1), arbiter lane winner fields (seed 3) |
 | 47 | initialization ends flagged a cycle ahead, committed state | 158.9 / 170.7 / 160.9 / 165.3 | 169.2 / 171.4 / 177.1 / 190.2 | arbiter: S choice into `burst_selected` (seeds 1, 4), lane winner fields into `offer_burst_address` (seed 3), write data multiplexer (seed 2) |
+| 48 | arbiter of 74166ba on the working tree of 9b9ca6b before its reset synchronizer change | 172.5 / 178.4 / 165.7 / 171.6 | 181.9 / 172.1 / 189.2 / 209.0 | arbiter: interlock through the capture round-robin into `blocked_after` (seed 3), `queue_free` through `burst_selected` into `queue_free` (seed 4) |
+| 49 | requester fields sampled per group and merged a cycle later, lane burst flagged a cycle ahead when it is the only winner | 172.5 / 169.6 / 173.1 / 172.0 | 177.5 / 168.7 / 172.6 / 186.3 | read data FIFO push (seed 1), capture writer decision (seed 2), controller precharge flags (seed 3), interlock into `blocked_after` (seed 4) |
+| 50 | committed state at 9b9ca6b | 165.7 / 151.8 / 168.2 / 174.4 | 186.4 / 187.0 / 194.1 / 176.7 | arbiter: turn counter into `offer_burst_address` (seeds 1, 3), `queue_free` through `burst_selected` (seed 2), write completion into `blocked_after` (seed 4) |
+| 51 | run 49 on 9b9ca6b | 163.1 / 151.1 / 168.1 / 159.7 | 178.1 / 196.4 / 178.8 / 169.0 | arbiter: interlock through the candidates into the lane burst flag, six LUTs (seed 1), `s_channel` into the descriptor read address (seed 2), write data multiplexer (seed 4) |
+| 52 | lane burst flag split from a flag for no winner above it, descriptor read from S registers, write data source one-hot | 176.7 / 175.1 / 163.9 / 170.4 | 185.6 / 162.0 / 172.0 / 190.0 | arbiter: interlock through the capture round-robin into `blocked_after`, six LUTs (seeds 3, 4) |
+| 53 | last pick of each round-robin group one-hot | 175.8 / 178.4 / 164.5 / 179.4 | 192.7 / 190.5 / 155.2 / 186.4 | capture writer decision (seeds 1 to 3), request words of a reference reader into its eligibility compare (seed 4) |
+| 54 | run 53 with the debug source decoded without `inside` | 174.5 / 170.6 / 180.0 / 158.5 | 199.8 / 170.9 / 178.2 / 194.7 | arbiter: table write-back enable of `reading`, three LUTs with two 2.1 ns nets (seed 4), capture writer decision (seeds 1, 3) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -349,3 +356,114 @@ on 149,259 words. It failed as expected on a copy with the byte enables of the
 18-bit mode cut to one and on a copy without the output register. The staged
 FIFO of runs 44 to 47 was not part of that check. No hold violation was
 reported in any run.
+
+## Runs 48 to 54
+
+Runs 48 and 50 repeat the arbiter of 74166ba, first on the working tree that
+became 9b9ca6b and then on 9b9ca6b itself. The arbiter limits them on three
+paths of five or six LUTs with 0.4 to 1.3 ns per net: the turn counter of the
+lane requesters through the ten-way multiplexer of their fields into
+`offer_burst_address`, the loop from `queue_free` through `capture_found`,
+`burst_chosen` and `burst_selected` back into `queue_free`, and the interlock
+loop from `selected` and `blocked` through the candidates and the round-robin
+into `blocked_after`.
+
+Each fix is a retiming that leaves every output of the arbiter unchanged in
+every cycle, so neither the requesters, the lanes nor the controller see a
+change and no document changes. The fields of the requester in turn are
+sampled per group with the one-hot turn, the other groups at zero, and are
+merged by an or in the cycle in which the winner's fields were copied before.
+Each step is two LUTs deep. The lane winner is now registered only in cycles
+that do not follow a capture write held back by the queue, and a second flag
+is set when no capture, ring or release winner exists, so `burst_chosen` and
+`burst_selected` are one LUT each behind `queue_free`. `winner_capture_write`
+can only be set together with `winner_capture_valid`, because it is formed
+from the capture pick, and it now has a reset. In runs 49 and 51 a single flag
+carried both conditions, and its input became six LUTs deep (run 51, seed 1).
+
+Run 51 showed two more arbiter paths. The descriptor memory was addressed by
+`read_pointer[s_channel]` behind the S registers, and on seed 2 that address
+took 3.05 ns on one net after two LUTs. The read address and enable are now
+registered as S is loaded, from the ring winner. The interlock leaves the
+channel's read pointer unchanged from two cycles before S until its operation
+reaches W, so the address is the one at the read pointer in S. The source of
+the write data is decoded one-hot from `fetch_tag`, so the write data
+multiplexer is an and-or of registers. The interlock loop then limited seeds 3
+and 4 of run 52. The last pick of each round-robin group is now kept one-hot,
+so each pick tests its candidate against each of the two others with one flag
+of the order.
+
+The arbiter checks every equivalence in every cycle of a simulation. It keeps
+the previous lane winner flag and `capture_waiting` for the checks only and
+compares both choices with their previous form, compares the picks with the
+previous round-robin on the binary last pick, checks the descriptor read
+against the operation and the read pointer in S, the turn counter against its
+one-hot form, and the write data sources for exactly one. The memory
+testbench stopped on each check on a copy with a planted fault: the lane burst
+flag without the held capture write, the flag for no winner above it without
+the releases, the capture write flag taken from the message kinds alone, the
+queued choice without the capture writes, the one-hot turn reset one place
+off, one order flag of the round-robin swapped, the binary last pick stored in
+the one-hot register, the descriptor address taken at the capture winner's
+pointer, the read enable without the capture priority and the debug source
+decoded one tag short. A harness outside the repository ran the arbiter of
+9b9ca6b beside the new one in the memory testbench and compared all 30 outputs
+in every cycle. It found no difference in the silicon, board and efficiency
+runs, and it stopped on `burst_words` on a copy that gave the debug port two
+words.
+
+Runs 53 and 54 have the same logic. Run 54 decodes the debug source without
+`inside`, which Icarus does not support, and its netlist is placed
+differently. Seed 3 moved from 164.5 to 180.0 MHz and seed 4 from 179.4 to
+158.5 MHz. The arbiter limits seed 4 in run 54 on the enable of `reading` in the
+table write-back, decoded from `w_channel` in three LUTs, of which two nets
+take 2.10 and 2.23 ns. On seeds 1 and 3 the capture writer's decision limits,
+a carry chain from the staging buffer's write pointer, and on seed 2 the
+interlock loop at 170.6 MHz.
+
+Lines from the report of run 50, seed 1, and of run 54, seed 4:
+
+```
+memory_clk                                           167.00       165.70     -0.05  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.burst_lead_TRELLIS_FF_Q.Q
+     setup  0.00  6.03 Source arbiter.offer_burst_address_TRELLIS_FF_Q_13.DI
+1.50 ns logic, 4.53 ns routing
+
+memory_clk                                           167.00       158.48     -0.32  FAIL
+   routing  2.10  3.32 Net arbiter.d_channel_operation_TRELLIS_FF_DI_Q[2] (56,44) -> (46,64)
+   routing  2.23  5.76 Net lane[1].offer_crossing.request_LUT4_D_1_Z_LUT4_D_1_Z[1] (46,64) -> (56,47)
+     setup  0.00  6.31 Source arbiter.w_new_reading_TRELLIS_FF_DI.CE
+1.08 ns logic, 5.23 ns routing
+```
+
+| | Run 50 (9b9ca6b) | Run 53 | Run 54 |
+|---|---|---|---|
+| memory_clk, seed 1 (MHz) | 165.7 | 175.8 | 174.5 |
+| memory_clk, seed 2 (MHz) | 151.8 | 178.4 | 170.6 |
+| memory_clk, seed 3 (MHz) | 168.2 | 164.5 | 180.0 |
+| memory_clk, seed 4 (MHz) | 174.4 | 179.4 | 158.5 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 186.4 / 187.0 / 194.1 / 176.7 | 192.7 / 190.5 / 155.2 / 186.4 | 199.8 / 170.9 / 178.2 / 194.7 |
+| limiting path, seeds 1 / 2 / 3 / 4 | arbiter / arbiter / arbiter / arbiter | writer / writer / writer / requester | writer / arbiter / writer / arbiter |
+| LUT cells and flip-flops | 7,336 and 7,712 | 7,326 and 7,820 | 7,297 and 7,820 |
+| block RAMs | 22 | 22 | 22 |
+| bus efficiency, memory testbench and controller testbench | 92.9 % and 90.7 % | as run 54 | 92.9 % and 90.7 % |
+| longest capture burst service, fullest capture FIFO | 384 cycles, 52 words | as run 54 | 384 cycles, 52 words |
+
+Runs 48 and 49 were made on a working tree between 74166ba and 9b9ca6b and
+runs 51 to 54 on the sources of 9b9ca6b, each with the arbiter change not yet
+committed. Most of the 108 added flip-flops hold the requester fields sampled
+per group. With the sources of run 54 the memory unit tests pass 21 of 21, the
+lint passes on both variants, the four-state run passes on both variants with
+its two planted faults caught, and the top-level testbench passes 47 of 47
+cases.
+
+### Not met and not checked
+
+The target of 167 MHz is met in run 54 on seeds 1, 2 and 3, and in run 53 on
+seeds 1, 2 and 4. The other seed misses by 0.09 ns (run 53, capture writer)
+and by 0.32 ns (run 54, table write-back enable). The interlock loop is still
+five to six LUTs from `selected` and `blocked` into `blocked_after` and is the
+deepest path left in the arbiter. The equivalences are checked in simulation
+and by the side-by-side harness, not proved formally, so a state that no
+testbench reaches is not covered. The whole board design was not placed and
+routed for this record.
