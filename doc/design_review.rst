@@ -29,11 +29,12 @@ First review
        pointer or handshake word stay below the smaller period of the two
        domains (8.0, 13.47 and 16.67 ns).
      - ``tools/crossings.py`` lists every crossing bit from the netlist and bounds
-       its routed delays on each routed seed. In CI it finds all 1,574
+       its routed delays on each routed seed. In CI it finds all 1,531
        crossing bits of the synthesized design inside library cells, and
        ``tests/checks/run.sh`` shows it failing on an unsynchronized capture
-       and on a planted over-skewed crossing. The routed bound is checked only
-       where a full-size seed has routed (README known issues).
+       and on a planted over-skewed crossing. The routed bound is checked on
+       every full-size seed that routes without a timing error
+       (``runs/pnr-7.md``).
    * - 2
      - At band 0 and ``dyf = -4`` the frame tree reads row ``-7`` as frame row
        0 and the bottom-field tree as frame row 1, so one stored padding row
@@ -64,8 +65,7 @@ First review
        the side that stayed up.
      - ``tests/cells/clock_reset_tb.sv`` and the top-level cases ``reset_pixel``,
        ``reset_memory``, ``reset_core`` and ``reset_fifo``, each in mid-traffic
-       and followed by an access right after the answer. ``reset_memory`` is a
-       listed miss (README known issues).
+       and followed by an access right after the answer.
    * - 5
      - A port inside picture P sees a field-1 VSYNC, aborts P, and then hunts
        for the next one, so it loses picture P+1 whole.
@@ -113,8 +113,9 @@ First review
        56.8 % efficiency and 4.0 M cycles needs 61.7 %. The controller's
        efficiency is derived for the burst mix.
      - The memory section derives 91.6 % for the burst mix, and the memory unit
-       testbench requires 61.7 % on 1920 x 64 pictures. The full-length run
-       with all ports capturing has not been made (README known issues).
+       testbench requires 61.7 % on 1920 x 64 pictures. The full-length runs
+       at 1920 x 1080 with all three ports capturing give 86.9 to 89.5 % and
+       27.4 to 28.3 pictures per second a lane (``runs/full-length.md``).
 
 Second review
 -------------
@@ -326,7 +327,9 @@ and checks that now cover it.
      - Full-length cases of the top-level testbench (``make full``).
      - ``full_static``, ``full_vertical``, ``full_pan``, ``full_cut``,
        ``full_edges`` and ``full_source`` pass (runs/full-length.md).
-       ``full_ring`` was run to 440 ms only and is listed in the README.
+       ``full_ring`` passes on the silicon cells, with the pause at count 21
+       and the resume at count 24. Its run on the board cells is recorded in
+       the same file.
    * - 22
      - The routed SDRAM and bridge interfaces were never read against their
        timing budgets, so a pin whose register was left in the fabric would

@@ -85,7 +85,6 @@ module paff_sdram_controller #(
     logic        burst_accept;
 
     assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
-    assign burst_ready = ready & ~b_valid;
     assign burst_accept = burst_valid && burst_ready;
 
     // bank state and timers, a timer allows its command when zero
@@ -434,6 +433,19 @@ module paff_sdram_controller #(
 
     assign promote = !a_valid && b_valid && !refresh_due;
 
+    // The arbiter's queue takes burst_ready across the die, so it comes from a register
+    // loaded with the next running and slot B states.
+    logic running_next, b_valid_next;
+
+    assign running_next = running || (init_state == INIT_SETTLE && all_idle);
+    assign b_valid_next = burst_accept || (b_valid && !promote);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            burst_ready <= 1'b0;
+        else
+            burst_ready <= running_next && !b_valid_next;
+
     // refresh requests, counted so that a late refresh is never lost
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -748,6 +760,11 @@ module paff_sdram_controller #(
         if (burst_valid && burst_ready
             && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
             $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);
+
+    // the registered burst ready against the slot state
+    always @(posedge clk)
+        if (rst_n && burst_ready != (ready && !b_valid))
+            $error("registered burst ready %0d differs from the slot state", burst_ready);
 
     // the early column and last flags, and a promotion only with A empty
     always @(posedge clk)
