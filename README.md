@@ -55,9 +55,10 @@ Other targets, outside CI:
 
 Figures come from the commits named in each row and in the `runs/` records.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52, d9c0959 and 114089b, all passing. At 114089b it took 750 s
-(12 min 30 s) on a machine that also ran one full-length simulation and a
-testbench build.
+b70966d, 823fb52, d9c0959, 114089b and f29daf4, all passing. At f29daf4 it
+took 1,472 s (24 min 32 s) on a machine that also ran eight place-and-route
+seeds and a full-length simulation, and the landing check of 74166ba took
+707 s.
 
 | Requirement | State |
 |---|---|
@@ -67,38 +68,37 @@ testbench build.
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants |
-| Top-level testbench against the model | 47 of 47 cases pass at 5ec21f6: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
+| Top-level testbench against the model | 47 of 47 cases pass at f29daf4: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
 | Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` at 5330cf9, trace unit 130 of 131 lines (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
-| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (5ec21f6), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every routed seed (`runs/pnr-5.md`) |
-| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every routed seed (`tools/io_budget.py`, `runs/pnr-5.md`) |
-| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 158.9 / 170.7 / 160.9 / 165.3 MHz on seeds 1 to 4 against 167 (21b50cd, again at 9dddc31), met on seed 2 only (`runs/ooc-*.md`) |
-| Full-size synthesis and pack | 28,239 LUT4, 55,375 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (114089b, `runs/pnr-6.md`) |
-| Full-size place and route | seeds 1 to 4 of 114089b routed with router1 on static placements, 7 to 17 minutes of routing each (`runs/pnr-6.md`) |
-| Clocks in the routed design (114089b) | not met on the committed seed. Seed 3 meets every clock without `--timing-allow-fail`: core 71.1 MHz (target 50), memory 131.8 (125), pixel 93.0, 109.1 and 107.2 (74.25), fifo 100.1 (60), no hold violation, routed crossing and I/O checks pass. Seeds 1, 2 and 4 meet every clock but memory (101.95, 93.93, 85.40 MHz) (`runs/pnr-6.md`). Seed 1 of f968592 met every clock (`runs/pnr-5.md`) |
+| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (9b9ca6b, f29daf4), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error (`runs/pnr-7.md`) |
+| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every seed that routed without a timing error (`tools/io_budget.py`, `runs/pnr-7.md`) |
+| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 165.7 / 151.8 / 168.2 / 174.4 MHz on seeds 1 to 4 against 167 (RTL of 9b9ca6b, which 62db93a has), met on seeds 3 and 4. The reverted arbiter and controller of f29daf4 met it on seeds 1, 3 and 4 (`runs/ooc-*.md`) |
+| Full-size synthesis and pack | 28,297 LUT4, 55,377 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (9b9ca6b, `runs/pnr-7.md`) |
+| Full-size place and route | seeds 1, 3 and 4 of 9b9ca6b routed with router1 on static placements, 24 to 31 minutes of routing each on a loaded machine, seed 2 stalled in the static placer's legalisation (`runs/pnr-7.md`) |
+| Clocks in the routed design (9b9ca6b, whose RTL 62db93a has) | met on the committed seed 1 and on seeds 3 and 4 without `--timing-allow-fail`, no hold violation, routed crossing and I/O checks pass. Seed 1: core 74.6 MHz (target 50), memory 125.6 (125), pixel 124.5, 106.3 and 93.5 (74.25), fifo 104.1 (60). Memory reaches 125.6, 126.5 and 127.2 MHz on seeds 1, 3 and 4, 0.04 to 0.14 ns of slack (`runs/pnr-7.md`) |
 
 ## Known issues
 
-1. **The memory clock misses on the committed seed.** At 114089b seed 3
-   meets every clock (memory 131.77 MHz against 125), but the committed seed
-   1 reaches 101.95 MHz and seeds 2 and 4 93.93 and 85.40 (`runs/pnr-6.md`),
-   so the release bar (the committed seed and one of three others, without
-   `--timing-allow-fail`) is not met. The misses end in the SDRAM
-   controller's `a_finishing` term, formed from the issue flags of the same
-   cycle and spread between the lanes and the SDRAM pins (seeds 1 and 4), and
-   in the memory reset net, which leaves its synchronizer through an
-   inverter LUT (seed 2). Neither fix has been made. A synchronizer with
-   high stages that removes the LUT (9dddc31) was reverted because a
-   simulator starting every flop at zero released the resets early and
-   chained reset synchronizers failed the crossing check.
-2. **The memory subsystem misses its out-of-context target** on three of four
-   seeds: 158.9 / 170.7 / 160.9 / 165.3 MHz against 167, limited by the
-   arbiter's choice at S into `burst_selected` (seeds 1, 4) and the lane
-   winner's fields into `offer_burst_address` (seed 3)
-   (`runs/ooc-memory.md`, runs 41 to 47).
+1. **The memory clock meets with 0.04 to 0.14 ns of slack.** At 9b9ca6b the
+   committed seed 1 and seeds 3 and 4 meet every clock, and the worst memory
+   path on each runs from the controller's `burst_ready` at the SDRAM pins
+   through the burst queue's pop into the arbiter next to the lanes. Three
+   later changes (a retimed arbiter, a registered `burst_ready`, per-bank
+   command flags) each missed the memory clock on the committed seed (114.17
+   to 124.19 MHz), because the slot B registers of the controller sit next
+   to the arbiter and their enable still crosses the die twice, so they were
+   reverted in 62db93a. A register slice on the burst interface, which
+   changes the burst latency and the ring pipeline model, was not made
+   (`runs/pnr-7.md`).
+2. **The memory subsystem misses its out-of-context target on seeds 1 and
+   2** at the RTL of 9b9ca6b: 165.7 and 151.8 MHz against 167, limited by
+   the arbiter's turn counter into `offer_burst_address` and by `queue_free`
+   through `burst_selected`. The reverted arbiter and controller of f29daf4
+   met it on seeds 1, 3 and 4 (`runs/ooc-memory.md`, runs 50 and 56).
 3. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -148,21 +148,23 @@ testbench build.
 15. **A simulation check of the arbiter** (release of a slot against the
     read pointer) can fire falsely if a core reset starts between a release
     winner and S. No case reaches it, and the release itself is correct.
-16. **The SDRAM controller keeps an unused `warm_reset` port** with a lint
-    waiver, since every initialization after the first now precharges early.
-    Removing it also removes `memory_reset_commanded` from the top level and
-    the clock and reset unit, which was not done.
-17. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
+16. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-18. **The test command's time depends on the machine's load.** It took
-    20 min 52 s from a clean checkout at d9c0959 on an idle machine and 750 s
+17. **The test command's time depends on the machine's load.** It took
+    20 min 52 s from a clean checkout at d9c0959 on an idle machine, 750 s
     at 114089b (with the faster CCU2C simulation model and the longest
-    targets started first) on a machine running one other simulation. The
-    board column cell's CCU2C models still make each board case several
-    times slower than on the silicon cells.
-19. **A multithreaded Verilator build of the top-level testbench**
+    targets started first) on a machine running one other simulation, 707 s
+    in the landing check of 74166ba and 1,472 s at f29daf4 beside eight
+    place-and-route seeds and a full-length simulation. It was not timed on
+    an idle machine at f29daf4. The board column cell's CCU2C models still
+    make each board case several times slower than on the silicon cells.
+18. **A multithreaded Verilator build of the top-level testbench**
     (`--threads 4`) gave records that differed from run to run, so every
     testbench is built single-threaded. The cause was not found, and lint
     reports no blocking assignment in sequential logic and no multiple
     driver.
+19. **The static placer stalls in its strict legalisation** on some seeds,
+    four of sixteen in `runs/pnr-7.md` and two of eight in `runs/pnr-6.md`,
+    for 55 to 80 minutes until the seed was stopped. The cause was not found,
+    and `make seeds` has no time limit of its own.

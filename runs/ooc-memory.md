@@ -72,6 +72,8 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 52 | lane burst flag split from a flag for no winner above it, descriptor read from S registers, write data source one-hot | 176.7 / 175.1 / 163.9 / 170.4 | 185.6 / 162.0 / 172.0 / 190.0 | arbiter: interlock through the capture round-robin into `blocked_after`, six LUTs (seeds 3, 4) |
 | 53 | last pick of each round-robin group one-hot | 175.8 / 178.4 / 164.5 / 179.4 | 192.7 / 190.5 / 155.2 / 186.4 | capture writer decision (seeds 1 to 3), request words of a reference reader into its eligibility compare (seed 4) |
 | 54 | run 53 with the debug source decoded without `inside` | 174.5 / 170.6 / 180.0 / 158.5 | 199.8 / 170.9 / 178.2 / 194.7 | arbiter: table write-back enable of `reading`, three LUTs with two 2.1 ns nets (seed 4), capture writer decision (seeds 1, 3) |
+| 55 | 0cbf5c3: arbiter of run 54, controller `burst_ready` from a register | 161.5 / 174.5 / 187.1 / 180.1 | 167.8 / 180.8 / 185.9 / 184.9 | controller: activate flag through `activate_bank` into the precharge timer, five LUTs (seed 1) |
+| 56 | f29daf4: activate, precharge, read and write flags registered per bank | 172.95 / 166.14 / 172.32 / 172.83 | 186.4 / 190.7 / 204.6 / 186.3 | controller: `a_column_ready` through `a_busy_next` into the per-bank activate flag, five LUTs (seed 2), capture writer decision (seeds 1, 3, 4) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -467,3 +469,47 @@ deepest path left in the arbiter. The equivalences are checked in simulation
 and by the side-by-side harness, not proved formally, so a state that no
 testbench reaches is not covered. The whole board design was not placed and
 routed for this record.
+
+## Runs 55 and 56
+
+The arbiter of run 54 was committed as ada6a9f. The full-size routes of the
+next commits (`runs/pnr-7.md`) moved `burst_ready` into a register in the
+controller, and run 55 repeats the out-of-context run on 0cbf5c3 with it. The
+arbiter no longer limits any seed, but seed 1 misses at 161.5 MHz on the
+controller's bank timers. The issue flags were combined with `a_select` and
+`b_select` into `activate_bank`, and the precharge timer's next value took
+that and its own `at_least` choice, five LUTs from the activate candidate.
+
+```
+memory_clk                                           167.00       161.47     -0.20  FAIL
+  clk-to-q  0.46  0.46 Source controller.a_activate_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+     setup  0.00  6.19 Source controller.precharge_wait_next_LUT4_Z_1_B_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+1.50 ns logic, 4.69 ns routing
+```
+
+In f29daf4 the controller registers the activate, precharge, read and write
+flags per bank with the other candidates, so a bank's timers load from one
+LUT behind `quiet`. A bank select changes only at a new burst or a
+promotion, which are followed by a cycle without a command, so the per-bank
+flags equal the issue flags and selects of the issue cycle. The controller
+checks them against those in every simulated cycle, and the memory unit tests
+stop on that check with a planted fault (`plant-bank-flags`). Run 56 meets
+the target on seeds 1, 3 and 4. Seed 2 misses by 0.03 ns on the candidate
+side, from `a_column_ready` through `a_busy_next` into the per-bank activate
+flag of slot B.
+
+| | Run 54 (ada6a9f) | Run 55 (0cbf5c3) | Run 56 (f29daf4) |
+|---|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 174.5 / 170.6 / 180.0 / 158.5 | 161.5 / 174.5 / 187.1 / 180.1 | 172.95 / 166.14 / 172.32 / 172.83 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 199.8 / 170.9 / 178.2 / 194.7 | 167.8 / 180.8 / 185.9 / 184.9 | 186.4 / 190.7 / 204.6 / 186.3 |
+| seeds meeting 167 MHz | 1, 2, 3 | 2, 3, 4 | 1, 3, 4 |
+| LUT cells and flip-flops | 7,297 and 7,820 | 7,334 and 7,821 | 7,341 and 7,837 |
+
+With the sources of run 56 the memory unit tests pass 23 of 23 and the lint
+passes on both variants. No hold violation was reported in runs 55 and 56.
+
+The arbiter of runs 51 to 56 and the controller changes of runs 55 and 56
+missed the memory clock of the full device on the committed seed
+(`runs/pnr-7.md`), and 62db93a returned both to their form of 9b9ca6b. The
+committed design therefore has the figures of run 50.
+
