@@ -41,8 +41,8 @@ because a simulator that starts at zero sees no edge on a reset held from
 time zero (the cause of the revert in 114089b). The host link samples the
 other side's reset high-true for the same reason, which cleared the two
 crossing-check failures of the chained form. Synthesis of K gives 28,297
-LUT4 and 55,377 flip-flops, and every reset of the seven largest nets is
-driven by a `sync_stage1` register.
+LUT4 and 55,377 flip-flops, and the eight largest reset nets (300 to 5,789
+reset inputs each) are driven by `sync_stage1` registers.
 
 ```
 K seed 1:  $glbnet$memory_clk   125.00   125.57   0.04
@@ -81,7 +81,7 @@ hold violation, the routed crossing check clean (1,531 bits, 114 words within
 their bounds) and the I/O check within its budgets on each. The memory clock
 has 0.04 to 0.14 ns of slack. Seed 2 stalled in the static placer's strict
 legalisation, as two seeds of H did, and was stopped. The placement and
-routing times of K are three to four times those of J, because the machine
+routing times of K are several times those of J, because the machine
 ran the four seeds of K beside four out-of-context runs, the top-level
 testbench and a full-length simulation.
 
@@ -109,10 +109,10 @@ testbench and a full-length simulation.
 Neither cause of J appears in K. The limit is now the burst queue's pop,
 taken from the controller's `burst_ready` at the SDRAM pins into the
 registered `queue_free` of the arbiter next to the lanes, two nets of 2.4 to
-3.3 ns each. The arbiter change of L does not touch this path, and its
-placements put the arbiter farther from the controller, so L misses on both
-seeds that routed. Seeds 2 and 4 of L were stopped once seed 1 had shown the
-cause, to free the machine for the next run.
+3.3 ns each. The arbiter change of L does not touch this path, and L misses
+on both seeds that routed, by 0.76 and 0.24 ns. Seeds 2 and 4 of L were
+stopped once seed 1 had shown the cause, to free the machine for the next
+run.
 
 In M the registered `burst_ready` removed the first of the two long nets, but
 the slot B registers of the controller, which take the queue head, are
