@@ -55,10 +55,9 @@ Other targets, outside CI:
 
 Figures come from the commits named in each row and in the `runs/` records.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52, d9c0959, 114089b and f29daf4, all passing. At f29daf4 it
-took 1,472 s (24 min 32 s) on a machine that also ran eight place-and-route
-seeds and a full-length simulation, and the landing check of 74166ba took
-707 s.
+b70966d, 823fb52, d9c0959, 114089b, f29daf4 and 62db93a, all passing. At
+62db93a it took 1,294 s (21 min 34 s) on a machine that also ran one
+full-length simulation, and the landing check of 74166ba took 707 s.
 
 | Requirement | State |
 |---|---|
@@ -68,7 +67,7 @@ seeds and a full-length simulation, and the landing check of 74166ba took
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants |
-| Top-level testbench against the model | 47 of 47 cases pass at f29daf4: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
+| Top-level testbench against the model | 47 of 47 cases pass at 62db93a: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
 | Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` at 5330cf9, trace unit 130 of 131 lines (`runs/coverage.md`) |
@@ -155,9 +154,11 @@ seeds and a full-length simulation, and the landing check of 74166ba took
     20 min 52 s from a clean checkout at d9c0959 on an idle machine, 750 s
     at 114089b (with the faster CCU2C simulation model and the longest
     targets started first) on a machine running one other simulation, 707 s
-    in the landing check of 74166ba and 1,472 s at f29daf4 beside eight
-    place-and-route seeds and a full-length simulation. It was not timed on
-    an idle machine at f29daf4. The board column cell's CCU2C models still
+    in the landing check of 74166ba, 1,472 s at f29daf4 beside eight
+    place-and-route seeds and a full-length simulation, and 1,294 s at
+    62db93a beside one full-length simulation. It was not timed on an idle
+    machine at 62db93a, and the cause of the longer run there was not
+    traced. The board column cell's CCU2C models still
     make each board case several times slower than on the silicon cells.
 18. **A multithreaded Verilator build of the top-level testbench**
     (`--threads 4`) gave records that differed from run to run, so every
