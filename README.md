@@ -70,7 +70,7 @@ full-length simulation, and the landing check of 74166ba took 707 s.
 | Top-level testbench against the model | 47 of 47 cases pass at 62db93a: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
 | Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` at 5330cf9, trace unit 130 of 131 lines (`runs/coverage.md`) |
+| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 930bef0 (96.4 % at 5330cf9, trace unit 130 of 131 lines there) (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (9b9ca6b, f29daf4), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error (`runs/pnr-7.md`) |
@@ -103,9 +103,11 @@ full-length simulation, and the landing check of 74166ba took 707 s.
    (`runs/column-cell.md`), so every run uses router1.
 4. **The full-size ring fill ran to its end on the silicon cells only.**
    `full_ring` passed on the silicon cells at 114089b in 37 minutes. On the
-   board cells it runs at about 125 us/s and needs about 3.5 hours, and its
-   last run had reached 1,053.6 ms when the record was written
-   (`runs/full-length.md`).
+   board cells it runs at 60 to 125 us/s, and its longest run (launch 5, RTL
+   of 114089b) reached RINGMS of 1,547.8 ms in RINGHOURS hours, with the pause
+   at count 21 and the resume at count 24 as on the silicon cells, before it
+   was stopped. Its verdict, and with it the model comparison of its records,
+   was not reached (`runs/full-length.md`).
 5. **The netlist smoke test runs one case and only outside CI.** It takes
    about 40 minutes, most of it the Verilator build of the netlist.
 6. **The second release (R2) was synthesized and timed only out of context**

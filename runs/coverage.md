@@ -27,7 +27,35 @@ for synthesis only), `cell_clock_gate.sv`, `cell_clock_divider.sv` and
 `paff_sdram_phy.sv` (continuous assignments and instances only). The silicon
 cells are not built by the testbench and are not measured.
 
-## Result
+## Result at 930bef0
+
+Commit 930bef0 (the RTL of 9b9ca6b), 36 design cases, all passed, on a
+machine running one full-length simulation (1,718 s with four cases at a
+time, the coverage build 301 s of it):
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| cells/board | 122 | 95 | 77.9 % |
+| cells/common | 103 | 102 | 99.0 % |
+| host | 786 | 742 | 94.4 % |
+| lane | 1,432 | 1,391 | 97.1 % |
+| mem | 1,302 | 1,266 | 97.2 % |
+| port | 191 | 189 | 99.0 % |
+| top | 76 | 73 | 96.1 % |
+| total | 4,012 | 3,858 | 96.2 % |
+
+```
+Total coverage (3793/4012) 94.00%
+branch points       4851    4302     88.7%
+PASS line coverage 96.2%
+```
+
+Both totals meet the target. The board cells fell from 103 to 95 lines hit
+and the port from 191 to 189, and `rtl/cells/board/ecp5_primitives.sv` is now
+listed with 2 of 10 lines. Which lines these are was not read from the
+annotated sources for this record.
+
+## Result at 5330cf9
 
 Commit 5330cf9 (the RTL of 5ec21f6), 36 design cases, all passed, on a
 machine running other jobs (2,931 s with six cases at a time):
