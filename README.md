@@ -104,7 +104,7 @@ full-length simulation, and the landing check of 74166ba took 707 s.
 4. **The full-size ring fill ran to its end on the silicon cells only.**
    `full_ring` passed on the silicon cells at 114089b in 37 minutes. On the
    board cells it runs at 60 to 125 us/s, and its longest run (launch 5, RTL
-   of 114089b) reached RINGMS of 1,547.8 ms in RINGHOURS hours, with the pause
+   of 114089b) reached 1,460.2 of 1,547.8 ms in 5.5 hours, with the pause
    at count 21 and the resume at count 24 as on the silicon cells, before it
    was stopped. Its verdict, and with it the model comparison of its records,
    was not reached (`runs/full-length.md`).

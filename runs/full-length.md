@@ -16,6 +16,7 @@ process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 | 2 | 89dffa7 (RTL of 8924a89) | all seven | `full_static` failed at 140.5 ms on a testbench time-out, the others were stopped at 20 to 80 ms |
 | 3 | e4a708b (RTL of abf4360) | all seven | six passed, `full_ring` stopped after its first part |
 | 4 | 114089b | all seven, and `full_ring` on the silicon cells | six passed on the board cells, `full_ring` passed on the silicon cells |
+| 5 | 74166ba (RTL of 114089b) | `full_ring` on the board cells | stopped at 1,460.2 ms, before its verdict |
 
 ## Simulation speed and plan
 
@@ -184,6 +185,31 @@ Lane 2 is again the slowest, at 27.4 pictures per second in the sequence
 cases, against ten needed. `full_source` records 0/0/0, 1/1/0, 3/3/1, 6/5/1
 and 7/6/0 on every channel, as before.
 
+## Launch 5
+
+Launch 5 ran `full_ring` alone on the board cells, built with
+`make -C tests/tb device` in a worktree of 74166ba, on a machine that also
+ran up to eight place-and-route seeds and the test command. It ran at 60 to
+90 us of simulated time a second and had reached 1,460.2 ms in 19,862 s when
+it was stopped for this record, so the end of the case was not reached.
+
+```
+  ring of channel 0 full: pause at count 21, 700.1 ms, RING_STATUS 20 committed 0 free
+  lane 0 enabled at 700.1 ms, two slots read at 770.6 ms, resume at count 24, 800.1 ms
+1441.872 ms: channel 0 record count 20 missed 0 cycles 1764727 field
+1460.2 ms: bus 17.77 % (pins 17.77 %), lanes busy 100, 19862 s wall
+```
+
+The board cells repeat the events of the silicon run of launch 4 up to that
+point. Capture on channel 0 paused at a picture boundary at count 21 with the
+ring full and resumed at count 24 after lane 0 had read two slots. Lanes 1
+and 2 recorded all 27 pictures and lane 0 had recorded counts 0 to 20
+from its ring, with 1,764,727 to 1,880,815 lane cycles a picture. The
+testbench reports its failures, the model comparison among them, at the end
+of a case, so whether these records match the model is not known from launch
+5. The record of count 24, which carries the missed count of 3, was not
+reached.
+
 ## Failures and fixes
 
 Launch 2 stopped `full_static` at 140.5 ms with
@@ -202,9 +228,9 @@ design was not at fault.
 
 ## Not run or not checked
 
-* In launch 4 the board variant of `full_ring` had not finished when the
-  record was written. The ring fill at full size was run to its end on the
-  silicon cells only.
+* The board variant of `full_ring` has not been run to its end. Launch 5
+  reached 1,460.2 of 1,547.8 ms, and the ring fill at full size was run to its
+  end on the silicon cells only.
 * The synthesized netlist and the R2 search ranges were not run at full size.
 * The short cases of `make tb` (27 design cases) were run once on the build
   of launch 3 to check the changed video source at the short formats, and
