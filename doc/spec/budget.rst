@@ -68,10 +68,10 @@ Capture FIFO
 The capture FIFO holds 1,024 words of four pixels, which is 4,096 pixels or
 55.2 us of active video at 74.25 MHz. A port fills one 32-word burst every
 128 pixels (1.72 us). Capture writers have priority over every lane
-requester, so a capture writer waits at most for one lane burst in progress
-(64 words plus the row change), two bursts of the other capture writers and
-one refresh. The memory section derives the worst service interval as about
-432 memory cycles (3.5 us), and the unit testbench saw at most 401 cycles and
+requester, so a capture writer waits at most for the lane bursts that the
+controller and its queue already hold, two bursts of the other capture
+writers and one refresh. The memory section derives the worst service
+interval as about 526 memory cycles (4.2 us), and the unit testbench saw at most 401 cycles and
 52 words in a capture FIFO, against the FIFO's 55 us.
 
 Window

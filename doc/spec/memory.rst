@@ -83,7 +83,12 @@ command outside the burst are masked with ``DQM`` on writes and dropped on
 reads. Auto-precharge is never used.
 
 The controller holds two bursts. Burst A is moving data, and burst B waits
-behind it. While A transfers, B's bank is precharged and activated in free
+behind it. A burst from the arbiter's queue first enters an input register,
+which is loaded whenever it is empty and hands its burst to B in any cycle
+in which B is empty and initialization has ended. The queue's pop therefore
+depends on the input register's valid flag alone, and B's enables depend on
+controller state only. The register adds one cycle to a burst that finds B
+empty, and none to a burst that waits behind B. While A transfers, B's bank is precharged and activated in free
 command slots when B's bank differs from A's, so a change of bank costs no data
 cycle. Rows stay open until a burst needs another row of the same bank or a
 refresh closes all banks. A burst that hits the open row of its bank needs no
@@ -461,15 +466,15 @@ Worst service interval of a capture writer
 
 The interval runs from a ``write`` message reaching the head of the writer's
 queue to its last word being in the SDRAM. In the worst case the controller
-has just started a lane burst of 64 words (A), holds another one (B), the queue
-holds two more, and the two other capture writers have a ``write`` ahead of
-this one in the round-robin order. The burst then waits for 4 x 64 + 2 x 32 =
-320 data cycles, six burst changes of at most 10 idle cycles each when they
-alternate direction with bank conflicts (40 cycles in the worst order), and
-one refresh (about 20 cycles). Adding its own 32 words, the pipeline and the
-completion latency (about 20 cycles) gives 432 cycles, or 3.5 us. The capture
-FIFO holds 55 us of active video, so it never holds more than 64 words beyond
-what the staging buffer takes. The testbench records the longest interval and
+has just started a lane burst of 64 words (A), holds another one in B and a
+third in its input register, the queue holds two more, and the two other
+capture writers have a ``write`` ahead of this one in the round-robin order.
+The burst then waits for 5 x 64 + 2 x 32 = 384 data cycles, seven burst
+changes of at most 10 idle cycles each (70 cycles), and one refresh (about 20
+cycles). Adding its own 32 words, the pipeline and the completion latency
+(about 20 cycles) gives 526 cycles, or 4.2 us. The capture
+FIFO holds 55 us of active video, so it never holds more than 78 words (312
+pixels at 74.25 MHz) beyond what the staging buffer takes. The testbench records the longest interval and
 the fullest capture FIFO, and measured at most 401 cycles and 52 words.
 
 Debug port and bus counters

@@ -81,12 +81,40 @@ module paff_sdram_controller #(
     logic        a_next_last;
     logic        promote;
 
+    // The input register takes a burst from the arbiter's queue and hands it to B a cycle or
+    // more later, so the queue's pop depends on one flop of the controller and no path holds
+    // both the queue head next to the lanes and the slot state at the SDRAM pins.
+    logic        in_valid;
+    logic        in_write;
+    logic [1:0]  in_bank;
+    logic [12:0] in_row;
+    logic [6:0]  in_block, in_last_block;
+    logic [2:0]  in_first_word, in_last_word;
+    logic [3:0]  in_tag;
     logic [9:0]  burst_end_column;
     logic        burst_accept;
 
     assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
-    assign burst_ready = ready & ~b_valid;
-    assign burst_accept = burst_valid && burst_ready;
+    assign burst_ready = !in_valid;
+    assign burst_accept = in_valid && ready && !b_valid;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= in_valid ? !burst_accept : burst_valid;
+
+    always_ff @(posedge clk)
+        if (!in_valid) begin
+            in_write <= burst_write;
+            in_bank <= burst_address[11:10];
+            in_row <= burst_address[24:12];
+            in_block <= burst_address[9:3];
+            in_last_block <= burst_end_column[9:3];
+            in_first_word <= burst_address[2:0];
+            in_last_word <= burst_end_column[2:0];
+            in_tag <= burst_tag;
+        end
 
     // bank state and timers, a timer allows its command when zero
     logic [3:0]       bank_open;
@@ -395,8 +423,8 @@ module paff_sdram_controller #(
 
             if (burst_accept) begin
                 b_valid <= 1'b1;
-                b_bank <= burst_address[11:10];
-                b_select <= 4'b0001 << burst_address[11:10];
+                b_bank <= in_bank;
+                b_select <= 4'b0001 << in_bank;
             end
         end
 
@@ -422,13 +450,13 @@ module paff_sdram_controller #(
         end
 
         if (burst_accept) begin
-            b_write <= burst_write;
-            b_row <= burst_address[24:12];
-            b_block <= burst_address[9:3];
-            b_last_block <= burst_end_column[9:3];
-            b_first_word <= burst_address[2:0];
-            b_last_word <= burst_end_column[2:0];
-            b_tag <= burst_tag;
+            b_write <= in_write;
+            b_row <= in_row;
+            b_block <= in_block;
+            b_last_block <= in_last_block;
+            b_first_word <= in_first_word;
+            b_last_word <= in_last_word;
+            b_tag <= in_tag;
         end
     end
 
