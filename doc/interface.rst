@@ -348,12 +348,15 @@ the count of the picture whose start was skipped or granted, unless the next
 picture has already started.
 
 Pause and resume events of a channel alternate, starting with a pause. The
-core raises them from the ring state that the memory domain reports, and after
-a core reset it takes the first report as the state without raising an event.
-A pause or resume that falls inside a core reset is therefore not reported,
-and a pause in force at the reset is not reported twice. While the SDRAM is
-not initialized no pause or resume event is raised, so a memory reset ends a
-pause without a resume.
+core raises them from the ring state that the memory domain reports, 32 core
+cycles after a change arrives, because the port's picture count reaches the
+core through a crossing of its own that can arrive up to about 20 core cycles
+(388 ns at 74.25 MHz) after the ring state. After a core reset the core takes
+the first report as the state without raising an event. A pause or resume
+that falls inside a core reset is therefore not reported, and a pause in
+force at the reset is not reported twice. While the SDRAM is not initialized
+no pause or resume event is raised, so a memory reset ends a pause without a
+resume.
 
 Trace dumps
 ~~~~~~~~~~~

@@ -224,18 +224,37 @@ module paff_top #(
         assign ring_status_known[channel] = ring_free[channel] != '0 || ring_committed[channel] != '0;
     end
 
+    // An edge is reported 32 core cycles after it arrives. The port's picture count reaches the
+    // core through a crossing of its own that can trail the ring report by up to about 20 cycles,
+    // and the event must carry the count of the picture that was skipped or granted.
+    logic [2:0][4:0] report_wait;
+    logic [2:0]      report_now;
+
     always_ff @(posedge core_clk or negedge core_rst_n)
         if (!core_rst_n) begin
             ring_paused_last <= '0;
             ring_status_seen <= '0;
+            report_wait <= '0;
         end else begin
             ring_status_seen <= ring_status_seen | ring_status_known;
-            ring_paused_last <= ring_paused;
+            for (int channel = 0; channel < 3; channel++)
+                if (!ring_events_on[channel] || report_now[channel]) begin
+                    ring_paused_last[channel] <= ring_paused[channel];
+                    report_wait[channel] <= '0;
+                end else if (ring_paused[channel] != ring_paused_last[channel]) begin
+                    report_wait[channel] <= report_wait[channel] + 5'd1;
+                end else begin
+                    report_wait[channel] <= '0;
+                end
         end
 
+    for (genvar channel = 0; channel < 3; channel++) begin : ring_report
+        assign report_now[channel] = report_wait[channel] == 5'd31;
+    end
+
     assign ring_events_on = ring_status_seen & {3{memory_ready}};
-    assign event_pause    = ring_paused & ~ring_paused_last & ring_events_on;
-    assign event_resume   = ~ring_paused & ring_paused_last & ring_events_on;
+    assign event_pause    = ring_paused & ~ring_paused_last & ring_events_on & report_now;
+    assign event_resume   = ~ring_paused & ring_paused_last & ring_events_on & report_now;
 
     // a stopped pixel clock is reported at once, the port reports it again when the clock returns
     always_ff @(posedge core_clk or negedge core_rst_n)
