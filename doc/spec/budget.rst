@@ -71,7 +71,7 @@ The capture FIFO holds 1,024 words of four pixels, which is 4,096 pixels or
 requester, so a capture writer waits at most for the lane bursts that the
 controller and its queue already hold, two bursts of the other capture
 writers and one refresh. The memory section derives the worst service
-interval as about 526 memory cycles (4.2 us), and the unit testbench saw at most 401 cycles and
+interval as about 526 memory cycles (4.2 us), and the unit testbench saw at most 428 cycles and
 52 words in a capture FIFO, against the FIFO's 55 us.
 
 Window

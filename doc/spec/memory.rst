@@ -475,7 +475,7 @@ cycles). Adding its own 32 words, the pipeline and the completion latency
 (about 20 cycles) gives 526 cycles, or 4.2 us. The capture
 FIFO holds 55 us of active video, so it never holds more than 78 words (312
 pixels at 74.25 MHz) beyond what the staging buffer takes. The testbench records the longest interval and
-the fullest capture FIFO, and measured at most 401 cycles and 52 words.
+the fullest capture FIFO, and measured at most 428 cycles and 52 words.
 
 Debug port and bus counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

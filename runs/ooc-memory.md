@@ -74,6 +74,8 @@ therefore not timed here, and the I/O budget of the memory section covers them.
 | 54 | run 53 with the debug source decoded without `inside` | 174.5 / 170.6 / 180.0 / 158.5 | 199.8 / 170.9 / 178.2 / 194.7 | arbiter: table write-back enable of `reading`, three LUTs with two 2.1 ns nets (seed 4), capture writer decision (seeds 1, 3) |
 | 55 | 0cbf5c3: arbiter of run 54, controller `burst_ready` from a register | 161.5 / 174.5 / 187.1 / 180.1 | 167.8 / 180.8 / 185.9 / 184.9 | controller: activate flag through `activate_bank` into the precharge timer, five LUTs (seed 1) |
 | 56 | f29daf4: activate, precharge, read and write flags registered per bank | 172.95 / 166.14 / 172.32 / 172.83 | 186.4 / 190.7 / 204.6 / 186.3 | controller: `a_column_ready` through `a_busy_next` into the per-bank activate flag, five LUTs (seed 2), capture writer decision (seeds 1, 3, 4) |
+| 57 | 09ab1c3: controller input register ahead of slot B, on the RTL of 9b9ca6b | 167.76 / 166.22 / 175.93 / 168.07 | 180.6 / 165.2 / 179.8 / 174.7 | controller capture mask into `fetch_keep` (seed 1), arbiter interlock into `winner_capture_write` (seeds 2, 4), turn counter into `offer_burst_address` (seed 3) |
+| 58 | a3c9a40: run 57 with the arbiter of run 54 and the per-bank flags of run 56 | 168.12 / 177.59 / 175.28 / 171.73 | 183.1 / 178.8 / 188.3 / 185.2 | controller capture mask into `fetch_keep` (seed 1), activate timer into the per-bank activate flag (seed 2), `b_precharge_ready` into `sdram_initialized` (seed 3), capture writer decision (seed 4) |
 
 In runs 4 and 5 both clocks were constrained at 167 MHz, and the memory clock
 net carried the name of the forwarded `sdram_clk`. From run 18 on the figures
@@ -513,3 +515,56 @@ missed the memory clock of the full device on the committed seed
 (`runs/pnr-7.md`), and 62db93a returned both to their form of 9b9ca6b. The
 committed design therefore has the figures of run 50.
 
+
+## Runs 57 and 58
+
+The full-size routes of 9b9ca6b and of the three commits after it
+(`runs/pnr-7.md`) were limited by the burst queue's pop. `burst_ready` came
+from the controller's slot B state at the SDRAM pins, and slot B's registers
+took the queue head next to the lanes, so some path held both ends whatever
+was registered. In 09ab1c3 the controller takes each burst into an input
+register, loaded whenever it is empty, and hands it to slot B in the next
+cycle in which B is empty and the controller runs. `burst_ready` is the
+inverse of the input register's valid flag, and B's enables depend on
+controller state and that flag only. A burst that finds B empty waits one
+cycle more, and a burst behind B none. The ring models are unchanged, because
+they treat the controller as an in-order queue per requester with free
+completion times (ring section of the specification). One more lane burst can
+now wait ahead of a capture write, so the memory section derives its worst
+service interval again (526 cycles).
+
+Run 57 is this change alone on the RTL of 9b9ca6b. It meets 167 MHz on
+seeds 1, 3 and 4, and misses on seed 2 by 0.03 ns in the arbiter's interlock
+loop, which run 50 also showed. Run 58 adds back the arbiter of run 54 and the
+per-bank flags of run 56 (a3c9a40) and meets on all four seeds. Its limits
+are spread over the controller's fetch mask, a bank timer, the initialization
+flag and a capture writer, four to five LUTs each.
+
+```
+run 57, seed 2
+memory_clk                                           167.00       166.22     -0.03  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.selected_TRELLIS_FF_Q_2.Q
+     setup  0.00  6.02 Source arbiter.winner_capture_write_TRELLIS_FF_Q.DI
+1.71 ns logic, 4.31 ns routing
+
+run 58, seed 1
+memory_clk                                           167.00       168.12      0.04
+  clk-to-q  0.46  0.46 Source controller.capture_mask_TRELLIS_FF_Q_7.Q
+     setup  0.00  5.95 Source controller.fetch_keep_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_DI.DI
+1.29 ns logic, 4.66 ns routing
+```
+
+| | Run 50 (9b9ca6b) | Run 57 (09ab1c3) | Run 58 (a3c9a40) |
+|---|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 165.7 / 151.8 / 168.2 / 174.4 | 167.76 / 166.22 / 175.93 / 168.07 | 168.12 / 177.59 / 175.28 / 171.73 |
+| seeds meeting 167 MHz | 3, 4 | 1, 3, 4 | 1, 2, 3, 4 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 186.4 / 187.0 / 194.1 / 176.7 | 180.6 / 165.2 / 179.8 / 174.7 | 183.1 / 178.8 / 188.3 / 185.2 |
+| LUT cells and flip-flops | 7,336 and 7,712 | 7,314 and 7,753 | 7,331 and 7,877 |
+| bus efficiency, memory testbench and controller testbench | 92.9 % and 90.7 % | 92.8 % and 90.7 % | 92.8 % and 90.7 % |
+| longest capture burst service, fullest capture FIFO | 384 cycles, 52 words | 409 cycles, 52 words | 409 cycles, 52 words |
+
+The service figures are those of the memory run, as in the earlier tables.
+The efficiency run at 1920 x 64 saw 428 cycles against 392 before. The
+memory unit tests pass 21 of 21 on the sources of run 57 and 22 of 22 on
+those of run 58, whose extra case is the planted fault of the per-bank
+flags. No hold violation was reported in either run.
