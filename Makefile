@@ -6,10 +6,10 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full release clean
+.PHONY: test docs checks cells units unit-lane unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full release clean
 
 # continuous integration, the longest targets first
-test: tb-build synth tb pack docs checks lint cells units fourstate model-test cases pins faults
+test: synth tb-build tb pack unit-memory unit-lane fourstate docs checks lint cells units model-test cases pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst
@@ -17,10 +17,19 @@ docs:
 checks:
 	tests/checks/run.sh $(BUILD)/checks
 
-units: model-test
+units: unit-lane unit-search unit-host unit-memory
+
+unit-lane: model-test
 	$(MAKE) -C tests/unit/lane all
+
+unit-search: model-test
 	$(MAKE) -C tests/unit/search run
+
+unit-host:
 	$(MAKE) -C tests/unit/host run
+
+unit-memory:
+	bash tests/unit/mem/run.sh $(BUILD)/mem/unit
 
 cells:
 	sh tests/cells/run.sh

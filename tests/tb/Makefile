@@ -21,9 +21,11 @@ VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --ti
                   -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign unique --x-initial unique \
                   -j $(BUILD_JOBS) --output-split 20000
 
+# Verilator's own make runs outside the jobserver of the calling make, so that its -j
+# applies. Under the jobserver of the test target it got no token and compiled one file at a time.
 # top name, output directory, extra sources
 define verilate
-	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o tb \
+	cd $(ROOT) && MAKEFLAGS= verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o tb \
 		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -DTB_ROOT='\"$(ROOT)\"' -I$(HERE) -I$(ROOT)/model" \
 		-LDFLAGS "$(MODEL_LIBRARY)" \
 		$(3) $(addprefix $(HERE)/,$(SOURCES))

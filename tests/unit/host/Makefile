@@ -12,7 +12,7 @@ run-silicon: $(BUILD)/silicon/Vtb_host
 
 $(BUILD)/%/Vtb_host: $(SOURCES) $(ROOT)/rtl/host/host.f $(ROOT)/rtl/cells/%.f
 	mkdir -p $(BUILD)/$*
-	cd $(ROOT) && verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
+	cd $(ROOT) && MAKEFLAGS= verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
 		--top-module tb_host -Mdir $(BUILD)/$* -o Vtb_host \
 		-f rtl/cells/$*.f -f rtl/host/host.f tests/unit/host/tb_host.sv > $(BUILD)/$*/build.log 2>&1 \
 		|| (tail -30 $(BUILD)/$*/build.log; exit 1)

@@ -31,7 +31,7 @@ if text.count(original) != 1:
 open(path, "w").write(text.replace(original, planted))
 PY
     sed "s|rtl/host/|$work/rtl/|" rtl/host/host.f > "$work/host.f"
-    verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD --top-module tb_host \
+    MAKEFLAGS= verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD --top-module tb_host \
         -Mdir "$work/obj" -o Vtb_host -f rtl/cells/board.f -f "$work/host.f" \
         tests/unit/host/tb_host.sv > "$work/build.log" 2>&1
     if "$work/obj/Vtb_host" +stall > "$work/run.log" 2>&1 && grep -q "tb_host: PASS" "$work/run.log"; then

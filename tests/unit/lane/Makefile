@@ -32,7 +32,7 @@ else
 endif
 
 $(OUT)/Vpaff_lane: $(OUT)/files.f tb_lane.cpp $(MODEL_SOURCES) $(ROOT)/model/paff_model.h FORCE
-	verilator --cc --exe --build -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	MAKEFLAGS= verilator --cc --exe --build -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 		--top-module paff_lane -GCHANNEL=$(CHANNEL) -GRANGE_FIELD_Y=$(RANGE_FIELD_Y) \
 		-GRANGE_FRAME_Y=$$(( 2 * $(RANGE_FIELD_Y) )) \
 		-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -DLANE_CHANNEL=$(CHANNEL) \

@@ -3,7 +3,7 @@ set -euo pipefail
 build=${1:-build/mem/controller}
 cells=${2:-rtl/cells/silicon}
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
+MAKEFLAGS= verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
     ${PARAMS:-} --top-module tb_sdram_controller -Mdir "$build" -j 3 \
     ${TB:-tests/unit/mem/tb_sdram_controller.sv} ${MODEL:-tests/unit/mem/sdram_model.sv} \
     rtl/mem/paff_sdram_controller.sv rtl/mem/paff_sdram_phy.sv \

@@ -31,7 +31,7 @@ $(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 
 $(BENCH): $(BENCH_SOURCE) $(addprefix $(ROOT)/, $(SEARCH_SOURCES)) $(MODEL)
 	@test -f $(ROOT)/$(CELL_LIST) || { echo "search unit: cell list $(CELL_LIST) missing"; exit 1; }
-	cd $(ROOT) && verilator --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --top-module paff_search \
+	cd $(ROOT) && MAKEFLAGS= verilator --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --top-module paff_search \
 		-GRANGE_FRAME_Y=$$(( 2 * $(FIELD_Y) )) -GRANGE_FIELD_Y=$(FIELD_Y) \
 		--x-assign unique --x-initial unique \
 		-Mdir $(OBJECTS) -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -DRANGE_FIELD_Y=$(FIELD_Y)" \
