@@ -145,7 +145,6 @@ module paff_arbiter #(
 
     // pipeline registers
     logic        s_valid, r_valid, d_valid, w_valid;
-    logic        s_from_ring;
     operation_t  s_operation, r_operation, d_operation;
     logic [1:0]  s_channel, r_channel, d_channel;
     logic        s_channel_operation, r_channel_operation, d_channel_operation, w_channel_operation;
@@ -248,26 +247,11 @@ module paff_arbiter #(
     assign ring_candidate = ~selected & ~blocked & (reclaim_ready | (offer_base & offer_ready));
     assign release_candidate = release_valid & ~selected & ~blocked & ~release_blocked;
 
-    // Round-robin within each group, the first candidate above the last pick, else the lowest.
-    // The last pick is kept one-hot, so that each candidate is tested against the two others
-    // with one flag of the order each.
-    logic [2:0] capture_last, ring_last, release_last;
+    // round-robin within each group: the first candidate above the last pick, else the lowest
+    logic [1:0] capture_last, ring_last, release_last;
     logic [2:0] capture_pick, ring_pick, release_pick;
 
-    function automatic logic [2:0] pick_of_three(input logic [2:0] candidates, input logic [2:0] last);
-        return {candidates[2] && !(candidates[0] && last[2]) && !(candidates[1] && !last[1]),
-                candidates[1] && !(candidates[0] && !last[0]) && !(candidates[2] && last[1]),
-                candidates[0] && !(candidates[1] && last[0]) && !(candidates[2] && !last[2])};
-    endfunction
-
-    always_comb begin
-        capture_pick = pick_of_three(capture_candidate, capture_last);
-        ring_pick = pick_of_three(ring_candidate, ring_last);
-        release_pick = pick_of_three(release_candidate, release_last);
-    end
-
-`ifndef SYNTHESIS
-    function automatic logic [2:0] pick_in_order(input logic [2:0] candidates, input logic [1:0] last);
+    function automatic logic [2:0] pick_of_three(input logic [2:0] candidates, input logic [1:0] last);
         logic [2:0] above;
         for (int index = 0; index < 3; index++)
             above[index] = candidates[index] && 2'(index) > last;
@@ -276,16 +260,11 @@ module paff_arbiter #(
         return candidates & (~candidates + 3'd1);
     endfunction
 
-    always @(posedge clk)
-        if (rst_n) begin
-            if (!$onehot(capture_last) || !$onehot(ring_last) || !$onehot(release_last))
-                $error("last picks %b %b %b, not one-hot", capture_last, ring_last, release_last);
-            if (capture_pick != pick_in_order(capture_candidate, {capture_last[2], capture_last[1]})
-                || ring_pick != pick_in_order(ring_candidate, {ring_last[2], ring_last[1]})
-                || release_pick != pick_in_order(release_candidate, {release_last[2], release_last[1]}))
-                $error("round-robin picks disagree with the order after the last picks");
-        end
-`endif
+    always_comb begin
+        capture_pick = pick_of_three(capture_candidate, capture_last);
+        ring_pick = pick_of_three(ring_candidate, ring_last);
+        release_pick = pick_of_three(release_candidate, release_last);
+    end
 
     // The lane and debug bursts are offered in turn, one requester per cycle. Each requester's
     // eligibility is registered a cycle ahead together with the interlock of its channel, and
@@ -317,12 +296,12 @@ module paff_arbiter #(
     assign blocked_after = busy_after | capture_pick | ring_pick | release_pick
                          | (burst_scan_hot[2:0] & requester_ready[2:0]);
 
-    logic [3:0]       offer_burst;
-    logic [1:0]       offer_burst_lane;
-    logic [3:0]       offer_burst_tag;
-    logic             offer_burst_write;
-    logic [3:0][24:0] offer_group_address;
-    logic [3:0][6:0]  offer_group_words;
+    logic [3:0]  offer_burst;
+    logic [1:0]  offer_burst_lane;
+    logic [3:0]  offer_burst_tag;
+    logic        offer_burst_write;
+    logic [24:0] offer_burst_address;
+    logic [6:0]  offer_burst_words;
 
     always_ff @(posedge clk) begin
         offer_burst <= burst_lead;
@@ -331,54 +310,36 @@ module paff_arbiter #(
                 offer_burst_lane <= burst_lead[1:0];
                 offer_burst_write <= 1'b0;
                 offer_burst_tag <= TAG_FULL + burst_lead;
+                offer_burst_address <= full_address[burst_lead[1:0]];
+                offer_burst_words <= full_words[burst_lead[1:0]];
             end
             4'd3, 4'd4, 4'd5: begin
                 offer_burst_lane <= 2'(burst_lead - 4'd3);
                 offer_burst_write <= 1'b1;
                 offer_burst_tag <= TAG_DECIMATED + (burst_lead - 4'd3);
+                offer_burst_address <= decimated_address[2'(burst_lead - 4'd3)];
+                offer_burst_words <= decimated_words[2'(burst_lead - 4'd3)];
             end
             4'd6, 4'd7, 4'd8: begin
                 offer_burst_lane <= 2'(burst_lead - 4'd6);
                 offer_burst_write <= 1'b0;
                 offer_burst_tag <= TAG_REFERENCE + (burst_lead - 4'd6);
+                offer_burst_address <= reference_address[2'(burst_lead - 4'd6)];
+                offer_burst_words <= reference_words[2'(burst_lead - 4'd6)];
             end
             default: begin
                 offer_burst_lane <= 2'd0;
                 offer_burst_write <= debug_write;
                 offer_burst_tag <= TAG_DEBUG;
+                offer_burst_address <= debug_address;
+                offer_burst_words <= 7'd1;
             end
         endcase
     end
 
-    // The fields of the requester in turn are sampled per group, with the other groups at zero,
-    // and merged by an or into the winner's fields one cycle later, so that neither step is
-    // more than two LUTs deep.
-    always_ff @(posedge clk) begin
-        offer_group_address <= '0;
-        offer_group_words <= '0;
-        for (int lane = 0; lane < 3; lane++) begin
-            if (burst_lead_hot[lane]) begin
-                offer_group_address[0] <= full_address[lane];
-                offer_group_words[0] <= full_words[lane];
-            end
-            if (burst_lead_hot[3 + lane]) begin
-                offer_group_address[1] <= decimated_address[lane];
-                offer_group_words[1] <= decimated_words[lane];
-            end
-            if (burst_lead_hot[6 + lane]) begin
-                offer_group_address[2] <= reference_address[lane];
-                offer_group_words[2] <= reference_words[lane];
-            end
-        end
-        if (burst_lead_hot[9]) begin
-            offer_group_address[3] <= debug_address;
-            offer_group_words[3] <= 7'd1;
-        end
-    end
-
     // group winners, registered with their fields and one-hot channels
-    logic        winner_capture_valid, winner_ring_valid, winner_release_valid;
-    logic        winner_capture_write, winner_burst_ready, winner_none_above;
+    logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
+    logic        winner_capture_write;
     logic [1:0]  winner_capture, winner_ring, winner_release;
     logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
     logic        winner_reclaim;
@@ -390,31 +351,19 @@ module paff_arbiter #(
     logic [6:0]  winner_burst_words;
     logic        winner_burst_channel;
     logic [2:0]  winner_burst_channel_hot;
-    logic        burst_offered;
 
-    assign burst_offered = (burst_scan_hot & requester_ready) != '0
-        && (burst_scan_hot[2:0] & (selected | blocked)) == '0 && !(burst_scan_hot[9] && !debug_valid);
-
-    // A capture write held back by the queue is kept out of the next winners like any winner
-    // that S did not take, and no lane burst goes in that cycle, so the queue entry that it
-    // waits for is not taken by a lane burst. Otherwise lane bursts would overtake the capture
-    // writes. The lane winner's flag is cleared for that cycle, and a second flag is set when
-    // no group above it has a winner, so S takes a lane burst from the two flags and the queue.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             winner_capture_valid <= 1'b0;
-            winner_capture_write <= 1'b0;
             winner_ring_valid <= 1'b0;
             winner_release_valid <= 1'b0;
-            winner_burst_ready <= 1'b0;
-            winner_none_above <= 1'b1;
+            winner_burst_valid <= 1'b0;
         end else begin
             winner_capture_valid <= capture_candidate != '0;
-            winner_capture_write <= (capture_pick & capture_write_ready) != '0;
             winner_ring_valid <= ring_candidate != '0;
             winner_release_valid <= release_candidate != '0;
-            winner_burst_ready <= burst_offered && !(winner_capture_write && !queue_free);
-            winner_none_above <= (capture_candidate | ring_candidate | release_candidate) == '0;
+            winner_burst_valid <= (burst_scan_hot & requester_ready) != '0
+                && (burst_scan_hot[2:0] & (selected | blocked)) == '0 && !(burst_scan_hot[9] && !debug_valid);
         end
 
     always_ff @(posedge clk) begin
@@ -425,6 +374,7 @@ module paff_arbiter #(
         winner_ring_hot <= ring_pick;
         winner_release_hot <= release_pick;
         winner_reclaim <= (ring_pick & reclaim_ready) != '0;
+        winner_capture_write <= (capture_pick & capture_write_ready) != '0;
 
         winner_burst <= offer_burst;
         winner_burst_lane <= offer_burst_lane;
@@ -432,10 +382,8 @@ module paff_arbiter #(
         winner_burst_channel_hot <= burst_scan_hot[2:0];
         winner_burst_tag <= offer_burst_tag;
         winner_burst_write <= offer_burst_write;
-        winner_burst_address <= offer_group_address[0] | offer_group_address[1]
-                              | offer_group_address[2] | offer_group_address[3];
-        winner_burst_words <= offer_group_words[0] | offer_group_words[1] | offer_group_words[2]
-                            | offer_group_words[3];
+        winner_burst_address <= offer_burst_address;
+        winner_burst_words <= offer_burst_words;
     end
 
     // Select stage, the highest group whose winner can still go. A message keeps its kind at
@@ -446,15 +394,30 @@ module paff_arbiter #(
     always_ff @(posedge clk)
         message_kind_seen <= message_kind;
 
-    logic capture_found, ring_found, release_found;
-    logic release_chosen, burst_chosen, burst_selected;
+    logic capture_found, ring_found, release_found, burst_found;
+    logic release_chosen, burst_chosen;
+
+    // A capture write held back by the queue is kept out of the next winners like any winner
+    // that S did not take, so the queue entry that it waits for is kept from a lane burst in
+    // that cycle. Otherwise lane bursts would overtake the capture writes.
+    logic capture_waiting;
 
     assign capture_found = winner_capture_valid && (!winner_capture_write || queue_free);
     assign ring_found = winner_ring_valid;
     assign release_found = winner_release_valid;
+    assign burst_found = winner_burst_valid && queue_free && !capture_waiting;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            capture_waiting <= 1'b0;
+        else
+            capture_waiting <= winner_capture_valid && winner_capture_write && !queue_free;
+
     assign release_chosen = !capture_found && !ring_found && release_found;
-    assign burst_chosen = queue_free && winner_burst_ready && winner_none_above;
-    assign burst_selected = queue_free && (winner_capture_write || (winner_burst_ready && winner_none_above));
+    assign burst_chosen = !capture_found && !ring_found && !release_found && burst_found;
+
+    logic burst_selected;
+    assign burst_selected = (capture_found && winner_capture_write) || burst_chosen;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -469,20 +432,18 @@ module paff_arbiter #(
         if (!rst_n) begin
             s_valid <= 1'b0;
             s_queued <= 1'b0;
-            s_from_ring <= 1'b0;
             s_operation <= OP_BURST;
             s_channel <= '0;
             s_channel_operation <= 1'b0;
-            capture_last <= 3'b100;
-            ring_last <= 3'b100;
-            release_last <= 3'b100;
+            capture_last <= 2'd2;
+            ring_last <= 2'd2;
+            release_last <= 2'd2;
         end else begin
-            s_valid <= capture_found || ring_found || release_found || burst_chosen;
+            s_valid <= capture_found || ring_found || release_found || burst_found;
             s_queued <= burst_selected;
-            s_from_ring <= !capture_found && ring_found;
             s_channel_operation <= 1'b1;
             if (capture_found) begin
-                capture_last <= winner_capture_hot;
+                capture_last <= winner_capture;
                 s_channel <= winner_capture;
                 case (message_kind_seen[winner_capture])
                     MESSAGE_TAKE: s_operation <= OP_TAKE;
@@ -491,17 +452,17 @@ module paff_arbiter #(
                     default: s_operation <= OP_ABORT;
                 endcase
             end else if (ring_found) begin
-                ring_last <= winner_ring_hot;
+                ring_last <= winner_ring;
                 s_channel <= winner_ring;
                 if (winner_reclaim)
                     s_operation <= OP_RECLAIM;
                 else
                     s_operation <= OP_OFFER;
             end else if (release_found) begin
-                release_last <= winner_release_hot;
+                release_last <= winner_release;
                 s_channel <= winner_release;
                 s_operation <= OP_RELEASE;
-            end else if (burst_chosen) begin
+            end else if (burst_found) begin
                 s_channel <= winner_burst_lane;
                 s_channel_operation <= winner_burst_channel;
                 if (winner_burst_channel)
@@ -515,7 +476,6 @@ module paff_arbiter #(
     // them. A message and a release stay unchanged until their take has arrived.
     logic        s_from_capture, s_from_release, s_from_burst;
     logic [1:0]  s_capture;
-    logic [6:0]  s_descriptor_address;
     logic [24:0] s_capture_address;
     logic [4:0]  s_release_slot;
     logic [3:0]  s_burst_tag;
@@ -533,46 +493,11 @@ module paff_arbiter #(
         s_width <= message_width[winner_capture];
         s_height <= message_height[winner_capture];
         s_release_slot <= release_slot[winner_release];
-        s_descriptor_address <= {winner_ring, read_pointer[winner_ring]};
         s_burst_tag <= winner_burst_tag;
         s_burst_write <= winner_burst_write;
         s_burst_address <= winner_burst_address;
         s_burst_words <= winner_burst_words;
     end
-
-`ifndef SYNTHESIS
-    // the choice and the descriptor read against their direct forms at S
-    logic winner_burst_valid, capture_waiting;
-
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            winner_burst_valid <= 1'b0;
-            capture_waiting <= 1'b0;
-        end else begin
-            winner_burst_valid <= burst_offered;
-            capture_waiting <= winner_capture_valid && winner_capture_write && !queue_free;
-        end
-
-    always @(posedge clk)
-        if (rst_n) begin
-            if (burst_lead_hot != (10'(1) << burst_lead))
-                $error("requester turn %0d disagrees with its one-hot form %b", burst_lead, burst_lead_hot);
-            if (winner_capture_write && !winner_capture_valid)
-                $error("capture write winner without a capture winner");
-            if (winner_none_above != !(winner_capture_valid || winner_ring_valid || winner_release_valid))
-                $error("flag of no winner above the lane bursts disagrees with the winners");
-            if (burst_chosen != (!capture_found && !ring_found && !release_found && winner_burst_valid
-                                 && queue_free && !capture_waiting))
-                $error("lane burst choice %0d disagrees with the winners", burst_chosen);
-            if (burst_selected != ((capture_found && winner_capture_write) || burst_chosen))
-                $error("queued choice %0d disagrees with the winners", burst_selected);
-            if (s_from_ring != (s_valid && (s_operation == OP_OFFER || s_operation == OP_RECLAIM)))
-                $error("descriptor read %0d disagrees with the operation in S", s_from_ring);
-            if (s_from_ring && s_descriptor_address != {s_channel, read_pointer[s_channel]})
-                $error("descriptor read at %0d, the read pointer of channel %0d is at %0d",
-                       s_descriptor_address, s_channel, read_pointer[s_channel]);
-        end
-`endif
 
     always_comb begin
         s_tag = s_burst_tag;
@@ -658,10 +583,7 @@ module paff_arbiter #(
     logic [6:0]  descriptor_write_address;
     logic        descriptor_write;
 
-    // The output register of the memory is the descriptor of D. The read address is sampled
-    // from the ring winner as S is loaded. The interlock leaves the channel's read pointer
-    // unchanged from two cycles before S until its operation reaches W, so the address is the
-    // one at the read pointer in S.
+    // the output register of the memory is the descriptor of D
     cell_ram_dp #(
         .WIDTH           (70),
         .DEPTH           (128),
@@ -672,8 +594,8 @@ module paff_arbiter #(
         .write_address (descriptor_write_address),
         .write_data    (descriptor_write_data),
         .read_clk      (clk),
-        .read_enable   (s_from_ring),
-        .read_address  (s_descriptor_address),
+        .read_enable   (s_valid && (s_operation == OP_OFFER || s_operation == OP_RECLAIM)),
+        .read_address  ({s_channel, read_pointer[s_channel]}),
         .read_data     (d_descriptor)
     );
 
@@ -1001,28 +923,26 @@ module paff_arbiter #(
     end
 
     // The staging buffers return their words from the output registers of their memories. The
-    // lane data is registered next to its fifo before the multiplexer, and the source of the
-    // word is decoded one-hot a cycle ahead, so the multiplexer is an and-or of registers.
-    logic [2:0]       capture_arrived, decimated_arrived;
-    logic             debug_arrived;
+    // lane data is registered next to its fifo before the multiplexer.
+    logic [3:0]       fetch_tag_arrived;
     logic [2:0][31:0] decimated_data_held;
 
     always_ff @(posedge clk) begin
         fetch_tag <= write_pop_tag;
-        for (int channel = 0; channel < 3; channel++) begin
-            capture_arrived[channel] <= fetch_tag == 4'(channel);
-            decimated_arrived[channel] <= fetch_tag == TAG_DECIMATED + 4'(channel);
-        end
-        debug_arrived <= !(fetch_tag < 4'd3 || (fetch_tag >= TAG_DECIMATED && fetch_tag < TAG_DECIMATED + 4'd3));
+        fetch_tag_arrived <= fetch_tag;
         decimated_data_held <= decimated_data;
     end
 
-    always_comb begin
-        write_data = {32{debug_arrived}} & debug_data_held;
-        for (int channel = 0; channel < 3; channel++)
-            write_data |= ({32{capture_arrived[channel]}} & capture_data[channel])
-                        | ({32{decimated_arrived[channel]}} & decimated_data_held[channel]);
-    end
+    always_comb
+        case (fetch_tag_arrived)
+            4'd0: write_data = capture_data[0];
+            4'd1: write_data = capture_data[1];
+            4'd2: write_data = capture_data[2];
+            4'd6: write_data = decimated_data_held[0];
+            4'd7: write_data = decimated_data_held[1];
+            4'd8: write_data = decimated_data_held[2];
+            default: write_data = debug_data_held;
+        endcase
 
     // read data and completions
     always_ff @(posedge clk or negedge rst_n)
@@ -1097,8 +1017,6 @@ module paff_arbiter #(
                 $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);
             if (w_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH))
                 $error("controller queue overflow");
-            if (!$onehot({capture_arrived, decimated_arrived, debug_arrived}))
-                $error("write data from %b, not one source", {capture_arrived, decimated_arrived, debug_arrived});
             if (w_closing && writes_open[w_channel] != 4'd0)
                 $error("channel %0d closes a picture with %0d writes open", w_channel, writes_open[w_channel]);
             for (int channel = 0; channel < 3; channel++) begin

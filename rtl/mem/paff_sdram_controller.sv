@@ -161,8 +161,6 @@ module paff_sdram_controller #(
     logic go_precharge_all, go_refresh, go_mode;
     logic go_write, go_read, go_a_precharge, go_a_activate;
     logic go_column, go_finish;
-    logic [3:0] go_activate_bank, go_precharge_bank, go_read_bank, go_write_bank;
-    logic a_busy_next;
     logic go_b_precharge, go_b_activate;
     logic a_busy;
     logic all_idle;
@@ -203,7 +201,6 @@ module paff_sdram_controller #(
         b_precharge_ready = b_valid && !refresh_due_next && b_precharge_bank != 4'd0;
         b_activate_ready = b_valid && !refresh_due_next && b_activate_bank != 4'd0 && activate_gap_done;
         all_idle_next = bank_open == 4'd0 && activate_done == 4'hF;
-        a_busy_next = a_column_ready || a_precharge_ready || a_activate_ready;
         all_precharge_done = precharge_done == 4'hF;
     end
 
@@ -221,10 +218,6 @@ module paff_sdram_controller #(
             go_b_precharge <= 1'b0;
             go_b_activate <= 1'b0;
             a_busy <= 1'b0;
-            go_activate_bank <= '0;
-            go_precharge_bank <= '0;
-            go_read_bank <= '0;
-            go_write_bank <= '0;
             all_idle <= 1'b0;
         end else begin
             // banks left open by a reset are closed early, well inside tRAS max
@@ -239,21 +232,11 @@ module paff_sdram_controller #(
             go_finish <= a_column_ready && a_last_command;
             go_a_precharge <= a_precharge_ready;
             go_a_activate <= a_activate_ready;
-            a_busy <= a_busy_next;
+            a_busy <= a_column_ready || a_precharge_ready || a_activate_ready;
 
             // B only when A has nothing to do, which a_busy decides at the issue
             go_b_precharge <= b_precharge_ready;
             go_b_activate <= b_activate_ready;
-
-            // the same per bank, for the timers
-            for (int bank = 0; bank < 4; bank++) begin
-                go_activate_bank[bank] <= (a_activate_ready && a_select[bank])
-                                       || (b_activate_ready && !a_busy_next && b_select[bank]);
-                go_precharge_bank[bank] <= (a_precharge_ready && a_select[bank])
-                                        || (b_precharge_ready && !a_busy_next && b_select[bank]);
-                go_read_bank[bank] <= a_column_ready && !a_write && a_select[bank];
-                go_write_bank[bank] <= a_column_ready && a_write && a_select[bank];
-            end
 
             all_idle <= all_idle_next;
         end
@@ -312,16 +295,15 @@ module paff_sdram_controller #(
     endfunction
 
     // timers and bank state
-    logic [3:0]      activate_bank, precharge_bank, read_bank, write_bank;
+    logic [3:0]      activate_bank, precharge_bank;
     logic [3:0][3:0] precharge_wait_next, activate_wait_next, column_wait_next;
     logic [3:0]      activate_gap_next, read_wait_next, write_wait_next;
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            activate_bank[bank] = quiet && go_activate_bank[bank];
-            precharge_bank[bank] = quiet && (go_precharge_bank[bank] || go_precharge_all);
-            read_bank[bank] = quiet && go_read_bank[bank];
-            write_bank[bank] = quiet && go_write_bank[bank];
+            activate_bank[bank] = (issue_a_activate && a_select[bank]) || (issue_b_activate && b_select[bank]);
+            precharge_bank[bank] = (issue_a_precharge && a_select[bank]) || (issue_b_precharge && b_select[bank])
+                                || issue_precharge_all;
 
             precharge_wait_next[bank] = count_down(precharge_wait[bank]);
             activate_wait_next[bank] = count_down(activate_wait[bank]);
@@ -340,9 +322,9 @@ module paff_sdram_controller #(
             if (issue_mode)
                 activate_wait_next[bank] = 4'(T_MRD - 1);
 
-            if (read_bank[bank])
+            if (issue_read && a_select[bank])
                 precharge_wait_next[bank] = at_least(count_down(precharge_wait[bank]), 4'(READ_TO_PRECHARGE - 1));
-            if (write_bank[bank])
+            if (issue_write && a_select[bank])
                 precharge_wait_next[bank] = at_least(count_down(precharge_wait[bank]), 4'(WRITE_TO_PRECHARGE - 1));
         end
 
@@ -365,8 +347,8 @@ module paff_sdram_controller #(
                                      : precharge_bank[bank] ? T_RP <= 2 && activate_wait[bank] <= 4'd2
                                      : activate_bank[bank] ? T_RC <= 2
                                      : activate_wait[bank] <= 4'd2;
-            precharge_done_next[bank] = write_bank[bank] ? WRITE_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
-                                      : read_bank[bank] ? READ_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
+            precharge_done_next[bank] = issue_write && a_select[bank] ? WRITE_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
+                                      : issue_read && a_select[bank] ? READ_TO_PRECHARGE <= 2 && precharge_wait[bank] <= 4'd2
                                       : activate_bank[bank] ? T_RAS <= 2
                                       : precharge_wait[bank] <= 4'd2;
         end
@@ -794,17 +776,6 @@ module paff_sdram_controller #(
         if (burst_valid && burst_ready
             && ({1'b0, burst_address[9:0]} + {4'd0, burst_words} > 11'd1024 || burst_words == 7'd0))
             $error("burst at word %h of %0d words leaves its row", burst_address, burst_words);
-
-    // the per-bank flags against the issue flags
-    always @(posedge clk)
-        if (rst_n)
-            for (int bank = 0; bank < 4; bank++)
-                if (activate_bank[bank] != ((issue_a_activate && a_select[bank]) || (issue_b_activate && b_select[bank]))
-                    || precharge_bank[bank] != ((issue_a_precharge && a_select[bank])
-                                                || (issue_b_precharge && b_select[bank]) || issue_precharge_all)
-                    || read_bank[bank] != (issue_read && a_select[bank])
-                    || write_bank[bank] != (issue_write && a_select[bank]))
-                    $error("bank %0d flags formed ahead differ from the issue", bank);
 
     // the early column and last flags, and a promotion only with A empty
     always @(posedge clk)
