@@ -55,9 +55,10 @@ Other targets, outside CI:
 
 Figures come from the commits named in each row and in the `runs/` records.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52, d9c0959, 114089b, f29daf4 and 62db93a, all passing. At
-62db93a it took 1,294 s (21 min 34 s) on a machine that also ran one
-full-length simulation, and the landing check of 74166ba took 707 s.
+b70966d, 823fb52, d9c0959, 114089b, f29daf4, 62db93a and 1d405e2, all
+passing. At 1d405e2 it took 484 s (8 min 4 s) with an empty HOME on a machine
+that ran only one synthesis and one full-length simulation beside it, and
+1,175 s on a machine that also ran four place-and-route seeds.
 
 | Requirement | State |
 |---|---|
@@ -66,11 +67,11 @@ full-length simulation, and the landing check of 74166ba took 707 s.
 | Ring protocol model-checked (`make model`) | done, the pipeline model follows the arbiter RTL of 2e61647; four clean runs in 4 min 58 s and all ten planted faults caught (`runs/model.md`) |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
-| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants |
-| Top-level testbench against the model | 47 of 47 cases pass at 62db93a: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
+| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants; the memory unit tests (21 cases with their planted faults) are part of the test command from 06a62c7 on, before which they were run by hand only |
+| Top-level testbench against the model | 47 of 47 cases pass at 1d405e2: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
 | Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 930bef0 (96.4 % at 5330cf9, trace unit 130 of 131 lines there) (`runs/coverage.md`) |
+| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 1d405e2, from the 36 design cases, all passing (96.2 % at 930bef0, 96.4 % at 5330cf9 with the trace unit at 130 of 131 lines) (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
 | Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (9b9ca6b, f29daf4), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error (`runs/pnr-7.md`) |
@@ -152,16 +153,13 @@ full-length simulation, and the landing check of 74166ba took 707 s.
 16. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-17. **The test command's time depends on the machine's load.** It took
-    20 min 52 s from a clean checkout at d9c0959 on an idle machine, 750 s
-    at 114089b (with the faster CCU2C simulation model and the longest
-    targets started first) on a machine running one other simulation, 707 s
-    in the landing check of 74166ba, 1,472 s at f29daf4 beside eight
-    place-and-route seeds and a full-length simulation, and 1,294 s at
-    62db93a beside one full-length simulation. It was not timed on an idle
-    machine at 62db93a, and the cause of the longer run there was not
-    traced. The board column cell's CCU2C models still
-    make each board case several times slower than on the silicon cells.
+17. **The test command's time depends on the machine's load.** From a clean
+    checkout of 1d405e2 it took 484 s beside one synthesis and one
+    full-length simulation and 1,175 s beside four place-and-route seeds as
+    well, against 1,461 s at 963fb68, where the Verilator build of the
+    top-level testbench compiled one file at a time under the test target's
+    jobserver (fixed in 06a62c7). The full-size synthesis is its longest
+    part, so a run beside other synthesis or routing jobs takes longer.
 18. **A multithreaded Verilator build of the top-level testbench**
     (`--threads 4`) gave records that differed from run to run, so every
     testbench is built single-threaded. The cause was not found, and lint
