@@ -394,9 +394,16 @@ module paff_video_port (
     logic        count_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The memory side takes the fifo's head from the staging registers that the block RAM
+    // fills through its output register, and the popped word is held in a register for the
+    // cycle after the read enable, where a plain block RAM read would have put it. The block
+    // RAM's own output (about 5 ns) so drives no memory-domain path across the die.
+    logic [35:0] fifo_head;
+
     cell_fifo_async #(
-        .WIDTH      (36),
-        .DEPTH_LOG2 (10)
+        .WIDTH           (36),
+        .DEPTH_LOG2      (10),
+        .OUTPUT_REGISTER (1'b1)
     ) capture_fifo (
         .write_clk    (pixel_clk),
         .write_rst_n  (pixel_rst_n),
@@ -407,10 +414,14 @@ module paff_video_port (
         .read_clk     (memory_clk),
         .read_rst_n   (memory_rst_n),
         .read_enable  (fifo_read_enable),
-        .read_data    (fifo_read_data),
+        .read_data    (fifo_head),
         .read_empty   (fifo_read_empty),
         .read_level   (fifo_read_level)
     );
+
+    always_ff @(posedge memory_clk)
+        if (fifo_read_enable && !fifo_read_empty)
+            fifo_read_data <= fifo_head;
 
     // clock-stop abort request, held until the port acknowledges
     logic stopped_last;
