@@ -424,6 +424,15 @@ Tag    Name         Data
 4      line         frame row (bits 10:0), before the row's first pixels
 =====  ===========  ====================================================
 
+The FIFO is the library's asynchronous FIFO with its output register
+(internal interfaces): the memory domain reads the block RAM ahead, through its
+output register, into four staging registers, and the port holds the word
+that ``capture_read_enable`` pops in a register of its own. The capture writer
+so finds the word on ``capture_read_data`` in the cycle after its read enable,
+as from a plain block RAM read, and no memory-domain path starts at the block
+RAM's output (about 5 ns at speed grade 7). A word reaches the read side about
+three memory cycles later than it would without the staging registers.
+
 The capture writer in the memory domain turns each run of ``W / 128`` bursts of
 32 words into writes at the row's address, and drops every word that does not
 belong to a picture it holds a slot for.

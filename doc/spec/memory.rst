@@ -189,7 +189,8 @@ passes the multiplexer of the arbiter in ``t + 3`` and is registered for the
 I/O cell together with its command. Words 1 to 7 follow one per cycle. The
 register after each memory keeps the slow memory output (about 5 ns at speed
 grade 7) off every path with logic. For the staging buffers of the capture
-writers and the descriptor memory it is the output register of the block RAM.
+writers and the descriptor memory it is the output register of the block RAM,
+and the capture FIFOs are read through theirs (video port section).
 The write data FIFOs of the decimated writers read their block RAM ahead
 through its output register into staging registers (library cells of the
 internal interfaces). A fetched word is popped in the next cycle, in which the

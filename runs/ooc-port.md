@@ -149,3 +149,32 @@ full-size runs. The same placement on seed 61 was stopped before it finished,
 to free the machine. The memory and core estimates changed as well. Their
 worst paths lay outside the port on every earlier seed, so the change is taken
 to be placement variation, which was not checked path by path.
+
+## Capture FIFO read through the output register
+
+Commit 5655f92 reads the capture FIFO through the block RAM's output
+register: the FIFO is the library's asynchronous FIFO with `OUTPUT_REGISTER`
+set, which fetches ahead into four staging registers, and the port holds the
+popped word in a register for the cycle after the read enable. The reason was
+seed 1 of the full design at 1d405e2 (`runs/pnr-8.md`), whose worst memory
+path ran from the unregistered block RAM output of the capture FIFO of port 2
+(5.05 ns) over 4.03 ns of routing to the capture writer. Three seeds ran side
+by side with `SEED=n flow/ooc.sh`:
+
+| Clock | Constraint | Registered edges, seed 1 | seed 2 | seed 3 | 5655f92, seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| pixel_clk | 99 MHz | 139.31 MHz | 133.74 MHz | 139.06 MHz | 134.99 MHz | 137.46 MHz | 134.97 MHz |
+| memory_clk | 125 MHz | 214.55 MHz | 223.36 MHz | 211.06 MHz | 210.44 MHz | 198.65 MHz | 205.63 MHz |
+| core_clk | 50 MHz | 354.23 MHz | 293.60 MHz | 375.52 MHz | 359.07 MHz | 321.85 MHz | 314.47 MHz |
+
+| Resource | Registered edges | 5655f92 |
+|---|---|---|
+| TRELLIS_COMB | 581 | 729 |
+| TRELLIS_FF | 617 | 814 |
+| DP16KD | 2 | 2 |
+
+No hold violation on any seed. The port and cell testbenches passed on both
+cell variants and the top-level testbench passed all 47 cases with the
+change. The memory clock's out-of-context figure is that of the port alone;
+the path that the change removes only appears when the capture writer is
+placed far from the FIFO's block RAM, as in the full design.
