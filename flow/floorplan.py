@@ -11,7 +11,9 @@ ctx.createRectangularRegion("port2", 1, 8, 14, 47)
 # region for the SDRAM controller, PHY and arbiter at the pins lengthened the
 # paths to the requesters next to the lanes (runs/pnr-5.md).
 regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "channels[2].port.": "port2"}
-excluded = (".capture_fifo.",)
+# The memory-domain register that holds the popped capture FIFO word feeds the capture writer
+# and stays free as well.
+excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
 
 
 def region_of(name):

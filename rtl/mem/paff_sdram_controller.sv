@@ -84,7 +84,12 @@ module paff_sdram_controller #(
     // The input register takes a burst from the arbiter's queue and hands it to B a cycle or
     // more later, so the queue's pop depends on one flop of the controller and no path holds
     // both the queue head next to the lanes and the slot state at the SDRAM pins.
+    // The valid flag is kept twice, with the same next state: in_valid for the slot side and
+    // in_valid_queue for the queue's pop. With one flop for both, the placer put it between the
+    // arbiter and the pins, and the path from the flag through burst_accept back to the flag
+    // crossed the die twice. Each copy now takes one long net into its next state.
     logic        in_valid;
+    (* keep *) logic in_valid_queue;
     logic        in_write;
     logic [1:0]  in_bank;
     logic [12:0] in_row;
@@ -95,14 +100,24 @@ module paff_sdram_controller #(
     logic        burst_accept;
 
     assign burst_end_column = burst_address[9:0] + {3'd0, burst_words} - 10'd1;
-    assign burst_ready = !in_valid;
+    assign burst_ready = !in_valid_queue;
     assign burst_accept = in_valid && ready && !b_valid;
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             in_valid <= 1'b0;
-        else
+            in_valid_queue <= 1'b0;
+        end else begin
             in_valid <= in_valid ? !burst_accept : burst_valid;
+            in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;
+        end
+
+`ifndef SYNTHESIS
+    // the two copies hold the same value in every cycle
+    always_ff @(posedge clk)
+        if (rst_n && in_valid !== in_valid_queue)
+            $error("controller: the copies of the input register's valid flag differ");
+`endif
 
     always_ff @(posedge clk)
         if (!in_valid) begin

@@ -60,6 +60,7 @@ plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
 plant queue-free-ahead paff_arbiter.sv "s/ + 2'(burst_selected) < 2'(QUEUE_DEPTH);/ < 2'(QUEUE_DEPTH);/"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
+plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
 plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
 
 echo "$passed passed, $failed failed"
