@@ -568,3 +568,33 @@ The efficiency run at 1920 x 64 saw 428 cycles against 392 before. The
 memory unit tests pass 21 of 21 on the sources of run 57 and 22 of 22 on
 those of run 58, whose extra case is the planted fault of the per-bank
 flags. No hold violation was reported in either run.
+
+## Run 59: the input valid flag in two flops
+
+Commit 49fa8cc keeps the controller's input valid flag in two flops with
+the same next state, one for the queue's pop and one for slot B's load,
+because on seed 1 of the full design at 5655f92 the single flag sat next to
+the arbiter and its path through `burst_accept` back to itself crossed the
+die twice (`runs/pnr-8.md`). Four seeds ran side by side with
+`tests/unit/mem/ooc.sh` from a worktree of 49fa8cc. Run 57 was first
+repeated from a worktree of 1d405e2, whose memory sources are those of
+09ab1c3, on seeds 1 and 4, and gave the same figures (167.76 and 168.07 MHz).
+
+| | Run 57 (09ab1c3) | Run 59 (49fa8cc) |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 167.76 / 166.22 / 175.93 / 168.07 | 169.61 / 166.00 / 172.41 / 165.65 |
+| seeds meeting 167 MHz | 1, 3, 4 | 1, 3 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 180.6 / 165.2 / 179.8 / 174.7 | 183.79 / 181.23 / 186.57 / 177.37 |
+| LUT cells and flip-flops | 7,314 and 7,753 | 7,301 and 7,754 |
+| longest capture burst service, fullest capture FIFO (memory run) | 409 cycles, 52 words | 409 cycles, 52 words |
+
+Seeds 2 and 4 miss by 0.04 and 0.05 ns. On seed 2 the worst path runs from
+the write pointer synchronizer of lane 1's request FIFO through its empty
+flag and `request_pop` into the FIFO's own pointer enable, on seed 4 from a
+registered choice of the arbiter through `capture_found` and `burst_chosen`
+into `burst_selected`, both inside the arbiter's side and both about 6 ns.
+The duplicated flag is not on either path; the change in figures is
+placement variation, which was not checked path by path. No hold violation
+was reported. The memory unit tests pass 22 of 22 at 49fa8cc, among them a
+planted fault in the queue's copy of the flag, caught by the simulation check
+that compares the copies.
