@@ -53,7 +53,8 @@ Other targets, outside CI:
 
 ## Status
 
-Figures come from the commits named in each row and in the `runs/` records.
+Figures come from the commits named in each row and in the `runs/` records;
+the committed design's place-and-route figures are those of 49fa8cc.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
 b70966d, 823fb52, d9c0959, 114089b, f29daf4, 62db93a and 1d405e2, all
 passing. At 1d405e2 it took 484 s (8 min 4 s) with an empty HOME on a machine
@@ -67,48 +68,49 @@ that ran only one synthesis and one full-length simulation beside it, and
 | Ring protocol model-checked (`make model`) | done, the pipeline model follows the arbiter RTL of 2e61647; four clean runs in 4 min 58 s and all ten planted faults caught (`runs/model.md`) |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
-| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants; the memory unit tests (21 cases with their planted faults) are part of the test command from 06a62c7 on, before which they were run by hand only |
-| Top-level testbench against the model | 47 of 47 cases pass at 1d405e2: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
-| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells (1,547.8 ms simulated in 2,218 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room (`runs/full-length.md`) |
+| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants; the memory unit tests (22 cases with their planted faults at 49fa8cc) are part of the test command from 06a62c7 on, before which they were run by hand only |
+| Top-level testbench against the model | 47 of 47 cases pass at 1d405e2 and at 49fa8cc: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
+| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells at 114089b (1,547.8 ms simulated in 2,218 s) and on the board cells at 1d405e2 (in 12,605 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room, every record matching the model (`runs/full-length.md`, launches 4 and 7) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 1d405e2, from the 36 design cases, all passing (96.2 % at 930bef0, 96.4 % at 5330cf9 with the trace unit at 130 of 131 lines) (`runs/coverage.md`) |
+| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 49fa8cc, from the 36 design cases, all passing (96.2 % at 1d405e2 and 930bef0, 96.4 % at 5330cf9 with the trace unit at 130 of 131 lines) (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
 | Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
-| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (9b9ca6b, f29daf4), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error (`runs/pnr-7.md`) |
-| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every seed that routed without a timing error (`tools/io_budget.py`, `runs/pnr-7.md`) |
-| Out-of-context timing | port 133.7 to 139.3 MHz over three seeds (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 165.7 / 151.8 / 168.2 / 174.4 MHz on seeds 1 to 4 against 167 (RTL of 9b9ca6b, which 62db93a has), met on seeds 3 and 4. The reverted arbiter and controller of f29daf4 met it on seeds 1, 3 and 4 (`runs/ooc-*.md`) |
-| Full-size synthesis and pack | 28,297 LUT4, 55,377 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (9b9ca6b, `runs/pnr-7.md`) |
-| Full-size place and route | seeds 1, 3 and 4 of 9b9ca6b routed with router1 on static placements, 24 to 31 minutes of routing each on a loaded machine, seed 2 stalled in the static placer's legalisation (`runs/pnr-7.md`) |
-| Clocks in the routed design (9b9ca6b, whose RTL 62db93a has) | met on the committed seed 1 and on seeds 3 and 4 without `--timing-allow-fail`, no hold violation, routed crossing and I/O checks pass. Seed 1: core 74.6 MHz (target 50), memory 125.6 (125), pixel 124.5, 106.3 and 93.5 (74.25), fifo 104.1 (60). Memory reaches 125.6, 126.5 and 127.2 MHz on seeds 1, 3 and 4, 0.04 to 0.14 ns of slack (`runs/pnr-7.md`) |
+| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (49fa8cc), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error, worst margin 4.06 ns on the committed seed of 49fa8cc (`runs/pnr-8.md`) |
+| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every seed that routed without a timing error (`tools/io_budget.py`, `runs/pnr-8.md`) |
+| Out-of-context timing | port 134.97 to 137.46 MHz over three seeds at 5655f92 (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 167.76 / 166.22 / 175.93 / 168.07 MHz on seeds 1 to 4 against 167 with the controller's input register (09ab1c3, run 57, again at 1d405e2 on seeds 1 and 4), met on seeds 1, 3 and 4 (`runs/ooc-*.md`) |
+| Full-size synthesis and pack | 28,677 LUT4, 56,025 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (49fa8cc, `runs/pnr-8.md`) |
+| Full-size place and route | four seeds of 49fa8cc side by side with router1 on static placements (`make seeds`, which passes): seeds 1 and 2 routed in 609 and 1,921 s of router1 (1,373 and 2,590 s in all), seed 3 stalled in the static placer's strict legalisation and seed 4 stopped in routing with 35,834 arcs left (`runs/pnr-8.md`) |
+| Clocks in the routed design (49fa8cc) | met on the committed seed 1 and on seed 2 without `--timing-allow-fail`, no hold violation, routed crossing and I/O checks pass. Seed 1: core 67.4 MHz (target 50), memory 137.3 (125), pixel 102.9, 109.6 and 86.7 (74.25), fifo 90.3 (60); seed 2: core 69.1, memory 137.5, pixel 110.2, 100.9 and 91.6, fifo 91.5. Seeds 3 and 4 did not finish (`runs/pnr-8.md`) |
 
 ## Known issues
 
-1. **The memory clock meets with 0.04 to 0.14 ns of slack.** At 9b9ca6b the
-   committed seed 1 and seeds 3 and 4 meet every clock, and the worst memory
-   path on each runs from the controller's `burst_ready` at the SDRAM pins
-   through the burst queue's pop into the arbiter next to the lanes. Three
-   later changes (a retimed arbiter, a registered `burst_ready`, per-bank
-   command flags) each missed the memory clock on the committed seed (114.17
-   to 124.19 MHz), because the slot B registers of the controller sit next
-   to the arbiter and their enable still crosses the die twice, so they were
-   reverted in 62db93a. A register slice on the burst interface, which
-   changes the burst latency and the ring pipeline model, was not made
-   (`runs/pnr-7.md`).
-2. **The memory subsystem misses its out-of-context target on seeds 1 and
-   2** at the RTL of 9b9ca6b: 165.7 and 151.8 MHz against 167, limited by
-   the arbiter's turn counter into `offer_burst_address` and by `queue_free`
-   through `burst_selected`. The reverted arbiter and controller of f29daf4
-   met it on seeds 1, 3 and 4 (`runs/ooc-memory.md`, runs 50 and 56).
+1. **The memory clock's margin depends on placement.** At 49fa8cc the
+   committed seed 1 and seed 2 meet it with 0.72 and 0.73 ns of slack. Over
+   the netlists of `runs/pnr-8.md` the worst memory path moved between the
+   arbiter's ring pick into `winner_reclaim` (8 LUTs between two registers),
+   the memory reset network, and controller paths whose registers the placer
+   pulled towards the arbiter or the write data path (slot A and B fields, 2
+   to 4 LUTs with nets of up to 4 ns). V (1d405e2) missed on its committed
+   seed through the capture FIFO's unregistered block RAM output (fixed in
+   5655f92), and W (5655f92) on seeds 1 and 3 through the controller's input
+   valid flag (fixed in 49fa8cc) and through a slot A enable, which is not
+   changed. The ring pick was not rewritten for fewer LUT levels, and the
+   memory subsystem has no placement region.
+2. **The memory subsystem misses its out-of-context target on seeds 2 and
+   4** at 49fa8cc: 166.00 and 165.65 MHz against 167 (0.04 and 0.05 ns),
+   inside the arbiter, while seeds 1 and 3 meet it (169.61 and 172.41 MHz).
+   The sources of 09ab1c3 met it on seeds 1, 3 and 4 (`runs/ooc-memory.md`,
+   runs 57 and 59). The capture FIFOs belong to the ports and are not part
+   of this run.
 3. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
-4. **The full-size ring fill ran to its end on the silicon cells only.**
-   `full_ring` passed on the silicon cells at 114089b in 37 minutes. On the
-   board cells it runs at 60 to 125 us/s, and its longest run (launch 5, RTL
-   of 114089b) reached 1,460.2 of 1,547.8 ms in 5.5 hours, with the pause
-   at count 21 and the resume at count 24 as on the silicon cells, before it
-   was stopped. Its verdict, and with it the model comparison of its records,
-   was not reached (`runs/full-length.md`).
+4. **The full-length runs are not repeated at every commit.** They take
+   hours: the six sequence cases passed on 114089b (35 to 70 minutes each)
+   and `full_ring` on the board cells on 1d405e2 (3.5 hours, launch 7 of
+   `runs/full-length.md`). The capture FIFO read and the duplicated valid
+   flag of 5655f92 and 49fa8cc were run through the top-level testbench's
+   47 cases, not through the full-length cases.
 5. **The netlist smoke test runs one case and only outside CI.** It takes
    about 40 minutes, most of it the Verilator build of the netlist.
 6. **The second release (R2) was synthesized and timed only out of context**
@@ -165,7 +167,15 @@ that ran only one synthesis and one full-length simulation beside it, and
     testbench is built single-threaded. The cause was not found, and lint
     reports no blocking assignment in sequential logic and no multiple
     driver.
-19. **The static placer stalls in its strict legalisation** on some seeds,
-    four of sixteen in `runs/pnr-7.md` and two of eight in `runs/pnr-6.md`,
-    for 55 to 80 minutes until the seed was stopped. The cause was not found,
-    and `make seeds` has no time limit of its own.
+19. **The static placer stalls in its strict legalisation** on some seeds:
+    four of sixteen in `runs/pnr-7.md`, two of eight in `runs/pnr-6.md` and
+    three of twenty in `runs/pnr-8.md` (seeds 2 and 4 of 5655f92 and seed 3
+    of 49fa8cc), each stopped after 55 to 80 minutes. As read in nextpnr's
+    source (the static placer's strict legaliser), the search for a cell's
+    bel has no iteration limit, and once its radius covers the device it
+    takes an occupied bel only on a rare tiebreak, so a cell whose region has
+    no free legal bel left, for example a cell of the port regions of
+    `flow/floorplan.py` whose tiles unconstrained logic took first, is
+    searched for without end. This was not confirmed on a stalled run (the
+    installed nextpnr has no symbols), and `make seeds` has no time limit of
+    its own.

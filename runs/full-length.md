@@ -17,6 +17,9 @@ process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 | 3 | e4a708b (RTL of abf4360) | all seven | six passed, `full_ring` stopped after its first part |
 | 4 | 114089b | all seven, and `full_ring` on the silicon cells | six passed on the board cells, `full_ring` passed on the silicon cells |
 | 5 | 74166ba (RTL of 114089b) | `full_ring` on the board cells | stopped at 1,460.2 ms, before its verdict |
+| 6 | 963fb68 (RTL of 9b9ca6b) | `full_ring` on the board cells | ended at about 680 ms by a restart of the machine |
+| 7 | 1d405e2 | `full_ring` on the board cells | passed, 1,547.8 ms in 12,605 s |
+| 8 | 5655f92 | `full_ring` on the board cells | running when this record was written |
 
 ## Simulation speed and plan
 
@@ -235,3 +238,40 @@ design was not at fault.
 * The short cases of `make tb` (27 design cases) were run once on the build
   of launch 3 to check the changed video source at the short formats, and
   all passed. The self-test `self_video_1080i` passes in 0.2 s.
+
+## Launches 6 to 8
+
+Launch 6 ran `full_ring` on the board cells in a worktree of 963fb68 beside
+eight place-and-route seeds and out-of-context runs, at 50 to 87 us of
+simulated time a second. It had reached about 680 ms after 9,405 s when the
+machine was restarted, which ended it; its log was lost with the machine.
+
+Launch 7 ran `full_ring` on the board cells from a worktree of 1d405e2, built
+with `make -C tests/tb device` and run as one process
+(`tb --case full_ring`), on a machine that ran up to four place-and-route
+seeds, out-of-context runs and the test command beside it, never more than
+about seven busy cores of fifteen. It ran at 110 to 125 us/s and reached its
+verdict, the first on the board cells:
+
+```
+  ring of channel 0 full: pause at count 21, 700.1 ms, RING_STATUS 20 committed 0 free
+  lane 0 enabled at 700.1 ms, two slots read at 770.6 ms, resume at count 24, 800.1 ms
+  channel 0: 24 records, 22 field pair, last cycles 1764727
+  channel 1: 27 records, 26 field pair, last cycles 1764727
+  channel 2: 27 records, 26 field pair, last cycles 1764751
+  ring: 3 pictures skipped while full, marked as missed 3 in the record of count 24
+  lane 2: 24 of 27 records under full capture, lane cycles 1764751 to 1880111, mean 1776175 (28.2 pictures/s at 50 MHz, aim 4000000)
+  bus: 19 steady windows of 1250000 cycles, efficiency 82.87 % mean, 75.85 % lowest (needed 56.8 %, aim 61.7 %)
+case full_ring: passed (1547775 us simulated, 1339084568 steps, 12605.4 s)
+```
+
+Every record of the three channels matched the model. Channel 0 recorded
+counts 0 to 20, then 24 to 26, with a missed count of 3 in the record of
+count 24; channels 1 and 2 recorded all 27 pictures. The pause, the resume
+and the lane and bus figures equal those of the silicon cells in launch 4 to
+within the drift of the pixel clocks (lane 2 at most 1,880,111 cycles a
+picture here against 1,880,815 there). The process used at most 1.6 GB.
+
+Launch 8 ran the same case on 5655f92, whose capture FIFOs are read through
+their block RAM output registers, started 40 minutes after launch 7 on the
+same machine. It was still running when this record was written.
