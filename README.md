@@ -56,10 +56,10 @@ Other targets, outside CI:
 Figures come from the commits named in each row and in the `runs/` records;
 the committed design's place-and-route figures are those of 49fa8cc.
 The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52, d9c0959, 114089b, f29daf4, 62db93a and 1d405e2, all
-passing. At 1d405e2 it took 484 s (8 min 4 s) with an empty HOME on a machine
-that ran only one synthesis and one full-length simulation beside it, and
-1,175 s on a machine that also ran four place-and-route seeds.
+b70966d, 823fb52, d9c0959, 114089b, f29daf4, 62db93a, 1d405e2 and 1f1bf49,
+all passing. At 1f1bf49 it took 430 s (7 min 10 s) with an empty HOME beside
+one full-length simulation, and at 1d405e2 484 s beside one synthesis and one
+full-length simulation and 1,175 s beside four place-and-route seeds as well.
 
 | Requirement | State |
 |---|---|
@@ -70,7 +70,7 @@ that ran only one synthesis and one full-length simulation beside it, and
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants; the memory unit tests (22 cases with their planted faults at 49fa8cc) are part of the test command from 06a62c7 on, before which they were run by hand only |
 | Top-level testbench against the model | 47 of 47 cases pass at 1d405e2 and at 49fa8cc: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
-| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells at 114089b (1,547.8 ms simulated in 2,218 s) and on the board cells at 1d405e2 (in 12,605 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room, every record matching the model (`runs/full-length.md`, launches 4 and 7) |
+| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells at 114089b (1,547.8 ms simulated in 2,218 s) and on the board cells at 1d405e2 and 5655f92 (in 12,605 and 12,623 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room, every record matching the model (`runs/full-length.md`, launches 4, 7 and 8) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
 | Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 49fa8cc, from the 36 design cases, all passing (96.2 % at 1d405e2 and 930bef0, 96.4 % at 5330cf9 with the trace unit at 130 of 131 lines) (`runs/coverage.md`) |
 | Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
@@ -108,9 +108,10 @@ that ran only one synthesis and one full-length simulation beside it, and
 4. **The full-length runs are not repeated at every commit.** They take
    hours: the six sequence cases passed on 114089b (35 to 70 minutes each)
    and `full_ring` on the board cells on 1d405e2 (3.5 hours, launch 7 of
-   `runs/full-length.md`). The capture FIFO read and the duplicated valid
-   flag of 5655f92 and 49fa8cc were run through the top-level testbench's
-   47 cases, not through the full-length cases.
+   `runs/full-length.md`), and again on 5655f92 with the capture FIFOs read
+   through their output registers (launch 8). The duplicated valid flag of
+   49fa8cc was run through the top-level testbench's 47 cases, not through
+   the full-length cases.
 5. **The netlist smoke test runs one case and only outside CI.** It takes
    about 40 minutes, most of it the Verilator build of the netlist.
 6. **The second release (R2) was synthesized and timed only out of context**
@@ -156,7 +157,8 @@ that ran only one synthesis and one full-length simulation beside it, and
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
 17. **The test command's time depends on the machine's load.** From a clean
-    checkout of 1d405e2 it took 484 s beside one synthesis and one
+    checkout of 1f1bf49 it took 430 s beside one full-length simulation, of
+    1d405e2 484 s beside one synthesis and one
     full-length simulation and 1,175 s beside four place-and-route seeds as
     well, against 1,461 s at 963fb68, where the Verilator build of the
     top-level testbench compiled one file at a time under the test target's
@@ -179,3 +181,7 @@ that ran only one synthesis and one full-length simulation beside it, and
     searched for without end. This was not confirmed on a stalled run (the
     installed nextpnr has no symbols), and `make seeds` has no time limit of
     its own.
+20. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it came
+    down to 35,392 arcs left in 1,909 s and then made no progress for 50
+    minutes, and seed 1 of a3c9a40 was stopped with 56,755 arcs left
+    (`runs/pnr-8.md`). Where the congestion sat was not read from the logs.

@@ -19,7 +19,7 @@ process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 | 5 | 74166ba (RTL of 114089b) | `full_ring` on the board cells | stopped at 1,460.2 ms, before its verdict |
 | 6 | 963fb68 (RTL of 9b9ca6b) | `full_ring` on the board cells | ended at about 680 ms by a restart of the machine |
 | 7 | 1d405e2 | `full_ring` on the board cells | passed, 1,547.8 ms in 12,605 s |
-| 8 | 5655f92 | `full_ring` on the board cells | running when this record was written |
+| 8 | 5655f92 | `full_ring` on the board cells | passed, 1,547.8 ms in 12,623 s |
 
 ## Simulation speed and plan
 
@@ -274,4 +274,19 @@ picture here against 1,880,815 there). The process used at most 1.6 GB.
 
 Launch 8 ran the same case on 5655f92, whose capture FIFOs are read through
 their block RAM output registers, started 40 minutes after launch 7 on the
-same machine. It was still running when this record was written.
+same machine. It passed in 12,623 s with the same pause (count 21, 700.1 ms),
+resume (count 24, 800.1 ms), records and missed count as launch 7, every
+record matching the model. The later arrival of each capture word moved the
+slowest picture of lane 2 from 1,880,111 to 1,875,579 cycles:
+
+```
+  channel 0: 24 records, 22 field pair, last cycles 1764727
+  channel 2: 27 records, 26 field pair, last cycles 1764755
+  lane 2: 24 of 27 records under full capture, lane cycles 1764751 to 1875579, mean 1775541 (28.2 pictures/s at 50 MHz, aim 4000000)
+  bus: 19 steady windows of 1250000 cycles, efficiency 82.89 % mean, 75.83 % lowest (needed 56.8 %, aim 61.7 %)
+case full_ring: passed (1547772 us simulated, 1339081814 steps, 12623.4 s)
+```
+
+49fa8cc, whose controller keeps its input valid flag in two flops with the
+same value in every cycle (checked in simulation), was not run through the
+full-length cases.

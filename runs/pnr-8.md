@@ -173,7 +173,8 @@ not made.
 * P and Q ran on a loaded machine; V, W and X ran beside at most two
   full-length simulations, the test command, out-of-context runs and one
   coverage run, so their run times are not comparable with P's.
-* The full-length `full_ring` case passed on the board cells at 1d405e2
-  (`runs/full-length.md`, launch 7); the RTL of X was run through the
+* The full-length `full_ring` case passed on the board cells at 1d405e2 and
+  at 5655f92, the RTL of W (`runs/full-length.md`, launches 7 and 8); the RTL
+  of X was run through the
   top-level testbench's 47 cases, the memory unit tests, the four-state run
   and the coverage cases, not through the full-length cases.
