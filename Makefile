@@ -6,7 +6,7 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units unit-lane unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full release clean
+.PHONY: test docs checks cells units unit-lane unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
 
 # continuous integration, the longest targets first
 test: synth tb-build tb pack unit-memory unit-lane fourstate docs checks lint cells units model-test cases pins faults
@@ -96,8 +96,18 @@ coverage: cases
 full: cases
 	sh tests/full/run.sh $(BUILD)/full
 
-release: test model seeds fourstate netlist-smoke coverage full
-	flow/release.sh $(BUILD)
+# the committed seed's routed configuration, packed
+bitstream:
+	@test -s $(BUILD)/pnr/seed$(SEED)/paff_top.config || \
+		{ echo "bitstream: no routed configuration in $(BUILD)/pnr/seed$(SEED) (make pnr or make seeds first)"; exit 1; }
+	mkdir -p $(BUILD)/bitstream
+	ecppack --input $(BUILD)/pnr/seed$(SEED)/paff_top.config --bit $(BUILD)/bitstream/paff_top.bit
+	@echo "bitstream: $(BUILD)/bitstream/paff_top.bit from seed $(SEED), $$(stat -c %s $(BUILD)/bitstream/paff_top.bit) bytes," \
+		"sha256 $$(sha256sum $(BUILD)/bitstream/paff_top.bit | cut -d ' ' -f 1)"
+
+# from a clean checkout with an empty build folder; runs every step itself
+release:
+	flow/release.sh $(BUILD) $(SEED)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -144,5 +144,54 @@ expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_ta
 : > "$out/empty.log"
 expect fail utilization-empty-log python3 flow/utilization.py "$out/empty.log"
 
+# release record from a passing set of logs, and from copies with a log, a section or a line spoiled
+release_record() {
+    python3 tools/release_record.py record --build "$out/release-$1" --out "$out/release-$1/record.md" \
+        --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
+}
+says() {
+    if ! grep -qF "$2" "$out/$1.log"; then
+        failed=$((failed + 1))
+        echo "checks: $1 did not say '$2'"
+    fi
+}
+for variant in good differ no-log no-section bad-line failed-step; do
+    rm -rf "$out/release-$variant"
+    cp -r tests/cases/release "$out/release-$variant"
+    cp CHANGELOG.md "$out/release-$variant/"
+done
+configs=tests/cases/release/configs
+python3 tools/release_record.py compare $configs/first.stand-in $configs/second.stand-in $configs/first.config \
+    $configs/second.config > "$out/release-compare.txt"
+sed -i '/^compare: /d' "$out/release-differ/release/bitstream.log"
+cat "$out/release-compare.txt" >> "$out/release-differ/release/bitstream.log"
+rm "$out/release-no-log/release/coverage.log"
+sed -i '/^hold violations/d' "$out/release-no-section/pnr/seed1/timing.txt"
+sed -i 's/ 137\.49 / 137.49 MHz /' "$out/release-bad-line/pnr/seed2/timing.txt"
+sed -i 's/^coverage\t0\t/coverage\t1\t/' "$out/release-failed-step/release/steps.tsv"
+sed -i 's/^PASS line coverage .*/FAIL line coverage 86.2% below the target of 90%/' \
+    "$out/release-failed-step/release/coverage.log"
+expect pass release-record release_record good
+expect pass release-record-filled grep -q "meets every clock" "$out/release-good/CHANGELOG.md"
+expect fail release-record-placeholder-left grep -q "{{" "$out/release-good/CHANGELOG.md"
+expect pass release-record-differ release_record differ
+says release-record-differ "written, the release passed"
+expect pass release-record-differ-listed grep -q "R12C40:PLC2: 1 lines only in the first run" \
+    "$out/release-differ/record.md"
+expect fail release-record-no-log release_record no-log
+says release-record-no-log "coverage.log is missing"
+expect fail release-record-no-section release_record no-section
+says release-record-no-section "no hold count"
+expect fail release-record-bad-line release_record bad-line
+says release-record-bad-line "cannot parse the line"
+for variant in no-log no-section bad-line; do
+    expect fail release-record-$variant-unwritten test -e "$out/release-$variant/record.md"
+done
+expect fail release-record-failed-step release_record failed-step
+says release-record-failed-step "written, the release failed"
+expect pass release-record-failed-step-listed grep -q "Line coverage (failed): FAIL line coverage 86.2%" \
+    "$out/release-failed-step/record.md"
+expect pass release-record-failed-step-unfilled grep -q "{{coverage}}" "$out/release-failed-step/CHANGELOG.md"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

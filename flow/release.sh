@@ -1,0 +1,115 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${1:-build}
+seed=${2:-1}
+
+# The coverage, netlist and four-state scripts write into build/ whatever BUILD
+# says, so a release in another folder would mix two builds.
+if [ "$build" != build ]; then
+    echo "release: the build folder must be build, not $build"
+    exit 1
+fi
+
+# clean start
+if [ -n "$(git status --porcelain)" ]; then
+    echo "release: the work tree is not clean"
+    git status --short | head -20
+    exit 1
+fi
+if [ -n "$(ls -A build 2>/dev/null)" ]; then
+    echo "release: the build folder build/ is not empty"
+    exit 1
+fi
+
+log=build/release
+mkdir -p "$log"
+commit=$(git rev-parse HEAD)
+echo "$commit" > "$log/commit.txt"
+{
+    yosys -V
+    nextpnr-ecp5 --version 2>&1 | head -1
+    ecppack --version 2>&1 | grep -m1 Version
+    verilator --version
+    iverilog -V 2>&1 | head -1
+} > "$log/tools.txt" 2>&1
+printf 'step\texit\tstart\tseconds\tlog\tnote\n' > "$log/steps.tsv"
+echo "release: commit $commit, logs in $log"
+
+step() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    echo "release: $name started at $(date -u +%H:%M:%S)"
+    "$@" > "$log/$name.log" 2>&1
+    local status=$?
+    printf '%s\t%s\t%s\t%s\t%s\t\n' "$name" "$status" "$(date -u -d "@$start" +%FT%TZ)" \
+        "$(($(date +%s) - start))" "$name.log" >> "$log/steps.tsv"
+    echo "release: $name exited $status after $(($(date +%s) - start)) s"
+    return $status
+}
+
+skip() {
+    printf '%s\t-\t\t\t\t%s\n' "$1" "$2" >> "$log/steps.tsv"
+    echo "release: $1 not run, $2"
+}
+
+bitstreams() {
+    make bitstream SEED="$seed" || return 1
+    if make bitstream BUILD=build/repeat SEED="$seed"; then
+        python3 tools/release_record.py compare build/bitstream/paff_top.bit build/repeat/bitstream/paff_top.bit \
+            "build/pnr/seed$seed/paff_top.config" "build/repeat/pnr/seed$seed/paff_top.config"
+    else
+        echo "compare: not run, the repeated run of seed $seed left no routed configuration"
+    fi
+}
+
+# short steps
+step test make -j6 test
+tested=$?
+step model make model &
+step fourstate make fourstate &
+wait
+command -v rumur > /dev/null && echo "rumur $(rumur --version 2>&1 | head -1)" >> "$log/tools.txt"
+
+# Long steps side by side, 15 cores: five place-and-route runs, seven
+# full-length cases, then three for the coverage cases and the netlist build.
+# They take the synthesis and the short cases of the test step, so make is
+# told not to remake them under the running jobs.
+if [ $tested -ne 0 ]; then
+    for name in seeds repeat bitstream full coverage netlist; do
+        skip $name "the test command failed, which builds the netlist and the short cases this step needs"
+    done
+else
+    step seeds make -o synth seeds &
+    seeds_job=$!
+    step repeat env NETLIST=build/synth/paff_top.trimmed.json timeout "${REPEAT_TIMEOUT:-5400}" \
+        flow/pnr.sh build/repeat "$seed" &
+    repeat_job=$!
+    step full env JOBS=6 make -o cases full &
+    {
+        step coverage env JOBS=3 BUILD_JOBS=3 make -o cases coverage
+        step netlist env BUILD_JOBS=3 make -o cases -o synth netlist-smoke
+    } &
+    wait $seeds_job
+    wait $repeat_job
+    step bitstream bitstreams
+    wait
+fi
+
+# the record, with what the steps left in the work tree
+{
+    echo "head $(git rev-parse HEAD)"
+    git status --porcelain
+} > "$log/tree.txt"
+python3 tools/release_record.py record --build build --out runs/release-1.0.md --excerpts runs/release-1.0 \
+    --changelog CHANGELOG.md
+status=$?
+case $status in
+    0) echo "release: passed at $commit, record in runs/release-1.0.md" ;;
+    3) echo "release: failed at $commit, record in runs/release-1.0.md" ;;
+    *) echo "release: no record written" ;;
+esac
+exit $status
