@@ -644,11 +644,14 @@ def write_record(steps, build, commit, tools, tree, output, excerpts, passed):
     if passed:
         lines.append("Every step passed.")
     else:
-        failed = [step.name for step in steps if step.result != "passed"]
-        lines.append(f"The release failed: {', '.join(failed)} did not pass (see the last section).")
+        failed = [step.title.lower() for step in steps if step.result != "passed"]
+        lines.append(f"The release failed, because these steps did not pass: {', '.join(failed)}. "
+                     f"The last section says why.")
     if tree:
         lines += ["", "The steps left the work tree changed, which fails the release:", "", "```"] + tree + ["```"]
-    lines += ["", "Tools: " + ", ".join(tools) + ".", "",
+    lines += ["", "The long steps take the synthesized netlist and the short cases that the test command built, so "
+                  "make is told not to remake them (`-o synth`, `-o cases`) while the place-and-route runs read them.",
+              "", "Tools: " + ", ".join(tools) + ".", "",
               table(("Step", "Command", "Result", "Time", "Log"),
                     [(step.title, step.command, step.result, duration(step.seconds),
                       f"`{step.log}`" if step.log else "") for step in steps])]
