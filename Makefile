@@ -105,7 +105,7 @@ bitstream:
 	@echo "bitstream: $(BUILD)/bitstream/paff_top.bit from seed $(SEED), $$(stat -c %s $(BUILD)/bitstream/paff_top.bit) bytes," \
 		"sha256 $$(sha256sum $(BUILD)/bitstream/paff_top.bit | cut -d ' ' -f 1)"
 
-# from a clean checkout with an empty build folder; runs every step itself
+# every release step, from a clean checkout with an empty build folder
 release:
 	flow/release.sh $(BUILD) $(SEED)
 

@@ -23,6 +23,9 @@ if [ -n "$(ls -A build 2>/dev/null)" ]; then
     exit 1
 fi
 
+# the steps run their own make, apart from the options and jobserver of a calling one
+unset MAKEFLAGS MFLAGS
+
 log=build/release
 mkdir -p "$log"
 commit=$(git rev-parse HEAD)
@@ -83,9 +86,10 @@ if [ $tested -ne 0 ]; then
         skip $name "the test command failed, which builds the netlist and the short cases this step needs"
     done
 else
-    step seeds make -o synth seeds &
+    step seeds make -o synth seeds SEED="$seed" &
     seeds_job=$!
-    step repeat env NETLIST=build/synth/paff_top.trimmed.json timeout "${REPEAT_TIMEOUT:-5400}" \
+    # the outer limit lies above the one that pnr.sh puts on nextpnr, so that its result line is written first
+    step repeat env NETLIST=build/synth/paff_top.trimmed.json timeout --kill-after=60 "${REPEAT_LIMIT:-6000}" \
         flow/pnr.sh build/repeat "$seed" &
     repeat_job=$!
     step full env JOBS=6 make -o cases full &

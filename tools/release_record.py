@@ -10,8 +10,8 @@ STEPS = {
     "test": ("Test command", "`make -j6 test`"),
     "model": ("Ring protocol models", "`make model`"),
     "fourstate": ("Four-state run", "`make fourstate`"),
-    "seeds": ("Place and route", "`make -o synth seeds`"),
-    "repeat": ("Committed seed, second run", "`flow/pnr.sh build/repeat SEED`"),
+    "seeds": ("Place and route", "`make -o synth seeds SEED={seed}`"),
+    "repeat": ("Committed seed, second run", "`flow/pnr.sh build/repeat {seed}`"),
     "bitstream": ("Bitstream", "`make bitstream` for both runs, `tools/release_record.py compare`"),
     "full": ("Full-length runs", "`make -o cases full`"),
     "coverage": ("Line coverage", "`make -o cases coverage`"),
@@ -131,6 +131,7 @@ def test_step(step, build):
     if log.need(cases, "top-level testbench case results"):
         failed = [case.group(1) for case in cases if case.group(2) == "failed"]
         step.figures.append(("top-level testbench", f"{len(cases) - len(failed)} of {len(cases)} cases passed"))
+        step.values.update(tb_passed=str(len(cases) - len(failed)), tb_cases=str(len(cases)))
         step.excerpt += [case.group(0) for case in cases if case.group(2) == "failed"]
     misses = log.parse(r"listed misses: ", r"listed misses: (\d+), unlisted failures: (\d+), listed but passing: (\d+)")
     if log.need(misses, "known-miss summary of the top-level testbench"):
@@ -139,7 +140,7 @@ def test_step(step, build):
         step.check(unlisted == 0 and fixed == 0, f"top-level testbench: {misses[-1].group(0)}")
         step.excerpt.append(misses[-1].group(0))
     checks = log.parse(r"checks: ", r"checks: (\S+) gives (pass|fail) as it must",
-                       r"checks: (\S+) should (pass|fail) but exited (\d+)", r"checks: (\S+) did not fail on .*")
+                       r"checks: (\S+) should (pass|fail) but exited (\d+)", r"checks: (\S+) did not .+")
     if log.need(checks, "check self-tests"):
         good = [check for check in checks if "as it must" in check.group(0)]
         step.figures.append(("self-tests of the checks", f"{len(good)} of {len(checks)} as they must"))
@@ -154,9 +155,11 @@ def test_step(step, build):
     pins = log.parse(r"constraints/paff\.lpf: ", r"constraints/paff\.lpf: (\d+) pins, every rule holds")
     if log.need(pins, "pin plan check"):
         step.figures.append(("pins with pin and I/O standard", pins[-1].group(1)))
+        step.excerpt.append(pins[-1].group(0))
     lint = log.parse(r"lint: both", r"lint: both variants pass")
     if log.need(lint, "lint verdict"):
         step.figures.append(("lint", "both cell variants pass"))
+        step.excerpt.append(lint[-1].group(0))
     use = log.parse(r"(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)\s+\d+ of\s+\d+ \(",
                     r"(\w+)\s+(\d+) of\s+(\d+) \(\s*([\d.]+) %\)")
     if log.need(use, "synthesis utilization"):
@@ -169,8 +172,6 @@ def test_step(step, build):
     clocks = log.parse(r"clock plan: ", r"clock plan: (\d+) clocks in (\S+), (\d+) clock pins in (\S+)")
     if log.need(clocks, "clock plan check"):
         step.figures.append(("clocks in the synthesized netlist", clocks[0].group(1)))
-    step.values["tb_passed"] = str(len(cases) - len([c for c in cases if c.group(2) == "failed"])) if cases else None
-    step.values["tb_cases"] = str(len(cases)) if cases else None
     if step.exit:
         step.problems += failure_lines(log)
 
@@ -321,7 +322,13 @@ def seeds_step(step, build, seed):
     log = Log(step, step.log)
     verdicts = log.parse(r"seed \d+: ", r"seed (\d+): (met|NOT MET|.+)")
     closing = log.parse(r"seeds: ", r"seeds: the committed seed and (\d+) other seeds met every check",
-                        r"seeds: the committed seed is (.+) and (\d+) other seeds met every check")
+                        r"seeds: the committed seed is (.+) and (\d+) other seeds met every check",
+                        r"seeds: each seed limited to (\d+) min of nextpnr",
+                        r"seeds: pnr: seed (\d+) (met every check|NOT MET), (.+)",
+                        r"seeds: seed (\d+) NOT MET, it left no result .*")
+    limit = [line.group(1) for line in closing if "limited to" in line.group(0)]
+    results = [line for line in closing if line.group(0).startswith(("seeds: pnr: ", "seeds: seed "))]
+    closing = [line for line in closing if "other seeds met every check" in line.group(0)]
     seeds = []
     if log.need(verdicts, "seed verdicts"):
         for line in verdicts:
@@ -329,7 +336,7 @@ def seeds_step(step, build, seed):
             folder = os.path.join(build, "pnr", f"seed{number}")
             figures = seed_folder(step, folder, verdict == "met")
             if verdict != "met":
-                figures["why"] = last_line(os.path.join(build, "pnr", f"seed{number}.out"))
+                figures["why"] = stop_reason(os.path.join(build, "pnr", f"seed{number}.out"), number)
                 step.sources.append(os.path.join(build, "pnr", f"seed{number}.out"))
             seeds.append((number, verdict, figures))
             step.excerpt.append(line.group(0))
@@ -338,11 +345,15 @@ def seeds_step(step, build, seed):
     if log.need(closing, "closing verdict"):
         step.excerpt.append(closing[-1].group(0))
         step.figures.append(("verdict", closing[-1].group(0).replace("seeds: ", "")))
+        if limit:
+            step.figures.append(("time limit of each seed", f"{limit[0]} min of nextpnr"))
+        step.excerpt += [line.group(0) for line in results]
     if seeds:
         seed_rows(step, seeds)
         for number, verdict, figures in seeds:
             if verdict != "met":
-                step.figures.append((f"seed {number}", f"{verdict}, last line of its log: `{figures['why']}`"))
+                step.figures.append((f"seed {number}", f"{verdict}, no {', '.join(figures['missing'])} written, "
+                                                       f"its log says `{figures['why']}`"))
         committed = seeds[0][2]
         if committed.get("use"):
             step.tables.append("Device use on the committed seed:\n\n" + table(
@@ -372,10 +383,14 @@ def clock_values(figures):
     return values
 
 
-def last_line(path):
+# the result line of pnr.sh where it wrote one, else the last line of the log
+def stop_reason(path, seed):
     if not os.path.isfile(path):
         return f"{path} is missing"
     lines = [line.strip() for line in read(path) if line.strip()]
+    results = [line for line in lines if line.startswith(f"pnr: seed {seed} NOT MET")]
+    if results:
+        return results[-1]
     return lines[-1] if lines else f"{path} is empty"
 
 
@@ -384,8 +399,8 @@ def repeat_step(step, build, seed):
     folder = os.path.join(build, "repeat", "pnr", f"seed{seed}")
     figures = seed_folder(step, folder, step.exit == 0)
     if step.exit:
-        figures["why"] = last_line(step.log)
-        step.problems.append(f"last line of the log: `{figures['why']}`")
+        figures["why"] = stop_reason(step.log, seed)
+        step.problems.append(f"its log says `{figures['why']}`")
     seed_rows(step, [(seed, "met" if step.exit == 0 else "not met", figures)])
     step.excerpt += [line for line in log.lines if line.startswith(("pnr: ", "crossings: ", "io_budget: "))]
 
@@ -563,8 +578,15 @@ def full_step(step, build):
 def coverage_step(step, build):
     log = Log(step, step.log)
     misses = log.parse(r"listed misses: ", r"listed misses: (\d+), unlisted failures: (\d+), listed but passing: (\d+)")
-    rows = log.parse(r"(cells/|host|lane|mem|port|top|total)\S*\s+\d",
-                     r"(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%")
+    rows = []
+    headers = [index for index, line in enumerate(log.lines) if re.fullmatch(r"unit\s+lines\s+hit\s+coverage", line)]
+    for line in log.lines[headers[-1] + 1:] if headers else []:
+        row = re.fullmatch(r"(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%", line.strip())
+        if not row:
+            raise RecordError(f"{log.path}: cannot parse the line '{line.strip()}' of the unit table")
+        rows.append(row)
+        if row.group(1) == "total":
+            break
     verdict = log.parse(r"(PASS|FAIL) line coverage", r"(PASS|FAIL) line coverage ([\d.]+)%(.*)")
     annotate = log.parse(r"Total coverage", r"Total coverage \((\d+)/(\d+)\) ([\d.]+)%")
     if log.need(misses, "case summary"):
@@ -714,7 +736,7 @@ def record(arguments):
     seed = arguments.seed
     for name in STEPS:
         step = Step(name, rows[name])
-        step.command = step.command.replace("SEED", seed)
+        step.command = step.command.format(seed=seed)
         if step.exit is not None:
             parse = {"seeds": lambda s, b: seeds_step(s, b, seed), "repeat": lambda s, b: repeat_step(s, b, seed),
                      "bitstream": lambda s, b: bitstream_step(s, b, seed)}.get(name, globals()[f"{name}_step"])
