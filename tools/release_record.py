@@ -709,15 +709,12 @@ def write_record(steps, build, commit, tools, tree, output, excerpts, passed):
 
 
 def fill_changelog(path, values):
-    text = open(path).read()
+    text = "\n".join(read(path)) + "\n"
     names = re.findall(r"\{\{(\w+)\}\}", text)
     unknown = sorted(set(name for name in names if values.get(name) is None))
     if unknown:
         raise RecordError(f"{path}: no figure for {', '.join(unknown)}")
-    text = re.sub(r"\{\{(\w+)\}\}", lambda found: values[found.group(1)], text)
-    with open(path, "w") as handle:
-        handle.write(text)
-    return len(names)
+    return re.sub(r"\{\{(\w+)\}\}", lambda found: values[found.group(1)], text), len(names)
 
 
 def record(arguments):
@@ -753,18 +750,16 @@ def record(arguments):
     if values.get("silicon_full_ring_pause") != values["ring_pause"] or \
             values.get("silicon_full_ring_resume") != values["ring_resume"]:
         values["ring_pause"] = values["ring_resume"] = None
+    if arguments.changelog and passed:
+        changelog, count = fill_changelog(arguments.changelog, values)
     write_record(steps, build, commit, tools, changed, arguments.out, arguments.excerpts, passed)
     print(f"release_record: {arguments.out} written, the release {'passed' if passed else 'failed'}")
-    if arguments.changelog:
-        if passed:
-            try:
-                count = fill_changelog(arguments.changelog, values)
-            except RecordError as error:
-                print(f"release_record: {error}, so the changelog was left as it was")
-                return 1
-            print(f"release_record: {count} figures filled in {arguments.changelog}")
-        else:
-            print(f"release_record: {arguments.changelog} left as it was, because the release failed")
+    if arguments.changelog and passed:
+        with open(arguments.changelog, "w") as handle:
+            handle.write(changelog)
+        print(f"release_record: {count} figures filled in {arguments.changelog}")
+    elif arguments.changelog:
+        print(f"release_record: {arguments.changelog} left as it was, because the release failed")
     return 0 if passed else 3
 
 

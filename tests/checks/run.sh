@@ -155,11 +155,12 @@ says() {
         echo "checks: $1 did not say '$2'"
     fi
 }
-for variant in good differ no-log no-section bad-line failed-step; do
+for variant in good differ no-log no-section bad-line failed-step unknown-figure; do
     rm -rf "$out/release-$variant"
     cp -r tests/cases/release "$out/release-$variant"
-    cp CHANGELOG.md "$out/release-$variant/"
 done
+cp CHANGELOG.md "$out/release-good/"
+echo "The bitstream is {{bitstream_size}} long." >> "$out/release-unknown-figure/CHANGELOG.md"
 configs=tests/cases/release/configs
 python3 tools/release_record.py compare $configs/first.stand-in $configs/second.stand-in $configs/first.config \
     $configs/second.config > "$out/release-compare.txt"
@@ -174,6 +175,7 @@ sed -i 's/^PASS line coverage .*/FAIL line coverage 86.2% below the target of 90
 expect pass release-record release_record good
 expect pass release-record-filled grep -q "meets every clock" "$out/release-good/CHANGELOG.md"
 expect fail release-record-placeholder-left grep -q "{{" "$out/release-good/CHANGELOG.md"
+expect pass release-record-unrouted-seed grep -q "^| 3 | NOT MET | not reached |" "$out/release-good/record.md"
 expect pass release-record-differ release_record differ
 says release-record-differ "written, the release passed"
 expect pass release-record-differ-listed grep -q "R12C40:PLC2: 1 lines only in the first run" \
@@ -184,14 +186,16 @@ expect fail release-record-no-section release_record no-section
 says release-record-no-section "no hold count"
 expect fail release-record-bad-line release_record bad-line
 says release-record-bad-line "cannot parse the line"
-for variant in no-log no-section bad-line; do
+expect fail release-record-unknown-figure release_record unknown-figure
+says release-record-unknown-figure "no figure for bitstream_size"
+for variant in no-log no-section bad-line unknown-figure; do
     expect fail release-record-$variant-unwritten test -e "$out/release-$variant/record.md"
 done
 expect fail release-record-failed-step release_record failed-step
 says release-record-failed-step "written, the release failed"
 expect pass release-record-failed-step-listed grep -q "Line coverage (failed): FAIL line coverage 86.2%" \
     "$out/release-failed-step/record.md"
-expect pass release-record-failed-step-unfilled grep -q "{{coverage}}" "$out/release-failed-step/CHANGELOG.md"
+expect pass release-record-failed-step-unfilled cmp tests/cases/release/CHANGELOG.md "$out/release-failed-step/CHANGELOG.md"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
