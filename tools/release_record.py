@@ -85,6 +85,7 @@ class Step:
         self.excerpt = []
         self.sources = []
         self.values = {}
+        self.committed = None
 
     @property
     def result(self):
@@ -279,10 +280,14 @@ def seed_folder(step, folder, routed):
         bridge = log.parse(r"  clock pin to I/O", rf"  clock pin to I/O registers, pip sum {NUMBER} to {NUMBER} ns, "
                                                   rf"clock pin to output pin ({NUMBER}) ns with ({NUMBER}) ns register "
                                                   rf"to pad \(assumed\), budget ({NUMBER}) ns")
-        if need(verdict and setup and read and bridge, "I/O budget figures", path):
+        if need(setup and read and bridge, "I/O budget figures", path):
             figures["io"] = (f"SDRAM setup {setup[0].group(1)} ns, hold {setup[0].group(2)} ns, read delay "
                              f"{read[0].group(1)} to {read[0].group(2)} ns in {read[0].group(3)} to "
                              f"{read[0].group(4)} ns, bridge {bridge[0].group(1)} ns of {bridge[0].group(3)} ns")
+        if need(verdict, "I/O budget verdict", path):
+            figures["io"] = figures.get("io", "") + ", within the budgets"
+        elif "io" in figures:
+            figures["io"] += ", not within the budgets"
     else:
         figures["missing"].append("I/O budgets")
 
@@ -311,9 +316,11 @@ def seed_rows(step, seeds):
         check_rows.append((seed, figures.get("hold", "not reached"),
                            f"{words[0]} words, worst margin {words[1]} ns" if words else "not reached",
                            figures.get("io", "not reached"), duration(figures.get("seconds")) or "not reached"))
-    step.tables.append("Each clock's achieved frequency in MHz and its slack:\n\n" + table(
-        ["Seed", "Verdict"] + [f"{name} ({target})" for name, target in
-                               zip([name for name, _ in CLOCKS], (50, 125, 74.25, 74.25, 74.25, 60, 25))],
+    targets = {}
+    for _, _, figures in seeds:
+        targets.update({name: clock[0] for name, clock in figures["clocks"].items()})
+    step.tables.append("Each clock's achieved frequency in MHz, its target and its slack:\n\n" + table(
+        ["Seed", "Verdict"] + [f"{name} ({targets[name]:g})" if name in targets else name for name, _ in CLOCKS],
         clock_rows))
     step.tables.append(table(("Seed", "Hold violations", "Routed crossings", "I/O budgets", "Run time"), check_rows))
 
@@ -355,6 +362,7 @@ def seeds_step(step, build, seed):
                 step.figures.append((f"seed {number}", f"{verdict}, no {', '.join(figures['missing'])} written, "
                                                        f"its log says `{figures['why']}`"))
         committed = seeds[0][2]
+        step.committed = committed
         if committed.get("use"):
             step.tables.append("Device use on the committed seed:\n\n" + table(
                 ("Cell", "Used", "Available", "Share"),
@@ -402,6 +410,7 @@ def repeat_step(step, build, seed):
         figures["why"] = stop_reason(step.log, seed)
         step.problems.append(f"its log says `{figures['why']}`")
     seed_rows(step, [(seed, "met" if step.exit == 0 else "not met", figures)])
+    step.committed = figures
     step.excerpt += [line for line in log.lines if line.startswith(("pnr: ", "crossings: ", "io_budget: "))]
 
 
@@ -739,6 +748,12 @@ def record(arguments):
                      "bitstream": lambda s, b: bitstream_step(s, b, seed)}.get(name, globals()[f"{name}_step"])
             parse(step, build)
         steps.append(step)
+    first, second = (next(step for step in steps if step.name == name) for name in ("seeds", "repeat"))
+    if first.committed and second.committed and second.committed["clocks"]:
+        differ = [f"{name} {first.committed['clocks'][name][1]:.2f} and {clock[1]:.2f} MHz"
+                  for name, clock in second.committed["clocks"].items()
+                  if first.committed["clocks"].get(name, (None, None))[1] != clock[1]]
+        second.figures.append(("clocks against the first run", "; ".join(differ) if differ else "identical"))
     passed = all(step.result == "passed" for step in steps) and not changed
     values = {"commit": commit[:7], "seed": seed}
     if steps[0].start:
