@@ -706,6 +706,8 @@ def write_record(steps, build, commit, tools, tree, output, excerpts, passed):
     for step in trouble:
         why = step.note if step.exit is None else "; ".join(dict.fromkeys(step.problems)) or f"exit status {step.exit}"
         lines.append(f"* {step.title} ({step.result}): {why}")
+    lines += ["", "The release does not run the planted faults of the models (`make -C models check-mutants`), the "
+              "out-of-context runs (`make ooc`) or anything of the second release."]
     os.makedirs(excerpts, exist_ok=True)
     for step in steps:
         if step.exit is None:
