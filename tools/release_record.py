@@ -11,7 +11,7 @@ STEPS = {
     "model": ("Ring protocol models", "`make model`"),
     "fourstate": ("Four-state run", "`make fourstate`"),
     "seeds": ("Place and route", "`make -o synth seeds SEED={seed}`"),
-    "repeat": ("Committed seed, second run", "`flow/pnr.sh build/repeat {seed}`"),
+    "repeat": ("Second run of the committed seed", "`flow/pnr.sh build/repeat {seed}`"),
     "bitstream": ("Bitstream", "`make bitstream` for both runs, `tools/release_record.py compare`"),
     "full": ("Full-length runs", "`make -o cases full`"),
     "coverage": ("Line coverage", "`make -o cases coverage`"),
