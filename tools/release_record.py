@@ -235,7 +235,12 @@ def seed_folder(step, folder, routed):
         figures["missing"].append(what)
         return False
 
+    # A seed that nextpnr stopped on a missed clock has no timing.txt, and the
+    # release script reads the report written before the stop with --allow-fail.
     path = os.path.join(folder, "timing.txt")
+    if not os.path.isfile(path) and not routed and os.path.isfile(os.path.join(folder, "timing-allow-fail.txt")):
+        path = os.path.join(folder, "timing-allow-fail.txt")
+        figures["allow_fail"] = True
     if os.path.isfile(path) or routed:
         log = Log(step, path)
         rows = log.parse(r"", r"clock\s+target MHz\s+achieved MHz\s+slack ns",
@@ -359,8 +364,11 @@ def seeds_step(step, build, seed):
         seed_rows(step, seeds)
         for number, verdict, figures in seeds:
             if verdict != "met":
-                step.figures.append((f"seed {number}", f"{verdict}, no {', '.join(figures['missing'])} written, "
-                                                       f"its log says `{figures['why']}`"))
+                read_late = ", clocks and hold read with `flow/timing.py --allow-fail` from the report nextpnr " \
+                            "wrote before it stopped" if figures.get("allow_fail") else ""
+                missing = f", no {', '.join(figures['missing'])} written" if figures["missing"] else ""
+                step.figures.append((f"seed {number}", f"{verdict}{missing}{read_late}, its log says "
+                                                       f"`{figures['why']}`"))
         committed = seeds[0][2]
         step.committed = committed
         if committed.get("use"):

@@ -176,6 +176,8 @@ expect pass release-record release_record good
 expect pass release-record-filled grep -q "meets every clock" "$out/release-good/CHANGELOG.md"
 expect fail release-record-placeholder-left grep -q "{{" "$out/release-good/CHANGELOG.md"
 expect pass release-record-unrouted-seed grep -q "^| 3 | NOT MET | not reached |" "$out/release-good/record.md"
+expect pass release-record-missed-clock grep -q "^| 4 | NOT MET | 73.54 (+6.40 ns) | 110.16 (-1.08 ns, missed) |" \
+    "$out/release-good/record.md"
 expect pass release-record-differ release_record differ
 says release-record-differ "written, the release passed"
 expect pass release-record-differ-listed grep -q "R12C40:PLC2: 1 lines only in the first run" \
