@@ -365,7 +365,7 @@ def seeds_step(step, build, seed):
         for number, verdict, figures in seeds:
             if verdict != "met":
                 read_late = ", clocks and hold read with `flow/timing.py --allow-fail` from the report nextpnr " \
-                            "wrote before it stopped" if figures.get("allow_fail") else ""
+                            "wrote before it stopped" if figures.get("allow_fail") and figures["clocks"] else ""
                 missing = f", no {', '.join(figures['missing'])} written" if figures["missing"] else ""
                 step.figures.append((f"seed {number}", f"{verdict}{missing}{read_late}, its log says "
                                                        f"`{figures['why']}`"))
