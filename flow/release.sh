@@ -99,12 +99,15 @@ else
     } &
     wait $seeds_job
     wait $repeat_job
+
+    # clocks of the seeds that nextpnr stopped on a missed clock
     for folder in build/pnr/seed* build/repeat/pnr/seed*; do
         if [ -d "$folder" ] && [ ! -e "$folder/timing.txt" ] && [ -s "$folder/report.json" ]; then
             python3 flow/timing.py --allow-fail "$folder/report.json" "$folder/nextpnr.log" \
                 > "$folder/timing-allow-fail.txt" 2>&1
         fi
     done
+
     step bitstream bitstreams
     wait
 fi
