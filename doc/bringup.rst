@@ -1,0 +1,180 @@
+Bring-up
+========
+
+The device is built from this repository with the open ECP5 flow (yosys,
+nextpnr-ecp5, ecppack), loaded over JTAG, and then brought up entirely over
+the USB FIFO bridge: the host reads and writes registers, and the device
+answers, sends events and sends one result record per analyzed picture. No
+board was used by the project. The build steps below were run, the loading
+step was not, and the register sequence was run only in simulation, where the
+top-level testbench performs it at the start of every case
+(``tests/tb/harness.h``, ``bring_up`` and ``program_channel``). The board
+itself must meet the board requirements document.
+
+Building the bitstream
+----------------------
+
+==========================  ==============================================================
+Command                     Result
+==========================  ==============================================================
+``make synth``              ``build/synth/paff_top.json`` from ``rtl/board.f``, with the
+                            utilization, crossing and clock plan checks
+``make pnr SEED=1``         place and route of the committed seed into ``build/pnr/seed1``
+                            (``paff_top.config``, ``report.json``, ``routed.json``), then
+                            the timing, routed crossing and I/O budget checks
+``make seeds``              seed 1 and seeds 2 to 4 side by side, passing when seed 1 and
+                            one other meet every check
+``make bitstream``          ``ecppack`` on ``build/pnr/seed1/paff_top.config``
+==========================  ==============================================================
+
+``make pnr`` and ``make seeds`` fail on any missed clock, hold violation,
+unbounded crossing or I/O budget that is not met, and nextpnr is never given
+``--timing-allow-fail``. A bitstream is therefore packed only from a seed 1
+that has met every check. Seed 1 of the committed design took 1,373 s
+(``runs/pnr-8.md``).
+
+Loading
+-------
+
+The bitstream is loaded by the board team with ``openFPGALoader``, the usual
+open loader for ECP5, through the JTAG cable of the board::
+
+   openFPGALoader --cable <cable> <bitstream>
+
+which writes the SRAM configuration, or with ``--write-flash`` to program
+the configuration flash. The command was not run by the project. After
+configuration every register holds its reset value, the PLL locks, and the
+SDRAM is initialized about 200 us after the memory domain leaves reset
+(interface document, Timing at the pins).
+
+Register sequence
+-----------------
+
+The host sends 12-byte requests with one outstanding at a time and waits for
+each answer (interface document, Host link traffic). Status 1 answers a read
+and status 0 a write, and every answer carries the request's own sequence
+number and address. The sequence below starts all three ports. Channel ``c``
+has its registers at ``0x0100 + 0x40 c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 22 34
+
+   * - Step
+     - Request
+     - Answer
+     - What it shows
+   * - 1
+     - read ``ID`` (0x0000)
+     - 1, 0x50414646
+     - link, fifo and core clocks, and the PLL locked, because the core domain is out of reset
+   * - 2
+     - read ``VERSION`` (0x0001)
+     - 1, 0x00010000
+     - release 1, search ranges R1
+   * - 3
+     - write ``SCRATCH`` (0x0004), then read it
+     - 0 with the value, then 1 with the value
+     - register bus writes and reads
+   * - 4
+     - read ``RING_STATUS`` of channel 0 (0x0106), repeated
+     - 3 until the SDRAM is initialized, then 1 with 0x00001500
+     - memory domain ready, 21 free slots and none committed
+   * - 5
+     - read ``STATUS`` (0x0003)
+     - 1, bits 4:0 set and bits 13:8 clear
+     - PLL locked (bit 0), pixel clocks 0 to 2 present (bits 1 to 3), fifo clock present (bit 4), no domain in reset
+   * - 6
+     - write ``DEBUG_ADDRESS`` (0x0300) with a byte address of the free region (133,770,240 to 134,217,727), ``DEBUG_WRITE_DATA`` (0x0301), then ``DEBUG_COMMAND`` (0x0302) with 2 and then with 1
+     - 0 for each write
+     - SDRAM command, address and write path. The write command is answered once the word is in the SDRAM, the read command once the word is in ``DEBUG_READ_DATA``
+   * - 7
+     - read ``DEBUG_READ_DATA`` (0x0303)
+     - 1 with the word written
+     - the word went through the DQ pins both ways and was captured at the right edge
+   * - 8
+     - write ``PORT_FORMAT`` (0x0101 + 0x40 c) if the source is not 1920 x 1080
+     - 0
+     - the format of the source (0x021C0780 after reset, 1920 active pixels and 540 lines a field)
+   * - 9
+     - write ``LANE_CONTROL`` (0x010E + 0x40 c) with 1
+     - 0
+     - the lane takes committed pictures from now on
+   * - 10
+     - write ``PORT_CONTROL`` (0x0100 + 0x40 c) with 1
+     - 0
+     - the port opens a picture at its next field-1 ``VSYNC``
+
+The testbench uses 0x07F9A040 (133,800,000) for step 6, which lies in bank 2,
+row 8,166, column 16. Walking-one and walking-zero words at a few addresses
+of the free region test every DQ pin. The debug port may write only the free
+region while ports and lanes run, because a write elsewhere changes pictures
+or references. Filter taps, ``LAMBDA`` and ``WEIGHTS`` keep their reset
+values unless they are written and committed with ``SETTINGS_COMMIT`` before
+step 9.
+
+What the host sees after capture starts
+---------------------------------------
+
+Each port locks at its next field-1 ``VSYNC``, which gives an event packet
+(type 0x92, code 2) with the channel and the port's picture count. The lock
+event is raised whether the port is enabled or not, so it can arrive before
+step 10. One 1080i picture takes 33.3 ms to capture, and the lane analyzes a
+committed picture in about 1.76 M core cycles (35.3 ms), so the first record
+of a channel arrives about 70 ms after the first enabled field-1 start.
+
+=====================================  ===============================================================
+Register or packet                     Normal reading with capture running
+=====================================  ===============================================================
+``PORT_STATUS`` (offset 0x03)          bits 0 and 1 set, bit 2 set during each picture, bit 3 clear
+``PICTURE_COUNT`` (0x04)               0 for the first enabled picture, then one more a picture
+``RING_STATUS`` (0x06)                 a few committed slots, the rest free
+``LANE_STATUS`` (0x0F)                 bit 1 set while a picture is analyzed, bit 0 set once the
+                                       first decimated picture is written
+``LANE_CYCLES`` (0x10)                 about 1,765,000 at 1920 x 1080 in R1
+``RECORD_COUNT`` (0x11)                one more for every record closed
+record packet (type 0x90)              16,348 payload bytes at 1920 x 1080. The first record has
+                                       reference-valid clear and picture count 0, and each later
+                                       record of the channel has a count one above the previous one
+                                       plus its missed count
+``BUS_CYCLES``, ``BUS_DATA_CYCLES``    windows of 0x00FFFFFF cycles (134 ms), the data share about
+                                       89 % with every port and lane running
+``LINK_STATUS`` (0x0400)               0 in both counts
+=====================================  ===============================================================
+
+A lane at 1.76 to 1.87 M cycles a picture analyzes 27 to 28 pictures a second
+against 30 captured, so with all three ports running at full rate each ring
+fills slowly (the full-length run record estimates more than 12 s for a lane
+2 ms a picture slower than its port). Capture then pauses at a picture
+boundary with a pause event (code 3), resumes at the first picture start that
+finds ``RING_RESUME`` free slots (code 4), and the next record carries the
+skipped pictures in its missed count. This is normal operation. A host that
+reads records too slowly fills the rings in the same way.
+
+How to tell what is up
+----------------------
+
+===================  ============================================================================
+Item                 Evidence
+===================  ============================================================================
+fifo clock and link  any answer with a good CRC and the request's sequence number, ``STATUS`` bit
+                     4, ``LINK_STATUS`` counting no dropped requests or aborted packets
+reference and PLL    ``STATUS`` bit 0. Without lock the memory and core domains stay in reset, so
+                     every register request is answered with status 3
+core clock           any register answer with status 0 or 1, because every register is held and
+                     answered in the core domain (a zero ``RESET_COMMAND`` write excepted)
+memory clock         ``RING_STATUS`` answered with status 1, ``BUS_CYCLES`` reading
+                     ``BUS_WINDOW`` once a window has ended
+SDRAM                the debug write and read of steps 6 and 7 return the word written
+pixel clock ``n``    ``STATUS`` bit ``1 + n`` and ``PORT_STATUS`` bit 1 of channel ``n``, set once
+                     the clock toggles within 64 memory cycles (512 ns)
+video source ``n``   a lock event and ``PORT_STATUS`` bit 0. Source loss events (code 1) that
+                     repeat at every picture mean that the source does not match
+                     ``PORT_FORMAT``
+===================  ============================================================================
+
+A domain can be reset alone by writing its bit to ``RESET_COMMAND``
+(0x0002): bits 0 to 2 the pixel domains, 3 memory, 4 core, 5 fifo. The answer
+comes once the reset has ended, at least 2.88 us after the request and about
+200 us for a memory reset, and the next request is served normally
+(interface document, Domain resets).
