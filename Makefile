@@ -12,7 +12,7 @@ DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 test: synth tb-build tb pack unit-memory unit-lane fourstate docs checks lint cells units model-test cases pins faults
 
 docs:
-	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst
+	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst
 
 checks:
 	tests/checks/run.sh $(BUILD)/checks
