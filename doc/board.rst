@@ -54,22 +54,32 @@ Board reset
 
 ``reset_n`` (pin B4, bank 0) is active low and asynchronous. The constraints
 set no pull mode, so the board must drive the pin high whenever no reset is
-wanted, by a supervisor output or a pull-up. After the pin rises, the reset
-controller holds every domain for 64 reference cycles (2.56 us), the memory
-and core domains also until the PLL has locked, and each domain leaves reset
-two edges of its own clock later. A request already in the bridge has its
-first byte read between 2.56 and 3.56 us after the pin rises.
+wanted, by a supervisor output or a pull-up. Any hold is allowed, and a
+supervisor that holds the pin low for 100 to 200 ms is the expected case.
 
-The SDRAM keeps its supply and clock while the pin is low. A bank that was
-open when the pin fell is precharged only after the reset ends (specification,
-SDRAM after a reset). The precharge comes about 3.7 us after the pin rises,
-so ``tRAS`` max (100 us, assumed) is kept only while the pin is held low for
-less than 96 us. A supervisor that holds the pin for 100 to 200 ms therefore
-leaves a bank open past ``tRAS`` max when it resets the device during
-operation. At power-up no bank is open, because the first initialization
-issues no command before its 200 us wait, so a long hold at power-up is safe.
-A loss of PLL lock has the same limit of 96 us. The long-hold case is listed
-as open in the README known issues.
+The SDRAM keeps its supply and clock while the pin is low, so the memory
+domain enters its reset only after the SDRAM controller has closed the open
+banks (specification, Memory reset entry). When the pin falls, the pixel,
+core and fifo domains are reset at once. The pin also raises a request to
+the memory domain, the controller issues one PRECHARGE ALL once every bank
+timer allows it, and the memory reset follows at most 0.31 us after the pin
+fell. Should the controller not answer, the memory reset is entered 66 to 67
+reference cycles (about 2.7 us) after the pin fell. The memory reset is then
+held for as long as the pin stays low, with every bank closed, so ``tRAS``
+max is kept for any hold of the pin.
+
+After the pin rises, every domain is held for another 64 reference cycles
+(2.56 us), the memory and core domains also until the PLL has locked, and
+each domain leaves reset two edges of its own clock later. The memory domain
+follows the others by 2 to 3 reference cycles and then initializes the
+SDRAM for 200 us. A request already in the bridge has its first byte read
+between 2.56 and 3.56 us after the pin rises.
+
+A loss of PLL lock stops the memory clock, so the banks cannot be closed
+first. A bank that was open then stays open until the lock returns, and
+``tRAS`` max is kept only when the lock is lost for less than about 96 us.
+The reference oscillator must therefore never stop while the SDRAM holds an
+open bank.
 
 Video receivers
 ---------------
