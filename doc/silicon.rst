@@ -149,17 +149,17 @@ here.
 
 Every memory of the lane block runs on the core clock.
 
-=====================  ===========================  ======  ==========  ============================
-Unit                   Instance                     Cell    Words       Bits
-=====================  ===========================  ======  ==========  ============================
-window                 ``window.banks[0..19].ram``  dp      2,048       8, twenty banks
-result buffer          ``results.record_memory``    dp      4,096       32
-intra estimator        ``intra.line_memory``        sp      512         32
-filter carry           ``filter.carry_memory``      dp      32          16
-filter history         ``filter.history_memory``    dp      2,048       16
-filter even row        ``filter.even_memory``       dp      128         8
-staging buffer         ``staging.stage_memory``     dp      512         32
-=====================  ===========================  ======  ==========  ============================
+=====================  ==================================  ======  ==========  ============================
+Unit                   Instance                            Cell    Words       Bits
+=====================  ==================================  ======  ==========  ============================
+window                 ``search.window.banks[0..19].ram``  dp      2,048       8, twenty banks
+result buffer          ``results.record_memory``           dp      4,096       32
+intra estimator        ``intra.line_memory``               sp      512         32
+filter carry           ``filter.carry_memory``             dp      32          16
+filter history         ``filter.history_memory``           dp      2,048       16
+filter even row        ``filter.even_memory``              dp      128         8
+staging buffer         ``staging.stage_memory``            dp      512         32
+=====================  ==================================  ======  ==========  ============================
 
 Clocks and gating
 -----------------
@@ -189,6 +189,11 @@ until the end of the next phase cycle, and ``search_ready``,
 therefore timed as a single-cycle path of the core clock. No multicycle path
 is declared, because none has a proof, so the timer is pessimistic on the
 paths that the phase lets settle for four cycles.
+
+While the core reset is asserted the divider's gate is open, so the cost
+clock runs at the core rate. That mode is not timed. The cost unit's control
+registers are held in reset meanwhile, and the four-state run finds its phase
+known after the reset on the silicon cells.
 
 Clock constraints
 -----------------
@@ -224,17 +229,16 @@ timed as synchronous.
    create_generated_clock -name core -source [get_ports clk_25m] -multiply_by 2 \
        [get_pins clock_reset/pll/core_clk]
 
-   # cost unit of each lane
-   foreach lane {0 1 2} {
-       create_generated_clock -name cost$lane -source [get_pins clock_reset/pll/core_clk] \
-           -edges {1 2 9} [get_pins channels[$lane].lane/cost_divider/gate/gated_clk]
-   }
+   # cost units, one core pulse in four, in step in all three lanes
+   create_generated_clock -name cost -source [get_pins clock_reset/pll/core_clk] -edges {1 2 9} \
+       [get_pins -hierarchical */cost_divider/gate/gated_clk]
 
    # crossings, bounded by the smaller period of the two domains
    set bounded {
        memory core 8.0   memory pixel0 8.0   memory pixel1 8.0   memory pixel2 8.0
        memory fifo 8.0   pixel0 core 13.47   pixel1 core 13.47   pixel2 core 13.47
        fifo core 16.67   reference core 20.0   reference fifo 16.67
+       reference memory 8.0
    }
    foreach {one other bound} $bounded {
        foreach {from to} [list $one $other $other $one] {
@@ -253,9 +257,9 @@ timed as synchronous.
    set_dont_touch [get_cells -hierarchical -filter {ref_name =~ cell_sync_* || ref_name == cell_reset_sync}]
 
 The names follow the RTL hierarchy and must be mapped to the netlist names of
-the silicon flow. The cost clocks are defined on the core clock at the PLL,
-so each lane's cost domain is synchronous to its core clock and its paths
-stay single-cycle core paths. The bounds are data path delays from the
+the silicon flow. The three dividers leave reset on the same core edge and
+count alike, so one generated clock serves the three cost units. It is
+defined on the core clock, so its paths stay single-cycle core paths. The bounds are data path delays from the
 launching register to the capturing register (``sync_stage0``,
 ``sync_capture`` or the register after a FIFO's storage). Because the
 shortest delay is never below zero, a longest delay below the bound also
@@ -437,6 +441,11 @@ appear once per channel or lane, and their bits are those of one instance.
      - 1
      - 20.0
 
+The memory reset entry of the specification adds two bit synchronizers to
+this list, the request from the reference domain into the memory domain and
+the drained flag back, both bounded at 8.0 ns. They are not in the netlist of
+49fa8cc.
+
 The routed check of ``runs/pnr-8.md`` groups the bits into 114 words and
 found a worst margin of 4.06 ns on the committed seed 1 and 4.90 ns on seed
 2, with no logic between a source register and its synchronizer. The margin
@@ -449,8 +458,17 @@ Reset plan
 ----------
 
 Each domain has one reset, asserted asynchronously and released by a
-``cell_reset_sync`` on its own clock (pin, clock and reset plan, Resets). The
-lane block takes the core reset. Inside it the search unit has a reset
+``cell_reset_sync`` on its own clock (pin, clock and reset plan, Resets). A
+reset reaches the flops of a block from the output of a reset synchronizer,
+never through logic shared across the die, and the memory subsystem gives
+each of its blocks a local ``cell_reset_sync`` on the domain reset
+(specification, Reset distribution). The flops of every
+``cell_reset_sync`` carry a keep attribute, and a silicon flow must not merge
+two of them either, because a merged synchronizer drives blocks across the
+die again.
+
+The lane block takes the core reset from the synchronizer of the core
+domain. Inside it the search unit has a reset
 synchronizer of its own, whose asynchronous input is the core reset combined
 with ``memory_in_reset``, so a memory reset cancels a search without a
 cancel input. The cost unit is reset by the core reset, and its divider
@@ -459,17 +477,24 @@ to 1, so every gated register sees clock edges during a reset.
 
 Registers of the data paths have no reset and start unknown. The four-state
 run shows every control output known after the resets on the silicon cells as
-on the board cells (``runs/fourstate.md``). Outside the lanes the reset
-controller and the clock monitors' toggle registers are reset by the board
-reset pin alone, so the chip's power-on reset must assert ``reset_n``. The
-SDRAM controller's flag for its first initialization is cleared only by
-configuration on the board, so on silicon it needs a power-on reset of its
-own (specification, SDRAM after a reset).
+on the board cells (``runs/fourstate.md``).
+
+Outside the lanes the memory reset is entered only after the SDRAM controller
+has closed its banks (specification, Memory reset entry). The reset
+controller raises a request that crosses into the memory domain through a
+``cell_sync_bit``, the drained flag comes back through another, and an entry
+register in the reference domain drives the memory reset synchronizer. The
+entry register is reset through a ``cell_reset_sync`` on the PLL lock, so it
+has a defined value without configuration. The reset controller and the
+clock monitors' toggle registers are reset by the board reset pin alone, so
+the chip's power-on reset must assert ``reset_n``. The SDRAM controller's flag
+for its first initialization is cleared only by configuration on the board,
+so on silicon it needs a power-on reset of its own (specification, SDRAM
+after a reset).
 
 The release of each reset is timed as a recovery and removal check on its own
-clock, from the inverter after the synchronizer's last stage. The eight
-largest reset nets of the board netlist reach 300 to 5,789 reset inputs each
-(``runs/pnr-7.md``), so they are built as buffered trees. The assertion of
+clock, from the inverter after the last stage of the local synchronizer, and
+each local reset net is buffered as a tree within its block. The assertion of
 each reset and its combination with the PLL lock are false paths (Clock
 constraints).
 
