@@ -24,13 +24,19 @@ Command                     Result
                             the timing, routed crossing and I/O budget checks
 ``make seeds``              seed 1 and seeds 2 to 4 side by side, passing when seed 1 and
                             one other meet every check
-``make bitstream``          ``ecppack`` on ``build/pnr/seed1/paff_top.config``
+``make bitstream``          ``build/bitstream/paff_top.bit``, packed by ``ecppack`` from
+                            ``build/pnr/seed1/paff_top.config``, with its size and SHA-256.
+                            It routes nothing and fails when no routed configuration is there
+``make release``            every release step from a clean checkout and an empty ``build/``,
+                            a second routing of seed 1 whose bitstream must be identical, and
+                            the release record ``runs/release-1.0.md``
 ==========================  ==============================================================
 
 ``make pnr`` and ``make seeds`` fail on any missed clock, hold violation,
 unbounded crossing or I/O budget that is not met, and nextpnr is never given
-``--timing-allow-fail``. A bitstream is therefore packed only from a seed 1
-that has met every check. Seed 1 of the committed design took 1,373 s
+``--timing-allow-fail``. ``make bitstream`` packs whatever configuration seed
+1 left, so a bitstream for the board is taken only from a run of ``make pnr``
+or ``make seeds`` that passed. Seed 1 of the committed design took 1,373 s
 (``runs/pnr-8.md``).
 
 Loading
@@ -39,7 +45,7 @@ Loading
 The bitstream is loaded by the board team with ``openFPGALoader``, the usual
 open loader for ECP5, through the JTAG cable of the board::
 
-   openFPGALoader --cable <cable> <bitstream>
+   openFPGALoader --cable <cable> build/bitstream/paff_top.bit
 
 which writes the SRAM configuration, or with ``--write-flash`` to program
 the configuration flash. The command was not run by the project. After

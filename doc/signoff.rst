@@ -2,7 +2,8 @@ Sign-off
 ========
 
 A release is signed off from the runs of ``make release`` on a clean
-checkout. The release run has not been made yet. Every row below therefore
+checkout, which writes its figures into ``runs/release-1.0.md``. The release
+run has not been made yet. Every row below therefore
 carries the latest figure kept in ``runs/`` or in the README status, with the
 run record and the commit it was measured on, and no row comes from a release
 run. The rows are laid out so that the release run's figure replaces the
@@ -204,6 +205,21 @@ Verification
      - Figure
      - Run
      - Release run
+   * - lint, both cell variants (Verilator, Icarus, slang)
+     - no finding
+     - both variants pass
+     - test command, clean checkout of 1f1bf49
+     - no
+   * - self-tests of the project's checks
+     - every check fails on its bad input
+     - all pass as they must
+     - test command, clean checkout of 1f1bf49
+     - no
+   * - clocks in the synthesized netlist (``tools/clock_plan.py``)
+     - exactly the 7 clocks of the clock plan
+     - 7 clocks
+     - synthesis in the test command, clean checkout of 1f1bf49
+     - no
    * - top-level testbench against the model
      - every case passes
      - 47 of 47 (36 design cases, one on the silicon cells, 10 self-tests)
@@ -256,6 +272,11 @@ Verification
      - no
    * - bitstream packs (``make bitstream``)
      - ``ecppack`` succeeds on the committed seed
+     - not run
+     - none
+     - no
+   * - second routing of the committed seed
+     - the same bitstream
      - not run
      - none
      - no
