@@ -97,7 +97,7 @@ has its registers at ``0x0100 + 0x40 c``.
    * - 7
      - read ``DEBUG_READ_DATA`` (0x0303)
      - 1 with the word written
-     - the word went through the DQ pins both ways and was captured at the right edge
+     - the word went through the DQ pins both ways and was captured at the edge that ``READ_CAPTURE`` sets
    * - 8
      - write ``PORT_FORMAT`` (0x0101 + 0x40 c) if the source is not 1920 x 1080
      - 0

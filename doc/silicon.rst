@@ -53,8 +53,8 @@ Library cells
 
 Both variants pass the cell testbenches of the test command
 (``tests/cells/run.sh``), and the lane and search unit testbenches run on
-both (specification, Lane implementation, Clock tests). The silicon cell must keep the behaviour and latency given
-here.
+both (specification, Lane implementation, Clock tests). The silicon cell must
+keep the behaviour and latency given here.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ here.
      - The silicon cell must provide
    * - ``cell_ram_sp``
      - one port, a write when ``enable`` and ``write``, a read when
-       ``enable`` alone. ``read_data`` holds until the next read. With
+       ``enable`` without ``write``. ``read_data`` holds until the next read. With
        ``OUTPUT_REGISTER`` a register loaded in every cycle follows the
        memory. No reset, contents undefined at power-up
      - 1 cycle, 2 with the output register
@@ -112,7 +112,7 @@ here.
    * - ``cell_sync_pulse``
      - toggle synchronizer, source pulses at least two destination cycles
        apart
-     - about 3 destination cycles
+     - 2 to 3 destination cycles
      - as ``cell_sync_bit``
    * - ``cell_handshake``
      - 4-phase handshake. The word is held in the source register and
@@ -259,9 +259,11 @@ timed as synchronous.
 The names follow the RTL hierarchy and must be mapped to the netlist names of
 the silicon flow. The three dividers leave reset on the same core edge and
 count alike, so one generated clock serves the three cost units. It is
-defined on the core clock, so its paths stay single-cycle core paths. The bounds are data path delays from the
-launching register to the capturing register (``sync_stage0``,
-``sync_capture`` or the register after a FIFO's storage). Because the
+defined on the core clock, so its paths stay single-cycle core paths.
+
+The bounds are data path delays from the launching register to the capturing
+register (``sync_stage0``, ``sync_capture`` or the register after a FIFO's
+storage). Because the
 shortest delay is never below zero, a longest delay below the bound also
 keeps the spread across a Gray pointer or handshake word below it. The
 pairs that exist in the design are those of the crossing table, and every
@@ -274,6 +276,9 @@ Crossings
 49fa8cc, every one through a library cell, and none outside. The table groups
 them by cell, with the bits in each direction. Instances marked ``[n]``
 appear once per channel or lane, and their bits are those of one instance.
+A FIFO whose storage is a block RAM counts only its pointer bits, because the
+words cross inside the RAM, which the two-port macro must allow with its two
+clocks unrelated.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +473,9 @@ two of them either, because a merged synchronizer drives blocks across the
 die again.
 
 The lane block takes the core reset from the synchronizer of the core
-domain. Inside it the search unit has a reset
-synchronizer of its own, whose asynchronous input is the core reset combined
-with ``memory_in_reset``, so a memory reset cancels a search without a
-cancel input. The cost unit is reset by the core reset, and its divider
+domain. Inside it the search unit has a reset synchronizer of its own, whose
+asynchronous input is the core reset combined with ``memory_in_reset``, so a
+memory reset cancels a search without a cancel input. The cost unit is reset by the core reset, and its divider
 keeps the gate open while the reset is asserted, as every gate enable resets
 to 1, so every gated register sees clock edges during a reset.
 
@@ -528,9 +532,9 @@ every block over the longer distance. The shares may be moved by the
 integration as long as their sum stays within the limit.
 
 The dynamic analysis of the block must include the step at which a matcher
-gate opens. The gate enable rises a cycle ahead of a region start and opens
-the clock of both matchers' difference trees, the widest switching logic of
-the lane, in a single core cycle. The three lanes run independently, so their
+gate opens. Its enable is set a cycle ahead of the first column of a region
+and opens the clock of the four difference trees of both matchers, the
+largest switching logic of the lane, from one core cycle to the next. The three lanes run independently, so their
 matcher gates can open in the same cycle, and the vectors or the vectorless
 activity of the analysis must cover that case and not only an average
 activity.
