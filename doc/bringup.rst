@@ -5,8 +5,10 @@ The device is built from this repository with the open ECP5 flow (yosys,
 nextpnr-ecp5, ecppack), loaded over JTAG, and then brought up entirely over
 the USB FIFO bridge: the host reads and writes registers, and the device
 answers, sends events and sends one result record per analyzed picture. No
-board was used by the project. The build steps below were run, the loading
-step was not, and the register sequence was run only in simulation, where the
+board was used by the project. Synthesis, the routing of seed 1 and the
+``ecppack`` command of ``make bitstream`` were run on the committed design,
+``make release`` and the loading step were not, and the register sequence was
+run only in simulation, where the
 top-level testbench performs it at the start of every case
 (``tests/tb/harness.h``, ``bring_up`` and ``program_channel``). The board
 itself must meet the board requirements document.

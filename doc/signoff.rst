@@ -98,6 +98,12 @@ nextpnr, but its figure was not copied into ``runs/pnr-8.md``. The last
 recorded figure is 109.63 MHz (30.88 ns of slack) on the netlist of 58b2127
 (``runs/pnr-3.md``).
 
+Seed 1 was routed once more with ``make pnr SEED=1`` on 8ff9670 while this
+table was written, on a machine with a load of 15 to 29, in 1,747 s. It gave
+every clock figure of seed 1 above to the last digit, 202.92 MHz (35.07 ns)
+on the reference clock, no hold violation, the routed crossing margin of
+4.06 ns and the same I/O figures. That run is not kept as a run record.
+
 Crossings and I/O
 -----------------
 
@@ -186,11 +192,11 @@ Device use
      - ``runs/pnr-5.md``, 5ec21f6
      - no
 
-No run record gives the packed figures of 49fa8cc. Its synthesis gives
+No run record gives the placed figures of 49fa8cc. Its synthesis gives
 28,677 LUT4, 56,025 flip-flops, 149 block RAMs and 36 multipliers (README
-status, from the synthesis of the test command). ``make pack`` on 8ff9670,
-run while this table was written and not kept as a record, gave 56,917
-``TRELLIS_COMB`` (68 %), 55,843 ``TRELLIS_FF``, 149 ``DP16KD``, 36
+status, from the synthesis of the test command). The routing of seed 1 on
+8ff9670 above, which is not kept as a record, placed 56,917 ``TRELLIS_COMB``
+(68.0 %), 55,843 ``TRELLIS_FF`` (66.8 %), 149 ``DP16KD`` (71.6 %), 36
 ``MULT18X18D`` and 145 ``TRELLIS_IO``.
 
 Verification
@@ -272,8 +278,9 @@ Verification
      - no
    * - bitstream packs (``make bitstream``)
      - ``ecppack`` succeeds on the committed seed
-     - not run
-     - none
+     - 2,273,107 bytes in 2 s, with the ``ecppack`` command of the target
+       run by hand
+     - seed 1 routed on 8ff9670, not kept as a run record
      - no
    * - second routing of the committed seed
      - the same bitstream
