@@ -282,169 +282,200 @@ clocks unrelated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 20 14 14
+   :widths: 30 17 18 13 10 12
 
    * - Cell instance
      - Cell
      - Domains
      - Bits, each way
      - Bound (ns)
+     - Longest routed (ns)
    * - ``channels[n].port.capture_fifo``
      - FIFO, 36 x 1,024
      - pixel n and memory
      - 11 and 11
      - 8.0
+     - 1.84
    * - ``channels[n].port.abort_request_sync``, ``abort_acknowledge_sync``
      - two bit synchronizers
      - memory to pixel n and back
      - 1 and 1
      - 8.0
+     - 1.58
    * - ``channels[n].port.settings_crossing``
      - handshake, 23 bits
      - core to pixel n
      - 24 and 1
      - 13.47
+     - 2.24
    * - ``channels[n].port.count_crossing``
      - handshake, 32 bits
      - pixel n to core
      - 33 and 1
      - 13.47
+     - 2.17
    * - ``channels[n].port.locked_sync``, ``capturing_sync``
      - bit synchronizers
      - pixel n to core
      - 2
      - 13.47
+     - 1.85
    * - ``channels[n].port.source_loss_crossing``, ``lock_crossing``
      - pulse synchronizers
      - pixel n to core
      - 2
      - 13.47
+     - 1.53
    * - ``channels[n].clock_stopped_sync``
      - bit synchronizer
      - memory to core
      - 1
      - 8.0
+     - 3.94
    * - ``clock_reset.monitor[n].clock_monitor``, ``n`` 0 to 3
      - bit synchronizer of the clock toggle
      - pixel n or fifo to memory
      - 1 each
      - 8.0
+     - 1.36
    * - ``memory.lane[n].full``, ``reference``, ``decimated`` request FIFOs
      - FIFO, 32 x 4, one each
      - core and memory
      - 28 and 3 each
      - 8.0
-   * - ``memory.lane[n].full.read_side.data_fifo``,
-       ``reference.read_side.data_fifo``
+     - 2.60
+   * - ``memory.lane[n].full.read_side.data_fifo``, ``reference.read_side.data_fifo``
      - FIFO, 32 x 128
      - memory and core
      - 8 and 8 each
      - 8.0
+     - 1.82
    * - ``memory.lane[n].decimated.write_side.data_fifo``
      - FIFO, 32 x 128, output register
      - core and memory
      - 8 and 8
      - 8.0
+     - 1.59
    * - ``memory.lane[n].decimated.write_side.done_fifo``
      - FIFO, 1 x 16
      - memory and core
      - 5 and 5
      - 8.0
+     - 1.51
    * - ``memory.lane[n].offer_crossing``
      - handshake, 75 bits
      - memory to core
      - 76 and 1
      - 8.0
+     - 2.13
    * - ``memory.lane[n].release_crossing``
      - handshake, 5 bits
      - core to memory
      - 6 and 1
      - 8.0
+     - 1.64
    * - ``memory.status_crossing``
      - handshake, 129 bits
      - memory to core
      - 130 and 1
      - 8.0
+     - 3.49
    * - ``memory.counts_crossing``
      - handshake, 64 bits
      - memory to core
      - 65 and 1
      - 8.0
+     - 2.02
    * - ``memory.window_crossing``
      - handshake, 32 bits
      - core to memory
      - 33 and 1
      - 8.0
+     - 1.79
    * - ``memory.resume_crossing``
      - handshake, 15 bits
      - core to memory
      - 16 and 1
      - 8.0
+     - 2.04
    * - ``memory.debug_command_crossing``
      - handshake, 58 bits
      - core to memory
      - 59 and 1 (one captured in the arbiter's ``debug_write``)
      - 8.0
+     - 2.01
    * - ``memory.debug_answer_crossing``
      - handshake, 32 bits
      - memory to core
      - 33 and 1
      - 8.0
+     - 1.88
    * - ``memory.core_reset_sync``, ``memory.memory_ready_sync``
      - bit synchronizers
      - core to memory, memory to core
      - 1 and 1
      - 8.0
+     - 1.33
    * - ``host.request_crossing``
      - handshake, 49 bits
      - fifo to core
      - 50 and 1
      - 16.67
+     - 1.68
    * - ``host.reply_crossing``
      - handshake, 35 bits
      - core to fifo
      - 36 and 1
      - 16.67
+     - 1.61
    * - ``host.counts_crossing``
      - handshake, 32 bits
      - fifo to core
      - 33 and 1
      - 16.67
+     - 1.85
    * - ``host.stream_crossing``
      - FIFO, 9 x 512
      - core and fifo
      - 10 and 10
      - 16.67
+     - 1.85
    * - ``host.core_reset_sync``, ``host.fifo_reset_sync``
      - bit synchronizers
      - core to fifo, fifo to core
      - 1 and 1
      - 16.67
+     - 1.87
    * - ``host.clock_status_sync``
      - five bit synchronizers
      - reference (lock) and memory to core
      - 1 and 4
      - 20.0 and 8.0
+     - 1.77 and 1.81
    * - ``host.reset_active_sync``
      - six bit synchronizers
      - reference to core
      - 6
      - 20.0
+     - 1.66
    * - ``clock_reset.command_crossing``
      - handshake, 30 bits
      - fifo to reference
      - 31 and 1
      - 16.67
+     - 1.94
    * - ``clock_reset.done_crossing``
      - handshake, 24 bits
      - reference to fifo
      - 25 and 1
      - 16.67
+     - 1.85
    * - ``clock_reset.memory_ready_sync``
      - bit synchronizer
      - core to reference
      - 1
      - 20.0
+     - 4.64
 
 The memory reset entry of the specification adds two bit synchronizers to
 this list, the request from the reference domain into the memory domain and
@@ -453,8 +484,12 @@ the drained flag back, both bounded at 8.0 ns. They are not in the netlist of
 
 The routed check of ``runs/pnr-8.md`` groups the bits into 114 words and
 found a worst margin of 4.06 ns on the committed seed 1 and 4.90 ns on seed
-2, with no logic between a source register and its synchronizer. The margin
-of each word was not kept in the record. The lane block's own boundary
+2, with no logic between a source register and its synchronizer. The record
+keeps no delay of a single word, so the last column comes from seed 1 routed
+again on 8ff9670, which repeats that worst margin (``clock_stopped_sync``,
+3.94 ns against 8.0 ns) and is not kept as a run record. It gives the longest
+routed delay of the worst word in each row, and every spread across a word is
+smaller. The lane block's own boundary
 carries no crossing: ``memory_in_reset`` is synchronized into the core
 domain before it reaches the lane, and every other lane port is a core
 signal.
