@@ -64,9 +64,9 @@ core and fifo domains are reset at once. The pin also raises a request to
 the memory domain, the controller issues one PRECHARGE ALL once every bank
 timer allows it, and the memory reset follows at most 0.31 us after the pin
 fell. Should the controller not answer, the memory reset is entered 66 to 67
-reference cycles (about 2.7 us) after the pin fell. The memory reset is then
-held for as long as the pin stays low, with every bank closed, so ``tRAS``
-max is kept for any hold of the pin.
+reference cycles (about 2.7 us) after the pin fell. Once the banks are
+closed, the memory reset is held for as long as the pin stays low, so
+``tRAS`` max is kept for any hold of the pin.
 
 After the pin rises, every domain is held for another 64 reference cycles
 (2.56 us), the memory and core domains also until the PLL has locked, and
@@ -77,9 +77,9 @@ between 2.56 and 3.56 us after the pin rises.
 
 A loss of PLL lock stops the memory clock, so the banks cannot be closed
 first. A bank that was open then stays open until the lock returns, and
-``tRAS`` max is kept only when the lock is lost for less than about 96 us.
-The reference oscillator must therefore never stop while the SDRAM holds an
-open bank.
+``tRAS`` max is kept only when the lock is lost for less than about 96 us,
+so the reference oscillator must keep running once the device is
+configured.
 
 Video receivers
 ---------------

@@ -3,11 +3,11 @@ Sign-off
 
 A release is signed off from the runs of ``make release`` on a clean
 checkout, which writes its figures into ``runs/release-1.0.md``. The release
-run has not been made yet. Every row below therefore
+run has not been made yet, so no row below comes from a release run. Each row
 carries the latest figure kept in ``runs/`` or in the README status, with the
-run record and the commit it was measured on, and no row comes from a release
-run. The rows are laid out so that the release run's figure replaces the
-Figure and Run columns of each row, and the last column then reads yes.
+run and the commit it was measured on. The rows follow the steps of the
+release record, so that the release run's figures replace them row for row,
+and the last column of a replaced row then reads yes.
 
 The committed design is that of 49fa8cc. Its RTL, constraints and flow are
 unchanged up to 8ff9670, so a figure measured on any commit in that range
