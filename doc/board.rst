@@ -63,16 +63,16 @@ banks (specification, Memory reset entry). When the pin falls, the pixel,
 core and fifo domains are reset at once. The pin also raises a request to
 the memory domain, the controller issues one PRECHARGE ALL once every bank
 timer allows it, and the memory reset follows at most 0.31 us after the pin
-fell. Should the controller not answer, the memory reset is entered 66 to 67
-reference cycles (about 2.7 us) after the pin fell. Once the banks are
+fell. Should the controller not answer, the memory reset is entered at the
+66th reference edge after the pin fell (2.60 to 2.64 us). Once the banks are
 closed, the memory reset is held for as long as the pin stays low, so
 ``tRAS`` max is kept for any hold of the pin.
 
 After the pin rises, every domain is held for another 64 reference cycles
 (2.56 us), the memory and core domains also until the PLL has locked, and
 each domain leaves reset two edges of its own clock later. The memory domain
-follows the others by 2 to 3 reference cycles and then initializes the
-SDRAM for 200 us. A request already in the bridge has its first byte read
+follows the others by about 3 reference cycles and then initializes the SDRAM
+for 200 us. A request already in the bridge has its first byte read
 between 2.56 and 3.56 us after the pin rises.
 
 A loss of PLL lock stops the memory clock, so the banks cannot be closed

@@ -476,11 +476,24 @@ clocks unrelated.
      - 1
      - 20.0
      - 4.64
+   * - ``memory.drain_sync``
+     - bit synchronizer
+     - reference to memory
+     - 1
+     - 8.0
+     - not routed
+   * - ``clock_reset.drained_sync``
+     - bit synchronizer
+     - memory to reference
+     - 1
+     - 8.0
+     - not routed
 
-The memory reset entry of the specification adds two bit synchronizers to
-this list, the request from the reference domain into the memory domain and
-the drained flag back, both bounded at 8.0 ns. They are not in the netlist of
-49fa8cc.
+The last two rows belong to the memory reset entry (specification, Memory
+reset entry), which carries the drain request into the memory domain and the
+drained flag back. They are not in the netlist of 49fa8cc. The design with
+the reset entry (4685ed4) was synthesized while this was written and gave
+1,533 crossing bits, these two added, none outside a cell. It was not routed.
 
 The routed check of ``runs/pnr-8.md`` groups the bits into 114 words and
 found a worst margin of 4.06 ns on the committed seed 1 and 4.90 ns on seed
@@ -500,8 +513,9 @@ Reset plan
 Each domain has one reset, asserted asynchronously and released by a
 ``cell_reset_sync`` on its own clock (pin, clock and reset plan, Resets). A
 reset reaches the flops of a block from the output of a reset synchronizer,
-never through logic shared across the die, and the memory subsystem gives
-each of its blocks a local ``cell_reset_sync`` on the domain reset
+directly or through a registered reset, and never through logic shared across
+the die. The memory subsystem, the core side of each video port and the host
+link give their blocks local ``cell_reset_sync`` cells on the domain reset
 (specification, Reset distribution). The flops of every
 ``cell_reset_sync`` carry a keep attribute, and a silicon flow must not merge
 two of them either, because a merged synchronizer drives blocks across the
