@@ -167,8 +167,9 @@ Item                 Evidence
 ===================  ============================================================================
 fifo clock and link  any answer with a good CRC and the request's sequence number, ``STATUS`` bit
                      4, ``LINK_STATUS`` counting no dropped requests or aborted packets
-reference and PLL    ``STATUS`` bit 0. Without lock the memory and core domains stay in reset, so
-                     every register request is answered with status 3
+reference and PLL    ``STATUS`` bit 0. Without lock the memory and core domains stay in reset and
+                     every register request is answered with status 3, so a device that answers
+                     only with status 3 has no reference clock or no lock
 core clock           any register answer with status 0 or 1, because every register is held and
                      answered in the core domain (a zero ``RESET_COMMAND`` write excepted)
 memory clock         ``RING_STATUS`` answered with status 1, ``BUS_CYCLES`` reading
