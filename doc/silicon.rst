@@ -209,6 +209,11 @@ For the lane block alone, with ``clk`` its core clock port:
    create_generated_clock -name cost -source [get_ports clk] -edges {1 2 9} \
        [get_pins cost_divider/gate/gated_clk]
 
+Every lane port is a core signal. Which ports leave or enter the lane
+straight from a register was not surveyed, so the input and output delays of
+the lane block are a budget that the integration sets with the blocks around
+it.
+
 For the whole design on silicon cells the PLL outputs and the board clocks
 are added. Memory and core come from one PLL but are crossed as
 asynchronous, so every pair of domains is bounded as a crossing and never
