@@ -167,12 +167,14 @@ module paff_arbiter #(
 
     // Channel interlock. The group winners below are formed one cycle ahead of S from the
     // tables as they were then, so a channel stays busy for one cycle after its operation
-    // leaves W. selected holds the channel of the operation in S. blocked holds the channels
-    // in R, D and W and those of the winners that S chooses from in this cycle, registered one
-    // cycle ahead like every other term of the choice. A channel that S may take now is kept
-    // out of the next winners, so S never checks a winner against its own last choice.
-    logic [2:0] selected, r_selected, d_selected, blocked;
-    logic [2:0] busy_after, blocked_after;
+    // leaves W. A channel that S may take now is kept out of the next winners, so S never
+    // checks a winner against its own last choice. A channel is kept out by three registers,
+    // so that neither the choice of S nor the ring pick is followed by an or: selected holds the
+    // channel in S, winner_ring_hot that of the ring winner, and excluded those in R, D and W
+    // and those of the capture and release winners and of the offered lane reader.
+    logic [2:0] selected, selected_after, r_selected, d_selected, excluded, excluded_after;
+    logic [2:0] busy_after;
+    logic [2:0] winner_ring_hot;
 
     assign busy_after = selected | r_selected | d_selected;
 
@@ -180,11 +182,9 @@ module paff_arbiter #(
         if (!rst_n) begin
             r_selected <= '0;
             d_selected <= '0;
-            blocked <= '0;
         end else begin
             r_selected <= selected;
             d_selected <= r_selected;
-            blocked <= blocked_after;
         end
 
     // hold of the next cycle, from the reset and the reclaim in D
@@ -207,7 +207,8 @@ module paff_arbiter #(
     logic            w_new_reading, w_new_has_committed;
     logic            w_set_read_state;
     logic [2:0]      committed_after, reading_after;
-    logic [2:0]      capture_ready, capture_write_ready, reclaim_base, offer_base, release_blocked;
+    logic [2:0]      capture_ready, capture_write_ready, reclaim_base, offer_base;
+    logic [2:0]      release_blocked;
 
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
@@ -222,7 +223,6 @@ module paff_arbiter #(
             capture_write_ready <= '0;
             reclaim_base <= '0;
             offer_base <= '0;
-            release_blocked <= '1;
         end else begin
             for (int channel = 0; channel < 3; channel++) begin
                 capture_ready[channel] <= message_valid[channel]
@@ -232,7 +232,6 @@ module paff_arbiter #(
                 capture_write_ready[channel] <= message_kind[channel] == MESSAGE_WRITE;
                 reclaim_base[channel] <= hold_next[channel] && !core_reset_seen && reads_open_next[channel] == 4'd0;
                 offer_base[channel] <= !hold_after[channel] && committed_after[channel] && !reading_after[channel];
-                release_blocked[channel] <= hold_after[channel] || busy_after[channel];
             end
         end
 
@@ -243,9 +242,9 @@ module paff_arbiter #(
     logic [2:0] release_candidate;
 
     assign reclaim_ready = reclaim_base & ~{3{core_reset_seen}};
-    assign capture_candidate = capture_ready & ~selected & ~blocked;
-    assign ring_candidate = ~selected & ~blocked & (reclaim_ready | (offer_base & offer_ready));
-    assign release_candidate = release_valid & ~selected & ~blocked & ~release_blocked;
+    assign capture_candidate = capture_ready & ~selected & ~excluded & ~winner_ring_hot;
+    assign ring_candidate = ~selected & ~excluded & ~winner_ring_hot & (reclaim_ready | (offer_base & offer_ready));
+    assign release_candidate = release_valid & ~selected & ~winner_ring_hot & ~release_blocked;
 
     // round-robin within each group: the first candidate above the last pick, else the lowest
     logic [1:0] capture_last, ring_last, release_last;
@@ -292,10 +291,6 @@ module paff_arbiter #(
             requester_ready[9] <= debug_valid;
         end
 
-    // every channel that a new winner may name, the offered lane reader included
-    assign blocked_after = busy_after | capture_pick | ring_pick | release_pick
-                         | (burst_scan_hot[2:0] & requester_ready[2:0]);
-
     logic [3:0]  offer_burst;
     logic [1:0]  offer_burst_lane;
     logic [3:0]  offer_burst_tag;
@@ -303,45 +298,48 @@ module paff_arbiter #(
     logic [24:0] offer_burst_address;
     logic [6:0]  offer_burst_words;
 
+    // fields of the requester in turn, an and-or of the one-hot turn
+    logic [1:0]  lead_lane;
+    logic [3:0]  lead_tag;
+    logic        lead_write;
+    logic [24:0] lead_address;
+    logic [6:0]  lead_words;
+
+    always_comb begin
+        lead_lane = '0;
+        lead_tag = {4{burst_lead_hot[9]}} & TAG_DEBUG;
+        lead_write = burst_lead_hot[5:3] != '0 || (burst_lead_hot[9] && debug_write);
+        lead_address = {25{burst_lead_hot[9]}} & debug_address;
+        lead_words = {7{burst_lead_hot[9]}} & 7'd1;
+        for (int lane = 0; lane < 3; lane++) begin
+            lead_lane |= {2{burst_lead_hot[lane] || burst_lead_hot[3 + lane] || burst_lead_hot[6 + lane]}} & 2'(lane);
+            lead_tag |= ({4{burst_lead_hot[lane]}} & (TAG_FULL + 4'(lane)))
+                      | ({4{burst_lead_hot[3 + lane]}} & (TAG_DECIMATED + 4'(lane)))
+                      | ({4{burst_lead_hot[6 + lane]}} & (TAG_REFERENCE + 4'(lane)));
+            lead_address |= ({25{burst_lead_hot[lane]}} & full_address[lane])
+                          | ({25{burst_lead_hot[3 + lane]}} & decimated_address[lane])
+                          | ({25{burst_lead_hot[6 + lane]}} & reference_address[lane]);
+            lead_words |= ({7{burst_lead_hot[lane]}} & full_words[lane])
+                        | ({7{burst_lead_hot[3 + lane]}} & decimated_words[lane])
+                        | ({7{burst_lead_hot[6 + lane]}} & reference_words[lane]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         offer_burst <= burst_lead;
-        case (burst_lead)
-            4'd0, 4'd1, 4'd2: begin
-                offer_burst_lane <= burst_lead[1:0];
-                offer_burst_write <= 1'b0;
-                offer_burst_tag <= TAG_FULL + burst_lead;
-                offer_burst_address <= full_address[burst_lead[1:0]];
-                offer_burst_words <= full_words[burst_lead[1:0]];
-            end
-            4'd3, 4'd4, 4'd5: begin
-                offer_burst_lane <= 2'(burst_lead - 4'd3);
-                offer_burst_write <= 1'b1;
-                offer_burst_tag <= TAG_DECIMATED + (burst_lead - 4'd3);
-                offer_burst_address <= decimated_address[2'(burst_lead - 4'd3)];
-                offer_burst_words <= decimated_words[2'(burst_lead - 4'd3)];
-            end
-            4'd6, 4'd7, 4'd8: begin
-                offer_burst_lane <= 2'(burst_lead - 4'd6);
-                offer_burst_write <= 1'b0;
-                offer_burst_tag <= TAG_REFERENCE + (burst_lead - 4'd6);
-                offer_burst_address <= reference_address[2'(burst_lead - 4'd6)];
-                offer_burst_words <= reference_words[2'(burst_lead - 4'd6)];
-            end
-            default: begin
-                offer_burst_lane <= 2'd0;
-                offer_burst_write <= debug_write;
-                offer_burst_tag <= TAG_DEBUG;
-                offer_burst_address <= debug_address;
-                offer_burst_words <= 7'd1;
-            end
-        endcase
+        offer_burst_lane <= lead_lane;
+        offer_burst_write <= lead_write;
+        offer_burst_tag <= lead_tag;
+        offer_burst_address <= lead_address;
+        offer_burst_words <= lead_words;
     end
 
     // group winners, registered with their fields and one-hot channels
     logic        winner_capture_valid, winner_ring_valid, winner_release_valid, winner_burst_valid;
     logic        winner_capture_write;
     logic [1:0]  winner_capture, winner_ring, winner_release;
-    logic [2:0]  winner_capture_hot, winner_ring_hot, winner_release_hot;
+    logic [2:0]  winner_capture_hot, winner_release_hot;
+    logic [2:0]  winner_reclaim_ready;
     logic        winner_reclaim;
     logic [3:0]  winner_burst;
     logic [1:0]  winner_burst_lane;
@@ -363,7 +361,8 @@ module paff_arbiter #(
             winner_ring_valid <= ring_candidate != '0;
             winner_release_valid <= release_candidate != '0;
             winner_burst_valid <= (burst_scan_hot & requester_ready) != '0
-                && (burst_scan_hot[2:0] & (selected | blocked)) == '0 && !(burst_scan_hot[9] && !debug_valid);
+                && (burst_scan_hot[2:0] & (selected | excluded | winner_ring_hot)) == '0
+                && !(burst_scan_hot[9] && !debug_valid);
         end
 
     always_ff @(posedge clk) begin
@@ -371,9 +370,8 @@ module paff_arbiter #(
         winner_ring <= ring_pick[2:1];
         winner_release <= release_pick[2:1];
         winner_capture_hot <= capture_pick;
-        winner_ring_hot <= ring_pick;
         winner_release_hot <= release_pick;
-        winner_reclaim <= (ring_pick & reclaim_ready) != '0;
+        winner_reclaim_ready <= reclaim_ready;
         winner_capture_write <= (capture_pick & capture_write_ready) != '0;
 
         winner_burst <= offer_burst;
@@ -416,17 +414,38 @@ module paff_arbiter #(
     assign release_chosen = !capture_found && !ring_found && release_found;
     assign burst_chosen = !capture_found && !ring_found && !release_found && burst_found;
 
-    logic burst_selected;
-    assign burst_selected = (capture_found && winner_capture_write) || burst_chosen;
+    // the ring winner is a reclaim if its channel was ready for one when it was picked
+    assign winner_reclaim = (winner_ring_hot & winner_reclaim_ready) != '0;
 
+    // A capture write or a lane burst goes to the queue exactly when the queue has room, so the
+    // burst is wanted from the winners alone and queue_free comes last.
+    logic burst_wanted, burst_selected;
+
+    assign burst_wanted = (winner_capture_valid && winner_capture_write)
+        || (!winner_capture_valid && !winner_ring_valid && !winner_release_valid && winner_burst_valid
+            && !capture_waiting);
+    assign burst_selected = queue_free && burst_wanted;
+
+    assign selected_after = ({3{capture_found}} & winner_capture_hot)
+                          | ({3{!capture_found && ring_found}} & winner_ring_hot)
+                          | ({3{release_chosen}} & winner_release_hot)
+                          | ({3{burst_chosen}} & winner_burst_channel_hot);
+
+    assign excluded_after = busy_after | capture_pick | release_pick | (burst_scan_hot[2:0] & requester_ready[2:0]);
+
+    // a release is also held back while hold will be set, which folds into the same register
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             selected <= '0;
-        else
-            selected <= ({3{capture_found}} & winner_capture_hot)
-                      | ({3{!capture_found && ring_found}} & winner_ring_hot)
-                      | ({3{release_chosen}} & winner_release_hot)
-                      | ({3{burst_chosen}} & winner_burst_channel_hot);
+            excluded <= '0;
+            release_blocked <= '1;
+            winner_ring_hot <= '0;
+        end else begin
+            selected <= selected_after;
+            excluded <= excluded_after;
+            release_blocked <= hold_after | excluded_after;
+            winner_ring_hot <= ring_pick;
+        end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -878,10 +897,12 @@ module paff_arbiter #(
     logic [1:0]  queue_count;
     logic [36:0] queue_entry [QUEUE_DEPTH];
     logic        queue_pop;
+    logic [1:0]  queue_after;
 
     assign burst_valid = queue_count != 2'd0;
     assign {burst_write, burst_tag, burst_words, burst_address} = queue_entry[0];
     assign queue_pop = burst_valid && burst_ready;
+    assign queue_after = queue_used + 2'(s_queued) - 2'(queue_pop);
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -889,9 +910,9 @@ module paff_arbiter #(
             queue_used <= '0;
             queue_free <= 1'b1;
         end else begin
-            queue_used <= queue_used + 2'(s_queued) - 2'(queue_pop);
+            queue_used <= queue_after;
             queue_count <= queue_count + 2'(w_push) - 2'(queue_pop);
-            queue_free <= queue_used + 2'(s_queued) - 2'(queue_pop) + 2'(burst_selected) < 2'(QUEUE_DEPTH);
+            queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : queue_after < 2'(QUEUE_DEPTH);
         end
 
 `ifndef SYNTHESIS
@@ -1025,6 +1046,101 @@ module paff_arbiter #(
                 if (reads_open[channel] == 4'd15 && reads_open_next[channel] == 4'd0)
                     $error("read completions of channel %0d underflow", channel);
             end
+        end
+
+    // former interlock and ring pick, with one register for the channels kept out besides S
+    logic [2:0] former_blocked, former_release_blocked;
+    logic [2:0] former_capture_candidate, former_ring_candidate, former_release_candidate;
+    logic [2:0] former_capture_pick, former_ring_pick, former_release_pick;
+    logic       former_winner_reclaim, former_burst_selected;
+
+    assign former_capture_candidate = capture_ready & ~selected & ~former_blocked;
+    assign former_ring_candidate = ~selected & ~former_blocked & (reclaim_ready | (offer_base & offer_ready));
+    assign former_release_candidate = release_valid & ~selected & ~former_blocked & ~former_release_blocked;
+    assign former_capture_pick = pick_of_three(former_capture_candidate, capture_last);
+    assign former_ring_pick = pick_of_three(former_ring_candidate, ring_last);
+    assign former_release_pick = pick_of_three(former_release_candidate, release_last);
+    assign former_burst_selected = (capture_found && winner_capture_write) || burst_chosen;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            former_blocked <= '0;
+            former_release_blocked <= '1;
+        end else begin
+            former_blocked <= busy_after | former_capture_pick | former_ring_pick | former_release_pick
+                            | (burst_scan_hot[2:0] & requester_ready[2:0]);
+            former_release_blocked <= hold_after | busy_after;
+        end
+
+    always_ff @(posedge clk)
+        former_winner_reclaim <= (former_ring_pick & reclaim_ready) != '0;
+
+    // former fields of the requester in turn, from the binary turn
+    logic [1:0]  former_burst_lane;
+    logic [3:0]  former_burst_tag;
+    logic        former_burst_write;
+    logic [24:0] former_burst_address;
+    logic [6:0]  former_burst_words;
+
+    always_ff @(posedge clk)
+        case (burst_lead)
+            4'd0, 4'd1, 4'd2: begin
+                former_burst_lane <= burst_lead[1:0];
+                former_burst_write <= 1'b0;
+                former_burst_tag <= TAG_FULL + burst_lead;
+                former_burst_address <= full_address[burst_lead[1:0]];
+                former_burst_words <= full_words[burst_lead[1:0]];
+            end
+            4'd3, 4'd4, 4'd5: begin
+                former_burst_lane <= 2'(burst_lead - 4'd3);
+                former_burst_write <= 1'b1;
+                former_burst_tag <= TAG_DECIMATED + (burst_lead - 4'd3);
+                former_burst_address <= decimated_address[2'(burst_lead - 4'd3)];
+                former_burst_words <= decimated_words[2'(burst_lead - 4'd3)];
+            end
+            4'd6, 4'd7, 4'd8: begin
+                former_burst_lane <= 2'(burst_lead - 4'd6);
+                former_burst_write <= 1'b0;
+                former_burst_tag <= TAG_REFERENCE + (burst_lead - 4'd6);
+                former_burst_address <= reference_address[2'(burst_lead - 4'd6)];
+                former_burst_words <= reference_words[2'(burst_lead - 4'd6)];
+            end
+            default: begin
+                former_burst_lane <= 2'd0;
+                former_burst_write <= debug_write;
+                former_burst_tag <= TAG_DEBUG;
+                former_burst_address <= debug_address;
+                former_burst_words <= 7'd1;
+            end
+        endcase
+
+    always @(posedge clk)
+        if (rst_n && table_reset_seen) begin
+            if (burst_lead_hot != 10'(1) << burst_lead)
+                $error("turn %b disagrees with turn %0d", burst_lead_hot, burst_lead);
+            if ({offer_burst_lane, offer_burst_tag, offer_burst_write, offer_burst_address, offer_burst_words}
+                != {former_burst_lane, former_burst_tag, former_burst_write, former_burst_address,
+                    former_burst_words})
+                $error("fields of requester %0d differ from their former form", offer_burst);
+            if ((excluded | winner_ring_hot) != former_blocked)
+                $error("channels kept out %b and %b, former interlock %b", excluded, winner_ring_hot,
+                       former_blocked);
+            if ((release_blocked | winner_ring_hot) != (former_release_blocked | former_blocked))
+                $error("releases held back %b and %b, former %b and %b", release_blocked, winner_ring_hot,
+                       former_release_blocked, former_blocked);
+            if (capture_candidate != former_capture_candidate || capture_pick != former_capture_pick)
+                $error("capture candidates %b pick %b, former %b pick %b", capture_candidate, capture_pick,
+                       former_capture_candidate, former_capture_pick);
+            if (ring_candidate != former_ring_candidate || ring_pick != former_ring_pick)
+                $error("ring candidates %b pick %b, former %b pick %b", ring_candidate, ring_pick,
+                       former_ring_candidate, former_ring_pick);
+            if (release_candidate != former_release_candidate || release_pick != former_release_pick)
+                $error("release candidates %b pick %b, former %b pick %b", release_candidate, release_pick,
+                       former_release_candidate, former_release_pick);
+            if (winner_reclaim != former_winner_reclaim)
+                $error("ring winner reclaim %b, former %b", winner_reclaim, former_winner_reclaim);
+            if (burst_selected != former_burst_selected)
+                $error("burst selected %b, former %b", burst_selected, former_burst_selected);
         end
     /* verilator lint_on SYNCASYNCNET */
 `endif

@@ -58,10 +58,28 @@ plant abort-not-missed paff_arbiter.sv 's/r_missed_select <= (s_operation == OP_
 plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_words/width_known ? words_per_row + 9'"'"'d1 : row_words/'
 plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
-plant queue-free-ahead paff_arbiter.sv "s/ + 2'(burst_selected) < 2'(QUEUE_DEPTH);/ < 2'(QUEUE_DEPTH);/"
+plant queue-free-ahead paff_arbiter.sv "s/queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : /queue_free <= /"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
 plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
 plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
+
+# planted faults that a named check of the arbiter must report
+plant_seen() {
+    local name=$1 message=$2
+    shift 2
+    plant "$name" "$@"
+    if [ -f "$build/plant-$name.log" ] && ! grep -q "$message" "$build/plant-$name.log"; then
+        passed=$((passed - 1))
+        failed=$((failed + 1))
+        echo "FAILED  plant-$name (stopped without \"$message\")"
+    fi
+}
+
+plant_seen ring-mask "ring candidates" paff_arbiter.sv 's/assign ring_candidate = ~selected \& ~excluded \& ~winner_ring_hot \&/assign ring_candidate = ~selected \& ~excluded \&/'
+plant_seen reclaim-any "ring winner reclaim" paff_arbiter.sv 's/assign winner_reclaim = (winner_ring_hot \& winner_reclaim_ready) != '"'"'0;/assign winner_reclaim = winner_reclaim_ready != '"'"'0;/'
+plant_seen kept-out "channels kept out" paff_arbiter.sv 's/assign excluded_after = busy_after | capture_pick | release_pick/assign excluded_after = busy_after | capture_pick/'
+plant_seen burst-queue "burst selected" paff_arbiter.sv 's/assign burst_selected = queue_free \&\& burst_wanted;/assign burst_selected = burst_wanted;/'
+plant_seen turn-fields "fields of requester" paff_arbiter.sv 's/lead_words = {7{burst_lead_hot\[9\]}} \& 7'"'"'d1;/lead_words = {7{burst_lead_hot[9]}} \& 7'"'"'d2;/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
