@@ -492,11 +492,11 @@ module paff_arbiter #(
         end
 
     // The fields of every winner are copied without waiting for the choice, and R selects
-    // them. A message and a release stay unchanged until their take has arrived.
+    // them. A message stays unchanged until its take has arrived. A release needs no field,
+    // because it frees the slot at the read pointer.
     logic        s_from_capture, s_from_release, s_from_burst;
     logic [1:0]  s_capture;
     logic [24:0] s_capture_address;
-    logic [4:0]  s_release_slot;
     logic [3:0]  s_burst_tag;
     logic        s_burst_write;
     logic [24:0] s_burst_address;
@@ -511,7 +511,6 @@ module paff_arbiter #(
         s_count <= message_count[winner_capture];
         s_width <= message_width[winner_capture];
         s_height <= message_height[winner_capture];
-        s_release_slot <= release_slot[winner_release];
         s_burst_tag <= winner_burst_tag;
         s_burst_write <= winner_burst_write;
         s_burst_address <= winner_burst_address;
@@ -528,8 +527,6 @@ module paff_arbiter #(
             s_write = 1'b1;
             s_address = s_capture_address;
             s_words = 7'd32;
-        end else if (s_from_release) begin
-            s_address = {20'd0, s_release_slot};
         end
     end
 
@@ -990,6 +987,18 @@ module paff_arbiter #(
     end
 
 `ifndef SYNTHESIS
+    // The slot of a release is taken from its crossing when the release wins, because a core
+    // reset can empty the crossing before S. It then follows the release to W.
+    logic [4:0] release_slot_won, s_release_slot, r_release_slot, d_release_slot, w_release_slot;
+
+    always_ff @(posedge clk) begin
+        release_slot_won <= release_slot[release_pick[2:1]];
+        s_release_slot <= release_slot_won;
+        r_release_slot <= s_release_slot;
+        d_release_slot <= r_release_slot;
+        w_release_slot <= d_release_slot;
+    end
+
     // full slot table, kept for the checks only, which start at the first reset
     logic [1:0] slot_state [3][21];
     logic       table_reset_seen;
@@ -1034,8 +1043,8 @@ module paff_arbiter #(
                     $error("channel %0d: committed flag disagrees with the slot at the read pointer", channel);
             end
             if (w_valid && w_channel_operation && w_read_state == SLOT_FREE && w_set_read_state
-                && !w_reclaim && w_address[4:0] != w_read_pointer)
-                $error("release of slot %0d, the read pointer is at %0d", w_address[4:0], w_read_pointer);
+                && !w_reclaim && w_release_slot != w_read_pointer)
+                $error("release of slot %0d, the read pointer is at %0d", w_release_slot, w_read_pointer);
             if (w_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH))
                 $error("controller queue overflow");
             if (w_closing && writes_open[w_channel] != 4'd0)

@@ -80,6 +80,26 @@ plant_seen reclaim-any "ring winner reclaim" paff_arbiter.sv 's/assign winner_re
 plant_seen kept-out "channels kept out" paff_arbiter.sv 's/assign excluded_after = busy_after | capture_pick | release_pick/assign excluded_after = busy_after | capture_pick/'
 plant_seen burst-queue "burst selected" paff_arbiter.sv 's/assign burst_selected = queue_free \&\& burst_wanted;/assign burst_selected = burst_wanted;/'
 plant_seen turn-fields "fields of requester" paff_arbiter.sv 's/lead_words = {7{burst_lead_hot\[9\]}} \& 7'"'"'d1;/lead_words = {7{burst_lead_hot[9]}} \& 7'"'"'d2;/'
+plant_seen offer-slot "release of slot" paff_arbiter.sv 's/w_offer_slot <= d_read_pointer;/w_offer_slot <= next_slot(d_read_pointer);/'
+
+# A core reset that starts between a release winner and S empties the release crossing
+# before S. The release check must stay silent there, and its former form, which took the
+# slot at S, must fire.
+reset_case=$build/release-reset
+mkdir -p "$reset_case"
+sed '/^            repeat (100) @(posedge core_clk);$/c\
+            do @(negedge memory_clk);\
+            while (!(dut.arbiter.release_chosen \&\& dut.arbiter.winner_release != 2'"'"'d1 \&\& dut.arbiter.reading[1]\
+                     \&\& dut.arbiter.release_slot[dut.arbiter.winner_release] != 5'"'"'d0));' \
+    tests/unit/mem/tb_memory.sv > "$reset_case/tb_memory.sv"
+if cmp -s tests/unit/mem/tb_memory.sv "$reset_case/tb_memory.sv"; then
+    failed=$((failed + 1))
+    echo "FAILED  release-reset (the pattern changed nothing)"
+else
+    expect pass release-reset env TB="$reset_case/tb_memory.sv" tests/unit/mem/run_memory.sh "$reset_case/sim" silicon
+    TB="$reset_case/tb_memory.sv" plant_seen release-check-at-s "release of slot" paff_arbiter.sv \
+        's/s_release_slot <= release_slot_won;/s_release_slot <= release_slot[winner_release];/'
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
