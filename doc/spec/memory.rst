@@ -408,18 +408,47 @@ without a take. ``hold`` of the next cycle is a register of its own, formed
 from the synchronized core reset and a reclaim in D, so it equals the ``hold``
 of the ring protocol section one cycle ahead.
 
+A channel is kept out of the next winners by three registers, so that no gate
+follows a pick or the choice of S before its register. ``selected`` holds the
+channel of the operation in S, ``winner_ring_hot`` that of the ring winner, and
+``excluded`` the channels in R, D and W together with those of the capture and
+release winners and of the offered full-resolution reader. ``release_blocked``
+holds ``excluded`` and ``hold`` of the next cycle for the releases. The ring
+candidates wait for ``offer_ready``, whose path starts at the acknowledge
+synchronizer of the offer cell, and the ring pick takes four LUT levels from
+there to the winner registers in the out-of-context netlist. Whether the ring
+winner is a reclaim is not registered behind the pick. Each channel's readiness
+for a reclaim is registered beside the one-hot winner instead, and S selects it
+with the winner. The fields of the lane requester in turn are an and-or of the
+one-hot turn. S decides from the winners alone whether a burst goes to the
+queue, and ``queue_free`` gates that decision last. None of these forms changes
+what is seen at the arbiter's ports in any cycle. In simulation the former
+forms are kept beside them and compared in every cycle: one register for the
+channels kept out besides S, the reclaim flag registered behind the pick, the
+fields selected by the binary turn and the queue decision taken after the
+choice of the group.
+
 S copies the fields of every winner without waiting for the choice, and R
-selects those of the chosen group. A message and a release stay unchanged at
-their source until the take arrives. The takes are formed from the S
-registers, so a source sees its take two cycles after the choice. The
-interlock keeps a capture writer, a ring operation or a release of the same
-channel from being chosen again before then, and a lane requester is not
-offered again for 10 cycles. Write completions of the capture writers and read
-completions of the full-resolution readers are registered before
-``writes_open`` and ``reads_open`` count them, which keeps a counter high for
-one cycle more. A lane burst that is not a channel operation carries its lane
-as channel number, so that every read of the channel tables is in range, and
-an assertion checks this in every cycle of a simulation.
+selects those of the chosen group. A message stays unchanged at its source
+until the take arrives. A release carries no field, because it frees the slot
+at the read pointer. The takes are formed from the S registers, so a source
+sees its take two cycles after the choice. The interlock keeps a capture
+writer, a ring operation or a release of the same channel from being chosen
+again before then, and a lane requester is not offered again for 10 cycles.
+Write completions of the capture writers and read completions of the
+full-resolution readers are registered before ``writes_open`` and
+``reads_open`` count them, which keeps a counter high for one cycle more. A
+lane burst that is not a channel operation carries its lane as channel number,
+so that every read of the channel tables is in range, and an assertion checks
+this in every cycle of a simulation.
+
+A simulation check compares the slot that the lane released, sampled from the
+release cell in the cycle in which the release wins, with the read pointer when
+the release reaches W. The slot is sampled at the winner because a core reset
+that starts between the winner and S empties the cell, while the release still
+goes through. The check therefore fires on every release of a slot other than
+the one at the read pointer, and on none across a core reset. The memory unit
+tests contain a case with a core reset timed into that window.
 
 The grant test of a ``take`` and the incremented missed total are formed for
 every channel in every cycle, one cycle before R, from the channel table and

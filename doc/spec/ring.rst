@@ -118,8 +118,9 @@ Normal operation
    whether or not the lane has taken the offer yet.
 5. ``read``: each burst goes to the SDRAM controller and ``reads_open`` rises
    by one. It falls by one when the burst's last word leaves the controller.
-6. ``release``: the slot becomes free, ``free`` rises, ``lost`` returns to 0
-   and the read pointer advances. The ring counts the picture as delivered.
+6. ``release``: the slot at the read pointer becomes free, ``free`` rises,
+   ``lost`` returns to 0 and the read pointer advances. The ring counts the
+   picture as delivered.
 
 A picture is thus committed only after every one of its write bursts has
 completed, and a slot is offered only once, to one lane.
@@ -244,7 +245,8 @@ can be chosen after the core reset starts. Its words are dropped like those of
 the bursts before it, and the reclaim waits for it. An operation chosen before ``hold`` was
 set still runs through the pipeline. An offer that reaches W while its cell is
 in reset is dropped, and its slot stays read until the reclaim. A release that
-was chosen before its cell was emptied counts as delivered.
+was chosen before its cell was emptied counts as delivered, and it frees the
+slot at the read pointer, which is the slot that the lane released.
 
 Read bursts issued before the reset still complete, and their words are
 dropped at the memory side. When the synchronized bit has been low for two
