@@ -598,3 +598,150 @@ placement variation, which was not checked path by path. No hold violation
 was reported. The memory unit tests pass 22 of 22 at 49fa8cc, among them a
 planted fault in the queue's copy of the flag, caught by the simulation check
 that compares the copies.
+
+## Runs 60 to 62: ring pick, interlock and release check
+
+In the full device the arbiter's ring pick into `winner_reclaim` ran 8 LUTs
+between two registers, from the acknowledge synchronizer of a lane's offer
+cell through `offer_ready`, the ring candidates and the round-robin, with 5.1
+to 5.3 ns of routing (`runs/pnr-8.md`, memory paths). Run 59 was first
+repeated from a worktree of 8ff9670, whose memory sources are those of
+49fa8cc, and gave the same figures on all four seeds. Its two misses are the
+loop from `queue_free` through `capture_found`, `burst_chosen` and
+`burst_selected` back into `queue_free` in the arbiter (seed 4, 6 LUTs) and
+the pop of lane 1's request FIFO in its requester bridge (seed 2, 4 LUTs).
+
+On the netlist of 49fa8cc out of context the ring pick reached `winner_ring`
+in four LUTs and `winner_reclaim` in five, and `blocked` in six. The depth
+came from the gates behind the picks. The channels that the ring winner keeps
+out were or-ed with the other winners and the channels in R, D and W into
+`blocked`, and `winner_reclaim` was the or of the pick and the reclaim
+readiness. The arbiter now keeps a channel out by three registers,
+`selected` for S, `winner_ring_hot` for the ring winner and `excluded` for the
+rest, and `release_blocked` takes `excluded` with `hold`, so every pick ends
+in its winner register. The readiness for a reclaim is registered beside the
+one-hot ring winner, and S selects it with the winner. On the synthesized
+netlist the ring pick is four LUTs from the offer cell's request and
+acknowledge flops to `winner_ring` and `winner_ring_hot`, and
+`winner_reclaim_ready` is one LUT. The depths were counted from the Yosys
+netlist with a script outside the repository. S decides from the winners
+alone whether a burst goes to the queue, and `queue_free` gates that decision
+last, so `queue_free` no longer waits on the choice of the group. The fields
+of the lane requester in turn are an and-or of the one-hot turn instead of a
+case on the binary turn, which had limited seeds 1 and 3 of run 60 at five
+LUTs.
+
+Each form is a retiming or a rewrite with the same value in every cycle, so
+no port of the arbiter changes and the ring models are unchanged. The former
+forms are kept in simulation and compared with the new ones in every cycle:
+the channels kept out and the releases held back, the candidates and picks of
+all three groups, the reclaim flag, the queue decision, the requester fields
+and the one-hot turn. The memory unit tests stop on these comparisons with
+planted faults in the ring candidates (the ring winner not kept out), the
+reclaim flag (not selected by the winner), `excluded` (without the release
+winner), the queue decision (without `queue_free`) and the debug word count
+of the requester fields. The existing plant of `queue_free` follows its
+rewritten line and is caught by the registered-count check as before.
+
+The release check compared the slot copied at S with the read pointer at W.
+A core reset that starts between the release winner and S empties the release
+cell, S copies slot 0, and the release still goes through and frees the slot
+at the read pointer. The arbiter now carries no slot for a release. In
+simulation the slot is sampled from the cell in the cycle in which the
+release wins and follows the release to W. A case of the memory unit tests
+starts the core reset half a cycle after a release of channel 0 or 2 with a
+nonzero slot has won, while channel 1 holds a read slot. It passes, and with
+the former check it stops on the first such release.
+
+```
+release-check-at-s (former check, core reset between winner and S)
+%Error: paff_arbiter.sv:1047: Assertion failed in tb_memory.dut.arbiter: release of slot 0, the read pointer is at 6
+
+offer-slot (offer carries the slot after the read pointer)
+%Error: paff_arbiter.sv:1047: Assertion failed in tb_memory.dut.arbiter: release of slot 1, the read pointer is at 0
+```
+
+Runs 60 to 62 were made side by side, three at a time, from the working
+tree. Run 60 has the interlock with `selected` still or-ed into `excluded`, the
+reclaim flag at S, the queue decision and the release change, run 61 adds the
+requester fields from the one-hot turn, and run 62 keeps `selected` apart and
+folds `release_blocked` into the interlock. Run 62 is the committed state at
+97e65ef, whose synthesized netlist is identical to the one routed.
+
+| Run | Change | memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | Limiting path, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| 59 | 49fa8cc, repeated at 8ff9670 | 169.61 / 166.00 / 172.41 / 165.65 | arbiter into the enable of the descriptor read register, 2 LUTs and 5.01 ns of routing (1), request FIFO pop of lane 1 (2), arbiter turn into `offer_burst_address`, 5 LUTs (3), arbiter `queue_free` loop, 6 LUTs (4) |
+| 60 | ring pick, reclaim flag, queue decision, release slot | 167.87 / 181.23 / 167.34 / 170.71 | arbiter turn into `offer_burst_address`, 5 LUTs (1, 3), write data into `phy_dq_out` (2), capture writer 2 (4) |
+| 61 | requester fields from the one-hot turn | 175.90 / 168.55 / 173.67 / 165.67 | arbiter `queue_free` through the choice into `excluded`, 5 LUTs (1), write data (2), capture writer 0 (3), bus window length into the bus counters, 5 LUTs (4) |
+| 62 | `selected` kept apart, releases held back through the interlock | 172.77 / 176.27 / 172.89 / 166.39 | bus window length, 5 LUTs (1), capture writer 1 (2), controller `capture_mask` into `read_last`, 5 LUTs (3), capture writer 2 (4) |
+
+Lines from the reports of run 59, seed 4, and of run 62, seeds 4 and 1:
+
+```
+run 59, seed 4
+memory_clk                                           167.00       165.65     -0.05  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.burst_selected_LUT4_D_Z_TRELLIS_FF_DI.Q
+     setup  0.00  6.04 Source arbiter.burst_selected_LUT4_D_Z_TRELLIS_FF_DI.DI
+1.72 ns logic, 4.34 ns routing
+
+run 62, seed 4
+memory_clk                                           167.00       166.39     -0.02  FAIL
+  clk-to-q  0.46  0.46 Source capture[2].writer.staging_write_TRELLIS_FF_Q_5.Q
+   routing  1.80  2.26 Net capture[2].writer.fifo_read_enable_LUT4_Z_C_LUT4_B_Z_LUT4_Z_1_D_LUT4_Z_A_TRELLIS_FF_Q_DI_LUT4_Z_B[2] (62,48) -> (47,45)
+     setup  0.00  6.01 Source capture[2].writer.fifo_read_enable_LUT4_Z_C_LUT4_B_Z_LUT4_Z_1_D_TRELLIS_FF_Q.DI
+2.38 ns logic, 3.61 ns routing
+
+run 62, seed 1
+memory_clk                                           167.00       172.77      0.20
+  clk-to-q  0.46  0.46 Source window_crossing.sync_capture_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_2_D_LUT4_Z_1_D_LUT4_Z_D_TRELLIS_FF_Q.Q
+     setup  0.00  5.79 Source window_crossing.sync_capture_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI.DI
+1.51 ns logic, 4.29 ns routing
+```
+
+| | Run 59 (49fa8cc) | Run 62 (97e65ef) |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 169.61 / 166.00 / 172.41 / 165.65 | 172.77 / 176.27 / 172.89 / 166.39 |
+| seeds meeting 167 MHz | 1, 3 | 1, 2, 3 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 183.79 / 181.23 / 186.57 / 177.37 | 159.34 / 169.26 / 188.18 / 187.83 |
+| arbiter on the limiting path | seeds 1, 3 and 4 | none |
+| LUT cells and flip-flops | 7,301 and 7,754 | 7,272 and 7,753 |
+| block RAMs | 22 | 22 |
+| hold violations | 0 | 0 |
+
+Seed 4 of run 62 misses by 0.02 ns in capture writer 2, from the staging
+buffer's write pointer through a carry chain and one LUT into one of the
+writer's registers, with a first net of 1.80 ns. The same
+chain limited seed 4 of run 60 at 170.71 MHz. The capture writer, the bus
+counters and the controller were not changed for this record, and the
+request FIFO pop of run 59 did not limit any seed of runs 60 to 62.
+
+With the sources of run 62 the memory unit tests pass 30 of 30 (7 min 18 s
+beside the top-level testbench), among them the eight new cases above. The
+lint passes on both variants, the four-state run passes on both variants with
+its two planted faults caught, and the top-level testbench passes 47 of 47
+cases. The checks without a plant in the unit tests
+were each seen to stop a copy run by hand with the same script: the releases
+held back (`release_blocked` without `hold`), the capture candidates (without
+`selected`), the release candidates (without `selected`) and the one-hot turn
+(reset one place off). A copy whose release candidates ignore the ring winner
+passed. That fault is equivalent, because an offer is picked only for a
+channel without a read slot, which has no release waiting, and a reclaim only
+while `hold` holds the releases back. No hold violation was reported in runs
+60 to 62.
+
+### Not met and not checked
+
+The target of 167 MHz is met on seeds 1, 2 and 3 of the committed state and
+on all four seeds of run 60, whose arbiter limited two seeds at five LUTs.
+The arbiter's remaining deepest paths on the netlist of run 62 are five LUTs,
+the S choice from `winner_capture_write` and `capture_found` into `selected`
+and the S fields, the capture pick into `winner_capture_write` and the R
+decode of the take grant, and none of them limits a seed. LUT levels depend on
+the mapper, which keeps the depth of the paths that it does not see as
+critical only loosely, so the four levels of the ring pick hold for this
+netlist and were not checked on a full-device netlist. The equivalence of the
+new forms is checked in simulation, on the memory unit tests and the
+top-level testbench, and not proved formally. `make model` was not run,
+because the arbiter's ports behave as before in every cycle and the pipeline
+model is unchanged. The whole board design was not placed and routed for this
+record.
