@@ -416,17 +416,17 @@ release winners and of the offered full-resolution reader. ``release_blocked``
 holds ``excluded`` and ``hold`` of the next cycle for the releases. The ring
 candidates wait for ``offer_ready``, whose path starts at the acknowledge
 synchronizer of the offer cell, and the ring pick takes four LUT levels from
-there to the winner registers in the out-of-context netlist. Whether the ring
-winner is a reclaim is not registered behind the pick. Each channel's readiness
-for a reclaim is registered beside the one-hot winner instead, and S selects it
-with the winner. The fields of the lane requester in turn are an and-or of the
-one-hot turn. S decides from the winners alone whether a burst goes to the
-queue, and ``queue_free`` gates that decision last. None of these forms changes
-what is seen at the arbiter's ports in any cycle. In simulation the former
-forms are kept beside them and compared in every cycle: one register for the
-channels kept out besides S, the reclaim flag registered behind the pick, the
-fields selected by the binary turn and the queue decision taken after the
-choice of the group.
+there to the winner registers in the out-of-context netlist and five in the
+full-device netlist. Whether the ring winner is a reclaim is not registered
+behind the pick. Each channel's readiness for a reclaim is registered beside
+the one-hot winner instead, and S selects it with the winner. The fields of the
+lane requester in turn are an and-or of the one-hot turn. S decides from the
+winners alone whether a burst goes to the queue, and ``queue_free`` gates that
+decision last. None of these forms changes what is seen at the arbiter's ports
+in any cycle. In simulation the former forms are kept beside them and compared
+in every cycle: one register for the channels kept out besides S, the reclaim
+flag registered behind the pick, the fields selected by the binary turn and the
+queue decision taken after the choice of the group.
 
 S copies the fields of every winner without waiting for the choice, and R
 selects those of the chosen group. A message stays unchanged at its source

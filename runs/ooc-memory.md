@@ -736,10 +736,19 @@ on all four seeds of run 60, whose arbiter limited two seeds at five LUTs.
 The arbiter's remaining deepest paths on the netlist of run 62 are five LUTs,
 the S choice from `winner_capture_write` and `capture_found` into `selected`
 and the S fields, the capture pick into `winner_capture_write` and the R
-decode of the take grant, and none of them limits a seed. LUT levels depend on
-the mapper, which keeps the depth of the paths that it does not see as
-critical only loosely, so the four levels of the ring pick hold for this
-netlist and were not checked on a full-device netlist. The equivalence of the
+decode of the take grant, and none of them limits a seed.
+
+The four levels of the ring pick hold for the out-of-context netlist only. The
+full-device netlist of 7df84f5 (`make synth`, 28,707 LUT4 and 56,016
+flip-flops, crossing and clock plan checks passing) was counted the same way.
+There the ring pick is five LUTs into `winner_ring` and `winner_ring_hot`, as
+it was at 8ff9670, where `winner_reclaim` was eight LUTs (the figure of
+`runs/pnr-8.md`) and `blocked` six. `winner_reclaim_ready` is one LUT, and the
+arbiter's deepest paths are six LUTs into `winner_capture_write`, `selected`
+and `queue_free` (seven, six and six at 8ff9670). ABC9 maps a path that it does
+not see as critical for area, and the flow gives it no delay target, so the
+depth of a cone depends on the rest of the design. The four-level target is
+therefore not met in the full device. The equivalence of the
 new forms is checked in simulation, on the memory unit tests and the
 top-level testbench, and not proved formally. `make model` was not run,
 because the arbiter's ports behave as before in every cycle and the pipeline
