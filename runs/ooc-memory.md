@@ -666,7 +666,7 @@ tree. Run 60 has the interlock with `selected` still or-ed into `excluded`, the
 reclaim flag at S, the queue decision and the release change, run 61 adds the
 requester fields from the one-hot turn, and run 62 keeps `selected` apart and
 folds `release_blocked` into the interlock. Run 62 is the committed state at
-97e65ef, whose synthesized netlist is identical to the one routed.
+532ccab, whose synthesized netlist is identical to the one routed.
 
 | Run | Change | memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | Limiting path, seeds 1 / 2 / 3 / 4 |
 |---|---|---|---|
@@ -698,7 +698,7 @@ memory_clk                                           167.00       172.77      0.
 1.51 ns logic, 4.29 ns routing
 ```
 
-| | Run 59 (49fa8cc) | Run 62 (97e65ef) |
+| | Run 59 (49fa8cc) | Run 62 (532ccab) |
 |---|---|---|
 | memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 169.61 / 166.00 / 172.41 / 165.65 | 172.77 / 176.27 / 172.89 / 166.39 |
 | seeds meeting 167 MHz | 1, 3 | 1, 2, 3 |
@@ -739,18 +739,17 @@ and the S fields, the capture pick into `winner_capture_write` and the R
 decode of the take grant, and none of them limits a seed.
 
 The four levels of the ring pick hold for the out-of-context netlist only. The
-full-device netlist of 7df84f5 (`make synth`, 28,707 LUT4 and 56,016
-flip-flops, crossing and clock plan checks passing) was counted the same way.
-There the ring pick is five LUTs into `winner_ring` and `winner_ring_hot`, as
-it was at 8ff9670, where `winner_reclaim` was eight LUTs (the figure of
+full-device netlist of the sources of 532ccab (`make synth`, 28,707 LUT4 and
+56,016 flip-flops, crossing and clock plan checks passing) was counted the same
+way. There the ring pick is five LUTs into `winner_ring` and `winner_ring_hot`,
+as it was at 8ff9670, where `winner_reclaim` was eight LUTs (the figure of
 `runs/pnr-8.md`) and `blocked` six. `winner_reclaim_ready` is one LUT, and the
 arbiter's deepest paths are six LUTs into `winner_capture_write`, `selected`
 and `queue_free` (seven, six and six at 8ff9670). ABC9 maps a path that it does
 not see as critical for area, and the flow gives it no delay target, so the
 depth of a cone depends on the rest of the design. The four-level target is
-therefore not met in the full device. The equivalence of the
-new forms is checked in simulation, on the memory unit tests and the
-top-level testbench, and not proved formally. `make model` was not run,
-because the arbiter's ports behave as before in every cycle and the pipeline
-model is unchanged. The whole board design was not placed and routed for this
-record.
+therefore not met in the full device. The equivalence of the new forms is
+checked in simulation, on the memory unit tests and the top-level testbench,
+and not proved formally. `make model` was not run, because the arbiter's ports
+behave as before in every cycle and the pipeline model is unchanged. The whole
+board design was not placed and routed for this record.
