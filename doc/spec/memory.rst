@@ -476,9 +476,11 @@ decision is registered and acts in the next cycle, in which no decision is
 taken. It
 collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
-words in burst order when their write commands are issued. The free space of
-the buffer is registered and leaves one word for a word stored since, so at
-most 127 words are held.
+words in burst order when their write commands are issued. The fill of the
+buffer is registered and compared with 126 in the next cycle, so the space
+flag trails the pointers by two cycles. Because a store decision is followed
+by a cycle without one, at most two words are stored unseen and at most 128
+words are held. A simulation check stops on a fill above 128.
 
 The start word carries only the picture count, so the writer learns the
 picture size from the words. The first row of a picture is frame row 0 at the

@@ -79,12 +79,26 @@ module paff_capture_writer #(
     logic [STAGING_LOG2:0] staging_read;
     logic                  staging_space;
 
-    // registered with one word to spare, for the word that may have been stored since
+    logic [STAGING_LOG2:0] staging_used;
+
+    // The fill is registered and then compared, so no path runs through both carry chains.
+    // Two words are kept spare, because a store decision is followed by a cycle without one
+    // and the flag trails the pointers by two cycles.
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
+            staging_used <= '0;
             staging_space <= 1'b0;
-        else
-            staging_space <= (staging_write - staging_read) < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2 - 1);
+        end else begin
+            staging_used <= staging_write - staging_read;
+            staging_space <= staging_used < (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2 - 2);
+        end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (rst_n && (staging_write - staging_read) > (STAGING_LOG2 + 1)'(2 ** STAGING_LOG2))
+            $error("staging buffer holds %0d words, more than %0d", staging_write - staging_read,
+                   2 ** STAGING_LOG2);
+`endif
 
     // enable and stop registered here, close to the decision
     logic enable_seen;

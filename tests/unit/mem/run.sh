@@ -81,6 +81,7 @@ plant_seen kept-out "channels kept out" paff_arbiter.sv 's/assign excluded_after
 plant_seen burst-queue "burst selected" paff_arbiter.sv 's/assign burst_selected = queue_free \&\& burst_wanted;/assign burst_selected = burst_wanted;/'
 plant_seen turn-fields "fields of requester" paff_arbiter.sv 's/lead_words = {7{burst_lead_hot\[9\]}} \& 7'"'"'d1;/lead_words = {7{burst_lead_hot[9]}} \& 7'"'"'d2;/'
 plant_seen offer-slot "release of slot" paff_arbiter.sv 's/w_offer_slot <= d_read_pointer;/w_offer_slot <= next_slot(d_read_pointer);/'
+plant_seen staging-fill "staging buffer holds" paff_capture_writer.sv 's/staging_read <= staging_read + 1'"'"'b1;/staging_read <= staging_read - 1'"'"'b1;/'
 
 # A core reset that starts between a release winner and S empties the release crossing
 # before S. The release check must stay silent there, and its former form, which took the
