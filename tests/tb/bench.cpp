@@ -169,14 +169,18 @@ void Bench::step() {
     top->eval();
     ++steps;
 
+    // The models follow the pins from the first release of the board reset on,
+    // and through every later reset. Until the first clock edges in reset the
+    // design's flops hold the random values of --x-initial, where configuration
+    // would have set them.
+    if (top->reset_n) configured_ = true;
     const bool sdram_clk = top->sdram_clk;
-    if (sdram_clk && !sdram_clk_ && top->reset_n) sdram.rise(now, memory);
+    if (sdram_clk && !sdram_clk_ && configured_) sdram.rise(now, memory);
     if (!sdram_clk && sdram_clk_) sdram.fall();
     sdram_clk_ = sdram_clk;
 
     host.now = now;
-    // pins are checked once the board reset has been released
-    if (edges[4] > 0 && top->reset_n) bridge.rise(now, link);
+    if (edges[4] > 0 && configured_) bridge.rise(now, link);
     if (edges[4] < 0) {
         bridge.fall();
         top->usb_rxf_n = bridge.rxf_n();

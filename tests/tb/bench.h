@@ -73,6 +73,7 @@ private:
     std::multimap<Time, std::function<void()>> timers_;
     uint64_t time_scale_ = 1;
     bool sdram_clk_ = false;
+    bool configured_ = false;
     uint32_t junk_ = 0x9E3779B9;
 };
 
