@@ -5,6 +5,8 @@ namespace {
 // reset pulse of the reset controller, 64 cycles of the 25 MHz reference
 constexpr Time RESET_PULSE = 2560 * ns;
 
+constexpr uint16_t LANE_STATUS = 0x0F;
+
 Answer answer_of(const DevicePacket& packet) {
     const auto& p = packet.payload;
     Answer answer;
@@ -306,6 +308,212 @@ void reset_board(Bench& bench) {
     }
 }
 
+// SDRAM commands around a board reset, at the edge where the SDRAM registers them
+struct Issued {
+    Time time;
+    SdramModel::Command command;
+    unsigned ba, a;
+};
+
+// Board reset timing of the reset section of the specification, counted from
+// the pin. The SDRAM registers a command half a memory cycle after it reaches
+// the pad, because the forwarded clock is inverted.
+constexpr Time MEMORY_CYCLE = 8 * ns;
+constexpr Time LAST_COMMAND = 9 * MEMORY_CYCLE + MEMORY_CYCLE / 2;
+constexpr Time DRAIN_PRECHARGE = 20 * MEMORY_CYCLE + MEMORY_CYCLE / 2;
+constexpr Time MEMORY_RESET_ENTERED = 310 * ns + MEMORY_CYCLE;
+constexpr Time EARLY_PRECHARGE = RESET_PULSE + 130 * MEMORY_CYCLE;
+constexpr Time EARLY_PRECHARGE_SPREAD = 250 * ns;
+constexpr Time INITIALIZATION_WAIT = 25000 * MEMORY_CYCLE;
+constexpr int INITIALIZATION_REFRESHES = 8;
+
+bool precharge_all(const Issued& entry) {
+    return entry.command == SdramModel::precharge && (entry.a & 0x400);
+}
+
+std::string describe(const Issued& entry, Time from) {
+    return text("%s (ba %u, a %04x) at %+.3f us", SdramModel::name(entry.command), entry.ba, entry.a,
+                (double(entry.time) - double(from)) * 1e-6);
+}
+
+// While the pin is low, commands decided before the request are followed by
+// one PRECHARGE ALL and nothing else. After the pin rises come the precharge
+// at cycle 130, the wait, PRECHARGE ALL, 8 REFRESH and MODE.
+void check_board_reset_commands(Bench& bench, const std::vector<Issued>& issued, Time asserted, Time released) {
+    size_t index = 0;
+    bool drained = false;
+    for (; index < issued.size() && issued[index].time < released; ++index) {
+        const Issued& entry = issued[index];
+        const Time after = entry.time - asserted;
+        if (precharge_all(entry) && !drained && after <= DRAIN_PRECHARGE) {
+            printf("  board reset: drain %s from the fall of the pin\n", describe(entry, asserted).c_str());
+            drained = true;
+        } else if (drained || after > LAST_COMMAND) {
+            bench.fail("SDRAM " + describe(entry, asserted) + " from the fall of the board reset pin, expected " +
+                       (drained ? std::string("nothing after the drain")
+                                : text("one PRECHARGE ALL within %.0f ns", double(DRAIN_PRECHARGE) * 1e-3)));
+            return;
+        }
+    }
+    if (!drained) bench.fail("no PRECHARGE ALL while the board reset pin was low");
+
+    enum { early, waiting, refreshing, setting_mode } step = early;
+    int refreshes = 0;
+    bool done = false;
+    for (; index < issued.size() && !done; ++index) {
+        const Issued& entry = issued[index];
+        const Time after = entry.time - released;
+        if (step == early && precharge_all(entry) && after >= EARLY_PRECHARGE &&
+            after <= EARLY_PRECHARGE + EARLY_PRECHARGE_SPREAD) {
+            step = waiting;
+        } else if (step == waiting && precharge_all(entry) && after >= RESET_PULSE + INITIALIZATION_WAIT) {
+            printf("  board reset: initialization %s from the rise of the pin\n", describe(entry, released).c_str());
+            step = refreshing;
+        } else if (step == refreshing && entry.command == SdramModel::refresh) {
+            if (++refreshes == INITIALIZATION_REFRESHES) step = setting_mode;
+        } else if (step == setting_mode && entry.command == SdramModel::mode) {
+            done = true;
+        } else {
+            const char* expected[] = {"the precharge 130 cycles after the reset", "the 200 us wait",
+                                      "8 REFRESH", "MODE"};
+            bench.fail("SDRAM " + describe(entry, released) + " from the rise of the board reset pin, expected " +
+                       expected[step]);
+            return;
+        }
+    }
+    if (!done) bench.fail("the initialization after the board reset did not complete");
+}
+
+// The board pin held low past tRAS max, entered with every port in active
+// video, every lane analyzing and a bank open. The controller must close the
+// banks with one PRECHARGE ALL as the reset is entered and issue nothing more
+// until the initialization after the reset.
+void reset_board_long(Bench& bench) {
+    Run run(bench, 256, 64, 8);
+    Scene scene;
+    scene.kind = "pan";
+    run.scenes(scene, 8);
+    run.bring_up();
+    run.start();
+    bench.host.allow_aborted = true;
+    bench.host.allow_crc_failures = true;
+    bench.host.allow_stale = true;
+    SdramModel& sdram = bench.sdram;
+
+    run.wait_records(0, 2, 10000 * us);
+    bench.write(SCRATCH, 0x7E57B0A5);
+
+    // entry point
+    auto capturing = [&bench] {
+        for (const VideoSource& video : bench.video) {
+            const int line = video.line() - video.format.field_blank;
+            if (!video.sending() || line < 2 || line >= video.format.height / 2 - 2) return false;
+        }
+        return true;
+    };
+    auto open_banks = [&sdram] {
+        unsigned mask = 0;
+        for (unsigned bank = 0; bank < 4; ++bank) mask |= unsigned(sdram.bank_open(bank)) << bank;
+        return mask;
+    };
+    bool entered = false;
+    const Time give_up = bench.now + 10 * run.picture_period();
+    while (!entered && bench.now < give_up) {
+        if (!bench.run_until(capturing, run.picture_period())) continue;
+        int busy = 0;
+        for (int c = 0; c < 3; ++c) busy += bench.read(channel_register(c, LANE_STATUS)) >> 1 & 1;
+        entered = busy == 3 && bench.run_until([&] { return capturing() && open_banks() != 0; }, 2 * us);
+        if (!entered) bench.run_for(20 * us);
+    }
+    if (!entered) {
+        bench.fail("no moment with every port in active video, every lane analyzing and a bank open");
+        return;
+    }
+    const unsigned open_at_entry = open_banks();
+    double oldest = 1e30;
+    for (unsigned bank = 0; bank < 4; ++bank)
+        if (open_at_entry >> bank & 1) oldest = std::min(oldest, sdram.activated(bank));
+
+    const size_t before[3] = {run.checker->records[0].size(), run.checker->records[1].size(),
+                              run.checker->records[2].size()};
+    const uint64_t initializations = sdram.initializations;
+    std::vector<Issued> issued;
+    sdram.on_command = [&](SdramModel::Command command, unsigned ba, unsigned a) {
+        issued.push_back({bench.now, command, ba, a});
+    };
+
+    // pin low, with a request waiting in the bridge from the start
+    const Time hold = Time(2.5 * sdram.timing.ras_max);
+    bench.top->reset_n = 0;
+    const Time asserted = bench.now;
+    if (bench.host.outstanding()) bench.host.forget_outstanding();
+    bench.host.send(false, SCRATCH, 0);
+    const uint64_t taken = bench.bridge.bytes_to_device;
+
+    run.core_reset_seen();
+    run.may_lose_before(bench.now);
+    run.checker->rings_emptied();
+    for (int n = 0; n < 3; ++n) {
+        bench.video[n].new_epoch(bench.now);
+        run.checker->new_epoch(n);
+    }
+
+    // the memory reset holds CKE low and DQ released
+    bool pins_reported = false;
+    bench.run_until(
+        [&] {
+            if (!pins_reported && bench.now > asserted + MEMORY_RESET_ENTERED &&
+                (bench.top->sdram_cke || bench.top->sdram_dq__en)) {
+                pins_reported = true;
+                bench.fail(text("SDRAM CKE %u and DQ enable %08x %.3f us after the board reset pin fell",
+                                unsigned(bench.top->sdram_cke), unsigned(bench.top->sdram_dq__en),
+                                double(bench.now - asserted) * 1e-6));
+            }
+            return false;
+        },
+        hold);
+    if (open_banks() != 0) bench.fail(text("banks %x still open at the end of the board reset", open_banks()));
+    bench.top->reset_n = 1;
+    const Time released = bench.now;
+    printf("  board reset: pin low for %.1f us with banks %x open, the oldest activated %.3f us before\n",
+           double(hold) * 1e-6, open_at_entry, (double(asserted) - oldest) * 1e-6);
+
+    // the host link
+    bench.run_until([&bench, taken] { return bench.bridge.bytes_to_device > taken; }, 100 * us);
+    const Time wait = bench.now - released;
+    if (bench.bridge.bytes_to_device == taken)
+        bench.fail("the request waiting in the bridge was never taken after the board reset");
+    else if (wait < RESET_PULSE || wait > RESET_PULSE + 1 * us)
+        bench.fail(text("the bridge byte was taken %.3f us after the board reset pin rose, expected %.2f to %.2f us",
+                        double(wait) * 1e-6, double(RESET_PULSE) * 1e-6, double(RESET_PULSE + 1 * us) * 1e-6));
+    if (!bench.run_until([&bench] { return bench.host.answered(); }, 300 * us))
+        bench.fail("no answer to the request placed during the board reset");
+    else if (bench.host.answer().status != 1 || bench.host.answer().data != 0)
+        bench.fail(text("SCRATCH behind the board reset: status %u data %08x, expected 1 and 0",
+                        bench.host.answer().status, bench.host.answer().data));
+
+    // the sdram is initialized again, and the first access follows the initialization
+    if (!bench.run_until([&] { return sdram.initializations > initializations; }, 400 * us))
+        bench.fail("the SDRAM was not initialized again after the board reset");
+    run.debug_check(133600000, 0xB0A4E000u ^ uint32_t(bench.now));
+    sdram.on_command = nullptr;
+    check_board_reset_commands(bench, issued, asserted, released);
+
+    bench.host.allow_crc_failures = false;
+    bench.host.allow_stale = false;
+    run.reprogram_after_core_reset();
+    run.finish(false);
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        size_t index = before[c];
+        while (index < records.size() && records[index].time < released) ++index;
+        if (index >= records.size())
+            bench.fail(text("channel %d: no record after the board reset", c));
+        else if (records[index].reference_valid)
+            bench.fail(text("channel %d: first record after the board reset has reference valid", c));
+    }
+}
+
 // Capture pauses on a full ring, then a core reset and a memory reset follow.
 // The pause is reported once, and the memory reset ends it without a resume.
 void reset_paused(Bench& bench) {
@@ -434,6 +642,7 @@ CaseRegistration registrations[] = {
     Case{"reset_core", false, {}, reset_core},
     Case{"reset_fifo", false, {}, reset_fifo},
     Case{"reset_board", false, {}, reset_board},
+    Case{"reset_board_long", false, {}, reset_board_long},
     Case{"reset_paused", false, {}, reset_paused},
     Case{"ring_descriptor_behind", false, {}, ring_descriptor_behind},
 };

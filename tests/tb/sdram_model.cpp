@@ -4,7 +4,6 @@
 
 namespace {
 
-enum Command { nop, activate, read, write, burst_stop, precharge, refresh, mode };
 const char* const command_names[] = {"NOP", "ACTIVE", "READ", "WRITE", "BURST STOP", "PRECHARGE", "REFRESH",
                                      "MODE"};
 
@@ -22,6 +21,10 @@ uint32_t SdramModel::junk(uint32_t key) {
     x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
     x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
     return uint32_t(x ^ (x >> 31));
+}
+
+const char* SdramModel::name(Command command) {
+    return command_names[command];
 }
 
 std::string SdramModel::where() const {
@@ -167,6 +170,7 @@ void SdramModel::rise(Time now, const SdramPins& pins) {
         command = decode[code];
     }
     ++commands[command];
+    if (on_command && command != nop) on_command(command, pins.ba & 3, pins.a & 0x1FFF);
     if (command == nop) {
         step_burst(pins);
         return;

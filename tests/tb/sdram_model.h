@@ -41,11 +41,16 @@ struct SdramTiming {
 
 class SdramModel {
 public:
+    enum Command { nop, activate, read, write, burst_stop, precharge, refresh, mode };
+
     SdramTiming timing;
     bool trace = false;
 
     // every word that moves on the bus, with its byte address in the address map
     std::function<void(bool write, uint32_t address, uint32_t value)> on_word;
+
+    // every command other than NOP that the part registers
+    std::function<void(Command command, unsigned ba, unsigned a)> on_command;
 
     void rise(Time now, const SdramPins& pins);
     void fall();
@@ -59,10 +64,13 @@ public:
     std::vector<std::string> notes;
 
     bool initialized() const { return phase_ == Phase::ready; }
+    bool bank_open(unsigned bank) const { return banks_[bank & 3].active; }
+    double activated(unsigned bank) const { return banks_[bank & 3].activated; }
     bool written(unsigned bank, unsigned row, unsigned column) const;
     uint32_t peek(unsigned bank, unsigned row, unsigned column) const;
     void poke(unsigned bank, unsigned row, unsigned column, uint32_t value);
     static uint32_t junk(uint32_t key);
+    static const char* name(Command command);
 
     uint64_t edges = 0;
     uint64_t commands[8] = {};
