@@ -133,16 +133,16 @@ full-length simulation and 1,175 s beside four place-and-route seeds as well.
     not on a device.
 11. **A board reset or a loss of PLL lock longer than about 96 us** leaves
     an SDRAM bank open past tRAS max, because the controller precharges only
-    after the reset ends (reset section of the specification). On silicon
+    after the reset ends (reset section of the specification). The top-level
+    case `reset_board_long` holds the pin low for 250 us and fails on it with
+    a bank open longer than tRAS max, so it is listed as a miss. On silicon
     the controller's flag for its first initialization needs a power-on
     reset, because a flop has no configuration value there.
 12. **An access in the first cycle after a pixel, memory or core reset** is
     made by sending the request right after the reset command's answer,
     because the receiver drops a request that completes while a reset
     command is outstanding. Only the fifo and board resets let a request
-    wait in the bridge and reach the port at the end of the reset. The
-    testbench does not clock its SDRAM and bridge models while the board
-    reset pin is low, so the pins are not checked in that interval.
+    wait in the bridge and reach the port at the end of the reset.
 13. **The pause event after a core reset** is suppressed until the first ring
     report with a nonzero free or committed count, which relies on the ring
     never reporting both as zero while it holds pictures.
