@@ -317,13 +317,15 @@ struct Issued {
 
 // Board reset timing of the reset section of the specification, counted from
 // the pin. The SDRAM registers a command half a memory cycle after it reaches
-// the pad, because the forwarded clock is inverted.
+// the pad, because the forwarded clock is inverted. The release of the domains
+// after the pin rises is bounded at the pins only to within 1 us, as for the
+// request waiting in the bridge, so the precharge at cycle 130 gets that spread.
 constexpr Time MEMORY_CYCLE = 8 * ns;
 constexpr Time LAST_COMMAND = 9 * MEMORY_CYCLE + MEMORY_CYCLE / 2;
 constexpr Time DRAIN_PRECHARGE = 20 * MEMORY_CYCLE + MEMORY_CYCLE / 2;
 constexpr Time MEMORY_RESET_ENTERED = 310 * ns + MEMORY_CYCLE;
 constexpr Time EARLY_PRECHARGE = RESET_PULSE + 130 * MEMORY_CYCLE;
-constexpr Time EARLY_PRECHARGE_SPREAD = 250 * ns;
+constexpr Time EARLY_PRECHARGE_SPREAD = 1 * us;
 constexpr Time INITIALIZATION_WAIT = 25000 * MEMORY_CYCLE;
 constexpr int INITIALIZATION_REFRESHES = 8;
 
@@ -365,6 +367,7 @@ void check_board_reset_commands(Bench& bench, const std::vector<Issued>& issued,
         const Time after = entry.time - released;
         if (step == early && precharge_all(entry) && after >= EARLY_PRECHARGE &&
             after <= EARLY_PRECHARGE + EARLY_PRECHARGE_SPREAD) {
+            printf("  board reset: early %s from the rise of the pin\n", describe(entry, released).c_str());
             step = waiting;
         } else if (step == waiting && precharge_all(entry) && after >= RESET_PULSE + INITIALIZATION_WAIT) {
             printf("  board reset: initialization %s from the rise of the pin\n", describe(entry, released).c_str());
