@@ -339,25 +339,32 @@ std::string describe(const Issued& entry, Time from) {
 }
 
 // While the pin is low, commands decided before the request are followed by
-// one PRECHARGE ALL and nothing else. After the pin rises come the precharge
-// at cycle 130, the wait, PRECHARGE ALL, 8 REFRESH and MODE.
-void check_board_reset_commands(Bench& bench, const std::vector<Issued>& issued, Time asserted, Time released) {
-    size_t index = 0;
+// one PRECHARGE ALL and nothing else. Each command is judged as it comes, ahead
+// of the SDRAM model's own checks, which stop the case.
+struct EntryCheck {
+    Time asserted = 0;
     bool drained = false;
-    for (; index < issued.size() && issued[index].time < released; ++index) {
-        const Issued& entry = issued[index];
+    bool reported = false;
+
+    void command(Bench& bench, const Issued& entry) {
         const Time after = entry.time - asserted;
         if (precharge_all(entry) && !drained && after <= DRAIN_PRECHARGE) {
             printf("  board reset: drain %s from the fall of the pin\n", describe(entry, asserted).c_str());
             drained = true;
-        } else if (drained || after > LAST_COMMAND) {
+        } else if ((drained || after > LAST_COMMAND) && !reported) {
+            reported = true;
             bench.fail("SDRAM " + describe(entry, asserted) + " from the fall of the board reset pin, expected " +
                        (drained ? std::string("nothing after the drain")
                                 : text("one PRECHARGE ALL within %.0f ns", double(DRAIN_PRECHARGE) * 1e-3)));
-            return;
         }
     }
-    if (!drained) bench.fail("no PRECHARGE ALL while the board reset pin was low");
+};
+
+// After the pin rises come the precharge at cycle 130, the wait, PRECHARGE
+// ALL, 8 REFRESH and MODE.
+void check_board_reset_commands(Bench& bench, const std::vector<Issued>& issued, Time released) {
+    size_t index = 0;
+    while (index < issued.size() && issued[index].time < released) ++index;
 
     enum { early, waiting, refreshing, setting_mode } step = early;
     int refreshes = 0;
@@ -441,14 +448,17 @@ void reset_board_long(Bench& bench) {
                               run.checker->records[2].size()};
     const uint64_t initializations = sdram.initializations;
     std::vector<Issued> issued;
+    EntryCheck entry;
     sdram.on_command = [&](SdramModel::Command command, unsigned ba, unsigned a) {
         issued.push_back({bench.now, command, ba, a});
+        if (!bench.top->reset_n) entry.command(bench, issued.back());
     };
 
     // pin low, with a request waiting in the bridge from the start
     const Time hold = Time(2.5 * sdram.timing.ras_max);
     bench.top->reset_n = 0;
     const Time asserted = bench.now;
+    entry.asserted = asserted;
     if (bench.host.outstanding()) bench.host.forget_outstanding();
     bench.host.send(false, SCRATCH, 0);
     const uint64_t taken = bench.bridge.bytes_to_device;
@@ -461,10 +471,15 @@ void reset_board_long(Bench& bench) {
         run.checker->new_epoch(n);
     }
 
-    // the memory reset holds CKE low and DQ released
+    // the drain, then the memory reset holding CKE low and DQ released
     bool pins_reported = false;
     bench.run_until(
         [&] {
+            if (!entry.drained && !entry.reported && bench.now > asserted + DRAIN_PRECHARGE) {
+                entry.reported = true;
+                bench.fail(text("no PRECHARGE ALL within %.0f ns of the fall of the board reset pin",
+                                double(DRAIN_PRECHARGE) * 1e-3));
+            }
             if (!pins_reported && bench.now > asserted + MEMORY_RESET_ENTERED &&
                 (bench.top->sdram_cke || bench.top->sdram_dq__en)) {
                 pins_reported = true;
@@ -500,7 +515,7 @@ void reset_board_long(Bench& bench) {
         bench.fail("the SDRAM was not initialized again after the board reset");
     run.debug_check(133600000, 0xB0A4E000u ^ uint32_t(bench.now));
     sdram.on_command = nullptr;
-    check_board_reset_commands(bench, issued, asserted, released);
+    check_board_reset_commands(bench, issued, released);
 
     bench.host.allow_crc_failures = false;
     bench.host.allow_stale = false;
