@@ -114,55 +114,44 @@ module cell_ram_dp #(
         if (read_enable)
             read_register <= memory[read_address];
 
-    // A read of the address written on the same edge returns X. Whichever
-    // port's process runs second sees the other's edge time equal to its own
-    // and marks that read, so the result does not depend on process order.
-    // The edge records are blocking writes for that reason.
+    // A read of the address written on the same edge returns X. Each port
+    // records its last enabled edge with nonblocking writes and the check is
+    // combinational, because Verilator splits and reorders processes that share
+    // blocking writes and with threads runs them at once. A later write marks
+    // the colliding read, so its X is held until the next read.
     realtime                  write_edge_time;
     realtime                  read_edge_time;
-    logic                     write_edge_enable;
     logic [$clog2(DEPTH)-1:0] write_edge_address;
-    logic                     read_edge_enable;
     logic [$clog2(DEPTH)-1:0] read_edge_address;
     int unsigned              read_number;
-    int unsigned              read_collided_by_read;
-    int unsigned              read_collided_by_write;
+    int unsigned              read_collided;
+    logic                     same_edge;
 
     initial begin
-        write_edge_time        = -1.0;
-        read_edge_time         = -1.0;
-        write_edge_enable      = 1'b0;
-        read_edge_enable       = 1'b0;
-        read_number            = 0;
-        read_collided_by_read  = '1;
-        read_collided_by_write = '1;
+        write_edge_time = -1.0;
+        read_edge_time  = -2.0;
+        read_number     = 0;
+        read_collided   = '1;
     end
 
-    /* verilator lint_off BLKSEQ */
-    always @(posedge write_clk) begin
-        write_edge_time    = $realtime;
-        write_edge_enable  = write_enable;
-        write_edge_address = write_address;
-        if (write_enable && read_edge_enable && read_edge_time == $realtime
-                && read_edge_address == write_address)
-            read_collided_by_write = read_number;
-    end
-
-    always @(posedge read_clk) begin
-        read_edge_time    = $realtime;
-        read_edge_enable  = read_enable;
-        read_edge_address = read_address;
-        if (read_enable) begin
-            read_number = read_number + 1;
-            if (write_edge_enable && write_edge_time == $realtime
-                    && write_edge_address == read_address)
-                read_collided_by_read = read_number;
+    always @(posedge write_clk)
+        if (write_enable) begin
+            write_edge_time    <= $realtime;
+            write_edge_address <= write_address;
+            if (same_edge)
+                read_collided <= read_number;
         end
-    end
-    /* verilator lint_on BLKSEQ */
 
-    assign read_word = read_collided_by_read == read_number || read_collided_by_write == read_number
-                       ? 'x : read_register;
+    always @(posedge read_clk)
+        if (read_enable) begin
+            read_edge_time    <= $realtime;
+            read_edge_address <= read_address;
+            read_number       <= read_number + 1;
+        end
+
+    assign same_edge = write_edge_time == read_edge_time && write_edge_address == read_edge_address;
+
+    assign read_word = same_edge || read_collided == read_number ? 'x : read_register;
 
     // output register, always loaded, so a word is held until the edge after the next read
     if (OUTPUT_REGISTER) begin : output_stage
