@@ -348,8 +348,10 @@ module cells_tb;
         check($isunknown(sp_registered_read_data), "registered unwritten word did not read as X");
 `endif
 
-        // dual-port memory: read of the address written on the same edge
-        dp_write_enable = 1'b1; dp_write_address = 8'd9; dp_write_data = 8'h5A;
+        // dual-port memory: read of the address written on the same edge, a word already held
+        dp_write_enable = 1'b1; dp_write_address = 8'd9; dp_write_data = 8'hC3;
+        @(negedge fast_clk);
+        dp_write_data = 8'h5A;
         dp_read_enable = 1'b1; dp_read_address = 8'd9;
         @(negedge fast_clk);
         dp_write_enable = 1'b0;
