@@ -1,6 +1,7 @@
 BUILD ?= ../../build/tb
 JOBS ?= 8
 BUILD_JOBS ?= 12
+THREADS ?= 1
 CASE_TIMEOUT ?= 900
 SMOKE_CASE ?= generated_static_256x64
 SILICON_CASES ?= generated_static_256x64
@@ -19,7 +20,7 @@ HEADERS = $(wildcard *.h)
 
 VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --timing --pins-inout-enables --timescale 1ns/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign unique --x-initial unique \
-                  -j $(BUILD_JOBS) --output-split 20000
+                  -j $(BUILD_JOBS) --output-split 20000 --threads $(THREADS)
 
 # Verilator's own make runs outside the jobserver of the calling make, so that its -j
 # applies. Under the jobserver of the test target it got no token and compiled one file at a time.

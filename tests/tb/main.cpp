@@ -8,8 +8,20 @@
 std::string case_directory;
 void add_generated_cases(const std::string& directory);
 
+// every device packet with its arrival time in ps, for comparing runs
+static bool write_packets(const std::string& path, const std::vector<DevicePacket>& packets) {
+    FILE* file = fopen(path.c_str(), "w");
+    if (!file) return false;
+    for (const DevicePacket& packet : packets) {
+        fprintf(file, "%llu %02x %d ", (unsigned long long)packet.time, packet.type, int(packet.aborted));
+        for (uint8_t byte : packet.payload) fprintf(file, "%02x", byte);
+        fprintf(file, "\n");
+    }
+    return fclose(file) == 0;
+}
+
 int main(int argc, char** argv) {
-    std::string name;
+    std::string name, packet_file;
     std::vector<std::string> extra;
     bool list = false;
     for (int index = 1; index < argc; ++index) {
@@ -19,6 +31,8 @@ int main(int argc, char** argv) {
             name = argv[++index];
         else if (!strcmp(argv[index], "--cases") && index + 1 < argc)
             case_directory = argv[++index];
+        else if (!strcmp(argv[index], "--packets") && index + 1 < argc)
+            packet_file = argv[++index];
         else
             extra.push_back(argv[index]);
     }
@@ -50,6 +64,8 @@ int main(int argc, char** argv) {
             bench.fail(std::string("exception: ") + problem.what());
         }
         bench.collect_model_errors();
+        if (!packet_file.empty() && !write_packets(packet_file, bench.packets))
+            bench.failures.push_back("cannot write " + packet_file);
         failures = bench.failures;
         simulated = double(bench.now) * 1e-6;
         steps = bench.steps;
