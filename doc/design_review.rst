@@ -180,8 +180,8 @@ reproduced by a top-level case before its fix.
      - high
      - The SDRAM controller keeps a flag, set at the end of its first
        initialization and cleared only by configuration, and every later
-       initialization precharges all banks 130 cycles after the reset. The
-       board reset pin must stay low for less than 96 us.
+       initialization precharges all banks 130 cycles after the reset. A pin
+       held longer than 96 us is row 23.
      - Top-level case ``reset_board`` and the memory unit testbench, both
        against SDRAM models that check ``tRAS`` max across ``CKE`` low. Both
        failed on the controller before the fix.
@@ -339,3 +339,65 @@ and checks that now cover it.
        interface budgets, with the assumed figures marked.
      - ``tools/io_budget.py`` on every routed seed (runs/pnr-5.md), seen to
        fail on a fabric address register in its self-test.
+
+Closure findings
+----------------
+
+Work on closing every seed and on the release found three more cases. The
+reset entry changes the architecture of the memory reset, and its case was
+run against the design before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - A supervisor holds the board reset pin low for 100 to 200 ms while
+       capture bursts have banks open. The controller precharges only after
+       the memory reset ends, so any hold over about 96 us leaves a bank open
+       past ``tRAS`` max (100 us).
+     - high
+     - The memory reset is entered only after the SDRAM controller has
+       drained: one PRECHARGE ALL once every bank timer has run out and
+       nothing else, then its drained flag. The reset takes hold at most
+       0.31 us after the pin falls, or after 64 reference cycles if the flag
+       does not come (Memory reset entry, reset section). A lost PLL lock
+       stops the memory clock and stays open.
+     - Top-level case ``reset_board_long`` holds the pin for 250 us from
+       mid-traffic with every lane busy and banks open, with the SDRAM model
+       checking ``tRAS`` max and every command while the pin is low. It
+       failed on the former controller with bank 1 open longer than ``tRAS``
+       max. The controller testbench's drain trials catch four planted
+       faults.
+   * - 24
+     - The top-level testbench built with ``--threads 4`` gives records that
+       differ from run to run. The dual-port memory models passed their edge
+       records between the write and read processes through blocking
+       writes, and Verilator ordered the parts of the two processes freely,
+       so a read of the word written one edge earlier was taken as a
+       same-edge collision and read as X.
+     - medium
+     - Each port of the model keeps its last enabled edge in nonblocking
+       writes, and the two records are compared combinationally. The
+       synthesized cells are unchanged.
+     - Five runs of ``generated_static_256x64`` on four threads give the
+       same packets as one thread, as do five other cases compared on one,
+       two and four threads. The cell testbench's same-edge read, now made
+       on a written word, fails on both cell variants with the collision
+       check removed.
+   * - 25
+     - A core reset starts between the arbiter's choice of a slot release
+       and its stage S. The release crossing is flushed before S, and the
+       simulation check that compares the released slot with the read
+       pointer at S reports a wrong release where there is none.
+     - low
+     - The released slot is sampled from the release crossing when the
+       release wins and carried to W in simulation only.
+     - Memory unit case ``release-reset`` times the core reset into that
+       window and passes, and the former check (plant
+       ``release-check-at-s``) stops there.
