@@ -2,7 +2,9 @@ The reset controller runs on the 25 MHz reference clock and is reset only by
 configuration and the board reset pin. It drives one asynchronous reset per
 domain (pixel0, pixel1, pixel2, memory, core, fifo), each released through a
 ``cell_reset_sync`` in its own domain. The memory and core resets are also held
-while the PLL is unlocked.
+while the PLL is unlocked. The memory reset is not asserted at once. It is
+requested from the memory domain first, so that the SDRAM controller can close
+the open banks (see Memory reset entry).
 
 The controller registers the state of each reset for ``STATUS`` in the
 reference domain. The PLL lock enters that domain through a ``cell_sync_bit``,
@@ -10,7 +12,8 @@ and the lock bit of ``STATUS`` is taken from the synchronized lock. A lost lock
 asserts the memory and core resets at once, and the lock bit and both reset
 bits follow within four reference cycles (160 ns). The two resets are released
 only once the synchronized lock is set, so ``STATUS`` shows the PLL locked
-before either domain leaves reset.
+before either domain leaves reset. The memory bit of ``STATUS`` shows the
+memory reset itself, so it is set only once the reset has been entered.
 
 Register-commanded resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -21,9 +24,10 @@ request's sequence number and address to the reset controller through a
 handshake. The controller asserts the selected resets together for 64
 reference cycles (2.56 us) and releases them, then returns the sequence number
 and address through a second handshake, and only then does the framer send the
-write answer. When the memory domain is among them, the answer also waits until
-the SDRAM is initialized again (about 200 us), so the memory reset ends only
-when the debug port and the rings can serve. So the answer to a reset command means the reset has ended, the
+write answer. When the memory domain is among them, the pulse starts only once the
+memory reset has been entered, and the answer also waits until the SDRAM is
+initialized again (about 200 us), so the memory reset ends only when the debug
+port and the rings can serve. So the answer to a reset command means the reset has ended, the
 command survives a reset of the domain that carried it, and a fifo reset cannot
 lock the host out. A write of zero is answered at once and resets nothing.
 
@@ -32,6 +36,96 @@ with status 3 by the side that stayed up: the fifo-side receiver answers for the
 core domain, and the core-side proxies answer for the memory domain. Port
 registers live in the core domain and are answered whatever the state of the
 pixel clocks.
+
+Memory reset entry
+~~~~~~~~~~~~~~~~~~
+
+The SDRAM keeps its power and clock through every reset after configuration,
+and an open bank must be precharged within ``tRAS`` max (100 us). A board
+reset is commonly held for 100 to 200 ms, so the banks are closed before the
+memory domain enters reset, and the memory reset is then held as long as its
+source asks for it.
+
+The reset controller keeps a request flag, ``memory_request``, which the board
+pin sets asynchronously and a reset command with bit 3 sets in its drain
+state. The flag reaches the memory domain through a ``cell_sync_bit`` and
+asks the SDRAM controller to drain. The controller then decides no command but
+one PRECHARGE ALL, issued once every bank timer of the memory section has run
+out (``tRAS``, ``tRC``, ``tRP``, ``tRFC``, and read or write to precharge,
+which includes ``tWR``) and ``CKE`` is high. A burst in progress is abandoned
+at its next column command and the words of a column command already issued
+are transferred. Eight cycles after the PRECHARGE ALL has been decided, which
+is ``tRP`` after it reaches the pad, the controller sets its drained flag.
+Before the first initialization after configuration ends no bank can be open,
+so the drained flag is set without a command.
+
+A separate entry register in the reference domain, ``memory_hold``, drives
+the asynchronous input of the memory reset synchronizer. It sees the request
+and the drained flag through a ``cell_sync_bit`` each. It is set when the
+drained flag is seen, or 64 reference cycles after the request was seen if the
+flag does not come, so the reset takes hold even when the controller is stuck,
+in reset or not clocked. Once set it stays set until the request is withdrawn,
+so the memory reset, which clears the drained flag, cannot end the reset it
+caused. The entry register is reset only through a ``cell_reset_sync`` on the
+PLL lock, which is low after configuration and while the PLL is unlocked. It
+therefore has a defined value on both cell variants without the board pin,
+and a lost lock sets it at once.
+
+Board pin
+^^^^^^^^^
+
+Cycles are memory cycles (8 ns) of the SDRAM controller unless marked as
+reference cycles (40 ns). Cycle 0 is the cycle in which the controller first
+sees the request.
+
+===================================  ===========================================================
+Event                                When
+===================================  ===========================================================
+pixel, core and fifo resets          at once when the pin falls, asynchronously
+request seen by the controller       2 to 3 memory cycles after the pin falls
+last command other than the drain    decided in cycle 1 at the latest
+PRECHARGE ALL decided                cycle 2 to 12 while the SDRAM runs, once ``CKE`` is high in
+                                     the first 130 cycles after a memory reset
+PRECHARGE ALL at the pad             5 cycles after it is decided
+drained flag set                     8 cycles after the PRECHARGE ALL is decided
+memory reset asserted                3 to 4 reference cycles after the drained flag is set, at
+                                     most 0.31 us after the pin falls while the SDRAM runs
+memory reset without a drained flag  64 reference cycles after the entry register sees the
+                                     request, which is 66 to 67 after the pin falls
+===================================  ===========================================================
+
+After the pin rises, every domain is held for 64 reference cycles as before.
+The count starts when both the pin is high and the memory reset has been
+entered, which for a pin held longer than 0.31 us is the rise of the pin. At
+the end of the count the pixel, core and fifo resets and the request are
+released together. The entry register sees the withdrawn request 2 to 3
+reference cycles later and releases the memory reset, which leaves the memory
+synchronizer 2 memory cycles after that, provided the PLL is locked.
+
+Reset command
+^^^^^^^^^^^^^
+
+A command whose mask includes the memory domain takes the reset controller
+from its idle state to a drain state, in which the request is set. The drain
+runs as for the pin, with no other domain in reset. The controller sees the
+entry register set through a ``cell_sync_bit``, 2 to 3 reference cycles after
+the memory reset has been asserted, and only then asserts the other selected
+resets and starts the 64-cycle pulse. At the end of the pulse it releases them
+and withdraws the request, and the memory reset is released 3 to 4 reference
+cycles later. The memory reset therefore lasts about 70 reference cycles and
+covers the pulse of every other selected domain. A command without the memory
+domain starts its pulse at once, as before. ``STATUS`` bit 11 is set from the
+reference cycle after the entry register is set to the cycle after it is
+cleared.
+
+Lost PLL lock
+^^^^^^^^^^^^^
+
+A lost lock stops the memory clock, so the banks cannot be closed. The memory
+reset is asserted at once and the entry register is reset. A bank that was
+open stays open until the controller's early precharge after the lock returns
+(see SDRAM after a reset), and ``tRAS`` max is not kept when the lock is lost
+for longer than about 96 us.
 
 Effect of each reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,8 +137,8 @@ pixel n    Port ``n`` and the write side of its capture FIFO return to hunting. 
            capture writer sees the FIFO flush, returns the slot being written to free
            and counts the picture as missed. The port's picture count restarts at 0.
            The ring, the lanes and the host link are not affected.
-memory     The SDRAM controller closes every bank and reinitializes the SDRAM (see SDRAM
-           after a reset). Every ring returns to all slots free with both pointers at 0
+memory     The SDRAM controller closes every bank before the reset is entered and
+           reinitializes the SDRAM after it (see Memory reset entry and SDRAM after a reset). Every ring returns to all slots free with both pointers at 0
            and missed counts at 0, and every crossing FIFO of the arbiter is flushed. A
            capture FIFO held in reset reads as full, so every open picture breaks and its
            port reports source loss and lock again.
@@ -69,10 +163,10 @@ fifo       The bridge PHY, the receiver and the framer restart. A packet being s
            cut, and the core side drops the rest of it. An answer not yet sent is lost,
            except the answer to the reset command itself. Lanes that wait for the
            link stall, and capture goes on into the ring.
-board      The reset controller and every domain are reset. All domains are held for 64
+board      The reset controller and every domain are reset, the memory domain once the
+           SDRAM controller has closed the open banks. All domains are held for 64
            reference cycles (2.56 us) after the pin is released, and memory and core also
-           until the PLL has locked. The device then starts as after configuration, except
-           that the SDRAM controller closes the open banks at once.
+           until the PLL has locked. The device then starts as after configuration.
 =========  ===============================================================================
 
 Ports during a reset
@@ -109,19 +203,34 @@ bridge has its first byte read between 2.56 us and 3.56 us later.
 SDRAM after a reset
 ~~~~~~~~~~~~~~~~~~~
 
-The SDRAM keeps its power and clock through every reset after configuration,
-so a bank can be open when the memory domain is reset, whether by the board
-pin, a lost PLL lock or ``RESET_COMMAND``. The controller keeps one flag that
-is set when its first initialization ends and cleared only by configuration,
-so a silicon build needs a power-on reset for it. With the flag set, every initialization
-issues a precharge of all banks 130 memory cycles (1.04 us) after the reset
-ends, before the 200 us wait, so a bank is never left open through the wait.
-The first initialization after configuration issues no command before the
-wait, as the power-up sequence requires.
+The controller keeps one flag that is set when its first initialization ends
+and cleared only by configuration, so a silicon build needs a power-on reset
+for it. With the flag set, every initialization issues a precharge of all
+banks 130 memory cycles (1.04 us) after the reset ends, before the 200 us
+wait. After an entry through the drain every bank is already closed, and this
+precharge closes a bank left open by a lost PLL lock or by an entry that ran
+out of time. The first initialization after configuration issues no command
+before the wait, as the power-up sequence requires.
 
-A bank activated just before a board reset is thus closed about 3.7 us after
-the pin is released (2 and 64 reference cycles, 2 and 130 memory cycles and
-the four command stages). It stays within ``tRAS`` max (100 us, memory
-section) as long as the board holds the reset pin low for less than 96 us. A
-lost PLL lock leaves the bank open until the lock returns, and ``tRAS`` max is
-not kept when the lock is lost for longer than that.
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+A reset reaches the flops of a block from the output of a reset synchronizer
+and never from logic that is shared across the die. The domain synchronizer of
+the memory domain drives only the asynchronous inputs of local
+``cell_reset_sync`` cells, one per block: the SDRAM controller, the arbiter
+with the lane reset flags and the core reset view, each capture writer, the
+read side of each capture FIFO, the ring status and resume crossings, and the
+bus counters with their crossings. The core side of the memory subsystem takes
+its reset from local synchronizers of the core reset in the same way, one for
+the requester bridges of each lane and one for its other crossings and
+registers. Each local synchronizer releases its block 2 cycles after the
+domain reset, while assertion stays asynchronous.
+
+The two sides of every crossing cell are held in reset while either domain is,
+and the cell combines its own domain reset with the synchronized reset of the
+other side in one LUT in front of its flops. With local synchronizers that LUT
+and both of its inputs sit next to the cell. The flops of ``cell_reset_sync``
+carry a keep attribute so that synthesis does not merge the synchronizers of
+different cells that see the same reset, which would again give one
+synchronizer driving crossings across the die.
