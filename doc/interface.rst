@@ -85,12 +85,18 @@ second cycle (30 MB/s).
 
 The reference clock (``clk_25m``) drives the PLL that makes the memory clock
 (125 MHz) and the core clock (50 MHz). The board reset (``reset_n``) is
-asynchronous. After it rises, every domain stays in reset for 64 reference
-cycles (2.56 us), memory and core also until the PLL has locked, and each
-domain leaves reset two edges of its own clock later. A pixel or fifo domain
+asynchronous. The pixel, core and fifo domains enter reset at once, and the
+memory domain once the SDRAM controller has precharged every bank, at most
+0.31 us after the pin falls (specification, Memory reset entry). After the pin
+rises, every domain stays in reset for 64 reference cycles (2.56 us), memory
+and core also until the PLL has locked, and each domain leaves reset two edges
+of its own clock later, the memory domain 3 reference cycles after the
+others. A pixel or fifo domain
 whose clock is stopped stays in reset until the clock runs.
 
-While the memory domain is in reset, and for the 25,000 memory cycles (200 us)
+Before the memory domain enters reset, the SDRAM pins carry one PRECHARGE ALL
+after the commands already decided, once the SDRAM has been initialized. While
+the memory domain is in reset, and for the 25,000 memory cycles (200 us)
 of SDRAM initialization that follow it, the SDRAM pins carry only the
 power-up sequence, except that after the first initialization a PRECHARGE ALL
 is issued 130 memory cycles after the reset ends. While the fifo domain is in reset, the bridge strobes are
@@ -131,7 +137,8 @@ Address  Name                    Access  Reset        Fields
 
 A clock is reported stopped when it has not toggled for 64 memory cycles
 (512 ns), and present again shortly after its next edge. During a memory reset every
-clock reads as present. Bits 8 to 13 are set only while a reset is asserted.
+clock reads as present. Bits 8 to 13 are set only while a reset is asserted,
+so bit 11 is clear while the SDRAM controller drains before a memory reset.
 The host waits for the answer of a reset command before its next request, so
 it reads them as 0 in normal use.
 
@@ -426,7 +433,11 @@ Domain resets
 -------------
 
 A write to ``RESET_COMMAND`` with any of bits 5:0 set resets the selected
-domains together for 64 cycles of ``clk_25m`` (2.56 us). The receiver takes
+domains together for 64 cycles of ``clk_25m`` (2.56 us). When bit 3 is set,
+the memory domain enters reset first, after the SDRAM controller has
+precharged every bank, and the other selected domains follow 3 reference
+cycles later. The memory reset ends 3 reference cycles after theirs, so it
+lasts 70 reference cycles. The receiver takes
 the write in the fifo domain, also while the core domain is in reset, and it
 sends the answer (status 0, data 0) 8 reference cycles after the resets have
 ended, at least 2.88 us after the command, and for a memory reset only once

@@ -47,6 +47,8 @@ Port                              Width  Dir   Domain  Function
 ``ring_paused[c]``                1      out   core    capture paused by a full ring (``PORT_STATUS`` bit 3)
 ``missed_total[c]``               32     out   core    ``MISSED_TOTAL``
 ``memory_ready``                  1      out   core    memory domain out of reset and SDRAM initialized
+``memory_request``                1      in    ref     reset entry request of the reset controller (resets section)
+``memory_drained``                1      out   memory  every bank closed after a request, cleared by the memory reset
 ``bus_request``                   1      in    core    register bus (see the register bus table)
 ``bus_write``                     1      in    core
 ``bus_address``                   16     in    core
@@ -116,6 +118,13 @@ promotion, which waits for the 8 cycles between column commands. The refresh
 tick and the refresh request are each registered once more, which postpones a
 refresh by two cycles.
 
+The promotion of B to A is a register as well, loaded with its next state
+(A empty or finishing in this cycle, B loaded or held, no refresh request), so
+the enables of A's registers start from a flop and not from the issue choice
+of the same cycle. It takes the same value as before in every cycle, and a
+simulation check compares it with A's and B's valid flags and the refresh
+request.
+
 The compare for A's last column command and the word mask of A's next column
 command are also registered in every cycle. Their terms change only at a
 column command or a promotion, and the next column command comes at least two
@@ -174,9 +183,24 @@ capture FIFO word until then, and the debug port and ``RING_STATUS`` answer
 with status 3. An SDRAM that was running when the memory domain was reset goes
 through the whole sequence again, and its contents are lost. Once its first
 initialization has ended, the controller precharges all banks at cycle 130
-after every later reset, whatever started it, so a bank left open is closed well
-within ``tRAS`` max (100 us). The first initialization after configuration
-issues no command before the wait.
+after every later reset, whatever started it. The first initialization after
+configuration issues no command before the wait.
+
+Reset entry
+^^^^^^^^^^^
+
+The drain request (``memory_request``) enters the memory domain through a
+``cell_sync_bit`` on the controller's own reset. While it is set, the register
+that marks a change of the banks (``row_changed``) is held set, so ``quiet``
+stays low from the second cycle of the request and no candidate is issued. A
+separate candidate for the drain precharge is registered once no command was
+issued in the cycle before, every bank's ``precharge_done`` and
+``activate_done`` flags are set, ``CKE`` is high and the first initialization
+has ended. Its PRECHARGE ALL enters the first command stage directly, and the
+controller sets ``memory_drained`` 8 cycles later. Bank state and timers are
+not updated, because the memory reset follows. Before the first
+initialization has ended ``memory_drained`` is set at once. The timing at the
+pins is given in the resets section (Memory reset entry).
 
 Command and data timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,22 +530,26 @@ Crossings
 ==========================  =============  ==========  ======================================
 Crossing                    Cell           Direction   Memory-side reset
 ==========================  =============  ==========  ======================================
-lane request, 9             fifo 32 x 4    to memory   ``memory_rst_n`` and ``hold`` of lane
-read data, 6                fifo 32 x 128  to core     ``memory_rst_n`` and ``hold`` of lane
-write data, 3               fifo 32 x 128  to memory   ``memory_rst_n`` and ``hold`` of lane
-write completion, 3         fifo 1 x 16    to core     ``memory_rst_n`` and ``hold`` of lane
-picture offer, 3            handshake 75   to core     ``memory_rst_n`` and ``hold`` of lane
-release, 3                  handshake 5    to memory   ``memory_rst_n`` and ``hold`` of lane
-debug command               handshake 58   to memory   ``memory_rst_n`` and core reset seen
-debug answer                handshake 32   to core     ``memory_rst_n`` and core reset seen
-ring resume levels          handshake 15   to memory   ``memory_rst_n``
-ring status                 handshake 129  to core     ``memory_rst_n``
-bus window                  handshake 32   to memory   ``memory_rst_n``
-bus counts                  handshake 64   to core     ``memory_rst_n``
-core reset seen             sync bit       to memory   ``memory_rst_n``, reset value 1
+lane request, 9             fifo 32 x 4    to memory   ``hold`` of lane, arbiter reset
+read data, 6                fifo 32 x 128  to core     ``hold`` of lane, arbiter reset
+write data, 3               fifo 32 x 128  to memory   ``hold`` of lane, arbiter reset
+write completion, 3         fifo 1 x 16    to core     ``hold`` of lane, arbiter reset
+picture offer, 3            handshake 75   to core     ``hold`` of lane, arbiter reset
+release, 3                  handshake 5    to memory   ``hold`` of lane, arbiter reset
+debug command               handshake 58   to memory   core reset seen, arbiter reset
+debug answer                handshake 32   to core     core reset seen, arbiter reset
+ring resume levels          handshake 15   to memory   status reset
+ring status                 handshake 129  to core     status reset
+bus window                  handshake 32   to memory   counters reset
+bus counts                  handshake 64   to core     counters reset
+core reset seen             sync bit       to memory   arbiter reset, reset value 1
 memory ready                sync bit       to core     core reset, reset value 0
+drain request               sync bit       to memory   controller reset, reset value 0
 ==========================  =============  ==========  ======================================
 
+The arbiter, status, counters and controller resets are the local reset
+synchronizers of the resets section (Reset distribution). The drained flag
+leaves the subsystem as a flop and is synchronized in the reference domain.
 The core side of the offer and release cells is also held in reset while
 ``memory_ready`` is low.
 

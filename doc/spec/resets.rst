@@ -88,10 +88,11 @@ PRECHARGE ALL decided                cycle 2 to 12 while the SDRAM runs, once ``
                                      the first 130 cycles after a memory reset
 PRECHARGE ALL at the pad             5 cycles after it is decided
 drained flag set                     8 cycles after the PRECHARGE ALL is decided
-memory reset asserted                3 to 4 reference cycles after the drained flag is set, at
-                                     most 0.31 us after the pin falls while the SDRAM runs
-memory reset without a drained flag  64 reference cycles after the entry register sees the
-                                     request, which is 66 to 67 after the pin falls
+memory reset asserted                at the third reference edge after the drained flag is set
+                                     (80 to 120 ns), at most 0.31 us after the pin falls while
+                                     the SDRAM runs
+memory reset without a drained flag  at the 66th reference edge after the pin falls (2.60 to
+                                     2.64 us)
 ===================================  ===========================================================
 
 After the pin rises, every domain is held for 64 reference cycles as before.
@@ -108,12 +109,12 @@ Reset command
 A command whose mask includes the memory domain takes the reset controller
 from its idle state to a drain state, in which the request is set. The drain
 runs as for the pin, with no other domain in reset. The controller sees the
-entry register set through a ``cell_sync_bit``, 2 to 3 reference cycles after
-the memory reset has been asserted, and only then asserts the other selected
-resets and starts the 64-cycle pulse. At the end of the pulse it releases them
-and withdraws the request, and the memory reset is released 3 to 4 reference
-cycles later. The memory reset therefore lasts about 70 reference cycles and
-covers the pulse of every other selected domain. A command without the memory
+entry register set through a ``cell_sync_bit`` and asserts the other selected
+resets and starts the 64-cycle pulse 3 reference cycles after the memory reset
+has been asserted. At the end of the pulse it releases them and withdraws the
+request, and the memory reset is released 3 reference cycles later. The
+memory reset therefore lasts 70 reference cycles (2.8 us) and covers the pulse
+of every other selected domain. A command without the memory
 domain starts its pulse at once, as before. ``STATUS`` bit 11 is set from the
 reference cycle after the entry register is set to the cycle after it is
 cleared.
@@ -215,17 +216,27 @@ before the wait, as the power-up sequence requires.
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-A reset reaches the flops of a block from the output of a reset synchronizer
-and never from logic that is shared across the die. The domain synchronizer of
-the memory domain drives only the asynchronous inputs of local
-``cell_reset_sync`` cells, one per block: the SDRAM controller, the arbiter
-with the lane reset flags and the core reset view, each capture writer, the
-read side of each capture FIFO, the ring status and resume crossings, and the
-bus counters with their crossings. The core side of the memory subsystem takes
-its reset from local synchronizers of the core reset in the same way, one for
-the requester bridges of each lane and one for its other crossings and
-registers. Each local synchronizer releases its block 2 cycles after the
-domain reset, while assertion stays asynchronous.
+A reset reaches the flops of a block from the output of a reset synchronizer,
+directly or through a registered reset, and never from logic shared across the
+die. The memory reset from its domain synchronizer drives only the
+asynchronous inputs of local ``cell_reset_sync`` cells, one for each of the
+following blocks:
+
+* the SDRAM controller, with the synchronizer of the drain request
+* the arbiter, with the lane reset flags, the debug reset and the core reset
+  view
+* each capture writer, and separately the read side of each capture FIFO in
+  its port
+* the ring status and resume crossings
+* the bus counters with the window and count crossings
+
+The core reset is distributed in the same way to the core side of the
+crossing cells of the memory subsystem (one synchronizer), to the requester
+bridges of each lane (one each), to the core side of each video port and to
+the host link. The register slave of the memory subsystem and its reset views
+stay on the core reset itself, because a register access in the first cycle
+after a core reset must be answered. A local synchronizer releases its block 2
+cycles after the domain reset, while assertion stays asynchronous.
 
 The two sides of every crossing cell are held in reset while either domain is,
 and the cell combines its own domain reset with the synchronized reset of the

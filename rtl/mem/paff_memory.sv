@@ -70,6 +70,10 @@ module paff_memory (
     output logic [2:0][31:0]   missed_total,
     output logic               memory_ready,
 
+    // reset entry, request from the reference domain
+    input  logic               memory_request,
+    output logic               memory_drained,
+
     // register bus, core domain
     input  logic               bus_request,
     input  logic               bus_write,
@@ -80,6 +84,53 @@ module paff_memory (
     output logic [31:0]        bus_read_data,
     output logic               bus_error
 );
+
+    // Local reset synchronizers, one per block, so that the domain resets reach no flop through
+    // logic placed elsewhere. Each releases its block two cycles after the domain reset. On the
+    // core side only the crossing cells and the requester bridges take one, and the register
+    // slave stays on the domain reset, because it must answer in the first cycle after it.
+    logic       arbiter_rst_n, status_rst_n, counters_rst_n;
+    logic [2:0] capture_rst_n;
+    logic       core_side_rst_n;
+    logic [2:0] requester_rst_n;
+
+    cell_reset_sync arbiter_reset_sync (
+        .clk         (memory_clk),
+        .async_rst_n (memory_rst_n),
+        .rst_n       (arbiter_rst_n)
+    );
+
+    cell_reset_sync status_reset_sync (
+        .clk         (memory_clk),
+        .async_rst_n (memory_rst_n),
+        .rst_n       (status_rst_n)
+    );
+
+    cell_reset_sync counters_reset_sync (
+        .clk         (memory_clk),
+        .async_rst_n (memory_rst_n),
+        .rst_n       (counters_rst_n)
+    );
+
+    cell_reset_sync core_side_reset_sync (
+        .clk         (core_clk),
+        .async_rst_n (core_rst_n),
+        .rst_n       (core_side_rst_n)
+    );
+
+    for (genvar channel = 0; channel < 3; channel++) begin : local_reset
+        cell_reset_sync capture_reset_sync (
+            .clk         (memory_clk),
+            .async_rst_n (memory_rst_n),
+            .rst_n       (capture_rst_n[channel])
+        );
+
+        cell_reset_sync requester_reset_sync (
+            .clk         (core_clk),
+            .async_rst_n (core_rst_n),
+            .rst_n       (requester_rst_n[channel])
+        );
+    end
 
     // reset views across the domains
     logic core_in_reset, memory_alive;
@@ -96,15 +147,15 @@ module paff_memory (
             core_in_reset <= 1'b0;
 
     // the memory domain counts as in reset until the sdram is initialized
-    always_ff @(posedge memory_clk or negedge memory_rst_n)
-        if (!memory_rst_n)
+    always_ff @(posedge memory_clk or negedge arbiter_rst_n)
+        if (!arbiter_rst_n)
             memory_alive <= 1'b0;
         else
             memory_alive <= controller_ready;
 
     cell_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
         .clk   (memory_clk),
-        .rst_n (memory_rst_n),
+        .rst_n (arbiter_rst_n),
         .d     (core_in_reset),
         .q     (core_reset_seen)
     );
@@ -118,8 +169,8 @@ module paff_memory (
 
     logic [2:0] hold;
 
-    always_ff @(posedge memory_clk or negedge memory_rst_n)
-        if (!memory_rst_n) begin
+    always_ff @(posedge memory_clk or negedge arbiter_rst_n)
+        if (!arbiter_rst_n) begin
             lane_rst_n <= '0;
             debug_rst_n <= 1'b0;
         end else begin
@@ -157,15 +208,20 @@ module paff_memory (
     logic        phy_dq_oe;
     logic [31:0] phy_dq_in;
 
-    // The controller sits at the SDRAM pins, far from the reset synchronizer,
-    // so it takes its reset through a synchronizer of its own and the wide
-    // reset fanout is local. Its release comes two memory cycles later.
     logic controller_rst_n;
+    logic drain;
 
     cell_reset_sync controller_reset_sync (
         .clk         (memory_clk),
         .async_rst_n (memory_rst_n),
         .rst_n       (controller_rst_n)
+    );
+
+    cell_sync_bit drain_sync (
+        .clk   (memory_clk),
+        .rst_n (controller_rst_n),
+        .d     (memory_request),
+        .q     (drain)
     );
 
     paff_sdram_controller controller (
@@ -188,6 +244,8 @@ module paff_memory (
         .read_data      (read_data),
         .ready          (controller_ready),
         .bus_word       (bus_word),
+        .drain          (drain),
+        .drained        (memory_drained),
         .phy_cke        (phy_cke),
         .phy_cs_n       (phy_cs_n),
         .phy_ras_n      (phy_ras_n),
@@ -249,19 +307,19 @@ module paff_memory (
 
     cell_handshake #(.WIDTH(15)) resume_crossing (
         .source_clk   (core_clk),
-        .source_rst_n (core_rst_n),
+        .source_rst_n (core_side_rst_n),
         .source_valid (resume_valid),
         .source_ready (resume_ready),
         .source_data  (resume_sent),
         .dest_clk     (memory_clk),
-        .dest_rst_n   (memory_rst_n),
+        .dest_rst_n   (status_rst_n),
         .dest_valid   (resume_arrived),
         .dest_ready   (1'b1),
         .dest_data    (resume_data)
     );
 
-    always_ff @(posedge memory_clk or negedge memory_rst_n)
-        if (!memory_rst_n)
+    always_ff @(posedge memory_clk or negedge status_rst_n)
+        if (!status_rst_n)
             resume_level <= {3{5'd2}};
         else if (resume_arrived)
             resume_level <= resume_data;
@@ -284,7 +342,7 @@ module paff_memory (
     for (genvar channel = 0; channel < 3; channel++) begin : capture
         paff_capture_writer #(.CHANNEL(channel)) writer (
             .clk              (memory_clk),
-            .rst_n            (memory_rst_n),
+            .rst_n            (capture_rst_n[channel]),
             .fifo_read_enable (capture_read_enable[channel]),
             .fifo_read_data   (capture_read_data[channel]),
             .fifo_read_empty  (capture_read_empty[channel]),
@@ -334,7 +392,7 @@ module paff_memory (
 
         paff_requester_bridge #(.WRITE(1'b0)) full (
             .core_clk         (core_clk),
-            .core_rst_n       (core_rst_n),
+            .core_rst_n       (requester_rst_n[channel]),
             .memory_clk       (memory_clk),
             .memory_rst_n     (lane_rst_n[channel]),
             .request_valid    (full_read_request_valid[channel]),
@@ -361,7 +419,7 @@ module paff_memory (
 
         paff_requester_bridge #(.WRITE(1'b0)) reference (
             .core_clk         (core_clk),
-            .core_rst_n       (core_rst_n),
+            .core_rst_n       (requester_rst_n[channel]),
             .memory_clk       (memory_clk),
             .memory_rst_n     (lane_rst_n[channel]),
             .request_valid    (reference_read_request_valid[channel]),
@@ -388,7 +446,7 @@ module paff_memory (
 
         paff_requester_bridge #(.WRITE(1'b1)) decimated (
             .core_clk         (core_clk),
-            .core_rst_n       (core_rst_n),
+            .core_rst_n       (requester_rst_n[channel]),
             .memory_clk       (memory_clk),
             .memory_rst_n     (lane_rst_n[channel]),
             .request_valid    (decimated_write_request_valid[channel]),
@@ -458,7 +516,7 @@ module paff_memory (
 
     cell_handshake #(.WIDTH(58)) debug_command_crossing (
         .source_clk   (core_clk),
-        .source_rst_n (core_rst_n),
+        .source_rst_n (core_side_rst_n),
         .source_valid (debug_command_valid),
         .source_ready (debug_command_ready),
         .source_data  (debug_command),
@@ -484,7 +542,7 @@ module paff_memory (
         .source_ready (debug_answer_ready),
         .source_data  (debug_read_data),
         .dest_clk     (core_clk),
-        .dest_rst_n   (core_rst_n),
+        .dest_rst_n   (core_side_rst_n),
         .dest_valid   (debug_answer_valid),
         .dest_ready   (1'b1),
         .dest_data    (debug_answer_data)
@@ -497,7 +555,7 @@ module paff_memory (
 
     paff_arbiter arbiter (
         .clk                (memory_clk),
-        .rst_n              (memory_rst_n),
+        .rst_n              (arbiter_rst_n),
         .core_reset_seen    (core_reset_seen),
         .message_valid      (message_valid),
         .message_kind       (message_kind),
@@ -575,12 +633,12 @@ module paff_memory (
 
     cell_handshake #(.WIDTH(129)) status_crossing (
         .source_clk   (memory_clk),
-        .source_rst_n (memory_rst_n),
+        .source_rst_n (status_rst_n),
         .source_valid (1'b1),
         .source_ready (status_ready),
         .source_data  ({status_committed, status_free, status_paused, status_missed_total}),
         .dest_clk     (core_clk),
-        .dest_rst_n   (core_rst_n),
+        .dest_rst_n   (core_side_rst_n),
         .dest_valid   (status_arrived),
         .dest_ready   (1'b1),
         .dest_data    (status_seen)
@@ -628,12 +686,12 @@ module paff_memory (
 
     cell_handshake #(.WIDTH(32)) window_crossing (
         .source_clk   (core_clk),
-        .source_rst_n (core_rst_n),
+        .source_rst_n (core_side_rst_n),
         .source_valid (window_valid),
         .source_ready (window_ready),
         .source_data  (window_length),
         .dest_clk     (memory_clk),
-        .dest_rst_n   (memory_rst_n),
+        .dest_rst_n   (counters_rst_n),
         .dest_valid   (window_arrived),
         .dest_ready   (1'b1),
         .dest_data    (window_seen)
@@ -641,7 +699,7 @@ module paff_memory (
 
     paff_bus_counters bus_counters (
         .clk           (memory_clk),
-        .rst_n         (memory_rst_n),
+        .rst_n         (counters_rst_n),
         .bus_word      (bus_word),
         .window_valid  (window_arrived),
         .window_length (window_seen),
@@ -652,12 +710,12 @@ module paff_memory (
 
     cell_handshake #(.WIDTH(64)) counts_crossing (
         .source_clk   (memory_clk),
-        .source_rst_n (memory_rst_n),
+        .source_rst_n (counters_rst_n),
         .source_valid (counts_valid),
         .source_ready (counts_ready),
         .source_data  (counts),
         .dest_clk     (core_clk),
-        .dest_rst_n   (core_rst_n),
+        .dest_rst_n   (core_side_rst_n),
         .dest_valid   (counts_arrived),
         .dest_ready   (1'b1),
         .dest_data    (counts_seen)

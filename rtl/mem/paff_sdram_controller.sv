@@ -39,6 +39,10 @@ module paff_sdram_controller #(
     output logic        ready,
     output logic        bus_word,
 
+    // reset entry: close every bank, then report drained
+    input  logic        drain,
+    output logic        drained,
+
     // to the phy, registered in the i/o cells
     output logic        phy_cke,
     output logic        phy_cs_n,
@@ -80,6 +84,7 @@ module paff_sdram_controller #(
     logic        a_last_command;
     logic        a_next_last;
     logic        promote;
+    logic        a_finishing;
 
     // The input register takes a burst from the arbiter's queue and hands it to B a cycle or
     // more later, so the queue's pop depends on one flop of the controller and no path holds
@@ -284,12 +289,12 @@ module paff_sdram_controller #(
             row_changed <= 1'b1;
         end else begin
             quiet <= !command_issued && !promote && !burst_accept && !row_changed;
-            row_changed <= issue_activate || promote || burst_accept;
+            row_changed <= issue_activate || promote || burst_accept || drain;
         end
 
     // A column command comes only after a cycle without a command or a promotion, so the last
     // command flag is the same in the candidate's cycle and at the issue.
-    logic column_issue, a_finishing;
+    logic column_issue;
     assign column_issue = quiet && go_column;
     assign a_finishing = quiet && go_finish;
 
@@ -475,7 +480,20 @@ module paff_sdram_controller #(
         end
     end
 
-    assign promote = !a_valid && b_valid && !refresh_due;
+    // Promotion is registered with its next state, so the slot A enables start from a flop and
+    // not from the issue choice of the same cycle. It holds exactly !a_valid && b_valid &&
+    // !refresh_due in every cycle.
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            promote <= 1'b0;
+        else
+            promote <= !promote && (a_finishing || !a_valid) && (burst_accept || b_valid) && !refresh_due_next;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (rst_n && promote != (!a_valid && b_valid && !refresh_due))
+            $error("controller: the registered promotion differs from the slot state");
+`endif
 
     // refresh requests, counted so that a late refresh is never lost
     always_ff @(posedge clk or negedge rst_n)
@@ -556,6 +574,32 @@ module paff_sdram_controller #(
 
     assign ready = running;
 
+    // Reset entry. With drain set, row_changed keeps quiet low from the second cycle on, so no
+    // other command is decided. Once no command came in the cycle before and every bank timer has
+    // run out, one PRECHARGE ALL goes straight to the command stage. Bank state and timers are not
+    // updated for it, because the memory reset always follows.
+    logic       drain_go, drain_issued;
+    logic [2:0] drain_count;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            drain_go <= 1'b0;
+            drain_issued <= 1'b0;
+            drain_count <= '0;
+            drained <= 1'b0;
+        end else begin
+            drain_go <= drain && row_changed && !quiet && !drain_go && !drain_issued && sdram_initialized
+                     && phy_cke && all_precharge_done && activate_done == 4'hF;
+            if (drain_go)
+                drain_issued <= 1'b1;
+
+            // drained tRP after the precharge reaches the pad
+            if (drain_issued && drain_count != 3'd7)
+                drain_count <= drain_count + 3'd1;
+            if ((drain_issued && drain_count == 3'd6) || (drain && !sdram_initialized))
+                drained <= 1'b1;
+        end
+
     // Command pipeline. The first stage holds the issue flags and their operands, and the pin
     // code, bank and address are formed from them into the second, so the command still
     // reaches the I/O cell register four cycles after its decision.
@@ -580,7 +624,7 @@ module paff_sdram_controller #(
             stage_read <= issue_read;
             stage_write <= issue_write;
             stage_precharge <= issue_a_precharge || issue_b_precharge;
-            stage_precharge_all <= issue_precharge_all;
+            stage_precharge_all <= issue_precharge_all || drain_go;
             stage_refresh <= issue_refresh;
             stage_mode <= issue_mode;
             stage_bank <= issue_b_precharge || issue_b_activate ? b_bank : a_bank;
@@ -801,7 +845,8 @@ module paff_sdram_controller #(
     // the pin code is an or of the issue flags
     always @(posedge clk)
         if (rst_n && $countones({issue_precharge_all, issue_refresh, issue_mode, issue_write, issue_read,
-                                 issue_a_precharge, issue_a_activate, issue_b_precharge, issue_b_activate}) > 1)
+                                 issue_a_precharge, issue_a_activate, issue_b_precharge, issue_b_activate,
+                                 drain_go}) > 1)
             $error("more than one command issued");
 `endif
 

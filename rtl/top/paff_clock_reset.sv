@@ -29,6 +29,10 @@ module paff_clock_reset (
     // sdram initialized, core domain
     input  logic        memory_ready,
 
+    // memory reset entry: request to the sdram controller and its drained flag
+    output logic        memory_request,
+    input  logic        memory_drained,
+
     // clock monitors, memory domain
     output logic [2:0]  pixel_clock_stopped,
     output logic        fifo_clock_stopped,
@@ -40,6 +44,7 @@ module paff_clock_reset (
 
     localparam int PULSE_CYCLES = 64;
     localparam int SETTLE_CYCLES = 8;
+    localparam int ENTRY_LIMIT = 64;
 
     localparam int PIXEL0 = 0;
     localparam int MEMORY = 3;
@@ -107,6 +112,7 @@ module paff_clock_reset (
     typedef enum logic [2:0] {
         STARTUP,
         IDLE,
+        DRAIN,
         PULSE,
         SETTLE,
         ANSWER
@@ -117,6 +123,9 @@ module paff_clock_reset (
     logic [5:0]        hold;
     logic              wait_memory;
     logic              memory_ready_seen;
+    logic [5:0]        pending_mask;
+    logic              memory_hold;
+    logic              memory_held;
 
     // a memory reset is answered only once the sdram is initialized again
     cell_sync_bit memory_ready_sync (
@@ -129,6 +138,14 @@ module paff_clock_reset (
     assign command_ready = state == IDLE;
     assign done_valid    = state == ANSWER;
 
+    // the memory reset is entered before a pulse that includes it
+    cell_sync_bit memory_held_sync (
+        .clk   (clk_25m),
+        .rst_n (controller_rst_n),
+        .d     (memory_hold),
+        .q     (memory_held)
+    );
+
     always_ff @(posedge clk_25m or negedge controller_rst_n)
         if (!controller_rst_n) begin
             state     <= STARTUP;
@@ -136,31 +153,46 @@ module paff_clock_reset (
             hold      <= '1;
             done_data <= '0;
             wait_memory <= 1'b0;
+            pending_mask <= '0;
+            memory_request <= 1'b1;
         end else begin
             case (state)
-                STARTUP: begin
-                    count <= count + 1'b1;
-                    if (count == 7'(PULSE_CYCLES - 1)) begin
-                        hold  <= '0;
-                        state <= IDLE;
+                // counted from the pin release once the memory reset has been entered
+                STARTUP:
+                    if (memory_held) begin
+                        count <= count + 1'b1;
+                        if (count == 7'(PULSE_CYCLES - 1)) begin
+                            hold  <= '0;
+                            memory_request <= 1'b0;
+                            state <= IDLE;
+                        end
                     end
-                end
                 IDLE:
                     if (command_valid) begin
                         done_data <= command_data[23:0];
                         count     <= '0;
                         wait_memory <= command_data[27];
+                        pending_mask <= command_data[29:24];
                         if (command_data[29:24] == '0) begin
                             state <= ANSWER;
+                        end else if (command_data[27]) begin
+                            memory_request <= 1'b1;
+                            state <= DRAIN;
                         end else begin
                             hold  <= command_data[29:24];
                             state <= PULSE;
                         end
                     end
+                DRAIN:
+                    if (memory_held) begin
+                        hold  <= pending_mask;
+                        state <= PULSE;
+                    end
                 PULSE: begin
                     count <= count + 1'b1;
                     if (count == 7'(PULSE_CYCLES - 1)) begin
                         hold  <= '0;
+                        memory_request <= 1'b0;
                         count <= '0;
                         state <= SETTLE;
                     end
@@ -188,16 +220,62 @@ module paff_clock_reset (
         .q     (locked_seen)
     );
 
+    // Memory reset entry. The entry register is reset only through the pll lock, which is low
+    // after configuration and while unlocked, so the board pin cannot assert the memory reset
+    // before the controller has drained. Once set it stays set until the request is withdrawn,
+    // because the reset it causes clears the drained flag.
+    logic       entry_rst_n;
+    logic       request_seen;
+    logic       drained_seen;
+    logic [6:0] entry_count;
+
+    cell_reset_sync entry_reset_sync (
+        .clk         (clk_25m),
+        .async_rst_n (pll_locked),
+        .rst_n       (entry_rst_n)
+    );
+
+    cell_sync_bit #(.RESET_VALUE(1'b1)) request_sync (
+        .clk   (clk_25m),
+        .rst_n (entry_rst_n),
+        .d     (memory_request),
+        .q     (request_seen)
+    );
+
+    cell_sync_bit drained_sync (
+        .clk   (clk_25m),
+        .rst_n (entry_rst_n),
+        .d     (memory_drained),
+        .q     (drained_seen)
+    );
+
+    always_ff @(posedge clk_25m or negedge entry_rst_n)
+        if (!entry_rst_n) begin
+            memory_hold <= 1'b1;
+            entry_count <= '0;
+        end else if (!request_seen) begin
+            memory_hold <= 1'b0;
+            entry_count <= '0;
+        end else begin
+            if (drained_seen || entry_count == 7'(ENTRY_LIMIT - 1))
+                memory_hold <= 1'b1;
+            if (entry_count != 7'(ENTRY_LIMIT - 1))
+                entry_count <= entry_count + 1'b1;
+        end
+
     // domain resets, memory and core also held while the pll is unlocked
     // A lost lock asserts the two resets at once, but they are released only
-    // after the synchronized lock, so that STATUS shows the lock first.
+    // after the synchronized lock, so that STATUS shows the lock first. The
+    // memory reset takes the lock through the entry register, whose reset
+    // synchronizer and request synchronizer hold it for four cycles after lock,
+    // because the lock view of the controller is cleared by the board pin.
     logic       pll_usable;
     logic [5:0] domain_async_rst_n;
 
     assign pll_usable = pll_locked & locked_seen;
 
     assign domain_async_rst_n[2:0]    = ~hold[2:0];
-    assign domain_async_rst_n[MEMORY] = ~hold[MEMORY] & pll_usable;
+    assign domain_async_rst_n[MEMORY] = ~memory_hold & pll_locked;
     assign domain_async_rst_n[CORE]   = ~hold[CORE] & pll_usable;
     assign domain_async_rst_n[FIFO]   = ~hold[FIFO];
 
@@ -259,7 +337,7 @@ module paff_clock_reset (
     // status from flops, because the host synchronizes it
     logic [5:0] reset_asserted;
 
-    assign reset_asserted = hold | (PLL_DOMAINS & {6{~locked_seen}});
+    assign reset_asserted = {hold[FIFO:CORE], memory_hold, hold[2:0]} | (PLL_DOMAINS & {6{~locked_seen}});
     assign clock_status   = {running, locked_seen};
 
     always_ff @(posedge clk_25m or negedge controller_rst_n)

@@ -73,6 +73,8 @@ module paff_top #(
     logic [7:0]  reset_done_sequence;
     logic [15:0] reset_done_address;
     logic        memory_ready;
+    logic        memory_request;
+    logic        memory_drained;
 
     assign pixel_clk = {video2_pclk, video1_pclk, video0_pclk};
 
@@ -97,6 +99,8 @@ module paff_top #(
         .reset_done_sequence    (reset_done_sequence),
         .reset_done_address     (reset_done_address),
         .memory_ready           (memory_ready),
+        .memory_request         (memory_request),
+        .memory_drained         (memory_drained),
         .pixel_clock_stopped    (pixel_clock_stopped),
         .fifo_clock_stopped     (fifo_clock_stopped),
         .clock_status           (clock_status),
@@ -279,6 +283,22 @@ module paff_top #(
         logic [31:0] last_cycles;
         logic [31:0] record_count;
 
+        // local synchronizers of the memory and core resets, placed with the port
+        logic port_memory_rst_n;
+        logic port_core_rst_n;
+
+        cell_reset_sync port_memory_reset_sync (
+            .clk         (memory_clk),
+            .async_rst_n (memory_rst_n),
+            .rst_n       (port_memory_rst_n)
+        );
+
+        cell_reset_sync port_core_reset_sync (
+            .clk         (core_clk),
+            .async_rst_n (core_rst_n),
+            .rst_n       (port_core_rst_n)
+        );
+
         paff_video_port port (
             .pixel_clk           (pixel_clk[channel]),
             .pixel_rst_n         (pixel_rst_n[channel]),
@@ -288,13 +308,13 @@ module paff_top #(
             .pad_y               (pad_y[channel]),
             .pad_c               (pad_c[channel]),
             .memory_clk          (memory_clk),
-            .memory_rst_n        (memory_rst_n),
+            .memory_rst_n        (port_memory_rst_n),
             .pixel_clock_stopped (pixel_clock_stopped[channel]),
             .fifo_read_enable    (capture_read_enable[channel]),
             .fifo_read_data      (capture_read_data[channel]),
             .fifo_read_empty     (capture_read_empty[channel]),
             .core_clk            (core_clk),
-            .core_rst_n          (core_rst_n),
+            .core_rst_n          (port_core_rst_n),
             .port_enable         (port_enable[channel]),
             .port_width          (port_width[channel]),
             .port_field_lines    (port_field_lines[channel]),
@@ -469,6 +489,8 @@ module paff_top #(
         .ring_paused                   (ring_paused),
         .missed_total                  (missed_total),
         .memory_ready                  (memory_ready),
+        .memory_request                (memory_request),
+        .memory_drained                (memory_drained),
         .bus_request                   (bus_request),
         .bus_write                     (bus_write),
         .bus_address                   (bus_address),
@@ -479,11 +501,19 @@ module paff_top #(
         .bus_error                     (memory_bus_error)
     );
 
+    logic host_core_rst_n;
+
+    cell_reset_sync host_core_reset_sync (
+        .clk         (core_clk),
+        .async_rst_n (core_rst_n),
+        .rst_n       (host_core_rst_n)
+    );
+
     paff_host #(
         .VERSION (RANGE_FRAME_Y > 8 ? 32'h0002_0000 : 32'h0001_0000)
     ) host (
         .core_clk               (core_clk),
-        .core_rst_n             (core_rst_n),
+        .core_rst_n             (host_core_rst_n),
         .fifo_clk               (usb_clkout),
         .fifo_rst_n             (fifo_rst_n),
         .usb_d                  (usb_d),

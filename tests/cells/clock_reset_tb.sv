@@ -40,12 +40,34 @@ module clock_reset_tb;
     logic [7:0]  reset_done_sequence;
     logic [15:0] reset_done_address;
     logic        memory_ready = 1'b1;
+    logic        memory_request;
+    logic        memory_drained = 1'b0;
     logic [2:0]  pixel_clock_stopped;
     logic        fifo_clock_stopped;
     logic [4:0]  clock_status;
     logic [5:0]  reset_active;
 
     paff_clock_reset dut (.*);
+
+    // sdram controller stand-in: drained 20 memory cycles after the request, or never
+    bit drain_stuck = 1'b0;
+    int drain_cycles = 0;
+    int early_entries = 0;
+
+    always @(posedge memory_clk or negedge memory_rst_n)
+        if (!memory_rst_n) begin
+            drain_cycles <= 0;
+            memory_drained <= 1'b0;
+        end else if (memory_request) begin
+            drain_cycles <= drain_cycles + 1;
+            if (drain_cycles == 20 && !drain_stuck)
+                memory_drained <= 1'b1;
+        end
+
+    // with the pll locked, the memory reset is entered only after the drained flag or the limit
+    always @(negedge memory_rst_n)
+        if (dut.pll_locked && dut.entry_rst_n && !dut.drained_seen && !drain_stuck)
+            early_entries++;
 
     logic [5:0] domain_rst_n;
     assign domain_rst_n = {fifo_rst_n, core_rst_n, memory_rst_n, pixel_rst_n};
@@ -168,11 +190,37 @@ module clock_reset_tb;
         repeat (2) @(posedge clk_25m);
         check(reset_active == '0, "reset reported active after lock returned");
 
-        // board reset in mid-run
+        // board reset in mid-run, the memory reset entered after the drain
         reset_n = 1'b0;
         #1 check(domain_rst_n == '0 || reset_active == '1, "board reset did not reach every domain");
         #1000 reset_n = 1'b1;
+        check(!memory_rst_n, "memory domain not reset by the board pin");
         wait (memory_rst_n && core_rst_n && fifo_rst_n && pixel_rst_n == '1);
+        check(early_entries == 0, "memory reset entered before the drained flag");
+
+        // a controller that never drains: the entry limit asserts the memory reset
+        drain_stuck = 1'b1;
+        reset_n = 1'b0;
+        issued = $realtime;
+        wait (!memory_rst_n);
+        check($realtime - issued > 64 * 40.0 && $realtime - issued < 70 * 40.0,
+              $sformatf("memory reset %0.1f ns after the pin without a drained flag", $realtime - issued));
+        #4000 reset_n = 1'b1;
+        check(!memory_rst_n, "memory reset ended while the pin was held");
+        wait (memory_rst_n && core_rst_n && fifo_rst_n && pixel_rst_n == '1);
+        drain_stuck = 1'b0;
+        #100;
+
+        // memory by command: the pulse of the other domains lies inside the memory reset
+        for (int d = 0; d < 6; d++) count_before[d] = reset_count[d];
+        command(6'b011000, 8'h40, 16'h0002, answered);
+        check(reset_count[3] == count_before[3] + 1 && reset_count[4] == count_before[4] + 1,
+              "memory and core not reset by the command");
+        check(fall_time[3] < fall_time[4] && fall_time[3] + reset_length[3] > fall_time[4] + reset_length[4],
+              "core reset not inside the memory reset");
+        check(reset_length[3] > 66 * 40.0 && reset_length[3] < 74 * 40.0,
+              $sformatf("memory reset by command lasted %0.1f ns", reset_length[3]));
+        check(early_entries == 0, "memory reset entered before the drained flag");
 
         if (errors == 0)
             $display("PASS clock_reset_tb");

@@ -16,6 +16,9 @@ module cell_reset_sync (
         sync_stage1 = 1'b1;
     end
 
+    // Kept, so that synthesis does not merge the synchronizers of different blocks that see the
+    // same reset into one that drives them all across the die.
+    (* keep *)
     always_ff @(posedge clk or negedge async_rst_n)
         if (!async_rst_n) begin
             sync_stage0 <= 1'b1;

@@ -63,5 +63,26 @@ plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& 
 plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
 plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
 
+# planted faults in copies of the controller, against the controller testbench
+controller_plant() {
+    local name=$1 pattern=$2
+    local copy="$build/plant-$name"
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    sed "$pattern" rtl/mem/paff_sdram_controller.sv > "$copy/paff_sdram_controller.sv"
+    if cmp -s rtl/mem/paff_sdram_controller.sv "$copy/paff_sdram_controller.sv"; then
+        failed=$((failed + 1))
+        echo "FAILED  plant-$name (the pattern changed nothing)"
+        return
+    fi
+    expect fail "plant-$name" env CONTROLLER="$copy/paff_sdram_controller.sv" \
+        tests/unit/mem/run_controller.sh "$copy/sim"
+}
+
+controller_plant drain-goes-on 's/row_changed <= issue_activate || promote || burst_accept || drain;/row_changed <= issue_activate || promote || burst_accept;/'
+controller_plant drain-early 's/\&\& phy_cke \&\& all_precharge_done \&\& activate_done == 4'"'"'hF;/\&\& phy_cke;/'
+controller_plant drained-early 's/if ((drain_issued \&\& drain_count == 3'"'"'d6) || (drain \&\& !sdram_initialized))/if (drain_issued || (drain \&\& !sdram_initialized))/'
+controller_plant promote-ahead 's/(a_finishing || !a_valid) \&\& (burst_accept || b_valid) \&\& !refresh_due_next;/(a_finishing || !a_valid) \&\& (burst_accept || b_valid);/'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -25,6 +25,8 @@ module tb_memory;
 
     logic memory_rst_n = 1'b0;
     logic core_rst_n = 1'b0;
+    logic memory_request = 1'b0;
+    logic memory_drained;
 
     // design under test
     logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -616,7 +618,12 @@ module tb_memory;
             for (int channel = 0; channel < 3; channel++)
                 send_picture(channel, 0);
             repeat (300) @(posedge core_clk);
+            memory_request = 1'b1;
+            wait (memory_drained);
+            check(!sdram.bank_active[0] && !sdram.bank_active[1] && !sdram.bank_active[2] && !sdram.bank_active[3],
+                  "a bank open at the memory reset");
             memory_rst_n = 1'b0;
+            memory_request = 1'b0;
             repeat (20) @(posedge core_clk);
             bus_expect(0, 16'h0303, 32'd0, 1, value);
             bus_expect(1, 16'h0302, 32'd1, 1, value);

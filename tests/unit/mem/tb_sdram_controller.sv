@@ -17,6 +17,7 @@ module tb_sdram_controller;
     parameter int MODEL_T_RCD = 3;
     parameter int MODEL_T_RAS = 6;
     parameter int MODEL_T_RC = 8;
+    parameter int DRAIN_TRIALS = 24;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -40,6 +41,8 @@ module tb_sdram_controller;
     logic [31:0] read_data;
     logic        ready;
     logic        bus_word;
+    logic        drain = 1'b0;
+    logic        drained;
 
     logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
     logic [1:0]  phy_ba;
@@ -85,6 +88,8 @@ module tb_sdram_controller;
         .read_data      (read_data),
         .ready          (ready),
         .bus_word       (bus_word),
+        .drain          (drain),
+        .drained        (drained),
         .phy_cke        (phy_cke),
         .phy_cs_n       (phy_cs_n),
         .phy_ras_n      (phy_ras_n),
@@ -336,6 +341,9 @@ module tb_sdram_controller;
                  sdram.refresh_count, sdram.activate_count, sdram.read_commands, sdram.write_commands);
         $display("tb: bus efficiency %0.1f %% (%0d data cycles of %0d)",
                  100.0 * window_words / window_cycles, window_words, window_cycles);
+
+        if (DRAIN_TRIALS > 0)
+            drain_trials();
         errors += sdram.errors;
         if (sdram.refresh_count == 0)
             check(0, "no refresh seen");
@@ -345,5 +353,116 @@ module tb_sdram_controller;
             $display("0 passed, 1 failed: %0d errors", errors);
         $finish;
     end
+
+    // Reset entry: with drain set in mid-traffic, the pins show the commands decided up to cycle 1,
+    // then one PRECHARGE ALL and nothing else, and every bank is closed when drained rises.
+    // Reads go to rows 0 to 127 and writes to rows 128 to 255, so a write cut by the reset leaves
+    // no word that a later read checks.
+    int  drain_cycle = -1;
+    int  drain_precharges = 0;
+    int  drain_others = 0;
+    int  drain_longest = 0;
+    int  drain_running_longest = 0;
+    int  drain_busy = 0;
+    bit  drain_source = 0;
+
+    always @(posedge clk)
+        if (drain_cycle >= 0)
+            drain_cycle++;
+
+    always @(negedge clk)
+        if (drain_cycle >= 7 && sdram_cke === 1'b1 && sdram_cs_n == 1'b0
+            && {sdram_ras_n, sdram_cas_n, sdram_we_n} != 3'b111) begin
+            if ({sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b010 && sdram_a[10])
+                drain_precharges++;
+            else begin
+                drain_others++;
+                if (drain_others <= 3)
+                    $display("tb: cycle %0d of the drain: command %b bank %0d", drain_cycle,
+                             {sdram_ras_n, sdram_cas_n, sdram_we_n}, sdram_ba);
+            end
+        end
+
+    always @(negedge clk)
+        if (drain_source && rst_n && !(burst_valid && !burst_ready)) begin
+            bit write;
+            write = $urandom_range(0, 1);
+            burst_write = write;
+            burst_words = 7'($urandom_range(1, 64));
+            burst_address = {13'($urandom_range(0, 127) + (write ? 128 : 0)), 2'($urandom_range(0, 3)),
+                             10'($urandom_range(0, 1024 - int'(burst_words)))};
+            burst_tag = 4'($urandom_range(0, 15));
+            burst_valid = 1'b1;
+        end
+
+    task automatic drain_trial(input int trial, input int delay);
+        int  errors_before;
+        int  waited;
+        bit  initialized;
+        errors_before = errors;
+        initialized = controller.sdram_initialized;
+        drain_source = ready;
+        repeat (delay) @(posedge clk);
+        @(negedge clk);
+        drain = 1'b1;
+        drain_cycle = 0;
+        drain_busy += controller.a_valid && controller.a_started;
+        drain_precharges = 0;
+        drain_others = 0;
+        waited = 0;
+        while (!drained && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        drain_source = 0;
+        check(drained, $sformatf("trial %0d: drained not set within 400 cycles", trial));
+        if (waited > drain_longest)
+            drain_longest = waited;
+        if (initialized && controller.phy_cke && trial != 1 && waited > drain_running_longest)
+            drain_running_longest = waited;
+        for (int bank = 0; bank < 4; bank++)
+            check(!sdram.bank_active[bank], $sformatf("trial %0d: bank %0d open when drained rose", trial, bank));
+        repeat (12) @(posedge clk);
+        @(negedge clk);
+        check(drain_others == 0, $sformatf("trial %0d: %0d commands other than the drain after cycle 6",
+                                           trial, drain_others));
+        check(drain_precharges == (initialized ? 1 : 0),
+              $sformatf("trial %0d: %0d PRECHARGE ALL after cycle 6", trial, drain_precharges));
+
+        // reset, forget the bursts it cut and wait for the initialization
+        rst_n = 1'b0;
+        drain = 1'b0;
+        drain_cycle = -1;
+        burst_valid = 1'b0;
+        traffic_left = 0;
+        repeat (20) @(posedge clk);
+        read_expected.delete();
+        read_expected_tag.delete();
+        read_expected_address.delete();
+        done_expected_tag.delete();
+        write_queue_address.delete();
+        write_queue_words.delete();
+        write_queue_serial.delete();
+        write_queue_tag.delete();
+        write_word_index = 0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        if (errors != errors_before)
+            $display("tb: drain trial %0d after %0d cycles failed", trial, delay);
+    endtask
+
+    task automatic drain_trials();
+        // in mid-traffic, then with CKE still low after the reset, then in the power-up wait
+        drain_trial(0, 1500);
+        drain_trial(1, 10);
+        drain_trial(2, 900);
+        wait (ready);
+        for (int trial = 3; trial < DRAIN_TRIALS; trial++) begin
+            drain_trial(trial, $urandom_range(1100, 4000));
+            wait (ready);
+        end
+        $display("tb: %0d drain trials, %0d in a burst, longest drain %0d cycles, %0d with CKE high",
+                 DRAIN_TRIALS, drain_busy, drain_longest, drain_running_longest);
+    endtask
 
 endmodule
