@@ -598,3 +598,73 @@ placement variation, which was not checked path by path. No hold violation
 was reported. The memory unit tests pass 22 of 22 at 49fa8cc, among them a
 planted fault in the queue's copy of the flag, caught by the simulation check
 that compares the copies.
+
+## Run 63: reset entry, local reset synchronizers and the registered promotion
+
+Commit 4685ed4 adds the reset entry of the SDRAM controller (a drain request
+through a synchronizer, one PRECHARGE ALL and a drained flag), gives every
+block of the memory subsystem its own reset synchronizer fed by the domain
+reset, keeps the reset synchronizers from being merged by synthesis, and
+registers the promotion of slot B to slot A with its next state. The arbiter
+is that of 49fa8cc, without the changes of runs 60 to 62. Four seeds ran side
+by side with `tests/unit/mem/ooc.sh` from a worktree of 4685ed4, three at a
+time, each in its own output folder.
+
+| | Run 59 (49fa8cc) | Run 63 (4685ed4) |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 169.61 / 166.00 / 172.41 / 165.65 | 165.15 / 167.73 / 166.56 / 168.24 |
+| seeds meeting 167 MHz | 1, 3 | 2, 4 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 183.79 / 181.23 / 186.57 / 177.37 | 179.44 / 177.94 / 177.15 / 168.58 |
+| LUT cells and flip-flops | 7,301 and 7,754 | 7,405 and 7,904 |
+| longest capture burst service, fullest capture FIFO (memory run) | 409 cycles, 52 words | 410 cycles, 52 words |
+
+Seeds 1 and 3 miss by 0.07 and 0.02 ns, both inside the arbiter. On seed 1
+the path runs from a `blocked_after` register through `capture_pick` and the
+take of lane 0's full-resolution requester back into `blocked_after`, six LUTs
+within (46, 48) to (47, 51), and on seed 3 from a `writes_open` register at
+(71, 57) through `capture_pick` into `blocked_after` at (63, 64), five LUTs.
+Seed 4 meets through the same loop as seed 1, and seed 2 is limited by
+capture writer 2, from its `capture_stop` register through `decide_line` into
+`decide_consume`, six LUTs around (78, 47).
+
+```
+run 63, seed 1
+memory_clk                                           167.00       165.15     -0.07  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.blocked_after_TRELLIS_FF_DI_2.Q
+     setup  0.00  6.05 Source arbiter.blocked_after_TRELLIS_FF_DI_1.DI
+1.71 ns logic, 4.35 ns routing
+
+run 63, seed 3
+memory_clk                                           167.00       166.56     -0.02  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.writes_open_next_LUT4_Z_4_B_LUT4_C_Z_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI.Q
+     setup  0.00  6.00 Source arbiter.blocked_after_TRELLIS_FF_DI_2.DI
+1.50 ns logic, 4.50 ns routing
+```
+
+No worst path of the four seeds holds a reset net, the controller or a slot A
+enable. The worst paths are logic levels with short nets, and the arbiter is
+not changed here, so the figures are placement variation around the 150
+added flops, which was not checked path by path. nextpnr reports only the
+worst path of each clock, so the margin of the controller and of the reset
+nets is known only to be above that of the arbiter. No hold violation was
+reported.
+
+The synthesized full design of 4685ed4 was read for its reset nets: every
+asynchronous reset input of a flop was traced back through LUTs to flops. At
+49fa8cc the memory domain synchronizer drove 959 flops directly and 272
+through four LUTs (the capture FIFO read sides and the window, resume and
+count crossings), and the core synchronizer 1,105 flops through ten LUTs (the
+status, count and debug crossings of the memory subsystem, the requester
+bridges, the host link crossings and the port crossings). At 4685ed4 the
+memory synchronizer drives 68 flops, all directly (the local synchronizers,
+the clock monitors and the drain request synchronizer), and the core
+synchronizer drives 4,542 flops directly and 6 through a LUT, the two stages
+of the search reset synchronizer inside each lane. The fifo and pixel
+synchronizers still reach the crossing cells of the host link and of each port
+through the LUT of each cell, all inside the block that the synchronizer
+serves. The enables of slot A's burst registers now come from the `promote`
+register itself, and those of `a_block` and `a_last_command` from one LUT on
+`quiet`, `go_column` and `promote`, where at 49fa8cc they were one and two
+LUTs behind the slot flags and the issue choice. These reads used a script
+outside the repository and are not a check of the test command. The full
+design was not placed and routed for this run.
