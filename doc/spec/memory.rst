@@ -572,19 +572,29 @@ words leave it on the CAS latency edge.
 Run                                  Checks
 ===================================  =================================================================
 controller                           random bursts of 1 to 64 words at any column, then the burst
-                                     mix of the efficiency section, every word compared
+                                     mix of the efficiency section, every word compared, then 24
+                                     drain trials (one in mid-traffic, one with ``CKE`` still low
+                                     after a reset, one in the power-up wait, 21 in mid-traffic):
+                                     from cycle 7 after the request the pins carry one PRECHARGE
+                                     ALL and no other command, every bank of the model is closed
+                                     when ``memory_drained`` rises, and each trial ends in a reset
 controller with a planted fault      each of ``T_RP``, ``T_WR``, ``T_RFC``, the refresh interval,
                                      the capture cycle (both ways) and the power-up wait set one
                                      step wrong, and a model with a longer ``tRCD``, ``tRAS`` and
                                      ``tRC``, must each fail. A ``T_RCD`` one short is not a fault
                                      of this controller, because every activate is followed by two
-                                     cycles without a command.
+                                     cycles without a command. Copies of the controller in which
+                                     the drain does not stop other commands, does not wait for the
+                                     bank timers or sets ``memory_drained`` one cycle after its
+                                     precharge, or whose registered promotion ignores the refresh
+                                     request, must each fail.
 memory, silicon and board cells      three ports and three lanes, pictures read back in band and
                                      chunk order and compared, decimated writes and reference reads
                                      compared, missed counts against picture counts, debug writes
                                      and reads, the bus counters, an abort word, a stopped pixel
                                      clock and a flushed FIFO, a full ring with pause and resume, a
-                                     core reset while a lane reads, a memory reset in mid-traffic,
+                                     core reset while a lane reads, a memory reset in mid-traffic
+                                     after a drain that leaves every bank closed,
                                      and register accesses in the first cycle after each reset
 efficiency                           1920 x 64 pictures on all ports with the lanes behind them,
                                      ``BUS_DATA_CYCLES`` over a window of 250,000 cycles must reach
