@@ -94,38 +94,38 @@ module paff_memory (
     logic       core_side_rst_n;
     logic [2:0] requester_rst_n;
 
-    cell_reset_sync arbiter_reset_sync (
+    cell_reset_sync #(.LOCAL(1'b1)) arbiter_reset_sync (
         .clk         (memory_clk),
         .async_rst_n (memory_rst_n),
         .rst_n       (arbiter_rst_n)
     );
 
-    cell_reset_sync status_reset_sync (
+    cell_reset_sync #(.LOCAL(1'b1)) status_reset_sync (
         .clk         (memory_clk),
         .async_rst_n (memory_rst_n),
         .rst_n       (status_rst_n)
     );
 
-    cell_reset_sync counters_reset_sync (
+    cell_reset_sync #(.LOCAL(1'b1)) counters_reset_sync (
         .clk         (memory_clk),
         .async_rst_n (memory_rst_n),
         .rst_n       (counters_rst_n)
     );
 
-    cell_reset_sync core_side_reset_sync (
+    cell_reset_sync #(.LOCAL(1'b1)) core_side_reset_sync (
         .clk         (core_clk),
         .async_rst_n (core_rst_n),
         .rst_n       (core_side_rst_n)
     );
 
     for (genvar channel = 0; channel < 3; channel++) begin : local_reset
-        cell_reset_sync capture_reset_sync (
+        cell_reset_sync #(.LOCAL(1'b1)) capture_reset_sync (
             .clk         (memory_clk),
             .async_rst_n (memory_rst_n),
             .rst_n       (capture_rst_n[channel])
         );
 
-        cell_reset_sync requester_reset_sync (
+        cell_reset_sync #(.LOCAL(1'b1)) requester_reset_sync (
             .clk         (core_clk),
             .async_rst_n (core_rst_n),
             .rst_n       (requester_rst_n[channel])
@@ -211,7 +211,7 @@ module paff_memory (
     logic controller_rst_n;
     logic drain;
 
-    cell_reset_sync controller_reset_sync (
+    cell_reset_sync #(.LOCAL(1'b1)) controller_reset_sync (
         .clk         (memory_clk),
         .async_rst_n (memory_rst_n),
         .rst_n       (controller_rst_n)

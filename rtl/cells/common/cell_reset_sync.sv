@@ -1,4 +1,6 @@
-module cell_reset_sync (
+module cell_reset_sync #(
+    parameter bit LOCAL = 1'b0
+) (
     input  logic clk,
     input  logic async_rst_n,
     output logic rst_n
@@ -16,17 +18,30 @@ module cell_reset_sync (
         sync_stage1 = 1'b1;
     end
 
-    // Kept, so that synthesis does not merge the synchronizers of different blocks that see the
-    // same reset into one that drives them all across the die.
-    (* keep *)
-    always_ff @(posedge clk or negedge async_rst_n)
-        if (!async_rst_n) begin
-            sync_stage0 <= 1'b1;
-            sync_stage1 <= 1'b1;
-        end else begin
-            sync_stage0 <= 1'b0;
-            sync_stage1 <= sync_stage0;
-        end
+    // A local synchronizer, one of several that a block takes from the same domain reset, is
+    // kept, so that synthesis does not merge them into one that drives every block across the die.
+    // Kept synchronizers everywhere, the crossing cells' included, stalled the placer's strict
+    // legalisation of the full device, so the others may still be merged.
+    if (LOCAL) begin : kept
+        (* keep *)
+        always_ff @(posedge clk or negedge async_rst_n)
+            if (!async_rst_n) begin
+                sync_stage0 <= 1'b1;
+                sync_stage1 <= 1'b1;
+            end else begin
+                sync_stage0 <= 1'b0;
+                sync_stage1 <= sync_stage0;
+            end
+    end else begin : mergeable
+        always_ff @(posedge clk or negedge async_rst_n)
+            if (!async_rst_n) begin
+                sync_stage0 <= 1'b1;
+                sync_stage1 <= 1'b1;
+            end else begin
+                sync_stage0 <= 1'b0;
+                sync_stage1 <= sync_stage0;
+            end
+    end
 
     assign rst_n = ~sync_stage1;
 
