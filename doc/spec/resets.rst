@@ -241,7 +241,10 @@ cycles after the domain reset, while assertion stays asynchronous.
 The two sides of every crossing cell are held in reset while either domain is,
 and the cell combines its own domain reset with the synchronized reset of the
 other side in one LUT in front of its flops. With local synchronizers that LUT
-and both of its inputs sit next to the cell. The flops of ``cell_reset_sync``
-carry a keep attribute so that synthesis does not merge the synchronizers of
-different cells that see the same reset, which would again give one
-synchronizer driving crossings across the die.
+takes its domain input from a synchronizer placed with the block. A local
+synchronizer is a ``cell_reset_sync`` with ``LOCAL`` set, whose flops carry a
+keep attribute, so that synthesis does not merge the synchronizers of
+different blocks that see the same reset into one that drives them all. The
+synchronizers inside the crossing cells are not kept and may still be merged
+where they see the same reset, because keeping every one of them held the
+placer of the full device in its strict legalisation.

@@ -668,3 +668,37 @@ register itself, and those of `a_block` and `a_last_command` from one LUT on
 LUTs behind the slot flags and the issue choice. These reads used a script
 outside the repository and are not a check of the test command. The full
 design was not placed and routed for this run.
+
+Full-size place and route of 4685ed4 was started on seeds 1 and 2. Both
+stayed in the static placer's strict legalisation, which took under four
+minutes at 49fa8cc, for 47 and 17 minutes until they were stopped. A copy of
+4685ed4 without the keep attribute on the reset synchronizers left the strict
+legalisation within minutes and was stopped in its annealing placement, so
+commit 430be24 keeps only the local synchronizers (`cell_reset_sync` with
+`LOCAL` set) and lets synthesis merge those inside the crossing cells again.
+The stall itself was not traced further. At 430be24 the synthesized design
+has 56,104 flip-flops (56,025 at 49fa8cc, 56,273 at 4685ed4). Its memory
+synchronizer drives 68 flops, all directly, and its core synchronizer 4,542
+directly and 2 through a LUT (the search reset synchronizer of one lane), read
+with the same script as above.
+
+Seeds 1 and 3 were run out of context again at 430be24, one after the other.
+
+| | Run 63 (4685ed4) | 430be24 |
+|---|---|---|
+| memory_clk, seed 1 (MHz) | 165.15 | 179.37 |
+| memory_clk, seed 3 (MHz) | 166.56 | 162.87 |
+| LUT cells and flip-flops | 7,405 and 7,904 | 7,364 and 7,794 |
+
+On seed 1 the worst memory path runs from the read register of lane 1's
+reference request FIFO into the take logic of lane 0's decimated writer, 5.57
+ns, inside the arbiter's side. Seed 3 misses by 0.15 ns in the arbiter, from
+`burst_lead` at (61, 50) through the offer's word count into
+`offer_burst_address` at (64, 61), five LUTs with nets of up to 1.26 ns.
+Seeds 2 and 4 were not run again at 430be24.
+
+Seed 1 of the full design at 430be24 was started after the synthesis above and
+had been in the strict legalisation for more than ten minutes when this record
+was written, so the kept local synchronizers alone may still hold the placer
+there. A full-size run that routes was not reached for either commit, and
+whether the keep attribute or placement variation causes the stall is open.
