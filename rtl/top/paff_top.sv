@@ -287,13 +287,13 @@ module paff_top #(
         logic port_memory_rst_n;
         logic port_core_rst_n;
 
-        cell_reset_sync #(.LOCAL(1'b1)) port_memory_reset_sync (
+        cell_reset_sync port_memory_reset_sync (
             .clk         (memory_clk),
             .async_rst_n (memory_rst_n),
             .rst_n       (port_memory_rst_n)
         );
 
-        cell_reset_sync #(.LOCAL(1'b1)) port_core_reset_sync (
+        cell_reset_sync port_core_reset_sync (
             .clk         (core_clk),
             .async_rst_n (core_rst_n),
             .rst_n       (port_core_rst_n)
@@ -503,7 +503,7 @@ module paff_top #(
 
     logic host_core_rst_n;
 
-    cell_reset_sync #(.LOCAL(1'b1)) host_core_reset_sync (
+    cell_reset_sync host_core_reset_sync (
         .clk         (core_clk),
         .async_rst_n (core_rst_n),
         .rst_n       (host_core_rst_n)
