@@ -245,6 +245,7 @@ takes its domain input from a synchronizer placed with the block. A local
 synchronizer is a ``cell_reset_sync`` with ``LOCAL`` set, whose flops carry a
 keep attribute, so that synthesis does not merge the synchronizers of
 different blocks that see the same reset into one that drives them all. The
-synchronizers inside the crossing cells are not kept and may still be merged
-where they see the same reset, because keeping every one of them held the
-placer of the full device in its strict legalisation.
+synchronizers inside the crossing cells, and those of the video ports and the
+host link, are not kept and may still be merged where they see the same reset,
+because keeping them held the placer of the full device in its strict
+legalisation.

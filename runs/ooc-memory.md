@@ -702,3 +702,15 @@ had been in the strict legalisation for more than ten minutes when this record
 was written, so the kept local synchronizers alone may still hold the placer
 there. A full-size run that routes was not reached for either commit, and
 whether the keep attribute or placement variation causes the stall is open.
+
+A further copy of 430be24 in which only the local synchronizers of the memory
+subsystem are kept, and those of the video ports and the host link may be
+merged, left the strict legalisation of seed 1 within about three minutes and
+was stopped in its annealing placement for lack of time, while 430be24 itself
+was still in the strict legalisation after 18 minutes. Commit 4bdcce4 takes
+that form (56,090 flip-flops, crossing and clock plan checks passing, memory
+synchronizer 62 flops all direct, core synchronizer 4,534 direct and 2 through
+a LUT). The simulations of 430be24 (memory unit tests 26 of 26, top-level
+testbench 47 of 47, cell and clock/reset testbenches) were not run again on
+4bdcce4, whose change is a keep attribute that no simulation sees, and
+4bdcce4 was not routed.
