@@ -23,7 +23,8 @@ if ! [[ $limit =~ ^[1-9][0-9]*$ ]]; then
 fi
 
 start=$(date +%s)
-export IO_DELAYS=$out/io_delays.json
+export IO_DELAYS=$out/io_delays.json FLOORPLAN_REPORT=$out/floorplan.txt
+rm -f "$FLOORPLAN_REPORT"
 status=0
 timeout --kill-after=60 "${limit}m" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "${NETLIST:-$build/synth/paff_top.trimmed.json}" --lpf constraints/paff.lpf \
@@ -53,6 +54,9 @@ if [ $status -ne 0 ]; then
         /^Info: Routing complete/ { stage = "timing analysis" }
         /^Info: iter=|^Info: Strict legalising|at iteration #|^Info: +[0-9]+ \||^ERROR:/ { progress = $0; gsub(/  +/, " ", progress) }
         END { printf "%s\t%s\n", stage, progress }' "$out/nextpnr.log" 2>/dev/null || printf 'unknown\tno log\n')
+    if [ "$stage" = "pre-place script" ] && [ -s "$FLOORPLAN_REPORT" ]; then
+        progress=$(cat "$FLOORPLAN_REPORT")
+    fi
     result "seed $seed NOT MET, $reason in $stage after $elapsed s, last progress: $progress"
     exit 1
 fi
