@@ -4,7 +4,7 @@ import sys
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
 
 # video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
-bounds = {"ports01": (1, 44, 9, 94), "port2": (1, 8, 9, 47)}
+bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47)}
 for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
@@ -16,7 +16,7 @@ for region, (x0, y0, x1, y1) in bounds.items():
 # paths to the requesters next to the lanes (runs/pnr-5.md).
 regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "channels[2].port.": "port2"}
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
-# and stays out of the regions as well.
+# and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
 
 
@@ -47,23 +47,6 @@ def net(cell, port):
     return None
 
 
-# The packer clusters each FF with the LUT, carry chain or distributed RAM
-# that drives its data input, and a cluster whose cells are held to two
-# regions has no legal place. Carry chains and distributed RAM stay free with
-# the FFs behind them, and a LUT takes the region of the FFs it feeds.
-def driver(cell):
-    data = cell.ports["DI"].net if "DI" in cell.ports else None
-    return data.driver.cell if data is not None and data.driver.cell is not None else None
-
-
-def in_cluster(cell):
-    if cell.type == "TRELLIS_FF":
-        cell = driver(cell)
-        if cell is None or cell.type != "TRELLIS_COMB":
-            return False
-    return any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO", "WAD0", "WDI0"))
-
-
 # the verdict also goes to the file that flow/pnr.sh names, because nextpnr's log does not hold it
 def finish(message, status=0):
     print("floorplan: " + message)
@@ -75,58 +58,36 @@ def finish(message, status=0):
         raise SystemExit(status)
 
 
-# The eight FFs of a tile share one clock and one LSR, and the two of a slice
-# one clock enable. The static placer's strict legaliser moves one cell at a
-# time, so a port FF whose control set finds no compatible tile left in its
-# region is searched for without end (runs/pnr-9.md). The FF bels of the port
-# regions are therefore kept for the port's own FFs, and every other FF is
-# placed in the fabric region around them.
-flops = []
+# FF tiles of each region
+tiles = {region: set() for region in bounds}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF":
-        flops.append((bel, ctx.getBelLocation(bel)))
-fabric_left = max(x1 for _, _, x1, _ in bounds.values()) + 1
-ctx.createRectangularRegion("fabric", fabric_left, 0, max(loc.x for _, loc in flops), max(loc.y for _, loc in flops))
-tiles = {region: set() for region in bounds}
-for bel, loc in flops:
-    owners = [region for region in bounds if inside(region, loc.x, loc.y)]
-    for region in owners:
-        tiles[region].add((loc.x, loc.y))
-    if not owners and loc.x < fabric_left:
-        ctx.addBelToRegion("fabric", bel)
-
-# regions of the FFs, then of the LUTs
-targets = {}
-fed = {}
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and not in_cluster(cell):
-        targets[name] = region_of(name) or "fabric"
-        source = driver(cell)
-        if source is not None and source.type == "TRELLIS_COMB":
-            fed.setdefault(source.name, set()).add(targets[name])
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_COMB" and not in_cluster(cell):
-        if name in fed:
-            region = next(iter(fed[name])) if len(fed[name]) == 1 else None
-        else:
-            region = region_of(name)
-        if region is not None and region != "fabric":
-            targets[name] = region
+        loc = ctx.getBelLocation(bel)
+        for region in bounds:
+            if inside(region, loc.x, loc.y):
+                tiles[region].add((loc.x, loc.y))
 
 # constraints, and the control sets of each region
 counts = {}
 control_sets = {region: {} for region in bounds}
 matched = {pattern: 0 for pattern in list(regions) + list(excluded)}
 for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" and cell.type != "TRELLIS_COMB":
+        continue
     for pattern in matched:
         if pattern in name:
             matched[pattern] += 1
-    region = targets.get(name)
+    if cell.type == "TRELLIS_COMB":
+        connected = [port for port in ("FCI", "FCO", "WAD0", "WDI0")
+                     if port in cell.ports and cell.ports[port].net is not None]
+        if connected:
+            continue
+    region = region_of(name)
     if region is None:
         continue
     ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
-    if cell.type == "TRELLIS_FF" and region != "fabric":
+    if cell.type == "TRELLIS_FF":
         tile_set = (net(cell, "CLK"), net(cell, "LSR"), param(cell, "CLKMUX", "CLK"), param(cell, "LSRMUX", "LSR"),
                     param(cell, "SRMODE", "LSR_OVER_CE"))
         slice_set = (net(cell, "CE"), param(cell, "CEMUX", "CE"), param(cell, "GSR", "ENABLED"))
@@ -138,9 +99,12 @@ for pattern, count in matched.items():
     if count == 0:
         finish(f"no cell matches '{pattern}'", 1)
 
-# Each region must hold twice the tiles that its control sets take when packed
-# tightly, because the legaliser spreads the FFs of one control set over more
-# tiles than it needs.
+# The eight FFs of a tile share one clock and one LSR, and the two of a slice
+# one clock enable. Each region must hold twice the tiles that its control
+# sets take when packed tightly, because the legaliser spreads the FFs of one
+# control set over more tiles than it needs. Unconstrained logic shares the
+# regions' tiles, so the check cannot rule out the strict legaliser's stall
+# (runs/pnr-9.md), and the time limit of flow/pnr.sh ends such a seed.
 report = []
 for region in sorted(bounds):
     needed = 0
@@ -151,4 +115,4 @@ for region in sorted(bounds):
                   f"need {needed} of {len(tiles[region])} tiles")
     if 2 * needed > len(tiles[region]):
         finish("; ".join(report) + f", so {region} is too small", 1)
-finish("; ".join(report) + f"; {counts.get('fabric', 0)} other FFs kept out of the port regions")
+finish("; ".join(report))
