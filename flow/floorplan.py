@@ -1,8 +1,12 @@
+import os
+import sys
+
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
 
 # video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
-ctx.createRectangularRegion("ports01", 1, 44, 14, 94)
-ctx.createRectangularRegion("port2", 1, 8, 14, 47)
+bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47)}
+for region, (x0, y0, x1, y1) in bounds.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 # Only the port logic is placed in a region. Carry chains and the distributed
 # RAM of the capture FIFOs stay free, because the static placer does not
@@ -25,17 +29,90 @@ def region_of(name):
     return None
 
 
+def inside(region, x, y):
+    x0, y0, x1, y1 = bounds[region]
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+def param(cell, key, default):
+    for item in cell.params:
+        if item.first == key:
+            return str(item.second)
+    return default
+
+
+def net(cell, port):
+    if port in cell.ports and cell.ports[port].net is not None:
+        return cell.ports[port].net.name
+    return None
+
+
+# the verdict also goes to the file that flow/pnr.sh names, because nextpnr's log does not hold it
+def finish(message, status=0):
+    print("floorplan: " + message)
+    sys.stdout.flush()
+    if os.environ.get("FLOORPLAN_REPORT"):
+        with open(os.environ["FLOORPLAN_REPORT"], "w") as report_file:
+            report_file.write("floorplan: " + message + "\n")
+    if status:
+        raise SystemExit(status)
+
+
+# FF tiles of each region
+tiles = {region: set() for region in bounds}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        loc = ctx.getBelLocation(bel)
+        for region in bounds:
+            if inside(region, loc.x, loc.y):
+                tiles[region].add((loc.x, loc.y))
+
+# constraints, and the control sets of each region
 counts = {}
+control_sets = {region: {} for region in bounds}
+matched = {pattern: 0 for pattern in list(regions) + list(excluded)}
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" and cell.type != "TRELLIS_COMB":
         continue
+    for pattern in matched:
+        if pattern in name:
+            matched[pattern] += 1
     if cell.type == "TRELLIS_COMB":
         connected = [port for port in ("FCI", "FCO", "WAD0", "WDI0")
                      if port in cell.ports and cell.ports[port].net is not None]
         if connected:
             continue
     region = region_of(name)
-    if region is not None:
-        ctx.constrainCellToRegion(name, region)
-        counts[region] = counts.get(region, 0) + 1
-print("floorplan: " + ", ".join(f"{region} {count} cells" for region, count in sorted(counts.items())))
+    if region is None:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    counts[region] = counts.get(region, 0) + 1
+    if cell.type == "TRELLIS_FF":
+        tile_set = (net(cell, "CLK"), net(cell, "LSR"), param(cell, "CLKMUX", "CLK"), param(cell, "LSRMUX", "LSR"),
+                    param(cell, "SRMODE", "LSR_OVER_CE"))
+        slice_set = (net(cell, "CE"), param(cell, "CEMUX", "CE"), param(cell, "GSR", "ENABLED"))
+        slices = control_sets[region].setdefault(tile_set, {})
+        slices[slice_set] = slices.get(slice_set, 0) + 1
+
+# a name that matches no cell means the RTL was renamed under the floorplan
+for pattern, count in matched.items():
+    if count == 0:
+        finish(f"no cell matches '{pattern}'", 1)
+
+# The eight FFs of a tile share one clock and one LSR, and the two of a slice
+# one clock enable. Each region must hold twice the tiles that its control
+# sets take when packed tightly, because the legaliser spreads the FFs of one
+# control set over more tiles than it needs. Unconstrained logic shares the
+# regions' tiles, so the check cannot rule out the strict legaliser's stall
+# (runs/pnr-9.md), and the time limit of flow/pnr.sh ends such a seed.
+report = []
+for region in sorted(bounds):
+    needed = 0
+    for slices in control_sets[region].values():
+        needed += (sum((count + 1) // 2 for count in slices.values()) + 3) // 4
+    total = sum(sum(slices.values()) for slices in control_sets[region].values())
+    report.append(f"{region} {counts.get(region, 0)} cells, {total} FFs in {len(control_sets[region])} control sets "
+                  f"need {needed} of {len(tiles[region])} tiles")
+    if 2 * needed > len(tiles[region]):
+        finish("; ".join(report) + f", so {region} is too small", 1)
+finish("; ".join(report))
