@@ -64,15 +64,16 @@ rising edge.
 
 Every SDRAM output, the output enable of each DQ pin and each DQ input are
 registered at the rising edge of the 125 MHz memory clock. The memory clock
-leaves on ``sdram_clk`` through an output DDR cell that drives 1 in the first
-half of the period, so the two are in phase. The SDRAM takes a command with
-its address, DQM and write word at the rising edge of ``sdram_clk`` after the
-edge that launched them. A read word is captured in the DQ input register at
-the memory clock edge in phase with the edge of ``sdram_clk`` for which the
-SDRAM drives it, three edges after the edge that took the ``READ`` (CAS
-latency 3). DQ is driven only for write words. The mode register is written
-with 0x033 (burst length 8, sequential, CAS latency 3). The memory subsystem
-section of the specification has no timing budget for these pins yet.
+leaves inverted on ``sdram_clk`` through an output DDR cell that drives 0 in
+the first half of the period, so ``sdram_clk`` rises half a period (4.0 ns)
+after the memory clock edge that launched a command. The SDRAM takes a command
+with its address, DQM and write word at that rising edge of ``sdram_clk``. A
+read word is captured in the DQ input register at the fourth memory clock
+edge after the one that launched the ``READ`` (CAS latency 3 and the
+forwarding delays). DQ is driven only for write words. The mode register is
+written with 0x033 (burst length 8, sequential, CAS latency 3). The timing
+budget of these pins, with its assumed figures, is in the memory subsystem
+section of the specification (I/O timing budget).
 
 The bridge pins follow the Bridge interface and Timing budget sections in the
 host link chapter of the specification. They are registered at the rising
