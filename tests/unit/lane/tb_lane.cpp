@@ -198,15 +198,19 @@ private:
     // stub's reset synchronizer random at the first edge.
     void reset() {
         lane_->rst_n = 1;
+        Verilated::threadContextp()->timeInc(1);
         lane_->clk = 0;
         lane_->eval();
         lane_->rst_n = 0;
         for (int edge = 0; edge < 4; ++edge) {
+            Verilated::threadContextp()->timeInc(1);
             lane_->clk = 0;
             lane_->eval();
+            Verilated::threadContextp()->timeInc(1);
             lane_->clk = 1;
             lane_->eval();
         }
+        Verilated::threadContextp()->timeInc(1);
         lane_->clk = 0;
         lane_->eval();
         lane_->rst_n = 1;
@@ -301,6 +305,7 @@ private:
             lane.record_read = 1;
         }
 
+        Verilated::threadContextp()->timeInc(1);
         lane.clk = 0;
         lane.eval();
 
@@ -324,6 +329,7 @@ private:
         bool reading = lane.record_read;
         bool done_pulse = lane.decimated_write_done;
 
+        Verilated::threadContextp()->timeInc(1);
         lane.clk = 1;
         lane.eval();
         ++cycle_;

@@ -29,7 +29,7 @@ model: $(MODEL)
 $(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model $(MODEL)
 
-$(BENCH): $(BENCH_SOURCE) $(addprefix $(ROOT)/, $(SEARCH_SOURCES)) $(MODEL)
+$(BENCH): $(BENCH_SOURCE) $(addprefix $(ROOT)/, $(SEARCH_SOURCES)) $(wildcard $(ROOT)/rtl/cells/*/*.sv) $(MODEL)
 	@test -f $(ROOT)/$(CELL_LIST) || { echo "search unit: cell list $(CELL_LIST) missing"; exit 1; }
 	cd $(ROOT) && MAKEFLAGS= verilator --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --top-module paff_search \
 		-GRANGE_FRAME_Y=$$(( 2 * $(FIELD_Y) )) -GRANGE_FIELD_Y=$(FIELD_Y) \

@@ -130,14 +130,17 @@ private:
     bool chance() { return int(random_() % 100) >= options_.stall; }
 
     void tick() {
+        Verilated::threadContextp()->timeInc(1);
         dut_->clk = 1;
         dut_->eval();
+        Verilated::threadContextp()->timeInc(1);
         dut_->clk = 0;
         dut_->eval();
         ++cycle_;
     }
 
     void reset() {
+        Verilated::threadContextp()->timeInc(1);
         dut_->clk = 0;
         dut_->rst_n = 0;
         dut_->start = 0;
