@@ -16,6 +16,11 @@ a board variant (`rtl/cells/silicon`, `rtl/cells/board`, picked by
 | `doc/interface.rst` | top-level ports, registers, what the host sees, concurrent requests |
 | `doc/pinplan.rst` | pin and bank plan, clock and reset plan (generated with `constraints/paff.lpf` by `tools/pinplan.py`) |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `doc/bringup.rst` | building and loading the bitstream, the register sequence that starts capture and what the host sees, how each clock, the PLL, the SDRAM and the link are seen to be up |
+| `doc/board.rst` | board requirements: bank supplies and I/O standards, reference clock, board reset, video receivers, the SDRAM and bridge figures of the I/O budgets, each assumed or routed |
+| `doc/signoff.rst` | sign-off table, each figure with its run and commit |
+| `doc/silicon.rst` | silicon hand-off of the lanes: sources, library cell contracts, clock, gating and divided-clock constraints, crossings with their bounds, reset plan, IR-drop shares |
+| `CHANGELOG.md` | releases |
 | `tests/tb/README.rst` | the top-level testbench, its models and cases |
 | `runs/` | records of the runs that decided something |
 
@@ -42,12 +47,13 @@ Other targets, outside CI:
 |---|---|
 | `make model` | both Murphi models of the ring protocol (installs `rumur` if missing) |
 | `make pnr SEED=n` | full-size place and route of one seed, with the timing, routed crossing and routed I/O checks |
-| `make seeds` | the committed seed (`SEED`, 1) and three others side by side; passes when the committed seed and one other meet every check |
+| `make seeds` | the committed seed (`SEED`, 1) and three others side by side, each under a limit of `PNR_LIMIT` minutes of nextpnr (90); passes when the committed seed and one other meet every check, and names the stage, time and last progress line of a seed that did not finish |
 | `make ooc UNIT=name` | out-of-context timing of one unit (`SEED=n` for another seed) |
 | `make full` | the full-length runs at 1920 x 1080 (hours, see `runs/full-length.md`) |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
-| `make release` | everything a release needs, from a clean checkout |
+| `make bitstream` | packs the committed seed's routed configuration (`build/pnr/seed1/paff_top.config`, left by `make pnr` or `make seeds`) with `ecppack` into `build/bitstream/paff_top.bit` and prints its size and SHA-256 |
+| `make release` | every release step from a clean checkout with an empty build folder, about four hours: the test command, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-1.0.md` from the logs in `build/release/` and fills the figures of `CHANGELOG.md` |
 
 `build/` holds every product and is never committed.
 
