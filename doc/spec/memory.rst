@@ -90,9 +90,10 @@ which is loaded whenever it is empty and hands its burst to B in any cycle
 in which B is empty and initialization has ended. The queue's pop therefore
 depends on the input register's valid flag alone, and B's enables depend on
 controller state only. The flag is kept in two flops with the same next
-state, one for the queue's pop and one for B's load, so that neither path
-from the flag back to itself crosses the die twice; a simulation check
-compares the two in every cycle. The register adds one cycle to a burst that finds B
+state. The queue's copy drives the pop and the load of the register's
+fields, which sit next to the arbiter, and the other drives B's load, so
+that no path from either flag back to itself crosses the die twice. A
+simulation check compares the two in every cycle. The register adds one cycle to a burst that finds B
 empty, and none to a burst that waits behind B. While A transfers, B's bank is precharged and activated in free
 command slots when B's bank differs from A's, so a change of bank costs no data
 cycle. Rows stay open until a burst needs another row of the same bank or a

@@ -124,8 +124,10 @@ module paff_sdram_controller #(
             $error("controller: the copies of the input register's valid flag differ");
 `endif
 
+    // The fields load under the queue's copy of the flag, which sits beside them at the
+    // arbiter, so that in_valid keeps no load outside the controller.
     always_ff @(posedge clk)
-        if (!in_valid) begin
+        if (!in_valid_queue) begin
             in_write <= burst_write;
             in_bank <= burst_address[11:10];
             in_row <= burst_address[24:12];

@@ -42,6 +42,14 @@ module paff_clock_monitor #(
         else
             quiet_next = quiet_cycles;
 
+    // The flags are decided from the registered count and not from quiet_next, so that the
+    // increment and the compare do not form one path. The count reaches LIMIT only from
+    // LIMIT - 1 and then holds, so the flags are the same as those of quiet_next == LIMIT.
+    logic stopped_next;
+
+    assign stopped_next = toggle_seen == toggle_last
+        && (stopped || quiet_cycles == ($clog2(LIMIT) + 1)'(LIMIT - 1));
+
     // both polarities from flops, because each one feeds a synchronizer
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -52,8 +60,14 @@ module paff_clock_monitor #(
         end else begin
             toggle_last  <= toggle_seen;
             quiet_cycles <= quiet_next;
-            stopped      <= quiet_next == ($clog2(LIMIT) + 1)'(LIMIT);
-            running      <= quiet_next != ($clog2(LIMIT) + 1)'(LIMIT);
+            stopped      <= stopped_next;
+            running      <= !stopped_next;
         end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (rst_n && stopped_next != (quiet_next == ($clog2(LIMIT) + 1)'(LIMIT)))
+            $error("clock monitor: the stop flag disagrees with the count");
+`endif
 
 endmodule

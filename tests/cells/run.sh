@@ -15,7 +15,8 @@ run() {
         rtl/top/paff_clock_monitor.sv rtl/top/paff_clock_reset.sv rtl/port/paff_video_port.sv \
         "tests/cells/$name.sv" -s "$name"
     vvp -n "$out/${name}_$variant.vvp" > "$out/${name}_$variant.log" 2>&1 || true
-    if grep -q "^PASS $name" "$out/${name}_$variant.log"; then
+    # a simulation check of the design reports through $error and does not stop the run
+    if grep -q "^PASS $name" "$out/${name}_$variant.log" && ! grep -q "^ERROR: " "$out/${name}_$variant.log"; then
         echo "PASS $name $variant"
     else
         echo "FAIL $name $variant (see $out/${name}_$variant.log)"
@@ -31,5 +32,21 @@ run port_tb silicon
 run port_tb board
 run sad_column_tb silicon
 run sad_column_tb board
+# the clock monitor's comparison of its stop flag catches a flag decided one count early
+sed 's/(LIMIT - 1)/(LIMIT - 2)/' rtl/top/paff_clock_monitor.sv > "$out/monitor_plant.sv"
+if cmp -s rtl/top/paff_clock_monitor.sv "$out/monitor_plant.sv"; then
+    echo "FAIL monitor plant (the pattern changed nothing)"
+    failed=1
+else
+    iverilog -g2012 -o "$out/monitor_plant.vvp" -c rtl/cells/board.f "$out/monitor_plant.sv" \
+        rtl/top/paff_clock_reset.sv rtl/port/paff_video_port.sv tests/cells/clock_reset_tb.sv -s clock_reset_tb
+    vvp -n "$out/monitor_plant.vvp" > "$out/monitor_plant.log" 2>&1 || true
+    if grep -q "^ERROR: .*clock monitor: the stop flag disagrees" "$out/monitor_plant.log"; then
+        echo "PASS monitor plant caught"
+    else
+        echo "FAIL monitor plant not caught (see $out/monitor_plant.log)"
+        failed=1
+    fi
+fi
 sh tests/cells/sad_column_netlist.sh "$out/sad_column_netlist" || failed=1
 exit $failed
