@@ -85,6 +85,7 @@ module paff_arbiter #(
     localparam logic [1:0] MESSAGE_TAKE = 2'd0;
     localparam logic [1:0] MESSAGE_WRITE = 2'd1;
     localparam logic [1:0] MESSAGE_END = 2'd2;
+    localparam logic [1:0] MESSAGE_ABORT = 2'd3;
 
     localparam logic [1:0] SLOT_FREE = 2'd0;
     localparam logic [1:0] SLOT_WRITTEN = 2'd1;
@@ -203,7 +204,8 @@ module paff_arbiter #(
     // A message keeps its kind until its take, and the interlock covers a channel until its
     // take has cleared the message, so a message sampled a cycle early is still current.
     logic [2:0][3:0] writes_open_next, reads_open_next;
-    logic [2:0]      w_table_hot;
+    logic [2:0]      w_table_hot, w_write_state_hot, w_read_state_hot;
+    logic            w_new_writing;
     logic            w_new_reading, w_new_has_committed;
     logic            w_set_read_state;
     logic [2:0]      committed_after, reading_after;
@@ -213,8 +215,7 @@ module paff_arbiter #(
     always_comb
         for (int channel = 0; channel < 3; channel++) begin
             committed_after[channel] = w_table_hot[channel] ? w_new_has_committed : has_committed[channel];
-            reading_after[channel] = w_table_hot[channel] && w_set_read_state
-                ? w_new_reading : reading[channel];
+            reading_after[channel] = w_read_state_hot[channel] ? w_new_reading : reading[channel];
         end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -447,6 +448,23 @@ module paff_arbiter #(
             winner_ring_hot <= ring_pick;
         end
 
+    // The operations that R decodes against a channel's grant or read flag are also kept as
+    // one-hot channel flags, so that R does not select by s_channel before its decode. A take or
+    // an abort never waits for the queue, so its winner is found whenever it is valid, and the
+    // ring winner is zero without a ring candidate.
+    logic [2:0] s_take_hot, s_reclaim_hot;
+    logic       s_abort, s_release;
+    logic [2:0] capture_take_seen;
+    logic       capture_abort_seen;
+
+    always_comb begin
+        capture_abort_seen = 1'b0;
+        for (int channel = 0; channel < 3; channel++) begin
+            capture_take_seen[channel] = winner_capture_hot[channel] && message_kind_seen[channel] == MESSAGE_TAKE;
+            capture_abort_seen |= winner_capture_hot[channel] && message_kind_seen[channel] == MESSAGE_ABORT;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             s_valid <= 1'b0;
@@ -454,6 +472,10 @@ module paff_arbiter #(
             s_operation <= OP_BURST;
             s_channel <= '0;
             s_channel_operation <= 1'b0;
+            s_take_hot <= '0;
+            s_reclaim_hot <= '0;
+            s_abort <= 1'b0;
+            s_release <= 1'b0;
             capture_last <= 2'd2;
             ring_last <= 2'd2;
             release_last <= 2'd2;
@@ -461,6 +483,12 @@ module paff_arbiter #(
             s_valid <= capture_found || ring_found || release_found || burst_found;
             s_queued <= burst_selected;
             s_channel_operation <= 1'b1;
+            if (capture_found || ring_found || release_found || burst_found) begin
+                s_take_hot <= capture_take_seen;
+                s_reclaim_hot <= {3{!capture_found}} & winner_ring_hot & winner_reclaim_ready;
+                s_abort <= capture_abort_seen;
+                s_release <= release_chosen;
+            end
             if (capture_found) begin
                 capture_last <= winner_capture;
                 s_channel <= winner_capture;
@@ -655,19 +683,17 @@ module paff_arbiter #(
         r_read_pointer_next <= read_pointer_next[s_channel];
 
         // the decision of D, decoded here from the operation, the grant and the slot state
-        r_take_granted <= s_operation == OP_TAKE && grant_ready[s_channel];
-        r_take_refused <= s_operation == OP_TAKE && !grant_ready[s_channel];
+        r_take_granted <= (s_take_hot & grant_ready) != '0;
+        r_take_refused <= (s_take_hot & ~grant_ready) != '0;
         r_end <= s_operation == OP_END;
         r_abort <= s_operation == OP_ABORT;
         r_offer <= s_operation == OP_OFFER;
         r_release <= s_operation == OP_RELEASE;
         r_reclaim <= s_operation == OP_RECLAIM;
-        r_free_up_select <= s_operation == OP_ABORT || s_operation == OP_RELEASE
-            || (s_operation == OP_RECLAIM && reading[s_channel]);
-        r_missed_select <= (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT;
-        r_missed_total_select <= (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT
-            || (s_operation == OP_RECLAIM && reading[s_channel]);
-        r_read_advance <= s_operation == OP_RELEASE || (s_operation == OP_RECLAIM && reading[s_channel]);
+        r_free_up_select <= s_abort || s_release || (s_reclaim_hot & reading) != '0;
+        r_missed_select <= (s_take_hot & ~grant_ready) != '0 || s_abort;
+        r_missed_total_select <= (s_take_hot & ~grant_ready) != '0 || s_abort || (s_reclaim_hot & reading) != '0;
+        r_read_advance <= s_release || (s_reclaim_hot & reading) != '0;
     end
 
     // decide stage
@@ -755,6 +781,8 @@ module paff_arbiter #(
             w_write_hot <= '0;
             w_read_hot <= '0;
             w_table_hot <= '0;
+            w_write_state_hot <= '0;
+            w_read_state_hot <= '0;
             w_reclaim <= 1'b0;
             w_closing <= 1'b0;
             descriptor_write <= 1'b0;
@@ -769,6 +797,10 @@ module paff_arbiter #(
                 w_write_hot[channel] <= d_valid && d_operation == OP_WRITE && d_channel == 2'(channel);
                 w_read_hot[channel] <= d_valid && d_operation == OP_READ && d_channel == 2'(channel);
                 w_table_hot[channel] <= d_valid && d_channel_operation && d_channel == 2'(channel);
+                w_write_state_hot[channel] <= d_valid && d_channel_operation && d_channel == 2'(channel)
+                    && d_set_write_state;
+                w_read_state_hot[channel] <= d_valid && d_channel_operation && d_channel == 2'(channel)
+                    && d_set_read_state;
             end
             w_reclaim <= d_valid && d_reclaim;
             w_closing <= d_valid && (d_operation == OP_END || d_operation == OP_ABORT);
@@ -841,20 +873,22 @@ module paff_arbiter #(
             writes_open <= writes_open_next;
             reads_open <= reads_open_next;
 
-            if (w_valid && w_channel_operation) begin
-                write_pointer[w_channel] <= w_new_write_pointer;
-                read_pointer[w_channel] <= w_new_read_pointer;
-                free_count[w_channel] <= w_new_free;
-                committed_count[w_channel] <= w_new_committed;
-                paused[w_channel] <= w_new_paused;
-                missed[w_channel] <= w_new_missed;
-                lost[w_channel] <= w_new_lost;
-                missed_total[w_channel] <= w_new_missed_total;
-                has_committed[w_channel] <= w_new_has_committed;
-                if (w_set_write_state)
-                    writing[w_channel] <= w_write_state == SLOT_WRITTEN;
-                if (w_set_read_state)
-                    reading[w_channel] <= w_new_reading;
+            for (int channel = 0; channel < 3; channel++) begin
+                if (w_table_hot[channel]) begin
+                    write_pointer[channel] <= w_new_write_pointer;
+                    read_pointer[channel] <= w_new_read_pointer;
+                    free_count[channel] <= w_new_free;
+                    committed_count[channel] <= w_new_committed;
+                    paused[channel] <= w_new_paused;
+                    missed[channel] <= w_new_missed;
+                    lost[channel] <= w_new_lost;
+                    missed_total[channel] <= w_new_missed_total;
+                    has_committed[channel] <= w_new_has_committed;
+                end
+                if (w_write_state_hot[channel])
+                    writing[channel] <= w_new_writing;
+                if (w_read_state_hot[channel])
+                    reading[channel] <= w_new_reading;
             end
 
             hold <= hold_next;
@@ -876,6 +910,7 @@ module paff_arbiter #(
         w_read_pointer <= d_read_pointer;
         w_new_has_committed <= d_new_committed != 5'd0;
         w_new_reading <= d_read_state == SLOT_READ;
+        w_new_writing <= d_write_state == SLOT_WRITTEN;
     end
 
     // answers and offers
@@ -1122,6 +1157,33 @@ module paff_arbiter #(
                 former_burst_words <= 7'd1;
             end
         endcase
+
+    // former R decode, from the binary channel and the operation, and former table write enables
+    logic [5:0] former_r_decode;
+
+    always_ff @(posedge clk)
+        former_r_decode <= {s_operation == OP_TAKE && grant_ready[s_channel],
+                            s_operation == OP_TAKE && !grant_ready[s_channel],
+                            s_operation == OP_ABORT || s_operation == OP_RELEASE
+                                || (s_operation == OP_RECLAIM && reading[s_channel]),
+                            (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT,
+                            (s_operation == OP_TAKE && !grant_ready[s_channel]) || s_operation == OP_ABORT
+                                || (s_operation == OP_RECLAIM && reading[s_channel]),
+                            s_operation == OP_RELEASE || (s_operation == OP_RECLAIM && reading[s_channel])};
+
+    always @(posedge clk)
+        if (rst_n && table_reset_seen) begin
+            if ({r_take_granted, r_take_refused, r_free_up_select, r_missed_select, r_missed_total_select,
+                 r_read_advance} != former_r_decode)
+                $error("R decode %b differs from its former form %b", {r_take_granted, r_take_refused,
+                       r_free_up_select, r_missed_select, r_missed_total_select, r_read_advance}, former_r_decode);
+            for (int channel = 0; channel < 3; channel++)
+                if ({w_table_hot[channel], w_write_state_hot[channel], w_read_state_hot[channel]}
+                    != ({3{w_valid && w_channel_operation && w_channel == 2'(channel)}}
+                        & {1'b1, w_set_write_state, w_set_read_state}))
+                    $error("table write enables %b of channel %0d differ from their former form",
+                           {w_table_hot[channel], w_write_state_hot[channel], w_read_state_hot[channel]}, channel);
+        end
 
     always @(posedge clk)
         if (rst_n && table_reset_seen) begin

@@ -54,14 +54,14 @@ plant() {
     expect fail "plant-$name" env MEM_LIST="$copy/mem.f" tests/unit/mem/run_memory.sh "$copy/sim" silicon
 }
 
-plant abort-not-missed paff_arbiter.sv 's/r_missed_select <= (s_operation == OP_TAKE \&\& !grant_ready\[s_channel\]) || s_operation == OP_ABORT;/r_missed_select <= s_operation == OP_TAKE \&\& !grant_ready[s_channel];/'
+plant abort-not-missed paff_arbiter.sv 's/r_missed_select <= (s_take_hot \& ~grant_ready) != '"'"'0 || s_abort;/r_missed_select <= (s_take_hot \& ~grant_ready) != '"'"'0;/'
 plant row-address paff_capture_writer.sv 's/width_known ? words_per_row : row_words/width_known ? words_per_row + 9'"'"'d1 : row_words/'
 plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory_ready) begin/if (1'"'"'b0) begin/'
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
 plant queue-free-ahead paff_arbiter.sv "s/queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : /queue_free <= /"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
 plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
-plant written-flag paff_arbiter.sv 's/writing\[w_channel\] <= w_write_state == SLOT_WRITTEN;/writing[w_channel] <= 1'"'"'b0;/'
+plant written-flag paff_arbiter.sv 's/writing\[channel\] <= w_new_writing;/writing[channel] <= 1'"'"'b0;/'
 
 # planted faults that a named check of the arbiter must report
 plant_seen() {
@@ -122,6 +122,10 @@ controller_plant drain-goes-on 's/row_changed <= issue_activate || promote || bu
 controller_plant drain-early 's/\&\& phy_cke \&\& all_precharge_done \&\& activate_done == 4'"'"'hF;/\&\& phy_cke;/'
 controller_plant drained-early 's/if ((drain_issued \&\& drain_count == 3'"'"'d6) || (drain \&\& !sdram_initialized))/if (drain_issued || (drain \&\& !sdram_initialized))/'
 controller_plant promote-ahead 's/(a_finishing || !a_valid) \&\& (burst_accept || b_valid) \&\& !refresh_due_next;/(a_finishing || !a_valid) \&\& (burst_accept || b_valid);/'
+
+# checks against the former forms
+plant_seen r-decode "R decode" paff_arbiter.sv 's/\&\& message_kind_seen\[channel\] == MESSAGE_TAKE;/\&\& message_kind_seen[0] == MESSAGE_TAKE;/'
+plant_seen table-enables "table write enables" paff_arbiter.sv 's/\&\& d_set_write_state;/\&\& d_set_read_state;/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
