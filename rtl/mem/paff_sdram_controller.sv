@@ -788,14 +788,15 @@ module paff_sdram_controller #(
         end
     end
 
+    // the word mask is shifted out as the words arrive, so that the keep flag comes from a register
     logic       capture_active;
     logic [2:0] capture_word;
-    logic [7:0] capture_mask;
+    logic [7:0] capture_pops;
     logic [3:0] capture_tag;
     logic       capture_last;
     logic       capture_keep;
 
-    assign capture_keep = capture_active && capture_mask[capture_word];
+    assign capture_keep = capture_active && capture_pops[0];
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -819,15 +820,34 @@ module paff_sdram_controller #(
 
     always_ff @(posedge clk) begin
         if (read_pipe_valid[READ_PIPE-1]) begin
-            capture_mask <= read_pipe_mask[READ_PIPE-1];
+            capture_pops <= read_pipe_mask[READ_PIPE-1];
             capture_tag <= read_pipe_tag[READ_PIPE-1];
             capture_last <= read_pipe_last[READ_PIPE-1];
+        end else begin
+            capture_pops <= capture_pops >> 1;
         end
         read_data <= phy_dq_in;
         read_tag <= capture_tag;
-        read_last <= capture_last && capture_keep
-                  && (capture_word == 3'd7 || !capture_mask[capture_word + 3'd1]);
+        read_last <= capture_last && capture_keep && !capture_pops[1];
     end
+
+`ifndef SYNTHESIS
+    // former word mask, selected by the word count
+    logic [7:0] capture_mask;
+    logic       former_read_last;
+
+    always_ff @(posedge clk) begin
+        if (read_pipe_valid[READ_PIPE-1])
+            capture_mask <= read_pipe_mask[READ_PIPE-1];
+        former_read_last <= capture_last && capture_active && capture_mask[capture_word]
+                         && (capture_word == 3'd7 || !capture_mask[capture_word + 3'd1]);
+    end
+
+    always @(posedge clk)
+        if (rst_n && (capture_keep != (capture_active && capture_mask[capture_word]) || read_last != former_read_last))
+            $error("read word keep %b and last %b, former %b and %b", capture_keep, read_last,
+                   capture_active && capture_mask[capture_word], former_read_last);
+`endif
 
 `ifndef SYNTHESIS
     // bursts must stay inside one sdram row
