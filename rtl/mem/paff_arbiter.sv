@@ -963,7 +963,6 @@ module paff_arbiter #(
         end
 
     // write data, fetched by tag and returned two cycles later
-    logic [3:0] fetch_tag;
     logic [31:0] debug_data_held;
 
     always_comb begin
@@ -976,26 +975,63 @@ module paff_arbiter #(
     end
 
     // The staging buffers return their words from the output registers of their memories. The
-    // lane data is registered next to its fifo before the multiplexer.
-    logic [3:0]       fetch_tag_arrived;
+    // lane data and the debug word are registered next to their sources and cleared there unless
+    // they are fetched, so the multiplexer is an or behind one-hot selects decoded a cycle ahead.
+    // The debug word is the default source, as for a tag of no write requester.
+    logic [2:0]       fetch_capture_hot, fetch_decimated_hot, capture_source;
+    logic             fetch_debug;
     logic [2:0][31:0] decimated_data_held;
+    logic [31:0]      debug_data_source;
+
+    always_ff @(posedge clk) begin
+        fetch_debug <= 1'b1;
+        for (int channel = 0; channel < 3; channel++) begin
+            fetch_capture_hot[channel] <= write_pop_tag == 4'(channel);
+            fetch_decimated_hot[channel] <= write_pop_tag == TAG_DECIMATED + 4'(channel);
+            if (write_pop_tag == 4'(channel) || write_pop_tag == TAG_DECIMATED + 4'(channel))
+                fetch_debug <= 1'b0;
+        end
+
+        capture_source <= fetch_capture_hot;
+        for (int channel = 0; channel < 3; channel++)
+            decimated_data_held[channel] <= {32{fetch_decimated_hot[channel]}} & decimated_data[channel];
+        debug_data_source <= {32{fetch_debug}} & (debug_take ? debug_write_data : debug_data_held);
+    end
+
+    always_comb begin
+        write_data = debug_data_source;
+        for (int channel = 0; channel < 3; channel++)
+            write_data |= ({32{capture_source[channel]}} & capture_data[channel]) | decimated_data_held[channel];
+    end
+
+`ifndef SYNTHESIS
+    // former multiplexer, selected by the binary tag
+    logic [3:0]       fetch_tag, fetch_tag_arrived;
+    logic [2:0][31:0] former_decimated_data;
+    logic [31:0]      former_write_data;
 
     always_ff @(posedge clk) begin
         fetch_tag <= write_pop_tag;
         fetch_tag_arrived <= fetch_tag;
-        decimated_data_held <= decimated_data;
+        former_decimated_data <= decimated_data;
     end
 
     always_comb
         case (fetch_tag_arrived)
-            4'd0: write_data = capture_data[0];
-            4'd1: write_data = capture_data[1];
-            4'd2: write_data = capture_data[2];
-            4'd6: write_data = decimated_data_held[0];
-            4'd7: write_data = decimated_data_held[1];
-            4'd8: write_data = decimated_data_held[2];
-            default: write_data = debug_data_held;
+            4'd0: former_write_data = capture_data[0];
+            4'd1: former_write_data = capture_data[1];
+            4'd2: former_write_data = capture_data[2];
+            4'd6: former_write_data = former_decimated_data[0];
+            4'd7: former_write_data = former_decimated_data[1];
+            4'd8: former_write_data = former_decimated_data[2];
+            default: former_write_data = debug_data_held;
         endcase
+
+    always @(posedge clk)
+        if (rst_n && write_data != former_write_data)
+            $error("write data %h of tag %0d, former multiplexer %h", write_data, fetch_tag_arrived,
+                   former_write_data);
+`endif
 
     // read data and completions
     always_ff @(posedge clk or negedge rst_n)

@@ -126,6 +126,7 @@ controller_plant promote-ahead 's/(a_finishing || !a_valid) \&\& (burst_accept |
 # checks against the former forms
 plant_seen r-decode "R decode" paff_arbiter.sv 's/\&\& message_kind_seen\[channel\] == MESSAGE_TAKE;/\&\& message_kind_seen[0] == MESSAGE_TAKE;/'
 plant_seen table-enables "table write enables" paff_arbiter.sv 's/\&\& d_set_write_state;/\&\& d_set_read_state;/'
+plant_seen write-data "write data" paff_arbiter.sv 's/<= {32{fetch_decimated_hot\[channel\]}} \& decimated_data\[channel\];/<= decimated_data[channel];/'
 plant_seen read-keep "read word keep" paff_sdram_controller.sv 's/capture_pops <= read_pipe_mask\[READ_PIPE-1\];/capture_pops <= read_pipe_mask[READ_PIPE-1] >> 1;/'
 
 echo "$passed passed, $failed failed"
