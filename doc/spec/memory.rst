@@ -130,6 +130,12 @@ command are also registered in every cycle. Their terms change only at a
 column command or a promotion, and the next column command comes at least two
 cycles later.
 
+On a read, the word mask of a column command is loaded into a shift register
+with the command's first word and shifted by one place with every word, so the
+flag that keeps or drops a word and the flag of the burst's last word come
+from its two lowest bits and not from a selection by the word count. A
+simulation check compares both flags with that selection in every cycle.
+
 The timing parameters are cycles of 8 ns. They are assumed datasheet figures
 for a 32M x 32 SDR SDRAM of the 143 MHz class at CL 3, and are parameters of
 the controller.
@@ -223,6 +229,13 @@ through its output register into staging registers (library cells of the
 internal interfaces). A fetched word is popped in the next cycle, in which the
 FIFO shows it from a register, and it reaches the multiplexer of the arbiter
 in ``t + 3``.
+The multiplexer is an or of its sources. Each decimated writer's word and the
+debug word are registered next to their sources and cleared there unless
+their tag is fetched, and each capture writer's word is gated by a select
+registered one cycle earlier, so no tag is decoded on the data path. A tag of
+no write requester selects the debug word. In simulation the former selection
+by the binary tag is kept and compared with the multiplexer's output in every
+cycle.
 
 The controller is written for a forwarded clock that rises in the middle of the
 memory cycle, so the SDRAM samples the command that left the I/O register at
@@ -480,9 +493,31 @@ the resume level at the head of the writer's queue. R selects the channel's
 result and decodes the operation, the grant and the read flag into one select
 per table field, and D only selects among the outcomes. These values are current
 because the interlock leaves a channel's table unchanged from the cycle before
-S until the operation's W. The slot states at the two pointers are not looked
-up in a slot table. Each channel keeps a flag for a written slot at the write
-pointer and one for a read slot at the read pointer. In ring order the slot at
+S until the operation's W. S keeps a take and a reclaim as one-hot channel
+flags beside the operation, and an abort and a release as flags of their own,
+so R decodes each channel's grant and read flag against these flags without
+first selecting them by the channel number. The flags are loaded together
+with the operation and hold with it while S is empty, so R forms the same
+decode in every cycle as from the operation. D registers three write enables
+per channel for W, so W writes the tables from these registers alone. In
+simulation the former decode from the operation and the channel number and
+the former enables from W's valid flag, channel and selects are compared with
+the registers in every cycle.
+
+==========================  =====  ===========================================================
+Register                    Stage  Contents
+==========================  =====  ===========================================================
+``s_take_hot``              S      channel of a take, one-hot
+``s_reclaim_hot``           S      channel of a reclaim, one-hot
+``s_abort``, ``s_release``  S      the operation is an abort, a release
+``w_table_hot``             W      channel whose table entry W writes, one-hot
+``w_write_state_hot``       W      channel whose flag at the write pointer W writes, one-hot
+``w_read_state_hot``        W      channel whose flag at the read pointer W writes, one-hot
+==========================  =====  ===========================================================
+
+The slot states at the two pointers are not looked up in a slot table. Each
+channel keeps a flag for a written slot at the write pointer and one for a
+read slot at the read pointer. In ring order the slot at
 the write pointer is free exactly when no slot is written and ``free`` is not
 zero, and the slot at the read pointer is committed exactly when no slot is
 read and ``committed`` is not zero. In simulation the full slot table is kept
