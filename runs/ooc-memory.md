@@ -869,3 +869,141 @@ a LUT). The simulations of 430be24 (memory unit tests 26 of 26, top-level
 testbench 47 of 47, cell and clock/reset testbenches) were not run again on
 4bdcce4, whose change is a keep attribute that no simulation sees, and
 4bdcce4 was not routed.
+
+## Run 64: R decode, table write enables, read word mask and write data
+
+At 90248a6 the memory subsystem missed 167 MHz on seeds 1 and 4 out of
+context (158.30 / 170.97 / 171.12 / 164.23 MHz). On seed 1 the path ran from
+`s_channel` at (73, 40) through the R decode of the take grant and the read
+flag into `r_missed_total_select`, five LUTs with nets of 1.80 and 1.57 ns.
+Each select of R took the operation, the channel number, `grant_ready` and
+`reading` of the selected channel, twelve inputs with a 3:1 selection ahead
+of the decode. On seed 4 it ran from a bit of `w_channel` (named after a lane's
+offer cell by synthesis, its D input is `d_channel`) at (72, 43) through the
+channel decode at (102, 43) into the clock enable of `reading`, three LUTs with
+nets of 1.92 and 2.16 ns. The same decode enabled every table field of the
+channel, and its LUT at (102, 43) was placed far from both ends.
+
+Commit 8e5a68d keeps a take and a reclaim as one-hot channel flags at S
+(`s_take_hot`, `s_reclaim_hot`) and an abort and a release as flags of their
+own. They are loaded with `s_operation` and hold with it, so R's decode is
+an and-or of these flags with `grant_ready` and `reading`, at most thirteen
+inputs without a selection. D registers three write enables per channel
+(`w_table_hot`, already used by the candidate terms, `w_write_state_hot` and
+`w_read_state_hot`), and W writes each channel's table under its own enable.
+Counted on the out-of-context netlists, `r_missed_total_select` is four LUTs
+deep (five at 90248a6), `r_take_granted` and `r_take_refused` two (three),
+`r_missed_select` three (four), and `r_free_up_select` and `r_read_advance`
+stay at four and three, because the mapper chains the shared terms for area
+rather than building the two-level and-or. The enables of the table fields
+now come straight from the `w_table_hot` flops (two LUTs before), and the
+`reading` flags are one LUT from registers (an enable three LUTs deep before).
+With that alone, seeds 1 to 3 met (182.58 / 175.90 / 171.97), and seed 4
+missed at 160.31 MHz in the controller, from `capture_mask` through the
+8-way selection by `capture_word` into `bus_word`, five LUTs with a last net of
+1.73 ns. The same path limited seed 1 of runs 57 and 58.
+
+Commit 1c3f259 shifts the read word mask out as the words arrive, as the
+write side already does, so the keep flag is `capture_active` and bit 0 of a
+register, and the last-word flag uses bit 1. `capture_keep` is one LUT deep
+(four before) and the D input of `read_last` two (five). This is a change to
+the controller. Seed 4 then met at 178.32 MHz, and seed 3 missed at 156.01 MHz in
+the arbiter's write data multiplexer, from `fetch_tag_arrived` through the tag
+decode and three LUTs of the 7:1 selection into `phy_dq_out`, with nets of
+1.81, 1.30 and 1.17 ns. The same multiplexer limited seed 2 of runs 47 and 60.
+Commit dad81fc decodes the tag one cycle ahead into one-hot selects, clears
+each decimated word and the debug word in its register next to the source
+unless it is fetched, and gates the capture words with a registered select, so
+`write_data` is an or of seven sources, two LUTs deep (four before). With it
+all four seeds meet.
+
+Every former form is kept in simulation and compared with the new one in every
+cycle: the R decode from `s_operation` and `s_channel`, the table write
+enables from `w_valid`, `w_channel_operation`, `w_channel` and the state
+selects, the read word keep and last flags from the selection by the word
+count, and the write data from the binary tag. Each comparison has a planted
+fault in the memory unit tests that stops the run with the comparison's own
+message:
+
+```
+r-decode (take flag of every channel from the kind of channel 0)
+%Error: paff_arbiter.sv:1214: Assertion failed in tb_memory.dut.arbiter: R decode 010110 differs from its former form 000000
+table-enables (state write enable from the read state select)
+%Error: paff_arbiter.sv:1220: Assertion failed in tb_memory.dut.arbiter.unnamedblk24: table write enables 100 of channel 0 differ from their former form
+write-data (decimated words not cleared)
+%Error: paff_arbiter.sv:1032: Assertion failed in tb_memory.dut.arbiter: write data c4d7f4fe of tag 1, former multiplexer 4007e03c
+read-keep (word mask loaded one place off)
+%Error: paff_sdram_controller.sv:848: Assertion failed in tb_memory.dut.controller: read word keep 0 and last 0, former 1 and 0
+```
+
+The plants `abort-not-missed` and `written-flag` follow their rewritten lines
+(the missed select without the abort flag, the written flag cleared) and are
+caught as before.
+
+| Stage | memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | Limiting path, seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| 90248a6 | 158.30 / 170.97 / 171.12 / 164.23 | R decode into `r_missed_total_select`, 5 LUTs (1), table enable of `reading`, 3 LUTs (4) |
+| 8e5a68d | 182.58 / 175.90 / 171.97 / 160.31 | capture writer 1 decision, 5 LUTs (1), controller `capture_mask` into `bus_word`, 5 LUTs (2, 4), request words of lane 0's full-resolution reader through its eligibility compare, a carry chain and 3 LUTs (3) |
+| 1c3f259 | 177.49 / 180.57 / 156.01 / 178.32 | write data multiplexer into `phy_dq_out`, 4 LUTs (1, 3), controller `b_row` into `b_row_equal`, 5 LUTs (2), controller activate flag through `activate_bank` into `precharge_wait_next`, 5 LUTs (4) |
+| dad81fc | 173.37 / 176.40 / 181.59 / 169.20 | controller activate flag through `activate_bank` into `precharge_wait_next`, 5 LUTs (1), request words of lane 0's reference reader through its eligibility compare, a carry chain and 3 LUTs (2), controller `issue_read` into `precharge_wait_next`, 5 LUTs (3), arbiter `excluded` through the capture pick into `winner_capture_write`, 5 LUTs (4) |
+
+Lines from the reports of 90248a6, seeds 1 and 4, of 1c3f259, seed 3, and of
+dad81fc, seed 4:
+
+```
+90248a6, seed 1
+memory_clk                                           167.00       158.30     -0.33  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.s_channel_TRELLIS_FF_Q.Q
+     setup  0.00  6.32 Source arbiter.r_missed_total_select_TRELLIS_FF_Q.DI
+1.50 ns logic, 4.82 ns routing
+
+90248a6, seed 4
+memory_clk                                           167.00       164.23     -0.10  FAIL
+  clk-to-q  0.46  0.46 Source lane[0].offer_crossing.request_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+     setup  0.00  6.09 Source arbiter.w_new_reading_TRELLIS_FF_DI.CE
+1.08 ns logic, 5.01 ns routing
+
+1c3f259, seed 3
+memory_clk                                           167.00       156.01     -0.42  FAIL
+  clk-to-q  0.46  0.46 Source arbiter.fetch_tag_arrived_TRELLIS_FF_Q_1.Q
+     setup  0.00  6.41 Source controller.phy_dq_out_TRELLIS_FF_Q_20.DI
+1.29 ns logic, 5.12 ns routing
+
+dad81fc, seed 4
+memory_clk                                           167.00       169.20      0.08
+  clk-to-q  0.46  0.46 Source arbiter.excluded_after_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+     setup  0.00  5.91 Source arbiter.winner_capture_write_TRELLIS_FF_Q.DI
+1.50 ns logic, 4.41 ns routing
+```
+
+| | 90248a6 | dad81fc |
+|---|---|---|
+| memory_clk, seeds 1 / 2 / 3 / 4 (MHz) | 158.30 / 170.97 / 171.12 / 164.23 | 173.37 / 176.40 / 181.59 / 169.20 |
+| seeds meeting 167 MHz | 2, 3 | 1, 2, 3, 4 |
+| core_clk, seeds 1 / 2 / 3 / 4 (MHz) | 192.98 / 201.94 / 182.32 / 191.86 | 184.88 / 184.88 / 200.28 / 198.89 |
+| LUT cells and flip-flops | 7,283 and 7,814 | 7,308 and 7,862 |
+| hold violations | 0 | 0 |
+
+The four seeds of each commit ran side by side with `tests/unit/mem/ooc.sh`,
+three at a time, each into its own folder. The netlists synthesized from
+clean worktrees of 8e5a68d, 1c3f259 and dad81fc are identical to the ones
+routed. Seed 4 of dad81fc meets by 0.08 ns through the capture pick into
+`winner_capture_write`, one of the arbiter's five-LUT paths that run 62
+named, and no seed of dad81fc is limited by the R decode, the table write
+enables, the read word mask or the write data multiplexer. No hold violation
+was reported in the twelve runs of the three commits or in the four of
+90248a6.
+
+With the sources of dad81fc the memory unit tests pass 39 of 39, among them
+the four new plants. The top-level testbench passes 48 of 48 cases, whose
+builds carry the same comparisons. The lint passes on both variants, the
+four-state run passes on both variants with its two planted faults caught,
+and `make synth` gives 28,717 LUT4 and 56,150 flip-flops (28,749 and 56,102 at 90248a6) with
+1,533 crossing bits through library cells and the seven clocks of the clock
+plan. The memory unit tests were not run on 8e5a68d and 1c3f259 alone. The
+equivalence of the new forms is checked in simulation only and not proved
+formally. `make model` was not run, because no port of the arbiter changes in
+any cycle. The whole board design was not placed and routed for this record,
+so whether the full-device netlist keeps these paths shorter is not known.
+The LUT depths above were counted on the synthesized netlists with a script
+outside the repository and are not a check of the test command.
