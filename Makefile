@@ -100,6 +100,8 @@ full: cases
 bitstream:
 	@test -s $(BUILD)/pnr/seed$(SEED)/paff_top.config || \
 		{ echo "bitstream: no routed configuration in $(BUILD)/pnr/seed$(SEED) (make pnr or make seeds first)"; exit 1; }
+	@grep -qx "seed $(SEED) met every check, .*" $(BUILD)/pnr/seed$(SEED)/result.txt 2>/dev/null || \
+		{ echo "bitstream: seed $(SEED) did not meet every check ($$(cat $(BUILD)/pnr/seed$(SEED)/result.txt 2>/dev/null || echo no result))"; exit 1; }
 	mkdir -p $(BUILD)/bitstream
 	ecppack --input $(BUILD)/pnr/seed$(SEED)/paff_top.config --bit $(BUILD)/bitstream/paff_top.bit
 	@echo "bitstream: $(BUILD)/bitstream/paff_top.bit from seed $(SEED), $$(stat -c %s $(BUILD)/bitstream/paff_top.bit) bytes," \

@@ -336,7 +336,7 @@ def seeds_step(step, build, seed):
     closing = log.parse(r"seeds: ", r"seeds: the committed seed and (\d+) other seeds met every check",
                         r"seeds: the committed seed is (.+) and (\d+) other seeds met every check",
                         r"seeds: each seed limited to (\d+) min of nextpnr",
-                        r"seeds: pnr: seed (\d+) (met every check|NOT MET), (.+)",
+                        r"seeds: (?:pnr: )?seed (\d+) (met every check|NOT MET), (.+)",
                         r"seeds: seed (\d+) NOT MET, it left no result .*")
     limit = [line.group(1) for line in closing if "limited to" in line.group(0)]
     results = [line for line in closing if line.group(0).startswith(("seeds: pnr: ", "seeds: seed "))]
