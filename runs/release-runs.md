@@ -7,7 +7,7 @@ The record of the launch that completed is `runs/release-1.0.md`, written by
 | Launch | Commit | Start (UTC) | Result |
 |---|---|---|---|
 | 1 | 90248a6 | 2026-12-23 08:15 | failed in the test command after 414 s, so no long step ran |
-| 2 | 5bd5c14 | 2026-12-23 08:36 | see `runs/release-1.0.md` |
+| 2 | 5bd5c14 | 2026-12-23 08:36 | failed: seeds 1 and 2 missed the memory clock, seeds 3 and 4 stopped at the limit in legalisation, `full_ring` on the board cells stopped by hand; record in `runs/release-1.0.md` |
 
 ## Launch 1
 
@@ -34,3 +34,34 @@ From 5bd5c14 both unit testbenches advance time by one unit at every clock
 edge, and the search unit rebuilds when a cell changes. Both pass on the
 board and silicon cells with the rewritten models (9 search cases, 364 lane
 checks).
+
+## Launch 2
+
+Every step ran (`runs/release-1.0.md`). The test command, the models, the
+four-state run, coverage (96.3 %) and the netlist smoke test passed, and so
+did six of the seven full-length cases on the board cells and `full_ring` on
+the silicon cells (pause at count 21, resume at 24, missed 3). The release
+failed on three steps:
+
+* Place and route. Seeds 1 and 2 missed the memory clock at 119.95 and
+  124.60 MHz and seeds 3 and 4 were ended by the time limit in the strict
+  legaliser (`runs/pnr-10.md`). The fixes are in 0770228, and the final
+  design (63d3a2c and 1b769a1) met every check on all four seeds.
+* The second run of seed 1 failed as seed 1 did, with the same clock
+  figures.
+* `full_ring` on the board cells ran on two threads at about 76 us of
+  simulated time a second on the loaded machine. It would have needed about
+  5.6 hours for its 1,547.8 ms, so it was stopped by hand at 210 ms after
+  2,774 s, and the full-length step counted it as failed.
+
+The record generator at first stopped without a record on the per-seed lines
+of `make seeds` (`seeds: seed 1 NOT MET, ...`), whose form it did not know.
+From f9a70ed it reads them, and its self-test holds such lines. The record
+was then written by the fixed generator from the same logs of launch 2.
+
+`make bitstream` packed seed 1 although the seed had missed its clock,
+because nextpnr leaves a configuration behind. The two bitstreams of seed 1
+were identical (2,273,107 bytes, SHA-256 `b4787eff...d6a4`), which shows that
+a seed routes the same from the same netlist, but neither bitstream is of a
+closed design. From f9a70ed `make bitstream` refuses a seed whose result is
+not "met every check".
