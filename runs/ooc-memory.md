@@ -1007,3 +1007,20 @@ any cycle. The whole board design was not placed and routed for this record,
 so whether the full-device netlist keeps these paths shorter is not known.
 The LUT depths above were counted on the synthesized netlists with a script
 outside the repository and are not a check of the test command.
+
+## Run 65: the final design
+
+Commit 1b769a1 adds to run 64 the controller's input fields loaded under the
+queue's copy of the valid flag (0770228). The four seeds, each from a clean
+worktree into its own folder with `tests/unit/mem/ooc.sh`, beside the
+full-size runs of `runs/pnr-10.md`:
+
+| Seed | Run 59 (49fa8cc) | 90248a6 | Run 64 (dad81fc) | Run 65 (1b769a1) | Worst path in run 65 |
+|---|---|---|---|---|---|
+| 1 | 169.61 | 158.30 | 173.37 | 175.35 | the arbiter's burst selection into the queue, 5 LUTs |
+| 2 | 166.00 | 170.97 | 176.40 | 181.23 | a read word of lane 1's reference request FIFO, 5 LUTs |
+| 3 | 172.41 | 171.12 | 181.59 | 180.15 | the arbiter's burst selection, 5 LUTs |
+| 4 | 165.65 | 164.23 | 169.20 | 170.24 | capture writer 0's `multiply_busy`, 6 LUTs |
+
+Every seed meets 167 MHz, with no hold violation. The paths were read from
+the critical path reports only to their start and depth.
