@@ -2,24 +2,20 @@ Sign-off
 ========
 
 A release is signed off from the runs of ``make release`` on a clean
-checkout, which writes its figures into ``runs/release-1.0.md``. The release
-run has not been made yet, so no row below comes from a release run. Each row
-carries the latest figure kept in ``runs/`` or in the README status, with the
-run and the commit it was measured on. The rows follow the steps of the
-release record, so that the release run's figures replace them row for row,
-and the last column of a replaced row then reads yes.
-
-The committed design is that of 49fa8cc. Its RTL, constraints and flow are
-unchanged up to 8ff9670, so a figure measured on any commit in that range
-belongs to it. A figure from an older commit is marked with that commit.
+checkout, which writes its figures into ``runs/release-1.0.md``. Release
+launch 2 ran every step at 5bd5c14 and failed on place and route and on
+``full_ring`` on the board cells (``runs/release-runs.md``). The design was
+then fixed, and its commit 63d3a2c met every check on four seeds of
+``make seeds`` from a clean clone (``runs/pnr-10.md``). Each row names the
+run and commit of its figure. The last column says whether the figure comes
+from a release run. Release 1.0 is not signed off.
 
 Clocks
 ------
 
-Each cell gives the frequency reached and the setup slack (``1/target -
-1/achieved``) on one seed of ``make seeds``, routed without
-``--timing-allow-fail``. All four seeds come from ``runs/pnr-8.md``, netlist
-X at 49fa8cc.
+Each cell gives the frequency reached and the setup slack on one seed of
+``make seeds`` at 63d3a2c, routed without ``--timing-allow-fail``. All four
+seeds met every check.
 
 .. list-table::
    :header-rows: 1
@@ -34,75 +30,67 @@ X at 49fa8cc.
      - Release run
    * - core
      - 50 MHz
-     - 67.42 MHz, 5.17 ns
-     - 69.09 MHz, 5.53 ns
-     - not finished
-     - not finished
+     - 75.45 MHz, 6.75 ns
+     - 62.96 MHz, 4.12 ns
+     - 77.11 MHz, 7.03 ns
+     - 74.22 MHz, 6.53 ns
      - no
    * - memory
      - 125 MHz
-     - 137.29 MHz, 0.72 ns
-     - 137.49 MHz, 0.73 ns
-     - not finished
-     - not finished
+     - 130.36 MHz, 0.33 ns
+     - 140.27 MHz, 0.87 ns
+     - 132.75 MHz, 0.47 ns
+     - 140.49 MHz, 0.88 ns
      - no
    * - pixel 0
      - 74.25 MHz
-     - 102.90 MHz, 3.75 ns
-     - 110.23 MHz, 4.40 ns
-     - not finished
-     - not finished
+     - 94.35 MHz, 2.87 ns
+     - 98.02 MHz, 3.27 ns
+     - 91.33 MHz, 2.52 ns
+     - 107.26 MHz, 4.15 ns
      - no
    * - pixel 1
      - 74.25 MHz
-     - 109.60 MHz, 4.34 ns
-     - 100.90 MHz, 3.56 ns
-     - not finished
-     - not finished
+     - 118.19 MHz, 5.01 ns
+     - 107.53 MHz, 4.17 ns
+     - 107.08 MHz, 4.13 ns
+     - 109.19 MHz, 4.31 ns
      - no
    * - pixel 2
      - 74.25 MHz
-     - 86.71 MHz, 1.94 ns
-     - 91.62 MHz, 2.55 ns
-     - not finished
-     - not finished
+     - 91.74 MHz, 2.57 ns
+     - 90.96 MHz, 2.47 ns
+     - 95.14 MHz, 2.96 ns
+     - 98.25 MHz, 3.29 ns
      - no
    * - fifo
      - 60 MHz
-     - 90.28 MHz, 5.59 ns
-     - 91.52 MHz, 5.74 ns
-     - not finished
-     - not finished
+     - 99.05 MHz, 6.57 ns
+     - 86.24 MHz, 5.07 ns
+     - 93.04 MHz, 5.92 ns
+     - 92.92 MHz, 5.90 ns
      - no
    * - reference
      - 25 MHz
-     - not recorded
-     - not recorded
-     - not finished
-     - not finished
+     - 203.54 MHz, 35.09 ns
+     - 204.67 MHz, 35.11 ns
+     - 201.69 MHz, 35.04 ns
+     - 217.58 MHz, 35.40 ns
      - no
    * - hold
      - no violation
      - none
      - none
-     - not finished
-     - not finished
+     - none
+     - none
      - no
 
-Seed 3 stalled in the static placer's strict legalisation and was stopped
-after 62 minutes. On seed 4 router1 stopped making progress with 35,834 arcs
-left and was stopped. ``make seeds`` passes, because the committed seed and
-one other meet every check, but only two of the four seeds report figures,
-where the release needs all four reported. The reference clock is timed by
-nextpnr, but its figure was not copied into ``runs/pnr-8.md``. The last
-recorded figure is 109.63 MHz (30.88 ns of slack) on the netlist of 58b2127
-(``runs/pnr-3.md``).
-
-Seed 1 was routed once more with ``make pnr SEED=1`` on 8ff9670 while this
-table was written, on a machine with a load of 15 to 29, in 1,747 s. It gave
-every clock figure of seed 1 above to the last digit, 202.92 MHz (35.07 ns)
-on the reference clock, no hold violation, the routed crossing margin of
-4.06 ns and the same I/O figures. That run is not kept as a run record.
+In release launch 2 at 5bd5c14, seed 1 reached 119.95 MHz and seed 2
+124.60 MHz on the memory clock, and seeds 3 and 4 were ended by the
+90-minute limit in the static placer's strict legalisation
+(``runs/release-1.0.md``). Out of context the memory subsystem reaches
+175.35, 181.23, 180.15 and 170.24 MHz against 167 on seeds 1 to 4 at
+1b769a1 (``runs/ooc-memory.md``, run 65).
 
 Crossings and I/O
 -----------------
@@ -119,43 +107,38 @@ Crossings and I/O
    * - crossings in the synthesized netlist (``tools/crossings.py``)
      - every bit through a library cell, no synchronizer fed through logic,
        the PLL lock through its own synchronizer
-     - 1,531 bits, none outside a cell, PLL lock in its synchronizer
-     - synthesis in the test command, clean checkout of 1f1bf49
-     - no
+     - 1,533 bits, none outside a cell
+     - test command, clean clones of 63d3a2c and of 5bd5c14
+     - yes, 5bd5c14
    * - routed crossing delays (``tools/crossings.py --report``)
      - longest delay and spread of each word below the smaller period (8.0,
        13.47, 16.67 ns)
-     - 114 words, worst margin 4.06 ns (seed 1) and 4.90 ns (seed 2)
-     - ``runs/pnr-8.md``, 49fa8cc
+     - 116 words on every seed, worst margins 3.99, 4.66, 4.29 and 4.47 ns
+     - ``runs/pnr-10.md``, 63d3a2c
      - no
-   * - SDRAM budget (``tools/io_budget.py``)
-     - every pin in its I/O register, setup and hold met, read delay in its
-       window
-     - met on seeds 1 and 2. Setup 1.90 ns and hold 2.60 ns at the SDRAM,
-       read delay 3.10 to 4.70 ns in the window of 1.8 to 6.1 ns, all from
-       assumed figures
-     - ``runs/pnr-8.md``, 49fa8cc. Margins as printed in ``runs/pnr-5.md``,
-       5ec21f6
-     - no
-   * - bridge budget (``tools/io_budget.py``)
-     - every pin in its I/O register, clock pin to output pin within 6.0 ns
-     - met on seeds 1 and 2. 3.60 ns (0.10 ns routed, 3.5 ns assumed)
-     - ``runs/pnr-8.md``, 49fa8cc. Figure as printed in ``runs/pnr-5.md``,
-       5ec21f6
+   * - SDRAM and bridge budgets (``tools/io_budget.py``)
+     - every pin in its I/O register, the budgets of the memory and host
+       link sections met
+     - met on all four seeds, from the assumed figures of the board
+       requirements document
+     - ``runs/pnr-10.md``, 63d3a2c
      - no
    * - pins and I/O standards (``tools/pinplan.py --check``)
      - every port on one pin with the I/O type of the interface document
      - 145 pins, check passes
-     - test command, clean checkout of 1f1bf49
-     - no
+     - test command, 5bd5c14
+     - yes, 5bd5c14
 
-The I/O budgets use the assumed figures of the board requirements document.
 nextpnr gives the global clock network no delay, so the routed design
 contributes only the registers' placement in the I/O cells and the fabric
 routes into them.
 
 Device use
 ----------
+
+Placed figures of seed 1 in release launch 2 at 5bd5c14. The synthesis of
+63d3a2c gives 28,660 LUT4, 56,150 flip-flops, 149 block RAMs and 36
+multipliers, against 28,749, 56,102, 149 and 36 at 5bd5c14.
 
 .. list-table::
    :header-rows: 1
@@ -167,37 +150,30 @@ Device use
      - Run
      - Release run
    * - LUT positions (``TRELLIS_COMB``)
-     - 55,834 (66.8 %)
+     - 56,987 (68.1 %)
      - 83,640
-     - ``runs/pnr-5.md``, netlist F at 5ec21f6, seed 1
-     - no
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - flip-flops (``TRELLIS_FF``)
-     - 54,610 (65.3 %)
+     - 55,920 (66.9 %)
      - 83,640
-     - ``runs/pnr-5.md``, 5ec21f6
-     - no
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - block RAMs (``DP16KD``)
-     - 146 (70.2 %)
+     - 149 (71.6 %)
      - 208
-     - ``runs/pnr-5.md``, 5ec21f6
-     - no
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - multipliers (``MULT18X18D``)
      - 36 (23.1 %)
      - 156
-     - ``runs/pnr-5.md``, 5ec21f6
-     - no
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - I/O (``TRELLIS_IO``)
      - 145 (39.7 %)
      - 365 sites, 259 user I/O in the package
-     - ``runs/pnr-5.md``, 5ec21f6
-     - no
-
-No run record gives the placed figures of 49fa8cc. Its synthesis gives
-28,677 LUT4, 56,025 flip-flops, 149 block RAMs and 36 multipliers (README
-status, from the synthesis of the test command). The routing of seed 1 on
-8ff9670 above, which is not kept as a record, placed 56,917 ``TRELLIS_COMB``
-(68.0 %), 55,843 ``TRELLIS_FF`` (66.8 %), 149 ``DP16KD`` (71.6 %), 36
-``MULT18X18D`` and 145 ``TRELLIS_IO``.
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
 
 Verification
 ------------
@@ -211,86 +187,71 @@ Verification
      - Figure
      - Run
      - Release run
-   * - lint, both cell variants (Verilator, Icarus, slang)
-     - no finding
-     - both variants pass
-     - test command, clean checkout of 1f1bf49
-     - no
-   * - self-tests of the project's checks
-     - every check fails on its bad input
-     - all pass as they must
-     - test command, clean checkout of 1f1bf49
-     - no
-   * - clocks in the synthesized netlist (``tools/clock_plan.py``)
-     - exactly the 7 clocks of the clock plan
-     - 7 clocks
-     - synthesis in the test command, clean checkout of 1f1bf49
-     - no
+   * - lint, self-tests of the checks, clock plan
+     - no finding, every check fails on its bad input, exactly 7 clocks
+     - pass, 49 of 49 self-tests, 7 clocks
+     - test command, 5bd5c14 and 63d3a2c
+     - yes, 5bd5c14
    * - top-level testbench against the model
      - every case passes
-     - 47 of 47 (36 design cases, one on the silicon cells, 10 self-tests)
-     - README status, 49fa8cc
-     - no
+     - 48 of 48 (37 design cases, one on the silicon cells, 10 self-tests)
+     - test command, 5bd5c14 and 63d3a2c
+     - yes, 5bd5c14
    * - line coverage of ``rtl/``
      - 90 %
-     - 96.2 % (3,889 of 4,042 lines)
-     - ``runs/coverage.md``, 49fa8cc
-     - no
+     - 96.3 % (3,983 of 4,136 lines)
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - four-state run after reset (Icarus)
      - no unknown control output after reset, both cell variants
-     - passes on both variants
-     - test command, clean checkout of 1f1bf49 (record of the check in
-       ``runs/fourstate.md``)
-     - no
+     - passes on both variants, both plants caught
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - netlist smoke test
      - the smoke case passes on the synthesized netlist
      - ``generated_static_256x64`` passed, 6 records a channel
-     - ``runs/netlist-smoke.md``, 5ec21f6
-     - no
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - full-length lane rate at 1920 x 1080
      - 10 pictures a second a lane (5.0 M core cycles)
-     - 27.4 to 28.3 pictures a second, 1.76 to 1.87 M cycles, six sequence
-       cases passed
-     - ``runs/full-length.md``, launch 4, 114089b
-     - no
+     - 27.4 to 28.3 pictures a second, six sequence cases passed
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
    * - full-length bus efficiency
      - 56.8 % (61.7 % for the 4.0 M aim)
-     - 89.43 % mean, 86.27 % lowest steady window
-     - ``runs/full-length.md``, launch 4, 114089b
-     - no
-   * - ring fill and pause (``full_ring``, board cells)
+     - 89.45 % mean, 86.24 % lowest steady window
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
+   * - ring fill and pause (``full_ring``)
      - pause at a picture boundary when full, gap marked, no picture lost
        while the ring has room
-     - pause at count 21, resume at count 24, missed count 3 in the resumed
-       record, every record matching the model
-     - ``runs/full-length.md``, launch 8, 5655f92
-     - no
+     - silicon cells: pause at count 21, resume at 24, missed 3, every record
+       matching the model. Board cells: stopped at 210 ms in the release
+       run, passed at 5655f92
+     - ``runs/release-1.0.md``, 5bd5c14; ``runs/full-length.md``, launch 8
+     - silicon cells only
    * - ring protocol model check (``make model``)
      - no error within 300 s a run, every planted fault caught
-     - four clean runs in 4 min 58 s, all ten planted faults caught
-     - ``runs/model.md``, e728ee1
-     - no
+     - four clean runs, 2 min 53 s; the planted faults last run at e728ee1
+     - ``runs/release-1.0.md``, 5bd5c14; ``runs/model.md``
+     - yes, 5bd5c14
    * - planted fault table (``tools/faults.py --check``)
      - at least three live faults caught, one in constraints or flow
-     - 6 rows: F3 (constraint), F5 and F6 caught, F1, F2 and F4 shown
-       equivalent
-     - test command, clean checkout of 1f1bf49
-     - no
+     - F3 (constraint), F5 and F6 caught, F1, F2 and F4 shown equivalent
+     - test command, 5bd5c14
+     - yes, 5bd5c14
    * - bitstream packs (``make bitstream``)
-     - ``ecppack`` succeeds on the committed seed
-     - 2,273,107 bytes in 2 s, with the ``ecppack`` command of the target
-       run by hand
-     - seed 1 routed on 8ff9670, not kept as a run record
+     - ``ecppack`` succeeds on a committed seed that met every check
+     - 2,273,107 bytes from seed 1 of 63d3a2c
+     - ``runs/pnr-10.md``, 63d3a2c
      - no
    * - second routing of the committed seed
      - the same bitstream
-     - not run
-     - none
-     - no
+     - identical bitstreams from two routings of seed 1 of 5bd5c14, which
+       missed the memory clock
+     - ``runs/release-1.0.md``, 5bd5c14
+     - yes, 5bd5c14
 
-The full-length runs were not repeated on 49fa8cc. Its two-flop valid flag
-was run through the 47 top-level cases, the memory unit tests, the
-four-state run and the coverage cases (``runs/pnr-8.md``). The netlist smoke
-test has not been run on a netlist later than 5ec21f6. The known issues of
-the README list every target above that is not met and every check that was
-not run.
+The design of 63d3a2c was not run through the full-length cases, coverage or
+the netlist smoke test. The known issues of the README list every target
+above that is not met and every check that was not run.

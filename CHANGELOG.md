@@ -1,5 +1,8 @@
 # Changelog
 
+Release 1.0 has not yet passed its release run (`runs/release-runs.md`). The
+figures of its entry are filled in by `tools/release_record.py` when it does.
+
 ## 1.0
 
 The first release is the whole prototype on the LFE5U-85F-7 in the CABGA554

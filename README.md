@@ -59,67 +59,70 @@ Other targets, outside CI:
 
 ## Status
 
-Figures come from the commits named in each row and in the `runs/` records;
-the committed design's place-and-route figures are those of 49fa8cc.
-The test figures are from clean-checkout runs of `.ci/run` at 5ec21f6,
-b70966d, 823fb52, d9c0959, 114089b, f29daf4, 62db93a, 1d405e2 and 1f1bf49,
-all passing. At 1f1bf49 it took 430 s (7 min 10 s) with an empty HOME beside
-one full-length simulation, and at 1d405e2 484 s beside one synthesis and one
-full-length simulation and 1,175 s beside four place-and-route seeds as well.
+The design is that of 63d3a2c (1b769a1 adds only its out-of-context
+record). Release 1.0 has not passed its release run. Launch 2 of
+`make release`, at 5bd5c14, ran every step and failed on place and route and
+on `full_ring` on the board cells, which was stopped by hand because it could
+not finish in the time available (`runs/release-1.0.md`,
+`runs/release-runs.md`). The fixes that followed (0770228) and the
+out-of-context changes of run 64 make the design of 63d3a2c, which met every
+check on all four seeds of `make seeds` from a clean clone
+(`runs/pnr-10.md`), but which has not been through the full-length cases,
+coverage or the netlist smoke test. Figures name their commit and record.
 
 | Requirement | State |
 |---|---|
-| Specification, interface document, review table | written (`doc/`), review rows 1 to 22 with their covering tests |
+| Specification, interface document, review table | written (`doc/`), review rows 1 to 25 with their covering tests |
+| Hand-off documents | bring-up, board assumptions, sign-off table and silicon hand-off of the lanes (`doc/bringup.rst`, `doc/board.rst`, `doc/signoff.rst`, `doc/silicon.rst`); no board was used |
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
-| Ring protocol model-checked (`make model`) | done, the pipeline model follows the arbiter RTL of 2e61647; four clean runs in 4 min 58 s and all ten planted faults caught (`runs/model.md`) |
+| Ring protocol model-checked (`make model`) | four clean runs in release launch 2 at 5bd5c14 (2 min 53 s), all ten planted faults caught at e728ee1 (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
-| Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`), lane chapter of the specification; the synthesized board netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
-| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory, cells, port, clock/reset pass on both cell variants; the memory unit tests (22 cases with their planted faults at 49fa8cc) are part of the test command from 06a62c7 on, before which they were run by hand only |
-| Top-level testbench against the model | 47 of 47 cases pass at 1d405e2 and at 49fa8cc: 36 design cases on three drifting ports at 256 x 64, 256 x 72 and 384 x 96 (resets of every domain with an access at the end of each reset, trace on each lane, ring cases from the models, pause and resume after resets), one case on the silicon cells, and 10 self-tests |
-| Full-length runs at 1920 x 1080 (`make full`) | six sequence cases pass on 114089b with 1080i timing on all three ports: lanes 1.76 to 1.87 M cycles a picture with all ports capturing (27.4 to 28.3 pictures per second at 50 MHz), bus efficiency 86.9 to 89.5 % mean against 56.8 % needed; `full_ring` passes on the silicon cells at 114089b (1,547.8 ms simulated in 2,218 s) and on the board cells at 1d405e2 and 5655f92 (in 12,605 and 12,623 s): pause at count 21 with the ring full, resume at count 24, missed count 3 in the resumed record, no picture lost while the ring had room, every record matching the model (`runs/full-length.md`, launches 4, 7 and 8) |
+| Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`); the synthesized netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
+| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory (39 cases and planted faults), cells, port, clock/reset pass on both cell variants at 63d3a2c |
+| Top-level testbench against the model | 48 of 48 at 63d3a2c and at 5bd5c14: 37 design cases on three drifting ports (resets of every domain in mid-traffic with an access at the end of each, `reset_board_long` with the pin held 2.5 times tRAS max, trace, ring cases from the models), one case on the silicon cells, 10 self-tests |
+| Board reset of any length | the memory reset is entered only after the SDRAM controller has drained, at most 0.31 us after the pin falls (reset section of the specification); `reset_board_long` failed on the former controller and passes |
+| Full-length runs at 1920 x 1080 (`make full`) | at 5bd5c14 in release launch 2: the six sequence cases pass (27.4 to 28.3 pictures per second a lane, bus 89.45 % mean, 86.24 % lowest steady window against 56.8 % needed) and `full_ring` passes on the silicon cells (pause at count 21, resume at 24, missed 3); `full_ring` on the board cells was stopped at 210 ms of 1,547.8 and last passed at 5655f92 (`runs/full-length.md`, launch 8) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 96.2 % of the lines of `rtl/` at 49fa8cc, from the 36 design cases, all passing (96.2 % at 1d405e2 and 930bef0, 96.4 % at 5330cf9 with the trace unit at 130 of 131 lines) (`runs/coverage.md`) |
-| Four-state Icarus run after reset | passes on both cell variants, in CI (`runs/fourstate.md`) |
-| Netlist smoke test | the netlist of 5ec21f6 passes the smoke case (`runs/netlist-smoke.md`) |
-| Every clock crossing through a library cell | 1,531 crossing bits of the synthesized design (49fa8cc), none outside, no synchronizer fed through logic, the PLL lock through its own synchronizer, in CI; the routed check passes on every seed that routed without a timing error, worst margin 4.06 ns on the committed seed of 49fa8cc (`runs/pnr-8.md`) |
-| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures, checked on every seed that routed without a timing error (`tools/io_budget.py`, `runs/pnr-8.md`) |
-| Out-of-context timing | port 134.97 to 137.46 MHz over three seeds at 5655f92 (target 99), lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) met; memory 167.76 / 166.22 / 175.93 / 168.07 MHz on seeds 1 to 4 against 167 with the controller's input register (09ab1c3, run 57, again at 1d405e2 on seeds 1 and 4), met on seeds 1, 3 and 4 (`runs/ooc-*.md`) |
-| Full-size synthesis and pack | 28,677 LUT4, 56,025 FF, 149 EBR, 36 multipliers, 145 I/O after synthesis (49fa8cc, `runs/pnr-8.md`) |
-| Full-size place and route | four seeds of 49fa8cc side by side with router1 on static placements (`make seeds`, which passes): seeds 1 and 2 routed in 609 and 1,921 s of router1 (1,373 and 2,590 s in all), seed 3 stalled in the static placer's strict legalisation and seed 4 stopped in routing with 35,834 arcs left (`runs/pnr-8.md`) |
-| Clocks in the routed design (49fa8cc) | met on the committed seed 1 and on seed 2 without `--timing-allow-fail`, no hold violation, routed crossing and I/O checks pass. Seed 1: core 67.4 MHz (target 50), memory 137.3 (125), pixel 102.9, 109.6 and 86.7 (74.25), fifo 90.3 (60); seed 2: core 69.1, memory 137.5, pixel 110.2, 100.9 and 91.6, fifo 91.5. Seeds 3 and 4 did not finish (`runs/pnr-8.md`) |
+| Line coverage of the top-level testbench | 96.3 % of the lines of `rtl/` at 5bd5c14 (release launch 2) |
+| Four-state Icarus run after reset | passes on both cell variants with its two plants caught, in CI and in release launch 2 |
+| Netlist smoke test | `generated_static_256x64` passes on the synthesized netlist of 5bd5c14, 6 records a channel (release launch 2) |
+| Every clock crossing through a library cell | 1,533 crossing bits of the synthesized design at 63d3a2c, none outside, in CI; routed check passes on all four seeds of 63d3a2c, 116 words, worst margin 3.99 ns on the committed seed |
+| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures on all four seeds of 63d3a2c (`tools/io_budget.py`) |
+| Out-of-context timing | memory 175.35 / 181.23 / 180.15 / 170.24 MHz on seeds 1 to 4 against 167 at 1b769a1 (`runs/ooc-memory.md`, run 65); port 134.97 to 137.46 MHz (99) at 5655f92, lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) |
+| Full-size synthesis and pack | 28,660 LUT4, 56,150 FF, 149 EBR, 36 multipliers, 145 I/O at 63d3a2c; placed, 56,987 LUT positions (68.1 %) at 5bd5c14 |
+| Full-size place and route, every clock | all four seeds of 63d3a2c met every check without `--timing-allow-fail`, no hold violation: memory 130.36 / 140.27 / 132.75 / 140.49 MHz (125), core 75.45 / 62.96 / 77.11 / 74.22 (50), pixel 90.96 to 118.19 (74.25), fifo 86.24 to 99.05 (60), 1,990 to 2,325 s a seed (`runs/pnr-10.md`) |
+| Bitstream | 2,273,107 bytes from seed 1 of 63d3a2c (`runs/pnr-10.md`); two routings of seed 1 of 5bd5c14 gave identical bitstreams |
+| Test command | passes from clean clones of 63d3a2c (1,163 s beside four place-and-route seeds and the release run) and of 5bd5c14 (390 s, release launch 2); `.ci/run` passes with an empty HOME from a clean clone of f9a70ed in 416 s |
 
 ## Known issues
 
-1. **The memory clock's margin depends on placement.** At 49fa8cc the
-   committed seed 1 and seed 2 meet it with 0.72 and 0.73 ns of slack. Over
-   the netlists of `runs/pnr-8.md` the worst memory path moved between the
-   arbiter's ring pick into `winner_reclaim` (8 LUTs between two registers),
-   the memory reset network, and controller paths whose registers the placer
-   pulled towards the arbiter or the write data path (slot A and B fields, 2
-   to 4 LUTs with nets of up to 4 ns). V (1d405e2) missed on its committed
-   seed through the capture FIFO's unregistered block RAM output (fixed in
-   5655f92), and W (5655f92) on seeds 1 and 3 through the controller's input
-   valid flag (fixed in 49fa8cc) and through a slot A enable, which is not
-   changed. The ring pick was not rewritten for fewer LUT levels, and the
-   memory subsystem has no placement region.
-2. **The memory subsystem misses its out-of-context target on seeds 2 and
-   4** at 49fa8cc: 166.00 and 165.65 MHz against 167 (0.04 and 0.05 ns),
-   inside the arbiter, while seeds 1 and 3 meet it (169.61 and 172.41 MHz).
-   The sources of 09ab1c3 met it on seeds 1, 3 and 4 (`runs/ooc-memory.md`,
-   runs 57 and 59). The capture FIFOs belong to the ports and are not part
-   of this run.
+1. **Release 1.0 has not passed its release run.** Launch 2 at 5bd5c14
+   missed the memory clock on seeds 1 and 2 (119.95 and 124.60 MHz, the
+   clock monitor's count and the controller's `in_valid` placed at the
+   arbiter), stopped seeds 3 and 4 at the limit in the strict legaliser, and
+   `full_ring` on the board cells was stopped by hand at 210 ms of simulated
+   time, because at about 76 us a second it needed 5.6 hours
+   (`runs/release-runs.md`). The design of 63d3a2c closes on all four
+   seeds, but the release run has not been repeated on it.
+2. **The memory clock's margin is small on some seeds.** At 63d3a2c the
+   committed seed meets it by 0.33 ns, through slot B's row register placed
+   far from the row compare (3.83 ns net), and seed 3 by 0.47 ns; seeds 2
+   and 4 by 0.87 and 0.88 ns. Out of context every seed meets 167 MHz, the
+   lowest at 170.24 (run 65).
 3. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
-4. **The full-length runs are not repeated at every commit.** They take
-   hours: the six sequence cases passed on 114089b (35 to 70 minutes each)
-   and `full_ring` on the board cells on 1d405e2 (3.5 hours, launch 7 of
-   `runs/full-length.md`), and again on 5655f92 with the capture FIFOs read
-   through their output registers (launch 8). The duplicated valid flag of
-   49fa8cc was run through the top-level testbench's 47 cases, not through
-   the full-length cases.
-5. **The netlist smoke test runs one case and only outside CI.** It takes
-   about 40 minutes, most of it the Verilator build of the netlist.
+4. **The full-length runs of the final design were not made.** The six
+   sequence cases, `full_ring` on the silicon cells, coverage and the netlist
+   smoke test passed at 5bd5c14. The changes of 0770228 and run 64 (the
+   clock monitor's flags, the controller's field loads, the arbiter's
+   decode, table enables and write data, the controller's read mask) were
+   run through the 48 top-level cases and the memory unit tests, each with
+   a simulation comparison against its former form. `full_ring` on the board
+   cells last passed at 5655f92 and takes 3.5 hours or more.
+5. **The netlist smoke test runs one case and only outside CI.** It took
+   53 minutes in release launch 2, most of it the Verilator build of the
+   netlist.
 6. **The second release (R2) was synthesized and timed only out of context**
    (search unit 111.2 MHz with the column cells, before the clock gates). It
    was not placed in the full device.
@@ -133,17 +136,26 @@ full-length simulation and 1,175 s beside four place-and-route seeds as well.
 9. **The external interface budgets rest on assumed figures.** nextpnr
    gives the global clock network no delay, so the clock skew at the I/O
    registers (0.3 ns) and the register-to-pad delays stay the assumed
-   figures of the memory and host link sections.
+   figures of the memory and host link sections. The host link budget has
+   the bridge inputs use the input delay of their I/O cells, but neither the
+   constraints nor the board I/O cells set one, so hold at the bridge inputs
+   is not established. The repository gives no oscillator tolerance or
+   jitter, no video receiver budget and no pull mode or drive strength
+   (`doc/board.rst`).
 10. **The column cell's use of the CCU2C D input as data** was checked only
     in simulation, against the yosys primitive model and the project's own,
     not on a device.
-11. **A board reset or a loss of PLL lock longer than about 96 us** leaves
-    an SDRAM bank open past tRAS max, because the controller precharges only
-    after the reset ends (reset section of the specification). The top-level
-    case `reset_board_long` holds the pin low for 250 us and fails on it with
-    a bank open longer than tRAS max, so it is listed as a miss. On silicon
-    the controller's flag for its first initialization needs a power-on
-    reset, because a flop has no configuration value there.
+11. **A loss of PLL lock longer than about 96 us** leaves an SDRAM bank open
+    past tRAS max, because it stops the memory clock, so the controller can
+    neither drain nor precharge until the lock returns (Memory reset entry,
+    reset section of the specification). A board reset of any length and a
+    memory reset command drain first. The drain under the board pin is
+    checked at the pins by `reset_board_long`; the drain of a memory reset
+    command is checked only by the controller and memory unit testbenches,
+    because `reset_memory` does not check the commands in the drain. On
+    silicon the controller's flag for its first initialization and the entry
+    register need a power-on reset, because a flop has no configuration
+    value there.
 12. **An access in the first cycle after a pixel, memory or core reset** is
     made by sending the request right after the reset command's answer,
     because the receiver drops a request that completes while a reset
@@ -156,38 +168,66 @@ full-length simulation and 1,175 s beside four place-and-route seeds as well.
     matcher and cost unit states, data valids, result stall, decision and
     field costs) are not checked, and an arming and a trigger or stop in the
     same cycle cannot be timed from the pins (`tests/tb/README.rst`).
-15. **A simulation check of the arbiter** (release of a slot against the
-    read pointer) can fire falsely if a core reset starts between a release
-    winner and S. No case reaches it, and the release itself is correct.
-16. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
+15. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-17. **The test command's time depends on the machine's load.** From a clean
-    checkout of 1f1bf49 it took 430 s beside one full-length simulation, of
-    1d405e2 484 s beside one synthesis and one
-    full-length simulation and 1,175 s beside four place-and-route seeds as
-    well, against 1,461 s at 963fb68, where the Verilator build of the
-    top-level testbench compiled one file at a time under the test target's
-    jobserver (fixed in 06a62c7). The full-size synthesis is its longest
-    part, so a run beside other synthesis or routing jobs takes longer.
-18. **A multithreaded Verilator build of the top-level testbench**
-    (`--threads 4`) gave records that differed from run to run, so every
-    testbench is built single-threaded. The cause was not found, and lint
-    reports no blocking assignment in sequential logic and no multiple
-    driver.
-19. **The static placer stalls in its strict legalisation** on some seeds:
-    four of sixteen in `runs/pnr-7.md`, two of eight in `runs/pnr-6.md` and
-    three of twenty in `runs/pnr-8.md` (seeds 2 and 4 of 5655f92 and seed 3
-    of 49fa8cc), each stopped after 55 to 80 minutes. As read in nextpnr's
-    source (the static placer's strict legaliser), the search for a cell's
-    bel has no iteration limit, and once its radius covers the device it
-    takes an occupied bel only on a rare tiebreak, so a cell whose region has
-    no free legal bel left, for example a cell of the port regions of
-    `flow/floorplan.py` whose tiles unconstrained logic took first, is
-    searched for without end. This was not confirmed on a stalled run (the
-    installed nextpnr has no symbols), and `make seeds` has no time limit of
-    its own.
-20. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it came
-    down to 35,392 arcs left in 1,909 s and then made no progress for 50
-    minutes, and seed 1 of a3c9a40 was stopped with 56,755 arcs left
-    (`runs/pnr-8.md`). Where the congestion sat was not read from the logs.
+16. **The test command's time depends on the machine's load.** From clean
+    clones it took 390 s at 5bd5c14 at the start of release launch 2 and
+    1,163 s at 63d3a2c beside four place-and-route seeds and the release
+    run's simulations. The full-size synthesis and the Verilator builds are
+    its longest parts.
+17. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
+    memory models of both cell variants checked a read of the address
+    written on the same edge through blocking writes shared by their write
+    and read processes, which Verilator ordered freely, so with
+    `--threads 4` some runs took a read of the word written one edge earlier
+    as a collision (`runs/threaded-testbench.md`). The models keep their
+    edge records in nonblocking writes from 1551650, and threaded builds
+    give the same packets as one thread. Two threads gave `full_ring` about
+    1.4 times the rate of one on the shared machine and four threads no
+    more, and the test command already runs its cases side by side, so it
+    builds every testbench on one thread.
+18. **The static placer's strict legaliser can stall on the port regions.**
+    An ECP5 tile's eight FFs share one clock and one LSR net, and the
+    legaliser rips up at most one cell for each cell it places, with no
+    iteration limit. The port regions of `flow/floorplan.py` are shared
+    with unconstrained logic, which takes their tiles first. On seed 3 of
+    49fa8cc and seeds 2 and 4 of 5655f92 the last port cells (the core-clock
+    side of the count crossing and its reset synchronizers) found no tile in
+    their region that matched their clock and LSR, as read on the stalled
+    processes (`runs/pnr-9.md`). Enlarged regions and no regions let the
+    three seeds legalise, and regions whose FF bels were kept for the port
+    FFs removed the cause, but both cost the memory clock on most seeds
+    (111.09 to 124.44 MHz), so the regions of 49fa8cc stay. The floorplan
+    checks each region's control sets against its tiles, and every name
+    pattern, before placement, and `flow/pnr.sh` ends a stalled seed at its
+    time limit with its stage, time and last log line. Seeds 3 and 4 of
+    5bd5c14 stalled in the same way and were ended by the limit, while all
+    four seeds of 63d3a2c legalised. A floorplan that holds only the port's
+    pixel-clocked cells to the regions still stalled on 5bd5c14, and one
+    without regions legalised but missed the memory clock (112.13 and
+    122.55 MHz, `runs/pnr-10.md`), so the cause is not fixed.
+19. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
+    slows from about 1 s to 120 to 360 s per thousand arcs at iteration
+    343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
+    63, y 56 to 87, where lanes 1 and 2 meet the memory subsystem's
+    lane-side logic, and about half of them are southward vertical wires
+    (`runs/pnr-9.md`). No floorplan change was made for it, and the time
+    limit ends such a seed in routing.
+20. **The arbiter's ring pick is five LUT levels in the full device.** It
+    is written for four and maps to four out of context, but in the
+    synthesized board design ABC maps the cone for area, because the flow
+    gives it no delay target (`runs/ooc-memory.md`, runs 60 to 62). The
+    former forms are compared with the new ones in simulation, not proved
+    equal.
+21. **Only the memory subsystem's reset synchronizers are kept from
+    merging.** Kept synchronizers in every crossing cell, or in the ports
+    and the host link as well, held the static placer in its strict
+    legalisation of the full device for 17 to 47 minutes (`runs/ooc-memory.md`,
+    run 63 and after), consistent with issue 18, because each adds an LSR
+    net. Synthesis therefore merges the synchronizers of the ports and the
+    host link, so the three capture FIFO read sides share one. The fifo and
+    pixel resets still pass through a LUT of the crossing cells inside the
+    host link and each port. The reset tree was traced in the synthesized
+    netlist with a script that is not in the repository, so no check of the
+    test command guards it.
