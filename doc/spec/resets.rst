@@ -219,8 +219,8 @@ Reset distribution
 A reset reaches the flops of a block from the output of a reset synchronizer,
 directly or through a registered reset, and never from logic shared across the
 die. The memory reset from its domain synchronizer drives only the
-asynchronous inputs of local ``cell_reset_sync`` cells, one for each of the
-following blocks:
+asynchronous inputs of the clock monitors and of local ``cell_reset_sync``
+cells, one for each of the following blocks:
 
 * the SDRAM controller, with the synchronizer of the drain request
 * the arbiter, with the lane reset flags, the debug reset and the core reset
@@ -249,3 +249,11 @@ synchronizers inside the crossing cells, and those of the video ports and the
 host link, are not kept and may still be merged where they see the same reset,
 because keeping them held the placer of the full device in its strict
 legalisation.
+
+The synthesis step checks these rules on the netlist (``tools/reset_tree.py``).
+Every asynchronous reset input of a flop must be reached from flops through at
+most one LUT, and a pin or the PLL may reach only the input of a synchronizer.
+The memory domain synchronizer must reach its loads without a LUT, and only
+those named above. The number of kept synchronizers must equal the number of
+``LOCAL`` instances (11). A registered reset, such as a lane reset flag of the
+arbiter, counts as a flop, so the check does not tell it from a data register.

@@ -21,6 +21,13 @@ expect() {
     fi
 }
 
+says() {
+    if ! grep -qF "$2" "$out/$1.log"; then
+        failed=$((failed + 1))
+        echo "checks: $1 did not say '$2'"
+    fi
+}
+
 # crossing report on a synchronized and an unsynchronized capture
 for capture in sync_stage0 plain_capture; do
     sed "s/CAPTURE/$capture/g" tests/cases/checks/crossing.sv > "$out/crossing_$capture.sv"
@@ -139,6 +146,29 @@ expect fail clock-plan-no-netlist python3 tools/clock_plan.py --netlist "$out/mi
 sed "s/^Clocks$/Clock list/" doc/pinplan.rst > "$out/no_clock_table.rst"
 expect fail clock-plan-no-table python3 tools/clock_plan.py --netlist "$out/clock_plan_board.json" --plan "$out/no_clock_table.rst"
 
+# reset nets: synchronizers and one combining LUT, a merged local synchronizer, a domain
+# reset into plain logic, two LUT levels, a reset from a data pin
+for variant in good UNKEPT DOMAIN_LOGIC TWO_LEVELS DATA_RESET; do
+    defines=""
+    [ $variant != good ] && defines="-D $variant"
+    rm -f "$out/reset_tree_$variant.json"
+    yosys -q -p "read_slang $defines rtl/cells/common/cell_reset_sync.sv tests/cases/checks/reset_tree.sv --top reset_tree; \
+        synth_ecp5 -nowidelut -top reset_tree -json $out/reset_tree_$variant.json"
+done
+reset_tree() {
+    python3 tools/reset_tree.py --netlist "$out/reset_tree_$1.json" --direct-only domain_sync --expect-kept 2
+}
+expect pass reset-tree reset_tree good
+expect fail reset-tree-merged reset_tree UNKEPT
+says reset-tree-merged "1 kept reset synchronizers, not 2"
+expect fail reset-tree-domain-logic reset_tree DOMAIN_LOGIC
+says reset-tree-domain-logic "takes the reset of domain_sync directly, outside a synchronizer"
+expect fail reset-tree-two-levels reset_tree TWO_LEVELS
+says reset-tree-two-levels "through 2 LUT levels"
+expect fail reset-tree-data-reset reset_tree DATA_RESET
+says reset-tree-data-reset "takes its reset from port data, which is not a flop"
+expect fail reset-tree-no-netlist reset_tree missing
+
 # documents and logs
 expect fail docs-bad-table python3 tools/check_docs.py tests/cases/checks/bad_table.rst
 : > "$out/empty.log"
@@ -148,12 +178,6 @@ expect fail utilization-empty-log python3 flow/utilization.py "$out/empty.log"
 release_record() {
     python3 tools/release_record.py record --build "$out/release-$1" --out "$out/release-$1/record.md" \
         --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
-}
-says() {
-    if ! grep -qF "$2" "$out/$1.log"; then
-        failed=$((failed + 1))
-        echo "checks: $1 did not say '$2'"
-    fi
 }
 for variant in good differ no-log no-section bad-line failed-step unknown-figure; do
     rm -rf "$out/release-$variant"

@@ -37,8 +37,8 @@ port testbenches (Icarus) and the lane, search, host and memory unit
 testbenches, builds and tests the bit-exact model, generates the short test
 sequences, runs the top-level testbench against the model on the board cells
 and one case on the silicon cells, runs the four-state check, synthesizes the
-whole design (yosys `synth_ecp5 -nowidelut`) with its crossing and clock plan
-checks, packs it for the device, checks the pin plan and plants the fault
+whole design (yosys `synth_ecp5 -nowidelut`) with its crossing, clock plan
+and reset tree checks, packs it for the device, checks the pin plan and plants the fault
 table's faults.
 
 Other targets, outside CI:
@@ -228,6 +228,9 @@ coverage or the netlist smoke test. Figures name their commit and record.
     net. Synthesis therefore merges the synchronizers of the ports and the
     host link, so the three capture FIFO read sides share one. The fifo and
     pixel resets still pass through a LUT of the crossing cells inside the
-    host link and each port. The reset tree was traced in the synthesized
-    netlist with a script that is not in the repository, so no check of the
-    test command guards it.
+    host link and each port. The synthesis step checks the reset tree
+    of the netlist (`tools/reset_tree.py`, from the commit after 0835771):
+    at most one LUT in front of a reset input, the memory domain
+    synchronizer into synchronizers and clock monitors only, and 11 kept
+    synchronizers. A registered reset counts as a flop, so the check does not
+    tell it from a data register.
