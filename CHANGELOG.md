@@ -1,36 +1,41 @@
 # Changelog
 
-Release 1.0 has not yet passed its release run (`runs/release-runs.md`). The
-figures of its entry are filled in by `tools/release_record.py` when it does.
+## After 1.0
+
+- The synthesis step checks the reset tree of the netlist
+  (`tools/reset_tree.py`), with five self-test netlists.
+- `.ci/run` takes numpy and docutils from apt when the python it finds
+  refuses pip.
+
+No RTL, constraint or flow setting has changed since 1.0.
 
 ## 1.0
 
 The first release is the whole prototype on the LFE5U-85F-7 in the CABGA554
 package: three channel lanes behind three 1080i ports, the SDR SDRAM picture
-ring and the USB FIFO host link. It was built from commit {{commit}} in a clean
-checkout by `make release` on {{date}}, and `runs/release-1.0.md` keeps its
+ring and the USB FIFO host link. It was built from commit 0835771 in a clean
+checkout by `make release` on 2026-12-23, and `runs/release-1.0.md` keeps its
 record.
 
-The committed seed {{seed}} meets every clock with no hold violation. The core
-clock reaches {{core_mhz}} MHz against 50, the memory clock {{memory_mhz}} MHz
-against 125, the pixel clocks {{pixel_mhz}} MHz against 74.25 and the FIFO
-clock {{fifo_mhz}} MHz against 60. Of the four seeds, {{seeds_met}} meet every
-check. The synthesized design takes {{LUT4}} LUT4, {{TRELLIS_FF}} flip-flops,
-{{DP16KD}} block RAMs and {{MULT18X18D}} multipliers.
+The committed seed 1 meets every clock with no hold violation. The core clock
+reaches 75.45 MHz against 50, the memory clock 130.36 MHz against 125, the
+pixel clocks 91.74 to 118.19 MHz against 74.25 and the FIFO clock 99.05 MHz
+against 60. Of the four seeds, 4 meet every check. The synthesized design
+takes 28,660 LUT4, 56,150 flip-flops, 149 block RAMs and 36 multipliers.
 
-The bitstream is {{bitstream_bytes}} bytes long, with the SHA-256 digest
-`{{bitstream_sha256}}`. A second place and route of the committed seed from the
-same commit gave a bitstream {{repeat_identical}}.
+The bitstream is 2,273,107 bytes long, with the SHA-256 digest
+`d224a68b2350d719e88fbdbea6d6f996df2be487ff18e1ccc151eaafe7c18027`. A second
+place and route of the committed seed from the same commit gave a bitstream
+identical to it.
 
-The top-level testbench passes {{tb_passed}} of its {{tb_cases}} cases and
-covers {{coverage}} % of the lines of `rtl/`. The smoke case passes on the
-synthesized netlist, and the four-state run shows no unknown control output
-after reset on either cell variant. At 1920 x 1080 every full-length case
-passes on the board cells, the lanes analyze {{rate}} pictures per second
-while all three ports capture, and the bus runs at {{bus_mean}} % efficiency
-in the steady windows. In `full_ring` capture pauses at picture count
-{{ring_pause}} with the ring full and resumes at count {{ring_resume}}, on both
-cell variants.
+The top-level testbench passes 48 of its 48 cases and covers 96.4 % of the
+lines of `rtl/`. The smoke case passes on the synthesized netlist, and the
+four-state run shows no unknown control output after reset on either cell
+variant. At 1920 x 1080 every full-length case passes on the board cells, the
+lanes analyze 27.4 to 28.3 pictures per second while all three ports capture,
+and the bus runs at 82.9 to 89.5 % efficiency in the steady windows. In
+`full_ring` capture pauses at picture count 21 with the ring full and resumes
+at count 24, on both cell variants.
 
 The targets that are not met and the parts not yet built are listed under
 known issues in the README.

@@ -53,87 +53,70 @@ Other targets, outside CI:
 | `make coverage` | line coverage of `rtl/` by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make bitstream` | packs the committed seed's routed configuration (`build/pnr/seed1/paff_top.config`, left by `make pnr` or `make seeds`) with `ecppack` into `build/bitstream/paff_top.bit` and prints its size and SHA-256 |
-| `make release` | every release step from a clean checkout with an empty build folder, about four hours: the test command, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-1.0.md` from the logs in `build/release/` and fills the figures of `CHANGELOG.md` |
+| `make release` | every release step from a clean checkout with an empty build folder, 2 h 54 min on an otherwise idle machine in the release run of 1.0: the test command, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-1.0.md` from the logs in `build/release/` and fills the figures of `CHANGELOG.md` |
 
 `build/` holds every product and is never committed.
 
 ## Status
 
-The design is that of 63d3a2c (1b769a1 adds only its out-of-context
-record). Release 1.0 has not passed its release run. Launch 2 of
-`make release`, at 5bd5c14, ran every step and failed on place and route and
-on `full_ring` on the board cells, which was stopped by hand because it could
-not finish in the time available (`runs/release-1.0.md`,
-`runs/release-runs.md`). The fixes that followed (0770228) and the
-out-of-context changes of run 64 make the design of 63d3a2c, which met every
-check on all four seeds of `make seeds` from a clean clone
-(`runs/pnr-10.md`), but which has not been through the full-length cases,
-coverage or the netlist smoke test. Figures name their commit and record.
+Release 1.0 is commit 0835771. `make release` passed from a clean checkout
+of it with an empty build folder on 2026-12-23, every step, in 2 h 54 min
+(`runs/release-1.0.md`, written by `tools/release_record.py`; launch 3 in
+`runs/release-runs.md`). Its design is that of 63d3a2c, which the commits up
+to 0835771 left unchanged. The commits after 0835771 add the reset tree check
+to the synthesis step and an apt fallback to `.ci/run`, and change no RTL,
+constraint or flow setting. The figures below are from the release run unless
+a row names another commit and record.
 
 | Requirement | State |
 |---|---|
 | Specification, interface document, review table | written (`doc/`), review rows 1 to 25 with their covering tests |
 | Hand-off documents | bring-up, board assumptions, sign-off table and silicon hand-off of the lanes (`doc/bringup.rst`, `doc/board.rst`, `doc/signoff.rst`, `doc/silicon.rst`); no board was used |
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
-| Ring protocol model-checked (`make model`) | four clean runs in release launch 2 at 5bd5c14 (2 min 53 s), all ten planted faults caught at e728ee1 (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
+| Ring protocol model-checked (`make model`) | four clean runs in the release run (2 min 48 s), all ten planted faults caught at e728ee1 (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`); the synthesized netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
-| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory (39 cases and planted faults), cells, port, clock/reset pass on both cell variants at 63d3a2c |
-| Top-level testbench against the model | 48 of 48 at 63d3a2c and at 5bd5c14: 37 design cases on three drifting ports (resets of every domain in mid-traffic with an access at the end of each, `reset_board_long` with the pin held 2.5 times tRAS max, trace, ring cases from the models), one case on the silicon cells, 10 self-tests |
+| Unit testbenches against the model | lane (board and silicon records identical), search, host, memory (39 cases and planted faults), cells, port, clock/reset pass on both cell variants in the release run's test command |
+| Top-level testbench against the model | 48 of 48 in the release run: 37 design cases on three drifting ports (resets of every domain in mid-traffic with an access at the end of each, `reset_board_long` with the pin held 2.5 times tRAS max, trace, ring cases from the models), one case on the silicon cells, 10 self-tests |
 | Board reset of any length | the memory reset is entered only after the SDRAM controller has drained, at most 0.31 us after the pin falls (reset section of the specification); `reset_board_long` failed on the former controller and passes |
-| Full-length runs at 1920 x 1080 (`make full`) | at 5bd5c14 in release launch 2: the six sequence cases pass (27.4 to 28.3 pictures per second a lane, bus 89.45 % mean, 86.24 % lowest steady window against 56.8 % needed) and `full_ring` passes on the silicon cells (pause at count 21, resume at 24, missed 3); `full_ring` on the board cells was stopped at 210 ms of 1,547.8 and last passed at 5655f92 (`runs/full-length.md`, launch 8) |
+| Full-length runs at 1920 x 1080 (`make full`) | all eight pass in the release run: the six sequence cases at 27.4 to 28.3 pictures per second a lane under full capture, bus 89.45 % mean and 86.24 % lowest steady window against 56.8 % needed (62.42 % lowest in `full_source`), and `full_ring` on the board and silicon cells (pause at count 21, resume at 24, missed 3, bus 82.87 % mean, 75.87 % lowest) |
 | Planted faults | 3 live faults, each caught; 3 more shown equivalent and listed (`tests/faults/table.tsv`) |
-| Line coverage of the top-level testbench | 96.3 % of the lines of `rtl/` at 5bd5c14 (release launch 2) |
-| Four-state Icarus run after reset | passes on both cell variants with its two plants caught, in CI and in release launch 2 |
-| Netlist smoke test | `generated_static_256x64` passes on the synthesized netlist of 5bd5c14, 6 records a channel (release launch 2) |
-| Every clock crossing through a library cell | 1,533 crossing bits of the synthesized design at 63d3a2c, none outside, in CI; routed check passes on all four seeds of 63d3a2c, 116 words, worst margin 3.99 ns on the committed seed |
-| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures on all four seeds of 63d3a2c (`tools/io_budget.py`) |
+| Line coverage of the top-level testbench | 96.4 % of the lines of `rtl/` (4,041 of 4,194) against 90 % |
+| Four-state Icarus run after reset | passes on both cell variants with its two plants caught |
+| Netlist smoke test | `generated_static_256x64` passes on the synthesized netlist, 6 records a channel |
+| Every clock crossing through a library cell | 1,533 crossing bits of the synthesized design, none outside, in CI; routed check passes on all four seeds, 116 words, worst margin 3.99 ns on the committed seed |
+| Reset tree | from the commit after 0835771 the synthesis step checks it (`tools/reset_tree.py`): 12,685 flops with an asynchronous reset, at most one LUT in front of each, 11 kept synchronizers |
+| External interface budgets | every SDRAM and bridge pin registered in its I/O cell and the budgets met with the assumed figures on all four seeds (`tools/io_budget.py`) |
 | Out-of-context timing | memory 175.35 / 181.23 / 180.15 / 170.24 MHz on seeds 1 to 4 against 167 at 1b769a1 (`runs/ooc-memory.md`, run 65); port 134.97 to 137.46 MHz (99) at 5655f92, lane 84.1 (67), search 99.3 (67), host core 114.1 (67) and fifo 116.9 (80) |
-| Full-size synthesis and pack | 28,660 LUT4, 56,150 FF, 149 EBR, 36 multipliers, 145 I/O at 63d3a2c; placed, 56,987 LUT positions (68.1 %) at 5bd5c14 |
-| Full-size place and route, every clock | all four seeds of 63d3a2c met every check without `--timing-allow-fail`, no hold violation: memory 130.36 / 140.27 / 132.75 / 140.49 MHz (125), core 75.45 / 62.96 / 77.11 / 74.22 (50), pixel 90.96 to 118.19 (74.25), fifo 86.24 to 99.05 (60), 1,990 to 2,325 s a seed (`runs/pnr-10.md`) |
-| Bitstream | 2,273,107 bytes from seed 1 of 63d3a2c (`runs/pnr-10.md`); two routings of seed 1 of 5bd5c14 gave identical bitstreams |
-| Test command | passes from clean clones of 63d3a2c (1,163 s beside four place-and-route seeds and the release run) and of 5bd5c14 (390 s, release launch 2); `.ci/run` passes with an empty HOME from a clean clone of f9a70ed in 416 s |
+| Full-size synthesis and pack | 28,660 LUT4, 56,150 FF, 149 EBR, 36 multipliers, 145 I/O; placed on seed 1, 56,902 LUT positions (68.0 %) and 55,968 FF (66.9 %) of 83,640 |
+| Full-size place and route, every clock | all four seeds met every check without `--timing-allow-fail`, no hold violation: memory 130.36 / 140.27 / 132.75 / 140.49 MHz (125), core 75.45 / 62.96 / 77.11 / 74.22 (50), pixel 90.96 to 118.19 (74.25), fifo 86.24 to 99.05 (60), 27 to 33 min of nextpnr a seed side by side |
+| Bitstream | 2,273,107 bytes from seed 1, SHA-256 `d224a68b...8027`; a second place and route of seed 1 gave an identical bitstream |
+| Test command | passed in the release run in 439 s; `.ci/run` passes with an empty HOME and a bare PATH from a clean clone of the commit after 0835771 in 6 min 47 s |
 
 ## Known issues
 
-1. **Release 1.0 has not passed its release run.** Launch 2 at 5bd5c14
-   missed the memory clock on seeds 1 and 2 (119.95 and 124.60 MHz, the
-   clock monitor's count and the controller's `in_valid` placed at the
-   arbiter), stopped seeds 3 and 4 at the limit in the strict legaliser, and
-   `full_ring` on the board cells was stopped by hand at 210 ms of simulated
-   time, because at about 76 us a second it needed 5.6 hours
-   (`runs/release-runs.md`). The design of 63d3a2c closes on all four
-   seeds, but the release run has not been repeated on it.
-2. **The memory clock's margin is small on some seeds.** At 63d3a2c the
-   committed seed meets it by 0.33 ns, through slot B's row register placed
-   far from the row compare (3.83 ns net), and seed 3 by 0.47 ns; seeds 2
-   and 4 by 0.87 and 0.88 ns. Out of context every seed meets 167 MHz, the
-   lowest at 170.24 (run 65).
-3. **Router2 does not converge** on this design. On the three-chain column
+1. **The memory clock's margin is small on some seeds.** In the release run
+   the committed seed meets it by 0.33 ns, through slot B's row register placed
+   far from the row compare (3.83 ns net, `runs/pnr-10.md`), and seed 3 by
+   0.47 ns; seeds 2 and 4 by 0.87 and 0.88 ns. Out of context every seed
+   meets 167 MHz, the lowest at 170.24 (run 65).
+2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
-4. **The full-length runs of the final design were not made.** The six
-   sequence cases, `full_ring` on the silicon cells, coverage and the netlist
-   smoke test passed at 5bd5c14. The changes of 0770228 and run 64 (the
-   clock monitor's flags, the controller's field loads, the arbiter's
-   decode, table enables and write data, the controller's read mask) were
-   run through the 48 top-level cases and the memory unit tests, each with
-   a simulation comparison against its former form. `full_ring` on the board
-   cells last passed at 5655f92 and takes 3.5 hours or more.
-5. **The netlist smoke test runs one case and only outside CI.** It took
-   53 minutes in release launch 2, most of it the Verilator build of the
+3. **The netlist smoke test runs one case and only outside CI.** It took
+   38 minutes in the release run, most of it the Verilator build of the
    netlist.
-6. **The second release (R2) was synthesized and timed only out of context**
+4. **The second release (R2) was synthesized and timed only out of context**
    (search unit 111.2 MHz with the column cells, before the clock gates). It
    was not placed in the full device.
-7. **The host link writes one byte every second FIFO clock** (30 MB/s). A
+5. **The host link writes one byte every second FIFO clock** (30 MB/s). A
    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
    answer can wait that long behind them.
-8. **The fairness of the lane and debug bursts is not model-checked.** The
+6. **The fairness of the lane and debug bursts is not model-checked.** The
    pipeline model follows the arbiter RTL, but the choice at S is left free
    where the other channels and requesters would decide it (ring section of
    the specification).
-9. **The external interface budgets rest on assumed figures.** nextpnr
+7. **The external interface budgets rest on assumed figures.** nextpnr
    gives the global clock network no delay, so the clock skew at the I/O
    registers (0.3 ns) and the register-to-pad delays stay the assumed
    figures of the memory and host link sections. The host link budget has
@@ -142,41 +125,41 @@ coverage or the netlist smoke test. Figures name their commit and record.
    is not established. The repository gives no oscillator tolerance or
    jitter, no video receiver budget and no pull mode or drive strength
    (`doc/board.rst`).
-10. **The column cell's use of the CCU2C D input as data** was checked only
-    in simulation, against the yosys primitive model and the project's own,
-    not on a device.
-11. **A loss of PLL lock longer than about 96 us** leaves an SDRAM bank open
-    past tRAS max, because it stops the memory clock, so the controller can
-    neither drain nor precharge until the lock returns (Memory reset entry,
-    reset section of the specification). A board reset of any length and a
-    memory reset command drain first. The drain under the board pin is
-    checked at the pins by `reset_board_long`; the drain of a memory reset
-    command is checked only by the controller and memory unit testbenches,
-    because `reset_memory` does not check the commands in the drain. On
-    silicon the controller's flag for its first initialization and the entry
-    register need a power-on reset, because a flop has no configuration
-    value there.
-12. **An access in the first cycle after a pixel, memory or core reset** is
+8. **The column cell's use of the CCU2C D input as data** was checked only
+   in simulation, against the yosys primitive model and the project's own,
+   not on a device.
+9. **A loss of PLL lock longer than about 96 us** leaves an SDRAM bank open
+   past tRAS max, because it stops the memory clock, so the controller can
+   neither drain nor precharge until the lock returns (Memory reset entry,
+   reset section of the specification). A board reset of any length and a
+   memory reset command drain first. The drain under the board pin is
+   checked at the pins by `reset_board_long`; the drain of a memory reset
+   command is checked only by the controller and memory unit testbenches,
+   because `reset_memory` does not check the commands in the drain. On
+   silicon the controller's flag for its first initialization and the entry
+   register need a power-on reset, because a flop has no configuration
+   value there.
+10. **An access in the first cycle after a pixel, memory or core reset** is
     made by sending the request right after the reset command's answer,
     because the receiver drops a request that completes while a reset
     command is outstanding. Only the fifo and board resets let a request
     wait in the bridge and reach the port at the end of the reset.
-13. **The pause event after a core reset** is suppressed until the first ring
+11. **The pause event after a core reset** is suppressed until the first ring
     report with a nonzero free or committed count, which relies on the ring
     never reporting both as zero while it holds pictures.
-14. **Trace fields that the testbench cannot predict** (reader, filter,
+12. **Trace fields that the testbench cannot predict** (reader, filter,
     matcher and cost unit states, data valids, result stall, decision and
     field costs) are not checked, and an arming and a trigger or stop in the
     same cycle cannot be timed from the pins (`tests/tb/README.rst`).
-15. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
+13. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-16. **The test command's time depends on the machine's load.** From clean
-    clones it took 390 s at 5bd5c14 at the start of release launch 2 and
-    1,163 s at 63d3a2c beside four place-and-route seeds and the release
+14. **The test command's time depends on the machine's load.** From clean
+    clones it took 439 s in the release run on an otherwise idle machine,
+    and 1,163 s at 63d3a2c beside four place-and-route seeds and a release
     run's simulations. The full-size synthesis and the Verilator builds are
     its longest parts.
-17. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
+15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
     and read processes, which Verilator ordered freely, so with
@@ -186,8 +169,10 @@ coverage or the netlist smoke test. Figures name their commit and record.
     give the same packets as one thread. Two threads gave `full_ring` about
     1.4 times the rate of one on the shared machine and four threads no
     more, and the test command already runs its cases side by side, so it
-    builds every testbench on one thread.
-18. **The static placer's strict legaliser can stall on the port regions.**
+    builds every testbench on one thread. In the release run `full_ring` on
+    the board cells took 9,372 s on two threads (165 us of simulated time a
+    second), the longest step.
+16. **The static placer's strict legaliser can stall on the port regions.**
     An ECP5 tile's eight FFs share one clock and one LSR net, and the
     legaliser rips up at most one cell for each cell it places, with no
     iteration limit. The port regions of `flow/floorplan.py` are shared
@@ -203,32 +188,40 @@ coverage or the netlist smoke test. Figures name their commit and record.
     pattern, before placement, and `flow/pnr.sh` ends a stalled seed at its
     time limit with its stage, time and last log line. Seeds 3 and 4 of
     5bd5c14 stalled in the same way and were ended by the limit, while all
-    four seeds of 63d3a2c legalised. A floorplan that holds only the port's
+    four seeds of 63d3a2c legalised, in `make seeds` and in the release run. A floorplan that holds only the port's
     pixel-clocked cells to the regions still stalled on 5bd5c14, and one
     without regions legalised but missed the memory clock (112.13 and
     122.55 MHz, `runs/pnr-10.md`), so the cause is not fixed.
-19. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
+17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
     63, y 56 to 87, where lanes 1 and 2 meet the memory subsystem's
     lane-side logic, and about half of them are southward vertical wires
     (`runs/pnr-9.md`). No floorplan change was made for it, and the time
     limit ends such a seed in routing.
-20. **The arbiter's ring pick is five LUT levels in the full device.** It
+18. **The arbiter's ring pick is five LUT levels in the full device.** It
     is written for four and maps to four out of context, but in the
     synthesized board design ABC maps the cone for area, because the flow
     gives it no delay target (`runs/ooc-memory.md`, runs 60 to 62). The
     former forms are compared with the new ones in simulation, not proved
     equal.
-21. **Only the memory subsystem's reset synchronizers are kept from
+19. **Only the memory subsystem's reset synchronizers are kept from
     merging.** Kept synchronizers in every crossing cell, or in the ports
     and the host link as well, held the static placer in its strict
     legalisation of the full device for 17 to 47 minutes (`runs/ooc-memory.md`,
-    run 63 and after), consistent with issue 18, because each adds an LSR
-    net. Synthesis therefore merges the synchronizers of the ports and the
-    host link, so the three capture FIFO read sides share one. The fifo and
-    pixel resets still pass through a LUT of the crossing cells inside the
-    host link and each port. The synthesis step checks the reset tree
+    run 63 and after), consistent with issue 16, because each adds an LSR
+    net. Synthesis therefore merges the synchronizers that are not kept
+    wherever they see the same reset. In the netlist of 0835771 the memory
+    synchronizers of the three ports are merged into the arbiter's kept one
+    (478 flops directly, 210 through a LUT), their core synchronizers and
+    those of the host link into the memory subsystem's core-side one (1,269
+    and 531, of which 711 in the host link), and the search reset
+    synchronizers of the three lanes into one that drives 831 flops in all
+    three lanes (283, 274 and 274). These nets span the die, as the
+    reset distribution section of the specification allows for synchronizers
+    that are not kept, and the routed design meets every clock with them. The fifo and pixel resets
+    still pass through a LUT of the crossing cells inside the host link and
+    each port. The synthesis step checks the reset tree
     of the netlist (`tools/reset_tree.py`, from the commit after 0835771):
     at most one LUT in front of a reset input, the memory domain
     synchronizer into synchronizers and clock monitors only, and 11 kept

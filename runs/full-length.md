@@ -20,6 +20,8 @@ process, on a machine shared with other jobs (load 30 to 45 on 15 cores).
 | 6 | 963fb68 (RTL of 9b9ca6b) | `full_ring` on the board cells | ended at about 680 ms by a restart of the machine |
 | 7 | 1d405e2 | `full_ring` on the board cells | passed, 1,547.8 ms in 12,605 s |
 | 8 | 5655f92 | `full_ring` on the board cells | passed, 1,547.8 ms in 12,623 s |
+| release 2 | 5bd5c14 | all seven, and `full_ring` on the silicon cells (`make release`) | `full_ring` on the board cells stopped at 210 ms, the rest passed |
+| release 3 | 0835771 | all seven, and `full_ring` on the silicon cells (`make release`) | all eight passed, `full_ring` on the board cells in 9,372 s on two threads (`runs/release-1.0.md`) |
 
 ## Simulation speed and plan
 

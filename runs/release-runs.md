@@ -1,13 +1,15 @@
 # Release runs
 
 Each launch of `make release` from a clean clone with an empty build folder.
-The record of the launch that completed is `runs/release-1.0.md`, written by
-`tools/release_record.py`.
+The record of launch 3, which passed, is `runs/release-1.0.md`, written by
+`tools/release_record.py`. The record of launch 2 was replaced by it and is
+kept in the history at 8177245.
 
 | Launch | Commit | Start (UTC) | Result |
 |---|---|---|---|
 | 1 | 90248a6 | 2026-12-23 08:15 | failed in the test command after 414 s, so no long step ran |
-| 2 | 5bd5c14 | 2026-12-23 08:36 | failed: seeds 1 and 2 missed the memory clock, seeds 3 and 4 stopped at the limit in legalisation, `full_ring` on the board cells stopped by hand; record in `runs/release-1.0.md` |
+| 2 | 5bd5c14 | 2026-12-23 08:36 | failed: seeds 1 and 2 missed the memory clock, seeds 3 and 4 stopped at the limit in legalisation, `full_ring` on the board cells stopped by hand; record at 8177245 |
+| 3 | 0835771 | 2026-12-23 12:27 | passed, 2 h 54 min; record in `runs/release-1.0.md` |
 
 ## Launch 1
 
@@ -65,3 +67,30 @@ were identical (2,273,107 bytes, SHA-256 `b4787eff...d6a4`), which shows that
 a seed routes the same from the same netlist, but neither bitstream is of a
 closed design. From f9a70ed `make bitstream` refuses a seed whose result is
 not "met every check".
+
+## Launch 3
+
+Launch 3 ran at 0835771, whose design is that of 63d3a2c, on a machine with
+no other work. Every step passed in 2 h 54 min.
+
+| Step | Launch 2 (5bd5c14) | Launch 3 (0835771) |
+|---|---|---|
+| test command | passed, 390 s | passed, 439 s |
+| four seeds | 1 and 2 missed memory (119.95, 124.60 MHz), 3 and 4 ended in legalisation | all four met every check, memory 130.36 / 140.27 / 132.75 / 140.49 MHz |
+| second run of seed 1 | same clocks as seed 1, missed | same clocks as seed 1, met |
+| bitstream | identical pair, of a seed that missed | identical pair, 2,273,107 bytes, `d224a68b...8027` |
+| `full_ring`, board cells | stopped at 210 ms (76 us/s) | passed, 1,547.8 ms in 9,372 s (165 us/s) |
+| `full_ring`, silicon cells | passed | passed, pause at 21, resume at 24, missed 3 |
+| line coverage | 96.3 % | 96.4 % |
+| netlist smoke test | passed, 53 min | passed, 38 min |
+
+The seed figures, the bitstream digest and the placement are the same as
+those of `make seeds` at 63d3a2c (`runs/pnr-10.md`), so the synthesis and
+nextpnr run give the same result from the same sources. The placement of the
+committed seed is in `runs/release-1.0-placement-1.png`.
+
+`full_ring` on the board cells ran on two threads beside the six sequence
+cases, coverage and the netlist build. It averaged 130 us of simulated time a
+second while the place-and-route runs were going and 175 us a second after
+them, and it was the last step to end. The release record does not run the
+planted faults of the models or the out-of-context runs, as it says.
