@@ -240,9 +240,10 @@ Verification
      - yes
    * - ring protocol model check (``make model``)
      - no error within 300 s a run, every planted fault caught
-     - four clean runs, 2 min 48 s; the planted faults last run at e728ee1
+     - four clean runs, 2 min 48 s; all ten planted faults caught at
+       17161f5, whose models are those of the release
      - ``runs/release-1.0.md``; ``runs/model.md``
-     - yes, the planted faults no
+     - clean runs yes, planted faults no
    * - planted fault table (``tools/faults.py --check``)
      - at least three live faults caught, one in constraints or flow
      - F3 (constraint), F5 and F6 caught, F1, F2 and F4 shown equivalent

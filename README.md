@@ -73,7 +73,7 @@ a row names another commit and record.
 | Specification, interface document, review table | written (`doc/`), review rows 1 to 25 with their covering tests |
 | Hand-off documents | bring-up, board assumptions, sign-off table and silicon hand-off of the lanes (`doc/bringup.rst`, `doc/board.rst`, `doc/signoff.rst`, `doc/silicon.rst`); no board was used |
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
-| Ring protocol model-checked (`make model`) | four clean runs in the release run (2 min 48 s), all ten planted faults caught at e728ee1 (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
+| Ring protocol model-checked (`make model`) | four clean runs in the release run (2 min 48 s), all ten planted faults caught at 17161f5, with the models of the release (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
 | Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`); the synthesized netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory (39 cases and planted faults), cells, port, clock/reset pass on both cell variants in the release run's test command |

@@ -207,6 +207,25 @@ specification.
 - A picture released before a core reset counts as delivered, even when its
   record was not yet written.
 
+## Planted faults at 17161f5
+
+The models are unchanged since e728ee1. `make -C models check-mutants -j3` on
+a clean clone of 17161f5, on an otherwise idle machine, caught all ten planted
+faults in 24 s.
+
+```
+messages_fault1    error         176 states         357 rules     0s  commit before every burst completed
+messages_fault2    error          89 states         163 rules     0s  slot written by two pictures
+messages_fault3    error      343434 states     1317242 rules     2s  picture count and missed count disagree
+messages_fault4    error        4585 states       13427 rules     0s  slot read while not held by the lane
+messages_fault5    error        2223 states        5842 rules     0s  invariant "offer only outside a hold" failed
+pipeline_fault1    error         283 states         782 rules     0s  slot written by two pictures
+pipeline_fault2    error         594 states        1353 rules     0s  invariant "free count matches slot states" failed
+pipeline_fault3    error       20408 states       79082 rules     0s  invariant "offer only outside a hold" failed
+pipeline_fault4    error         256 states         788 rules     0s  invariant "free count matches slot states" failed
+pipeline_fault5    error        8472 states       35488 rules     1s  liveness property "ring drains" violated
+```
+
 ## Not checked
 
 Three channels and their shared controller queue, the debug port, decimated
