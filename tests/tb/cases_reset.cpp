@@ -234,6 +234,19 @@ void reset_fifo(Bench& bench) {
 // The board pin resets every domain, the reset controller included, while
 // all ports capture and the lanes read. A request placed in the bridge during
 // the reset must wait until the fifo domain leaves it and be taken at once.
+// the first record of each channel after the board reset starts without a reference
+void check_records_after_board_reset(Bench& bench, Run& run, const size_t (&before)[3], Time released) {
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        size_t index = before[c];
+        while (index < records.size() && records[index].time < released) ++index;
+        if (index >= records.size())
+            bench.fail(text("channel %d: no record after the board reset", c));
+        else if (records[index].reference_valid)
+            bench.fail(text("channel %d: first record after the board reset has reference valid", c));
+    }
+}
+
 void reset_board(Bench& bench) {
     Run run(bench, 256, 64, 8);
     Scene scene;
@@ -297,15 +310,7 @@ void reset_board(Bench& bench) {
     run.reprogram_after_core_reset();
 
     run.finish(false);
-    for (int c = 0; c < 3; ++c) {
-        const auto& records = run.checker->records[c];
-        size_t index = before[c];
-        while (index < records.size() && records[index].time < released) ++index;
-        if (index >= records.size())
-            bench.fail(text("channel %d: no record after the board reset", c));
-        else if (records[index].reference_valid)
-            bench.fail(text("channel %d: first record after the board reset has reference valid", c));
-    }
+    check_records_after_board_reset(bench, run, before, released);
 }
 
 // SDRAM commands around a board reset, at the edge where the SDRAM registers them
@@ -521,15 +526,7 @@ void reset_board_long(Bench& bench) {
     bench.host.allow_stale = false;
     run.reprogram_after_core_reset();
     run.finish(false);
-    for (int c = 0; c < 3; ++c) {
-        const auto& records = run.checker->records[c];
-        size_t index = before[c];
-        while (index < records.size() && records[index].time < released) ++index;
-        if (index >= records.size())
-            bench.fail(text("channel %d: no record after the board reset", c));
-        else if (records[index].reference_valid)
-            bench.fail(text("channel %d: first record after the board reset has reference valid", c));
-    }
+    check_records_after_board_reset(bench, run, before, released);
 }
 
 // Capture pauses on a full ring, then a core reset and a memory reset follow.
