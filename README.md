@@ -91,7 +91,7 @@ a row names another commit and record.
 | Full-size synthesis and pack | 28,660 LUT4, 56,150 FF, 149 EBR, 36 multipliers, 145 I/O; placed on seed 1, 56,902 LUT positions (68.0 %) and 55,968 FF (66.9 %) of 83,640 |
 | Full-size place and route, every clock | all four seeds met every check without `--timing-allow-fail`, no hold violation: memory 130.36 / 140.27 / 132.75 / 140.49 MHz (125), core 75.45 / 62.96 / 77.11 / 74.22 (50), pixel 90.96 to 118.19 (74.25), fifo 86.24 to 99.05 (60), 27 to 33 min of nextpnr a seed side by side |
 | Bitstream | 2,273,107 bytes from seed 1, SHA-256 `d224a68b...8027`; a second place and route of seed 1 gave an identical bitstream |
-| Test command | passed in the release run in 439 s; `.ci/run` passes with an empty HOME and a bare PATH from a clean clone of the commit after 0835771 in 6 min 47 s |
+| Test command | passed in the release run in 439 s; `.ci/run` passes with an empty HOME and a bare PATH from clean clones of 1ad5ed5 (6 min 47 s) and 571b09e (8 min 7 s, 48 of 48 top-level cases, 55 of 55 check self-tests) |
 
 ## Known issues
 
