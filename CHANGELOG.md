@@ -6,6 +6,8 @@
   (`tools/reset_tree.py`), with five self-test netlists.
 - `.ci/run` takes numpy and docutils from apt when the python it finds
   refuses pip.
+- The two board reset cases of the top-level testbench share one check of
+  the first record after the reset.
 
 No RTL, constraint or flow setting has changed since 1.0.
 
