@@ -1,4 +1,16 @@
+# search range of the build: R2 (release 2) by default, R1 (release 1) into a build folder of its own
+RANGE ?= R2
+ifeq ($(RANGE),R2)
+SEARCH_RELEASE = 2
 BUILD ?= build
+else ifeq ($(RANGE),R1)
+SEARCH_RELEASE = 1
+BUILD ?= build/r1
+else
+$(error RANGE must be R1 or R2)
+endif
+export RANGE
+
 SEED ?= 1
 OTHER_SEEDS ?= 2 3 4
 JOBS ?= 3
@@ -53,7 +65,7 @@ tb: cases tb-build
 synth:
 	mkdir -p $(BUILD)/synth
 	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs @rtl/board.f flow/synth.tcl -- \
-		env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+		env BUILD=$(BUILD) PARAMETERS="-G SEARCH_RELEASE=$(SEARCH_RELEASE)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 flow/utilization.py $(BUILD)/synth/yosys.log
 	python3 tools/crossings.py --netlist $(BUILD)/synth/paff_top.json
 	python3 tools/clock_plan.py --netlist $(BUILD)/synth/paff_top.json

@@ -126,7 +126,9 @@ Global registers
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  =========================================================
 0x0000   ``ID``                  RO      0x50414646   ``PAFF`` in ASCII
-0x0001   ``VERSION``             RO      0x00010000   release 1, search ranges R1
+0x0001   ``VERSION``             RO      0x00020002   bits 16 to 31 release (2), bits 0 to 3 search range
+                                                      (2 for R2, 1 for a build with ``SEARCH_RELEASE`` = 1).
+                                                      Release 1.0 reads 0x00010000
 0x0002   ``RESET_COMMAND``       WO      0            bits 0 to 2 pixel0 to pixel2, 3 memory, 4 core, 5 fifo.
                                                       A write is taken by the host link receiver and does
                                                       not reach the register bus (see Domain resets)

@@ -3,10 +3,12 @@ set -euo pipefail
 
 out=$1
 unit=$2
-mkdir -p "$out/$unit"
+seed=${SEED:-1}
+range=${RANGE:-R2}
 
 # the memory subsystem has its own script with register stand-ins for its I/O cells
 if [ "$unit" = memory ]; then
+    mkdir -p "$out/$unit"
     exec tests/unit/mem/ooc.sh "$out/$unit"
 fi
 
@@ -21,15 +23,32 @@ case $unit in
     *) echo "ooc: no out-of-context recipe for $unit (the host link's is in runs/ooc-host.md)"; exit 1 ;;
 esac
 
-if [ "$unit" = port ]; then
-    printf -- '-f rtl/cells/board.f\nrtl/port/paff_video_port.sv\n' > "$out/$unit/files.f"
-else
-    printf -- '-f rtl/cells/board.f\n-f %s\n' "$list" > "$out/$unit/files.f"
-fi
-BUILD=$out OUTPUT=$out/$unit/$top.json TOP=$top FILELIST=$out/$unit/files.f DEFINES="$defines" \
-    yosys -q -l "$out/$unit/yosys.log" -c flow/synth.tcl
+# the search unit and the lane take the range of the build
+parameters=""
+case $unit in
+    search|lane)
+        case $range in
+            R1) parameters="-G RANGE_FRAME_Y=8 -G RANGE_FIELD_Y=4" ;;
+            R2) parameters="-G RANGE_FRAME_Y=12 -G RANGE_FIELD_Y=6" ;;
+            *) echo "ooc: RANGE must be R1 or R2, not '$range'"; exit 1 ;;
+        esac
+        dir=$out/$unit/$range
+        ;;
+    *) dir=$out/$unit ;;
+esac
+mkdir -p "$dir/seed$seed"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed "${SEED:-1}" \
-    --freq "$freq" $prepack --json "$out/$unit/$top.json" \
-    --report "$out/$unit/report.json" --log "$out/$unit/nextpnr.log" --timing-allow-fail
-python3 flow/timing.py "$out/$unit/report.json" "$out/$unit/nextpnr.log" | tee "$out/$unit/timing.txt"
+if [ "$unit" = port ]; then
+    printf -- '-f rtl/cells/board.f\nrtl/port/paff_video_port.sv\n' > "$dir/files.f"
+else
+    printf -- '-f rtl/cells/board.f\n-f %s\n' "$list" > "$dir/files.f"
+fi
+python3 flow/stage.py --stamp "$dir/stamp" --inputs "@$dir/files.f" flow/synth.tcl -- \
+    env BUILD="$out" OUTPUT="$dir/$top.json" TOP=$top FILELIST="$dir/files.f" DEFINES="$defines" PARAMETERS="$parameters" \
+    yosys -q -l "$dir/yosys.log" -c flow/synth.tcl
+
+run=$dir/seed$seed
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed "$seed" \
+    --freq "$freq" $prepack --json "$dir/$top.json" \
+    --report "$run/report.json" --log "$run/nextpnr.log" --timing-allow-fail
+python3 flow/timing.py "$run/report.json" "$run/nextpnr.log" | tee "$run/timing.txt"

@@ -1,7 +1,5 @@
 module paff_top #(
-    parameter int RANGE_X       = 8,
-    parameter int RANGE_FRAME_Y = 8,
-    parameter int RANGE_FIELD_Y = 4
+    parameter int SEARCH_RELEASE = 2
 ) (
     input  logic        clk_25m,
     input  logic        reset_n,
@@ -46,6 +44,15 @@ module paff_top #(
     output logic        usb_wr_n,
     output logic        usb_oe_n
 );
+
+    // search range of the release
+    localparam int RANGE_X       = 8;
+    localparam int RANGE_FIELD_Y = SEARCH_RELEASE == 1 ? 4 : 6;
+    localparam int RANGE_FRAME_Y = 2 * RANGE_FIELD_Y;
+
+    if (SEARCH_RELEASE != 1 && SEARCH_RELEASE != 2) begin : release_check
+        $error("SEARCH_RELEASE must be 1 or 2");
+    end
 
     // clocks and resets
     logic        memory_clk;
@@ -510,7 +517,7 @@ module paff_top #(
     );
 
     paff_host #(
-        .VERSION (RANGE_FRAME_Y > 8 ? 32'h0002_0000 : 32'h0001_0000)
+        .VERSION ({16'd2, 12'd0, 4'(SEARCH_RELEASE)})
     ) host (
         .core_clk               (core_clk),
         .core_rst_n             (host_core_rst_n),

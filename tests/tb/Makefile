@@ -14,6 +14,16 @@ MODEL_BUILD := $(OUT)/model
 MODEL_LIBRARY := $(MODEL_BUILD)/libpaffmodel.a
 DESIGN_LIST ?= rtl/board.f
 
+# search range of the design, R2 unless the caller asks for R1
+RANGE ?= R2
+ifeq ($(RANGE),R2)
+SEARCH_RELEASE = 2
+else ifeq ($(RANGE),R1)
+SEARCH_RELEASE = 1
+else
+$(error RANGE must be R1 or R2)
+endif
+
 SOURCES = main.cpp bench.cpp sdram_model.cpp host.cpp video_source.cpp pictures.cpp checker.cpp \
           selftests.cpp cases.cpp $(sort $(wildcard cases_*.cpp))
 HEADERS = $(wildcard *.h)
@@ -27,7 +37,7 @@ VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --ti
 # top name, output directory, extra sources
 define verilate
 	cd $(ROOT) && MAKEFLAGS= verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o tb \
-		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -DTB_ROOT='\"$(ROOT)\"' -I$(HERE) -I$(ROOT)/model" \
+		-CFLAGS "-std=c++17 -O2 -DTB_TOP=V$(1) -DTB_TOP_HEADER='\"V$(1).h\"' -DTB_ROOT='\"$(ROOT)\"' -DTB_SEARCH_RELEASE=$(SEARCH_RELEASE) -I$(HERE) -I$(ROOT)/model" \
 		-LDFLAGS "$(MODEL_LIBRARY)" \
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
@@ -46,13 +56,13 @@ $(OUT)/standin/tb: $(SOURCES) $(HEADERS) standin_top.sv $(MODEL_LIBRARY)
 # the design build is allowed to fail: its cases are then reported as not run
 $(OUT)/device/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
 	@mkdir -p $(OUT)/device && rm -f $(OUT)/device/tb
-	-$(call verilate,paff_top,$(OUT)/device,-f $(DESIGN_LIST)) > $(OUT)/device/build.log 2>&1; \
+	-$(call verilate,paff_top,$(OUT)/device,-GSEARCH_RELEASE=$(SEARCH_RELEASE) -f $(DESIGN_LIST)) > $(OUT)/device/build.log 2>&1; \
 		tail -5 $(OUT)/device/build.log
 
 # the silicon cell variant: latch-based clock gates and divided clocks
 $(OUT)/silicon/tb: $(SOURCES) $(HEADERS) $(MODEL_LIBRARY) FORCE
 	@mkdir -p $(OUT)/silicon && rm -f $(OUT)/silicon/tb
-	-$(call verilate,paff_top,$(OUT)/silicon,-f rtl/silicon.f) > $(OUT)/silicon/build.log 2>&1; \
+	-$(call verilate,paff_top,$(OUT)/silicon,-GSEARCH_RELEASE=$(SEARCH_RELEASE) -f rtl/silicon.f) > $(OUT)/silicon/build.log 2>&1; \
 		tail -5 $(OUT)/silicon/build.log
 
 FORCE:

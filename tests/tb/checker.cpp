@@ -56,7 +56,7 @@ bool parse_record(const std::vector<uint8_t>& payload, DeviceRecord& record, std
 Checker::Checker(Bench& bench, const PictureStore* stores[3]) : bench_(bench) {
     for (int c = 0; c < 3; ++c) {
         stores_[c] = stores[c];
-        channels_[c].lane.reset(new paff::Lane(c));
+        channels_[c].lane.reset(new paff::Lane(c, search_ranges()));
         channels_[c].sets.push_back(paff::Settings{});
     }
 }

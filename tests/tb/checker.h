@@ -7,6 +7,20 @@
 #include <memory>
 #include <vector>
 
+// the search range of the design under test, from the build
+#ifndef TB_SEARCH_RELEASE
+#error "TB_SEARCH_RELEASE must name the design's search release (1 or 2)"
+#endif
+constexpr int SEARCH_RELEASE = TB_SEARCH_RELEASE;
+static_assert(SEARCH_RELEASE == 1 || SEARCH_RELEASE == 2, "search release is 1 or 2");
+
+constexpr paff::Ranges search_ranges(int release = SEARCH_RELEASE) {
+    paff::Ranges ranges;
+    ranges.field_y = release == 1 ? 4 : 6;
+    ranges.frame_y = 2 * ranges.field_y;
+    return ranges;
+}
+
 struct DeviceRecord {
     uint8_t channel = 0;
     bool field_pair = false;

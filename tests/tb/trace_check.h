@@ -14,8 +14,8 @@ constexpr unsigned TRACE_DEPTH = 6144;
 constexpr unsigned TRACE_ARMED = 1, TRACE_TRIGGERED = 2, TRACE_FULL = 4, TRACE_UPLOADING = 8;
 constexpr int TRIGGER_AT_ONCE = 0, TRIGGER_PICTURE_START = 1, TRIGGER_SOURCE_LOSS = 2, TRIGGER_REGION = 3;
 
-// search steps of one region in release 1, 2 (2 RANGE_FIELD_Y + 1)
-constexpr unsigned SEARCH_STEPS = 18;
+// search steps of one region, 2 (2 RANGE_FIELD_Y + 1)
+constexpr unsigned SEARCH_STEPS = unsigned(2 * (2 * search_ranges().field_y + 1));
 
 struct TraceSample {
     std::array<uint8_t, 9> bytes{};
