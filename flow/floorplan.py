@@ -3,8 +3,9 @@ import sys
 
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
 
-# video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44
-bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47)}
+# video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44;
+# the SDRAM controller next to its pins on the right edge
+bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47), "memory_control": (100, 40, 125, 93)}
 for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
@@ -15,6 +16,14 @@ for region, (x0, y0, x1, y1) in bounds.items():
 # region for the SDRAM controller, PHY and arbiter at the pins lengthened the
 # paths to the requesters next to the lanes (runs/pnr-5.md).
 regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "channels[2].port.": "port2"}
+
+# The controller's reset synchronizer, its drain request synchronizer and its drained flag are
+# drawn towards the reset controller in the opposite corner, and were placed up to 108 columns
+# from the controller, which the controller reset (8.55 ns net) and the drained flag's enable
+# (5.75 ns) then crossed within one memory cycle (runs/pnr-11.md). They are held next to the
+# controller, so only the reset controller's own crossings and the memory reset span the die.
+regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain_sync.": "memory_control",
+                "memory.controller.drained": "memory_control"})
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
 # and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
