@@ -24,9 +24,11 @@ regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "chan
 # controller, so only the reset controller's own crossings and the memory reset span the die.
 regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain_sync.": "memory_control",
                 "memory.controller.drained": "memory_control"})
-# The memory-domain register that holds the popped capture FIFO word feeds the capture writer
-# and stays free as well.
-excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
+# The register that holds the popped capture FIFO word stays in its port's region, because it
+# shares the pop enable with the FIFO's read pointer there. Left free it was placed up to 60
+# columns from the port, and the enable of port 2, which goes from the FIFO's empty flag
+# through the capture writer and back, missed the memory clock (runs/pnr-11.md).
+excluded = (".capture_fifo.", ".fifo_head")
 
 
 def region_of(name):
