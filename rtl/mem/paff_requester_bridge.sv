@@ -235,8 +235,21 @@ module paff_requester_bridge #(
         assign data_pop = !data_empty && (!data_loaded || read_data_ready);
         assign read_data_valid = data_loaded;
 
-        always_ff @(posedge core_clk or negedge core_rst_n)
-            if (!core_rst_n)
+        // The head word is dropped with the fifo on a memory reset. Kept, it was taken as the
+        // first word of the lane's next burst, and every later burst then ran one word late.
+        logic memory_side_seen_n;
+        logic head_rst_n;
+
+        cell_reset_sync head_reset_sync (
+            .clk         (core_clk),
+            .async_rst_n (memory_rst_n),
+            .rst_n       (memory_side_seen_n)
+        );
+
+        assign head_rst_n = core_rst_n & memory_side_seen_n;
+
+        always_ff @(posedge core_clk or negedge head_rst_n)
+            if (!head_rst_n)
                 data_loaded <= 1'b0;
             else if (data_pop)
                 data_loaded <= 1'b1;
