@@ -283,3 +283,34 @@ TEST(second_release_ranges) {
     CHECK(detail.inter_cost[U] > 1000);
     CHECK(detail.inter_cost[B] > 1000);
 }
+
+TEST(vector_cost_corners) {
+    const paff::Ranges ranges[2] = {r1, {8, 12, 6}};
+    for (const paff::Ranges& range : ranges) {
+        const int reach = range.x + range.frame_y;
+        const int y = 32;
+        const int x = 24;
+        std::array<paff::Vector, 4> predictors{};
+        predictors[U] = {8, range.frame_y, 0};
+
+        // U of region (3, 2) matches only at the corner opposite its predictor
+        paff::Decimated reference = flat_decimated(128, 96, 168);
+        paff::Decimated current = flat_decimated(128, 96, 168);
+        for (int i = 0; i < 8; ++i)
+            for (int j = 0; j < 8; ++j) {
+                put(current, y + i, x + j, 0);
+                put(reference, y - range.frame_y + i, x - 8 + j, 0);
+            }
+        paff::RegionDetail detail = paff::analyze_region(current, &reference, 3, 2, range, 255, predictors);
+        check_vector(detail.winner[U], -8, -range.frame_y, 0);
+        CHECK_EQ(detail.inter_cost[U], 255 * 2 * reach);
+
+        // a SAD one lambda below that vector cost at the predictor wins instead
+        const int sad = 255 * (2 * reach - 1);
+        for (int index = 0; index < 64; ++index)
+            put(reference, y + range.frame_y + index / 8, x + 8 + index % 8, sad / 64 + (index < sad % 64));
+        detail = paff::analyze_region(current, &reference, 3, 2, range, 255, predictors);
+        check_vector(detail.winner[U], 8, range.frame_y, 0);
+        CHECK_EQ(detail.inter_cost[U], sad);
+    }
+}

@@ -29,8 +29,12 @@ PYTHON
     if make -s -C "$copy/tests/unit/lane" BUILD="$copy/build" $test > "$copy/test.log" 2>&1; then
         echo "planted: $name was not caught"
         status=1
+    elif ! grep -qE '^FAIL|differ: byte' "$copy/test.log"; then
+        # a copy that does not build or crashes is no catch
+        echo "planted: $name stopped without a test verdict, see $copy/test.log"
+        status=1
     else
-        echo "planted: $name caught ($(grep -m1 'FAIL' "$copy/test.log"))"
+        echo "planted: $name caught ($(grep -m1 -E '^FAIL|differ: byte' "$copy/test.log"))"
     fi
 }
 

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/search/unit
 CELLS ?= board
 CELL_LIST ?= rtl/cells/$(CELLS).f
-RANGE ?= R1
+RANGE ?= R2
 JOBS ?= 3
 
 ifeq ($(RANGE),R1)
@@ -48,7 +48,8 @@ CASES_R1 = \
 	"--width 128 --height 32 --content flat --seed 6 --lambda 3" \
 	"--width 192 --height 48 --content ramp --seed 7 --lambda 1" \
 	"--width 128 --height 32 --content shifted --seed 8 --lambda 255 --stall 60 --latency 200 --gaps" \
-	"--width 128 --height 80 --content shifted --seed 9 --pictures 4"
+	"--width 128 --height 80 --content shifted --seed 9 --pictures 4" \
+	"--width 128 --height 80 --content extreme --seed 10 --lambda 255 --pictures 4"
 CASES_R2 = $(CASES_R1)
 
 run: $(BENCH)
@@ -60,10 +61,11 @@ run: $(BENCH)
 # four-state run in Icarus, both cell variants
 reset:
 	@set -e; mkdir -p $(BUILD)/icarus; for cells in board silicon; do \
-		cd $(ROOT) && iverilog -g2012 -s tb_search_reset -o $(BUILD)/icarus/reset-$$cells.vvp \
+		cd $(ROOT) && iverilog -g2012 -s tb_search_reset -Ptb_search_reset.RANGE_FIELD_Y=$(FIELD_Y) \
+			-o $(BUILD)/icarus/reset-$$cells-$(RANGE).vvp \
 			-f rtl/cells/$$cells.f $(SEARCH_SOURCES) tests/unit/search/tb_search_reset.sv; \
-		vvp -n $(BUILD)/icarus/reset-$$cells.vvp | tee $(BUILD)/icarus/reset-$$cells.log; \
-		grep -q "tb_search_reset: PASS" $(BUILD)/icarus/reset-$$cells.log; \
+		vvp -n $(BUILD)/icarus/reset-$$cells-$(RANGE).vvp | tee $(BUILD)/icarus/reset-$$cells-$(RANGE).log; \
+		grep -q "tb_search_reset: PASS" $(BUILD)/icarus/reset-$$cells-$(RANGE).log; \
 	done
 
 # both cell variants, both ranges

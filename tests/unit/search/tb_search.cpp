@@ -7,6 +7,7 @@
 #include <memory>
 #include <random>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vpaff_search.h"
@@ -51,6 +52,19 @@ uint8_t& pixel(paff::Decimated& picture, int row, int column) {
     return picture.pixels[size_t(row) * picture.width + column];
 }
 
+// corner cases of the vector cost at lambda 255, upper frame blocks only
+constexpr int frame_range_y = 2 * RANGE_FIELD_Y;
+constexpr int corner_distance = 8 + frame_range_y;  // distance of a range corner from (0, 0)
+constexpr int far_band = 1;
+constexpr int far_region = 2;
+constexpr int near_band = 3;
+constexpr int near_region = 10;
+
+void fill_block(paff::Decimated& picture, int row, int column, uint8_t value) {
+    for (int i = 0; i < 8; ++i)
+        for (int j = 0; j < 8; ++j) pixel(picture, row + i, column + j) = value;
+}
+
 // the test content: independent noise, textured pictures moved by a few
 // rows and columns with each field moved on its own, flat pictures where every
 // candidate ties, and smooth ramps where many do
@@ -91,6 +105,29 @@ Pair make_pair(const Options& options, int picture, std::mt19937& random) {
                 pixel(pair.reference, y, x) = uint8_t((x / 4 + 3 * (y / 8)) & 0xff);
                 pixel(pair.current, y, x) = uint8_t(((x + 2) / 4 + 3 * ((y + 5) / 8)) & 0xff);
             }
+    } else if (options.content == "extreme") {
+        // the region before each case moves its U block to one corner of the range, so the case's
+        // predictor is there, and the case's own block matches exactly only at the opposite corner
+        int sign = picture % 2 ? -1 : 1;
+        std::fill(pair.reference.pixels.begin(), pair.reference.pixels.end(), 168);
+        std::fill(pair.current.pixels.begin(), pair.current.pixels.end(), 168);
+        for (auto [band, region] : {std::pair{far_band, far_region}, std::pair{near_band, near_region}}) {
+            int y = 16 * band;
+            int x = 8 * region;
+            fill_block(pair.current, y, x - 8, 255);
+            fill_block(pair.reference, y + sign * frame_range_y, x - 8 + 8 * sign, 255);
+            fill_block(pair.current, y, x, 0);
+            fill_block(pair.reference, y - sign * frame_range_y, x - 8 * sign, 0);
+        }
+
+        // near case: the predictor's own candidate costs one lambda less than the far corner. Its
+        // pixels stay darker than the background and far from 255, because with the corners mirrored
+        // the region before reaches this block too.
+        int y = 16 * near_band + sign * frame_range_y;
+        int x = 8 * near_region + 8 * sign;
+        int sad = 255 * (2 * corner_distance - 1);
+        for (int index = 0; index < 64; ++index)
+            pixel(pair.reference, y + index / 8, x + index % 8) = uint8_t(sad / 64 + (index < sad % 64));
     } else {
         std::fprintf(stderr, "tb_search: unknown content %s\n", options.content.c_str());
         std::exit(2);
@@ -192,6 +229,8 @@ private:
                 predictors = expected[by * regions_per_band + rx].winner;
             }
         }
+
+        if (options_.content == "extreme" && !check_corners(expected, regions_per_band, picture)) return false;
 
         if (!dut_->idle) return fail("not idle before start");
         dut_->start = 1;
@@ -305,6 +344,36 @@ private:
         return true;
     }
 
+    // the model must see the corner cases as built, or the device comparison proves nothing about them
+    bool check_corners(const std::vector<paff::RegionDetail>& expected, int regions_per_band, int picture) {
+        int sign = picture % 2 ? -1 : 1;
+        int dx = 8 * sign;
+        int dy = frame_range_y * sign;
+        struct Want {
+            int band, region, dx, dy, cost;
+        };
+        const Want wants[4] = {
+            {far_band, far_region - 1, dx, dy, 255 * corner_distance},
+            {far_band, far_region, -dx, -dy, 255 * 2 * corner_distance},
+            {near_band, near_region - 1, dx, dy, 255 * corner_distance},
+            {near_band, near_region, dx, dy, 255 * (2 * corner_distance - 1)},
+        };
+        for (const Want& want : wants) {
+            const paff::RegionDetail& model = expected[want.band * regions_per_band + want.region];
+            if (model.winner[0].dx != want.dx || model.winner[0].dy != want.dy || model.inter_cost[0] != want.cost) {
+                std::printf("tb_search: region (%d, %d) U: model %u (%d, %d), content built for %d (%d, %d)\n",
+                            want.region, want.band, unsigned(model.inter_cost[0]), model.winner[0].dx,
+                            model.winner[0].dy, want.cost, want.dx, want.dy);
+                return fail("corner content misses its case in the model");
+            }
+        }
+        std::printf("tb_search: picture %d corners, U of (%d, %d) takes (%d, %d) at distance %d and cost %d, "
+                    "U of (%d, %d) keeps (%d, %d) at cost %d against %d at (%d, %d)\n",
+                    picture, far_region, far_band, -dx, -dy, 2 * corner_distance, 255 * 2 * corner_distance, near_region, near_band,
+                    dx, dy, 255 * (2 * corner_distance - 1), 255 * 2 * corner_distance, -dx, -dy);
+        return true;
+    }
+
     bool check(const paff::RegionDetail& model, int index, int regions_per_band, uint64_t cost, uint64_t vector) {
         static const char* names[4] = {"U", "L", "T", "B"};
         bool good = true;
@@ -372,6 +441,10 @@ int main(int argc, char** argv) {
     }
     if (options.width % 64 || options.width < 128 || options.height % 16 || options.height < 32) {
         std::fprintf(stderr, "tb_search: picture must be at least 128 x 32 in steps of 64 x 16\n");
+        return 2;
+    }
+    if (options.content == "extreme" && (options.height < 80 || options.lambda != 255)) {
+        std::fprintf(stderr, "tb_search: extreme content needs a height of 80 or more and lambda 255\n");
         return 2;
     }
     Bench bench(options);

@@ -2,7 +2,9 @@
 
 // four-state check: no unknown control output after reset, nor after a start
 // while the reference reader and the region stream stay silent
-module tb_search_reset;
+module tb_search_reset #(
+    parameter int RANGE_FIELD_Y = 6
+);
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -23,7 +25,7 @@ module tb_search_reset;
 
     always #10 clk = !clk;
 
-    paff_search dut (
+    paff_search #(.RANGE_FRAME_Y(2 * RANGE_FIELD_Y), .RANGE_FIELD_Y(RANGE_FIELD_Y)) dut (
         .clk,
         .rst_n,
         .start,
