@@ -18,10 +18,10 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units unit-lane unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
+.PHONY: test docs checks cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
 
 # continuous integration, the longest targets first
-test: synth tb-build tb pack unit-memory unit-lane fourstate docs checks lint cells units model-test cases pins faults
+test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units model-test cases pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst
@@ -33,6 +33,10 @@ units: unit-lane unit-search unit-host unit-memory
 
 unit-lane: model-test
 	$(MAKE) -C tests/unit/lane all
+
+# the first release's range, kept building
+unit-lane-r1: model-test
+	$(MAKE) -C tests/unit/lane all RANGE=R1
 
 unit-search: model-test
 	$(MAKE) -C tests/unit/search run
@@ -61,6 +65,14 @@ tb-build:
 
 tb: cases tb-build
 	$(MAKE) -C tests/tb BUILD=$(abspath $(BUILD))/tb run-built
+
+# the first release's range on the device testbench: a case that passes, and an R2-only
+# case that must fail against the model at R2
+tb-r1: cases
+	$(MAKE) -C tests/tb RANGE=R1 BUILD=$(abspath $(BUILD))/r1/tb CASES=$(abspath $(BUILD))/cases BUILD_JOBS=4 \
+		one CASE=generated_vertical_256x64
+	$(MAKE) -C tests/tb RANGE=R1 BUILD=$(abspath $(BUILD))/r1/tb CASES=$(abspath $(BUILD))/cases BUILD_JOBS=4 \
+		one CASE=generated_r2_fields_256x64 EXPECT=mismatch
 
 synth:
 	mkdir -p $(BUILD)/synth
@@ -110,6 +122,11 @@ coverage: cases
 
 full: cases
 	sh tests/full/run.sh $(BUILD)/full
+
+# growth of each lane's search unit from R1 to R2, both synthesized and placed on the committed seed
+growth:
+	python3 tools/growth.py --r1-netlist build/r1/synth/paff_top.json --r1-placed build/r1/pnr/seed$(SEED)/routed.json \
+		--r2-netlist build/synth/paff_top.json --r2-placed build/pnr/seed$(SEED)/routed.json
 
 # the committed seed's routed configuration, packed
 bitstream:

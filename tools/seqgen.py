@@ -5,13 +5,21 @@ import argparse
 import pathlib
 import subprocess
 import sys
+import tempfile
 
 import numpy as np
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 SHORT_PIXELS = 65536
-SCENES = {"static": (0, 0), "vertical": (1, 1), "pan": (1, 2), "cut": (2, 2), "edges": (1, 1)}
+TESTBENCH_KEYS = ("range", "decision", "clamp")
+SCENES = {"static": (0, 0), "vertical": (1, 1), "pan": (1, 2), "cut": (2, 2), "edges": (1, 1), "diagonal": (2, 2),
+          "fields": (2, 2)}
+
+# captured lines a picture that the R1 frame search (+/-8 decimated frame rows) cannot follow and R2 (+/-12) can
+R2_ONLY_LINES = (18, 24)
+# captured columns a field time within the horizontal range of both builds (+/-8 decimated columns a picture)
+COLUMNS_PER_FIELD = 8
 
 
 class CaseError(Exception):
@@ -19,7 +27,8 @@ class CaseError(Exception):
 
 
 def read_case(path):
-    case = {"name": path.stem, "seed": 1, "events": [], "settings": False}
+    case = {"name": path.stem, "seed": 1, "events": [], "settings": False, "range": None, "decisions": {},
+            "clamps": set()}
     for number, text in enumerate(path.read_text().splitlines(), 1):
         words = text.split("#", 1)[0].split()
         if not words:
@@ -82,12 +91,29 @@ def read_case(path):
             else:
                 picture, field, line = integers(3, 0, 100000)
                 case["events"].append(("return", picture, field, line, None))
+        elif key == "range":
+            if values != ["R2"]:
+                raise CaseError(f"{where}: range takes R2")
+            case["range"] = "R2"
+        elif key == "decision":
+            if len(values) != 2 or values[0] not in ("R1", "R2") or values[1] not in ("frame", "field"):
+                raise CaseError(f"{where}: decision takes R1|R2 frame|field")
+            case["decisions"][values[0]] = values[1]
+        elif key == "clamp":
+            if not values or any(value not in ("first", "last") for value in values):
+                raise CaseError(f"{where}: clamp takes first, last or both")
+            case["clamps"].update(values)
         else:
             raise CaseError(f"{where}: unknown key '{key}'")
 
     for key in ("width", "pictures", "scene"):
         if key not in case:
             raise CaseError(f"{path}: no {'size' if key == 'width' else key} line")
+
+    if case["range"]:
+        check_r2_motion(case, path)
+    elif case["clamps"]:
+        raise CaseError(f"{path}: clamp needs range R2")
 
     field_lines = case["height"] // 2
     previous = -1
@@ -102,6 +128,23 @@ def read_case(path):
             raise CaseError(f"{path}: source events out of order")
         previous = position(case, picture, field, line)
     return case
+
+
+# an R2-only sequence moves 18 to 24 captured lines a picture, 9 to 12 decimated frame rows, and stays within
+# the horizontal range
+def check_r2_motion(case, path):
+    name, parameters = case["scene"]
+    if name in ("vertical", "edges", "diagonal"):
+        lines = 2 * abs(parameters[0])
+    elif name == "fields":
+        lines = abs(parameters[0])
+    else:
+        raise CaseError(f"{path}: range R2 needs vertical motion, scene {name} has none")
+    low, high = R2_ONLY_LINES
+    if not low <= lines <= high:
+        raise CaseError(f"{path}: range R2 needs {low} to {high} captured lines a picture, scene {name} moves {lines}")
+    if name == "diagonal" and abs(parameters[1]) > COLUMNS_PER_FIELD:
+        raise CaseError(f"{path}: range R2 keeps within {COLUMNS_PER_FIELD} columns a field time")
 
 
 # each field takes one slot for its VSYNC, one per active line and one for the blanking after its last line
@@ -220,6 +263,11 @@ def render(case):
             image, down, right = first, 0, 0
             if name in ("vertical", "edges"):
                 down = parameters[0] * time
+            elif name == "diagonal":
+                down, right = parameters[0] * time, parameters[1] * time
+            elif name == "fields":
+                # both fields of a picture from one instant, field 2 displaced against field 1
+                down = parameters[0] * picture + parameters[1] * field
             elif name == "pan":
                 acceleration = parameters[1] if len(parameters) > 1 else 0
                 right = parameters[0] * time + acceleration * time * (time - 1) // 2
@@ -231,7 +279,18 @@ def render(case):
         yield frame
 
 
-def generate(case_path, out_root, model=None):
+# the case file without the testbench keys, which the model's reader does not take, on the same line numbers
+def model_copy(case_path, folder):
+    kept = []
+    for line in case_path.read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        kept.append("" if words and words[0] in TESTBENCH_KEYS else line)
+    copy = folder / case_path.name
+    copy.write_text("\n".join(kept) + "\n")
+    return copy
+
+
+def generate(case_path, out_root, model=None, release=2):
     case = read_case(case_path)
     if case["scene"][0] == "cut":
         cut_picture, cut_field = case["scene"][1]
@@ -251,9 +310,13 @@ def generate(case_path, out_root, model=None):
 
     summary = f"{case['name']}: {case['pictures']} pictures, {len(records)} recorded"
     if model:
-        result = subprocess.run([model, "--case", str(case_path), "--pictures", str(directory),
-                                 "--out", str(directory / "expected.records")],
-                                capture_output=True, text=True)
+        # an R2-only case is modelled at R2 whatever the release asked for
+        with tempfile.TemporaryDirectory() as scratch:
+            copy = model_copy(case_path, pathlib.Path(scratch))
+            result = subprocess.run([model, "--case", str(copy), "--pictures", str(directory),
+                                     "--release", "2" if case["range"] else str(release),
+                                     "--out", str(directory / "expected.records")],
+                                    capture_output=True, text=True)
         if result.returncode:
             raise CaseError(f"{case['name']}: {model} failed: {result.stderr.strip()}")
         summary = result.stdout.strip()
@@ -268,6 +331,8 @@ def main():
     choice.add_argument("--all", action="store_true", help="every case in tests/cases")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="one directory per case is made here")
     parser.add_argument("--model", help="paff_model binary, writes expected.records next to the pictures")
+    parser.add_argument("--release", type=int, choices=(1, 2), default=2,
+                        help="search range of the expected records (2), R2-only cases always 2")
     arguments = parser.parse_args()
 
     paths = arguments.case or sorted(CASES.glob("*.case"))
@@ -280,7 +345,7 @@ def main():
                 case = read_case(path)
                 if case["width"] * case["height"] > SHORT_PIXELS:
                     continue
-            generate(path, arguments.out, arguments.model)
+            generate(path, arguments.out, arguments.model, arguments.release)
     except (CaseError, OSError) as error:
         print(f"seqgen: {error}", file=sys.stderr)
         return 1

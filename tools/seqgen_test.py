@@ -72,6 +72,63 @@ class RecordedPictures(unittest.TestCase):
                 case_from(text)
 
 
+class RangeKeys(unittest.TestCase):
+    def test_keys_are_read(self):
+        case = case_from("size 256 64\npictures 4\nscene fields 22 3\nrange R2\ndecision R1 frame\n"
+                         "decision R2 field\nclamp first\nclamp last\n")
+        self.assertEqual(case["range"], "R2")
+        self.assertEqual(case["decisions"], {"R1": "frame", "R2": "field"})
+        self.assertEqual(case["clamps"], {"first", "last"})
+        self.assertIsNone(case_from(HEAD)["range"])
+
+    def test_r2_motion_limits(self):
+        for scene in ("vertical 9", "vertical -12", "edges 10", "diagonal -11 8", "fields 18 3", "fields -24 1"):
+            case_from(f"size 256 64\npictures 4\nscene {scene}\nrange R2\n")
+        for scene in ("vertical 8", "vertical -13", "edges 4", "diagonal 10 9", "diagonal 3 8", "fields 17 3",
+                      "fields 25 0", "static", "pan 8", "cut 1 2"):
+            with self.assertRaises(seqgen.CaseError, msg=scene):
+                case_from(f"size 256 64\npictures 4\nscene {scene}\nrange R2\n")
+
+    def test_bad_keys(self):
+        vertical = "size 256 64\npictures 4\nscene vertical 10\n"
+        for text in (vertical + "range R1\n",
+                     vertical + "range\n",
+                     HEAD + "decision R3 field\n",
+                     HEAD + "decision R2 pair\n",
+                     HEAD + "decision R2\n",
+                     HEAD + "clamp middle\n",
+                     HEAD + "clamp\n",
+                     vertical + "clamp first\n"):
+            with self.assertRaises(seqgen.CaseError, msg=text):
+                case_from(text)
+
+    def test_model_copy_drops_the_testbench_keys(self):
+        path = seqgen.CASES / "r2_fields_256x64.case"
+        out = pathlib.Path(SCRATCH.name) / "copy"
+        out.mkdir(exist_ok=True)
+        copy = seqgen.model_copy(path, out)
+        original, kept = path.read_text().splitlines(), copy.read_text().splitlines()
+        self.assertEqual(len(kept), len(original))
+        self.assertEqual([line.split()[0] for line in kept if line and not line.startswith("#")],
+                         ["size", "pictures", "scene", "seed"])
+        self.assertEqual(copy.name, path.name)
+
+    def test_committed_r2_cases(self):
+        paths = sorted(seqgen.CASES.glob("r2_*.case"))
+        self.assertGreaterEqual(len(paths), 8)
+        scenes = set()
+        for path in paths:
+            case = seqgen.read_case(path)
+            self.assertEqual(case["range"], "R2", msg=path.name)
+            self.assertLessEqual(case["width"] * case["height"], seqgen.SHORT_PIXELS, msg=path.name)
+            scenes.add(case["scene"][0])
+            if case["scene"][0] == "fields":
+                self.assertEqual(case["decisions"], {"R1": "frame", "R2": "field"}, msg=path.name)
+            if case["scene"][0] == "edges":
+                self.assertTrue(case["clamps"], msg=path.name)
+        self.assertEqual(scenes, {"vertical", "diagonal", "fields", "edges"})
+
+
 class Rendering(unittest.TestCase):
     def frames(self, scene, pictures=3):
         case = case_from(f"size 256 64\npictures {pictures}\nscene {scene}\nseed 5\n")
@@ -100,6 +157,23 @@ class Rendering(unittest.TestCase):
         self.assertTrue((frames[1][0::2] == frames[0][0::2]).all())
         self.assertFalse((frames[1][1::2] == frames[0][1::2]).all())
         self.assertTrue((frames[2] != frames[0]).any())
+
+    def test_diagonal_moves_both_ways_once_per_field(self):
+        first, second = self.frames("diagonal 11 -6", 2)
+        # field 2 is 11 rows down and 6 columns left of field 1, the next picture twice that
+        self.assertTrue((first[11::2, :-6] == first[0:-11:2, 6:]).all())
+        self.assertTrue((second[22:, :-12] == first[:-22, 12:]).all())
+        self.assertFalse((second == first).all())
+
+    def test_fields_move_once_per_picture(self):
+        first, second = self.frames("fields 22 3", 2)
+        self.assertTrue((second[22:] == first[:-22]).all())
+        # field 2 shows the row 3 lines above its own, field 1 its own row
+        (offset,) = self.frames("fields 0 3", 1)
+        (still,) = self.frames("static", 1)
+        self.assertTrue((offset[0::2] == still[0::2]).all())
+        self.assertTrue((offset[5::2] == still[2:-3:2]).all())
+        self.assertFalse((offset[1::2] == still[1::2]).all())
 
     def test_edges_rows_differ(self):
         (frame,) = self.frames("edges 3", 1)

@@ -7,6 +7,11 @@ SMOKE_CASE ?= generated_static_256x64
 SILICON_CASES ?= generated_static_256x64
 CASES ?= $(BUILD)/../cases
 
+# an empty BUILD would put every output, and the rm -rf of the results, at the root
+ifeq ($(strip $(BUILD)),)
+$(error BUILD must name a folder)
+endif
+
 ROOT := $(abspath ../..)
 HERE := $(abspath .)
 OUT := $(abspath $(BUILD))
@@ -42,7 +47,7 @@ define verilate
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
 
-.PHONY: all selftest device build run run-built smoke clean
+.PHONY: all selftest device build run run-built one smoke clean
 
 all: run
 
@@ -99,6 +104,30 @@ run-built:
 		 else echo "case silicon_$$name: failed (not run, the silicon variant did not build, see $(OUT)/silicon/build.log)" \
 			> $(OUT)/results/silicon_$$name.txt; fi; done
 	@./summary.sh $(OUT)/results
+
+# One case on this build's device testbench. With EXPECT=mismatch it passes only
+# when the case ran against the model at another range than the design's and its
+# first failure is a record that differs from the model, which an R2-only case
+# must give on an R1 build.
+CASE ?= generated_static_256x64
+EXPECT ?= pass
+one: $(OUT)/device/tb
+	@mkdir -p $(OUT)/one && rm -f $(OUT)/one/$(CASE).txt
+	@if [ -x $(OUT)/device/tb ]; then timeout $(CASE_TIMEOUT) $(OUT)/device/tb --case $(CASE) --cases $(abspath $(CASES)) \
+		> $(OUT)/one/$(CASE).txt 2>&1; \
+	 else echo "case $(CASE): failed (not run, the design did not build, see $(OUT)/device/build.log)" \
+		> $(OUT)/one/$(CASE).txt; fi; true
+	@grep -E '^  [^ ]' $(OUT)/one/$(CASE).txt | head -9; grep '^case ' $(OUT)/one/$(CASE).txt || true
+ifeq ($(EXPECT),pass)
+	@grep -q '^case $(CASE): passed' $(OUT)/one/$(CASE).txt
+else ifeq ($(EXPECT),mismatch)
+	@grep -q '^case $(CASE): failed' $(OUT)/one/$(CASE).txt && \
+		grep -q 'checked against the model at R[12], the design is built for R[12]' $(OUT)/one/$(CASE).txt && \
+		grep -m1 -E '^  [0-9.]+ us: ' $(OUT)/one/$(CASE).txt | grep -q 'the model gives' && \
+		echo "case $(CASE): records differ from the model as expected on this R$(SEARCH_RELEASE) build"
+else
+	$(error EXPECT must be pass or mismatch)
+endif
 
 # one case on a netlist: NETLIST_FILES lists the netlist and the simulation
 # models of its cells, and the top module must be paff_top

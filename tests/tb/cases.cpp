@@ -1,11 +1,16 @@
 #include "harness.h"
 
 #include <dirent.h>
+#include <fstream>
+#include <sstream>
 #include <sys/stat.h>
+#include <unistd.h>
 
 extern std::string case_directory;
 
 namespace {
+
+bool exists(const std::string& path);
 
 void settings_commit(Bench& bench) {
     Run run(bench, 256, 64, 6);
@@ -189,9 +194,18 @@ void core_reset_upload(Bench& bench) {
 
 // a sequence of the generator, on all three ports, checked against its analyzed list
 void generated(Bench& bench, const std::string& directory, const std::string& case_path) {
-    const paff::CaseFile sequence = paff::read_case(case_path);
+    const GeneratedCase generated = read_generated_case(case_path);
+    const paff::CaseFile& sequence = generated.sequence;
     const std::vector<paff::AnalyzedPicture> expected = paff::read_analyzed(directory);
+    check_model_ranges(bench, generated, directory, expected);
+
     Run run(bench, sequence.width, sequence.height, sequence.pictures);
+    if (generated.range) {
+        run.checker->use_ranges(search_ranges(generated.range));
+        if (generated.range != SEARCH_RELEASE)
+            printf("  records checked against the model at R%d, the design is built for R%d\n", generated.range,
+                   SEARCH_RELEASE);
+    }
     for (int n = 0; n < 3; ++n)
         for (int k = 0; k < sequence.pictures; ++k) run.stores[n].add(paff::read_picture(directory, sequence, k));
     for (int n = 0; n < 3; ++n) {
@@ -251,7 +265,7 @@ void generated_sources(Bench& bench) {
         const std::string case_path = std::string(TB_ROOT) + "/tests/cases/" + name + ".case";
         struct stat info;
         if (stat((directory + "/analyzed.txt").c_str(), &info) != 0 || stat(case_path.c_str(), &info) != 0) continue;
-        const paff::CaseFile sequence = paff::read_case(case_path);
+        const paff::CaseFile sequence = read_generated_case(case_path).sequence;
         const std::vector<paff::AnalyzedPicture> expected = paff::read_analyzed(directory);
 
         VideoSource source;
@@ -316,6 +330,50 @@ void checker_plant(Bench& bench) {
         bench.fail("the checker missed a planted field cost error in region 5");
     else
         bench.failures.clear();
+}
+
+// planted keys on generated cases must each fail the model's range checks
+void range_keys_plant(Bench& bench) {
+    struct Plant {
+        const char* name;
+        std::function<void(GeneratedCase&)> change;
+        const char* finding;
+    };
+    const Plant plants[] = {
+        {"r2_fields_256x64", [](GeneratedCase&) {}, nullptr},
+        {"r2_edges_256x64", [](GeneratedCase&) {}, nullptr},
+        {"static_256x64", [](GeneratedCase& planted) { planted.range = 2; }, "R1 and R2 records are equal"},
+        {"r2_fields_256x64", [](GeneratedCase& planted) { planted.decision[1] = 'f'; },
+         "the model at R1 decides frame, the case expects field pair"},
+        {"r2_vertical_384x96", [](GeneratedCase& planted) { planted.decision[2] = 'r'; },
+         "the model at R2 decides field pair, the case expects frame"},
+        {"r2_edges_384x96", [](GeneratedCase& planted) { planted.clamp_last = true; },
+         "no R2 winner of the last band"},
+    };
+    for (const Plant& plant : plants) {
+        const std::string directory = case_directory + "/" + plant.name;
+        const std::string case_path = std::string(TB_ROOT) + "/tests/cases/" + plant.name + ".case";
+        if (!exists(directory + "/analyzed.txt")) {
+            bench.fail(std::string("no generated case ") + plant.name + " in '" + case_directory + "'");
+            continue;
+        }
+        GeneratedCase generated = read_generated_case(case_path);
+        plant.change(generated);
+        std::vector<std::string> kept;
+        kept.swap(bench.failures);
+        check_model_ranges(bench, generated, directory, paff::read_analyzed(directory));
+        std::vector<std::string> found;
+        found.swap(bench.failures);
+        bench.failures = kept;
+        if (!plant.finding) {
+            for (const std::string& failure : found) bench.fail(std::string(plant.name) + " as committed: " + failure);
+            continue;
+        }
+        const bool caught = std::any_of(found.begin(), found.end(), [&plant](const std::string& failure) {
+            return failure.find(plant.finding) != std::string::npos;
+        });
+        if (!caught) bench.fail(std::string(plant.name) + ": the planted key was not caught (" + plant.finding + ")");
+    }
 }
 
 // ring cases, on channel 0 with the other sources idle
@@ -543,6 +601,7 @@ void ring_full_resume(Bench& bench) {
 CaseRegistration registrations[] = {
     Case{"self_checker_plant", true, {}, checker_plant},
     Case{"self_generated_sources", true, {}, generated_sources},
+    Case{"self_range_keys", true, {}, range_keys_plant},
     Case{"settings_commit", false, {}, settings_commit},
     Case{"stopped_clock_access", false, {}, stopped_clock_access},
     Case{"link_cut_write", false, {}, link_cut_write},
@@ -583,4 +642,126 @@ void add_generated_cases(const std::string& directory) {
                                        generated(bench, folder_path, case_path);
                                    }});
     }
+}
+
+// The model's reader takes the generator's keys only, so the testbench keys
+// are taken out here and the rest goes to it through a copy with the same line
+// numbers.
+GeneratedCase read_generated_case(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error(path + ": cannot open");
+    GeneratedCase result;
+    std::string copy, line;
+    for (int number = 1; std::getline(in, line); ++number) {
+        std::istringstream words(line.substr(0, line.find('#')));
+        std::string key, value;
+        words >> key;
+        std::vector<std::string> values;
+        while (words >> value) values.push_back(value);
+        const std::string where = path + ":" + std::to_string(number) + ": ";
+        if (key == "range") {
+            if (values.size() != 1 || values[0] != "R2") throw std::runtime_error(where + "range takes R2");
+            result.range = 2;
+        } else if (key == "decision") {
+            if (values.size() != 2 || (values[0] != "R1" && values[0] != "R2") ||
+                (values[1] != "frame" && values[1] != "field"))
+                throw std::runtime_error(where + "decision takes R1|R2 frame|field");
+            result.decision[values[0][1] - '0'] = values[1] == "field" ? 'f' : 'r';
+        } else if (key == "clamp") {
+            if (values.empty()) throw std::runtime_error(where + "clamp takes first, last or both");
+            for (const std::string& band : values) {
+                if (band == "first")
+                    result.clamp_first = true;
+                else if (band == "last")
+                    result.clamp_last = true;
+                else
+                    throw std::runtime_error(where + "clamp takes first, last or both");
+            }
+        } else {
+            copy += line;
+        }
+        copy += "\n";
+    }
+    if ((result.clamp_first || result.clamp_last) && result.range != 2)
+        throw std::runtime_error(path + ": clamp needs range R2");
+
+    const char* folder = getenv("TMPDIR");
+    std::string temporary = std::string(folder && *folder ? folder : "/tmp") + "/paff_case_XXXXXX";
+    const int descriptor = mkstemp(&temporary[0]);
+    if (descriptor < 0) throw std::runtime_error("cannot make a temporary copy of " + path);
+    const bool written = write(descriptor, copy.data(), copy.size()) == ssize_t(copy.size());
+    close(descriptor);
+    try {
+        if (!written) throw std::runtime_error("cannot write the temporary copy of " + path);
+        result.sequence = paff::read_case(temporary);
+    } catch (const std::exception& error) {
+        unlink(temporary.c_str());
+        std::string message = error.what();
+        const size_t at = message.find(temporary);
+        if (at != std::string::npos) message.replace(at, temporary.size(), path);
+        throw std::runtime_error(message);
+    }
+    unlink(temporary.c_str());
+    const std::string file = path.substr(path.find_last_of('/') + 1);
+    result.sequence.name = file.substr(0, file.rfind('.'));
+    return result;
+}
+
+// The model's records of the case's own pictures at R1 and at R2. An R2 case
+// must differ in every picture with a reference, or an R1 design would pass
+// it. Winners on rows that only R2 reaches (frame rows -12 to -9 and Hp + 8
+// to Hp + 11) carry the edge clamps into the records.
+void check_model_ranges(Bench& bench, const GeneratedCase& generated, const std::string& directory,
+                        const std::vector<paff::AnalyzedPicture>& expected) {
+    if (!generated.range && !generated.decision[1] && !generated.decision[2]) return;
+    const paff::CaseFile& sequence = generated.sequence;
+    paff::Lane lanes[2] = {paff::Lane(0, search_ranges(1)), paff::Lane(0, search_ranges(2))};
+    size_t referenced = 0, differing = 0;
+    int field_pairs[2] = {}, first_band = 0, last_band = 0;
+    for (const paff::AnalyzedPicture& entry : expected) {
+        const paff::Picture picture = paff::read_picture(directory, sequence, entry.source);
+        paff::Record records[2];
+        for (int r = 0; r < 2; ++r)
+            records[r] = lanes[r].analyze(picture, sequence.settings, entry.picture_count, entry.missed);
+        if (!records[1].reference_valid) continue;
+        ++referenced;
+        const bool differs = records[0].bytes() != records[1].bytes();
+        differing += differs;
+        if (generated.range == 2 && !differs)
+            bench.fail(text("source picture %d: the model's R1 and R2 records are equal", entry.source));
+
+        for (int r = 0; r < 2; ++r) {
+            field_pairs[r] += records[r].field_pair;
+            const char wanted = generated.decision[r + 1];
+            if (wanted && records[r].field_pair != (wanted == 'f'))
+                bench.fail(text("source picture %d: the model at R%d decides %s, the case expects %s", entry.source,
+                                r + 1, records[r].field_pair ? "field pair" : "frame",
+                                wanted == 'f' ? "field pair" : "frame"));
+        }
+
+        // blocks U, L, T, B whose winning inter cost is the block cost
+        const std::vector<paff::RegionDetail>& regions = records[1].regions;
+        const size_t per_band = size_t(records[1].width / 16);
+        for (size_t rx = 0; rx < per_band; ++rx) {
+            const paff::RegionDetail& first = regions[rx];
+            const paff::RegionDetail& last = regions[regions.size() - per_band + rx];
+            auto used = [](const paff::RegionDetail& detail, int k) {
+                return detail.inter_cost[k] <= detail.intra_cost[k];
+            };
+            first_band += first.winner[0].dy < -8 && used(first, 0);
+            last_band += last.winner[1].dy > 8 && used(last, 1);
+            for (int k = 2; k < 4; ++k) {
+                first_band += first.winner[k].dy < -4 && used(first, k);
+                last_band += last.winner[k].dy > 4 && used(last, k);
+            }
+        }
+    }
+    printf("  model records at R1 and R2 differ in %zu of %zu pictures with a reference, field pair in %d at R1 and "
+           "%d at R2, R2-only rows in %d winners of the first band and %d of the last\n",
+           differing, referenced, field_pairs[0], field_pairs[1], first_band, last_band);
+    if (referenced == 0) bench.fail("the case has no picture with a reference");
+    if (generated.clamp_first && first_band == 0)
+        bench.fail("no R2 winner of the first band reads a row that only R2 reaches");
+    if (generated.clamp_last && last_band == 0)
+        bench.fail("no R2 winner of the last band reads a row that only R2 reaches");
 }

@@ -273,15 +273,18 @@ void full_sequence(Bench& bench, const std::string& name) {
         bench.fail("not run, no generated case " + name + " in '" + case_directory + "'");
         return;
     }
-    const paff::CaseFile sequence = paff::read_case(case_path);
+    const GeneratedCase generated = read_generated_case(case_path);
+    const paff::CaseFile& sequence = generated.sequence;
     const std::vector<paff::AnalyzedPicture> expected = paff::read_analyzed(directory);
     if (sequence.width != 1920 || sequence.height != 1080) {
         bench.fail(text("%s is %d x %d, not full size", name.c_str(), sequence.width, sequence.height));
         return;
     }
+    check_model_ranges(bench, generated, directory, expected);
 
     FullRun full(bench, sequence.pictures);
     Run& run = full.run;
+    if (generated.range) run.checker->use_ranges(search_ranges(generated.range));
     for (int n = 0; n < 3; ++n)
         for (int k = 0; k < sequence.pictures; ++k) run.stores[n].add(paff::read_picture(directory, sequence, k));
     for (int n = 0; n < 3; ++n) {

@@ -61,6 +61,10 @@ Checker::Checker(Bench& bench, const PictureStore* stores[3]) : bench_(bench) {
     }
 }
 
+void Checker::use_ranges(const paff::Ranges& ranges) {
+    for (int c = 0; c < 3; ++c) channels_[c].lane.reset(new paff::Lane(c, ranges));
+}
+
 void Checker::commit(int channel, const paff::Settings& settings) {
     Channel& state = channels_[size_t(channel)];
     paff::Settings set = settings;

@@ -54,6 +54,8 @@ class Checker {
 public:
     Checker(Bench& bench, const PictureStore* stores[3]);
 
+    // before the first record only
+    void use_ranges(const paff::Ranges& ranges);
     void on_packet(const DevicePacket& packet);
     void memory_or_core_reset(Time when);
     void rings_emptied();

@@ -39,6 +39,9 @@ constexpr uint16_t LINK_STATUS = 0x0400;
 
 constexpr int PIXEL0 = 1, MEMORY = 8, CORE = 16, FIFO = 32;
 
+// search cycles of one region in the design's build, 48 (2 RANGE_FIELD_Y + 1)
+constexpr int REGION_CYCLES = 48 * (2 * search_ranges().field_y + 1);
+
 inline uint16_t channel_register(int channel, uint16_t offset) {
     return uint16_t(0x0100 + 0x40 * channel + offset);
 }
@@ -65,7 +68,7 @@ public:
         VideoFormat format;
         format.width = width;
         format.height = height;
-        const double lane = regions * 432 * 20e3 * 1.5;
+        const double lane = regions * REGION_CYCLES * 20e3 * 1.5;
         const double line = format.line_length() * 1e6 / 74.25;
         format.field_blank = std::max(6, int(std::ceil(lane / (2 * line))) - height / 2);
         for (int n = 0; n < 3; ++n) {
@@ -365,3 +368,16 @@ inline void expect_record(Bench& bench, const MatchedRecord* record, int source,
         bench.fail(text("record %s is source %d count %u missed %u, expected %d %u %u", what, record->source,
                         record->picture_count, record->missed, source, count, missed));
 }
+
+// a generator case file with the testbench's own keys, which the model's reader does not take
+struct GeneratedCase {
+    paff::CaseFile sequence;
+    int range = 0;             // 2: the records are checked against the model at R2 on every build
+    char decision[3] = {};     // per range 1 and 2: 'f' field pair or 'r' frame for every referenced picture
+    bool clamp_first = false;  // R2 winners read rows that only R2 reaches, in the first band
+    bool clamp_last = false;   // the same in the last band
+};
+
+GeneratedCase read_generated_case(const std::string& path);
+void check_model_ranges(Bench& bench, const GeneratedCase& generated, const std::string& directory,
+                        const std::vector<paff::AnalyzedPicture>& expected);
