@@ -223,5 +223,46 @@ expect pass release-record-failed-step-listed grep -q "Line coverage (failed): F
     "$out/release-failed-step/record.md"
 expect pass release-record-failed-step-unfilled cmp tests/cases/release/CHANGELOG.md "$out/release-failed-step/CHANGELOG.md"
 
+# search unit growth: a wider search range, trees grown by half, a tree left empty, inputs missing,
+# cut short, unplaced or from two builds
+growth_build() {
+    local variant=$1 parameters=$2
+    rm -f "$out/growth_$variant.json" "$out/growth_$variant.placed.json"
+    yosys -q -p "read_slang $parameters tests/cases/checks/growth.sv --top growth; \
+        synth_ecp5 -nowidelut -top growth -json $out/growth_$variant.json" > "$out/growth_$variant.yosys.log" 2>&1
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --no-route \
+        --json "$out/growth_$variant.json" --write "$out/growth_$variant.placed.json" \
+        --log "$out/growth_$variant.nextpnr.log" > /dev/null 2>&1
+}
+growth_build r1 "-G RANGE_FIELD_Y=4" &
+growth_build r2 "-G RANGE_FIELD_Y=6" &
+wait
+growth_build wide "-G RANGE_FIELD_Y=6 -G TREE_WIDTH=24" &
+growth_build empty "-G RANGE_FIELD_Y=6 -G EMPTY_TREE=1" &
+wait
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json "$out/growth_r2.json" \
+    --write "$out/growth_packed.placed.json" --log "$out/growth_packed.nextpnr.log" > /dev/null 2>&1
+head -c 4096 "$out/growth_r2.placed.json" > "$out/growth_cut.placed.json"
+growth() {
+    python3 tools/growth.py --lanes 2 --r1-netlist "$out/growth_$1.json" --r1-placed "$out/growth_$2.placed.json" \
+        --r2-netlist "$out/growth_$3.json" --r2-placed "$out/growth_$4.placed.json"
+}
+expect pass growth growth r1 r1 r2 r2
+says growth "every search unit and matcher of 2 lanes within 10 %"
+expect fail growth-wide-trees growth r1 r1 wide wide
+says growth-wide-trees "lane 0 upper frame tree grows by +20.0 % in LUT4"
+says growth-wide-trees "lane 1 search unit grows by"
+expect fail growth-empty-tree growth r1 r1 empty empty
+says growth-empty-tree "lane 0 bottom field tree has no LUT4 cells in the R2 build"
+says growth-empty-tree "lane 1 bottom field tree has no placed cells in the R2 build"
+expect fail growth-no-placed-design growth r1 r1 r2 missing
+says growth-no-placed-design "growth_missing.placed.json cannot be read"
+expect fail growth-cut-placed-design growth r1 r1 r2 cut
+says growth-cut-placed-design "is not JSON"
+expect fail growth-unplaced growth r1 r1 r2 packed
+says growth-unplaced "so it is not a placed design"
+expect fail growth-two-builds growth r1 r2 r2 r1
+says growth-two-builds "so the two do not come from one build"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
