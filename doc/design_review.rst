@@ -401,3 +401,84 @@ run against the design before the fix.
      - Memory unit case ``release-reset`` times the core reset into that
        window and passes, and the former check (plant
        ``release-check-at-s``) stops there.
+
+Second release
+--------------
+
+The second release widens the vertical search of both matchers to R2. The
+change was reviewed in the same way before design work, and three more cases
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 26
+     - The R2 lane rate and ring fill were taken from the search limit alone.
+       At the requirements' 70 % bus efficiency three capturing ports leave
+       54.5 MB/s a lane, 16.8 pictures per second, below both search limits
+       (28.4 in R1, 19.6 in R2), so a ring fills in 1.6 s, not 2.0 s. The R1
+       rates of 27.4 to 28.3 pictures per second measured at full length
+       needed the bus at 86 to 89 %.
+     - medium
+     - A lane's rate is the lower of its search limit and its bus share,
+       derived in both builds at 70 % and at the 86.24 % and 89.45 % measured
+       in release 1.0, for a filling and for a full ring, with the fill time
+       ``21 / (30 - r)`` s. The figures that the full-length cases must show
+       in R2 are derived before the runs (Lane rate and ring fill, and
+       Full-length figures, in Sizes and margins of the specification). The
+       runs state their capture conditions and bus figures, and the
+       testbench's SDRAM model checks ``tRCD``, ``tRP``, ``tRAS``, ``tWR``,
+       ``tRFC`` and the CAS latency.
+     - The R2 full-length runs (``make full``) with all three ports
+       capturing: lane rate (19.6 pictures per second derived), lane cycles
+       (2,548,087 and up), bus share (74.0 % derived), and the pause of
+       ``full_ring`` at count 21, its resume at count 25 and 4 missed. The
+       case asserts the pause count and that the resume follows the second
+       freed slot, and the run record compares the rest with the derived
+       figures. The R2 runs have not been made.
+   * - 27
+     - An R1 frame block with predictor (+8, +8) and candidate (-8, -8) has
+       distance 32 and vector cost 8,160 at ``lambda`` 255, where the plan
+       gave the field-block figures 24 and 6,120. A 5-bit distance wraps 32
+       to 0 in the R1 build. The window table gave R1's reach as 33 rows,
+       ``16 by - 8`` to ``16 by + 24``, against the 32 that the search reaches,
+       and R2 fits its 40 rows only because ``dy = +13`` is skipped.
+     - low
+     - The widths table gives the frame-block extremes of both builds (32 and
+       8,160 in R1, 40 and 10,200 in R2), with the distance in 6 bits and the
+       vector cost in 14 in both, as the RTL holds them. The window table and
+       the search chapter give R1 ``16 by - 8`` to ``16 by + 23`` (32 rows)
+       and R2 ``16 by - 12`` to ``16 by + 27`` (40 rows), with the skipped
+       frame offsets +9 and +13.
+     - The search unit's corner case (``--content extreme``, ``lambda`` 255)
+       in the normal run of both ranges, with the far corner that must win and
+       a near candidate that must win against it. ``planted.sh`` plants the
+       distance cut to 5 bits (``distance_width``, both ranges) and the vector
+       cost cut to 13 bits (``vector_cost_width``, R2). The model test
+       ``vector_cost_corners`` checks the same corners in both ranges. The
+       window table agrees with the search chapter.
+   * - 28
+     - The plan's R2-only test motion was reachable by R1. The horizontal
+       range is +/-8 in both builds, so no pan is R2-only, and 9 to 12
+       captured lines a picture is 4.5 to 6 decimated frame rows, inside
+       R1's +/-8. Such cases pass on an R1 build.
+     - low
+     - R2-only sequences move vertically or diagonally by 18 to 24 captured
+       lines a picture, or displace the two fields so that the best field
+       match lies at 5 or 6 field rows. The generator rejects a ``range R2``
+       case outside that motion, and the model's R1 and R2 records must
+       differ in every picture with a reference.
+     - Top-level cases ``generated_r2_vertical_256x64``,
+       ``generated_r2_vertical_384x96``, ``generated_r2_diagonal_256x64``,
+       ``generated_r2_diagonal_384x96``, ``generated_r2_edges_256x64``,
+       ``generated_r2_edges_384x96``, ``generated_r2_fields_256x64`` and
+       ``generated_r2_fields_384x96``. The testbench asserts that the model's
+       R1 and R2 records differ and checks the device against the model at
+       R2, so each must fail on an R1 build. That R1 run has not been
+       recorded.

@@ -37,7 +37,10 @@ Clocks, resets, I/O cells                           1      all       ``rtl/top``
 
 Search ranges are parameters of the lane (``RANGE_X``, ``RANGE_FRAME_Y`` and
 ``RANGE_FIELD_Y``). The first release (R1) uses 8, 8 and 4. The second
-release (R2) uses 8, 12 and 6 with the same window.
+release (R2) uses 8, 12 and 6 with the same window. The top level sets them
+from its one parameter ``SEARCH_RELEASE``, 2 for R2 by default and 1 for an R1
+build (``make RANGE=R1``), and ``VERSION`` shows the range (interface
+document).
 
 Picture formats
 ---------------
@@ -182,34 +185,43 @@ The block's inter cost is the winner's cost.
 Widths
 ~~~~~~
 
-=================================  ==========  ======================
-Quantity                           Maximum     Width (bits, unsigned)
-=================================  ==========  ======================
-Block SAD                          16,320      14
-``|dx - px| + |dy - py|`` (R2)     40          6
-Vector cost (R2)                   10,200      14
-Candidate cost                     26,520      15, held in 16
-Block cost (never above intra)     16,320      14
-Region frame or field cost         32,640      16, saturating
-Picture sum                        133.2 M     32, saturating
-Weighted sum                       2^48 - 1    48
-=================================  ==========  ======================
+=================================  ==========  ==========  ======================
+Quantity                           R1 maximum  R2 maximum  Width (bits, unsigned)
+=================================  ==========  ==========  ======================
+Block SAD                          16,320      16,320      14
+``|dx - px|``                      16          16          5
+``|dy - py|``, frame block         16          24          5
+``|dx - px| + |dy - py|``          32          40          6
+Vector cost                        8,160       10,200      14
+Candidate cost                     24,480      26,520      15, held in 16
+Block cost (never above intra)     16,320      16,320      14
+Region frame or field cost         32,640      32,640      16, saturating
+Picture sum                        133.2 M     133.2 M     32, saturating
+Weighted sum                       2^48 - 1    2^48 - 1    48
+=================================  ==========  ==========  ======================
 
-A block's cost never exceeds its intra cost, so no saturation can occur within
-the R1 and R2 ranges. The hardware saturates candidate and region costs at
-65,535 and picture sums at 2^32 - 1 all the same, and the model does the same.
+The largest distance belongs to a frame block whose predictor and candidate
+lie at opposite corners of the range, for example predictor (+8, +8) and
+candidate (-8, -8) in R1, which gives 16 + 16 = 32 and 8,160 at ``lambda``
+255. In R2 the corners (+8, +12) and (-8, -12) give 40 and 10,200. A field
+block reaches at most 24 in R1 and 28 in R2. The widths are the same in both
+builds. The candidate cost is the sum of two 14-bit terms, at most 32,766, so
+its 15 bits never wrap, and it is reported in 16 bits with bit 15 zero. A
+block's cost never exceeds its intra cost, so no saturation can occur within
+the R1 and R2 ranges. The hardware saturates region costs at 65,535 and
+picture sums at 2^32 - 1 all the same, and the model does the same.
 
 Search order in the hardware
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hardware result does not depend on this order, but the cycle counts and
-the cost loop do. A region is searched in ``2 (2 RANGE_FIELD_Y + 1)`` steps.
-Step ``s`` has ``dyf = s div 2 - RANGE_FIELD_Y`` and ``b = s mod 2``. In it the
-two field trees compare the field block of parity ``b`` with both reference
-fields at ``dyf``, and the two frame trees compare U and L at
-``dy = 2 dyf + b``. The last step has ``dy = 2 RANGE_FIELD_Y + 1``, outside the
-frame range, and its frame trees are idle. A step sweeps 24 reference columns
-(``x0 - 8`` to ``x0 + 15``). The eighth column completes offset ``dx = -8`` and
+the cost loop do. A region is searched in ``2 (2 RANGE_FIELD_Y + 1)`` steps,
+18 in R1 and 26 in R2. Step ``s`` has ``dyf = s div 2 - RANGE_FIELD_Y`` and
+``b = s mod 2``. In it the two field trees compare the field block of parity
+``b`` with both reference fields at ``dyf``, and the two frame trees compare U
+and L at ``dy = 2 dyf + b``. The last step has ``dy = 2 RANGE_FIELD_Y + 1``
+(+9 in R1, +13 in R2), outside the frame range, and its frame trees are idle.
+A step sweeps 24 reference columns (``x0 - 8`` to ``x0 + 15``). The eighth column completes offset ``dx = -8`` and
 each later column the next offset, so a step takes 24 cycles and a region
 ``48 (2 RANGE_FIELD_Y + 1)`` cycles (432 in R1, 624 in R2).
 

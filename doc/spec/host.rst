@@ -278,7 +278,7 @@ Port                        Width   Dir  Domain  Function
 ==========================  ======  ===  ======  ===============================================
 
 Array ports are packed, lane or channel 0 in the lowest slice. The parameter
-``VERSION`` gives the value read from ``VERSION`` (0x00010000 in R1). The unit
-answers the register bus for ``ID``, ``VERSION``, ``RESET_COMMAND`` reads
-(zero), ``STATUS``, ``SCRATCH``, the trace registers, ``LINK_STATUS`` and
-``RESULT_CONTROL``.
+``VERSION`` gives the value read from ``VERSION``, which the top level sets from
+``SEARCH_RELEASE`` (interface document). The unit answers the register bus for
+``ID``, ``VERSION``, ``RESET_COMMAND`` reads (zero), ``STATUS``, ``SCRATCH``,
+the trace registers, ``LINK_STATUS`` and ``RESULT_CONTROL``.

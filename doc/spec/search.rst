@@ -85,7 +85,10 @@ addresses ``Wd + 8`` to ``Wd + 15`` repeat column ``Wd - 1``, so a sweep never
 clamps a column. Rows outside the picture are never stored.
 
 The window holds 40 rows. Band ``by`` reaches frame rows ``16 by - 2 RANGE_FIELD_Y``
-to ``16 by + 15 + 2 RANGE_FIELD_Y``, which is 32 rows in R1 and 40 in R2.
+to ``16 by + 15 + 2 RANGE_FIELD_Y``, which is ``16 by - 8`` to ``16 by + 23``
+(32 rows) in R1 and ``16 by - 12`` to ``16 by + 27`` (40 rows) in R2. R2 fits
+only because the frame offset of the last step (+13) is skipped (Window, in
+Sizes and margins).
 
 Reference loader
 ^^^^^^^^^^^^^^^^
@@ -127,7 +130,8 @@ and otherwise the unit waits at the region boundary:
 * at most one earlier region's result has not been taken.
 
 With the reference, the regions and the cost unit keeping up, regions follow
-each other without a gap, 432 cycles each in R1 and 624 in R2. The first region
+each other without a gap, 432 cycles each in R1 (18 steps) and 624 in R2 (26
+steps). The first region
 of a picture waits for band 0's first chunk, six or seven bursts.
 
 The window read is followed by a pipeline of fixed depth. Stage ``n`` holds the
@@ -223,8 +227,11 @@ Cost loop
 ^^^^^^^^^
 
 The vector cost ``lambda (|dx - px| + |dy - py|)`` is formed from the three
-2-bit digits of the distance (at most 40) with ``lambda``, ``2 lambda`` and
-``3 lambda``, so no multiplier is used. Each frame tree has its own vector cost,
+2-bit digits of the 6-bit distance with ``lambda``, ``2 lambda`` and
+``3 lambda``, so no multiplier is used. Each of ``|dx - px|`` and
+``|dy - py|`` is held in 5 bits, the distance in 6 and the vector cost in 14,
+in both builds (Widths). A 5-bit distance would wrap R1's largest frame-block
+distance of 32 to 0. Each frame tree has its own vector cost,
 and the two field trees share one because the reference field is free of
 charge. The predictor is zero when ``rx = 0``.
 
@@ -246,9 +253,10 @@ Results
 
 A region's result is written into a two-entry result buffer 16 cycles after its
 last column is read. ``search_cost`` holds each inter cost in 16 bits (at most
-26,520, so bit 15 is 0). ``search_vector`` holds ``dx`` in bits 5:0 and ``dy`` or
-``dyf`` in bits 11:6 of each block, two's complement, and ``q`` in bit 12 for T
-and B. Bits 15:13, and bit 12 for U and L, are 0. A region starts only while at
+24,480 in R1 and 26,520 in R2, so bit 15 is 0). ``search_vector`` holds ``dx``
+in bits 5:0 and ``dy`` or ``dyf`` in bits 11:6 of each block, two's
+complement, and ``q`` in bit 12 for T and B. Bits 15:13, and bit 12 for U and
+L, are 0. A region starts only while at
 most one earlier result is untaken, so the buffer never overflows.
 
 ``start`` is taken only while ``idle`` is high. It clears the unit's
@@ -275,7 +283,20 @@ by up to four field rows, up in even pictures and down in odd ones, flat
 pictures where every candidate ties, ramps, and ``lambda`` 0, 1, 3, 4, 9 and
 255, with two or four pictures back to back per case. The five-band case is
 the one in which R1 overwrites window rows that the band before still reads.
+
+The corner case (``--content extreme``, ``lambda`` 255, in the normal run of
+both ranges) places the U winner of one region at a corner of the range,
+``(+8, +RANGE_FRAME_Y)`` in even pictures and the opposite corner in odd ones,
+so that it is the next region's predictor. In one such pair the next block
+matches exactly only at the opposite corner, at distance 32 and vector cost
+8,160 in R1, 40 and 10,200 in R2, and that candidate must win. In another the
+predictor's own candidate has a SAD one ``lambda`` below that vector cost and
+must win instead. The testbench first checks that the model sees both cases as
+built, then compares the device with it.
+
 ``make reset`` checks in Icarus, with both cell variants, that no control
-output is unknown after reset or after a start. ``planted.sh`` plants five
-bugs (tie order, both field row clamps, the loader gate and a predictor) and
-fails unless the testbench catches each.
+output is unknown after reset or after a start. ``planted.sh`` plants seven
+bugs in copies of the RTL (tie order, both field row clamps, the loader gate, a
+predictor, the distance cut to 5 bits and the vector cost cut to 13 bits) and
+fails unless the testbench catches each in both ranges. The 13-bit vector cost
+is planted in R2 only, because R1's largest vector cost fits 13 bits.

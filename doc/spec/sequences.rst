@@ -27,6 +27,11 @@ Scene                          Content
 ``edges SPEED``                ``vertical SPEED`` with fixed levels of 40 to 90 added to
                                the top and bottom eight frame rows, alternating in sign
                                from row to row
+``diagonal DOWN RIGHT``        the texture moving down by ``DOWN`` rows and right by
+                               ``RIGHT`` columns per field
+``fields LINES OFFSET``        both fields of picture ``k`` taken from one instant, the
+                               texture moved down by ``LINES k`` rows and field 2 by
+                               ``OFFSET`` rows more
 =============================  ===============================================================
 
 Vertical speeds of 3, 7 and -5 rows per field let field blocks match exactly
@@ -37,6 +42,14 @@ edge bands and the decision can go either way. Equal sums give frame coding.
 A pan whose speed changes from field to field (``ACCEL`` not 0) changes the
 comb between pictures, so only field blocks match. A cut between the two fields
 of a picture gives that picture a strong field-pair decision.
+
+A sequence that only R2 can follow moves by 18 to 24 captured lines a
+picture, which is 9 to 12 decimated frame rows, beyond R1's frame range of 8
+and within R2's 12. The horizontal range is 8 decimated columns in both builds,
+so no pan is R2-only, and a diagonal scene keeps within 8 columns a field.
+``fields`` displaces the two fields of a picture against each other, so that
+the best field-block match lies at 5 or 6 field rows, beyond R1's field range
+of 4, while the frame structure wins within R1's range.
 
 Vertical motion moves content across the top and bottom bands, where rows
 above and below the picture are clamped in each structure (see Block search).
@@ -66,6 +79,12 @@ Line                                        Required  Meaning
 ``loss PICTURE FIELD LINE MODE``            no        the source goes away, ``MODE`` is ``clock`` or ``sync``
 ``return PICTURE start``                    no        the source comes back at the start of ``PICTURE``
 ``return PICTURE FIELD LINE``               no        the source comes back inside ``PICTURE``
+``range R2``                                no        the case is R2-only, its scene must move 18 to 24 lines a
+                                                      picture
+``decision R1|R2 frame|field``              no        the decision that the model must give on every picture
+                                                      with a reference at that range
+``clamp first|last``                        no        with ``range R2``, at least one R2 winner of the first or
+                                                      last band reads a row that only R2 reaches
 ==========================================  ========  ==========================================================
 
 Settings that a case does not name keep their reset values. When a case
@@ -73,6 +92,14 @@ contains any of the four settings lines, the testbench writes the whole set to
 the shadow registers and commits it once before it enables the port, so every
 record of the case carries set number 1. Otherwise nothing is committed and the
 set number is 0.
+
+The generator checks the motion of a ``range R2`` case. The testbench checks
+such a case against the model at R2 on any build, and fails it when the
+model's R1 and R2 records of a picture with a reference are equal, so an R1
+build fails every R2-only case. The ``decision`` and ``clamp`` lines are
+checked on the model's records before the device runs. The model tool does not
+read these three keys and stops on them, so the testbench gives the model a
+copy of the case without them.
 
 Source events
 ~~~~~~~~~~~~~
@@ -191,7 +218,19 @@ Case                            Covers
 ``source_sync_384x96``          sync loss inside picture 3 ended by the field-1 VSYNC of picture
                                 5, sync loss right after the VSYNC of picture 7
 ``*_1920x1080``                 static, vertical, pan, cut, edges and source events at full size
+``r2_vertical_256x64``          18 lines a picture down, one row beyond R1's frame range
+``r2_vertical_384x96``          24 lines a picture up, the whole R2 frame range
+``r2_diagonal_256x64``          20 lines up and 16 columns right a picture
+``r2_diagonal_384x96``          22 lines down and 10 columns left a picture
+``r2_edges_256x64``             ``edges -11``, rows that only R2 reaches in the first and last bands
+``r2_edges_384x96``             ``edges 11``, rows that only R2 reaches in the first band
+``r2_fields_256x64``            ``fields 22 3``, field pairs at R2 (T at ``dyf = -5``, B at -6) and
+                                frame coding at R1
+``r2_fields_384x96``            ``fields -22 3``, the same upwards (T at +6, B at +5)
 ==============================  ====================================================================
+
+The eight ``r2_`` cases carry ``range R2``, and their top-level cases are
+``generated_r2_*``.
 
 Expected lists of recorded pictures (source, picture count, missed):
 

@@ -66,3 +66,25 @@ Info: Max frequency for clock 'clk': 99.28 MHz (PASS at 67.00 MHz)
 ```
 
 The new worst path runs from the column tag of stage 5 through `dx_5` and the frame cost compare into the clock enables of the frame winners, which now also take the gate enable. It has 4.85 ns of slack at 67 MHz, so it was left as it is. No hold violation was reported. R2 and other seeds were not run with the gate.
+
+## R2 with the clock gates, four seeds
+
+The search unit and the lane were run at R2 on seeds 1 to 4 at commit 417dd63, with the matcher clock gate in the search unit and the lane's gates and divided cost clock, both on the board cell variant:
+
+```
+for seed in 1 2 3 4; do SEED=$seed RANGE=R2 flow/ooc.sh build/ooc search; SEED=$seed RANGE=R2 flow/ooc.sh build/ooc lane; done
+```
+
+`flow/ooc.sh` passes `-G RANGE_FRAME_Y=12 -G RANGE_FIELD_Y=6` to `read_slang` for R2, synthesizes each unit once and places and routes each seed from the same netlist. The target is 67 MHz for both.
+
+| Unit | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| search unit | 10,364 | 10,425 | 20 | 109.79 | 114.72 | 110.17 | 117.98 |
+| lane | 15,378 | 14,192 | 32 | 79.62 | 79.33 | 83.19 | 81.53 |
+
+Every run met 67 MHz with no hold violation. The search unit's worst path on seed 1 runs from the picture's region count through the loader's chunk-close compare towards `next_below`, and the lane's from the intra estimator's row registers through the DC sum's carry chains into `dc`, 12.56 ns with 13 logic cells. Neither path belongs to the step sequencer or the cost loop, which R2 widens.
+
+```
+Info: Max frequency for clock 'clk': 109.79 MHz (PASS at 67.00 MHz)    search, seed 1
+Info: Max frequency for clock 'clk': 79.62 MHz (PASS at 67.00 MHz)     lane, seed 1
+```
