@@ -24,14 +24,22 @@ regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "chan
 # controller, so only the reset controller's own crossings and the memory reset span the die.
 regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain_sync.": "memory_control",
                 "memory.controller.drained": "memory_control"})
-# The register that holds the popped capture FIFO word stays in its port's region, because it
-# shares the pop enable with the FIFO's read pointer there. Left free it was placed up to 60
-# columns from the port, and the enable of port 2, which goes from the FIFO's empty flag
-# through the capture writer and back, missed the memory clock (runs/pnr-11.md).
-excluded = (".capture_fifo.", ".fifo_head")
+# The memory-domain register that holds the popped capture FIFO word feeds the capture writer
+# and stays free as well. In its port's region its FFs stalled the strict legaliser on three of
+# four seeds (runs/pnr-11.md).
+excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
+
+# The capture writer's pop decision, one LUT, sits in its port's region, because the pop goes
+# from the FIFO's empty flag in the port to the enables of the FIFO's read side in the port.
+# Placed beside the writer, the pop of port 2 crossed 40 rows twice and missed the memory clock
+# (runs/pnr-11.md). A LUT adds no control set to the region.
+pinned = {f"channels[{channel}].port.capture_fifo.pop_LUT4_Z": region
+          for channel, region in ((0, "ports01"), (1, "ports01"), (2, "port2"))}
 
 
 def region_of(name):
+    if name in pinned:
+        return pinned[name]
     if any(part in name for part in excluded):
         return None
     for prefix, region in regions.items():
@@ -81,12 +89,12 @@ for bel in ctx.getBels():
 # constraints, and the control sets of each region
 counts = {}
 control_sets = {region: {} for region in bounds}
-matched = {pattern: 0 for pattern in list(regions) + list(excluded)}
+matched = {pattern: 0 for pattern in list(regions) + list(excluded) + list(pinned)}
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" and cell.type != "TRELLIS_COMB":
         continue
     for pattern in matched:
-        if pattern in name:
+        if name == pattern if pattern in pinned else pattern in name:
             matched[pattern] += 1
     if cell.type == "TRELLIS_COMB":
         connected = [port for port in ("FCI", "FCO", "WAD0", "WDI0")
