@@ -78,8 +78,8 @@ has its registers at ``0x0100 + 0x40 c``.
      - link, fifo and core clocks, and the PLL locked, because the core domain is out of reset
    * - 2
      - read ``VERSION`` (0x0001)
-     - 1, 0x00010000
-     - release 1, search ranges R1
+     - 1, 0x00020002
+     - release 2, search range R2 (0x00020001 on an R1 build)
    * - 3
      - write ``SCRATCH`` (0x0004), then read it
      - 0 with the value, then 1 with the value
@@ -136,17 +136,20 @@ Register or packet                     Normal reading with capture running
 =====================================  ===============================================================
 ``PORT_STATUS`` (offset 0x03)          bits 0 and 1 set, bit 2 set during each picture, bit 3 clear
 ``PICTURE_COUNT`` (0x04)               0 for the first enabled picture, then one more a picture
-``RING_STATUS`` (0x06)                 a few committed slots, the rest free
+``RING_STATUS`` (0x06)                 committed slots growing by about 10 a second in R2, because the
+                                       lane analyzes 19.6 of the 30 pictures a second, until the ring is
+                                       full after about 2 s and capture pauses (a few committed slots
+                                       in R1, whose lanes keep up near 28 pictures a second)
 ``LANE_STATUS`` (0x0F)                 bit 1 set while a picture is analyzed, bit 0 set once the
                                        first decimated picture is written
-``LANE_CYCLES`` (0x10)                 about 1,765,000 at 1920 x 1080 in R1
+``LANE_CYCLES`` (0x10)                 about 2,548,000 at 1920 x 1080 in R2, 1,765,000 in R1
 ``RECORD_COUNT`` (0x11)                one more for every record closed
 record packet (type 0x90)              16,348 payload bytes at 1920 x 1080. The first record has
                                        reference-valid clear and picture count 0, and each later
                                        record of the channel has a count one above the previous one
                                        plus its missed count
 ``BUS_CYCLES``, ``BUS_DATA_CYCLES``    windows of 0x00FFFFFF cycles (134 ms), the data share about
-                                       89 % with every port and lane running
+                                       74 % in R2 and 89 % in R1 with every port and lane running
 ``LINK_STATUS`` (0x0400)               0 in both counts
 =====================================  ===============================================================
 

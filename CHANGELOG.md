@@ -1,15 +1,28 @@
 # Changelog
 
-## After 1.0
+## 2.0 (not yet released)
 
-- The synthesis step checks the reset tree of the netlist
-  (`tools/reset_tree.py`), with five self-test netlists.
-- `.ci/run` takes numpy and docutils from apt when the python it finds
-  refuses pip.
-- The two board reset cases of the top-level testbench share one check of
-  the first record after the reset.
-
-No RTL, constraint or flow setting has changed since 1.0.
+- The default build is R2: both matchers of every lane search +/-12 frame
+  rows and +/-6 field rows per reference field. The top-level parameter
+  `SEARCH_RELEASE` selects the range, `make RANGE=R1` builds R1, and
+  `VERSION` reads 0x00020002 (0x00020001 on an R1 build).
+- The requester bridge clears its read data head register on a memory reset.
+  A word held there at the reset was taken as the first word of the lane's
+  next burst, so every later burst of that lane ran one word late.
+- The floorplan holds the SDRAM controller's reset and drain synchronizers
+  and its drained flag next to the controller, and the capture writers' pop
+  decisions in their ports' regions (`runs/pnr-11.md`).
+- Specification: the R2 lane rate, ring fill and full-length figures, the
+  vector distance and cost widths of both builds and the window reach;
+  review rows 26 to 28.
+- Tests: eight R2-only top-level cases whose R1 and R2 model records differ,
+  the search unit case at the distance and cost extremes, the lane and search
+  unit tests on both ranges, an R1 top-level build in CI, and the growth
+  check of the search units (`tools/growth.py`).
+- From 1.0 onwards: the synthesis step checks the reset tree of the netlist
+  (`tools/reset_tree.py`), `.ci/run` takes numpy and docutils from apt when
+  the python it finds refuses pip, and the two board reset cases share one
+  check of the first record after the reset.
 
 ## 1.0
 
