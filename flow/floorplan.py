@@ -99,16 +99,19 @@ def in_chain(cell):
 # A control set of fewer FFs than a tile holds takes tiles of its own, which the strict
 # legaliser cannot empty once other logic has reached them, and it stalled there on the
 # netlist of fa91c96 (runs/pnr-11.md). Such FFs, the synchronizer stages of the crossings and
-# resets, stay free with the LUT that feeds them.
+# resets, stay free with the LUT that feeds them. The controller's region holds only such sets
+# and has the fabric to itself, so it keeps them.
 SMALL_SET = 8
+port_regions = ("ports01", "port2")
 sizes = {}
 for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and region_of(name) is not None:
+    if cell.type == "TRELLIS_FF" and region_of(name) in port_regions:
         key = (region_of(name), tile_set_of(cell))
         sizes[key] = sizes.get(key, 0) + 1
 freed = set()
 for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and region_of(name) is not None and sizes[(region_of(name), tile_set_of(cell))] < SMALL_SET:
+    if cell.type == "TRELLIS_FF" and region_of(name) in port_regions \
+            and sizes[(region_of(name), tile_set_of(cell))] < SMALL_SET:
         freed.add(name)
         data = cell.ports["DI"].net if "DI" in cell.ports else None
         if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
