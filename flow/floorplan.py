@@ -86,37 +86,6 @@ for bel in ctx.getBels():
             if inside(region, loc.x, loc.y):
                 tiles[region].add((loc.x, loc.y))
 
-def tile_set_of(cell):
-    return (net(cell, "CLK"), net(cell, "LSR"), param(cell, "CLKMUX", "CLK"), param(cell, "LSRMUX", "LSR"),
-            param(cell, "SRMODE", "LSR_OVER_CE"))
-
-
-def in_chain(cell):
-    return cell.type == "TRELLIS_COMB" and any(port in cell.ports and cell.ports[port].net is not None
-                                               for port in ("FCI", "FCO", "WAD0", "WDI0"))
-
-
-# A control set of fewer FFs than a tile holds takes tiles of its own, which the strict
-# legaliser cannot empty once other logic has reached them, and it stalled there on the
-# netlist of fa91c96 (runs/pnr-11.md). Such FFs, the synchronizer stages of the crossings and
-# resets, stay free with the LUT that feeds them. The controller's region holds only such sets
-# and has the fabric to itself, so it keeps them.
-SMALL_SET = 8
-port_regions = ("ports01", "port2")
-sizes = {}
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and region_of(name) in port_regions:
-        key = (region_of(name), tile_set_of(cell))
-        sizes[key] = sizes.get(key, 0) + 1
-freed = set()
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and region_of(name) in port_regions \
-            and sizes[(region_of(name), tile_set_of(cell))] < SMALL_SET:
-        freed.add(name)
-        data = cell.ports["DI"].net if "DI" in cell.ports else None
-        if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
-            freed.add(data.driver.cell.name)
-
 # constraints, and the control sets of each region
 counts = {}
 control_sets = {region: {} for region in bounds}
@@ -127,16 +96,21 @@ for name, cell in ctx.cells:
     for pattern in matched:
         if name == pattern if pattern in pinned else pattern in name:
             matched[pattern] += 1
-    if in_chain(cell) or name in freed:
-        continue
+    if cell.type == "TRELLIS_COMB":
+        connected = [port for port in ("FCI", "FCO", "WAD0", "WDI0")
+                     if port in cell.ports and cell.ports[port].net is not None]
+        if connected:
+            continue
     region = region_of(name)
     if region is None:
         continue
     ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
     if cell.type == "TRELLIS_FF":
+        tile_set = (net(cell, "CLK"), net(cell, "LSR"), param(cell, "CLKMUX", "CLK"), param(cell, "LSRMUX", "LSR"),
+                    param(cell, "SRMODE", "LSR_OVER_CE"))
         slice_set = (net(cell, "CE"), param(cell, "CEMUX", "CE"), param(cell, "GSR", "ENABLED"))
-        slices = control_sets[region].setdefault(tile_set_of(cell), {})
+        slices = control_sets[region].setdefault(tile_set, {})
         slices[slice_set] = slices.get(slice_set, 0) + 1
 
 # a name that matches no cell means the RTL was renamed under the floorplan
@@ -160,5 +134,4 @@ for region in sorted(bounds):
                   f"need {needed} of {len(tiles[region])} tiles")
     if 2 * needed > len(tiles[region]):
         finish("; ".join(report) + f", so {region} is too small", 1)
-report.append(f"{len(freed)} cells of control sets under {SMALL_SET} FFs left free")
 finish("; ".join(report))
