@@ -441,7 +441,8 @@ were found.
        ``full_ring`` at count 21, its resume at count 25 and 4 missed. The
        case asserts the pause count and that the resume follows the second
        freed slot, and the run record compares the rest with the derived
-       figures. The R2 runs have not been made.
+       figures. All eight cases passed at 417dd63 with every figure as
+       derived (``runs/full-length-r2.md``).
    * - 27
      - An R1 frame block with predictor (+8, +8) and candidate (-8, -8) has
        distance 32 and vector cost 8,160 at ``lambda`` 255, where the plan
@@ -480,5 +481,6 @@ were found.
        ``generated_r2_edges_384x96``, ``generated_r2_fields_256x64`` and
        ``generated_r2_fields_384x96``. The testbench asserts that the model's
        R1 and R2 records differ and checks the device against the model at
-       R2, so each must fail on an R1 build. That R1 run has not been
-       recorded.
+       R2, so each must fail on an R1 build, and each did
+       (``runs/r2-only-on-r1.md``). ``make tb-r1`` repeats one of them in
+       the test command.

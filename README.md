@@ -59,6 +59,35 @@ Other targets, outside CI:
 
 ## Status
 
+### Second release (R2), in progress
+
+From 417dd63 the default build is R2: both matchers of every lane search
++/-12 frame rows and +/-6 field rows per reference field, selected by the one
+top-level parameter `SEARCH_RELEASE` (2). `make RANGE=R1 ...` builds the first
+release's range into `build/r1`. `VERSION` reads 0x00020002, and 0x00020001 on
+an R1 build. The pins, I/O standards, banks and clocks are those of 1.0
+(`constraints/paff.lpf` has no change against 0835771, and the pin plan check
+passes). The figures below are from the commits and records that each row
+names. The release run of 2.0 has not been made.
+
+| Requirement | State on R2 |
+|---|---|
+| Specification and review table | R2 rate derivation, vector distance and cost widths of both builds, window reach (32 rows in R1, 40 in R2) in the specification; review rows 26 to 28 |
+| Unit tests | search unit at the distance and cost extremes in both builds (distance 32, cost 8,160 in R1; 40, 10,200 in R2), with two plants it catches; lane and search unit tests run R2 by default and R1 by `RANGE=R1`; 32 model tests |
+| Top-level testbench against the model at R2 | 57 of 57 on the board cells at adc1676 in `.ci/run` (every case of 1.0, resets, source pulled, trace and ring cases, and 8 R2-only cases), plus the silicon smoke case; each R2-only case asserts that the model's R1 and R2 records differ and failed once on an R1 build (`runs/r2-only-on-r1.md`, `tests/tb/README.rst`) |
+| R1 kept building in CI | lane unit test at R1, `generated_vertical_256x64` passing on an R1 top-level build and `generated_r2_fields_256x64` failing there against the model at R2 (`make tb-r1`) |
+| Memory reset fix | `reset_memory` failed on R2, where the reset lands in the middle of a picture read: the requester bridge kept its read data head word, so every later burst of the lane ran one word late. Cleared from fa91c96; the case passes |
+| Full-length runs (`make full`) | at 417dd63, `runs/full-length-r2.md`: all eight pass (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells): lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 14,468 s on two threads |
+| Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
+| Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
+| Full-size place and route | **not met**: seven runs of four seeds (`runs/pnr-11.md`). Seeds 3 and 4 of 417dd63 and seeds 2 and 4 of bd32ee9 met every check (memory 129.02 to 141.78 MHz), and the fixes of their misses (the controller's reset and drain synchronizers held next to it, the capture writers' pop decisions held in their ports' regions) are in the floorplan. On the netlist of fa91c96, which carries the memory reset fix, the static placer's strict legaliser stalled on two or three of four seeds in each of four runs, the committed seed 1 in three of them; seed 3 met every check in each of the three runs that reached it, best on the committed floorplan with memory 164.04, core 60.18, pixel 83.73 to 115.97 and fifo 88.94 MHz, crossings and I/O budgets passing (run E, eceb12f). So the committed seed does not finish, and the bar of the committed seed and one other is not reached (known issue 16) |
+| Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on seed 3 because seed 1 stalled in legalisation in both builds (`runs/growth.md`, `tools/growth.py`) |
+| Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
+| Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
+| Test command | `.ci/run` passed from a clean clone of adc1676 with an empty HOME and a bare PATH in 16 min 42 s, on a machine running place and route and full-length simulations beside it |
+
+### Release 1.0
+
 Release 1.0 is commit 0835771. `make release` passed from a clean checkout
 of it with an empty build folder on 2026-12-23, every step, in 2 h 54 min
 (`runs/release-1.0.md`, written by `tools/release_record.py`; launch 3 in
@@ -74,7 +103,7 @@ a row names another commit and record.
 | Hand-off documents | bring-up, board assumptions, sign-off table and silicon hand-off of the lanes (`doc/bringup.rst`, `doc/board.rst`, `doc/signoff.rst`, `doc/silicon.rst`); no board was used |
 | Bit-exact model, unit tests, sequence generator | done, 31 model tests, 14 generator tests and 11 tool tests pass |
 | Ring protocol model-checked (`make model`) | four clean runs in the release run (2 min 48 s), all ten planted faults caught at 17161f5, with the models of the release (`runs/model.md`); the arbiter changes since keep its ports' behaviour in every cycle, so the models were not changed |
-| Lanes, memory subsystem, host link, top level | written at full width with R1 ranges, both cell variants lint clean |
+| Lanes, memory subsystem, host link, top level | written at full width with R1 ranges (R2 from 417dd63), both cell variants lint clean |
 | Clock gates and divided clock in the lanes | matchers, intra estimator and filter behind `cell_clock_gate`, cost unit on the core clock divided by 4 (`cell_clock_divider`); the synthesized netlist holds exactly the 7 clocks of the clock plan (`tools/clock_plan.py`, in CI) |
 | Unit testbenches against the model | lane (board and silicon records identical), search, host, memory (39 cases and planted faults), cells, port, clock/reset pass on both cell variants in the release run's test command |
 | Top-level testbench against the model | 48 of 48 in the release run: 37 design cases on three drifting ports (resets of every domain in mid-traffic with an access at the end of each, `reset_board_long` with the pin held 2.5 times tRAS max, trace, ring cases from the models), one case on the silicon cells, 10 self-tests |
@@ -106,9 +135,15 @@ a row names another commit and record.
 3. **The netlist smoke test runs one case and only outside CI.** It took
    38 minutes in the release run, most of it the Verilator build of the
    netlist.
-4. **The second release (R2) was synthesized and timed only out of context**
-   (search unit 111.2 MHz with the column cells, before the clock gates). It
-   was not placed in the full device.
+4. **The full-length runs of R2 ran at 417dd63**, before the requester
+   bridge's head register was cleared on a memory reset (fa91c96) and before
+   the floorplan changes of `runs/pnr-11.md`. The full-length cases have no
+   memory reset, and they were not run again. None of them moves by 18 to 24
+   lines a picture, and no full-size R2 edges case exists, so rows -12 and
+   555 of a 1080-line picture are reached only by the short `r2_edges` cases.
+   In R2 the lanes wait on their search, so the bus figure of the full-length
+   runs (73.5 to 73.8 %) is the load on the bus and not the controller's
+   efficiency.
 5. **The host link writes one byte every second FIFO clock** (30 MB/s). A
    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
    answer can wait that long behind them.
@@ -172,7 +207,19 @@ a row names another commit and record.
     builds every testbench on one thread. In the release run `full_ring` on
     the board cells took 9,372 s on two threads (165 us of simulated time a
     second), the longest step.
-16. **The static placer's strict legaliser can stall on the port regions.**
+16. **The static placer's strict legaliser stalls on the R2 netlist, and R2
+    is not closed.** On the netlist of fa91c96 (R2 with the memory reset
+    fix) seeds 2 to 4 of run D, 1, 2 and 4 of E, 2 and 4 of F and 1, 2 and 4
+    of G stalled in strict legalisation, and the R1 netlist of the same
+    commit stalled on seed 1, where every seed of the R2 netlist of
+    417dd63 had legalised. Widening the port regions to x 1 to 24 (F) and
+    leaving the regions' small control sets free (G) did not remove it, and
+    the heap placer failed to place a port cell on seed 4
+    (`runs/pnr-11.md`). With the floorplan of E, seed 3 meets every check
+    with 1.90 ns of memory slack, but the committed seed does not finish,
+    so `make seeds` on R2 fails. The stalled processes were not read for
+    the cell they stall on. The text below is that of release 1.0.
+    The static placer's strict legaliser can stall on the port regions.
     An ECP5 tile's eight FFs share one clock and one LSR net, and the
     legaliser rips up at most one cell for each cell it places, with no
     iteration limit. The port regions of `flow/floorplan.py` are shared
@@ -227,3 +274,16 @@ a row names another commit and record.
     synchronizer into synchronizers and clock monitors only, and 11 kept
     synchronizers. A registered reset counts as a flop, so the check does not
     tell it from a data register.
+20. **The growth check places cells by name.** Yosys names a flattened cell
+    after one of its nets, so `tools/growth.py` takes the unit of a cell
+    from its `hdlname` where it has one, from the net it drives, or from the
+    cells it feeds, which is a rule of its own and not read from the
+    netlist's hierarchy. Cells at a unit's boundary that drive a net named
+    in the parent are counted in the parent.
+21. **Plants of the R2 widths.** The search unit's plant of a 13-bit vector
+    cost is caught only on R2, because R1's largest cost (8,160) fits in 13
+    bits. The extreme case targets frame blocks, not the field-block
+    extremes (distance 24 in R1, 28 in R2).
+22. **R2-only motion is short.** The R2-only cases run at 256 x 64 and
+    384 x 96 only. At 256 x 72 no sequence reached rows beyond the last
+    band's R1 rows.
