@@ -25,8 +25,7 @@ regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "chan
 regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain_sync.": "memory_control",
                 "memory.controller.drained": "memory_control"})
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
-# and stays free as well. In its port's region its FFs stalled the strict legaliser on three of
-# four seeds (runs/pnr-11.md).
+# and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
 
 # The capture writer's pop decision, one LUT, sits in its port's region, because the pop goes

@@ -78,7 +78,7 @@ decision and back to the FIFO's read side:
 The capture writers sit near the arbiter at y 77 to 93, port 2's region ends
 at y 47, and the popped word's register, which is not in a region, was placed
 up to 60 columns away. Run C held that register in the port region, and its
-FFs stalled the strict legaliser (D). Run E holds only the pop decision, one
+FFs were taken out again, because D stalled (below). Run E holds only the pop decision, one
 LUT, in the port's region, so the region gains no control set. On E 3 the
 memory clock reached 164.04 MHz, and its worst path is the controller's
 command choice.
