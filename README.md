@@ -84,7 +84,7 @@ names. The release run of 2.0 has not been made.
 | Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on seed 3 because seed 1 stalled in legalisation in both builds (`runs/growth.md`, `tools/growth.py`) |
 | Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
 | Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
-| Test command | `.ci/run` passed from a clean clone of adc1676 with an empty HOME and a bare PATH in 16 min 42 s, on a machine running place and route and full-length simulations beside it |
+| Test command | `.ci/run` passed from clean clones with an empty HOME and a bare PATH: adc1676 in 16 min 42 s on a machine running place and route and full-length simulations beside it, and 988ab3e in 10 min 16 s on an otherwise idle machine (57 of 57 top-level cases, 62 check self-tests) |
 
 ### Release 1.0
 
