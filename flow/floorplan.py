@@ -88,6 +88,7 @@ for bel in ctx.getBels():
 # constraints, and the control sets of each region
 counts = {}
 control_sets = {region: {} for region in bounds}
+unpaired = []
 matched = {pattern: 0 for pattern in list(regions) + list(excluded) + list(pinned)}
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" and cell.type != "TRELLIS_COMB":
@@ -111,6 +112,8 @@ for name, cell in ctx.cells:
         slice_set = (net(cell, "CE"), param(cell, "CEMUX", "CE"), param(cell, "GSR", "ENABLED"))
         slices = control_sets[region].setdefault(tile_set, {})
         slices[slice_set] = slices.get(slice_set, 0) + 1
+        if param(cell, "SD", "1").strip() == "0":
+            unpaired.append((region, tile_set, slice_set, name))
 
 # a name that matches no cell means the RTL was renamed under the floorplan
 for pattern, count in matched.items():
@@ -133,4 +136,91 @@ for region in sorted(bounds):
                   f"need {needed} of {len(tiles[region])} tiles")
     if 2 * needed > len(tiles[region]):
         finish("; ".join(report) + f", so {region} is too small", 1)
+
+# The static placer legalises single FFs last, after every LUT and FF pair, and by then the
+# pairs of other clocks and resets held FF bels in every tile of a port region, where its
+# legaliser, which rips up one cell at a time, could not place a port FF and ran on without end
+# (runs/pnr-9.md, runs/pnr-12.md). So the port FFs that the packer left without a LUT partner
+# are placed here, before the placer, in tiles of their own control set next to the cells they
+# connect to. The placer takes them as fixed until its refinement, which may still move them
+# within their regions.
+positions = {}
+for name, cell in ctx.cells:
+    for item in cell.attrs:
+        if str(item.first) == "BEL":
+            parts = str(item.second).split("/")
+            positions[name] = (float(parts[0][1:]), float(parts[1][1:]))
+
+# the port cells settle at the mean of their neighbours, the I/O cells held at their pins
+neighbours = {}
+for name, cell in ctx.cells:
+    if region_of(name) is None:
+        continue
+    linked = []
+    for item in cell.ports:
+        wire = item.second.net
+        if wire is None or wire.driver.cell is None:
+            continue
+        ends = [wire.driver.cell.name]
+        for user in wire.users:
+            ends.append(user.cell.name)
+        if len(ends) > 17:
+            continue
+        linked += [end for end in ends if end != name and (end in positions or region_of(end) is not None)]
+    neighbours[name] = linked
+centre = {region: ((x0 + x1) / 2, (y0 + y1) / 2) for region, (x0, y0, x1, y1) in bounds.items()}
+settled = {name: centre[region_of(name)] for name in neighbours if name not in positions}
+for step in range(40):
+    for name in settled:
+        known = [positions.get(end) or settled.get(end) for end in neighbours[name]]
+        known = [point for point in known if point is not None]
+        if known:
+            settled[name] = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+
+ff_bels = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        loc = ctx.getBelLocation(bel)
+        ff_bels.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+
+seeded = 0
+taken = set()
+for region in ("ports01", "port2"):
+    groups = {}
+    for cell_region, tile_set, slice_set, name in unpaired:
+        if cell_region == region:
+            groups.setdefault(tile_set, []).append((slice_set, name))
+    for tile_set, members in sorted(groups.items(), key=lambda entry: (-len(entry[1]), str(entry[0]))):
+        gx = sum(settled[name][0] for _, name in members) / len(members)
+        gy = sum(settled[name][1] for _, name in members) / len(members)
+        free = sorted((tile for tile in tiles[region] if tile not in taken),
+                      key=lambda tile: (abs(tile[0] - gx) + abs(tile[1] - gy), tile))
+        count = (len(members) + 5) // 6 + 2
+        chosen = sorted(free[:count], key=lambda tile: (tile[1], tile[0])) + free[count:]
+        waiting = sorted(members, key=lambda member: (settled[member[1]][1], settled[member[1]][0], member[1]))
+        for tile in chosen:
+            if not waiting:
+                break
+            taken.add(tile)
+            batch, waiting = waiting[:8], waiting[8:]
+            batch.sort(key=lambda member: (str(member[0]), member[1]))
+            bels = [bel for _, bel in sorted(ff_bels[tile])]
+            index = 0
+            left = []
+            for slice_set, name in batch:
+                # the two FFs of a slice share one clock enable
+                while index < len(bels):
+                    bel = bels[index]
+                    index += 1
+                    ctx.bindBel(bel, ctx.cells[name], STRENGTH_WEAK)
+                    if ctx.isBelLocationValid(bel, False):
+                        seeded += 1
+                        break
+                    ctx.unbindBel(bel)
+                else:
+                    left.append((slice_set, name))
+            waiting = left + waiting
+        if waiting:
+            finish("; ".join(report) + f", and {len(waiting)} FFs of {region} found no tile of their own control set", 1)
+report.append(f"{seeded} FFs without a LUT partner placed before the placer")
 finish("; ".join(report))

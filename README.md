@@ -80,7 +80,7 @@ names. The release run of 2.0 has not been made.
 | Full-length runs (`make full`) | at 417dd63, `runs/full-length-r2.md`: all eight pass (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells): lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 14,468 s on two threads |
 | Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
 | Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
-| Full-size place and route | **not met**: seven runs of four seeds (`runs/pnr-11.md`). Seeds 3 and 4 of 417dd63 and seeds 2 and 4 of bd32ee9 met every check (memory 129.02 to 141.78 MHz), and the fixes of their misses (the controller's reset and drain synchronizers held next to it, the capture writers' pop decisions held in their ports' regions) are in the floorplan. On the netlist of fa91c96, which carries the memory reset fix, the static placer's strict legaliser stalled on two or three of four seeds in each of four runs, the committed seed 1 in three of them; seed 3 met every check in each of the three runs that reached it, best on the committed floorplan with memory 164.04, core 60.18, pixel 83.73 to 115.97 and fifo 88.94 MHz, crossings and I/O budgets passing (run E, eceb12f). So the committed seed does not finish, and the bar of the committed seed and one other is not reached (known issue 16) |
+| Full-size place and route | met by `make seeds` (run H, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 3.35 to 3.83 ns) and I/O budgets passing: memory 131.18 / 132.40 / 134.32 / 144.03 MHz (125), core 70.11 / 71.17 / 66.92 / 68.63 (50), pixel 97.44 to 115.51 (74.25), fifo 85.98 to 91.89 (60), 35 to 41 min of nextpnr a seed side by side. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
 | Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on seed 3 because seed 1 stalled in legalisation in both builds (`runs/growth.md`, `tools/growth.py`) |
 | Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
 | Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
@@ -128,7 +128,10 @@ a row names another commit and record.
    the committed seed meets it by 0.33 ns, through slot B's row register placed
    far from the row compare (3.83 ns net, `runs/pnr-10.md`), and seed 3 by
    0.47 ns; seeds 2 and 4 by 0.87 and 0.88 ns. Out of context every seed
-   meets 167 MHz, the lowest at 170.24 (run 65).
+   meets 167 MHz, the lowest at 170.24 (run 65). On R2 (run H) the committed
+   seed meets it by 0.38 ns, through the Gray-to-binary decode of port 2's
+   capture FIFO write pointer, seven LUTs in series on the read side, and
+   seeds 2 to 4 by 0.45 to 1.06 ns (`runs/pnr-12.md`).
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -207,38 +210,22 @@ a row names another commit and record.
     builds every testbench on one thread. In the release run `full_ring` on
     the board cells took 9,372 s on two threads (165 us of simulated time a
     second), the longest step.
-16. **The static placer's strict legaliser stalls on the R2 netlist, and R2
-    is not closed.** On the netlist of fa91c96 (R2 with the memory reset
-    fix) seeds 2 to 4 of run D, 1, 2 and 4 of E, 2 and 4 of F and 1, 2 and 4
-    of G stalled in strict legalisation, and the R1 netlist of the same
-    commit stalled on seed 1, where every seed of the R2 netlist of
-    417dd63 had legalised. Widening the port regions to x 1 to 24 (F) and
-    leaving the regions' small control sets free (G) did not remove it, and
-    the heap placer failed to place a port cell on seed 4
-    (`runs/pnr-11.md`). With the floorplan of E, seed 3 meets every check
-    with 1.90 ns of memory slack, but the committed seed does not finish,
-    so `make seeds` on R2 fails. The stalled processes were not read for
-    the cell they stall on. The text below is that of release 1.0.
-    The static placer's strict legaliser can stall on the port regions.
-    An ECP5 tile's eight FFs share one clock and one LSR net, and the
-    legaliser rips up at most one cell for each cell it places, with no
-    iteration limit. The port regions of `flow/floorplan.py` are shared
-    with unconstrained logic, which takes their tiles first. On seed 3 of
-    49fa8cc and seeds 2 and 4 of 5655f92 the last port cells (the core-clock
-    side of the count crossing and its reset synchronizers) found no tile in
-    their region that matched their clock and LSR, as read on the stalled
-    processes (`runs/pnr-9.md`). Enlarged regions and no regions let the
-    three seeds legalise, and regions whose FF bels were kept for the port
-    FFs removed the cause, but both cost the memory clock on most seeds
-    (111.09 to 124.44 MHz), so the regions of 49fa8cc stay. The floorplan
-    checks each region's control sets against its tiles, and every name
-    pattern, before placement, and `flow/pnr.sh` ends a stalled seed at its
-    time limit with its stage, time and last log line. Seeds 3 and 4 of
-    5bd5c14 stalled in the same way and were ended by the limit, while all
-    four seeds of 63d3a2c legalised, in `make seeds` and in the release run. A floorplan that holds only the port's
-    pixel-clocked cells to the regions still stalled on 5bd5c14, and one
-    without regions legalised but missed the memory clock (112.13 and
-    122.55 MHz, `runs/pnr-10.md`), so the cause is not fixed.
+16. **The strict legaliser's stall is avoided, not removed.** The static
+    placer's strict legaliser places one cell at a time, rips up at most one
+    cell for it and has no iteration limit for one cell, and an ECP5 tile's
+    eight FFs share one clock and one LSR net. It takes single FFs after
+    every LUT and FF pair, and by then the pairs of other units held FF bels
+    in every tile of a port region, so one port FF could find no tile
+    (`runs/pnr-9.md`). On the R2 netlist of fa91c96 it stalled on two or
+    three of four seeds in each of four runs (`runs/pnr-11.md`). From run H
+    the floorplan places the 1,293 port FFs that the packer leaves without a
+    LUT partner before the placer, and all four seeds legalised within 8
+    minutes and met every check (`runs/pnr-12.md`). The 461 paired FFs of
+    the port regions are still legalised by the placer, so a stall on one of
+    them is not ruled out, and four seeds are a small sample. The floorplan
+    checks each region's control sets against its tiles and every name
+    pattern before placement, and `flow/pnr.sh` ends a stalled seed at its
+    time limit with its stage, time and last log line.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
