@@ -81,7 +81,7 @@ names. The release run of 2.0 has not been made.
 | Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
 | Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
 | Full-size place and route | met by `make seeds` (run H, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 3.35 to 3.83 ns) and I/O budgets passing: memory 131.18 / 132.40 / 134.32 / 144.03 MHz (125), core 70.11 / 71.17 / 66.92 / 68.63 (50), pixel 97.44 to 115.51 (74.25), fifo 85.98 to 91.89 (60), 35 to 41 min of nextpnr a seed side by side. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
-| Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on seed 3 because seed 1 stalled in legalisation in both builds (`runs/growth.md`, `tools/growth.py`) |
+| Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on the committed seed 1 in both builds with the floorplan of 767338c, the same figures as on seed 3 (`runs/growth.md`, `tools/growth.py`) |
 | Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
 | Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
 | Test command | `.ci/run` passed from clean clones with an empty HOME and a bare PATH: adc1676 in 16 min 42 s on a machine running place and route and full-length simulations beside it, and 988ab3e in 10 min 16 s on an otherwise idle machine (57 of 57 top-level cases, 62 check self-tests) |

@@ -44,6 +44,31 @@ frame matcher                        2444    2444   +0.0 %          0       0   
 field-pair matcher                   2444    2444   +0.0 %          0       0   +0.0 %       2540    2540   +0.0 %  within
 ```
 
+## On the committed seed
+
+With the floorplan of 767338c both builds legalise on seed 1 (`runs/pnr-12.md`),
+and `make growth` was run on the routed designs of the committed seed from
+that floorplan, R2 from run H and R1 routed on its own (it met every check,
+memory 129.07 MHz, pixel 0 76.82 MHz):
+
+```
+make RANGE=R1 synth
+flow/pnr.sh build/r1 1
+make seeds                        # R2, run H
+make growth SEED=1
+```
+
+Every figure of the table above came out the same on seed 1, as a count of
+the cells of a unit does not depend on where the placer puts them, and the
+check passed:
+
+```
+search unit                          9181    9210   +0.3 %         20      20   +0.0 %       9677    9710   +0.3 %  within
+search unit                          9199    9177   -0.2 %         20      20   +0.0 %       9695    9675   -0.2 %  within
+search unit                          9140    9172   +0.4 %         20      20   +0.0 %       9630    9664   +0.4 %  within
+growth: every search unit and matcher of 3 lanes within 10 % (63 figures)
+```
+
 ## Not checked
 
 * The unit of a flattened cell is taken from its `hdlname`, or from the net it
@@ -52,4 +77,4 @@ field-pair matcher                   2444    2444   +0.0 %          0       0   
   moves by tens of cells from build to build (159 to 373 cells a lane were
   moved by their loads). The search unit as a whole and the trees, whose
   column cells carry an `hdlname`, do not depend on that rule.
-* The R1 placement was not routed.
+* The R1 placement of seed 3 was not routed; that of seed 1 was.

@@ -4,7 +4,9 @@ Run H is `make seeds` on the R2 netlist of fa91c96 (synthesized again at
 6a0b219, whose RTL is that of fa91c96: 28,757 LUT4, 12,383 CCU2C, 56,150 FFs,
 149 EBRs), with the floorplan of E (`runs/pnr-11.md`) and one addition: the
 FFs of the port regions that the packer left without a LUT partner are placed
-by `flow/floorplan.py` before the static placer starts. It used router1 on a
+by `flow/floorplan.py` before the static placer starts. The floorplan ran as
+committed in 767338c, whose later rewording of one comment changed no code.
+It used router1 on a
 static placement, the per-seed limit of 90 minutes and no
 `--timing-allow-fail`, on a machine that also ran the full-length simulations
 and a second synthesis (load 11 to 16 on 15 cores).
