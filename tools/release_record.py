@@ -4,10 +4,12 @@ import datetime
 import hashlib
 import os
 import re
+import subprocess
 import sys
 
 STEPS = {
     "test": ("Test command", "`make -j6 test`"),
+    "version": ("Search range and VERSION", "`iverilog` and `vvp` on `rtl/board.f` at the synthesized range"),
     "model": ("Ring protocol models", "`make model`"),
     "fourstate": ("Four-state run", "`make fourstate`"),
     "seeds": ("Place and route", "`make -o synth seeds SEED={seed}`"),
@@ -24,6 +26,7 @@ CLOCKS = (("core", r"core_clk"), ("memory", r"memory_clk"), ("pixel 0", r"video0
           ("pixel 1", r"video1_pclk"), ("pixel 2", r"video2_pclk"), ("fifo", r"usb_clkout"),
           ("reference", r"clk_25m"))
 NUMBER = r"-?[\d.]+"
+RELEASE_NAME = r"\d+(\.\d+)*"
 
 
 class RecordError(Exception):
@@ -126,14 +129,39 @@ def failure_lines(log, pattern=r"FAIL|\*\*\* |: failed|[1-9]\d* failed|NOT MET|t
 
 # test command
 
+# The case lines of the log also hold the other range's cases of the test command,
+# so the top-level testbench is counted from its own results, as its summary does.
+def testbench_results(step, build):
+    folder = os.path.join(build, "tb", "results")
+    names = sorted(name for name in os.listdir(folder) if name.endswith(".txt")) if os.path.isdir(folder) else []
+    results = []
+    for name in names:
+        path = os.path.join(folder, name)
+        lines = [line for line in read(path) if re.match(r"case [^ ]+: ", line)]
+        if lines and re.match(r"case [^ ]+: passed", lines[-1]):
+            results.append((name[:-4], True, lines[-1]))
+        else:
+            results.append((name[:-4], False, lines[-1] if lines else f"case {name[:-4]}: failed (no result line)"))
+    if names:
+        step.sources.append(f"{folder}/")
+    return results
+
+
 def test_step(step, build):
     log = Log(step, step.log)
-    cases = log.parse(r"case ", r"case (\S+): (passed|failed)(.*)")
-    if log.need(cases, "top-level testbench case results"):
-        failed = [case.group(1) for case in cases if case.group(2) == "failed"]
+    lines = log.parse(r"case ", r"case (\S+): records differ from the model as expected on this (R\d) build",
+                      r"case (\S+): (passed|failed)(.*)")
+    cases = testbench_results(step, build)
+    if log.need(cases, "top-level testbench results"):
+        failed = [line for _, passed, line in cases if not passed]
         step.figures.append(("top-level testbench", f"{len(cases) - len(failed)} of {len(cases)} cases passed"))
         step.values.update(tb_passed=str(len(cases) - len(failed)), tb_cases=str(len(cases)))
-        step.excerpt += [case.group(0) for case in cases if case.group(2) == "failed"]
+        step.excerpt += failed
+    expected = {line.group(1): line for line in lines if "as expected" in line.group(0)}
+    for line in expected.values():
+        step.figures.append((f"`{line.group(1)}` on the {line.group(2)} build", "records differ from the model, "
+                                                                                "as they must"))
+        step.excerpt.append(line.group(0))
     misses = log.parse(r"listed misses: ", r"listed misses: (\d+), unlisted failures: (\d+), listed but passing: (\d+)")
     if log.need(misses, "known-miss summary of the top-level testbench"):
         listed, unlisted, fixed = (int(value) for value in misses[-1].groups())
@@ -174,7 +202,34 @@ def test_step(step, build):
     if log.need(clocks, "clock plan check"):
         step.figures.append(("clocks in the synthesized netlist", clocks[0].group(1)))
     if step.exit:
-        step.problems += failure_lines(log)
+        step.problems += [line for line in failure_lines(log) if not any(
+            line.startswith(f"case {name}: failed") for name in expected)]
+
+
+# search range and VERSION
+
+def version_step(step, build, release):
+    log = Log(step, step.log)
+    lines = log.parse(r"version: ", r"version: synthesis with SEARCH_RELEASE=(\d+)", r"version: VERSION ([0-9a-f]{8})",
+                      r"version: no .+")
+    synthesis = [int(line.group(1)) for line in lines if "synthesis with" in line.group(0)]
+    version = [int(line.group(1), 16) for line in lines if "VERSION" in line.group(0)]
+    if log.need(synthesis, "search range of the synthesis"):
+        step.figures.append(("search range of the synthesized netlist", f"R{synthesis[0]} (`SEARCH_RELEASE` "
+                                                                       f"{synthesis[0]})"))
+        step.values["range"] = f"R{synthesis[0]}"
+    if log.need(version, "VERSION of the elaborated design"):
+        value = version[0]
+        step.figures.append(("`VERSION`", f"0x{value:08X} (release {value >> 16}, range R{value & 0xF})"))
+        step.values["version"] = f"0x{value:08X}"
+        if synthesis:
+            step.check(value & 0xF == synthesis[0], f"VERSION 0x{value:08X} gives range R{value & 0xF}, "
+                                                    f"the synthesis R{synthesis[0]}")
+        step.check(value >> 16 == int(release.split(".")[0]), f"VERSION 0x{value:08X} names release {value >> 16}, "
+                                                               f"not {release}")
+    step.excerpt += [line.group(0) for line in lines]
+    if step.exit:
+        step.problems += failure_lines(log, r"^version: no |: error: |error\(s\)")
 
 
 # model check
@@ -544,7 +599,7 @@ def full_step(step, build):
     rows = []
     rates = []
     buses = []
-    for name in FULL_CASES:
+    for name in FULL_CASES + tuple(sorted(set(cases) - set(FULL_CASES))):
         if not log.need(cases.get(name), f"result of {name}"):
             continue
         case, details = cases[name]
@@ -561,7 +616,7 @@ def full_step(step, build):
         if name.endswith("full_ring") and case.group(2) == "passed":
             if not (pause and resume and missed):
                 raise RecordError(f"{log.path}: {name} passed without its pause, resume and missed counts")
-            step.values[f"{name}_pause"], step.values[f"{name}_resume"] = pause[0], resume[0]
+            step.values.update({f"{name}_pause": pause[0], f"{name}_resume": resume[0], f"{name}_missed": missed[0]})
         rows.append((f"`{name}`", case.group(2), f"{int(case.group(3)) / 1000:,.1f} ms" if case.group(3) else "",
                      duration(round(float(case.group(5)))) if case.group(5) else "",
                      f"{min(rate):.1f} to {max(rate):.1f}" if rate else "not reached",
@@ -576,7 +631,7 @@ def full_step(step, build):
         step.excerpt += [line.group(0) for line in slowest] + [case.group(0)]
     if rows:
         step.tables.append(table(("Case", "Result", "Simulated", "Wall", "Pictures per second under full capture",
-                                  "Bus efficiency, mean and lowest", "Ring"), rows))
+                                  "Bus cycles moving data, mean and lowest", "Ring"), rows))
     if log.need(summary, "case summary") and log.need(misses, "known-miss summary"):
         step.figures.append(("cases", f"{summary[-1].group(1)} passed, {summary[-1].group(2)} failed"))
         step.figures.append(("listed misses, unlisted failures, listed but passing",
@@ -669,17 +724,21 @@ def load_steps(build):
     return rows
 
 
-def write_record(steps, build, commit, tools, tree, output, excerpts, passed):
+def write_record(release, steps, build, commit, tools, tree, output, excerpts, passed, values):
     starts = [datetime.datetime.fromisoformat(step.start.replace("Z", "+00:00")) for step in steps if step.start]
     ends = [datetime.datetime.fromisoformat(step.start.replace("Z", "+00:00")) +
             datetime.timedelta(seconds=step.seconds) for step in steps if step.start]
     span = int((max(ends) - min(starts)).total_seconds()) if starts else None
-    lines = ["# Release 1.0", "",
+    lines = [f"# Release {release}", "",
              f"Written by `tools/release_record.py` from the logs that `flow/release.sh` (`make release`) left in "
              f"`{build}/release/`.", "",
              f"The release was built from a clean checkout of {commit} with an empty build folder, "
              f"starting {min(starts):%Y-%m-%d %H:%M} UTC and taking {duration(span)}." if starts else
              f"The release of {commit} ran no step.", ""]
+    if values.get("range") and values.get("version"):
+        lines += [f"The release build has the search range {values['range']} and `VERSION` {values['version']}.", ""]
+    else:
+        lines += ["The search range and `VERSION` of the release build were not read.", ""]
     if passed:
         lines.append("Every step passed.")
     else:
@@ -715,7 +774,7 @@ def write_record(steps, build, commit, tools, tree, output, excerpts, passed):
         why = step.note if step.exit is None else "; ".join(dict.fromkeys(step.problems)) or f"exit status {step.exit}"
         lines.append(f"* {step.title} ({step.result}): {why}")
     lines += ["", "The release does not run the planted faults of the models (`make -C models check-mutants`), the "
-              "out-of-context runs (`make ooc`) or anything of the second release."]
+              "out-of-context runs (`make ooc`) or the growth check of the search units (`make growth`)."]
     os.makedirs(excerpts, exist_ok=True)
     for step in steps:
         if step.exit is None:
@@ -737,6 +796,8 @@ def fill_changelog(path, values):
 
 
 def record(arguments):
+    if not re.fullmatch(RELEASE_NAME, arguments.release):
+        raise RecordError(f"the release name '{arguments.release}' is not a release number such as 2.0")
     build = arguments.build
     rows = load_steps(build)
     commit = read(os.path.join(build, "release", "commit.txt"))
@@ -755,7 +816,8 @@ def record(arguments):
         step.command = step.command.format(seed=seed)
         if step.exit is not None:
             parse = {"seeds": lambda s, b: seeds_step(s, b, seed), "repeat": lambda s, b: repeat_step(s, b, seed),
-                     "bitstream": lambda s, b: bitstream_step(s, b, seed)}.get(name, globals()[f"{name}_step"])
+                     "bitstream": lambda s, b: bitstream_step(s, b, seed),
+                     "version": lambda s, b: version_step(s, b, arguments.release)}.get(name, globals()[f"{name}_step"])
             parse(step, build)
         steps.append(step)
     first, second = (next(step for step in steps if step.name == name) for name in ("seeds", "repeat"))
@@ -765,19 +827,19 @@ def record(arguments):
                   if first.committed["clocks"].get(name, (None, None))[1] != clock[1]]
         second.figures.append(("clocks against the first run", "; ".join(differ) if differ else "identical"))
     passed = all(step.result == "passed" for step in steps) and not changed
-    values = {"commit": commit[:7], "seed": seed}
+    values = {"release": arguments.release, "commit": commit[:7], "seed": seed}
     if steps[0].start:
         values["date"] = steps[0].start[:10]
     for step in steps:
         values.update(step.values)
-    values["ring_pause"] = values.get("full_ring_pause")
-    values["ring_resume"] = values.get("full_ring_resume")
-    if values.get("silicon_full_ring_pause") != values["ring_pause"] or \
-            values.get("silicon_full_ring_resume") != values["ring_resume"]:
-        values["ring_pause"] = values["ring_resume"] = None
+    # the ring figures stand in the changelog only where both cell variants gave the same
+    for figure in ("pause", "resume", "missed"):
+        board, silicon = values.get(f"full_ring_{figure}"), values.get(f"silicon_full_ring_{figure}")
+        values[f"ring_{figure}"] = board if board == silicon else None
     if arguments.changelog and passed:
         changelog, count = fill_changelog(arguments.changelog, values)
-    write_record(steps, build, commit, tools, changed, arguments.out, arguments.excerpts, passed)
+    write_record(arguments.release, steps, build, commit, tools, changed, arguments.out, arguments.excerpts, passed,
+                 values)
     print(f"release_record: {arguments.out} written, the release {'passed' if passed else 'failed'}")
     if arguments.changelog and passed:
         with open(arguments.changelog, "w") as handle:
@@ -788,9 +850,48 @@ def record(arguments):
     return 0 if passed else 3
 
 
+# release name and the places of its record
+
+def committed(path):
+    folder, name = (path, ".") if os.path.isdir(path) else (os.path.dirname(path) or ".", os.path.basename(path))
+    try:
+        result = subprocess.run(["git", "-C", folder, "ls-tree", "-r", "--name-only", "HEAD", "--", name],
+                                capture_output=True, text=True)
+    except OSError as error:
+        raise RecordError(f"git cannot be run ({error}), so it is not known whether {path} is committed")
+    if result.returncode != 0 and "not a git repository" in result.stderr:
+        return False
+    if result.returncode != 0:
+        raise RecordError(f"git cannot tell whether {path} is committed ({result.stderr.strip()})")
+    return bool(result.stdout.strip())
+
+
+def release_name(arguments):
+    if arguments.release is not None:
+        name, source = arguments.release, "RELEASE"
+    else:
+        headings = [line.rstrip() for line in read(arguments.changelog) if line.startswith("## ")]
+        if not headings:
+            raise RecordError(f"{arguments.changelog} has no release heading such as '## 2.0', so the release has "
+                              f"no name")
+        name, source = (headings[0][3:].split() or [""])[0], f"the newest heading of {arguments.changelog}"
+    if not re.fullmatch(RELEASE_NAME, name):
+        raise RecordError(f"{source} gives the release name '{name}', which is not a release number such as 2.0")
+    for path in (os.path.join(arguments.runs, f"release-{name}.md"), os.path.join(arguments.runs, f"release-{name}")):
+        if os.path.exists(path) and committed(path):
+            raise RecordError(f"{path} is committed, and a release run never overwrites a committed record. Remove "
+                              f"it in a commit of its own or name another release")
+    return name
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
+namer = commands.add_parser("name", help="print the release name and fail where its record is already committed")
+namer.add_argument("--release", help="the name, instead of the changelog's newest heading")
+namer.add_argument("--changelog", default="CHANGELOG.md")
+namer.add_argument("--runs", default="runs")
 writer = commands.add_parser("record", help="write the release record from the logs of flow/release.sh")
+writer.add_argument("--release", required=True)
 writer.add_argument("--build", default="build")
 writer.add_argument("--seed", default="1")
 writer.add_argument("--out", required=True)
@@ -802,6 +903,12 @@ comparer.add_argument("configs", nargs=2)
 arguments = parser.parse_args()
 if arguments.command == "compare":
     compare(arguments.bits, arguments.configs)
+    sys.exit(0)
+if arguments.command == "name":
+    try:
+        print(release_name(arguments))
+    except RecordError as error:
+        sys.exit(f"release_record: {error}.")
     sys.exit(0)
 try:
     sys.exit(record(arguments))

@@ -176,10 +176,11 @@ expect fail utilization-empty-log python3 flow/utilization.py "$out/empty.log"
 
 # release record from a passing set of logs, and from copies with a log, a section or a line spoiled
 release_record() {
-    python3 tools/release_record.py record --build "$out/release-$1" --out "$out/release-$1/record.md" \
-        --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
+    python3 tools/release_record.py record --release "${2:-2.0}" --build "$out/release-$1" \
+        --out "$out/release-$1/record.md" --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
 }
-for variant in good differ no-log no-section bad-line failed-step unknown-figure; do
+for variant in good filled differ no-log no-section bad-line failed-step failed-test unknown-figure no-results \
+    no-version other-range other-release; do
     rm -rf "$out/release-$variant"
     cp -r tests/cases/release "$out/release-$variant"
 done
@@ -196,12 +197,28 @@ sed -i 's/ 137\.49 / 137.49 MHz /' "$out/release-bad-line/pnr/seed2/timing.txt"
 sed -i 's/^coverage\t0\t/coverage\t1\t/' "$out/release-failed-step/release/steps.tsv"
 sed -i 's/^PASS line coverage .*/FAIL line coverage 86.2% below the target of 90%/' \
     "$out/release-failed-step/release/coverage.log"
+sed -i 's/^test\t0\t/test\t2\t/' "$out/release-failed-test/release/steps.tsv"
+rm -r "$out/release-no-results/tb/results"
+sed -i '/^version: VERSION/d' "$out/release-no-version/release/version.log"
+sed -i 's/^version: VERSION 00020002/version: VERSION 00020001/' "$out/release-other-range/release/version.log"
 expect pass release-record release_record good
+expect pass release-record-title grep -qx "# Release 2.0" "$out/release-good/record.md"
+expect pass release-record-range grep -qx 'The release build has the search range R2 and `VERSION` 0x00020002.' \
+    "$out/release-good/record.md"
+expect pass release-record-r1-build grep -q '^| `generated_r2_fields_256x64` on the R1 build | records differ' \
+    "$out/release-good/record.md"
+expect pass release-record-testbench grep -q "^| top-level testbench | 47 of 47 cases passed |" "$out/release-good/record.md"
+expect fail release-record-second-release grep -q "second release" "$out/release-good/record.md"
 expect pass release-record-filled grep -q "meets every clock" "$out/release-good/CHANGELOG.md"
 expect fail release-record-placeholder-left grep -q "{{" "$out/release-good/CHANGELOG.md"
 expect pass release-record-unrouted-seed grep -q "^| 3 | NOT MET | not reached |" "$out/release-good/record.md"
 expect pass release-record-missed-clock grep -q "^| 4 | NOT MET | 73.54 (+6.40 ns) | 110.16 (-1.08 ns, missed) |" \
     "$out/release-good/record.md"
+expect pass release-record-stand-in-changelog release_record filled
+expect pass release-record-stand-in-filled grep -qF 'Release 2.0 is the R2 build, with `VERSION` 0x00020002.' \
+    "$out/release-filled/CHANGELOG.md"
+expect pass release-record-ring-filled grep -q "resumes at count 25 after 4 missed pictures" \
+    "$out/release-filled/CHANGELOG.md"
 expect pass release-record-differ release_record differ
 says release-record-differ "written, the release passed"
 expect pass release-record-differ-listed grep -q "R12C40:PLC2: 1 lines only in the first run" \
@@ -214,7 +231,11 @@ expect fail release-record-bad-line release_record bad-line
 says release-record-bad-line "cannot parse the line"
 expect fail release-record-unknown-figure release_record unknown-figure
 says release-record-unknown-figure "no figure for bitstream_size"
-for variant in no-log no-section bad-line unknown-figure; do
+expect fail release-record-no-results release_record no-results
+says release-record-no-results "no top-level testbench results"
+expect fail release-record-no-version release_record no-version
+says release-record-no-version "no VERSION of the elaborated design"
+for variant in no-log no-section bad-line unknown-figure no-results no-version; do
     expect fail release-record-$variant-unwritten test -e "$out/release-$variant/record.md"
 done
 expect fail release-record-failed-step release_record failed-step
@@ -222,6 +243,34 @@ says release-record-failed-step "written, the release failed"
 expect pass release-record-failed-step-listed grep -q "Line coverage (failed): FAIL line coverage 86.2%" \
     "$out/release-failed-step/record.md"
 expect pass release-record-failed-step-unfilled cmp tests/cases/release/CHANGELOG.md "$out/release-failed-step/CHANGELOG.md"
+expect fail release-record-failed-test release_record failed-test
+expect pass release-record-failed-test-listed grep -q "^\* Test command (failed): exit status 2$" \
+    "$out/release-failed-test/record.md"
+expect fail release-record-other-range release_record other-range
+expect pass release-record-other-range-listed grep -q "VERSION 0x00020001 gives range R1, the synthesis R2" \
+    "$out/release-other-range/record.md"
+expect fail release-record-other-release release_record other-release 3.0
+expect pass release-record-other-release-listed grep -q "VERSION 0x00020002 names release 2, not 3.0" \
+    "$out/release-other-release/record.md"
+
+# release name from the changelog's newest heading or from the variable, and a committed record in the way
+release_name() {
+    python3 tools/release_record.py name --runs "$out/release-names" "$@"
+}
+mkdir -p "$out/release-names"
+changelog=tests/cases/release/CHANGELOG.md
+sed '/^## /d' $changelog > "$out/release-names/no-heading.md"
+sed 's/^## 2\.0 (not yet released)$/## Unreleased/' $changelog > "$out/release-names/unreleased.md"
+expect pass release-name release_name --changelog $changelog
+says release-name "2.0"
+expect pass release-name-variable release_name --changelog $changelog --release 2.1
+says release-name-variable "2.1"
+expect fail release-name-no-heading release_name --changelog "$out/release-names/no-heading.md"
+says release-name-no-heading "has no release heading"
+expect fail release-name-not-a-number release_name --changelog "$out/release-names/unreleased.md"
+says release-name-not-a-number "gives the release name 'Unreleased', which is not a release number"
+expect fail release-name-committed python3 tools/release_record.py name --changelog $changelog --release 1.0 --runs runs
+says release-name-committed "runs/release-1.0.md is committed"
 
 # search unit growth: a wider search range, trees grown by half, a tree left empty, inputs missing,
 # cut short, unplaced or from two builds
