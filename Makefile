@@ -139,9 +139,10 @@ bitstream:
 	@echo "bitstream: $(BUILD)/bitstream/paff_top.bit from seed $(SEED), $$(stat -c %s $(BUILD)/bitstream/paff_top.bit) bytes," \
 		"sha256 $$(sha256sum $(BUILD)/bitstream/paff_top.bit | cut -d ' ' -f 1)"
 
-# every release step, from a clean checkout with an empty build folder
+# every release step, from a clean checkout with an empty build folder, for the release
+# that RELEASE names, or else the changelog's newest heading
 release:
-	flow/release.sh $(BUILD) $(SEED)
+	RELEASE=$(RELEASE) flow/release.sh $(BUILD) $(SEED)
 
 clean:
 	rm -rf $(BUILD)/*

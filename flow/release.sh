@@ -5,6 +5,12 @@ cd "$(dirname "$0")/.."
 build=${1:-build}
 seed=${2:-1}
 
+# The release is named by RELEASE or by the changelog's newest heading, and a
+# record of that name already committed stops it here.
+release=$(python3 tools/release_record.py name --changelog CHANGELOG.md ${RELEASE:+--release "$RELEASE"}) || exit 1
+record=runs/release-$release.md
+excerpts=runs/release-$release
+
 # The coverage, netlist and four-state scripts write into build/ whatever BUILD
 # says, so a release in another folder would mix two builds.
 if [ "$build" != build ]; then
@@ -38,7 +44,7 @@ echo "$commit" > "$log/commit.txt"
     iverilog -V 2>&1 | head -1
 } > "$log/tools.txt" 2>&1
 printf 'step\texit\tstart\tseconds\tlog\tnote\n' > "$log/steps.tsv"
-echo "release: commit $commit, logs in $log"
+echo "release: $release at commit $commit, logs in $log, record in $record"
 
 step() {
     local name=$1
@@ -59,6 +65,33 @@ skip() {
     echo "release: $1 not run, $2"
 }
 
+# Synthesis folds VERSION into logic, so the design is elaborated in Icarus
+# with the range that the test step gave to synthesis, and prints it.
+read_version() {
+    local range
+    range=$(sed -n 's/.* BUILD=build PARAMETERS="-G SEARCH_RELEASE=\([0-9]*\)" .*/\1/p' "$log/test.log" | sort -u)
+    if [ -z "$range" ] || [ "$(echo "$range" | wc -l)" -ne 1 ]; then
+        echo "version: no single SEARCH_RELEASE in the synthesis command of $log/test.log"
+        return 1
+    fi
+    echo "version: synthesis with SEARCH_RELEASE=$range"
+    python3 flow/filelist.py rtl/board.f > "$log/version.list" || return 1
+    cat > "$log/version_probe.sv" <<'PROBE'
+module version_probe;
+    initial begin
+        $display("version: VERSION %08h", paff_top.host.VERSION);
+        $finish;
+    end
+endmodule
+PROBE
+    if ! iverilog -g2012 -o "$log/version.vvp" -s paff_top -s version_probe -P paff_top.SEARCH_RELEASE="$range" \
+        -c "$log/version.list" "$log/version_probe.sv" > "$log/version.build.log" 2>&1; then
+        echo "version: no VERSION, the design did not elaborate (see $log/version.build.log)"
+        return 1
+    fi
+    vvp -n "$log/version.vvp" | grep '^version: '
+}
+
 bitstreams() {
     make bitstream SEED="$seed" || return 1
     if make bitstream BUILD=build/repeat SEED="$seed"; then
@@ -72,13 +105,14 @@ bitstreams() {
 # short steps
 step test make -j6 test
 tested=$?
+step version read_version &
 step model make model &
 step fourstate make fourstate &
 wait
 command -v rumur > /dev/null && echo "rumur $(rumur --version 2>&1 | head -1)" >> "$log/tools.txt"
 
-# Long steps side by side, 15 cores: five place-and-route runs, seven
-# full-length cases, then three for the coverage cases and the netlist build.
+# Long steps side by side: five place-and-route runs, the eight full-length
+# cases, then three jobs for the coverage cases and the netlist build.
 # They take the synthesis and the short cases of the test step, so make is
 # told not to remake them under the running jobs.
 if [ $tested -ne 0 ]; then
@@ -117,12 +151,12 @@ fi
     echo "head $(git rev-parse HEAD)"
     git status --porcelain
 } > "$log/tree.txt"
-python3 tools/release_record.py record --build build --out runs/release-1.0.md --excerpts runs/release-1.0 \
+python3 tools/release_record.py record --release "$release" --build build --out "$record" --excerpts "$excerpts" \
     --changelog CHANGELOG.md
 status=$?
 case $status in
-    0) echo "release: passed at $commit, record in runs/release-1.0.md" ;;
-    3) echo "release: failed at $commit, record in runs/release-1.0.md" ;;
+    0) echo "release: $release passed at $commit, record in $record" ;;
+    3) echo "release: $release failed at $commit, record in $record" ;;
     *) echo "release: no record written" ;;
 esac
 exit $status
