@@ -31,7 +31,8 @@ Command                     Result
                             It routes nothing and fails when no routed configuration is there
 ``make release``            every release step from a clean checkout and an empty ``build/``,
                             a second routing of seed 1 whose bitstream must be identical, and
-                            the release record ``runs/release-1.0.md``
+                            the release record ``runs/release-<name>.md`` of the release
+                            that ``RELEASE`` or the changelog's newest heading names
 ==========================  ==============================================================
 
 ``make pnr`` and ``make seeds`` fail on any missed clock, hold violation,

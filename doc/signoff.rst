@@ -2,7 +2,8 @@ Sign-off
 ========
 
 A release is signed off from the runs of ``make release`` on a clean
-checkout, which writes its figures into ``runs/release-1.0.md``. Release 1.0
+checkout, which writes its figures into ``runs/release-<name>.md``
+(``runs/release-1.0.md`` for release 1.0). Release 1.0
 is commit 0835771, whose release run (launch 3 of ``runs/release-runs.md``)
 passed every step on 2026-12-23. Its design is that of 63d3a2c. Each row
 names the run of its figure, and the last column says whether the figure

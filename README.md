@@ -53,7 +53,7 @@ Other targets, outside CI:
 | `make coverage` | line coverage of `rtl/` by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make bitstream` | packs the committed seed's routed configuration (`build/pnr/seed1/paff_top.config`, left by `make pnr` or `make seeds`) with `ecppack` into `build/bitstream/paff_top.bit` and prints its size and SHA-256 |
-| `make release` | every release step from a clean checkout with an empty build folder, 2 h 54 min on an otherwise idle machine in the release run of 1.0: the test command, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-1.0.md` from the logs in `build/release/` and fills the figures of `CHANGELOG.md` |
+| `make release` | every release step from a clean checkout with an empty build folder, for the release that `RELEASE` or the changelog's newest heading names: the test command, then the build's search range and `VERSION`, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-<name>.md` and `runs/release-<name>/` and fills the figures of `CHANGELOG.md`. It stops before any step when that record is already committed. The run of 1.0 took 2 h 54 min on an otherwise idle machine; on R2 `full_ring` on the board cells alone took about 4 hours (`runs/full-length-r2.md`) |
 
 `build/` holds every product and is never committed.
 
