@@ -219,10 +219,10 @@ a row names another commit and record.
     (`runs/pnr-9.md`). On the R2 netlist of fa91c96 it stalled on two or
     three of four seeds in each of four runs (`runs/pnr-11.md`). From run H
     the floorplan places the 1,293 port FFs that the packer leaves without a
-    LUT partner before the placer, and all four seeds legalised within 8
-    minutes and met every check (`runs/pnr-12.md`). The 461 paired FFs of
+    LUT partner before the placer, and all four seeds of `make seeds` and
+    seeds 5 to 8 legalised and met every check (`runs/pnr-12.md`). The 461 paired FFs of
     the port regions are still legalised by the placer, so a stall on one of
-    them is not ruled out, and four seeds are a small sample. The floorplan
+    them is not ruled out, and eight seeds are a modest sample. The floorplan
     checks each region's control sets against its tiles and every name
     pattern before placement, and `flow/pnr.sh` ends a stalled seed at its
     time limit with its stage, time and last log line.

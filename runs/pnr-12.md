@@ -75,6 +75,17 @@ seeds: seed 4 met every check, routed in 2318 s
 seeds: the committed seed and 3 other seeds met every check
 ```
 
+Seeds 5 to 8 were then run on the same netlist and floorplan with
+`flow/pnr.sh` (`NETLIST` set, four side by side on a less loaded machine), to
+see the stall on more seeds. All four legalised and met every check:
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold | crossings, worst margin | router1 | result |
+|---|---|---|---|---|---|---|---|---|
+| 5 | 71.53 | 129.50 | 98.26, 99.96, 115.55 | 91.67 | none | 3.12 ns | 511 s | met every check, 1,678 s |
+| 6 | 77.73 | 130.33 | 105.70, 96.07, 111.98 | 92.30 | none | 3.41 ns | 501 s | met every check, 1,534 s |
+| 7 | 65.33 | 154.34 | 102.06, 121.55, 124.38 | 82.67 | none | 3.67 ns | 434 s | met every check, 1,492 s |
+| 8 | 63.42 | 142.86 | 95.78, 104.73, 119.03 | 87.27 | none | 3.15 ns | 457 s | met every check, 1,576 s |
+
 The I/O check passed on every seed with the figures of release 1.0 (every
 SDRAM and bridge pin registered in its I/O cell, bridge clock pin to output
 pin 3.60 ns against 6.0 ns).
@@ -115,8 +126,8 @@ the SDRAM controller's reset synchronizer (6.94 ns).
   `ports01`, 134 in `port2`) are still legalised by the placer. None of the
   stalls read so far was on such an FF, but the floorplan does not rule one
   out.
-* Four seeds are a small sample of a stall that hit two or three of four
-  seeds before. Seeds other than 1 to 4 were not run.
+* Eight seeds are a modest sample of a stall that hit two or three of four
+  seeds before. Seeds other than 1 to 8 were not run.
 * The memory clock's margin on the committed seed is 0.38 ns, as small as
   release 1.0's 0.33 ns. The decode chain was not shortened.
 * Legalisation time is read from the progress of the logs at 7 and 8 minutes,
