@@ -40,7 +40,7 @@ module paff_fifo_phy (
     logic [7:0] data_d;
     logic       drive_d;
 
-    cell_io_in #(.WIDTH(2)) flag_inputs (
+    cell_io_in_delayed #(.WIDTH(2)) flag_inputs (
         .clk (clk),
         .pad ({usb_txe_n, usb_rxf_n}),
         .q   (flags_q)
@@ -55,7 +55,7 @@ module paff_fifo_phy (
         .pad ({usb_oe_n, usb_wr_n, usb_rd_n})
     );
 
-    cell_io_bidir #(.WIDTH(8)) data_pins (
+    cell_io_bidir_delayed #(.WIDTH(8)) data_pins (
         .clk           (clk),
         .d             (data_d),
         .output_enable (drive_d),

@@ -24,6 +24,10 @@ module ODDRX1F #(parameter GSR = "ENABLED") (input SCLK, RST, D0, D1, output Q);
 endmodule
 
 (* blackbox *)
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (input A, output Z);
+endmodule
+
+(* blackbox *)
 module EHXPLLL #(
     parameter CLKI_DIV         = 1,
     parameter CLKFB_DIV        = 1,
@@ -134,6 +138,33 @@ module CCU2C #(
     assign carry_middle = propagate0 ? CIN : generate0;
     assign S1 = propagate1 ^ carry_middle;
     assign COUT = propagate1 ? carry_middle : generate1;
+
+endmodule
+
+// Fixed input delay for simulation, 25 ps a tap. Icarus delays the pin by the
+// taps, so a testbench can move the pin against a delayed register clock. The
+// top-level testbench samples the pins only at clock edges and gets no delay.
+module DELAYG #(
+    parameter string DEL_MODE = "USER_DEFINED",
+    parameter int    DEL_VALUE = 0
+) (
+    input  logic A,
+    output logic Z
+);
+`ifndef VERILATOR
+    timeunit 1ns;
+    timeprecision 1ps;
+`endif
+
+    if (DEL_MODE != "USER_DEFINED" || DEL_VALUE < 0 || DEL_VALUE > 127) begin : mode_check
+        $error("DELAYG: only USER_DEFINED with DEL_VALUE 0 to 127 is modelled");
+    end
+
+`ifdef VERILATOR
+    assign Z = A;
+`else
+    assign #(DEL_VALUE * 0.025) Z = A;
+`endif
 
 endmodule
 /* verilator lint_on DECLFILENAME */
