@@ -26,34 +26,58 @@ def delays(net, user):
             "hops": hops}
 
 
+# integer parameters come as binary strings
+def taps(value):
+    value = str(value).strip()
+    if value and set(value) <= {"0", "1"}:
+        return int(value, 2)
+    return None
+
+
 pins = {}
 for name, cell in ctx.cells:
     if cell.type not in ("IOLOGIC", "SIOLOGIC"):
         continue
     site = cell.bel.replace("SIOLOGIC", "").replace("IOLOGIC", "")
-    mode = ""
+    params = {}
     for item in cell.params:
-        if item.first == "MODE":
-            mode = str(item.second)
+        params[str(item.first)] = str(item.second)
     arcs = {}
     clock = None
+    clock_driver = None
+    clock_pin = None
     for item in cell.ports:
         port, info = item.first, item.second
         # constant nets are not timed
         if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name == name \
                 or info.net.driver.cell.type in ("GND", "VCC") or info.net.driver.cell.name.startswith("$PACKER_"):
             continue
-        if port not in ("CLK", "TXDATA0", "TXDATA1", "TSDATA0"):
+        if port not in ("CLK", "PADDI", "TXDATA0", "TXDATA1", "TSDATA0"):
             continue
         for user in info.net.users:
             if user.cell.name == name and user.port == port:
                 arcs[port] = delays(info.net, user)
         if port == "CLK":
             clock = info.net.name
-    pins[pads.get(site, site)] = {"cell": name, "bel": cell.bel, "mode": mode, "clock": clock, "arcs": arcs}
+            clock_driver = info.net.driver.cell.type
+
+        # a global clock also has its route from the clock pin into the global buffer
+        driver = info.net.driver.cell
+        if port == "CLK" and driver.type == "DCCA" and "CLKI" in driver.ports and driver.ports["CLKI"].net is not None:
+            source = driver.ports["CLKI"].net
+            for user in source.users:
+                if user.cell.name == driver.name and user.port == "CLKI":
+                    arcs["CLKI"] = delays(source, user)
+            if source.driver.cell is not None and source.driver.cell.type == "TRELLIS_IO":
+                clock_pin = pads.get(source.driver.cell.bel.replace("PIO", ""))
+    pins[pads.get(site, site)] = {"cell": name, "bel": cell.bel, "mode": params.get("MODE", ""), "clock": clock,
+                                  "clock_driver": clock_driver, "clock_pin": clock_pin,
+                                  "input_register": params.get("FF.INREGMODE") == "FF" and "CLK" in arcs,
+                                  "delay_taps": taps(params.get("DELAY.DEL_VALUE", "0")), "arcs": arcs}
 
 for site, pin in pads.items():
-    pins.setdefault(pin, {"cell": None, "bel": site, "mode": "", "clock": None, "arcs": {}})
+    pins.setdefault(pin, {"cell": None, "bel": site, "mode": "", "clock": None, "clock_driver": None, "clock_pin": None,
+                          "input_register": False, "delay_taps": None, "arcs": {}})
 
 with open(os.environ["IO_DELAYS"], "w") as out:
     json.dump(pins, out, indent=1, sort_keys=True)
