@@ -15,11 +15,32 @@ READ_WINDOW = (1.8, 6.1)
 BRIDGE_PIN_TO_PIN = 6.0
 REGISTER_TO_PAD = (2.5, 3.5)
 
+# assumed figures of the board requirements: oscillator, video receivers and bridge inputs
+REFERENCE_TOLERANCE = 50e-6
+MEMORY_JITTER = 0.2
+PIXEL_PERIOD = 1000 / 74.25
+PIXEL_DUTY = (0.45, 0.55)
+PIXEL_JITTER = 0.2
+RECEIVER_OUTPUT = (0.0, 2.5)
+BRIDGE_PERIOD = 16.67
+BRIDGE_JITTER = 0.2
+BRIDGE_OUTPUT = (1.0, 7.15)
+TRACE_SPREAD = 0.3
+INPUT_SETUP, INPUT_HOLD = 0.5, 3.0
+DELAY_TAP = (0.020, 0.030)
+BRIDGE_DELAY_TAPS = 127
+
 parser = argparse.ArgumentParser()
 parser.add_argument("delays", help="io_delays.json written by flow/io_delays.py after routing")
+parser.add_argument("--video-ports", type=int, default=3, help="video ports the design must have")
+parser.add_argument("--video-pins", type=int, default=23, help="registered pins of each port besides its clock")
+parser.add_argument("--bridge-inputs", type=int, default=10, help="bridge pins with an input register")
 args = parser.parse_args()
 
-pins = json.load(open(args.delays))
+try:
+    pins = json.load(open(args.delays))
+except (OSError, ValueError) as error:
+    sys.exit(f"io_budget: {args.delays} cannot be read: {error}")
 failed = []
 
 
@@ -46,11 +67,47 @@ def spread(arcs, key):
     return min(values), max(values)
 
 
+# input registers on a clock from a pin: each one's input delay and routed figures
+def input_registers(names, clock_pin, delay_taps):
+    registered = {}
+    for name in names:
+        pin = pins[name]
+        arcs = pin.get("arcs", {})
+        if not pin.get("input_register") or "PADDI" not in arcs:
+            failed.append(f"{name} has no input register in its I/O cell")
+        elif pin.get("clock_pin") != clock_pin or pin.get("clock_driver") != "DCCA" or "CLKI" not in arcs:
+            failed.append(f"{name} is not clocked from {clock_pin} through a global buffer "
+                          f"(clock {pin.get('clock')}, from {pin.get('clock_pin')} by {pin.get('clock_driver')})")
+        elif pin.get("delay_taps") != delay_taps:
+            failed.append(f"{name} has an input delay of {pin.get('delay_taps')} taps, not {delay_taps}")
+        else:
+            registered[name] = {"buffer": arcs["CLKI"]["timer"], "global": arcs["CLK"]["pips"],
+                                "clock": arcs["CLKI"]["pips"] + arcs["CLK"]["pips"], "data": arcs["PADDI"]["timer"]}
+    return registered
+
+
+def routed(registered, interface_name):
+    low = {key: min(pin[key] for pin in registered.values()) for key in ("buffer", "global", "data", "clock")}
+    high = {key: max(pin[key] for pin in registered.values()) for key in ("buffer", "global", "data", "clock")}
+    skew = high["clock"] - low["clock"] + high["data"] - low["data"]
+    print(f"  clock pin to global buffer {low['buffer']:.3f} to {high['buffer']:.3f} ns, global buffer to I/O registers "
+          f"{low['global']:.3f} to {high['global']:.3f} ns, pin to register {low['data']:.3f} to {high['data']:.3f} ns, "
+          f"skew {skew:.3f} ns ({interface_name}, routed)")
+    return skew
+
+
+def margin(name, value):
+    if value <= 0:
+        failed.append(f"{name} {value:.2f} ns")
+    return value
+
+
 # sdram
 sdram = interface("sdram_", r"memory_clk", set())
 print(f"sdram: {len(sdram)} pins registered in their I/O cells on the memory clock")
 if "sdram_clk" in pins and "ODDR" not in pins["sdram_clk"].get("mode", ""):
     failed.append("sdram_clk does not leave through an output DDR cell")
+smallest = None
 if sdram:
     timer = spread(sdram, "timer")
     pips = spread(sdram, "pips")
@@ -63,6 +120,7 @@ if sdram:
     setup = SDRAM_PERIOD / 2 - max(skew, SDRAM_SKEW) - SDRAM_FLIGHT_SPREAD - SDRAM_SETUP
     hold = SDRAM_PERIOD / 2 - max(skew, SDRAM_SKEW) - SDRAM_FLIGHT_SPREAD - SDRAM_HOLD
     print(f"  setup margin at the SDRAM {setup:.2f} ns, hold margin {hold:.2f} ns")
+    smallest = min(setup, hold)
     if "sdram_clk" not in sdram:
         failed.append("no forwarded sdram_clk register")
     elif not any(name.startswith("sdram_dq") for name in sdram):
@@ -76,22 +134,80 @@ if sdram:
         print(f"  read delay y {low:.2f} to {high:.2f} ns (window {READ_WINDOW[0]} to {READ_WINDOW[1]} ns)")
         if low < READ_WINDOW[0] or high > READ_WINDOW[1]:
             failed.append(f"sdram read delay {low:.2f} to {high:.2f} ns outside the capture window")
+        smallest = min(smallest, low - READ_WINDOW[0], READ_WINDOW[1] - high)
     for port in ("TXDATA0", "TSDATA0"):
         arcs = [(pins[name]["arcs"][port]["timer"], name) for name in sdram
                 if port in pins[name]["arcs"] and name != "sdram_clk"]
         if arcs:
             print(f"  slowest fabric arc into {port}: {max(arcs)[0]:.3f} ns ({max(arcs)[1]}), timed on the memory clock")
 
+# reference oscillator, through the PLL into the memory clock
+if smallest is not None:
+    slow = SDRAM_PERIOD * (1 + REFERENCE_TOLERANCE)
+    print(f"reference: memory clock period {SDRAM_PERIOD * (1 - REFERENCE_TOLERANCE):.4f} to {slow:.4f} ns at "
+          f"{REFERENCE_TOLERANCE * 1e6:.0f} ppm, jitter {MEMORY_JITTER} ns against the smallest SDRAM margin "
+          f"{smallest:.2f} ns (assumed figures)")
+    margin("memory clock jitter margin", smallest - MEMORY_JITTER)
+
 # fifo bridge
 bridge = interface("usb_", r"usb_clkout", {"usb_clkout"})
 print(f"bridge: {len(bridge)} pins registered in their I/O cells on the FIFO clock")
 if bridge:
     pips = spread(bridge, "pips")
+    clock_pin = [pins[name]["arcs"]["CLKI"]["pips"] + pins[name]["arcs"]["CLK"]["pips"] for name in bridge
+                 if "CLKI" in pins[name]["arcs"]]
+    if len(clock_pin) != len(bridge):
+        failed.append("a bridge register's clock does not come from a global buffer")
+    else:
+        pips = (min(clock_pin), max(clock_pin))
     pin_to_pin = pips[1] + REGISTER_TO_PAD[1]
     print(f"  clock pin to I/O registers, pip sum {pips[0]:.3f} to {pips[1]:.3f} ns, clock pin to output pin "
           f"{pin_to_pin:.2f} ns with {REGISTER_TO_PAD[1]} ns register to pad (assumed), budget {BRIDGE_PIN_TO_PIN} ns")
     if pin_to_pin > BRIDGE_PIN_TO_PIN:
         failed.append(f"bridge clock pin to output pin {pin_to_pin:.2f} ns over {BRIDGE_PIN_TO_PIN} ns")
+    output = BRIDGE_PERIOD - BRIDGE_JITTER - 8.0 - 0.5 - BRIDGE_PIN_TO_PIN - 0.5
+    margin("bridge output setup margin", output)
+
+    names = sorted(name for name in pins if re.fullmatch(r"usb_(d(\[\d+\])?|rxf_n|txe_n)", name))
+    if len(names) != args.bridge_inputs:
+        failed.append(f"{len(names)} bridge inputs, not {args.bridge_inputs}")
+    inputs = input_registers(names, "usb_clkout", BRIDGE_DELAY_TAPS)
+    if inputs:
+        skew = routed(inputs, "bridge inputs")
+        delay = (BRIDGE_DELAY_TAPS * DELAY_TAP[0], BRIDGE_DELAY_TAPS * DELAY_TAP[1])
+        setup = BRIDGE_PERIOD - BRIDGE_JITTER - BRIDGE_OUTPUT[1] - TRACE_SPREAD - skew - INPUT_SETUP - delay[1]
+        hold = BRIDGE_OUTPUT[0] - TRACE_SPREAD - skew - INPUT_HOLD + delay[0]
+        print(f"  {len(inputs)} inputs through {BRIDGE_DELAY_TAPS} delay taps ({delay[0]:.2f} to {delay[1]:.2f} ns), "
+              f"input setup {setup:.2f} ns and hold {hold:.2f} ns of margin, output setup {output:.2f} ns")
+        margin("bridge input setup margin", setup)
+        margin("bridge input hold margin", hold)
+
+# video ports, each on its own pixel clock, without an input delay
+met = 0
+for port in range(args.video_ports):
+    clock_pin = f"video{port}_pclk"
+    names = sorted(name for name in pins if name.startswith(f"video{port}_") and name != clock_pin)
+    if clock_pin not in pins:
+        failed.append(f"no {clock_pin} pin")
+        continue
+    if len(names) != args.video_pins:
+        failed.append(f"port {port} has {len(names)} pins besides its clock, not {args.video_pins}")
+    registered = input_registers(names, clock_pin, 0)
+    print(f"video: port {port}, {len(registered)} pins registered in their I/O cells on {clock_pin}")
+    if not registered:
+        continue
+    skew = routed(registered, f"port {port}")
+    low, high = PIXEL_PERIOD * (1 - PIXEL_DUTY[1]), PIXEL_PERIOD * PIXEL_DUTY[0]
+    falling = (low - RECEIVER_OUTPUT[1] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_SETUP,
+               high + RECEIVER_OUTPUT[0] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_HOLD)
+    rising = (PIXEL_PERIOD - PIXEL_JITTER - RECEIVER_OUTPUT[1] - TRACE_SPREAD - skew - INPUT_SETUP,
+              RECEIVER_OUTPUT[0] - TRACE_SPREAD - skew - INPUT_HOLD)
+    print(f"  falling-edge launch: setup {falling[0]:.2f} ns and hold {falling[1]:.2f} ns of margin; rising-edge "
+          f"launch, not supported: setup {rising[0]:.2f} ns, hold {rising[1]:.2f} ns")
+    if margin(f"port {port} setup margin", falling[0]) > 0 and margin(f"port {port} hold margin", falling[1]) > 0:
+        met += 1
+if args.video_ports:
+    print(f"video: {met} of {args.video_ports} ports within the budget of a receiver that launches on the falling edge")
 
 if failed:
     sys.exit("io_budget: " + "; ".join(failed))

@@ -103,26 +103,56 @@ sys.exit(0 if counts[1] < counts[0] else 1)
 PY
 expect fail carry-trim-no-chain python3 flow/carry_trim.py "$out/crossing_sync_stage0.json" "$out/no_chain.json"
 
-# routed I/O registers of the SDRAM and bridge pins, with the address in the fabric once
-for variant in registered plain; do
-    if [ $variant = registered ]; then
-        pins='cell_io_out #(.WIDTH(2)) address_pins (.clk(memory_clk), .d(address), .pad(sdram_a));'
-    else
-        pins='always_ff @(posedge memory_clk) sdram_a <= ~address;'
-    fi
-    sed "s/ADDRESS_PINS/$pins/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
+# routed I/O registers of the SDRAM, bridge and video pins: the address in the fabric once, a bridge
+# input without its delay once, and figures spoiled in the routed delays
+for variant in registered plain undelayed; do
+    pins='cell_io_out #(.WIDTH(2)) address_pins (.clk(memory_clk), .d(address), .pad(sdram_a));'
+    bridge_input=cell_io_in_delayed
+    [ $variant = plain ] && pins='always_ff @(posedge memory_clk) sdram_a <= ~address;'
+    [ $variant = undelayed ] && bridge_input=cell_io_in
+    sed "s/ADDRESS_PINS/$pins/; s/BRIDGE_INPUT_CELL/$bridge_input/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
     yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_io_in.sv \
-        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv $out/io_budget_$variant.sv --top io_budget;
+        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv rtl/cells/board/cell_io_in_delayed.sv \
+        rtl/cells/board/cell_io_bidir_delayed.sv $out/io_budget_$variant.sv --top io_budget;
         synth_ecp5 -nowidelut -top io_budget -json $out/io_budget_$variant.json"
     IO_DELAYS=$out/io_budget_$variant.delays.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$out/io_budget_$variant.json" --lpf tests/cases/checks/io_budget.lpf --placer static \
         --post-route flow/io_delays.py --log "$out/io_budget_$variant.nextpnr.log" > /dev/null 2>&1
 done
-expect pass io-budget-registered python3 tools/io_budget.py "$out/io_budget_registered.delays.json"
-expect fail io-budget-fabric-register python3 tools/io_budget.py "$out/io_budget_plain.delays.json"
+io_budget() {
+    python3 tools/io_budget.py "$1" --video-ports 1 --video-pins 3 --bridge-inputs 2 "${@:2}"
+}
+expect pass io-budget-registered io_budget "$out/io_budget_registered.delays.json"
+says io-budget-registered "1 of 1 ports within the budget"
+expect fail io-budget-fabric-register io_budget "$out/io_budget_plain.delays.json"
+says io-budget-fabric-register "sdram_a[0] has no register in its I/O cell"
+expect fail io-budget-undelayed-bridge-input io_budget "$out/io_budget_undelayed.delays.json"
+says io-budget-undelayed-bridge-input "usb_rxf_n has an input delay of 0 taps, not 127"
+plant_delays() {
+    python3 - "$out/io_budget_registered.delays.json" "$out/io_budget_$1.json" "$2" <<'PY'
+import json, sys
+pins = json.load(open(sys.argv[1]))
+exec(sys.argv[3])
+json.dump(pins, open(sys.argv[2], "w"))
+PY
+}
+plant_delays skewed_video 'pins["video0_de"]["arcs"]["CLK"]["pips"] += 2.6'
+expect fail io-budget-skewed-video-clock io_budget "$out/io_budget_skewed_video.json"
+says io-budget-skewed-video-clock "port 0 setup margin"
+plant_delays late_bridge_pin 'pins["usb_rxf_n"]["arcs"]["PADDI"]["timer"] += 0.3'
+expect fail io-budget-late-bridge-pin io_budget "$out/io_budget_late_bridge_pin.json"
+says io-budget-late-bridge-pin "bridge input hold margin"
+plant_delays delayed_video 'pins["video0_y[1]"]["delay_taps"] = 20'
+expect fail io-budget-delayed-video-pin io_budget "$out/io_budget_delayed_video.json"
+says io-budget-delayed-video-pin "video0_y[1] has an input delay of 20 taps, not 0"
+plant_delays fabric_clock 'pins["usb_d"]["clock_driver"] = "TRELLIS_COMB"'
+expect fail io-budget-bridge-clock-in-fabric io_budget "$out/io_budget_fabric_clock.json"
+says io-budget-bridge-clock-in-fabric "usb_d is not clocked from usb_clkout through a global buffer"
+expect fail io-budget-missing-port io_budget "$out/io_budget_registered.delays.json" --video-ports 2
+says io-budget-missing-port "no video1_pclk pin"
 echo "{}" > "$out/io_budget_empty.json"
-expect fail io-budget-no-pins python3 tools/io_budget.py "$out/io_budget_empty.json"
-expect fail io-budget-no-file python3 tools/io_budget.py "$out/io_budget_missing.json"
+expect fail io-budget-no-pins io_budget "$out/io_budget_empty.json"
+expect fail io-budget-no-file io_budget "$out/io_budget_missing.json"
 
 # clock nets against the clock plan: board cells, silicon cells, a gate in plain logic, a plan clock unused
 for variant in board silicon logic unused; do
