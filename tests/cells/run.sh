@@ -32,6 +32,7 @@ run port_tb silicon
 run port_tb board
 run sad_column_tb silicon
 run sad_column_tb board
+run bridge_inputs_tb board
 # the clock monitor's comparison of its stop flag catches a flag decided one count early
 sed 's/(LIMIT - 1)/(LIMIT - 2)/' rtl/top/paff_clock_monitor.sv > "$out/monitor_plant.sv"
 if cmp -s rtl/top/paff_clock_monitor.sv "$out/monitor_plant.sv"; then
@@ -47,6 +48,18 @@ else
         echo "FAIL monitor plant not caught (see $out/monitor_plant.log)"
         failed=1
     fi
+fi
+# the bridge inputs on the plain cells, without the input delay, take the early words one edge early
+sed 's/cell_io_in_delayed/cell_io_in/; s/cell_io_bidir_delayed/cell_io_bidir/' tests/cells/bridge_inputs_tb.sv \
+    > "$out/bridge_inputs_plant.sv"
+iverilog -g2012 -o "$out/bridge_inputs_plant.vvp" -c rtl/cells/board.f "$out/bridge_inputs_plant.sv" -s bridge_inputs_tb
+vvp -n "$out/bridge_inputs_plant.vvp" > "$out/bridge_inputs_plant.log" 2>&1 || true
+if grep -q "^bridge inputs: 200 words, [1-9][0-9]* taken one edge early" "$out/bridge_inputs_plant.log" \
+        && grep -q "^FAIL bridge_inputs_tb" "$out/bridge_inputs_plant.log"; then
+    echo "PASS bridge inputs plant caught"
+else
+    echo "FAIL bridge inputs plant not caught (see $out/bridge_inputs_plant.log)"
+    failed=1
 fi
 sh tests/cells/sad_column_netlist.sh "$out/sad_column_netlist" || failed=1
 exit $failed
