@@ -3,9 +3,15 @@ import json
 import os
 
 pads = {}
+loads = {}
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_IO" and "B" in cell.ports and cell.ports["B"].net is not None:
         pads[cell.bel.replace("PIO", "")] = cell.ports["B"].net.name
+        count = 0
+        if "O" in cell.ports and cell.ports["O"].net is not None:
+            for user in cell.ports["O"].net.users:
+                count += 1
+        loads[cell.ports["B"].net.name] = count
 
 
 # the timer's route delay, and the sum of the pip delays along the route,
@@ -70,14 +76,15 @@ for name, cell in ctx.cells:
                     arcs["CLKI"] = delays(source, user)
             if source.driver.cell is not None and source.driver.cell.type == "TRELLIS_IO":
                 clock_pin = pads.get(source.driver.cell.bel.replace("PIO", ""))
-    pins[pads.get(site, site)] = {"cell": name, "bel": cell.bel, "mode": params.get("MODE", ""), "clock": clock,
-                                  "clock_driver": clock_driver, "clock_pin": clock_pin,
-                                  "input_register": params.get("FF.INREGMODE") == "FF" and "CLK" in arcs,
-                                  "delay_taps": taps(params.get("DELAY.DEL_VALUE", "0")), "arcs": arcs}
+    pin = pads.get(site, site)
+    pins[pin] = {"cell": name, "bel": cell.bel, "mode": params.get("MODE", ""), "clock": clock,
+                 "clock_driver": clock_driver, "clock_pin": clock_pin,
+                 "input_register": params.get("FF.INREGMODE") == "FF" and "CLK" in arcs,
+                 "delay_taps": taps(params.get("DELAY.DEL_VALUE", "0")), "arcs": arcs, "loads": loads.get(pin)}
 
 for site, pin in pads.items():
     pins.setdefault(pin, {"cell": None, "bel": site, "mode": "", "clock": None, "clock_driver": None, "clock_pin": None,
-                          "input_register": False, "delay_taps": None, "arcs": {}})
+                          "input_register": False, "delay_taps": None, "arcs": {}, "loads": loads[pin]})
 
 with open(os.environ["IO_DELAYS"], "w") as out:
     json.dump(pins, out, indent=1, sort_keys=True)

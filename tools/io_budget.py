@@ -33,7 +33,8 @@ BRIDGE_DELAY_TAPS = 127
 parser = argparse.ArgumentParser()
 parser.add_argument("delays", help="io_delays.json written by flow/io_delays.py after routing")
 parser.add_argument("--video-ports", type=int, default=3, help="video ports the design must have")
-parser.add_argument("--video-pins", type=int, default=23, help="registered pins of each port besides its clock")
+parser.add_argument("--video-pins", type=int, default=23, help="pins of each port besides its clock")
+parser.add_argument("--video-registered", type=int, default=11, help="pins of each port that feed the design")
 parser.add_argument("--bridge-inputs", type=int, default=10, help="bridge pins with an input register")
 args = parser.parse_args()
 
@@ -192,8 +193,15 @@ for port in range(args.video_ports):
         continue
     if len(names) != args.video_pins:
         failed.append(f"port {port} has {len(names)} pins besides its clock, not {args.video_pins}")
-    registered = input_registers(names, clock_pin, 0)
-    print(f"video: port {port}, {len(registered)} pins registered in their I/O cells on {clock_pin}")
+
+    # a pin that the design does not read has no register and no load
+    unused = [name for name in names if pins[name].get("cell") is None and pins[name].get("loads") == 0]
+    used = [name for name in names if name not in unused]
+    if len(used) != args.video_registered:
+        failed.append(f"port {port} has {len(used)} pins that feed the design, not {args.video_registered}")
+    registered = input_registers(used, clock_pin, 0)
+    print(f"video: port {port}, {len(registered)} pins registered in their I/O cells on {clock_pin}, "
+          f"{len(unused)} without a load")
     if not registered:
         continue
     skew = routed(registered, f"port {port}")

@@ -120,10 +120,11 @@ for variant in registered plain undelayed; do
         --post-route flow/io_delays.py --log "$out/io_budget_$variant.nextpnr.log" > /dev/null 2>&1
 done
 io_budget() {
-    python3 tools/io_budget.py "$1" --video-ports 1 --video-pins 3 --bridge-inputs 2 "${@:2}"
+    python3 tools/io_budget.py "$1" --video-ports 1 --video-pins 4 --video-registered 3 --bridge-inputs 2 "${@:2}"
 }
 expect pass io-budget-registered io_budget "$out/io_budget_registered.delays.json"
 says io-budget-registered "1 of 1 ports within the budget"
+says io-budget-registered "3 pins registered in their I/O cells on video0_pclk, 1 without a load"
 expect fail io-budget-fabric-register io_budget "$out/io_budget_plain.delays.json"
 says io-budget-fabric-register "sdram_a[0] has no register in its I/O cell"
 expect fail io-budget-undelayed-bridge-input io_budget "$out/io_budget_undelayed.delays.json"
@@ -145,6 +146,9 @@ says io-budget-late-bridge-pin "bridge input hold margin"
 plant_delays delayed_video 'pins["video0_y[1]"]["delay_taps"] = 20'
 expect fail io-budget-delayed-video-pin io_budget "$out/io_budget_delayed_video.json"
 says io-budget-delayed-video-pin "video0_y[1] has an input delay of 20 taps, not 0"
+plant_delays loaded_video 'pins["video0_c"]["loads"] = 1'
+expect fail io-budget-video-pin-in-fabric io_budget "$out/io_budget_loaded_video.json"
+says io-budget-video-pin-in-fabric "video0_c has no input register in its I/O cell"
 plant_delays fabric_clock 'pins["usb_d"]["clock_driver"] = "TRELLIS_COMB"'
 expect fail io-budget-bridge-clock-in-fabric io_budget "$out/io_budget_fabric_clock.json"
 says io-budget-bridge-clock-in-fabric "usb_d is not clocked from usb_clkout through a global buffer"

@@ -11,10 +11,12 @@ LOCATE COMP "usb_d" SITE "B13";
 LOCATE COMP "video0_de" SITE "K3";
 LOCATE COMP "video0_y[0]" SITE "L2";
 LOCATE COMP "video0_y[1]" SITE "M1";
+LOCATE COMP "video0_c" SITE "W4";
 IOBUF PORT "video0_pclk" IO_TYPE=LVCMOS18;
 IOBUF PORT "video0_de" IO_TYPE=LVCMOS18;
 IOBUF PORT "video0_y[0]" IO_TYPE=LVCMOS18;
 IOBUF PORT "video0_y[1]" IO_TYPE=LVCMOS18;
+IOBUF PORT "video0_c" IO_TYPE=LVCMOS18;
 FREQUENCY PORT "memory_clk" 125 MHZ;
 FREQUENCY PORT "usb_clkout" 60 MHZ;
 FREQUENCY PORT "video0_pclk" 74.25 MHZ;

@@ -11,6 +11,7 @@ module io_budget (
     inout  wire        usb_d,
     input  logic       video0_de,
     input  logic [1:0] video0_y,
+    input  logic       video0_c,
     output logic       plain
 );
 
