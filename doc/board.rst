@@ -43,11 +43,25 @@ Reference clock
 ``clk_25m`` (pin C25, bank 2) is a 25 MHz LVCMOS33 clock on a GPLL input.
 The PLL multiplies it to a 500 MHz VCO and divides it into the memory clock
 (125 MHz) and the core clock (50 MHz), as the pin, clock and reset plan
-(Clocks) gives. The reset controller runs on it as well. The repository
-states no frequency tolerance or jitter for the oscillator, and none is
-assumed by any budget. It must run from power-up and never stop, because a
-stopped reference drops the PLL lock and holds the memory and core domains
-in reset (specification, Clocks and resets).
+(Clocks) gives. The reset controller runs on it as well. It must run from
+power-up and never stop, because a stopped reference drops the PLL lock and
+holds the memory and core domains in reset (specification, Clocks and
+resets). The budgets assume the oscillator figures below.
+
+==============================================  ===============  ========
+Figure                                          Value            Source
+==============================================  ===============  ========
+frequency tolerance, temperature and ageing     50 ppm           assumed
+period jitter of the oscillator, peak to peak   0.1 ns           assumed
+memory clock jitter at the PLL, peak to peak    0.2 ns           assumed
+==============================================  ===============  ========
+
+At 50 ppm the memory clock period lies between 7.9996 and 8.0004 ns, so the
+refresh timer's 960 cycles last at most 7.68 us against the 7.81 us that
+8,192 refreshes in 64 ms allow. The SDRAM budget takes the period as exact,
+so the memory clock jitter is paid from its smallest margin, the 1.3 ns of
+hold at the read capture, which keeps 1.1 ns. The video ports and the bridge
+run on the clocks of their own sources and take nothing from the oscillator.
 
 Board reset
 -----------
@@ -85,13 +99,58 @@ Video receivers
 ---------------
 
 Each port takes ``PCLK``, ``HSYNC``, ``VSYNC``, ``DE``, ``Y[9:0]`` and
-``C[9:0]`` at LVCMOS18, 24 pins, with the pixel clock on a PCLK input. Every
-pin is sampled at the rising edge of its own port clock in an I/O register.
-No timing budget is given for the receivers, so the receiver must meet the
-setup and hold of the LVCMOS18 input register at the rising edge of ``PCLK``
-at the pin. A receiver that changes its outputs at the falling edge, as the
-top-level testbench does, leaves half a period (6.7 ns) for each. A receiver
-may stop and restart its clock at any time.
+``C[9:0]`` at LVCMOS18, 24 pins, with the pixel clock on a PCLK input. The
+clock pin drives a global buffer, and the primary clock network takes the
+clock to the input registers in the I/O cells of the sync, ``DE`` and upper
+eight luma pins, which have no input delay. Every pin is sampled at the rising
+edge of its own port clock. The chroma pins and the two low luma pins are not
+read by the design, so synthesis removes their registers and they have no
+load. A receiver may stop and restart its clock at any time.
+
+The design supports a receiver that changes its outputs at the falling edge of
+``PCLK``, as the top-level testbench does. The budget rests on the figures
+below, and "routed" marks what ``tools/io_budget.py`` reads from every seed
+that routes.
+
+==================================================  ===============  ========
+Figure                                              Value            Source
+==================================================  ===============  ========
+pixel clock period                                  13.47 ns         design
+pixel clock duty cycle                              45 to 55 %       assumed
+pixel clock jitter, period and half period          0.2 ns           assumed
+receiver output delay after its launch edge         0 to 2.5 ns      assumed
+difference of the clock and data traces             0.3 ns           assumed
+input register setup and hold to the clock pin      0.5 and 3.0 ns   assumed
+sync, ``DE`` and luma pins in their I/O registers   11 a port        routed
+chroma and low luma pins without a load             12 a port        routed
+==================================================  ===============  ========
+
+A receiver that launches at the falling edge changes its outputs at least one
+phase (6.06 ns at 45 %) before and after each capture edge. Setup is then
+``6.06 - 2.5 - 0.3 - 0.2 - 0.5 = 2.56`` ns and hold
+``6.06 + 0 - 0.3 - 0.2 - 3.0 = 2.56`` ns. The routed figures of seed 3 at
+d2b156e follow, with the margins after the routed skew between the registers
+of a port, which is 0 ns on each.
+
+====  =============  ===================  ===============  =======  =======
+Port  Pin to buffer  Buffer to registers  Pin to register  Setup    Hold
+====  =============  ===================  ===============  =======  =======
+0     0.25 ns        0.10 ns              0.05 ns          2.56 ns  2.56 ns
+1     0.25 ns        0.10 ns              0.05 ns          2.56 ns  2.56 ns
+2     0.25 ns        0.10 ns              0.05 ns          2.56 ns  2.56 ns
+====  =============  ===================  ===============  =======  =======
+
+nextpnr gives the global network a fixed delay and no skew, so the clock
+insertion of the device is covered only by the assumed setup and hold of the
+input register.
+
+A receiver that launches at the rising edge changes its outputs 0 to 2.5 ns
+after the capture edge, against the 3.0 ns that the register must hold, a
+margin of -3.3 ns, so the design does not support it. Such a receiver must be
+set to launch at the falling edge (an inverted output clock, where the part
+offers one), or the board must invert ``PCLK`` between the receiver and the
+FPGA pin. The inverter's delay then adds to setup and takes from hold, so it
+must stay below the 2.56 ns of hold margin.
 
 SDRAM
 -----
@@ -148,36 +207,51 @@ USB FIFO bridge
 ---------------
 
 The host link uses the synchronous FIFO mode of an FT232H at 60 MHz on
-``CLKOUT``, which enters on ``usb_clkout`` (pin E13, a PCLK input). ``D[7:0]``,
-``RXF#``, ``TXE#``, ``RD#``, ``WR#`` and ``OE#`` are registered in their I/O
-cells on that clock. The budget of the host link section (Timing budget) rests
-on these figures, all marked assumed there.
+``CLKOUT``, which enters on ``usb_clkout`` (pin E13, a PCLK input) and reaches
+the I/O registers through a global buffer. ``D[7:0]``, ``RXF#``, ``TXE#``,
+``RD#``, ``WR#`` and ``OE#`` are registered in their I/O cells on that clock,
+and the inputs ``D[7:0]``, ``RXF#`` and ``TXE#`` pass the input delay of the
+I/O cell first (``cell_io_in_delayed`` and ``cell_io_bidir_delayed``). The
+budget of the host link section (Timing budget) rests on these figures, and
+the routed ones are those of seed 3 at d2b156e.
 
 ==================================================  ===============  ========
 Figure                                              Value            Source
 ==================================================  ===============  ========
 ``CLKOUT`` period                                   16.67 ns         bridge
-every bridge pin registered in its I/O cell         13 pins          routed
-clock pin to I/O registers                          0.1 ns           routed
+``CLKOUT`` jitter                                   0.2 ns           assumed
 ``CLKOUT`` to ``RXF#``, ``TXE#`` and read data      1 to 7.15 ns     assumed
 setup of ``RD#``, ``OE#``, ``WR#`` and write data   8 ns             assumed
 hold of the same                                    0 ns             assumed
 board trace, each way                               0.5 ns           assumed
+difference of the clock and data traces             0.3 ns           assumed
 I/O register to pad, LVCMOS33                       3.5 ns           assumed
 FPGA clock pin to output pin                        6.0 ns max       assumed
-FPGA input setup to the clock pin                   0.5 ns           assumed
-FPGA input hold to the clock pin, input delay used  0 ns             assumed
+input register setup and hold to the clock pin      0.5 and 3.0 ns   assumed
+input delay tap                                     20 to 30 ps      assumed
+every bridge pin registered in its I/O cell         13 pins          routed
+input delay at ``D[7:0]``, ``RXF#`` and ``TXE#``    127 taps         routed
+clock pin to global buffer                          1.06 ns          routed
+global buffer to the I/O registers                  0.10 ns          routed
+pin to I/O register                                 0.05 ns          routed
 ==================================================  ===============  ========
 
-The outputs then arrive with 1.67 ns of setup margin at the bridge and the
-inputs with 8.5 ns at the device. The routed clock pin to output pin is
-3.6 ns (0.1 ns routed and 3.5 ns assumed) against the 6.0 ns budget. The
-budget needs the input delay of the I/O cell on the bridge inputs, because
-the earliest input change is 1 ns after the edge and the register without it
-needs about 2.5 ns of hold (assumed). Neither the constraints nor the board
-I/O cells select an input delay, so the hold at the bridge inputs is not
-established. It must be confirmed on the board or provided by the I/O cell
-before the link is relied on.
+The inputs change 1 to 7.15 ns after the bridge's edge, which is 0.7 to 7.45
+ns after the edge at the clock pin with the trace difference. The delay must
+therefore be at least ``(3.0 - 0.7) / 0.020 = 115`` taps for hold and at most
+``(16.67 - 0.2 - 7.45 - 0.5) / 0.030 = 284`` taps for setup. The cells use 127
+taps, the largest setting, because hold is the tight side. That is 2.54 to
+3.81 ns of delay, which leaves 4.71 ns of setup and 0.24 ns of hold margin at
+the device. The hold margin is small and rests on the assumed hold of the
+register and the shortest tap, so both must be confirmed against the device
+datasheet. The outputs arrive with 1.47 ns of setup margin at the bridge. The
+routed clock pin to output pin is 4.66 ns (1.16 ns routed and 3.5 ns assumed)
+against the 6.0 ns budget.
+
+The cell testbench ``bridge_inputs_tb`` runs the input registers 3.0 ns behind
+the clock pin and moves the pins 0.7 and 7.45 ns after each edge. Every word
+is taken at its own edge, and the same bench on the cells without the delay
+takes the early words one edge early.
 
 The device writes one byte every second ``CLKOUT`` cycle (30 MB/s), because
 the bridge's datasheet does not state how long ``TXE#`` stays high once it

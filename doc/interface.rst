@@ -48,19 +48,21 @@ Port                     Width  Dir   I/O          Function
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-Every video, SDRAM and bridge pin passes through a register in its I/O cell,
-so the device samples and drives these pins only at rising edges of the clock
-of their interface.
+Every video, SDRAM and bridge pin that the design reads or drives passes
+through a register in its I/O cell, so the device samples and drives these
+pins only at rising edges of the clock of their interface.
 
-Each video pin, the chroma and the two low luma bits included, is sampled at
-the rising edge of the clock of its own port (``videoN_pclk``). The level then
-passes a second register in the fabric, which gives the route from the pin a
-cycle of its own, and a register of decoded sync and ``DE`` edges, so the
-picture tracking of the port acts on it at the third rising edge after the one
-that sampled it. A pixel clock can drift, stop and start again at any time.
-The specification gives no timing budget for the video receivers, so the
-source must meet the setup and hold of the LVCMOS18 input register at the
-rising edge.
+Each sync, ``DE`` and upper luma pin is sampled at the rising edge of the
+clock of its own port (``videoN_pclk``). The level then passes a second
+register in the fabric, which gives the route from the pin a cycle of its own,
+and a register of decoded sync and ``DE`` edges, so the picture tracking of
+the port acts on it at the third rising edge after the one that sampled it.
+The chroma and the two low luma bits are not used, and their pins have no
+load. A pixel clock can drift, stop and start again at any time. The receiver
+must change its outputs at the falling edge of its pixel clock. The budget of
+the board requirements (Video receivers) then leaves 2.56 ns of setup and of
+hold margin on every port. A receiver that changes them at the rising edge
+breaks hold and needs its clock inverted on the board.
 
 Every SDRAM output, the output enable of each DQ pin and each DQ input are
 registered at the rising edge of the 125 MHz memory clock. The memory clock
@@ -78,11 +80,12 @@ section of the specification (I/O timing budget).
 The bridge pins follow the Bridge interface and Timing budget sections in the
 host link chapter of the specification. They are registered at the rising
 edge of the bridge clock (``usb_clkout``). A level decided in one fifo cycle
-reaches the pin at the second rising edge after it, and the bridge inputs use
-the input delay of their I/O cells. On the assumed figures the budget leaves
-1.67 ns of setup margin at the bridge and 8.5 ns at the device. Bytes from the
-host are read at one per cycle, and bytes to the host are written at one every
-second cycle (30 MB/s).
+reaches the pin at the second rising edge after it. ``usb_d``, ``usb_rxf_n``
+and ``usb_txe_n`` pass the input delay of their I/O cells (127 taps) before
+their registers. On the assumed figures the budget leaves 1.47 ns of setup
+margin at the bridge, and 4.71 ns of setup and 0.24 ns of hold margin at the
+device. Bytes from the host are read at one per cycle, and bytes to the host
+are written at one every second cycle (30 MB/s).
 
 The reference clock (``clk_25m``) drives the PLL that makes the memory clock
 (125 MHz) and the core clock (50 MHz). The board reset (``reset_n``) is

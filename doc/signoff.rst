@@ -123,6 +123,34 @@ Crossings and I/O
        requirements document
      - ``runs/release-1.0.md``
      - yes
+   * - video port budgets (``tools/io_budget.py``)
+     - every sync, ``DE`` and luma pin in its I/O register on its own port
+       clock, the others without a load, setup and hold margins positive for
+       a falling-edge launch
+     - 11 registered and 12 unloaded pins a port, 2.56 ns of setup and hold
+       margin on all three ports from the assumed figures of the board
+       requirements document, -3.30 ns of hold for a rising-edge launch
+     - seed 3 at d2b156e, routed with a floorplan not committed, because the
+       committed one stalled in strict legalisation on seeds 3 and 4
+     - no, added after the release
+   * - bridge input delay and hold (``tools/io_budget.py``)
+     - an input delay of 127 taps at every bridge input, setup and hold
+       margins positive at the device
+     - 127 taps at all 10 inputs, 4.71 ns of setup and 0.24 ns of hold margin
+     - seed 3 at d2b156e, as above
+     - no, added after the release
+   * - bridge input cells in simulation (``tests/cells/run.sh``)
+     - every word taken at its own edge with the registers clocked 3.0 ns
+       behind the clock pin, the cells without the delay caught
+     - 200 of 200 words, the plain cells take 132 one edge early
+     - ``tests/cells/run.sh`` at 0032ff8
+     - no, added after the release
+   * - oscillator figures (``tools/io_budget.py``)
+     - the memory clock jitter inside the smallest SDRAM margin
+     - 0.2 ns against 1.30 ns, from the assumed figures of the board
+       requirements document
+     - seed 3 at d2b156e
+     - no, added after the release
    * - pins and I/O standards (``tools/pinplan.py --check``)
      - every port on one pin with the I/O type of the interface document
      - 145 pins, check passes

@@ -128,29 +128,36 @@ Timing budget
 The bridge figures are the FT232H synchronous FIFO timing of its datasheet
 (FT232H Single Channel Hi-Speed USB to Multipurpose UART/FIFO IC, section
 "FT245 Synchronous FIFO Interface Signal Timings"). Figures marked (A) are
-assumed and must be confirmed against the datasheets and the board.
+assumed and must be confirmed against the datasheets and the board, and (R)
+marks what the routed design shows.
 
-=====================================================  =============  ==========
-Figure                                                 Value          Source
-=====================================================  =============  ==========
-``CLKOUT`` period                                       16.67 ns       bridge
-``CLKOUT`` to ``RXF#``, ``TXE#`` and read data         1 to 7.15 ns   bridge (A)
-Setup of ``RD#``, ``OE#``, ``WR#`` and write data      8 ns           bridge (A)
-Hold of the same                                       0 ns           bridge (A)
-Board trace, each way                                  0.5 ns         board (A)
-FPGA clock pin to output pin, I/O register, LVCMOS33   6.0 ns max     FPGA (A)
-FPGA input setup to the clock pin, I/O register        0.5 ns         FPGA (A)
-FPGA input hold to the clock pin, input delay in use   0 ns           FPGA (A)
-=====================================================  =============  ==========
+=====================================================  ===============  ==========
+Figure                                                 Value            Source
+=====================================================  ===============  ==========
+``CLKOUT`` period                                      16.67 ns         bridge
+``CLKOUT`` jitter                                      0.2 ns           bridge (A)
+``CLKOUT`` to ``RXF#``, ``TXE#`` and read data         1 to 7.15 ns     bridge (A)
+Setup of ``RD#``, ``OE#``, ``WR#`` and write data      8 ns             bridge (A)
+Hold of the same                                       0 ns             bridge (A)
+Board trace, each way                                  0.5 ns           board (A)
+Difference of the clock and data traces                0.3 ns           board (A)
+FPGA clock pin to output pin, I/O register, LVCMOS33   6.0 ns max       FPGA (A)
+Input register setup and hold to the clock pin         0.5 and 3.0 ns   FPGA (A)
+Input delay at ``D[7:0]``, ``RXF#`` and ``TXE#``       127 taps         FPGA (R)
+Input delay tap                                        20 to 30 ps      FPGA (A)
+=====================================================  ===============  ==========
 
-Outputs of the FPGA leave ``0.5 + 6.0 + 0.5 = 7.0`` ns after the bridge's
-edge and must arrive ``16.67 - 8 = 8.67`` ns after it, a margin of 1.67 ns.
-Inputs arrive at most ``7.15 + 0.5 = 7.65`` ns after the bridge's edge, which
-is 7.65 ns after the FPGA's edge because the clock and the data see the same
-trace, and must arrive by ``16.67 - 0.5 = 16.17`` ns, a margin of 8.5 ns. The
-earliest input change is 1 ns after the edge. Without the input delay of the
-I/O cell the FPGA needs a hold of about 2.5 ns (A), so the input registers of
-the bridge pins must use the input delay, which the setup margin pays for.
+Outputs of the FPGA leave ``0.5 + 6.0 + 0.5 = 7.0`` ns after the bridge's edge
+and must arrive ``16.67 - 0.2 - 8 = 8.47`` ns after it, a margin of 1.47 ns.
+Inputs change 1 to 7.15 ns after the bridge's edge, and because the clock and
+the data take traces that differ by at most 0.3 ns, 0.7 to 7.45 ns after the
+edge at the FPGA's clock pin. The input register behind a PCLK clock needs 3.0
+ns of hold without a delay, more than the earliest change allows, so the
+bridge inputs pass the input delay of their I/O cells at 127 taps (2.54 to
+3.81 ns). Hold then has ``0.7 - 3.0 + 2.54 = 0.24`` ns of margin and setup
+``16.67 - 0.2 - 7.45 - 0.5 - 3.81 = 4.71`` ns. Any setting from 115 to 127
+taps keeps both positive, and 127 gives hold the most. The board requirements
+(USB FIFO bridge) list the routed figures.
 
 Receiver
 ~~~~~~~~
