@@ -8,13 +8,16 @@ module cell_io_bidir_delayed #(
     inout  wire  [WIDTH-1:0] pad
 );
 
-    // the pad ring's own input timing replaces the board's input delay
-    cell_io_bidir #(.WIDTH(WIDTH)) register (
-        .clk           (clk),
-        .d             (d),
-        .output_enable (output_enable),
-        .q             (q),
-        .pad           (pad)
-    );
+    // the pad ring's own input timing takes the place of the board's input delay
+    logic [WIDTH-1:0] output_data;
+    logic             output_drive;
+
+    always_ff @(posedge clk) begin
+        output_data  <= d;
+        output_drive <= output_enable;
+        q            <= pad;
+    end
+
+    assign pad = output_drive ? output_data : 'z;
 
 endmodule

@@ -6,11 +6,8 @@ module cell_io_in_delayed #(
     output logic [WIDTH-1:0] q
 );
 
-    // the pad ring's own input timing replaces the board's input delay
-    cell_io_in #(.WIDTH(WIDTH)) register (
-        .clk (clk),
-        .pad (pad),
-        .q   (q)
-    );
+    // the pad ring's own input timing takes the place of the board's input delay
+    always_ff @(posedge clk)
+        q <= pad;
 
 endmodule
