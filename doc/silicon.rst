@@ -46,7 +46,11 @@ The lane block instantiates ``cell_ram_dp``, ``cell_ram_sp``,
 are black boxes for synthesis (their models are read only outside
 ``SYNTHESIS``), and the RAMs are behavioural arrays, so a silicon flow must
 bind each to its library cell or macro as the contracts below require. The
-search ranges are parameters of ``paff_lane`` (R1: 8, 8 and 4).
+search ranges are parameters of ``paff_lane`` (``RANGE_X``, ``RANGE_FRAME_Y``
+and ``RANGE_FIELD_Y``), which ``paff_top`` sets from ``SEARCH_RELEASE``: 8, 12
+and 6 for R2, the default of release 2, and 8, 8 and 4 for R1. The lane
+block of release 2 is handed off with the R2 values, which the lane and
+search unit testbenches run by default (``RANGE=R1`` runs them at R1).
 
 Library cells
 -------------
