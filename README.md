@@ -80,7 +80,8 @@ names. The release run of 2.0 has not been made.
 | Full-length runs (`make full`) | at 417dd63, `runs/full-length-r2.md`: all eight pass (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells): lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 14,468 s on two threads |
 | Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
 | Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
-| Full-size place and route | met by `make seeds` (run H, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 3.35 to 3.83 ns) and I/O budgets passing: memory 131.18 / 132.40 / 134.32 / 144.03 MHz (125), core 70.11 / 71.17 / 66.92 / 68.63 (50), pixel 97.44 to 115.51 (74.25), fifo 85.98 to 91.89 (60), 35 to 41 min of nextpnr a seed side by side. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
+| Full-size place and route | met by `make seeds` at 9ddb4d7 (run I, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 2.02 to 2.85 ns) and I/O budgets passing: memory 145.92 / 149.72 / 140.41 / 127.39 MHz (125), core 72.76 / 77.01 / 69.38 / 73.69 (50), pixel 93.98 to 116.17 (74.25), fifo 91.27 to 95.90 (60), 28 to 34 min of nextpnr a seed side by side. Run H at 767338c, before the bridge input delay, met on seeds 1 to 8. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
+| External interface budgets | the video ports (falling-edge launch, 2.56 ns of setup and hold a port), the bridge inputs through 127 delay taps (4.71 ns of setup and 0.24 ns of hold margin), the bridge outputs (1.47 ns) and the SDRAM (1.90 ns setup, 2.60 ns hold) within their budgets on every seed of run I, with the oscillator's tolerance and jitter; every assumed figure marked in `doc/board.rst` (known issue 7). The bridge input cells are checked in the cell testbench `bridge_inputs_tb` |
 | Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on the committed seed 1 in both builds with the floorplan of 767338c, the same figures as on seed 3 (`runs/growth.md`, `tools/growth.py`) |
 | Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
 | Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
@@ -155,14 +156,18 @@ a row names another commit and record.
    where the other channels and requesters would decide it (ring section of
    the specification).
 7. **The external interface budgets rest on assumed figures.** nextpnr
-   gives the global clock network no delay, so the clock skew at the I/O
-   registers (0.3 ns) and the register-to-pad delays stay the assumed
-   figures of the memory and host link sections. The host link budget has
-   the bridge inputs use the input delay of their I/O cells, but neither the
-   constraints nor the board I/O cells set one, so hold at the bridge inputs
-   is not established. The repository gives no oscillator tolerance or
-   jitter, no video receiver budget and no pull mode or drive strength
-   (`doc/board.rst`).
+   gives the global clock network a fixed delay and no skew, so the clock
+   skew at the I/O registers, the register-to-pad delays, the input
+   register's setup and hold (0.5 and 3.0 ns), the delay tap (20 to 30 ps),
+   the receivers' and the bridge's output timing and the oscillator's
+   tolerance (50 ppm) and jitter are assumed figures, each marked in
+   `doc/board.rst`. On them the bridge inputs keep 0.24 ns of hold margin
+   through 127 delay taps, the largest setting, so that margin must be
+   confirmed against the device datasheet before the link is relied on. The
+   video ports support only a receiver that launches at the falling edge of
+   `PCLK` (2.56 ns of setup and hold); a rising-edge launch misses hold by
+   3.3 ns and needs an inverted clock. The repository gives no pull mode or
+   drive strength.
 8. **The column cell's use of the CCU2C D input as data** was checked only
    in simulation, against the yosys primitive model and the project's own,
    not on a device.

@@ -90,18 +90,49 @@ The I/O check passed on every seed with the figures of release 1.0 (every
 SDRAM and bridge pin registered in its I/O cell, bridge clock pin to output
 pin 3.60 ns against 6.0 ns).
 
+## Run I, with the bridge input delay
+
+The external interface budgets then put the bridge inputs (`D[7:0]`, `RXF#`,
+`TXE#`) through the input delay of their I/O cells (9ddb4d7), which changes
+the I/O cells and, through synthesis, the netlist (12,388 CCU2C against
+12,383). `make seeds` ran again at 9ddb4d7 with the same floorplan, on a machine
+that also ran `full_ring` and a netlist build (load 8 to 12). All four seeds
+legalised and met every check, now with the budgets of the video ports, the
+bridge inputs and the oscillator in the I/O check:
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold | crossings, worst margin | router1 | result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 72.76 | 145.92 (+1.15 ns) | 100.04, 104.42, 109.49 | 91.27 | none | 2.02 ns | 626 s | met every check, 1,700 s |
+| 2 | 77.01 | 149.72 | 93.98, 103.16, 102.52 | 95.27 | none | 2.67 ns | 773 s | met every check, 1,951 s |
+| 3 | 69.38 | 140.41 | 105.29, 116.17, 100.96 | 95.90 | none | 2.85 ns | 863 s | met every check, 2,020 s |
+| 4 | 73.69 | 127.39 | 101.81, 99.30, 104.21 | 93.63 | none | 2.19 ns | 798 s | met every check, 1,808 s |
+
+```
+  10 inputs through 127 delay taps (2.54 to 3.81 ns), input setup 4.71 ns and hold 0.24 ns of margin, output setup 1.47 ns
+video: 3 of 3 ports within the budget of a receiver that launches on the falling edge
+io_budget: every SDRAM and bridge pin registered in its I/O cell, routed figures within the budgets
+seeds: the committed seed and 3 other seeds met every check
+```
+
+The worst memory path of seed 1 is again the write pointer decode of port 2's
+capture FIFO (6.85 ns), and that of seed 4 the SDRAM controller's row compare,
+slot B's row register at (70, 74) into the compare at (107, 21) with 5.20 ns
+of routing, the path of known issue 1.
+
+![Placement of I, seed 1, which met every check](pnr-12-placement-I1.png)
+
 ## Against release 1.0
 
-| Clock (target MHz) | Release 1.0, seeds 1 to 4 | R2, run E seed 3 (old floorplan) | R2, run H seeds 1 to 4 |
-|---|---|---|---|
-| core (50) | 62.96 to 77.11 | 60.18 | 66.92 to 71.17 |
-| memory (125) | 130.36 to 140.49 | 164.04 | 131.18 to 144.03 |
-| pixel 0 (74.25) | 91.33 to 107.26 | 91.92 | 97.44 to 105.57 |
-| pixel 1 (74.25) | 107.08 to 118.19 | 115.97 | 106.71 to 111.96 |
-| pixel 2 (74.25) | 90.96 to 98.25 | 83.73 | 101.99 to 115.51 |
-| fifo (60) | 86.24 to 99.05 | 88.94 | 85.98 to 91.89 |
-| worst crossing margin | 3.99 to 4.66 ns | 3.17 ns | 3.35 to 3.83 ns |
-| seeds met | 4 of 4 | 1 of 4 (three stalled) | 4 of 4 |
+| Clock (target MHz) | Release 1.0, seeds 1 to 4 | R2, run E seed 3 (old floorplan) | R2, run H seeds 1 to 4 | R2, run I seeds 1 to 4 |
+|---|---|---|---|---|
+| core (50) | 62.96 to 77.11 | 60.18 | 66.92 to 71.17 | 69.38 to 77.01 |
+| memory (125) | 130.36 to 140.49 | 164.04 | 131.18 to 144.03 | 127.39 to 149.72 |
+| pixel 0 (74.25) | 91.33 to 107.26 | 91.92 | 97.44 to 105.57 | 93.98 to 105.29 |
+| pixel 1 (74.25) | 107.08 to 118.19 | 115.97 | 106.71 to 111.96 | 99.30 to 116.17 |
+| pixel 2 (74.25) | 90.96 to 98.25 | 83.73 | 101.99 to 115.51 | 100.96 to 109.49 |
+| fifo (60) | 86.24 to 99.05 | 88.94 | 85.98 to 91.89 | 91.27 to 95.90 |
+| worst crossing margin | 3.99 to 4.66 ns | 3.17 ns | 3.35 to 3.83 ns | 2.02 to 2.85 ns |
+| seeds met | 4 of 4 | 1 of 4 (three stalled) | 4 of 4 | 4 of 4 |
 
 The memory clock is the tightest again, as in 1.0. On seeds 1 and 3 its worst
 path is the Gray-to-binary decode of a capture FIFO's write pointer on the
@@ -128,7 +159,11 @@ the SDRAM controller's reset synchronizer (6.94 ns).
   out.
 * Eight seeds are a modest sample of a stall that hit two or three of four
   seeds before. Seeds other than 1 to 8 were not run.
-* The memory clock's margin on the committed seed is 0.38 ns, as small as
-  release 1.0's 0.33 ns. The decode chain was not shortened.
+* The memory clock's margin on the committed seed was 0.38 ns in run H, as
+  small as release 1.0's 0.33 ns, and 1.15 ns in run I. The decode chain was
+  not shortened.
+* The worst routed crossing margin fell from 3.35 to 3.83 ns in run H to
+  2.02 to 2.85 ns in run I. The check passes, but it does not name the word
+  that sets the margin, so the cause was not traced.
 * Legalisation time is read from the progress of the logs at 7 and 8 minutes,
   because nextpnr's log has no time stamps.
