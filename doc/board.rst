@@ -128,8 +128,8 @@ chroma and low luma pins without a load             12 a port        routed
 A receiver that launches at the falling edge changes its outputs at least one
 phase (6.06 ns at 45 %) before and after each capture edge. Setup is then
 ``6.06 - 2.5 - 0.3 - 0.2 - 0.5 = 2.56`` ns and hold
-``6.06 + 0 - 0.3 - 0.2 - 3.0 = 2.56`` ns. The routed figures of seed 3 at
-d2b156e follow, with the margins after the routed skew between the registers
+``6.06 + 0 - 0.3 - 0.2 - 3.0 = 2.56`` ns. The routed figures follow, the same on
+every seed of ``make seeds`` at 9ddb4d7 (run I of ``runs/pnr-12.md``), with the margins after the routed skew between the registers
 of a port, which is 0 ns on each.
 
 ====  =============  ===================  ===============  =======  =======
@@ -213,7 +213,7 @@ the I/O registers through a global buffer. ``D[7:0]``, ``RXF#``, ``TXE#``,
 and the inputs ``D[7:0]``, ``RXF#`` and ``TXE#`` pass the input delay of the
 I/O cell first (``cell_io_in_delayed`` and ``cell_io_bidir_delayed``). The
 budget of the host link section (Timing budget) rests on these figures, and
-the routed ones are those of seed 3 at d2b156e.
+the routed ones are the same on every seed of ``make seeds`` at 9ddb4d7.
 
 ==================================================  ===============  ========
 Figure                                              Value            Source

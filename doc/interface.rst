@@ -25,7 +25,7 @@ Port                     Width  Dir   I/O          Function
 ``videoN_vsync``         1      in    LVCMOS18     field sync, active high
 ``videoN_de``            1      in    LVCMOS18     active video
 ``videoN_y``             10     in    LVCMOS18     luma
-``videoN_c``             10     in    LVCMOS18     chroma, registered and not used
+``videoN_c``             10     in    LVCMOS18     chroma, not used and without a load
 ``sdram_clk``            1      out   LVCMOS33     forwarded memory clock
 ``sdram_cke``            1      out   LVCMOS33
 ``sdram_cs_n``           1      out   LVCMOS33

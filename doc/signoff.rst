@@ -131,14 +131,13 @@ Crossings and I/O
      - 11 registered and 12 unloaded pins a port, 2.56 ns of setup and hold
        margin on all three ports from the assumed figures of the board
        requirements document, -3.30 ns of hold for a rising-edge launch
-     - seed 3 at d2b156e, routed with a floorplan not committed, because the
-       committed one stalled in strict legalisation on seeds 3 and 4
+     - ``make seeds`` at 9ddb4d7, seeds 1 to 4 (run I, ``runs/pnr-12.md``)
      - no, added after the release
    * - bridge input delay and hold (``tools/io_budget.py``)
      - an input delay of 127 taps at every bridge input, setup and hold
        margins positive at the device
      - 127 taps at all 10 inputs, 4.71 ns of setup and 0.24 ns of hold margin
-     - seed 3 at d2b156e, as above
+     - ``make seeds`` at 9ddb4d7, seeds 1 to 4
      - no, added after the release
    * - bridge input cells in simulation (``tests/cells/run.sh``)
      - every word taken at its own edge with the registers clocked 3.0 ns
@@ -150,7 +149,7 @@ Crossings and I/O
      - the memory clock jitter inside the smallest SDRAM margin
      - 0.2 ns against 1.30 ns, from the assumed figures of the board
        requirements document
-     - seed 3 at d2b156e
+     - ``make seeds`` at 9ddb4d7, seeds 1 to 4
      - no, added after the release
    * - pins and I/O standards (``tools/pinplan.py --check``)
      - every port on one pin with the I/O type of the interface document

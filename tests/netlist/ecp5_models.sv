@@ -457,3 +457,15 @@ module DP16KD (
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
+
+// The input delay passes the pin straight through, because the testbench
+// drives the pins away from the clock edges that sample them.
+module DELAYG #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  A,
+    output Z
+);
+    assign Z = A;
+endmodule
