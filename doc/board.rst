@@ -213,7 +213,7 @@ the I/O registers through a global buffer. ``D[7:0]``, ``RXF#``, ``TXE#``,
 and the inputs ``D[7:0]``, ``RXF#`` and ``TXE#`` pass the input delay of the
 I/O cell first (``cell_io_in_delayed`` and ``cell_io_bidir_delayed``). The
 budget of the host link section (Timing budget) rests on these figures, and
-the routed ones are the same on every seed of ``make seeds`` at 9ddb4d7.
+the routed ones are those of the four seeds of ``make seeds`` at 9ddb4d7.
 
 ==================================================  ===============  ========
 Figure                                              Value            Source
@@ -231,7 +231,7 @@ input register setup and hold to the clock pin      0.5 and 3.0 ns   assumed
 input delay tap                                     20 to 30 ps      assumed
 every bridge pin registered in its I/O cell         13 pins          routed
 input delay at ``D[7:0]``, ``RXF#`` and ``TXE#``    127 taps         routed
-clock pin to global buffer                          1.06 ns          routed
+clock pin to global buffer                          0.61 to 1.06 ns  routed
 global buffer to the I/O registers                  0.10 ns          routed
 pin to I/O register                                 0.05 ns          routed
 ==================================================  ===============  ========
@@ -245,7 +245,7 @@ taps, the largest setting, because hold is the tight side. That is 2.54 to
 the device. The hold margin is small and rests on the assumed hold of the
 register and the shortest tap, so both must be confirmed against the device
 datasheet. The outputs arrive with 1.47 ns of setup margin at the bridge. The
-routed clock pin to output pin is 4.66 ns (1.16 ns routed and 3.5 ns assumed)
+routed clock pin to output pin is 4.21 to 4.66 ns (0.71 to 1.16 ns routed and 3.5 ns assumed)
 against the 6.0 ns budget.
 
 The cell testbench ``bridge_inputs_tb`` runs the input registers 3.0 ns behind
