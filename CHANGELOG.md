@@ -12,6 +12,15 @@
 - The floorplan holds the SDRAM controller's reset and drain synchronizers
   and its drained flag next to the controller, and the capture writers' pop
   decisions in their ports' regions (`runs/pnr-11.md`).
+- The floorplan places the port FFs that the packer leaves without a LUT
+  partner before the static placer, which ended the strict legaliser's stall
+  on the R2 netlist (`runs/pnr-12.md`).
+- The bridge inputs `D[7:0]`, `RXF#` and `TXE#` pass the input delay of their
+  I/O cells (127 taps) before their registers, so hold at the bridge inputs
+  is met on the assumed figures. The video ports, the bridge inputs and the
+  oscillator have budgets in `doc/board.rst`, checked on every routed seed.
+- `make release` names its release from `RELEASE` or the changelog's newest
+  heading and records the build's search range and `VERSION`.
 - Specification: the R2 lane rate, ring fill and full-length figures, the
   vector distance and cost widths of both builds and the window reach;
   review rows 26 to 28.
