@@ -279,3 +279,9 @@ a row names another commit and record.
 22. **R2-only motion is short.** The R2-only cases run at 256 x 64 and
     384 x 96 only. At 256 x 72 no sequence reached rows beyond the last
     band's R1 rows.
+23. **The input delay is simulated only in the cell testbench.** The board
+    cells model the bridge inputs' 127 delay taps at 25 ps a tap in Icarus,
+    and `bridge_inputs_tb` checks them against the assumed bridge timing.
+    The Verilator builds of the top-level testbench and the netlist
+    stand-in pass the pin through without a delay, because the testbench
+    drives the bridge pins away from the edges that sample them.
