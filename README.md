@@ -84,8 +84,8 @@ names. The release run of 2.0 has not been made.
 | External interface budgets | the video ports (falling-edge launch, 2.56 ns of setup and hold a port), the bridge inputs through 127 delay taps (4.71 ns of setup and 0.24 ns of hold margin), the bridge outputs (1.47 ns) and the SDRAM (1.90 ns setup, 2.60 ns hold) within their budgets on every seed of run I, with the oscillator's tolerance and jitter; every assumed figure marked in `doc/board.rst` (known issue 7). The bridge input cells are checked in the cell testbench `bridge_inputs_tb` |
 | Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on the committed seed 1 in both builds with the floorplan of 767338c, the same figures as on seed 3 (`runs/growth.md`, `tools/growth.py`) |
 | Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
-| Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) |
-| Test command | `.ci/run` passed from clean clones with an empty HOME and a bare PATH: adc1676 in 16 min 42 s on a machine running place and route and full-length simulations beside it, and 988ab3e in 10 min 16 s on an otherwise idle machine (57 of 57 top-level cases, 62 check self-tests) |
+| Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) and again on that of 9ddb4d7, with the bridge input delay (1,319 s, `runs/netlist-smoke.md`) |
+| Test command | `.ci/run` passed from clean clones with an empty HOME and a bare PATH: adc1676 in 16 min 42 s on a machine running place and route and full-length simulations beside it, 988ab3e in 10 min 16 s on an otherwise idle machine, and bfd18ad in 11 min 59 s beside a full-length case and the netlist smoke test (57 of 57 top-level cases, 92 check self-tests) |
 
 ### Release 1.0
 

@@ -226,6 +226,20 @@ PASS netlist smoke
 | `tests/netlist/run.sh` end to end, json given | 3757 s |
 | RTL build with the probe, and its smoke case | 2 min, 13 s |
 
+## R2 with the bridge input delay
+
+`make netlist-smoke` on the R2 netlist of 9ddb4d7 (the synthesis of run I in
+`runs/pnr-12.md`, 12,388 CCU2C), whose ten bridge inputs pass an input delay
+cell, passed with the pass-through stand-in of that cell added to
+`tests/netlist/ecp5_models.sv` in 397b724. The machine also ran a full-length
+case and the test command.
+
+```
+case generated_static_256x64: passed (4334 us simulated, 3749879 steps, 163.4 s)
+netlist smoke: 1319 s
+PASS netlist smoke
+```
+
 ## Not checked
 
 Only the smoke case is run on the netlist. The silicon cell variant has no
