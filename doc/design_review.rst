@@ -441,8 +441,9 @@ were found.
        ``full_ring`` at count 21, its resume at count 25 and 4 missed. The
        case asserts the pause count and that the resume follows the second
        freed slot, and the run record compares the rest with the derived
-       figures. All eight cases passed at 417dd63 with every figure as
-       derived (``runs/full-length-r2.md``).
+       figures. All eight cases passed at 417dd63 and again at 6a0b219,
+       after the memory reset fix, with every figure as derived
+       (``runs/full-length-r2.md``).
    * - 27
      - An R1 frame block with predictor (+8, +8) and candidate (-8, -8) has
        distance 32 and vector cost 8,160 at ``lambda`` 255, where the plan

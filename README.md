@@ -77,7 +77,7 @@ names. The release run of 2.0 has not been made.
 | Top-level testbench against the model at R2 | 57 of 57 on the board cells at adc1676 in `.ci/run` (every case of 1.0, resets, source pulled, trace and ring cases, and 8 R2-only cases), plus the silicon smoke case; each R2-only case asserts that the model's R1 and R2 records differ and failed once on an R1 build (`runs/r2-only-on-r1.md`, `tests/tb/README.rst`) |
 | R1 kept building in CI | lane unit test at R1, `generated_vertical_256x64` passing on an R1 top-level build and `generated_r2_fields_256x64` failing there against the model at R2 (`make tb-r1`) |
 | Memory reset fix | `reset_memory` failed on R2, where the reset lands in the middle of a picture read: the requester bridge kept its read data head word, so every later burst of the lane ran one word late. Cleared from fa91c96; the case passes |
-| Full-length runs (`make full`) | at 417dd63, `runs/full-length-r2.md`: all eight pass (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells): lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 14,468 s on two threads |
+| Full-length runs (`make full`) | at 417dd63 and again at 6a0b219 (the RTL of fa91c96, with the memory reset fix), `runs/full-length-r2.md`: all eight pass in both (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells) with the same figures: lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 13,516 s on two threads at 6a0b219 |
 | Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
 | Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
 | Full-size place and route | met by `make seeds` at 9ddb4d7 (run I, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 2.02 to 2.85 ns) and I/O budgets passing: memory 145.92 / 149.72 / 140.41 / 127.39 MHz (125), core 72.76 / 77.01 / 69.38 / 73.69 (50), pixel 93.98 to 116.17 (74.25), fifo 91.27 to 95.90 (60), 28 to 34 min of nextpnr a seed side by side. Run H at 767338c, before the bridge input delay, met on seeds 1 to 8. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
@@ -139,10 +139,9 @@ a row names another commit and record.
 3. **The netlist smoke test runs one case and only outside CI.** It took
    38 minutes in the release run, most of it the Verilator build of the
    netlist.
-4. **The full-length runs of R2 ran at 417dd63**, before the requester
-   bridge's head register was cleared on a memory reset (fa91c96) and before
-   the floorplan changes of `runs/pnr-11.md`. The full-length cases have no
-   memory reset, and they were not run again. None of them moves by 18 to 24
+4. **The full-length runs of R2 ran at 6a0b219**, before the bridge inputs'
+   input delay (9ddb4d7), which the Verilator builds pass through (known
+   issue 23), so they were not run again. None of them moves by 18 to 24
    lines a picture, and no full-size R2 edges case exists, so rows -12 and
    555 of a 1080-line picture are reached only by the short `r2_edges` cases.
    In R2 the lanes wait on their search, so the bus figure of the full-length

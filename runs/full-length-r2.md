@@ -61,6 +61,38 @@ case full_vertical: passed (341050 us simulated, 295065173 steps, 3878.9 s)
 case silicon_full_ring: passed (1872837 us simulated, 1620317458 steps, 4352.7 s)
 ```
 
+## Repeat at 6a0b219
+
+`make full` ran again at 6a0b219, whose RTL is that of fa91c96 with the
+requester bridge fix, in the main build folder with the default six jobs, on
+a machine that ran place and route, a synthesis and the test command beside
+it. All eight cases passed in 235 minutes, and every figure above came out
+the same: lane cycles 2,548,096 to 2,548,491 under full capture (19.6
+pictures/s), bus 73.54 to 73.82 % mean and 70.35 % lowest in the sequence
+cases, and `full_ring` pausing at count 21, resuming at count 25 with 4
+missed on both cell variants (65.07 % mean, 60.77 % lowest).
+
+| Case | Outcome | Wall |
+|---|---|---|
+| `full_static` | passed | 2,415 s |
+| `full_vertical` | passed | 3,461 s |
+| `full_pan` | passed | 3,369 s |
+| `full_cut` | passed | 3,380 s |
+| `full_edges` | passed | 3,355 s |
+| `full_source` | passed | 2,965 s |
+| `full_ring`, silicon cells | passed | 3,661 s |
+| `full_ring`, board cells, two threads | passed | 13,516 s |
+
+```
+case full_ring: passed (1872837 us simulated, 1620317458 steps, 13516.0 s)
+8 passed, 0 failed
+listed misses: 0, unlisted failures: 0, listed but passing: 0
+```
+
+The bridge inputs' input delay of 9ddb4d7 came after this run. Its Verilator
+model passes the pin through, so the top-level testbench sees the same
+design (README known issue 23), and the full-length cases were not run on it.
+
 ## Not run or not checked
 
 * A full-size R2 edges case does not exist, so rows -12 and 555 of a
