@@ -59,7 +59,7 @@ Other targets, outside CI:
 
 ## Status
 
-### Second release (R2), in progress
+### Second release (R2), built and closed, not yet released
 
 From 417dd63 the default build is R2: both matchers of every lane search
 +/-12 frame rows and +/-6 field rows per reference field, selected by the one
@@ -68,7 +68,12 @@ release's range into `build/r1`. `VERSION` reads 0x00020002, and 0x00020001 on
 an R1 build. The pins, I/O standards, banks and clocks are those of 1.0
 (`constraints/paff.lpf` has no change against 0835771, and the pin plan check
 passes). The figures below are from the commits and records that each row
-names. The release run of 2.0 has not been made.
+names. R2 meets every requirement of the table at full size on its own runs:
+`make seeds` at 9ddb4d7 met every check on all four seeds, and `make full`
+passed all eight cases at 6a0b219. Open: the release run of 2.0 (`make
+release` from a clean checkout of the release commit) has not been made, so
+no row comes from one yet, and `doc/signoff.rst` still signs off release 1.0
+with the new interface budgets added.
 
 | Requirement | State on R2 |
 |---|---|
