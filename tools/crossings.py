@@ -291,12 +291,15 @@ if args.report:
         failed = True
         print(f"crossings: {unmatched} crossing bits have no routed delay in the report")
     worst_margin = None
+    worst_word = None
     for (source, dest, group), figures in sorted(groups.items()):
         bound = min(p for p in (period(source), period(dest)) if p is not None)
         longest = max(high for _, high, _ in figures)
         spread = longest - min(low for low, _, _ in figures)
         margin = bound - max(longest, spread)
-        worst_margin = margin if worst_margin is None else min(worst_margin, margin)
+        if worst_margin is None or margin < worst_margin:
+            worst_margin = margin
+            worst_word = f"{source}->{dest} {group}, longest {longest:.2f} ns, spread {spread:.2f} ns, bound {bound:.2f} ns"
         logic = max(depth for _, _, depth in figures)
         verdict = "" if margin > 0 and logic == 0 else "  FAIL"
         if verdict:
@@ -306,5 +309,7 @@ if args.report:
                   f"bound {bound:.2f} ns, logic levels {logic}{verdict}")
     print(f"crossings: {len(groups)} words checked against their bounds, worst margin "
           f"{worst_margin if worst_margin is None else round(worst_margin, 2)} ns")
+    if worst_word:
+        print(f"crossings: worst word {worst_word}")
 
 sys.exit(1 if failed else 0)

@@ -163,7 +163,13 @@ the SDRAM controller's reset synchronizer (6.94 ns).
   small as release 1.0's 0.33 ns, and 1.15 ns in run I. The decode chain was
   not shortened.
 * The worst routed crossing margin fell from 3.35 to 3.83 ns in run H to
-  2.02 to 2.85 ns in run I. The check passes, but it does not name the word
-  that sets the margin, so the cause was not traced.
+  2.02 to 2.85 ns in run I. The check did not name the word that sets the
+  margin. From 2.0 it does, and run on the routed netlists of run I again it
+  names the same word on all four seeds: the memory subsystem's drain
+  synchronizer (`memory.drain_sync`), one bit from `memory_request` of the
+  clock and reset block, 5.15 to 5.98 ns against the 8.00 ns memory period.
+  The bit is a level held until the controller has drained, so its delay
+  shifts the drain by at most one memory cycle. The word of run H was not
+  read, because its routed netlists were not kept.
 * Legalisation time is read from the progress of the logs at 7 and 8 minutes,
   because nextpnr's log has no time stamps.
