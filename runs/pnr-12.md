@@ -164,7 +164,7 @@ the SDRAM controller's reset synchronizer (6.94 ns).
   not shortened.
 * The worst routed crossing margin fell from 3.35 to 3.83 ns in run H to
   2.02 to 2.85 ns in run I. The check did not name the word that sets the
-  margin. From 2.0 it does, and run on the routed netlists of run I again it
+  margin. It does from 0a95d76, and run on the routed netlists of run I again it
   names the same word on all four seeds: the memory subsystem's drain
   synchronizer (`memory.drain_sync`), one bit from `memory_request` of the
   clock and reset block, 5.15 to 5.98 ns against the 8.00 ns memory period.
