@@ -5,13 +5,14 @@ The device is built from this repository with the open ECP5 flow (yosys,
 nextpnr-ecp5, ecppack), loaded over JTAG, and then brought up entirely over
 the USB FIFO bridge: the host reads and writes registers, and the device
 answers, sends events and sends one result record per analyzed picture. No
-board was used by the project. Synthesis, the routing of seed 1 and the
-``ecppack`` command of ``make bitstream`` were run on the committed design,
-``make release`` and the loading step were not, and the register sequence was
-run only in simulation, where the
-top-level testbench performs it at the start of every case
-(``tests/tb/harness.h``, ``bring_up`` and ``program_channel``). The board
-itself must meet the board requirements document.
+board was used by the project. Synthesis and the routing of seeds 1 to 4 were
+run on the committed design (``runs/pnr-12.md``, run I). ``make bitstream``
+was run in the release run of 1.0 (``runs/release-1.0.md``) and has no record
+on the committed design, and the loading step was not run. The register
+sequence was run only in simulation, where the top-level testbench performs it
+at the start of every case (``tests/tb/harness.h``, ``bring_up`` and
+``program_channel``). The board itself must meet the board requirements
+document.
 
 Building the bitstream
 ----------------------
@@ -28,7 +29,8 @@ Command                     Result
                             one other meet every check
 ``make bitstream``          ``build/bitstream/paff_top.bit``, packed by ``ecppack`` from
                             ``build/pnr/seed1/paff_top.config``, with its size and SHA-256.
-                            It routes nothing and fails when no routed configuration is there
+                            It routes nothing and fails when no routed configuration is
+                            there or when seed 1 did not meet every check
 ``make release``            every release step from a clean checkout and an empty ``build/``,
                             a second routing of seed 1 whose bitstream must be identical, and
                             the release record ``runs/release-<name>.md`` of the release
@@ -37,10 +39,14 @@ Command                     Result
 
 ``make pnr`` and ``make seeds`` fail on any missed clock, hold violation,
 unbounded crossing or I/O budget that is not met, and nextpnr is never given
-``--timing-allow-fail``. ``make bitstream`` packs whatever configuration seed
-1 left, so a bitstream for the board is taken only from a run of ``make pnr``
-or ``make seeds`` that passed. Seed 1 of the committed design took 1,373 s
-(``runs/pnr-8.md``).
+``--timing-allow-fail``. nextpnr leaves a configuration behind even for a seed
+that failed, so ``make bitstream`` packs seed 1 only when the seed's result
+file reads that it met every check. Seed 1 of the committed design took 1,700 s
+beside the three other seeds (``runs/pnr-12.md``, run I).
+
+Every target builds the R2 search range unless ``RANGE=R1`` is given, which
+builds the first release's range into ``build/r1`` from the same sources and
+constraints (R1 and R2 builds, below).
 
 Loading
 -------
@@ -129,39 +135,69 @@ Each port locks at its next field-1 ``VSYNC``, which gives an event packet
 (type 0x92, code 2) with the channel and the port's picture count. The lock
 event is raised whether the port is enabled or not, so it can arrive before
 step 10. One 1080i picture takes 33.3 ms to capture, and the lane analyzes a
-committed picture in about 1.76 M core cycles (35.3 ms), so the first record
-of a channel arrives about 70 ms after the first enabled field-1 start.
+committed picture in about 2.55 M core cycles (51.0 ms), so the first record
+of a channel arrives about 85 ms after the first enabled field-1 start.
 
 =====================================  ===============================================================
 Register or packet                     Normal reading with capture running
 =====================================  ===============================================================
 ``PORT_STATUS`` (offset 0x03)          bits 0 and 1 set, bit 2 set during each picture, bit 3 clear
 ``PICTURE_COUNT`` (0x04)               0 for the first enabled picture, then one more a picture
-``RING_STATUS`` (0x06)                 committed slots growing by about 10 a second in R2, because the
-                                       lane analyzes 19.6 of the 30 pictures a second, until the ring is
-                                       full after about 2 s and capture pauses (a few committed slots
-                                       in R1, whose lanes keep up near 28 pictures a second)
+``RING_STATUS`` (0x06)                 committed slots growing by about 10 a second, because the lane
+                                       analyzes 19.6 of the 30 pictures a second, until the ring is
+                                       full after about 2 s and capture pauses
 ``LANE_STATUS`` (0x0F)                 bit 1 set while a picture is analyzed, bit 0 set once the
                                        first decimated picture is written
-``LANE_CYCLES`` (0x10)                 about 2,548,000 at 1920 x 1080 in R2, 1,765,000 in R1
+``LANE_CYCLES`` (0x10)                 about 2,548,000 at 1920 x 1080
 ``RECORD_COUNT`` (0x11)                one more for every record closed
 record packet (type 0x90)              16,348 payload bytes at 1920 x 1080. The first record has
                                        reference-valid clear and picture count 0, and each later
                                        record of the channel has a count one above the previous one
                                        plus its missed count
 ``BUS_CYCLES``, ``BUS_DATA_CYCLES``    windows of 0x00FFFFFF cycles (134 ms), the data share about
-                                       74 % in R2 and 89 % in R1 with every port and lane running
+                                       74 % while every port captures and every lane runs, and lower
+                                       while capture pauses on a full ring
 ``LINK_STATUS`` (0x0400)               0 in both counts
 =====================================  ===============================================================
 
-A lane at 1.76 to 1.87 M cycles a picture analyzes 27 to 28 pictures a second
+A lane at about 2.55 M cycles a picture analyzes 19.6 pictures a second
 against 30 captured, so with all three ports running at full rate each ring
-fills slowly (the full-length run record estimates more than 12 s for a lane
-2 ms a picture slower than its port). Capture then pauses at a picture
-boundary with a pause event (code 3), resumes at the first picture start that
-finds ``RING_RESUME`` free slots (code 4), and the next record carries the
-skipped pictures in its missed count. This is normal operation. A host that
-reads records too slowly fills the rings in the same way.
+is full after about 2 s. Capture then pauses at a picture boundary with a
+pause event (code 3), resumes at the first picture start that finds
+``RING_RESUME`` free slots (code 4), and the next record carries the skipped
+pictures in its missed count, about 10 pictures a second of each channel.
+This is normal operation. A host that reads records too slowly fills the
+rings in the same way.
+
+R1 and R2 builds
+----------------
+
+Both builds of release 2 have the same pins, registers and record format. An
+R1 build searches +/-8 decimated frame rows and +/-4 field rows per reference
+field instead of +/-12 and +/-6, and the host tells it from an R2 build by
+``VERSION`` and by the time its lanes take for a picture. At 1920 x 1080 with
+all three ports capturing it sees the following.
+
+=========================================  ======================  ===========================
+Reading                                    R2 (default)            R1 (``RANGE=R1``)
+=========================================  ======================  ===========================
+``VERSION``                                0x00020002              0x00020001
+``LANE_CYCLES``                            2,548,087 and up        1,764,727 and up
+Records of a backlogged lane               one every 50.96 ms      one every 35.3 to 36.5 ms
+Pictures a second a lane analyzes          19.6                    27 to 28
+Ring of a capturing port                   full after about 2 s    full after about 10 s
+Data share of the bus while rings fill     about 74 %              about 89 %
+=========================================  ======================  ===========================
+
+The R2 readings are those of the full-length runs of R2
+(``runs/full-length-r2.md``), and the R1 readings those of release 1.0
+(``runs/full-length.md``), whose search is the R1 build's. The ring fill
+times are derived in the specification (Lane rate and ring fill), because no
+run lets a ring fill at the lane's own rate. Release 1.0 itself reads
+0x00010000. Records are compared with the model at the build's range
+(``paff_model --release 2``, or ``--release 1`` for an R1 build), because the
+two builds can give different records wherever the best match of a block lies
+beyond R1's vertical range.
 
 How to tell what is up
 ----------------------
