@@ -148,6 +148,25 @@ so bit 11 is clear while the SDRAM controller drains before a memory reset.
 The host waits for the answer of a reset command before its next request, so
 it reads them as 0 in normal use.
 
+``VERSION`` bits 3:0 give the search range of the build, which both matchers
+of every lane use. The two ranges differ only vertically, and every other
+register, packet and record field has the same layout in both builds. The
+offsets are in decimated columns and rows (specification, Block search).
+
+=====  ============  ========  ===========  ===================  ====================
+Build  ``VERSION``   Columns   Frame rows   Field rows per       Search cycles of a
+                                            reference field      1920 x 1080 picture
+=====  ============  ========  ===========  ===================  ====================
+R2     0x00020002    -8 to +8  -12 to +12   -6 to +6             2,545,920
+R1     0x00020001    -8 to +8  -8 to +8     -4 to +4             1,762,560
+=====  ============  ========  ===========  ===================  ====================
+
+A picture takes a lane its search cycles and at least 2,167 more, so at
+1920 x 1080 ``LANE_CYCLES`` and the record's cycle count read 2,548,087 and
+up in R2 (1,764,727 and up in R1), and an R2 lane analyzes at most 19.6
+pictures a second (28.4 in R1, where the bus share can set a lower limit).
+The rates are derived in the specification (Sizes and margins).
+
 Memory registers
 ~~~~~~~~~~~~~~~~
 
@@ -336,7 +355,10 @@ second record's missed count. A disabled port restarts the count as well. A
 record waits in the result buffer of its lane
 while the link is busy, and the lane stalls once the next record is complete
 as well. A host that reads too slowly therefore fills the rings, and capture
-then pauses at picture boundaries (ring-full pause).
+then pauses at picture boundaries (ring-full pause). A lane that analyzes
+fewer pictures a second than its port captures fills its ring in the same
+way, which every lane of either build does at 1920 x 1080 with its port at 30
+pictures a second (about 2 s after the start in R2).
 
 Events
 ~~~~~~
