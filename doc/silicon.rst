@@ -50,7 +50,13 @@ search ranges are parameters of ``paff_lane`` (``RANGE_X``, ``RANGE_FRAME_Y``
 and ``RANGE_FIELD_Y``), which ``paff_top`` sets from ``SEARCH_RELEASE``: 8, 12
 and 6 for R2, the default of release 2, and 8, 8 and 4 for R1. The lane
 block of release 2 is handed off with the R2 values, which the lane and
-search unit testbenches run by default (``RANGE=R1`` runs them at R1).
+search unit testbenches run by default (``RANGE=R1`` runs them at R1). The
+parameter defaults of ``paff_lane`` and ``paff_search`` are still R1's, so a
+flow that elaborates the lane block on its own must set ``RANGE_FRAME_Y`` to
+12 and ``RANGE_FIELD_Y`` to 6. The range changes no port, memory, clock or
+crossing of the block, only the step sequencer and the length of a region's
+search, the loader's row offsets, the row clamps and the offsets in the cost
+loop.
 
 Library cells
 -------------
@@ -184,6 +190,14 @@ resets to 1 (specification, Lane implementation, Clock gates and the divided
 clock). The gated clocks are the core clock through a clock-gating cell, so
 they need no clock of their own.
 
+A lane takes the next picture as soon as the last one is done and its ring
+holds one, and at 1920 x 1080 no lane keeps up with a port at 30 pictures a
+second. With its port capturing, an R2 lane therefore searches back to back,
+and its matcher clock runs for 2,545,920 of the 2,548,087 or more cycles of
+each picture (1,762,560 of 1,764,727 or more in R1). The matcher gate saves
+power only while the ring is empty, the port is idle or the search waits for
+its inputs.
+
 The cost unit samples its inputs at the core edge that ends a phase cycle.
 At its boundary the core side uses the phase as the specification gives it
 (Divided unit boundary): ``start`` and ``cancel`` are held in a core register
@@ -281,8 +295,9 @@ other pair of clocks has no path.
 Crossings
 ---------
 
-``tools/crossings.py`` lists 1,531 crossing bits in the synthesized netlist of
-49fa8cc, every one through a library cell, and none outside. The table groups
+``tools/crossings.py`` lists 1,533 crossing bits in the routed netlist of the
+committed design (seed 1 of run I in ``runs/pnr-12.md``, at 9ddb4d7), every
+one through a library cell, and none outside. The table groups
 them by cell, with the bits in each direction. Instances marked ``[n]``
 appear once per channel or lane, and their bits are those of one instance.
 A FIFO whose storage is a block RAM counts only its pointer bits, because the
@@ -304,214 +319,212 @@ clocks unrelated.
      - pixel n and memory
      - 11 and 11
      - 8.0
-     - 1.84
+     - 2.00
    * - ``channels[n].port.abort_request_sync``, ``abort_acknowledge_sync``
      - two bit synchronizers
      - memory to pixel n and back
      - 1 and 1
      - 8.0
-     - 1.58
+     - 2.16
    * - ``channels[n].port.settings_crossing``
      - handshake, 23 bits
      - core to pixel n
      - 24 and 1
      - 13.47
-     - 2.24
+     - 2.04
    * - ``channels[n].port.count_crossing``
      - handshake, 32 bits
      - pixel n to core
      - 33 and 1
      - 13.47
-     - 2.17
+     - 2.30
    * - ``channels[n].port.locked_sync``, ``capturing_sync``
      - bit synchronizers
      - pixel n to core
      - 2
      - 13.47
-     - 1.85
+     - 1.89
    * - ``channels[n].port.source_loss_crossing``, ``lock_crossing``
      - pulse synchronizers
      - pixel n to core
      - 2
      - 13.47
-     - 1.53
+     - 1.72
    * - ``channels[n].clock_stopped_sync``
      - bit synchronizer
      - memory to core
      - 1
      - 8.0
-     - 3.94
+     - 3.04
    * - ``clock_reset.monitor[n].clock_monitor``, ``n`` 0 to 3
      - bit synchronizer of the clock toggle
      - pixel n or fifo to memory
      - 1 each
      - 8.0
-     - 1.36
+     - 1.08
    * - ``memory.lane[n].full``, ``reference``, ``decimated`` request FIFOs
      - FIFO, 32 x 4, one each
      - core and memory
      - 28 and 3 each
      - 8.0
-     - 2.60
+     - 2.86
    * - ``memory.lane[n].full.read_side.data_fifo``, ``reference.read_side.data_fifo``
      - FIFO, 32 x 128
      - memory and core
      - 8 and 8 each
      - 8.0
-     - 1.82
+     - 1.66
    * - ``memory.lane[n].decimated.write_side.data_fifo``
      - FIFO, 32 x 128, output register
      - core and memory
      - 8 and 8
      - 8.0
-     - 1.59
+     - 1.63
    * - ``memory.lane[n].decimated.write_side.done_fifo``
      - FIFO, 1 x 16
      - memory and core
      - 5 and 5
      - 8.0
-     - 1.51
+     - 1.82
    * - ``memory.lane[n].offer_crossing``
      - handshake, 75 bits
      - memory to core
      - 76 and 1
      - 8.0
-     - 2.13
+     - 2.33
    * - ``memory.lane[n].release_crossing``
      - handshake, 5 bits
      - core to memory
      - 6 and 1
      - 8.0
-     - 1.64
+     - 1.83
    * - ``memory.status_crossing``
      - handshake, 129 bits
      - memory to core
      - 130 and 1
      - 8.0
-     - 3.49
+     - 1.86
    * - ``memory.counts_crossing``
      - handshake, 64 bits
      - memory to core
      - 65 and 1
      - 8.0
-     - 2.02
+     - 2.22
    * - ``memory.window_crossing``
      - handshake, 32 bits
      - core to memory
      - 33 and 1
      - 8.0
-     - 1.79
+     - 2.00
    * - ``memory.resume_crossing``
      - handshake, 15 bits
      - core to memory
      - 16 and 1
      - 8.0
-     - 2.04
+     - 1.87
    * - ``memory.debug_command_crossing``
      - handshake, 58 bits
      - core to memory
      - 59 and 1 (one captured in the arbiter's ``debug_write``)
      - 8.0
-     - 2.01
+     - 1.88
    * - ``memory.debug_answer_crossing``
      - handshake, 32 bits
      - memory to core
      - 33 and 1
      - 8.0
-     - 1.88
+     - 1.68
    * - ``memory.core_reset_sync``, ``memory.memory_ready_sync``
      - bit synchronizers
      - core to memory, memory to core
      - 1 and 1
      - 8.0
-     - 1.33
+     - 1.93
    * - ``host.request_crossing``
      - handshake, 49 bits
      - fifo to core
      - 50 and 1
      - 16.67
-     - 1.68
+     - 1.57
    * - ``host.reply_crossing``
      - handshake, 35 bits
      - core to fifo
      - 36 and 1
      - 16.67
-     - 1.61
+     - 1.70
    * - ``host.counts_crossing``
      - handshake, 32 bits
      - fifo to core
      - 33 and 1
      - 16.67
-     - 1.85
+     - 1.99
    * - ``host.stream_crossing``
      - FIFO, 9 x 512
      - core and fifo
      - 10 and 10
      - 16.67
-     - 1.85
+     - 1.40
    * - ``host.core_reset_sync``, ``host.fifo_reset_sync``
      - bit synchronizers
      - core to fifo, fifo to core
      - 1 and 1
      - 16.67
-     - 1.87
+     - 2.92
    * - ``host.clock_status_sync``
      - five bit synchronizers
      - reference (lock) and memory to core
      - 1 and 4
      - 20.0 and 8.0
-     - 1.77 and 1.81
+     - 1.62 and 1.31
    * - ``host.reset_active_sync``
      - six bit synchronizers
      - reference to core
      - 6
      - 20.0
-     - 1.66
+     - 1.36
    * - ``clock_reset.command_crossing``
      - handshake, 30 bits
      - fifo to reference
      - 31 and 1
      - 16.67
-     - 1.94
+     - 2.11
    * - ``clock_reset.done_crossing``
      - handshake, 24 bits
      - reference to fifo
      - 25 and 1
      - 16.67
-     - 1.85
+     - 1.36
    * - ``clock_reset.memory_ready_sync``
      - bit synchronizer
      - core to reference
      - 1
      - 20.0
-     - 4.64
+     - 3.38
    * - ``memory.drain_sync``
      - bit synchronizer
      - reference to memory
      - 1
      - 8.0
-     - not routed
+     - 5.98
    * - ``clock_reset.drained_sync``
      - bit synchronizer
      - memory to reference
      - 1
      - 8.0
-     - not routed
+     - 1.36
 
 The last two rows belong to the memory reset entry (specification, Memory
 reset entry), which carries the drain request into the memory domain and the
-drained flag back. They are not in the netlist of 49fa8cc. The design with
-the reset entry (4685ed4) was synthesized while this was written and gave
-1,533 crossing bits, these two added, none outside a cell. It was not routed.
+drained flag back.
 
-The routed check of ``runs/pnr-8.md`` groups the bits into 114 words and
-found a worst margin of 4.06 ns on the committed seed 1 and 4.90 ns on seed
-2, with no logic between a source register and its synchronizer. The record
-keeps no delay of a single word, so the last column comes from seed 1 routed
-again on 8ff9670, which repeats that worst margin (``clock_stopped_sync``,
-3.94 ns against 8.0 ns) and is not kept as a run record. It gives the longest
-routed delay of the worst word in each row, and every spread across a word is
-smaller. The lane block's own boundary
+The routed check groups the bits into 116 words. On seed 1 its worst margin
+is 2.02 ns, on ``memory.drain_sync`` (5.98 ns against 8.0 ns), and on seeds 2
+to 4 it is 2.67, 2.85 and 2.19 ns, with no logic between a source register
+and its synchronizer on any seed. The run record keeps only each seed's worst
+margin, so the last column was read from seed 1's routed design and report
+with the check's word listing (``tools/crossings.py --list``). It gives the
+longest routed delay of the worst word in each row, and every spread across a
+word is smaller. The lane block's own boundary
 carries no crossing: ``memory_in_reset`` is synchronized into the core
 domain before it reaches the lane, and every other lane port is a core
 signal.
@@ -595,4 +608,6 @@ and opens the clock of the four difference trees of both matchers, the
 largest switching logic of the lane, from one core cycle to the next. The three lanes run independently, so their
 matcher gates can open in the same cycle, and the vectors or the vectorless
 activity of the analysis must cover that case and not only an average
-activity.
+activity. With all three ports capturing, every lane searches back to back
+(Clocks and gating), so the average activity of the matchers is close to
+their activity while they search, in R2 as in R1.
