@@ -198,7 +198,7 @@ in release 1.0, so the rates above use the efficiency measured there.
   ms against 1,547.8 ms measured).
 
 In the six sequence cases no ring fills, because they send at most eight
-pictures, and the records and analyzed lists are those of R1. The lanes fall
+pictures, so both builds record the same pictures. The lanes fall
 behind the ports, so backlogged records follow each other at the lane time. A
 record counts for the lane rate only when its picture was analyzed wholly while
 all three ports sent, which is about three of six pictures in R2 (four in R1)
@@ -206,25 +206,26 @@ and one of four in ``full_static``. A six-picture case ends near
 ``33.4 + 6 x 50.96 = 339`` ms (R1 251.2 ms). ``full_source``, whose sources
 stop twice, can show a lower bus mean, as it did in R1 (87.09 %).
 
-=================================  =================  =================  =====================
-Figure                             R1, derived        R1, measured       R2, derived
-=================================  =================  =================  =====================
-Lane rate (pictures/s)             27.9 to 28.3       27.4 to 28.3       19.6
-Lane cycles a picture              1,764,727 and up   1,764,747 to       2,548,087 to about
-                                                      1,865,771          2,548,343, with bus
+=================================  =================  =================  =====================  =====================
+Figure                             R1, derived        R1, measured       R2, derived            R2, measured
+=================================  =================  =================  =====================  =====================
+Lane rate (pictures/s)             27.9 to 28.3       27.4 to 28.3       19.6                   19.5 to 19.6
+Lane cycles a picture              1,764,727 and up   1,764,747 to       2,548,087 to about     2,548,087 to
+                                                      1,865,771          2,548,343, with bus    2,591,071
                                                                          waits up to 2.98 M
-Record spacing when backlogged     35.3 ms            35.30 to 36.50 ms  50.96 ms
-Bus, sequence cases, mean          about 90 %         89.45 %            74.0 %
-``full_ring`` pause at count       21                 21                 21
-``full_ring`` resume at count      24                 24                 25
-``full_ring`` missed               3                  3                  4
-``full_ring`` records, channel 0   24                 24                 23
-``full_ring`` bus, mean            about 84 %         82.87 %            about 66 %
-``full_ring`` simulated            1,547 ms           1,547.8 ms         1,872 ms
-=================================  =================  =================  =====================
+Record spacing when backlogged     35.3 ms            35.30 to 36.50 ms  50.96 ms               50.96 to 50.97 ms
+Bus, sequence cases, mean          about 90 %         89.45 %            74.0 %                 73.54 to 73.82 %
+``full_ring`` pause at count       21                 21                 21                     21
+``full_ring`` resume at count      24                 24                 25                     25
+``full_ring`` missed               3                  3                  4                      4
+``full_ring`` records, channel 0   24                 24                 23                     23
+``full_ring`` bus, mean            about 84 %         82.87 %            about 66 %             65.07 %
+``full_ring`` simulated            1,547 ms           1,547.8 ms         1,872 ms               1,872.8 ms
+=================================  =================  =================  =====================  =====================
 
-The R2 figures are measured by the R2 full-length runs, which had not been made
-when these figures were derived.
+The R2 full-length runs (``runs/full-length-r2.md``) were made after these
+figures were derived, and every measured figure agrees with its derivation.
+The highest lane cycle count is that of lane 2's first picture.
 
 Capture FIFO
 ~~~~~~~~~~~~

@@ -187,7 +187,7 @@ the vector of the lane selected by ``TRACE_CONTROL``.
 Bits     Width  Content
 =======  =====  ===========================================
 11:0     12     region index within the picture
-17:12    6      search step
+17:12    6      search step, 0 to 25 (0 to 17 in R1)
 22:18    5      reader state
 27:23    5      filter state
 32:28    5      matcher state

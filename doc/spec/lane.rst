@@ -144,8 +144,9 @@ Decimating filter
 
 The filter takes one word (four pixels) every two cycles and produces one
 horizontally filtered pixel per cycle, so a chunk of 32 rows takes 2,048
-cycles, less than the 3,456 cycles that the search needs for its eight regions
-in R1. The horizontal pass uses four multipliers and the vertical pass four.
+cycles, less than the 4,992 cycles that the search needs for its eight regions
+in R2 (3,456 in R1). The horizontal pass uses four multipliers and the
+vertical pass four.
 
 =========  ===============================================================
 Stage      Work
@@ -247,17 +248,22 @@ stretches and runs the cost unit on a divided core clock. Every gate is a
 ``cell_clock_gate`` and the divider is a ``cell_clock_divider``, so the board
 variant of the same source has no gated or derived clock.
 
-At 1920 x 1080 the search needs 1.76 M core cycles per picture in R1 (2.55 M
-in R2), against the 5.0 M cycles that ten pictures per second leave at 50 MHz,
-so a lane is idle for about two thirds of the time in R1 and half of it in R2.
-Most units are also idle for part of each picture. The activity of each unit at
-full size follows from its own rate.
+At 1920 x 1080 the search needs 2.55 M core cycles per picture in R2 (1.76 M
+in R1), 51 % (35 %) of the 5.0 M cycles that ten pictures per second leave at
+50 MHz. A lane is not held to that rate. It takes the next committed picture
+as soon as it is done, so with its port capturing at 30 pictures a second it
+searches back to back, and the matcher gate is closed for only about 2,200
+cycles of each picture (Full-length figures, in Sizes and margins). The
+gates save power between pictures, while a port sends fewer pictures than its
+lane can analyze, and while a unit waits. The other units are idle for part
+of each picture, and the activity of each unit at full size follows from its
+own rate.
 
 ========================  ======================================  ===================  =============
 Unit                      Work per picture                        Cycles at core rate  Share of 5.0 M
 ========================  ======================================  ===================  =============
-Search unit (matchers)    one window column per cycle, 4,080      1,762,560 (R1)       35 % (R1)
-                          regions of 432 (R1) or 624 (R2) cycles  2,545,920 (R2)       51 % (R2)
+Search unit (matchers)    one window column per cycle, 4,080      2,545,920 (R2)       51 % (R2)
+                          regions of 624 (R2) or 432 (R1) cycles  1,762,560 (R1)       35 % (R1)
 Intra estimator           about 165 cycles per region (16 beats   about 670,000        13 %
                           at most one per 4 cycles, then about
                           100 cycles to the result)
@@ -269,11 +275,11 @@ Cost unit                 two cycles per region and 12 for the    8,172         
 The search, intra and filter pipelines handle one column, row or pixel per
 cycle while they work, so they run at the full core rate and are gated instead.
 The cost unit does two cycles of work per region, while a region arrives every
-432 core cycles in R1, so its rate would allow a ratio of up to 216. The ratio
-is 4 (``COST_RATIO``, 12.5 MHz), which already runs the unit's clock tree at a
-quarter of the core rate and keeps its added latency small: at most 8 core
-cycles per region (under 2 % of the region interval) and 48 core cycles for the
-decision and trailer. The lane controller, the reader, the staging buffer, the
+624 core cycles in R2 (432 in R1), so its rate would allow a ratio of up to 312
+(216 in R1). The ratio is 4 (``COST_RATIO``, 12.5 MHz), which already runs the
+unit's clock tree at a quarter of the core rate and keeps its added latency
+small: at most 8 core cycles per region (under 2 % of the region interval in
+either build) and 48 core cycles for the decision and trailer. The lane controller, the reader, the staging buffer, the
 writer, the reference loader and the result buffer stay on the core clock,
 because they serve the memory ports and the result stream at the core rate.
 

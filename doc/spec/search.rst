@@ -130,9 +130,9 @@ and otherwise the unit waits at the region boundary:
 * at most one earlier region's result has not been taken.
 
 With the reference, the regions and the cost unit keeping up, regions follow
-each other without a gap, 432 cycles each in R1 (18 steps) and 624 in R2 (26
-steps). The first region
-of a picture waits for band 0's first chunk, six or seven bursts.
+each other without a gap, 624 cycles each in R2 (26 steps) and 432 in R1 (18
+steps). The first region of a picture waits for band 0's first chunk, seven
+bursts in R2 and six in R1.
 
 The window read is followed by a pipeline of fixed depth. Stage ``n`` holds the
 column read ``n`` cycles earlier.
@@ -281,8 +281,10 @@ The cases cover 128 x 32, 192 x 48 and 128 x 80 decimated pictures (256 x 64,
 384 x 96 and 256 x 160 captured), independent noise, content moved per field
 by up to four field rows, up in even pictures and down in odd ones, flat
 pictures where every candidate ties, ramps, and ``lambda`` 0, 1, 3, 4, 9 and
-255, with two or four pictures back to back per case. The five-band case is
-the one in which R1 overwrites window rows that the band before still reads.
+255, with two or four pictures back to back per case. The loader overwrites
+window rows that the band before still reads in pictures of three or more
+bands in R2 and of four or more in R1, so the three-band case shows it in R2
+and the five-band case in both builds.
 
 The corner case (``--content extreme``, ``lambda`` 255, in the normal run of
 both ranges) places the U winner of one region at a corner of the range,

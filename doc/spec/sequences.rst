@@ -151,7 +151,9 @@ File                    Content
                         sends
 ``analyzed.txt``        one line per record in order: source picture, picture count,
                         missed count, and a ``#`` comment line at the top
-``expected.records``    the model's records, written only with ``--model``
+``expected.records``    the model's records, written only with ``--model``, at the range
+                        of ``--release`` (2 unless told) and at R2 for a ``range R2``
+                        case
 ======================  ======================================================================
 
 .. code-block:: text
@@ -183,7 +185,7 @@ Model tool
 
 The model takes the pictures listed in ``analyzed.txt`` in order, through one
 lane that starts from reset, for channel 0 and the R1 ranges unless told
-otherwise. ``--compare`` checks the device's records against the model's, one
+otherwise, so the records of an R2 build need ``--release 2``. ``--compare`` checks the device's records against the model's, one
 record after the other. It reports the first record that differs, with the
 first differing field or region and the number of differing regions, and then
 prints the model's detail of that region. It also fails on a record that does
