@@ -279,9 +279,10 @@ The cost unit does two cycles of work per region, while a region arrives every
 (216 in R1). The ratio is 4 (``COST_RATIO``, 12.5 MHz), which already runs the
 unit's clock tree at a quarter of the core rate and keeps its added latency
 small: at most 8 core cycles per region (under 2 % of the region interval in
-either build) and 48 core cycles for the decision and trailer. The lane controller, the reader, the staging buffer, the
-writer, the reference loader and the result buffer stay on the core clock,
-because they serve the memory ports and the result stream at the core rate.
+either build) and 48 core cycles for the decision and trailer. The lane
+controller, the reader, the staging buffer, the writer, the reference loader
+and the result buffer stay on the core clock, because they serve the memory
+ports and the result stream at the core rate.
 
 ================  ========================  ======================================================
 Instance          Cell                      Clock runs while

@@ -185,10 +185,11 @@ Model tool
 
 The model takes the pictures listed in ``analyzed.txt`` in order, through one
 lane that starts from reset, for channel 0 and the R1 ranges unless told
-otherwise, so the records of an R2 build need ``--release 2``. ``--compare`` checks the device's records against the model's, one
-record after the other. It reports the first record that differs, with the
-first differing field or region and the number of differing regions, and then
-prints the model's detail of that region. It also fails on a record that does
+otherwise, so the records of an R2 build need ``--release 2``. ``--compare``
+checks the device's records against the model's, one record after the other.
+It reports the first record that differs, with the first differing field or
+region and the number of differing regions, and then prints the model's
+detail of that region. It also fails on a record that does
 not parse, and when the device sent fewer or more records. The cycle count is
 not compared. ``--region`` prints one region of one record (counted from 0):
 the predictor, winner, inter cost split into SAD and vector cost, and intra
