@@ -193,8 +193,8 @@ they need no clock of their own.
 A lane takes the next picture as soon as the last one is done and its ring
 holds one, and at 1920 x 1080 no lane keeps up with a port at 30 pictures a
 second. With its port capturing, an R2 lane therefore searches back to back,
-and its matcher clock runs for 2,545,920 of the 2,548,087 or more cycles of
-each picture (1,762,560 of 1,764,727 or more in R1). The matcher gate saves
+and its matcher clock runs for about 2,545,920 of the 2,548,087 or more
+cycles of each picture (1,762,560 of 1,764,727 or more in R1). The matcher gate saves
 power only while the ring is empty, the port is idle or the search waits for
 its inputs.
 
