@@ -23,7 +23,7 @@ struct Options {
     std::string compare;
     std::string expected;
     int channel = 0;
-    int release = 1;
+    int release = 2;
     int region_record = -1;
     int region_x = 0;
     int region_band = 0;

@@ -184,8 +184,8 @@ Model tool
    paff_model --expected FILE --compare DEVICE_RECORDS
 
 The model takes the pictures listed in ``analyzed.txt`` in order, through one
-lane that starts from reset, for channel 0 and the R1 ranges unless told
-otherwise, so the records of an R2 build need ``--release 2``. ``--compare``
+lane that starts from reset, for channel 0 and the R2 ranges unless told
+otherwise, so the records of an R1 build need ``--release 1``. ``--compare``
 checks the device's records against the model's, one record after the other.
 It reports the first record that differs, with the first differing field or
 region and the number of differing regions, and then prints the model's
