@@ -195,7 +195,7 @@ The R2 readings are those of the full-length runs of R2
 times are derived in the specification (Lane rate and ring fill), because no
 run lets a ring fill at the lane's own rate. Release 1.0 itself reads
 0x00010000. Records are compared with the model at the build's range
-(``paff_model --release 2``, or ``--release 1`` for an R1 build), because the
+(``paff_model``, with ``--release 1`` for an R1 build), because the
 two builds can give different records wherever the best match of a block lies
 beyond R1's vertical range.
 
