@@ -347,5 +347,60 @@ says growth-unplaced "so it is not a placed design"
 expect fail growth-two-builds growth r1 r2 r2 r1
 says growth-two-builds "so the two do not come from one build"
 
+# logic depth: a parity three kept LUT4 levels deep behind an enable two deep, an adder of four
+# CCU2C, a name matched in part or not at all, and netlists cut short, looped, undriven or with an
+# unknown cell in the cone
+yosys -q -p "read_slang tests/cases/checks/logic_depth.sv --top logic_depth; \
+    synth_ecp5 -nowidelut -top logic_depth -json $out/logic_depth.json"
+logic_depth() {
+    python3 tools/logic_depth.py "$out/logic_depth${1}.json" "${@:2}"
+}
+expect pass logic-depth logic_depth "" 'stage\.parity' sum
+says logic-depth "stage.parity: 1 flip-flop"
+says logic-depth "3 LUT4 and 0 CCU2C (LUT4 by input: DI 3, CE 2"
+says logic-depth "3 LUT4 into DI of stage.parity from word["
+says logic-depth "sum: 8 flip-flops"
+says logic-depth "0 LUT4 and 4 CCU2C"
+says logic-depth "4 CCU2C into DI of sum["
+parity_line=$(grep -n "always_ff @(posedge clk or negedge rst_n)" tests/cases/checks/logic_depth.sv | cut -d: -f1)
+expect pass logic-depth-by-line logic_depth "" \
+    "parity=src:tests/cases/checks/logic_depth\.sv:$parity_line&resetvalue:0" --path
+says logic-depth-by-line "parity: 1 flip-flop (tests/cases/checks/logic_depth.sv:$parity_line), 3 LUT4"
+says logic-depth-by-line "stage.second_level_LUT4_Z"
+expect fail logic-depth-no-match logic_depth "" 'stage\.parity' 'stage\.missing'
+says logic-depth-no-match "pattern stage\.missing matches no TRELLIS_FF"
+expect fail logic-depth-part-of-name logic_depth "" 'stage\.par'
+says logic-depth-part-of-name "pattern stage\.par matches no TRELLIS_FF"
+plant_depth() {
+    python3 - "$out/logic_depth.json" "$out/logic_depth_$1.json" "$2" <<'PY'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+module = netlist["modules"]["logic_depth"]
+cells = module["cells"]
+drivers = {cell["connections"]["Z"][0]: name for name, cell in cells.items() if cell["type"] == "LUT4"}
+parity = module["netnames"]["stage.parity"]["bits"][0]
+flop = next(cell for cell in cells.values() if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"] == [parity])
+last = drivers[flop["connections"]["DI"][0]]
+second = drivers[cells[last]["connections"]["A"][0]]
+first = drivers[cells[second]["connections"]["A"][0]]
+exec(sys.argv[3])
+json.dump(netlist, open(sys.argv[2], "w"))
+PY
+}
+plant_depth loop 'cells[first]["connections"]["B"] = cells[last]["connections"]["Z"]'
+plant_depth unknown 'cells[second]["type"] = "LUT6"'
+plant_depth undriven 'del cells[first]'
+head -c 4096 "$out/logic_depth.json" > "$out/logic_depth_cut.json"
+expect fail logic-depth-loop logic_depth _loop 'stage\.parity'
+says logic-depth-loop "combinational loop through"
+expect fail logic-depth-unknown-cell logic_depth _unknown 'stage\.parity'
+says logic-depth-unknown-cell "of type LUT6 drives a cone through Z, and it is neither logic nor a start"
+expect fail logic-depth-undriven logic_depth _undriven 'stage\.parity'
+says logic-depth-undriven "has no driver"
+expect fail logic-depth-cut logic_depth _cut 'stage\.parity'
+says logic-depth-cut "is not JSON"
+expect fail logic-depth-no-netlist logic_depth _missing 'stage\.parity'
+says logic-depth-no-netlist "cannot be read"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
