@@ -15,11 +15,11 @@ logic depth: a LUT4 on a path counts one level, and a read of a TRELLIS_DPR16X4 
 names: yosys names a flattened cell after one of its nets, often one that the cell only reads, so a
   flip-flop is known by the RTL names of the net on its Q (name), not by its cell name (cell) alone.
   A pattern is a regular expression that must match a whole name, with or without its bit index; where the
-  output net lost its name, the nets on DI, CE or LSR (data, enable, reset), the source line of the
-  flip-flop as file:line (src, empty where yosys kept none) or its reset value (resetvalue) select
-  it, and terms joined by & must all hold."""
+  output net lost its name, the nets on DI, CE or LSR (data, enable, reset), any named net in the
+  logic before DI (cone), the source line of the flip-flop as file:line (src, empty where yosys kept
+  none) or its reset value (resetvalue) select it, and terms joined by & must all hold, in order."""
 
-KINDS = ("name", "cell", "data", "enable", "reset", "src", "resetvalue")
+KINDS = ("name", "cell", "data", "enable", "reset", "cone", "src", "resetvalue")
 ENDPOINTS = {"DI": "data", "CE": "enable", "LSR": "reset"}
 UNUSED = {"CE": "CEMUX", "LSR": "LSRMUX"}
 LUT_INPUTS = "ABCD"
@@ -222,6 +222,23 @@ class Netlist:
             figures.append(best)
         self.memo[bit] = tuple(figures)
 
+    def cone(self, root):
+        # rtl names of the nets from a bit back to the starts before it
+        names = set()
+        seen = {root}
+        stack = [root]
+        while stack:
+            bit = stack.pop()
+            names.update(self.names.get(bit, []))
+            source = self.driver.get(bit)
+            if source is None:
+                continue
+            for input_bit in self.fanin(source)[0]:
+                if isinstance(input_bit, int) and input_bit not in seen:
+                    seen.add(input_bit)
+                    stack.append(input_bit)
+        return sorted(names)
+
     def path(self, bit, which):
         steps = []
         while bit is not None:
@@ -235,6 +252,7 @@ class Netlist:
 
 class Flop:
     def __init__(self, netlist, name):
+        self.netlist = netlist
         cell = netlist.cells[name]
         connections = cell["connections"]
         attributes = cell.get("attributes", {})
@@ -255,6 +273,12 @@ class Flop:
         self.labels["src"] = [(line, line) for line in self.lines] or [("", "")]
         value = "1" if cell.get("parameters", {}).get("REGSET") == "SET" else "0"
         self.labels["resetvalue"] = [(value, value)]
+
+    def label(self, kind):
+        if kind == "cone" and not self.labels["cone"]:
+            data = [bit for bit in self.netlist.cells[self.name]["connections"].get("DI", []) if isinstance(bit, int)]
+            self.labels["cone"] = [name for bit in data for name in self.netlist.cone(bit)] or [("", "")]
+        return self.labels[kind]
 
 
 class Pattern:
@@ -279,7 +303,7 @@ class Pattern:
         # the group that a flip-flop falls in, or None
         group = None
         for kind, expression in self.terms:
-            hits = [base if expression.fullmatch(base) else full for base, full in flop.labels[kind]
+            hits = [base if expression.fullmatch(base) else full for base, full in flop.label(kind)
                     if expression.fullmatch(base) or expression.fullmatch(full)]
             if not hits:
                 return None

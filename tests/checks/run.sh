@@ -348,8 +348,8 @@ expect fail growth-two-builds growth r1 r2 r2 r1
 says growth-two-builds "so the two do not come from one build"
 
 # logic depth: a parity three kept LUT4 levels deep behind an enable two deep, an adder of four
-# CCU2C, a name matched in part or not at all, and netlists cut short, looped, undriven or with an
-# unknown cell in the cone
+# CCU2C, flip-flops found by source line, input net and cone, a name matched in part or not at all,
+# and netlists cut short, looped, undriven or with an unknown cell in the cone
 yosys -q -p "read_slang tests/cases/checks/logic_depth.sv --top logic_depth; \
     synth_ecp5 -nowidelut -top logic_depth -json $out/logic_depth.json"
 logic_depth() {
@@ -367,6 +367,10 @@ expect pass logic-depth-by-line logic_depth "" \
     "parity=src:tests/cases/checks/logic_depth\.sv:$parity_line&resetvalue:0" --path
 says logic-depth-by-line "parity: 1 flip-flop (tests/cases/checks/logic_depth.sv:$parity_line), 3 LUT4"
 says logic-depth-by-line "stage.second_level_LUT4_Z"
+expect pass logic-depth-by-input logic_depth "" 'by_cone=cone:stage\.second_level' 'by_data=data:stage\.parity'
+says logic-depth-by-input "by_cone: 1 flip-flop (tests/cases/checks/logic_depth.sv:$parity_line), 3 LUT4"
+says logic-depth-by-input "by_data: 1 flip-flop"
+says logic-depth-by-input "into DI of echo from stage.parity"
 expect fail logic-depth-no-match logic_depth "" 'stage\.parity' 'stage\.missing'
 says logic-depth-no-match "pattern stage\.missing matches no TRELLIS_FF"
 expect fail logic-depth-part-of-name logic_depth "" 'stage\.par'
