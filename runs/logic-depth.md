@@ -18,7 +18,9 @@ repository.
 The R2 stamp is the digest that `flow/stage.py` computes for the sources and
 the synthesis command of edade3c, so the netlist is that of the commit. The R1
 synthesis took 8 min 56 s, and its crossing, clock plan and reset tree checks
-passed. The arbiter's RTL is the same in both builds.
+passed. The arbiter's RTL is the same in both builds. The release run's
+synthesis of the same sources has the same stamp and a byte-identical netlist
+(SHA-256 `0e73c939...76d2c`), so the R2 figures hold for it.
 
 ```
 python3 tools/logic_depth.py build/synth/paff_top.json --path \
