@@ -350,6 +350,7 @@ says growth-two-builds "so the two do not come from one build"
 # logic depth: a parity three kept LUT4 levels deep behind an enable two deep, an adder of four
 # CCU2C, flip-flops found by source line, input net and cone, a name matched in part or not at all,
 # and netlists cut short, looped, undriven or with an unknown cell in the cone
+rm -f "$out/logic_depth.json"
 yosys -q -p "read_slang tests/cases/checks/logic_depth.sv --top logic_depth; \
     synth_ecp5 -nowidelut -top logic_depth -json $out/logic_depth.json"
 logic_depth() {
