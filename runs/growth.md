@@ -69,6 +69,42 @@ search unit                          9140    9172   +0.4 %         20      20   
 growth: every search unit and matcher of 3 lanes within 10 % (63 figures)
 ```
 
+## At the release commit of 2.0
+
+The check was run again on the netlists of edade3c, the commit of release
+2.0. The R2 figures are from the release run's synthesis and its routed
+seed 1 (`runs/release-2.0.md`), and the R1 figures from `make RANGE=R1 synth`
+in a worktree of edade3c (the netlist of `runs/logic-depth.md`), placed on
+seed 1 with the floorplan and not routed:
+
+```
+make RANGE=R1 synth
+FLOORPLAN_REPORT=build/r1/place1/floorplan.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json build/r1/synth/paff_top.trimmed.json --lpf constraints/paff.lpf --seed 1 --placer static \
+    --pre-place flow/floorplan.py --no-route --write build/r1/place1/placed.json --log build/r1/place1/nextpnr.log
+python3 tools/growth.py --r1-netlist build/r1/synth/paff_top.json --r1-placed build/r1/place1/placed.json \
+    --r2-netlist <release build>/synth/paff_top.json --r2-placed <release build>/pnr/seed1/routed.json
+```
+
+The R1 placement took 15 minutes, and its floorplan placed 1,306 port FFs
+without a LUT partner before the placer. The check passed (exit status 0,
+19 s):
+
+```
+search unit                          9190    9197   +0.1 %         20      20   +0.0 %       9688    9693   +0.1 %  within
+search unit                          9194    9192   -0.0 %         20      20   +0.0 %       9690    9690   +0.0 %  within
+search unit                          9146    9137   -0.1 %         20      20   +0.0 %       9636    9629   -0.1 %  within
+growth: every search unit and matcher of 3 lanes within 10 % (63 figures)
+```
+
+Both matchers of every lane are 2,444 LUT4 and 2,540 placed cells in both
+builds, as at fa91c96. The search units moved by a few dozen cells against
+the table above. The RTL of the lanes is that of fa91c96, but the netlists
+of edade3c also hold the bridge input delay cells, so synthesis maps and
+names the whole design afresh, and the naming rule below moves cells between
+the loader and the rest of the unit (the loader -0.2 to -4.3 %, the cost
+loop +0.8 to +1.0 %).
+
 ## Not checked
 
 * The unit of a flattened cell is taken from its `hdlname`, or from the net it
