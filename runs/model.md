@@ -226,6 +226,27 @@ pipeline_fault4    error         256 states         788 rules     0s  invariant 
 pipeline_fault5    error        8472 states       35488 rules     1s  liveness property "ring drains" violated
 ```
 
+## Planted faults at edade3c
+
+The models of edade3c, the commit of release 2.0, are those of 17161f5.
+`make -C models check-mutants -j3` on a clean clone of edade3c, beside one
+full-length simulation, caught all ten planted faults in 25 s. The state
+counts at which a fault is found differ from those of 17161f5, because the
+three threads of a run share the search in a different order each time.
+
+```
+messages_fault1    error         230 states         494 rules     0s  commit before every burst completed
+messages_fault2    error          90 states         160 rules     0s  slot written by two pictures
+messages_fault3    error      451643 states     1737400 rules     3s  picture count and missed count disagree
+messages_fault4    error        1958 states        5564 rules     0s  slot read while not held by the lane
+messages_fault5    error         530 states        1404 rules     0s  invariant "offer only outside a hold" failed
+pipeline_fault1    error        2380 states        8727 rules     0s  slot written by two pictures
+pipeline_fault2    error         670 states        1571 rules     0s  invariant "free count matches slot states" failed
+pipeline_fault3    error       18055 states       68307 rules     0s  invariant "offer only outside a hold" failed
+pipeline_fault4    error        1068 states        3364 rules     0s  invariant "free count matches slot states" failed
+pipeline_fault5    error        8472 states       35488 rules     1s  liveness property "ring drains" violated
+```
+
 ## Not checked
 
 Three channels and their shared controller queue, the debug port, decimated
