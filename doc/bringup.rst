@@ -5,10 +5,10 @@ The device is built from this repository with the open ECP5 flow (yosys,
 nextpnr-ecp5, ecppack), loaded over JTAG, and then brought up entirely over
 the USB FIFO bridge: the host reads and writes registers, and the device
 answers, sends events and sends one result record per analyzed picture. No
-board was used by the project. Synthesis and the routing of seeds 1 to 4 were
-run on the committed design (``runs/pnr-12.md``, run I). ``make bitstream``
-was run in the release run of 1.0 (``runs/release-1.0.md``) and has no record
-on the committed design, and the loading step was not run. The register
+board was used by the project. Synthesis, the routing of seeds 1 to 4 and
+``make bitstream`` were run on release 2.0 in its release run
+(``runs/release-2.0.md``), which gave a bitstream of 2,273,107 bytes with the
+SHA-256 digest ``79c748ee...7309``, and the loading step was not run. The register
 sequence was run only in simulation, where the top-level testbench performs it
 at the start of every case (``tests/tb/harness.h``, ``bring_up`` and
 ``program_channel``). The board itself must meet the board requirements
@@ -41,8 +41,8 @@ Command                     Result
 unbounded crossing or I/O budget that is not met, and nextpnr is never given
 ``--timing-allow-fail``. nextpnr leaves a configuration behind even for a seed
 that failed, so ``make bitstream`` packs seed 1 only when the seed's result
-file reads that it met every check. Seed 1 of the committed design took 1,700 s
-beside the three other seeds (``runs/pnr-12.md``, run I).
+file reads that it met every check. Seed 1 of release 2.0 took 2,031 s
+beside the three other seeds in its release run.
 
 Every target builds the R2 search range unless ``RANGE=R1`` is given, which
 builds the first release's range into ``build/r1`` from the same sources and

@@ -29,12 +29,13 @@ First review
        pointer or handshake word stay below the smaller period of the two
        domains (8.0, 13.47 and 16.67 ns).
      - ``tools/crossings.py`` lists every crossing bit from the netlist and bounds
-       its routed delays on each routed seed. In CI it finds all 1,531
+       its routed delays on each routed seed. In CI it finds all 1,533
        crossing bits of the synthesized design inside library cells, and
        ``tests/checks/run.sh`` shows it failing on an unsynchronized capture
        and on a planted over-skewed crossing. The routed bound is checked on
-       every full-size seed that routes without a timing error
-       (``runs/pnr-7.md``).
+       every full-size seed that routes without a timing error. In the
+       release run of 2.0 all 116 words of every seed were within it, the
+       worst by 2.02 ns (``runs/release-2.0.md``).
    * - 2
      - At band 0 and ``dyf = -4`` the frame tree reads row ``-7`` as frame row
        0 and the bottom-field tree as frame row 1, so one stored padding row
@@ -53,7 +54,10 @@ First review
      - medium
      - Two chunks are staged in one EBR.
      - The lane testbench's 1920 x 1080 run gives 1,764,804 lane cycles against
-       1,762,560 for the search alone (``runs/ooc-lane.md``).
+       1,762,560 for the search alone in R1 (``runs/ooc-lane.md``). The
+       full-length runs of the release run of 2.0 give 2,548,087 lane cycles
+       and up in R2 against 2,545,920 for the search alone
+       (``runs/release-2.0.md``).
    * - 4
      - A level reset bit for the fifo domain stops the PHY, so the packet that
        would clear it never arrives. A core reset bit resets the register that
@@ -115,7 +119,10 @@ First review
      - The memory section derives 91.6 % for the burst mix, and the memory unit
        testbench requires 61.7 % on 1920 x 64 pictures. The full-length runs
        at 1920 x 1080 with all three ports capturing give 86.9 to 89.5 % and
-       27.4 to 28.3 pictures per second a lane (``runs/full-length.md``).
+       27.4 to 28.3 pictures per second a lane in R1 (``runs/full-length.md``).
+       In R2 the lanes wait on their search, and the release run of 2.0 gives
+       19.5 to 19.6 pictures per second a lane with 73.54 to 73.82 % of the
+       memory cycles moving data (``runs/release-2.0.md``, row 26).
 
 Second review
 -------------
@@ -329,7 +336,8 @@ and checks that now cover it.
        ``full_edges`` and ``full_source`` pass (runs/full-length.md).
        ``full_ring`` passes on the silicon cells, with the pause at count 21
        and the resume at count 24. Its run on the board cells is recorded in
-       the same file.
+       the same file. In the release run of 2.0 all eight cases pass on R2,
+       ``full_ring`` on both cell variants (``runs/release-2.0.md``).
    * - 22
      - The routed SDRAM and bridge interfaces were never read against their
        timing budgets, so a pin whose register was left in the fabric would
@@ -338,7 +346,10 @@ and checks that now cover it.
      - A post-route dump of every I/O register and a check against the
        interface budgets, with the assumed figures marked.
      - ``tools/io_budget.py`` on every routed seed (runs/pnr-5.md), seen to
-       fail on a fabric address register in its self-test.
+       fail on a fabric address register in its self-test. From 9ddb4d7 it
+       also checks the video ports, the bridge inputs' input delay and the
+       oscillator's figures, and every budget was met on all four seeds of
+       the release run of 2.0 (``runs/release-2.0.md``).
 
 Closure findings
 ----------------
@@ -443,7 +454,10 @@ were found.
        freed slot, and the run record compares the rest with the derived
        figures. All eight cases passed at 417dd63 and again at 6a0b219,
        after the memory reset fix, with every figure as derived
-       (``runs/full-length-r2.md``).
+       (``runs/full-length-r2.md``), and again in the release run of 2.0 at
+       edade3c: 19.5 to 19.6 pictures per second, 2,548,087 lane cycles and
+       up, 73.54 to 73.82 % of the bus, pause at 21, resume at 25, 4 missed
+       (``runs/release-2.0.md``).
    * - 27
      - An R1 frame block with predictor (+8, +8) and candidate (-8, -8) has
        distance 32 and vector cost 8,160 at ``lambda`` 255, where the plan

@@ -1,6 +1,36 @@
 # Changelog
 
-## 2.0 (not yet released)
+## 2.0
+
+The second release is the R2 build of the prototype: every lane's matchers
+search +/-12 frame rows and +/-6 field rows per reference field, on the pins,
+clocks and board of 1.0. It was built from commit edade3c in a clean
+checkout by `make release` on 2026-12-24, and `runs/release-2.0.md` keeps
+its record.
+
+The committed seed 1 meets every clock with no hold violation. The core
+clock reaches 72.76 MHz against 50, the memory clock 145.92 MHz against
+125, the pixel clocks 100.04 to 109.49 MHz against 74.25 and the FIFO clock
+91.27 MHz against 60. All four seeds meet every check, the lowest memory
+clock at 127.39 MHz on seed 4. The synthesized design takes 28,752 LUT4,
+12,388 CCU2C, 56,150 flip-flops, 149 block RAMs and 36 multipliers, and each
+lane's search unit is within 0.1 % of its size in R1.
+
+The bitstream is 2,273,107 bytes long, with the SHA-256 digest
+`79c748ee2f162968f4ba4caabf6a0d63f0c03c97e69d3c904593d14ad5067309`. A second
+place and route of the committed seed from the same commit gave a bitstream
+identical to it.
+
+The top-level testbench passes 57 of its 57 cases at R2 and covers 96.4 % of
+the lines of `rtl/`. The smoke case passes on the synthesized
+netlist, and the four-state run shows no unknown control output after reset
+on either cell variant. At 1920 x 1080 every full-length case passes, the
+lanes analyze 19.5 to 19.6 pictures per second while all three ports
+capture, as the R2 search allows, and 73.5 to 73.8 % of the memory cycles
+move data. In `full_ring` capture pauses at picture count 21 with the ring
+full and resumes at count 25, with 4 pictures missed, on both cell variants.
+
+Changes against 1.0:
 
 - The default build is R2: both matchers of every lane search +/-12 frame
   rows and +/-6 field rows per reference field. The top-level parameter
@@ -21,6 +51,10 @@
   oscillator have budgets in `doc/board.rst`, checked on every routed seed.
 - `make release` names its release from `RELEASE` or the changelog's newest
   heading and records the build's search range and `VERSION`.
+- Hand-off documents for R2: the sign-off of 2.0, the bring-up's readings
+  that tell an R1 build from an R2 one, each build's range beside `VERSION`
+  in the interface document, and the silicon hand-off's range parameters and
+  routed R2 crossings.
 - Specification: the R2 lane rate, ring fill and full-length figures, the
   vector distance and cost widths of both builds and the window reach;
   review rows 26 to 28.
@@ -28,6 +62,10 @@
   the search unit case at the distance and cost extremes, the lane and search
   unit tests on both ranges, an R1 top-level build in CI, and the growth
   check of the search units (`tools/growth.py`).
+- Tools after edade3c, which change no RTL, constraint or flow setting: the
+  routed crossing check names its worst word, `tools/logic_depth.py` counts
+  the LUT levels into named registers of the netlist, and the model searches
+  the R2 ranges unless told `--release 1`.
 - From 1.0 onwards: the synthesis step checks the reset tree of the netlist
   (`tools/reset_tree.py`), `.ci/run` takes numpy and docutils from apt when
   the python it finds refuses pip, and the two board reset cases share one

@@ -49,48 +49,53 @@ Other targets, outside CI:
 | `make pnr SEED=n` | full-size place and route of one seed, with the timing, routed crossing and routed I/O checks |
 | `make seeds` | the committed seed (`SEED`, 1) and three others side by side, each under a limit of `PNR_LIMIT` minutes of nextpnr (90); passes when the committed seed and one other meet every check, and names the stage, time and last progress line of a seed that did not finish |
 | `make ooc UNIT=name` | out-of-context timing of one unit (`SEED=n` for another seed) |
+| `make growth` | the growth check of the search units and matchers from an R1 and an R2 build (`tools/growth.py`, `runs/growth.md`) |
 | `make full` | the full-length runs at 1920 x 1080 (hours, see `runs/full-length.md`) |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make bitstream` | packs the committed seed's routed configuration (`build/pnr/seed1/paff_top.config`, left by `make pnr` or `make seeds`) with `ecppack` into `build/bitstream/paff_top.bit` and prints its size and SHA-256 |
-| `make release` | every release step from a clean checkout with an empty build folder, for the release that `RELEASE` or the changelog's newest heading names: the test command, then the build's search range and `VERSION`, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-<name>.md` and `runs/release-<name>/` and fills the figures of `CHANGELOG.md`. It stops before any step when that record is already committed. The run of 1.0 took 2 h 54 min on an otherwise idle machine; on R2 `full_ring` on the board cells alone took about 4 hours (`runs/full-length-r2.md`) |
+| `make release` | every release step from a clean checkout with an empty build folder, for the release that `RELEASE` or the changelog's newest heading names: the test command, then the build's search range and `VERSION`, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-<name>.md` and `runs/release-<name>/` and fills the figures of `CHANGELOG.md`. It stops before any step when that record is already committed. The run of 2.0 took 4 h 10 min, of which `full_ring` on the board cells 3 h 44 min, and that of 1.0 2 h 54 min |
 
 `build/` holds every product and is never committed.
 
 ## Status
 
-### Second release (R2), built and closed, not yet released
+### Release 2.0
 
-From 417dd63 the default build is R2: both matchers of every lane search
-+/-12 frame rows and +/-6 field rows per reference field, selected by the one
-top-level parameter `SEARCH_RELEASE` (2). `make RANGE=R1 ...` builds the first
-release's range into `build/r1`. `VERSION` reads 0x00020002, and 0x00020001 on
-an R1 build. The pins, I/O standards, banks and clocks are those of 1.0
-(`constraints/paff.lpf` has no change against 0835771, and the pin plan check
-passes). The figures below are from the commits and records that each row
-names. R2 meets every requirement of the table at full size on its own runs:
-`make seeds` at 9ddb4d7 met every check on all four seeds, and `make full`
-passed all eight cases at 6a0b219. Open: the release run of 2.0 (`make
-release` from a clean checkout of the release commit) has not been made, so
-no row comes from one yet, and `doc/signoff.rst` still signs off release 1.0
-with the new interface budgets added.
+Release 2.0 is commit edade3c. `make release` passed from a clean checkout
+of it with an empty build folder on 2026-12-24, every step, in 4 h 10 min
+(`runs/release-2.0.md`, written by `tools/release_record.py`). Its default
+build is R2: both matchers of every lane search +/-12 frame rows and +/-6
+field rows per reference field, selected by the one top-level parameter
+`SEARCH_RELEASE` (2). `make RANGE=R1 ...` builds the first release's range
+into `build/r1`. `VERSION` reads 0x00020002, and 0x00020001 on an R1 build.
+The pins, I/O standards, banks and clocks are those of 1.0 (`constraints/paff.lpf`
+has no change against 0835771). The commits after edade3c name the worst
+word in the routed crossing check, add the logic depth count
+(`tools/logic_depth.py`), make the model search the R2 ranges unless told
+otherwise, and bring the documents and records to 2.0. They change no RTL,
+constraint or flow setting. The figures below are from the release run unless
+a row names another commit and record.
 
-| Requirement | State on R2 |
+| Requirement | State |
 |---|---|
-| Specification and review table | R2 rate derivation, vector distance and cost widths of both builds, window reach (32 rows in R1, 40 in R2) in the specification; review rows 26 to 28 |
-| Unit tests | search unit at the distance and cost extremes in both builds (distance 32, cost 8,160 in R1; 40, 10,200 in R2), with two plants it catches; lane and search unit tests run R2 by default and R1 by `RANGE=R1`; 32 model tests |
-| Top-level testbench against the model at R2 | 57 of 57 on the board cells at adc1676 in `.ci/run` (every case of 1.0, resets, source pulled, trace and ring cases, and 8 R2-only cases), plus the silicon smoke case; each R2-only case asserts that the model's R1 and R2 records differ and failed once on an R1 build (`runs/r2-only-on-r1.md`, `tests/tb/README.rst`) |
-| R1 kept building in CI | lane unit test at R1, `generated_vertical_256x64` passing on an R1 top-level build and `generated_r2_fields_256x64` failing there against the model at R2 (`make tb-r1`) |
-| Memory reset fix | `reset_memory` failed on R2, where the reset lands in the middle of a picture read: the requester bridge kept its read data head word, so every later burst of the lane ran one word late. Cleared from fa91c96; the case passes |
-| Full-length runs (`make full`) | at 417dd63 and again at 6a0b219 (the RTL of fa91c96, with the memory reset fix), `runs/full-length-r2.md`: all eight pass in both (the six sequence cases, `full_source` among them, and `full_ring` on the board and the silicon cells) with the same figures: lanes 19.5 to 19.6 pictures per second under full capture, as derived from the search limit, 2,548,087 cycles a picture and up, bus load 73.5 to 73.8 % mean and 70.35 % lowest (needed 56.8 %), `full_ring` pause at count 21, resume at 25, 4 missed, as derived; `full_ring` on the board cells took 13,516 s on two threads at 6a0b219 |
-| Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`) |
-| Full-size synthesis | 28,757 LUT4, 12,383 CCU2C, 56,150 FF, 149 EBR, 36 multipliers at fa91c96; crossing, clock plan and reset tree checks pass |
-| Full-size place and route | met by `make seeds` at 9ddb4d7 (run I, `runs/pnr-12.md`): all four seeds met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 2.02 to 2.85 ns) and I/O budgets passing: memory 145.92 / 149.72 / 140.41 / 127.39 MHz (125), core 72.76 / 77.01 / 69.38 / 73.69 (50), pixel 93.98 to 116.17 (74.25), fifo 91.27 to 95.90 (60), 28 to 34 min of nextpnr a seed side by side. Run H at 767338c, before the bridge input delay, met on seeds 1 to 8. The FFs of the port regions that the packer leaves without a LUT partner are placed by the floorplan before the placer, which ended the strict legaliser's stall that had hit two or three of four seeds in each run of `runs/pnr-11.md` (known issue 16) |
-| External interface budgets | the video ports (falling-edge launch, 2.56 ns of setup and hold a port), the bridge inputs through 127 delay taps (4.71 ns of setup and 0.24 ns of hold margin), the bridge outputs (1.47 ns) and the SDRAM (1.90 ns setup, 2.60 ns hold) within their budgets on every seed of run I, with the oscillator's tolerance and jitter; every assumed figure marked in `doc/board.rst` (known issue 7). The bridge input cells are checked in the cell testbench `bridge_inputs_tb` |
-| Growth of the matchers | within the tenth: each lane's search unit -0.2 to +0.4 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, from the RTL of fa91c96 with one flow, placed on the committed seed 1 in both builds with the floorplan of 767338c, the same figures as on seed 3 (`runs/growth.md`, `tools/growth.py`) |
-| Line coverage | 96.4 % of the lines of `rtl/` (4,041 of 4,194) on R2 at adc1676, against 90 % |
-| Four-state run, netlist smoke test, planted faults | pass on R2: the four-state run and the fault table's three live faults in `.ci/run` at adc1676, the netlist smoke test on the netlist of fa91c96 (1,809 s) and again on that of 9ddb4d7, with the bridge input delay (1,319 s, `runs/netlist-smoke.md`) |
-| Test command | `.ci/run` passed from clean clones with an empty HOME and a bare PATH: adc1676 in 16 min 42 s on a machine running place and route and full-length simulations beside it, 988ab3e in 10 min 16 s on an otherwise idle machine, and bfd18ad in 11 min 59 s beside a full-length case and the netlist smoke test (57 of 57 top-level cases, 92 check self-tests) |
+| Specification, interface document, review table | R2 rate derivation, vector distance and cost widths of both builds, window reach (32 rows in R1, 40 in R2) in the specification; the registers and range of each build in the interface document; review rows 1 to 28 with their covering tests, 26 to 28 for the R2 findings |
+| Hand-off documents | sign-off of 2.0 from the release run (`doc/signoff.rst`); bring-up with `VERSION` and the readings that tell an R1 build from an R2 one (`doc/bringup.rst`); board requirements with every interface budget (`doc/board.rst`); silicon hand-off with the range parameters of the lane block and the crossings of the routed R2 design (`doc/silicon.rst`); no board was used |
+| Unit tests | search unit at the distance and cost extremes in both builds (distance 32, cost 8,160 in R1; 40, 10,200 in R2), with two plants it catches; lane and search unit tests on R2 and on R1; 32 model tests; every unit testbench passes on both cell variants in the release run's test command |
+| Top-level testbench against the model at R2 | 57 of 57 in the release run (every case of 1.0, resets, source pulled, trace and ring cases, 8 R2-only cases, the silicon smoke case, 10 self-tests); each R2-only case asserts that the model's R1 and R2 records differ and failed once on an R1 build (`runs/r2-only-on-r1.md`) |
+| R1 kept building | in the release run's test command: lane unit test at R1, `generated_vertical_256x64` passing on an R1 top-level build and `generated_r2_fields_256x64` failing there against the model at R2 (`make tb-r1`) |
+| Full-length runs at 1920 x 1080 (`make full`) | all eight pass on R2 in the release run: the six sequence cases (`full_source` among them) at 19.5 to 19.6 pictures per second a lane under full capture, as derived from the search limit (2,548,087 lane cycles and up), with 73.54 to 73.82 % of the memory cycles moving data and 70.35 % in the lowest steady window (needed 56.8 %); `full_ring` on the board and the silicon cells with the pause at count 21, the resume at 25 and 4 missed, as derived. `full_ring` on the board cells took 13,417 s on two threads |
+| Out of context | search unit 109.79 to 117.98 MHz and lane (with its clock gates) 79.33 to 83.19 MHz on seeds 1 to 4 against 67 (`runs/ooc-search.md`); memory 170.24 to 181.23 MHz against 167 at 1b769a1 (`runs/ooc-memory.md`, run 65) |
+| Full-size synthesis | 28,752 LUT4, 12,388 CCU2C, 56,150 FF, 149 EBR, 36 multipliers, 145 I/O; crossing (1,533 bits, none outside a cell), clock plan (7 clocks) and reset tree (12,685 flops, 11 kept synchronizers) checks pass |
+| Full-size place and route, every clock | all four seeds of `make seeds` met every check without `--timing-allow-fail`, no hold violation, routed crossings (worst margin 2.02 to 2.85 ns) and I/O budgets passing: memory 145.92 / 149.72 / 140.41 / 127.39 MHz (125), core 72.76 / 77.01 / 69.38 / 73.69 (50), pixel 93.98 to 116.17 (74.25), fifo 91.27 to 95.90 (60), 34 to 39 min of nextpnr a seed side by side. A second run of seed 1 gave the same figures. The figures equal those of run I at 9ddb4d7, whose sources, synthesis command and floorplan are those of edade3c (`runs/pnr-12.md`); the committed seed's picture is `runs/release-2.0-placement-1.png` |
+| External interface budgets | within their budgets on every seed, every assumed figure marked in `doc/board.rst`: SDRAM 1.90 ns setup and 2.60 ns hold margin; bridge outputs 4.21 to 4.66 ns against 6.0; bridge inputs through 127 delay taps with 4.71 ns of setup and 0.24 ns of hold margin; video ports 2.56 ns of setup and hold for a receiver that launches on the falling edge; the oscillator's 50 ppm and 0.2 ns of jitter inside the smallest SDRAM margin (known issue 7). The bridge input cells pass `bridge_inputs_tb` |
+| Growth of the matchers | within the tenth: each lane's search unit -0.1 to +0.1 % in LUT4 (a CCU2C as two) and in placed TRELLIS_COMB, 20 EBRs in both, both matchers 0.0 %, the R2 side from the release run's netlist and routed seed 1 and the R1 side from `make RANGE=R1 synth` of edade3c placed on seed 1 (`runs/growth.md`, `tools/growth.py`) |
+| Arbiter logic depth | the ring pick is five LUT4 levels into `winner_ring` and `winner_ring_hot` in R2 and four in R1, the deepest arbiter registers six, on the netlist of edade3c (`runs/logic-depth.md`, known issue 18) |
+| Line coverage | 96.4 % of the lines of `rtl/` (4,049 of 4,202) against 90 % |
+| Four-state run, netlist smoke test, planted faults | the four-state run passes on both cell variants with both plants caught; the netlist smoke test passed on the synthesized netlist (`generated_static_256x64`, 6 records a channel, 43 min with the netlist's build); the fault table's three live faults caught |
+| Ring protocol models | four clean runs in the release run (3 min 25 s); the ten planted faults caught on a clean clone of edade3c, outside the release run (`runs/model.md`) |
+| Bitstream | 2,273,107 bytes from seed 1, SHA-256 `79c748ee...7309`; a second place and route of seed 1 gave an identical bitstream |
+| Test command | passed in the release run in 825 s, beside a synthesis and the check self-tests of another worktree; `.ci/run` passed from a clean clone of 11a2949 with an empty HOME and a bare PATH in 11 min 53 s beside the last full-length case (57 of 57 top-level cases, 102 check self-tests) |
 
 ### Release 1.0
 
@@ -131,27 +136,32 @@ a row names another commit and record.
 ## Known issues
 
 1. **The memory clock's margin is small on some seeds.** In the release run
-   the committed seed meets it by 0.33 ns, through slot B's row register placed
-   far from the row compare (3.83 ns net, `runs/pnr-10.md`), and seed 3 by
-   0.47 ns; seeds 2 and 4 by 0.87 and 0.88 ns. Out of context every seed
-   meets 167 MHz, the lowest at 170.24 (run 65). On R2 (run H) the committed
-   seed meets it by 0.38 ns, through the Gray-to-binary decode of port 2's
-   capture FIFO write pointer, seven LUTs in series on the read side, and
-   seeds 2 to 4 by 0.45 to 1.06 ns (`runs/pnr-12.md`).
+   of 2.0 seed 4 meets it by 0.15 ns. The placer pulls the SDRAM
+   controller's slot B row register towards the arbiter, to (70, 74), far
+   from the row compare at (107, 21), and the path into `b_row_equal` has a
+   5.20 ns net and four LUTs. Seed 3 meets it by 0.88 ns and the committed
+   seed by 1.15 ns, through the Gray-to-binary decode of port 2's capture
+   FIFO write pointer, seven LUTs in series on the read side
+   (`runs/pnr-12.md`, run I, whose netlist the release run routed again).
+   In release 1.0 the committed seed met it by 0.33 ns through the same slot
+   B register (`runs/pnr-10.md`). Out of context every seed meets 167 MHz,
+   the lowest at 170.24 (run 65). The slot registers were not constrained
+   to the controller's region, and the decode chain was not shortened.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
 3. **The netlist smoke test runs one case and only outside CI.** It took
-   38 minutes in the release run, most of it the Verilator build of the
-   netlist.
-4. **The full-length runs of R2 ran at 6a0b219**, before the bridge inputs'
-   input delay (9ddb4d7), which the Verilator builds pass through (known
-   issue 23), so they were not run again. None of them moves by 18 to 24
-   lines a picture, and no full-size R2 edges case exists, so rows -12 and
-   555 of a 1080-line picture are reached only by the short `r2_edges` cases.
-   In R2 the lanes wait on their search, so the bus figure of the full-length
-   runs (73.5 to 73.8 %) is the load on the bus and not the controller's
-   efficiency.
+   43 minutes in the release run of 2.0 and 38 minutes in that of 1.0, most
+   of it the Verilator build of the netlist.
+4. **The full-length runs do not reach every R2 row at full size.** None
+   of them moves by 18 to 24 lines a picture, and no full-size R2 edges case
+   exists, so rows -12 and 555 of a 1080-line picture are reached only by
+   the short `r2_edges` cases. In R2 the lanes wait on their search, so the
+   bus figure of the full-length runs (73.5 to 73.8 %) is the load on the
+   bus and not the controller's efficiency. `full_ring` fills the ring of
+   lane 0 with the lane disabled, so the fill time of about 2 s at the lane's
+   own rate is derived and not run. The Verilator builds pass the bridge
+   inputs' input delay through (known issue 23).
 5. **The host link writes one byte every second FIFO clock** (30 MB/s). A
    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
    answer can wait that long behind them.
@@ -201,11 +211,14 @@ a row names another commit and record.
 13. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
     and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
     `BUS_DATA_CYCLES` while the lanes run.
-14. **The test command's time depends on the machine's load.** From clean
-    clones it took 439 s in the release run on an otherwise idle machine,
-    and 1,163 s at 63d3a2c beside four place-and-route seeds and a release
-    run's simulations. The full-size synthesis and the Verilator builds are
-    its longest parts.
+14. **The test command's time depends on the machine's load.** It took
+    825 s in the release run of 2.0, beside a synthesis and the check
+    self-tests of another worktree, and 439 s in that of 1.0 on an otherwise
+    idle machine. `.ci/run` from a clean clone took 11 min 53 s at 11a2949
+    beside the last full-length case of the release run, and 1,163 s at
+    63d3a2c beside four place-and-route seeds and a release run's
+    simulations. The full-size synthesis and the Verilator builds are its
+    longest parts.
 15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
@@ -216,9 +229,10 @@ a row names another commit and record.
     give the same packets as one thread. Two threads gave `full_ring` about
     1.4 times the rate of one on the shared machine and four threads no
     more, and the test command already runs its cases side by side, so it
-    builds every testbench on one thread. In the release run `full_ring` on
-    the board cells took 9,372 s on two threads (165 us of simulated time a
-    second), the longest step.
+    builds every testbench on one thread. In the release run of 2.0
+    `full_ring` on the board cells took 13,417 s on two threads (140 us of
+    simulated time a second), the longest step, against 9,372 s in that of
+    1.0, whose case simulated 1,547.8 ms.
 16. **The strict legaliser's stall is avoided, not removed.** The static
     placer's strict legaliser places one cell at a time, rips up at most one
     cell for it and has no iteration limit for one cell, and an ECP5 tile's
@@ -234,20 +248,31 @@ a row names another commit and record.
     them is not ruled out, and eight seeds are a modest sample. The floorplan
     checks each region's control sets against its tiles and every name
     pattern before placement, and `flow/pnr.sh` ends a stalled seed at its
-    time limit with its stage, time and last log line.
+    time limit with its stage, time and last log line. The release run of
+    2.0 routed the netlist of run I again, and all four seeds legalised.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
     63, y 56 to 87, where lanes 1 and 2 meet the memory subsystem's
     lane-side logic, and about half of them are southward vertical wires
     (`runs/pnr-9.md`). No floorplan change was made for it, and the time
-    limit ends such a seed in routing.
-18. **The arbiter's ring pick is five LUT levels in the full device.** It
-    is written for four and maps to four out of context, but in the
-    synthesized board design ABC maps the cone for area, because the flow
-    gives it no delay target (`runs/ooc-memory.md`, runs 60 to 62). The
-    former forms are compared with the new ones in simulation, not proved
-    equal.
+    limit ends such a seed in routing. It did not recur on the twelve seeds
+    of runs H and I (`runs/pnr-12.md`), nor in the release run of 2.0, which
+    routed the netlist of run I again, but that does not show that it
+    cannot.
+18. **The arbiter's ring pick is five LUT levels in the full R2 device.**
+    It is written for four and maps to four out of context and in the R1
+    build of the same RTL, but in the R2 board design ABC maps the cone for
+    area, because the flow gives it no delay target (`runs/ooc-memory.md`,
+    runs 60 to 62). `tools/logic_depth.py` counts it on the netlist of
+    edade3c (`runs/logic-depth.md`): `winner_capture_write` and
+    `release_blocked` are six LUT4 levels, and eight other arbiter registers
+    five. `winner_reclaim`, eight LUTs deep before 1.0, is now a gate of two
+    registers. Several arbiter registers lost their RTL name in synthesis, so
+    the record selects them by their source line, which must follow any
+    change of `rtl/mem/paff_arbiter.sv`. The tool is not run by a make
+    target. The former forms of the picks are compared with the new ones in
+    simulation, not proved equal.
 19. **Only the memory subsystem's reset synchronizers are kept from
     merging.** Kept synchronizers in every crossing cell, or in the ports
     and the host link as well, held the static placer in its strict
@@ -288,4 +313,17 @@ a row names another commit and record.
     and `bridge_inputs_tb` checks them against the assumed bridge timing.
     The Verilator builds of the top-level testbench and the netlist
     stand-in pass the pin through without a delay, because the testbench
-    drives the bridge pins away from the edges that sample them.
+    drives the bridge pins away from the edges that sample them. The delayed
+    cells repeat the registers of `cell_io_in` and `cell_io_bidir` instead of
+    giving those cells a delay parameter.
+24. **The lane block's range parameters default to R1.** `paff_lane`,
+    `paff_search`, `paff_search_cost` and `paff_reference_loader` default to
+    the R1 range and `paff_host` to the `VERSION` of 1.0 (0x00010000).
+    `paff_top` sets the lane's and the host's, and the lane passes its range
+    down, so the device builds are not affected, but
+    a flow that elaborates the lane block alone must set 12 and 6
+    (`doc/silicon.rst`). The defaults were left as they are so that the RTL
+    of main stays that of the release commit.
+25. **The search unit testbench moves its random content by at most four
+    field rows.** Field offsets 5 and 6 of R2 are reached there only by the
+    frame-block corner case, and at the top level by the R2-only cases.

@@ -94,3 +94,21 @@ cases, coverage and the netlist build. It averaged 130 us of simulated time a
 second while the place-and-route runs were going and 175 us a second after
 them, and it was the last step to end. The release record does not run the
 planted faults of the models or the out-of-context runs, as it says.
+
+## Release 2.0
+
+| Launch | Commit | Start (UTC) | Result |
+|---|---|---|---|
+| 1 | edade3c | 2026-12-24 03:07 | passed, 4 h 10 min; record in `runs/release-2.0.md` |
+
+The launch ran from a clean clone of edade3c with `build` a link to an empty
+folder, the release named by the changelog's heading `2.0 (not yet
+released)`. The test command took 13 min 45 s beside a synthesis and the
+check self-tests of another worktree, and the four place-and-route runs and
+the second run of seed 1 took 33 to 39 min beside the full-length cases,
+coverage and the netlist smoke test. The routed figures of every seed equal
+those of run I at 9ddb4d7 (`runs/pnr-12.md`), whose sources, synthesis
+command and floorplan are those of edade3c. `full_ring` on the board cells set the
+length of the run at 3 h 44 min.
+
+![Placement of seed 1 of the release run of 2.0, which met every check](release-2.0-placement-1.png)
