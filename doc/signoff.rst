@@ -17,7 +17,7 @@ Clocks
 Each cell gives the frequency reached and the setup slack on one seed of
 the release run, routed without ``--timing-allow-fail``. All four seeds met
 every check, and a second run of seed 1 gave the same figures and an
-identical bitstream. ``make seeds`` on the same netlist at 9ddb4d7 gave the
+identical bitstream. ``make seeds`` on the same sources at 9ddb4d7 gave the
 same figures (run I of ``runs/pnr-12.md``).
 
 .. list-table::
