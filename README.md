@@ -95,7 +95,7 @@ a row names another commit and record.
 | Four-state run, netlist smoke test, planted faults | the four-state run passes on both cell variants with both plants caught; the netlist smoke test passed on the synthesized netlist (`generated_static_256x64`, 6 records a channel, 43 min with the netlist's build); the fault table's three live faults caught |
 | Ring protocol models | four clean runs in the release run (3 min 25 s); the ten planted faults caught on a clean clone of edade3c, outside the release run (`runs/model.md`) |
 | Bitstream | 2,273,107 bytes from seed 1, SHA-256 `79c748ee...7309`; a second place and route of seed 1 gave an identical bitstream |
-| Test command | passed in the release run in 825 s, beside a synthesis and the check self-tests of another worktree; `.ci/run` passed from a clean clone of 11a2949 with an empty HOME and a bare PATH in 11 min 53 s beside the last full-length case (57 of 57 top-level cases, 102 check self-tests) |
+| Test command | passed in the release run in 825 s, beside a synthesis and the check self-tests of another worktree; `.ci/run` passed from clean clones with an empty HOME and a bare PATH: 11a2949 in 11 min 53 s beside the last full-length case, and ea2ec68 in 9 min 43 s on an otherwise idle machine (57 of 57 top-level cases, 102 check self-tests) |
 
 ### Release 1.0
 
