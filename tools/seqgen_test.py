@@ -115,12 +115,13 @@ class RangeKeys(unittest.TestCase):
 
     def test_committed_r2_cases(self):
         paths = sorted(seqgen.CASES.glob("r2_*.case"))
-        self.assertGreaterEqual(len(paths), 8)
+        self.assertGreaterEqual(len(paths), 10)
         scenes = set()
         for path in paths:
             case = seqgen.read_case(path)
             self.assertEqual(case["range"], "R2", msg=path.name)
-            self.assertLessEqual(case["width"] * case["height"], seqgen.SHORT_PIXELS, msg=path.name)
+            if case["width"] * case["height"] > seqgen.SHORT_PIXELS:
+                self.assertEqual((case["width"], case["height"]), (1920, 1080), msg=path.name)
             scenes.add(case["scene"][0])
             if case["scene"][0] == "fields":
                 self.assertEqual(case["decisions"], {"R1": "frame", "R2": "field"}, msg=path.name)

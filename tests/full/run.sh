@@ -8,9 +8,9 @@ timeout=${FULL_TIMEOUT:-43200}
 
 # full-size sequences
 cases=$build/cases
+kinds="static vertical pan cut edges source r2_diagonal r2_edges"
 python3 "$root/tools/seqgen.py" --out "$cases" \
-    $(for kind in static vertical pan cut edges source; do echo --case "$root/tests/cases/${kind}_1920x1080.case"; done) ||
-    exit 1
+    $(for kind in $kinds; do echo --case "$root/tests/cases/${kind}_1920x1080.case"; done) || exit 1
 
 # device and silicon testbenches, and the device on two threads for the ring case
 make -C "$root/tests/tb" BUILD="$build/tb" CASES="$cases" JOBS="$jobs" BUILD_JOBS="$jobs" \

@@ -19,6 +19,9 @@ constexpr uint32_t LANE_AIM = 4000000;
 constexpr double EFFICIENCY_NEEDED = 0.568;
 constexpr double EFFICIENCY_AIM = 0.617;
 
+// a 1920 x 1080 picture takes a lane its search cycles and at least 2,167 more, by range
+constexpr uint32_t LANE_FLOOR[3] = {0, 1764727, 2548087};
+
 // bus windows of 10 ms, sampled on a 1 ms tick
 constexpr uint32_t WINDOW_CYCLES = 1250000;
 constexpr Time TICK = 1000 * us;
@@ -264,6 +267,142 @@ private:
     unsigned busy_before_ = 0;
 };
 
+// Rows -12 and Hp + 11 end the R2 window of the first and the last band. A
+// used winner of band 0 at dy = -12, or at dyf = -6 in reference field 0,
+// reads row -12. In the last band of a 1080-line picture the padding rows
+// repeat the last row of each field, so dyf = +6 costs what dyf = +5 costs and
+// dy = +9 to +12 what dy = +8 costs. The tie and the vector cost then keep every
+// winner of that band at or below those offsets, whose rows end at Hp + 9, for
+// any content. The last band is therefore searched again with the predictors at
+// dy = +12 and dyf = +6, where the tie goes to the extreme offset, to show that
+// the model's search reads row Hp + 11.
+void check_edge_rows(Bench& bench, const GeneratedCase& generated, const std::string& directory,
+                     const std::vector<paff::AnalyzedPicture>& expected) {
+    if (!generated.clamp_first && !generated.clamp_last) return;
+    const paff::CaseFile& sequence = generated.sequence;
+    const paff::Ranges ranges = search_ranges(2);
+    paff::Lane lane(0, ranges);
+    int top_winners = 0, top_pictures = 0, deepest = -1, extreme = 0, last_row = 0;
+    for (const paff::AnalyzedPicture& entry : expected) {
+        const paff::Picture picture = paff::read_picture(directory, sequence, entry.source);
+        const paff::Decimated reference = lane.reference();
+        const paff::Record record = lane.analyze(picture, sequence.settings, entry.picture_count, entry.missed);
+        if (!record.reference_valid) continue;
+        const paff::Decimated current = paff::decimate(picture, sequence.settings);
+        const int per_band = current.width / 8, last_band = current.height / 16 - 1;
+        last_row = current.height + ranges.frame_y - 1;
+        auto used = [](const paff::RegionDetail& detail, int k) { return detail.inter_cost[k] <= detail.intra_cost[k]; };
+
+        // winners of the first band on row -12
+        int top = 0;
+        for (int rx = 0; rx < per_band; ++rx) {
+            const paff::RegionDetail& region = record.regions[size_t(rx)];
+            top += region.winner[0].dy == -ranges.frame_y && used(region, 0);
+            for (int k = 2; k < 4; ++k)
+                top += region.winner[k].dy == -ranges.field_y && region.winner[k].field == 0 && used(region, k);
+        }
+        top_winners += top;
+        top_pictures += top > 0;
+
+        // deepest row of a used winner in the last band, then the band with the predictors at the extremes
+        std::array<paff::Vector, 4> predictors{};
+        predictors[1].dy = ranges.frame_y;
+        predictors[2].dy = predictors[3].dy = ranges.field_y;
+        for (int rx = 0; rx < per_band; ++rx) {
+            const paff::RegionDetail& region = record.regions[size_t(last_band * per_band + rx)];
+            for (int k = 0; k < 2; ++k)
+                if (used(region, k)) deepest = std::max(deepest, 16 * last_band + 8 * k + 7 + region.winner[k].dy);
+            for (int k = 2; k < 4; ++k)
+                if (used(region, k))
+                    deepest = std::max(deepest, 2 * (8 * last_band + 7 + region.winner[k].dy) + region.winner[k].field);
+            const paff::RegionDetail forced =
+                paff::analyze_region(current, &reference, rx, last_band, ranges, sequence.settings.lambda, predictors);
+            extreme += forced.winner[1].dy == ranges.frame_y;
+            for (int k = 2; k < 4; ++k)
+                extreme += forced.winner[k].dy == ranges.field_y && forced.winner[k].field == 1;
+        }
+    }
+    printf("  model at R2: row -12 read by %d winners of the first band in %d pictures, used winners of the last "
+           "band read rows up to %d, row %d read by %d blocks of the last band with the predictors at the extremes\n",
+           top_winners, top_pictures, deepest, last_row, extreme);
+    if (generated.clamp_first && top_winners == 0) bench.fail("no R2 winner of the first band reads row -12");
+    if (generated.clamp_last && extreme == 0)
+        bench.fail(text("the model's R2 search of the last band never wins on row %d", last_row));
+}
+
+// the edge row check on short cases: as committed, and with both clamp keys on a still scene
+void edge_rows_plant(Bench& bench) {
+    struct Plant {
+        const char* name;
+        bool planted;
+        std::vector<const char*> findings;
+    };
+    const Plant plants[] = {
+        {"r2_edges_256x64", false, {}},
+        {"static_256x64", true, {"reads row -12", "never wins on row"}},
+    };
+    for (const Plant& plant : plants) {
+        const std::string directory = case_directory + "/" + plant.name;
+        const std::string case_path = std::string(TB_ROOT) + "/tests/cases/" + plant.name + ".case";
+        struct stat info;
+        if (stat((directory + "/analyzed.txt").c_str(), &info) != 0) {
+            bench.fail(std::string("no generated case ") + plant.name + " in '" + case_directory + "'");
+            continue;
+        }
+        GeneratedCase generated = read_generated_case(case_path);
+        if (plant.planted) generated.clamp_first = generated.clamp_last = true;
+        std::vector<std::string> kept;
+        kept.swap(bench.failures);
+        check_edge_rows(bench, generated, directory, paff::read_analyzed(directory));
+        std::vector<std::string> found;
+        found.swap(bench.failures);
+        bench.failures = kept;
+        if (!plant.planted)
+            for (const std::string& failure : found) bench.fail(std::string(plant.name) + " as committed: " + failure);
+        for (const char* finding : plant.findings) {
+            const bool caught = std::any_of(found.begin(), found.end(), [finding](const std::string& failure) {
+                return failure.find(finding) != std::string::npos;
+            });
+            if (!caught) bench.fail(std::string(plant.name) + ": the planted keys were not caught (" + finding + ")");
+        }
+    }
+}
+
+// The device's records of an R2-only case against the model at R1: each one with
+// a reference must differ, which is what an R1 design would send.
+void check_records_against_r1(Bench& bench, Run& run, const paff::Settings& settings) {
+    for (int c = 0; c < 3; ++c) {
+        const auto& records = run.checker->records[c];
+        const auto& matched = run.checker->matched[c];
+        if (records.size() != matched.size()) {
+            bench.fail(text("channel %d: %zu records and %zu matched pictures, not compared with R1", c,
+                            records.size(), matched.size()));
+            continue;
+        }
+        paff::Lane lane(c, search_ranges(1));
+        size_t referenced = 0, differing = 0, regions = 0;
+        for (size_t index = 0; index < records.size(); ++index) {
+            const DeviceRecord& device = records[index];
+            const paff::Record model = lane.analyze(run.stores[c].at(matched[index].source), settings,
+                                                    device.picture_count, device.missed);
+            if (!device.reference_valid) continue;
+            ++referenced;
+            size_t different = 0;
+            for (size_t n = 0; n < model.regions.size() && n < device.frame_cost.size(); ++n)
+                different += device.frame_cost[n] != model.regions[n].frame_cost ||
+                             device.field_cost[n] != model.regions[n].field_cost;
+            regions += different;
+            differing += different > 0;
+            if (different == 0)
+                bench.fail(text("channel %d: the record of picture count %u equals the model's at R1", c,
+                                device.picture_count));
+        }
+        printf("  channel %d: %zu of %zu records with a reference differ from the model at R1, in %zu regions\n", c,
+               differing, referenced, regions);
+        if (referenced == 0) bench.fail(text("channel %d: no record with a reference to compare with R1", c));
+    }
+}
+
 // a generated sequence at full size on all three ports, checked against its analyzed list
 void full_sequence(Bench& bench, const std::string& name) {
     const std::string directory = case_directory + "/" + name;
@@ -281,10 +420,17 @@ void full_sequence(Bench& bench, const std::string& name) {
         return;
     }
     check_model_ranges(bench, generated, directory, expected);
+    check_edge_rows(bench, generated, directory, expected);
 
     FullRun full(bench, sequence.pictures);
     Run& run = full.run;
-    if (generated.range) run.checker->use_ranges(search_ranges(generated.range));
+    const int range = generated.range ? generated.range : SEARCH_RELEASE;
+    if (generated.range) {
+        run.checker->use_ranges(search_ranges(generated.range));
+        if (generated.range != SEARCH_RELEASE)
+            printf("  records checked against the model at R%d, the design is built for R%d\n", generated.range,
+                   SEARCH_RELEASE);
+    }
     for (int n = 0; n < 3; ++n)
         for (int k = 0; k < sequence.pictures; ++k) run.stores[n].add(paff::read_picture(directory, sequence, k));
     for (int n = 0; n < 3; ++n) {
@@ -327,7 +473,12 @@ void full_sequence(Bench& bench, const std::string& name) {
                 break;
             }
         }
+        for (const DeviceRecord& record : run.checker->records[c])
+            if (record.cycles < LANE_FLOOR[range])
+                bench.fail(text("channel %d: picture count %u took %u lane cycles, below the %u of the R%d search", c,
+                                record.picture_count, record.cycles, LANE_FLOOR[range], range));
     }
+    if (generated.range == 2) check_records_against_r1(bench, run, sequence.settings);
     full.lane_figures();
     full.bus_figures();
 }
@@ -525,12 +676,15 @@ void video_1080i(Bench& bench) {
 
 CaseRegistration registrations[] = {
     Case{"self_video_1080i", true, {}, video_1080i},
+    Case{"self_edge_rows", true, {}, edge_rows_plant},
     Case{"full_static", false, {}, [](Bench& bench) { full_sequence(bench, "static_1920x1080"); }},
     Case{"full_vertical", false, {}, [](Bench& bench) { full_sequence(bench, "vertical_1920x1080"); }},
     Case{"full_pan", false, {}, [](Bench& bench) { full_sequence(bench, "pan_1920x1080"); }},
     Case{"full_cut", false, {}, [](Bench& bench) { full_sequence(bench, "cut_1920x1080"); }},
     Case{"full_edges", false, {}, [](Bench& bench) { full_sequence(bench, "edges_1920x1080"); }},
     Case{"full_source", false, {}, [](Bench& bench) { full_sequence(bench, "source_1920x1080"); }},
+    Case{"full_r2_diagonal", false, {}, [](Bench& bench) { full_sequence(bench, "r2_diagonal_1920x1080"); }},
+    Case{"full_r2_edges", false, {}, [](Bench& bench) { full_sequence(bench, "r2_edges_1920x1080"); }},
     Case{"full_ring", false, {}, full_ring},
 };
 
