@@ -205,3 +205,47 @@ count, 2,548,087, is the derived floor exactly, so the floor that
 `full_sequence` now checks on every record of every sequence case has no
 margin at the last record of lanes 1 and 2. The floor was not checked on the
 six older sequence cases, which were not run again.
+
+### `full_r2_diagonal` on an R1 build
+
+The same case ran once on an R1 build of the device testbench (`RANGE=R1`,
+board cells, the same sources as the R2 build) to show that it fails there:
+
+```
+timeout 43200 build/full-r1/tb/device/tb --case full_r2_diagonal --cases build/full/cases
+```
+
+It failed as it must, in 2,122 s. Every record with a reference differs from
+the model at R2, starting with the first one (picture count 1), and the
+testbench stopped the run at 211.2 ms after more than ten failures, so the last
+pictures were not recorded. Each record's lane cycles (1,764,761 to 1,857,831)
+are below the R2 floor, and every device record with a reference equals the
+model's record at R1, so the comparison with R1 fails too (0 of 4, 0 of 4 and
+0 of 3 records differ on the three channels).
+
+```
+  records checked against the model at R2, the design is built for R1
+  104745.023 us: channel 0 record with picture count 1 (source picture 1): region 1 (rx 1, by 0) frame cost is 2795, the model gives 504
+  211243.498 us: channel 0: picture count 0 took 1764773 lane cycles, below the 2548087 of the R2 search
+  211243.498 us: channel 0: the record of picture count 1 equals the model's at R1
+  channel 0: 0 of 4 records with a reference differ from the model at R1, in 0 regions
+case full_r2_diagonal: failed (211243 us simulated, 182761022 steps, 2122.3 s)
+```
+
+`full_r2_edges` was not run on the R1 build. Its model records at R1 and R2
+differ in every referenced picture, as for the diagonal case, and on the R2
+build the device's records differ from the model at R1 in 20,022 of 20,400
+region costs a channel.
+
+### Not run or not checked
+
+* `make full` as a whole was not run with the two new cases. It now runs seven
+  sequence cases beside the two ring runs, so at the default six jobs two of
+  them wait for a free job.
+* The lane cycle floor of every sequence case was seen only on the two new
+  cases, where the lowest count equals it.
+* No winner can read rows 554 and 555 of a 1080-line picture (see Rows -12 and
+  555), so the row clamps of the field trees at dyf = +6 and of the frame tree
+  at dy = +9 to +12 in band 33 are checked on the device only through costs that
+  they would lower.
+* The silicon cell variant did not run the new cases.
