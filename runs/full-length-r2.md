@@ -239,7 +239,7 @@ region costs a channel.
 
 ### Not run or not checked
 
-* `make full` as a whole was not run with the two new cases. It now runs seven
+* `make full` as a whole was not run with the two new cases. It now runs eight
   sequence cases beside the two ring runs, so at the default six jobs two of
   them wait for a free job.
 * The lane cycle floor of every sequence case was seen only on the two new
