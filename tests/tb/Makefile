@@ -30,7 +30,7 @@ $(error RANGE must be R1 or R2)
 endif
 
 SOURCES = main.cpp bench.cpp sdram_model.cpp host.cpp video_source.cpp pictures.cpp checker.cpp \
-          selftests.cpp cases.cpp $(sort $(wildcard cases_*.cpp))
+          selftests.cpp serve.cpp cases.cpp $(sort $(wildcard cases_*.cpp))
 HEADERS = $(wildcard *.h)
 
 VERILATOR_FLAGS = -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --cc --exe --build --timing --pins-inout-enables --timescale 1ns/1ps \
@@ -47,7 +47,7 @@ define verilate
 		$(3) $(addprefix $(HERE)/,$(SOURCES))
 endef
 
-.PHONY: all selftest device build run run-built one smoke clean
+.PHONY: all selftest device build run run-built one smoke serve-smoke clean
 
 all: run
 
@@ -138,6 +138,14 @@ smoke: $(MODEL_LIBRARY)
 		> $(OUT)/netlist/result.txt 2>&1; cat $(OUT)/netlist/result.txt
 	@mkdir -p $(OUT)/netlist/results && cp $(OUT)/netlist/result.txt $(OUT)/netlist/results/
 	@./summary.sh $(OUT)/netlist/results
+
+# The serve mode of the device testbench built before, on one generated sequence, then
+# the same client against a planted SDRAM model error and a malformed reply, which it must
+# both report as failures.
+SERVE_SEQUENCE ?= $(CASES)/static_256x64
+serve-smoke:
+	python3 serve_smoke.py --tb $(OUT)/device/tb --sequence $(abspath $(SERVE_SEQUENCE))
+	python3 serve_smoke.py --self-test --tb $(OUT)/device/tb --sequence $(abspath $(SERVE_SEQUENCE))
 
 clean:
 	rm -rf $(OUT)

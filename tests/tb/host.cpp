@@ -52,7 +52,7 @@ void UsbBridge::rise(Time now, const UsbPins& pins) {
 }
 
 void UsbBridge::fall() {
-    rxf_n_ = to_device.empty();
+    rxf_n_ = hold_rxf || to_device.empty();
     txe_n_ = hold_txe || to_host.size() >= transmit_capacity;
 }
 

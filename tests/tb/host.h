@@ -28,6 +28,7 @@ public:
     double host_rate = 0.8;  // bytes per CLKOUT cycle that the host reads
     bool host_reading = true;
     bool hold_txe = false;
+    bool hold_rxf = false;
     std::function<void(uint8_t)> deliver;
 
     void rise(Time now, const UsbPins& pins);

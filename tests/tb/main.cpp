@@ -7,6 +7,7 @@
 
 std::string case_directory;
 void add_generated_cases(const std::string& directory);
+int serve(const std::string& path, const std::vector<std::string>& arguments);
 
 // every device packet with its arrival time in ps, for comparing runs
 static bool write_packets(const std::string& path, const std::vector<DevicePacket>& packets) {
@@ -21,7 +22,7 @@ static bool write_packets(const std::string& path, const std::vector<DevicePacke
 }
 
 int main(int argc, char** argv) {
-    std::string name, packet_file;
+    std::string name, packet_file, socket_path;
     std::vector<std::string> extra;
     bool list = false;
     for (int index = 1; index < argc; ++index) {
@@ -33,9 +34,12 @@ int main(int argc, char** argv) {
             case_directory = argv[++index];
         else if (!strcmp(argv[index], "--packets") && index + 1 < argc)
             packet_file = argv[++index];
+        else if (!strcmp(argv[index], "--serve") && index + 1 < argc)
+            socket_path = argv[++index];
         else
             extra.push_back(argv[index]);
     }
+    if (!socket_path.empty()) return serve(socket_path, extra);
     if (!case_directory.empty()) add_generated_cases(case_directory);
     if (list) {
         for (const Case& entry : case_list()) printf("%s\n", entry.name.c_str());

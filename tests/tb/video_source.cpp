@@ -25,7 +25,7 @@ uint32_t VideoSource::junk() {
 void VideoSource::start() {
     random_ = 0x2545F491u * uint32_t(port + 1);
     state_ = State::lead_in;
-    lead_target_ = 0;
+    lead_target_ = first_picture;
     lead_lines_ = format.lead_lines;
     line_ = 0;
     pixel_ = 0;
@@ -72,6 +72,10 @@ void VideoSource::jump(const SourceEvent& event) {
             ++picture_;
         }
     }
+    if (loop && picture_ >= pictures) {
+        picture_ = 0;
+        ++passes;
+    }
     state_ = picture_ < pictures ? State::running : State::finished;
 }
 
@@ -92,7 +96,13 @@ void VideoSource::advance(Time now) {
     line_ = 0;
     if (++field_ < 2) return;
     field_ = 0;
-    if (++picture_ >= pictures) state_ = State::finished;
+    if (++picture_ < pictures) return;
+    if (loop) {
+        picture_ = 0;
+        ++passes;
+    } else {
+        state_ = State::finished;
+    }
 }
 
 void VideoSource::fall(Time now, VideoPins& pins) {
@@ -179,7 +189,7 @@ void VideoSource::fall(Time now, VideoPins& pins) {
             PortPicture entry;
             entry.epoch = epoch_;
             entry.count = next_count_++;
-            entry.source = picture_;
+            entry.source = picture_ + passes * pictures;
             entry.start = now;
             log.push_back(entry);
         } else {
@@ -190,7 +200,7 @@ void VideoSource::fall(Time now, VideoPins& pins) {
         }
     }
     if (field_ == 1 && active == format.height / 2 - 1 && column == format.width - 1 && !log.empty() &&
-        log.back().state == PortPicture::open && log.back().source == picture_) {
+        log.back().state == PortPicture::open && log.back().source == picture_ + passes * pictures) {
         log.back().state = PortPicture::complete;
         log.back().end = now;
     }

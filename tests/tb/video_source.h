@@ -65,6 +65,12 @@ public:
     int port = 0;
     VideoFormat format;
     int pictures = 0;
+    int first_picture = 0;
+    bool loop = false;  // after the last picture the sequence starts again at picture 0
+
+    // A looping source numbers the pictures of its later passes on from the
+    // last, so the port's view names each picture it sent once.
+    int passes = 0;
     std::function<const uint8_t*(int source, int row)> row;
     std::function<void(Time gap)> stop_clock;
     Time loss_gap = 20000000;  // a loss lasts 20 us of simulated time
