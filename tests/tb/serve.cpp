@@ -252,7 +252,6 @@ public:
     bool model_failed() const { return model_failed_; }
 
     uint64_t cycle() const { return cycle_; }
-    double simulated_seconds = 0;
 
 private:
     std::string run(uint64_t cycles, bool any);
@@ -300,7 +299,6 @@ private:
     uint64_t answers_seen_ = 0;
     uint64_t records_seen_ = 0;
     uint64_t delivered_ = 0;
-    uint64_t swallowed_ = 0;
 
     paff::Settings shadow_[3];
     std::vector<paff::Settings> sets_[3];
@@ -409,7 +407,6 @@ bool Server::swallow(const std::vector<uint8_t>& packet) {
         }
     }
     if (drop) {
-        ++swallowed_;
         fprintf(stderr, "serve: answer %llu (sequence %u, address %04x) swallowed at fifo cycle %llu\n",
                 (unsigned long long)answers_seen_, sequence, address, (unsigned long long)cycle_);
     }
