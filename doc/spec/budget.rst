@@ -197,7 +197,7 @@ in release 1.0, so the rates above use the efficiency measured there.
   ``700.1 + 23 x 50.96 = 1,872`` ms of simulated time (R1, 24 pictures, 1,547
   ms against 1,547.8 ms measured).
 
-In the six sequence cases no ring fills, because they send at most eight
+In the eight sequence cases no ring fills, because they send at most eight
 pictures, so both builds record the same pictures. The lanes fall
 behind the ports, so backlogged records follow each other at the lane time. A
 record counts for the lane rate only when its picture was analyzed wholly while

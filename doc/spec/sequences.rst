@@ -230,10 +230,14 @@ Case                            Covers
 ``r2_fields_256x64``            ``fields 22 3``, field pairs at R2 (T at ``dyf = -5``, B at -6) and
                                 frame coding at R1
 ``r2_fields_384x96``            ``fields -22 3``, the same upwards (T at +6, B at +5)
+``r2_diagonal_1920x1080``       24 lines up and 16 columns right a picture, at full size
+``r2_edges_1920x1080``          ``edges 12`` moving 24 lines down, distinct top and bottom rows, at
+                                full size
 ==============================  ====================================================================
 
-The eight ``r2_`` cases carry ``range R2``, and their top-level cases are
-``generated_r2_*``.
+The ten ``r2_`` cases carry ``range R2``. The top-level cases of the eight
+short ones are ``generated_r2_*``, and the two at full size run in the
+full-length runs as ``full_r2_diagonal`` and ``full_r2_edges``.
 
 Expected lists of recorded pictures (source, picture count, missed):
 

@@ -153,15 +153,22 @@ a row names another commit and record.
 3. **The netlist smoke test runs one case and only outside CI.** It took
    43 minutes in the release run of 2.0 and 38 minutes in that of 1.0, most
    of it the Verilator build of the netlist.
-4. **The full-length runs do not reach every R2 row at full size.** None
-   of them moves by 18 to 24 lines a picture, and no full-size R2 edges case
-   exists, so rows -12 and 555 of a 1080-line picture are reached only by
-   the short `r2_edges` cases. In R2 the lanes wait on their search, so the
-   bus figure of the full-length runs (73.5 to 73.8 %) is the load on the
-   bus and not the controller's efficiency. `full_ring` fills the ring of
-   lane 0 with the lane disabled, so the fill time of about 2 s at the lane's
-   own rate is derived and not run. The Verilator builds pass the bridge
-   inputs' input delay through (known issue 23).
+4. **Row 555 of a 1080-line picture is reached by the model's search, not
+   by a winning vector.** `full_r2_diagonal` and `full_r2_edges` move by 24
+   lines a picture at 1920 x 1080 and passed on the R2 device build at
+   c6f4d95 (`runs/full-length-r2.md`). Six band-0 winners of `full_r2_edges`
+   read row -12, but the last four rows of the decimated picture repeat each
+   field's last row, so a band-33 candidate beyond them costs what a nearer
+   one costs and no winner reads below row 553. The case therefore checks
+   row 555 on the model's search with the predictors moved to the extreme
+   offsets. The lowest lane count seen, 2,548,087, equals the floor that
+   `full_sequence` now asserts, and the six older sequence cases and
+   `full_ring` were not run again with that check. In R2 the lanes wait on
+   their search, so the bus figure of the full-length runs (73.5 to 73.8 %)
+   is the load on the bus and not the controller's efficiency. `full_ring`
+   fills the ring of lane 0 with the lane disabled, so the fill time of
+   about 2 s at the lane's own rate is derived and not run. The Verilator
+   builds pass the bridge inputs' input delay through (known issue 23).
 5. **The host link writes one byte every second FIFO clock** (30 MB/s). A
    record takes 0.55 ms and a trace dump 1.84 ms on the link, so a register
    answer can wait that long behind them.
@@ -305,9 +312,10 @@ a row names another commit and record.
     cost is caught only on R2, because R1's largest cost (8,160) fits in 13
     bits. The extreme case targets frame blocks, not the field-block
     extremes (distance 24 in R1, 28 in R2).
-22. **R2-only motion is short.** The R2-only cases run at 256 x 64 and
-    384 x 96 only. At 256 x 72 no sequence reached rows beyond the last
-    band's R1 rows.
+22. **The full-size R2 cases ran once, outside the release run.** Both ran
+    on the board cells only, not on the silicon cells, and only
+    `full_r2_diagonal` was run on an R1 build, where it failed as it must
+    (`runs/full-length-r2.md`).
 23. **The input delay is simulated only in the cell testbench.** The board
     cells model the bridge inputs' 127 delay taps at 25 ps a tap in Icarus,
     and `bridge_inputs_tb` checks them against the assumed bridge timing.
