@@ -11,8 +11,15 @@ $(error RANGE must be R1 or R2)
 endif
 export RANGE
 
+# make seeds routes SEED and OTHER_SEEDS side by side; SEEDS8=1 takes seeds 1 to 8, SEED_JOBS limits how
+# many run at a time, and ALL_SEEDS_MUST_MEET=1 fails on any seed that misses a check
 SEED ?= 1
+ifeq ($(SEEDS8),1)
+OTHER_SEEDS ?= 2 3 4 5 6 7 8
+endif
 OTHER_SEEDS ?= 2 3 4
+ALL_SEEDS_MUST_MEET ?= 0
+SEED_JOBS ?=
 JOBS ?= 3
 STAGE = python3 flow/stage.py
 
@@ -106,7 +113,7 @@ pnr: synth
 	flow/pnr.sh $(BUILD) $(SEED)
 
 seeds: synth
-	flow/seeds.sh $(BUILD) $(SEED) $(OTHER_SEEDS)
+	ALL_SEEDS_MUST_MEET=$(ALL_SEEDS_MUST_MEET) SEED_JOBS=$(SEED_JOBS) flow/seeds.sh $(BUILD) $(SEED) $(OTHER_SEEDS)
 
 ooc:
 	flow/ooc.sh $(BUILD)/ooc $(UNIT)

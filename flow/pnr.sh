@@ -63,7 +63,9 @@ fi
 
 # every check runs, and any that fails fails the seed
 failed=()
-python3 flow/timing.py "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt" || failed+=(timing)
+# the memory clock must keep 0.5 ns of slack, because its margin moved by about 2 ns between seeds of 2.0
+python3 flow/timing.py --floor memory_clk=0.5 "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt" \
+    || failed+=(timing)
 python3 tools/crossings.py --netlist "$out/routed.json" --report "$out/report.json" | tee "$out/crossings.txt" \
     || failed+=(crossings)
 python3 tools/io_budget.py "$out/io_delays.json" | tee "$out/io_budget.txt" || failed+=(io_budget)

@@ -96,10 +96,15 @@ def describe(key):
 # path calibrated; the carry input arcs (FCI) are split between the two halves of a slice by nextpnr
 # and have no direct entry
 class TimingDatabase:
-    def __init__(self, speed):
+    def __init__(self, speed, path=None):
         self.speed = speed
         self.cells = None
         self.path = None
+        if path:
+            if path != "none" and not os.path.exists(path):
+                raise InputError(f"timing database {path} cannot be read")
+            self.path = None if path == "none" else path
+            return
         roots = [os.environ.get("TRELLIS_DB", "")]
         ecppack = shutil.which("ecppack")
         if ecppack:
@@ -354,7 +359,8 @@ class Timer:
 
     def comb_arcs(self, cell_name, port):
         kind, bel, params = self.design.cells[cell_name]
-        outputs = self.design.outputs.get(cell_name, {})
+        # an output that drives nothing has no timed arc
+        outputs = {port for port, net in self.design.outputs.get(cell_name, {}).items() if self.design.nets[net][3]}
         if kind == "TRELLIS_COMB":
             return [sink for sink, sources in COMB_ARCS.items() if sink in outputs and port in sources]
         if kind == "TRELLIS_RAMW":
@@ -532,6 +538,9 @@ def analyse(design, pattern, arcs, database, within, listed):
           f"setup {critical_setup:.3f} ns, slack {mine_slack:.3f} ns (report {reported_slack:.3f})")
     print(f"  endpoints matching the report's arrival: {len(endpoints) - len(mismatched)} of {len(endpoints)} "
           f"({exact} to 1 ps), {len(unreached)} report endpoints of {clock} alone not reached")
+    if timer.fallbacks:
+        print(f"  uncalibrated arcs in the cone, from the database or a documented figure: "
+              f"{', '.join(describe(key) for key in sorted(timer.fallbacks))}")
     if not listed:
         return problems, []
 
@@ -605,6 +614,7 @@ def main():
     parser.add_argument("--within", type=float, default=0.5, help="list endpoints with less slack, in ns")
     parser.add_argument("--graphs", default="build/near_paths", help="folder for the routed graphs read back")
     parser.add_argument("--nextpnr", default="nextpnr-ecp5")
+    parser.add_argument("--timing-database", help="Trellis cells.json of the speed grade, or none (default: the installed one)")
     parser.add_argument("--summary", help="write the listed rows of every design as JSON")
     args = parser.parse_args()
     if len(args.designs) % 2:
@@ -619,7 +629,7 @@ def main():
         speeds = {design.speed for design in designs}
         if len(speeds) != 1:
             raise InputError(f"the routed designs are of speed grades {', '.join(sorted(speeds))}, not one")
-        database = TimingDatabase(speeds.pop())
+        database = TimingDatabase(speeds.pop(), args.timing_database)
         compared = check_database(database, arcs)
     except InputError as error:
         sys.exit(f"near_paths: {error}")

@@ -407,5 +407,133 @@ says logic-depth-cut "is not JSON"
 expect fail logic-depth-no-netlist logic_depth _missing 'stage\.parity'
 says logic-depth-no-netlist "cannot be read"
 
+# margin floor: a memory clock 0.3 ns inside its period misses a floor of 0.5 ns, 0.6 ns meets it, and a
+# floor must name exactly one clock
+plant_memory_slack() {
+    python3 - "$out/crossing.report.json" "$out/memory_$1.report.json" "$2" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+report["fmax"]["$glbnet$memory_clk"] = {"constraint": 125.0, "achieved": 1000.0 / (8.0 - float(sys.argv[3]))}
+json.dump(report, open(sys.argv[2], "w"))
+PY
+}
+plant_memory_slack thin 0.3
+plant_memory_slack wide 0.6
+floor() {
+    python3 flow/timing.py "$out/memory_$1.report.json" "$out/crossing.nextpnr.log" "${@:2}"
+}
+expect fail timing-below-floor floor thin --floor memory_clk=0.5
+says timing-below-floor "timing: floor \$glbnet\$memory_clk 0.50 ns, slack 0.30 ns, BELOW THE FLOOR"
+expect pass timing-above-floor floor wide --floor memory_clk=0.5
+says timing-above-floor "timing: floor \$glbnet\$memory_clk 0.50 ns, slack 0.60 ns, met"
+expect pass timing-thin-without-floor floor thin
+expect fail timing-floor-no-clock floor wide --floor pixel_clk=0.5
+says timing-floor-no-clock "matches 0 clocks of the report, not one"
+expect fail timing-floor-two-clocks floor wide --floor glbnet=0.5
+expect fail timing-floor-not-a-number floor wide --floor memory_clk=half
+
+# seeds: pnr.sh stood in by a script that meets or misses by seed number; the committed seed and one
+# other must meet, or with ALL_SEEDS_MUST_MEET=1 every seed, two at a time with SEED_JOBS=2
+rm -rf "$out/seeds"
+mkdir -p "$out/seeds/flow"
+cp flow/seeds.sh "$out/seeds/flow/"
+cat > "$out/seeds/flow/pnr.sh" <<'SH'
+#!/bin/bash
+mkdir -p "$1/pnr/seed$2"
+if [[ " $MISSED " == *" $2 "* ]]; then
+    echo "seed $2 NOT MET, routed in 1 s, failed timing" > "$1/pnr/seed$2/result.txt"
+    exit 1
+fi
+echo "seed $2 met every check, routed in 1 s" > "$1/pnr/seed$2/result.txt"
+SH
+chmod +x "$out/seeds/flow/pnr.sh"
+seeds() {
+    (cd "$out/seeds" && env MISSED="$1" ALL_SEEDS_MUST_MEET="$2" SEED_JOBS=2 flow/seeds.sh build 1 2 3 4 5 6 7 8)
+}
+expect pass seeds-one-other seeds "2 3 4 5 6 7" 0
+expect fail seeds-committed-missed seeds "1" 0
+expect fail seeds-no-other seeds "2 3 4 5 6 7 8" 0
+expect pass seeds-all seeds "" 1
+says seeds-all "the committed seed and 7 other seeds met every check (every seed must meet)"
+expect fail seeds-all-one-missed seeds "6" 1
+says seeds-all-one-missed "6 other seeds met every check and 1 did not (every seed must meet)"
+expect fail seeds-all-not-a-flag seeds "" yes
+
+# near-critical listing: two parities three LUT4 levels deep, one two deep and a carry chain on
+# memory_clk, the same chain on core_clk, an asynchronous clear and a crossing; then reports without
+# detailed timings, with a clock-to-q that the timing database contradicts, with a carry delay that
+# no longer gives the critical path of core_clk or the arrival at top, with a route delay from another
+# run and without the critical path that calibrates the carry chain
+rm -f "$out/near_paths.json" "$out/near_paths.report.json"
+rm -rf "$out/near_paths_graphs"
+yosys -q -p "read_slang tests/cases/checks/near_paths.sv --top near_paths; \
+    synth_ecp5 -nowidelut -top near_paths -json $out/near_paths.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/near_paths.json" --lpf tests/cases/checks/near_paths.lpf \
+    --lpf-allow-unconstrained --placer static --report "$out/near_paths.report.json" --detailed-timing-report \
+    --write "$out/near_paths.routed.json" --log "$out/near_paths.nextpnr.log" > /dev/null 2>&1
+near_paths() {
+    local report=$1
+    shift
+    python3 tools/near_paths.py --graphs "$out/near_paths_graphs" "$@" "$out/near_paths$report.report.json" \
+        "$out/near_paths.routed.json"
+}
+within=$(python3 -c "import json, sys; clock = json.load(open(sys.argv[1]))['fmax']['\$glbnet\$memory_clk\$TRELLIS_IO_IN']
+print(round(1000 / clock['constraint'] - 1000 / clock['achieved'] + 1.0, 3))" "$out/near_paths.report.json" 2>/dev/null || echo none)
+expect pass near-paths near_paths "" --within "$within"
+says near-paths "1 reports reproduced"
+says near-paths "endpoints matching the report's arrival: 70 of 70"
+for parity in slow_a slow_b; do
+    expect pass near-paths-$parity sh -c "grep -A1 'captured into $parity' '$out/near-paths.log' | grep -q 'LUT levels 3, carry cells 0'"
+done
+expect pass near-paths-all near_paths "" --within 8
+expect pass near-paths-carry sh -c "grep -A1 'captured into top' '$out/near-paths-all.log' | grep -Eq 'LUT levels 0, carry cells [1-9]'"
+says near-paths-all "(1 asynchronous reset inputs below it not listed)"
+expect fail near-paths-no-crossing grep -q "captured into crossed" "$out/near-paths-all.log"
+plant_report() {
+    python3 - "$out/near_paths.report.json" "$out/near_paths_$1.report.json" "$2" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+exec(sys.argv[3])
+json.dump(report, open(sys.argv[2], "w"))
+PY
+}
+plant_report untimed 'del report["detailed_net_timings"]'
+plant_report late_launch '
+for path in report["critical_paths"]:
+    for segment in path["path"]:
+        if segment["type"] == "clk-to-q":
+            segment["delay"] += 0.1'
+plant_report slow_carry '
+for path in report["critical_paths"]:
+    for segment in path["path"]:
+        if segment["type"] == "logic" and segment["from"]["port"] == "FCI" and segment["to"]["port"] == "FCO" \
+                and segment["delay"] > 0:
+            segment["delay"] += 0.1'
+plant_report rerouted '
+memory = next(path for path in report["critical_paths"] if path["from"] == path["to"] and "memory_clk" in path["from"])
+next(segment for segment in memory["path"] if segment["type"] == "routing")["delay"] += 0.05'
+plant_report uncalibrated '
+report["critical_paths"] = [path for path in report["critical_paths"] if not path["from"] == path["to"] == "posedge $glbnet$core_clk$TRELLIS_IO_IN"]'
+expect fail near-paths-untimed near_paths _untimed
+says near-paths-untimed "has no detailed_net_timings (nextpnr was run without --detailed-timing-report)"
+expect fail near-paths-late-launch near_paths _late_launch
+says near-paths-late-launch "gives TRELLIS_FF clk-to-q Q 0.460 ns, calibrated 0.560 ns"
+expect pass near-paths-core near_paths "" --clock core_clk
+expect fail near-paths-no-database near_paths "" --timing-database none
+says near-paths-no-database "TRELLIS_FF setup LSR at cleared_TRELLIS_FF_Q.LSR"
+expect fail near-paths-slow-carry near_paths _slow_carry --clock core_clk
+says near-paths-slow-carry "FAIL critical path slack"
+expect fail near-paths-slow-carry-memory near_paths _slow_carry
+says near-paths-slow-carry-memory "FAIL arrival at top_TRELLIS_FF_Q.DI"
+expect fail near-paths-rerouted near_paths _rerouted
+says near-paths-rerouted "so the two do not come from one run"
+expect fail near-paths-uncalibrated near_paths _uncalibrated
+says near-paths-uncalibrated "TRELLIS_COMB_CARRY0 FCI->FCO at"
+expect fail near-paths-no-clock near_paths "" --clock pixel_clk
+says near-paths-no-clock "matches 0 clocks"
+expect fail near-paths-no-routed python3 tools/near_paths.py --graphs "$out/near_paths_graphs" \
+    "$out/near_paths.report.json" "$out/near_paths_missing.routed.json"
+says near-paths-no-routed "cannot be read"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
