@@ -312,6 +312,7 @@ class Timer:
         self.arcs = arcs
         self.fallbacks = set()
         self.missing = collections.defaultdict(set)
+        self.falling = set()
 
     def delay(self, kind, cell_name, source, sink):
         cell = self.design.cells[cell_name]
@@ -375,8 +376,11 @@ class Timer:
         for cell_name, ports in design.outputs.items():
             for port in ports:
                 timed = self.register_port(cell_name, port, True)
-                if timed and self.on_clock(cell_name, timed[0]) and not timed[1]:
-                    starts.append((cell_name, port))
+                if timed and self.on_clock(cell_name, timed[0]):
+                    if timed[1]:
+                        self.falling.add(cell_name)
+                    else:
+                        starts.append((cell_name, port))
 
         # the cone of the clock's launching registers, then its longest arrivals in topological order
         def successors(node):
@@ -433,7 +437,10 @@ class Timer:
             if node[1] in design.outputs.get(node[0], {}):
                 continue
             timed = self.register_port(node[0], node[1], False)
-            if not timed or not self.on_clock(node[0], timed[0]) or timed[1]:
+            if not timed or not self.on_clock(node[0], timed[0]):
+                continue
+            if timed[1]:
+                self.falling.add(node[0])
                 continue
             setup, note = self.delay("setup", node[0], node[1], "")
             endpoints.append({"node": node, "arrival": value, "setup": setup if setup is not None else 0.0,
@@ -490,6 +497,10 @@ def analyse(design, pattern, arcs, database, within, listed):
                          + "\n".join(lines))
     by_node = {endpoint["node"]: endpoint for endpoint in endpoints}
     problems = []
+    # half-period paths between the edges are not timed here, so a design with them is refused
+    if timer.falling:
+        problems.append(f"{len(timer.falling)} registers on {clock} use its falling edge, for example "
+                        f"{sorted(timer.falling)[0]}, and falling-edge paths are not modelled")
 
     # the report's critical path: its arrival, its slack and the worst slack of the clock
     end = (critical[-1]["to"]["cell"], critical[-1]["to"]["port"])

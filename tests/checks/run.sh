@@ -531,6 +531,15 @@ expect fail near-paths-uncalibrated near_paths _uncalibrated
 says near-paths-uncalibrated "TRELLIS_COMB_CARRY0 FCI->FCO at"
 expect fail near-paths-no-clock near_paths "" --clock pixel_clk
 says near-paths-no-clock "matches 0 clocks"
+python3 - "$out/near_paths.routed.json" "$out/near_paths_falling.routed.json" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["modules"]["top"]["cells"]["slow_a_TRELLIS_FF_Q"]["parameters"]["CLKMUX"] = "INV"
+json.dump(design, open(sys.argv[2], "w"))
+PY
+expect fail near-paths-falling-edge python3 tools/near_paths.py --graphs "$out/near_paths_graphs" \
+    "$out/near_paths.report.json" "$out/near_paths_falling.routed.json"
+says near-paths-falling-edge "1 registers on \$glbnet\$memory_clk\$TRELLIS_IO_IN use its falling edge"
 expect fail near-paths-no-routed python3 tools/near_paths.py --graphs "$out/near_paths_graphs" \
     "$out/near_paths.report.json" "$out/near_paths_missing.routed.json"
 says near-paths-no-routed "cannot be read"
