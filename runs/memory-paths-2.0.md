@@ -9,9 +9,8 @@ packed cells, their parameters and their connections on seeds 5 to 8 are
 identical to those on seed 1.
 
 nextpnr 0.11.1 reports only the worst path of each clock. Its
-`--detailed-timing-report` does not give the route delay of every sink, as
-had been assumed, but the arrival at every timed endpoint from each launching
-clock. `tools/near_paths.py` therefore reads every routed design back into
+`--detailed-timing-report` gives the arrival at every timed endpoint from each
+launching clock, not the route delay of every sink. `tools/near_paths.py` therefore reads every routed design back into
 nextpnr (`tools/routed_graph.py`, about 80 s and 3.5 GB a seed) for the
 timer's own route delay of each sink. It takes the cell delays from the
 clk-to-q, logic and setup segments of the critical paths of the eight reports
