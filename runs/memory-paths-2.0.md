@@ -204,5 +204,8 @@ of this netlist pass and seeds 4 to 7 fail.
 * The read-back assumes that nextpnr restores the routing from the routed
   JSON. Every routing segment of every critical path agrees with it, and
   every endpoint arrival agrees with the report, but no other check was made.
+* The RTL names of the registers and the placement figures (x positions)
+  were looked up in the synthesized netlist and the read-back graphs with a
+  script outside the repository. The tool itself prints cell and net names.
 * Multipliers and the write ports of distributed RAM are not modelled. No
   memory path reaches either, and the tool fails on a clock where one does.
