@@ -190,6 +190,39 @@ every seed is placement across the die, not logic depth. With the floor of
 0.5 ns that `flow/pnr.sh` now puts on the memory clock, seeds 1, 2, 3 and 8
 of this netlist pass and seeds 4 to 7 fail.
 
+## The controller held in its region (run J)
+
+The same netlist was routed with every cell of the SDRAM controller held in
+the `memory_control` region of the floorplan (x 100 to 125, y 40 to 93), one
+changed line against `flow/floorplan.py` of edade3c, on seeds 1, 5, 6 and 7.
+The floorplan report was `memory_control 1448 cells, 736 FFs in 9 control
+sets need 100 of 1250 tiles`.
+
+| Seed | memory MHz, 2.0 | memory MHz, controller in region | nextpnr s |
+|---|---|---|---|
+| 1 | 145.92 | met every check | 2,532 |
+| 5 | 122.96 | 115.30 | 1,744 |
+| 6 | 113.96 | 123.09 | 1,454 |
+| 7 | 115.47 | 124.05 | 5,899 |
+
+The slot B enable and row compare left the listing, but the paths moved to
+the units around the controller. On seed 5 reset synchronizer outputs pass a
+LUT into the LSR of other crossing synchronizers across the die (6.00 ns
+net). On seed 6 `memory_alive` reaches the clock enables of port 2's
+`fifo_read_data` through the pop (-0.124 ns). On seed 7 capture writer 0 is
+split across the die, its staging side pulled towards the controller by the
+write data, and `answer_pending` into `staging_write` misses by 0.061 ns.
+Seed 7 also took 98 minutes of nextpnr against 36. The region alone is not
+the fix, and it was not committed: every cross-unit path of the memory
+domain must become register to register.
+
+```
+seed 7, controller in region: Max frequency for clock '$glbnet$memory_clk': 124.05 MHz (FAIL at 125.00 MHz)
+  slack -0.061 ns  memory.capture[0].writer.answer_pending_... -> memory.capture[0].writer.staging_write_TRELLIS_FF_Q.CE
+```
+
+![Placement of run J, seed 7](memory-paths-controller-region-7.png)
+
 ## Not checked
 
 * The listing is of setup paths at the rising edge within the memory clock.
