@@ -24,7 +24,7 @@ DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units model-test cases pins faults
 
 docs:
-	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst
+	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst doc/host.rst
 
 checks:
 	tests/checks/run.sh $(BUILD)/checks
@@ -43,6 +43,11 @@ unit-search: model-test
 
 unit-host:
 	$(MAKE) -C tests/unit/host run
+
+# the host program's own tests, against a stand-in of the simulated device
+.PHONY: host-unit
+host-unit: model-test
+	FAKE_MODEL=$(abspath $(BUILD))/model/paff_model python3 -m unittest discover -s host/tests -t host/tests
 
 unit-memory:
 	bash tests/unit/mem/run.sh $(BUILD)/mem/unit

@@ -288,6 +288,9 @@ def main(argv=None):
         if command == "probe":
             passed = Probe(link, say).run()
         elif command == "regs":
+            # the simulated device starts from power-up, with the core domain still in reset
+            if transport.simulated:
+                link.wait_ready()
             passed = run_regs(link, arguments)
         elif command == "capture":
             channels, width, height, enable_at = capture_settings

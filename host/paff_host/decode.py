@@ -11,7 +11,7 @@ TRACE_FIELDS = (
     ("matcher_state", 28, 5),
     ("cost_unit_state", 33, 5),
     ("block_cost", 38, 16),
-    ("read_slot", 54, 5),
+    ("slot", 54, 5),
     ("reference_valid", 59, 1),
     ("picture_start", 60, 1),
     ("picture_end", 61, 1),

@@ -92,12 +92,14 @@ class Trace:
         write_vcd(self.vcd_path, dump, f"lane {dump.lane} trigger {trigger} position {self.position}")
         result = {
             "lane": dump.lane,
-            "trigger": trigger,
+            "trigger": TRIGGERS[self.trigger],
+            "trigger_name": trigger,
             "position": self.position,
+            "match": self.match,
             "trigger_index": dump.trigger_index,
             "sample_count": len(dump.samples),
             "fifo_cycle": cycle,
-            "samples": dump.samples,
+            "samples": [{"index": index, **sample} for index, sample in enumerate(dump.samples)],
         }
         with open(f"{self.vcd_path}.json", "w") as out:
             json.dump(result, out, indent=None, separators=(",", ":"))

@@ -407,5 +407,11 @@ says logic-depth-cut "is not JSON"
 expect fail logic-depth-no-netlist logic_depth _missing 'stage\.parity'
 says logic-depth-no-netlist "cannot be read"
 
+# host program's register map against the interface document, and against a copy with one address moved
+expect pass register-map python3 tools/register_map.py --check doc/interface.rst
+sed 's/^0x0302   ``DEBUG_COMMAND``/0x0305   ``DEBUG_COMMAND``/' doc/interface.rst > "$out/interface_moved.rst"
+expect fail register-map-moved-address python3 tools/register_map.py --check "$out/interface_moved.rst"
+says register-map-moved-address "0x0305 DEBUG_COMMAND is not in registers.py"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
