@@ -195,8 +195,9 @@ def capture_options(arguments):
         raise UsageError("--channels takes a list such as 0,1,2 and --format W,H") from None
     if not channels or any(channel not in (0, 1, 2) for channel in channels):
         raise UsageError("--channels lists channels 0 to 2")
-    if not (0 < width < 2048 and 0 < height < 4096 and height % 2 == 0):
-        raise UsageError("--format W,H needs W below 2048 and an even H below 4096")
+    if not (256 <= width <= 1920 and width % 128 == 0 and 64 <= height <= 1080 and height % 4 == 0):
+        raise UsageError("--format W,H takes W a multiple of 128 from 256 to 1920 and H a multiple of 4 "
+                         "from 64 to 1080")
     enable_at = {}
     for text in arguments.lane_enable_at:
         channel, _, cycles = text.partition("=")

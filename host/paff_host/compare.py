@@ -20,11 +20,11 @@ class CompareError(Exception):
 
 def find_case_file(folder):
     name = folder.name
-    for path in (folder / f"{name}.case", folder.parent / f"{name}.case",
+    for path in (folder / "sequence.txt", folder / f"{name}.case", folder.parent / f"{name}.case",
                  REPOSITORY / "tests" / "cases" / f"{name}.case"):
         if path.is_file():
             return path
-    raise CompareError(f"no case file {name}.case in {folder}, its parent or tests/cases")
+    raise CompareError(f"no sequence.txt or {name}.case in {folder}, no {name}.case in its parent or tests/cases")
 
 
 def read_case(path):
