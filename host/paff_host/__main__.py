@@ -2,4 +2,8 @@ import sys
 
 from .cli import main
 
-sys.exit(main())
+try:
+    sys.exit(main())
+except BrokenPipeError:
+    sys.stderr.close()
+    sys.exit(1)

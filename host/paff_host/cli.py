@@ -228,7 +228,7 @@ def run_regs(link, arguments):
         raise UsageError("VALUE must fit 32 bits")
     answer = link.access(True, register, value)
     if answer is None:
-        say(f"{register.name} 0x{register.address:04X} 0x{value:08X} answer lost, effect seen")
+        say(f"{register.name} 0x{register.address:04X} 0x{value:08X} answer lost")
         return True
     say(f"{register.name} 0x{register.address:04X} 0x{value:08X} status {answer.status} "
         f"({STATUS_TEXT.get(answer.status, 'unknown')})")
@@ -237,11 +237,14 @@ def run_regs(link, arguments):
 
 def list_registers():
     for register in registers.REGISTERS:
-        flags = f" action, effect in {register.effect}" if register.action else ""
         fields = ", ".join(f"{field.name} {field.low + field.width - 1}:{field.low}" if field.width > 1 else
                            f"{field.name} {field.low}" for field in register.fields)
-        say(f"{register.name} 0x{register.address:04X} {register.access} {registers.format_reset(register)}"
-            + (f" {fields}" if fields else "") + flags)
+        line = f"{register.name} 0x{register.address:04X} {register.access} {registers.format_reset(register)}"
+        if fields:
+            line += f" fields {fields}"
+        if register.action:
+            line += f"; action, effect seen in {register.effect}"
+        say(line)
 
 
 def main(argv=None):

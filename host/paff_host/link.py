@@ -8,6 +8,8 @@ from .framing import Answer
 # receiver's own time-out (16,384), which is longer than a memory reset with its SDRAM initialization.
 LONGEST_ANSWER_DELAY = 110_400 + 16_384
 RESENDS = 3
+# a packet cut by a fifo reset never completes, so the wait for its missing bytes is taken in parts
+PARTIAL_RUN = 20_000
 SCRATCH_MARKER = 0x5EC0DE5A
 
 
@@ -107,7 +109,7 @@ class Link:
             needed = self.parser.needed()
             if needed:
                 # the device writes one byte every second cycle at most, so the rest cannot come sooner
-                self._take(self.transport.receive(min(remaining, 2 * needed), early=False))
+                self._take(self.transport.receive(min(remaining, 2 * needed, PARTIAL_RUN), early=False))
             else:
                 self._take(self.transport.receive(remaining, early=True))
 
@@ -148,8 +150,9 @@ class Link:
             self.report(f"wrong answer to 0x{address:04X}: {wrong}")
 
     def access(self, write, register, data=0):
-        """One register access with the resend rules. Returns the answer, or None for an action write whose
-        answer was lost and whose effect was seen."""
+        """One register access with the resend rules. Returns the answer, or None for a write whose answer was
+        lost and that is not sent again: an action whose effect was seen, or a write of a register that is not
+        read-write."""
         action = write and registers.is_action(register, data) and not self._without_effect(register, data)
         resendable = not write or register.access == "RW" and not action
         kind = "write" if write else "read"
@@ -176,7 +179,7 @@ class Link:
             if not resendable:
                 self.report(f"no answer to the {kind} of {register.name} within {self.timeout} fifo cycles, "
                             "not sent again")
-                raise LinkFailure(f"{register.name} unanswered")
+                return None
             if attempt < RESENDS:
                 self.report(f"no answer to the {kind} of {register.name} within {self.timeout} fifo cycles, "
                             "sent again")
