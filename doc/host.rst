@@ -100,9 +100,7 @@ register, or ``NAME 0xADDR status S (TEXT)`` when the read fails.
 (TEXT)``. Channel registers are named ``CHn.NAME`` (``CH1.PORT_FORMAT``), names
 are not case sensitive, and numbers may be decimal or ``0x`` hex. ``regs list``
 prints every register as ``NAME 0xADDR ACCESS RESET``, then its fields, and for
-an action write the register that shows its effect. On the simulated device,
-which starts from power-up, ``regs`` first reads ``ID`` until the core domain
-serves it.
+an action write the register that shows its effect.
 
 capture
 ~~~~~~~
@@ -330,7 +328,10 @@ Simulated device
 ``--sim`` starts the testbench as ``TB --serve SOCKET`` in a temporary folder
 and talks to it over that Unix stream socket. It sends one text line a
 command and reads one reply line, and the testbench ends with the program.
-Time advances only inside ``run``, so a run is repeatable. The program waits for
+Time advances only inside ``run``, so a run is repeatable. Every run starts
+from power-up, so every command but ``probe`` first reads ``ID`` until the core
+domain serves it and ``CH0.RING_STATUS`` until the SDRAM is initialized, as a
+device would be long before a command is given. The program waits for
 an answer with ``run CYCLES any``, and while a packet is partly received it
 runs exactly twice the bytes still missing, because the device writes at most
 one byte every second fifo cycle. The testbench builds the top level with its

@@ -84,6 +84,8 @@ class Capture:
         rows = self.writers["blocks"]
         for region, (frame, field) in enumerate(item.costs):
             rows.writerow((item.channel, item.picture_count, region, frame, field))
+        for handle in (self.packets, *self.files.values()):
+            handle.flush()
 
     def setup(self):
         link = self.link
@@ -126,7 +128,7 @@ class Capture:
 
     def run(self, pictures=None, cycles=None):
         self._open()
-        self.link.listeners.append(self.on_packet)
+        self.link.listen(self.on_packet)
         try:
             self.setup()
             start = self.link.cycle

@@ -289,12 +289,13 @@ def main(argv=None):
 
     link = Link(transport, options["timeout"], options["verbose"])
     try:
+        # the simulated device starts from power-up, so every command but probe waits until the core domain
+        # answers and the SDRAM is initialized
+        if command != "probe" and transport.simulated:
+            link.wait_ready(memory=True)
         if command == "probe":
             passed = Probe(link, say).run()
         elif command == "regs":
-            # the simulated device starts from power-up, with the core domain still in reset
-            if transport.simulated:
-                link.wait_ready()
             passed = run_regs(link, arguments)
         elif command == "capture":
             channels, width, height, enable_at = capture_settings

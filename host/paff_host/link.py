@@ -38,6 +38,7 @@ class Link:
         self.errors = 0
         self.sequence = 0
         self.listeners = []
+        self.backlog = []
         self.dumps = 0
         self.last_byte = transport.cycle
         self._silent = 0
@@ -83,8 +84,17 @@ class Link:
             self._on_answer(Answer.parse(packet.payload))
         elif packet.type == framing.TRACE_DUMP:
             self.dumps += 1
+        if not self.listeners:
+            self.backlog.append(packet)
         for listener in self.listeners:
             listener(packet)
+
+    def listen(self, listener):
+        """Adds a listener, which first gets every packet that arrived while there was none."""
+        self.listeners.append(listener)
+        for packet in self.backlog:
+            listener(packet)
+        self.backlog.clear()
 
     def _on_answer(self, answer):
         if self._waiting and answer.sequence in self._waiting[0] and answer.address == self._waiting[1]:
@@ -216,11 +226,13 @@ class Link:
                 return answer
             self.pump(2_000)
 
-    def wait_ready(self):
-        """Reads ID until the core domain serves it, so that a command can start right after power-up."""
-        answer = self._served(False, "ID")
-        if answer.status != 1:
-            raise DeviceError(registers.BY_NAME["ID"], answer)
+    def wait_ready(self, memory=False):
+        """Reads ID until the core domain serves it, and with `memory` CH0.RING_STATUS until the SDRAM is
+        initialized, so that a command can start right after power-up."""
+        for name in ("ID", "CH0.RING_STATUS") if memory else ("ID",):
+            answer = self._served(False, name)
+            if answer.status != 1:
+                raise DeviceError(registers.BY_NAME[name], answer)
 
     def _read_quietly(self, name):
         answer = self._served(False, name)

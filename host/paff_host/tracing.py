@@ -52,7 +52,7 @@ class Trace:
         self.dumps.clear()
 
     def run(self):
-        self.link.listeners.append(self.on_packet)
+        self.link.listen(self.on_packet)
         try:
             self._settle()
             self.link.write(R["TRACE_POSITION"], self.position)
