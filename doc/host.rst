@@ -179,14 +179,18 @@ trace
 ::
 
    trace --lane L --trigger at-once|picture-start|source-loss|region=R [--position P]
-         --vcd FILE [--wait-cycles N]
+         --vcd FILE [--wait-cycles N] [--start W,H]
 
 ``trace`` waits for a dump still being uploaded, stops an armed unit, writes
 ``TRACE_POSITION`` (P, 0 by default) and ``TRACE_MATCH`` (R, else 0), and arms
 the unit with lane L and the trigger (0 to 3). It waits for the dump packet,
 reading ``TRACE_STATUS`` every 150,000 fifo cycles, and fails when the unit
 reads neither armed nor uploading and no dump came. With ``--wait-cycles`` it
-stops the recording and fails when no dump came within N fifo cycles.
+stops the recording and fails when no dump came within N fifo cycles. With
+``--start W,H`` it also sets the format of the lane's channel and enables its
+lane and port before arming, and disables them after the dump, which a trigger
+other than ``at-once`` needs on the simulated device, where every run starts
+with the lanes disabled. Records that arrive meanwhile are not written.
 
 FILE is a VCD file with one VCD time unit (20 ns) per sample, one signal per
 field of the trace vector and a ``trigger`` signal that is 1 at the trigger
@@ -377,7 +381,34 @@ fail.
 What was run
 ------------
 
-The commands and faults above were run against the stand-in of the serve
-mode by ``make host-unit``. The device transport was run only on a machine
-with libftdi1 and no bridge, where it exits 3 with ``paff-host: no bridge:``,
-and was never run against a bridge.
+The commands and faults above are run against the stand-in of the serve mode
+by ``make host-unit``. Against the serve mode of the testbench, which
+simulated about 7,500 fifo cycles a wall second, each run below was made once
+by hand. The probe took 46,235 fifo cycles, and the stalled probe reported
+449,954 fifo cycles without a byte.
+
+==============================================================  =========  ====================================
+Run                                                             Wall time  Result
+==============================================================  =========  ====================================
+``probe``                                                       6.4 s      exit 0, every step passed
+``capture`` of ``vertical_256x64`` on all three ports, 4        35 s       exit 0, and ``compare`` gave MATCH
+records each                                                               on every channel
+``capture`` of ``vertical_256x64`` on port 0 looping from       235 s      exit 0, ring-full pause at count 21,
+picture 3, lane enabled at cycle 800,000, 26 records                       resume at 23, one record with 2
+                                                                           missed, and ``compare`` gave MATCH
+``trace`` at once                                               20 s       none of the 6,143 predicted samples
+                                                                           of ``trace_expected.json`` differs
+``probe`` with ``stall-after=200``                              61 s       exit 3, stalled
+``probe`` with ``drop-answer=5``                                25 s       exit 4, every step passed
+``regs write RESET_COMMAND 8``, its answer dropped              29 s       exit 4, effect seen, one LOAD MODE
+                                                                           after the power-up one
+``regs write CH0.SETTINGS_COMMIT 1``, its answer dropped        25 s       exit 4, effect seen, one set
+``trace`` at picture start with ``--start``, arm answer         25 s       exit 4, effect seen, one dump that
+dropped                                                                    the trace checker passed
+``capture`` of ``pan_384x96`` with ``corrupt-record=2``         64 s       exit 4, and ``compare`` gave DIFFER
+                                                                           on the missed count
+==============================================================  =========  ====================================
+
+These runs are not repeated by any make target. The device transport was run
+only on a machine with libftdi1 and no bridge, where it exits 3 with
+``paff-host: no bridge:``, and was never run against a bridge.

@@ -27,7 +27,7 @@ commands:
   regs write NAME|ADDRESS VALUE  write a register
   regs list                      the register map
   capture --out DIR ...          stream records and events of a capture to files
-  trace --lane L --trigger T --vcd FILE [--position P]
+  trace --lane L --trigger T --vcd FILE [--position P] [--wait-cycles N] [--start W,H]
   compare --case DIR --capture DIR [--channel N] [--release 1|2] [--model PATH]
 
 'paff-host COMMAND --help' describes a command."""
@@ -178,6 +178,7 @@ def command_parser(name):
         parser.add_argument("--position", type=int, default=0)
         parser.add_argument("--vcd", required=True, type=pathlib.Path)
         parser.add_argument("--wait-cycles", type=int, default=0)
+        parser.add_argument("--start", metavar="W,H")
     elif name == "compare":
         parser.add_argument("--case", required=True, type=pathlib.Path)
         parser.add_argument("--capture", required=True, type=pathlib.Path)
@@ -187,17 +188,25 @@ def command_parser(name):
     return parser
 
 
+def picture_size(option, text):
+    try:
+        width, height = (int(part) for part in text.split(","))
+    except ValueError:
+        raise UsageError(f"{option} takes W,H") from None
+    if not (256 <= width <= 1920 and width % 128 == 0 and 64 <= height <= 1080 and height % 4 == 0):
+        raise UsageError(f"{option} W,H takes W a multiple of 128 from 256 to 1920 and H a multiple of 4 "
+                         "from 64 to 1080")
+    return width, height
+
+
 def capture_options(arguments):
     try:
         channels = sorted({int(text) for text in arguments.channels.split(",")})
-        width, height = (int(text) for text in arguments.format.split(","))
     except ValueError:
-        raise UsageError("--channels takes a list such as 0,1,2 and --format W,H") from None
+        raise UsageError("--channels takes a list such as 0,1,2") from None
     if not channels or any(channel not in (0, 1, 2) for channel in channels):
         raise UsageError("--channels lists channels 0 to 2")
-    if not (256 <= width <= 1920 and width % 128 == 0 and 64 <= height <= 1080 and height % 4 == 0):
-        raise UsageError("--format W,H takes W a multiple of 128 from 256 to 1920 and H a multiple of 4 "
-                         "from 64 to 1080")
+    width, height = picture_size("--format", arguments.format)
     enable_at = {}
     for text in arguments.lane_enable_at:
         channel, _, cycles = text.partition("=")
@@ -258,6 +267,7 @@ def main(argv=None):
             parse_trigger(arguments.trigger)
             if not 0 <= arguments.position <= 8191:
                 raise UsageError("--position must be 0 to 8191")
+            trace_start = picture_size("--start", arguments.start) if arguments.start else None
         if command == "regs" and arguments.action != "list":
             for text in arguments.names if arguments.action == "read" else [arguments.name]:
                 registers.lookup(text)
@@ -303,7 +313,7 @@ def main(argv=None):
                              enable_at, out).run(arguments.pictures, arguments.cycles)
         else:
             passed = Trace(link, arguments.lane, arguments.trigger, arguments.position, arguments.vcd,
-                           arguments.wait_cycles, out).run()
+                           arguments.wait_cycles, out, trace_start).run()
     except LinkFailure as problem:
         error(f"link: {problem}")
         return TRANSPORT

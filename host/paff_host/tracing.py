@@ -27,7 +27,8 @@ def parse_trigger(text):
 
 
 class Trace:
-    def __init__(self, link, lane, trigger, position, vcd_path, wait_cycles, out):
+    def __init__(self, link, lane, trigger, position, vcd_path, wait_cycles, out, start=None):
+        self.start = start
         self.link = link
         self.lane = lane
         self.trigger, self.match = parse_trigger(trigger)
@@ -57,6 +58,12 @@ class Trace:
             self._settle()
             self.link.write(R["TRACE_POSITION"], self.position)
             self.link.write(R["TRACE_MATCH"], self.match)
+            if self.start:
+                width, height = self.start
+                channel = min(self.lane, 2)
+                self.link.write(registers.channel_register(channel, "PORT_FORMAT"), (height // 2) << 16 | width)
+                self.link.write(registers.channel_register(channel, "LANE_CONTROL"), 1)
+                self.link.write(registers.channel_register(channel, "PORT_CONTROL"), 1)
             control = 1 | self.lane << 1 | TRIGGERS[self.trigger] << 4
             self.link.write(R["TRACE_CONTROL"], control)
             start = self.link.cycle
@@ -75,6 +82,9 @@ class Trace:
                             self.out(f"trace: TRACE_STATUS reads 0x{status:X} and no dump arrived")
                             return False
                     next_poll = self.link.cycle + POLL_CYCLES
+            if self.start:
+                for name in ("PORT_CONTROL", "LANE_CONTROL"):
+                    self.link.write(registers.channel_register(min(self.lane, 2), name), 0)
         finally:
             self.link.listeners.remove(self.on_packet)
         packet = self.dumps[0]
