@@ -140,7 +140,8 @@ class Commands(unittest.TestCase):
         self.assertTrue(any(int(row["missed"]) for row in pictures))
         self.assertEqual(len(rows(out / "blocks.csv")), 32 * len(pictures))
         self.assertIn("lock", (out / "events.csv").read_text())
-        result = run("compare", "--case", self.folder / "cases" / "vertical_256x64", "--capture", out)
+        result = run("compare", "--case", self.folder / "cases" / "vertical_256x64", "--capture", out, "--model",
+                     MODEL)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertEqual(len(re.findall(r"^MATCH channel \d: \d+ records$", result.stdout, re.M)), 3)
 
@@ -159,7 +160,7 @@ class Commands(unittest.TestCase):
                     break
         (out / "packets.bin").write_bytes(bytes(data))
         result = run("compare", "--case", self.folder / "cases" / "vertical_256x64", "--capture", out, "--channel",
-                     "0")
+                     "0", "--model", MODEL)
         self.assertEqual(result.returncode, 1)
         self.assertRegex(result.stdout,
                          r"DIFFER channel 0: picture \d \(record 3\) field field_cost\[1\] device \d+ model \d+")
@@ -180,6 +181,14 @@ class Commands(unittest.TestCase):
         result = sim("probe", environment={"FAKE_NO_START": "1"})
         self.assertEqual(result.returncode, 3)
         self.assertIn("simulated device did not start", result.stderr)
+
+    def test_trace_start(self):
+        vcd = self.path("trace.vcd")
+        result = sim("trace", "--lane", "0", "--trigger", "picture-start", "--start", "256,64", "--vcd", vcd,
+                     environment={"FAKE_TRACE_SAMPLES": "50"})
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(sim("trace", "--lane", "0", "--trigger", "at-once", "--start", "250,64", "--vcd",
+                             vcd).returncode, 2)
 
     def test_usage(self):
         self.assertEqual(run("--video", "0=/tmp", "probe").returncode, 2)
