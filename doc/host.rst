@@ -185,7 +185,10 @@ trace
 ``TRACE_POSITION`` (P, 0 by default) and ``TRACE_MATCH`` (R, else 0), and arms
 the unit with lane L and the trigger (0 to 3). It waits for the dump packet,
 reading ``TRACE_STATUS`` every 150,000 fifo cycles, and fails when the unit
-reads neither armed nor uploading and no dump came. With ``--wait-cycles`` it
+reads neither armed nor uploading and no dump came. Once the header of the dump
+has arrived it reads ``TRACE_STATUS`` once more, whose answer waits behind the
+dump on the link for up to 110,400 fifo cycles, and reports the status when it
+does not read uploading. With ``--wait-cycles`` it
 stops the recording and fails when no dump came within N fifo cycles. With
 ``--start W,H`` it also sets the format of the lane's channel and enables its
 lane and port before arming, and disables them after the dump, which a trigger

@@ -42,6 +42,10 @@ class Trace:
         if packet.type == framing.TRACE_DUMP and not packet.aborted:
             self.dumps.append(packet)
 
+    def _dump_arriving(self):
+        buffer = self.link.parser.buffer
+        return len(buffer) >= 5 and buffer[:2] == framing.SYNC and buffer[2] == framing.TRACE_DUMP
+
     def _settle(self):
         self.link.wait_ready()
         status = self.link.read(R["TRACE_STATUS"])
@@ -68,7 +72,15 @@ class Trace:
             self.link.write(R["TRACE_CONTROL"], control)
             start = self.link.cycle
             next_poll = start + POLL_CYCLES
+            checked = False
             while not self.dumps:
+                if not checked and self._dump_arriving():
+                    # the answer waits behind the dump on the link, up to 110,400 fifo cycles
+                    checked = True
+                    status = self.link.read(R["TRACE_STATUS"])
+                    if not status & 0b1000 and not self.dumps:
+                        self.out(f"trace: TRACE_STATUS reads 0x{status:X} while the dump arrives, "
+                                 "not uploading")
                 if self.wait_cycles and self.link.cycle - start >= self.wait_cycles:
                     self.link.write(R["TRACE_CONTROL"], 0)
                     self.out(f"trace: no dump within {self.wait_cycles} fifo cycles, recording stopped")
