@@ -18,7 +18,7 @@ class FtdiError(Exception):
 
 
 class _ContextStart(ctypes.Structure):
-    # the leading members of struct ftdi_context, the same in every libftdi1 release
+    # the leading members of struct ftdi_context, unchanged from libftdi1 1.0 to 1.5
     _fields_ = [("usb_ctx", ctypes.c_void_p), ("usb_dev", ctypes.c_void_p),
                 ("usb_read_timeout", ctypes.c_int), ("usb_write_timeout", ctypes.c_int)]
 
