@@ -18,7 +18,7 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
+.PHONY: test docs checks cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory host-test host-test-long lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
 
 # continuous integration, the longest targets first
 test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units model-test cases pins faults
@@ -49,6 +49,20 @@ unit-memory:
 
 cells:
 	sh tests/cells/run.sh
+
+# the host program against the simulated device (the testbench binary's serve mode)
+HOST_PROGRAM ?= host/paff-host
+HOST_TB ?= $(BUILD)/tb/device/tb
+HOST_JOBS ?= 2
+HOST_ENV = PAFF_HOST_PROGRAM=$(HOST_PROGRAM) PAFF_HOST_TB=$(HOST_TB) PAFF_HOST_CASES=$(BUILD)/cases \
+	PAFF_HOST_MODEL=$(BUILD)/model/paff_model PAFF_HOST_WORK=$(BUILD)/host-test
+
+host-test: cases
+	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS)
+
+# the ring-full pause, and the planted faults that the suite must catch
+host-test-long: cases
+	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS) --long
 
 lint:
 	flow/lint.sh $(BUILD)/lint
