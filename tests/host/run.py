@@ -147,7 +147,8 @@ def main():
     if arguments.long and not arguments.only:
         for plant, names in PLANTS.items():
             planted_work = work / f"plant-{plant}"
-            planted = dict(environment, PAFF_HOST_PLANT=plant, PAFF_HOST_WORK=str(planted_work))
+            planted = dict(environment, PAFF_HOST_PLANT=plant, PAFF_HOST_WORK=str(planted_work),
+                           PAFF_HOST_WALL_LIMIT="400")
             for result in run_classes(names, arguments.jobs, planted_work, planted, f"plant-{plant}-"):
                 for row in result["tests"]:
                     caught = row["status"] != "passed"

@@ -22,7 +22,7 @@ def check_sums(test, record):
 
 
 def check_against_model(test, run, case, folder, channel, records, analyzed):
-    model = model_records(case, folder, analyzed, run.folder / "model", channel)
+    model = model_records(case, folder, analyzed, run.folder / f"model{channel}", channel)
     test.assertEqual(len(model), len(records))
     for index, (device, expected) in enumerate(zip(records, model)):
         difference = first_difference(device, expected)

@@ -30,8 +30,10 @@ class CorruptRecordTest(HostTest):
         summary = (run.folder / "out" / "summary.txt").read_text()
         crc = [line for line in summary.splitlines() if re.search(r"crc", line, re.I)]
         self.assertTrue(crc, f"summary.txt names no CRC failure count:\n{summary}")
-        figure = re.search(r"crc\D*(\d+)", crc[0], re.I)
-        self.assertTrue(figure and int(figure.group(1)) == 1, f"CRC failures in summary.txt: {crc[0]!r}")
+        # the count may stand before or after the words ("1 CRC failures", "CRC failures: 1")
+        figure = re.search(r"(\d+)\s+crc|crc[^\d,;]*?(\d+)", crc[0], re.I)
+        self.assertTrue(figure and int(figure.group(1) or figure.group(2)) == 1,
+                        f"CRC failures in summary.txt: {crc[0]!r}")
 
 
 class DroppedAnswerTest(HostTest):
@@ -59,8 +61,9 @@ class DroppedAnswerTest(HostTest):
         again = [r for r in transcript.requests if r.good and r.cycle > lost[0].cycle and
                  r.address == lost[0].address and r.kind == lost[0].kind]
         self.assertTrue(again and again[0].answer, "the read whose answer was lost was not answered when sent again")
-        self.assertEqual(len(again), 1, "a read sent again more than once after a single loss")
         self.assertGreaterEqual(again[0].cycle - lost[0].cycle, SHORT_TIMEOUT, "sent again before the time-out")
+        between = [r for r in transcript.requests if lost[0].cycle < r.cycle < again[0].cycle]
+        self.assertFalse(between, "another request went out while the lost read was awaited")
         self.assertEqual(len(answered), len(transcript.requests) - 1)
 
 

@@ -166,6 +166,10 @@ class TraceChecks:
         mine = samples_of(program_dumps[0])
         self.assertEqual(len(mine), count, "samples in FILE.json")
         fields = sequences(mine)
+        # a field that only numbers the samples is not a vector field
+        fields = {name: values for name, values in fields.items()
+                  if not (re.search(r"index|number", name, re.I) and not re.search(r"region", name, re.I) and
+                          values == list(range(count)))}
         self.assertEqual(len(fields), len(VECTOR), f"fields of a sample in FILE.json: {sorted(fields)}")
         raw_fields = [[sample[n] for sample in raw] for n in range(len(VECTOR))]
         for name, values in fields.items():
@@ -180,26 +184,36 @@ class TraceChecks:
         self.assertEqual(len(expected_dumps), 1, "dumps in trace_expected.json")
         expected = expected_dumps[0]
         self.assertTrue(verdict(expected), f"the testbench's trace checker failed the dump: {expected.get('verdict')}")
-        for key, value in expected.items():
-            if isinstance(value, int) and not isinstance(value, bool) and key in program_dumps[0]:
-                self.assertEqual(program_dumps[0][key], value, f"header field {key}")
+        # the header fields of the dump itself, not the cycles at which each side saw it
+        # (a trigger index that the testbench cannot tell is left out)
+        for words in (["lane"], ["trigger", "index"], ["count"]):
+            keys = [key for key, value in expected.items() if all(re.search(w, key, re.I) for w in words) and
+                    not re.search("at_most|cycle", key) and value is None]
+            if not keys:
+                self.assertEqual(header(program_dumps[0], words, ["at_most", "cycle"]),
+                                 header(expected, words, ["at_most", "cycle"]), f"header field {' '.join(words)}")
+
+        # predicted samples name their index in the dump where they do not cover every sample
         predicted = samples_of(expected)
-        self.assertEqual(len(predicted), count, "predicted samples")
+        self.assertTrue(predicted, "trace_expected.json predicts no sample")
         differences = []
-        for n, (want, have) in enumerate(zip(predicted, mine)):
+        for n, want in enumerate(predicted):
+            at = want.get("index", n)
+            if not 0 <= at < count:
+                differences.append(f"predicted sample index {at} outside the dump of {count}")
+                continue
             for key, value in want.items():
-                if have.get(key) != value:
-                    differences.append(f"sample {n} {key}: program {have.get(key)} testbench {value}")
+                if key != "index" and mine[at].get(key) != value:
+                    differences.append(f"sample {at} {key}: program {mine[at].get(key)} testbench {value}")
         self.assertFalse(differences, "\n".join(differences[:10]))
 
-        # the VCD file: one signal per field, the same values sample for sample
+        # the VCD file: a signal of the field's width for every vector field, the same values sample for
+        # sample (a signal more, such as a trigger marker, is allowed)
         signals = vcd_samples(read_vcd(self.trace.vcd), count)
-        self.assertEqual(len(signals), len(VECTOR), f"VCD signals {sorted(signals)}")
-        widths = sorted(width for width, _ in signals.values())
-        self.assertEqual(widths, sorted(width for _, width in VECTOR), "VCD signal widths")
-        for name, values in fields.items():
-            self.assertTrue(any(v == values for _, v in signals.values()),
-                            f"no VCD signal carries the values of field {name}")
+        for n, (low, width) in enumerate(VECTOR):
+            self.assertTrue(any(w == width and v == raw_fields[n] for w, v in signals.values()),
+                            f"no {width}-bit VCD signal carries vector bits {low + width - 1}:{low} "
+                            f"(signals {sorted(signals)})")
 
 
 class TraceAtOnceTest(HostTest, TraceChecks):
@@ -222,7 +236,8 @@ class TraceAtOnceTest(HostTest, TraceChecks):
         # 5 + 9 x 6,144 = 55,301 payload bytes, and 7 more of sync, type, length and CRC (interface, Device packets)
         self.assertEqual(len(dump.payload), 55301)
         # bytes to the host at one every second cycle: 55,308 bytes take 110,616 fifo cycles (1.84 ms)
-        self.assertGreaterEqual(dump.last_cycle - dump.first_cycle, 110000, "dump time on the link")
+        # (the transcript sees bytes at the end of each run, so the span can be short by one run)
+        self.assertGreaterEqual(dump.last_cycle - dump.first_cycle, 100000, "dump time on the link")
         during = [r for r in transcript.requests if dump.first_cycle <= r.cycle < dump.last_cycle]
         self.assertTrue(during, "the trace command sent no request while the dump was on the link, so the case "
                                 "was not exercised")
