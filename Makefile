@@ -60,9 +60,9 @@ HOST_ENV = PAFF_HOST_PROGRAM=$(HOST_PROGRAM) PAFF_HOST_TB=$(HOST_TB) PAFF_HOST_C
 host-test: cases
 	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS)
 
-# the ring-full pause, and the planted faults that the suite must catch
+# the planted faults that the suite must catch
 host-test-long: cases
-	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS) --long
+	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS) --plants
 
 lint:
 	flow/lint.sh $(BUILD)/lint

@@ -98,6 +98,8 @@ def load_transcript(path):
     with open(path) as stream:
         for text in stream:
             entry = json.loads(text)
+            if entry["to"] not in ("device", "host"):
+                continue
             if entry["to"] == "device":
                 pending = entry["line"]
                 words = pending.split()

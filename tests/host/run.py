@@ -16,8 +16,11 @@ sys.path.insert(0, str(HERE))
 
 MODULES = ["test_relay", "test_device", "test_registers", "test_probe", "test_faults", "test_actions", "test_trace",
            "test_capture"]
-# classes outside host-test, with the reason
-LONG = {"test_capture.RingPauseTest": "about 25 ms of simulated time (1.5 M fifo cycles) for the ring to fill"}
+# wall seconds of each class on the simulated device, so that the longest start first
+SECONDS = {"test_capture.RingPauseTest": 196, "test_actions.ActionWriteTest": 64,
+           "test_capture.CaptureThreeChannelsTest": 44, "test_faults.CorruptRecordTest": 40,
+           "test_trace.TraceAtOnceTest": 20, "test_trace.TraceRegionTest": 15, "test_faults.StalledLinkTest": 15,
+           "test_probe.ProbeTest": 8}
 # planted faults and the tests that each must fail
 PLANTS = {
     "record-cost": ["test_capture.CaptureThreeChannelsTest"],
@@ -117,7 +120,7 @@ def main():
     parser.add_argument("--child")
     parser.add_argument("--result")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--long", action="store_true", help="the long classes and the planted faults instead")
+    parser.add_argument("--plants", action="store_true", help="the planted faults instead of the suite")
     parser.add_argument("--only", nargs="*", help="these classes (module.Class)")
     arguments = parser.parse_args()
     if arguments.child:
@@ -130,12 +133,7 @@ def main():
         if environment.get(name):
             environment[name] = str(pathlib.Path(environment[name]).resolve())
     every = classes()
-    if arguments.only:
-        chosen = arguments.only
-    elif arguments.long:
-        chosen = [name for name in every if name in LONG]
-    else:
-        chosen = [name for name in every if name not in LONG]
+    chosen = [] if arguments.plants else arguments.only or sorted(every, key=lambda name: -SECONDS.get(name, 0))
 
     started = time.monotonic()
     results = run_classes(chosen, arguments.jobs, work, environment, "")
@@ -144,7 +142,8 @@ def main():
 
     # planted faults: every listed test must fail with the plant in place
     plant_misses = []
-    if arguments.long and not arguments.only:
+    caught_count = 0
+    if arguments.plants:
         for plant, names in PLANTS.items():
             planted_work = work / f"plant-{plant}"
             planted = dict(environment, PAFF_HOST_PLANT=plant, PAFF_HOST_WORK=str(planted_work),
@@ -152,10 +151,14 @@ def main():
             for result in run_classes(names, arguments.jobs, planted_work, planted, f"plant-{plant}-"):
                 for row in result["tests"]:
                     caught = row["status"] != "passed"
-                    first = row["detail"].strip().splitlines()[-1] if row["detail"].strip() else ""
+                    lines = row["detail"].strip().splitlines()
+                    first = next((line for line in lines if line.startswith("AssertionError")), lines[-1] if lines
+                                 else "")
                     print(f"host-test: plant {plant}: {row['test']} {'failed as it must' if caught else 'PASSED'}"
                           f"{': ' + first if first else ''}", flush=True)
-                    if not caught:
+                    if caught:
+                        caught_count += 1
+                    else:
                         plant_misses.append(f"{plant}: {row['test']}")
 
     print()
@@ -165,8 +168,10 @@ def main():
         print(f"\n--- {row['test']}\n{row['detail'].strip()}")
     for miss in plant_misses:
         print(f"planted fault not caught: {miss}")
-    print(f"\n{len(rows) - len(failed)} passed, {len(failed)} failed in {time.monotonic() - started:.0f} s"
-          + (f", {len(plant_misses)} planted faults missed" if arguments.long and not arguments.only else ""))
+    if arguments.plants:
+        print(f"\n{caught_count} planted faults caught, {len(plant_misses)} missed in {time.monotonic() - started:.0f} s")
+    else:
+        print(f"\n{len(rows) - len(failed)} passed, {len(failed)} failed in {time.monotonic() - started:.0f} s")
     return 1 if failed or plant_misses else 0
 
 

@@ -64,12 +64,17 @@ class DeviceBytes:
     def edit(self, packet):
         kind = packet[2]
         if self.plant == "record-cost" and kind == link.RECORD and not self.edited:
-            # one bit of the first region's frame cost, with the CRC made to agree again
+            # one bit of the first region's frame cost, with S_frame and the CRC made to agree again
             self.edited = True
             body = bytearray(packet[2:-2])
             received = int.from_bytes(packet[-2:], "little")
             difference = received ^ link.crc16(body)
+            step = -1 if body[3] & 1 else 1
             body[3] ^= 0x01
+            regions = len(body) - 3 - 28
+            at = 3 + regions + 16
+            total = (int.from_bytes(body[at:at + 4], "little") + step) & 0xFFFFFFFF
+            body[at:at + 4] = total.to_bytes(4, "little")
             return link.SYNC + bytes(body) + (link.crc16(body) ^ difference).to_bytes(2, "little")
         if kind == link.ANSWER and len(packet) == 15:
             key = (packet[5], int.from_bytes(packet[7:9], "little"))
@@ -146,9 +151,7 @@ def main():
         reply = device_in.readline()
         if not reply:
             return None
-        reply = reply.decode().rstrip("\n")
-        record("host", reply)
-        return reply
+        return reply.decode().rstrip("\n")
 
     filter_ = DeviceBytes(arguments.plant)
     cycle = 0
@@ -167,7 +170,7 @@ def main():
                 if cycle >= due:
                     resend.remove((due, frame))
                     filter_.swallow.append((frame[3], int.from_bytes(frame[4:6], "little")))
-                    exchange("send " + frame.hex())
+                    record("host", exchange("send " + frame.hex()))
         if arguments.plant == "resend-action" and words[:1] == ["send"] and len(words) == 2:
             host_stream += bytes.fromhex(words[1])
             while len(host_stream) >= 12:
@@ -188,9 +191,13 @@ def main():
             if arguments.plant:
                 data = b"" if reply_words[2] == "-" else bytes.fromhex(reply_words[2])
                 data = filter_.feed(data)
-                reply = f"bytes {cycle} {data.hex() if data else '-'}"
+                edited = f"bytes {cycle} {data.hex() if data else '-'}"
+                if edited != reply:
+                    record("device-original", reply)
+                reply = edited
         elif reply_words[:1] == ["cycle"] and len(reply_words) == 2:
             cycle = int(reply_words[1])
+        record("host", reply)
         host_out.write(reply.encode() + b"\n")
         host_out.flush()
         if words[:1] == ["quit"]:

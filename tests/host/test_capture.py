@@ -71,19 +71,26 @@ class CaptureThreeChannelsTest(HostTest):
                 self.assertEqual(len(record["costs"]), REGIONS)
                 # one settings commit by capture makes the pending and then the active set number 1
                 self.assertEqual(record["settings_set"], 1, f"channel {channel} set number")
-                check_sums(self, record)
             self.assertEqual([r["reference_valid"] for r in mine], [0, 1, 1, 1, 1, 1],
                              "reference valid in every record after the first (specification, Costs and decision)")
-            check_against_model(self, run, case, folder, channel, mine, [(k, k, 0) for k in range(6)])
 
         events = read_csv(run.folder / "out" / "events.csv", EVENTS_HEADER)
         for channel in range(3):
             self.assertTrue([e for e in events if e["channel"] == str(channel) and e["event"] == "lock"
                              and e["code"] == "2"], f"no lock event of channel {channel}")
+            # a sequence that does not loop stops after its last picture, which may raise a source loss
+            early = [e for e in events if e["channel"] == str(channel) and e["code"] == "1" and
+                     int(e["picture_count"]) < 5]
+            self.assertFalse(early, f"source loss of channel {channel} inside the sequence")
         self.assertTrue((run.folder / "out" / "summary.txt").is_file(), "summary.txt was not written")
         check_packets(self, run)
         for channel, (case, folder) in enumerate(zip(THREE_CASES, folders)):
             compare(self, run, case, folder, channel, 6)
+        for channel, (case, folder) in enumerate(zip(THREE_CASES, folders)):
+            mine = [r for r in records if r["channel"] == channel]
+            for record in mine:
+                check_sums(self, record)
+            check_against_model(self, run, case, folder, channel, mine, [(k, k, 0) for k in range(6)])
 
 
 # Picture period of the sources at 256 x 64: 1.5 times the search time of 32 regions at 624 core cycles

@@ -89,9 +89,11 @@ class RelayTest(unittest.TestCase):
         self.assertEqual(session.close(), 0)
         seen = bytes(session.received)
         self.assertEqual(seen[5], 0x01, "first frame cost byte 0 of the record, 0 at the device, must read 1")
+        self.assertEqual(int.from_bytes(seen[5 + 32:5 + 36], "little"), 1, "S_frame of four regions, 0 at the device")
         body = seen[2:-2]
         self.assertEqual(link.crc16(body), int.from_bytes(seen[-2:], "little"))
-        self.assertEqual(link.load_transcript(session.transcript).packets[0].payload[0], 0)
+        self.assertEqual(link.load_transcript(session.transcript).packets[0].payload[0], 1,
+                         "the transcript holds what the host program received")
 
     def test_resend_plant_sends_an_action_write_twice_and_hides_the_answer(self):
         session = Session(self.scratch.name, plant="resend-action", resend_after=500)
@@ -102,7 +104,9 @@ class RelayTest(unittest.TestCase):
         transcript = link.load_transcript(session.transcript)
         self.assertEqual(len(transcript.writes(0x010C)), 2)
         answers = [p for p in transcript.packets if p.kind == link.ANSWER]
-        self.assertEqual(len(answers), 2)
+        self.assertEqual(len(answers), 1, "answers the host program received")
+        with open(session.transcript) as stream:
+            self.assertIn('"to": "device-original"', stream.read(), "the swallowed answer is not kept")
         seen = bytes(session.received)
         self.assertEqual(seen.count(link.SYNC + bytes([link.ANSWER])), 1)
 
