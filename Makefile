@@ -28,7 +28,7 @@ DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 .PHONY: test docs checks cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory host-test host-test-long lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
 
 # continuous integration, the longest targets first
-test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units model-test cases pins faults
+test: synth tb-build tb host-test tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units host-unit model-test cases pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst doc/host.rst
@@ -69,7 +69,7 @@ HOST_JOBS ?= 2
 HOST_ENV = PAFF_HOST_PROGRAM=$(HOST_PROGRAM) PAFF_HOST_TB=$(HOST_TB) PAFF_HOST_CASES=$(BUILD)/cases \
 	PAFF_HOST_MODEL=$(BUILD)/model/paff_model PAFF_HOST_WORK=$(BUILD)/host-test
 
-host-test: cases
+host-test: cases tb-build
 	$(HOST_ENV) python3 tests/host/run.py --jobs $(HOST_JOBS)
 
 # the planted faults that the suite must catch
