@@ -168,10 +168,11 @@ def main():
         print(f"\n--- {row['test']}\n{row['detail'].strip()}")
     for miss in plant_misses:
         print(f"planted fault not caught: {miss}")
+    seconds = time.monotonic() - started
     if arguments.plants:
-        print(f"\n{caught_count} planted faults caught, {len(plant_misses)} missed in {time.monotonic() - started:.0f} s")
+        print(f"\n{caught_count} planted faults caught, {len(plant_misses)} missed in {seconds:.0f} s")
     else:
-        print(f"\n{len(rows) - len(failed)} passed, {len(failed)} failed in {time.monotonic() - started:.0f} s")
+        print(f"\n{len(rows) - len(failed)} passed, {len(failed)} failed in {seconds:.0f} s")
     return 1 if failed or plant_misses else 0
 
 

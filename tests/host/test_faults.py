@@ -14,7 +14,8 @@ class CorruptRecordTest(HostTest):
         """corrupt-record=2: exit 4, one bad CRC on the link, the record of picture 1 absent, a CRC count of 1."""
         folder = require_case("vertical_256x64")
         run = run_program("corrupt_record", ["--video", f"0={folder},enable-at={SOURCE_START}",
-                                             "--fault", "corrupt-record=2", "--sim-log", WORK / "corrupt_record" / "sim",
+                                             "--fault", "corrupt-record=2",
+                                             "--sim-log", WORK / "corrupt_record" / "sim",
                                              "capture", "--out", WORK / "corrupt_record" / "out", "--channels", "0",
                                              "--format", "256,64", "--pictures", 5])
         self.assertExit(run, 4, "a corrupted record is a link error seen and reported")
