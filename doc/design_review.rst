@@ -499,3 +499,103 @@ were found.
        R2, so each must fail on an R1 build, and each did
        (``runs/r2-only-on-r1.md``). ``make tb-r1`` repeats one of them in
        the test command.
+
+Release 2.1
+-----------
+
+A reading of the release 2.1 plan against the requirements found five more
+cases, one of them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 29
+     - The simulated device runs tens to a few hundred microseconds a second.
+       An answer may wait lawfully 1.84 ms behind a trace dump or about
+       200 us behind SDRAM initialization, seconds of wall time in
+       simulation, so a wall-clock time-out sized for the device fires in
+       probe, capture and trace, and one sized for simulation is of no use
+       on the device.
+     - high
+     - The host program takes every time-out once, in fifo clock cycles
+       (``--timeout-cycles``, 150,000 by default), and its transport counts
+       them: in wall time on the device and in simulated fifo cycles on the
+       simulated device (``doc/host.rst``).
+     - ``tests/host``: a read sent as a full dump starts is answered 110,011
+       cycles later without a time-out
+       (``test_read_during_the_dump_is_answered_within_the_default_time_out``),
+       a memory reset command is answered after 12,296 cycles
+       (``test_memory_reset_is_answered_without_a_time_out``), and a stalled
+       link ends the command with exit 3 after a count of simulated cycles
+       (``test_stall_ends_the_command_after_the_stated_cycles``). The program
+       declares a stall only after its third time-out (known issues).
+   * - 30
+     - The answer to ``SETTINGS_COMMIT`` is lost and the host sends the write
+       again, so the pending set number rises by two. A resent memory
+       ``RESET_COMMAND`` empties the rings again, and a resent trace arm gives
+       a second dump.
+     - medium
+     - Only reads and writes of plain read-write registers are sent again.
+       The register map marks every action write, and after a lost answer to
+       one the program waits out the longest answer delay, reads the register
+       that shows its effect and reports it, sending the write again only
+       when no effect is seen.
+     - ``tests/host/test_actions.py``: the simulated device drops the answer
+       to each action write once, and the test sees one write on the link
+       and one effect: one settings set, one ``LOAD MODE`` after the reset
+       and one dump. ``make host-test-long`` plants a program that resends
+       action writes, and all three cases fail on it.
+   * - 31
+     - The plan's memory clock fixes named two paths. Seeds 5 to 8 of the
+       same netlist had never been read, and seeds 5, 6 and 7 of the 2.0
+       netlist miss the memory clock outright (-0.13, -0.77 and -0.66 ns)
+       through paths that neither fix touches.
+     - medium
+     - Every memory path within 0.5 ns on seeds 1 to 8 is listed first, with
+       its cells, LUT levels and routing share (``tools/near_paths.py``),
+       and each cause is removed. The timing check fails the memory clock
+       below a floor of 0.5 ns, and ``make seeds SEEDS8=1
+       ALL_SEEDS_MUST_MEET=1`` routes eight seeds.
+     - ``runs/memory-paths-2.0.md`` lists 40 endpoints on seeds 4 to 7 of
+       the 2.0 netlist in six causes, all 83 to 95 % routing, and run J
+       there shows that holding the controller in its region moves the
+       misses to the units around it. The floor's self-tests pass. Open: the
+       cross-die memory paths are not yet register to register, and no seed
+       of a 2.1 design has been routed (README known issue 1).
+   * - 32
+     - Testbench sources change at the falling edge and Verilator has no pin
+       delays, so a falling-edge capture wired backwards passes every case
+       and misses hold by 3.3 ns on a receiver that launches at the rising
+       edge. A build parameter per edge leaves the falling-to-rising
+       transfer unrouted, and a 45 % duty cycle with 0.2 ns of jitter leaves
+       5.86 ns for it, not 6.73.
+     - medium
+     - Input DDR capture of each used video pin and a ``PORT_FORMAT`` bit,
+       taken at the field-1 start, that picks the sample, so one routed
+       design serves both receivers. The board requirements budget both,
+       with the duty cycle and jitter.
+     - Open: a timed Icarus bench of the port's input cells with both
+       receivers on both settings and a plant that inverts the choice, and
+       the routed I/O check of both receivers on every seed (README known
+       issue 7).
+   * - 33
+     - A lab player loops its sequence, so count 0 falls on an unknown
+       picture, and once the ring is full some pictures are missed and each
+       record after a gap takes the last analyzed picture as its reference.
+       A picture-for-picture compare then differs at the first record or
+       gap.
+     - medium
+     - ``compare`` places each record by its picture count and missed count,
+       takes the offset from the first record (reference not valid) against
+       the model's intra-only records, and runs the model on exactly the
+       analyzed list.
+     - ``tests/host/test_capture.py``
+       (``test_looping_source_with_a_late_lane_pauses_and_compares``): a
+       source looping from picture 3, its lane enabled late, pauses at count
+       21 and resumes, and ``compare`` gives a match on 23 records.
