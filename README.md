@@ -47,7 +47,7 @@ Other targets, outside CI:
 |---|---|
 | `make model` | both Murphi models of the ring protocol (installs `rumur` if missing) |
 | `make pnr SEED=n` | full-size place and route of one seed, with the timing, routed crossing and routed I/O checks |
-| `make seeds` | the committed seed (`SEED`, 1) and three others side by side, each under a limit of `PNR_LIMIT` minutes of nextpnr (90); passes when the committed seed and one other meet every check, and names the stage, time and last progress line of a seed that did not finish |
+| `make seeds` | the committed seed (`SEED`, 1) and three others side by side (seeds 1 to 8 with `SEEDS8=1`), each under a limit of `PNR_LIMIT` minutes of nextpnr (90); passes when the committed seed and one other meet every check (every seed with `ALL_SEEDS_MUST_MEET=1`), the memory clock by at least 0.5 ns, and names the stage, time and last progress line of a seed that did not finish |
 | `make ooc UNIT=name` | out-of-context timing of one unit (`SEED=n` for another seed) |
 | `make growth` | the growth check of the search units and matchers from an R1 and an R2 build (`tools/growth.py`, `runs/growth.md`) |
 | `make full` | the full-length runs at 1920 x 1080 (hours, see `runs/full-length.md`) |
@@ -59,6 +59,23 @@ Other targets, outside CI:
 `build/` holds every product and is never committed.
 
 ## Status
+
+### Release 2.1, in progress
+
+Main holds release 2.0's design (edade3c) and parts of release 2.1 that do
+not change it: the host program and its tests, the testbench's serve mode,
+the near-critical path listing with a memory clock floor, and the two
+full-size R2 cases. No 2.1 design has been synthesized or routed, so every
+routed figure below is still release 2.0's.
+
+| Item | State |
+|---|---|
+| Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
+| Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
+| Memory clock on eight seeds | open. `tools/near_paths.py` lists every memory path within 0.5 ns on seeds 1 to 8 of the 2.0 netlist: seeds 5, 6 and 7 miss the clock (122.96, 113.96 and 115.47 MHz) and seed 4 meets it by 0.15 ns, through six causes, all placement across the die (`runs/memory-paths-2.0.md`). Holding the controller in its region did not fix them (run J there). `flow/timing.py` now fails the memory clock below 0.5 ns of slack, and `make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes eight seeds |
+| Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95, each with the model's R1 and R2 records differing (`runs/full-length-r2.md`, known issues 4 and 22) |
+| Video capture at either edge, lane block defaults and `VERSION` 2.1, bridge delay as a cell parameter, bus counter | not in main |
+| Release run of 2.1 | not made |
 
 ### Release 2.0
 
@@ -135,18 +152,20 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **The memory clock's margin is small on some seeds.** In the release run
-   of 2.0 seed 4 meets it by 0.15 ns. The placer pulls the SDRAM
-   controller's slot B row register towards the arbiter, to (70, 74), far
-   from the row compare at (107, 21), and the path into `b_row_equal` has a
-   5.20 ns net and four LUTs. Seed 3 meets it by 0.88 ns and the committed
-   seed by 1.15 ns, through the Gray-to-binary decode of port 2's capture
-   FIFO write pointer, seven LUTs in series on the read side
-   (`runs/pnr-12.md`, run I, whose netlist the release run routed again).
-   In release 1.0 the committed seed met it by 0.33 ns through the same slot
-   B register (`runs/pnr-10.md`). Out of context every seed meets 167 MHz,
-   the lowest at 170.24 (run 65). The slot registers were not constrained
-   to the controller's region, and the decode chain was not shortened.
+1. **The memory clock is not met on every seed.** On the netlist of
+   release 2.0 seeds 5, 6 and 7 miss it (122.96, 113.96 and 115.47 MHz) and
+   seed 4 meets it by 0.15 ns, while seeds 1, 2, 3 and 8 keep more than
+   0.5 ns (`runs/memory-paths-2.0.md`). The 40 endpoints within 0.5 ns fall
+   into six causes: the SDRAM controller's slot B load enable and its row
+   compare, the arbiter's queue head enable, the write data fetch into the
+   capture staging RAM, `memory_alive` and port 2's capture FIFO pop. Each
+   is 83 to 95 % routing with at most four LUT levels, because the memory
+   domain spans the die from the video ports to the SDRAM pins. Holding the
+   controller in its region moved the misses to the units around it (run J
+   there). The release run of 2.0 routed only seeds 1 to 4, which all met.
+   The cross-die paths have not yet been made register to register, and
+   the timing check now fails the memory clock below 0.5 ns, so `make
+   seeds` on main fails on seed 4.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
