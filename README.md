@@ -165,7 +165,7 @@ a row names another commit and record.
    there). The release run of 2.0 routed only seeds 1 to 4, which all met.
    The cross-die paths have not yet been made register to register, and
    the timing check now fails the memory clock below 0.5 ns, so `make
-   seeds` on main fails on seed 4.
+   seeds` on main reports seed 4 as not met.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -354,3 +354,27 @@ a row names another commit and record.
 25. **The search unit testbench moves its random content by at most four
     field rows.** Field offsets 5 and 6 of R2 are reached there only by the
     frame-block corner case, and at the top level by the R2-only cases.
+26. **The host program's link handling has gaps.** It declares a stalled
+    link only after its third time-out, because one silent time-out looks
+    like a lost answer, so a stall ends the command after about three times
+    `--timeout-cycles`. After a lost answer to a memory or pixel reset
+    command the effect is read only from `LINK_STATUS` (no request dropped),
+    because no register tells such a reset from none on an idle device, and
+    under a doubled settings commit its effect check sees no single step and
+    sends the commit a third time. The `fifo_cycle` column of `capture` is
+    late by up to 2,000 cycles. `compare` assumes that a case with source
+    events played once from picture 0. The device transport was run only
+    without a bridge, and it sets libftdi1's read time-out by writing into
+    the start of its context structure.
+27. **The host tests trace an idle lane.** The acceptance suite's dumps are
+    of a lane that analyzes nothing, so only the cycle count changes and the
+    testbench predicts only that field. The testbench's own trace check
+    models the lane at the model's default range and the reset settings, so
+    its verdict on a traced R2-only or re-set picture is not reliable. The
+    simulated device cannot cut or abort a packet.
+28. **The serve mode follows the host's writes by their answers.** A port
+    enable answered within a few microseconds of a field-1 start can put
+    the testbench's record notes one picture off, and a fifo reset that
+    cuts a packet can misalign its fault counts and trace pairing until the
+    declared length has passed. Its faults count from the start of the
+    session and each fires once.
