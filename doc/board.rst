@@ -211,7 +211,8 @@ The host link uses the synchronous FIFO mode of an FT232H at 60 MHz on
 the I/O registers through a global buffer. ``D[7:0]``, ``RXF#``, ``TXE#``,
 ``RD#``, ``WR#`` and ``OE#`` are registered in their I/O cells on that clock,
 and the inputs ``D[7:0]``, ``RXF#`` and ``TXE#`` pass the input delay of the
-I/O cell first (``cell_io_in_delayed`` and ``cell_io_bidir_delayed``). The
+I/O cell first (``INPUT_DELAY_TAPS`` of 127 on ``cell_io_in`` and
+``cell_io_bidir``, which place no delay element at the default of 0). The
 budget of the host link section (Timing budget) rests on these figures, and
 the routed ones are those of the four seeds of ``make seeds`` at 9ddb4d7.
 

@@ -12,7 +12,5 @@ rtl/cells/board/cell_pll.sv
 rtl/cells/board/cell_io_in.sv
 rtl/cells/board/cell_io_out.sv
 rtl/cells/board/cell_io_bidir.sv
-rtl/cells/board/cell_io_in_delayed.sv
-rtl/cells/board/cell_io_bidir_delayed.sv
 rtl/cells/board/cell_io_clock_out.sv
 rtl/cells/board/cell_sad_column.sv

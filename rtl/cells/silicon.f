@@ -11,7 +11,5 @@ rtl/cells/silicon/cell_pll.sv
 rtl/cells/silicon/cell_io_in.sv
 rtl/cells/silicon/cell_io_out.sv
 rtl/cells/silicon/cell_io_bidir.sv
-rtl/cells/silicon/cell_io_in_delayed.sv
-rtl/cells/silicon/cell_io_bidir_delayed.sv
 rtl/cells/silicon/cell_io_clock_out.sv
 rtl/cells/silicon/cell_sad_column.sv

@@ -23,6 +23,12 @@ module paff_fifo_phy (
     localparam int SKID_DEPTH = 4;
     localparam int READ_BURST = 16;
 
+    // The inputs pass the input delay at its largest setting before the I/O
+    // register, because the clock from a PCLK pin reaches the register later
+    // than the data, and a source that changes 1 ns after its edge would
+    // break hold (host link section, Timing budget).
+    localparam int INPUT_DELAY_TAPS = 127;
+
     typedef enum logic [1:0] {
         MODE_IDLE,
         MODE_READ,
@@ -40,7 +46,7 @@ module paff_fifo_phy (
     logic [7:0] data_d;
     logic       drive_d;
 
-    cell_io_in_delayed #(.WIDTH(2)) flag_inputs (
+    cell_io_in #(.WIDTH(2), .INPUT_DELAY_TAPS(INPUT_DELAY_TAPS)) flag_inputs (
         .clk (clk),
         .pad ({usb_txe_n, usb_rxf_n}),
         .q   (flags_q)
@@ -55,7 +61,7 @@ module paff_fifo_phy (
         .pad ({usb_oe_n, usb_wr_n, usb_rd_n})
     );
 
-    cell_io_bidir_delayed #(.WIDTH(8)) data_pins (
+    cell_io_bidir #(.WIDTH(8), .INPUT_DELAY_TAPS(INPUT_DELAY_TAPS)) data_pins (
         .clk           (clk),
         .d             (data_d),
         .output_enable (drive_d),

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module bridge_inputs_tb;
+module bridge_inputs_tb #(
+    parameter int INPUT_DELAY_TAPS = 127
+);
 
     // The register clock lags the clock pin by the hold that the I/O register
     // needs without an input delay (3.0 ns, board requirements), so a pin that
@@ -41,13 +43,13 @@ module bridge_inputs_tb;
     logic [7:0] data_d = '0;
     logic       drive = 1'b0;
 
-    cell_io_in_delayed #(.WIDTH(2)) flag_inputs (
+    cell_io_in #(.WIDTH(2), .INPUT_DELAY_TAPS(INPUT_DELAY_TAPS)) flag_inputs (
         .clk (register_clk),
         .pad (flags),
         .q   (flags_q)
     );
 
-    cell_io_bidir_delayed #(.WIDTH(8)) data_pins (
+    cell_io_bidir #(.WIDTH(8), .INPUT_DELAY_TAPS(INPUT_DELAY_TAPS)) data_pins (
         .clk           (register_clk),
         .d             (data_d),
         .output_enable (drive),

@@ -49,10 +49,9 @@ else
         failed=1
     fi
 fi
-# the bridge inputs on the plain cells, without the input delay, take the early words one edge early
-sed 's/cell_io_in_delayed/cell_io_in/; s/cell_io_bidir_delayed/cell_io_bidir/' tests/cells/bridge_inputs_tb.sv \
-    > "$out/bridge_inputs_plant.sv"
-iverilog -g2012 -o "$out/bridge_inputs_plant.vvp" -c rtl/cells/board.f "$out/bridge_inputs_plant.sv" -s bridge_inputs_tb
+# the bridge inputs on cells without the input delay take the early words one edge early
+iverilog -g2012 -P bridge_inputs_tb.INPUT_DELAY_TAPS=0 -o "$out/bridge_inputs_plant.vvp" -c rtl/cells/board.f \
+    tests/cells/bridge_inputs_tb.sv -s bridge_inputs_tb
 vvp -n "$out/bridge_inputs_plant.vvp" > "$out/bridge_inputs_plant.log" 2>&1 || true
 if grep -q "^bridge inputs: 200 words, [1-9][0-9]* taken one edge early" "$out/bridge_inputs_plant.log" \
         && grep -q "^FAIL bridge_inputs_tb" "$out/bridge_inputs_plant.log"; then

@@ -107,13 +107,13 @@ expect fail carry-trim-no-chain python3 flow/carry_trim.py "$out/crossing_sync_s
 # input without its delay once, and figures spoiled in the routed delays
 for variant in registered plain undelayed; do
     pins='cell_io_out #(.WIDTH(2)) address_pins (.clk(memory_clk), .d(address), .pad(sdram_a));'
-    bridge_input=cell_io_in_delayed
+    bridge_taps=127
     [ $variant = plain ] && pins='always_ff @(posedge memory_clk) sdram_a <= ~address;'
-    [ $variant = undelayed ] && bridge_input=cell_io_in
-    sed "s/ADDRESS_PINS/$pins/; s/BRIDGE_INPUT_CELL/$bridge_input/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
+    [ $variant = undelayed ] && bridge_taps=0
+    sed "s/ADDRESS_PINS/$pins/; s/BRIDGE_INPUT_TAPS/$bridge_taps/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
     yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_io_in.sv \
-        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv rtl/cells/board/cell_io_in_delayed.sv \
-        rtl/cells/board/cell_io_bidir_delayed.sv $out/io_budget_$variant.sv --top io_budget;
+        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv rtl/cells/board/cell_io_bidir.sv \
+        $out/io_budget_$variant.sv --top io_budget;
         synth_ecp5 -nowidelut -top io_budget -json $out/io_budget_$variant.json"
     IO_DELAYS=$out/io_budget_$variant.delays.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$out/io_budget_$variant.json" --lpf tests/cases/checks/io_budget.lpf --placer static \

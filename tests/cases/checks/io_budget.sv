@@ -24,8 +24,8 @@ module io_budget (
 
     cell_io_clock_out #(.INVERT(1'b1)) clock_pin (.clk(memory_clk), .pad(sdram_clk));
     cell_io_in  dq_pin (.clk(memory_clk), .pad(sdram_dq), .q(dq));
-    BRIDGE_INPUT_CELL rxf_pin (.clk(usb_clkout), .pad(usb_rxf_n), .q(rxf));
-    cell_io_bidir_delayed data_pin (.clk(usb_clkout), .d(rxf), .output_enable(data), .q(data), .pad(usb_d));
+    cell_io_in #(.INPUT_DELAY_TAPS(BRIDGE_INPUT_TAPS)) rxf_pin (.clk(usb_clkout), .pad(usb_rxf_n), .q(rxf));
+    cell_io_bidir #(.INPUT_DELAY_TAPS(127)) data_pin (.clk(usb_clkout), .d(rxf), .output_enable(data), .q(data), .pad(usb_d));
     cell_io_out write_pin (.clk(usb_clkout), .d(rxf ^ data), .pad(usb_wr_n));
     cell_io_in #(.WIDTH(3)) video_pins (.clk(video0_pclk), .pad({video0_y, video0_de}), .q(video));
 
