@@ -18,16 +18,20 @@ STAGE = python3 flow/stage.py
 
 DESIGN_LISTS = rtl/design.f rtl/board.f rtl/silicon.f
 
-.PHONY: test docs checks cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
+.PHONY: test docs checks lane-range cells units unit-lane unit-lane-r1 growth tb-r1 unit-search unit-host unit-memory lint fourstate netlist-smoke coverage model-test cases tb-build tb synth pack pins faults model pnr seeds ooc full bitstream release clean
 
 # continuous integration, the longest targets first
-test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint cells units model-test cases pins faults
+test: synth tb-build tb tb-r1 pack unit-memory unit-lane unit-lane-r1 fourstate docs checks lint lane-range cells units model-test cases pins faults
 
 docs:
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst doc/pinplan.rst doc/board.rst doc/bringup.rst doc/signoff.rst doc/silicon.rst
 
 checks:
 	tests/checks/run.sh $(BUILD)/checks
+
+# the lane block and its units alone, with their defaults, against every lane of paff_top
+lane-range:
+	python3 tools/lane_range.py --out $(BUILD)/lane-range
 
 units: unit-lane unit-search unit-host unit-memory
 

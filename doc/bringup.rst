@@ -85,8 +85,8 @@ has its registers at ``0x0100 + 0x40 c``.
      - link, fifo and core clocks, and the PLL locked, because the core domain is out of reset
    * - 2
      - read ``VERSION`` (0x0001)
-     - 1, 0x00020002
-     - release 2, search range R2 (0x00020001 on an R1 build)
+     - 1, 0x00020102
+     - release 2.1, search range R2 (0x00020101 on an R1 build)
    * - 3
      - write ``SCRATCH`` (0x0004), then read it
      - 0 with the value, then 1 with the value
@@ -181,7 +181,7 @@ all three ports capturing it sees the following.
 =========================================  ======================  ===========================
 Reading                                    R2 (default)            R1 (``RANGE=R1``)
 =========================================  ======================  ===========================
-``VERSION``                                0x00020002              0x00020001
+``VERSION``                                0x00020102              0x00020101
 ``LANE_CYCLES``                            2,548,087 and up        1,764,727 and up
 Records of a backlogged lane               one every 50.96 ms      one every 35.3 to 36.5 ms
 Pictures a second a lane analyzes          19.6                    27 to 28

@@ -129,9 +129,10 @@ Global registers
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  =========================================================
 0x0000   ``ID``                  RO      0x50414646   ``PAFF`` in ASCII
-0x0001   ``VERSION``             RO      0x00020002   bits 16 to 31 release (2), bits 0 to 3 search range
-                                                      (2 for R2, 1 for a build with ``SEARCH_RELEASE`` = 1).
-                                                      Release 1.0 reads 0x00010000
+0x0001   ``VERSION``             RO      0x00020102   bits 16 to 31 major release (2), 8 to 15 minor release
+                                                      (1), 0 to 3 search range (2 for R2, 1 for a build with
+                                                      ``SEARCH_RELEASE`` = 1), other bits 0. Release 2.0
+                                                      read 0x00020002 and 1.0 read 0x00010000
 0x0002   ``RESET_COMMAND``       WO      0            bits 0 to 2 pixel0 to pixel2, 3 memory, 4 core, 5 fifo.
                                                       A write is taken by the host link receiver and does
                                                       not reach the register bus (see Domain resets)
@@ -157,8 +158,8 @@ offsets are in decimated columns and rows (specification, Block search).
 Build  ``VERSION``   Columns   Frame rows   Field rows per       Search cycles of a
                                             reference field      1920 x 1080 picture
 =====  ============  ========  ===========  ===================  ====================
-R2     0x00020002    -8 to +8  -12 to +12   -6 to +6             2,545,920
-R1     0x00020001    -8 to +8  -8 to +8     -4 to +4             1,762,560
+R2     0x00020102    -8 to +8  -12 to +12   -6 to +6             2,545,920
+R1     0x00020101    -8 to +8  -8 to +8     -4 to +4             1,762,560
 =====  ============  ========  ===========  ===================  ====================
 
 A picture takes a lane its search cycles and at least 2,167 more, so at

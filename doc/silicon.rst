@@ -51,9 +51,11 @@ and ``RANGE_FIELD_Y``), which ``paff_top`` sets from ``SEARCH_RELEASE``: 8, 12
 and 6 for R2, the default of release 2, and 8, 8 and 4 for R1. The lane
 block of release 2 is handed off with the R2 values, which the lane and
 search unit testbenches run by default (``RANGE=R1`` runs them at R1). The
-parameter defaults of ``paff_lane`` and ``paff_search`` are still R1's, so a
-flow that elaborates the lane block on its own must set ``RANGE_FRAME_Y`` to
-12 and ``RANGE_FIELD_Y`` to 6. The range changes no port, memory, clock or
+parameters of ``paff_lane``, ``paff_search``, ``paff_search_cost`` and
+``paff_reference_loader`` default to R2, so the lane block elaborated on its
+own with no parameter set is the R2 block, and ``make lane-range`` checks that
+it searches the same range as each lane of ``paff_top``. An R1 block needs
+``RANGE_FRAME_Y`` of 8 and ``RANGE_FIELD_Y`` of 4. The range changes no port, memory, clock or
 crossing of the block, only the step sequencer and the length of a region's
 search, the loader's row offsets, the row clamps and the offsets in the cost
 loop.

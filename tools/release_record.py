@@ -220,13 +220,15 @@ def version_step(step, build, release):
         step.values["range"] = f"R{synthesis[0]}"
     if log.need(version, "VERSION of the elaborated design"):
         value = version[0]
-        step.figures.append(("`VERSION`", f"0x{value:08X} (release {value >> 16}, range R{value & 0xF})"))
+        named = f"{value >> 16}.{(value >> 8) & 0xFF}"
+        step.figures.append(("`VERSION`", f"0x{value:08X} (release {named}, range R{value & 0xF})"))
         step.values["version"] = f"0x{value:08X}"
         if synthesis:
             step.check(value & 0xF == synthesis[0], f"VERSION 0x{value:08X} gives range R{value & 0xF}, "
                                                     f"the synthesis R{synthesis[0]}")
-        step.check(value >> 16 == int(release.split(".")[0]), f"VERSION 0x{value:08X} names release {value >> 16}, "
-                                                               f"not {release}")
+        major, _, minor = release.partition(".")
+        step.check((value >> 16, (value >> 8) & 0xFF) == (int(major), int(minor or 0)),
+                   f"VERSION 0x{value:08X} names release {named}, not {release}")
     step.excerpt += [line.group(0) for line in lines]
     if step.exit:
         step.problems += failure_lines(log, r"^version: no |: error: |error\(s\)")

@@ -1,5 +1,5 @@
 module paff_global_registers #(
-    parameter logic [31:0] VERSION = 32'h0001_0000
+    parameter logic [31:0] VERSION
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,5 +1,5 @@
 module paff_host #(
-    parameter logic [31:0] VERSION = 32'h0001_0000
+    parameter logic [31:0] VERSION
 ) (
     // each reset is also sampled as data by the other domain's synchronizer
     // verilator lint_off SYNCASYNCNET

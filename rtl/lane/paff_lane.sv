@@ -1,8 +1,8 @@
 module paff_lane #(
     parameter int CHANNEL = 0,
     parameter int RANGE_X = 8,
-    parameter int RANGE_FRAME_Y = 8,
-    parameter int RANGE_FIELD_Y = 4
+    parameter int RANGE_FRAME_Y = 12,
+    parameter int RANGE_FIELD_Y = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,5 +1,5 @@
 module paff_reference_loader #(
-    parameter int RANGE_FIELD_Y = 4
+    parameter int RANGE_FIELD_Y = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

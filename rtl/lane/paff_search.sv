@@ -1,7 +1,7 @@
 module paff_search #(
     parameter int RANGE_X = 8,
-    parameter int RANGE_FRAME_Y = 8,
-    parameter int RANGE_FIELD_Y = 4
+    parameter int RANGE_FRAME_Y = 12,
+    parameter int RANGE_FIELD_Y = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

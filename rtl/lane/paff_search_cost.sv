@@ -1,5 +1,5 @@
 module paff_search_cost #(
-    parameter int RANGE_FIELD_Y = 4
+    parameter int RANGE_FIELD_Y = 6
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -54,6 +54,11 @@ module paff_top #(
         $error("SEARCH_RELEASE must be 1 or 2");
     end
 
+    // release 2.1 and the range, R1 or R2
+    localparam logic [15:0] VERSION_MAJOR = 16'd2;
+    localparam logic [7:0]  VERSION_MINOR = 8'd1;
+    localparam logic [31:0] VERSION       = {VERSION_MAJOR, VERSION_MINOR, 4'd0, 4'(SEARCH_RELEASE)};
+
     // clocks and resets
     logic        memory_clk;
     logic        core_clk;
@@ -517,7 +522,7 @@ module paff_top #(
     );
 
     paff_host #(
-        .VERSION ({16'd2, 12'd0, 4'(SEARCH_RELEASE)})
+        .VERSION (VERSION)
     ) host (
         .core_clk               (core_clk),
         .core_rst_n             (host_core_rst_n),

@@ -214,7 +214,7 @@ release_record() {
         --out "$out/release-$1/record.md" --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
 }
 for variant in good filled differ no-log no-section bad-line failed-step failed-test unknown-figure no-results \
-    no-version other-range other-release; do
+    no-version other-range other-release other-minor; do
     rm -rf "$out/release-$variant"
     cp -r tests/cases/release "$out/release-$variant"
 done
@@ -284,8 +284,11 @@ expect fail release-record-other-range release_record other-range
 expect pass release-record-other-range-listed grep -q "VERSION 0x00020001 gives range R1, the synthesis R2" \
     "$out/release-other-range/record.md"
 expect fail release-record-other-release release_record other-release 3.0
-expect pass release-record-other-release-listed grep -q "VERSION 0x00020002 names release 2, not 3.0" \
+expect pass release-record-other-release-listed grep -q "VERSION 0x00020002 names release 2.0, not 3.0" \
     "$out/release-other-release/record.md"
+expect fail release-record-other-minor release_record other-minor 2.1
+expect pass release-record-other-minor-listed grep -q "VERSION 0x00020002 names release 2.0, not 2.1" \
+    "$out/release-other-minor/record.md"
 
 # release name from the changelog's newest heading or from the variable, and a committed record in the way
 release_name() {
@@ -406,6 +409,33 @@ expect fail logic-depth-cut logic_depth _cut 'stage\.parity'
 says logic-depth-cut "is not JSON"
 expect fail logic-depth-no-netlist logic_depth _missing 'stage\.parity'
 says logic-depth-no-netlist "cannot be read"
+
+# lane block defaults against the top level: the tree as it is, the 2.0 defaults, one sub-unit
+# default changed, and a design that no longer elaborates
+lane_range_copy() {
+    rm -rf "$out/lane_range_$1"
+    mkdir -p "$out/lane_range_$1"
+    cp -r rtl "$out/lane_range_$1/"
+}
+lane_range() {
+    python3 tools/lane_range.py --root "$out/lane_range_$1" --out "$out/lane_range_$1/out"
+}
+lane_range_copy good
+lane_range_copy release_2_0
+sed -i 's/^\(    parameter int RANGE_FRAME_Y = \)12/\18/; s/^\(    parameter int RANGE_FIELD_Y = \)6$/\14/' \
+    "$out"/lane_range_release_2_0/rtl/lane/*.sv
+lane_range_copy loader
+sed -i 's/^\(    parameter int RANGE_FIELD_Y = \)6$/\14/' "$out/lane_range_loader/rtl/lane/paff_reference_loader.sv"
+lane_range_copy renamed
+sed -i 's/^    parameter int RANGE_FIELD_Y = 6$/    parameter int FIELD_Y = 6/' "$out/lane_range_renamed/rtl/lane/paff_search_cost.sv"
+expect pass lane-range lane_range good
+says lane-range "paff_top has 3 instances of paff_lane"
+expect fail lane-range-release-2-0 lane_range release_2_0
+says lane-range-release-2-0 "paff_lane defaults to RANGE_X=8 RANGE_FRAME_Y=8 RANGE_FIELD_Y=4, but paff_top.channels[0].lane receives RANGE_X=8 RANGE_FRAME_Y=12 RANGE_FIELD_Y=6"
+expect fail lane-range-loader lane_range loader
+says lane-range-loader "paff_reference_loader defaults to RANGE_FIELD_Y=4, but paff_top.channels[2].lane.search.loader receives RANGE_FIELD_Y=6"
+expect fail lane-range-unelaborated lane_range renamed
+says lane-range-unelaborated "elaboration of paff_top failed"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

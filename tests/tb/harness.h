@@ -97,8 +97,8 @@ public:
         bench.run_for(4 * us);
         if (bench.read(ID) != 0x50414646) bench.fail("ID does not read PAFF");
         const uint32_t version = bench.read(VERSION);
-        if (version != (0x00020000u | SEARCH_RELEASE))
-            bench.fail(text("VERSION reads %08x, not release 2 with search range R%d", version, SEARCH_RELEASE));
+        if (version != (0x00020100u | SEARCH_RELEASE))
+            bench.fail(text("VERSION reads %08x, not release 2.1 with search range R%d", version, SEARCH_RELEASE));
         bench.write(SCRATCH, 0x5EC0DE01);
         if (bench.read(SCRATCH) != 0x5EC0DE01) bench.fail("SCRATCH does not hold its value");
 

@@ -538,7 +538,9 @@ module tb_host;
     end
 
     // device
-    paff_host device (
+    localparam logic [31:0] VERSION = 32'h0002_0102;
+
+    paff_host #(.VERSION(VERSION)) device (
         .core_clk               (core_clk),
         .core_rst_n             (core_rst_n),
         .fifo_clk               (fifo_clk),
@@ -589,7 +591,7 @@ module tb_host;
     task automatic test_basic_access();
         logic [31:0] data;
         expect_read(16'h0000, 32'h5041_4646);
-        expect_read(16'h0001, 32'h0001_0000);
+        expect_read(16'h0001, VERSION);
         expect_read(16'h0003, 32'h0000_0015);
         write_register(16'h0004, 32'hCAFE_F00D);
         expect_read(16'h0004, 32'hCAFE_F00D);
