@@ -178,8 +178,8 @@ subsystem.
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  =========================================================
 0x0008   ``BUS_CYCLES``          RO      0            memory cycles in the last completed window
-0x0009   ``BUS_DATA_CYCLES``     RO      0            data words that moved on the SDRAM bus in that window,
-                                                      read or written, masked words of a burst not counted
+0x0009   ``BUS_DATA_CYCLES``     RO      0            data words that moved on the SDRAM bus in that window
+                                                      with DQM low, read or written (see below)
 0x000A   ``BUS_WINDOW``          RW      0x00FFFFFF   window length in memory cycles. A write starts a new
                                                       window
 0x0300   ``DEBUG_ADDRESS``       RW      0            26:2 byte address of the SDRAM word
@@ -192,7 +192,14 @@ Address  Name                    Access  Reset        Fields
 
 The counters measure windows back to back in the memory domain, and at the end
 of each window both counts are copied together, so ``BUS_DATA_CYCLES`` divided
-by ``BUS_CYCLES`` is the bus efficiency of that window. A write to
+by ``BUS_CYCLES`` is the bus efficiency of that window. A word counts when it
+is on the data pins with DQM low: every written word that its burst does not
+mask, and every word of a read burst. A read burst always moves eight words,
+so the words before the first and after the last word of a request are counted
+although the controller drops them. The counter takes a written word a few
+memory cycles before the pins carry it and a read word a few cycles after, so
+a monitor at the SDRAM pins gives exactly ``BUS_DATA_CYCLES`` for a window
+whose two ends fall where the bus carries no data word. A write to
 ``BUS_WINDOW`` and the end of every memory reset start a new window of the
 length in ``BUS_WINDOW`` (0 acts as 1). A window that ends while the result of
 the previous one is still crossing to the core is dropped, which can happen

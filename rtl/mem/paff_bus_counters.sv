@@ -1,7 +1,7 @@
 module paff_bus_counters (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        bus_word,
+    input  logic [1:0]  bus_words,
 
     input  logic        window_valid,
     input  logic [31:0] window_length,
@@ -46,7 +46,7 @@ module paff_bus_counters (
                 // a window that ends while the last result is still crossing is dropped
                 if (!counts_valid) begin
                     counts_valid <= 1'b1;
-                    counts <= {cycles + 32'd1, data_cycles + 32'(bus_word)};
+                    counts <= {cycles + 32'd1, data_cycles + 32'(bus_words)};
                 end
                 cycles <= '0;
                 data_cycles <= '0;
@@ -54,7 +54,7 @@ module paff_bus_counters (
                 ending <= short_window;
             end else begin
                 cycles <= cycles + 32'd1;
-                data_cycles <= data_cycles + 32'(bus_word);
+                data_cycles <= data_cycles + 32'(bus_words);
                 remaining <= remaining - 33'd1;
                 ending <= remaining == 33'd1;
             end

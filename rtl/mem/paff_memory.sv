@@ -198,7 +198,7 @@ module paff_memory (
     logic [3:0]  read_tag;
     logic        read_last;
     logic [31:0] read_data;
-    logic        bus_word;
+    logic [1:0]  bus_words;
 
     logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
     logic [1:0]  phy_ba;
@@ -243,7 +243,7 @@ module paff_memory (
         .read_last      (read_last),
         .read_data      (read_data),
         .ready          (controller_ready),
-        .bus_word       (bus_word),
+        .bus_words      (bus_words),
         .drain          (drain),
         .drained        (memory_drained),
         .phy_cke        (phy_cke),
@@ -700,7 +700,7 @@ module paff_memory (
     paff_bus_counters bus_counters (
         .clk           (memory_clk),
         .rst_n         (counters_rst_n),
-        .bus_word      (bus_word),
+        .bus_words     (bus_words),
         .window_valid  (window_arrived),
         .window_length (window_seen),
         .counts_valid  (counts_valid),

@@ -37,7 +37,7 @@ module paff_sdram_controller #(
     output logic [31:0] read_data,
 
     output logic        ready,
-    output logic        bus_word,
+    output logic [1:0]  bus_words,
 
     // reset entry: close every bank, then report drained
     input  logic        drain,
@@ -805,7 +805,7 @@ module paff_sdram_controller #(
             capture_active <= 1'b0;
             capture_word <= '0;
             read_valid <= 1'b0;
-            bus_word <= 1'b0;
+            bus_words <= 2'd0;
         end else begin
             if (read_pipe_valid[READ_PIPE-1]) begin
                 capture_active <= 1'b1;
@@ -817,7 +817,11 @@ module paff_sdram_controller #(
             end
 
             read_valid <= capture_keep;
-            bus_word <= capture_keep || (arrive_active && arrive_keep);
+
+            // A read word is counted after the pins and a write word before them, so
+            // across a turnaround both can fall in one cycle and each counts. Every word
+            // of a read burst is on the pins with DQM low, the dropped ones too.
+            bus_words <= 2'(capture_active) + 2'(arrive_active && arrive_keep);
         end
 
     always_ff @(posedge clk) begin

@@ -158,7 +158,8 @@ public:
             ++steady;
             sum += share;
             lowest = std::min(lowest, share);
-            // the pins also count the masked and dropped words of a column command
+            // The tick windows are not the device's windows, so the two shares
+            // can differ a little. bus_counters compares one window exactly.
             if (share > window.pins + 0.001 || share < window.pins - 0.01)
                 bench.fail(text("bus window ending %.1f ms: BUS_DATA_CYCLES gives %.2f %%, the SDRAM pins %.2f %%",
                                 double(window.end) * 1e-9, 100 * share, 100 * window.pins));
@@ -230,7 +231,7 @@ private:
         if (++tick_count_ % TICKS_PER_WINDOW) return;
 
         // pins over the last window, then the register pair
-        const uint64_t words = bench.sdram.words_read + bench.sdram.words_written;
+        const uint64_t words = bench.sdram.data_words;
         const double pins = double(words - words_) / WINDOW_CYCLES;
         words_ = words;
         const Time end = bench.now;

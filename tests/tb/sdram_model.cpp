@@ -117,6 +117,10 @@ void SdramModel::step_burst(const SdramPins& pins) {
         memory_[k] = Word{value, generation_};
         banks_[burst_.bank].write_end = now_;
         ++words_written;
+        if ((pins.dqm & 0xF) == 0xF)
+            ++masked_writes;
+        else
+            ++data_words;
         if (on_word) on_word(true, burst_.row << 14 | burst_.bank << 12 | column << 2, value);
     } else {
         const uint32_t value = peek(burst_.bank, burst_.row, column);
@@ -342,4 +346,5 @@ void SdramModel::fall() {
     for (int byte = 0; byte < 4; ++byte)
         if (!(dqm >> byte & 1)) drive_mask_ |= 0xFFu << 8 * byte;
     drive_value_ = found->second;
+    if (drive_mask_) ++data_words;
 }

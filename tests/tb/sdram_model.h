@@ -76,6 +76,10 @@ public:
     uint64_t commands[8] = {};
     uint64_t words_read = 0;
     uint64_t words_written = 0;
+
+    // words on the data pins with DQM low, the definition of BUS_DATA_CYCLES
+    uint64_t data_words = 0;
+    uint64_t masked_writes = 0;
     uint64_t undriven_writes = 0;
     uint64_t refreshes = 0;
     uint64_t initializations = 0;

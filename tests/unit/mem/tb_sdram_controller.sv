@@ -40,7 +40,7 @@ module tb_sdram_controller;
     logic        read_last;
     logic [31:0] read_data;
     logic        ready;
-    logic        bus_word;
+    logic [1:0]  bus_words;
     logic        drain = 1'b0;
     logic        drained;
 
@@ -87,7 +87,7 @@ module tb_sdram_controller;
         .read_last      (read_last),
         .read_data      (read_data),
         .ready          (ready),
-        .bus_word       (bus_word),
+        .bus_words      (bus_words),
         .drain          (drain),
         .drained        (drained),
         .phy_cke        (phy_cke),
@@ -298,8 +298,7 @@ module tb_sdram_controller;
     always @(posedge clk)
         if (measuring) begin
             window_cycles++;
-            if (bus_word)
-                window_words++;
+            window_words += int'(bus_words);
         end
 
     task automatic run_phase(input string name, input int bursts, input bit short_mode);
