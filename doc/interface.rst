@@ -129,9 +129,10 @@ Global registers
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  =========================================================
 0x0000   ``ID``                  RO      0x50414646   ``PAFF`` in ASCII
-0x0001   ``VERSION``             RO      0x00020002   bits 16 to 31 release (2), bits 0 to 3 search range
-                                                      (2 for R2, 1 for a build with ``SEARCH_RELEASE`` = 1).
-                                                      Release 1.0 reads 0x00010000
+0x0001   ``VERSION``             RO      0x00020102   bits 16 to 31 major release (2), 8 to 15 minor release
+                                                      (1), 0 to 3 search range (2 for R2, 1 for a build with
+                                                      ``SEARCH_RELEASE`` = 1), other bits 0. Release 2.0
+                                                      read 0x00020002 and 1.0 read 0x00010000
 0x0002   ``RESET_COMMAND``       WO      0            bits 0 to 2 pixel0 to pixel2, 3 memory, 4 core, 5 fifo.
                                                       A write is taken by the host link receiver and does
                                                       not reach the register bus (see Domain resets)
@@ -157,8 +158,8 @@ offsets are in decimated columns and rows (specification, Block search).
 Build  ``VERSION``   Columns   Frame rows   Field rows per       Search cycles of a
                                             reference field      1920 x 1080 picture
 =====  ============  ========  ===========  ===================  ====================
-R2     0x00020002    -8 to +8  -12 to +12   -6 to +6             2,545,920
-R1     0x00020001    -8 to +8  -8 to +8     -4 to +4             1,762,560
+R2     0x00020102    -8 to +8  -12 to +12   -6 to +6             2,545,920
+R1     0x00020101    -8 to +8  -8 to +8     -4 to +4             1,762,560
 =====  ============  ========  ===========  ===================  ====================
 
 A picture takes a lane its search cycles and at least 2,167 more, so at
@@ -177,8 +178,8 @@ subsystem.
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  =========================================================
 0x0008   ``BUS_CYCLES``          RO      0            memory cycles in the last completed window
-0x0009   ``BUS_DATA_CYCLES``     RO      0            data words that moved on the SDRAM bus in that window,
-                                                      read or written, masked words of a burst not counted
+0x0009   ``BUS_DATA_CYCLES``     RO      0            data words that moved on the SDRAM bus in that window
+                                                      with DQM low, read or written (see below)
 0x000A   ``BUS_WINDOW``          RW      0x00FFFFFF   window length in memory cycles. A write starts a new
                                                       window
 0x0300   ``DEBUG_ADDRESS``       RW      0            26:2 byte address of the SDRAM word
@@ -191,7 +192,14 @@ Address  Name                    Access  Reset        Fields
 
 The counters measure windows back to back in the memory domain, and at the end
 of each window both counts are copied together, so ``BUS_DATA_CYCLES`` divided
-by ``BUS_CYCLES`` is the bus efficiency of that window. A write to
+by ``BUS_CYCLES`` is the bus efficiency of that window. A word counts when it
+is on the data pins with DQM low: every written word that its burst does not
+mask, and every word of a read burst. A read burst always moves eight words,
+so the words before the first and after the last word of a request are counted
+although the controller drops them. The counter takes a written word a few
+memory cycles before the pins carry it and a read word a few cycles after, so
+a monitor at the SDRAM pins gives exactly ``BUS_DATA_CYCLES`` for a window
+whose two ends fall where the bus carries no data word. A write to
 ``BUS_WINDOW`` and the end of every memory reset start a new window of the
 length in ``BUS_WINDOW`` (0 acts as 1). A window that ends while the result of
 the previous one is still crossing to the core is dropped, which can happen

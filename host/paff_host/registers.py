@@ -51,7 +51,7 @@ def _fields(*items):
 # global, memory, trace and host link registers, as in the interface document
 _GLOBAL = (
     Register(0x0000, "ID", "RO", 0x50414646),
-    Register(0x0001, "VERSION", "RO", 0x00020002, _fields(("range", 0, 4), ("minor", 8, 8), ("major", 16, 16))),
+    Register(0x0001, "VERSION", "RO", 0x00020102, _fields(("range", 0, 4), ("minor", 8, 8), ("major", 16, 16))),
     Register(0x0002, "RESET_COMMAND", "WO", 0,
              _fields(("pixel0", 0, 1), ("pixel1", 1, 1), ("pixel2", 2, 1), ("memory", 3, 1), ("core", 4, 1),
                      ("fifo", 5, 1)),
