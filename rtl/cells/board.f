@@ -10,6 +10,7 @@ rtl/cells/board/cell_clock_gate.sv
 rtl/cells/board/cell_clock_divider.sv
 rtl/cells/board/cell_pll.sv
 rtl/cells/board/cell_io_in.sv
+rtl/cells/board/cell_io_in_ddr.sv
 rtl/cells/board/cell_io_out.sv
 rtl/cells/board/cell_io_bidir.sv
 rtl/cells/board/cell_io_in_delayed.sv

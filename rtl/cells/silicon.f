@@ -9,6 +9,7 @@ rtl/cells/silicon/cell_clock_gate.sv
 rtl/cells/silicon/cell_clock_divider.sv
 rtl/cells/silicon/cell_pll.sv
 rtl/cells/silicon/cell_io_in.sv
+rtl/cells/silicon/cell_io_in_ddr.sv
 rtl/cells/silicon/cell_io_out.sv
 rtl/cells/silicon/cell_io_bidir.sv
 rtl/cells/silicon/cell_io_in_delayed.sv

@@ -16,6 +16,7 @@ module paff_channel_registers #(
 
     // port and ring
     output logic        port_enable,
+    output logic        port_edge,
     output logic [10:0] port_width,
     output logic [10:0] port_field_lines,
     output logic [4:0]  ring_resume,
@@ -90,6 +91,7 @@ module paff_channel_registers #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_enable <= 1'b0;
+            port_edge <= 1'b0;
             port_width <= 11'd1920;
             port_field_lines <= 11'd540;
             ring_resume <= 5'd2;
@@ -109,6 +111,7 @@ module paff_channel_registers #(
                 PORT_FORMAT: begin
                     port_width <= bus_write_data[10:0];
                     port_field_lines <= bus_write_data[26:16];
+                    port_edge <= bus_write_data[31];
                 end
                 // the ring takes 1 to 21, so other values are stored as the nearest limit
                 RING_RESUME:
@@ -153,7 +156,7 @@ module paff_channel_registers #(
                 else if (!bus_write) begin
                     case (offset)
                         PORT_CONTROL: bus_read_data <= {31'd0, port_enable};
-                        PORT_FORMAT: bus_read_data <= {5'd0, port_field_lines, 5'd0, port_width};
+                        PORT_FORMAT: bus_read_data <= {port_edge, 4'd0, port_field_lines, 5'd0, port_width};
                         RING_RESUME: bus_read_data <= {27'd0, ring_resume};
                         PORT_STATUS: bus_read_data <= {28'd0, port_status};
                         PICTURE_COUNT: bus_read_data <= port_picture_count;

@@ -20,6 +20,7 @@ module paff_video_port (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        port_enable,
+    input  logic        port_edge,
     input  logic [10:0] port_width,
     input  logic [10:0] port_field_lines,
     output logic        port_locked,
@@ -37,36 +38,41 @@ module paff_video_port (
 
     localparam int POSITION_WIDTH = 13;
 
-    // input registers in the I/O cells
-    logic       hsync_pin;
-    logic       vsync_pin;
-    logic       de_pin;
+    // input cells
+    // Each used pin is sampled at both PCLK edges, and both samples reach the
+    // fabric at the rising edge after the falling one. Chroma and the two low
+    // luma bits keep plain input registers, which synthesis removes unloaded.
+    logic [10:0] rise_pins;
+    logic [10:0] fall_pins;
 
-    // chroma and the two low luma bits are registered with the rest and dropped
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [9:0] y_pin;
-    logic [9:0] c_pin;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    cell_io_in #(.WIDTH(23)) pins (
-        .clk (pixel_clk),
-        .pad ({pad_c, pad_y, pad_de, pad_vsync, pad_hsync}),
-        .q   ({c_pin, y_pin, de_pin, vsync_pin, hsync_pin})
+    cell_io_in_ddr #(.WIDTH(11)) pins (
+        .clk    (pixel_clk),
+        .pad    ({pad_y[9:2], pad_de, pad_vsync, pad_hsync}),
+        .q_rise (rise_pins),
+        .q_fall (fall_pins)
     );
 
-    // a second stage in the fabric, so that each pad register drives one load
-    // and the long route from the pin edge has a cycle of its own
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] unused_pins;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cell_io_in #(.WIDTH(12)) unused_inputs (
+        .clk (pixel_clk),
+        .pad ({pad_c, pad_y[1:0]}),
+        .q   (unused_pins)
+    );
+
+    // sample of the capture edge, in a second stage in the fabric, so that each
+    // pad register drives one load and the long route from the pin edge has a
+    // cycle of its own
+    logic       active_edge;
     logic       hsync_in;
     logic       vsync_in;
     logic       de_in;
     logic [7:0] luma_in;
 
-    always_ff @(posedge pixel_clk) begin
-        hsync_in <= hsync_pin;
-        vsync_in <= vsync_pin;
-        de_in    <= de_pin;
-        luma_in  <= y_pin[9:2];
-    end
+    always_ff @(posedge pixel_clk)
+        {luma_in, de_in, vsync_in, hsync_in} <= active_edge ? fall_pins : rise_pins;
 
     // edges
     logic       hsync_last;
@@ -163,7 +169,8 @@ module paff_video_port (
 
     // settings from the core, taken at a field-1 start
     logic        settings_valid;
-    logic [22:0] settings_data;
+    logic [23:0] settings_data;
+    logic        pending_edge;
     logic        pending_enable;
     logic [10:0] pending_width;
     logic [10:0] pending_lines;
@@ -172,11 +179,12 @@ module paff_video_port (
 
     always_ff @(posedge pixel_clk or negedge pixel_rst_n)
         if (!pixel_rst_n) begin
+            pending_edge   <= 1'b0;
             pending_enable <= 1'b0;
             pending_width  <= 11'd1920;
             pending_lines  <= 11'd540;
         end else if (settings_valid) begin
-            {pending_enable, pending_width, pending_lines} <= settings_data;
+            {pending_edge, pending_enable, pending_width, pending_lines} <= settings_data;
         end
 
     // abort request from the memory-domain clock monitor
@@ -386,6 +394,16 @@ module paff_video_port (
             end
         end
 
+    // A change of capture edge skips or repeats half a cycle of the pins, so it
+    // is taken at a field-1 edge, in the blanking ahead of the first active
+    // line. A hunting port takes it at once, because it opens no picture and
+    // the other edge's samples may not decode the syncs it is hunting for.
+    always_ff @(posedge pixel_clk or negedge pixel_rst_n)
+        if (!pixel_rst_n)
+            active_edge <= 1'b0;
+        else if (field1_edge || state == HUNT)
+            active_edge <= pending_edge;
+
     // capture fifo, 1,024 words, and the crossings' unused outputs
     /* verilator lint_off UNUSEDSIGNAL */
     logic [10:0] fifo_write_level;
@@ -455,12 +473,12 @@ module paff_video_port (
     );
 
     // settings, resent whenever the crossing is free
-    cell_handshake #(.WIDTH(23)) settings_crossing (
+    cell_handshake #(.WIDTH(24)) settings_crossing (
         .source_clk   (core_clk),
         .source_rst_n (core_rst_n),
         .source_valid (1'b1),
         .source_ready (settings_ready),
-        .source_data  ({port_enable, port_width, port_field_lines}),
+        .source_data  ({port_edge, port_enable, port_width, port_field_lines}),
         .dest_clk     (pixel_clk),
         .dest_rst_n   (pixel_rst_n),
         .dest_valid   (settings_valid),

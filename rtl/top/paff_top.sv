@@ -133,6 +133,7 @@ module paff_top #(
     logic [2:0]        capture_read_empty;
 
     logic [2:0]        port_enable;
+    logic [2:0]        port_edge;
     logic [2:0][10:0]  port_width;
     logic [2:0][10:0]  port_field_lines;
     logic [2:0]        port_locked;
@@ -323,6 +324,7 @@ module paff_top #(
             .core_clk            (core_clk),
             .core_rst_n          (port_core_rst_n),
             .port_enable         (port_enable[channel]),
+            .port_edge           (port_edge[channel]),
             .port_width          (port_width[channel]),
             .port_field_lines    (port_field_lines[channel]),
             .port_locked         (port_locked[channel]),
@@ -353,6 +355,7 @@ module paff_top #(
             .bus_read_data        (channel_bus_read_data[channel]),
             .bus_error            (channel_bus_error[channel]),
             .port_enable          (port_enable[channel]),
+            .port_edge            (port_edge[channel]),
             .port_width           (port_width[channel]),
             .port_field_lines     (port_field_lines[channel]),
             .ring_resume          (ring_resume[channel]),

@@ -72,6 +72,7 @@ module port_tb;
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_n),
         .port_enable         (port_enable),
+        .port_edge           (1'b0),
         .port_width          (11'(WIDTH)),
         .port_field_lines    (11'(FIELD_LINES)),
         .port_locked         (port_locked),

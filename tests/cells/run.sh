@@ -33,6 +33,8 @@ run port_tb board
 run sad_column_tb silicon
 run sad_column_tb board
 run bridge_inputs_tb board
+run port_edge_tb silicon
+run port_edge_tb board
 # the clock monitor's comparison of its stop flag catches a flag decided one count early
 sed 's/(LIMIT - 1)/(LIMIT - 2)/' rtl/top/paff_clock_monitor.sv > "$out/monitor_plant.sv"
 if cmp -s rtl/top/paff_clock_monitor.sv "$out/monitor_plant.sv"; then
@@ -61,5 +63,33 @@ else
     echo "FAIL bridge inputs plant not caught (see $out/bridge_inputs_plant.log)"
     failed=1
 fi
+# a port that takes the other edge's sample, and a board cell with its two samples swapped, each
+# capture inside the changing window on the settings that match their receivers
+plant_edge() {
+    name=$1 source=$2 pattern=$3
+    sed "$pattern" "$source" > "$out/port_edge_$name.sv"
+    if cmp -s "$source" "$out/port_edge_$name.sv"; then
+        echo "FAIL port edge $name plant (the pattern changed nothing)"
+        failed=1
+        return
+    fi
+    if [ "$source" = rtl/port/paff_video_port.sv ]; then
+        files="-c rtl/cells/board.f $out/port_edge_$name.sv"
+    else
+        files="$(grep -v cell_io_in_ddr rtl/cells/board.f | tr '\n' ' ') $out/port_edge_$name.sv rtl/port/paff_video_port.sv"
+    fi
+    iverilog -g2012 -o "$out/port_edge_$name.vvp" $files tests/cells/port_edge_tb.sv -s port_edge_tb
+    vvp -n "$out/port_edge_$name.vvp" > "$out/port_edge_$name.log" 2>&1 || true
+    if grep -q "^port edge: falling-launch receiver, EDGE 0, [0-9]* samples, [1-9]" "$out/port_edge_$name.log" \
+            && grep -q "^port edge: rising-launch receiver, EDGE 1, [0-9]* samples, [1-9]" "$out/port_edge_$name.log" \
+            && grep -q "^FAIL port_edge_tb" "$out/port_edge_$name.log"; then
+        echo "PASS port edge $name plant caught"
+    else
+        echo "FAIL port edge $name plant not caught (see $out/port_edge_$name.log)"
+        failed=1
+    fi
+}
+plant_edge inverted rtl/port/paff_video_port.sv 's/active_edge ? fall_pins : rise_pins/active_edge ? rise_pins : fall_pins/'
+plant_edge swapped rtl/cells/board/cell_io_in_ddr.sv 's/(q_rise\[i\])/(q_fall_swapped[i])/; s/(q_fall\[i\])/(q_rise[i])/; s/q_fall_swapped/q_fall/'
 sh tests/cells/sad_column_netlist.sh "$out/sad_column_netlist" || failed=1
 exit $failed

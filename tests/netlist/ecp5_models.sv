@@ -214,6 +214,45 @@ module ODDRX1F (
 
 endmodule
 
+// D is sampled at both edges of SCLK, and the next rising edge moves the
+// rising sample to Q0 and the falling sample to Q1
+module IDDRX1F (
+    input  D,
+    input  SCLK,
+    input  RST,
+    output Q0,
+    output Q1
+);
+
+    parameter GSR = "ENABLED";
+
+    reg rise_sample = 1'b0;
+    reg fall_sample = 1'b0;
+    reg rise_out = 1'b0;
+    reg fall_out = 1'b0;
+
+    always @(posedge SCLK or posedge RST)
+        if (RST) begin
+            rise_sample <= 1'b0;
+            rise_out    <= 1'b0;
+            fall_out    <= 1'b0;
+        end else begin
+            rise_sample <= D;
+            rise_out    <= rise_sample;
+            fall_out    <= fall_sample;
+        end
+
+    always @(negedge SCLK or posedge RST)
+        if (RST)
+            fall_sample <= 1'b0;
+        else
+            fall_sample <= D;
+
+    assign Q0 = rise_out;
+    assign Q1 = fall_out;
+
+endmodule
+
 // The library model tests T against z, which Verilator cannot lower to a
 // pin enable, so the pad is modeled here without that test.
 module TRELLIS_IO (

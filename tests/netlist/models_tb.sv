@@ -169,6 +169,40 @@ module models_tb;
         end
     end
 
+    // input ddr cell: each rising edge shows the pin of the rising edge before and of the falling edge between
+    logic ddr_pin = 1'b0;
+    logic ddr_rise;
+    logic ddr_fall;
+    logic rise_before = 1'b0;
+    logic fall_before = 1'b0;
+    logic rise_expected;
+    logic fall_expected;
+    int   ddr_edges = 0;
+
+    IDDRX1F input_ddr (.D (ddr_pin), .SCLK (clk), .RST (1'b0), .Q0 (ddr_rise), .Q1 (ddr_fall));
+
+    always @(clk) begin
+        #2;
+        ddr_pin = 1'($urandom);
+    end
+
+    always @(posedge clk) begin
+        rise_expected = rise_before;
+        fall_expected = fall_before;
+        rise_before = ddr_pin;
+        ddr_edges++;
+        #1;
+        if (ddr_edges > 2 && (ddr_rise !== rise_expected || ddr_fall !== fall_expected)) begin
+            if (errors < 10)
+                $display("models_tb: FAIL IDDRX1F gave %b%b, expected %b%b", ddr_rise, ddr_fall, rise_expected,
+                         fall_expected);
+            errors++;
+        end
+    end
+
+    always @(negedge clk)
+        fall_before = ddr_pin;
+
     initial begin
         signed_a = 1'b0;
         signed_b = 1'b0;

@@ -24,6 +24,10 @@ module ODDRX1F #(parameter GSR = "ENABLED") (input SCLK, RST, D0, D1, output Q);
 endmodule
 
 (* blackbox *)
+module IDDRX1F #(parameter GSR = "ENABLED") (input D, SCLK, RST, output Q0, Q1);
+endmodule
+
+(* blackbox *)
 module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (input A, output Z);
 endmodule
 
@@ -165,6 +169,44 @@ module DELAYG #(
 `else
     assign #(DEL_VALUE * 0.025) Z = A;
 `endif
+
+endmodule
+// Input DDR cell for simulation, after the vendor's simulation library: D is
+// sampled at each rising and each falling edge of SCLK, and the next rising
+// edge moves both samples to Q0 (rising) and Q1 (falling). Yosys installs a
+// black box of this primitive only.
+// The global set and reset is not modelled.
+module IDDRX1F #(
+    /* verilator lint_off UNUSEDPARAM */
+    parameter string GSR = "ENABLED"
+    /* verilator lint_on UNUSEDPARAM */
+) (
+    input  logic D,
+    input  logic SCLK,
+    input  logic RST,
+    output logic Q0,
+    output logic Q1
+);
+
+    logic rise_sample;
+    logic fall_sample;
+
+    always_ff @(posedge SCLK or posedge RST)
+        if (RST) begin
+            rise_sample <= 1'b0;
+            Q0          <= 1'b0;
+            Q1          <= 1'b0;
+        end else begin
+            rise_sample <= D;
+            Q0          <= rise_sample;
+            Q1          <= fall_sample;
+        end
+
+    always_ff @(negedge SCLK or posedge RST)
+        if (RST)
+            fall_sample <= 1'b0;
+        else
+            fall_sample <= D;
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -17,6 +17,7 @@ module tb_channel_registers;
     logic        bus_error;
 
     logic        port_enable;
+    logic        port_edge;
     logic [10:0] port_width;
     logic [10:0] port_field_lines;
     logic [4:0]  ring_resume;
@@ -45,6 +46,7 @@ module tb_channel_registers;
         .bus_read_data(bus_read_data),
         .bus_error(bus_error),
         .port_enable(port_enable),
+        .port_edge(port_edge),
         .port_width(port_width),
         .port_field_lines(port_field_lines),
         .ring_resume(ring_resume),
@@ -138,6 +140,7 @@ module tb_channel_registers;
         // reset values
         read_expect("PORT_CONTROL", BLOCK + 16'h00, 32'h0);
         read_expect("PORT_FORMAT", BLOCK + 16'h01, 32'h021C0780);
+        expect_equal("port edge after reset", {31'd0, port_edge}, 32'd0);
         read_expect("RING_RESUME", BLOCK + 16'h02, 32'd2);
         read_expect("H_TAPS", BLOCK + 16'h08, 32'h08181808);
         read_expect("V_TAPS", BLOCK + 16'h09, 32'h08181808);
@@ -163,9 +166,13 @@ module tb_channel_registers;
         write_register(BLOCK + 16'h01, 32'hFFFF0100 | 32'h00200000);
         expect_equal("port enable", {31'd0, port_enable}, 32'd1);
         read_expect("PORT_CONTROL written", BLOCK + 16'h00, 32'h1);
-        read_expect("PORT_FORMAT written", BLOCK + 16'h01, 32'h07FF0100);
+        read_expect("PORT_FORMAT written", BLOCK + 16'h01, 32'h87FF0100);
         expect_equal("port width", {21'd0, port_width}, 32'h100);
         expect_equal("port lines", {21'd0, port_field_lines}, 32'h7FF);
+        expect_equal("port edge", {31'd0, port_edge}, 32'd1);
+        write_register(BLOCK + 16'h01, 32'h7FFF0100);
+        read_expect("PORT_FORMAT edge cleared", BLOCK + 16'h01, 32'h07FF0100);
+        expect_equal("port edge cleared", {31'd0, port_edge}, 32'd0);
         write_register(BLOCK + 16'h02, 32'd0);
         expect_equal("resume 0 stored as 1", {27'd0, ring_resume}, 32'd1);
         write_register(BLOCK + 16'h02, 32'd30);
