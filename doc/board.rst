@@ -101,16 +101,22 @@ Video receivers
 Each port takes ``PCLK``, ``HSYNC``, ``VSYNC``, ``DE``, ``Y[9:0]`` and
 ``C[9:0]`` at LVCMOS18, 24 pins, with the pixel clock on a PCLK input. The
 clock pin drives a global buffer, and the primary clock network takes the
-clock to the input registers in the I/O cells of the sync, ``DE`` and upper
-eight luma pins, which have no input delay. Every pin is sampled at the rising
-edge of its own port clock. The chroma pins and the two low luma pins are not
-read by the design, so synthesis removes their registers and they have no
-load. A receiver may stop and restart its clock at any time.
+clock to the input DDR cells (``IDDRX1F``) in the I/O cells of the sync,
+``DE`` and upper eight luma pins, which have no input delay. Each of these
+pins is sampled at both edges of its own port clock. The cell moves the
+sample of each rising edge and that of the falling edge after it to the next
+rising edge, so both enter the fabric together, and ``EDGE`` of
+``PORT_FORMAT`` picks one of them (interface document, Registers). The chroma
+pins and the two low luma pins are not read by the design, so synthesis
+removes their registers and they have no load. A receiver may stop and
+restart its clock at any time.
 
-The design supports a receiver that changes its outputs at the falling edge of
-``PCLK``, as the top-level testbench does. The budget rests on the figures
-below, and "routed" marks what ``tools/io_budget.py`` reads from every seed
-that routes.
+The design supports a receiver that changes its outputs at the falling edge
+of ``PCLK``, as the top-level testbench does, with ``EDGE`` 0 (the reset value,
+the rising-edge sample), and one that changes them at the rising edge, with
+``EDGE`` 1 (the falling-edge sample). The budget rests on the figures below,
+and "routed" marks what ``tools/io_budget.py`` reads from every seed that
+routes.
 
 ==================================================  ===============  ========
 Figure                                              Value            Source
@@ -120,17 +126,41 @@ pixel clock duty cycle                              45 to 55 %       assumed
 pixel clock jitter, period and half period          0.2 ns           assumed
 receiver output delay after its launch edge         0 to 2.5 ns      assumed
 difference of the clock and data traces             0.3 ns           assumed
-input register setup and hold to the clock pin      0.5 and 3.0 ns   assumed
-sync, ``DE`` and luma pins in their I/O registers   11 a port        routed
+input setup and hold to the clock pin, either edge  0.5 and 3.0 ns   assumed
+least pulse width of either clock phase, IDDRX1F    2.0 ns           database
+sync, ``DE`` and luma pins in input DDR cells       11 a port        routed
 chroma and low luma pins without a load             12 a port        routed
 ==================================================  ===============  ========
 
-A receiver that launches at the falling edge changes its outputs at least one
-phase (6.06 ns at 45 %) before and after each capture edge. Setup is then
+The pulse width is the speed grade 7 figure of the Trellis timing database
+(``IOLOGIC`` in mode ``IDDRX1F``), which ``tools/io_budget.py`` reads where
+``ecppack`` is installed.
+
+With the matching setting the capture edge lies one phase after the launch
+edge and one phase before the next launch, and the shorter phase is
+``0.45 * 13.47 = 6.06`` ns for either edge. Setup is then
 ``6.06 - 2.5 - 0.3 - 0.2 - 0.5 = 2.56`` ns and hold
-``6.06 + 0 - 0.3 - 0.2 - 3.0 = 2.56`` ns. The routed figures follow, the same on
-every seed of ``make seeds`` at 9ddb4d7 (run I of ``runs/pnr-12.md``), with the margins after the routed skew between the registers
-of a port, which is 0 ns on each.
+``6.06 + 0 - 0.3 - 0.2 - 3.0 = 2.56`` ns, the same for both receivers. With the
+other setting a receiver changes its outputs 0 to 2.5 ns after the capture
+edge, against the 3.0 ns that the cell must hold, a margin of -3.3 ns, so
+``EDGE`` must match the receiver.
+
+The falling-edge sample moves to the rising-edge register inside the cell
+during the low phase. At 55 % duty the low phase lasts only
+``0.45 * 13.47 = 6.06`` ns, and 0.2 ns of half-period jitter leave 5.86 ns
+for this transfer, not the 6.73 ns of half a nominal period. The timing
+database has no arc for the transfer, only the least pulse width of each
+clock phase, so the hand-off needs a low phase of at least 2.0 ns and has
+3.86 ns to spare. From the cell on, both samples take a full period to the
+fabric register that picks one of them.
+
+The routed figures below are those of release 2.0, the same on every seed of
+``make seeds`` at 9ddb4d7 (run I of ``runs/pnr-12.md``), with the pins in
+input registers (``IFS1P3DX``) on the same clock network and in the same I/O
+cells. The margins are taken after the routed skew between the registers of
+a port, which is 0 ns on each. The design with the DDR cells has been
+synthesized and packed (``runs/edge-capture.md``) but not yet routed at full
+size, so its routed figures come with the next ``make seeds``.
 
 ====  =============  ===================  ===============  =======  =======
 Port  Pin to buffer  Buffer to registers  Pin to register  Setup    Hold
@@ -142,15 +172,15 @@ Port  Pin to buffer  Buffer to registers  Pin to register  Setup    Hold
 
 nextpnr gives the global network a fixed delay and no skew, so the clock
 insertion of the device is covered only by the assumed setup and hold of the
-input register.
+input cell.
 
-A receiver that launches at the rising edge changes its outputs 0 to 2.5 ns
-after the capture edge, against the 3.0 ns that the register must hold, a
-margin of -3.3 ns, so the design does not support it. Such a receiver must be
-set to launch at the falling edge (an inverted output clock, where the part
-offers one), or the board must invert ``PCLK`` between the receiver and the
-FPGA pin. The inverter's delay then adds to setup and takes from hold, so it
-must stay below the 2.56 ns of hold margin.
+The cell testbench ``port_edge_tb`` runs the port with its input cells 3.0 ns
+behind the clock pin at 45 % duty, and the receiver's pins start to change at
+its launch edge and settle 2.5 ns later. A pin that changed within 3.5 ns
+before a register edge reaches the register as unknown. On both cell variants
+each receiver is taken word for word on its own setting and inside the
+changing window on the other, and the bench fails on a port that picks the
+other sample and on a cell whose two samples are swapped.
 
 SDRAM
 -----

@@ -52,17 +52,23 @@ Every video, SDRAM and bridge pin that the design reads or drives passes
 through a register in its I/O cell, so the device samples and drives these
 pins only at rising edges of the clock of their interface.
 
-Each sync, ``DE`` and upper luma pin is sampled at the rising edge of the
-clock of its own port (``videoN_pclk``). The level then passes a second
-register in the fabric, which gives the route from the pin a cycle of its own,
-and a register of decoded sync and ``DE`` edges, so the picture tracking of
-the port acts on it at the third rising edge after the one that sampled it.
-The chroma and the two low luma bits are not used, and their pins have no
-load. A pixel clock can drift, stop and start again at any time. The receiver
-must change its outputs at the falling edge of its pixel clock. The budget of
-the board requirements (Video receivers) then leaves 2.56 ns of setup and of
-hold margin on every port. A receiver that changes them at the rising edge
-breaks hold and needs its clock inverted on the board.
+Each sync, ``DE`` and upper luma pin is sampled at both edges of the clock of
+its own port (``videoN_pclk``) in an input DDR cell, which hands the sample of
+each rising edge and that of the falling edge after it to the next rising
+edge. ``EDGE`` of ``PORT_FORMAT`` picks one of the two: 0 the rising-edge
+sample, for a receiver that changes its outputs at the falling edge of its
+pixel clock, and 1 the falling-edge sample, for a receiver that changes them
+at the rising edge. The level then passes a register in the fabric, which
+gives the route from the pin a cycle of its own, and a register of decoded
+sync and ``DE`` edges, so the picture tracking of the port acts on it at the
+fourth rising edge after the rising edge that sampled it, or after the rising
+edge before the falling edge that sampled it. A change of ``EDGE`` at a
+field-1 start skips or repeats half a cycle of the pins, in the blanking
+before the first active line. The chroma and the two low luma bits are not
+used, and their pins have no load. A pixel clock can drift, stop and start
+again at any time. On its own setting either receiver has 2.56 ns of setup
+and of hold margin on every port (board requirements, Video receivers). On
+the other setting it breaks hold.
 
 Every SDRAM output, the output enable of each DQ pin and each DQ input are
 registered at the rising edge of the 125 MHz memory clock. The memory clock
@@ -213,7 +219,9 @@ Offset  Name                    Access  Reset        Fields
 ======  ======================  ======  ===========  =========================================================
 0x00    ``PORT_CONTROL``        RW      0            0 port enable, taken at the port's next field-1 start
 0x01    ``PORT_FORMAT``         RW      0x021C0780   10:0 ``W`` (1920), 26:16 lines per field ``H / 2`` (540),
-                                                     taken at the port's next field-1 start
+                                                     31 ``EDGE``: 0 takes the pins' rising-edge sample, 1 the
+                                                     falling-edge sample. Taken at the port's next field-1
+                                                     start
 0x02    ``RING_RESUME``         RW      2            4:0 free slots needed to resume after a pause. 0 is
                                                      stored as 1 and 22 to 31 as 21. Taken at each picture
                                                      start
@@ -240,7 +248,9 @@ Offset  Name                    Access  Reset        Fields
 ======  ======================  ======  ===========  =========================================================
 
 ``PORT_FORMAT`` accepts any value, but only the sizes of the specification
-(Captured picture) are supported. ``PORT_STATUS`` bit 0 is set while the port
+(Captured picture) are supported. ``EDGE`` must match the receiver (Timing at
+the pins). A hunting port (``PORT_STATUS`` bit 0 clear) takes ``EDGE`` at once,
+because the syncs it hunts for may not be readable at the other edge. ``PORT_STATUS`` bit 0 is set while the port
 is not hunting, bit 2 from a picture's field-1 start to its end or break, and
 bit 3 follows the ring. ``MISSED_TOTAL`` counts skipped starts, aborted
 pictures and read slots reclaimed after a core reset. Clearing

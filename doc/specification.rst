@@ -383,9 +383,15 @@ Video port
 ----------
 
 Each port carries 4:2:2 video with separate syncs: ``PCLK``, ``HSYNC``,
-``VSYNC``, ``DE``, ``Y[9:0]`` and ``C[9:0]``, sampled on the rising edge of
-``PCLK`` in the input registers. Syncs and ``DE`` are active high. Only
-``Y[9:2]`` is kept.
+``VSYNC``, ``DE``, ``Y[9:0]`` and ``C[9:0]``. Syncs and ``DE`` are active
+high. Only ``Y[9:2]`` is kept. Every pin that the port reads is sampled at
+both edges of ``PCLK`` in an input DDR cell, and the port uses the sample of
+one edge, which ``EDGE`` of ``PORT_FORMAT`` picks: the rising edge (0) for a
+receiver that launches at the falling edge, the falling edge (1) for one that
+launches at the rising edge. Both samples reach the port at the same rising
+edge, the falling one half a cycle younger. ``EDGE`` crosses with the rest of
+the format and is taken at a field-1 ``VSYNC`` rising edge, or at once while
+the port hunts.
 
 The port measures the line period ``T`` in pixel clocks between the last two
 ``HSYNC`` rising edges. A ``VSYNC`` rising edge at ``p`` clocks after the last

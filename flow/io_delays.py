@@ -52,8 +52,16 @@ for name, cell in ctx.cells:
     clock = None
     clock_driver = None
     clock_pin = None
+    outputs = {}
     for item in cell.ports:
         port, info = item.first, item.second
+
+        # loads on the input data outputs: INFF of an input register, RXDATA0 and RXDATA1 of an input DDR cell
+        if port in ("INFF", "RXDATA0", "RXDATA1") and info.net is not None:
+            outputs[port] = 0
+            for user in info.net.users:
+                outputs[port] += 1
+            continue
         # constant nets are not timed
         if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name == name \
                 or info.net.driver.cell.type in ("GND", "VCC") or info.net.driver.cell.name.startswith("$PACKER_"):
@@ -80,11 +88,14 @@ for name, cell in ctx.cells:
     pins[pin] = {"cell": name, "bel": cell.bel, "mode": params.get("MODE", ""), "clock": clock,
                  "clock_driver": clock_driver, "clock_pin": clock_pin,
                  "input_register": params.get("FF.INREGMODE") == "FF" and "CLK" in arcs,
+                 "input_ddr": params.get("MODE") == "IDDRX1_ODDRX1" and "RXDATA0" in outputs and "CLK" in arcs,
+                 "clock_input_mux": params.get("CLKIMUX", ""), "outputs": outputs,
                  "delay_taps": taps(params.get("DELAY.DEL_VALUE", "0")), "arcs": arcs, "loads": loads.get(pin)}
 
 for site, pin in pads.items():
     pins.setdefault(pin, {"cell": None, "bel": site, "mode": "", "clock": None, "clock_driver": None, "clock_pin": None,
-                          "input_register": False, "delay_taps": None, "arcs": {}, "loads": loads[pin]})
+                          "input_register": False, "input_ddr": False, "clock_input_mux": "", "outputs": {},
+                          "delay_taps": None, "arcs": {}, "loads": loads[pin]})
 
 with open(os.environ["IO_DELAYS"], "w") as out:
     json.dump(pins, out, indent=1, sort_keys=True)

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
+import shutil
 import sys
 
 # assumed figures of the memory and host link sections of the specification
@@ -30,12 +32,18 @@ INPUT_SETUP, INPUT_HOLD = 0.5, 3.0
 DELAY_TAP = (0.020, 0.030)
 BRIDGE_DELAY_TAPS = 127
 
+# the Trellis database next to ecppack
+TRELLIS_TIMING = os.path.normpath(os.path.join(os.path.dirname(shutil.which("ecppack") or ""), "..", "share", "trellis",
+                                               "database", "ECP5", "timing", "speed_7", "cells.json"))
+
 parser = argparse.ArgumentParser()
 parser.add_argument("delays", help="io_delays.json written by flow/io_delays.py after routing")
 parser.add_argument("--video-ports", type=int, default=3, help="video ports the design must have")
 parser.add_argument("--video-pins", type=int, default=23, help="pins of each port besides its clock")
 parser.add_argument("--video-registered", type=int, default=11, help="pins of each port that feed the design")
 parser.add_argument("--bridge-inputs", type=int, default=10, help="bridge pins with an input register")
+parser.add_argument("--cell-timing", default=TRELLIS_TIMING,
+                    help="cell timing of speed grade 7 in the Trellis database, for the input DDR cell")
 args = parser.parse_args()
 
 try:
@@ -69,12 +77,12 @@ def spread(arcs, key):
 
 
 # input registers on a clock from a pin: each one's input delay and routed figures
-def input_registers(names, clock_pin, delay_taps):
+def input_registers(names, clock_pin, delay_taps, register=True):
     registered = {}
     for name in names:
         pin = pins[name]
         arcs = pin.get("arcs", {})
-        if not pin.get("input_register") or "PADDI" not in arcs:
+        if register and not pin.get("input_register") or "PADDI" not in arcs:
             failed.append(f"{name} has no input register in its I/O cell")
         elif pin.get("clock_pin") != clock_pin or pin.get("clock_driver") != "DCCA" or "CLKI" not in arcs:
             failed.append(f"{name} is not clocked from {clock_pin} through a global buffer "
@@ -183,8 +191,21 @@ if bridge:
         margin("bridge input setup margin", setup)
         margin("bridge input hold margin", hold)
 
-# video ports, each on its own pixel clock, without an input delay
+# video ports, each on its own pixel clock, without an input delay, every used pin in an input DDR cell
+def cell_width(path):
+    try:
+        cells = json.load(open(path))
+        checks = cells["IOLOGIC:MODE=IDDRX1F"]
+        widths = [max(check["width"]) / 1000 for check in checks if check.get("type") == "Width"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"io_budget: no IDDRX1F pulse width in {path}: {error}")
+    if len(widths) != 2:
+        sys.exit(f"io_budget: {path} gives {len(widths)} IDDRX1F pulse widths, not one for each clock edge")
+    return max(widths)
+
+
 met = 0
+ddr_width = None
 for port in range(args.video_ports):
     clock_pin = f"video{port}_pclk"
     names = sorted(name for name in pins if name.startswith(f"video{port}_") and name != clock_pin)
@@ -199,23 +220,44 @@ for port in range(args.video_ports):
     used = [name for name in names if name not in unused]
     if len(used) != args.video_registered:
         failed.append(f"port {port} has {len(used)} pins that feed the design, not {args.video_registered}")
-    registered = input_registers(used, clock_pin, 0)
-    print(f"video: port {port}, {len(registered)} pins registered in their I/O cells on {clock_pin}, "
-          f"{len(unused)} without a load")
+    registered = {}
+    for name in used:
+        pin = pins[name]
+        outputs = pin.get("outputs", {})
+        if not pin.get("input_ddr"):
+            failed.append(f"{name} has no input DDR cell in its I/O cell (mode '{pin.get('mode', '')}')")
+        elif not outputs.get("RXDATA0") or not outputs.get("RXDATA1"):
+            failed.append(f"{name} feeds the design from only one sample of its input DDR cell "
+                          f"(loads {outputs.get('RXDATA0', 0)} and {outputs.get('RXDATA1', 0)})")
+        elif pin.get("clock_input_mux") != "CLK":
+            failed.append(f"{name} has its input DDR cell on clock mux '{pin.get('clock_input_mux')}', not CLK")
+        else:
+            registered.update(input_registers([name], clock_pin, 0, register=False))
+    print(f"video: port {port}, {len(registered)} pins in input DDR cells on {clock_pin}, {len(unused)} without a load")
     if not registered:
         continue
     skew = routed(registered, f"port {port}")
-    low, high = PIXEL_PERIOD * (1 - PIXEL_DUTY[1]), PIXEL_PERIOD * PIXEL_DUTY[0]
-    falling = (low - RECEIVER_OUTPUT[1] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_SETUP,
-               high + RECEIVER_OUTPUT[0] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_HOLD)
-    rising = (PIXEL_PERIOD - PIXEL_JITTER - RECEIVER_OUTPUT[1] - TRACE_SPREAD - skew - INPUT_SETUP,
-              RECEIVER_OUTPUT[0] - TRACE_SPREAD - skew - INPUT_HOLD)
-    print(f"  falling-edge launch: setup {falling[0]:.2f} ns and hold {falling[1]:.2f} ns of margin; rising-edge "
-          f"launch, not supported: setup {rising[0]:.2f} ns, hold {rising[1]:.2f} ns")
-    if margin(f"port {port} setup margin", falling[0]) > 0 and margin(f"port {port} hold margin", falling[1]) > 0:
+
+    # A receiver that launches at one edge is taken at the other, one phase later,
+    # and changes again one phase after that.
+    phase = PIXEL_PERIOD * PIXEL_DUTY[0]
+    setup = phase - RECEIVER_OUTPUT[1] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_SETUP
+    hold = phase + RECEIVER_OUTPUT[0] - TRACE_SPREAD - PIXEL_JITTER - skew - INPUT_HOLD
+    print(f"  falling-edge launch, EDGE 0, rising-edge sample: setup {setup:.2f} ns and hold {hold:.2f} ns of margin")
+    print(f"  rising-edge launch, EDGE 1, falling-edge sample: setup {setup:.2f} ns and hold {hold:.2f} ns of margin")
+
+    # the falling sample moves to the rising edge inside the cell, in the low phase
+    if ddr_width is None:
+        ddr_width = cell_width(args.cell_timing)
+    handoff = phase - PIXEL_JITTER
+    print(f"  falling-to-rising hand-off in the cell: {handoff:.2f} ns of low phase against the cell's "
+          f"{ddr_width:.2f} ns minimum pulse width ({args.cell_timing})")
+    ok = [margin(f"port {port} setup margin", setup) > 0, margin(f"port {port} hold margin", hold) > 0,
+          margin(f"port {port} hand-off margin", handoff - ddr_width) > 0]
+    if all(ok):
         met += 1
 if args.video_ports:
-    print(f"video: {met} of {args.video_ports} ports within the budget of a receiver that launches on the falling edge")
+    print(f"video: {met} of {args.video_ports} ports within the budgets of both receivers")
 
 if failed:
     sys.exit("io_budget: " + "; ".join(failed))

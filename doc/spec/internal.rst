@@ -29,6 +29,8 @@ Cell                    Ports
 ``cell_reset_sync``     ``clk, async_rst_n, rst_n``
 ``cell_pll``            ``reference_clk, memory_clk, core_clk, locked``
 ``cell_io_in``          ``#(WIDTH)`` ``clk, pad, q`` (register in the I/O cell)
+``cell_io_in_ddr``      ``#(WIDTH)`` ``clk, pad, q_rise, q_fall`` (input DDR cell, both samples at the next rising
+                        edge: ``q_rise`` the pad one cycle back, ``q_fall`` half a cycle back)
 ``cell_io_out``         ``#(WIDTH)`` ``clk, d, pad`` (register in the I/O cell)
 ``cell_io_bidir``       ``#(WIDTH)`` ``clk, d, output_enable, q, pad`` (all three registered in the I/O cell)
 ``cell_io_clock_out``   ``clk, pad`` (clock forwarded through an output DDR cell)

@@ -112,7 +112,7 @@ for variant in registered plain undelayed; do
     [ $variant = undelayed ] && bridge_input=cell_io_in
     sed "s/ADDRESS_PINS/$pins/; s/BRIDGE_INPUT_CELL/$bridge_input/" tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
     yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_io_in.sv \
-        rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv rtl/cells/board/cell_io_in_delayed.sv \
+        rtl/cells/board/cell_io_in_ddr.sv rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv rtl/cells/board/cell_io_in_delayed.sv \
         rtl/cells/board/cell_io_bidir_delayed.sv $out/io_budget_$variant.sv --top io_budget;
         synth_ecp5 -nowidelut -top io_budget -json $out/io_budget_$variant.json"
     IO_DELAYS=$out/io_budget_$variant.delays.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
@@ -124,7 +124,7 @@ io_budget() {
 }
 expect pass io-budget-registered io_budget "$out/io_budget_registered.delays.json"
 says io-budget-registered "1 of 1 ports within the budget"
-says io-budget-registered "3 pins registered in their I/O cells on video0_pclk, 1 without a load"
+says io-budget-registered "3 pins in input DDR cells on video0_pclk, 1 without a load"
 expect fail io-budget-fabric-register io_budget "$out/io_budget_plain.delays.json"
 says io-budget-fabric-register "sdram_a[0] has no register in its I/O cell"
 expect fail io-budget-undelayed-bridge-input io_budget "$out/io_budget_undelayed.delays.json"
@@ -148,12 +148,57 @@ expect fail io-budget-delayed-video-pin io_budget "$out/io_budget_delayed_video.
 says io-budget-delayed-video-pin "video0_y[1] has an input delay of 20 taps, not 0"
 plant_delays loaded_video 'pins["video0_c"]["loads"] = 1'
 expect fail io-budget-video-pin-in-fabric io_budget "$out/io_budget_loaded_video.json"
-says io-budget-video-pin-in-fabric "video0_c has no input register in its I/O cell"
+says io-budget-video-pin-in-fabric "video0_c has no input DDR cell in its I/O cell"
 plant_delays fabric_clock 'pins["usb_d"]["clock_driver"] = "TRELLIS_COMB"'
 expect fail io-budget-bridge-clock-in-fabric io_budget "$out/io_budget_fabric_clock.json"
 says io-budget-bridge-clock-in-fabric "usb_d is not clocked from usb_clkout through a global buffer"
 expect fail io-budget-missing-port io_budget "$out/io_budget_registered.delays.json" --video-ports 2
 says io-budget-missing-port "no video1_pclk pin"
+# video pins at both edges: a pin in a plain input register, a DDR cell with one sample unused, a DDR
+# cell on an inverted clock, cell timing that the hand-off cannot meet, and no cell timing
+ddr_cell='cell_io_in_ddr #(.WIDTH(3)) video_pins (.clk(video0_pclk), .pad({video0_y, video0_de}), .q_rise(video_rise), .q_fall(video_fall));'
+for variant in video_register video_one_sample; do
+    if [ $variant = video_register ]; then
+        pattern="s/$ddr_cell/cell_io_in #(.WIDTH(3)) video_pins (.clk(video0_pclk), .pad({video0_y, video0_de}), .q(video_rise)); assign video_fall = '0;/"
+    else
+        pattern="s/video_fabric <= video_rise ^ video_fall;/video_fabric <= video_rise;/"
+    fi
+    sed "$pattern; s/ADDRESS_PINS/cell_io_out #(.WIDTH(2)) address_pins (.clk(memory_clk), .d(address), .pad(sdram_a));/; s/BRIDGE_INPUT_CELL/cell_io_in_delayed/" \
+        tests/cases/checks/io_budget.sv > "$out/io_budget_$variant.sv"
+    if cmp -s "$out/io_budget_$variant.sv" "$out/io_budget_registered.sv"; then
+        echo "checks: the $variant pattern changed nothing"
+        failed=$((failed + 1))
+    fi
+    yosys -q -p "read_slang -D SYNTHESIS rtl/cells/board/ecp5_primitives.sv rtl/cells/board/cell_io_in.sv \
+        rtl/cells/board/cell_io_in_ddr.sv rtl/cells/board/cell_io_out.sv rtl/cells/board/cell_io_clock_out.sv \
+        rtl/cells/board/cell_io_in_delayed.sv rtl/cells/board/cell_io_bidir_delayed.sv $out/io_budget_$variant.sv \
+        --top io_budget; synth_ecp5 -nowidelut -top io_budget -json $out/io_budget_$variant.json"
+    IO_DELAYS=$out/io_budget_$variant.delays.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json "$out/io_budget_$variant.json" --lpf tests/cases/checks/io_budget.lpf --placer static \
+        --post-route flow/io_delays.py --log "$out/io_budget_$variant.nextpnr.log" > /dev/null 2>&1
+done
+says io-budget-registered "rising-edge launch, EDGE 1, falling-edge sample: setup 2.56 ns and hold 2.56 ns"
+says io-budget-registered "falling-to-rising hand-off in the cell: 5.86 ns of low phase"
+expect fail io-budget-video-register io_budget "$out/io_budget_video_register.delays.json"
+says io-budget-video-register "video0_de has no input DDR cell in its I/O cell"
+expect fail io-budget-video-one-sample io_budget "$out/io_budget_video_one_sample.delays.json"
+says io-budget-video-one-sample "video0_de feeds the design from only one sample of its input DDR cell"
+plant_delays inverted_video 'pins["video0_y[0]"]["clock_input_mux"] = "INV"'
+expect fail io-budget-video-inverted-clock io_budget "$out/io_budget_inverted_video.json"
+says io-budget-video-inverted-clock "video0_y[0] has its input DDR cell on clock mux 'INV', not CLK"
+python3 - "$(dirname "$(command -v ecppack)")/../share/trellis/database/ECP5/timing/speed_7/cells.json" \
+    "$out/io_budget_wide_cell.json" <<'PY'
+import json, sys
+cells = json.load(open(sys.argv[1]))
+for check in cells["IOLOGIC:MODE=IDDRX1F"]:
+    if check.get("type") == "Width":
+        check["width"] = [6000, 6000, 6000]
+json.dump({"IOLOGIC:MODE=IDDRX1F": cells["IOLOGIC:MODE=IDDRX1F"]}, open(sys.argv[2], "w"))
+PY
+expect fail io-budget-video-wide-cell io_budget "$out/io_budget_registered.delays.json" --cell-timing "$out/io_budget_wide_cell.json"
+says io-budget-video-wide-cell "port 0 hand-off margin -0.14 ns"
+expect fail io-budget-no-cell-timing io_budget "$out/io_budget_registered.delays.json" --cell-timing "$out/no_cells.json"
+says io-budget-no-cell-timing "no IDDRX1F pulse width in"
 echo "{}" > "$out/io_budget_empty.json"
 expect fail io-budget-no-pins io_budget "$out/io_budget_empty.json"
 expect fail io-budget-no-file io_budget "$out/io_budget_missing.json"

@@ -189,10 +189,7 @@ void Bench::step() {
 
     for (int n = 0; n < 3; ++n) {
         if (edges[1 + n] > 0 && on_pixel_rise) on_pixel_rise(n);
-        if (edges[1 + n] < 0) {
-            video[n].fall(now, video_pins[n]);
-            apply_video(n);
-        }
+        if (edges[1 + n] != 0 && video[n].edge(now, edges[1 + n] > 0, video_pins[n])) apply_video(n);
     }
 
     // bidirectional pins: what the design reads back

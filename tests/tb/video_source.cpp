@@ -75,6 +75,18 @@ void VideoSource::jump(const SourceEvent& event) {
     state_ = picture_ < pictures ? State::running : State::finished;
 }
 
+bool VideoSource::edge(Time now, bool rising, VideoPins& pins) {
+    if (rising == launch_rising) {
+        fall(now, pins);
+        return true;
+    }
+    if (!junk_at_other_edge) return false;
+    const uint32_t noise = junk();
+    pins.y = uint16_t(noise & 0x3FF);
+    pins.c = uint16_t(noise >> 10 & 0x3FF);
+    return true;
+}
+
 void VideoSource::advance(Time now) {
     (void)now;
     if (++pixel_ < format.line_length()) return;
@@ -93,6 +105,8 @@ void VideoSource::advance(Time now) {
     if (++field_ < 2) return;
     field_ = 0;
     if (++picture_ >= pictures) state_ = State::finished;
+    while (next_launch_change_ < launch_changes.size() && launch_changes[next_launch_change_].picture <= picture_)
+        launch_rising = launch_changes[next_launch_change_++].rising;
 }
 
 void VideoSource::fall(Time now, VideoPins& pins) {

@@ -51,6 +51,12 @@ struct PortPicture {
     bool may_be_lost = false;
 };
 
+// the source's launch edge from the start of a picture on
+struct LaunchChange {
+    int picture = 0;
+    bool rising = false;
+};
+
 struct SourceEvent {
     enum Kind { loss, return_at_start, return_mid_picture };
     Kind kind = loss;
@@ -86,7 +92,20 @@ public:
     int field() const { return field_; }
     int line() const { return line_; }
 
-    // pixel clock edges; outputs change after the falling edge
+    // The outputs change after the launch edge, the falling edge unless
+    // launch_rising is set. With junk_at_other_edge the luma and chroma pins
+    // carry junk from the other edge up to the launch edge, so a register
+    // clocked at the launch edge, which would take them while they change,
+    // gets junk. The syncs and DE keep their old levels, one of the two that
+    // such a register can take, so the port sees no edge that was not sent.
+    bool launch_rising = false;
+    bool junk_at_other_edge = false;
+    std::vector<LaunchChange> launch_changes;
+
+    // every pixel clock edge, true when the pins changed
+    bool edge(Time now, bool rising, VideoPins& pins);
+
+    // the outputs of one pixel clock, at the launch edge
     void fall(Time now, VideoPins& pins);
 
     void new_epoch(Time now);
@@ -110,6 +129,7 @@ private:
     size_t next_event_ = 0;
     uint64_t gap_until_ = 0;
     Time gap_end_ = 0;
+    size_t next_launch_change_ = 0;
     int epoch_ = 0;
     uint32_t next_count_ = 0;
     bool counting_ = true;

@@ -19,7 +19,8 @@ module io_budget (
     logic       rxf;
     logic       data;
     logic [1:0] address;
-    logic [2:0] video;
+    logic [2:0] video_rise;
+    logic [2:0] video_fall;
     logic [2:0] video_fabric;
 
     cell_io_clock_out #(.INVERT(1'b1)) clock_pin (.clk(memory_clk), .pad(sdram_clk));
@@ -27,13 +28,13 @@ module io_budget (
     BRIDGE_INPUT_CELL rxf_pin (.clk(usb_clkout), .pad(usb_rxf_n), .q(rxf));
     cell_io_bidir_delayed data_pin (.clk(usb_clkout), .d(rxf), .output_enable(data), .q(data), .pad(usb_d));
     cell_io_out write_pin (.clk(usb_clkout), .d(rxf ^ data), .pad(usb_wr_n));
-    cell_io_in #(.WIDTH(3)) video_pins (.clk(video0_pclk), .pad({video0_y, video0_de}), .q(video));
+    cell_io_in_ddr #(.WIDTH(3)) video_pins (.clk(video0_pclk), .pad({video0_y, video0_de}), .q_rise(video_rise), .q_fall(video_fall));
 
     always_ff @(posedge memory_clk)
         address <= source ^ {dq, dq};
 
     always_ff @(posedge video0_pclk)
-        video_fabric <= video;
+        video_fabric <= video_rise ^ video_fall;
 
     assign plain = ^video_fabric;
 

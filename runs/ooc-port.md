@@ -178,3 +178,43 @@ cell variants and the top-level testbench passed all 47 cases with the
 change. The memory clock's out-of-context figure is that of the port alone;
 the path that the change removes only appears when the capture writer is
 placed far from the FIFO's block RAM, as in the full design.
+
+## Capture at either edge
+
+The port now samples its 11 used pins at both edges of the pixel clock in
+`cell_io_in_ddr`, picks one sample by `EDGE` of `PORT_FORMAT` in the fabric
+register behind the cells, and carries the bit through the settings crossing,
+which grew from 23 to 24 bits. The chroma and low luma pins keep `cell_io_in`.
+With `CELLS_FABRIC_IO` the DDR cell is a rising-edge and a falling-edge
+fabric register followed by two rising-edge registers, so this run also holds
+a half-cycle transfer inside the pixel clock that the full design keeps inside
+the I/O cell. Two seeds of each commit ran side by side with
+`SEED=n flow/ooc.sh`, the parent commit e94af62 into a separate build folder:
+
+| Clock | Constraint | e94af62, seed 1 | seed 2 | Either edge, seed 1 | seed 2 |
+|---|---|---|---|---|---|
+| pixel_clk | 99 MHz | 134.99 MHz | 137.46 MHz | 135.39 MHz | 140.37 MHz |
+| memory_clk | 125 MHz | 210.44 MHz | 198.65 MHz | 208.68 MHz | 217.25 MHz |
+| core_clk | 50 MHz | 359.07 MHz | 321.85 MHz | 337.15 MHz | 312.99 MHz |
+
+| Resource | e94af62 | Either edge |
+|---|---|---|
+| TRELLIS_COMB | 729 | 748 |
+| TRELLIS_FF | 814 | 851 |
+| DP16KD | 2 | 2 |
+
+The worst pixel path stays inside the tracker on both seeds, for example from
+the field line count into the capture FIFO's write side on seed 1:
+
+```
+Info: Max frequency for clock  'pixel_clk': 135.39 MHz (PASS at 99.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source field_line_TRELLIS_FF_Q_6.Q
+Info: 2.58 ns logic, 4.80 ns routing
+```
+
+`flow/timing.py` found no hold violation on any of the four runs. nextpnr
+printed a critical path only for rising-to-rising transfers of the pixel
+clock, so the half-cycle transfer of the fabric DDR cell was never the worst
+one, but its own delay was not read. Of the 37 more flip-flops, 33 are the
+DDR cells (four registers a pin where the input register was one) and four
+carry the edge bit through the crossing and the port.
