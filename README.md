@@ -36,7 +36,9 @@ both cell variants (Verilator, Icarus, slang), runs the cell, clock/reset and
 port testbenches (Icarus) and the lane, search, host and memory unit
 testbenches, builds and tests the bit-exact model, generates the short test
 sequences, runs the top-level testbench against the model on the board cells
-and one case on the silicon cells, runs the four-state check, synthesizes the
+and one case on the silicon cells, runs the host program's unit tests and its acceptance tests against the
+simulated device (`make host-test`), compares the lane block's default range
+with the top level's, runs the four-state check, synthesizes the
 whole design (yosys `synth_ecp5 -nowidelut`) with its crossing, clock plan
 and reset tree checks, packs it for the device, checks the pin plan and plants the fault
 table's faults.
@@ -62,11 +64,14 @@ Other targets, outside CI:
 
 ### Release 2.1, in progress
 
-Main holds release 2.0's design (edade3c) and parts of release 2.1 that do
-not change it: the host program and its tests, the testbench's serve mode,
-the near-critical path listing with a memory clock floor, and the two
-full-size R2 cases. No 2.1 design has been synthesized or routed, so every
-routed figure below is still release 2.0's.
+Main holds release 2.0's design (edade3c) with the design changes of 2.1
+that are done: video capture at either `PCLK` edge, the lane block's R2
+defaults with `VERSION` 2.1, the bridge input delay as a cell parameter and
+the bus counter. Beside them are the host program and its tests, the
+testbench's serve mode, the near-critical path listing with a memory clock
+floor, and the two full-size R2 cases. The memory clock fixes are not in
+main, and no 2.1 design has been routed, so every routed figure below is
+still release 2.0's.
 
 | Item | State |
 |---|---|
@@ -74,7 +79,10 @@ routed figure below is still release 2.0's.
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
 | Memory clock on eight seeds | open. `tools/near_paths.py` lists every memory path within 0.5 ns on seeds 1 to 8 of the 2.0 netlist: seeds 5, 6 and 7 miss the clock (122.96, 113.96 and 115.47 MHz) and seed 4 meets it by 0.15 ns, through six causes, all placement across the die (`runs/memory-paths-2.0.md`). Holding the controller in its region did not fix them (run J there). `flow/timing.py` now fails the memory clock below 0.5 ns of slack, and `make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes eight seeds |
 | Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95, each with the model's R1 and R2 records differing (`runs/full-length-r2.md`, known issues 4 and 22) |
-| Video capture at either edge, lane block defaults and `VERSION` 2.1, bridge delay as a cell parameter, bus counter | not in main |
+| Video capture at either edge | every used video pin in an input DDR cell (`cell_io_in_ddr`, `IDDRX1F` on the board), `PORT_FORMAT` bit 31 `EDGE` taken at a field-1 start picks the sample. The timed bench `port_edge_tb` runs both receivers on both settings and catches two plants; top-level cases `edge_switch` and `edge_sequence`; `tools/io_budget.py` checks both receivers and the 5.86 ns half-period hand-off, with self-tests. Synthesized and packed (33 `IDDRX1F` in the IOLOGIC of their pins, `runs/edge-capture.md`), not yet routed |
+| Lane block defaults and `VERSION` | `paff_lane` and its range units default to R2, `paff_host` takes `VERSION` from `paff_top` only, which reads 0x00020102 (0x00020101 on an R1 build); `make lane-range` in the test command compares the lane block's defaults with the top level's and fails on a planted mismatch |
+| Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
+| Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`); the full-length runs were not repeated |
 | Release run of 2.1 | not made |
 
 ### Release 2.0
@@ -204,9 +212,11 @@ a row names another commit and record.
    `doc/board.rst`. On them the bridge inputs keep 0.24 ns of hold margin
    through 127 delay taps, the largest setting, so that margin must be
    confirmed against the device datasheet before the link is relied on. The
-   video ports support only a receiver that launches at the falling edge of
-   `PCLK` (2.56 ns of setup and hold); a rising-edge launch misses hold by
-   3.3 ns and needs an inverted clock. The repository gives no pull mode or
+   video ports keep 2.56 ns of setup and hold for a receiver at either
+   `PCLK` edge with the matching `EDGE` setting, on assumed figures, and the
+   falling-to-rising hand-off inside the input DDR cell is covered only by
+   the cell's least pulse width, because the timing database has no arc for
+   it (`runs/edge-capture.md`). No design with the DDR cells has been routed. The repository gives no pull mode or
    drive strength.
 8. **The column cell's use of the CCU2C D input as data** was checked only
    in simulation, against the yosys primitive model and the project's own,
@@ -234,9 +244,11 @@ a row names another commit and record.
     matcher and cost unit states, data valids, result stall, decision and
     field costs) are not checked, and an arming and a trigger or stop in the
     same cycle cannot be timed from the pins (`tests/tb/README.rst`).
-13. **Bus figures not traced**: lane 2 waits on the bus more than lanes 0
-    and 1, and the word count at the SDRAM pins runs 0.3 to 0.4 points above
-    `BUS_DATA_CYCLES` while the lanes run.
+13. **Lane 2 waits on the bus more than lanes 0 and 1.** This was not
+    traced. The counter's shortfall against the pins is fixed
+    (`runs/bus-counter.md`), so the full-length bus figures will read about
+    0.3 to 0.4 points higher than those of the release run of 2.0, which
+    were not measured again.
 14. **The test command's time depends on the machine's load.** It took
     825 s in the release run of 2.0, beside a synthesis and the check
     self-tests of another worktree, and 439 s in that of 1.0 on an otherwise
@@ -340,21 +352,11 @@ a row names another commit and record.
     and `bridge_inputs_tb` checks them against the assumed bridge timing.
     The Verilator builds of the top-level testbench and the netlist
     stand-in pass the pin through without a delay, because the testbench
-    drives the bridge pins away from the edges that sample them. The delayed
-    cells repeat the registers of `cell_io_in` and `cell_io_bidir` instead of
-    giving those cells a delay parameter.
-24. **The lane block's range parameters default to R1.** `paff_lane`,
-    `paff_search`, `paff_search_cost` and `paff_reference_loader` default to
-    the R1 range and `paff_host` to the `VERSION` of 1.0 (0x00010000).
-    `paff_top` sets the lane's and the host's, and the lane passes its range
-    down, so the device builds are not affected, but
-    a flow that elaborates the lane block alone must set 12 and 6
-    (`doc/silicon.rst`). The defaults were left as they are so that the RTL
-    of main stays that of the release commit.
-25. **The search unit testbench moves its random content by at most four
+    drives the bridge pins away from the edges that sample them.
+24. **The search unit testbench moves its random content by at most four
     field rows.** Field offsets 5 and 6 of R2 are reached there only by the
     frame-block corner case, and at the top level by the R2-only cases.
-26. **The host program's link handling has gaps.** It declares a stalled
+25. **The host program's link handling has gaps.** It declares a stalled
     link only after its third time-out, because one silent time-out looks
     like a lost answer, so a stall ends the command after about three times
     `--timeout-cycles`. After a lost answer to a memory or pixel reset
@@ -366,13 +368,13 @@ a row names another commit and record.
     events played once from picture 0. The device transport was run only
     without a bridge, and it sets libftdi1's read time-out by writing into
     the start of its context structure.
-27. **The host tests trace an idle lane.** The acceptance suite's dumps are
+26. **The host tests trace an idle lane.** The acceptance suite's dumps are
     of a lane that analyzes nothing, so only the cycle count changes and the
     testbench predicts only that field. The testbench's own trace check
     models the lane at the model's default range and the reset settings, so
     its verdict on a traced R2-only or re-set picture is not reliable. The
     simulated device cannot cut or abort a packet.
-28. **The serve mode follows the host's writes by their answers.** A port
+27. **The serve mode follows the host's writes by their answers.** A port
     enable answered within a few microseconds of a field-1 start can put
     the testbench's record notes one picture off, and a fifo reset that
     cuts a packet can misalign its fault counts and trace pairing until the
