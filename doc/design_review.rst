@@ -580,10 +580,17 @@ cases, one of them high.
        taken at the field-1 start, that picks the sample, so one routed
        design serves both receivers. The board requirements budget both,
        with the duty cycle and jitter.
-     - Open: a timed Icarus bench of the port's input cells with both
-       receivers on both settings and a plant that inverts the choice, and
-       the routed I/O check of both receivers on every seed (README known
-       issue 7).
+     - ``tests/cells/port_edge_tb.sv`` (in ``make cells``): the port's input
+       cells of both variants behind the clock pin by the assumed input
+       delay, pins moving 0 and 2.5 ns after each launch edge, both settings
+       against both receivers, passing on the matching setting and failing
+       on the other, and failing on a plant that inverts the choice.
+       ``tools/io_budget.py`` requires an input DDR cell with both samples
+       used on every video pin and checks both receivers and the 5.86 ns
+       hand-off, with self-tests in ``tests/checks/run.sh``. Top-level cases
+       ``edge_switch`` and ``edge_sequence``. Open: no design with the DDR
+       cells has been routed, so the routed check has not run on a seed
+       (``runs/edge-capture.md``).
    * - 33
      - A lab player loops its sequence, so count 0 falls on an unknown
        picture, and once the ring is full some pictures are missed and each
