@@ -343,7 +343,10 @@ figure higher. The unit testbench measures it with the registers
 ``BUS_CYCLES`` and ``BUS_DATA_CYCLES`` while all three ports capture and the
 lanes read behind them, so the lanes fill every cycle that capture leaves. With
 1920 x 64 pictures it measured 92.9 % over 250,000 cycles, and the controller
-testbench measured 90.7 % on the random burst mix of the table above.
+testbench measured 91.0 % on the random burst mix of the table above, with
+the counter that counts both words of a cycle in which a read and a write word
+meet (90.7 % with the counter of release 2.0). The memory testbench's 92.9 %
+was measured with that former counter and was not measured again.
 
 Bridge arbiter
 ~~~~~~~~~~~~~~
