@@ -83,6 +83,7 @@ still release 2.0's.
 | Lane block defaults and `VERSION` | `paff_lane` and its range units default to R2, `paff_host` takes `VERSION` from `paff_top` only, which reads 0x00020102 (0x00020101 on an R1 build); `make lane-range` in the test command compares the lane block's defaults with the top level's and fails on a planted mismatch |
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`); the full-length runs were not repeated |
+| Test command | `.ci/run` passed from a clean clone of 63d97ee with an empty HOME in 26 min 17 s, on a machine loaded with other simulations, above the aim of 20 minutes: the host acceptance tests took 601 s of it, the ring-full pause case alone 511 s in an earlier run (known issue 14). The commits after 63d97ee change documents only |
 | Release run of 2.1 | not made |
 
 ### Release 2.0
@@ -256,7 +257,9 @@ a row names another commit and record.
     beside the last full-length case of the release run, and 1,163 s at
     63d3a2c beside four place-and-route seeds and a release run's
     simulations. The full-size synthesis and the Verilator builds are its
-    longest parts.
+    longest parts, and since the host program's acceptance tests joined it
+    their ring-full pause case (196 to 511 s, with the load). `.ci/run` took
+    26 min 17 s at 63d97ee beside other simulations.
 15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
