@@ -74,6 +74,8 @@ hand-off on every routed seed.
 | the same with the port's choice inverted, and with the board cell's samples swapped | both caught |
 | `edge_switch` (Verilator), port 0 changed to a rising-launch receiver at picture 2 and back at picture 5 | passed, all 7 pictures of every port recorded and equal to the model |
 | `edge_sequence` (Verilator), `source_sync_384x96` on three rising-launch receivers with `EDGE` 1 | passed, records as the case lists |
+| netlist smoke case on the netlist of 48fbdc6 with the `IDDRX1F` stand-in (`tests/netlist/run.sh`) | passed in 181.5 s, the build and run 2,916 s |
+| both Verilator cases on a build with the port's choice inverted (not in CI) | both failed, the first record of each port differs from the model (for example frame cost 2602 against 1916 in region 0) |
 
 The first form of `active_edge` took `EDGE` only at a field-1 start. In
 `port_edge_tb` the rising-launch receiver with `EDGE` 1 then failed, because
