@@ -135,7 +135,7 @@ keep the behaviour and latency given here.
        ``cell_ram_dp``. With ``OUTPUT_REGISTER`` the memory is read ahead
        into four staging registers and the oldest word is shown (first
        word fall through)
-     - levels lag by three cycles of the reading side
+     - levels lag by four cycles of the reading side
      - the pointer synchronizers kept whole and the storage as
        ``cell_ram_dp``
    * - ``cell_reset_sync``

@@ -64,14 +64,33 @@ accepts again two of its own cycles after the later of the two releases. The
 FIFO's ``read_data`` is valid in the cycle after ``read_enable`` and holds until
 the next read, and its levels count words and are pessimistic on each side.
 
+Each side of the FIFO decodes the other side's Gray pointer, after its two
+synchronizer stages, over two registers. The first holds for every bit the
+parity of the Gray bits from that bit to the top of its group of four, and the
+second adds the parities of the groups above, so no register bit has more than
+four inputs. Both registers take one sample of the synchronized code, so the
+decoded value is always a pointer that the other side held. It reaches the
+levels, the read side's empty flag and the fetches of the output register one
+cycle later than a single decoding register would. A pointer that arrives late
+only hides words that are already written from the reader, or free space that
+is already read from the writer, so no word is read before it is written and
+none is overwritten before it is read. Full does not use the decoded pointer
+at all. It is registered from the synchronized Gray code of the read pointer,
+with both outcomes of a write compared a cycle ahead. A simulation check
+compares each decoded pointer with the binary value of the Gray code sampled
+two cycles earlier.
+
 With ``OUTPUT_REGISTER`` set, the FIFO shows its oldest word on ``read_data``
 while ``read_empty`` is low, and ``read_enable`` removes it (first word fall
 through). The memory is read ahead, through its output register, into four
 staging registers, and the read pointer selects among them. The block RAM output
-reaches only the staging registers, and ``read_enable`` only the pointers. Both
-variants behave alike. A word leaves ``read_empty`` three read cycles later than
-in the plain FIFO, while ``read_level`` counts it as before, and four staged
-words carry a read in every cycle. The board variant uses the memory in the
+reaches only the staging registers, and ``read_enable`` only the pointers and
+the empty flag. ``read_empty`` is a register, formed with both outcomes of a
+read compared a cycle ahead, and a simulation check compares it with the
+staged words in every cycle. Both variants behave alike. A word leaves
+``read_empty`` three read cycles later than in the plain FIFO, while
+``read_level`` counts it as before, and four staged words carry a read in
+every cycle. The board variant uses the memory in the
 18-bit mode, so a 32-bit FIFO takes two block RAMs.
 
 Memory requesters

@@ -154,6 +154,24 @@ module cells_tb;
         .read_level   (registered_read_level)
     );
 
+    // each variant filled to full and drained to empty at both clock ratios
+    logic       bench_start = 1'b0;
+    logic [3:0] bench_done;
+    int         bench_errors [4];
+
+    cells_fifo_bench #(.OUTPUT_REGISTER(1'b0), .NAME("fifo, fast writer")) plain_fast_writer (
+        .write_clk (fast_clk), .read_clk (slow_clk), .start (bench_start), .done (bench_done[0]),
+        .errors (bench_errors[0]));
+    cells_fifo_bench #(.OUTPUT_REGISTER(1'b0), .NAME("fifo, slow writer")) plain_slow_writer (
+        .write_clk (slow_clk), .read_clk (fast_clk), .start (bench_start), .done (bench_done[1]),
+        .errors (bench_errors[1]));
+    cells_fifo_bench #(.OUTPUT_REGISTER(1'b1), .NAME("registered fifo, fast writer")) registered_fast_writer (
+        .write_clk (fast_clk), .read_clk (slow_clk), .start (bench_start), .done (bench_done[2]),
+        .errors (bench_errors[2]));
+    cells_fifo_bench #(.OUTPUT_REGISTER(1'b1), .NAME("registered fifo, slow writer")) registered_slow_writer (
+        .write_clk (slow_clk), .read_clk (fast_clk), .start (bench_start), .done (bench_done[3]),
+        .errors (bench_errors[3]));
+
     logic        handshake_source_valid = 1'b0;
     logic        handshake_source_ready;
     logic [23:0] handshake_source_data = '0;
@@ -456,6 +474,12 @@ module cells_tb;
         check(fifo_received == fifo_sent, "fifo lost words after a reset");
         check(registered_received == registered_sent && registered_sent > 50, "registered fifo lost words after a reset");
 
+        // fill to full and drain to empty
+        bench_start = 1'b1;
+        wait (bench_done == 4'hF);
+        for (int bench = 0; bench < 4; bench++)
+            errors += bench_errors[bench];
+
         // handshake: transfers, then a destination reset with a word in flight
         for (int n = 0; n < 20; n++) begin
             @(negedge fast_clk);
@@ -528,6 +552,149 @@ module cells_tb;
         #200000;
         $display("FAIL cells_tb: time-out");
         $finish;
+    end
+
+endmodule
+
+// One FIFO of 16 words filled until full with the reader stopped, drained until empty with the
+// writer stopped, then run with both sides at full rate. Every accepted word is numbered, so a
+// word accepted with 16 unread (overflow), a read while no unread word was accepted (underflow)
+// and a lost or repeated word are each reported.
+module cells_fifo_bench #(
+    parameter bit    OUTPUT_REGISTER = 1'b0,
+    parameter string NAME            = "fifo"
+) (
+    input  logic write_clk,
+    input  logic read_clk,
+    input  logic start,
+    output logic done,
+    output int   errors
+);
+
+    localparam int DEPTH = 16;
+
+    task automatic check(input bit condition, input string message);
+        if (!condition) begin
+            errors++;
+            $display("FAIL %0t: %s: %s", $time, NAME, message);
+        end
+    endtask
+
+    logic        write_rst_n = 1'b0;
+    logic        read_rst_n = 1'b0;
+    logic        write_enable = 1'b0;
+    logic [15:0] write_data;
+    logic        write_full;
+    logic [4:0]  write_level;
+    logic        read_enable = 1'b0;
+    logic [15:0] read_data;
+    logic        read_empty;
+    logic [4:0]  read_level;
+
+    cell_fifo_async #(.WIDTH(16), .DEPTH_LOG2(4), .OUTPUT_REGISTER(OUTPUT_REGISTER)) fifo (
+        .write_clk    (write_clk),
+        .write_rst_n  (write_rst_n),
+        .write_enable (write_enable),
+        .write_data   (write_data),
+        .write_full   (write_full),
+        .write_level  (write_level),
+        .read_clk     (read_clk),
+        .read_rst_n   (read_rst_n),
+        .read_enable  (read_enable),
+        .read_data    (read_data),
+        .read_empty   (read_empty),
+        .read_level   (read_level)
+    );
+
+    int unsigned sent = 0;
+    int unsigned taken = 0;
+    int unsigned checked = 0;
+    bit          word_pending = 1'b0;
+    bit          writing = 1'b0;
+    bit          reading = 1'b0;
+
+    assign write_data = 16'(sent);
+
+    initial begin
+        errors = 0;
+        done = 1'b0;
+    end
+
+    // writer: a word is accepted with enable and full low
+    always @(posedge write_clk) begin
+        if (write_enable && !write_full) begin
+            check(sent - taken < DEPTH, $sformatf("accepted word %0d with %0d unread", sent, sent - taken));
+            sent <= sent + 1;
+        end
+        if (write_rst_n)
+            check(write_level <= DEPTH, $sformatf("write level %0d above the depth", write_level));
+        write_enable <= writing;
+    end
+
+    // reader: a word is taken with enable and empty low, and is on read_data in the same cycle
+    // with the output register and in the next without it
+    always @(posedge read_clk) begin
+        if (word_pending) begin
+            check(read_data == 16'(checked), $sformatf("word %0d read as %0d", checked, read_data));
+            checked <= checked + 1;
+        end
+        word_pending <= 1'b0;
+        if (read_enable && !read_empty) begin
+            check(taken < sent, $sformatf("read word %0d, which was never written", taken));
+            taken <= taken + 1;
+            if (OUTPUT_REGISTER) begin
+                check(read_data == 16'(taken), $sformatf("word %0d read as %0d", taken, read_data));
+                checked <= checked + 1;
+            end else begin
+                word_pending <= 1'b1;
+            end
+        end
+        if (read_rst_n)
+            check(read_level <= DEPTH, $sformatf("read level %0d above the depth", read_level));
+        read_enable <= reading;
+    end
+
+    initial begin
+        wait (start);
+        write_rst_n = 1'b1;
+        read_rst_n = 1'b1;
+        repeat (8) @(posedge write_clk);
+        repeat (8) @(posedge read_clk);
+
+        // fill
+        writing = 1'b1;
+        repeat (60) @(posedge write_clk);
+        writing = 1'b0;
+        repeat (12) @(posedge read_clk);
+        check(write_full && sent == DEPTH && write_level == DEPTH,
+              $sformatf("filled to %0d words, full %b, write level %0d", sent, write_full, write_level));
+        check(!read_empty && read_level == DEPTH, $sformatf("full fifo shows empty %b, read level %0d",
+                                                             read_empty, read_level));
+
+        // drain
+        reading = 1'b1;
+        repeat (60) @(posedge read_clk);
+        reading = 1'b0;
+        repeat (12) @(posedge write_clk);
+        check(checked == DEPTH && taken == DEPTH, $sformatf("drained %0d of %0d words", checked, DEPTH));
+        check(read_empty && read_level == 0, $sformatf("drained fifo shows empty %b, read level %0d",
+                                                        read_empty, read_level));
+        check(!write_full && write_level == 0, $sformatf("drained fifo shows full %b, write level %0d",
+                                                          write_full, write_level));
+
+        // both sides at full rate, then drained
+        writing = 1'b1;
+        reading = 1'b1;
+        wait (sent >= 300);
+        writing = 1'b0;
+        repeat (60) @(posedge read_clk);
+        reading = 1'b0;
+        repeat (4) @(posedge read_clk);
+        check(checked == sent && taken == sent, $sformatf("%0d words written, %0d read", sent, checked));
+        check(read_empty && !write_full, "fifo not empty after the run at full rate");
+        $display("%s: filled to %0d and drained, then %0d words at full rate, %0d errors", NAME, DEPTH,
+                 sent - DEPTH, errors);
+        done = 1'b1;
     end
 
 endmodule

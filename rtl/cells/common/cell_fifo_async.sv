@@ -24,13 +24,28 @@ module cell_fifo_async #(
         return value ^ (value >> 1);
     endfunction
 
-    // prefix form, so the decode is a tree of about two LUT levels and not a
-    // chain through every bit
-    function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] gray);
+    // A synchronized pointer is decoded over two registers. The first holds, for every bit, the
+    // parity of the gray bits from it to the top of its group of four, and the second adds the
+    // parities of the groups above. Each register bit then has at most four inputs, so the
+    // mapper cannot chain the decode through every bit of the pointer, which it did to the
+    // single-register prefix form even with a tree written out.
+    function automatic logic [POINTER_WIDTH-1:0] group_parity(input logic [POINTER_WIDTH-1:0] gray);
+        logic [POINTER_WIDTH-1:0] parity;
+        for (int i = 0; i < POINTER_WIDTH; i++) begin
+            parity[i] = 1'b0;
+            for (int j = i; j < POINTER_WIDTH && j < (i / 4) * 4 + 4; j++)
+                parity[i] = parity[i] ^ gray[j];
+        end
+        return parity;
+    endfunction
+
+    function automatic logic [POINTER_WIDTH-1:0] from_group_parity(input logic [POINTER_WIDTH-1:0] parity);
         logic [POINTER_WIDTH-1:0] value;
-        value = gray;
-        for (int shift = 1; shift < POINTER_WIDTH; shift *= 2)
-            value = value ^ (value >> shift);
+        for (int i = 0; i < POINTER_WIDTH; i++) begin
+            value[i] = parity[i];
+            for (int group = i / 4 + 1; group * 4 < POINTER_WIDTH; group++)
+                value[i] = value[i] ^ parity[group * 4];
+        end
         return value;
     endfunction
 
@@ -62,11 +77,13 @@ module cell_fifo_async #(
     logic [POINTER_WIDTH-1:0] write_gray_next;
     logic [POINTER_WIDTH-1:0] full_gray;
     logic [POINTER_WIDTH-1:0] read_gray_seen;
+    logic [POINTER_WIDTH-1:0] read_parity_seen;
     logic [POINTER_WIDTH-1:0] read_pointer_seen;
     logic                     push;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] read_gray;
     logic [POINTER_WIDTH-1:0] write_gray_seen;
+    logic [POINTER_WIDTH-1:0] write_parity_seen;
     logic [POINTER_WIDTH-1:0] write_pointer_seen;
     logic                     pop;
 
@@ -81,9 +98,10 @@ module cell_fifo_async #(
         );
     end
 
-    // The decoded pointer is registered to keep the gray decode off the push path. Full is
-    // registered from the gray pointers of the next cycle, with both outcomes of a push compared
-    // ahead, so a push reaches the memory through one gate.
+    // The decoded pointer is registered to keep the gray decode off the push path. It is one
+    // cycle older than a single-register decode would give, which only hides free space from
+    // the writer. Full is registered from the gray pointers of the next cycle, with both
+    // outcomes of a push compared ahead, so a push reaches the memory through one gate.
     assign write_level = write_pointer - read_pointer_seen;
     assign full_gray   = read_gray_seen ^ {2'b11, {(POINTER_WIDTH-2){1'b0}}};
     assign push        = write_enable & ~write_full;
@@ -94,10 +112,12 @@ module cell_fifo_async #(
             write_pointer     <= '0;
             write_gray        <= '0;
             write_gray_next   <= to_gray(POINTER_WIDTH'(1));
+            read_parity_seen  <= '0;
             read_pointer_seen <= '0;
         end else begin
             write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;
-            read_pointer_seen <= from_gray(read_gray_seen);
+            read_parity_seen  <= group_parity(read_gray_seen);
+            read_pointer_seen <= from_group_parity(read_parity_seen);
             if (push) begin
                 write_pointer   <= write_pointer + 1'b1;
                 write_gray      <= write_gray_next;
@@ -115,6 +135,8 @@ module cell_fifo_async #(
         );
     end
 
+    // The write pointer reaches the reader a cycle later than a single-register decode would
+    // give it, which only hides words that are already written.
     assign read_level = write_pointer_seen - read_pointer;
     assign pop        = read_enable & ~read_empty;
 
@@ -122,14 +144,50 @@ module cell_fifo_async #(
         if (!read_side_rst_n) begin
             read_pointer       <= '0;
             read_gray          <= '0;
+            write_parity_seen  <= '0;
             write_pointer_seen <= '0;
         end else begin
-            write_pointer_seen <= from_gray(write_gray_seen);
+            write_parity_seen  <= group_parity(write_gray_seen);
+            write_pointer_seen <= from_group_parity(write_parity_seen);
             if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
                 read_gray    <= to_gray(read_pointer + 1'b1);
             end
         end
+
+`ifndef SYNTHESIS
+    // both decoded pointers against the binary of the gray value sampled two cycles earlier
+    function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] gray);
+        logic [POINTER_WIDTH-1:0] value;
+        value[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
+        for (int i = POINTER_WIDTH - 2; i >= 0; i--)
+            value[i] = value[i+1] ^ gray[i];
+        return value;
+    endfunction
+
+    logic [1:0][POINTER_WIDTH-1:0] read_gray_history, write_gray_history;
+    logic [1:0] write_side_up, read_side_up;
+
+    always @(posedge write_clk or negedge write_side_rst_n)
+        write_side_up <= write_side_rst_n ? {write_side_up[0], 1'b1} : 2'b00;
+
+    always @(posedge read_clk or negedge read_side_rst_n)
+        read_side_up <= read_side_rst_n ? {read_side_up[0], 1'b1} : 2'b00;
+
+    always @(posedge write_clk) begin
+        read_gray_history <= {read_gray_history[0], read_gray_seen};
+        if (write_side_rst_n && write_side_up[1] && read_pointer_seen != from_gray(read_gray_history[1]))
+            $error("cell_fifo_async: read pointer decoded as %0d, its gray code gives %0d", read_pointer_seen,
+                   from_gray(read_gray_history[1]));
+    end
+
+    always @(posedge read_clk) begin
+        write_gray_history <= {write_gray_history[0], write_gray_seen};
+        if (read_side_rst_n && read_side_up[1] && write_pointer_seen != from_gray(write_gray_history[1]))
+            $error("cell_fifo_async: write pointer decoded as %0d, its gray code gives %0d", write_pointer_seen,
+                   from_gray(write_gray_history[1]));
+    end
+`endif
 
     // storage
     if (OUTPUT_REGISTER) begin : prefetched
@@ -141,25 +199,40 @@ module cell_fifo_async #(
         logic                     fetch;
         logic [1:0]               in_flight;
         logic [2:0]               landed;
+        logic [2:0]               landed_next;
+        logic                     empty_if_read, empty_if_held;
         logic [WIDTH-1:0]         storage_data;
         logic [3:0][WIDTH-1:0]    staged;
 
         assign fetch = fetch_pointer != write_pointer_seen && 3'(fetch_pointer[2:0] - read_pointer[2:0]) < 3'd4;
-        assign read_empty = landed == read_pointer[2:0];
         assign read_data = staged[read_pointer[1:0]];
+
+        // Empty is registered with both outcomes of a read compared ahead, so read_enable reaches
+        // the flag through one gate and a reader across the die sees empty straight from a flop.
+        assign landed_next = landed + 3'(in_flight[1]);
+        assign empty_if_held = landed_next == read_pointer[2:0];
+        assign empty_if_read = landed_next == read_pointer[2:0] + 3'd1;
 
         always_ff @(posedge read_clk or negedge read_side_rst_n)
             if (!read_side_rst_n) begin
                 fetch_pointer <= '0;
                 in_flight     <= '0;
                 landed        <= '0;
+                read_empty    <= 1'b1;
             end else begin
                 if (fetch)
                     fetch_pointer <= fetch_pointer + 1'b1;
-                in_flight <= {in_flight[0], fetch};
-                if (in_flight[1])
-                    landed <= landed + 3'd1;
+                in_flight  <= {in_flight[0], fetch};
+                landed     <= landed_next;
+                read_empty <= pop ? empty_if_read : empty_if_held;
             end
+
+`ifndef SYNTHESIS
+        always @(posedge read_clk)
+            if (read_side_rst_n && read_empty != (landed == read_pointer[2:0]))
+                $error("cell_fifo_async: registered empty %b, staged words and read pointer give %b",
+                       read_empty, landed == read_pointer[2:0]);
+`endif
 
         always_ff @(posedge read_clk)
             if (in_flight[1])

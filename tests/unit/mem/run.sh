@@ -129,5 +129,44 @@ plant_seen table-enables "table write enables" paff_arbiter.sv 's/\&\& d_set_wri
 plant_seen write-data "write data" paff_arbiter.sv 's/<= {32{fetch_decimated_hot\[channel\]}} \& decimated_data\[channel\];/<= decimated_data[channel];/'
 plant_seen read-keep "read word keep" paff_sdram_controller.sv 's/capture_pops <= read_pipe_mask\[READ_PIPE-1\];/capture_pops <= read_pipe_mask[READ_PIPE-1] >> 1;/'
 
+# Planted faults in copies of the asynchronous FIFO against its cell testbench (Icarus): a
+# decoded write pointer one ahead lets the reader take a word that was never written, and full
+# one push late lets the writer overrun unread words, each caught by the fill and drain cases,
+# and an empty flag that ignores the read is caught by its comparison with the staged words.
+fifo_plant() {
+    local name=$1 pattern=$2 message=$3
+    local copy="$build/plant-$name"
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    sed "$pattern" rtl/cells/common/cell_fifo_async.sv > "$copy/cell_fifo_async.sv"
+    if cmp -s rtl/cells/common/cell_fifo_async.sv "$copy/cell_fifo_async.sv"; then
+        failed=$((failed + 1))
+        echo "FAILED  plant-$name (the pattern changed nothing)"
+        return
+    fi
+    sed "s|rtl/cells/common/cell_fifo_async.sv|$copy/cell_fifo_async.sv|" rtl/cells/board.f > "$copy/cells.f"
+    if iverilog -g2012 -o "$copy/cells_tb.vvp" -c "$copy/cells.f" rtl/top/paff_clock_monitor.sv \
+            rtl/top/paff_clock_reset.sv rtl/port/paff_video_port.sv tests/cells/cells_tb.sv -s cells_tb \
+            > "$build/plant-$name.log" 2>&1 \
+        && vvp -n "$copy/cells_tb.vvp" >> "$build/plant-$name.log" 2>&1 \
+        && grep -q "^FAIL cells_tb\|^ERROR: " "$build/plant-$name.log" && grep -q "$message" "$build/plant-$name.log"; then
+        passed=$((passed + 1))
+        echo "ok      plant-$name (caught: $message)"
+    else
+        failed=$((failed + 1))
+        echo "FAILED  plant-$name (not caught with \"$message\"), see $build/plant-$name.log"
+    fi
+}
+
+fifo_plant fifo-pointer-ahead \
+    "s/write_pointer_seen <= from_group_parity(write_parity_seen);/write_pointer_seen <= from_group_parity(write_parity_seen) + 1'b1;/" \
+    "which was never written"
+fifo_plant fifo-empty-held \
+    "s/read_empty <= pop ? empty_if_read : empty_if_held;/read_empty <= empty_if_held;/" \
+    "registered empty"
+fifo_plant fifo-full-late \
+    "s/write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;/write_full        <= write_gray == full_gray;/" \
+    "with 16 unread"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
