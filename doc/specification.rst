@@ -438,11 +438,13 @@ Tag    Name         Data
 
 The FIFO is the library's asynchronous FIFO with its output register
 (internal interfaces): the memory domain reads the block RAM ahead, through its
-output register, into four staging registers, and the port holds the word
-that ``capture_read_enable`` pops in a register of its own. The capture writer
-so finds the word on ``capture_read_data`` in the cycle after its read enable,
-as from a plain block RAM read, and no memory-domain path starts at the block
-RAM's output (about 5 ns at speed grade 7). A word reaches the read side about
+output register, into four staging registers, and the port registers the
+oldest staged word in every cycle. A read takes a word in a cycle in which
+``capture_read_enable`` is high and ``capture_read_empty`` is low, and the
+capture writer finds the word on ``capture_read_data`` in the next cycle, as
+from a plain block RAM read. No memory-domain path starts at the block RAM's
+output (about 5 ns at speed grade 7), and the read enable, the empty flag and
+the word each leave a flop on their way between the port and the writer. A word reaches the read side about
 three memory cycles later than it would without the staging registers.
 
 The capture writer in the memory domain turns each run of ``W / 128`` bursts of

@@ -32,7 +32,7 @@ Port                              Width  Dir   Domain  Function
 ``sdram_a``                       13     out   pad
 ``sdram_dqm``                     4      out   pad
 ``sdram_dq``                      32     io    pad
-``capture_read_enable[c]``        1      out   memory  capture FIFO read enable
+``capture_read_enable[c]``        1      out   memory  capture FIFO read request, taken while empty is low
 ``capture_read_data[c]``          36     in    memory  capture FIFO word, tag in bits 35:32
 ``capture_read_empty[c]``         1      in    memory  capture FIFO empty
 ``capture_stop[c]``               1      in    memory  pixel clock of port ``c`` seen stopped by its clock monitor
@@ -530,10 +530,21 @@ Capture writer
 
 Each capture writer (``paff_capture_writer``) reads its capture FIFO at most
 every fourth cycle, 31.3 M words per second against the port's 18.6 M during a
-line, and keeps the word in a register while it decides. The enable and
+line, and keeps the word in a register while it decides. A read takes a word
+in a cycle in which ``capture_read_enable`` is high and ``capture_read_empty``
+is low, and the word is on ``capture_read_data`` in the next cycle. The read
+enable is a register that the writer forms a cycle ahead and that may be high
+while the FIFO is empty. Both the enable and the port's empty flag therefore
+leave a flop, and no path runs from the port to the writer and back within one
+cycle. The writer takes a word in exactly the cycles of the former
+combinational enable (empty low, no word held, no read in the cycle before),
+which a simulation check compares in every cycle. The enable and
 ``capture_stop`` are registered in the writer before the decision, and the
 decision is registered and acts in the next cycle, in which no decision is
-taken. It
+taken. The word's tag is decoded into one flag per kind as the word is
+loaded, and the decision is an and-or of these flags and the writer's state,
+which a simulation check compares with the former selection by the tag in
+every cycle. It
 collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
 words in burst order when their write commands are issued. The fill of the

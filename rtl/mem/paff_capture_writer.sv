@@ -50,10 +50,20 @@ module paff_capture_writer #(
     logic [3:0]  tag;
     assign tag = word[35:32];
 
-    // the fifo word is registered before any decision, off the memory output
+    // The fifo word is registered before any decision, off the memory output, and its tag is
+    // decoded into one flag per kind as it is loaded.
+    logic tag_pixels, tag_start, tag_end, tag_abort, tag_line, tag_other;
+
     always_ff @(posedge clk)
-        if (fifo_read_enable_last)
+        if (fifo_read_enable_last) begin
             word <= fifo_read_data;
+            tag_pixels <= fifo_read_data[35:32] == TAG_PIXELS;
+            tag_start <= fifo_read_data[35:32] == TAG_START;
+            tag_end <= fifo_read_data[35:32] == TAG_END;
+            tag_abort <= fifo_read_data[35:32] == TAG_ABORT;
+            tag_line <= fifo_read_data[35:32] == TAG_LINE;
+            tag_other <= fifo_read_data[35:32] > TAG_LINE;
+        end
 
     logic        holding;
     logic        waiting;
@@ -125,58 +135,91 @@ module paff_capture_writer #(
     assign acting = consume || place_message;
     assign stop_abort = holding && stop_seen && !waiting && !message_valid && !acting;
 
+    // The decision is an and-or of the tag flags and the state, so that no case selection by the
+    // tag lies in front of it. In simulation the former case form is kept and compared with it.
+    logic deciding, free, store_ready;
+
+    assign deciding = word_valid && !acting;
+    assign free = enable_seen && !waiting && !(holding && stop_seen);
+    assign store_ready = !multiply_busy && staging_space && !(burst_fill_last && message_valid);
+
     always_comb begin
-        decide_consume = 1'b0;
-        decide_store = 1'b0;
-        decide_line = 1'b0;
-        decide_place = 1'b0;
-        decide_kind = MESSAGE_ABORT;
+        decide_consume = deciding && (!enable_seen
+            || (free && !holding && (!tag_start || !message_valid))
+            || (free && holding && ((tag_pixels && (!row_known || store_ready)) || (tag_line && !multiply_busy)
+                                    || ((tag_end || tag_abort) && !message_valid) || tag_other)));
+        decide_store = deciding && free && holding && tag_pixels && row_known && store_ready;
+        decide_line = deciding && free && holding && tag_line && !multiply_busy;
+        // a start inside a picture means the fifo flushed, so abort and keep the start
+        decide_place = deciding && free && !message_valid && (tag_start || (holding && (tag_end || tag_abort)));
+        decide_kind = !holding ? MESSAGE_TAKE : tag_end ? MESSAGE_END : MESSAGE_ABORT;
+    end
+
+`ifndef SYNTHESIS
+    logic       former_consume, former_store, former_line, former_place;
+    logic [1:0] former_kind;
+
+    always_comb begin
+        former_consume = 1'b0;
+        former_store = 1'b0;
+        former_line = 1'b0;
+        former_place = 1'b0;
+        former_kind = MESSAGE_ABORT;
         if (word_valid && !acting && !enable_seen) begin
-            decide_consume = 1'b1;
+            former_consume = 1'b1;
         end else if (word_valid && !acting && !waiting && !(holding && stop_seen)) begin
             if (!holding) begin
                 if (tag != TAG_START) begin
-                    decide_consume = 1'b1;
+                    former_consume = 1'b1;
                 end else if (!message_valid) begin
-                    decide_consume = 1'b1;
-                    decide_place = 1'b1;
-                    decide_kind = MESSAGE_TAKE;
+                    former_consume = 1'b1;
+                    former_place = 1'b1;
+                    former_kind = MESSAGE_TAKE;
                 end
             end else begin
                 case (tag)
                     TAG_PIXELS:
                         if (!row_known) begin
-                            decide_consume = 1'b1;
+                            former_consume = 1'b1;
                         end else if (!multiply_busy && staging_space
                                      && !(burst_fill_last && message_valid)) begin
-                            decide_consume = 1'b1;
-                            decide_store = 1'b1;
+                            former_consume = 1'b1;
+                            former_store = 1'b1;
                         end
                     TAG_LINE:
                         if (!multiply_busy) begin
-                            decide_consume = 1'b1;
-                            decide_line = 1'b1;
+                            former_consume = 1'b1;
+                            former_line = 1'b1;
                         end
                     // a start inside a picture means the fifo flushed, so abort and keep the start
                     TAG_START:
-                        decide_place = !message_valid;
+                        former_place = !message_valid;
                     TAG_END:
                         if (!message_valid) begin
-                            decide_consume = 1'b1;
-                            decide_place = 1'b1;
-                            decide_kind = MESSAGE_END;
+                            former_consume = 1'b1;
+                            former_place = 1'b1;
+                            former_kind = MESSAGE_END;
                         end
                     TAG_ABORT:
                         if (!message_valid) begin
-                            decide_consume = 1'b1;
-                            decide_place = 1'b1;
+                            former_consume = 1'b1;
+                            former_place = 1'b1;
                         end
                     default:
-                        decide_consume = 1'b1;
+                        former_consume = 1'b1;
                 endcase
             end
         end
     end
+
+    always_ff @(posedge clk)
+        if (rst_n && word_valid && ({decide_consume, decide_store, decide_line, decide_place}
+                                    != {former_consume, former_store, former_line, former_place}
+                                    || (decide_place && decide_kind != former_kind)))
+            $error("capture writer %0d: decision %b kind %0d, former case form %b kind %0d", CHANNEL,
+                   {decide_consume, decide_store, decide_line, decide_place}, decide_kind,
+                   {former_consume, former_store, former_line, former_place}, former_kind);
+`endif
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -193,20 +236,38 @@ module paff_capture_writer #(
             placed_kind <= decide_kind;
         end
 
-    // one word every fourth cycle, 1.7 times the port's rate
-    assign fifo_read_enable = !fifo_read_empty && !word_valid && !fifo_read_enable_last;
+    // One word every fourth cycle, 1.7 times the port's rate. The read request is a register,
+    // formed a cycle ahead from the same terms, and may be high while the FIFO is empty, because
+    // the FIFO takes a word only on a request with empty low. So the port's empty flag and the
+    // request each cross to the other side from a flop, and no path goes from the port to the
+    // writer and back in one cycle.
+    logic read_request;
+    logic popped;
+
+    assign fifo_read_enable = read_request;
+    assign popped = read_request && !fifo_read_empty;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            read_request <= 1'b0;
             fifo_read_enable_last <= 1'b0;
             word_valid <= 1'b0;
         end else begin
-            fifo_read_enable_last <= fifo_read_enable;
+            read_request <= !popped && !fifo_read_enable_last && !(word_valid && !consume);
+            fifo_read_enable_last <= popped;
             if (fifo_read_enable_last)
                 word_valid <= 1'b1;
             else if (consume)
                 word_valid <= 1'b0;
         end
+
+`ifndef SYNTHESIS
+    // the registered request takes a word in exactly the cycles of the former combinational enable
+    always_ff @(posedge clk)
+        if (rst_n && popped != (!fifo_read_empty && !word_valid && !fifo_read_enable_last))
+            $error("capture writer %0d: read %b, former read enable %b", CHANNEL, popped,
+                   !fifo_read_empty && !word_valid && !fifo_read_enable_last);
+`endif
 
     // Slot base from a table of the channel's 21 slots, looked up from the registered answer
     // and loaded one cycle after the answer. No word is taken in that cycle. The table is

@@ -132,7 +132,8 @@ module tb_memory;
 
     always @(posedge memory_clk)
         for (int channel = 0; channel < 3; channel++) begin
-            if (capture_read_enable[channel]) begin
+            // a read takes a word only while empty is low, as in the port's fifo
+            if (capture_read_enable[channel] && !capture_read_empty[channel]) begin
                 check(fifo_count[channel] > 0, "capture fifo read while empty");
                 if (fifo_count[channel] > 0) begin
                     capture_read_data[channel] <= capture_fifo[channel][fifo_head[channel]];
