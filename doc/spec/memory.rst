@@ -94,7 +94,18 @@ state. The queue's copy drives the pop and the load of the register's
 fields, which sit next to the arbiter, and the other drives B's load, so
 that no path from either flag back to itself crosses the die twice. A
 simulation check compares the two in every cycle. The register adds one cycle to a burst that finds B
-empty, and none to a burst that waits behind B. While A transfers, B's bank is precharged and activated in free
+empty, and none to a burst that waits behind B.
+
+B's fields follow the input register in every cycle in which B is empty and
+hold from the cycle in which B takes a burst, so their enable is B's valid
+flag, a flop, and not the accept condition. Every use of B is gated by that
+flag, and a simulation check compares B's fields with those of the accepted
+burst in every cycle in which B is valid. B's row is held twice. One copy
+feeds the row compare, the open rows and the command stage, which sit at the
+pins, and the other feeds A. The first copy is reset and the second is not,
+which also keeps synthesis from merging them.
+
+While A transfers, B's bank is precharged and activated in free
 command slots when B's bank differs from A's, so a change of bank costs no data
 cycle. Rows stay open until a burst needs another row of the same bank or a
 refresh closes all banks. A burst that hits the open row of its bank needs no

@@ -187,12 +187,17 @@ module paff_sdram_controller #(
     logic a_busy;
     logic all_idle;
 
+    // B's row is held twice. One copy feeds the compare, the open rows and the command stage,
+    // which sit at the pins, and the other feeds A alone. With one register for all of them the
+    // row was placed towards the input register, 5.2 ns of routing away from the compare. The
+    // first copy is reset with B's bank, which also keeps synthesis from merging the two.
     logic [3:0] a_row_equal, b_row_equal;
+    logic [12:0] b_row_compare;
 
     always_ff @(posedge clk)
         for (int bank = 0; bank < 4; bank++) begin
             a_row_equal[bank] <= bank_row[bank] == a_row;
-            b_row_equal[bank] <= bank_row[bank] == b_row;
+            b_row_equal[bank] <= bank_row[bank] == b_row_compare;
         end
 
     logic [3:0] a_column_bank, a_precharge_bank, a_activate_bank;
@@ -395,7 +400,7 @@ module paff_sdram_controller #(
             for (int bank = 0; bank < 4; bank++) begin
                 if (activate_bank[bank]) begin
                     bank_open[bank] <= 1'b1;
-                    bank_row[bank] <= go_a_activate ? a_row : b_row;
+                    bank_row[bank] <= go_a_activate ? a_row : b_row_compare;
                 end
                 if (precharge_bank[bank])
                     bank_open[bank] <= 1'b0;
@@ -426,6 +431,7 @@ module paff_sdram_controller #(
             b_bank <= '0;
             a_select <= '0;
             b_select <= '0;
+            b_row_compare <= '0;
         end else begin
             if (column_issue)
                 a_started <= 1'b1;
@@ -443,10 +449,13 @@ module paff_sdram_controller #(
                 b_valid <= 1'b0;
             end
 
-            if (burst_accept) begin
+            if (burst_accept)
                 b_valid <= 1'b1;
+
+            if (!b_valid) begin
                 b_bank <= in_bank;
                 b_select <= 4'b0001 << in_bank;
+                b_row_compare <= in_row;
             end
         end
 
@@ -471,7 +480,10 @@ module paff_sdram_controller #(
             a_tag <= b_tag;
         end
 
-        if (burst_accept) begin
+        // B follows the input register while it is empty, so its enable is the valid flag and
+        // not burst_accept, whose gate sat at the pins while the fields were placed towards the
+        // arbiter (5.0 ns of routing). Every use of B is gated by its valid flag.
+        if (!b_valid) begin
             b_write <= in_write;
             b_row <= in_row;
             b_block <= in_block;
@@ -481,6 +493,21 @@ module paff_sdram_controller #(
             b_tag <= in_tag;
         end
     end
+
+`ifndef SYNTHESIS
+    // B's fields against those loaded at the accept alone
+    logic [52:0] former_b_fields;
+
+    always_ff @(posedge clk)
+        if (burst_accept)
+            former_b_fields <= {in_write, in_bank, in_row, in_row, in_block, in_last_block, in_first_word,
+                                in_last_word, in_tag};
+
+    always @(posedge clk)
+        if (rst_n && b_valid && {b_write, b_bank, b_row, b_row_compare, b_block, b_last_block, b_first_word,
+                                 b_last_word, b_tag} != former_b_fields)
+            $error("controller: B's fields differ from those loaded at the accept");
+`endif
 
     // Promotion is registered with its next state, so the slot A enables start from a flop and
     // not from the issue choice of the same cycle. It holds exactly !a_valid && b_valid &&
@@ -633,7 +660,7 @@ module paff_sdram_controller #(
         end
 
     always_ff @(posedge clk) begin
-        stage_row <= go_a_activate ? a_row : b_row;
+        stage_row <= go_a_activate ? a_row : b_row_compare;
         stage_block <= a_block;
     end
 
