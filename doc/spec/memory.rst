@@ -362,7 +362,11 @@ Bridge arbiter
 The arbiter (``paff_arbiter``) contains the slot pipeline of the ring protocol
 section with its four stages, its candidate order and its channel interlock,
 and feeds the controller through a queue of two bursts. A queue entry counts
-as used from the cycle in which S selects its burst. Each burst carries a tag
+as used from the cycle in which S selects its burst. The queue is a ring. W
+writes the entry at the write slot under a one-hot enable that D registers,
+and the controller reads the entry at the read slot, so a pop moves only the
+read slot and the count and reaches no entry. A simulation check compares the
+head with a queue that shifts its entries on every pop. Each burst carries a tag
 that names its requester, so that write data is fetched from it and read data
 and completions return to it.
 

@@ -770,6 +770,22 @@ module paff_arbiter #(
 
     assign offer_data = {w_offer_slot, w_offer_count, w_offer_missed, w_offer_size};
 
+    // The queue is a ring of QUEUE_DEPTH entries. W writes the entry at the write slot under an
+    // enable registered in D, and the controller reads the entry at the read slot, so a pop moves
+    // only the slot and the count. A queue that shifted its entries on a pop had an enable that
+    // ran from the pop and the push through two gates to 74 flip-flops, 7.3 ns of routing on the
+    // full device.
+    localparam int QUEUE_SLOT_BITS = QUEUE_DEPTH > 1 ? $clog2(QUEUE_DEPTH) : 1;
+
+`ifndef SYNTHESIS
+    initial
+        if (QUEUE_DEPTH != 2)
+            $fatal(1, "paff_arbiter: the queue counts are written for QUEUE_DEPTH 2");
+`endif
+
+    logic [QUEUE_DEPTH-1:0]     queue_load;
+    logic [QUEUE_SLOT_BITS-1:0] queue_write_slot, queue_read_slot;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             w_valid <= 1'b0;
@@ -778,6 +794,7 @@ module paff_arbiter #(
             w_answer <= 1'b0;
             w_offer <= 1'b0;
             w_push <= 1'b0;
+            queue_load <= '0;
             w_write_hot <= '0;
             w_read_hot <= '0;
             w_table_hot <= '0;
@@ -793,6 +810,10 @@ module paff_arbiter #(
             w_answer <= d_valid && d_operation == OP_TAKE;
             w_offer <= d_valid && d_operation == OP_OFFER;
             w_push <= d_valid && (d_operation == OP_WRITE || d_operation == OP_READ || d_operation == OP_BURST);
+            for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+                queue_load[entry] <= d_valid && (d_operation == OP_WRITE || d_operation == OP_READ
+                                                 || d_operation == OP_BURST)
+                                  && queue_write_slot + QUEUE_SLOT_BITS'(w_push) == QUEUE_SLOT_BITS'(entry);
             for (int channel = 0; channel < 3; channel++) begin
                 w_write_hot[channel] <= d_valid && d_operation == OP_WRITE && d_channel == 2'(channel);
                 w_read_hot[channel] <= d_valid && d_operation == OP_READ && d_channel == 2'(channel);
@@ -926,13 +947,13 @@ module paff_arbiter #(
     assign answer_slot = w_write_pointer;
 
     // controller queue
-    logic [1:0]  queue_count;
-    logic [36:0] queue_entry [QUEUE_DEPTH];
-    logic        queue_pop;
-    logic [1:0]  queue_after;
+    logic [1:0]                    queue_count;
+    logic [QUEUE_DEPTH-1:0][36:0]  queue_entry;
+    logic                          queue_pop;
+    logic [1:0]                    queue_after;
 
     assign burst_valid = queue_count != 2'd0;
-    assign {burst_write, burst_tag, burst_words, burst_address} = queue_entry[0];
+    assign {burst_write, burst_tag, burst_words, burst_address} = queue_entry[queue_read_slot];
     assign queue_pop = burst_valid && burst_ready;
     assign queue_after = queue_used + 2'(s_queued) - 2'(queue_pop);
 
@@ -941,10 +962,14 @@ module paff_arbiter #(
             queue_count <= '0;
             queue_used <= '0;
             queue_free <= 1'b1;
+            queue_write_slot <= '0;
+            queue_read_slot <= '0;
         end else begin
             queue_used <= queue_after;
             queue_count <= queue_count + 2'(w_push) - 2'(queue_pop);
             queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : queue_after < 2'(QUEUE_DEPTH);
+            queue_write_slot <= queue_write_slot + QUEUE_SLOT_BITS'(w_push);
+            queue_read_slot <= queue_read_slot + QUEUE_SLOT_BITS'(queue_pop);
         end
 
 `ifndef SYNTHESIS
@@ -955,12 +980,28 @@ module paff_arbiter #(
 `endif
 
     always_ff @(posedge clk)
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+            if (queue_load[entry])
+                queue_entry[entry] <= {w_write, w_tag, w_words, w_address};
+
+`ifndef SYNTHESIS
+    // the former queue, shifted on every pop, against the ring
+    logic [36:0] former_queue_entry [QUEUE_DEPTH];
+
+    always_ff @(posedge clk)
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
             if (queue_pop && entry + 1 < QUEUE_DEPTH)
-                queue_entry[entry] <= queue_entry[entry + 1];
+                former_queue_entry[entry] <= former_queue_entry[entry + 1];
             if (w_push && 2'(entry) == queue_count - 2'(queue_pop))
-                queue_entry[entry] <= {w_write, w_tag, w_words, w_address};
+                former_queue_entry[entry] <= {w_write, w_tag, w_words, w_address};
         end
+
+    always @(posedge clk)
+        if (rst_n && (queue_load != (QUEUE_DEPTH'(w_push) << queue_write_slot)
+                      || (burst_valid && queue_entry[queue_read_slot] != former_queue_entry[0])))
+            $error("controller queue: head %h at slot %0d, the shifted queue holds %h", queue_entry[queue_read_slot],
+                   queue_read_slot, former_queue_entry[0]);
+`endif
 
     // write data, fetched by tag and returned two cycles later
     logic [31:0] debug_data_held;
