@@ -695,5 +695,14 @@ efficiency                           1920 x 64 pictures on all ports with the la
 memory with a planted fault          an abort not counted as missed, a wrong row address, a debug
                                      access served during a memory reset, a picture committed
                                      with writes open and a written-slot flag that is never set
-                                     must each fail
+                                     must each fail. A queue whose read slot never moves, a row
+                                     compare copy loaded from the other copy, a capture writer
+                                     that asks again right after a read and one that swaps the
+                                     kinds of an end and an abort must each stop at the simulation
+                                     check of their former form
+FIFO with a planted fault            the cell testbench (Icarus) on copies of ``cell_fifo_async``:
+                                     a decoded write pointer one ahead must be reported as a read
+                                     of a word never written, full one write late as a word
+                                     accepted with 16 unread, and a registered empty flag that
+                                     ignores the read by its comparison with the staged words
 ===================================  =================================================================

@@ -146,12 +146,19 @@ module paff_memory (
         else
             core_in_reset <= 1'b0;
 
-    // the memory domain counts as in reset until the sdram is initialized
+    // The memory domain counts as in reset until the sdram is initialized. The controller's
+    // ready flag passes two registers on its way to the capture writers and the core, because
+    // the one net from the controller at the pins took 8.2 ns on a routed seed.
+    logic controller_ready_seen;
+
     always_ff @(posedge memory_clk or negedge arbiter_rst_n)
-        if (!arbiter_rst_n)
+        if (!arbiter_rst_n) begin
+            controller_ready_seen <= 1'b0;
             memory_alive <= 1'b0;
-        else
-            memory_alive <= controller_ready;
+        end else begin
+            controller_ready_seen <= controller_ready;
+            memory_alive <= controller_ready_seen;
+        end
 
     cell_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
         .clk   (memory_clk),
