@@ -1024,3 +1024,167 @@ full-size runs of `runs/pnr-10.md`:
 
 Every seed meets 167 MHz, with no hold violation. The paths were read from
 the critical path reports only to their start and depth.
+
+## Release 2.1: the memory paths of the routed 2.0 netlist
+
+Release 2.1 must meet the memory clock by at least 0.5 ns (133.3 MHz) on eight
+seeds of the full device. The memory critical path of each seed was read from
+`report.json` of the routed 2.0 netlist: seeds 1 to 4 from the release run of
+edade3c, and seeds 5 to 8 from `flow/pnr.sh` on the same netlist and
+floorplan, four side by side. Seeds 5, 6 and 7 did not meet the memory clock
+at all, which run H (an earlier netlist, `runs/pnr-12.md`) had not shown. The
+reports give the worst path of each clock only, so paths other than the worst
+within 0.5 ns were not listed.
+
+| Seed | memory (MHz) | Slack | Worst memory path | LUT4 | Routing |
+|---|---|---|---|---|---|
+| 1 | 145.92 | +1.15 ns | synchronized write pointer of port 2's capture FIFO through its Gray decode | 7 | 4.94 ns |
+| 2 | 149.72 | +1.32 ns | controller `write_sequence_tag` through the arbiter's fetch decode into capture writer 1's staging block RAM | 2 | 5.50 ns |
+| 3 | 140.41 | +0.88 ns | bus window handshake (`window_crossing`) of the bus counters | 6 | 5.41 ns |
+| 4 | 127.39 | +0.15 ns | `b_row` at (70, 74) into `b_row_equal` at (107, 21) | 4 | 6.56 ns |
+| 5 | 122.96 | -0.13 ns | arbiter `w_push` at (22, 69) through the queue pop into the enable of `queue_entry[0]` | 2 | 7.26 ns |
+| 6 | 113.96 | -0.78 ns | controller `in_valid` through `burst_accept` into the enable of `b_tag` at (58, 74) | 1 | 8.11 ns |
+| 7 | 115.47 | -0.66 ns | controller `running` at (121, 27) into `memory_alive` at (11, 86) | 0 | 8.20 ns |
+| 8 | 147.25 | +1.21 ns | the same net | 0 | 6.33 ns |
+
+```
+seed 5 NOT MET, nextpnr exited with status 1 in timing analysis after 1489 s, last progress: ERROR: Max frequency for clock '$glbnet$memory_clk': 122.96 MHz (FAIL at 125.00 MHz)
+  routing  3.65  4.11 Net memory.controller.read_last_..._TRELLIS_FF_DI_Q[0] (22,69) -> (53,35)
+  routing  0.98  5.30 Net memory.controller.read_last_..._LUT4_A_2_Z[0] (53,35) -> (53,26)
+  routing  2.63  8.13 Net memory.arbiter.burst_write_TRELLIS_FF_Q_CE (53,26) -> (56,60)
+seed 6
+  routing  3.11  3.57 Net memory.drain_sync.sync_stage0_..._CE_Q[0] (100,71) -> (122,44)
+  routing  5.00  8.77 Net memory.controller.burst_accept (122,44) -> (58,74)
+seed 7
+  routing  8.20  8.66 Net memory.controller_ready (121,27) -> (11,86)
+```
+
+The cell names are those that yosys gave the flip-flops after other nets; the
+source lines of the cells name the registers (the seed 5 start is `w_push` of
+`paff_arbiter.sv`, read from the LUT cone before its D input, and the seed 6
+start is `in_valid`). Together with the pop of port 2's capture FIFO into its
+popped word register (7.55 ns, 6.47 ns of routing, run H seed 2), these are
+the causes that the RTL changes below remove. Every one except the decode
+chain is a net across the die followed by the enable or data of flip-flops
+that the placer put far from the gate or register that drives them.
+
+### Fixes
+
+| Commit | Cause | Fix |
+|---|---|---|
+| ecefce4 | capture FIFO decode, seven LUT4 | `cell_fifo_async` decodes each synchronized pointer over two registers, group parities of four bits and then the parities of the groups above, so no register bit has more than four inputs. With the output register, empty is a register formed with both outcomes of a read compared ahead |
+| b63a5ae | pop into the popped word register | the capture writer's read enable is a register, high also while the FIFO is empty, and the port registers the FIFO head in every cycle, so the enable, the empty flag and the word each leave a flop. The writer decodes the tag as it loads the word and decides by an and-or of the tag flags |
+| 0623b1f | `b_row`, `burst_accept` into B | B's fields load while B is empty, so their enable is B's valid flag, and a reset copy of B's row feeds the compare, the open rows and the command stage at the pins |
+| d8aaa34 | queue entry enable | the controller queue is a ring with a one-hot write enable registered in D, and a pop moves only the read slot |
+| adeb2d3 | `controller_ready` into `memory_alive` | the ready flag passes two registers on its way to the writers and the core |
+
+The decoded pointers of every `cell_fifo_async` reach their side one cycle
+later. A late pointer only hides words that are already written from the
+reader, and free space that is already read from the writer, and full does not
+use the decoded pointer. The new cell cases fill each variant to full and drain
+it to empty at both clock ratios and check every word, and the planted pointer
+one ahead and full one write late are caught there:
+
+```
+plant-fifo-pointer-ahead
+FAIL 15928000: registered fifo, fast writer: read word 16, which was never written
+plant-fifo-full-late
+FAIL 15652000: registered fifo, fast writer: accepted word 16 with 16 unread
+plant-fifo-empty-held
+ERROR: build/mem/unit/plant-fifo-empty-held/cell_fifo_async.sv:233: cell_fifo_async: registered empty 0, staged words and read pointer give 1
+```
+
+Each changed form is compared in simulation with its former form in every
+cycle (decoded pointers, registered empty, B's fields, the queue head, the
+capture reads and the writer's decision), and each comparison has a plant in
+`tests/unit/mem/run.sh` that it catches.
+
+### LUT4 levels
+
+Counted with `tools/logic_depth.py` on `build/synth/paff_top.json` of
+`make synth` at edade3c (the release run's netlist) and at adeb2d3 (stamp
+`4e14a302...1a457d`). The selections are the register names, or the source
+line of the `always_ff` block and a cell name where yosys lost the name.
+
+| Register | edade3c | adeb2d3 |
+|---|---|---|
+| capture FIFO 2, decoded write pointer | 7 into DI, from the synchronizer | 3 into DI of either register |
+| capture FIFO 2, read pointer (`read_gray[10]`) | 3 into CE | 1 into CE, from the writer's read request |
+| port 2, popped word register | 3 into CE, 2 into DI | no enable, 2 into DI from the staged words |
+| capture writers, decision (12 flip-flops) | 6 | 5 |
+| queue entries | 2 into CE and DI, from `w_push` | none, enable and data from W's flops |
+| `b_tag` (B's fields) | 1 into CE, from `in_valid` | none, from `b_valid` |
+| `b_row_equal` | 4, from `b_row[6]` | 5, from `bank_row` |
+| `memory_alive` | 0, from `running` | 0, from `controller_ready_seen` |
+
+The row compare is a LUT4 level deeper at adeb2d3 because ABC maps the cone
+for area. Its sources now hold no load away from the pins, so its long net
+(5.20 ns on seed 4) is gone if the placer keeps the copy with its loads, but
+that was not checked on a placed design.
+
+### Out of context
+
+Four seeds side by side with `tests/unit/mem/ooc.sh`, each into its own
+folder. The routed netlists of adeb2d3 are byte-identical to one synthesized
+from `git archive` of that commit.
+
+| Seed | e94af62 (RTL of edade3c) | first 2.1 form | adeb2d3 | Worst path at adeb2d3 |
+|---|---|---|---|---|
+| 1 | 167.56 | 160.31 | 182.25 | capture writer 0's `multiply_busy` into `burst_address`, 4 LUT4 |
+| 2 | 186.39 | 167.59 | 174.76 | bus window handshake of the bus counters, 5 LUT4 |
+| 3 | 181.62 | 178.00 | 174.37 | controller `b_activate_ready` into `precharge_wait`, 5 LUT4 |
+| 4 | 172.83 | 172.77 | 181.36 | the same controller path, 5 LUT4 |
+| core (67) | 184.67 to 194.70 | 181.72 to 194.86 | 186.67 to 203.09 | |
+
+The first 2.1 form (every fix but the writer's decision) missed 167 MHz on
+seed 1 at 160.31 MHz in capture writer 0's decision, six LUT4 from
+`multiply_busy` with 4.53 ns of routing, the path that limited e94af62 at
+167.56 MHz. The tag flags and the and-or decision of b63a5ae took it to five
+levels. No hold violation was reported in any of the twelve runs.
+
+```
+adeb2d3, seed 3
+memory_clk                                           167.00       174.37      0.25
+core_clk                                              67.00       199.00      9.90
+hold violations: 0
+```
+
+### Tests
+
+At adeb2d3 the memory unit tests pass 46 of 46 (seven new plants among them,
+bus efficiency 92.9 % against 92.8 % at edade3c), the cell testbenches and
+plants pass on both variants, the lint passes on both variants, and
+`make synth` gives 28,836 LUT4, 12,388 CCU2C and 56,403 flip-flops (28,752,
+12,388 and 56,150 at edade3c) with 1,533 crossing bits through library cells,
+the seven clocks of the clock plan and the reset tree check passing (12,932
+flops with an asynchronous reset, 11 kept synchronizers). The top-level
+testbench (`make tb-build tb BUILD_JOBS=4 JOBS=3`) passes 57 of 57 cases with
+no listed miss, and the four-state run passes on both variants with both of
+its plants caught (193 s). `make checks`, `make faults` and `make model` were
+not run, because no tool, constraint or port of the ring protocol changed. The capture
+writer's FIFO reads are the same in every cycle as before, and the other
+changes alter no port of the memory subsystem except that `memory_ready`
+rises one memory cycle later and a capture read enable may be high while the
+FIFO is empty.
+
+### Not run or not checked
+
+* The full device was not placed and routed with these sources. Whether every
+  seed of eight now meets the memory clock by 0.5 ns, and whether other
+  clocks and hold are still met, is not known from this record.
+* Only the worst memory path of each seed was read. The bus window
+  handshake (seed 3, 0.88 ns of slack) is in the bus counters and was not
+  changed, and the write tag path of seed 2 (1.32 ns) was not changed.
+* The fetch decision of the capture FIFO's output register
+  (`fetch_pointer != write_pointer_seen` and the staged count) is six LUT4
+  deep into the enable of `fetch_pointer`, as at edade3c. It was not the worst
+  path of any seed.
+* The arbiter's W register of seed 5 sat at (22, 69), next to port 0. Its
+  reset net is shared with the ports' memory-side flops (known issue 19),
+  which may have drawn it there; this was not tested.
+* The new forms are compared with the former ones in simulation only and not
+  proved equal.
+* `flow/floorplan.py` is unchanged. Each of its name patterns and its three
+  pinned pop LUTs match cells of the netlist of adeb2d3, counted with a script
+  outside the repository, but the floorplan itself was not run on it.
+* The tests were run at adeb2d3 only, not at each of the commits before it.
