@@ -32,7 +32,7 @@ Port                              Width  Dir   Domain  Function
 ``sdram_a``                       13     out   pad
 ``sdram_dqm``                     4      out   pad
 ``sdram_dq``                      32     io    pad
-``capture_read_enable[c]``        1      out   memory  capture FIFO read enable
+``capture_read_enable[c]``        1      out   memory  capture FIFO read request, taken while empty is low
 ``capture_read_data[c]``          36     in    memory  capture FIFO word, tag in bits 35:32
 ``capture_read_empty[c]``         1      in    memory  capture FIFO empty
 ``capture_stop[c]``               1      in    memory  pixel clock of port ``c`` seen stopped by its clock monitor
@@ -94,7 +94,18 @@ state. The queue's copy drives the pop and the load of the register's
 fields, which sit next to the arbiter, and the other drives B's load, so
 that no path from either flag back to itself crosses the die twice. A
 simulation check compares the two in every cycle. The register adds one cycle to a burst that finds B
-empty, and none to a burst that waits behind B. While A transfers, B's bank is precharged and activated in free
+empty, and none to a burst that waits behind B.
+
+B's fields follow the input register in every cycle in which B is empty and
+hold from the cycle in which B takes a burst, so their enable is B's valid
+flag, a flop, and not the accept condition. Every use of B is gated by that
+flag, and a simulation check compares B's fields with those of the accepted
+burst in every cycle in which B is valid. B's row is held twice. One copy
+feeds the row compare, the open rows and the command stage, which sit at the
+pins, and the other feeds A. The first copy is reset and the second is not,
+which also keeps synthesis from merging them.
+
+While A transfers, B's bank is precharged and activated in free
 command slots when B's bank differs from A's, so a change of bank costs no data
 cycle. Rows stay open until a burst needs another row of the same bank or a
 refresh closes all banks. A burst that hits the open row of its bank needs no
@@ -354,7 +365,11 @@ Bridge arbiter
 The arbiter (``paff_arbiter``) contains the slot pipeline of the ring protocol
 section with its four stages, its candidate order and its channel interlock,
 and feeds the controller through a queue of two bursts. A queue entry counts
-as used from the cycle in which S selects its burst. Each burst carries a tag
+as used from the cycle in which S selects its burst. The queue is a ring. W
+writes the entry at the write slot under a one-hot enable that D registers,
+and the controller reads the entry at the read slot, so a pop moves only the
+read slot and the count and reaches no entry. A simulation check compares the
+head with a queue that shifts its entries on every pop. Each burst carries a tag
 that names its requester, so that write data is fetched from it and read data
 and completions return to it.
 
@@ -533,10 +548,21 @@ Capture writer
 
 Each capture writer (``paff_capture_writer``) reads its capture FIFO at most
 every fourth cycle, 31.3 M words per second against the port's 18.6 M during a
-line, and keeps the word in a register while it decides. The enable and
+line, and keeps the word in a register while it decides. A read takes a word
+in a cycle in which ``capture_read_enable`` is high and ``capture_read_empty``
+is low, and the word is on ``capture_read_data`` in the next cycle. The read
+enable is a register that the writer forms a cycle ahead and that may be high
+while the FIFO is empty. Both the enable and the port's empty flag therefore
+leave a flop, and no path runs from the port to the writer and back within one
+cycle. The writer takes a word in exactly the cycles of the former
+combinational enable (empty low, no word held, no read in the cycle before),
+which a simulation check compares in every cycle. The enable and
 ``capture_stop`` are registered in the writer before the decision, and the
 decision is registered and acts in the next cycle, in which no decision is
-taken. It
+taken. The word's tag is decoded into one flag per kind as the word is
+loaded, and the decision is an and-or of these flags and the writer's state,
+which a simulation check compares with the former selection by the tag in
+every cycle. It
 collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
 words in burst order when their write commands are issued. The fill of the
@@ -672,5 +698,14 @@ efficiency                           1920 x 64 pictures on all ports with the la
 memory with a planted fault          an abort not counted as missed, a wrong row address, a debug
                                      access served during a memory reset, a picture committed
                                      with writes open and a written-slot flag that is never set
-                                     must each fail
+                                     must each fail. A queue whose read slot never moves, a row
+                                     compare copy loaded from the other copy, a capture writer
+                                     that asks again right after a read and one that swaps the
+                                     kinds of an end and an abort must each stop at the simulation
+                                     check of their former form
+FIFO with a planted fault            the cell testbench (Icarus) on copies of ``cell_fifo_async``:
+                                     a decoded write pointer one ahead must be reported as a read
+                                     of a word never written, full one write late as a word
+                                     accepted with 16 unread, and a registered empty flag that
+                                     ignores the read by its comparison with the staged words
 ===================================  =================================================================
