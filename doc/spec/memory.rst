@@ -565,7 +565,12 @@ which a simulation check compares with the former selection by the tag in
 every cycle. It
 collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
-words in burst order when their write commands are issued. The fill of the
+words in burst order when their write commands are issued. The staging
+memory reads the word at its read pointer in every cycle, and a fetch only
+steps the pointer, so the fetch decoded from the controller's write pop does
+not enable the block RAM beside the port; the fetched word is in the output
+register two cycles after the fetch, as before. On silicon this costs one
+read of the 128-word memory a memory cycle. The fill of the
 buffer is registered and compared with 126 in the next cycle, so the space
 flag trails the pointers by two cycles. Because a store decision is followed
 by a cycle without one, at most two words are stored unseen and at most 128

@@ -437,7 +437,12 @@ module paff_capture_writer #(
         end
     end
 
-    // staging buffer, read by the controller's fetches in burst order
+    // Staging buffer, read by the controller's fetches in burst order. The memory reads the word
+    // at the read pointer in every cycle, so a fetch enables only the pointer. The fetch is
+    // decoded from the controller's write pop at the pins, and as the memory's read enable it
+    // crossed the die into the block RAM beside the port (6.7 ns of routing on a routed seed of
+    // release 2.0). The word of a fetch at cycle t is still in the output register at t + 2,
+    // because the address that the memory takes at the end of t is the pointer before the step.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             staging_read <= '0;
@@ -454,7 +459,7 @@ module paff_capture_writer #(
         .write_address (staging_write[STAGING_LOG2-1:0]),
         .write_data    (word[31:0]),
         .read_clk      (clk),
-        .read_enable   (data_fetch),
+        .read_enable   (1'b1),
         .read_address  (staging_read[STAGING_LOG2-1:0]),
         .read_data     (data)
     );
