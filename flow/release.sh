@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 build=${1:-build}
 seed=${2:-1}
+pnr_limit=${PNR_LIMIT:-150}
 
 # The release is named by RELEASE or by the changelog's newest heading, and a
 # record of that name already committed stops it here.
@@ -120,11 +121,14 @@ if [ $tested -ne 0 ]; then
         skip $name "the test command failed, which builds the netlist and the short cases this step needs"
     done
 else
-    step seeds make -o synth seeds SEED="$seed" &
+    # Seeds 1 to 8, each of which must meet every check with the memory clock's margin floor.
+    # Beside the full-length cases each nextpnr runs slower than alone, so its limit is 150 min
+    # here against 90 for make seeds.
+    step seeds env PNR_LIMIT="$pnr_limit" make -o synth seeds SEED="$seed" SEEDS8=1 ALL_SEEDS_MUST_MEET=1 &
     seeds_job=$!
     # the outer limit lies above the one that pnr.sh puts on nextpnr, so that its result line is written first
-    step repeat env NETLIST=build/synth/paff_top.trimmed.json timeout --kill-after=60 "${REPEAT_LIMIT:-6000}" \
-        flow/pnr.sh build/repeat "$seed" &
+    step repeat env NETLIST=build/synth/paff_top.trimmed.json PNR_LIMIT="$pnr_limit" \
+        timeout --kill-after=60 "${REPEAT_LIMIT:-$(((pnr_limit + 10) * 60))}" flow/pnr.sh build/repeat "$seed" &
     repeat_job=$!
     step full env JOBS=6 make -o cases full &
     {

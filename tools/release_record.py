@@ -12,7 +12,7 @@ STEPS = {
     "version": ("Search range and VERSION", "`iverilog` and `vvp` on `rtl/board.f` at the synthesized range"),
     "model": ("Ring protocol models", "`make model`"),
     "fourstate": ("Four-state run", "`make fourstate`"),
-    "seeds": ("Place and route", "`make -o synth seeds SEED={seed}`"),
+    "seeds": ("Place and route", "`make -o synth seeds SEED={seed} SEEDS8=1 ALL_SEEDS_MUST_MEET=1`"),
     "repeat": ("Second run of the committed seed", "`flow/pnr.sh build/repeat {seed}`"),
     "bitstream": ("Bitstream", "`make bitstream` for both runs, `tools/release_record.py compare`"),
     "full": ("Full-length runs", "`make -o cases full`"),
@@ -20,7 +20,7 @@ STEPS = {
     "netlist": ("Netlist smoke test", "`make -o cases -o synth netlist-smoke`"),
 }
 FULL_CASES = ("full_static", "full_vertical", "full_pan", "full_cut", "full_source", "full_edges", "full_ring",
-              "silicon_full_ring")
+              "silicon_full_ring", "full_r2_diagonal", "full_r2_edges")
 MODEL_RUNS = ("messages", "messages3", "pipeline", "pipeline_progress")
 CLOCKS = (("core", r"core_clk"), ("memory", r"memory_clk"), ("pixel 0", r"video0_pclk"),
           ("pixel 1", r"video1_pclk"), ("pixel 2", r"video2_pclk"), ("fifo", r"usb_clkout"),
@@ -387,7 +387,7 @@ def seed_rows(step, seeds):
     step.tables.append(table(("Seed", "Hold violations", "Routed crossings", "I/O budgets", "Run time"), check_rows))
 
 
-def seeds_step(step, build, seed):
+def seeds_step(step, build, seed, count):
     log = Log(step, step.log)
     verdicts = log.parse(r"seed \d+: ", r"seed (\d+): (met|NOT MET|.+)")
     closing = log.parse(r"seeds: ", r"seeds: the committed seed and (\d+) other seeds met every check",
@@ -409,7 +409,7 @@ def seeds_step(step, build, seed):
                 step.sources.append(os.path.join(build, "pnr", f"seed{number}.out"))
             seeds.append((number, verdict, figures))
             step.excerpt.append(line.group(0))
-        step.check(len(verdicts) == 4, f"{len(verdicts)} seeds ran, not 4")
+        step.check(len(verdicts) == count, f"{len(verdicts)} seeds ran, not {count}")
         step.check(verdicts[0].group(1) == str(seed), f"the first seed is {verdicts[0].group(1)}, not {seed}")
     if log.need(closing, "closing verdict"):
         step.excerpt.append(closing[-1].group(0))
@@ -817,7 +817,7 @@ def record(arguments):
         step = Step(name, rows[name])
         step.command = step.command.format(seed=seed)
         if step.exit is not None:
-            parse = {"seeds": lambda s, b: seeds_step(s, b, seed), "repeat": lambda s, b: repeat_step(s, b, seed),
+            parse = {"seeds": lambda s, b: seeds_step(s, b, seed, arguments.seed_count), "repeat": lambda s, b: repeat_step(s, b, seed),
                      "bitstream": lambda s, b: bitstream_step(s, b, seed),
                      "version": lambda s, b: version_step(s, b, arguments.release)}.get(name, globals()[f"{name}_step"])
             parse(step, build)
@@ -896,6 +896,8 @@ writer = commands.add_parser("record", help="write the release record from the l
 writer.add_argument("--release", required=True)
 writer.add_argument("--build", default="build")
 writer.add_argument("--seed", default="1")
+writer.add_argument("--seed-count", type=int, default=8,
+                    help="seeds that the place-and-route step must have run, 8 from release 2.1 on")
 writer.add_argument("--out", required=True)
 writer.add_argument("--excerpts", required=True)
 writer.add_argument("--changelog")

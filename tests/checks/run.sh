@@ -254,10 +254,10 @@ expect fail utilization-empty-log python3 flow/utilization.py "$out/empty.log"
 
 # release record from a passing set of logs, and from copies with a log, a section or a line spoiled
 release_record() {
-    python3 tools/release_record.py record --release "${2:-2.0}" --build "$out/release-$1" \
+    python3 tools/release_record.py record --release "${2:-2.0}" --build "$out/release-$1" --seed-count "${3:-4}" \
         --out "$out/release-$1/record.md" --excerpts "$out/release-$1/excerpts" --changelog "$out/release-$1/CHANGELOG.md"
 }
-for variant in good filled differ no-log no-section bad-line failed-step failed-test unknown-figure no-results \
+for variant in good filled differ eight-seeds no-log no-section bad-line failed-step failed-test unknown-figure no-results \
     no-version other-range other-release other-minor; do
     rm -rf "$out/release-$variant"
     cp -r tests/cases/release "$out/release-$variant"
@@ -301,6 +301,8 @@ expect pass release-record-differ release_record differ
 says release-record-differ "written, the release passed"
 expect pass release-record-differ-listed grep -q "R12C40:PLC2: 1 lines only in the first run" \
     "$out/release-differ/record.md"
+expect fail release-record-eight-seeds release_record eight-seeds 2.0 8
+expect pass release-record-eight-seeds-named grep -q "4 seeds ran, not 8" "$out/release-eight-seeds/record.md"
 expect fail release-record-no-log release_record no-log
 says release-record-no-log "coverage.log is missing"
 expect fail release-record-no-section release_record no-section

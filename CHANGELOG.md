@@ -1,5 +1,35 @@
 # Changelog
 
+## 2.1 (not yet released)
+
+- Memory clock paths: each synchronized Gray pointer of the asynchronous
+  FIFOs is decoded over two registers (at most three LUT4 before either),
+  the capture writer's read enable is a register formed a cycle ahead and
+  the port registers the FIFO head in every cycle, the SDRAM controller's
+  slot B fields follow its input register while B is empty and its row is
+  held twice (one copy for the row compare), the controller queue of the
+  arbiter is a ring, and the controller's ready flag passes two registers
+  (`runs/memory-paths-2.0.md`, `runs/ooc-memory.md`). `flow/timing.py`
+  fails the memory clock below a margin of 0.5 ns, and `make seeds
+  SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes seeds 1 to 8.
+- Video capture at either PCLK edge: each used video pin enters an input
+  DDR cell (`cell_io_in_ddr`), and PORT_FORMAT bit 31 (EDGE) picks the
+  sample, taken at the next field-1 start. Its reset value keeps the
+  falling-edge receiver of 2.0.
+- The lane block and its units default to R2. `VERSION` is set by the top
+  level only and reads 0x00020102 (0x00020101 on an R1 build); `make
+  lane-range` compares the lane block's range with the top level's.
+- The bridge input delay is the `INPUT_DELAY_TAPS` parameter of
+  `cell_io_in` and `cell_io_bidir`; the delayed cells are gone.
+- `BUS_DATA_CYCLES` counts every word at the SDRAM pins with DQM low (0 to
+  2 words a cycle at a turnaround), which `bus_counters` compares exactly.
+- Host program: `host/paff-host` (probe, regs, capture, trace, compare)
+  over libftdi1 or the top-level testbench as a simulated device
+  (`--serve`), with its user guide in `doc/host.rst` and its acceptance
+  tests in the test command.
+- Full-size R2 cases `full_r2_diagonal` and `full_r2_edges` in `make full`.
+- `make release` routes seeds 1 to 8, each of which must meet every check.
+
 ## 2.0
 
 The second release is the R2 build of the prototype: every lane's matchers
