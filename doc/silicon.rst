@@ -28,8 +28,9 @@ List                       Contents
                            ``cell_sync_pulse``, ``cell_handshake``, ``cell_fifo_async``
                            (``rtl/cells/common``) and the silicon cells ``cell_ram_sp``,
                            ``cell_ram_dp``, ``cell_clock_gate``, ``cell_clock_divider``,
-                           ``cell_pll``, ``cell_io_in``, ``cell_io_out``, ``cell_io_bidir``,
-                           ``cell_io_clock_out``, ``cell_sad_column`` (``rtl/cells/silicon``)
+                           ``cell_pll``, ``cell_io_in``, ``cell_io_in_ddr``, ``cell_io_out``,
+                           ``cell_io_bidir``, ``cell_io_clock_out``, ``cell_sad_column``
+                           (``rtl/cells/silicon``)
 ``rtl/design.f``           ``rtl/mem/mem.f`` (memory subsystem), ``rtl/lane/lane.f``,
                            ``rtl/host/host.f`` (host link and trace), the video port, the
                            clock monitor, the clock and reset unit and ``paff_top``
@@ -154,8 +155,16 @@ keep the behaviour and latency given here.
    * - ``cell_io_in``, ``cell_io_out``, ``cell_io_bidir``,
        ``cell_io_clock_out``
      - a register at each pad, a forwarded clock through an output DDR
-       stage (``INVERT`` for the SDRAM clock)
+       stage (``INVERT`` for the SDRAM clock); ``INPUT_DELAY_TAPS`` of
+       ``cell_io_in`` and ``cell_io_bidir`` is the board's input delay
+       element and is ignored by the silicon variant
      - 1 cycle
+     - board only. The lane block has no pad, and the chip's own pads
+       replace these cells
+   * - ``cell_io_in_ddr``
+     - the pin sampled at the rising and at the falling clock edge, both
+       samples handed to the next rising edge (``q_rise``, ``q_fall``)
+     - 1 cycle (``q_rise``), half a cycle (``q_fall``)
      - board only. The lane block has no pad, and the chip's own pads
        replace these cells
 

@@ -11,11 +11,15 @@ belongs to the bridge budget in the host link chapter of the specification.
 
 ```
 sed 's|rtl/cells/board/cell_io_|rtl/cells/silicon/cell_io_|' rtl/cells/board.f > cells.f
-yosys -p "read_slang -f cells.f -f rtl/host/host.f --top paff_host -D SYNTHESIS; hierarchy -top paff_host; \
+yosys -p "read_slang -f cells.f -f rtl/host/host.f --top paff_host -G VERSION=131330 -D SYNTHESIS; hierarchy -top paff_host; \
     proc; tribuf -formal; synth_ecp5 -nowidelut -top paff_host -json paff_host.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
     --json paff_host.json --pre-pack clocks.py --report report.json --seed 1
 ```
+
+From release 2.1 on, `paff_host` takes `VERSION` from the top level and has
+no default, so the command above gives it (131330 is 0x00020102; the runs below were made before,
+when it had one).
 
 `clocks.py` holds `ctx.addClock("core_clk", 67)` and
 `ctx.addClock("fifo_clk", 80)`. The flow's `flow/ooc.sh` was not used,
