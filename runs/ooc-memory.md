@@ -1188,3 +1188,27 @@ FIFO is empty.
   pinned pop LUTs match cells of the netlist of adeb2d3, counted with a script
   outside the repository, but the floorplan itself was not run on it.
 * The tests were run at adeb2d3 only, not at each of the commits before it.
+
+## After the merge into main (2e0968b)
+
+The memory fixes of adeb2d3 were merged into main (0c8ede6) beside the
+bus counter of c6d022d, and 2e0968b then enables the capture writers'
+staging memories in every cycle, so a fetch steps only the read pointer
+(the fetch decoded from the controller's write pop had been the staging
+memory's read enable, a cause of `runs/memory-paths-2.0.md`). Four seeds
+side by side with `tests/unit/mem/ooc.sh build/mem/ooc21/seed$s $s` at
+2e0968b:
+
+| Seed | memory (167) | core (67) | Worst memory path |
+|---|---|---|---|
+| 1 | 186.25 (+0.62 ns) | 192.01 | capture writer 1's answer flag into `message_kind`, 5 logic cells, 3.87 ns routing |
+| 2 | 182.95 (+0.52 ns) | 177.12 | decimated writer 1's request FIFO read pointer into its synchronizer's source register, 3 logic cells, 4.38 ns routing |
+| 3 | 177.56 (+0.36 ns) | 188.08 | bus window handshake of the bus counters, 5 logic cells, 4.13 ns routing |
+| 4 | 169.98 (+0.11 ns) | 197.39 | controller `a_block` through the carry chain into `a_next_last`, 1.03 ns first route |
+
+Every seed meets 167 MHz, a third above the memory clock, with no hold
+violation; seed 4 has the least margin (0.11 ns) in logic of the controller
+that no change touched. In the same state of main the memory unit tests pass
+46 of 46 and the top-level testbench 61 of 61 (`make -j6 test`, which passed
+in 15 min 6 s).
+
