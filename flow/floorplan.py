@@ -24,6 +24,11 @@ regions = {"channels[0].port.": "ports01", "channels[1].port.": "ports01", "chan
 # controller, so only the reset controller's own crossings and the memory reset span the die.
 regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain_sync.": "memory_control",
                 "memory.controller.drained": "memory_control"})
+# Only their flip-flops are held. Synthesis names a LUT after a net it reads, and a controller LUT
+# named after the drain synchronizer's output was held in the region while the controller sat
+# 40 rows below it, so the issue logic crossed to it and back (0.11 ns of slack on seed 5 of
+# the first routed 2.1 netlist, runs/memory-paths-2.1.md).
+flops_only = ("memory.controller_reset_sync.", "memory.drain_sync.", "memory.controller.drained")
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
 # and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
@@ -36,9 +41,11 @@ pinned = {f"channels[{channel}].port.capture_fifo.pop_LUT4_Z": region
           for channel, region in ((0, "ports01"), (1, "ports01"), (2, "port2"))}
 
 
-def region_of(name):
+def region_of(name, cell_type="TRELLIS_FF"):
     if name in pinned:
         return pinned[name]
+    if cell_type != "TRELLIS_FF" and name.startswith(flops_only):
+        return None
     if any(part in name for part in excluded):
         return None
     for prefix, region in regions.items():
@@ -101,7 +108,7 @@ for name, cell in ctx.cells:
                      if port in cell.ports and cell.ports[port].net is not None]
         if connected:
             continue
-    region = region_of(name)
+    region = region_of(name, cell.type)
     if region is None:
         continue
     ctx.constrainCellToRegion(name, region)

@@ -49,28 +49,27 @@ module cell_fifo_async #(
         return value;
     endfunction
 
-    // each side is also held in reset while the other side is
-    logic read_reset_seen_n;
+    // Each side is also held in reset while the other side is. Both resets enter the side's own
+    // synchronizer, so every flop of a side takes its reset from a register of its own clock.
+    // With the side's own reset and the other side's synchronized one combined in a LUT after the
+    // synchronizer, the domain reset ran through that LUT into the side's flops within one cycle,
+    // and on a routed seed the memory reset crossed the die that way into a capture FIFO's read
+    // side (7.24 ns of routing). A side now leaves its reset two of its clock cycles after its own
+    // reset rises, and enters it at once with either reset.
     logic write_side_rst_n;
+    logic read_side_rst_n;
 
     cell_reset_sync read_reset_sync (
         .clk         (write_clk),
-        .async_rst_n (read_rst_n),
-        .rst_n       (read_reset_seen_n)
+        .async_rst_n (write_rst_n & read_rst_n),
+        .rst_n       (write_side_rst_n)
     );
-
-    assign write_side_rst_n = write_rst_n & read_reset_seen_n;
-
-    logic write_reset_seen_n;
-    logic read_side_rst_n;
 
     cell_reset_sync write_reset_sync (
         .clk         (read_clk),
-        .async_rst_n (write_rst_n),
-        .rst_n       (write_reset_seen_n)
+        .async_rst_n (read_rst_n & write_rst_n),
+        .rst_n       (read_side_rst_n)
     );
-
-    assign read_side_rst_n = read_rst_n & write_reset_seen_n;
 
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_gray;
