@@ -238,9 +238,17 @@ stay on the core reset itself, because a register access in the first cycle
 after a core reset must be answered. A local synchronizer releases its block 2
 cycles after the domain reset, while assertion stays asynchronous.
 
-The two sides of every crossing cell are held in reset while either domain is,
-and the cell combines its own domain reset with the synchronized reset of the
-other side in one LUT in front of its flops. With local synchronizers that LUT
+The two sides of every crossing cell are held in reset while either domain is.
+In ``cell_fifo_async`` both domain resets enter each side's own synchronizer
+through one LUT, so every flop of a side takes its reset from a register of
+its clock; a side enters reset at once with either domain and leaves it two
+of its own cycles after the later release. Before release 2.1 the LUT sat
+after the synchronizer and combined it with the side's own domain reset, and
+the memory domain reset crossed the die through it into a capture FIFO's read
+side within one cycle (seed 5 of the first routed 2.1 netlist,
+``runs/memory-paths-2.1.md``). ``cell_sync_pulse`` and ``cell_handshake``
+still combine their own domain reset with the synchronized reset of the other
+side in one LUT in front of their flops. With local synchronizers that LUT
 takes its domain input from a synchronizer placed with the block. A local
 synchronizer is a ``cell_reset_sync`` with ``LOCAL`` set, whose flops carry a
 keep attribute, so that synthesis does not merge the synchronizers of

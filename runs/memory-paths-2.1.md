@@ -1,0 +1,97 @@
+# Memory clock paths of the 2.1 netlist on eight seeds
+
+## First routing: the netlist of b1bd5ba (release run of 2.1)
+
+The first 2.1 design to be placed and routed was b1bd5ba: release 2.0 with
+the memory path fixes merged (0c8ede6), the staging memories read in every
+cycle (2e0968b), the capture edge, the lane block defaults, the bridge delay
+parameter and the bus counter. `make release` from a clean clone of it
+routed seeds 1 to 8 side by side (`make -o synth seeds SEED=1 SEEDS8=1
+ALL_SEEDS_MUST_MEET=1`, 150 min of nextpnr a seed) beside the full-length
+cases, from 17:45 to 18:28 UTC on 2026-12-24, 33 to 43 min a seed. Each seed
+is held to a memory clock slack of at least 0.5 ns (`flow/timing.py
+--floor`). Seed 5 missed the memory clock, so nextpnr stopped after routing;
+its figures were read with `flow/timing.py --allow-fail`.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold | result | 2.0 netlist, memory |
+|---|---|---|---|---|---|---|---|
+| 1 | 76.91 | 135.65 (+0.63 ns) | 107.67, 110.46, 99.53 | 105.17 | none | met every check, 2,419 s | 145.92 (+1.15 ns) |
+| 2 | 74.51 | 135.98 (+0.65 ns) | 109.53, 107.61, 106.47 | 94.89 | none | met every check, 2,321 s | 149.72 (+1.32 ns) |
+| 3 | 73.90 | 137.67 (+0.74 ns) | 86.92, 100.75, 109.89 | 95.21 | none | met every check, 2,031 s | 140.41 (+0.88 ns) |
+| 4 | 75.18 | 144.28 (+1.07 ns) | 107.72, 114.13, 93.74 | 89.48 | none | met every check, 2,558 s | 127.39 (+0.15 ns) |
+| 5 | 73.09 | 121.05 (-0.26 ns) | 108.53, 110.93, 102.67 | 83.93 | none | NOT MET, memory clock, 2,370 s | 122.96 (-0.13 ns) |
+| 6 | 74.80 | 138.54 (+0.78 ns) | 98.88, 109.48, 99.28 | 93.66 | none | met every check, 2,429 s | 113.96 (-0.77 ns) |
+| 7 | 72.96 | 137.95 (+0.75 ns) | 90.75, 125.34, 98.79 | 93.25 | none | met every check, 2,308 s | 115.47 (-0.66 ns) |
+| 8 | 63.63 | 137.34 (+0.72 ns) | 97.43, 113.64, 96.26 | 88.40 | none | met every check, 1,985 s | 147.25 (+1.21 ns) |
+
+The 2.0 column is from `runs/memory-paths-2.0.md`. On the seven seeds that
+met, the routed crossings (116 words, worst margin 1.99 to 2.58 ns) and the
+I/O budgets passed, the video ports with both receivers in the input DDR
+cells (2.56 ns of setup and hold margin on either setting, 5.86 ns for the
+falling-to-rising hand-off). The lowest memory slack of the met seeds is
+0.63 ns, against 0.15 ns on the 2.0 netlist.
+
+### Paths within 0.5 ns
+
+```
+python3 tools/near_paths.py --within 0.5 --summary build/near21/summary.json \
+    $release/pnr/seed1/report.json $release/pnr/seed1/routed.json ... (seeds 1 to 8)
+```
+
+The run took 7 min 54 s. On every seed all 13,990 memory endpoint arrivals
+equal the report's own to 1 ps. Seeds 1, 2, 3, 4, 6, 7 and 8 have no memory
+endpoint within 0.5 ns. Seed 5 has three: the tool lists the two
+register-to-register paths, and the third, the critical path, ends at an
+asynchronous reset input, which the tool leaves out and nextpnr's report
+gives.
+
+| Seed | Slack ns | From | To | LUT levels | Routing ns | Routing % |
+|---|---|---|---|---|---|---|
+| 5 | -0.261 | `memory.arbiter_reset_sync` stage 1 at (42, 27) | LSR of port 0's capture FIFO `write_pointer_sync[10]` at (24, 52), through the read side's reset LUT at (4, 77) | 1 | 7.24 | 87.6 |
+| 5 | +0.111 | controller `running` at (91, 8) | `a_activate_ready[1]` at (96, 9), through `burst_accept` at (91, 48) and a LUT at (100, 48) | 3 | 6.81 | 86.3 |
+| 5 | +0.383 | controller `running` at (91, 8) | `drain_go` at (100, 7), the same way | 3 | 6.53 | 85.8 |
+
+```
+Info: Critical path report for clock '$glbnet$memory_clk' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source memory.arbiter_reset_sync.sync_stage1_TRELLIS_FF_Q.Q
+Info:    routing  4.74  5.20 Net channels[0].port_memory_reset_sync.sync_stage1 (42,27) -> (4,77)
+Info:      logic  0.21  5.41 Source channels[0].port.capture_fifo.write_reset_sync.sync_stage0_TRELLIS_FF_DI_Q_LUT4_C.F
+Info:    routing  2.50  7.91 Net channels[0].port.capture_fifo.write_reset_sync.sync_stage0_TRELLIS_FF_DI_Q_LUT4_C_Z (4,77) -> (24,52)
+Info:      setup  0.36  8.26 Source channels[0].port.capture_fifo.write_pointer_sync[10].bit_sync.sync_stages_TRELLIS_FF_Q.LSR
+```
+
+Causes:
+
+* **FIFO read side reset.** `cell_fifo_async` formed each side's reset as
+  its own domain reset and the other side's synchronized reset in one LUT
+  after the synchronizer. The memory domain reset of the ports is merged into
+  the arbiter's kept synchronizer (known issue 19), so it ran from (42, 27)
+  through the LUT of port 0's capture FIFO, placed by the port at (4, 77),
+  into the read side's flops at (24, 52) within one memory cycle. The same
+  form is the critical path of seed 1 (0.63 ns, port 0) and of seed 4
+  (1.07 ns, port 1).
+* **A controller LUT held in the controller region by its name.**
+  `flow/floorplan.py` holds every cell whose name starts with
+  `memory.drain_sync.` in the `memory_control` region (x 100 to 125, y 40 to
+  93). Besides the synchronizer's two flops this matched one controller LUT
+  that synthesis named after the synchronizer's output net (the one in front
+  of `row_changed`). On seed 5 the controller sat at y 7 to 9, below the
+  region, so the issue logic ran up to the LUT at (100, 48) and back (1.09
+  and 2.92 ns). The two controller LUTs named after `drained` were held the
+  same way.
+
+Fixes, in 03676f5:
+
+* In `cell_fifo_async` both domain resets enter each side's own
+  synchronizer through one LUT, and every flop of a side takes its reset
+  from that synchronizer's register. A side now leaves reset two of its own
+  cycles after its own domain's release as well as after the other's. The
+  test command passed with it (cells on both variants, memory unit tests 46
+  of 46, top-level testbench 61 of 61, reset tree with 11 kept
+  synchronizers and 70 reset sources against 65).
+* The floorplan holds only the flip-flops that match the three controller
+  patterns; LUTs with those names are placed freely. The port regions and
+  the seeding of the unpaired port flip-flops are unchanged.
+
+Placement of seed 5: `runs/memory-paths-2.1-seed5.png` (drawn with
+`tools/placement_png.py` from its routed design).
