@@ -74,8 +74,8 @@ Causes:
   `flow/floorplan.py` holds every cell whose name starts with
   `memory.drain_sync.` in the `memory_control` region (x 100 to 125, y 40 to
   93). Besides the synchronizer's two flops this matched one controller LUT
-  that synthesis named after the synchronizer's output net (the one in front
-  of `row_changed`). On seed 5 the controller sat at y 7 to 9, below the
+  that synthesis named after the synchronizer's output net, which reads
+  `burst_accept` and the drain request on the way to the issue logic. On seed 5 the controller sat at y 7 to 9, below the
   region, so the issue logic ran up to the LUT at (100, 48) and back (1.09
   and 2.92 ns). The two controller LUTs named after `drained` were held the
   same way.
