@@ -114,3 +114,32 @@ loop +0.8 to +1.0 %).
   moved by their loads). The search unit as a whole and the trees, whose
   column cells carry an `hdlname`, do not depend on that rule.
 * The R1 placement of seed 3 was not routed; that of seed 1 was.
+
+## Release 2.1 netlist
+
+The check was run again on the RTL of 03676f5 (release 2.1 with the memory
+path fixes, the capture edge and the lane block defaults), both builds
+synthesized by the flow's synthesis step and placed on seed 1 with the
+floorplan of that commit:
+
+```
+make RANGE=R1 synth
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/r1/synth/paff_top.trimmed.json \
+    --lpf constraints/paff.lpf --seed 1 --placer static --pre-place flow/floorplan.py --no-route \
+    --write build/r1/place1/placed.json
+make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1    # R2, seed 1 met every check
+python3 tools/growth.py --r1-netlist build/r1/synth/paff_top.json --r1-placed build/r1/place1/placed.json \
+    --r2-netlist build/synth/paff_top.json --r2-placed build/pnr/seed1/routed.json
+```
+
+| Lane | Unit | LUT4 R1 | LUT4 R2 | Growth | EBR R1, R2 | Placed R1 | Placed R2 | Growth |
+|---|---|---|---|---|---|---|---|---|
+| 0 | search unit | 9,167 | 9,152 | -0.2 % | 20, 20 | 9,665 | 9,648 | -0.2 % |
+| 1 | search unit | 9,178 | 9,191 | +0.1 % | 20, 20 | 9,672 | 9,687 | +0.2 % |
+| 2 | search unit | 9,107 | 9,138 | +0.3 % | 20, 20 | 9,595 | 9,630 | +0.4 % |
+| each | frame matcher (two trees) | 2,444 | 2,444 | 0.0 % | 0, 0 | 2,540 | 2,540 | 0.0 % |
+| each | field-pair matcher (two trees) | 2,444 | 2,444 | 0.0 % | 0, 0 | 2,540 | 2,540 | 0.0 % |
+
+The check passed (`growth: every search unit and matcher of 3 lanes within
+10 % (63 figures)`, exit status 0, 26 s). The commits after 03676f5 change
+the SDRAM controller only, which lies outside the lanes.
