@@ -95,3 +95,60 @@ Fixes, in 03676f5:
 
 Placement of seed 5: `runs/memory-paths-2.1-seed5.png` (drawn with
 `tools/placement_png.py` from its routed design).
+
+## Second routing: the netlist of 03676f5
+
+`PNR_LIMIT=150 make -o synth seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` in the
+working tree of 03676f5 (its synthesis by the test command), eight seeds side
+by side beside the full-length cases of the release run, 34 to 42 min a seed.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations |
+|---|---|---|---|---|---|
+| 1 | 78.34 | 136.99 (+0.70 ns) | 94.02, 106.61, 93.86 | 92.97 | 0 |
+| 2 | 70.49 | 147.56 (+1.22 ns) | 101.19, 106.45, 103.65 | 89.36 | 0 |
+| 3 | 76.35 | 152.86 (+1.46 ns) | 101.91, 96.16, 108.14 | 100.28 | 0 |
+| 4 | 79.13 | 139.80 (+0.85 ns) | 103.83, 108.13, 111.41 | 97.41 | 0 |
+| 5 | 78.07 | 141.50 (+0.93 ns) | 100.57, 101.40, 106.39 | 87.34 | 0 |
+| 6 | 78.11 | 137.21 (+0.71 ns) | 106.21, 101.16, 98.73 | 92.10 | 0 |
+| 7 | 77.18 | 108.70 (-1.20 ns) | 112.35, 106.33, 99.59 | 97.13 | 0 |
+| 8 | 79.74 | 113.51 (-0.81 ns) | 93.31, 104.94, 95.47 | 92.54 | 0 |
+
+Seeds 1 to 6 met every check (routed crossings with a worst margin of 1.94
+to 3.36 ns, I/O budgets passing), seed 5 now with 0.93 ns. Seeds 7 and 8
+missed the memory clock outright (figures of 7 and 8 by `flow/timing.py
+--allow-fail`). Both critical paths run inside the SDRAM controller through
+one LUT that also feeds a flop next to the arbiter, and the placer put that
+LUT beside the arbiter:
+
+```
+seed 7
+  clk-to-q  0.46  0.46 Source memory.controller.issue_mode_LUT4_Z_C_LUT4_A_Z_TRELLIS_FF_DI.Q
+   routing  3.23  3.69 Net memory.controller.a_column_ready_TRELLIS_FF_DI_Q[2] (123,7) -> (82,21)
+     logic  0.21  3.90 Source memory.controller.issue_write_LUT4_Z.F
+   routing  2.50  6.39 Net memory.arbiter.write_pop_TRELLIS_FF_Q_DI_LUT4_Z_1_C[2] (82,21) -> (104,3)
+   ... three LUT4 in the controller's precharge timers at (104, 3) to (109, 3)
+     setup  0.00  9.20 Source memory.controller.precharge_done_next_LUT4_Z_B_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+seed 8
+  clk-to-q  0.46  0.46 Source memory.controller.running_TRELLIS_FF_Q.Q
+   routing  3.25  3.71 Net memory.controller_ready (121,25) -> (76,38)
+     logic  0.21  3.91 Source memory.controller.burst_accept_LUT4_Z.F
+     logic  0.21  4.33 Source memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q_LUT4_Z.F
+   routing  3.51  7.84 Net memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q[1] (76,38) -> (122,20)
+   ... two LUT4 of the issue logic at (122, 20)
+     setup  0.00  8.81 Source memory.controller.issue_mode_LUT4_Z_C_LUT4_A_Z_TRELLIS_FF_DI.DI
+```
+
+* Seed 7: `issue_write` (`quiet && go_write`) is one LUT with loads in the
+  controller's timers and in the write sequence, whose first pop flop drives
+  the fetch of the arbiter and the capture writers. The LUT went with the pop
+  flop towards the arbiter.
+* Seed 8: `burst_accept` also formed the next state of `in_valid_queue`, the
+  valid flag's copy that gives the arbiter's queue its pop, so the LUT sat by
+  the queue. On seed 5 of the first routing the held LUT had pulled the same
+  path to the region; freed, it now went with `burst_accept`.
+
+The fix keeps every LUT of these cones on one side: `in_valid_queue` forms
+its accept from its own flag (`burst_accept_queue`), and the write sequence
+issues from kept copies of `quiet` and `go_write` with the same next states
+(`issue_write_sequence`). Simulation checks compare each copy with its flag
+in every cycle. Placement of seed 7: `runs/memory-paths-2.1-fix1-seed7.png`.
