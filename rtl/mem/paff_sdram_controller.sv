@@ -108,13 +108,21 @@ module paff_sdram_controller #(
     assign burst_ready = !in_valid_queue;
     assign burst_accept = in_valid && ready && !b_valid;
 
+    // The queue's copy forms the accept from its own flag, so no LUT of the accept has loads on
+    // both sides. With one accept for both copies the placer put it beside the queue, and the
+    // issue logic ran from the ready flag to it and back across the die (8.81 ns, 7.52 ns of
+    // routing, on a routed seed).
+    logic burst_accept_queue;
+
+    assign burst_accept_queue = in_valid_queue && ready && !b_valid;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             in_valid <= 1'b0;
             in_valid_queue <= 1'b0;
         end else begin
             in_valid <= in_valid ? !burst_accept : burst_valid;
-            in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;
+            in_valid_queue <= in_valid_queue ? !burst_accept_queue : burst_valid;
         end
 
 `ifndef SYNTHESIS
@@ -236,7 +244,6 @@ module paff_sdram_controller #(
             go_precharge_all <= 1'b0;
             go_refresh <= 1'b0;
             go_mode <= 1'b0;
-            go_write <= 1'b0;
             go_read <= 1'b0;
             go_column <= 1'b0;
             go_finish <= 1'b0;
@@ -253,7 +260,6 @@ module paff_sdram_controller #(
             go_refresh <= (init_state == INIT_REFRESH || (refresh_due_next && !a_valid)) && all_idle_next;
             go_mode <= init_state == INIT_MODE && all_idle_next;
 
-            go_write <= a_column_ready && a_write;
             go_read <= a_column_ready && !a_write;
             go_column <= a_column_ready;
             go_finish <= a_column_ready && a_last_command;
@@ -291,13 +297,55 @@ module paff_sdram_controller #(
                                       || go_b_precharge || go_b_activate);
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            quiet <= 1'b0;
+        if (!rst_n)
             row_changed <= 1'b1;
-        end else begin
-            quiet <= !command_issued && !promote && !burst_accept && !row_changed;
+        else
             row_changed <= issue_activate || promote || burst_accept || drain;
-        end
+
+    // quiet and go_write have copies for the write sequence below, so each flop's process is kept
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            quiet <= 1'b0;
+        else
+            quiet <= !command_issued && !promote && !burst_accept && !row_changed;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            go_write <= 1'b0;
+        else
+            go_write <= a_column_ready && a_write;
+
+    // The write sequence, whose first pop flop feeds the arbiter and the capture writers, issues
+    // from copies of quiet and go_write with the same next states. With one issue_write for both,
+    // its LUT sat beside the pop flop towards the arbiter and the controller's timers ran through
+    // it and back (9.20 ns, on a routed seed).
+    // The process is kept, because synthesis merges flops of the same next state despite a kept wire.
+    logic quiet_write_sequence, go_write_sequence, issue_write_sequence;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            quiet_write_sequence <= 1'b0;
+        else
+            quiet_write_sequence <= !command_issued && !promote && !burst_accept && !row_changed;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            go_write_sequence <= 1'b0;
+        else
+            go_write_sequence <= a_column_ready && a_write;
+
+    assign issue_write_sequence = quiet_write_sequence && go_write_sequence;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (rst_n && (quiet_write_sequence !== quiet || go_write_sequence !== go_write
+                      || in_valid_queue !== in_valid))
+            $error("controller: the write sequence's or the queue's copies differ from the issue flags");
+`endif
 
     // A column command comes only after a cycle without a command or a promotion, so the last
     // command flag is the same in the candidate's cycle and at the issue.
@@ -723,7 +771,7 @@ module paff_sdram_controller #(
         if (!rst_n) begin
             write_sequence_active <= 1'b0;
             write_sequence_word <= '0;
-        end else if (issue_write) begin
+        end else if (issue_write_sequence) begin
             write_sequence_active <= 1'b1;
             write_sequence_word <= '0;
         end else if (write_sequence_active) begin
@@ -736,13 +784,13 @@ module paff_sdram_controller #(
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             write_sequence_pops <= '0;
-        else if (issue_write)
+        else if (issue_write_sequence)
             write_sequence_pops <= column_mask;
         else
             write_sequence_pops <= write_sequence_pops >> 1;
 
     always_ff @(posedge clk)
-        if (issue_write) begin
+        if (issue_write_sequence) begin
             write_sequence_tag <= a_tag;
             write_sequence_last <= a_finishing;
         end

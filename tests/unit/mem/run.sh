@@ -60,7 +60,8 @@ plant debug-in-reset paff_memory_registers.sv 's/if (debug_register \&\& !memory
 plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRITE \&\& writes_open_next\[channel\] == 4'"'"'d0));/|| message_kind[channel] != MESSAGE_WRITE);/'
 plant queue-free-ahead paff_arbiter.sv "s/queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : /queue_free <= /"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
-plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
+plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept_queue : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
+plant write-sequence-copy paff_sdram_controller.sv 's/go_write_sequence <= a_column_ready \&\& a_write;/go_write_sequence <= a_column_ready;/'
 plant written-flag paff_arbiter.sv 's/writing\[channel\] <= w_new_writing;/writing[channel] <= 1'"'"'b0;/'
 
 # planted faults that a named check of the arbiter must report
