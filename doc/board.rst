@@ -154,13 +154,12 @@ clock phase, so the hand-off needs a low phase of at least 2.0 ns and has
 3.86 ns to spare. From the cell on, both samples take a full period to the
 fabric register that picks one of them.
 
-The routed figures below are those of release 2.0, the same on every seed of
-``make seeds`` at 9ddb4d7 (run I of ``runs/pnr-12.md``), with the pins in
-input registers (``IFS1P3DX``) on the same clock network and in the same I/O
-cells. The margins are taken after the routed skew between the registers of
-a port, which is 0 ns on each. The design with the DDR cells has been
-synthesized and packed (``runs/edge-capture.md``) but not yet routed at full
-size, so its routed figures come with the next ``make seeds``.
+The routed figures below are those of the design with the input DDR cells,
+the same on each of the 13 seeds that met every check in the first two
+routings of the 2.1 netlist (b1bd5ba and 03676f5, ``runs/memory-paths-2.1.md``),
+for either receiver with the matching ``EDGE`` setting, and the same as
+release 2.0's with input registers. The margins are taken after the routed
+skew between the registers of a port, which is 0 ns on each.
 
 ====  =============  ===================  ===============  =======  =======
 Port  Pin to buffer  Buffer to registers  Pin to register  Setup    Hold

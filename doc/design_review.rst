@@ -565,9 +565,10 @@ cases, one of them high.
      - ``runs/memory-paths-2.0.md`` lists 40 endpoints on seeds 4 to 7 of
        the 2.0 netlist in six causes, all 83 to 95 % routing, and run J
        there shows that holding the controller in its region moves the
-       misses to the units around it. The floor's self-tests pass. Open: the
-       cross-die memory paths are not yet register to register, and no seed
-       of a 2.1 design has been routed (README known issue 1).
+       misses to the units around it. The floor's self-tests pass.
+       ``runs/memory-paths-2.1.md`` routes the 2.1 netlist on eight seeds
+       after each fix and lists the paths within the floor with the next
+       fix; the result of its last routing is in the README status.
    * - 32
      - Testbench sources change at the falling edge and Verilator has no pin
        delays, so a falling-edge capture wired backwards passes every case
@@ -588,9 +589,10 @@ cases, one of them high.
        ``tools/io_budget.py`` requires an input DDR cell with both samples
        used on every video pin and checks both receivers and the 5.86 ns
        hand-off, with self-tests in ``tests/checks/run.sh``. Top-level cases
-       ``edge_switch`` and ``edge_sequence``. Open: no design with the DDR
-       cells has been routed, so the routed check has not run on a seed
-       (``runs/edge-capture.md``).
+       ``edge_switch`` and ``edge_sequence``. The routed check passed on
+       every seed that met its clocks in the routings of the 2.1 netlist,
+       2.56 ns of setup and hold margin for both receivers and 5.86 ns for
+       the hand-off (``runs/memory-paths-2.1.md``, ``doc/board.rst``).
    * - 33
      - A lab player loops its sequence, so count 0 falls on an unknown
        picture, and once the ring is full some pictures are missed and each

@@ -112,3 +112,35 @@ command and floorplan are those of edade3c. `full_ring` on the board cells set t
 length of the run at 3 h 44 min.
 
 ![Placement of seed 1 of the release run of 2.0, which met every check](release-2.0-placement-1.png)
+
+## Release 2.1
+
+| Launch | Commit | Start (UTC) | Result |
+|---|---|---|---|
+| 1 | b1bd5ba | 2026-12-24 17:25 | failed: seed 5 missed the memory clock (121.05 MHz); `full_ring` on the board cells stopped by hand |
+
+### Launch 1
+
+`make release` from a clean clone of b1bd5ba with an empty build folder.
+Figures from the logs in its `build/release/` and `build/full/results/`;
+`tools/release_record.py` was not run on them, because the launch did not
+finish.
+
+| Step | Result |
+|---|---|
+| test command | passed, 946 s |
+| `VERSION` | 0x00020102 at `SEARCH_RELEASE` 2 |
+| ring protocol models | passed, 218 s |
+| four-state run | passed, 248 s |
+| eight seeds | seven met every check with 0.63 to 1.07 ns of memory slack; seed 5 missed at 121.05 MHz (-0.26 ns); 2,585 s (`runs/memory-paths-2.1.md`) |
+| second run of seed 1 | met, 2,494 s |
+| bitstream | identical pair from seed 1, 2,273,107 bytes, SHA-256 `55a7e4f9...6ed3`, of a design that is not released |
+| line coverage | 96.7 % |
+| netlist smoke test | passed, 3,892 s |
+| full-length cases | `full_static`, `full_vertical`, `full_pan`, `full_cut`, `full_edges`, `full_source`, `full_r2_diagonal`, `full_r2_edges` and `silicon_full_ring` passed; bus 73.81 to 74.08 % mean in the sequence cases, 70.60 % lowest window; `silicon_full_ring` paused at count 21, resumed at 25 with 4 missed; `full_ring` on the board cells was still running at the end of the session (770 ms of 1,873 ms simulated after 9,264 s) and was stopped |
+
+The fixes of seed 5's paths are in 03676f5, and the routings after it are in
+`runs/memory-paths-2.1.md`. The full-length cases ran beside two further
+eight-seed routings, so their wall times (2,940 to 4,936 s, 6,269 s for
+`silicon_full_ring`) are those of a loaded machine.
+
