@@ -152,3 +152,49 @@ its accept from its own flag (`burst_accept_queue`), and the write sequence
 issues from kept copies of `quiet` and `go_write` with the same next states
 (`issue_write_sequence`). Simulation checks compare each copy with its flag
 in every cycle. Placement of seed 7: `runs/memory-paths-2.1-fix1-seed7.png`.
+
+## Third routing: the netlist of 57e7434
+
+The same command on the synthesis of 57e7434, beside `full_ring` of the
+release run and the test command, 34 to 56 min a seed.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations |
+|---|---|---|---|---|---|
+| 1 | 68.50 | 136.91 (+0.70 ns) | 99.58, 105.27, 105.37 | 92.58 | 0 |
+| 2 | 72.45 | 132.10 (+0.43 ns) | 106.92, 106.10, 98.08 | 101.93 | 0 |
+| 3 | 74.13 | 142.96 (+1.01 ns) | 96.58, 102.69, 92.48 | 94.08 | 0 |
+| 4 | 72.84 | 145.10 (+1.11 ns) | 113.17, 106.01, 95.15 | 88.98 | 0 |
+| 5 | 69.52 | 148.30 (+1.26 ns) | 97.27, 103.62, 99.39 | 91.28 | 0 |
+| 6 | 68.38 | 149.77 (+1.32 ns) | 116.95, 99.16, 101.37 | 96.90 | 0 |
+| 7 | 67.64 | 133.37 (+0.50 ns) | 99.12, 111.48, 96.84 | 92.31 | 0 |
+| 8 | 74.47 | 139.49 (+0.83 ns) | 98.81, 114.98, 108.57 | 91.37 | 0 |
+
+Every seed meets every clock with no hold violation, and seven meet every
+check (routed crossings with a worst margin of 2.36 to 3.63 ns, I/O budgets
+passing). Seed 2 meets the memory clock by 0.43 ns, below the floor of
+0.5 ns, so `flow/pnr.sh` reports it as not met and `make seeds` fails.
+Seed 7 is at the floor: its critical path is one route of 6.68 ns from the
+memory domain's synchronizer in the clock and reset unit at (22, 31) to the
+reset input of the controller's kept synchronizer at (101, 87), which no
+change touched.
+
+```
+seed 2
+  clk-to-q  0.46  0.46 Source channels[2].port.capture_fifo.prefetched.landed_next_LUT4_Z_B_TRELLIS_FF_Q.Q
+   routing  3.05  3.51 Net channels[2].port.capture_fifo.prefetched.landed_next_LUT4_Z_B[0] (3,32) -> (51,43)
+     logic  0.21  3.72 Source channels[2].port.capture_fifo.prefetched.landed_next_LUT4_Z_B_LUT4_B_1.F
+   routing  2.54  6.25 Net channels[2].port.capture_fifo.prefetched.landed_next_LUT4_Z_B_LUT4_B_1_Z[1] (51,43) -> (5,41)
+   ... three LUT4 of the fetch decision at (5, 41)
+     setup  0.00  7.57 Source channels[2].port.capture_fifo.pop_LUT4_Z_D_TRELLIS_FF_Q.DI
+1.29 ns logic, 6.28 ns routing
+```
+
+Cause: in the capture FIFO's output register stage the landed count
+(`landed + in_flight[1]`) feeds both the fetch decision beside the FIFO and
+the registered empty flag, which sits beside the capture writer that reads
+it. A LUT of the count went with the flag to (51, 43), and the fetch decision
+of port 2 ran to it and back. The fix gives the empty flag its own kept
+copies of the landed count, the second in-flight stage and the read
+pointer's low bits, so the flag's cone takes only `in_flight[0]` and the pop
+from outside it; a simulation check compares the copies with the originals
+in every cycle. Placement of seed 2: `runs/memory-paths-2.1-fix2-seed2.png`.
