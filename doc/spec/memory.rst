@@ -703,7 +703,9 @@ efficiency                           1920 x 64 pictures on all ports with the la
 memory with a planted fault          an abort not counted as missed, a wrong row address, a debug
                                      access served during a memory reset, a picture committed
                                      with writes open and a written-slot flag that is never set
-                                     must each fail. A queue whose read slot never moves, a row
+                                     must each fail, and so must an input register whose queue
+                                     copy of the valid flag never holds and a write sequence
+                                     whose copy of ``go_write`` ignores the direction. A queue whose read slot never moves, a row
                                      compare copy loaded from the other copy, a capture writer
                                      that asks again right after a read and one that swaps the
                                      kinds of an end and an abort must each stop at the simulation
@@ -711,6 +713,8 @@ memory with a planted fault          an abort not counted as missed, a wrong row
 FIFO with a planted fault            the cell testbench (Icarus) on copies of ``cell_fifo_async``:
                                      a decoded write pointer one ahead must be reported as a read
                                      of a word never written, full one write late as a word
-                                     accepted with 16 unread, and a registered empty flag that
-                                     ignores the read by its comparison with the staged words
+                                     accepted with 16 unread, a registered empty flag that
+                                     ignores the read by its comparison with the staged words, and
+                                     an empty flag's copy of the fetch stage held low by the
+                                     check of the copies
 ===================================  =================================================================

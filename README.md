@@ -56,7 +56,7 @@ Other targets, outside CI:
 | `make coverage` | line coverage of `rtl/` by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make bitstream` | packs the committed seed's routed configuration (`build/pnr/seed1/paff_top.config`, left by `make pnr` or `make seeds`) with `ecppack` into `build/bitstream/paff_top.bit` and prints its size and SHA-256 |
-| `make release` | every release step from a clean checkout with an empty build folder, for the release that `RELEASE` or the changelog's newest heading names: the test command, then the build's search range and `VERSION`, the models and the four-state run, then the four seeds, a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-<name>.md` and `runs/release-<name>/` and fills the figures of `CHANGELOG.md`. It stops before any step when that record is already committed. The run of 2.0 took 4 h 10 min, of which `full_ring` on the board cells 3 h 44 min, and that of 1.0 2 h 54 min |
+| `make release` | every release step from a clean checkout with an empty build folder, for the release that `RELEASE` or the changelog's newest heading names: the test command, then the build's search range and `VERSION`, the models and the four-state run, then seeds 1 to 8 (each must meet every check, 150 min of nextpnr a seed), a second run of the committed seed, the full-length runs, coverage and the netlist smoke test side by side, and the bitstream; `tools/release_record.py` then writes `runs/release-<name>.md` and `runs/release-<name>/` and fills the figures of `CHANGELOG.md`. It stops before any step when that record is already committed. The run of 2.0 took 4 h 10 min, of which `full_ring` on the board cells 3 h 44 min, and that of 1.0 2 h 54 min |
 
 `build/` holds every product and is never committed.
 
@@ -64,27 +64,30 @@ Other targets, outside CI:
 
 ### Release 2.1, in progress
 
-Main holds release 2.0's design (edade3c) with the design changes of 2.1
-that are done: video capture at either `PCLK` edge, the lane block's R2
-defaults with `VERSION` 2.1, the bridge input delay as a cell parameter and
-the bus counter. Beside them are the host program and its tests, the
-testbench's serve mode, the near-critical path listing with a memory clock
-floor, and the two full-size R2 cases. The memory clock fixes are not in
-main, and no 2.1 design has been routed, so every routed figure below is
-still release 2.0's.
+Main holds the design of 2.1: release 2.0 with the memory clock fixes,
+video capture at either `PCLK` edge, the lane block's R2 defaults with
+`VERSION` 2.1, the bridge input delay as a cell parameter and the bus
+counter, and beside it the host program with its tests, the testbench's
+serve mode, the near-critical path listing with the memory clock floor and
+the two full-size R2 cases. The 2.1 netlist was routed on eight seeds four
+times, each routing followed by a fix of what it showed
+(`runs/memory-paths-2.1.md`). The first launch of the release run (b1bd5ba)
+failed on one seed (`runs/release-runs.md`), so 2.1 has no release record
+yet, and the routed figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
+| Memory clock on eight seeds | FOURTH_ROUTING. Routings of the 2.1 netlist on seeds 1 to 8 with the memory floor of 0.5 ns: b1bd5ba 7 of 8 (seed 5 -0.26 ns), 03676f5 6 of 8 (seeds 7 and 8 -1.20 and -0.81 ns), 57e7434 every clock on all eight but seed 2 at 0.43 ns below the floor; each cause was a LUT or reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 169.98 to 186.25 MHz on seeds 1 to 4 at 2e0968b against 167 (`runs/ooc-memory.md`) |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
-| Memory clock on eight seeds | open. `tools/near_paths.py` lists every memory path within 0.5 ns on seeds 1 to 8 of the 2.0 netlist: seeds 5, 6 and 7 miss the clock (122.96, 113.96 and 115.47 MHz) and seed 4 meets it by 0.15 ns, through six causes, all placement across the die (`runs/memory-paths-2.0.md`). Holding the controller in its region did not fix them (run J there). `flow/timing.py` now fails the memory clock below 0.5 ns of slack, and `make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes eight seeds |
-| Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95, each with the model's R1 and R2 records differing (`runs/full-length-r2.md`, known issues 4 and 22) |
-| Video capture at either edge | every used video pin in an input DDR cell (`cell_io_in_ddr`, `IDDRX1F` on the board), `PORT_FORMAT` bit 31 `EDGE` taken at a field-1 start picks the sample. The timed bench `port_edge_tb` runs both receivers on both settings and catches two plants; top-level cases `edge_switch` and `edge_sequence`; `tools/io_budget.py` checks both receivers and the 5.86 ns half-period hand-off, with self-tests. Synthesized and packed (33 `IDDRX1F` in the IOLOGIC of their pins, `runs/edge-capture.md`), not yet routed |
+| Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95 (`runs/full-length-r2.md`) and again in launch 1 of the 2.1 release run at b1bd5ba, with every other full-length case but `full_ring` on the board cells, which was stopped (`runs/release-runs.md`) |
+| Video capture at either edge | every used video pin in an input DDR cell (`cell_io_in_ddr`, `IDDRX1F` on the board), `PORT_FORMAT` bit 31 `EDGE` taken at a field-1 start picks the sample. The timed bench `port_edge_tb` runs both receivers on both settings and catches two plants; top-level cases `edge_switch` and `edge_sequence`. Routed: on every seed that met its clocks in the routings of the 2.1 netlist, both receivers have 2.56 ns of setup and hold margin and the hand-off 5.86 ns (`tools/io_budget.py`, `doc/board.rst`) |
 | Lane block defaults and `VERSION` | `paff_lane` and its range units default to R2, `paff_host` takes `VERSION` from `paff_top` only, which reads 0x00020102 (0x00020101 on an R1 build); `make lane-range` in the test command compares the lane block's defaults with the top level's and fails on a planted mismatch |
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
-| Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`); the full-length runs were not repeated |
-| Test command | `.ci/run` passed from a clean clone of 63d97ee with an empty HOME in 26 min 17 s, on a machine loaded with other simulations, above the aim of 20 minutes: the host acceptance tests took 601 s of it, the ring-full pause case alone 511 s in an earlier run (known issue 14). The commits after 63d97ee change documents only |
-| Release run of 2.1 | not made |
+| Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
+| Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
+| Test command | passed at 57e7434 in the working tree (`make -j6 test`, about 20 min beside place and route); `.ci/run` from a clean clone CI_LINE |
+| Release run of 2.1 | launch 1 at b1bd5ba failed on seed 5 (`runs/release-runs.md`); not launched again |
 
 ### Release 2.0
 
@@ -217,8 +220,10 @@ a row names another commit and record.
    `PCLK` edge with the matching `EDGE` setting, on assumed figures, and the
    falling-to-rising hand-off inside the input DDR cell is covered only by
    the cell's least pulse width, because the timing database has no arc for
-   it (`runs/edge-capture.md`). No design with the DDR cells has been routed. The repository gives no pull mode or
-   drive strength.
+   it (`runs/edge-capture.md`). The routed figures with the DDR cells are
+   those of the routings of the 2.1 netlist (`runs/memory-paths-2.1.md`),
+   not of a release run. The repository gives no pull mode or drive
+   strength.
 8. **The column cell's use of the CCU2C D input as data** was checked only
    in simulation, against the yosys primitive model and the project's own,
    not on a device.
@@ -247,9 +252,9 @@ a row names another commit and record.
     same cycle cannot be timed from the pins (`tests/tb/README.rst`).
 13. **Lane 2 waits on the bus more than lanes 0 and 1.** This was not
     traced. The counter's shortfall against the pins is fixed
-    (`runs/bus-counter.md`), so the full-length bus figures will read about
-    0.3 to 0.4 points higher than those of the release run of 2.0, which
-    were not measured again.
+    (`runs/bus-counter.md`), and the full-length sequence cases of launch 1
+    of the 2.1 release run (b1bd5ba) read 73.81 to 74.08 %, 0.26 points
+    above the release run of 2.0 in the cases that both ran alike.
 14. **The test command's time depends on the machine's load.** It took
     825 s in the release run of 2.0, beside a synthesis and the check
     self-tests of another worktree, and 439 s in that of 1.0 on an otherwise
@@ -346,10 +351,13 @@ a row names another commit and record.
     cost is caught only on R2, because R1's largest cost (8,160) fits in 13
     bits. The extreme case targets frame blocks, not the field-block
     extremes (distance 24 in R1, 28 in R2).
-22. **The full-size R2 cases ran once, outside the release run.** Both ran
-    on the board cells only, not on the silicon cells, and only
+22. **The full-size R2 cases have not run in a passing release run.** They
+    passed at c6f4d95 and in launch 1 of the 2.1 release run at b1bd5ba,
+    which failed on a seed, both times on the board cells only, and only
     `full_r2_diagonal` was run on an R1 build, where it failed as it must
-    (`runs/full-length-r2.md`).
+    (`runs/full-length-r2.md`). The design changed after b1bd5ba in the FIFO
+    resets, the SDRAM controller and the capture FIFO's empty flag, and the
+    full-length cases were not run on it.
 23. **The input delay is simulated only in the cell testbench.** The board
     cells model the bridge inputs' 127 delay taps at 25 ps a tap in Icarus,
     and `bridge_inputs_tb` checks them against the assumed bridge timing.
