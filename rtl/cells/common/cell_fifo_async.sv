@@ -208,51 +208,23 @@ module cell_fifo_async #(
 
         // Empty is registered with both outcomes of a read compared ahead, so read_enable reaches
         // the flag through one gate and a reader across the die sees empty straight from a flop.
-        // The flag keeps its own copies of the landed count, of the second in-flight stage and of
-        // the read pointer's low bits, so that no LUT of the fetch decision also feeds the flag:
-        // with one landed count for both, a LUT of it sat beside the reader and the fetch ran
-        // across the die to it and back (7.57 ns, 6.28 ns of routing, on a routed seed).
-        logic [2:0] empty_landed, empty_landed_next, empty_read_low;
-        logic       empty_in_flight;
-
         assign landed_next = landed + 3'(in_flight[1]);
-        assign empty_landed_next = empty_landed + 3'(empty_in_flight);
-        assign empty_if_held = empty_landed_next == empty_read_low;
-        assign empty_if_read = empty_landed_next == empty_read_low + 3'd1;
+        assign empty_if_held = landed_next == read_pointer[2:0];
+        assign empty_if_read = landed_next == read_pointer[2:0] + 3'd1;
 
         always_ff @(posedge read_clk or negedge read_side_rst_n)
             if (!read_side_rst_n) begin
                 fetch_pointer <= '0;
                 in_flight     <= '0;
                 landed        <= '0;
+                read_empty    <= 1'b1;
             end else begin
                 if (fetch)
                     fetch_pointer <= fetch_pointer + 1'b1;
                 in_flight  <= {in_flight[0], fetch};
                 landed     <= landed_next;
-            end
-
-        // kept, because synthesis merges flops of the same next state
-        (* keep *)
-        always_ff @(posedge read_clk or negedge read_side_rst_n)
-            if (!read_side_rst_n) begin
-                empty_landed    <= '0;
-                empty_in_flight <= 1'b0;
-                empty_read_low  <= '0;
-                read_empty      <= 1'b1;
-            end else begin
-                empty_landed    <= empty_landed_next;
-                empty_in_flight <= in_flight[0];
-                empty_read_low  <= empty_read_low + 3'(pop);
                 read_empty <= pop ? empty_if_read : empty_if_held;
             end
-
-`ifndef SYNTHESIS
-        always @(posedge read_clk)
-            if (read_side_rst_n && (empty_landed != landed || empty_in_flight != in_flight[1]
-                                    || empty_read_low != read_pointer[2:0]))
-                $error("cell_fifo_async: the empty flag's copies differ from the landed count, the fetch stage or the read pointer");
-`endif
 
 `ifndef SYNTHESIS
         always @(posedge read_clk)

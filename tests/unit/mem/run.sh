@@ -169,9 +169,6 @@ fifo_plant fifo-pointer-ahead \
 fifo_plant fifo-empty-held \
     "s/read_empty <= pop ? empty_if_read : empty_if_held;/read_empty <= empty_if_held;/" \
     "registered empty"
-fifo_plant fifo-empty-copy \
-    "s/empty_in_flight <= in_flight\[0\];/empty_in_flight <= 1'b0;/" \
-    "the empty flag's copies differ"
 fifo_plant fifo-full-late \
     "s/write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;/write_full        <= write_gray == full_gray;/" \
     "with 16 unread"

@@ -13,9 +13,8 @@
   the 2.1 netlist (`runs/memory-paths-2.1.md`): each side of an
   asynchronous FIFO takes its reset from a synchronizer of both resets,
   the queue's valid flag forms its own accept, the write sequence issues
-  from kept copies of the controller's issue flags, the capture FIFO's
-  empty flag keeps its own copies of the staged count, and the floorplan
-  holds only the flip-flops of the controller's synchronizers. `flow/timing.py`
+  from kept copies of the controller's issue flags, and the floorplan holds
+  only the flip-flops of the controller's synchronizers. `flow/timing.py`
   fails the memory clock below a margin of 0.5 ns, and `make seeds
   SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes seeds 1 to 8.
 - Video capture at either PCLK edge: each used video pin enters an input
