@@ -198,3 +198,31 @@ copies of the landed count, the second in-flight stage and the read
 pointer's low bits, so the flag's cone takes only `in_flight[0]` and the pop
 from outside it; a simulation check compares the copies with the originals
 in every cycle. Placement of seed 2: `runs/memory-paths-2.1-fix2-seed2.png`.
+
+## Fourth routing: the netlist of 16d1a2e, reverted
+
+The same command on the synthesis of 16d1a2e, beside `full_ring` of the
+release run and a clean-clone `.ci/run`.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations |
+|---|---|---|---|---|---|
+| 1 | 77.68 | 148.41 (+1.26 ns) | 102.10, 116.85, 111.28 | 99.05 | 0 |
+| 3 | 73.74 | 147.51 (+1.22 ns) | 94.56, 105.90, 103.42 | 92.53 | 0 |
+| 6 | 77.15 | 146.97 (+1.20 ns) | 96.14, 116.93, 108.79 | 92.05 | 0 |
+| 7 | 74.84 | 137.97 (+0.75 ns) | 98.01, 121.64, 103.08 | 98.19 | 0 |
+
+Seeds 1, 3, 6 and 7 met every check (routed crossings with a worst margin
+of 2.04 to 3.50 ns, I/O budgets passing), 36 to 44 min each. Seeds 2, 4, 5
+and 8 entered the static placer's strict legalisation of 55,935 cells at
+about 21:51 UTC and were still in it at 22:44, while seed 1 had left it
+within minutes, so they were stopped by hand after 3,641 s (`flow/seeds.sh`
+reports them as not met in legalisation). This is the stall of README known
+issue 16, which no seed of the three routings before had shown. The cause
+was not read from the stalled processes; the change of 16d1a2e adds seven
+kept flip-flops to each output register stage of `cell_fifo_async`, on the
+read side's existing clock and reset.
+
+16d1a2e was therefore reverted (1312c7b), and the RTL of main is again that
+of 57e7434, the third routing above: every clock met on all eight seeds,
+seed 2 at 0.43 ns of memory slack below the floor, seed 7 at the floor.
+Placement of seed 1: `runs/memory-paths-2.1-fix3-seed1.png`.
