@@ -71,13 +71,14 @@ counter, and beside it the host program with its tests, the testbench's
 serve mode, the near-critical path listing with the memory clock floor and
 the two full-size R2 cases. The 2.1 netlist was routed on eight seeds four
 times, each routing followed by a fix of what it showed
-(`runs/memory-paths-2.1.md`). The first launch of the release run (b1bd5ba)
+(`runs/memory-paths-2.1.md`); the fourth change stalled the placer and was
+reverted, so main's RTL is that of the third routing (57e7434). The first launch of the release run (b1bd5ba)
 failed on one seed (`runs/release-runs.md`), so 2.1 has no release record
 yet, and the routed figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | FOURTH_ROUTING. Routings of the 2.1 netlist on seeds 1 to 8 with the memory floor of 0.5 ns: b1bd5ba 7 of 8 (seed 5 -0.26 ns), 03676f5 6 of 8 (seeds 7 and 8 -1.20 and -0.81 ns), 57e7434 every clock on all eight but seed 2 at 0.43 ns below the floor; each cause was a LUT or reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 169.98 to 186.25 MHz on seeds 1 to 4 at 2e0968b against 167 (`runs/ooc-memory.md`) |
+| Memory clock on eight seeds | open: on the RTL of main (57e7434) all eight seeds meet every clock with no hold violation, seven of them with at least 0.5 ns of memory slack, and seed 2 has 0.43 ns, below the floor, so `make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` fails. Routings of the 2.1 netlist on seeds 1 to 8 with the memory floor of 0.5 ns: b1bd5ba 7 of 8 (seed 5 -0.26 ns), 03676f5 6 of 8 (seeds 7 and 8 -1.20 and -0.81 ns), 57e7434 every clock on all eight but seed 2 at 0.43 ns below the floor, 16d1a2e four met and four stalled in legalisation (reverted); each cause was a LUT or reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 169.98 to 186.25 MHz on seeds 1 to 4 at 2e0968b against 167 (`runs/ooc-memory.md`) |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
 | Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95 (`runs/full-length-r2.md`) and again in launch 1 of the 2.1 release run at b1bd5ba, with every other full-length case but `full_ring` on the board cells, which was stopped (`runs/release-runs.md`) |
@@ -86,7 +87,7 @@ yet, and the routed figures of the Release 2.0 section below are still 2.0's.
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
-| Test command | passed at 57e7434 in the working tree (`make -j6 test`, about 20 min beside place and route); `.ci/run` from a clean clone CI_LINE |
+| Test command | `.ci/run` passed from a clean clone of 22051fe with an empty HOME and a bare PATH in 20 min 58 s, beside eight place-and-route seeds and a full-length case (61 of 61 top-level cases); the RTL and tests of main after it are those of 57e7434, on which `make -j6 test` passed in the working tree |
 | Release run of 2.1 | launch 1 at b1bd5ba failed on seed 5 (`runs/release-runs.md`); not launched again |
 
 ### Release 2.0
@@ -164,20 +165,21 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **The memory clock is not met on every seed.** On the netlist of
-   release 2.0 seeds 5, 6 and 7 miss it (122.96, 113.96 and 115.47 MHz) and
-   seed 4 meets it by 0.15 ns, while seeds 1, 2, 3 and 8 keep more than
-   0.5 ns (`runs/memory-paths-2.0.md`). The 40 endpoints within 0.5 ns fall
-   into six causes: the SDRAM controller's slot B load enable and its row
-   compare, the arbiter's queue head enable, the write data fetch into the
-   capture staging RAM, `memory_alive` and port 2's capture FIFO pop. Each
-   is 83 to 95 % routing with at most four LUT levels, because the memory
-   domain spans the die from the video ports to the SDRAM pins. Holding the
-   controller in its region moved the misses to the units around it (run J
-   there). The release run of 2.0 routed only seeds 1 to 4, which all met.
-   The cross-die paths have not yet been made register to register, and
-   the timing check now fails the memory clock below 0.5 ns, so `make
-   seeds` on main reports seed 4 as not met.
+1. **The memory clock misses its floor on one seed of eight.** On the RTL
+   of main (57e7434) all eight seeds meet every clock, but seed 2 meets the
+   memory clock by 0.43 ns, below the floor of 0.5 ns, and seed 7 by 0.50 ns
+   (`runs/memory-paths-2.1.md`, third routing). Seed 2's path runs from a
+   capture FIFO's staged count through a LUT placed beside the capture
+   writer and back into the FIFO's fetch decision; the fix tried for it
+   (16d1a2e, copies for the empty flag) stalled the placer's strict
+   legaliser on four of eight seeds and was reverted. Seed 7's path is one
+   route of 6.68 ns from the memory domain's synchronizer in the clock and
+   reset unit to the reset input of the controller's kept synchronizer; it
+   enters a synchronizer, but the flow times it, because nextpnr's
+   `set_false_path` does nothing. Each routing of the 2.1 netlist showed a
+   new path within the floor (four causes in all, each a LUT or reset net
+   with loads on both sides of the die), because the memory domain spans
+   the die from the video ports to the SDRAM pins.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -264,7 +266,8 @@ a row names another commit and record.
     simulations. The full-size synthesis and the Verilator builds are its
     longest parts, and since the host program's acceptance tests joined it
     their ring-full pause case (196 to 511 s, with the load). `.ci/run` took
-    26 min 17 s at 63d97ee beside other simulations.
+    26 min 17 s at 63d97ee beside other simulations, and 20 min 58 s at
+    22051fe beside eight place-and-route seeds and a full-length case.
 15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
@@ -296,6 +299,10 @@ a row names another commit and record.
     pattern before placement, and `flow/pnr.sh` ends a stalled seed at its
     time limit with its stage, time and last log line. The release run of
     2.0 routed the netlist of run I again, and all four seeds legalised.
+   On the 2.1 netlist of 16d1a2e, which added seven kept flip-flops to each
+   output register stage of the asynchronous FIFOs, four of eight seeds
+   stalled again for an hour (`runs/memory-paths-2.1.md`, fourth routing);
+   the change was reverted.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
@@ -391,3 +398,10 @@ a row names another commit and record.
     cuts a packet can misalign its fault counts and trace pairing until the
     declared length has passed. Its faults count from the start of the
     session and each fires once.
+28. **Release 2.1 has no release run.** Its first launch (b1bd5ba) failed on
+    seed 5's memory clock, and the design changed after it in the FIFO
+    resets, the SDRAM controller and the floorplan (`runs/release-runs.md`).
+    `doc/signoff.rst`, `doc/bringup.rst` and the bitstream figures are
+    still release 2.0's, and `make release` now requires eight seeds that
+    each meet every check with the memory floor, which main does not yet
+    meet (issue 1).
