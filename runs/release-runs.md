@@ -137,7 +137,7 @@ finish.
 | bitstream | identical pair from seed 1, 2,273,107 bytes, SHA-256 `55a7e4f9...6ed3`, of a design that is not released |
 | line coverage | 96.7 % |
 | netlist smoke test | passed, 3,892 s |
-| full-length cases | `full_static`, `full_vertical`, `full_pan`, `full_cut`, `full_edges`, `full_source`, `full_r2_diagonal`, `full_r2_edges` and `silicon_full_ring` passed; bus 73.81 to 74.08 % mean in the sequence cases, 70.60 % lowest window; `silicon_full_ring` paused at count 21, resumed at 25 with 4 missed; `full_ring` on the board cells was still running at the end of the session (770 ms of 1,873 ms simulated after 9,264 s) and was stopped |
+| full-length cases | `full_static`, `full_vertical`, `full_pan`, `full_cut`, `full_edges`, `full_source`, `full_r2_diagonal`, `full_r2_edges` and `silicon_full_ring` passed; bus 73.81 to 74.08 % mean in the sequence cases, 70.60 % lowest window; `silicon_full_ring` paused at count 21, resumed at 25 with 4 missed; `full_ring` on the board cells was stopped by hand at 1,420 ms of 1,873 ms simulated after 17,170 s, with no check failed up to then |
 
 The fixes of seed 5's paths are in 03676f5, and the routings after it are in
 `runs/memory-paths-2.1.md`. The full-length cases ran beside two further
