@@ -87,7 +87,7 @@ yet, and the routed figures of the Release 2.0 section below are still 2.0's.
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
-| Test command | `.ci/run` passed from a clean clone of 22051fe with an empty HOME and a bare PATH in 20 min 58 s, beside eight place-and-route seeds and a full-length case (61 of 61 top-level cases); the RTL and tests of main after it are those of 57e7434, on which `make -j6 test` passed in the working tree |
+| Test command | `.ci/run` passed from a clean clone of d665e6d with an empty HOME and a bare PATH in 13 min 49 s on an otherwise idle machine (61 of 61 top-level cases), and of 22051fe in 20 min 58 s beside eight place-and-route seeds and a full-length case |
 | Release run of 2.1 | launch 1 at b1bd5ba failed on seed 5 (`runs/release-runs.md`); not launched again |
 
 ### Release 2.0
