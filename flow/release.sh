@@ -130,10 +130,15 @@ else
     step repeat env NETLIST=build/synth/paff_top.trimmed.json PNR_LIMIT="$pnr_limit" \
         timeout --kill-after=60 "${REPEAT_LIMIT:-$(((pnr_limit + 10) * 60))}" flow/pnr.sh build/repeat "$seed" &
     repeat_job=$!
-    step full env JOBS=6 make -o cases full &
+    # `full_ring` on the board cells sets the length of the run (3 h 44 min in the release of 2.0,
+    # and it was still running after 4 h 46 min beside eight seeds in the first launch of 2.1). It
+    # and the ring case on the silicon cells keep the normal priority beside the place-and-route
+    # runs, and the sequence cases, coverage and the netlist smoke test, which end long before it,
+    # run at a lower one.
+    step full env JOBS=6 OTHERS_NICE=10 make -o cases full &
     {
-        step coverage env JOBS=3 BUILD_JOBS=3 make -o cases coverage
-        step netlist env BUILD_JOBS=3 make -o cases -o synth netlist-smoke
+        step coverage nice -n 10 env JOBS=3 BUILD_JOBS=3 make -o cases coverage
+        step netlist nice -n 10 env BUILD_JOBS=3 make -o cases -o synth netlist-smoke
     } &
     wait $seeds_job
     wait $repeat_job

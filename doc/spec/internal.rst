@@ -89,7 +89,12 @@ staging registers, and the read pointer selects among them. The block RAM output
 reaches only the staging registers, and ``read_enable`` only the pointers and
 the empty flag. ``read_empty`` is a register, formed with both outcomes of a
 read compared a cycle ahead, and a simulation check compares it with the
-staged words in every cycle. Both variants behave alike. A word leaves
+staged words in every cycle. Each staging register takes its enable from a
+register of its own, set a cycle ahead from the word in flight and the count of
+landed words, so no logic of the fetch decision and the empty flag also drives
+the staging registers' enables beside the reader; a simulation check compares
+the enables with the word in flight and the landed count in every cycle. Both
+variants behave alike. A word leaves
 ``read_empty`` three read cycles later than in the plain FIFO, while
 ``read_level`` counts it as before, and four staged words carry a read in
 every cycle. The board variant uses the memory in the

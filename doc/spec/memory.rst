@@ -713,6 +713,8 @@ memory with a planted fault          an abort not counted as missed, a wrong row
 FIFO with a planted fault            the cell testbench (Icarus) on copies of ``cell_fifo_async``:
                                      a decoded write pointer one ahead must be reported as a read
                                      of a word never written, full one write late as a word
-                                     accepted with 16 unread, and a registered empty flag that
-                                     ignores the read by its comparison with the staged words
+                                     accepted with 16 unread, a registered empty flag that
+                                     ignores the read by its comparison with the staged words,
+                                     and a staging enable set from the landed count of the cycle
+                                     before by its comparison with the word in flight
 ===================================  =================================================================

@@ -35,8 +35,10 @@ rm -rf "$results" && mkdir -p "$results"
 # the ring fill also runs on the silicon cells, about six times faster than the board column cell models
 (timeout "$timeout" "$silicon" --case full_ring --cases "$cases" 2>&1 |
     sed "s/^case full_ring:/case silicon_full_ring:/" > "$results/silicon_full_ring.txt") &
+# OTHERS_NICE lowers the priority of the sequence cases, which end hours before the ring case
+# does, so that on a loaded machine the ring case keeps its cores.
 names=$("$tb" --list | grep '^full_' | grep -vx full_ring)
-echo "$names" | xargs -P "$jobs" -I{} sh -c \
+echo "$names" | nice -n "${OTHERS_NICE:-0}" xargs -P "$jobs" -I{} sh -c \
     "timeout $timeout '$tb' --case {} --cases '$cases' > '$results/{}.txt' 2>&1; true"
 wait
 

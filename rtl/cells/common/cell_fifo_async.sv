@@ -202,6 +202,7 @@ module cell_fifo_async #(
         logic                     empty_if_read, empty_if_held;
         logic [WIDTH-1:0]         storage_data;
         logic [3:0][WIDTH-1:0]    staged;
+        logic [3:0]               stage_enable;
 
         assign fetch = fetch_pointer != write_pointer_seen && 3'(fetch_pointer[2:0] - read_pointer[2:0]) < 3'd4;
         assign read_data = staged[read_pointer[1:0]];
@@ -226,16 +227,38 @@ module cell_fifo_async #(
                 read_empty <= pop ? empty_if_read : empty_if_held;
             end
 
+        // The staging registers sit beside the reader, and each takes its enable from a register
+        // of its own, set a cycle ahead from the word in flight and the landed count. With the
+        // enables decoded from landed and in_flight[1] in the same cycle, synthesis shared a LUT
+        // of that decode with the landed count of the empty flag and the fetch decision; the LUT
+        // went with the staging registers' clock enables beside the reader, and the fetch
+        // decision of port 2 crossed 46 columns to it and back (0.43 ns of memory slack on a
+        // routed seed). The enable registers now take only flip-flop inputs near the fetch logic
+        // and drive only clock enables beside the reader.
+        always_ff @(posedge read_clk or negedge read_side_rst_n)
+            if (!read_side_rst_n)
+                stage_enable <= '0;
+            else
+                for (int slot = 0; slot < 4; slot++)
+                    stage_enable[slot] <= in_flight[0] && landed_next[1:0] == 2'(slot);
+
 `ifndef SYNTHESIS
         always @(posedge read_clk)
             if (read_side_rst_n && read_empty != (landed == read_pointer[2:0]))
                 $error("cell_fifo_async: registered empty %b, staged words and read pointer give %b",
                        read_empty, landed == read_pointer[2:0]);
+
+        // each staging enable against the word in flight and the landed count it stands for
+        always @(posedge read_clk)
+            if (read_side_rst_n && stage_enable != ({3'b000, in_flight[1]} << landed[1:0]))
+                $error("cell_fifo_async: staging enables %b, the word in flight and landed count give %b",
+                       stage_enable, {3'b000, in_flight[1]} << landed[1:0]);
 `endif
 
         always_ff @(posedge read_clk)
-            if (in_flight[1])
-                staged[landed[1:0]] <= storage_data;
+            for (int slot = 0; slot < 4; slot++)
+                if (stage_enable[slot])
+                    staged[slot] <= storage_data;
 
         cell_ram_dp #(
             .WIDTH           (WIDTH),

@@ -137,7 +137,9 @@ plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_requ
 # Planted faults in copies of the asynchronous FIFO against its cell testbench (Icarus): a
 # decoded write pointer one ahead lets the reader take a word that was never written, and full
 # one push late lets the writer overrun unread words, each caught by the fill and drain cases,
-# and an empty flag that ignores the read is caught by its comparison with the staged words.
+# an empty flag that ignores the read is caught by its comparison with the staged words, and a
+# staging enable set from the landed count of the cycle before by its comparison with the word in
+# flight.
 fifo_plant() {
     local name=$1 pattern=$2 message=$3
     local copy="$build/plant-$name"
@@ -169,6 +171,9 @@ fifo_plant fifo-pointer-ahead \
 fifo_plant fifo-empty-held \
     "s/read_empty <= pop ? empty_if_read : empty_if_held;/read_empty <= empty_if_held;/" \
     "registered empty"
+fifo_plant fifo-stage-enable \
+    "s/stage_enable\[slot\] <= in_flight\[0\] \&\& landed_next\[1:0\] == 2'(slot);/stage_enable[slot] <= in_flight[0] \&\& landed[1:0] == 2'(slot);/" \
+    "staging enables"
 fifo_plant fifo-full-late \
     "s/write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;/write_full        <= write_gray == full_gray;/" \
     "with 16 unread"

@@ -13,8 +13,11 @@
   the 2.1 netlist (`runs/memory-paths-2.1.md`): each side of an
   asynchronous FIFO takes its reset from a synchronizer of both resets,
   the queue's valid flag forms its own accept, the write sequence issues
-  from kept copies of the controller's issue flags, and the floorplan holds
-  only the flip-flops of the controller's synchronizers. `flow/timing.py`
+  from kept copies of the controller's issue flags, the floorplan holds
+  only the flip-flops of the controller's synchronizers, each staging
+  register of a FIFO's output register stage takes its enable from a
+  register of its own, and the floorplan holds the memory domain's reset
+  synchronizer at the middle of the die. `flow/timing.py`
   fails the memory clock below a margin of 0.5 ns, and `make seeds
   SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes seeds 1 to 8.
 - Video capture at either PCLK edge: each used video pin enters an input
@@ -33,7 +36,9 @@
   (`--serve`), with its user guide in `doc/host.rst` and its acceptance
   tests in the test command.
 - Full-size R2 cases `full_r2_diagonal` and `full_r2_edges` in `make full`.
-- `make release` routes seeds 1 to 8, each of which must meet every check.
+- `make release` routes seeds 1 to 8, each of which must meet every check,
+  and runs the full-length sequence cases, coverage and the netlist smoke
+  test at a lower priority than the ring cases.
 
 ## 2.0
 
