@@ -5,8 +5,7 @@ import sys
 
 # video pins on the left edge, ports 0 and 1 at y 47 to 92, port 2 at y 11 to 44;
 # the SDRAM controller next to its pins on the right edge
-bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47), "memory_control": (100, 40, 125, 93),
-          "memory_reset": (48, 48, 58, 58)}
+bounds = {"ports01": (1, 44, 14, 94), "port2": (1, 8, 14, 47), "memory_control": (100, 40, 125, 93)}
 for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
@@ -29,16 +28,11 @@ regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain
 # named after the drain synchronizer's output was held in the region while the controller sat
 # 40 rows below it, so the issue logic crossed to it and back (0.11 ns of slack on seed 5 of
 # the first routed 2.1 netlist, runs/memory-paths-2.1.md).
-# The memory domain's reset synchronizer drives the local synchronizers of the memory subsystem,
-# the controller's among them, and the memory side of the clock monitors at the video pins. Its
-# loads pulled it towards the monitors at the left edge, and the route from it to the
-# controller's synchronizer at the SDRAM pins then took 6.68 ns of the 8 ns memory cycle (seed 7
-# of the third routed 2.1 netlist, runs/memory-paths-2.1.md). Its flip-flops are held at the
-# middle of the die, about 90 tiles from both the monitors and the far corner of the controller's
-# region.
-regions.update({"clock_reset.memory_reset_sync.": "memory_reset"})
-flops_only = ("memory.controller_reset_sync.", "memory.drain_sync.", "memory.controller.drained",
-              "clock_reset.memory_reset_sync.")
+# The memory domain's reset synchronizer is not held. Its route to the controller's synchronizer
+# took 6.68 ns of the 8 ns memory cycle on seed 7 of the third routed 2.1 netlist, and a region
+# of 11 x 11 tiles at the middle of the die for its two flip-flops stalled the strict legaliser
+# on seeds 1, 2 and 3, where the lanes take every tile (runs/memory-paths-2.1.md).
+flops_only = ("memory.controller_reset_sync.", "memory.drain_sync.", "memory.controller.drained")
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
 # and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")

@@ -16,8 +16,7 @@
   from kept copies of the controller's issue flags, the floorplan holds
   only the flip-flops of the controller's synchronizers, each staging
   register of a FIFO's output register stage takes its enable from a
-  register of its own, and the floorplan holds the memory domain's reset
-  synchronizer at the middle of the die. `flow/timing.py`
+  register of its own. `flow/timing.py`
   fails the memory clock below a margin of 0.5 ns, and `make seeds
   SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes seeds 1 to 8.
 - Video capture at either PCLK edge: each used video pin enters an input

@@ -226,3 +226,38 @@ read side's existing clock and reset.
 of 57e7434, the third routing above: every clock met on all eight seeds,
 seed 2 at 0.43 ns of memory slack below the floor, seed 7 at the floor.
 Placement of seed 1: `runs/memory-paths-2.1-fix3-seed1.png`.
+
+## Fifth routing: the netlist of 9ef8afe, in launch 2 of the release
+
+Two fixes for the paths of the third routing:
+
+* Seed 2's path. Each staging register of the output register stage of
+  `cell_fifo_async` takes its clock enable from a register of its own, set a
+  cycle ahead from `in_flight[0]` and the landed count
+  (`stage_enable[slot] <= in_flight[0] && landed_next[1:0] == slot`). The
+  staging registers sit beside the reader, and their enables were decoded
+  from `landed` and `in_flight[1]` in the cycle of the write, in a LUT that
+  synthesis shared with the landed count of the fetch decision and the empty
+  flag. The enable registers add four flip-flops to each such stage and are
+  not kept. A simulation check compares the enables with the word in flight
+  and the landed count in every cycle, and a planted enable set from the
+  landed count of the cycle before is caught by it (memory unit tests, 48 of
+  48).
+* Seed 7's path. A floorplan region of 11 x 11 tiles at (48, 48) to (58, 58)
+  held the two flip-flops of the memory domain's reset synchronizer at the
+  middle of the die, about 90 tiles from both the clock monitors at the
+  video pins and the far corner of the controller's region.
+
+In launch 2 of the release (`runs/release-runs.md`) seeds 1, 2 and 3 and the
+second run of seed 1 entered strict legalisation at 23:52 and were still in
+it 21 minutes later, while seeds 4 to 8 had left it. Seeds 1, 2 and 3 of the
+same synthesized netlist, placed with the floorplan without the region,
+left strict legalisation in under five minutes. The middle of the die is
+taken by the lanes, whose flip-flops hold a clock and reset of the core in
+every tile, and the legaliser places flip-flops without a LUT partner last,
+so the two synchronizer flip-flops, on the memory clock and a reset of their
+own, found no tile in the region. This is the mechanism that stalled the port
+regions before (`runs/pnr-9.md`). The region was removed (the commit after
+9ef8afe), so the memory domain's reset synchronizer is placed freely as in
+the third routing, where its route to the controller's synchronizer left
+0.50 ns of memory slack on seed 7 and more on the other seven.

@@ -118,6 +118,7 @@ length of the run at 3 h 44 min.
 | Launch | Commit | Start (UTC) | Result |
 |---|---|---|---|
 | 1 | b1bd5ba | 2026-12-24 17:25 | failed: seed 5 missed the memory clock (121.05 MHz); `full_ring` on the board cells stopped by hand |
+| 2 | 9ef8afe | 2026-12-24 23:26 | stopped by hand: seeds 1, 2 and 3 and the second run of seed 1 stalled in strict legalisation |
 
 ### Launch 1
 
@@ -143,4 +144,21 @@ The fixes of seed 5's paths are in 03676f5, and the routings after it are in
 `runs/memory-paths-2.1.md`. The full-length cases ran beside two further
 eight-seed routings, so their wall times (2,940 to 4,936 s, 6,269 s for
 `silicon_full_ring`) are those of a loaded machine.
+
+### Launch 2
+
+`make release` from a clean clone of 9ef8afe with an empty build folder. The
+test command passed in 880 s, and `VERSION`, the ring protocol models (210 s)
+and the four-state run (239 s) passed. The long steps started at 23:45 UTC.
+Seeds 1, 2 and 3 and the second run of seed 1 entered the static placer's
+strict legalisation of 55,861 cells at 23:52 to 23:53 and were still in it at
+00:14, while seeds 4 to 8 had left it and were routing. The whole launch was
+stopped by hand at 00:15, with no step finished after the four-state run.
+
+The commit had added a floorplan region of 11 x 11 tiles at the middle of the
+die for the two flip-flops of the memory domain's reset synchronizer. Seeds
+1, 2 and 3 of the same synthesized netlist, placed with the floorplan without
+that region, left strict legalisation within five minutes. The region was
+removed, and the reset synchronizer is placed freely as before
+(`runs/memory-paths-2.1.md`).
 
