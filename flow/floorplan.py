@@ -48,6 +48,8 @@ pinned = {f"channels[{channel}].port.capture_fifo.pop_LUT4_Z": region
 def region_of(name, cell_type="TRELLIS_FF"):
     if name in pinned:
         return pinned[name]
+    if name in snapshot:
+        return snapshot[name]
     if cell_type != "TRELLIS_FF" and name.startswith(flops_only):
         return None
     if any(part in name for part in excluded):
@@ -85,6 +87,24 @@ def finish(message, status=0):
             report_file.write("floorplan: " + message + "\n")
     if status:
         raise SystemExit(status)
+
+
+# The port registers that hold the fields of the FIFO's write word take their names from the FIFO's
+# write data, so the exclusion above left them free, and on a routed seed those of port 0 sat with
+# the FIFO's block RAM 30 rows below the port, where the port's enable logic reached them with a
+# 3.72 ns route at the end of nine LUTs (pixel 0 missed by 0.98 ns). The ones that the packer left
+# without a LUT partner, fed from another register, are held in their port's region; the few
+# paired with a LUT stay free with their LUT.
+snapshot = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and ".capture_fifo.prefetched.storage.block.write_bits" in name:
+        if param(cell, "SD", "1").strip() == "0":
+            for prefix, region in (("channels[0].port.", "ports01"), ("channels[1].port.", "ports01"),
+                                   ("channels[2].port.", "port2")):
+                if name.startswith(prefix):
+                    snapshot[name] = region
+if len(snapshot) == 0:
+    finish("no unpaired register of a port's FIFO write word", 1)
 
 
 # FF tiles of each region

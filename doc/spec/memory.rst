@@ -100,7 +100,11 @@ B's fields follow the input register in every cycle in which B is empty and
 hold from the cycle in which B takes a burst, so their enable is B's valid
 flag, a flop, and not the accept condition. Every use of B is gated by that
 flag, and a simulation check compares B's fields with those of the accepted
-burst in every cycle in which B is valid. B's row is held twice. One copy
+burst in every cycle in which B is valid. B's valid flag is kept in two
+flops with the same next state, each formed from its own value: one drives
+the issue logic at the pins and B's bank, select and row compare, the other
+only the enables of B's remaining fields, which may sit towards the arbiter,
+and a simulation check compares the two in every cycle. B's row is held twice. One copy
 feeds the row compare, the open rows and the command stage, which sit at the
 pins, and the other feeds A. The first copy is reset and the second is not,
 which also keeps synthesis from merging them.
@@ -705,7 +709,8 @@ memory with a planted fault          an abort not counted as missed, a wrong row
                                      with writes open and a written-slot flag that is never set
                                      must each fail, and so must an input register whose queue
                                      copy of the valid flag never holds and a write sequence
-                                     whose copy of ``go_write`` ignores the direction. A queue whose read slot never moves, a row
+                                     whose copy of ``go_write`` ignores the direction. A queue whose read slot never moves, a copy of
+                                     slot B's valid flag that never clears, a row
                                      compare copy loaded from the other copy, a capture writer
                                      that asks again right after a read and one that swaps the
                                      kinds of an end and an abort must each stop at the simulation

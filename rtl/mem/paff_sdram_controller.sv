@@ -507,6 +507,27 @@ module paff_sdram_controller #(
             end
         end
 
+    // Slot B's fields other than the bank, select and row compare follow the input register
+    // under a copy of B's valid flag, with the same next state formed from the copy itself. With
+    // one flag for both, the flag sat between the fields towards the arbiter and the issue logic
+    // at the pins, its accept and enable LUTs went with it, and the issue logic ran from the
+    // ready flag to them and back across the die (8.10 ns, 6.81 ns of routing, on a routed
+    // seed). The copy takes only flops at the pins and drives only the fields' enables.
+    logic b_valid_fields;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            b_valid_fields <= 1'b0;
+        else
+            b_valid_fields <= b_valid_fields ? !promote : in_valid && ready;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (rst_n && b_valid_fields !== b_valid)
+            $error("controller: the copies of slot B's valid flag differ");
+`endif
+
     // The last column is compared one column ahead. Its terms change only at a column command
     // or a promotion, and the next column command comes at least two cycles later.
     always_ff @(posedge clk) begin
@@ -531,7 +552,7 @@ module paff_sdram_controller #(
         // B follows the input register while it is empty, so its enable is the valid flag and
         // not burst_accept, whose gate sat at the pins while the fields were placed towards the
         // arbiter (5.0 ns of routing). Every use of B is gated by its valid flag.
-        if (!b_valid) begin
+        if (!b_valid_fields) begin
             b_write <= in_write;
             b_row <= in_row;
             b_block <= in_block;

@@ -130,6 +130,7 @@ plant_seen table-enables "table write enables" paff_arbiter.sv 's/\&\& d_set_wri
 plant_seen write-data "write data" paff_arbiter.sv 's/<= {32{fetch_decimated_hot\[channel\]}} \& decimated_data\[channel\];/<= decimated_data[channel];/'
 plant_seen read-keep "read word keep" paff_sdram_controller.sv 's/capture_pops <= read_pipe_mask\[READ_PIPE-1\];/capture_pops <= read_pipe_mask[READ_PIPE-1] >> 1;/'
 plant_seen queue-ring "controller queue: head" paff_arbiter.sv "s/queue_read_slot <= queue_read_slot + QUEUE_SLOT_BITS'(queue_pop);/queue_read_slot <= queue_read_slot;/"
+plant_seen b-valid-copy "copies of slot B's valid flag" paff_sdram_controller.sv 's/b_valid_fields <= b_valid_fields ? !promote : in_valid \&\& ready;/b_valid_fields <= b_valid_fields ? 1'"'"'b1 : in_valid \&\& ready;/'
 plant_seen b-row-copy "B's fields differ" paff_sdram_controller.sv 's/b_row_compare <= in_row;/b_row_compare <= b_row;/'
 plant_seen decision-kind "former case form" paff_capture_writer.sv 's/tag_end ? MESSAGE_END : MESSAGE_ABORT;/tag_end ? MESSAGE_ABORT : MESSAGE_END;/'
 plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_request <= !popped \&\& !fifo_read_enable_last/read_request <= !fifo_read_enable_last/'
