@@ -261,3 +261,76 @@ regions before (`runs/pnr-9.md`). The region was removed (the commit after
 9ef8afe), so the memory domain's reset synchronizer is placed freely as in
 the third routing, where its route to the controller's synchronizer left
 0.50 ns of memory slack on seed 7 and more on the other seven.
+
+### The same netlist without the region (2b98cfd)
+
+Seeds 1, 2 and 3 were placed and routed by nextpnr alone on the synthesized
+netlist of launch 2 with the floorplan of 2b98cfd, outside the release run,
+without the routed checks of `flow/pnr.sh` (crossings, I/O budgets). Launch 3
+of the release (2b98cfd, `runs/release-runs.md`) synthesized the same netlist
+(the RTL of 9ef8afe) and placed seeds 1, 2 and 3 with the same HPWL after
+legalisation as these runs, so it was stopped by hand at 01:11 UTC once
+they had routed, except for seeds 4 to 8, which `flow/pnr.sh` of the launch
+routed to the end.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | run |
+|---|---|---|---|---|---|---|
+| 1 | 72.36 | 154.34 (+1.52 ns) | 86.83, 105.78, 100.28 | 92.00 | 0 | nextpnr alone |
+| 2 | 76.65 | 146.33 (+1.17 ns) | 69.19 (-0.98 ns), 111.48, 101.16 | 94.52 | 0 | nextpnr alone |
+| 3 | 75.76 | 123.43 (-0.10 ns) | 83.03, 97.76, 95.53 | 94.43 | 0 | nextpnr alone |
+| 4 | 67.32 | 147.02 (+1.20 ns) | 87.27, 93.14, 102.87 | 105.88 | 0 | launch 3, met every check |
+| 5 | 70.40 | 143.00 (+1.01 ns) | 89.13, 104.41, 96.14 | 101.20 | 0 | launch 3, met every check |
+| 6 | 72.61 | 138.66 (+0.79 ns) | 96.53, 114.65, 102.02 | 95.39 | 0 | launch 3, met every check |
+| 8 | 72.19 | 152.88 (+1.46 ns) | 92.16, 93.29, 101.44 | 103.35 | 0 | launch 3, met every check |
+
+Seeds 4, 5, 6 and 8 met every check with routed crossings of at most
+5.74 ns against 8.0 (each on the drain synchronizer's one bit) and the I/O
+budgets passing. Seed 2's path of the third routing is gone: no seed has a
+memory path through the capture FIFO's fetch decision among its worst. Seed 2
+missed pixel 0 and seed 3 missed the memory clock:
+
+```
+seed 2, pixel 0
+  clk-to-q  0.46  0.46 Source channels[0].port.de_in_..._TRELLIS_FF_Q.Q  (3,64)
+   ... nine LUT4 of the port's picture start and abort logic, 6.83 ns, at (2..9, 57..77)
+   routing  3.72 14.45 Net channels[0].port.picture_open_..._LUT4_D_Z[2] (9,77) -> (28,32)
+     setup  0.00 14.45 Source channels[0].port.capture_fifo.prefetched.storage.block.write_bits_LUT4_Z_5_D_TRELLIS_FF_Q.CE
+2.54 ns logic, 11.91 ns routing
+
+seed 3, memory
+  clk-to-q  0.46  0.46 Source memory.controller.running_TRELLIS_FF_Q.Q
+   routing  2.95  3.41 Net memory.controller_ready (122,33) -> (75,39)
+     logic  0.21  3.62 Source memory.controller.burst_accept_LUT4_Z.F
+     logic  0.21  4.03 Source memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q_LUT4_Z.F  (75,39)
+   routing  2.93  6.96 Net memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q[1] (75,39) -> (121,36)
+   ... two LUT4 of the issue logic at (121, 36)
+     setup  0.00  8.10 Source memory.controller.a_activate_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.M
+1.29 ns logic, 6.81 ns routing
+```
+
+Causes:
+
+* Seed 2. The registers of port 0 that hold the fields of the FIFO write word
+  (picture count, field line and the like, loaded at the picture start) take
+  their names from the FIFO's write data, so the floorplan's exclusion of
+  `.capture_fifo.` left them free, and they sat with the FIFO's block RAM at
+  (28, 32), 30 rows below the port's region. Their clock enable comes from the
+  port's picture start logic, nine LUTs deep, which ended with a 3.72 ns
+  route. Fix (43e75c9): the floorplan holds those of them that the packer
+  left without a LUT partner (239 of 243 in this netlist, each fed from
+  another register) in their port's region; the four paired with a LUT stay
+  free with it.
+* Seed 3. Slot B's valid flag of the SDRAM controller at (75, 39) drove the
+  enables of B's fields, of which the tag, last word and last block sat
+  towards the arbiter (x 47 to 69) and the row, select and row compare at the
+  pins (x 120 to 124). Its next state, the accept LUT, and its enable LUT
+  (accept or promote, which also feeds the issue logic) went with it, so the
+  issue logic ran from the ready flag at the pins to them and back. Fix
+  (43e75c9): a kept copy of B's valid flag, with the same next state formed
+  from its own value (`b_valid_fields <= b_valid_fields ? !promote : in_valid
+  && ready`), drives the enables of B's fields other than the bank, select
+  and row compare, and the flag itself only logic at the pins. A simulation
+  check compares the copies in every cycle, and a copy that never clears is
+  caught by it (memory unit tests, 49 of 49).
+
+Placement of seed 3: `runs/memory-paths-2.1-fix4-seed3.png`.
