@@ -119,6 +119,8 @@ length of the run at 3 h 44 min.
 |---|---|---|---|
 | 1 | b1bd5ba | 2026-12-24 17:25 | failed: seed 5 missed the memory clock (121.05 MHz); `full_ring` on the board cells stopped by hand |
 | 2 | 9ef8afe | 2026-12-24 23:26 | stopped by hand: seeds 1, 2 and 3 and the second run of seed 1 stalled in strict legalisation |
+| 3 | 2b98cfd | 2026-12-25 00:22 | stopped by hand: seeds 2 and 3 of its netlist, routed outside the launch, missed pixel 0 and the memory clock |
+| 4 | 43e75c9 | 2026-12-25 01:35 | see below |
 
 ### Launch 1
 
@@ -161,4 +163,17 @@ die for the two flip-flops of the memory domain's reset synchronizer. Seeds
 that region, left strict legalisation within five minutes. The region was
 removed, and the reset synchronizer is placed freely as before
 (`runs/memory-paths-2.1.md`).
+
+### Launch 3
+
+`make release` from a clean clone of 2b98cfd, whose RTL is that of 9ef8afe
+and whose floorplan no longer holds the memory domain's reset synchronizer.
+The test command passed, and the long steps started at 00:42 UTC. Seeds 1,
+2 and 3 of the same netlist, routed by nextpnr alone beside the launch, had
+placed with the same HPWL after legalisation as the launch's seeds, and seed
+2 missed pixel 0 by 0.98 ns and seed 3 the memory clock by 0.10 ns
+(`runs/memory-paths-2.1.md`). The launch was stopped by hand at 01:11 except
+for seeds 4 to 8, which met every check but seed 7, still routing at the time
+of writing. The full-length cases, coverage and the netlist smoke test were
+stopped with it, unfinished.
 
