@@ -281,11 +281,14 @@ routed to the end.
 | 4 | 67.32 | 147.02 (+1.20 ns) | 87.27, 93.14, 102.87 | 105.88 | 0 | launch 3, met every check |
 | 5 | 70.40 | 143.00 (+1.01 ns) | 89.13, 104.41, 96.14 | 101.20 | 0 | launch 3, met every check |
 | 6 | 72.61 | 138.66 (+0.79 ns) | 96.53, 114.65, 102.02 | 95.39 | 0 | launch 3, met every check |
+| 7 | 72.00 | 142.15 (+0.96 ns) | 85.81, 99.72, 100.26 | 108.37 | 0 | launch 3, met every check |
 | 8 | 72.19 | 152.88 (+1.46 ns) | 92.16, 93.29, 101.44 | 103.35 | 0 | launch 3, met every check |
 
-Seeds 4, 5, 6 and 8 met every check with routed crossings of at most
-5.74 ns against 8.0 (each on the drain synchronizer's one bit) and the I/O
-budgets passing. Seed 2's path of the third routing is gone: no seed has a
+Seeds 4 to 8 met every check with routed crossings of at most 5.81 ns
+against 8.0 (each on the drain synchronizer's one bit) and the I/O budgets
+passing; seed 7 took 3,471 s, most of it in routing. Seed 7's path of the
+third routing, the memory reset into the controller's synchronizer, is not
+its worst path any more (0.96 ns of memory slack). Seed 2's path of the third routing is gone: no seed has a
 memory path through the capture FIFO's fetch decision among its worst. Seed 2
 missed pixel 0 and seed 3 missed the memory clock:
 

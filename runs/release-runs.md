@@ -173,7 +173,7 @@ The test command passed, and the long steps started at 00:42 UTC. Seeds 1,
 placed with the same HPWL after legalisation as the launch's seeds, and seed
 2 missed pixel 0 by 0.98 ns and seed 3 the memory clock by 0.10 ns
 (`runs/memory-paths-2.1.md`). The launch was stopped by hand at 01:11 except
-for seeds 4 to 8, which met every check but seed 7, still routing at the time
-of writing. The full-length cases, coverage and the netlist smoke test were
+for seeds 4 to 8, which went on and each met every check (seed 7 after
+3,471 s). The full-length cases, coverage and the netlist smoke test were
 stopped with it, unfinished.
 
