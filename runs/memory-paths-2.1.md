@@ -286,10 +286,12 @@ routed to the end.
 
 Seeds 4 to 8 met every check with routed crossings of at most 5.81 ns
 against 8.0 (each on the drain synchronizer's one bit) and the I/O budgets
-passing; seed 7 took 3,471 s, most of it in routing. Seed 7's path of the
-third routing, the memory reset into the controller's synchronizer, is not
-its worst path any more (0.96 ns of memory slack). Seed 2's path of the third routing is gone: no seed has a
-memory path through the capture FIFO's fetch decision among its worst. Seed 2
+passing; seed 7 took 3,471 s, most of it in routing. The memory critical
+path of no seed runs through a capture FIFO's fetch decision (seed 2's path
+of the third routing) or is the memory reset into the controller's
+synchronizer (seed 7's); the near paths below each seed's worst were not
+listed for this netlist. Seed 6's memory critical path (0.79 ns) is seed 3's
+below, from the controller's ready flag to `a_activate_ready`. Seed 2
 missed pixel 0 and seed 3 missed the memory clock:
 
 ```
