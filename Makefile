@@ -112,7 +112,7 @@ synth:
 	python3 tools/crossings.py --netlist $(BUILD)/synth/paff_top.json
 	python3 tools/clock_plan.py --netlist $(BUILD)/synth/paff_top.json
 	python3 tools/reset_tree.py --netlist $(BUILD)/synth/paff_top.json --direct-only clock_reset.memory_reset_sync \
-		--may-drive clock_reset.monitor --expect-kept 11 > $(BUILD)/synth/reset_tree.txt; \
+		--may-drive clock_reset.monitor --expect-kept 14 > $(BUILD)/synth/reset_tree.txt; \
 		status=$$?; grep '^reset tree' $(BUILD)/synth/reset_tree.txt; exit $$status
 	python3 flow/carry_trim.py $(BUILD)/synth/paff_top.json $(BUILD)/synth/paff_top.trimmed.json
 

@@ -89,11 +89,11 @@ behind it. A burst from the arbiter's queue first enters an input register,
 which is loaded whenever it is empty and hands its burst to B in any cycle
 in which B is empty and initialization has ended. The queue's pop therefore
 depends on the input register's valid flag alone, and B's enables depend on
-controller state only. The flag is kept in two flops with the same next
-state. The queue's copy drives the pop and the load of the register's
-fields, which sit next to the arbiter, and the other drives B's load, so
-that no path from either flag back to itself crosses the die twice. A
-simulation check compares the two in every cycle. The register adds one cycle to a burst that finds B
+controller state only. The flag is kept in three flops with the same next
+state, each formed from its own value. The queue's copy drives only the
+arbiter's pop, the fields' copy the load of the register's fields, and the
+third B's load, so that no path from a flag back to itself crosses the die
+twice. A simulation check compares the three in every cycle. The register adds one cycle to a burst that finds B
 empty, and none to a burst that waits behind B.
 
 B's fields follow the input register in every cycle in which B is empty and
@@ -708,7 +708,8 @@ memory with a planted fault          an abort not counted as missed, a wrong row
                                      access served during a memory reset, a picture committed
                                      with writes open and a written-slot flag that is never set
                                      must each fail, and so must an input register whose queue
-                                     copy of the valid flag never holds and a write sequence
+                                     copy of the valid flag never holds, an input register whose
+                                     fields' copy of the valid flag never holds and a write sequence
                                      whose copy of ``go_write`` ignores the direction. A queue whose read slot never moves, a copy of
                                      slot B's valid flag that never clears, a row
                                      compare copy loaded from the other copy, a capture writer

@@ -253,9 +253,12 @@ takes its domain input from a synchronizer placed with the block. A local
 synchronizer is a ``cell_reset_sync`` with ``LOCAL`` set, whose flops carry a
 keep attribute, so that synthesis does not merge the synchronizers of
 different blocks that see the same reset into one that drives them all. The
-synchronizers inside the crossing cells, and those of the video ports and the
-host link, are not kept and may still be merged where they see the same reset,
-because keeping them held the placer of the full device in its strict
+memory reset synchronizer of each video port is kept from release 2.1: the
+three had been merged into the arbiter's, which then drove the read side of
+port 2's capture FIFO across the die (``runs/memory-paths-2.1.md``). The
+synchronizers inside the crossing cells, and the others of the video ports and
+of the host link, are not kept and may still be merged where they see the same
+reset, because keeping them held the placer of the full device in its strict
 legalisation.
 
 The memory domain's reset synchronizer drives the local synchronizers of the
@@ -272,5 +275,5 @@ Every asynchronous reset input of a flop must be reached from flops through at
 most one LUT, and a pin or the PLL may reach only the input of a synchronizer.
 The memory domain synchronizer must reach its loads without a LUT, and only
 those named above. The number of kept synchronizers must equal the number of
-``LOCAL`` instances (11). A registered reset, such as a lane reset flag of the
+``LOCAL`` instances (14). A registered reset, such as a lane reset flag of the
 arbiter, counts as a flop, so the check does not tell it from a data register.

@@ -132,10 +132,24 @@ module paff_sdram_controller #(
             $error("controller: the copies of the input register's valid flag differ");
 `endif
 
-    // The fields load under the queue's copy of the flag, which sits beside them at the
-    // arbiter, so that in_valid keeps no load outside the controller.
+    // The fields load under a third copy of the flag, so that the queue's copy drives only the
+    // arbiter's pop. With the fields' enables on the queue's copy, the fields were placed at
+    // the pins and drew the copy there, and the arbiter's queue count ran from it across the die
+    // through three LUTs (7.68 ns, 6.59 ns of routing, on a routed seed).
+    (* keep *) logic in_valid_fields;
+    logic burst_accept_fields;
+
+    assign burst_accept_fields = in_valid_fields && ready && !b_valid;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            in_valid_fields <= 1'b0;
+        else
+            in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid;
+
     always_ff @(posedge clk)
-        if (!in_valid_queue) begin
+        if (!in_valid_fields) begin
             in_write <= burst_write;
             in_bank <= burst_address[11:10];
             in_row <= burst_address[24:12];
@@ -343,7 +357,7 @@ module paff_sdram_controller #(
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
         if (rst_n && (quiet_write_sequence !== quiet || go_write_sequence !== go_write
-                      || in_valid_queue !== in_valid))
+                      || in_valid_queue !== in_valid || in_valid_fields !== in_valid))
             $error("controller: the write sequence's or the queue's copies differ from the issue flags");
 `endif
 
@@ -788,11 +802,16 @@ module paff_sdram_controller #(
     logic [3:0] write_sequence_tag;
     logic       write_sequence_last;
 
+    // The pops and the tag, which feed the arbiter and the capture writers, load at the issue of
+    // the copies, and the sequence's own state and last flag, which feed the pins, at the issue
+    // of the originals. With one issue for all, its LUT sat between the two and the sequence
+    // ran from the copies at the pins to it and back (8.48 ns, 7.81 ns of routing, on a routed
+    // seed). The simulation check of the copies keeps the two issues equal.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             write_sequence_active <= 1'b0;
             write_sequence_word <= '0;
-        end else if (issue_write_sequence) begin
+        end else if (issue_write) begin
             write_sequence_active <= 1'b1;
             write_sequence_word <= '0;
         end else if (write_sequence_active) begin
@@ -811,10 +830,12 @@ module paff_sdram_controller #(
             write_sequence_pops <= write_sequence_pops >> 1;
 
     always_ff @(posedge clk)
-        if (issue_write_sequence) begin
+        if (issue_write_sequence)
             write_sequence_tag <= a_tag;
+
+    always_ff @(posedge clk)
+        if (issue_write)
             write_sequence_last <= a_finishing;
-        end
 
     assign write_pop = write_sequence_pops[0];
     assign write_pop_tag = write_sequence_tag;

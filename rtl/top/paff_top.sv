@@ -296,11 +296,13 @@ module paff_top #(
         logic [31:0] last_cycles;
         logic [31:0] record_count;
 
-        // local synchronizers of the memory and core resets, placed with the port
+        // Local synchronizers of the memory and core resets, placed with the port. The memory one
+        // is kept: merged into the arbiter's, it drove the read side of port 2's capture FIFO
+        // across the die (7.60 ns into the FIFO's synchronizer on a routed seed).
         logic port_memory_rst_n;
         logic port_core_rst_n;
 
-        cell_reset_sync port_memory_reset_sync (
+        cell_reset_sync #(.LOCAL(1'b1)) port_memory_reset_sync (
             .clk         (memory_clk),
             .async_rst_n (memory_rst_n),
             .rst_n       (port_memory_rst_n)

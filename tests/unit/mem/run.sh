@@ -61,6 +61,7 @@ plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRI
 plant queue-free-ahead paff_arbiter.sv "s/queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : /queue_free <= /"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
 plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept_queue : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
+plant in-valid-fields-copy paff_sdram_controller.sv 's/in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid;/in_valid_fields <= in_valid_fields ? 1'"'"'b0 : burst_valid;/'
 plant write-sequence-copy paff_sdram_controller.sv 's/go_write_sequence <= a_column_ready \&\& a_write;/go_write_sequence <= a_column_ready;/'
 plant written-flag paff_arbiter.sv 's/writing\[channel\] <= w_new_writing;/writing[channel] <= 1'"'"'b0;/'
 

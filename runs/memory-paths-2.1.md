@@ -339,3 +339,74 @@ Causes:
   caught by it (memory unit tests, 49 of 49).
 
 Placement of seed 3: `runs/memory-paths-2.1-fix4-seed3.png`.
+
+## Sixth routing: the netlist of 43e75c9, in launch 4 of the release
+
+The fixes of the fifth routing (43e75c9), in `make release` from a clean
+clone (launch 4, `runs/release-runs.md`), with the seeds beside the
+full-length cases, coverage and the netlist smoke test.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | verdict |
+|---|---|---|---|---|---|---|
+| 1 | 71.51 | 117.94 (-0.48 ns) | 94.20, 102.07, 119.53 | 106.17 | 0 | missed the memory clock |
+| 2 | 73.63 | 144.18 (+1.06 ns) | 88.36, 100.04, 108.86 | 98.04 | 0 | met every check |
+| 3 | 73.34 | 130.24 (+0.32 ns) | 100.70, 93.32, 109.41 | 101.33 | 0 | below the memory floor |
+| 4 | 74.74 | 133.85 (+0.53 ns) | 102.54, 98.43, 114.01 | 96.17 | 0 | met every check |
+| 5 | 75.19 | 137.63 (+0.73 ns) | 91.36, 101.43, 105.42 | 93.84 | 0 | met every check |
+| 6 | 64.96 | 123.06 (-0.13 ns) | 78.95, 101.61, 113.61 | 113.49 | 0 | missed the memory clock |
+| 8 | 66.91 | 131.63 (+0.40 ns) | 90.74, 96.69, 103.00 | 105.64 | 0 | below the memory floor |
+
+Seed 7 was still routing after 50 min with about 640 overused wires. The
+figures of seeds 1 and 6, on which nextpnr stopped at the missed clock, are
+`flow/timing.py --allow-fail` on their reports. Seed 2's pixel 0 path and
+seed 3's controller path of the fifth routing are gone, and four new paths
+miss the floor, each again through logic with loads on both sides of the die:
+
+```
+seeds 1 and 6, memory
+  clk-to-q  0.46  0.46 Source memory.controller.<go_write_sequence copy>.Q      (122,20)
+   routing  4.04  4.50 Net ... (122,20) -> (97,67)
+     logic  0.21  4.71 Source memory.controller.issue_write_sequence_LUT4_Z.F  (97,67)
+   routing  3.77  8.48 Net ... (97,67) -> (116,18)
+     setup  0.00  8.48 Source memory.controller.write_sequence_last_TRELLIS_FF_Q.CE
+0.67 ns logic, 7.81 ns routing (seed 1; seed 6 8.13 ns)
+
+seed 3, memory
+  clk-to-q  0.46  0.46 Source memory.controller.in_valid_queue_TRELLIS_FF_Q.Q  (100,44)
+     logic  0.21  1.44 Source memory.arbiter.queue_after_LUT4_Z_D_LUT4_Z.F     (100,45)
+   routing  5.16  6.60 Net ... (100,45) -> (39,80)
+   ... two LUT4 of the arbiter's queue count at (39, 80)
+     setup  0.00  7.68 Source memory.arbiter.burst_selected_LUT4_D_Z_TRELLIS_FF_DI.DI
+1.08 ns logic, 6.59 ns routing
+
+seed 8, memory
+  clk-to-q  0.46  0.46 Source memory.arbiter_reset_sync.sync_stage1_TRELLIS_FF_Q.Q  (65,78)
+   routing  5.50  5.96 Net channels[0].port_memory_reset_sync.sync_stage1 (65,78) -> (16,23)
+     logic  0.21  6.17 Source channels[2].port.capture_fifo.read_reset_sync..._LSR_LUT4_Z.F
+   routing  1.07  7.24 Net ... (16,23) -> (16,14)
+     setup  0.36  7.60 Source channels[2].port.capture_fifo.write_reset_sync.sync_stage1_TRELLIS_FF_Q.LSR
+1.02 ns logic, 6.57 ns routing
+```
+
+Causes, and the fixes of the commit that adds this section:
+
+* Seeds 1 and 6. The write sequence's issue from the kept copies of `quiet`
+  and `go_write` (57e7434) fed both the pop shift register and tag, which sit
+  beside the arbiter (x 66 to 73), and the sequence's state and last flag,
+  which feed the pins; its LUT sat between them at (97, 67). The sequence's
+  state and last flag now load at the issue of the originals, and the pops
+  and tag at that of the copies, which the simulation check keeps equal.
+* Seed 3. The queue's copy of the input register's valid flag also enabled
+  the input register's fields, which sat at the pins and drew the copy
+  there, so the arbiter's queue count ran from it through a LUT at the pins
+  and across the die. A third kept copy (`in_valid_fields`) now enables the
+  fields, and the queue's copy drives only the arbiter's pop; the simulation
+  check compares it with the others, and a planted copy that never holds is
+  caught (memory unit tests).
+* Seed 8. The three ports' memory reset synchronizers, not kept, had been
+  merged by synthesis into the arbiter's kept one at (65, 78), which then
+  drove port 2's capture FIFO read side at the left edge through the FIFO's
+  reset LUT. The ports' memory reset synchronizers are now kept
+  (`LOCAL`), 14 kept synchronizers in all.
+
+Placement of seed 1: `runs/memory-paths-2.1-fix5-seed1.png`.

@@ -120,7 +120,7 @@ length of the run at 3 h 44 min.
 | 1 | b1bd5ba | 2026-12-24 17:25 | failed: seed 5 missed the memory clock (121.05 MHz); `full_ring` on the board cells stopped by hand |
 | 2 | 9ef8afe | 2026-12-24 23:26 | stopped by hand: seeds 1, 2 and 3 and the second run of seed 1 stalled in strict legalisation |
 | 3 | 2b98cfd | 2026-12-25 00:22 | stopped by hand: seeds 2 and 3 of its netlist, routed outside the launch, missed pixel 0 and the memory clock |
-| 4 | 43e75c9 | 2026-12-25 01:35 | see below |
+| 4 | 43e75c9 | 2026-12-25 01:35 | failed: seeds 1 and 6 missed the memory clock and seeds 3 and 8 met it below the floor; stopped by hand at 03:09 |
 
 ### Launch 1
 
@@ -176,4 +176,18 @@ placed with the same HPWL after legalisation as the launch's seeds, and seed
 for seeds 4 to 8, which went on and each met every check (seed 7 after
 3,471 s). The full-length cases, coverage and the netlist smoke test were
 stopped with it, unfinished.
+
+### Launch 4
+
+`make release` from a clean clone of 43e75c9. The test command passed in
+902 s, and `VERSION`, the ring protocol models and the four-state run
+passed (227 s the longest). The long steps started at 01:54 UTC. Seeds 2, 4
+and 5 met every check; seeds 1 and 6 missed the memory clock (117.94 and
+123.06 MHz), seeds 3 and 8 met it by 0.32 and 0.40 ns, below the floor, and
+seed 7 was still routing at 03:09 (`runs/memory-paths-2.1.md`, sixth
+routing). The second run of seed 1 failed as seed 1 did. With the seeds
+failed the launch could not pass, so it was stopped by hand at 03:09, when
+`full_ring` on the board cells had simulated 410 ms of 1,873 ms in 3,827 s
+and the sequence cases, coverage and the netlist smoke test, at the lower
+priority, had not finished.
 
