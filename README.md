@@ -69,16 +69,18 @@ video capture at either `PCLK` edge, the lane block's R2 defaults with
 `VERSION` 2.1, the bridge input delay as a cell parameter and the bus
 counter, and beside it the host program with its tests, the testbench's
 serve mode, the near-critical path listing with the memory clock floor and
-the two full-size R2 cases. The 2.1 netlist was routed on eight seeds four
+the two full-size R2 cases. The 2.1 netlist was routed on eight seeds seven
 times, each routing followed by a fix of what it showed
-(`runs/memory-paths-2.1.md`); the fourth change stalled the placer and was
-reverted, so main's RTL is that of the third routing (57e7434). The first launch of the release run (b1bd5ba)
-failed on one seed (`runs/release-runs.md`), so 2.1 has no release record
-yet, and the routed figures of the Release 2.0 section below are still 2.0's.
+(`runs/memory-paths-2.1.md`). On the netlist of main (6b45286) seeds 3 to 8
+meet every check with 0.79 to 1.55 ns of memory slack, but seed 1 stalled
+in the placer's strict legalisation, so the bar of eight seeds is not met.
+Four launches of the release run failed or were stopped
+(`runs/release-runs.md`), so 2.1 has no release record yet, and the routed
+figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | open: on the RTL of main (57e7434) all eight seeds meet every clock with no hold violation, seven of them with at least 0.5 ns of memory slack, and seed 2 has 0.43 ns, below the floor, so `make seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` fails. Routings of the 2.1 netlist on seeds 1 to 8 with the memory floor of 0.5 ns: b1bd5ba 7 of 8 (seed 5 -0.26 ns), 03676f5 6 of 8 (seeds 7 and 8 -1.20 and -0.81 ns), 57e7434 every clock on all eight but seed 2 at 0.43 ns below the floor, 16d1a2e four met and four stalled in legalisation (reverted); each cause was a LUT or reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 169.98 to 186.25 MHz on seeds 1 to 4 at 2e0968b against 167 (`runs/ooc-memory.md`) |
+| Memory clock on eight seeds | open: on the netlist of main (6b45286) seeds 3 to 8 meet every clock, hold, the routed crossings and the I/O budgets, with 0.79 to 1.55 ns of memory slack (no memory path within the floor of 0.5 ns), and seed 1 stalled in strict legalisation (known issues 1 and 16). The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 6 of 7 with seed 1 stalled; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 169.98 to 186.25 MHz on seeds 1 to 4 at 2e0968b against 167 (`runs/ooc-memory.md`); the controller changed after it |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
 | Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95 (`runs/full-length-r2.md`) and again in launch 1 of the 2.1 release run at b1bd5ba, with every other full-length case but `full_ring` on the board cells, which was stopped (`runs/release-runs.md`) |
@@ -88,7 +90,7 @@ yet, and the routed figures of the Release 2.0 section below are still 2.0's.
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
 | Test command | `.ci/run` passed from a clean clone of d665e6d with an empty HOME and a bare PATH in 13 min 49 s on an otherwise idle machine (61 of 61 top-level cases), and of 22051fe in 20 min 58 s beside eight place-and-route seeds and a full-length case |
-| Release run of 2.1 | launch 1 at b1bd5ba failed on seed 5 (`runs/release-runs.md`); not launched again |
+| Release run of 2.1 | not met: launch 1 (b1bd5ba) failed on seed 5, launch 2 (9ef8afe) stalled in legalisation, launch 3 (2b98cfd) and launch 4 (43e75c9) were stopped on failed seeds (`runs/release-runs.md`) |
 
 ### Release 2.0
 
@@ -165,21 +167,21 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **The memory clock misses its floor on one seed of eight.** On the RTL
-   of main (57e7434) all eight seeds meet every clock, but seed 2 meets the
-   memory clock by 0.43 ns, below the floor of 0.5 ns, and seed 7 by 0.50 ns
-   (`runs/memory-paths-2.1.md`, third routing). Seed 2's path runs from a
-   capture FIFO's staged count through a LUT placed beside the capture
-   writer and back into the FIFO's fetch decision; the fix tried for it
-   (16d1a2e, copies for the empty flag) stalled the placer's strict
-   legaliser on four of eight seeds and was reverted. Seed 7's path is one
-   route of 6.68 ns from the memory domain's synchronizer in the clock and
-   reset unit to the reset input of the controller's kept synchronizer; it
-   enters a synchronizer, but the flow times it, because nextpnr's
-   `set_false_path` does nothing. Each routing of the 2.1 netlist showed a
-   new path within the floor (four causes in all, each a LUT or reset net
-   with loads on both sides of the die), because the memory domain spans
-   the die from the video ports to the SDRAM pins.
+1. **Eight seeds of one netlist have not yet all met the memory floor.**
+   On the netlist of main (6b45286) seeds 3 to 8 meet every check with
+   0.79 to 1.55 ns of memory slack, but seed 1 stalled in strict
+   legalisation (issue 16) and so has no routed figure
+   (`runs/memory-paths-2.1.md`, seventh routing). Each of the seven
+   routings of the 2.1 netlist showed new memory paths below the floor of
+   0.5 ns on one to four seeds, and each was logic or a reset net with
+   loads on both sides of the die: a LUT or flag of the SDRAM controller
+   with loads beside the arbiter and at the SDRAM pins, a capture FIFO's
+   staging enable shared with its fetch decision, or a reset synchronizer
+   merged into one far away. The memory domain spans the die from the
+   video ports at the left edge to the SDRAM pins at the right, with the
+   arbiter between them, so a fix of one such path leaves the others to
+   the next placement; the copies and registers added so far are listed in
+   the record with their simulation checks.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -302,7 +304,13 @@ a row names another commit and record.
    On the 2.1 netlist of 16d1a2e, which added seven kept flip-flops to each
    output register stage of the asynchronous FIFOs, four of eight seeds
    stalled again for an hour (`runs/memory-paths-2.1.md`, fourth routing);
-   the change was reverted.
+   the change was reverted. A floorplan region of 11 x 11 tiles at the
+   middle of the die for the two flip-flops of the memory reset
+   synchronizer stalled seeds 1, 2 and 3 of 9ef8afe (launch 2 of the
+   release), which legalised without it. On the netlist of main
+   (6b45286), which adds six kept flip-flops and one kept copy outside any
+   region to that of 43e75c9, seed 1 stalled while seeds 2 to 8
+   legalised; the cause was not read from the process.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
@@ -398,10 +406,13 @@ a row names another commit and record.
     cuts a packet can misalign its fault counts and trace pairing until the
     declared length has passed. Its faults count from the start of the
     session and each fires once.
-28. **Release 2.1 has no release run.** Its first launch (b1bd5ba) failed on
-    seed 5's memory clock, and the design changed after it in the FIFO
-    resets, the SDRAM controller and the floorplan (`runs/release-runs.md`).
-    `doc/signoff.rst`, `doc/bringup.rst` and the bitstream figures are
-    still release 2.0's, and `make release` now requires eight seeds that
-    each meet every check with the memory floor, which main does not yet
-    meet (issue 1).
+28. **Release 2.1 has no release run.** Four launches failed or were
+    stopped: b1bd5ba on seed 5's memory clock, 9ef8afe in strict
+    legalisation, 2b98cfd and 43e75c9 on seeds that missed the memory clock
+    or its floor (`runs/release-runs.md`). The full-length cases, coverage
+    and the netlist smoke test last passed in launch 1 (b1bd5ba), before the
+    FIFO staging enables, the controller's copies and the kept port reset
+    synchronizers. `doc/signoff.rst`, `doc/bringup.rst` and the bitstream
+    figures are still release 2.0's, and `make release` requires eight seeds
+    that each meet every check with the memory floor, which main does not
+    yet meet (issue 1).

@@ -278,11 +278,11 @@ routed to the end.
 | 1 | 72.36 | 154.34 (+1.52 ns) | 86.83, 105.78, 100.28 | 92.00 | 0 | nextpnr alone |
 | 2 | 76.65 | 146.33 (+1.17 ns) | 69.19 (-0.98 ns), 111.48, 101.16 | 94.52 | 0 | nextpnr alone |
 | 3 | 75.76 | 123.43 (-0.10 ns) | 83.03, 97.76, 95.53 | 94.43 | 0 | nextpnr alone |
-| 4 | 67.32 | 147.02 (+1.20 ns) | 87.27, 93.14, 102.87 | 105.88 | 0 | launch 3, met every check |
-| 5 | 70.40 | 143.00 (+1.01 ns) | 89.13, 104.41, 96.14 | 101.20 | 0 | launch 3, met every check |
-| 6 | 72.61 | 138.66 (+0.79 ns) | 96.53, 114.65, 102.02 | 95.39 | 0 | launch 3, met every check |
-| 7 | 72.00 | 142.15 (+0.96 ns) | 85.81, 99.72, 100.26 | 108.37 | 0 | launch 3, met every check |
-| 8 | 72.19 | 152.88 (+1.46 ns) | 92.16, 93.29, 101.44 | 103.35 | 0 | launch 3, met every check |
+| 4 | 67.32 | 147.02 (+1.20 ns) | 93.14, 102.87, 105.88 | 87.27 | 0 | launch 3, met every check |
+| 5 | 70.40 | 143.00 (+1.01 ns) | 104.41, 96.14, 101.20 | 89.13 | 0 | launch 3, met every check |
+| 6 | 72.61 | 138.66 (+0.79 ns) | 114.65, 102.02, 95.39 | 96.53 | 0 | launch 3, met every check |
+| 7 | 72.00 | 142.15 (+0.96 ns) | 99.72, 100.26, 108.37 | 85.81 | 0 | launch 3, met every check |
+| 8 | 72.19 | 152.88 (+1.46 ns) | 93.29, 101.44, 103.35 | 92.16 | 0 | launch 3, met every check |
 
 Seeds 4 to 8 met every check with routed crossings of at most 5.81 ns
 against 8.0 (each on the drain synchronizer's one bit) and the I/O budgets
@@ -348,15 +348,15 @@ full-length cases, coverage and the netlist smoke test.
 
 | Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | verdict |
 |---|---|---|---|---|---|---|
-| 1 | 71.51 | 117.94 (-0.48 ns) | 94.20, 102.07, 119.53 | 106.17 | 0 | missed the memory clock |
-| 2 | 73.63 | 144.18 (+1.06 ns) | 88.36, 100.04, 108.86 | 98.04 | 0 | met every check |
-| 3 | 73.34 | 130.24 (+0.32 ns) | 100.70, 93.32, 109.41 | 101.33 | 0 | below the memory floor |
-| 4 | 74.74 | 133.85 (+0.53 ns) | 102.54, 98.43, 114.01 | 96.17 | 0 | met every check |
-| 5 | 75.19 | 137.63 (+0.73 ns) | 91.36, 101.43, 105.42 | 93.84 | 0 | met every check |
-| 6 | 64.96 | 123.06 (-0.13 ns) | 78.95, 101.61, 113.61 | 113.49 | 0 | missed the memory clock |
-| 8 | 66.91 | 131.63 (+0.40 ns) | 90.74, 96.69, 103.00 | 105.64 | 0 | below the memory floor |
+| 1 | 71.51 | 117.94 (-0.48 ns) | 102.07, 119.53, 106.17 | 94.20 | 0 | missed the memory clock |
+| 2 | 73.63 | 144.18 (+1.06 ns) | 100.04, 108.86, 98.04 | 88.36 | 0 | met every check |
+| 3 | 73.34 | 130.24 (+0.32 ns) | 93.32, 109.41, 101.33 | 100.70 | 0 | below the memory floor |
+| 4 | 74.74 | 133.85 (+0.53 ns) | 98.43, 114.01, 96.17 | 102.54 | 0 | met every check |
+| 5 | 75.19 | 137.63 (+0.73 ns) | 101.43, 105.42, 93.84 | 91.36 | 0 | met every check |
+| 6 | 64.96 | 123.06 (-0.13 ns) | 101.61, 113.61, 113.49 | 78.95 | 0 | missed the memory clock |
+| 8 | 66.91 | 131.63 (+0.40 ns) | 96.69, 103.00, 105.64 | 90.74 | 0 | below the memory floor |
 
-Seed 7 was still routing after 50 min with about 640 overused wires. The
+Seed 7 was still routing, with about 640 overused wires, when the launch was stopped at 03:09, 75 min after the seeds started. The
 figures of seeds 1 and 6, on which nextpnr stopped at the missed clock, are
 `flow/timing.py --allow-fail` on their reports. Seed 2's pixel 0 path and
 seed 3's controller path of the fifth routing are gone, and four new paths
@@ -410,3 +410,41 @@ Causes, and the fixes of the commit that adds this section:
   (`LOCAL`), 14 kept synchronizers in all.
 
 Placement of seed 1: `runs/memory-paths-2.1-fix5-seed1.png`.
+
+## Seventh routing: the netlist of 6b45286
+
+`PNR_LIMIT=150 make -o synth seeds SEEDS8=1 ALL_SEEDS_MUST_MEET=1` on the
+synthesis of 6b45286 (the fixes of the sixth routing), beside the test
+command at a lower priority, 35 to 38 min a seed.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 3 | 72.04 | 144.03 (+1.06 ns) | 107.24, 110.46, 112.01 | 98.85 | 0 | 4.59 ns | met every check |
+| 4 | 75.25 | 148.19 (+1.25 ns) | 114.27, 100.62, 114.05 | 89.10 | 0 | 2.69 ns | met every check |
+| 5 | 72.10 | 146.93 (+1.19 ns) | 120.92, 101.31, 109.15 | 90.68 | 0 | 2.41 ns | met every check |
+| 6 | 72.16 | 150.83 (+1.37 ns) | 101.30, 102.56, 103.43 | 89.21 | 0 | 2.63 ns | met every check |
+| 7 | 72.12 | 138.73 (+0.79 ns) | 101.44, 110.63, 99.07 | 88.35 | 0 | 2.50 ns | met every check |
+| 8 | 73.61 | 155.13 (+1.55 ns) | 97.39, 104.65, 104.81 | 93.12 | 0 | 3.98 ns | met every check |
+
+The routed crossing margin is that of the worst word, each the drain
+synchronizer's one bit, against 8.0 ns. Every I/O budget passed on each of
+these seeds: SDRAM setup 1.90 ns and hold 2.60 ns of margin, read delay 3.10
+to 4.70 ns in the window of 1.8 to 6.1 ns, bridge outputs 4.21 ns of 6.0,
+and both video receivers 2.56 ns of setup and hold margin with the hand-off
+at 5.86 ns on all three ports. No memory path of these six seeds lies within
+0.5 ns of the clock: the least memory slack is 0.79 ns (seed 7).
+
+Seed 1 entered the static placer's strict legalisation of 55,491 cells at
+02:52 UTC, while the other seven left it within two to six minutes, and was
+still in it when it was stopped by hand at 03:30, after 2,894 s in all
+(README known issue 16). The cause was not read
+from the process. Against 43e75c9, whose eight seeds all legalised, the
+netlist adds six kept flip-flops (the ports' memory reset synchronizers) and
+one kept copy of the input register's valid flag, none of them in a
+floorplan region.
+
+Placement of seed 3: `runs/memory-paths-2.1-fix6-seed3.png`.
+
+Against release 2.0 (`runs/release-2.0.md`, seeds 1 to 4), the memory clock's
+slack on seeds 3 and 4 is 1.06 and 1.25 ns against 0.88 and 0.15 ns, and
+every other clock keeps at least 3.20 ns of slack, against 2.83 ns in 2.0.
