@@ -32,7 +32,16 @@ regions.update({"memory.controller_reset_sync.": "memory_control", "memory.drain
 # took 6.68 ns of the 8 ns memory cycle on seed 7 of the third routed 2.1 netlist, and a region
 # of 11 x 11 tiles at the middle of the die for its two flip-flops stalled the strict legaliser
 # on seeds 1, 2 and 3, where the lanes take every tile (runs/memory-paths-2.1.md).
-flops_only = ("memory.controller_reset_sync.", "memory.drain_sync.", "memory.controller.drained")
+# Each port's memory reset synchronizer, kept from 6b45286 so that synthesis does not merge it into
+# the arbiter's, is held in its port's region with the FIFO read side that it resets. Free, its two
+# flip-flops, without a LUT partner and on a reset of their own, were left to the end of strict
+# legalisation, which stalled on seed 1 of that netlist (runs/memory-paths-2.1.md); in a region
+# the floorplan places them before the placer like the port's other single flip-flops.
+regions.update({"channels[0].port_memory_reset_sync.": "ports01", "channels[1].port_memory_reset_sync.": "ports01",
+                "channels[2].port_memory_reset_sync.": "port2"})
+flops_only = ("memory.controller_reset_sync.", "memory.drain_sync.", "memory.controller.drained",
+              "channels[0].port_memory_reset_sync.", "channels[1].port_memory_reset_sync.",
+              "channels[2].port_memory_reset_sync.")
 # The memory-domain register that holds the popped capture FIFO word feeds the capture writer
 # and stays free as well.
 excluded = (".capture_fifo.", ".fifo_read_data", ".fifo_head")
