@@ -419,6 +419,7 @@ command at a lower priority, 35 to 38 min a seed.
 
 | Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
 |---|---|---|---|---|---|---|---|
+| 2 | 66.18 | 136.41 (+0.67 ns) | 102.90, 101.84, 102.98 | 83.02 | 0 | 4.57 ns | met every check |
 | 3 | 72.04 | 144.03 (+1.06 ns) | 107.24, 110.46, 112.01 | 98.85 | 0 | 4.59 ns | met every check |
 | 4 | 75.25 | 148.19 (+1.25 ns) | 114.27, 100.62, 114.05 | 89.10 | 0 | 2.69 ns | met every check |
 | 5 | 72.10 | 146.93 (+1.19 ns) | 120.92, 101.31, 109.15 | 90.68 | 0 | 2.41 ns | met every check |
@@ -431,8 +432,9 @@ synchronizer's one bit, against 8.0 ns. Every I/O budget passed on each of
 these seeds: SDRAM setup 1.90 ns and hold 2.60 ns of margin, read delay 3.10
 to 4.70 ns in the window of 1.8 to 6.1 ns, bridge outputs 4.21 ns of 6.0,
 and both video receivers 2.56 ns of setup and hold margin with the hand-off
-at 5.86 ns on all three ports. No memory path of these six seeds lies within
-0.5 ns of the clock: the least memory slack is 0.79 ns (seed 7).
+at 5.86 ns on all three ports. No memory path of these seven seeds lies
+within 0.5 ns of the clock: the least memory slack is 0.67 ns (seed 2, which
+took 2,970 s, most of it in routing).
 
 Seed 1 entered the static placer's strict legalisation of 55,491 cells at
 02:52 UTC, while the other seven left it within two to six minutes, and was

@@ -1212,3 +1212,22 @@ that no change touched. In the same state of main the memory unit tests pass
 46 of 46 and the top-level testbench 61 of 61 (`make -j6 test`, which passed
 in 15 min 6 s).
 
+
+## After the controller copies of the 2.1 routings (43e75c9, 6b45286)
+
+The same command, four seeds side by side, on the RTL of 43e75c9 (B's
+fields under a copy of B's valid flag, beside a release launch, at a lower
+priority) and of 6b45286 (also the input register's fields under a third
+copy of its valid flag, the write sequence's issues split and the ports'
+memory reset synchronizers kept, which lie outside this unit). The worst
+paths were not read.
+
+| Seed | memory (167), 43e75c9 | memory (167), 6b45286 | core (67), 6b45286 |
+|---|---|---|---|
+| 1 | 180.80 (+0.46 ns) | 189.04 (+0.70 ns) | 199.64 |
+| 2 | 177.84 (+0.36 ns) | 179.05 (+0.40 ns) | 183.65 |
+| 3 | 179.95 (+0.43 ns) | 180.60 (+0.45 ns) | 194.97 |
+| 4 | 186.08 (+0.61 ns) | 178.25 (+0.38 ns) | 186.15 |
+
+Every seed meets 167 MHz, a third above the memory clock, with no hold
+violation, on both commits.
