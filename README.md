@@ -69,18 +69,19 @@ video capture at either `PCLK` edge, the lane block's R2 defaults with
 `VERSION` 2.1, the bridge input delay as a cell parameter and the bus
 counter, and beside it the host program with its tests, the testbench's
 serve mode, the near-critical path listing with the memory clock floor and
-the two full-size R2 cases. The 2.1 netlist was routed on eight seeds seven
+the two full-size R2 cases. The 2.1 netlist was routed on eight seeds eight
 times, each routing followed by a fix of what it showed
-(`runs/memory-paths-2.1.md`). On the netlist of 6b45286 seeds 2 to 8
-meet every check with 0.67 to 1.55 ns of memory slack, but seed 1 stalled
-in the placer's strict legalisation, so the bar of eight seeds is not met.
+(`runs/memory-paths-2.1.md`). With the floorplan of main (3f5da5a) on the
+netlist of 6b45286, seeds 1 to 5, 7 and 8 meet every check with 0.56 to 1.71
+ns of memory slack, and seed 6 was still routing when this was written, so
+the bar of eight seeds is not yet shown.
 Four launches of the release run failed or were stopped
 (`runs/release-runs.md`), so 2.1 has no release record yet, and the routed
 figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | open: on the netlist of 6b45286 seeds 2 to 8 meet every clock, hold, the routed crossings and the I/O budgets, with 0.67 to 1.55 ns of memory slack (no memory path within the floor of 0.5 ns), and seed 1 stalled in strict legalisation (known issues 1 and 16). The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 178.25 to 189.04 MHz on seeds 1 to 4 at 6b45286 against 167 (`runs/ooc-memory.md`) |
+| Memory clock on eight seeds | open: with the floorplan of 3f5da5a on the netlist of 6b45286, seeds 1 to 5, 7 and 8 meet every clock, hold, the routed crossings and the I/O budgets, with 0.56 to 1.71 ns of memory slack (no memory path within the floor of 0.5 ns), and seed 6 had not finished routing (known issue 1). With the floorplan of 6b45286 seed 1 had stalled in strict legalisation and seeds 2 to 8 met every check. The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled, and the same netlist with the floorplan of 3f5da5a 7 of 7 routed; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 178.25 to 189.04 MHz on seeds 1 to 4 at 6b45286 against 167 (`runs/ooc-memory.md`) |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
 | Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95 (`runs/full-length-r2.md`) and again in launch 1 of the 2.1 release run at b1bd5ba, with every other full-length case but `full_ring` on the board cells, which was stopped (`runs/release-runs.md`) |
@@ -167,11 +168,12 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **Eight seeds of one netlist have not yet all met the memory floor.**
-   On the netlist of 6b45286 seeds 2 to 8 meet every check with
-   0.67 to 1.55 ns of memory slack, but seed 1 stalled in strict
-   legalisation (issue 16) and so has no routed figure
-   (`runs/memory-paths-2.1.md`, seventh routing). Each of the seven
+1. **Eight seeds of one netlist have not yet all been shown to meet the
+   memory floor.** With the floorplan of main (3f5da5a) on the netlist of
+   6b45286, seeds 1 to 5, 7 and 8 meet every check with 0.56 to 1.71 ns of
+   memory slack, and seed 6 had not finished routing
+   (`runs/memory-paths-2.1.md`, eighth routing); with the floorplan before
+   it, seed 1 stalled in strict legalisation (issue 16). Each of the seven
    routings of the 2.1 netlist showed new memory paths below the floor of
    0.5 ns on one to four seeds, and each was logic or a reset net with
    loads on both sides of the die: a LUT or flag of the SDRAM controller
@@ -310,7 +312,12 @@ a row names another commit and record.
    release), which legalised without it. On the netlist of main
    (6b45286), which adds six kept flip-flops and one kept copy outside any
    region to that of 43e75c9, seed 1 stalled while seeds 2 to 8
-   legalised; the cause was not read from the process.
+   legalised. The six are the ports' memory reset synchronizers, two
+   single flip-flops each on a reset of their own; with them held in their
+   port regions and placed by the floorplan before the placer (3f5da5a),
+   all eight seeds of the same netlist legalised. The cause was not read
+   from the stalled process, so this is the likely mechanism, not a shown
+   one.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to

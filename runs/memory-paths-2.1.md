@@ -450,3 +450,38 @@ Placement of seed 3: `runs/memory-paths-2.1-fix6-seed3.png`.
 Against release 2.0 (`runs/release-2.0.md`, seeds 1 to 4), the memory clock's
 slack on seeds 3 and 4 is 1.06 and 1.25 ns against 0.88 and 0.15 ns, and
 every other clock keeps at least 3.20 ns of slack, against 2.83 ns in 2.0.
+
+## Eighth routing: the netlist of 6b45286 with the floorplan of 3f5da5a
+
+The synthesized netlist of the seventh routing, placed with the floorplan of
+3f5da5a, which holds each port's memory reset synchronizer in its port's
+region so that the floorplan places its two flip-flops before the placer
+(`ALL_SEEDS_MUST_MEET=1 PNR_LIMIT=150 flow/seeds.sh` on a copy of the
+netlist in a build folder of its own, seeds 1 to 8 side by side). All eight
+seeds left strict legalisation within about six minutes, seed 1 among them.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 76.34 | 151.10 (+1.38 ns) | 104.43, 98.85, 102.21 | 95.48 | 0 | 2.52 ns | met every check |
+| 2 | 64.83 | 134.43 (+0.56 ns) | 102.76, 106.01, 114.29 | 85.12 | 0 | 4.29 ns | met every check |
+| 3 | 75.02 | 157.31 (+1.64 ns) | 86.39, 97.59, 97.48 | 91.76 | 0 | 4.29 ns | met every check |
+| 4 | 78.46 | 149.19 (+1.30 ns) | 108.13, 108.01, 103.81 | 89.96 | 0 | 2.27 ns | met every check |
+| 5 | 67.51 | 141.36 (+0.93 ns) | 103.94, 105.80, 108.10 | 87.93 | 0 | 3.04 ns | met every check |
+| 7 | 74.54 | 145.84 (+1.14 ns) | 109.75, 111.53, 112.35 | 90.43 | 0 | 2.56 ns | met every check |
+| 8 | 71.38 | 159.08 (+1.71 ns) | 96.66, 110.46, 100.58 | 98.69 | 0 | 3.99 ns | met every check |
+
+The routed crossing margin is that of the worst word, each the drain
+synchronizer's one bit, against 8.0 ns. Every I/O budget passed on each
+seed: SDRAM setup 1.90 ns and hold 2.60 ns of margin, bridge outputs 4.21 or
+4.66 ns of 6.0, and both video receivers 2.56 ns of setup and hold margin
+with the hand-off at 5.86 ns on all three ports. The least memory slack is
+0.56 ns (seed 2), so no memory path of these seeds lies within the floor,
+and every other clock keeps at least 1.89 ns of slack (pixel 0 on seed 3).
+Seeds took 1,705 to 2,035 s. Seed 6 was still routing after 2,400 s, with
+about 55,000 arcs left, when this record was written.
+
+Against release 2.0 (`runs/release-2.0.md`, seeds 1 to 4), the memory
+clock's slack on seeds 1 to 4 is 1.38, 0.56, 1.64 and 1.30 ns against 1.15,
+1.32, 0.88 and 0.15 ns.
+
+Placement of seed 1: `runs/memory-paths-2.1-fix7-seed1.png`.
