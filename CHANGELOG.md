@@ -20,8 +20,8 @@
   flag, the input register's fields under a third copy of its valid flag,
   the write sequence's state and last flag at the issue of the originals
   and its pops and tag at that of the copies, each port's memory reset
-  synchronizer is kept, and the floorplan holds the ports' registers of
-  the FIFO write word in their port regions. `flow/timing.py`
+  synchronizer is kept and held in its port's region, and the floorplan
+  holds the ports' registers of the FIFO write word in their port regions. `flow/timing.py`
   fails the memory clock below a margin of 0.5 ns, and `make seeds
   SEEDS8=1 ALL_SEEDS_MUST_MEET=1` routes seeds 1 to 8.
 - Video capture at either PCLK edge: each used video pin enters an input

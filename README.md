@@ -72,16 +72,16 @@ serve mode, the near-critical path listing with the memory clock floor and
 the two full-size R2 cases. The 2.1 netlist was routed on eight seeds eight
 times, each routing followed by a fix of what it showed
 (`runs/memory-paths-2.1.md`). With the floorplan of main (3f5da5a) on the
-netlist of 6b45286, seeds 1 to 5, 7 and 8 meet every check with 0.56 to 1.71
-ns of memory slack, and seed 6 was still routing when this was written, so
-the bar of eight seeds is not yet shown.
+netlist of main's RTL (6b45286), seeds 1 to 8 each meet every check with
+0.56 to 1.71 ns of memory slack, the memory clock's floor of 0.5 ns met on
+all eight.
 Four launches of the release run failed or were stopped
 (`runs/release-runs.md`), so 2.1 has no release record yet, and the routed
 figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | open: with the floorplan of 3f5da5a on the netlist of 6b45286, seeds 1 to 5, 7 and 8 meet every clock, hold, the routed crossings and the I/O budgets, with 0.56 to 1.71 ns of memory slack (no memory path within the floor of 0.5 ns), and seed 6 had not finished routing (known issue 1). With the floorplan of 6b45286 seed 1 had stalled in strict legalisation and seeds 2 to 8 met every check. The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled, and the same netlist with the floorplan of 3f5da5a 7 of 7 routed; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 178.25 to 189.04 MHz on seeds 1 to 4 at 6b45286 against 167 (`runs/ooc-memory.md`) |
+| Memory clock on eight seeds | met: with the floorplan of 3f5da5a on the netlist of 6b45286 (main's RTL), seeds 1 to 8 each meet every clock, hold, the routed crossings and the I/O budgets, with 0.56 to 1.71 ns of memory slack (no memory path within the floor of 0.5 ns), against 0.15 to 1.32 ns on seeds 1 to 4 of 2.0; pixel clocks keep at least 1.89 ns (`runs/memory-paths-2.1.md`, eighth routing; known issue 1). With the floorplan of 6b45286 seed 1 had stalled in strict legalisation and seeds 2 to 8 met every check. The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled, and the same netlist with the floorplan of 3f5da5a 8 of 8; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 178.25 to 189.04 MHz on seeds 1 to 4 at 6b45286 against 167 (`runs/ooc-memory.md`) |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
 | Full-size R2 cases | `full_r2_diagonal` and `full_r2_edges` in `make full` passed on the R2 build at c6f4d95 (`runs/full-length-r2.md`) and again in launch 1 of the 2.1 release run at b1bd5ba, with every other full-length case but `full_ring` on the board cells, which was stopped (`runs/release-runs.md`) |
@@ -168,14 +168,13 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **Eight seeds of one netlist have not yet all been shown to meet the
-   memory floor.** With the floorplan of main (3f5da5a) on the netlist of
-   6b45286, seeds 1 to 5, 7 and 8 meet every check with 0.56 to 1.71 ns of
-   memory slack, and seed 6 had not finished routing
-   (`runs/memory-paths-2.1.md`, eighth routing); with the floorplan before
-   it, seed 1 stalled in strict legalisation (issue 16). Each of the seven
-   routings of the 2.1 netlist showed new memory paths below the floor of
-   0.5 ns on one to four seeds, and each was logic or a reset net with
+1. **The memory clock's margin rests on placement.** With the floorplan of
+   main (3f5da5a) on the netlist of 6b45286 all eight seeds meet every
+   check with 0.56 to 1.71 ns of memory slack (`runs/memory-paths-2.1.md`,
+   eighth routing), but with the floorplan before it seed 1 stalled in
+   strict legalisation (issue 16), and the routings before that each
+   missed the floor on one to four seeds. Each path below the floor of
+   0.5 ns in those routings was logic or a reset net with
    loads on both sides of the die: a LUT or flag of the SDRAM controller
    with loads beside the arbiter and at the SDRAM pins, a capture FIFO's
    staging enable shared with its fetch decision, or a reset synchronizer
@@ -183,7 +182,9 @@ a row names another commit and record.
    video ports at the left edge to the SDRAM pins at the right, with the
    arbiter between them, so a fix of one such path leaves the others to
    the next placement; the copies and registers added so far are listed in
-   the record with their simulation checks.
+   the record with their simulation checks. A change of the netlist or the
+   floorplan places every seed anew, so a later change may show another
+   such path.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -421,5 +422,5 @@ a row names another commit and record.
     FIFO staging enables, the controller's copies and the kept port reset
     synchronizers. `doc/signoff.rst`, `doc/bringup.rst` and the bitstream
     figures are still release 2.0's, and `make release` requires eight seeds
-    that each meet every check with the memory floor, which main does not
-    yet meet (issue 1).
+    that each meet every check with the memory floor, which main met in
+    the eighth routing outside a release run.

@@ -467,6 +467,7 @@ seeds left strict legalisation within about six minutes, seed 1 among them.
 | 3 | 75.02 | 157.31 (+1.64 ns) | 86.39, 97.59, 97.48 | 91.76 | 0 | 4.29 ns | met every check |
 | 4 | 78.46 | 149.19 (+1.30 ns) | 108.13, 108.01, 103.81 | 89.96 | 0 | 2.27 ns | met every check |
 | 5 | 67.51 | 141.36 (+0.93 ns) | 103.94, 105.80, 108.10 | 87.93 | 0 | 3.04 ns | met every check |
+| 6 | 70.86 | 145.82 (+1.14 ns) | 107.45, 100.47, 98.69 | 88.35 | 0 | 2.99 ns | met every check |
 | 7 | 74.54 | 145.84 (+1.14 ns) | 109.75, 111.53, 112.35 | 90.43 | 0 | 2.56 ns | met every check |
 | 8 | 71.38 | 159.08 (+1.71 ns) | 96.66, 110.46, 100.58 | 98.69 | 0 | 3.99 ns | met every check |
 
@@ -477,8 +478,11 @@ seed: SDRAM setup 1.90 ns and hold 2.60 ns of margin, bridge outputs 4.21 or
 with the hand-off at 5.86 ns on all three ports. The least memory slack is
 0.56 ns (seed 2), so no memory path of these seeds lies within the floor,
 and every other clock keeps at least 1.89 ns of slack (pixel 0 on seed 3).
-Seeds took 1,705 to 2,035 s. Seed 6 was still routing after 2,400 s, with
-about 55,000 arcs left, when this record was written.
+Seeds took 1,705 to 2,035 s, and seed 6 2,707 s, most of it in routing.
+`flow/seeds.sh` ended with `seeds: the committed seed and 7 other seeds met
+every check (every seed must meet)`, so the committed seed, three others and
+seeds 5 to 8 of one netlist meet every clock, hold, the routed crossings and
+the I/O budgets with the memory clock's floor of 0.5 ns.
 
 Against release 2.0 (`runs/release-2.0.md`, seeds 1 to 4), the memory
 clock's slack on seeds 1 to 4 is 1.38, 0.56, 1.64 and 1.30 ns against 1.15,
