@@ -22,6 +22,7 @@ module paff_fifo_phy (
 
     localparam int SKID_DEPTH = 4;
     localparam int READ_BURST = 16;
+    localparam int WRITE_BURST = 16;
 
     // The inputs pass the input delay at its largest setting before the I/O
     // register, because the clock from a PCLK pin reaches the register later
@@ -180,12 +181,28 @@ module paff_fifo_phy (
     // mode and strobes
     mode_t mode;
     logic [4:0] read_count;
+    logic [4:0] write_count;
+    logic       write_turn;
+    logic       turn_open;
+    logic       running;
     logic [7:0] data_pin;
     logic       write_wanted;
     logic [7:0] issue_data;
     logic       issue_valid;
 
     assign write_wanted = hold_count != 2'd0;
+
+    // A read turn cut short for waiting bytes is followed by a write turn, which writes while RXF#
+    // is low until it has written its burst, runs out of bytes or sees TXE# high.
+    assign turn_open = write_turn && write_count != 5'(WRITE_BURST) && !txe_n_q;
+
+    // The strobe registers in the I/O cells have no reset, so no strobe is decided low before the
+    // first cycle after the reset, whatever RXF# shows.
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
 
     // a byte taken at the last edge is replaced by the next one at once, so writes run every second cycle
     assign issue_data  = byte_written ? hold_second : hold_first;
@@ -207,16 +224,16 @@ module paff_fifo_phy (
                 end
             end
             MODE_WRITE: begin
-                drive_d = !(!rxf_n_q && write_idle);
+                drive_d = !(!rxf_n_q && write_idle && !(turn_open && issue_valid));
 
-                // a waiting host byte stops new writes, so the bus turns round
-                if (issue_valid && !txe_n_q && rxf_n_q && wr_n_pin) begin
+                // outside a write turn a waiting host byte stops new writes, so the bus turns round
+                if (issue_valid && !txe_n_q && (rxf_n_q || turn_open) && wr_n_pin) begin
                     wr_n_d = 1'b0;
                     data_d = issue_data;
                 end
             end
             default: begin
-                if (!rxf_n_q && !drive_pin)
+                if (running && !rxf_n_q && !drive_pin && !(write_turn && !txe_n_q))
                     oe_n_d = 1'b0;
                 else if (write_wanted && oe_n_pin)
                     drive_d = 1'b1;
@@ -226,30 +243,39 @@ module paff_fifo_phy (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mode       <= MODE_IDLE;
-            read_count <= 5'd0;
-            data_pin   <= 8'h00;
+            mode        <= MODE_IDLE;
+            read_count  <= 5'd0;
+            write_count <= 5'd0;
+            write_turn  <= 1'b0;
+            data_pin    <= 8'h00;
         end else begin
             data_pin <= data_d;
             case (mode)
                 MODE_READ: begin
                     if (!rd_n_d && read_count != 5'(READ_BURST))
                         read_count <= read_count + 5'd1;
-                    if (oe_n_d)
+                    if (oe_n_d) begin
                         mode <= MODE_IDLE;
+                        write_turn <= !rxf_n_q;
+                    end
                 end
                 MODE_WRITE: begin
-                    if (!drive_d)
+                    if (!wr_n_d && write_count != 5'(WRITE_BURST))
+                        write_count <= write_count + 5'd1;
+                    if (!drive_d || (!issue_valid && write_idle && !byte_written)) begin
                         mode <= MODE_IDLE;
-                    else if (!issue_valid && write_idle && !byte_written)
-                        mode <= MODE_IDLE;
+                        write_turn <= 1'b0;
+                    end
                 end
                 default: begin
                     read_count <= 5'd0;
-                    if (!oe_n_d)
+                    write_count <= 5'd0;
+                    if (!oe_n_d) begin
                         mode <= MODE_READ;
-                    else if (drive_d)
+                        write_turn <= 1'b0;
+                    end else if (drive_d) begin
                         mode <= MODE_WRITE;
+                    end
                 end
             endcase
         end

@@ -9,6 +9,7 @@ module paff_capture_writer #(
     input  logic [35:0] fifo_read_data,
     input  logic        fifo_read_empty,
     input  logic        capture_stop,
+    input  logic        capture_flush,
     input  logic        enable,
     input  logic [4:0]  resume_level,
 
@@ -110,6 +111,19 @@ module paff_capture_writer #(
                    2 ** STAGING_LOG2);
 `endif
 
+    // A flush of the fifo by the port's reset is kept until the slot held or asked for at the time
+    // has been aborted, because the writer may still wait for a message to be taken or for the
+    // answer to its take when the reset ends.
+    logic flush_pending;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            flush_pending <= 1'b0;
+        else if (capture_flush)
+            flush_pending <= 1'b1;
+        else if (!holding && !waiting)
+            flush_pending <= 1'b0;
+
     // enable and stop registered here, close to the decision
     logic enable_seen;
     logic stop_seen;
@@ -120,7 +134,7 @@ module paff_capture_writer #(
             stop_seen <= 1'b0;
         end else begin
             enable_seen <= enable;
-            stop_seen <= capture_stop;
+            stop_seen <= capture_stop || flush_pending;
         end
 
     // The decision on the registered word is registered and acts in the next cycle. No

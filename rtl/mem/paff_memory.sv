@@ -21,6 +21,7 @@ module paff_memory (
     input  logic [2:0][35:0]   capture_read_data,
     input  logic [2:0]         capture_read_empty,
     input  logic [2:0]         capture_stop,
+    input  logic [2:0]         capture_pixel_rst_n,
 
     // full-resolution readers, core domain
     input  logic [2:0]         full_read_request_valid,
@@ -347,6 +348,16 @@ module paff_memory (
     logic [2:0][31:0] capture_data;
 
     for (genvar channel = 0; channel < 3; channel++) begin : capture
+        logic pixel_reset_seen_n;
+
+        // the port's reset flushes the capture fifo
+        cell_sync_bit #(.RESET_VALUE(1'b1)) flush_sync (
+            .clk   (memory_clk),
+            .rst_n (capture_rst_n[channel]),
+            .d     (capture_pixel_rst_n[channel]),
+            .q     (pixel_reset_seen_n)
+        );
+
         paff_capture_writer #(.CHANNEL(channel)) writer (
             .clk              (memory_clk),
             .rst_n            (capture_rst_n[channel]),
@@ -354,6 +365,7 @@ module paff_memory (
             .fifo_read_data   (capture_read_data[channel]),
             .fifo_read_empty  (capture_read_empty[channel]),
             .capture_stop     (capture_stop[channel]),
+            .capture_flush    (!pixel_reset_seen_n),
             .enable           (memory_alive),
             .resume_level     (resume_level[channel]),
             .message_valid    (message_valid[channel]),

@@ -144,11 +144,9 @@ module paff_top #(
     logic [2:0]        port_locked;
     logic [2:0]        port_capturing;
     logic [2:0][31:0]  port_picture_count;
-    logic [2:0]        port_source_loss;
     logic [2:0]        event_source_loss;
     logic [2:0]        event_lock;
     logic [2:0]        clock_stopped_core;
-    logic [2:0]        clock_stopped_last;
     logic [2:0]        event_pause;
     logic [2:0]        event_resume;
     logic [2:0]        clock_present;
@@ -273,15 +271,6 @@ module paff_top #(
     assign event_pause    = ring_paused & ~ring_paused_last & ring_events_on & report_now;
     assign event_resume   = ~ring_paused & ring_paused_last & ring_events_on & report_now;
 
-    // a stopped pixel clock is reported at once, the port reports it again when the clock returns
-    always_ff @(posedge core_clk or negedge core_rst_n)
-        if (!core_rst_n)
-            clock_stopped_last <= '1;
-        else
-            clock_stopped_last <= clock_stopped_core;
-
-    assign event_source_loss = port_source_loss | (clock_stopped_core & ~clock_stopped_last);
-
     for (genvar channel = 0; channel < 3; channel++) begin : channels
         logic        lane_enable;
         logic [31:0] pending_h_taps;
@@ -337,7 +326,7 @@ module paff_top #(
             .port_locked         (port_locked[channel]),
             .port_capturing      (port_capturing[channel]),
             .port_picture_count  (port_picture_count[channel]),
-            .event_source_loss   (port_source_loss[channel]),
+            .event_source_loss   (event_source_loss[channel]),
             .event_lock          (event_lock[channel])
         );
 
@@ -468,6 +457,7 @@ module paff_top #(
         .capture_read_data             (capture_read_data),
         .capture_read_empty            (capture_read_empty),
         .capture_stop                  (pixel_clock_stopped),
+        .capture_pixel_rst_n           (pixel_rst_n),
         .full_read_request_valid       (full_read_request_valid),
         .full_read_request_ready       (full_read_request_ready),
         .full_read_address             (full_read_address),

@@ -39,6 +39,7 @@ module tb_memory;
     logic [2:0][35:0] capture_read_data;
     logic [2:0]       capture_read_empty = '1;
     logic [2:0]       capture_stop = '0;
+    logic [2:0]       capture_pixel_rst_n = '1;
 
     logic [2:0]       full_read_request_valid, full_read_request_ready;
     logic [2:0][24:0] full_read_address;
