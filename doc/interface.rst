@@ -168,9 +168,9 @@ R2     0x00020102    -8 to +8  -12 to +12   -6 to +6             2,545,920
 R1     0x00020101    -8 to +8  -8 to +8     -4 to +4             1,762,560
 =====  ============  ========  ===========  ===================  ====================
 
-A picture takes a lane its search cycles and at least 2,167 more, so at
-1920 x 1080 ``LANE_CYCLES`` and the record's cycle count read 2,548,087 and
-up in R2 (1,764,727 and up in R1), and an R2 lane analyzes at most 19.6
+At every supported size a picture takes a lane its search cycles and at
+least 2,167 more, so at 1920 x 1080 ``LANE_CYCLES`` and the record's cycle
+count read 2,548,087 and up in R2 (1,764,727 and up in R1), and an R2 lane analyzes at most 19.6
 pictures a second (28.4 in R1, where the bus share can set a lower limit).
 The rates are derived in the specification (Sizes and margins).
 
@@ -186,8 +186,8 @@ Address  Name                    Access  Reset        Fields
 0x0008   ``BUS_CYCLES``          RO      0            memory cycles in the last completed window
 0x0009   ``BUS_DATA_CYCLES``     RO      0            data words that moved on the SDRAM bus in that window
                                                       with DQM low, read or written (see below)
-0x000A   ``BUS_WINDOW``          RW      0x00FFFFFF   window length in memory cycles. A write starts a new
-                                                      window
+0x000A   ``BUS_WINDOW``          RW      0x00FFFFFF   31:0 window length in memory cycles. A write starts a
+                                                      new window
 0x0300   ``DEBUG_ADDRESS``       RW      0            26:2 byte address of the SDRAM word
 0x0301   ``DEBUG_WRITE_DATA``    RW      0            data for the next debug write
 0x0302   ``DEBUG_COMMAND``       WO      0            1:0 value 1 reads one word, 2 writes one word. The access
@@ -258,9 +258,9 @@ Offset  Name                    Access  Reset        Fields
 ``PORT_FORMAT`` accepts any value, but only the sizes of the specification
 (Captured picture) are supported. ``EDGE`` must match the receiver (Timing at
 the pins). A hunting port (``PORT_STATUS`` bit 0 clear) takes ``EDGE`` at once,
-because the syncs it hunts for may not be readable at the other edge. ``PORT_STATUS`` bit 0 is set while the port
-is not hunting, bit 2 from a picture's field-1 start to its end or break, and
-bit 3 follows the ring. ``MISSED_TOTAL`` counts skipped starts, aborted
+because the syncs it hunts for may not be readable at the other edge. While the pixel clock is present,
+``PORT_STATUS`` bit 0 is set while the port is not hunting and bit 2 from a
+picture's field-1 start to its end or break. Bit 3 follows the ring. ``MISSED_TOTAL`` counts skipped starts, aborted
 pictures and read slots reclaimed after a core reset. Clearing
 ``LANE_CONTROL`` does not stop a picture that has been taken, and ``LANE_STATUS``
 bit 1 stays set until both its last region cost and its last decimated write
@@ -304,8 +304,9 @@ Address  Name                    Access  Reset        Fields
 Both counts of ``LINK_STATUS`` wrap at 16 bits. They are kept in the fifo
 domain, so they restart at a fifo reset and survive a core reset. With
 ``RESULT_CONTROL`` bit 0 clear, records are read from the lanes and dropped,
-so no lane stalls on the link. With bit 1 clear, events are dropped, the
-pending ones included. Trace dumps are always sent.
+so no lane stalls on the link. With bit 1 clear, events are dropped, those
+that wait in the mover included, and those already in the stream buffer are
+still sent. Trace dumps are always sent.
 
 Host link traffic
 -----------------
@@ -356,11 +357,13 @@ Type   Packet          Payload bytes               Source
 figures in parentheses are those of a full-size picture and a full dump. A
 packet has 7 bytes besides its payload.
 
-Packets go out whole, one after another. At each packet boundary a waiting
-answer goes first. The other packets leave in the order the result mover
-writes them, which is every pending event first, then records and trace dumps
-round-robin in the order lane 0, lane 1, lane 2, trace. The mover finishes a
-packet once it has started it.
+Packets go out whole, one after another. The result mover writes every
+packet other than an answer into a stream buffer of 512 bytes ahead of the
+link, and the packets in it leave in the order they were written. At each
+packet boundary a waiting answer goes first. The mover writes every event that
+waits in it first, then records and trace dumps round-robin in the order
+lane 0, lane 1, lane 2, trace. The mover finishes a packet once it has started
+it.
 
 Records
 ~~~~~~~
@@ -369,10 +372,10 @@ Each analyzed picture gives one record packet, with the record of the Result
 record section of the specification. The records of one channel arrive in
 picture order. For two successive records of one channel without a reset
 between them, the second picture count minus the first minus one equals the
-second record's missed count. A disabled port restarts the count as well. A
-record waits in the result buffer of its lane
-while the link is busy, and the lane stalls once the next record is complete
-as well. A host that reads too slowly therefore fills the rings, and capture
+second record's missed count. A disabled port restarts the count as well.
+While the link is busy, records fill the stream buffer and then wait in the
+result buffer of their lane, and a lane stalls once the stream buffer cannot
+take its waiting record and its next record is complete as well. A host that reads too slowly therefore fills the rings, and capture
 then pauses at picture boundaries (ring-full pause). A lane that analyzes
 fewer pictures a second than its port captures fills its ring in the same
 way, which every lane of either build does at 1920 x 1080 with its port at 30
@@ -384,9 +387,9 @@ Events
 =====  ===============  ==============================================================================
 Code   Event            Raised when
 =====  ===============  ==============================================================================
-1      source loss      a port that is not hunting breaks, for a format break, two line periods
-                        without ``HSYNC``, a full capture FIFO, a field-1 ``VSYNC`` inside an open
-                        picture, or a stopped pixel clock once that clock runs again
+1      source loss      a port that is not hunting breaks, for a format break, more than two line
+                        periods without ``HSYNC``, a full capture FIFO, a field-1 ``VSYNC`` inside an
+                        open picture, or a stopped pixel clock once that clock runs again
 2      lock             a port leaves hunting at a field-1 ``VSYNC``
 3      ring-full pause  capture of the channel pauses on a full ring
 4      resume           the pause ends at a granted picture start
@@ -417,7 +420,7 @@ Trace dumps
 A dump is taken by writing ``TRACE_POSITION`` and ``TRACE_MATCH`` and then
 ``TRACE_CONTROL`` with bit 0 set. When the store is full the unit sends one
 dump packet as the Trace section of the specification describes, and it is
-idle again after the packet. ``TRACE_STATUS`` cannot tell a dump that waits
+idle again once the mover has read the last sample. ``TRACE_STATUS`` cannot tell a dump that waits
 for the link from one already sent, so the host arms again only after it has
 received the dump. A fifo reset that cuts a dump loses it, and the host then
 arms again once ``TRACE_STATUS`` bit 3 reads 0, which takes up to 1.23 ms.
@@ -469,7 +472,7 @@ Stopped pixel clock
 Registers are answered normally while a pixel clock is stopped. Within about
 0.6 us of the last edge ``PORT_STATUS`` bit 1 reads 0, and the ring frees the
 slot being written and counts the picture as missed. ``PORT_STATUS`` bits 0
-and 2 and ``PICTURE_COUNT`` keep the values they had when the clock stopped,
+and 2 read 0 while bit 1 is clear, and ``PICTURE_COUNT`` keeps its value,
 because the registers of the port cannot change without its clock. Settings
 written meanwhile reach the port after the clock runs again. When it does, the
 port aborts the open picture, raises the source loss event and hunts for the
@@ -618,12 +621,15 @@ Request while one is unanswered       A request that completes while another is 
                                       arrived is always taken.
 Answer, record and event              An answer waits at most for the rest of the packet on the link. A full
                                       trace dump takes 1.84 ms at 30 MB/s and a full-size record 0.55 ms. An
-                                      event waits at most for the rest of the packet on the link and one more
-                                      record or trace dump, which the mover may have started.
-Several pending events                Pending events are sent in a fixed order, channel 0 to 2 and code 1 to 4
-                                      within a channel, not in the order they were raised. An event raised
-                                      again before it has been sent is sent once, with the picture count of
-                                      its first occurrence. Events of different channels or codes are never
+                                      event waits for the rest of the packet on the link, the packets already
+                                      in the stream buffer and at most one more record or trace dump, which
+                                      the mover may have started.
+Several pending events                Events written while the stream buffer has room leave in the order
+                                      raised, and a repeated one is sent again. Events that wait in the mover
+                                      are written in a fixed order, channel 0 to 2 and code 1 to 4 within a
+                                      channel, not in the order they were raised, and one raised again before
+                                      the mover has written it is sent once, with the picture count of its
+                                      first occurrence. Events of different channels or codes are never
                                       merged.
 Port setting and picture start        ``PORT_CONTROL`` and ``PORT_FORMAT`` are taken together. A write whose
                                       answer the host has received at least 1 us before a field-1 ``VSYNC``
@@ -639,5 +645,6 @@ Port setting and picture start        ``PORT_CONTROL`` and ``PORT_FORMAT`` are t
                                       cycle of a take does not stop it, and the picture is analyzed and
                                       recorded in full.
 ``RESULT_CONTROL`` and a record       Bit 0 is read when the mover starts a record, so a record is sent whole
-                                      or dropped whole. Clearing bit 1 drops the pending events at once.
+                                      or dropped whole. Clearing bit 1 drops the events that wait in the mover
+                                      at once, and those already in the stream buffer are still sent.
 ====================================  ==========================================================================

@@ -260,7 +260,7 @@ Costs and decision
 
 Each lane keeps a reference-valid flag. Power-up, a memory-domain reset, a
 core-domain reset and a change of picture size clear it. The size is compared
-as captured (``W`` and ``H``), so 256 x 60 after 256 x 64 clears the flag even
+as captured (``W`` and ``H``), so 256 x 76 after 256 x 72 clears the flag even
 though both decimate to the same padded size. It is set when one
 whole decimated picture has been written to SDRAM, that is when the last write
 burst of an analyzed picture's decimated picture has completed. The flag is
@@ -416,7 +416,7 @@ correctly. After a stopped clock the first field-2 edge can be misread as
 field 1, and the picture it starts then breaks on its line count, which costs
 that one picture.
 
-Two line periods without an ``HSYNC`` rising edge are a break, so a source cut
+More than two line periods without an ``HSYNC`` rising edge are a break, so a source cut
 that leaves the pixel clock running is seen within about 60 us. A full capture
 FIFO is a break as well. A break or a stopped clock aborts the open picture. The slot being written goes
 back to free, the picture counts as missed, and the port hunts for the next

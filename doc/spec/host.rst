@@ -105,8 +105,9 @@ while ``RD#`` or ``WR#`` is still low on the pins.
 
 Reads run at one byte per cycle. ``RD#`` is driven low only while the
 four-byte receive skid buffer can hold every byte that the two cycles of pin
-latency can still bring. ``OE#`` goes low one cycle before ``RD#`` and rises
-with it.
+latency can still bring. ``OE#`` goes low one cycle before ``RD#``, stays low
+while ``RD#`` pauses for a full skid buffer within a turn, and rises with
+``RD#`` at the end of the turn.
 
 Writes run at one byte every second cycle. The PHY drives ``WR#`` low for one
 edge and learns from ``TXE#`` at that edge whether the byte was taken before it
@@ -221,7 +222,7 @@ Result mover
 
 The mover sends events ahead of records and trace dumps, and serves the three
 record lanes and the trace unit round-robin. Each event input is a one-cycle
-pulse. An event that repeats before it has been sent is reported once, with the
+pulse. An event that repeats before the mover has written it is reported once, with the
 port picture count of its first occurrence. With bit 0 of ``RESULT_CONTROL``
 clear, records are read from the lanes and dropped, so no lane stalls on the
 link, and with bit 1 clear, events are dropped.

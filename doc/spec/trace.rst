@@ -43,7 +43,8 @@ served round-robin with the three lanes' records. The payload holds the lane,
 the index of the trigger sample within the dump, and the sample count, each
 little-endian, followed by the samples oldest first. Each sample is 9 bytes
 with vector bits 7:0 in the first byte. A dump of 6,144 samples is a payload of
-55,301 bytes. After the packet the unit is idle and can be armed again.
+55,301 bytes. The unit is idle and can be armed again once the mover has read
+the last sample. An arming write during the read-out is ignored.
 
 ``TRACE_STATUS`` bits read as follows.
 
