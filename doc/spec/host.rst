@@ -118,8 +118,10 @@ would reorder bytes. At 30 MB/s a full-size record takes 0.55 ms and a full
 trace dump 1.8 ms.
 
 The PHY reads when ``RXF#`` is low and writes otherwise, but while bytes wait
-to be written a read turn ends after 16 bytes, so a host that keeps sending
-cannot hold its own answers back. Turning from read to
+to be written a read turn ends after 16 bytes and a write turn follows, so a
+host that keeps sending cannot hold its own answers back. The write turn
+writes while ``RXF#`` stays low until it has written 16 bytes, no byte waits
+or ``TXE#`` is high. Turning from read to
 write, ``OE#`` rises one cycle before the FPGA drives ``usb_d``. Turning from
 write to read, the FPGA releases ``usb_d`` one cycle before ``OE#`` falls.
 

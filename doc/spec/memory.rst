@@ -36,6 +36,7 @@ Port                              Width  Dir   Domain  Function
 ``capture_read_data[c]``          36     in    memory  capture FIFO word, tag in bits 35:32
 ``capture_read_empty[c]``         1      in    memory  capture FIFO empty
 ``capture_stop[c]``               1      in    memory  pixel clock of port ``c`` seen stopped by its clock monitor
+``capture_pixel_rst_n[c]``        1      in    pixel   reset of port ``c``, synchronized here for the writer
 ``full_read_*[c]``                             core    full-resolution reader (read signals of the requester table)
 ``reference_read_*[c]``                        core    reference reader (read signals of the requester table)
 ``decimated_write_*[c]``                       core    decimated writer (write signals of the requester table)
@@ -588,10 +589,14 @@ word, and ``H`` is the last line word's frame row plus one. The address of row
 12 cycles while the writer holds the next pixel word. The slot base of global
 slot ``g = 21 c + s`` is ``518,400 g`` words.
 
-A start word found while the writer holds a slot means that the FIFO was
-flushed by a pixel reset. The writer sends ``abort`` and then ``take`` for the
-new picture. A high ``capture_stop`` aborts the picture in the same way, and
-the words that remain of it are dropped up to the next start word. Words of a
+The pixel reset of the port flushes the FIFO. The writer sees it through a
+synchronizer of its own and aborts the picture whose slot it holds or has
+asked for, as soon as no message of its own is waiting, even if the reset has
+ended by then. A high ``capture_stop`` aborts the picture in the same way, and
+the words that remain of it are dropped up to the next start word. A start
+word found while the writer holds a slot also means that the FIFO was
+flushed, and the writer then sends ``abort`` and ``take`` for the new
+picture. Words of a
 partial burst of an aborted picture are taken back from the staging buffer.
 
 Worst service interval of a capture writer

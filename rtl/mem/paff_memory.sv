@@ -348,14 +348,15 @@ module paff_memory (
     logic [2:0][31:0] capture_data;
 
     for (genvar channel = 0; channel < 3; channel++) begin : capture
-        logic pixel_reset_seen_n;
+        logic pixel_reset_seen;
 
-        // the port's reset flushes the capture fifo
-        cell_sync_bit #(.RESET_VALUE(1'b1)) flush_sync (
+        // The port's reset flushes the capture fifo. The reset synchronizer's flop holds the
+        // reset high, so the inverse taken here leaves no LUT in front of this synchronizer.
+        cell_sync_bit flush_sync (
             .clk   (memory_clk),
             .rst_n (capture_rst_n[channel]),
-            .d     (capture_pixel_rst_n[channel]),
-            .q     (pixel_reset_seen_n)
+            .d     (!capture_pixel_rst_n[channel]),
+            .q     (pixel_reset_seen)
         );
 
         paff_capture_writer #(.CHANNEL(channel)) writer (
@@ -365,7 +366,7 @@ module paff_memory (
             .fifo_read_data   (capture_read_data[channel]),
             .fifo_read_empty  (capture_read_empty[channel]),
             .capture_stop     (capture_stop[channel]),
-            .capture_flush    (!pixel_reset_seen_n),
+            .capture_flush    (pixel_reset_seen),
             .enable           (memory_alive),
             .resume_level     (resume_level[channel]),
             .message_valid    (message_valid[channel]),
