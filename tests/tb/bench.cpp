@@ -180,7 +180,10 @@ void Bench::step() {
     sdram_clk_ = sdram_clk;
 
     host.now = now;
-    if (edges[4] > 0 && configured_) bridge.rise(now, link);
+    if (edges[4] > 0 && configured_) {
+        bridge.rise(now, link);
+        if (on_fifo_rise) on_fifo_rise(link);
+    }
     if (edges[4] < 0) {
         bridge.fall();
         top->usb_rxf_n = bridge.rxf_n();

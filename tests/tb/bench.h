@@ -53,6 +53,7 @@ public:
     std::vector<DevicePacket> packets;
     std::function<void(const DevicePacket&)> on_packet;
     std::function<void(int port)> on_pixel_rise;
+    std::function<void(const UsbPins& pins)> on_fifo_rise;
 
     void at(Time when, std::function<void()> action);
     void step();
