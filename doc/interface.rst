@@ -109,9 +109,11 @@ after the commands already decided, once the SDRAM has been initialized. While
 the memory domain is in reset, and for the 25,000 memory cycles (200 us)
 of SDRAM initialization that follow it, the SDRAM pins carry only the
 power-up sequence, except that after the first initialization a PRECHARGE ALL
-is issued 130 memory cycles after the reset ends. While the fifo domain is in reset, the bridge strobes are
-high (``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``) and the device does not
-drive the bridge data pins.
+is issued 130 memory cycles after the reset ends. While the fifo domain is in
+reset, from its first ``CLKOUT`` edge on, the bridge strobes are high
+(``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``) and the device does not drive the
+bridge data pins. ``usb_oe_n`` falls no earlier than the second edge after the
+reset, one cycle before ``usb_rd_n``.
 
 Registers
 ---------

@@ -43,6 +43,25 @@
 - `make release` routes seeds 1 to 8, each of which must meet every check,
   and runs the full-length sequence cases, coverage and the netlist smoke
   test at a lower priority than the ring cases.
+- Source loss events come from the ports alone: idle pixel clocks at
+  power-up, a hunting port and a clock while it is stopped raise none, and
+  a port that is not hunting raises one once its stopped clock runs again.
+- A pixel reset makes the capture writer abort the slot it holds or has
+  asked for, through a synchronizer of the port's reset in the memory
+  domain, so the slot returns to free and the picture counts as missed
+  within the reset.
+- The bridge PHY follows a read turn that ends for waiting bytes with a
+  write turn of up to 16 bytes while `RXF#` stays low, so a host that
+  keeps sending gets its answers, and `OE#` stays high through a fifo or
+  board reset.
+- The top-level testbench has `source_loss_clock_stop`,
+  `link_read_turns`, `reset_pixel_slot` and `reset_fifo_strobes`.
+- The interface document and the specification name the stream buffer
+  ahead of the link and its effect on event order, event wait,
+  `RESULT_CONTROL` bit 1 and the lane stall, and state `PORT_STATUS`
+  while a clock is stopped, trace arming after the read-out, `OE#` in a
+  read turn, the `BUS_WINDOW` field, the lane cycle floor at every size and
+  the break after more than two line periods without `HSYNC`.
 
 ## 2.0
 
