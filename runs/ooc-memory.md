@@ -1231,3 +1231,23 @@ paths were not read.
 
 Every seed meets 167 MHz, a third above the memory clock, with no hold
 violation, on both commits.
+
+
+## After the capture writer's flush input (e7855d8)
+
+The same command, four seeds side by side, on the RTL of e7855d8, in which
+each capture writer takes its port's pixel reset through a synchronizer of
+its own and keeps a flush until the slot it holds or has asked for is
+aborted. The run shared the machine with eight seeds of the full device.
+
+| Seed | memory (167) | core (67) |
+|---|---|---|
+| 1 | 174.64 (+0.26 ns) | 186.71 |
+| 2 | 181.23 (+0.47 ns) | 185.46 |
+| 3 | 187.97 (+0.67 ns) | 179.34 |
+| 4 | 192.05 (+0.78 ns) | 169.46 |
+
+Every seed meets 167 MHz with no hold violation. The worst path of seed 1
+runs in the arbiter, from `excluded_after` through the capture pick into
+lane 0's release crossing (four LUT levels, 4.23 ns of routing), which the
+change does not touch. The worst paths of seeds 2 to 4 were not read.
