@@ -306,9 +306,9 @@ other pair of clocks has no path.
 Crossings
 ---------
 
-``tools/crossings.py`` lists 1,533 crossing bits in the routed netlist of the
-committed design (seed 1 of run I in ``runs/pnr-12.md``, at 9ddb4d7), every
-one through a library cell, and none outside. The table groups
+``tools/crossings.py`` lists 1,539 crossing bits in the routed netlist of
+seed 1 at e7855d8 (ninth routing in ``runs/memory-paths-2.1.md``), every one
+through a library cell, and none outside. The table groups
 them by cell, with the bits in each direction. Instances marked ``[n]``
 appear once per channel or lane, and their bits are those of one instance.
 A FIFO whose storage is a block RAM counts only its pointer bits, because the
@@ -367,6 +367,12 @@ clocks unrelated.
      - 1
      - 8.0
      - 3.04
+   * - ``memory.capture[n].flush_sync``
+     - bit synchronizer of the port's reset
+     - pixel n to memory
+     - 1
+     - 8.0
+     - 3.37
    * - ``clock_reset.monitor[n].clock_monitor``, ``n`` 0 to 3
      - bit synchronizer of the clock toggle
      - pixel n or fifo to memory
@@ -528,12 +534,13 @@ The last two rows belong to the memory reset entry (specification, Memory
 reset entry), which carries the drain request into the memory domain and the
 drained flag back.
 
-The routed check groups the bits into 116 words. On seed 1 its worst margin
-is 2.02 ns, on ``memory.drain_sync`` (5.98 ns against 8.0 ns), and on seeds 2
-to 4 it is 2.67, 2.85 and 2.19 ns, with no logic between a source register
-and its synchronizer on any seed. The run record keeps only each seed's worst
-margin, so the last column was read from seed 1's routed design and report
-with the check's word listing (``tools/crossings.py --list``). It gives the
+The routed check groups the bits into 119 words. On seed 1 at e7855d8 its
+worst margin is 2.77 ns, on ``memory.drain_sync`` (5.23 ns against 8.0 ns),
+with no logic between a source register and its synchronizer. The last
+column was read with the check's word listing (``tools/crossings.py
+--list``) from seed 1 of run I at 9ddb4d7 (``runs/pnr-12.md``), whose worst
+margin was 2.02 ns, except for ``memory.capture[n].flush_sync``, which that
+design did not have and whose figure is from seed 1 at e7855d8. It gives the
 longest routed delay of the worst word in each row, and every spread across a
 word is smaller. The lane block's own boundary
 carries no crossing: ``memory_in_reset`` is synchronized into the core

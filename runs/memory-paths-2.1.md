@@ -489,3 +489,68 @@ clock's slack on seeds 1 to 4 is 1.38, 0.56, 1.64 and 1.30 ns against 1.15,
 1.32, 0.88 and 0.15 ns.
 
 Placement of seed 1: `runs/memory-paths-2.1-fix7-seed1.png`.
+
+## Ninth routing: the netlist of e7855d8 (pin faults mended)
+
+The RTL of e7855d8 mends four faults at the pins: source loss events come
+from the ports alone, the capture writers abort on a flush by the pixel
+reset through a synchronizer of their own in the memory domain, the bridge
+PHY writes between read turns while `RXF#` stays low, and `OE#` stays high
+through a fifo reset. The change was laid out by a new place and route of
+the whole device with the floorplan of 3f5da5a (`make synth`, then
+`PNR_LIMIT=150 flow/seeds.sh build 1 2 3 4 5 6 7 8` in a clean clone, eight
+seeds side by side, beside the memory subsystem out of context on four
+seeds and the top-level testbench). No ECO was made. All eight seeds left
+strict legalisation.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 75.89 | 151.86 (+1.42 ns) | 96.72, 97.44, 109.93 | 94.13 | 0 | 2.77 ns | met every check |
+| 2 | 74.07 | 117.29 (-0.53 ns) | 92.33, 113.68, 105.09 | 97.90 | 0 | 2.73 ns | memory clock missed |
+| 3 | 71.38 | 150.97 (+1.38 ns) | 98.93, 112.82, 109.16 | 95.35 | 0 | 3.22 ns | met every check |
+| 4 | 71.91 | 141.60 (+0.94 ns) | 104.57, 103.35, 100.75 | 87.20 | 0 | 2.29 ns | met every check |
+| 5 | 74.59 | 137.99 (+0.75 ns) | 94.17, 105.14, 119.45 | 88.50 | 0 | 3.36 ns | met every check |
+| 6 | 72.48 | 145.16 (+1.11 ns) | 97.30, 113.20, 118.16 | 92.70 | 0 | 2.99 ns | met every check |
+| 7 | 78.89 | 141.22 (+0.92 ns) | 96.37, 109.54, 103.16 | 97.85 | 0 | 2.90 ns | met every check |
+| 8 | 72.74 | 134.66 (+0.57 ns) | 101.02, 106.86, 115.30 | 100.18 | 0 | 2.58 ns | met every check |
+
+Seed 2's figures are from its nextpnr log and from `flow/timing.py` and
+`tools/crossings.py` run on its report and routed netlist afterwards,
+because `flow/pnr.sh` stops a seed at nextpnr's timing failure. The routed
+check now has 119 words, three more than before for the capture writers'
+flush synchronizers, whose longest routes on seed 1 are 3.26, 3.37 and
+2.11 ns against 8.0 ns. The worst word is still the drain synchronizer's.
+Every I/O budget passed on the seven seeds that finished, with the figures
+of the eighth routing (SDRAM 1.90 ns setup and 2.60 ns hold margin, bridge
+outputs 4.66 ns of 6.0, both video receivers 2.56 ns). Seeds took 2,056 to
+2,633 s. `flow/seeds.sh` ended with `seeds: the committed seed and 6 other
+seeds met every check (the committed seed and one other must meet)`.
+
+Seed 2 missed the memory clock by 0.53 ns on a path of the SDRAM
+controller's input register:
+
+    clk-to-q  0.46  0.46 Source memory.controller.running_LUT4_C_Z_TRELLIS_FF_Q.Q
+    routing   2.84  3.30 Net memory.controller.running_LUT4_C_Z[0] (79,57) -> (82,21)
+    logic     0.21  3.51 Source memory.controller.burst_accept_LUT4_Z.F
+    routing   0.88  4.39 Net memory.controller.burst_accept (82,21) -> (82,18)
+    logic     0.21  4.59 Source memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q_LUT4_Z.F
+    routing   2.52  7.11 Net memory.drain_sync.sync_stage0_TRELLIS_FF_DI_Q[2] (82,18) -> (117,17)
+    ...
+    setup     0.00  8.53 Source memory.controller.a_activate_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.M
+    1.29 ns logic, 7.23 ns routing
+
+The source flop is the slot side's copy of the input register's valid flag
+(`in_valid`, `rtl/mem/paff_sdram_controller.sv` line 119), whose next state
+takes the arbiter queue's `burst_valid`. The placer put it at (79,57),
+between the queue and the controller's issue logic at (117,17), so its
+route to `burst_accept` and the accept's route to the issue logic each
+crossed a third of the die. The change of this routing does not touch the
+controller. No fix was made for it; the next change of the netlist or the
+floorplan places every seed anew.
+
+Against the eighth routing (6b45286 with the floorplan of 3f5da5a), the
+memory clock's slack on seeds 1 to 8 is 1.42, -0.53, 1.38, 0.94, 0.75,
+1.11, 0.92 and 0.57 ns against 1.38, 0.56, 1.64, 1.30, 0.93, 1.14, 1.14
+and 1.71 ns.
+
+Placement of seed 1: `runs/memory-paths-2.1-fix8-seed1.png`.
