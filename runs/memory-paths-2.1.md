@@ -541,10 +541,11 @@ controller's input register:
 
 The source flop is the slot side's copy of the input register's valid flag
 (`in_valid`, `rtl/mem/paff_sdram_controller.sv` line 119), whose next state
-takes the arbiter queue's `burst_valid`. The placer put it at (79,57),
-between the queue and the controller's issue logic at (117,17), so its
-route to `burst_accept` and the accept's route to the issue logic each
-crossed a third of the die. The change of this routing does not touch the
+takes the arbiter queue's `burst_valid`. The placer put it at (79,57), 36
+rows above the accept's LUT at (82,21), and the accept's load at (82,18)
+lies 35 columns from the issue logic at (117,17), so two routes of the path
+take 2.84 and 2.52 ns. Where the arbiter queue lies on this seed was not
+read. The change of this routing does not touch the
 controller. No fix was made for it; the next change of the netlist or the
 floorplan places every seed anew.
 
