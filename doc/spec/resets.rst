@@ -183,8 +183,8 @@ Port                            While the logic behind it is in reset          F
 ==============================  =============================================  ==========================================
 Video port ``n`` (pixel ``n``)  pins ignored, capture FIFO write side empty    port hunts for the next field-1 ``VSYNC``
 SDRAM (memory)                  ``CKE`` low, ``NOP``, ``DQ`` not driven         initialization starts (see below)
-Bridge (fifo)                   ``RD#``, ``OE#`` and ``WR#`` high, bytes wait   the waiting bytes are read
-                                in the bridge
+Bridge (fifo)                   ``RD#``, ``OE#`` and ``WR#`` high, bytes wait   the waiting bytes are read, ``OE#`` low
+                                in the bridge                                   from the second edge, ``RD#`` from the third
 Register requests (core)        answered with status 3 by the receiver          served normally
 Debug port, ``RING_STATUS``     answered with status 3 by the core side         served normally
 (memory)
