@@ -42,7 +42,7 @@ simulate() {
 }
 
 plant plant_cke rtl/mem/paff_sdram_controller.sv "phy_cke <= 1'b0;" && planted_cke=1 || planted_cke=0
-plant plant_mode rtl/host/paff_fifo_phy.sv "mode       <= MODE_IDLE;" && planted_mode=1 || planted_mode=0
+plant plant_mode rtl/host/paff_fifo_phy.sv "mode        <= MODE_IDLE;" && planted_mode=1 || planted_mode=0
 
 simulate board "$out/board.list" "$run_us" &
 simulate silicon "$out/silicon.list" "$run_us" &
