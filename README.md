@@ -95,7 +95,7 @@ figures of the Release 2.0 section below are still 2.0's.
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
-| Test command | `.ci/run` passed from a clean clone of d11c292 with an empty HOME and a bare PATH in 12 min 47 s beside one place-and-route seed (61 of 61 top-level cases, memory unit tests 50 of 50); the commits after it change the changelog, README and run records only. It passed at d665e6d in 13 min 49 s |
+| Test command | `.ci/run` passed from a clean clone of b7bbf41 with an empty HOME and a bare PATH in 20 min 38 s, beside the coverage run and the netlist smoke test at a lower priority (65 of 65 top-level cases, memory unit tests 50 of 50, host acceptance tests 21 of 21, four-state run with both plants caught); the commits after it change the README and run records only. A run at 632de95 failed on the four-state run's bridge PHY plant, whose line the mend had realigned, and b7bbf41 names the new line. It passed at d11c292 in 12 min 47 s |
 | Release run of 2.1 | not met: launch 1 (b1bd5ba) failed on seed 5, launch 2 (9ef8afe) stalled in legalisation, launch 3 (2b98cfd) and launch 4 (43e75c9) were stopped on failed seeds (`runs/release-runs.md`) |
 
 ### Release 2.0
