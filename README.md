@@ -387,8 +387,9 @@ a row names another commit and record.
     which failed on a seed, both times on the board cells only, and only
     `full_r2_diagonal` was run on an R1 build, where it failed as it must
     (`runs/full-length-r2.md`). The design changed after b1bd5ba in the FIFO
-    resets, the SDRAM controller and the capture FIFO's empty flag, and the
-    full-length cases were not run on it.
+    resets, the SDRAM controller, the capture FIFO's empty flag and the
+    mends of the pin faults, and both cases passed again on it at 823ab63
+    outside a release run (`runs/pin-faults.md`).
 23. **The input delay is simulated only in the cell testbench.** The board
     cells model the bridge inputs' 127 delay taps at 25 ps a tap in Icarus,
     and `bridge_inputs_tb` checks them against the assumed bridge timing.
