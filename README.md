@@ -85,7 +85,7 @@ figures of the Release 2.0 section below are still 2.0's.
 | Item | State |
 |---|---|
 | Memory clock on eight seeds | not met on main: with the floorplan of 3f5da5a on the netlist of e7855d8 (main's RTL), seeds 1 and 3 to 8 each meet every clock, hold, the routed crossings and the I/O budgets, with 0.57 to 1.42 ns of memory slack, and seed 2 misses the memory clock by 0.53 ns on the SDRAM controller's input valid flag, placed 36 rows from the accept it feeds (`runs/memory-paths-2.1.md`, ninth routing; known issue 1). The sign-off rule of the committed seed and one of three others is met (seeds 1, 3 and 4). Before the pin mends, the netlist of 6b45286 met on all eight seeds with 0.56 to 1.71 ns of memory slack, against 0.15 to 1.32 ns on seeds 1 to 4 of 2.0 (eighth routing). With the floorplan of 6b45286 seed 1 had stalled in strict legalisation and seeds 2 to 8 met every check. The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled, and the same netlist with the floorplan of 3f5da5a 8 of 8; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 174.64 to 192.05 MHz on seeds 1 to 4 at e7855d8 against 167 (`runs/ooc-memory.md`) |
-| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing above, no ECO): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design the netlist smoke test passed (6 records a channel), line coverage is 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data (`runs/pin-faults.md`) |
+| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing above, no ECO): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design the netlist smoke test passed (6 records a channel), line coverage is 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`) |
 | Documents against the device | the interface document and the specification state `PORT_STATUS` while a clock is stopped, the 512-byte stream buffer ahead of the link with its effect on event order, event wait, `RESULT_CONTROL` bit 1 and the lane stall, trace arming once the mover has read the last sample, `OE#` within a read turn and after a fifo reset, the `BUS_WINDOW` field, the lane cycle floor at every supported size and the break after more than two line periods without `HSYNC` |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
@@ -435,6 +435,7 @@ a row names another commit and record.
     eighth routing (6b45286), outside a release run, and after the pin
     mends meets it on seven of eight (e7855d8, ninth routing, seed 2
     missing the memory clock). On the mended design the netlist smoke
-    test, coverage and the eight full-length sequence cases passed outside
-    a release run, and `full_ring` on the board cells was not run
+    test, coverage, the eight full-length sequence cases and `full_ring` on
+    the silicon cells passed outside a release run, and `full_ring` on the
+    board cells was not run
     (`runs/pin-faults.md`).

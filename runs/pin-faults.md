@@ -48,3 +48,4 @@ b7bbf41 names the new line and the plant is caught again.
 | netlist smoke test (`tests/netlist/run.sh` on the netlist of the ninth routing) | e7855d8 | passed, 6 records a channel, 2,835 s |
 | line coverage (`make coverage`) | 632de95 | 96.7 % of the lines of `rtl/` (4,194 of 4,339) against 90 %, 52 cases |
 | full-length sequence cases at 1920 x 1080 (the cases of `make full` other than `full_ring`, run by hand from the same testbench build, eight side by side at a lower priority) | 823ab63 | all eight passed: `full_static`, `full_vertical`, `full_pan`, `full_cut`, `full_edges`, `full_source`, `full_r2_diagonal` and `full_r2_edges`, 19.5 to 19.6 pictures per second a lane under full capture, 73.81 to 74.08 % of the memory cycles moving data and 70.60 % in the lowest steady window (needed 56.8 %), 3,683 to 5,256 s each |
+| `full_ring` on the silicon cells (the testbench built with `rtl/silicon.f`, beside the sequence cases) | 823ab63 | passed: pause at count 21, resume at 25, 4 missed, 65.30 % of the memory cycles moving data and 60.96 % in the lowest steady window, 7,377 s. `full_ring` on the board cells (about 3.7 h) was not run |
