@@ -466,7 +466,8 @@ module paff_lane #(
     assign close_valid = cost_close_valid && cost_phase;
     assign cost_done = cost_finished && cost_phase;
     assign record_done = cost_recorded && cost_phase;
-    assign stalled = cost_write_valid && !result_write_ready;
+    // a record too small to fill the buffer holds the lane at its close instead
+    assign stalled = (cost_write_valid && !result_write_ready) || (cost_close_valid && !close_ready);
 
     paff_result_buffer results (
         .clk(clk),
