@@ -201,7 +201,7 @@ module paff_sdram_controller #(
     // promotion or a new burst is followed by one cycle without a command. The row compares are
     // registered a cycle before the candidates, so an activate, a promotion or a new burst is
     // followed by two such cycles.
-    logic quiet, row_changed;
+    logic quiet, quiet_held, row_changed;
     logic go_precharge_all, go_refresh, go_mode;
     logic go_write, go_read, go_a_precharge, go_a_activate;
     logic go_column, go_finish;
@@ -310,19 +310,35 @@ module paff_sdram_controller #(
     assign command_issued = quiet && (go_precharge_all || go_refresh || go_mode || a_busy
                                       || go_b_precharge || go_b_activate);
 
+    // A new burst reaches the issue logic a cycle late, through a register of its own, and
+    // quiet and row_changed take that register in place of burst_accept, so quiet is low in the
+    // same cycles as before. Taken straight from the accept, the slot side's input valid flag,
+    // placed towards the arbiter, ran through the accept and two more LUTs into quiet at the pins
+    // (8.53 ns, 7.23 ns of routing, on a routed seed).
+    logic accepted;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            accepted <= 1'b0;
+        else
+            accepted <= burst_accept;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             row_changed <= 1'b1;
         else
-            row_changed <= issue_activate || promote || burst_accept || drain;
+            row_changed <= issue_activate || promote || drain;
 
     // quiet and go_write have copies for the write sequence below, so each flop's process is kept
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            quiet <= 1'b0;
+            quiet_held <= 1'b0;
         else
-            quiet <= !command_issued && !promote && !burst_accept && !row_changed;
+            quiet_held <= !command_issued && !promote && !accepted && !row_changed;
+
+    assign quiet = quiet_held && !accepted;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
@@ -336,14 +352,24 @@ module paff_sdram_controller #(
     // its LUT sat beside the pop flop towards the arbiter and the controller's timers ran through
     // it and back (9.20 ns, on a routed seed).
     // The process is kept, because synthesis merges flops of the same next state despite a kept wire.
-    logic quiet_write_sequence, go_write_sequence, issue_write_sequence;
+    logic quiet_write_sequence, quiet_write_sequence_held, accepted_write_sequence;
+    logic go_write_sequence, issue_write_sequence;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            quiet_write_sequence <= 1'b0;
+            accepted_write_sequence <= 1'b0;
         else
-            quiet_write_sequence <= !command_issued && !promote && !burst_accept && !row_changed;
+            accepted_write_sequence <= burst_accept;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            quiet_write_sequence_held <= 1'b0;
+        else
+            quiet_write_sequence_held <= !command_issued && !promote && !accepted_write_sequence && !row_changed;
+
+    assign quiet_write_sequence = quiet_write_sequence_held && !accepted_write_sequence;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
@@ -359,6 +385,22 @@ module paff_sdram_controller #(
         if (rst_n && (quiet_write_sequence !== quiet || go_write_sequence !== go_write
                       || in_valid_queue !== in_valid || in_valid_fields !== in_valid))
             $error("controller: the write sequence's or the queue's copies differ from the issue flags");
+
+    // quiet and row_changed against their former forms, which took burst_accept directly
+    logic former_quiet, former_row_changed;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            former_quiet <= 1'b0;
+            former_row_changed <= 1'b1;
+        end else begin
+            former_quiet <= !command_issued && !promote && !burst_accept && !former_row_changed;
+            former_row_changed <= issue_activate || promote || burst_accept || drain;
+        end
+
+    always_ff @(posedge clk)
+        if (rst_n && (quiet !== former_quiet || (row_changed || accepted) !== former_row_changed))
+            $error("controller: quiet or row_changed differs from its former form");
 `endif
 
     // A column command comes only after a cycle without a command or a promotion, so the last
@@ -700,7 +742,7 @@ module paff_sdram_controller #(
             drain_count <= '0;
             drained <= 1'b0;
         end else begin
-            drain_go <= drain && row_changed && !quiet && !drain_go && !drain_issued && sdram_initialized
+            drain_go <= drain && (row_changed || accepted) && !quiet && !drain_go && !drain_issued && sdram_initialized
                      && phy_cke && all_precharge_done && activate_done == 4'hF;
             if (drain_go)
                 drain_issued <= 1'b1;

@@ -120,7 +120,7 @@ controller_plant() {
         tests/unit/mem/run_controller.sh "$copy/sim"
 }
 
-controller_plant drain-goes-on 's/row_changed <= issue_activate || promote || burst_accept || drain;/row_changed <= issue_activate || promote || burst_accept;/'
+controller_plant drain-goes-on 's/row_changed <= issue_activate || promote || drain;/row_changed <= issue_activate || promote;/'
 controller_plant drain-early 's/\&\& phy_cke \&\& all_precharge_done \&\& activate_done == 4'"'"'hF;/\&\& phy_cke;/'
 controller_plant drained-early 's/if ((drain_issued \&\& drain_count == 3'"'"'d6) || (drain \&\& !sdram_initialized))/if (drain_issued || (drain \&\& !sdram_initialized))/'
 controller_plant promote-ahead 's/(a_finishing || !a_valid) \&\& (burst_accept || b_valid) \&\& !refresh_due_next;/(a_finishing || !a_valid) \&\& (burst_accept || b_valid);/'
@@ -132,6 +132,7 @@ plant_seen write-data "write data" paff_arbiter.sv 's/<= {32{fetch_decimated_hot
 plant_seen read-keep "read word keep" paff_sdram_controller.sv 's/capture_pops <= read_pipe_mask\[READ_PIPE-1\];/capture_pops <= read_pipe_mask[READ_PIPE-1] >> 1;/'
 plant_seen queue-ring "controller queue: head" paff_arbiter.sv "s/queue_read_slot <= queue_read_slot + QUEUE_SLOT_BITS'(queue_pop);/queue_read_slot <= queue_read_slot;/"
 plant_seen b-valid-copy "copies of slot B's valid flag" paff_sdram_controller.sv 's/b_valid_fields <= b_valid_fields ? !promote : in_valid \&\& ready;/b_valid_fields <= b_valid_fields ? 1'"'"'b1 : in_valid \&\& ready;/'
+plant_seen quiet-former "differs from its former form" paff_sdram_controller.sv 's/quiet_held <= !command_issued \&\& !promote \&\& !accepted \&\& !row_changed;/quiet_held <= !command_issued \&\& !promote \&\& !row_changed;/'
 plant_seen b-row-copy "B's fields differ" paff_sdram_controller.sv 's/b_row_compare <= in_row;/b_row_compare <= b_row;/'
 plant_seen decision-kind "former case form" paff_capture_writer.sv 's/tag_end ? MESSAGE_END : MESSAGE_ABORT;/tag_end ? MESSAGE_ABORT : MESSAGE_END;/'
 plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_request <= !popped \&\& !fifo_read_enable_last/read_request <= !fifo_read_enable_last/'
