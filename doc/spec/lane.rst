@@ -39,7 +39,7 @@ Port                                Dir   Width  Meaning
 ``trace_vector``                    out   72     trace vector
 ``reference_valid``                 out   1      reference-valid flag
 ``busy``                            out   1      a picture is being analyzed
-``stalled``                         out   1      a result buffer write is held
+``stalled``                         out   1      a result buffer write or record close is held
 ``last_cycles``                     out   32     lane cycles of the last recorded picture
 ``record_count``                    out   32     records completed since the core reset
 ``active_set_number``               out   16     set number of the active settings
@@ -353,7 +353,8 @@ Signal                                         At the boundary
 ``search_ready``, ``intra_ready``              ANDed with ``phase``
 ``write_valid``, ``close_valid``               ANDed with ``phase``
 ``done``, ``record_done``                      ANDed with ``phase``, one core cycle per pulse
-``write_valid`` for ``stalled``                taken without ``phase``, so the flag is a level
+``stalled``                                    ``write_valid`` and ``close_valid`` taken
+                                               without ``phase``, so the flag is a level
 result buffer cancel                           the held ``cancel``, so the buffer and the
                                                cost unit drop the same words
 =============================================  ===========================================

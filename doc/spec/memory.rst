@@ -120,11 +120,13 @@ Every command has a candidate flag that is registered one cycle before it is
 used, with each timer taken as it will be in the next cycle. The candidates
 contain the row hit, the bank state, the burst's valid flag, the refresh
 request, the initialization state and the order of A's own commands, so a
-command is issued from its candidate and a single register (``quiet``). That
-register is low in the cycle after every change of the banks or the bursts,
-because the candidates are only valid while nothing changes. Every command,
-every promotion of B to A and every new burst is therefore followed by one
-cycle without a command. At most every other cycle carries a command, which
+command is issued from its candidate and the ``quiet`` flag, which is low in
+the cycle after every change of the banks or the bursts, because the
+candidates are only valid while nothing changes. The flag is a register ANDed
+with the complement of a second one that marks a new burst in the cycle
+before, so the input register's valid flag reaches the issue logic only
+through a register. Every command, every promotion of B to A and every new
+burst is therefore followed by one cycle without a command. At most every other cycle carries a command, which
 still leaves three activates or precharges between two column commands. B
 yields to A through a further register that is set when A has a command
 ready. The row compares of both bursts against the four open rows are
