@@ -116,6 +116,54 @@ if len(snapshot) == 0:
     finish("no unpaired register of a port's FIFO write word", 1)
 
 
+# The SDRAM controller's registers are held next to its pins. Free, the controller was placed
+# below them on some seeds, as far as 60 rows from the arbiter and the capture writers, and its
+# paths to them missed the memory clock however its flags were split (runs/memory-paths-2.1.md).
+# They are found by their source file, because synthesis names a register after any net it
+# touches. The registers that face the arbiter stay free: the queue's copy of the input valid
+# flag, the input register's fields and the write sequence's copies, which feed the arbiter and
+# the capture writers.
+controller_source = "rtl/mem/paff_sdram_controller.sv"
+arbiter_side = ("in_valid_fields", "in_write", "accepted_write_sequence", "quiet_write_sequence_held",
+                "go_write_sequence", "write_sequence_pops", "write_sequence_tag")
+queue_copy = "memory.controller.in_valid_queue_TRELLIS_FF_Q"
+with open(controller_source) as source_file:
+    source_lines = source_file.read().split("\n")
+free_blocks = set()
+for number, line in enumerate(source_lines, 1):
+    if line.strip().startswith("always_ff"):
+        block = []
+        for following in source_lines[number - 1:]:
+            if not following.strip():
+                break
+            block.append(following)
+        if any(f"{register} <=" in " ".join(block) for register in arbiter_side):
+            free_blocks.add(number)
+if len(free_blocks) != 7:
+    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 7", 1)
+held = 0
+queue_copy_found = False
+for name, cell in ctx.cells:
+    if name == queue_copy:
+        queue_copy_found = True
+    if cell.type != "TRELLIS_FF" or name == queue_copy:
+        continue
+    source = ""
+    for item in cell.attrs:
+        if str(item.first) == "src":
+            source = str(item.second).split("|")[0]
+    if not source.startswith(controller_source + ":"):
+        continue
+    if int(source.split(":")[1].split(".")[0]) in free_blocks:
+        continue
+    snapshot[name] = "memory_control"
+    held += 1
+if not queue_copy_found:
+    finish(f"no cell is named {queue_copy}", 1)
+if held < 400:
+    finish(f"only {held} registers of the controller found by their source", 1)
+
+
 # FF tiles of each region
 tiles = {region: set() for region in bounds}
 for bel in ctx.getBels():
@@ -225,7 +273,7 @@ for bel in ctx.getBels():
 
 seeded = 0
 taken = set()
-for region in ("ports01", "port2"):
+for region in ("ports01", "port2", "memory_control"):
     groups = {}
     for cell_region, tile_set, slice_set, name in unpaired:
         if cell_region == region:
