@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 # regions by interface, in tiles of the 85k device (x 0 to 126, y 0 to 95)
@@ -121,11 +122,11 @@ if len(snapshot) == 0:
 # paths to them missed the memory clock however its flags were split (runs/memory-paths-2.1.md).
 # They are found by their source file, because synthesis names a register after any net it
 # touches. The registers that face the arbiter stay free: the queue's copy of the input valid
-# flag, the input register's fields and the write sequence's copies, which feed the arbiter and
-# the capture writers.
+# flag, the input register's fields, the write sequence's copies and the pops by requester,
+# which feed the arbiter, the capture writers and the decimated writers.
 controller_source = "rtl/mem/paff_sdram_controller.sv"
 arbiter_side = ("in_valid_fields", "in_write", "accepted_write_sequence", "quiet_write_sequence_held",
-                "go_write_sequence", "write_sequence_pops", "write_sequence_tag")
+                "go_write_sequence", "write_sequence_pops", "write_sequence_tag", "pop_tag_hot", "write_pop_hot")
 queue_copy = "memory.controller.in_valid_queue_TRELLIS_FF_Q"
 with open(controller_source) as source_file:
     source_lines = source_file.read().split("\n")
@@ -137,10 +138,10 @@ for number, line in enumerate(source_lines, 1):
             if not following.strip():
                 break
             block.append(following)
-        if any(f"{register} <=" in " ".join(block) for register in arbiter_side):
+        if any(re.search(rf"\b{register}(\[\w+\])* <=", " ".join(block)) for register in arbiter_side):
             free_blocks.add(number)
-if len(free_blocks) != 7:
-    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 7", 1)
+if len(free_blocks) != 9:
+    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 9", 1)
 held = 0
 queue_copy_found = False
 for name, cell in ctx.cells:

@@ -73,6 +73,7 @@ module paff_arbiter #(
     output logic [3:0]       burst_tag,
     input  logic             write_pop,
     input  logic [3:0]       write_pop_tag,
+    input  logic [5:0]       write_pop_hot,
     output logic [31:0]      write_data,
     input  logic             write_done,
     input  logic [3:0]       write_done_tag,
@@ -1006,14 +1007,17 @@ module paff_arbiter #(
     // write data, fetched by tag and returned two cycles later
     logic [31:0] debug_data_held;
 
-    always_comb begin
-        capture_fetch = '0;
-        decimated_fetch = '0;
-        for (int channel = 0; channel < 3; channel++) begin
-            capture_fetch[channel] = write_pop && write_pop_tag == 4'(channel);
-            decimated_fetch[channel] = write_pop && write_pop_tag == TAG_DECIMATED + 4'(channel);
-        end
-    end
+    // the controller's pops by requester, in the order of its POP_TAGS
+    assign capture_fetch = write_pop_hot[2:0];
+    assign decimated_fetch = write_pop_hot[5:3];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        for (int channel = 0; channel < 3; channel++)
+            if (rst_n && (capture_fetch[channel] !== (write_pop && write_pop_tag == 4'(channel))
+                          || decimated_fetch[channel] !== (write_pop && write_pop_tag == TAG_DECIMATED + 4'(channel))))
+                $error("write fetch of channel %0d differs from the pop and its tag", channel);
+`endif
 
     // The staging buffers return their words from the output registers of their memories. The
     // lane data and the debug word are registered next to their sources and cleared there unless

@@ -199,6 +199,7 @@ module paff_memory (
     logic [3:0]  burst_tag;
     logic        write_pop;
     logic [3:0]  write_pop_tag;
+    logic [5:0]  write_pop_hot;
     logic [31:0] write_data;
     logic        write_done;
     logic [3:0]  write_done_tag;
@@ -243,6 +244,7 @@ module paff_memory (
         .burst_tag      (burst_tag),
         .write_pop      (write_pop),
         .write_pop_tag  (write_pop_tag),
+        .write_pop_hot  (write_pop_hot),
         .write_data     (write_data),
         .write_done     (write_done),
         .write_done_tag (write_done_tag),
@@ -634,6 +636,7 @@ module paff_memory (
         .burst_tag          (burst_tag),
         .write_pop          (write_pop),
         .write_pop_tag      (write_pop_tag),
+        .write_pop_hot      (write_pop_hot),
         .write_data         (write_data),
         .write_done         (write_done),
         .write_done_tag     (write_done_tag),

@@ -10,7 +10,8 @@ module paff_sdram_controller #(
     parameter int T_RFC            = 10,
     parameter int T_MRD            = 2,
     parameter int INIT_REFRESHES   = 8,
-    parameter int READ_CAPTURE     = 5
+    parameter int READ_CAPTURE     = 5,
+    parameter logic [23:0] POP_TAGS = {4'd8, 4'd7, 4'd6, 4'd2, 4'd1, 4'd0}
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -26,6 +27,7 @@ module paff_sdram_controller #(
     // write data, returned by the source two cycles after write_pop
     output logic        write_pop,
     output logic [3:0]  write_pop_tag,
+    output logic [5:0]  write_pop_hot,
     input  logic [31:0] write_data,
     output logic        write_done,
     output logic [3:0]  write_done_tag,
@@ -881,6 +883,32 @@ module paff_sdram_controller #(
 
     assign write_pop = write_sequence_pops[0];
     assign write_pop_tag = write_sequence_tag;
+
+    // The pops of the requesters that fetch from them come from registers of their own, which
+    // hold write_pop for the tags of POP_TAGS. Decoded beside the requesters, the pop ran from
+    // the sequence at the pins across the die into a LUT and on to the fetch enables (7.64 ns,
+    // 6.98 ns of routing, on a routed seed).
+    logic [5:0] pop_tag_hot;
+
+    always_ff @(posedge clk)
+        if (issue_write_sequence)
+            for (int requester = 0; requester < 6; requester++)
+                pop_tag_hot[requester] <= a_tag == POP_TAGS[4*requester +: 4];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            write_pop_hot <= '0;
+        else
+            for (int requester = 0; requester < 6; requester++)
+                write_pop_hot[requester] <= issue_write_sequence ? column_mask[0] && a_tag == POP_TAGS[4*requester +: 4]
+                                                                 : write_sequence_pops[1] && pop_tag_hot[requester];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        for (int requester = 0; requester < 6; requester++)
+            if (rst_n && write_pop_hot[requester] !== (write_pop && write_pop_tag == POP_TAGS[4*requester +: 4]))
+                $error("controller: the pop of tag %0d differs from write_pop", POP_TAGS[4*requester +: 4]);
+`endif
 
     logic       fetch_active, fetch_keep, fetch_done;
     logic [3:0] fetch_tag;

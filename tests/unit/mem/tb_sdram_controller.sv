@@ -79,6 +79,7 @@ module tb_sdram_controller;
         .burst_tag      (burst_tag),
         .write_pop      (write_pop),
         .write_pop_tag  (write_pop_tag),
+        .write_pop_hot  (),
         .write_data     (write_data),
         .write_done     (write_done),
         .write_done_tag (write_done_tag),
