@@ -155,7 +155,11 @@ for name, cell in ctx.cells:
             source = str(item.second).split("|")[0]
     if not source.startswith(controller_source + ":"):
         continue
-    if int(source.split(":")[1].split(".")[0]) in free_blocks:
+    line = int(source.split(":")[1].split(".")[0])
+    if not source_lines[line - 1].strip().startswith("always_ff"):
+        finish(f"{name} comes from line {line} of the controller, which is no always_ff: the netlist is not "
+               f"from this RTL", 1)
+    if line in free_blocks:
         continue
     snapshot[name] = "memory_control"
     held += 1
@@ -312,4 +316,36 @@ for region in ("ports01", "port2", "memory_control"):
         if waiting:
             finish("; ".join(report) + f", and {len(waiting)} FFs of {region} found no tile of their own control set", 1)
 report.append(f"{seeded} FFs without a LUT partner placed before the placer")
+
+# The memory domain's reset synchronizer drives the kept synchronizers at both edges of the die,
+# the controller's next to the SDRAM pins and each port's in its region, and the clock monitors.
+# Its net spans the die whatever the placer does, and the placer left the source at either end,
+# from where the route to the other end took 6.75 ns of the 8 ns memory cycle into a reset
+# input (runs/memory-paths-2.1.md). Its two flip-flops are placed at the middle between the
+# regions and held there.
+reset_cells = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and name.startswith("clock_reset.memory_reset_sync."):
+        reset_cells.append(name)
+reset_cells.sort()
+if len(reset_cells) != 2:
+    finish(f"{len(reset_cells)} flip-flops of the memory reset synchronizer, not 2", 1)
+middle_x = (centre["memory_control"][0] + (centre["ports01"][0] + centre["port2"][0]) / 2) / 2
+middle_y = (centre["memory_control"][1] + (centre["ports01"][1] + centre["port2"][1]) / 2) / 2
+reset_tile = None
+for tile in sorted((tile for tile in ff_bels if tile not in taken),
+                   key=lambda tile: (abs(tile[0] - middle_x) + abs(tile[1] - middle_y), tile)):
+    bels = [bel for _, bel in sorted(ff_bels[tile])]
+    if any(not ctx.checkBelAvail(bel) for bel in bels[:2]):
+        continue
+    for bel, name in zip(bels[:2], reset_cells):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_STRONG)
+    if all(ctx.isBelLocationValid(bel, False) for bel in bels[:2]):
+        reset_tile = tile
+        break
+    for bel in bels[:2]:
+        ctx.unbindBel(bel)
+if reset_tile is None:
+    finish("no tile for the memory reset synchronizer", 1)
+report.append(f"memory reset synchronizer at ({reset_tile[0]}, {reset_tile[1]})")
 finish("; ".join(report))

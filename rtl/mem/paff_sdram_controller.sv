@@ -903,13 +903,6 @@ module paff_sdram_controller #(
                 write_pop_hot[requester] <= issue_write_sequence ? column_mask[0] && a_tag == POP_TAGS[4*requester +: 4]
                                                                  : write_sequence_pops[1] && pop_tag_hot[requester];
 
-`ifndef SYNTHESIS
-    always_ff @(posedge clk)
-        for (int requester = 0; requester < 6; requester++)
-            if (rst_n && write_pop_hot[requester] !== (write_pop && write_pop_tag == POP_TAGS[4*requester +: 4]))
-                $error("controller: the pop of tag %0d differs from write_pop", POP_TAGS[4*requester +: 4]);
-`endif
-
     logic       fetch_active, fetch_keep, fetch_done;
     logic [3:0] fetch_tag;
     logic       arrive_active, arrive_keep, arrive_done;

@@ -132,9 +132,9 @@ plant_seen write-data "write data" paff_arbiter.sv 's/<= {32{fetch_decimated_hot
 plant_seen read-keep "read word keep" paff_sdram_controller.sv 's/capture_pops <= read_pipe_mask\[READ_PIPE-1\];/capture_pops <= read_pipe_mask[READ_PIPE-1] >> 1;/'
 plant_seen queue-ring "controller queue: head" paff_arbiter.sv "s/queue_read_slot <= queue_read_slot + QUEUE_SLOT_BITS'(queue_pop);/queue_read_slot <= queue_read_slot;/"
 plant_seen b-valid-copy "copies of slot B's valid flag" paff_sdram_controller.sv 's/b_valid_fields <= b_valid_fields ? !promote : in_valid \&\& ready;/b_valid_fields <= b_valid_fields ? 1'"'"'b1 : in_valid \&\& ready;/'
-plant_seen quiet-former "differs from its former form" paff_sdram_controller.sv 's/quiet_held <= !command_issued \&\& !promote \&\& !accepted \&\& !row_changed;/quiet_held <= !command_issued \&\& !promote \&\& !row_changed;/'
+plant_seen quiet-former "differs from its former form" paff_sdram_controller.sv 's/quiet_held <= !command_issued \&\& !promote \&\& !accepted \&\& !row_changed;/quiet_held <= !command_issued \&\& !promote \&\& !row_changed;/; s/quiet_write_sequence_held <= !command_issued \&\& !promote \&\& !accepted_write_sequence \&\& !row_changed;/quiet_write_sequence_held <= !command_issued \&\& !promote \&\& !row_changed;/'
 plant_seen pop-tags "write fetch of channel" paff_sdram_controller.sv "s/POP_TAGS = {4'd8, 4'd7, 4'd6, 4'd2, 4'd1, 4'd0}/POP_TAGS = {4'd8, 4'd7, 4'd6, 4'd2, 4'd0, 4'd1}/"
-plant_seen pop-hot "the pop of tag" paff_sdram_controller.sv 's/: write_sequence_pops\[1\] \&\& pop_tag_hot\[requester\];/: write_sequence_pops[1];/'
+plant_seen pop-hot "write fetch of channel" paff_sdram_controller.sv 's/: write_sequence_pops\[1\] \&\& pop_tag_hot\[requester\];/: write_sequence_pops[1];/'
 plant_seen b-row-copy "B's fields differ" paff_sdram_controller.sv 's/b_row_compare <= in_row;/b_row_compare <= b_row;/'
 plant_seen decision-kind "former case form" paff_capture_writer.sv 's/tag_end ? MESSAGE_END : MESSAGE_ABORT;/tag_end ? MESSAGE_ABORT : MESSAGE_END;/'
 plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_request <= !popped \&\& !fifo_read_enable_last/read_request <= !fifo_read_enable_last/'
