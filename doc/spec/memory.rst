@@ -251,8 +251,11 @@ in ``t + 3``.
 The multiplexer is an or of its sources. Each decimated writer's word and the
 debug word are registered next to their sources and cleared there unless
 their tag is fetched, and each capture writer's word is gated by a select
-registered one cycle earlier, so no tag is decoded on the data path. A tag of
-no write requester selects the debug word. In simulation the former selection
+registered one cycle earlier, so no tag is decoded on the data path. The
+fetches of the capture and decimated writers come from registers of the
+controller, one for each of their six tags, with the same next state as the
+write pop ANDed with the tag, so no tag is decoded on the fetch path either. A
+tag of no write requester selects the debug word. In simulation the former selection
 by the binary tag is kept and compared with the multiplexer's output in every
 cycle.
 
@@ -574,8 +577,8 @@ collects pixel words in a staging buffer of 128 words (4 bursts), sends a
 ``write`` message for every 32 words of a row, and gives the controller the
 words in burst order when their write commands are issued. The staging
 memory reads the word at its read pointer in every cycle, and a fetch only
-steps the pointer, so the fetch decoded from the controller's write pop does
-not enable the block RAM beside the port; the fetched word is in the output
+steps the pointer, so the fetch, the controller's pop register for the
+writer's tag, does not enable the block RAM beside the port; the fetched word is in the output
 register two cycles after the fetch, as before. On silicon this costs one
 read of the 128-word memory a memory cycle. The fill of the
 buffer is registered and compared with 126 in the next cycle, so the space

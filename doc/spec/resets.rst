@@ -264,11 +264,11 @@ legalisation.
 The memory domain's reset synchronizer drives the local synchronizers of the
 memory subsystem, the controller's at the SDRAM pins among them, and the
 memory side of the clock monitors at the video pins, within one memory cycle.
-Its loads draw it towards the monitors, and on seed 7 of the third routed 2.1
-netlist its route to the controller's synchronizer took 6.68 ns of the 8 ns
-cycle (``runs/memory-paths-2.1.md``). A floorplan region for its two
-flip-flops at the middle of the die stalled the placer's strict legalisation,
-so it is placed freely.
+Its net spans the die wherever it sits, and from either end the route to the
+other took up to 6.78 ns of the 8 ns cycle (``runs/memory-paths-2.1.md``). The
+floorplan therefore places its two flip-flops at the middle between the
+controller's region and the port regions before the placer and holds them
+there. A region around them had stalled the placer's strict legalisation.
 
 The synthesis step checks these rules on the netlist (``tools/reset_tree.py``).
 Every asynchronous reset input of a flop must be reached from flops through at
