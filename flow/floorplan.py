@@ -121,12 +121,15 @@ if len(snapshot) == 0:
 # below them on some seeds, as far as 60 rows from the arbiter and the capture writers, and its
 # paths to them missed the memory clock however its flags were split (runs/memory-paths-2.1.md).
 # They are found by their source file, because synthesis names a register after any net it
-# touches. The registers that face the arbiter stay free: the queue's copy of the input valid
-# flag, the input register's fields, the write sequence's copies and the pops by requester,
-# which feed the arbiter, the capture writers and the decimated writers.
+# touches. The registers that feed the arbiter and the writers stay free: the queue's copy of the
+# input valid flag, the write sequence's copies and the pops by requester. The input register's
+# fields and their valid flag are held, so that the die is crossed between the arbiter's queue
+# and the input register. Free, they followed slot B to the pins, the queue's entries followed
+# them, and the queue's load enable ran from the arbiter through four LUTs across the die
+# (8.23 ns, 6.73 ns of routing, on a routed seed).
 controller_source = "rtl/mem/paff_sdram_controller.sv"
-arbiter_side = ("in_valid_fields", "in_write", "accepted_write_sequence", "quiet_write_sequence_held",
-                "go_write_sequence", "write_sequence_pops", "write_sequence_tag", "pop_tag_hot", "write_pop_hot")
+arbiter_side = ("accepted_write_sequence", "quiet_write_sequence_held", "go_write_sequence", "write_sequence_pops",
+                "write_sequence_tag", "pop_tag_hot", "write_pop_hot")
 queue_copy = "memory.controller.in_valid_queue_TRELLIS_FF_Q"
 with open(controller_source) as source_file:
     source_lines = source_file.read().split("\n")
@@ -140,8 +143,8 @@ for number, line in enumerate(source_lines, 1):
             block.append(following)
         if any(re.search(rf"\b{register}(\[\w+\])* <=", " ".join(block)) for register in arbiter_side):
             free_blocks.add(number)
-if len(free_blocks) != 9:
-    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 9", 1)
+if len(free_blocks) != 7:
+    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 7", 1)
 held = 0
 queue_copy_found = False
 for name, cell in ctx.cells:
