@@ -66,6 +66,7 @@ module paff_arbiter #(
 
     // sdram controller
     output logic             burst_valid,
+    output logic             burst_valid_copy,
     input  logic             burst_ready,
     output logic             burst_write,
     output logic [24:0]      burst_address,
@@ -954,6 +955,24 @@ module paff_arbiter #(
     logic [1:0]                    queue_after;
 
     assign burst_valid = queue_count != 2'd0;
+
+    // The controller's input register takes the valid flag from a register of its own with the
+    // same next state, so the queue's counts have no load at the SDRAM pins. With one flag for
+    // both, the counts were placed beside the input register, and the pop ran from them through
+    // two LUTs across the die into the queue's bookkeeping in S (7.55 ns, 6.26 ns of routing, on
+    // a routed seed). The process is kept, because synthesis merges registers of one next state.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            burst_valid_copy <= 1'b0;
+        else
+            burst_valid_copy <= 2'(queue_count + 2'(w_push) - 2'(queue_pop)) != 2'd0;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (rst_n && burst_valid_copy !== burst_valid)
+            $error("controller queue: the copy of the valid flag differs from the count");
+`endif
     assign {burst_write, burst_tag, burst_words, burst_address} = queue_entry[queue_read_slot];
     assign queue_pop = burst_valid && burst_ready;
     assign queue_after = queue_used + 2'(s_queued) - 2'(queue_pop);

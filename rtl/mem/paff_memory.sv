@@ -193,7 +193,7 @@ module paff_memory (
             picture_rst_n <= memory_ready;
 
     // sdram controller and phy
-    logic        burst_valid, burst_ready, burst_write;
+    logic        burst_valid, burst_valid_copy, burst_ready, burst_write;
     logic [24:0] burst_address;
     logic [6:0]  burst_words;
     logic [3:0]  burst_tag;
@@ -237,6 +237,7 @@ module paff_memory (
         .clk            (memory_clk),
         .rst_n          (controller_rst_n),
         .burst_valid    (burst_valid),
+        .burst_valid_copy (burst_valid_copy),
         .burst_ready    (burst_ready),
         .burst_write    (burst_write),
         .burst_address  (burst_address),
@@ -629,6 +630,7 @@ module paff_memory (
         .ring_paused        (status_paused),
         .ring_missed_total  (status_missed_total),
         .burst_valid        (burst_valid),
+        .burst_valid_copy   (burst_valid_copy),
         .burst_ready        (burst_ready),
         .burst_write        (burst_write),
         .burst_address      (burst_address),

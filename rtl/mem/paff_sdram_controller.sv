@@ -18,6 +18,7 @@ module paff_sdram_controller #(
 
     // bursts from the arbiter
     input  logic        burst_valid,
+    input  logic        burst_valid_copy,
     output logic        burst_ready,
     input  logic        burst_write,
     input  logic [24:0] burst_address,
@@ -123,7 +124,7 @@ module paff_sdram_controller #(
             in_valid <= 1'b0;
             in_valid_queue <= 1'b0;
         end else begin
-            in_valid <= in_valid ? !burst_accept : burst_valid;
+            in_valid <= in_valid ? !burst_accept : burst_valid_copy;
             in_valid_queue <= in_valid_queue ? !burst_accept_queue : burst_valid;
         end
 
@@ -148,7 +149,7 @@ module paff_sdram_controller #(
         if (!rst_n)
             in_valid_fields <= 1'b0;
         else
-            in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid;
+            in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid_copy;
 
     always_ff @(posedge clk)
         if (!in_valid_fields) begin

@@ -61,7 +61,7 @@ plant commit-early paff_arbiter.sv 's/|| (message_kind\[channel\] != MESSAGE_WRI
 plant queue-free-ahead paff_arbiter.sv "s/queue_free <= burst_selected ? 2'(queue_after + 2'd1) < 2'(QUEUE_DEPTH) : /queue_free <= /"
 plant finish-ahead paff_sdram_controller.sv 's/go_finish <= a_column_ready \&\& a_last_command;/go_finish <= a_column_ready;/'
 plant valid-copies paff_sdram_controller.sv 's/in_valid_queue <= in_valid_queue ? !burst_accept_queue : burst_valid;/in_valid_queue <= in_valid_queue ? 1'"'"'b0 : burst_valid;/'
-plant in-valid-fields-copy paff_sdram_controller.sv 's/in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid;/in_valid_fields <= in_valid_fields ? 1'"'"'b0 : burst_valid;/'
+plant in-valid-fields-copy paff_sdram_controller.sv 's/in_valid_fields <= in_valid_fields ? !burst_accept_fields : burst_valid_copy;/in_valid_fields <= in_valid_fields ? 1'"'"'b0 : burst_valid_copy;/'
 plant write-sequence-copy paff_sdram_controller.sv 's/go_write_sequence <= a_column_ready \&\& a_write;/go_write_sequence <= a_column_ready;/'
 plant written-flag paff_arbiter.sv 's/writing\[channel\] <= w_new_writing;/writing[channel] <= 1'"'"'b0;/'
 
@@ -135,6 +135,7 @@ plant_seen b-valid-copy "copies of slot B's valid flag" paff_sdram_controller.sv
 plant_seen quiet-former "differs from its former form" paff_sdram_controller.sv 's/quiet_held <= !command_issued \&\& !promote \&\& !accepted \&\& !row_changed;/quiet_held <= !command_issued \&\& !promote \&\& !row_changed;/; s/quiet_write_sequence_held <= !command_issued \&\& !promote \&\& !accepted_write_sequence \&\& !row_changed;/quiet_write_sequence_held <= !command_issued \&\& !promote \&\& !row_changed;/'
 plant_seen pop-tags "write fetch of channel" paff_sdram_controller.sv "s/POP_TAGS = {4'd8, 4'd7, 4'd6, 4'd2, 4'd1, 4'd0}/POP_TAGS = {4'd8, 4'd7, 4'd6, 4'd2, 4'd0, 4'd1}/"
 plant_seen pop-hot "write fetch of channel" paff_sdram_controller.sv 's/: write_sequence_pops\[1\] \&\& pop_tag_hot\[requester\];/: write_sequence_pops[1];/'
+plant_seen queue-valid-copy "copy of the valid flag differs" paff_arbiter.sv "s/burst_valid_copy <= 2'(queue_count + 2'(w_push) - 2'(queue_pop)) != 2'd0;/burst_valid_copy <= queue_count != 2'd0;/"
 plant_seen b-row-copy "B's fields differ" paff_sdram_controller.sv 's/b_row_compare <= in_row;/b_row_compare <= b_row;/'
 plant_seen decision-kind "former case form" paff_capture_writer.sv 's/tag_end ? MESSAGE_END : MESSAGE_ABORT;/tag_end ? MESSAGE_ABORT : MESSAGE_END;/'
 plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_request <= !popped \&\& !fifo_read_enable_last/read_request <= !fifo_read_enable_last/'

@@ -72,6 +72,7 @@ module tb_sdram_controller;
         .clk            (clk),
         .rst_n          (rst_n),
         .burst_valid    (burst_valid),
+        .burst_valid_copy (burst_valid),
         .burst_ready    (burst_ready),
         .burst_write    (burst_write),
         .burst_address  (burst_address),
