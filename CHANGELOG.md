@@ -62,6 +62,15 @@
   while a clock is stopped, trace arming after the read-out, `OE#` in a
   read turn, the `BUS_WINDOW` field, the lane cycle floor at every size and
   the break after more than two line periods without `HSYNC`.
+- `LANE_STATUS` bit 2 and the trace vector's result stall bit are set
+  while the lane's record close is held on the result buffer as well as
+  while a region write is held, so they show the stall at every picture
+  size. The top-level testbench has `lane_status_stall`.
+- The SDRAM controller's issue logic takes a new burst from a register of
+  its own (`quiet` is formed from two registers), the capture and
+  decimated writers fetch from a registered pop of their own, and the
+  floorplan holds the controller's registers, found by their source file,
+  next to the SDRAM pins, all but those that face the arbiter.
 
 ## 2.0
 

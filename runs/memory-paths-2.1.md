@@ -555,3 +555,169 @@ memory clock's slack on seeds 1 to 8 is 1.42, -0.53, 1.38, 0.94, 0.75,
 and 1.71 ns.
 
 Placement of seed 1: `runs/memory-paths-2.1-fix8-seed1.png`.
+
+## Tenth routing: the netlist of 9738559 (issue logic takes a new burst from a register)
+
+Against e7855d8 the RTL of 9738559 sets `LANE_STATUS` bit 2 also while a
+record close is held, and gives the SDRAM controller's issue logic a kept
+register (`accepted`) in place of `burst_accept`, so the slot side's input
+valid flag reaches `quiet` and `row_changed` only through a register; a
+simulation check compares both with their former forms in every cycle. The
+floorplan was that of 3f5da5a (`make synth`, then `PNR_LIMIT=150
+flow/seeds.sh build 1 2 3 4 5 6 7 8` in a clean clone, beside the memory
+subsystem out of context on four seeds).
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 61.89 | 155.62 (+1.57 ns) | 119.67, 106.03, 103.68 | 87.85 | 0 | 2.84 ns | met every check |
+| 2 | 66.55 | 113.88 (-0.78 ns) | 104.11, 107.58, 110.53 | 94.69 | not read | not run | memory clock missed |
+| 3 | 76.14 | 151.52 (+1.40 ns) | 109.37, 99.08, 114.32 | 90.66 | 0 | 2.84 ns | met every check |
+| 4 | 73.20 | 144.34 (+1.07 ns) | 104.40, 101.45, 109.91 | 86.89 | 0 | 3.41 ns | met every check |
+| 5 | 72.85 | 148.99 (+1.29 ns) | 125.88, 97.22, 109.05 | 89.84 | 0 | 3.08 ns | met every check |
+| 6 | 69.56 | 150.51 (+1.36 ns) | 108.90, 98.95, 98.76 | 85.42 | 0 | 3.10 ns | met every check |
+| 7 | 71.23 | 154.94 (+1.55 ns) | 111.33, 105.22, 109.61 | 93.48 | 0 | 2.64 ns | met every check |
+| 8 | 75.06 | 130.84 (+0.36 ns) | 97.36, 96.86, 97.84 | 93.83 | 0 | 2.31 ns | below the memory floor |
+
+Seed 2 missed again, now on the write pop, and seed 8 met the clock below
+the floor of 0.5 ns on the same path:
+
+    seed 2
+    clk-to-q  0.46  0.46 Source memory.arbiter.write_pop_TRELLIS_FF_Q.Q
+    routing   7.68  8.14 Net memory.write_pop (117,19) -> (23,78)
+    logic     0.21  8.35 Source memory.capture[1].writer.data_fetch_LUT4_Z.F
+    routing   0.43  8.78 Net memory.capture_fetch[1] (23,78) -> (22,78)
+    setup     0.00  8.78 Source memory.capture[1].writer.staging_read_TRELLIS_FF_Q_5.CE
+    seed 8
+    routing   6.17  6.63 Net memory.write_pop (116,50) -> (22,78)
+    ... the same LUT, then 0.81 ns to the CE: 7.64 ns
+
+The pop register is the controller's write sequence (named after the
+arbiter's net). On seed 2 the placer put the controller below its pins, as
+in the ninth routing: the median row of its cells was 16 (25 in the ninth),
+against 39 to 91 on the seeds that met, so the write sequence sat at
+(117,19), 94 columns and 59 rows from capture writer 1. On seed 8 the pop
+sat at the pins and the route alone took 6.17 ns, because the fetch was
+decoded from the pop and the tag by a LUT beside each writer. Out of context
+the memory subsystem reached 172.24, 175.47, 179.18 and 175.99 MHz on seeds 1
+to 4 against 167.
+
+Two fixes followed. The floorplan holds the controller's registers, found
+by their source file, in the `memory_control` region next to the SDRAM pins,
+all but those that face the arbiter (6780feb); and the controller keeps one
+registered pop for each of the six tags that fetch write data, with the
+same next state as the pop ANDed with the tag, so the fetch path has no
+logic (ad9c55f). A simulation check in the arbiter compares the fetches with
+the pop and its tag in every cycle. Placement of seed 1:
+`runs/memory-paths-2.1-fix9-seed1.png`.
+
+## Eleventh routing: the netlist of 9738559 with the controller held
+
+The synthesized netlist of the tenth routing with the floorplan of 6780feb,
+seeds 1 to 8 side by side while the twelfth routing's synthesis and seeds
+ran. The floorplan report: `memory_control 531 cells, 531 FFs in 4 control
+sets need 72 of 1250 tiles`. Every seed left strict legalisation.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 65.04 | 146.39 (+1.17 ns) | 110.91, 105.52, 115.13 | 95.01 | 0 | 3.06 ns | met every check |
+| 2 | 57.71 | 132.22 (+0.44 ns) | 104.91, 103.62, 106.52 | 82.69 | 0 | 1.49 ns | below the memory floor |
+| 3 | 70.52 | 146.05 (+1.15 ns) | 117.37, 93.81, 108.91 | 88.92 | 0 | 3.33 ns | met every check |
+| 4 | 73.41 | 150.17 (+1.34 ns) | 114.65, 109.72, 109.24 | 89.45 | 0 | 2.64 ns | met every check |
+| 5 | 65.65 | 131.63 (+0.40 ns) | 104.07, 103.36, 106.22 | 88.46 | 0 | 2.97 ns | below the memory floor |
+| 6 | 64.83 | 148.32 (+1.26 ns) | 108.89, 105.51, 118.23 | 79.57 | 0 | 3.37 ns | met every check |
+| 7 | | | | | | | stopped by hand in routing after 4,066 s |
+| 8 | 65.56 | 133.62 (+0.52 ns) | 101.08, 109.59, 109.10 | 93.44 | 0 | 2.19 ns | met every check |
+
+With the controller at its pins, seeds 2 and 5 fell below the floor on the
+memory domain's reset synchronizer, whose net reaches the kept
+synchronizers at both edges of the die. The placer left it at (78,28) and
+(9,26):
+
+    seed 2  routing 6.75 ns  clock_reset.memory_reset_sync.sync_stage1 (78,28) -> (3,86)  LSR of a clock monitor register
+    seed 5  routing 6.78 ns  clock_reset.memory_reset_sync.sync_stage1 (9,26) -> (111,62)  LSR of memory.controller_reset_sync
+
+On seeds 3, 4 and 6 the worst memory path was the write pop's tag into a
+writer's fetch (6.85 ns on seed 3), which the twelfth routing's netlist
+removes. Seed 7 was stopped, still routing, to free its core for the
+twelfth routing. Since 6bb0f7d the floorplan binds the reset
+synchronizer's two flip-flops at the middle between the controller's region
+and the port regions before the placer.
+
+## Twelfth routing: the netlist of ad9c55f (pops by requester)
+
+The netlist of ad9c55f adds the controller's pop registers by requester to
+that of the tenth routing, with the floorplan of ad9c55f (the controller
+held, its pops by requester free), `make synth` and `PNR_LIMIT=150
+flow/seeds.sh build 1 2 3 4 5 6 7 8` in a clean clone beside the eleventh
+routing. Seed 7 was stopped by mistake with the eleventh routing's seed 7
+and routed again alone, with the same command for seed 7.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 74.70 | 142.82 (+1.00 ns) | 99.77, 105.75, 116.21 | 91.72 | 0 | 2.74 ns | met every check |
+| 2 | 68.47 | 141.30 (+0.92 ns) | 117.33, 101.66, 96.12 | 85.55 | 0 | 2.52 ns | met every check |
+| 3 | 67.32 | 146.03 (+1.15 ns) | 101.52, 102.18, 103.25 | 90.42 | 0 | 3.40 ns | met every check |
+| 4 | 74.48 | 154.08 (+1.51 ns) | 110.01, 101.19, 105.50 | 93.62 | 0 | 2.32 ns | met every check |
+| 5 | 72.87 | 121.55 (-0.23 ns) | 114.04, 114.97, 98.72 | 87.54 | not read | not run | memory clock missed |
+| 6 | 73.75 | 137.04 (+0.70 ns) | 114.56, 110.12, 111.02 | 95.72 | 0 | 3.07 ns | met every check |
+| 7 | 71.81 | 138.03 (+0.76 ns) | 112.33, 101.12, 107.53 | 86.67 | 0 | 2.60 ns | met every check |
+| 8 | 68.63 | 152.93 (+1.46 ns) | 113.88, 109.63, 97.74 | 92.94 | 0 | 2.24 ns | met every check |
+
+No write pop path is critical on any seed. Seed 5 missed on the arbiter's
+controller queue:
+
+    clk-to-q  0.46  0.46 Source memory.arbiter.r_valid_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+    ... four LUTs of the D stage at (29,90) to (34,92)
+    routing   3.93  7.90 Net memory.arbiter.queue_load_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (34,92) -> (104,89)
+    logic     0.21  8.10 Source memory.arbiter.queue_load_TRELLIS_FF_Q_DI_LUT4_Z.F
+    setup     0.00  8.23 Source memory.arbiter.queue_load_TRELLIS_FF_Q.DI
+    1.50 ns logic, 6.73 ns routing
+
+The input register's fields, free, had followed slot B into the region
+(x 109 to 117), the queue's 66 entry registers followed them (x 109 to 116),
+and the queue's load enable went with the entries, so the die was crossed
+inside the arbiter's write stage. Since a1121df the floorplan holds the input
+register's fields and their valid flag with the controller, so the die is
+crossed between the queue's head and the input register. Placement of
+seed 1: `runs/memory-paths-2.1-fix11-seed1.png`.
+
+## Thirteenth routing: the netlist of 6bb0f7d with the floorplan of a1121df
+
+The RTL of 6bb0f7d synthesizes to the netlist of ad9c55f (it removes a
+simulation check only). The floorplan of a1121df places the memory reset
+synchronizer at (60, 57) before the placer and holds the input register's
+fields and valid flag with the controller: `memory_control 572 cells, 572
+FFs in 4 control sets need 77 of 1250 tiles`. Seeds 1 to 8 side by side
+with `flow/seeds.sh` on a copy of the synthesis, beside the memory subsystem
+out of context and a clean-clone `.ci/run`. Every seed left strict
+legalisation, seed 1 after about six minutes in it.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 75.33 | 149.19 (+1.30 ns) | 111.76, 103.64, 107.97 | 93.93 | 0 | 3.07 ns | met every check |
+| 2 | 70.09 | 138.87 (+0.80 ns) | 121.15, 103.86, 108.99 | 87.09 | 0 | 2.32 ns | met every check |
+| 3 | 70.74 | 148.41 (+1.26 ns) | 113.73, 98.44, 111.32 | 100.11 | 0 | 3.98 ns | met every check |
+| 4 | 75.02 | 148.74 (+1.28 ns) | 112.88, 101.42, 111.66 | 99.09 | 0 | 3.32 ns | met every check |
+| 5 | 66.29 | 132.47 (+0.45 ns) | 109.10, 99.90, 102.32 | 82.97 | 0 | 3.04 ns | below the memory floor |
+| 6 | 72.24 | 148.17 (+1.25 ns) | 112.20, 110.88, 112.03 | 85.88 | 0 | 2.31 ns | met every check |
+| 7 | 72.89 | 141.02 (+0.91 ns) | 109.28, 105.04, 108.81 | 93.32 | 0 | 2.59 ns | met every check |
+| 8 | 73.47 | 139.31 (+0.82 ns) | 119.37, 104.55, 101.32 | 94.38 | 0 | 2.97 ns | met every check |
+
+No reset net and no path of the controller's input register is critical on
+any seed. Seed 5 met the clock 0.05 ns below the floor on the arbiter's
+queue counts, which were placed beside the held input register:
+
+    clk-to-q  0.46  0.46 Source memory.controller.in_valid_queue_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    ... two LUTs of the pop at (104,79)
+    routing   4.07  6.31 Net memory.arbiter.burst_selected_TRELLIS_FF_DI_Q[2] (104,79) -> (39,89)
+    ... queue_after and burst_selected at (39,89) and (36,90)
+    setup     0.00  7.55 Source memory.arbiter.burst_selected_LUT4_B_Z_TRELLIS_FF_DI.DI
+    1.29 ns logic, 6.26 ns routing
+
+The source is a count register of the arbiter, named after the controller's
+net. The same path had 0.52 ns of slack on seed 8 of the eleventh routing.
+The held input register and its fields' flag read the queue's valid flag,
+which is decoded from the counts, and drew them to the pins. Since 74e42af
+the arbiter gives them a kept copy of the flag with the same next state, so
+the counts have loads beside the arbiter only. Placement of seed 1:
+`runs/memory-paths-2.1-fix12-seed1.png`.

@@ -1251,3 +1251,23 @@ Every seed meets 167 MHz with no hold violation. The worst path of seed 1
 runs in the arbiter, from `excluded_after` through the capture pick into
 lane 0's release crossing (four LUT levels, 4.23 ns of routing), which the
 change does not touch. The worst paths of seeds 2 to 4 were not read.
+
+## After the controller's issue, pop and queue copies (9738559, 6bb0f7d, 74e42af)
+
+The same command, four seeds side by side, on three commits of the change
+that gives the controller's issue logic a register for a new burst
+(9738559), the fetching requesters registered pops of their own (ad9c55f,
+run at 6bb0f7d, which removes a simulation check only) and the input
+register a copy of the queue's valid flag (74e42af). Each run shared
+the machine with eight seeds of the full device, the last also with the
+coverage run and the netlist smoke test.
+
+| Seed | memory (167), 9738559 | memory (167), 6bb0f7d | memory (167), 74e42af | core (67), 74e42af |
+|---|---|---|---|---|
+| 1 | 172.24 (+0.18 ns) | 181.16 (+0.47 ns) | 185.43 (+0.59 ns) | 206.78 |
+| 2 | 175.47 (+0.29 ns) | 175.53 (+0.29 ns) | 176.77 (+0.33 ns) | 191.35 |
+| 3 | 179.18 (+0.41 ns) | 183.55 (+0.54 ns) | 173.70 (+0.23 ns) | 177.12 |
+| 4 | 175.99 (+0.31 ns) | 170.77 (+0.13 ns) | 187.51 (+0.65 ns) | 166.69 |
+
+Every seed meets 167 MHz with no hold violation on each commit. The
+worst paths were not read.
