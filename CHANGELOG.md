@@ -69,8 +69,11 @@
 - The SDRAM controller's issue logic takes a new burst from a register of
   its own (`quiet` is formed from two registers), the capture and
   decimated writers fetch from a registered pop of their own, and the
-  floorplan holds the controller's registers, found by their source file,
-  next to the SDRAM pins, all but those that face the arbiter.
+  controller's input register takes the queue's valid flag from a copy in
+  the arbiter. The floorplan holds the controller's registers, found by
+  their source file, next to the SDRAM pins, all but those that feed the
+  arbiter and the writers, and places the memory reset synchronizer at the
+  middle of the die.
 
 ## 2.0
 
