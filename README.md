@@ -71,21 +71,24 @@ counter, and beside it the host program with its tests, the testbench's
 serve mode, the near-critical path listing with the memory clock floor and
 the two full-size R2 cases, and the mends of four faults at the pins (source
 loss events, read and write turns of the bridge, the capture slot at a pixel
-reset, `OE#` in a fifo reset). The 2.1 netlist was routed on eight seeds
-nine times, the first eight each followed by a fix of what it showed
-(`runs/memory-paths-2.1.md`). The ninth routing is that of main's RTL
-(e7855d8, unchanged since) with main's floorplan (3f5da5a): the committed
-seed 1 and seeds 3 to 8 meet every check with 0.57 to 1.42 ns of memory
-slack, and seed 2 misses the memory clock by 0.53 ns. The eighth routing,
-of 6b45286 before the pin mends, met on all eight seeds.
+reset, `OE#` in a fifo reset), the lane's stall flag at a record close, and
+the SDRAM controller held next to its pins. The 2.1 netlist was routed on
+eight seeds fourteen times, each routing but the last followed by a fix of
+what it showed (`runs/memory-paths-2.1.md`). The fourteenth routing is that
+of main's RTL and floorplan (74e42af, unchanged since): the committed seed 1
+and seeds 2 to 5 and 7 meet every check with 0.57 to 1.30 ns of memory
+slack, and seeds 6 and 8 were still routing when this was written. No ECO
+was made: every change was laid out by a new place and route of the whole
+device, so the tree holds no ECO scripts or patches.
 Four launches of the release run failed or were stopped
 (`runs/release-runs.md`), so 2.1 has no release record yet, and the routed
 figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | not met on main: with the floorplan of 3f5da5a on the netlist of e7855d8 (main's RTL), seeds 1 and 3 to 8 each meet every clock, hold, the routed crossings and the I/O budgets, with 0.57 to 1.42 ns of memory slack, and seed 2 misses the memory clock by 0.53 ns on the SDRAM controller's input valid flag, placed 36 rows from the accept it feeds (`runs/memory-paths-2.1.md`, ninth routing; known issue 1). The sign-off rule of the committed seed and one of three others is met (seeds 1, 3 and 4). Before the pin mends, the netlist of 6b45286 met on all eight seeds with 0.56 to 1.71 ns of memory slack, against 0.15 to 1.32 ns on seeds 1 to 4 of 2.0 (eighth routing). With the floorplan of 6b45286 seed 1 had stalled in strict legalisation and seeds 2 to 8 met every check. The seven routings of the 2.1 netlist on seeds 1 to 8 with the memory floor: b1bd5ba 7 of 8 met, 03676f5 6 of 8, 57e7434 7 of 8 (seed 2 at 0.43 ns), 16d1a2e 4 met and 4 stalled (reverted), 9ef8afe 6 of 8 (a region at the middle of the die stalled three seeds first and was removed), 43e75c9 3 of 7 routed, 6b45286 7 of 8 with seed 1 stalled, and the same netlist with the floorplan of 3f5da5a 8 of 8; each cause was logic or a reset net with loads on both sides of the die, and its fix is in the record. On the 2.0 netlist three of eight seeds missed the clock (`runs/memory-paths-2.0.md`). Out of context the memory subsystem reaches 174.64 to 192.05 MHz on seeds 1 to 4 at e7855d8 against 167 (`runs/ooc-memory.md`) |
-| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing above, no ECO): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design the netlist smoke test passed (6 records a channel), line coverage is 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`) |
+| Memory clock on eight seeds | not shown on main: with main's RTL and floorplan (74e42af), seeds 1 to 5 and 7 each meet every clock, hold, the routed crossings and the I/O budgets with 0.57 to 1.30 ns of memory slack, and seeds 6 and 8 were still in router1 after more than an hour when this was written, seed 8 with about 12,000 arcs left and no longer falling (`runs/memory-paths-2.1.md`, fourteenth routing; known issues 1 and 17). The sign-off rule of the committed seed and one of three others is met (seeds 1 to 4). The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns). Out of context the memory subsystem reaches 173.70 to 187.51 MHz on seeds 1 to 4 at 74e42af against 167 (`runs/ooc-memory.md`) |
+| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (fourteenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`) |
+| Lane stall flag | `LANE_STATUS` bit 2 and the trace vector's result stall bit are set while the lane's record close is held on the result buffer as well as while a region write is held (d52e320), so the flag shows the stall at every picture size and not only with a full-size record. The top-level case `lane_status_stall` holds `TXE#` at 256 x 64 until the lane stops with `RECORD_COUNT` at 7; it failed on a60328a with `LANE_STATUS bit 2 clear while the lane is stalled on the result buffer: read 0x3` at each of four reads and passes on main (`runs/lane-status.md`) |
 | Documents against the device | the interface document and the specification state `PORT_STATUS` while a clock is stopped, the 512-byte stream buffer ahead of the link with its effect on event order, event wait, `RESULT_CONTROL` bit 1 and the lane stall, trace arming once the mover has read the last sample, `OE#` within a read turn and after a fifo reset, the `BUS_WINDOW` field, the lane cycle floor at every supported size and the break after more than two line periods without `HSYNC` |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
 | Register map | one source in `host/paff_host/registers.py`, checked against the interface document's tables by `tools/register_map.py` in the test command, seen to fail on a moved address |
@@ -95,7 +98,7 @@ figures of the Release 2.0 section below are still 2.0's.
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
-| Test command | `.ci/run` passed from a clean clone of b7bbf41 with an empty HOME and a bare PATH in 20 min 38 s, beside the coverage run and the netlist smoke test at a lower priority (65 of 65 top-level cases, memory unit tests 50 of 50, host acceptance tests 21 of 21, four-state run with both plants caught); the commits after it change the README and run records only. A run at 632de95 failed on the four-state run's bridge PHY plant, whose line the mend had realigned, and b7bbf41 names the new line. It passed at d11c292 in 12 min 47 s |
+| Test command | `.ci/run` passed from a clean clone of 74e42af with an empty HOME and a bare PATH in 22 min 43 s, beside eight place-and-route seeds at a lower priority (66 of 66 top-level cases with `lane_status_stall`, memory unit tests 54 of 54 with the new plants, host acceptance tests 21 of 21, four-state run with both plants caught); the commits after it change the README, the changelog and run records only. A run at a1121df beside nine seeds, four out-of-context runs and itself at a lower priority failed: the host acceptance test `test_looping_source_with_a_late_lane_pauses_and_compares` was still simulating at its limit of 900 s of wall time, against 414 s in the run of b7bbf41 (known issue 14) |
 | Release run of 2.1 | not met: launch 1 (b1bd5ba) failed on seed 5, launch 2 (9ef8afe) stalled in legalisation, launch 3 (2b98cfd) and launch 4 (43e75c9) were stopped on failed seeds (`runs/release-runs.md`) |
 
 ### Release 2.0
@@ -173,26 +176,24 @@ a row names another commit and record.
 
 ## Known issues
 
-1. **The memory clock's margin rests on placement.** With the floorplan of
-   main (3f5da5a) on the netlist of 6b45286 all eight seeds met every
-   check with 0.56 to 1.71 ns of memory slack (`runs/memory-paths-2.1.md`,
-   eighth routing), but with the floorplan before it seed 1 stalled in
-   strict legalisation (issue 16), and the routings before that each
-   missed the floor on one to four seeds. The mends of the pin faults
-   (e7855d8), which do not touch the SDRAM controller, placed every seed
-   anew, and seed 2 then missed the memory clock by 0.53 ns on the
-   controller's input valid flag (ninth routing); no fix was made for it. Each path below the floor of
-   0.5 ns in those routings was logic or a reset net with
-   loads on both sides of the die: a LUT or flag of the SDRAM controller
-   with loads beside the arbiter and at the SDRAM pins, a capture FIFO's
-   staging enable shared with its fetch decision, or a reset synchronizer
-   merged into one far away. The memory domain spans the die from the
-   video ports at the left edge to the SDRAM pins at the right, with the
-   arbiter between them, so a fix of one such path leaves the others to
-   the next placement; the copies and registers added so far are listed in
-   the record with their simulation checks. A change of the netlist or the
-   floorplan places every seed anew, so a later change may show another
-   such path.
+1. **The memory clock's margin rests on placement.** The memory domain
+   spans the die from the video ports at the left edge to the SDRAM pins at
+   the right, with the arbiter between them, and every path below the floor
+   of 0.5 ns in the fourteen routings of the 2.1 netlist was logic or a
+   reset net with loads on both sides of the die. The floorplan now holds
+   the SDRAM controller's registers and its input register next to its
+   pins, so the controller is no longer placed below them (the cause on
+   seed 2 of e7855d8), and places the memory reset synchronizer at the
+   middle of the die; the write pop, the issue logic's new-burst flag and
+   the queue's valid flag cross the die from registers of their own. With
+   the controller held, the write data from the capture writers' staging
+   memories through the arbiter's multiplexer into the controller's data
+   register is the least slack on seeds 2 and 3 of main (0.57 and 0.61 ns,
+   fourteenth routing), and seeds 6 and 8 of main had not finished routing
+   when this was written. A change of the netlist or the floorplan places
+   every seed anew, so a later change may show another such path. The
+   floorplan finds the controller's registers by their source lines and
+   fails when the netlist was not synthesized from the RTL it reads.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -280,7 +281,12 @@ a row names another commit and record.
     longest parts, and since the host program's acceptance tests joined it
     their ring-full pause case (196 to 511 s, with the load). `.ci/run` took
     26 min 17 s at 63d97ee beside other simulations, and 20 min 58 s at
-    22051fe beside eight place-and-route seeds and a full-length case.
+    22051fe beside eight place-and-route seeds and a full-length case. At
+    a1121df, run at a lower priority than nine place-and-route seeds and four
+    out-of-context runs, it failed: the host acceptance test of the ring
+    pause was killed at its limit of 900 s of wall time while still
+    simulating, which it had passed in 414 s on a lighter load. The test
+    command therefore needs most of the machine's cores to itself.
 15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
@@ -326,7 +332,10 @@ a row names another commit and record.
    port regions and placed by the floorplan before the placer (3f5da5a),
    all eight seeds of the same netlist legalised. The cause was not read
    from the stalled process, so this is the likely mechanism, not a shown
-   one.
+   one. With the controller's 572 registers held in their region and the
+   memory reset synchronizer bound at the middle of the die (a1121df),
+   every seed of the thirteenth and fourteenth routings legalised, one of
+   them after about six minutes in the strict legaliser.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
@@ -432,10 +441,12 @@ a row names another commit and record.
     synchronizers. `doc/signoff.rst`, `doc/bringup.rst` and the bitstream
     figures are still release 2.0's, and `make release` requires eight seeds
     that each meet every check with the memory floor. Main met that in the
-    eighth routing (6b45286), outside a release run, and after the pin
-    mends meets it on seven of eight (e7855d8, ninth routing, seed 2
-    missing the memory clock). On the mended design the netlist smoke
-    test, coverage, the eight full-length sequence cases and `full_ring` on
-    the silicon cells passed outside a release run, and `full_ring` on the
-    board cells was not run
-    (`runs/pin-faults.md`).
+    eighth routing (6b45286), outside a release run. On main (74e42af,
+    fourteenth routing) seeds 1 to 5 and 7 meet it and seeds 6 and 8 had
+    not finished routing when this was written. On the pin mends at 823ab63
+    the netlist smoke test, coverage, the eight full-length sequence cases
+    and `full_ring` on the silicon cells passed outside a release run, and
+    `full_ring` on the board cells was not run (`runs/pin-faults.md`). None
+    of these was run on the lane flag and controller changes of 74e42af:
+    the coverage run and the netlist smoke test were started and stopped by
+    hand to free the cores for the routing.

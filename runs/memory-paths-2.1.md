@@ -721,3 +721,52 @@ which is decoded from the counts, and drew them to the pins. Since 74e42af
 the arbiter gives them a kept copy of the flag with the same next state, so
 the counts have loads beside the arbiter only. Placement of seed 1:
 `runs/memory-paths-2.1-fix12-seed1.png`.
+
+## Fourteenth routing: the netlist of 74e42af (main)
+
+The RTL of 74e42af adds the arbiter's copy of the queue's valid flag, which
+the held input register and its fields' flag take, to the netlist of the
+thirteenth routing, with the same floorplan (`make synth`, then
+`PNR_LIMIT=150 flow/seeds.sh build 1 2 3 4 5 6 7 8` in a clean clone at a
+lower priority, beside a clean-clone `.ci/run` and later the memory
+subsystem out of context, the coverage run and the netlist smoke test, the
+last two stopped by hand to free the cores). No ECO was made. Every seed left
+strict legalisation, and the floorplan placed the memory reset synchronizer
+at (60, 57).
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 72.90 | 148.63 (+1.27 ns) | 99.11, 99.81, 92.92 | 95.09 | 0 | 2.62 ns | met every check |
+| 2 | 75.92 | 134.61 (+0.57 ns) | 88.73, 93.41, 107.43 | 97.27 | 0 | 1.84 ns | met every check |
+| 3 | 76.29 | 135.30 (+0.61 ns) | 93.92, 90.40, 104.52 | 94.97 | 0 | 1.89 ns | met every check |
+| 4 | 76.35 | 149.16 (+1.30 ns) | 103.12, 106.92, 104.42 | 93.26 | 0 | 3.06 ns | met every check |
+| 5 | 74.62 | 148.68 (+1.27 ns) | 90.61, 101.61, 105.21 | 92.62 | 0 | 2.23 ns | met every check |
+| 6 | | | | | | | still routing when this record was written |
+| 7 | 70.73 | 141.86 (+0.95 ns) | 112.46, 99.09, 100.35 | 93.39 | 0 | 1.93 ns | met every check |
+| 8 | | | | | | | still routing when this record was written |
+
+Seeds 1 to 5 and 7 took 2,809 to 3,425 s and met every check, with 0.57 to
+1.30 ns of memory slack. Every I/O budget passed on them (SDRAM 1.90 ns
+setup and 2.60 ns hold margin, every video port within the budgets of both
+receivers), and the worst routed crossing word is still the drain
+synchronizer's bit. No path of the controller's input register, the write
+pop, the queue's counts or the memory reset is critical on these seeds.
+Seed 5, which missed the floor in the thirteenth routing, reached 148.68
+MHz. The least memory slack is on seeds 2 and 3, on the write data from a
+capture writer's staging memory through the arbiter's multiplexer into the
+controller's data register at the pins:
+
+    clk-to-q  0.84  0.84 Source memory.capture[2].writer.staging.block.tiles[1].ram.DOB9
+    routing   1.38  2.22 Net memory.capture_data[91] (19,70) -> (21,81)
+    logic     0.21  2.43 Source memory.controller.write_data_LUT4_Z_26_D_LUT4_Z.F
+    routing   4.67  7.10 Net memory.controller.write_data_LUT4_Z_26_D[3] (21,81) -> (100,91)
+    logic     0.21  7.31 Source memory.controller.write_data_LUT4_Z_26.F
+    setup     0.00  7.43 Source memory.controller.phy_dq_out_TRELLIS_FF_Q_27.DI
+    1.25 ns logic, 6.18 ns routing
+
+Seeds 6 and 8 were still in router1 after more than an hour, seed 8 with
+about 12,000 arcs left and no longer falling, seed 6 with about 110,000,
+when this record and the README were written; their placement estimates
+were the lowest of the eight (memory 96.81 and 100.41 MHz, core 51.98 and
+51.25 MHz). Their outcome is not recorded here. Placement of seed 1:
+`runs/memory-paths-2.1-fix13-seed1.png`.
