@@ -76,8 +76,8 @@ the SDRAM controller held next to its pins. The 2.1 netlist was routed on
 eight seeds fourteen times, each routing but the last followed by a fix of
 what it showed (`runs/memory-paths-2.1.md`). The fourteenth routing is that
 of main's RTL and floorplan (74e42af, unchanged since): the committed seed 1
-and seeds 2 to 5 and 7 meet every check with 0.57 to 1.30 ns of memory
-slack, and seeds 6 and 8 were still routing when this was written. No ECO
+and seeds 2 to 7 meet every check with 0.57 to 1.30 ns of memory slack, and
+seed 8 was still in router1 when this was written. No ECO
 was made: every change was laid out by a new place and route of the whole
 device, so the tree holds no ECO scripts or patches.
 Four launches of the release run failed or were stopped
@@ -86,7 +86,7 @@ figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | not shown on main: with main's RTL and floorplan (74e42af), seeds 1 to 5 and 7 each meet every clock, hold, the routed crossings and the I/O budgets with 0.57 to 1.30 ns of memory slack, and seeds 6 and 8 were still in router1 after more than an hour when this was written, seed 8 with about 12,000 arcs left and no longer falling (`runs/memory-paths-2.1.md`, fourteenth routing; known issues 1 and 17). The sign-off rule of the committed seed and one of three others is met (seeds 1 to 4). The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns). Out of context the memory subsystem reaches 173.70 to 187.51 MHz on seeds 1 to 4 at 74e42af against 167 (`runs/ooc-memory.md`) |
+| Memory clock on eight seeds | not shown on main: with main's RTL and floorplan (74e42af), seeds 1 to 7 each meet every clock, hold, the routed crossings and the I/O budgets with 0.57 to 1.30 ns of memory slack, and seed 8 was still in router1 after more than 80 minutes of routing when this was written, with about 12,300 arcs left and no longer falling (`runs/memory-paths-2.1.md`, fourteenth routing; known issues 1 and 17). The sign-off rule of the committed seed and one of three others is met (seeds 1 to 4). The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns). Out of context the memory subsystem reaches 173.70 to 187.51 MHz on seeds 1 to 4 at 74e42af against 167 (`runs/ooc-memory.md`) |
 | Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (fourteenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`) |
 | Lane stall flag | `LANE_STATUS` bit 2 and the trace vector's result stall bit are set while the lane's record close is held on the result buffer as well as while a region write is held (d52e320), so the flag shows the stall at every picture size and not only with a full-size record. The top-level case `lane_status_stall` holds `TXE#` at 256 x 64 until the lane stops with `RECORD_COUNT` at 7; it failed on a60328a with `LANE_STATUS bit 2 clear while the lane is stalled on the result buffer: read 0x3` at each of four reads and passes on main (`runs/lane-status.md`) |
 | Documents against the device | the interface document and the specification state `PORT_STATUS` while a clock is stopped, the 512-byte stream buffer ahead of the link with its effect on event order, event wait, `RESULT_CONTROL` bit 1 and the lane stall, trace arming once the mover has read the last sample, `OE#` within a read turn and after a fifo reset, the `BUS_WINDOW` field, the lane cycle floor at every supported size and the break after more than two line periods without `HSYNC` |
@@ -189,8 +189,8 @@ a row names another commit and record.
    the controller held, the write data from the capture writers' staging
    memories through the arbiter's multiplexer into the controller's data
    register is the least slack on seeds 2 and 3 of main (0.57 and 0.61 ns,
-   fourteenth routing), and seeds 6 and 8 of main had not finished routing
-   when this was written. A change of the netlist or the floorplan places
+   fourteenth routing), and seed 8 of main had not finished routing when
+   this was written. A change of the netlist or the floorplan places
    every seed anew, so a later change may show another such path. The
    floorplan finds the controller's registers by their source lines and
    fails when the netlist was not synthesized from the RTL it reads.
@@ -442,8 +442,8 @@ a row names another commit and record.
     figures are still release 2.0's, and `make release` requires eight seeds
     that each meet every check with the memory floor. Main met that in the
     eighth routing (6b45286), outside a release run. On main (74e42af,
-    fourteenth routing) seeds 1 to 5 and 7 meet it and seeds 6 and 8 had
-    not finished routing when this was written. On the pin mends at 823ab63
+    fourteenth routing) seeds 1 to 7 meet it and seed 8 had not finished
+    routing when this was written. On the pin mends at 823ab63
     the netlist smoke test, coverage, the eight full-length sequence cases
     and `full_ring` on the silicon cells passed outside a release run, and
     `full_ring` on the board cells was not run (`runs/pin-faults.md`). None

@@ -741,12 +741,13 @@ at (60, 57).
 | 3 | 76.29 | 135.30 (+0.61 ns) | 93.92, 90.40, 104.52 | 94.97 | 0 | 1.89 ns | met every check |
 | 4 | 76.35 | 149.16 (+1.30 ns) | 103.12, 106.92, 104.42 | 93.26 | 0 | 3.06 ns | met every check |
 | 5 | 74.62 | 148.68 (+1.27 ns) | 90.61, 101.61, 105.21 | 92.62 | 0 | 2.23 ns | met every check |
-| 6 | | | | | | | still routing when this record was written |
+| 6 | 71.06 | 139.28 (+0.82 ns) | 85.22, 96.34, 98.63 | 89.87 | 0 | 2.74 ns | met every check |
 | 7 | 70.73 | 141.86 (+0.95 ns) | 112.46, 99.09, 100.35 | 93.39 | 0 | 1.93 ns | met every check |
 | 8 | | | | | | | still routing when this record was written |
 
-Seeds 1 to 5 and 7 took 2,809 to 3,425 s and met every check, with 0.57 to
-1.30 ns of memory slack. Every I/O budget passed on them (SDRAM 1.90 ns
+Seeds 1 to 7 met every check, with 0.57 to 1.30 ns of memory slack. Seeds
+1 to 5 and 7 took 2,809 to 3,425 s, and seed 6 4,519 s, most of it in
+router1. Every I/O budget passed on them (SDRAM 1.90 ns
 setup and 2.60 ns hold margin, every video port within the budgets of both
 receivers), and the worst routed crossing word is still the drain
 synchronizer's bit. No path of the controller's input register, the write
@@ -764,9 +765,10 @@ controller's data register at the pins:
     setup     0.00  7.43 Source memory.controller.phy_dq_out_TRELLIS_FF_Q_27.DI
     1.25 ns logic, 6.18 ns routing
 
-Seeds 6 and 8 were still in router1 after more than an hour, seed 8 with
-about 12,000 arcs left and no longer falling, seed 6 with about 110,000,
-when this record and the README were written; their placement estimates
-were the lowest of the eight (memory 96.81 and 100.41 MHz, core 51.98 and
-51.25 MHz). Their outcome is not recorded here. Placement of seed 1:
+Seed 8 was still in router1 after more than 80 minutes of routing when this
+record and the README were written, with about 12,300 arcs left, a number
+that had not fallen for 25 minutes, at 280 to 330 s per thousand
+iterations. This is the behaviour of README known issue 17. Its placement
+estimate was among the lowest of the eight (memory 100.41 MHz, core 51.25
+MHz). Its outcome is not recorded here. Placement of seed 1:
 `runs/memory-paths-2.1-fix13-seed1.png`.
