@@ -345,7 +345,9 @@ a row names another commit and record.
     limit ends such a seed in routing. It did not recur on the twelve seeds
     of runs H and I (`runs/pnr-12.md`), nor in the release run of 2.0, which
     routed the netlist of run I again, but that does not show that it
-    cannot.
+    cannot. It recurred on seed 8 of main (74e42af, fourteenth routing in
+    `runs/memory-paths-2.1.md`), which stayed at about 12,300 arcs for 25
+    minutes at 280 to 330 s per thousand iterations.
 18. **The arbiter's ring pick is five LUT levels in the full R2 device.**
     It is written for four and maps to four out of context and in the R1
     build of the same RTL, but in the R2 board design ABC maps the cone for
