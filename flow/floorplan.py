@@ -126,10 +126,13 @@ if len(snapshot) == 0:
 # fields and their valid flag are held, so that the die is crossed between the arbiter's queue
 # and the input register. Free, they followed slot B to the pins, the queue's entries followed
 # them, and the queue's load enable ran from the arbiter through four LUTs across the die
-# (8.23 ns, 6.73 ns of routing, on a routed seed).
+# (8.23 ns, 6.73 ns of routing, on a routed seed). The write word's register stays free as well,
+# because the I/O cell registers the word again: held at the pins, it took the word from a capture
+# writer's staging memory through the arbiter's multiplexer across the die in one cycle (0.57 ns
+# of slack on seed 2 of the fourteenth routing of the 2.1 netlist, runs/memory-paths-2.1.md).
 controller_source = "rtl/mem/paff_sdram_controller.sv"
-arbiter_side = ("accepted_write_sequence", "quiet_write_sequence_held", "go_write_sequence", "write_sequence_pops",
-                "write_sequence_tag", "pop_tag_hot", "write_pop_hot")
+free_registers = ("accepted_write_sequence", "quiet_write_sequence_held", "go_write_sequence", "write_sequence_pops",
+                "write_sequence_tag", "pop_tag_hot", "write_pop_hot", "phy_dq_out")
 queue_copy = "memory.controller.in_valid_queue_TRELLIS_FF_Q"
 with open(controller_source) as source_file:
     source_lines = source_file.read().split("\n")
@@ -141,10 +144,10 @@ for number, line in enumerate(source_lines, 1):
             if not following.strip():
                 break
             block.append(following)
-        if any(re.search(rf"\b{register}(\[\w+\])* <=", " ".join(block)) for register in arbiter_side):
+        if any(re.search(rf"\b{register}(\[\w+\])* <=", " ".join(block)) for register in free_registers):
             free_blocks.add(number)
-if len(free_blocks) != 7:
-    finish(f"{len(free_blocks)} blocks of the controller face the arbiter, not 7", 1)
+if len(free_blocks) != len(free_registers):
+    finish(f"{len(free_blocks)} blocks of the controller stay free, not {len(free_registers)}", 1)
 held = 0
 queue_copy_found = False
 for name, cell in ctx.cells:

@@ -944,8 +944,12 @@ module paff_sdram_controller #(
         arrive_tag <= fetch_tag;
         done_pending_tag <= arrive_tag;
         write_done_tag <= done_pending_tag;
-        phy_dq_out <= write_data;
     end
+
+    // The write word is registered here and again in the I/O cell, so this register may sit
+    // anywhere between the arbiter's multiplexer and the pins.
+    always_ff @(posedge clk)
+        phy_dq_out <= write_data;
 
     // read data capture
     logic [READ_PIPE-1:0] read_pipe_valid;
