@@ -29,7 +29,8 @@ List                       Contents
                            (``rtl/cells/common``) and the silicon cells ``cell_ram_sp``,
                            ``cell_ram_dp``, ``cell_clock_gate``, ``cell_clock_divider``,
                            ``cell_pll``, ``cell_io_in``, ``cell_io_in_ddr``, ``cell_io_out``,
-                           ``cell_io_bidir``, ``cell_io_clock_out``, ``cell_sad_column``
+                           ``cell_io_bidir``, ``cell_io_clock_out``, ``cell_reset_gate``,
+                           ``cell_reset_buffer``, ``cell_sad_column``
                            (``rtl/cells/silicon``)
 ``rtl/design.f``           ``rtl/mem/mem.f`` (memory subsystem), ``rtl/lane/lane.f``,
                            ``rtl/host/host.f`` (host link and trace), the video port, the
@@ -147,6 +148,17 @@ keep the behaviour and latency given here.
      - 2 edges
      - the two stages kept whole, the reset net driven from the inverter
        after them
+   * - ``cell_reset_gate``
+     - ``rst_n`` is high while ``hold`` is low and both ``enable`` bits
+       are high. On the board one LUT of its own drives the synchronizer
+     - none
+     - one library gate, kept through synthesis, so that no logic is
+       shared into the asynchronous reset
+   * - ``cell_reset_buffer``
+     - ``rst_n`` follows ``source_rst_n``. On the board a global clock
+       buffer (``DCCA``) carries the core reset to its loads
+     - none
+     - a wire; the back end builds the reset's buffer tree
    * - ``cell_pll``
      - ``memory_clk`` (125 MHz) and ``core_clk`` (50 MHz) from the 25 MHz
        reference, ``locked`` falling when the reference stops

@@ -72,6 +72,11 @@ def main():
             found.add((source, levels))
             return
         cell = cells[source]
+        # a reset on a global network is followed back through its global buffer
+        if cell["type"] == "DCCA":
+            for input_bit in cell["connections"].get("CLKI", []):
+                roots(input_bit, levels, found, trail)
+            return
         if cell["type"] == "LUT4":
             if source in trail:
                 fail(f"combinational loop through {source} in a reset net")

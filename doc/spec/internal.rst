@@ -27,6 +27,8 @@ Cell                    Ports
                         ``write_data, write_full, write_level, read_clk, read_rst_n, read_enable, read_data,``
                         ``read_empty, read_level``
 ``cell_reset_sync``     ``clk, async_rst_n, rst_n``
+``cell_reset_gate``     ``hold, enable[1:0], rst_n`` (an asynchronous reset from one gate of its own)
+``cell_reset_buffer``   ``source_rst_n, rst_n`` (a reset of many loads on a global clock network; a wire on silicon)
 ``cell_pll``            ``reference_clk, memory_clk, core_clk, locked``
 ``cell_io_in``          ``#(WIDTH)`` ``clk, pad, q`` (register in the I/O cell)
 ``cell_io_in_ddr``      ``#(WIDTH)`` ``clk, pad, q_rise, q_fall`` (input DDR cell, both samples at the next rising

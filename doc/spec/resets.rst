@@ -238,6 +238,16 @@ stay on the core reset itself, because a register access in the first cycle
 after a core reset must be answered. A local synchronizer releases its block 2
 cycles after the domain reset, while assertion stays asynchronous.
 
+The core reset itself, from its domain synchronizer, drives the lanes, the
+channel registers and the other blocks named above, about 4,500 flops across
+the die. It is carried by a global clock network through a
+``cell_reset_buffer``, which adds no cycle: a ``DCCA`` on the board and a wire
+on silicon, where the back end builds the reset's buffer tree. On general
+routing its net was the one that the router could not finish on one seed of
+the 2.1 netlist (``runs/memory-paths-2.1.md``, fifteenth routing). The
+timer sees the path from the synchronizer to the buffer and takes the global
+network as ideal, as it does for the core clock that captures the reset.
+
 The two sides of every crossing cell are held in reset while either domain is.
 In ``cell_fifo_async`` both domain resets enter each side's own synchronizer
 through one LUT, so every flop of a side takes its reset from a register of
@@ -272,7 +282,8 @@ there. A region around them had stalled the placer's strict legalisation.
 
 The synthesis step checks these rules on the netlist (``tools/reset_tree.py``).
 Every asynchronous reset input of a flop must be reached from flops through at
-most one LUT, and a pin or the PLL may reach only the input of a synchronizer.
+most one LUT, a global buffer counting as none, and a pin or the PLL may reach
+only the input of a synchronizer.
 The memory domain synchronizer must reach its loads without a LUT, and only
 those named above. The number of kept synchronizers must equal the number of
 ``LOCAL`` instances (14). A registered reset, such as a lane reset flag of the

@@ -14,4 +14,6 @@ rtl/cells/board/cell_io_in_ddr.sv
 rtl/cells/board/cell_io_out.sv
 rtl/cells/board/cell_io_bidir.sv
 rtl/cells/board/cell_io_clock_out.sv
+rtl/cells/board/cell_reset_buffer.sv
+rtl/cells/board/cell_reset_gate.sv
 rtl/cells/board/cell_sad_column.sv

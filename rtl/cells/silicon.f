@@ -13,4 +13,6 @@ rtl/cells/silicon/cell_io_in_ddr.sv
 rtl/cells/silicon/cell_io_out.sv
 rtl/cells/silicon/cell_io_bidir.sv
 rtl/cells/silicon/cell_io_clock_out.sv
+rtl/cells/silicon/cell_reset_buffer.sv
+rtl/cells/silicon/cell_reset_gate.sv
 rtl/cells/silicon/cell_sad_column.sv

@@ -269,15 +269,19 @@ module paff_clock_reset (
     // memory reset takes the lock through the entry register, whose reset
     // synchronizer and request synchronizer hold it for four cycles after lock,
     // because the lock view of the controller is cleared by the board pin.
-    logic       pll_usable;
     logic [5:0] domain_async_rst_n;
-
-    assign pll_usable = pll_locked & locked_seen;
 
     assign domain_async_rst_n[2:0]    = ~hold[2:0];
     assign domain_async_rst_n[MEMORY] = ~memory_hold & pll_locked;
-    assign domain_async_rst_n[CORE]   = ~hold[CORE] & pll_usable;
     assign domain_async_rst_n[FIFO]   = ~hold[FIFO];
+
+    // The core reset comes from a gate cell of its own. Its term hold | ~locked_seen is also
+    // the core's reset view, and synthesis shared it, which put two LUTs before the synchronizer.
+    cell_reset_gate core_reset_gate (
+        .hold   (hold[CORE]),
+        .enable ({pll_locked, locked_seen}),
+        .rst_n  (domain_async_rst_n[CORE])
+    );
 
     for (genvar n = 0; n < 3; n++) begin : pixel_reset
         cell_reset_sync sync (
@@ -293,10 +297,20 @@ module paff_clock_reset (
         .rst_n       (memory_rst_n)
     );
 
+    // The core reset reaches about 4,500 flops in every lane, the channel registers, the
+    // memory subsystem's core side and the host link. It is carried by a global network, so
+    // its loads take no general routing.
+    logic core_sync_rst_n;
+
     cell_reset_sync core_reset_sync (
         .clk         (core_clk),
         .async_rst_n (domain_async_rst_n[CORE]),
-        .rst_n       (core_rst_n)
+        .rst_n       (core_sync_rst_n)
+    );
+
+    cell_reset_buffer core_reset_buffer (
+        .source_rst_n (core_sync_rst_n),
+        .rst_n        (core_rst_n)
     );
 
     cell_reset_sync fifo_reset_sync (

@@ -224,13 +224,15 @@ expect fail clock-plan-no-netlist python3 tools/clock_plan.py --netlist "$out/mi
 sed "s/^Clocks$/Clock list/" doc/pinplan.rst > "$out/no_clock_table.rst"
 expect fail clock-plan-no-table python3 tools/clock_plan.py --netlist "$out/clock_plan_board.json" --plan "$out/no_clock_table.rst"
 
-# reset nets: synchronizers and one combining LUT, a merged local synchronizer, a domain
-# reset into plain logic, two LUT levels, a reset from a data pin
-for variant in good UNKEPT DOMAIN_LOGIC TWO_LEVELS DATA_RESET; do
+# reset nets: synchronizers, a global buffer and one combining LUT, a merged local synchronizer,
+# a domain reset into plain logic, two LUT levels, a reset from a data pin, directly and through
+# the global buffer
+for variant in good UNKEPT DOMAIN_LOGIC TWO_LEVELS DATA_RESET BUFFERED_DATA; do
     defines=""
     [ $variant != good ] && defines="-D $variant"
     rm -f "$out/reset_tree_$variant.json"
-    yosys -q -p "read_slang $defines rtl/cells/common/cell_reset_sync.sv tests/cases/checks/reset_tree.sv --top reset_tree; \
+    yosys -q -p "read_slang -D SYNTHESIS $defines rtl/cells/board/ecp5_primitives.sv rtl/cells/common/cell_reset_sync.sv \
+        rtl/cells/board/cell_reset_buffer.sv tests/cases/checks/reset_tree.sv --top reset_tree; \
         synth_ecp5 -nowidelut -top reset_tree -json $out/reset_tree_$variant.json"
 done
 reset_tree() {
@@ -245,6 +247,8 @@ expect fail reset-tree-two-levels reset_tree TWO_LEVELS
 says reset-tree-two-levels "through 2 LUT levels"
 expect fail reset-tree-data-reset reset_tree DATA_RESET
 says reset-tree-data-reset "takes its reset from port data, which is not a flop"
+expect fail reset-tree-buffered-data reset_tree BUFFERED_DATA
+says reset-tree-buffered-data "takes its reset from port data, which is not a flop"
 expect fail reset-tree-no-netlist reset_tree missing
 
 # documents and logs

@@ -77,6 +77,14 @@ module EHXPLLL #(
 endmodule
 
 (* blackbox *)
+module DCCA (input CLKI, CE, output CLKO);
+endmodule
+
+(* blackbox *)
+module LUT4 #(parameter [15:0] INIT = 16'h0000) (input A, B, C, D, output Z);
+endmodule
+
+(* blackbox *)
 module CCU2C #(
     parameter [15:0] INIT0 = 16'h0000,
     parameter [15:0] INIT1 = 16'h0000,
@@ -207,6 +215,32 @@ module IDDRX1F #(
             fall_sample <= 1'b0;
         else
             fall_sample <= D;
+
+endmodule
+
+// Four-input look-up table for simulation: A is the least significant select bit.
+module LUT4 #(
+    parameter logic [15:0] INIT = 16'h0000
+) (
+    input  logic A,
+    input  logic B,
+    input  logic C,
+    input  logic D,
+    output logic Z
+);
+
+    assign Z = INIT[{D, C, B, A}];
+
+endmodule
+
+// Global clock buffer for simulation: the clock enable gates the input.
+module DCCA (
+    input  logic CLKI,
+    input  logic CE,
+    output logic CLKO
+);
+
+    assign CLKO = CLKI & CE;
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -6,7 +6,8 @@ module reset_tree (
     input  logic [7:0] data,
     output logic [7:0] block_a,
     output logic [7:0] block_b,
-    output logic [7:0] crossing
+    output logic [7:0] crossing,
+    output logic [7:0] other_block
 );
 
     logic domain_rst_n, other_rst_n;
@@ -83,5 +84,24 @@ module reset_tree (
             crossing <= '0;
         else
             crossing <= block_a;
+
+    // a block of the other domain takes its reset through a global buffer, from the
+    // domain's synchronizer or, planted, from a data pin
+    logic other_global_rst_n;
+
+    cell_reset_buffer other_buffer (
+`ifdef BUFFERED_DATA
+        .source_rst_n (data[1]),
+`else
+        .source_rst_n (other_rst_n),
+`endif
+        .rst_n        (other_global_rst_n)
+    );
+
+    always_ff @(posedge other_clk or negedge other_global_rst_n)
+        if (!other_global_rst_n)
+            other_block <= '0;
+        else
+            other_block <= other_block ^ data;
 
 endmodule
