@@ -196,6 +196,7 @@ module cell_fifo_async #(
         // cycle.
         logic [POINTER_WIDTH-1:0] fetch_pointer;
         logic                     fetch;
+        logic                     fetch_behind;
         logic [1:0]               in_flight;
         logic [2:0]               landed;
         logic [2:0]               landed_next;
@@ -204,7 +205,13 @@ module cell_fifo_async #(
         logic [3:0][WIDTH-1:0]    staged;
         logic [3:0]               stage_enable;
 
-        assign fetch = fetch_pointer != write_pointer_seen && 3'(fetch_pointer[2:0] - read_pointer[2:0]) < 3'd4;
+        // Whether words are written beyond the fetch pointer is registered with both outcomes of a
+        // fetch compared ahead, against the decoded write pointer of the cycle before. A word so
+        // becomes fetchable one read cycle after it is seen, and the fetch decision starts from a
+        // flop. Compared in the same cycle, the decoded pointer reached the fetch pointer's
+        // enable through six LUTs inside port 0's region (0.38 ns of memory slack on a routed
+        // seed). The pointer only rises, so the older one can only hold a word back.
+        assign fetch = fetch_behind && 3'(fetch_pointer[2:0] - read_pointer[2:0]) < 3'd4;
         assign read_data = staged[read_pointer[1:0]];
 
         // Empty is registered with both outcomes of a read compared ahead, so read_enable reaches
@@ -216,12 +223,15 @@ module cell_fifo_async #(
         always_ff @(posedge read_clk or negedge read_side_rst_n)
             if (!read_side_rst_n) begin
                 fetch_pointer <= '0;
+                fetch_behind  <= 1'b0;
                 in_flight     <= '0;
                 landed        <= '0;
                 read_empty    <= 1'b1;
             end else begin
                 if (fetch)
                     fetch_pointer <= fetch_pointer + 1'b1;
+                fetch_behind <= fetch ? fetch_pointer + 1'b1 != write_pointer_seen
+                                      : fetch_pointer != write_pointer_seen;
                 in_flight  <= {in_flight[0], fetch};
                 landed     <= landed_next;
                 read_empty <= pop ? empty_if_read : empty_if_held;
@@ -243,6 +253,27 @@ module cell_fifo_async #(
                     stage_enable[slot] <= in_flight[0] && landed_next[1:0] == 2'(slot);
 
 `ifndef SYNTHESIS
+        // the registered compare against the fetch pointer and the decoded write pointer of the
+        // cycle before, and no fetch of a word that the decoded pointer has not reached
+        logic [POINTER_WIDTH-1:0] write_pointer_before;
+        logic                     write_pointer_before_valid;
+
+        always_ff @(posedge read_clk or negedge read_side_rst_n)
+            if (!read_side_rst_n) begin
+                write_pointer_before       <= '0;
+                write_pointer_before_valid <= 1'b0;
+            end else begin
+                write_pointer_before       <= write_pointer_seen;
+                write_pointer_before_valid <= 1'b1;
+            end
+
+        always @(posedge read_clk)
+            if (read_side_rst_n && write_pointer_before_valid
+                && (fetch_behind != (fetch_pointer != write_pointer_before)
+                    || (fetch && fetch_pointer == write_pointer_seen)))
+                $error("cell_fifo_async: fetch flag %b at fetch pointer %0d, decoded write pointer %0d before, %0d now",
+                       fetch_behind, fetch_pointer, write_pointer_before, write_pointer_seen);
+
         always @(posedge read_clk)
             if (read_side_rst_n && read_empty != (landed == read_pointer[2:0]))
                 $error("cell_fifo_async: registered empty %b, staged words and read pointer give %b",

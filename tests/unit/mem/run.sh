@@ -143,9 +143,10 @@ plant_seen read-request "former read enable" paff_capture_writer.sv 's/read_requ
 # Planted faults in copies of the asynchronous FIFO against its cell testbench (Icarus): a
 # decoded write pointer one ahead lets the reader take a word that was never written, and full
 # one push late lets the writer overrun unread words, each caught by the fill and drain cases,
-# an empty flag that ignores the read is caught by its comparison with the staged words, and a
+# an empty flag that ignores the read is caught by its comparison with the staged words, a
 # staging enable set from the landed count of the cycle before by its comparison with the word in
-# flight.
+# flight, and a fetch flag that takes the wrong outcome of the fetch by its comparison with the
+# pointers.
 fifo_plant() {
     local name=$1 pattern=$2 message=$3
     local copy="$build/plant-$name"
@@ -180,6 +181,9 @@ fifo_plant fifo-empty-held \
 fifo_plant fifo-stage-enable \
     "s/stage_enable\[slot\] <= in_flight\[0\] \&\& landed_next\[1:0\] == 2'(slot);/stage_enable[slot] <= in_flight[0] \&\& landed[1:0] == 2'(slot);/" \
     "staging enables"
+fifo_plant fifo-fetch-flag \
+    "s/fetch_behind <= fetch ? fetch_pointer + 1'b1 != write_pointer_seen/fetch_behind <= !fetch ? fetch_pointer + 1'b1 != write_pointer_seen/" \
+    "fetch flag"
 fifo_plant fifo-full-late \
     "s/write_full        <= push ? write_gray_next == full_gray : write_gray == full_gray;/write_full        <= write_gray == full_gray;/" \
     "with 16 unread"
