@@ -95,9 +95,12 @@ staged words in every cycle. Each staging register takes its enable from a
 register of its own, set a cycle ahead from the word in flight and the count of
 landed words, so no logic of the fetch decision and the empty flag also drives
 the staging registers' enables beside the reader; a simulation check compares
-the enables with the word in flight and the landed count in every cycle. Both
-variants behave alike. A word leaves
-``read_empty`` three read cycles later than in the plain FIFO, while
+the enables with the word in flight and the landed count in every cycle. The
+fetch decision starts from a register that tells whether the decoded write
+pointer of the cycle before is beyond the fetch pointer, formed with both
+outcomes of a fetch, and a simulation check compares it with the pointers and
+refuses a fetch beyond the decoded pointer. Both variants behave alike. A
+word leaves ``read_empty`` four read cycles later than in the plain FIFO, while
 ``read_level`` counts it as before, and four staged words carry a read in
 every cycle. The board variant uses the memory in the
 18-bit mode, so a 32-bit FIFO takes two block RAMs.

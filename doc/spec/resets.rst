@@ -243,10 +243,11 @@ channel registers and the other blocks named above, about 4,500 flops across
 the die. It is carried by a global clock network through a
 ``cell_reset_buffer``, which adds no cycle: a ``DCCA`` on the board and a wire
 on silicon, where the back end builds the reset's buffer tree. On general
-routing its net was the one that the router could not finish on one seed of
-the 2.1 netlist (``runs/memory-paths-2.1.md``, fifteenth routing). The
-timer sees the path from the synchronizer to the buffer and takes the global
-network as ideal, as it does for the core clock that captures the reset.
+routing its net took most of the router's work where router1 stopped
+converging on seed 8 of the fourteenth routing of the 2.1 netlist
+(``runs/memory-paths-2.1.md``). The timer sees the path from the
+synchronizer to the buffer and takes the global network as ideal, as it does
+for the core clock that captures the reset.
 
 The two sides of every crossing cell are held in reset while either domain is.
 In ``cell_fifo_async`` both domain resets enter each side's own synchronizer

@@ -192,7 +192,7 @@ module cell_fifo_async #(
     if (OUTPUT_REGISTER) begin : prefetched
         // The memory is read ahead through its output register into four staging registers,
         // from pointers alone, and the oldest staged word is shown on read_data. A word can so be
-        // popped three read cycles after it is seen, and four staged words carry a pop in every
+        // popped four read cycles after it is seen, and four staged words carry a pop in every
         // cycle.
         logic [POINTER_WIDTH-1:0] fetch_pointer;
         logic                     fetch;

@@ -73,7 +73,18 @@
   the arbiter. The floorplan holds the controller's registers, found by
   their source file, next to the SDRAM pins, all but those that feed the
   arbiter and the writers, and places the memory reset synchronizer at the
-  middle of the die.
+  middle of the die. The controller's write word register, which the I/O
+  cell registers again, stays free.
+- The core reset is carried by a global clock network behind its
+  synchronizer (`cell_reset_buffer`, a `DCCA` on the board, a wire on
+  silicon), so its 4,534 loads take no general routing, and its
+  asynchronous reset comes from a `cell_reset_gate` of one LUT. The reset
+  tree check follows a reset through a global buffer.
+- The prefetching read side of `cell_fifo_async` fetches on a registered
+  compare of the fetch pointer with the decoded write pointer of the cycle
+  before, so a word becomes fetchable one read cycle later.
+- `tools/router_debug.py` counts router1's work by net, tile and wire kind
+  from a debug log.
 
 ## 2.0
 

@@ -765,10 +765,88 @@ controller's data register at the pins:
     setup     0.00  7.43 Source memory.controller.phy_dq_out_TRELLIS_FF_Q_27.DI
     1.25 ns logic, 6.18 ns routing
 
-Seed 8 was still in router1 after more than 80 minutes of routing when this
-record and the README were written, with about 12,300 arcs left, a number
-that had not fallen for 25 minutes, at 280 to 330 s per thousand
-iterations. This is the behaviour of README known issue 17. Its placement
-estimate was among the lowest of the eight (memory 100.41 MHz, core 51.25
-MHz). Its outcome is not recorded here. Placement of seed 1:
+Seed 8 was stopped by hand in router1 after more than 80 minutes of
+routing, with about 12,300 arcs left, a number that had not fallen for 25
+minutes, at 280 to 330 s per thousand iterations. This is the behaviour of
+README known issue 17. Its placement had the highest wirelength of the eight
+after legalisation (HPWL 544,846 against 505,552 to 533,726) and among the
+lowest estimates (memory 100.41 MHz, core 51.25 MHz). Placement of seed 1:
 `runs/memory-paths-2.1-fix13-seed1.png`.
+
+### Seed 8 in router1
+
+Seed 8 of the same netlist was placed and routed again with
+`--debug-router`, beside a placement-only run of it (`--no-route`) for its
+picture. Its router1 progress repeated that of the routing above line for
+line (iteration 385,000: 22,357 arcs left in both) and slowed at the same
+point. It was stopped by hand at iteration 419,000, after 2,112 s of router1.
+`tools/router_debug.py` counted the log:
+
+| Iterations | arcs routed | of them on the core reset | nodes visited | of them for the core reset |
+|---|---|---|---|---|
+| 300,000 to 380,000 | 80,000 | 7,284 (9 %) | 53.4 M | 14.3 M (27 %) |
+| 409,000 to the stop | 10,089 | 8,705 (86 %) | 97.2 M | 96.5 M (99 %) |
+
+The net is `clock_reset.core_reset_sync.sync_stage1`, the core reset from
+its domain synchronizer, which drives the reset inputs of 4,534 flops and
+nothing else: 1,100, 926 and 939 in lanes 0 to 2, 1,048 in the channel
+registers, 290 in the memory subsystem, 170 in the host link and 61 in the
+ports and the channels' clock-stop synchronizers (seed 1's timing report). On seed 8 its source sat at (16, 40).
+From iteration 409,000, 8,757 of the sinks routed were reset inputs, in x
+52 to 75, y 60 to 91, where the lanes meet the memory subsystem, and the
+ripped-up wires lay in the same window: V02S 1,233, V06S 1,223, H02E 811,
+LSR 783, H02W 689. The net's arcs there ran up to 51 rows south of its
+source, and each one that was ripped up searched about 11,000 nodes to come
+back. Since bf6a2bb the core reset is carried by a global network
+(sixteenth routing).
+
+![Placement of 74e42af, seed 8, where router1 stopped converging](memory-paths-2.1-fix13-seed8-stall.png)
+
+## Fifteenth routing: the netlist of a9f6f00 (write word register free)
+
+The RTL of a9f6f00 gives the controller's write word register
+(`phy_dq_out`) an `always_ff` block of its own, and the floorplan leaves it
+out of the controller's region, because the I/O cell registers the word
+again: held at the pins, it took the word from a capture writer's staging
+memory across the die in one cycle, the least slack of the fourteenth
+routing. `make synth`, then `PNR_LIMIT=150 flow/seeds.sh build 1 2 3 4 5 6
+7 8` in a clean clone at a lower priority, beside the seed 8 replay and the
+memory subsystem out of context. No ECO was made. Every seed left strict
+legalisation; HPWL after it was 491,383 to 518,968.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 74.90 | 149.52 (+1.31 ns) | 103.36, 93.68, 102.88 | 94.21 | 0 | 2.34 ns | met every check |
+| 2 | 77.58 | 143.68 (+1.04 ns) | 111.14, 111.35, 112.49 | 90.79 | 0 | 3.24 ns | met every check |
+| 3 | 76.02 | 141.32 (+0.92 ns) | 101.68, 109.90, 108.65 | 99.39 | 0 | 1.91 ns | met every check |
+| 4 | 66.80 | 146.01 (+1.15 ns) | 102.86, 107.45, 105.76 | 93.39 | 0 | 3.07 ns | met every check |
+| 5 | 67.10 | 148.65 (+1.27 ns) | 89.23, 109.06, 110.31 | 99.28 | 0 | 3.58 ns | met every check |
+| 6 | 76.93 | 145.67 (+1.14 ns) | 108.26, 104.24, 104.58 | 98.87 | 0 | 1.60 ns | met every check |
+| 7 | 73.76 | 131.22 (+0.38 ns) | 100.23, 115.18, 103.58 | 90.76 | 0 | 1.96 ns | below the memory floor |
+| 8 | 67.12 | 139.57 (+0.84 ns) | 104.70, 105.66, 94.00 | 93.05 | 0 | 1.85 ns | met every check |
+
+Seven seeds met every check, seed 8 among them, in 2,401 to 2,813 s each.
+No write data path was the worst memory path of any seed. On seeds 1, 4, 5,
+6 and 7 it was the read side of a capture FIFO in its port's region, from
+the decoded write pointer to the fetch pointer's enable. On seed 7, 0.12 ns
+below the floor:
+
+    clk-to-q  0.46  0.46 Source channels[0].port.capture_fifo.write_pointer_sync[5]...TRELLIS_FF_Q.Q
+    routing   1.29  1.75 (3,74) -> (5,69)
+    ... four LUTs of the pointer compare at (5,69), 1.88 ns of routing
+    logic     0.21  4.67 Source channels[0].port.capture_fifo.prefetched.fetch_LUT4_Z_D_LUT4_Z_1.F
+    routing   1.40  6.07 (5,69) -> (9,77)
+    logic     0.21  6.27 Source channels[0].port.capture_fifo.prefetched.fetch_LUT4_Z.F
+    routing   1.35  7.62 Net channels[0].port.capture_fifo.prefetched.fetch (9,77) -> (3,71)
+    setup     0.00  7.62 Source channels[0].port.capture_fifo.prefetched.fetch_pointer_TRELLIS_FF_Q_8.CE
+    1.71 ns logic, 5.91 ns routing
+
+The fetch decision compared the fetch pointer with the decoded write pointer
+in the same cycle, six LUTs from the decode to the enable. Since e9ba8e5 the
+compare is a register with both outcomes of a fetch formed ahead, against
+the decoded pointer of the cycle before (sixteenth routing). Out of context
+the memory subsystem of a9f6f00 reaches 180.34, 186.53, 171.70 and 183.49
+MHz on seeds 1 to 4 against 167 (`tests/unit/mem/ooc.sh`). Placement of
+seed 7: `runs/memory-paths-2.1-fix14-seed7.png`.
+
+![Placement of a9f6f00, seed 7](memory-paths-2.1-fix14-seed7.png)
