@@ -253,6 +253,18 @@ module IDDRX1F (
 
 endmodule
 
+// Global clock buffer, which the library declares with its ports only: the
+// clock enable gates the input.
+module DCCA (
+    input  CLKI,
+    input  CE,
+    output CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule
+
 // The library model tests T against z, which Verilator cannot lower to a
 // pin enable, so the pad is modeled here without that test.
 module TRELLIS_IO (

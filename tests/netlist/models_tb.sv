@@ -179,6 +179,13 @@ module models_tb;
     logic fall_expected;
     int   ddr_edges = 0;
 
+    // global buffer
+    logic buffer_in;
+    logic buffer_enable;
+    logic buffer_out;
+
+    DCCA global_buffer (.CLKI (buffer_in), .CE (buffer_enable), .CLKO (buffer_out));
+
     IDDRX1F input_ddr (.D (ddr_pin), .SCLK (clk), .RST (1'b0), .Q0 (ddr_rise), .Q1 (ddr_fall));
 
     always @(clk) begin
@@ -215,6 +222,17 @@ module models_tb;
             if (product !== 36'(($signed({signed_a & a[17], a}) * $signed({signed_b & b[17], b})))) begin
                 $display("models_tb: FAIL multiplier %h x %h (signed %b%b) gave %h", a, b, signed_a, signed_b,
                          product);
+                errors++;
+            end
+        end
+
+        for (int trial = 0; trial < 16; trial++) begin
+            buffer_in = 1'(trial);
+            buffer_enable = 1'(trial >> 1);
+            #1;
+            if (buffer_out !== (buffer_in & buffer_enable)) begin
+                $display("models_tb: FAIL DCCA gave %b from %b with enable %b", buffer_out, buffer_in,
+                         buffer_enable);
                 errors++;
             end
         end
