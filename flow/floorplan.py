@@ -64,6 +64,8 @@ def region_of(name, cell_type="TRELLIS_FF"):
         return None
     if any(part in name for part in excluded):
         return None
+    if name in foreign:
+        return None
     for prefix, region in regions.items():
         if name.startswith(prefix):
             return region
@@ -97,6 +99,34 @@ def finish(message, status=0):
             report_file.write("floorplan: " + message + "\n")
     if status:
         raise SystemExit(status)
+
+
+# Synthesis names a cell after any net it touches, so cells of other blocks can carry a port's
+# name. On the netlist of e9ba8e5, 403 flip-flops of the host link's result mover were named after
+# port 0's lock crossing (after port 2's in that of a9f6f00), and the region of ports 0 and 1 held
+# them, with 2,345 cells where the netlist of a9f6f00 had put 1,484; seed 6 of that netlist stayed
+# in the strict legaliser. A cell with a port's name whose source lines are all outside the
+# port's sources stays free. A LUT carries only the mapping library's source and keeps its name's
+# region.
+port_sources = ("rtl/port/", "cell_fifo_async.sv", "cell_handshake.sv", "cell_sync_bit.sv",
+                "cell_sync_pulse.sv", "cell_reset_sync.sv", "cell_io_in.sv", "cell_io_in_ddr.sv",
+                "cell_ram_dp.sv")
+foreign = set()
+own = 0
+for name, cell in ctx.cells:
+    if not name.startswith(tuple(regions)):
+        continue
+    sources = []
+    for item in cell.attrs:
+        if str(item.first) == "src":
+            sources = [part.split(":")[0] for part in str(item.second).split("|")]
+    design_sources = [source for source in sources if source.startswith("rtl/")]
+    if any(source.startswith("rtl/port/") or source.endswith(port_sources) for source in design_sources):
+        own += 1
+    elif design_sources:
+        foreign.add(name)
+if own < 1000:
+    finish(f"only {own} cells with a port's name come from the port's sources: the source attributes were not read", 1)
 
 
 # The port registers that hold the fields of the FIFO's write word take their names from the FIFO's
@@ -322,6 +352,7 @@ for region in ("ports01", "port2", "memory_control"):
         if waiting:
             finish("; ".join(report) + f", and {len(waiting)} FFs of {region} found no tile of their own control set", 1)
 report.append(f"{seeded} FFs without a LUT partner placed before the placer")
+report.append(f"{len(foreign)} cells with a port's name from other blocks' sources left free")
 
 # The memory domain's reset synchronizer drives the kept synchronizers at both edges of the die,
 # the controller's next to the SDRAM pins and each port's in its region, and the clock monitors.
