@@ -850,3 +850,56 @@ MHz on seeds 1 to 4 against 167 (`tests/unit/mem/ooc.sh`). Placement of
 seed 7: `runs/memory-paths-2.1-fix14-seed7.png`.
 
 ![Placement of a9f6f00, seed 7](memory-paths-2.1-fix14-seed7.png)
+
+## Sixteenth routing: the netlist of e9ba8e5 (core reset on a global network, FIFO fetch flag)
+
+The RTL of bf6a2bb puts the core reset on a global clock network behind its
+synchronizer (`cell_reset_buffer`, a `DCCA`), from a reset gate of one LUT
+(`cell_reset_gate`), and that of e9ba8e5 registers the fetch flag of the
+asynchronous FIFO's prefetching read side; the floorplan is that of
+a9f6f00. `make synth` (the reset tree check passes), then `PNR_LIMIT=150
+flow/seeds.sh build 1 2 3 4 5 6 7 8` in the worktree of the commit at a
+lower priority, beside a clean-clone `.ci/run` of e9ba8e5 (passed in
+1,744 s) and a synthesis of 397adad, whose netlist is byte for byte that of
+e9ba8e5. No ECO was made. nextpnr routed the core reset on global 7, after
+the seven clocks, and general routing started with 257,136 to 257,376
+arcs against 260,484 on seed 1 of the fifteenth routing.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 75.58 | 143.70 (+1.04 ns) | 102.27, 112.21, 102.11 | 95.76 | 0 | 2.07 ns | met every check |
+| 2 | 76.96 | 137.55 (+0.73 ns) | 104.92, 98.02, 99.36 | 93.23 | 0 | 2.72 ns | met every check |
+| 3 | 70.81 | 147.41 (+1.22 ns) | 99.71, 103.96, 103.09 | 95.22 | 0 | 2.44 ns | met every check |
+| 4 | 72.72 | 150.88 (+1.37 ns) | 102.88, 91.91, 106.03 | 93.91 | 0 | 3.31 ns | met every check |
+| 5 | 73.12 | 151.58 (+1.40 ns) | 116.58, 107.40, 102.99 | 94.64 | 0 | 2.51 ns | met every check |
+| 6 | | | | | | | stopped by hand in strict legalisation after 40 minutes in it |
+| 7 | 71.48 | 142.82 (+1.00 ns) | 103.14, 106.85, 106.70 | 103.92 | 0 | 1.24 ns | met every check |
+| 8 | 69.33 | 148.41 (+1.26 ns) | 106.59, 101.61, 106.54 | 95.44 | 0 | 2.68 ns | met every check |
+
+Seven seeds met every check with 0.73 to 1.40 ns of memory slack, in 2,879
+to 3,401 s each, of which router1 took 981 to 1,187 s (784 to 1,155 s in the
+fifteenth routing, on a lighter load). No router1 run slowed down. The
+capture FIFO's fetch decision was no longer the worst memory path of any
+seed but seed 5 (1.40 ns). On seeds 2, 3, 4 and 7 it was the controller's
+read-last flag into a lane's read-data FIFO across the die; on seed 2:
+
+    clk-to-q  0.46  0.46 Source memory.controller.read_last_LUT4_C_1_D_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI.Q
+    routing   3.23  3.69 (78,81) -> (29,72)
+    logic     0.21  3.90 Source memory.lane[2].full.read_side.data_fifo.push_LUT4_Z.F
+    ... four LUTs of the FIFO's write side at (29,72), 1.77 ns of routing
+    setup     0.00  7.27 Source memory.lane[2].full.read_side.data_fifo.push_LUT4_Z_D_TRELLIS_FF_Q.DI
+    1.71 ns logic, 5.56 ns routing
+
+Seed 6 entered strict legalisation of 55,377 cells at 11:01 and had not left
+it when it was stopped at 11:41, the stall of README known issue 16. Its
+floorplan report read `ports01 2345 cells, 1449 FFs in 20 control sets`,
+where that of the fifteenth routing read 1,484 cells. Synthesis had named
+403 flip-flops of the host link's result mover after port 0's lock crossing
+(after port 2's in the netlist of a9f6f00), and the floorplan held every
+cell with a port's name in that port's region. Since 2a4275a a cell whose
+source lines all lie outside the port's sources stays free (seventeenth
+routing). That these flip-flops held the legaliser is the likely mechanism,
+not a shown one: the stalled process was not read. Placement of seed 2:
+`runs/memory-paths-2.1-fix15-seed2.png`.
+
+![Placement of e9ba8e5, seed 2](memory-paths-2.1-fix15-seed2.png)
