@@ -452,3 +452,13 @@ a row names another commit and record.
     of these was run on the lane flag and controller changes of 74e42af:
     the coverage run and the netlist smoke test were started and stopped by
     hand to free the cores for the routing.
+29. **The core reset's global network is taken as ideal.** Since bf6a2bb the
+    core reset reaches its 4,534 loads through a global buffer (`DCCA`) and
+    a global clock network. nextpnr times the path from the synchronizer to
+    the buffer, gives the buffer no delay and the global network none, as
+    it does for every clock, so the delay from the buffer to a load's reset
+    input is not in any timing figure. The core clock that captures the
+    reset at each load reaches it through a global network of the same
+    structure that the timer also takes as ideal, so the two delays are
+    assumed to cancel, within the 20 ns core cycle. This is an assumption,
+    not a routed figure.

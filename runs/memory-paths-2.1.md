@@ -862,8 +862,8 @@ flow/seeds.sh build 1 2 3 4 5 6 7 8` in the worktree of the commit at a
 lower priority, beside a clean-clone `.ci/run` of e9ba8e5 (passed in
 1,744 s) and a synthesis of 397adad, whose netlist is byte for byte that of
 e9ba8e5. No ECO was made. nextpnr routed the core reset on global 7, after
-the seven clocks, and general routing started with 257,136 to 257,376
-arcs against 260,484 on seed 1 of the fifteenth routing.
+the seven clocks, and router1 had 257,136 to 257,438 arcs left after its
+first thousand, against 259,924 to 260,484 in the fifteenth routing.
 
 | Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
 |---|---|---|---|---|---|---|---|
