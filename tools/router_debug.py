@@ -67,15 +67,9 @@ print(f"router debug: {sum(arcs.values())} arcs routed on {len(arcs)} nets, {sum
 print("arcs routed, nodes visited, net")
 for name, count in arcs.most_common(args.top):
     print(f"{count:8d} {visits[name]:11d} {name}")
-print("sinks by kind")
-for kind, count in sink_kinds.most_common(args.top):
-    print(f"{count:8d} {kind}")
-print("sinks by tile, lower corner of 4 x 4")
-for tile, count in sink_tiles.most_common(args.top):
-    print(f"{count:8d} {tile}")
-print("ripped-up wires by tile, lower corner of 4 x 4")
-for tile, count in ripped_tiles.most_common(args.top):
-    print(f"{count:8d} {tile}")
-print("ripped-up wires by kind")
-for kind, count in ripped_kinds.most_common(args.top):
-    print(f"{count:8d} {kind}")
+tables = (("sinks by kind", sink_kinds), ("sinks by tile, lower corner of 4 x 4", sink_tiles),
+          ("ripped-up wires by tile, lower corner of 4 x 4", ripped_tiles), ("ripped-up wires by kind", ripped_kinds))
+for title, counter in tables:
+    print(title)
+    for key, count in counter.most_common(args.top):
+        print(f"{count:8d} {key}")
