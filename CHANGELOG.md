@@ -74,7 +74,8 @@
   their source file, next to the SDRAM pins, all but those that feed the
   arbiter and the writers, and places the memory reset synchronizer at the
   middle of the die. The controller's write word register, which the I/O
-  cell registers again, stays free.
+  cell registers again, stays free, and so does every cell that carries a
+  port's name but was synthesized from another block's sources.
 - The core reset is carried by a global clock network behind its
   synchronizer (`cell_reset_buffer`, a `DCCA` on the board, a wire on
   silicon), so its 4,534 loads take no general routing, and its
