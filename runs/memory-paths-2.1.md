@@ -903,3 +903,49 @@ not a shown one: the stalled process was not read. Placement of seed 2:
 `runs/memory-paths-2.1-fix15-seed2.png`.
 
 ![Placement of e9ba8e5, seed 2](memory-paths-2.1-fix15-seed2.png)
+
+## Seventeenth routing: the netlist of e9ba8e5 with the floorplan of 2a4275a (main)
+
+The RTL of main synthesizes to the netlist of the sixteenth routing (the
+synthesis of 397adad is byte for byte that of e9ba8e5, and the later
+commits change no RTL). The floorplan of 2a4275a leaves free the cells that
+carry a port's name but come from other blocks' sources: `ports01 1893
+cells, 997 FFs in 19 control sets need 136 of 598 tiles; port2 804 cells;
+... 475 cells with a port's name from other blocks' sources left free`.
+`PNR_LIMIT=150 flow/seeds.sh build 1 2 3 4 5 6 7 8` in a clean clone of
+2a4275a with that synthesis copied in (`make synth` found it current), at a
+lower priority, beside the netlist smoke test and the coverage run of main.
+No ECO was made. Every seed left strict legalisation.
+
+| Seed | core (50) | memory (125) | pixel 0, 1, 2 (74.25) | fifo (60) | hold violations | routed crossings, worst margin | verdict |
+|---|---|---|---|---|---|---|---|
+| 1 | 72.68 | 147.12 (+1.20 ns) | 116.97, 97.37, 103.65 | 92.63 | 0 | 2.35 ns | met every check |
+| 2 | 67.22 | 147.73 (+1.23 ns) | 114.26, 105.15, 104.20 | 86.46 | 0 | 3.12 ns | met every check |
+| 3 | 74.38 | 139.92 (+0.85 ns) | 103.82, 96.88, 110.69 | 100.84 | 0 | 2.03 ns | met every check |
+| 4 | 75.60 | 136.82 (+0.69 ns) | 117.40, 103.38, 115.30 | 89.75 | 0 | 2.89 ns | met every check |
+| 5 | 77.27 | 143.68 (+1.04 ns) | 100.96, 103.39, 116.43 | 95.86 | 0 | 3.06 ns | met every check |
+| 6 | 73.06 | 141.50 (+0.93 ns) | 110.14, 115.25, 108.42 | 97.11 | 0 | 2.10 ns | met every check |
+| 7 | 71.20 | 149.34 (+1.30 ns) | 102.39, 104.48, 115.86 | 100.18 | 0 | 2.26 ns | met every check |
+| 8 | 70.76 | 152.60 (+1.45 ns) | 107.20, 106.93, 106.86 | 87.47 | 0 | 3.92 ns | met every check |
+
+All eight seeds met every clock, hold, the routed crossings and the I/O
+budgets, with 0.69 to 1.45 ns of memory slack, in 2,481 to 2,909 s each
+(router1 731 to 1,066 s, no slowdown). Every I/O budget passed on each
+(SDRAM 1.90 ns setup and 2.60 ns hold margin, every video port within the
+budgets of both receivers). The least memory slack is on seed 4, on the
+fetch flag of port 2's capture FIFO, inside its port's region: the fetch
+pointer's increment by its carry chain, the compare with the decoded write
+pointer and the choice by the fetch.
+
+    clk-to-q  0.46  0.46 Source channels[2].port.capture_fifo.prefetched.fetch_pointer_TRELLIS_FF_Q_1.Q
+    routing   1.80  2.26 (10,38) -> (2,29)
+    ... the carry chain at (2,29), 0.75 ns
+    ... four LUTs of the compare and the choice at (2,28) to (11,25), 4.30 ns with their routes
+    setup     0.00  7.31 Source channels[2].port.capture_fifo.prefetched.fetch_LUT4_Z_D_TRELLIS_FF_Q.DI
+    2.04 ns logic, 5.27 ns routing
+
+On seeds 1, 2, 6 and 8 it is the controller's read-last flag into a lane's
+read-data FIFO across the die (1.20, 1.23, 0.93 and 1.45 ns). Placement of
+seed 1: `runs/memory-paths-2.1-fix16-seed1.png`.
+
+![Placement of main (e9ba8e5 with the floorplan of 2a4275a), seed 1](memory-paths-2.1-fix16-seed1.png)
