@@ -64,21 +64,23 @@ Other targets, outside CI:
 
 ### Release 2.1, in progress
 
-Main holds the design of 2.1: release 2.0 with the memory clock fixes,
-video capture at either `PCLK` edge, the lane block's R2 defaults with
-`VERSION` 2.1, the bridge input delay as a cell parameter and the bus
-counter, and beside it the host program with its tests, the testbench's
-serve mode, the near-critical path listing with the memory clock floor and
-the two full-size R2 cases, and the mends of four faults at the pins (source
-loss events, read and write turns of the bridge, the capture slot at a pixel
-reset, `OE#` in a fifo reset), the lane's stall flag at a record close, and
-the SDRAM controller held next to its pins. The 2.1 netlist was routed on
-eight seeds fourteen times, each routing but the last followed by a fix of
-what it showed (`runs/memory-paths-2.1.md`). The fourteenth routing is that
-of main's RTL and floorplan (74e42af, unchanged since): the committed seed 1
-and seeds 2 to 7 meet every check with 0.57 to 1.30 ns of memory slack, and
-seed 8 was still in router1 when this was written. No ECO
-was made: every change was laid out by a new place and route of the whole
+Main holds the design of 2.1: release 2.0 with the memory clock fixes, video
+capture at either `PCLK` edge, the lane block's R2 defaults with `VERSION`
+2.1, the bridge input delay as a cell parameter and the bus counter, and
+beside it the host program with its tests, the testbench's serve mode, the
+near-critical path listing with the memory clock floor and the two full-size
+R2 cases, and the mends of four faults at the pins (source loss events, read
+and write turns of the bridge, the capture slot at a pixel reset, `OE#` in a
+fifo reset), the lane's stall flag at a record close, the SDRAM controller
+held next to its pins, the core reset on a global clock network and the FIFO
+fetch flag registered. The 2.1 netlist was routed on eight seeds seventeen
+times, each routing but the last followed by a fix of what it showed
+(`runs/memory-paths-2.1.md`). The seventeenth routing is that of main's RTL
+and floorplan (2a4275a, whose RTL differs from that of e9ba8e5 in a comment
+only and synthesizes to the same netlist byte for byte; neither RTL nor
+floorplan has changed since): seeds 1 to 8 each meet every clock, hold, the
+routed crossings and the I/O budgets, with 0.69 to 1.45 ns of memory slack. No
+ECO was made: every change was laid out by a new place and route of the whole
 device, so the tree holds no ECO scripts or patches.
 Four launches of the release run failed or were stopped
 (`runs/release-runs.md`), so 2.1 has no release record yet, and the routed
@@ -86,8 +88,8 @@ figures of the Release 2.0 section below are still 2.0's.
 
 | Item | State |
 |---|---|
-| Memory clock on eight seeds | not shown on main: with main's RTL and floorplan (74e42af), seeds 1 to 7 each meet every clock, hold, the routed crossings and the I/O budgets with 0.57 to 1.30 ns of memory slack, and seed 8 was still in router1 after more than 80 minutes of routing when this was written, with about 12,300 arcs left and no longer falling (`runs/memory-paths-2.1.md`, fourteenth routing; known issues 1 and 17). The sign-off rule of the committed seed and one of three others is met (seeds 1 to 4). The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns). Out of context the memory subsystem reaches 173.70 to 187.51 MHz on seeds 1 to 4 at 74e42af against 167 (`runs/ooc-memory.md`) |
-| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (fourteenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`) |
+| Memory clock on eight seeds | met on main: with main's RTL and floorplan (2a4275a), seeds 1 to 8 each meet every clock, hold, the routed crossings and the I/O budgets with 0.69 to 1.45 ns of memory slack, in 2,481 to 2,909 s of nextpnr a seed side by side (`runs/memory-paths-2.1.md`, seventeenth routing). The least slack, 0.69 ns on seed 4, is the fetch flag of port 2's capture FIFO inside its port's region. The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns), 74e42af 7 of 8 (router1 stopped converging on seed 8, on the core reset's net; the write data into the held controller at 0.57 ns), a9f6f00 7 of 8 (a capture FIFO's fetch decision in its port's region, 0.38 ns), e9ba8e5 7 of 8 (seed 6 in strict legalisation, with result-mover flip-flops held in a port region by their name). Out of context the memory subsystem reaches 180.34 to 186.53 MHz on seeds 1 to 4 at a9f6f00 against 167 (`runs/memory-paths-2.1.md`, fifteenth routing) |
+| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (seventeenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`). On the netlist of main (e9ba8e5's, synthesized at 397adad) the netlist smoke test passed again, 6 records a channel, in 3,223 s |
 | Lane stall flag | `LANE_STATUS` bit 2 and the trace vector's result stall bit are set while the lane's record close is held on the result buffer as well as while a region write is held (d52e320), so the flag shows the stall at every picture size and not only with a full-size record. The top-level case `lane_status_stall` holds `TXE#` at 256 x 64 until the lane stops with `RECORD_COUNT` at 7; it failed on a60328a with `LANE_STATUS bit 2 clear while the lane is stalled on the result buffer: read 0x3` at each of four reads and passes on main (`runs/lane-status.md`) |
 | Documents against the device | the interface document and the specification state `PORT_STATUS` while a clock is stopped, the 512-byte stream buffer ahead of the link with its effect on event order, event wait, `RESULT_CONTROL` bit 1 and the lane stall, trace arming once the mover has read the last sample, `OE#` within a read turn and after a fifo reset, the `BUS_WINDOW` field, the lane cycle floor at every supported size and the break after more than two line periods without `HSYNC` |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
@@ -179,21 +181,24 @@ a row names another commit and record.
 1. **The memory clock's margin rests on placement.** The memory domain
    spans the die from the video ports at the left edge to the SDRAM pins at
    the right, with the arbiter between them, and every path below the floor
-   of 0.5 ns in the fourteen routings of the 2.1 netlist was logic or a
-   reset net with loads on both sides of the die. The floorplan now holds
-   the SDRAM controller's registers and its input register next to its
-   pins, so the controller is no longer placed below them (the cause on
-   seed 2 of e7855d8), and places the memory reset synchronizer at the
-   middle of the die; the write pop, the issue logic's new-burst flag and
-   the queue's valid flag cross the die from registers of their own. With
-   the controller held, the write data from the capture writers' staging
-   memories through the arbiter's multiplexer into the controller's data
-   register is the least slack on seeds 2 and 3 of main (0.57 and 0.61 ns,
-   fourteenth routing), and seed 8 of main had not finished routing when
-   this was written. A change of the netlist or the floorplan places
-   every seed anew, so a later change may show another such path. The
-   floorplan finds the controller's registers by their source lines and
-   fails when the netlist was not synthesized from the RTL it reads.
+   of 0.5 ns in the first fourteen routings of the 2.1 netlist was logic or
+   a reset net with loads on both sides of the die; in the fifteenth it was
+   a capture FIFO's fetch decision of six LUTs inside its port's region.
+   The floorplan holds the SDRAM controller's registers and its input
+   register next to its pins, so the controller is no longer placed below
+   them (the cause on seed 2 of e7855d8), leaves free the write word
+   register that the I/O cell registers again, and places the memory reset
+   synchronizer at the middle of the die; the write pop, the issue logic's
+   new-burst flag, the queue's valid flag and a FIFO's fetch flag start
+   from registers of their own. In the seventeenth routing, that of main,
+   the least slack is 0.69 ns on seed 4 (the fetch flag of a capture FIFO:
+   a carry chain and four LUTs inside port 2's region), and the
+   controller's read-last flag into a lane's read-data FIFO across the die
+   has 0.93 to 1.45 ns where it is the worst path. A change of the netlist
+   or the floorplan places every seed anew, so a later change may show
+   another such path below the floor. The floorplan finds the controller's
+   registers by their source lines and fails when the netlist was not
+   synthesized from the RTL it reads.
 2. **Router2 does not converge** on this design. On the three-chain column
    cell it came within 1,111 overused wires and then diverged
    (`runs/column-cell.md`), so every run uses router1.
@@ -335,7 +340,15 @@ a row names another commit and record.
    one. With the controller's 572 registers held in their region and the
    memory reset synchronizer bound at the middle of the die (a1121df),
    every seed of the thirteenth and fourteenth routings legalised, one of
-   them after about six minutes in the strict legaliser.
+   them after about six minutes in the strict legaliser. On the netlist of
+   e9ba8e5 seed 6 stayed in it for 40 minutes and was stopped (sixteenth
+   routing); the region of ports 0 and 1 then held 403 flip-flops of the
+   host link's result mover, which synthesis had named after port 0's lock
+   crossing. Since 2a4275a a cell with a port's name whose source lines all
+   lie outside the port's sources stays free (475 cells), and every seed of
+   the seventeenth routing legalised. Here too the stalled process was not
+   read, and a LUT, which carries no source line of the design, is still
+   held by its name alone.
 17. **Router1 does not finish on every seed.** On seed 4 of 49fa8cc it
     slows from about 1 s to 120 to 360 s per thousand arcs at iteration
     343,000, with about 35,000 arcs left. The ripped-up wires sit at x 40 to
@@ -345,9 +358,20 @@ a row names another commit and record.
     limit ends such a seed in routing. It did not recur on the twelve seeds
     of runs H and I (`runs/pnr-12.md`), nor in the release run of 2.0, which
     routed the netlist of run I again, but that does not show that it
-    cannot. It recurred on seed 8 of main (74e42af, fourteenth routing in
+    cannot. It recurred on seed 8 of 74e42af (fourteenth routing in
     `runs/memory-paths-2.1.md`), which stayed at about 12,300 arcs for 25
-    minutes at 280 to 330 s per thousand iterations.
+    minutes at 280 to 330 s per thousand iterations. A replay of that seed
+    with nextpnr's router debug log, counted by `tools/router_debug.py`,
+    showed the core reset's net, 4,534 flop reset inputs on general routing
+    from one synchronizer, taking 86 % of the arcs routed and 99 % of the
+    nodes searched after the slowdown, its loads where the lanes meet the
+    memory subsystem. Since bf6a2bb the core reset is carried by a global
+    clock network (known issue 29), and no router1 run slowed down in the
+    sixteenth and seventeenth routings (15 seeds). The nets behind the
+    slowdown on seed 4 of 49fa8cc were not traced, so it is not known that
+    the same net caused it, and other nets of over a thousand loads, the
+    merged core reset synchronizer of the ports and the host link among
+    them, are still on general routing.
 18. **The arbiter's ring pick is five LUT levels in the full R2 device.**
     It is written for four and maps to four out of context and in the R1
     build of the same RTL, but in the R2 board design ABC maps the cone for
@@ -443,15 +467,13 @@ a row names another commit and record.
     synchronizers. `doc/signoff.rst`, `doc/bringup.rst` and the bitstream
     figures are still release 2.0's, and `make release` requires eight seeds
     that each meet every check with the memory floor. Main met that in the
-    eighth routing (6b45286), outside a release run. On main (74e42af,
-    fourteenth routing) seeds 1 to 7 meet it and seed 8 had not finished
-    routing when this was written. On the pin mends at 823ab63
+    eighth routing (6b45286) and again in the seventeenth (2a4275a), outside
+    a release run. On the pin mends at 823ab63
     the netlist smoke test, coverage, the eight full-length sequence cases
     and `full_ring` on the silicon cells passed outside a release run, and
-    `full_ring` on the board cells was not run (`runs/pin-faults.md`). None
-    of these was run on the lane flag and controller changes of 74e42af:
-    the coverage run and the netlist smoke test were started and stopped by
-    hand to free the cores for the routing.
+    `full_ring` on the board cells was not run (`runs/pin-faults.md`). On
+    main's netlist the netlist smoke test passed; the full-length cases
+    were not run on the changes since 823ab63.
 29. **The core reset's global network is taken as ideal.** Since bf6a2bb the
     core reset reaches its 4,534 loads through a global buffer (`DCCA`) and
     a global clock network. nextpnr times the path from the synchronizer to
