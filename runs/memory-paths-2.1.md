@@ -945,7 +945,18 @@ pointer and the choice by the fetch.
     2.04 ns logic, 5.27 ns routing
 
 On seeds 1, 2, 6 and 8 it is the controller's read-last flag into a lane's
-read-data FIFO across the die (1.20, 1.23, 0.93 and 1.45 ns). Placement of
-seed 1: `runs/memory-paths-2.1-fix16-seed1.png`.
+read-data FIFO across the die (1.20, 1.23, 0.93 and 1.45 ns).
+
+Out of context (`tests/unit/mem/ooc.sh` in the clone of 2a4275a, seeds 1 to
+4 side by side after the routing) the memory subsystem reaches 152.63,
+176.30, 174.49 and 167.62 MHz against the target of 167, so seed 1 misses it
+by 0.56 ns, where that of a9f6f00 reached 171.70 to 186.53. Its worst path
+is the arbiter's ring pick, six LUTs from `ring_pick` through
+`capture_pick` and `excluded_after` to a lane's release crossing (1.71 ns
+logic, 4.84 ns routing, README known issue 18); on seeds 3 and 4 the worst
+path ends at the same release crossing. The change of the FIFO cell alters
+the memory subsystem's netlist, and with it the mapping of the arbiter; the
+pick was not changed here. Placement of seed 1:
+`runs/memory-paths-2.1-fix16-seed1.png`.
 
 ![Placement of main (e9ba8e5 with the floorplan of 2a4275a), seed 1](memory-paths-2.1-fix16-seed1.png)
