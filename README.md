@@ -100,7 +100,7 @@ figures of the Release 2.0 section below are still 2.0's.
 | Bridge input delay | a parameter of `cell_io_in` and `cell_io_bidir` in both variants, the delayed cells removed. The synthesized R2 netlist has the same cells and connections as 2.0's but maps to 24 fewer LUT4 and 3 fewer CCU2C, because the flow's mapping moves with net names alone (`runs/bridge-delay-parameter.md`) |
 | Bus counter | `BUS_DATA_CYCLES` counts both words of a cycle in which a read and a write word meet, and every word with DQM low. `bus_counters` compares it exactly with the pins (122,889 words) and fails on a planted word (`runs/bus-counter.md`). The full-length sequence cases of launch 1 read 73.81 to 74.08 % of the memory cycles moving data, against 73.54 to 73.82 % in the release run of 2.0 |
 | Growth of the matchers | within the tenth on the 2.1 netlist (03676f5): search units -0.2 to +0.4 %, both matchers 0.0 % (`runs/growth.md`) |
-| Test command | `.ci/run` passed from a clean clone of 74e42af with an empty HOME and a bare PATH in 22 min 43 s, beside eight place-and-route seeds at a lower priority (66 of 66 top-level cases with `lane_status_stall`, memory unit tests 54 of 54 with the new plants, host acceptance tests 21 of 21, four-state run with both plants caught); the commits after it change the README, the changelog and run records only. A run at a1121df beside nine seeds, four out-of-context runs and itself at a lower priority failed: the host acceptance test `test_looping_source_with_a_late_lane_pauses_and_compares` was still simulating at its limit of 900 s of wall time, against 414 s in the run of b7bbf41 (known issue 14) |
+| Test command | `.ci/run` passed from a clean clone of 1518a9e with an empty HOME and a bare PATH in 21 min 41 s, beside the coverage run and four out-of-context runs (66 of 66 top-level cases, memory unit tests 55 of 55 with the new fetch flag plant, check self-tests 147 of 147 with the reset tree's global buffer plant, host acceptance tests 21 of 21, four-state run with both plants caught); the commits after it change the README and run records only. A run of e9ba8e5, whose RTL differs only in a comment, passed in 29 min 4 s beside a synthesis and eight place-and-route seeds |
 | Release run of 2.1 | not met: launch 1 (b1bd5ba) failed on seed 5, launch 2 (9ef8afe) stalled in legalisation, launch 3 (2b98cfd) and launch 4 (43e75c9) were stopped on failed seeds (`runs/release-runs.md`) |
 
 ### Release 2.0
@@ -290,8 +290,10 @@ a row names another commit and record.
     a1121df, run at a lower priority than nine place-and-route seeds and four
     out-of-context runs, it failed: the host acceptance test of the ring
     pause was killed at its limit of 900 s of wall time while still
-    simulating, which it had passed in 414 s on a lighter load. The test
-    command therefore needs most of the machine's cores to itself.
+    simulating, which it had passed in 414 s on a lighter load. At e9ba8e5
+    it took 29 min 4 s beside a synthesis and eight place-and-route seeds,
+    with the ring cases at 560 to 574 s each. The test command therefore
+    needs most of the machine's cores to itself.
 15. **Only `full_ring` of `make full` runs multithreaded.** The dual-port
     memory models of both cell variants checked a read of the address
     written on the same edge through blocking writes shared by their write
