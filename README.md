@@ -89,7 +89,7 @@ figures of the Release 2.0 section below are still 2.0's.
 | Item | State |
 |---|---|
 | Memory clock on eight seeds | met on main: with main's RTL and floorplan (2a4275a), seeds 1 to 8 each meet every clock, hold, the routed crossings and the I/O budgets with 0.69 to 1.45 ns of memory slack, in 2,481 to 2,909 s of nextpnr a seed side by side (`runs/memory-paths-2.1.md`, seventeenth routing). The least slack, 0.69 ns on seed 4, is the fetch flag of port 2's capture FIFO inside its port's region. The routings after the pin mends, each followed by a fix of what it showed: e7855d8 7 of 8 (seed 2 on the controller's input valid flag, the controller placed below its pins), 9738559 6 of 8 (the write pop across the die), the same netlist with the controller held next to its pins 5 met, 2 below the floor on the memory reset synchronizer's net and 1 stopped, ad9c55f 7 of 8 (the arbiter queue's load enable, its entries drawn to the pins), 6bb0f7d with the input register held 7 of 8 (the queue's counts drawn to the pins, 0.45 ns), 74e42af 7 of 8 (router1 stopped converging on seed 8, on the core reset's net; the write data into the held controller at 0.57 ns), a9f6f00 7 of 8 (a capture FIFO's fetch decision in its port's region, 0.38 ns), e9ba8e5 7 of 8 (seed 6 in strict legalisation, with result-mover flip-flops held in a port region by their name). Out of context the memory subsystem of main reaches 152.63, 176.30, 174.49 and 167.62 MHz on seeds 1 to 4 against its target of 167, so seed 1 misses the target by 0.56 ns on the arbiter's ring pick (known issue 18); at a9f6f00 it reached 171.70 to 186.53 MHz (`runs/memory-paths-2.1.md`, fifteenth and seventeenth routings) |
-| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (seventeenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`). On the netlist of main (e9ba8e5's, synthesized at 397adad) the netlist smoke test passed again, 6 records a channel, in 3,223 s |
+| Faults at the pins | mended in the RTL of f8833a2 and e7855d8 and laid out by a new place and route (ninth routing, no ECO), and again with the changes below (seventeenth routing): source loss events come from the ports alone, so idle clocks at power-up, a hunting port and a stopped clock raise none and a clock that runs again raises one; the capture writers abort on a flush by the pixel reset through a synchronizer of their own (three more crossing bits, 1,539, routed within 3.37 ns of 8.0 on seed 1); a read turn cut short for waiting bytes is followed by a write turn of up to 16 bytes; `OE#` is not decided low before the first fifo cycle after a reset. Each has a top-level case (`source_loss_clock_stop`, `link_read_turns`, `reset_pixel_slot`, `reset_fifo_strobes`) that failed on the RTL of 6bc0edd with a message naming the rule and passes on main. On the mended design at 823ab63 the netlist smoke test passed (6 records a channel), line coverage was 96.7 % (4,194 of 4,339 lines) and the eight full-length sequence cases passed at 19.5 to 19.6 pictures per second with 73.81 to 74.08 % of the memory cycles moving data, and `full_ring` on the silicon cells with the pause at count 21, the resume at 25 and 4 missed (`runs/pin-faults.md`). On the netlist of main (e9ba8e5's, synthesized at 397adad) the netlist smoke test passed again, 6 records a channel, in 3,223 s. The coverage run of 1518a9e failed: `ring_reclaim_reads` and `ring_full_resume` were stopped at the 900 s case limit under load, passed alone in 479 and 486 s, and with their data the 53 cases cover 96.7 % of the lines (4,239 of 4,382, `runs/coverage.md`) |
 | Lane stall flag | `LANE_STATUS` bit 2 and the trace vector's result stall bit are set while the lane's record close is held on the result buffer as well as while a region write is held (d52e320), so the flag shows the stall at every picture size and not only with a full-size record. The top-level case `lane_status_stall` holds `TXE#` at 256 x 64 until the lane stops with `RECORD_COUNT` at 7; it failed on a60328a with `LANE_STATUS bit 2 clear while the lane is stalled on the result buffer: read 0x3` at each of four reads and passes on main (`runs/lane-status.md`) |
 | Documents against the device | the interface document and the specification state `PORT_STATUS` while a clock is stopped, the 512-byte stream buffer ahead of the link with its effect on event order, event wait, `RESULT_CONTROL` bit 1 and the lane stall, trace arming once the mover has read the last sample, `OE#` within a read turn and after a fifo reset, the `BUS_WINDOW` field, the lane cycle floor at every supported size and the break after more than two line periods without `HSYNC` |
 | Host program | `host/paff-host` (`doc/host.rst`): probe, regs, capture, trace and compare over the libftdi1 bridge or the simulated device, which is the top-level testbench in its serve mode (`tests/tb/README.rst`). Time-outs in fifo cycles counted by the transport; action writes not resent. `make host-test` runs 21 acceptance tests written from the documents against the simulated device, in the test command, and `make host-test-long` shows four plants caught (`tests/host/README.rst`). The device transport was run only without a bridge |
@@ -480,8 +480,12 @@ a row names another commit and record.
     the netlist smoke test, coverage, the eight full-length sequence cases
     and `full_ring` on the silicon cells passed outside a release run, and
     `full_ring` on the board cells was not run (`runs/pin-faults.md`). On
-    main's netlist the netlist smoke test passed; the full-length cases
-    were not run on the changes since 823ab63.
+    main's netlist the netlist smoke test passed. The coverage run of
+    1518a9e failed on the case limit of two ring cases under load, which
+    passed alone (96.7 % of the lines with their data, `runs/coverage.md`),
+    so a release run's coverage step may fail the same way on a loaded
+    machine. The full-length cases were not run on the changes since
+    823ab63.
 29. **The core reset's global network is taken as ideal.** Since bf6a2bb the
     core reset reaches its 4,534 loads through a global buffer (`DCCA`) and
     a global clock network. nextpnr times the path from the synchronizer to

@@ -170,3 +170,23 @@ were covered. The MODE bank was fixed in `rtl/mem` before the second run.
 The coverage build takes 130 s. The cases take 210 s two at a time, the
 longest being `ring_reclaim_reads` and `ring_full_resume` at about 50 s each.
 The whole run took 340 s with two jobs.
+
+## Run of 1518a9e (2.1, core reset on a global network, FIFO fetch flag)
+
+`sh tests/coverage/run.sh` in a clean clone of 1518a9e, three cases at a
+time at a lower priority, beside a clean-clone `.ci/run` and the memory
+subsystem out of context: the run failed after 3,352 s, because
+`ring_reclaim_reads` and `ring_full_resume` wrote no coverage data. Each
+was stopped at the case limit of 900 s of wall time (`CASE_TIMEOUT`); an
+earlier run beside eight place-and-route seeds failed on the same two. Run
+alone afterwards with the same coverage build on a quiet machine, they
+passed in 479 and 486 s. Their data merged with that of the other 51 cases,
+by the script's own merge and report commands, gives:
+
+| Run | Cases passed | Line coverage | Branch points |
+|---|---|---|---|
+| 1518a9e | 53 of 53 (2 rerun alone) | 96.7 % (4,239 of 4,382) | 90.4 % (4,773 of 5,278) |
+
+The two ring cases simulate 21.6 and 22.7 ms each, and on the device build
+of the test command they took 374 to 574 s with the load, so on a loaded
+machine the coverage build needs more than the case limit for them.
