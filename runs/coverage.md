@@ -173,12 +173,13 @@ The whole run took 340 s with two jobs.
 
 ## Run of 1518a9e (2.1, core reset on a global network, FIFO fetch flag)
 
-`sh tests/coverage/run.sh` in a clean clone of 1518a9e, three cases at a
+`sh tests/coverage/run.sh` in a clone of main at 1518a9e, whose coverage
+build was made at 385ff02 (the same RTL and testbench), three cases at a
 time at a lower priority, beside a clean-clone `.ci/run` and the memory
 subsystem out of context: the run failed after 3,352 s, because
 `ring_reclaim_reads` and `ring_full_resume` wrote no coverage data. Each
-was stopped at the case limit of 900 s of wall time (`CASE_TIMEOUT`); an
-earlier run beside eight place-and-route seeds failed on the same two. Run
+was stopped at the case limit of 900 s of wall time (`CASE_TIMEOUT`); the
+run at 385ff02, beside eight place-and-route seeds, failed on the same two. Run
 alone afterwards with the same coverage build on a quiet machine, they
 passed in 479 and 486 s. Their data merged with that of the other 51 cases,
 by the script's own merge and report commands, gives:
